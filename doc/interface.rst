@@ -1,0 +1,332 @@
+Interface
+=========
+
+This manual gives what is seen at the board ports, at the boundary between
+the shell and the core, in the register map and in the frame and packet
+formats. Where two requests can meet on one address or resource, the outcome
+is given in `Collisions`_. Times in capture cycles are periods of cap_clk[0]
+(6.25 ns), times in core cycles are periods of core_clk (12.5 ns).
+
+Board ports
+-----------
+
+LVDS ports are given by their true (P) pin; the complement pin follows from
+the pair. Every port has its pin and I/O standard in ``constraints/ets.lpf``.
+
+=================== ====== ===== ============ ===================================================
+Port                Dir    Width Standard     Function
+=================== ====== ===== ============ ===================================================
+ref_clk             in     1     LVCMOS33     25 MHz oscillator, PLL A and C reference
+adc_data            in     24    LVDS25       ADC data lanes, lane 6a+n of ADC a carries bits 2n+1, 2n
+adc_frame           in     4     LVDS25       ADC frame clocks, high during the first bit pair of a sample
+adc_bit_clk         in     4     LVDS25       ADC bit clocks, 160 MHz DDR; ADC 0's drives bit_clk
+adc_encode          out    1     LVDS25       160 MHz encode clock to the four ADCs
+trig_in             in     2     LVDS25       trigger inputs 0 and 1
+sdram_clk           out    1     LVCMOS33     133.33 MHz SDRAM clock
+sdram_cke           out    1     LVCMOS33
+sdram_cs_n          out    1     LVCMOS33
+sdram_ras_n         out    1     LVCMOS33
+sdram_cas_n         out    1     LVCMOS33
+sdram_we_n          out    1     LVCMOS33
+sdram_ba            out    2     LVCMOS33
+sdram_a             out    13    LVCMOS33
+sdram_dqm           out    2     LVCMOS33
+sdram_dq            inout  16    LVCMOS33
+usb_clk             in     1     LVCMOS33     60 MHz from the bridge
+usb_data            inout  8     LVCMOS33
+usb_rxf_n           in     1     LVCMOS33     low when the bridge holds host data
+usb_txe_n           in     1     LVCMOS33     low when the bridge can take device data
+usb_rd_n            out    1     LVCMOS33
+usb_wr_n            out    1     LVCMOS33
+usb_oe_n            out    1     LVCMOS33
+usb_siwu_n          out    1     LVCMOS33     held high
+spi_sclk            out    1     LVCMOS33
+spi_mosi            out    1     LVCMOS33
+spi_miso            in     1     LVCMOS33
+spi_cs_adc_n        out    1     LVCMOS33
+spi_cs_afe_n        out    1     LVCMOS33
+adc_reset           out    1     LVCMOS33     from ADC_CONTROL
+adc_pwdn            out    1     LVCMOS33     from ADC_CONTROL
+led_acquire         out    1     LVCMOS33     high while acquiring
+led_fault           out    1     LVCMOS33     high while any health sticky flag is set
+=================== ====== ===== ============ ===================================================
+
+The ADC sends each 12-bit sample on six lanes at 320 Mb/s, two bits per lane
+per bit clock period, most significant pair first on the rising edge. The
+bridge follows the FT232H synchronous 245 FIFO protocol: data is read with
+usb_oe_n and usb_rd_n low while usb_rxf_n is low, and written with usb_wr_n low
+while usb_txe_n is low, all on the rising edge of usb_clk.
+
+Shell and core boundary
+-----------------------
+
+Every boundary signal is on core_clk, which the shell drives. The port is the
+same in both variants, so the shell netlist is identical in both images.
+
+=================== ====== ===== =========================================================
+Signal              Dir    Width Function
+=================== ====== ===== =========================================================
+core_clk            s->c   1     80 MHz core clock
+core_rst            s->c   1     core reset, released synchronously
+smp_valid           s->c   1     one beat of samples; low only across a relock or reset
+smp_stamp           s->c   40    encode edge of lane 0, always even
+smp_data            s->c   96    sample of ADC a, lane l at bits [(2a+l)*12 +: 12]
+evt_valid           s->c   1     one qualified trigger; the core takes it in the same cycle
+evt_source          s->c   1     trigger input of the event
+evt_coarse          s->c   40    capture cycle of the edge
+evt_fine            s->c   8     corrected fine time in 1/256 capture cycle
+evt_code            s->c   4     raw code of the thermometer decoder
+creg_req            s->c   1     register request, one cycle, at most one outstanding
+creg_write          s->c   1
+creg_addr           s->c   8     word address below CORE_BASE (0x0100)
+creg_wdata          s->c   32
+creg_ack            c->s   1     one cycle, at most 16 cycles after creg_req
+creg_error          c->s   1     with creg_ack: unmapped address or write to a read-only register
+creg_rdata          c->s   32    with creg_ack
+frm_valid           c->s   1     frame word offered
+frm_ready           s->c   1     frame word taken when both are high
+frm_data            c->s   16
+frm_last            c->s   1     last word of the frame (last header word)
+frm_abort           c->s   1     one cycle: discard the frame in progress
+acq_halt            s->c   1     health halt; the core opens no window and aborts the merge
+acq_rearm           s->c   1     one cycle after recovery: clear both buffers, then resume
+cal_id              s->c   16    CAL_ID, copied into every frame header
+acq_running         c->s   1     drives led_acquire
+=================== ====== ===== =========================================================
+
+A beat carries two consecutive samples of every ADC, taken at encode edges
+smp_stamp and smp_stamp + 1 on the capture time base. In variant B the odd ADC
+of a pair samples on the falling encode edge, half a capture cycle later than
+the even ADC. The trigger time of an event is (evt_coarse + evt_fine / 256)
+capture cycles on the same time base. A stamp or coarse time wraps after
+2^40 capture cycles (two hours), and the core compares them modulo 2^40.
+
+Binning
+-------
+
+A channel sample is indexed by its channel sample number i. In variant A,
+channel c is ADC c and i is the encode edge. In variant B, channel c is ADCs
+2c and 2c + 1, i = 2e for the even ADC at encode edge e and i = 2e + 1 for the
+odd one, so a beat holds channel samples 4w to 4w + 3 with w = smp_stamp / 2,
+in the order (even, lane 0), (odd, lane 0), (even, lane 1), (odd, lane 1).
+
+For an event, the trigger sample is t = evt_coarse (A) or
+t = 2 evt_coarse + evt_fine[7] (B), and the fine phase is f = evt_fine[7:4]
+(A) or f = evt_fine[6:4] (B). The window starts at s0 = t - PRETRIGGER and
+holds WINDOW samples. Sample i = s0 + j, for j = 0 to WINDOW - 1, goes to bin
+
+    b = PHASES * j + (PHASES - 1 - f)
+
+=========== ======= ======== ====== =============
+Variant     PHASES  WINDOW   BINS   LANES (beat)
+=========== ======= ======== ====== =============
+A           16      256      4,096  2
+B           8       1,024    8,192  4
+=========== ======= ======== ====== =============
+
+Every sample of an accepted window updates exactly one bin record of its
+channel. The record holds a 28-bit sum, a 16-bit count and the minimum and
+maximum of the corrected samples. A buffer closes at no more than 65,535
+accepted triggers, so neither field can wrap.
+
+Corrected samples are y = clamp(((x * GAIN) >> 14) + OFFSET, 0, 4095) per ADC,
+with x the raw 12-bit code, GAIN unsigned (0x4000 is unity) and OFFSET signed.
+
+Columns and frames
+------------------
+
+A buffer of B bins merges into C columns (C = 2^COLUMNS, 128 to 1,024).
+Column n holds bins n B / C to (n + 1) B / C - 1. Its count and sum are the
+totals of those bins, and its minimum and maximum are over the bins whose
+count is not zero. An empty column (count 0) has empty = 1 and zero minimum,
+maximum and mean. Otherwise the mean, in 12.4 format, is
+
+    mean = floor((16 * sum + floor(count / 2)) / count)
+
+which always lies between 16 * minimum and 16 * maximum.
+
+A frame is 16 header words followed by C x CHANNELS x 3 payload words, all
+16-bit. The core sends the payload first and the header last, so that the
+ring can write the header after the payload. In the ring slot and in the frame
+packet the header comes first.
+
+==== ===================================================================
+Word Header content
+==== ===================================================================
+0    0x4554
+1    [15:12] version 1, [11:8] variant (0xA or 0xB), [7:4] channels, [3:0] COLUMNS
+2    sequence number [15:0]
+3    sequence number [31:16]
+4    accepted triggers in the frame, 1 to 65,535
+5    triggers declined since the previous frame, saturating at 65,535
+6    status: [0] recovered since the previous frame, [1] closed by force, [2] declined saturated
+7    CAL_ID
+8    coarse time of the first accepted trigger [15:0]
+9    coarse time of the first accepted trigger [31:16]
+10   [7:0] coarse time of the first accepted trigger [39:32]
+11   PRETRIGGER
+12   number of columns C
+13   0
+14   0
+15   checksum: sum modulo 2^16 of header words 0 to 14 and every payload word
+==== ===================================================================
+
+Payload word 3 (n CHANNELS + c) + k is column n of channel c:
+
+= ========================================
+k Content
+= ========================================
+0 [15] empty, [14:12] 0, [11:0] minimum
+1 [15:12] 0, [11:0] maximum
+2 mean, 12.4
+= ========================================
+
+Host packets
+------------
+
+Bytes go in the order given, multi-byte fields little-endian. Every host
+packet is 8 bytes.
+
+==== ======================================================
+Byte Host to device
+==== ======================================================
+0    opcode: 0x01 register read, 0x02 register write
+1    tag, returned in the response
+2-3  register address
+4-7  write data (ignored for a read)
+==== ======================================================
+
+A packet with another opcode is answered with an error response and its 8
+bytes are discarded. Device packets:
+
+========= ===== ===== ============ ==================== =====================================
+Type      Byte0 Byte1 Bytes 2-3    Bytes 4-7            Then
+========= ===== ===== ============ ==================== =====================================
+read      0x81  tag   address      read data
+write ack 0x82  tag   address      0
+error     0x83  tag   address      error code
+frame     0x90  0     ring slot    byte count           the slot's frame, header first
+status    0xA0  0     HEALTH_STICKY 0
+========= ===== ===== ============ ==================== =====================================
+
+Error codes: 1 unmapped address, 2 write to a read-only register, 3 target in
+reset or halted, 4 timeout (no answer in 64 core cycles), 5 bad opcode. A
+frame packet of a slot that holds no frame has byte count 0. Packets never
+interleave, so a register response waits for a frame packet that has started.
+A status packet is sent once each time a HEALTH_STICKY bit rises.
+
+Register map
+------------
+
+Registers are 32 bits at word addresses. Unlisted bits read 0 and ignore
+writes. A register marked stored is a setting: every accepted host write to it
+is also kept in the settings store on ref_clk and written again after a
+recovery, before acquisition resumes.
+
+Health, served by the bridge on usb_clk, answered during every reset other
+than the usb_clk reset:
+
+====== =============== ==== ===========================================================
+Addr   Name            Acc  Content
+====== =============== ==== ===========================================================
+0x0000 ID              R    0x45540001
+0x0001 HEALTH_STATUS   R    [3:0] lock of PLL A, B, C, D, [4] bit_clk present, [5] frame lock,
+                            [6] halted, [7] recovery in progress, [8] core in reset,
+                            [9] capture in reset, [10] SDRAM ready
+0x0002 HEALTH_STICKY   RW1C [3:0] lock lost on PLL A, B, C, D, [4] bit_clk lost, [5] frame lock lost,
+                            [6] usb_clk lost, [7] recovered, [8] sample latency changed
+0x0003 HEALTH_COUNT    R    [15:0] recoveries, [31:16] last recovery time in microseconds
+====== =============== ==== ===========================================================
+
+Shell settings on core_clk (stored):
+
+====== ================ ==== ========================================================
+Addr   Name             Acc  Content
+====== ================ ==== ========================================================
+0x0010 TRIG_CONTROL     RW   [0] source, [1] falling edge, [2] armed
+0x0011 TRIG_HOLDOFF     RW   [23:0] holdoff in capture cycles; values below 4 act as 4
+0x0012 CAL_ID           RW   [15:0] identifier of the loaded calibration table
+0x0013 BITCLK_REFERENCE RW   [11:0] factory bit clock delay in 1/16 capture cycle, [31] valid
+0x0014 ADC_CONTROL      RW   [0] adc_reset pin, [1] adc_pwdn pin
+0x0015 STREAM_CONTROL   RW   [0] send every committed frame to the host
+0x0018 CAL_TABLE_0      RW   4 registers, code 4r+q of input 0 at bits [8q+7:8q]
+0x001C CAL_TABLE_1      RW   4 registers, input 1
+====== ================ ==== ========================================================
+
+The reset value of entry q of a table is 16 q + 8, the centre of a raw code
+of nominal width.
+
+Shell status and commands on core_clk (not stored):
+
+====== ================ ==== ========================================================
+Addr   Name             Acc  Content
+====== ================ ==== ========================================================
+0x0040 TRIG_EDGES       R    edges of the selected polarity on the selected input, saturating
+0x0041 TRIG_SUPPRESSED  R    of these, edges suppressed by holdoff or while not armed, saturating
+0x0042 TRIG_DECLINED    R    of these, events refused by the full event FIFO, saturating
+0x0043 HIST_CONTROL     RW   [0] histogram enable, [1] clear (reads 0)
+0x0050 HIST_0           R    16 registers, count of raw code q of input 0, saturating
+0x0060 HIST_1           R    16 registers, input 1
+0x0070 SAMPLE_LATENCY   R    [7:0] latency in capture cycles, [11:8] measured bit clock phase,
+                             [23:12] unwrapped delay in 1/16 cycle, [31] valid
+0x0071 ADC_RX_STATUS    R    [0] trained, [1] frame lock, [7:4] trainings (wraps), [31:8] lane faults
+0x0072 ADC_RX_COMMAND   W    [0] retrain
+0x0080 LANE_DELAY       R    32 registers, delay tap of lane n (0-23 data, 24-27 frame, 28-30 bit clocks)
+0x00A0 SPI_CONTROL      RW   [0] start (reads busy), [1] select front end, [13:8] bits (8 to 32),
+                             [23:16] divider, SCLK = core_clk / (2 (divider + 1))
+0x00A1 SPI_TX           RW   data, sent most significant bit first, left-aligned to the length
+0x00A2 SPI_RX           R    data received, right-aligned
+0x00B0 RING_NEWEST      R    [9:0] newest committed slot, [31] a frame is committed
+0x00B1 RING_NEWEST_SEQ  R    sequence number of the newest committed frame
+0x00B2 RING_READ        W    [9:0] slot to send to the host
+0x00B3 RING_STATUS      R    [0] SDRAM ready, [1] writer busy, [2] reader busy,
+                             [31:16] frames not streamed because the link was busy, saturating
+====== ================ ==== ========================================================
+
+Core registers, forwarded to the core with creg_addr = address - 0x0100:
+
+====== ================ ==== ========================================================
+Addr   Name             Acc  Content
+====== ================ ==== ========================================================
+0x0100 ACQ_CONTROL      RW   stored. [0] run
+0x0101 TRIGGER_COUNT    RW   stored. [15:0] triggers per frame, 0 acts as 1
+0x0102 FRAME_INTERVAL   RW   stored. minimum time between buffer swaps in core cycles
+0x0103 PRETRIGGER       RW   stored. [10:0] window start before the trigger in channel
+                             samples, at most WINDOW
+0x0104 COLUMNS          RW   stored. [3:0] log2 of the column count, 7 to 10, reset 10
+0x0108 GAIN             RW   stored. 4 registers, [15:0] gain of ADC a, reset 0x4000
+0x010C OFFSET           RW   stored. 4 registers, [15:0] signed offset of ADC a, reset 0
+0x0120 CORE_ID          R    [31:24] 0x45, [23:16] variant, [15:8] channels, [7:0] log2 bins
+0x0121 ACQ_COMMAND      W    [0] close the buffer now if it holds a trigger, [1] discard both buffers
+0x0122 ACQ_STATUS       R    [0] running, [1] halted, [2] active buffer, [3] merging,
+                             [4] clearing, [5] slot 0 busy, [6] slot 1 busy
+0x0123 ACCEPTED_TOTAL   R    triggers accepted since run was set, saturating
+0x0124 DECLINED_TOTAL   R    triggers declined in the core since run was set, saturating
+0x0125 FRAME_SEQUENCE   R    sequence number of the next frame
+0x0126 BUFFER_TRIGGERS  R    triggers accepted into the active buffer
+====== ================ ==== ========================================================
+
+Collisions
+----------
+
+=============================================== ===========================================================
+Meeting                                         Outcome
+=============================================== ===========================================================
+Two windows of one channel on one bank          Never. A window's skew makes D mod 4 != 0 against every
+                                                window still writing.
+Two windows of one channel on one word          Never in flight together. Skew makes D > RMW_LATENCY, so the
+                                                later window reads the earlier window's written record.
+Trigger while both slots are reserved           Declined and counted in DECLINED_TOTAL and the header.
+Trigger after TRIGGER_COUNT is reached          Declined and counted until the buffer swaps.
+Event FIFO full in the capture domain           Refused and counted in TRIG_DECLINED.
+Host read of a slot that the writer reaches     The slot that the reader holds is skipped, so it keeps its
+                                                frame for one more lap. A read of a slot that the writer
+                                                has already invalidated gets a frame packet of 0 bytes.
+Host register access while the target is in     Error response, code 3. No write takes effect.
+reset, or while the settings are replayed
+Outstanding request when core_rst is asserted   Answered with error response code 3.
+Calibration table write while triggers arrive   Applied between capture cycles, one register (4 codes) at a
+                                                time. An event uses either the old or the new entry.
+SPI start while busy                            Ignored; SPI_CONTROL[0] still reads busy.
+Lock loss during a merge or ring write          Merge aborted, frame discarded (frm_abort), slot left invalid.
+=============================================== ===========================================================

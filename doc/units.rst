@@ -1,0 +1,193 @@
+Units
+=====
+
+Every unit is one module in one file. Common types and sizes are in
+``rtl/pkg/ets_pkg.sv``, and the variant is selected by compiling exactly one of
+``rtl/variant/variant_a.sv`` and ``rtl/variant/variant_b.sv``, which both
+define the package ``ets_variant_pkg``. The shell never imports
+``ets_variant_pkg``. Clock domain crossings use only the modules in
+``rtl/cdc``: ``ets_sync``, ``ets_reset_sync``, ``ets_pulse_sync`` and
+``ets_async_fifo``.
+
+Shell
+-----
+
+============================ ============== ===================================================
+Module                       File           Content
+============================ ============== ===================================================
+ets_shell                    shell.sv       assembly of the units below, ports of the board and
+                                            of the shell/core boundary
+ets_clocking                 clocking.sv    PLLs A, B, C, D and the forwarded encode clock
+ets_trigger                  trigger.sv     two ets_tdc, qualification, holdoff, counters,
+                                            capture time counter, event FIFO
+ets_tdc                      tdc.sv         16 capture cells, retiming, thermometer decode,
+                                            histogram and calibration table of one input
+ets_adc_rx                   adc_rx.sv      IDDRX1F and DELAYF per lane, training, word alignment,
+                                            retimer, stamps, sample FIFO to core_clk
+ets_health                   health.sv      monitors, reset controller, settings store and replay
+ets_regbus                   regbus.sv      register bus decoder and arbiter on core_clk
+ets_usb                      usb.sv         FIFO bridge, packets, health registers on usb_clk
+ets_sdram                    sdram.sv       SDR SDRAM controller on sdram_clk
+ets_ring                     ring.sv        frame ring writer and reader, commit pointer
+ets_spi                      spi.sv         SPI master on core_clk with a clock enable
+============================ ============== ===================================================
+
+Register port
+~~~~~~~~~~~~~
+
+Every unit with registers has the same port on core_clk. The decoder raises
+rb_req for one cycle on the unit that owns the address, and the unit answers
+with rb_ack for one cycle within 64 cycles. A unit whose own domain is in
+reset answers with rb_error. A unit keeps registers of another domain behind
+its port and crosses them itself.
+
+========== ====== ===== ==================================================
+Signal     Dir    Width Function
+========== ====== ===== ==================================================
+rb_req     in     1     request
+rb_write   in     1
+rb_addr    in     16    full word address
+rb_wdata   in     32
+rb_ack     out    1
+rb_error   out    1     with rb_ack
+rb_rdata   out    32    with rb_ack
+========== ====== ===== ==================================================
+
+ets_clocking
+~~~~~~~~~~~~
+
+========== ====== ===== ==================================================
+Signal     Dir    Width Function
+========== ====== ===== ==================================================
+ref_clk    in     1     25 MHz pad
+pll_rst    in     4     reset of PLL A, B, C, D from ets_health
+cap_clk    out    8     160 MHz, cap_clk[n] at 22.5 n degrees
+core_clk   out    1     80 MHz
+sdram_clk  out    1     133.33 MHz
+sdram_read_clk out 1    133.33 MHz, shifted for read capture
+pll_lock   out    4     lock of PLL A, B, C, D
+adc_encode out    1     encode clock pad, ODDRX1F on cap_clk[0]
+========== ====== ===== ==================================================
+
+ets_trigger
+~~~~~~~~~~~
+
+Runs on cap_clk[0] with cap_rst, and on core_clk with core_rst for its
+register port and the read side of the event FIFO. It owns the capture time
+counter ``cap_time`` (40 bits, +1 per capture cycle) and exports it to
+ets_adc_rx. Its event outputs are the evt_* signals of the boundary.
+
+ets_adc_rx
+~~~~~~~~~~
+
+Pads adc_data, adc_frame, adc_bit_clk in; bit_clk (global from adc_bit_clk[0]),
+bit_rst, cap_clk, cap_rst, cap_time, core_clk, core_rst in; smp_* out on
+core_clk; frame_lock and trained out (cap_clk[0]); register port.
+
+ets_health
+~~~~~~~~~~
+
+Runs on ref_clk. Inputs pll_lock, bit_clk, usb_clk, frame_lock and the
+settings copy from ets_usb (cfg_valid, cfg_addr, cfg_data on usb_clk). Outputs
+pll_rst, the domain resets (cap_rst, bit_rst, core_rst, sdram_rst, usb_rst,
+each asserted asynchronously and released in its own domain), acq_halt,
+acq_rearm (core_clk), health_status and health_sticky (synchronized to
+usb_clk for ets_usb), and the replay master (rp_req, rp_addr, rp_wdata on
+core_clk, rp_ack from ets_regbus).
+
+ets_usb, ets_regbus
+~~~~~~~~~~~~~~~~~~~
+
+ets_usb parses host packets on usb_clk, answers the health registers itself
+and hands every other request to ets_regbus through a crossing (hr_req,
+hr_write, hr_addr, hr_wdata to core_clk; hr_ack, hr_error, hr_rdata back).
+It copies every accepted write to a stored address to ets_health. It sends
+frame packets from ets_ring (fr_valid, fr_ready, fr_data[7:0], fr_last,
+fr_slot, fr_bytes on usb_clk).
+
+ets_regbus decodes by address: 0x0010-0x0012, 0x0018-0x001F, 0x0040-0x0043 and 0x0050-0x006F
+to ets_trigger, 0x0013-0x0014 and 0x0070-0x009F to ets_adc_rx,
+0x00A0-0x00AF to ets_spi, 0x0015 and 0x00B0-0x00BF to ets_ring,
+0x0100-0x01FF to the core port (creg_*). Replay requests have priority, and
+host requests are refused with code 3 while the health unit replays.
+
+ets_ring, ets_sdram
+~~~~~~~~~~~~~~~~~~~
+
+ets_ring takes the frame stream (frm_*) on core_clk, writes it to slot
+newest + 1 (skipping the slot the reader holds) through an asynchronous FIFO
+into sdram_clk, invalidates the slot first and writes the header and then
+the commit pointer last. It reads slots for the host on request or when
+STREAM_CONTROL[0] is set, and hands bytes to ets_usb. ets_sdram offers ets_ring
+a burst port on sdram_clk and performs initialization and refresh.
+
+Core
+----
+
+============================ ================== ===============================================
+Module                       File               Content
+============================ ================== ===============================================
+ets_core                     core.sv            assembly, boundary ports
+ets_core_regs                core_regs.sv       core registers
+ets_acquire                  acquire.sv         sequencer, window slots, accumulator (assembly)
+ets_sequencer                sequencer.sv       gain and offset, delay line, trigger decisions,
+                                                buffer swap
+ets_accumulator              accumulator.sv     slots with skew and lane rotation, RMW pipelines,
+                                                ping-pong RAM banks, merger port
+ets_merger                   merger.sv          one per channel: read and clear, columns,
+                                                reorder, divider
+ets_frame_builder            frame_builder.sv   payload interleave, header, checksum
+============================ ================== ===============================================
+
+ets_acquire
+~~~~~~~~~~~
+
+=================== ====== ================== =====================================================
+Signal              Dir    Width              Function
+=================== ====== ================== =====================================================
+clk, rst            in     1
+smp_*, evt_*        in                        from the boundary
+run                 in     1
+trigger_count       in     16
+frame_interval      in     32
+pretrigger          in     11
+gain, offset        in     4 x 16             per ADC
+force_close         in     1                  pulse
+discard             in     1                  pulse: clear both buffers and counts
+halt                in     1                  acq_halt
+rearm               in     1                  acq_rearm
+merge_request       out    1                  level: a buffer is closed, drained and must be merged
+merge_buffer        out    1                  which buffer
+merge_discard       out    1                  clear only, send no frame
+merge_info          out    struct             accepted, declined, first coarse time, forced, recovered
+merge_done          in     1                  pulse: every merger has read and cleared the buffer
+mrg_rd_en           in     CHANNELS           read row mrg_row of all four banks of merge_buffer
+mrg_row             in     CHANNELS x 9
+mrg_rd_data         out    CHANNELS x 4 x LANES x 72, valid two cycles after mrg_rd_en
+mrg_clr_en          in     CHANNELS           write the cleared record to row mrg_clr_row of all banks
+mrg_clr_row         in     CHANNELS x 9
+status              out                       accepted_total, declined_total, buffer_triggers,
+                                              slot_busy, active_buffer, clearing, running
+=================== ====== ================== =====================================================
+
+Bank b, row r of a channel holds word k = 4 (r mod R) + b of phase p = r / R,
+with R = WINDOW_CYCLES / 4 (32 in A, 64 in B). Lane m of the word, at bits
+[72 m +: 72], is the record of bin PHASES (LANES k + m) + p. A merger reading
+rows p R + g for p = 0 to PHASES - 1 gets every bin of samples 16 g to
+16 g + 15 (A: 8 g to 8 g + 7).
+
+Bin record, bits of the 72-bit slot: [27:0] sum, [43:28] count, [55:44] the
+inverted minimum, [67:56] maximum, [71:68] zero. All zero is the cleared
+record.
+
+RMW_LATENCY (P) is 4: a slot that reads a word with its address registered
+into the RAM on edge c writes the updated record on edge c + 4, and a read on
+edge c + 5 or later returns it.
+
+ets_merger
+~~~~~~~~~~
+
+Start with buffer, discard and COLUMNS; read and clear every row; produce the
+column stream col_valid, col_ready, col_empty, col_min, col_max, col_mean in
+column order; done when every row is cleared and every column has left. A halt
+aborts it and it still clears every row before done.

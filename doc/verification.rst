@@ -1,0 +1,71 @@
+Verification
+============
+
+The top-level testbench drives the board ports of ets_top with models of the
+ADC, the trigger sources, the SDRAM, the USB bridge and its host, and checks
+every frame that reaches the host against the reference model in ``model/``.
+A test case is a text file in ``tests/cases/``. The model expands it into a
+stimulus file for the testbench and an expected file of frames and register
+values; the testbench reads both and fails on the first difference.
+
+Stimulus file
+-------------
+
+One command a line, fields separated by blanks, ``#`` to the end of a line is
+a comment. Commands run in order; a command that waits blocks the ones after
+it.
+
+================================ ===========================================================
+Command                          Action
+================================ ===========================================================
+variant A|B                      first line; the testbench fails if its build differs
+adc A STEP BASE NOISE            waveform of ADC A (0 to 3), see below
+adc_delay PS                     ADC bit clock delay after its pipeline latency, 0 to 12,500 ps
+wait_ready                       wait until HEALTH_STATUS shows every lock, frame lock and
+                                 SDRAM ready, and no recovery in progress
+reg ADDR DATA                    register write through the host model, waits for the ack
+check_reg ADDR DATA MASK         register read, fails unless (read & MASK) == DATA
+epoch                            sets the time origin at the next encode edge
+trig T SRC WIDTH                 pulse on trig_in[SRC], rising T ps after the epoch,
+                                 WIDTH ps wide (T in increasing order within a source)
+toggle SRC PERIOD START STOP     square wave of PERIOD ps on trig_in[SRC] from START to STOP
+wait_us N                        wait N microseconds
+wait_frames N                    wait until N frames in total have reached the host
+lock_loss PLL START LENGTH       drop the lock of PLL (A, B, C or D) in the PLL model for
+                                 LENGTH ns starting START ns after the epoch
+reset DOMAIN START LENGTH        hold the reset of DOMAIN (cap, bit, core, sdram, usb)
+                                 asserted, through the testbench's force, LENGTH ns
+host_stall START LENGTH          host takes no device data for LENGTH ns
+usb_drift PPM                    usb_clk frequency offset
+end                              wait for outstanding frames, then compare and finish
+================================ ===========================================================
+
+Times START are in ns after the epoch. The waveform of ADC A at encode edge e
+is, with u = e - e0 + 2^24 taken modulo 2^32 and e0 the encode edge of the
+epoch,
+
+    noise  = ((((u + A) * 2654435761) mod 2^32) >> 16) & NOISE
+    sample = (BASE + STEP * u + noise) mod 4096
+
+In variant B the odd ADC of a pair
+takes its sample on the falling encode edge, and that sample belongs to encode
+edge e.
+
+A trigger edge at time T after the epoch has coarse time n0 + floor(T / 6250)
+and raw code floor(16 (T mod 6250) / 6250), where n0 is the capture cycle of
+the epoch. Cases keep every edge at least 5 ps away from a sampling instant.
+
+Expected file
+-------------
+
+=================================== ====================================================
+Line                                Meaning
+=================================== ====================================================
+frame N W0 W1 ... Wn                frame N as it reaches the host, header first, in hex
+reg ADDR DATA MASK                  register value at the end of the run
+=================================== ====================================================
+
+Header words 8 to 10 carry absolute coarse times. The testbench checks them as
+a constant offset n0 from the expected value over all frames, and checks word
+15 as the checksum of the received words. Every other word is compared
+exactly.

@@ -57,6 +57,21 @@ bridge follows the FT232H synchronous 245 FIFO protocol: data is read with
 usb_oe_n and usb_rd_n low while usb_rxf_n is low, and written with usb_wr_n low
 while usb_txe_n is low, all on the rising edge of usb_clk.
 
+ADC timing
+~~~~~~~~~~
+
+Lane n of ADC a carries bits 2n + 1 and 2n of each sample, bit 2n + 1 in the
+first half of the bit clock period and bit 2n in the second. The frame clock
+is high during the first half and low during the second. The bit clock is
+centre-aligned: its rising edge lies in the middle of the first half. The
+sample of encode edge e occupies the bit clock period that begins at
+t_e + ADC_LATENCY T + d, with ADC_LATENCY = 16 cycles (an assumed figure) and
+a board and ADC delay d. BITCLK_REFERENCE holds the factory value of
+16 (ADC_LATENCY T + d) / T + 4, the delay from an encode edge to the bit clock
+rising edge of its sample, in 1/16 capture cycle. The receiver measures that
+delay modulo one cycle and unwraps it to within half a cycle of the reference.
+Without a valid reference it takes d in [0, T).
+
 Shell and core boundary
 -----------------------
 

@@ -32,6 +32,34 @@ ets_ring                     ring.sv        frame ring writer and reader, commit
 ets_spi                      spi.sv         SPI master on core_clk with a clock enable
 ============================ ============== ===================================================
 
+Instance and net names
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench reaches into the design by these names, so they are fixed:
+``ets_top.shell`` (ets_shell) and ``ets_top.core`` (ets_core);
+``shell.clocking`` (ets_clocking) with PLL instances ``pll_a``, ``pll_b``,
+``pll_c`` and ``pll_d``; ``shell.trigger``, ``shell.adc_rx``,
+``shell.health``, ``shell.regbus``, ``shell.usb``, ``shell.sdram``,
+``shell.ring`` and ``shell.spi``; and the domain reset nets of ets_shell
+``cap_rst``, ``bit_rst``, ``core_rst``, ``sdram_rst`` and ``usb_rst`` (active
+high). The capture cells of input n are ``shell.trigger.tdc[n].cell[j]``
+for sampling instant j = 0 to 15 (instant j at 22.5 j degrees of cap_clk[0]).
+
+Parameters
+~~~~~~~~~~
+
+ets_top and ets_shell pass these through with hardware defaults; only the
+testbench sets other values.
+
+===================== ========= ===============================================
+Parameter             Default   Meaning
+===================== ========= ===============================================
+LOCK_SETTLE_CYCLES    2500      ref_clk cycles that every lock must hold before
+                                release (100 us)
+SDRAM_INIT_CYCLES     26700     sdram_clk cycles of SDRAM power-up wait (200 us)
+TRAIN_DWELL_CYCLES    256       bit_clk cycles per delay tap during training
+===================== ========= ===============================================
+
 Register port
 ~~~~~~~~~~~~~
 

@@ -20,7 +20,7 @@ Command                          Action
 ================================ ===========================================================
 variant A|B                      first line; the testbench fails if its build differs
 adc A STEP BASE NOISE            waveform of ADC A (0 to 3), see below
-adc_delay PS                     ADC bit clock delay after its pipeline latency, 0 to 12,500 ps
+adc_delay PS                     board and ADC delay d of the ADC timing, 0 to 12,500 ps
 wait_ready                       wait until HEALTH_STATUS shows every lock, frame lock and
                                  SDRAM ready, and no recovery in progress
 reg ADDR DATA                    register write through the host model, waits for the ack

@@ -37,6 +37,19 @@ package ets_pkg;
   // register map
   localparam logic [15:0] CORE_BASE = 16'h0100;
 
+  // closed buffer, handed from the sequencer to the mergers and frame builder
+  typedef struct packed {
+    logic [15:0]           accepted;
+    logic [15:0]           declined;
+    logic                  declined_saturated;
+    logic                  forced;
+    logic                  recovered;
+    logic [STAMP_BITS-1:0] first_coarse;
+  } merge_info_t;
+
+  // assumed ADC pipeline latency in encode cycles
+  localparam int ADC_LATENCY = 16;
+
   function automatic logic [RECORD_BITS-1:0] record_update(input logic [RECORD_BITS-1:0] record,
                                                            input logic [SAMPLE_BITS-1:0] sample);
     logic [SUM_BITS-1:0]    sum;

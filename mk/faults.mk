@@ -1,0 +1,2 @@
+faults:
+	$(PYTHON) faults/plant.py run

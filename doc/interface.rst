@@ -321,6 +321,27 @@ Addr   Name             Acc  Content
 0x0126 BUFFER_TRIGGERS  R    triggers accepted into the active buffer
 ====== ================ ==== ========================================================
 
+Reset values and commands
+-------------------------
+
+Settings reset to zero except TRIG_HOLDOFF (4), COLUMNS (10) and GAIN
+(0x4000). TRIGGER_COUNT 0 acts as 1. The trigger counters and
+ACCEPTED_TOTAL and DECLINED_TOTAL clear when ACQ_CONTROL[0] changes from 0 to
+1; a replayed write of a value already held changes nothing. A buffer closed
+by ACQ_COMMAND[0] swaps under the same conditions as one closed by its trigger
+count, including FRAME_INTERVAL.
+
+A gap in the sample stream while running (smp_valid low, or a stamp that is
+not the previous stamp plus 2) is handled by the core as a halt followed by a
+re-arm: open windows and the active buffer are discarded, both buffers are
+cleared, and the next frame is flagged recovered. This is what a reset of the
+capture or bit domain alone looks like from the core.
+
+When STREAM_CONTROL[0] is set, the reader sends the newest committed frame
+whenever it is free. A frame that is committed and then superseded before the
+reader is free is not streamed, and is counted in RING_STATUS[31:16]. It can
+still be read from the ring with RING_READ.
+
 Collisions
 ----------
 

@@ -12,8 +12,9 @@ Stimulus file
 -------------
 
 One command a line, fields separated by blanks, ``#`` to the end of a line is
-a comment. Commands run in order; a command that waits blocks the ones after
-it.
+a comment. Commands run in order, and a command that waits blocks the ones
+after it. ADDR, DATA, MASK and NOISE are hexadecimal, every other field is
+decimal.
 
 ================================ ===========================================================
 Command                          Action
@@ -25,10 +26,12 @@ wait_ready                       wait until HEALTH_STATUS shows every lock, fram
                                  SDRAM ready, and no recovery in progress
 reg ADDR DATA                    register write through the host model, waits for the ack
 check_reg ADDR DATA MASK         register read, fails unless (read & MASK) == DATA
-epoch                            sets the time origin at the next encode edge
+epoch                            sets the time origin at the next encode edge whose capture
+                                 time is even
 trig T SRC WIDTH                 pulse on trig_in[SRC], rising T ps after the epoch,
                                  WIDTH ps wide (T in increasing order within a source)
-toggle SRC PERIOD START STOP     square wave of PERIOD ps on trig_in[SRC] from START to STOP
+toggle SRC PERIOD START STOP     square wave of PERIOD ps on trig_in[SRC], complete periods
+                                 from START ns, the last ending by STOP ns
 wait_us N                        wait N microseconds
 wait_frames N                    wait until N frames in total have reached the host
 lock_loss PLL START LENGTH       drop the lock of PLL (A, B, C or D) in the PLL model for
@@ -61,11 +64,13 @@ Expected file
 =================================== ====================================================
 Line                                Meaning
 =================================== ====================================================
-frame N W0 W1 ... Wn                frame N as it reaches the host, header first, in hex
+frame N W0 W1 ... Wn                frame N as it reaches the host, header first, in hex,
+                                    N from 0 in arrival order
 reg ADDR DATA MASK                  register value at the end of the run
 =================================== ====================================================
 
 Header words 8 to 10 carry absolute coarse times. The testbench checks them as
-a constant offset n0 from the expected value over all frames, and checks word
+a constant offset n0 from the expected value over all frames up to a reset of
+the capture domain, after which the offset is taken again, and checks word
 15 as the checksum of the received words. Every other word is compared
 exactly.

@@ -1,0 +1,352 @@
+Reference model
+===============
+
+The package ``model`` is a bit-exact Python model of binning and merging for
+both variants, a case expander that turns a test case into the stimulus and
+expected files of the testbench, an exhaustive check of the accumulator bank
+schedule and a timing model of the trigger capture cells. It needs only the
+standard library and numpy, and it is imported with the repository root on
+``PYTHONPATH``. ``make pytest`` runs every ``tests/test_*.py``.
+
+============================ =====================================================
+Module                       Content
+============================ =====================================================
+``model.variant``            sizes of variant A and B, common constants
+``model.binning``            gain and offset, trigger time to bin, bin records,
+                             a buffer of bins
+``model.frame``              columns, mean, header, checksum, word order
+``model.sequencer``          window start beat, slot reservation, decline rules
+``model.waveform``           ADC waveform of the stimulus language
+``model.stimulus``           case parser and generator lines
+``model.registers``          register classes and reset values
+``model.expand``             case expander (``python -m model.expand``)
+``model.schedule``           bank schedule check (``python -m model.schedule``)
+``model.capture``            capture timing model (``python -m model.capture``)
+============================ =====================================================
+
+Binning and merging
+-------------------
+
+The model follows the binning, bin record, column and frame definitions of
+the interface manual exactly. A buffer keeps sum, count, minimum and maximum
+per bin and channel, and ``Buffer.record`` packs them into the 72-bit slot,
+with the all-zero cleared record for a bin that was never written. A buffer
+refuses a 65,536th window and raises an error if a 28-bit sum or a 16-bit
+count would wrap. A column takes its minimum and maximum only over bins whose
+count is not zero, and the mean is computed in integers as
+floor((16 sum + floor(count / 2)) / count). ``Frame.core_order`` gives the
+words as the core sends them (payload, then header), and ``Frame.ring_order``
+gives them as the ring stores and the host receives them (header first).
+
+Trigger decisions
+-----------------
+
+Beats are numbered by smp_stamp / 2 on the delayed stream. For an event with
+window start s0 (in channel samples), the window start beat is
+w0 = floor(s0 / LANES) and the lane offset is o = s0 mod LANES. A slot that is
+reserved for a window is busy until beat
+
+    w0 + 1 + SKEW_MAX + WINDOW_CYCLES - 1 + RMW_LATENCY
+
+which is 140 beats after w0 in variant A and 268 in variant B. The core
+decides every event in arrival order:
+
+1. While run is 0 or the core is halted, the event is declined.
+2. After the active buffer has accepted TRIGGER_COUNT triggers (0 acts as 1),
+   every event is declined until the buffer swaps.
+3. The event takes slot 0 if busy_until[0] < w0, else slot 1 if
+   busy_until[1] < w0. Otherwise it is declined.
+
+A declined event is counted in DECLINED_TOTAL and in the declined field of the
+frame whose buffer is active at the time. Declined events reserve no slot. The
+beat number depends on the parity of the capture cycle of the epoch, which a
+case does not fix. The expander therefore decides every event for both
+parities and reports an error when the two outcomes differ.
+
+Frame timing bounds
+-------------------
+
+The model cannot predict exactly when a buffer swaps, because the swap waits
+for FRAME_INTERVAL after the previous swap and for the merger to clear the
+other buffer. It keeps a lower and an upper bound on the swap time of every
+closed buffer instead, and a case must not place a selected trigger edge
+between them. Edges before the lower bound are declined into the closing
+buffer, and edges after the upper bound go to the next one. A forced close
+(ACQ_COMMAND[0]) is not assumed to wait for FRAME_INTERVAL.
+
+Times are taken from the epoch. With T_c the closing trigger edge, S_prev the
+bounds of the previous swap, M the merge time and FI the frame interval:
+
+    swap_lo = max(T_c, S_prev_lo + FI)
+
+    swap_hi = max(T_c + 1 us, S_prev_hi + FI, S_prev_hi + M) + 2 us
+
+    M = 15 us + 10 us + 0.5 us x C
+
+    arrival_hi = swap_hi + M + 10 us + 30 ns x bytes + host stalls
+
+    arrival_lo = swap_lo + 16 ns x bytes
+
+where C is the column count and bytes is the frame packet length
+(2 (16 + 3 C CHANNELS) + 8). After a forced close the FI term of swap_lo is
+dropped. The 15 us term of M covers the delay line (6.4 us), the longest
+window (3.2 us) and the event path. The figures are deliberately loose. The
+merge allows 0.5 us per
+column, where a 16-step divider at 80 MHz needs 0.2 us, and the link allows
+33 MB/s against the assumed 40 MB/s. At C = 128 a frame arrives at most
+192 us (A) or 146 us (B) after its upper swap bound.
+
+Before the first swap the previous swap is taken as unknown and no later than
+the write that sets run. After a recovery, a core reset or an ACQ_COMMAND
+discard, both buffers are cleared and the frame interval restarts, so the
+previous swap is taken as no later than the release (or the write) plus 2 M
+at 1,024 columns.
+
+When a frame is sent to the host (STREAM_CONTROL[0] set when its buffer
+closes), the next frame must not be able to swap before the upper arrival
+bound of the previous one, because streaming would otherwise skip it.
+
+Case expander
+-------------
+
+``python -m model.expand CASE --out DIR`` writes ``DIR/stimulus.txt`` and
+``DIR/expected.txt``. It exits with status 1 and a message naming the line
+on any error, and writes nothing in that case. The stimulus file holds every
+line of the case unchanged, comments included, except that each generator
+line is replaced by the lines it generates.
+
+Fields
+~~~~~~
+
+ADDR, DATA, MASK and the NOISE mask of ``adc`` are hexadecimal, with or
+without a ``0x`` prefix. Every other field is a decimal integer. Trigger
+times and widths and toggle periods are in ps, toggle START and STOP and every
+other time in ns, and ``wait_us`` in microseconds. An unknown command, a wrong number of fields or a
+field that does not parse is an error. The case must begin with ``variant``
+and end with ``end``, and ``adc`` lines must come before ``epoch``.
+
+Generator
+~~~~~~~~~
+
+=========================================================== ==========================================
+Line                                                        Expansion
+=========================================================== ==========================================
+trig_random SEED SRC FIRST COUNT PERIOD JITTER WIDTH        COUNT lines ``trig T SRC WIDTH``
+=========================================================== ==========================================
+
+Trigger k is placed at FIRST + k PERIOD + r_k ps, where r_k is the k-th output
+of a SplitMix64 generator seeded with SEED, taken modulo JITTER + 1. A time
+whose rising or falling edge lies within 5 ps of a sampling instant is moved
+later in steps of 11 ps until both edges are clear. PERIOD must exceed
+JITTER + WIDTH + 1,000 ps. A JITTER of at least 6,250 ps gives every fine
+phase.
+
+Trigger converter
+~~~~~~~~~~~~~~~~~
+
+The converter is modelled ideally. A pulse ``trig T SRC WIDTH`` rises at T and
+falls at T + WIDTH. A toggle rises at START + k PERIOD and falls PERIOD / 2
+later, for every k whose falling edge is no later than STOP. Only edges of the
+selected polarity on the selected input (TRIG_CONTROL) are counted in
+TRIG_EDGES. Such an edge at time T has coarse time floor(T / 6,250), raw code
+floor(16 (T mod 6,250) / 6,250) and fine time from the calibration table of
+its input. It is suppressed, and counted in TRIG_SUPPRESSED, while the
+converter is not armed or when its coarse time is less than H capture cycles
+after the last qualified edge, with H = max(4, TRIG_HOLDOFF). TRIG_DECLINED
+stays 0, because qualified events arrive at most every fourth capture cycle.
+
+A selected edge must lie at least 5 ps from every sampling instant, two
+selected edges must not share a capture cycle, and pulses must be at least
+1,000 ps wide and must not overlap on one input.
+
+Time of commands
+~~~~~~~~~~~~~~~~
+
+The testbench runs commands in order, and the expander keeps a lower and an
+upper bound on the time at which each line is read. Timed commands (``trig``,
+``toggle``, ``lock_loss``, ``reset``, ``host_stall``) must start no earlier than
+the upper bound, so they may be scheduled ahead or waited for, with the same
+result. A register access adds up to 20 us plus any host stall, ``wait_us``
+adds its time to both bounds, ``wait_frames N`` moves them to the arrival
+bounds of frame N, and ``wait_ready`` moves the upper bound past every
+recovery that may have started. Lines before ``epoch`` are taken to run
+before time 0.
+
+A register write that changes acquisition must not come within 20 us of a
+selected edge, nor while a frame is between its close and its upper arrival
+bound, nor during a recovery or a reset. Writes to HEALTH_STICKY,
+HIST_CONTROL, BITCLK_REFERENCE, SPI_CONTROL and SPI_TX are free of these
+rules. Writes to ADC_RX_COMMAND and RING_READ, a non-zero ADC_CONTROL, and
+TRIGGER_COUNT at or below the triggers already in the buffer are not modelled
+and are errors. Registers without a documented reset value (TRIG_CONTROL,
+TRIG_HOLDOFF, CAL_ID, STREAM_CONTROL, ACQ_CONTROL, TRIGGER_COUNT,
+FRAME_INTERVAL, PRETRIGGER) must be written before they are first needed.
+A ``check_reg`` of a register whose value the model knows must agree with it.
+
+Samples
+~~~~~~~
+
+The waveform of ADC a at encode edge e after the epoch follows the stimulus
+language. The expander takes e = floor(t / 6.25 ns) after the epoch throughout
+a run, also across a lock loss, and assumes that the capture clocks return to
+the same grid after a relock. In variant B, channel sample 2e + 1 is the odd
+ADC's sample of encode edge e.
+
+Lock loss and resets
+~~~~~~~~~~~~~~~~~~~~
+
+A selected edge must not lie in the quiet time of a fault, which runs from
+20 us before its START to the end given below. The recovery bound is 1 ms
+from the end of the loss plus a margin of 0.2 ms. A frame that may be between
+its swap and its arrival when the fault starts is an error. A buffer that has
+triggers but has not swapped when a lock loss starts is discarded with its
+declined count, and its frame is never sent.
+
+================ ============================ ==================================================
+Fault            Quiet time ends              Effect in the model
+================ ============================ ==================================================
+lock_loss A, D   START + LENGTH + 1.2 ms      buffer discarded, trigger counters restart at 0,
+                                              next frame flagged recovered, HEALTH_STICKY bits
+                                              of the lost PLL and recovered set
+lock_loss B      START + LENGTH + 1.2 ms      as for A
+lock_loss C      START + LENGTH + 1.2 ms      buffer discarded, sequence number restarts at 0,
+                                              core totals restart, next frame flagged recovered
+reset core       START + LENGTH + 20 us       buffer discarded, sequence number restarts at 0,
+                                              core registers return to reset, no recovered flag
+reset cap        START + LENGTH + 1.2 ms      handled as a recovery, trigger counters restart,
+                                              the buffer must be empty
+reset bit        START + LENGTH + 1.2 ms      handled as a recovery, the buffer must be empty
+reset sdram, usb no trigger restriction       no frame may be in flight until LENGTH + 20 us
+                                              after START, no register access during the reset
+================ ============================ ==================================================
+
+Stored settings come back after every recovery, so the model keeps them. After
+a forced core reset the core registers return to their reset values, and the
+case must write ACQ_CONTROL, TRIGGER_COUNT, FRAME_INTERVAL and PRETRIGGER
+again before the next trigger. After a capture domain reset the capture time
+counter restarts, so header words 8 to 10 of later frames carry a new
+offset from the expected values, which the testbench learns again.
+
+Expected file
+~~~~~~~~~~~~~
+
+``frame N W0 ... Wn`` lists the frames that reach the host, numbered from 0
+in order of arrival, header first, as four-digit hexadecimal words. Words 8
+to 10 hold coarse times counted from the epoch. ``reg ADDR DATA MASK`` lines
+follow with four-digit addresses and eight-digit data and masks. They cover
+ID, CORE_ID, every stored register with a known value, FRAME_SEQUENCE and
+BUFFER_TRIGGERS. TRIG_EDGES, TRIG_SUPPRESSED and TRIG_DECLINED are left out
+after a bit domain reset. ACCEPTED_TOTAL and DECLINED_TOTAL are left out
+after a lock loss of PLL A, B or D and after a capture or bit domain reset,
+because it is not settled whether the replayed ACQ_CONTROL write counts as
+setting run. HEALTH_STICKY is listed only when every fault was a lock loss.
+
+Bank schedule check
+-------------------
+
+``python -m model.schedule`` checks the schedule of the two window slots of
+one channel cycle by cycle. A window opened with start cycle c reads word k
+(bank k mod 4) at cycle c + k and writes it at c + k + RMW_LATENCY, so a read
+at c + k + 5 or later returns the update. A schedule fails when a bank takes
+two reads or two writes in one cycle, or when a word is read again before the
+previous write of it is visible. The skew of a new window is the smallest
+value in 0 to SKEW_MAX that gives D > RMW_LATENCY and D mod 4 != 0 against
+every window still writing.
+
+Every conflict involves two windows, so the check first simulates two windows
+cycle by cycle for every distance D from 0 to WINDOW_CYCLES + 5, with equal
+and with different phases. It then runs three sets of trigger sequences
+against that table: every pair of fine phases at every beat distance up to
+the busy span plus one (D = P included), every three-trigger sequence in
+which the third trigger reuses a slot (five phase patterns, since only phase
+equality matters), and a breadth-first search over every sequence of at most
+one trigger a beat, with all phases equal, until no new slot state appears.
+A test compares the table with a full simulation of random three-window
+schedules.
+
+========= ============ ============== ============== ======
+Variant   Pairs        Triples        Search states  Result
+========= ============ ============== ============== ======
+A         36,352       50,055         36,112         pass
+B         17,280       181,575        137,616        pass
+========= ============ ============== ============== ======
+
+Each weakening is a ``--weaken`` option:
+
+========================== ==================================================== ==========
+Weakening                  Rule                                                 Result
+========================== ==================================================== ==========
+none                       as above                                             pass
+distance-at-latency        D >= RMW_LATENCY                                     pass
+distance-below-latency     D >= RMW_LATENCY - 1                                 fail
+no-bank-rule               D mod 4 not checked                                  fail
+ignore-write-tail          busy span without RMW_LATENCY, skew only against     pass
+                           windows still reading
+free-after-last-sample     busy span of WINDOW_CYCLES, skew only against the    fail
+                           window in the other slot
+========================== ==================================================== ==========
+
+With RMW_LATENCY = 4, D = 4 is already excluded by D mod 4 != 0, so
+D >= RMW_LATENCY gives the same schedule. A window in its write tail cannot
+meet a new one while the busy span includes SKEW_MAX, because the new window
+then opens after the old one has finished reading. The search finds the
+failure of the last weakening only with four triggers (beats 0, 128, 129 and
+258 in variant A), where a skewed window is still reading when its slot is
+taken again.
+
+Capture timing model
+--------------------
+
+``python -m model.capture A.json B.json`` reads the routed delays of both
+images and prints one row per check. ``make capture-model`` runs it on
+``build/flow/A/capture_delays.json`` and ``build/flow/B/capture_delays.json``. It exits with status 1 on any violation and 2 on a file that is
+missing, malformed or incomplete (both inputs, 16 cells each with instants 0
+to 15 once, numeric delays and a BEL).
+
+The sampling instant of cell j is
+
+    t_j = 390.625 j + clock_ps - data_ps + g_j   (ps)
+
+where g_j is the assumed alignment offset of the PLL group of cell j. The
+PLL A group (instants 0 to 3 and 8 to 11) is at 0 ps and the PLL B group
+(instants 4 to 7 and 12 to 15) at ``--pll-b-offset``, 0 ps unless given. Bin
+q spans t_q to t_(q+1), with t_16 = t_0 + 6,250 ps. DNL is the width of each
+bin over 390.625 ps, minus one. The calibration table follows the code-density
+method. With triggers uncorrelated to the capture clock, the count of a raw
+code is proportional to its bin width, so entry q is the bin centre from the
+cumulative widths, 256 (W_(q-1) + w_q / 2) / 6,250 rounded to an integer,
+where W_(q-1) is the sum of the widths below q. Equal widths give the reset
+table 16 q + 8. INL is the error of that centre when the cells of one image
+are read with the table of the other, including the shift of t_0 between
+the images, in bins. DNL and INL are defined as in section 5.3
+(Charakteristische Fehler) of the thesis "Entwicklung eines FPGA-basierten
+128-Kanal Time-to-Digital Converter für Teilchenphysik-Experimente".
+
+================================================ ===================
+Check                                            Limit
+================================================ ===================
+DNL of each input in each image, before          +/-0.25 bin
+calibration
+INL of each image with the other image's table   +/-0.5 bin
+Data arrival spread over the 16 cells of one     97.66 ps (a quarter
+input                                            bin)
+Data and clock arrival of each cell, image A     20 ps each
+against image B
+Cells on a different BEL in the two images       0
+================================================ ===================
+
+Until routed delays exist the model runs on the cases
+``tests/cases/capture_*.json``, which are written by
+``tests/cases/model/make_capture_cases.py``. The good cases pass and each bad case fails on its own check.
+
+========================== ======================================================
+Case                       Result
+========================== ======================================================
+good_nominal               pass
+good_group_offset          pass, PLL B group 60 ps (A) and 52 ps (B) late
+bad_spread                 data spread 128.5 ps, DNL 0.33 on input 1
+bad_match                  data of one cell 26 ps apart
+bad_dnl                    PLL B group 110 to 115 ps late, DNL -0.35
+bad_offset                 PLL B group 210 ps late in image B, INL 0.57, match
+bad_missing_cell           malformed, exit status 2
+========================== ======================================================

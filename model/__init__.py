@@ -1,0 +1,1 @@
+from model.variant import VARIANTS, Variant, variant

@@ -337,6 +337,10 @@ re-arm: open windows and the active buffer are discarded, both buffers are
 cleared, and the next frame is flagged recovered. This is what a reset of the
 capture or bit domain alone looks like from the core.
 
+COLUMNS below 7 or above 10 acts as 7 or 10 and reads back as written.
+PRETRIGGER above WINDOW acts as WINDOW. A read of a write-only register
+returns 0 without an error.
+
 When STREAM_CONTROL[0] is set, the reader sends the newest committed frame
 whenever it is free. A frame that is committed and then superseded before the
 reader is free is not streamed, and is counted in RING_STATUS[31:16]. It can

@@ -215,7 +215,24 @@ edge c + 5 or later returns it.
 ets_merger
 ~~~~~~~~~~
 
-Start with buffer, discard and COLUMNS; read and clear every row; produce the
-column stream col_valid, col_ready, col_empty, col_min, col_max, col_mean in
-column order; done when every row is cleared and every column has left. A halt
-aborts it and it still clears every row before done.
+========== ====== ===== =============================================================
+Signal     Dir    Width Function
+========== ====== ===== =============================================================
+start      in     1     pulse: merge the buffer that ets_acquire presents on mrg_*
+discard    in     1     with start: clear only, send no column
+columns    in     4     COLUMNS, 7 to 10
+halt       in     1     drop the column output, still clear every row
+done       out    1     pulse: every row cleared and every column sent
+mrg_*      out/in       merger port of ets_acquire for this channel
+col_valid  out    1
+col_ready  in     1
+col_empty  out    1
+col_min    out    12
+col_max    out    12
+col_mean   out    16    12.4
+========== ====== ===== =============================================================
+
+The merger reads rows p R + g for p = 0 to PHASES - 1 and then the next g,
+writes back the cleared record two cycles after each read, and computes each
+mean with a 16-step restoring divider. It stops reading while its column
+output is backed up.

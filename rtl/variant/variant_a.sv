@@ -1,5 +1,5 @@
 package ets_variant_pkg;
-  localparam int VARIANT       = 4'hA;
+  localparam int VARIANT       = 'hA;
   localparam int CHANNELS      = 4;
   localparam int LANES         = 2;
   localparam int PHASES        = 16;

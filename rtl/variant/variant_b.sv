@@ -1,5 +1,5 @@
 package ets_variant_pkg;
-  localparam int VARIANT       = 4'hB;
+  localparam int VARIANT       = 'hB;
   localparam int CHANNELS      = 2;
   localparam int LANES         = 4;
   localparam int PHASES        = 8;

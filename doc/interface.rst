@@ -331,11 +331,11 @@ ACCEPTED_TOTAL and DECLINED_TOTAL clear when ACQ_CONTROL[0] changes from 0 to
 by ACQ_COMMAND[0] swaps under the same conditions as one closed by its trigger
 count, including FRAME_INTERVAL.
 
-A gap in the sample stream while running (smp_valid low, or a stamp that is
-not the previous stamp plus 2) is handled by the core as a halt followed by a
-re-arm: open windows and the active buffer are discarded, both buffers are
-cleared, and the next frame is flagged recovered. This is what a reset of the
-capture or bit domain alone looks like from the core.
+A reset of one clock domain alone is handled by the health unit as a loss.
+Acquisition halts, the stored settings (core settings included) are written
+again, both buffers are cleared, and the next frame is flagged recovered. A
+reset of the capture or bit domain also restarts the capture time base, so
+frame header coarse times take a new origin.
 
 COLUMNS below 7 or above 10 acts as 7 or 10 and reads back as written.
 PRETRIGGER above WINDOW acts as WINDOW. A read of a write-only register

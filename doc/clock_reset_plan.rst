@@ -1,0 +1,271 @@
+Clock and reset plan
+====================
+
+The design runs in seven clock domains (ref_clk, the eight capture clocks,
+bit_clk, core_clk, sdram_clk, sdram_read_clk and usb_clk). The 25 MHz
+oscillator is the only clock that is always present, so the health unit and
+the reset controller run on it. PLL A and PLL C take the oscillator. PLL D
+takes cap_clk[0] from PLL A, and PLL B takes ref_90 from PLL D, so that the
+eight capture phases keep one relation to each other after each relock. The
+ADC returns its own bit clock, and the USB bridge supplies usb_clk. Every
+crossing between domains uses one of the primitives in ``rtl/cdc`` or a
+held-data handshake built on them, and each domain reset is asserted
+asynchronously and released in its own clock.
+
+Clocks
+------
+
+An ECP5 PLL output is at zero phase with CPHASE = DIV - 1 and FPHASE = 0. One
+CPHASE step is a VCO period, one FPHASE step an eighth of it. The output that
+closes the loop stays at the phase of CLKI. Phases below are taken against
+cap_clk[0] for the capture group and against sdram_clk for PLL C.
+
+================ ============================ ========== ============ ====== ==============================
+Clock            Source                       Frequency  Phase        Global Users
+================ ============================ ========== ============ ====== ==============================
+ref_clk          pad A6, dedicated input of   25 MHz     none         yes    PLL A and C references,
+                 PLL A (ULC)                                                 ets_health
+cap_clk[0:3]     PLL A CLKOP, CLKOS, CLKOS2,  160 MHz    0, 22.5, 45, yes    capture cells and time base,
+                 CLKOS3, 25 MHz / 5 x 32,                67.5 deg            trigger and ADC capture side,
+                 VCO 640 MHz, DIV 4                                          encode clock, PLL D reference
+ref_90           PLL D CLKOS, CPHASE 4        160 MHz    90 deg       yes    PLL B reference only
+feedback_d       PLL D CLKOP                  160 MHz    0 deg        open   PLL D feedback only
+cap_clk[4:7]     PLL B CLKOP, CLKOS, CLKOS2,  160 MHz    90, 112.5,   yes    capture cells
+                 CLKOS3, VCO 640 MHz, DIV 4              135, 157.5
+                                                         deg
+bit_clk          pad adc_bit_clk[0], PCLK pin 160 MHz    set by the   yes    IDDRX1F of all 31 lanes,
+                                                         ADC                 training, word assembly
+core_clk         PLL C CLKOS2, 25 MHz / 3 x   80 MHz     0 deg        yes    core, shell boundary, register
+                 16, VCO 800 MHz, DIV 10                                     bus, SPI master
+sdram_clk        PLL C CLKOP, DIV 6, closes   133.33 MHz 0 deg        yes    SDRAM controller, ring
+                 the loop
+sdram_read_clk   PLL C CLKOS, CPHASE 6,       133.33 MHz 90 deg       yes    SDRAM read capture
+                 FPHASE 4                                (1.875 ns)
+usb_clk          pad, PCLK pin of bank 0      60 MHz     none         yes    USB bridge, health registers
+================ ============================ ========== ============ ====== ==============================
+
+PLL C closes its loop on sdram_clk because 80 MHz is not a multiple of the
+8.33 MHz comparison frequency. core_clk and sdram_clk come from one VCO, but
+every path between them goes through a crossing primitive and is treated as
+asynchronous. PLL C has no phase relation to the capture clocks, so each
+crossing between the capture, bit and core domains is asynchronous.
+
+Two clocks leave the device through output registers. adc_encode is an
+ODDRX1F on cap_clk[0] with D0 = 1 and D1 = 0, a copy of cap_clk[0]. The SDRAM
+clock pin is an ODDRX1F on sdram_clk with D0 = 0 and D1 = 1, so the part
+samples commands in the middle of their valid window.
+
+The capture clocks, ref_90, bit_clk, core_clk, sdram_clk, sdram_read_clk,
+usb_clk and ref_clk take 15 of the 16 global clocks. feedback_d drives only
+the feedback pin of PLL D, and the table marks it open because whether the
+placer puts it on a global is not settled until a full place and route has
+been run. It would take the sixteenth.
+
+PLL reset order
+~~~~~~~~~~~~~~~
+
+A PLL whose reference comes from another PLL is held in reset until that
+reference is locked. ets_health counts 15 ref_clk cycles (0.6 us) of steady
+lock before it releases the next PLL in the chain.
+
+====== ====================================== =========================================
+PLL    Held in reset while                    Released
+====== ====================================== =========================================
+A, C   ref_clk power-on reset                 one ref_clk cycle after the power-on reset
+D      PLL A is unlocked                      after PLL A has held lock for 15 cycles
+B      PLL A or PLL D is unlocked, or PLL D   after PLL A and PLL D have held lock for
+       is in reset                            15 cycles and PLL D is out of reset
+====== ====================================== =========================================
+
+Crossings
+---------
+
+The post-route hook lists every net from a flip-flop or RAM of one clock to
+a flip-flop or RAM of another, with its routed delay
+(``capture_delays.json``, key ``crossings``). Each crossing has a bound on
+that delay, set by one of four rules. T is the period of the destination
+clock.
+
+==== ======================================================== ===============================
+Rule Crossing                                                 Bound on the routed delay
+==== ======================================================== ===============================
+S    level or pulse into an ets_sync, ets_pulse_sync or       T, source register to the first
+     ets_reset_sync                                           stage
+F    ets_async_fifo                                           T for each Gray pointer bit, 
+                                                              2 T from the write edge through
+                                                              the storage to the read register
+H    data held stable while a synchronized level or toggle    2 T, because the data is held
+     announces it                                             for two destination cycles before
+                                                              it is sampled
+C    capture group paths, given below                         as stated
+==== ======================================================== ===============================
+
+For rule F the tables give the bound of the write pointer and of the data,
+in that order. The read pointer returns under the period of the write
+clock. A check that compares each listed crossing with its bound is not yet
+written.
+
+Capture group
+~~~~~~~~~~~~~
+
+================== ============== ============================== ==== ==============
+From               To             Primitive                      Rule Bound
+================== ============== ============================== ==== ==============
+cap_clk[0:7]       cap_clk[0]     register on the edge of        C    3.125 ns
+capture cells      rise and fall  cap_clk[0] that leaves at
+                                  least half a period, then two
+                                  flip-flops for metastability
+bit_clk bit_word   cap_clk[0],    retimer taps at 0, 3/16, 8/16  C    1.56 ns, see
+                   cap_clk[3]     and 11/16 cycle, tap chosen                 below
+                                  from the measured phase
+bit_clk toggle     cap_clk[0]     ets_tdc of the toggle          C    none, the
+                                                                      arrival is
+                                                                      measured
+bit_clk trained,   cap_clk[0]     ets_sync                       S    6.25 ns
+lock
+================== ============== ============================== ==== ==============
+
+Cells 0 to 8 are registered on the next rising edge of cap_clk[0] and cells
+9 to 15 on its falling edge, which leaves 9/16 to 15/16 of a period, before
+all 16 are registered on one rising edge. The tightest of these hops is half
+a period, so data delay plus setup, less the clock arrival difference, must
+stay below 3.125 ns.
+
+The retimer keeps at least 5/16 of a capture cycle less one code (1.56 ns)
+of setup and of hold from the bit_clk edge as seen through the bit clock
+toggle that the phase measurement uses. The routed delay from each bit_word
+register to its tap register must therefore differ from the routed delay
+from the toggle register to the phase cells by less than 1.56 ns less the
+setup or hold time of the tap register. These paths have no synchronizer, so
+the routed-delay check is their only timing proof.
+
+Core and shell boundary
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ============ ======================================= ==== =================
+From                To           Primitive                               Rule Bound
+=================== ============ ======================================= ==== =================
+cap_clk[0]          core_clk     sample FIFO, 136 bits by 16             F    12.5 ns, 25 ns
+cap_clk[0]          core_clk     event FIFO, 53 bits by 16               F    12.5 ns, 25 ns
+core_clk            cap_clk[0]   register requests of ets_trigger and    F    6.25 ns, 12.5 ns
+                                 ets_adc_rx, by 4
+cap_clk[0]          core_clk     register responses, 32 bits by 4        F    12.5 ns, 25 ns
+core_clk            bit_clk      register requests of ets_adc_rx, by 4   F    6.25 ns, 12.5 ns
+bit_clk             core_clk     register responses of ets_adc_rx, by 4  F    12.5 ns, 25 ns
+cap_rst, bit_rst    core_clk     ets_sync, reset value 1                 S    12.5 ns
+=================== ============ ======================================= ==== =================
+
+Health, resets and settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ============ ======================================= ==== =================
+From                To           Primitive                               Rule Bound
+=================== ============ ======================================= ==== =================
+PLL lock outputs    ref_clk      ets_sync, 4 bits                        S    40 ns
+cap_clk[0],         ref_clk      ets_sync of frame_lock, trained and     S    40 ns
+sdram_clk                        sdram_ready
+cap_clk[0]          ref_clk      ets_pulse_sync of latency_changed       S    40 ns
+core_rst, cap_rst   ref_clk      ets_reset_sync to stretch, then         S    40 ns
+                                 ets_sync
+bit_clk, usb_clk    ref_clk      ets_sync of bit 3 of a free-running     S    40 ns
+                                 divider
+usb_clk             ref_clk      settings copies, 48 bits by 4           F    40 ns, 80 ns
+ref_clk             core_clk     ets_sync of the replay request, the     S    12.5 ns
+                                 replay window and the halt level
+ref_clk             core_clk     replay address and data                 H    25 ns
+core_clk            ref_clk      ets_sync of replay done and error       S    40 ns
+ref_clk             usb_clk      snapshot toggle, and its answer back    S    16.7 ns, 40 ns
+ref_clk             usb_clk      health snapshot, 52 bits                H    33.3 ns
+ref_clk             every domain ets_reset_sync, three stages            S    T of the domain
+=================== ============ ======================================= ==== =================
+
+Host link and memory
+~~~~~~~~~~~~~~~~~~~~
+
+=================== ============== ======================================= ==== =================
+From                To             Primitive                               Rule Bound
+=================== ============== ======================================= ==== =================
+usb_clk             core_clk       request level through ets_sync          S    12.5 ns
+usb_clk             core_clk       request address and data                H    25 ns
+core_clk            usb_clk        acknowledge level through ets_sync      S    16.7 ns
+core_clk            usb_clk        answer data                             H    33.3 ns
+core_rst            usb_clk        ets_reset_sync to stretch, then         S    16.7 ns
+                                   ets_sync
+core_clk            sdram_clk      frame words, 19 bits by 16              F    7.5 ns, 15 ns
+sdram_clk           usb_clk        frame bytes and descriptors, 27 bits    F    16.7 ns, 33.3 ns
+                                   by 16
+core_clk            sdram_clk      ring command pulse, STREAM_CONTROL      S    7.5 ns
+sdram_clk           core_clk       ring answer pulse                       S    12.5 ns
+core_clk, sdram_clk sdram_clk,     held ring command and status snapshot   H    15 ns, 25 ns
+                    core_clk
+sdram_rst, core_rst core_clk,      ets_reset_sync copies                   S    T of the domain
+                    sdram_clk,
+                    usb_clk
+sdram_clk           sdram_read_clk read tag on the falling edge of         C    5.2 ns
+                                   sdram_read_clk
+sdram_read_clk      sdram_clk      read data, 16 bits by 16                F    7.5 ns, 15 ns
+=================== ============== ======================================= ==== =================
+
+The read tag is taken on the falling edge of sdram_read_clk. Both clocks
+come from PLL C with a fixed phase, so this hop is a single timed path, and
+``runs/memory/sdram_budget.rst`` derives its bound from the default read
+clock phase (5.63 ns of setup, 1.88 ns of hold). nextpnr does not time it,
+so the routed delay is read from the post-route report.
+
+spi_miso is sampled by one register on core_clk. It is not a clock crossing,
+because the slave drives it from the SCLK edges that core_clk generates.
+
+Resets
+------
+
+The power-on reset of ref_clk comes from flip-flop initial values and lasts
+15 ref_clk cycles. Every other reset is requested by ets_health, asserted at
+once and released through an ets_reset_sync of three stages in its own
+clock. The capture and bit resets share one request, and so do the core and
+SDRAM resets.
+
+=========== ========================== ================================ ==================================
+Reset       Asserted when              Released                         Clears
+=========== ========================== ================================ ==================================
+ref_rst     configuration              after 15 ref_clk cycles          health state, settings store
+                                                                        valid bits, sticky flags,
+                                                                        recovery counters, and requests
+                                                                        every other reset
+cap_rst     power-on reset, PLL A, B   100 us after every lock is good  capture time counter, capture
+            or D unlocked, bit_clk     (LOCK_SETTLE_CYCLES), three      pipelines, calibration tables to
+            absent, or frame lock lost cap_clk[0] cycles later          16 q + 8, trigger settings and
+            while running                                               counters, histograms, latency
+                                                                        measurement, BITCLK_REFERENCE,
+                                                                        pairing, the FIFOs with a
+                                                                        cap_clk[0] side
+bit_rst     as cap_rst                 as cap_rst, in bit_clk           IDDRX1F cells, training, lane
+                                                                        delays (reloaded to tap 0), word
+                                                                        alignment, bit clock toggle,
+                                                                        the FIFOs with a bit_clk side
+core_rst    power-on reset or PLL C    100 us after every lock is good, the whole core, ets_regbus, the
+            unlocked                   three core_clk cycles later      core_clk side of the shell
+                                                                        units, CAL_ID, ADC_CONTROL (both
+                                                                        pins low), the replay master,
+                                                                        the FIFOs with a core_clk side
+sdram_rst   as core_rst                as core_rst, in sdram_clk        SDRAM controller (power-up wait
+                                                                        and initialization again), ring
+                                                                        writer and reader, directory
+                                                                        swept invalid, the FIFOs with a
+                                                                        sdram_clk side
+usb_rst     power-on reset, or usb_clk three usb_clk cycles after       bridge FIFOs and bus state,
+            absent in the current or   usb_clk is present in two        packet parser, health registers,
+            previous presence window   windows in a row                 the FIFOs with a usb_clk side
+read_rst    sdram_rst                  three sdram_read_clk cycles      read tag and capture
+=========== ========================== ================================ ==================================
+
+A reset of either side of an ets_async_fifo resets both sides, through a
+reset synchronizer in each clock, so no stale entry survives. The write side
+reports full while it is in reset, and the read side reports empty. The link
+framing counters of ets_usb have no reset, so a packet cut by a usb_clk reset
+is still finished on the wire (zero-filled towards the host, discarded from
+the host).
+
+The presence window of bit_clk and usb_clk is 128 ref_clk cycles (5.12 us).
+A clock is present when bit 3 of its free-running divider toggles between
+7/8 and 9/8 of the expected count in a window (160 for bit_clk, 60 for
+usb_clk).

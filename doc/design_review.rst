@@ -1,0 +1,160 @@
+Design review
+=============
+
+The architecture was checked against the specification before design work,
+by working concrete cases through it and recomputing its budgets. Rows 1 to
+9 are the faults found then. Rows A to D come from a second reading of the
+architecture, and rows E to G were found while the interfaces were fixed.
+Every row is fixed in the design. A test named here is a case in
+``tests/cases/``, a pytest test in ``tests/``, a Murphi model in ``formal/``
+or a check in ``flow/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - PLL B referenced to cap_clk[0] repeats 0 deg on its fed-back output,
+       so 157.5 and 337.5 deg are never sampled and two bins are 781 ps wide
+       (DNL +1.0).
+     - serious
+     - PLL D makes a 90 deg reference from cap_clk[0], and PLL B's outputs
+       are 90 to 157.5 deg. The group offset is trimmed by site and route
+       choice.
+     - A check that lists the 16 sampling phases from the instantiated PLL
+       settings is not yet written. ``test_model_capture.py`` (bad_dnl
+       cases) shows that a misplaced PLL B group fails the DNL limit.
+   * - 2
+     - With selection and holdoff behind the event FIFO, the unselected
+       input toggling at 100 MHz fills it (100 M/s in, 80 M/s out) and
+       qualified triggers are lost uncounted.
+     - serious
+     - Selection, arming and a holdoff of at least 4 capture cycles act in
+       cap_clk[0] before the FIFO, so at most 40 M/s enter. Suppressed edges
+       and refusals are counted.
+     - ``toggle_a.case``, ``toggle_b.case``,
+       ``test_model_expand.py::test_toggle_counts_add_up``,
+       ``test_holdoff_boundary_and_selection``
+   * - 3
+     - A slot freed after its last sample still writes for up to P + 3
+       cycles. A third window opened in that tail with skew 0 shares its
+       banks and updates are lost.
+     - serious
+     - A slot is busy until its last write, and a new window's skew is
+       chosen against every window still writing.
+     - ``slot_reuse_a.case``, ``slot_reuse_b.case``,
+       ``test_model_schedule.py::test_weakened_rule_is_caught``,
+       ``formal/pipeline.m`` (planted fault reuse)
+   * - 4
+     - With D = P the second window reads a word on the edge of the first
+       window's write and gets the old record.
+     - moderate
+     - P is counted from read to visible write (4), and the skew of 0 to
+       P + 4 gives D > P.
+     - ``test_model_schedule.py::test_distance_equal_to_latency_is_covered``,
+       ``formal/pipeline.m`` (planted fault skew_p2)
+   * - 5
+     - A buffer kept accepting after its count while the frame interval ran
+       (2,000,000 triggers in 2 s at 1 M/s), so counts and sums wrap.
+     - serious
+     - After TRIGGER_COUNT (at most 65,535) each trigger is declined and
+       counted until the swap, also while the swap waits for the merger.
+     - ``count_interval_a.case``, ``count_interval_b.case``,
+       ``test_model_binning.py::test_full_scale_count_limit_does_not_wrap``
+   * - 6
+     - A one-RAM reciprocal for the mean overflows 12.4 at full scale
+       (4,095 x 8,195 / 8,192 = 4,096.44) and is off by up to 2 codes
+       elsewhere.
+     - serious
+     - The mean is the exactly rounded quotient from a 16-step divider.
+     - ``test_model_binning.py::test_mean_at_edge_counts``,
+       ``test_mean_rounding``, ``test_mean_between_minimum_and_maximum``,
+       and the ets_merger assertion in every testbench run
+   * - 7
+     - A core-only reset strands the outstanding register request and the
+       link hangs. A USB-only reset leaves a stale response in the crossing.
+     - serious
+     - Both sides of a crossing reset together. An outstanding request is
+       answered with error code 3 when core_rst is asserted. Health
+       registers are served on usb_clk.
+     - ``reset_core_a.case``, ``reset_core_b.case``, ``reset_usb_a.case``,
+       ``reset_usb_b.case``
+   * - 8
+     - Bank 8 has 13 pins, all shared with configuration, against 14
+       assigned, and the flash pins are not free.
+     - moderate
+     - SPI and control pins are spread over the non-flash pins of bank 8 and
+       spare pins of banks 0 and 1.
+     - ``flow/check_pins.py``, which rejects ``pins_flash_pin.lpf`` and the
+       other ``pins_*.lpf`` cases
+   * - 9
+     - Histogram and table took three RAM port cycles per event with the
+       host on the other port, so calibration ran at 53 M events/s at most.
+     - moderate
+     - Histogram and table are kept in logic and take one event per capture
+       cycle.
+     - ``calibration_a.case``, ``calibration_b.case``
+   * - A
+     - After a lock loss the domain resets erase the host-loaded calibration
+       tables and settings, and recovery re-arms without them.
+     - serious
+     - A settings store on ref_clk keeps each accepted write to a stored
+       register and replays it before re-arming.
+     - ``lock_loss_a_a.case`` to ``lock_loss_d_b.case`` (non-default
+       settings loaded)
+   * - B
+     - A relock near a phase boundary moves the sample latency by one cycle,
+       which shifts all bins by a sample period.
+     - serious
+     - The measured bit clock phase is unwrapped to within half a cycle of
+       BITCLK_REFERENCE, and the latency follows from the reference alone.
+     - ``relock_a.case``, ``relock_b.case``
+   * - C
+     - The health unit watched three PLL locks of four, so a loss of PLL D
+       went unseen, and PLLs behind a lost one ran on a wandering reference.
+     - serious
+     - All four locks are watched. PLL D is held in reset until PLL A is
+       locked, and PLL B until PLL A and PLL D are.
+     - ``lock_loss_d_a.case``, ``lock_loss_d_b.case``,
+       ``lock_loss_b_a.case``, ``lock_loss_b_b.case``
+   * - D
+     - The routing lock left out the reference routes of PLL D and PLL B,
+       PLL D's feedback and the capture clocks' global routes, so the group
+       offset could differ between images.
+     - serious
+     - The lock includes them, and the cross-image comparison covers them.
+     - ``flow/pnr_hooks.py`` (locked nets),
+       ``test_model_capture.py`` (bad_match, bad_offset) on clock arrival
+       including the reference chain. A wire-by-wire comparison of the
+       locked routes across images is not yet written.
+   * - E
+     - A window start that is not aligned to a beat puts samples of two
+       beats into one word.
+     - moderate
+     - Lanes are rotated by the start offset, taking samples from the
+       current and a one-beat register.
+     - ``test_model_sequencer.py::test_window_start_beat_and_lane_offset``,
+       ``test_alignment_moves_the_boundary``, ``basic_a.case``,
+       ``basic_b.case``, ``overlap_a.case``, ``overlap_b.case``
+   * - F
+     - Nothing bounded the events that wait for their window start.
+       At minimum holdoff one arrives every two core cycles, 64 within one
+       window length in A.
+     - serious
+     - Each event is decided at arrival and reserves a slot, so only
+       reserved windows wait.
+     - ``toggle_a.case``, ``toggle_b.case``, ``declined_a.case``,
+       ``declined_b.case``,
+       ``test_model_sequencer.py::test_decline_reasons_reserve_nothing``
+   * - G
+     - A reset of the capture or bit domain alone restarts the stamps under
+       open windows.
+     - serious
+     - The core treats a stream gap as a halt followed by a re-arm.
+     - ``reset_cap_a.case``, ``reset_cap_b.case``, ``reset_bit_a.case``,
+       ``reset_bit_b.case``

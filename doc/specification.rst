@@ -1,0 +1,743 @@
+Specification
+=============
+
+The acquisition engine digitizes four 12-bit ADCs at 160 MS/s, measures the
+phase of each trigger in 16 bins of the 6.25 ns sample period, and places
+each sample that follows in a 390.625 ps bin of that trigger's window. Every
+bin keeps a sum, a count, a minimum and a maximum over successive triggers.
+A full buffer is merged into 128 to 1,024 pixel columns (minimum, maximum,
+mean and an empty flag), written as a frame into a history ring in SDRAM and
+sent to the host over a synchronous USB FIFO bridge.
+
+The design is built as two images on one LFE5U-85F-8 in CABGA381. Both
+images share a shell that is synthesized once, placed once and locked,
+because each board stores a single factory timing calibration that must hold
+for either image. The variant core sits beside the shell and meets it only on
+core_clk, through the boundary given in ``doc/interface.rst``.
+
+============ ================================================= =====================================
+Part         Units                                             Same in both images
+============ ================================================= =====================================
+Shell        clocking, ADC receiver, two trigger converters,   netlist, placement, and the routes of
+             health and settings store, register bus, USB      the capture nets, the PLL references
+             bridge, SDRAM controller and frame ring, SPI      and feedback, and the capture clocks
+             master
+Core         sequencer, two window slots, bin accumulators,    no
+             column mergers, frame builder
+============ ================================================= =====================================
+
+Variants
+--------
+
+Variant A keeps the four ADCs as four channels. Variant B pairs ADC 0 with
+ADC 1 and ADC 2 with ADC 3. The odd ADC of a pair is set over SPI to sample
+on the falling encode edge, so each pair becomes one channel at 320 MS/s.
+Both variants take 640 MS/s in total and use the same shell.
+
+===================================== ============= ==============
+Figure                                Variant A     Variant B
+===================================== ============= ==============
+Channels                              4             2
+Channel sample period                 6.25 ns       3.125 ns
+Bins per channel sample (PHASES)      16            8
+Window (WINDOW samples)               256, 1.6 us   1,024, 3.2 us
+Bins (BINS)                           4,096         8,192
+Channel samples per core cycle        2             4
+Window in core cycles                 128           256
+Bin updates per channel per cycle     4             8
+Rated trigger rate                    1 M/s         0.5 M/s
+===================================== ============= ==============
+
+Clocking
+--------
+
+ets_clocking holds four PLLs, placed at fixed sites. PLL A (upper left)
+takes the 25 MHz oscillator, divides it by 5 and multiplies by 32 to a
+640 MHz VCO, and gives cap_clk[0:3] at 0, 22.5, 45 and 67.5 deg of 160 MHz.
+Its phase step of an eighth of a VCO period is 195.3 ps, half a bin, so the
+rising and falling edges of these four clocks give eight of the sixteen
+sampling instants.
+
+A PLL output that closes its loop stays at the phase of its reference, so a
+PLL fed from cap_clk[0] can add only three phases. PLL D (lower right)
+therefore takes cap_clk[0] with input divider 1, closes its loop on an output
+at 0 deg and makes ref_90 one VCO period (1.5625 ns, 90 deg) later. PLL B
+(lower left) takes ref_90, holds cap_clk[4] at 90 deg and sets cap_clk[5:7]
+at 112.5, 135 and 157.5 deg. Neither PLL is fed from the oscillator, because
+the divide-by-5 input divider of PLL A can lock in five positions, and
+independently fed PLLs could then differ by multiples of 1.25 ns after a
+relock.
+
+PLL C (upper right) takes the oscillator to an 800 MHz VCO (25 MHz / 3 x 16)
+and gives sdram_clk (133.33 MHz, closing the loop), sdram_read_clk
+(133.33 MHz, 90 deg later) and core_clk (80 MHz). Its outputs have no phase
+relation to the capture clocks. The clocks, their globals and the crossings
+between them are given in ``doc/clock_reset_plan.rst``.
+
+The encode clock is an ODDRX1F on cap_clk[0] driving an LVDS output on an A/B
+pair of bank 7.
+
+Shifted-clock sampling with two PLLs and the trim of the offset between the
+two PLL groups follow section 7.2 (Generierung der Taktsignale) of the thesis
+"Entwicklung eines FPGA-basierten 128-Kanal Time-to-Digital Converter für
+Teilchenphysik-Experimente". The matched routing of the capture register
+follows its section 7.1 (Das TDC-Register), and DNL and INL are defined as in
+its section 5.3 (Charakteristische Fehler).
+
+ADC receiver and lane alignment
+-------------------------------
+
+ets_adc_rx captures 31 lanes (24 data lanes, the four frame clocks and the
+bit clocks of ADCs 1 to 3) with a DELAYF and an IDDRX1F each, on bit_clk
+from the bit clock of ADC 0. Each lane carries two bits of a sample per bit
+clock period, so a sample of 12 bits takes six lanes at 320 Mb/s.
+
+Training
+~~~~~~~~
+
+Training sweeps all delays together from tap 0 in 64 steps of two taps and
+dwells TRAIN_DWELL_CYCLES (256) bit_clk cycles at each step. A tap is taken
+as 25 ps, so the sweep covers 3.2 ns, one bit period and a little more. On
+each clock lane (frame clocks and the three spare bit clocks) the sweep finds
+the first edge after a stable value and centres the lane half a bit (62 taps)
+away from it. Data lanes take the centre of their own ADC's frame lane. After
+the taps are set, the frame clock gives the word alignment. A frame seen high
+on the rising sample marks the first bit pair in the first half of the
+period, and a frame seen high on the falling sample marks it in the second
+half, which is the case for the odd ADC of a pair in variant B. Training
+passes when all four frames are seen, and frame lock is declared after 64
+cycles of matching frames. Four missed frames in a row drop the lock and
+start a new training. A full training takes about 17,000 bit_clk cycles
+(106 us). A lane that never toggles during the sweep is reported as a lane
+fault in ADC_RX_STATUS[31:8].
+
+Retimer and sample latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The assembled word (48 bits, one sample of each ADC) leaves bit_clk through a
+retimer without a synchronizer. It is registered on four capture phases (0,
+3/16, 8/16 and 11/16 of a capture cycle), and the tap nearest half a cycle
+after the bit_clk edge is used, which keeps at least 5/16 of a cycle less one
+code (1.56 ns) of setup and hold. The bit_clk edge is located by a toggle
+flip-flop on bit_clk that drives an ets_tdc of 16 capture cells, the same
+converter as a trigger input.
+
+The receiver measures the delay from an encode edge to the bit_clk rising
+edge of its sample modulo one capture cycle, in 1/16 cycle, from 16 hits of
+that converter. It unwraps the measurement into [R - 8, R + 8), where R is
+BITCLK_REFERENCE. Without a valid reference R is 16 (16 + 1/2) + 4 = 268,
+which centres the window on a delay d in [0, T). The latency in capture
+cycles is computed from R alone, for the latest word that the unwrap window
+allows, and earlier words are padded up to it through a register chain of
+up to four stages. A relock
+therefore gives the same latency as long as the true delay stays within
+half a cycle of R, even when it crosses a cycle boundary. When the unwrapped
+delay moves by more than 4/16 cycle or the latency changes between two
+measurements, latency_changed raises HEALTH_STICKY[8].
+
+Each sample is stamped with its encode edge on the capture time base
+(cap_time less the latency). Samples are paired on even stamps, so a beat
+holds the samples of encode edges smp_stamp and smp_stamp + 1 of all four ADCs,
+and beats cross into core_clk through a sample FIFO of 16 entries. Both
+sides of that FIFO run at exactly 80 M beats/s, because PLL A and PLL C share
+the oscillator, so the read side starts after four non-empty cycles and then
+reads every cycle.
+
+Trigger converters
+------------------
+
+ets_trigger holds two ets_tdc converters, the capture time counter
+(cap_time, 40 bits on cap_clk[0]), the qualification logic and the event
+FIFO. Each trigger input drives 16 capture flip-flops clocked on the rising
+and falling edges of the eight capture clocks. Cell j samples at 22.5 j deg
+of cap_clk[0], so the instants are 390.625 ps apart. The cells sit in a
+fixed cluster of four tiles beside the trigger pad, and each cell has a
+slice of its own because a slice has one clock and one polarity.
+
+Cells 0 to 8 are registered on the next rising edge of cap_clk[0] and cells 9
+to 15 on its falling edge first, so each hop keeps at least half a period.
+Two flip-flops on cap_clk[0] follow for metastability. The decoder takes the
+16 samples of a period and the last sample of the previous one, inverts them
+for a falling edge, overrules an isolated sample by its two neighbours so
+that one swapped pair of cells moves the edge by at most a code, and emits
+the first edge of the period as the raw code 0 to 15. The coarse time is
+cap_time less the decode latency of six cycles, one more when the edge fell
+between the last instant of the previous period and instant 0. The
+partitioned retiming and the thermometer decode follow section 7.3 (16-bin
+TDC-Entwurf) of the first thesis, and the coarse counter with a fine
+interpolation follows section 3.2 (Tecniche di misura) of the thesis
+"Elettronica integrata per la comunicazione quantistica".
+
+Qualification and holdoff
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Source and polarity selection, arming and holdoff act in cap_clk[0] before
+any crossing. A qualified edge starts a holdoff of max(TRIG_HOLDOFF, 4)
+capture cycles, so qualified events are at least four capture cycles apart
+and reach the event FIFO at most at 40 M/s, half the rate at which core_clk
+drains it. Each edge of the selected polarity on the selected input is
+counted in TRIG_EDGES, those suppressed by holdoff or while not armed in
+TRIG_SUPPRESSED, and qualified events refused by a full event FIFO in
+TRIG_DECLINED. All three saturate, and TRIG_EDGES = accepted into the FIFO +
+TRIG_SUPPRESSED + TRIG_DECLINED.
+
+Calibration
+~~~~~~~~~~~
+
+Bin widths are set by the routed delays and are corrected by code density.
+With triggers uncorrelated to the capture clock, the count of a raw code is
+proportional to its bin width, so the host runs the histogram, computes the
+bin centres and loads them as a table of 16 fine times in 1/256 of a capture
+cycle per input. The table resets to 16 q + 8, the centre of a code of
+nominal width. The histogram (16 saturating 32-bit counters per input) and
+the table are kept in logic and take one event per capture cycle while the
+host reads them. A table register (four codes) is applied between capture
+cycles, so an event uses either the old or the new entry. The factory table
+is loaded at start-up and kept by the settings store.
+
+Events leave the capture domain as source, 40-bit coarse time, corrected
+fine time and raw code through an event FIFO of 16 entries.
+
+Capture cell budget
+~~~~~~~~~~~~~~~~~~~
+
+The sampling instant of cell j is its nominal phase plus its clock arrival
+minus its data arrival, so any routed delay in the cluster turns directly
+into bin width. The first three terms share out the quarter bin.
+``model.capture`` (``make capture-model``) checks the data spread, the
+cross-image match and the resulting DNL and INL on the routed delays of both
+images.
+
+============================================== ==============
+Term                                           Budget
+============================================== ==============
+data arrival spread over one input's 16 cells  30 ps
+clock arrival spread within a PLL group        20 ps
+residual offset between PLL A and PLL B groups 40 ps
+worst bin edge, sum of the above               90 ps
+limit, a quarter bin                           97.66 ps
+each capture path, image A against image B     20 ps
+============================================== ==============
+
+The worst bin edge is 90 ps = 0.23 bin against 0.25. PLL D's phase step
+alone trims the group offset only to 97.7 ps. The rest comes from the sites
+of PLL B and PLL D and from the routes of cap_clk[0] and ref_90 to their
+inputs, which are locked with the shell. Drift of the unmatched clock paths
+with temperature is outside the routed-delay proof and is corrected in the
+field by rerunning the histogram on live triggers.
+
+Sequencer
+---------
+
+ets_sequencer applies offset and gain to the samples, delays the stream,
+decides on each trigger and swaps the buffers.
+
+Gain and offset
+~~~~~~~~~~~~~~~
+
+Each sample lane has a multiplier (eight), and the corrected sample is
+y = clamp(((x GAIN) >> 14) + OFFSET, 0, 4095) with the settings of its ADC.
+The correction takes three core cycles.
+
+Delay line
+~~~~~~~~~~
+
+The corrected stream passes a delay line of DELAY_CYCLES (512) core cycles,
+6.4 us, in three block RAMs (108 bits by 512). A window can therefore start
+up to PRETRIGGER channel samples before its trigger, with PRETRIGGER at most
+WINDOW (128 beats in A, 256 in B). The line stays invalid after a core reset
+until all of its words have been written once.
+
+Trigger decisions
+~~~~~~~~~~~~~~~~~
+
+An event is decided in the cycle after it arrives. For an event with
+window start s0 = t - PRETRIGGER in channel samples, the start beat is
+w0 = s0 / LANES and the lane offset is s0 mod LANES. The event is declined
+and counted (DECLINED_TOTAL and the frame header) in these cases:
+
+1. Run is 0, or the core is halted or clearing.
+2. The active buffer already holds TRIGGER_COUNT accepted triggers (0 acts
+   as 1). This holds until the buffer swaps.
+3. The window start is less than four beats ahead of the delayed stream, or
+   the delayed stream is not valid.
+4. Neither slot is free at w0.
+5. The pending queue is full.
+
+A slot is free at w0 when it holds no reservation or when w0 lies beyond the
+end of its last reservation, which is busy_until = w0 + 1 + SKEW_MAX +
+WINDOW_CYCLES - 1 + RMW_LATENCY. Slot 0 is taken before slot 1. An accepted
+event enters the pending queue (eight entries, in start order) with its
+slot, buffer, phase, lane offset and start beat, and the window opens when
+the delayed stream reaches that beat. A declined event reserves nothing.
+
+Buffer swap
+~~~~~~~~~~~
+
+The active buffer closes at TRIGGER_COUNT accepted triggers or on
+ACQ_COMMAND[0] when it holds a trigger. It swaps when it is closed, when
+FRAME_INTERVAL core cycles have passed since the previous swap and when the
+other buffer is empty. A window belongs to the buffer that was active when
+it was accepted, so windows still open finish in the old buffer while new
+ones go to the new buffer. The old buffer is handed to the mergers when its
+last window has written its last word.
+
+Window slots and bin accumulator
+--------------------------------
+
+Each of the two window slots writes one packed word per channel per cycle.
+A word holds the records of LANES consecutive bins of one fine phase, 144
+bits (four 512 x 36 block RAMs) in A and 288 bits (eight) in B. Word k of a
+window goes to bank k mod 4. Each buffer has four banks of 512 rows, and
+bank b, row r holds word k = 4 (r mod R) + b of phase r / R, with R =
+WINDOW_CYCLES / 4 (32 in A, 64 in B). Per channel this is 2 buffers x 4
+banks x 4 or 8 RAMs, which is 32 RAMs x 4 channels in A and 64 x 2 in B,
+128 in both.
+
+Lane rotation
+~~~~~~~~~~~~~
+
+A window whose start is not aligned to a beat takes its word from two beats.
+Each slot keeps the current beat and the one before it, and lane m of the
+word is channel sample (offset + m) of that pair, so a word always holds
+samples of consecutive channel sample numbers.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+A slot reads a word with its address registered into the RAM on edge c and
+writes the updated record on edge c + 4. A read on edge c + 5 or later
+returns it, so RMW_LATENCY (P) is 4. Both windows advance by one word a
+cycle, so the distance D in cycles between the two windows of a channel is
+fixed for their whole overlap. They meet on a bank on every cycle if
+D mod 4 = 0 and never otherwise, and they can touch the same word only D
+cycles apart. When a window opens, its slot adds the smallest skew in 0 to
+SKEW_MAX that gives D > P and D mod 4 != 0 against the window in the other
+slot while it is still writing. A slot stays busy
+until the last write of its window. Each bank then takes at most one read
+and one write per cycle, no word is in flight twice, and the
+read-modify-write loop needs no bypass and never stalls. The sample stream
+is never stalled.
+
+The exhaustive schedule check (``python -m model.schedule``) and the
+pipeline model ``formal/pipeline.m`` show that a legal skew always exists
+and that no update is lost. The pipeline model runs at two phases and
+windows of 12 words, where the largest skew chosen is 3, and with SKEW_MAX
+reduced to 2 it finds an opening with no legal skew. It leaves out lane
+rotation, the delay line, halt and re-arm and larger sizes, which the unit
+testbench of ets_acquire covers at full size. Simulation asserts that no
+bank takes two updates in a cycle and that no row is read while its write is
+pending.
+
+Column mergers
+--------------
+
+There is one ets_merger per channel. It owns all ports of the inactive
+buffer. It reads one row of all four banks per cycle, 8 bins in A and 16 in
+B, writes the cleared record back two cycles later, and sums the records of
+a column group as the rows pass. With 2^COLUMNS columns (7 to 10), column n
+holds bins n B / C to (n + 1) B / C - 1. The column count and sum are the
+totals of its bins, and the minimum and maximum are taken over bins whose
+count is not zero (a cleared record never wins). An empty column has
+empty = 1 and zero minimum, maximum and mean.
+
+The mean in 12.4 format is the exactly rounded quotient
+floor((16 sum + floor(count / 2)) / count), from a restoring divider of 16
+steps, one quotient bit per cycle. It always lies between 16 minimum and 16
+maximum, and simulation asserts this on every column. Columns leave in order
+through a queue of four. A merge started with discard or met by a halt reads
+and clears all rows but sends no column.
+
+Frame builder
+-------------
+
+ets_frame_builder takes one column of every channel in turn and sends the
+payload words (minimum with the empty flag, maximum, mean) and then the 16
+header words, with the checksum last, at the pace of the ring. A halt drops
+the frame in progress with frm_abort unless its last word has just been
+taken. The header carries the sequence number, accepted and declined
+triggers, status (recovered, forced, declined saturated), CAL_ID, the coarse
+time of the first accepted trigger, PRETRIGGER and the column count.
+
+SDRAM controller and frame ring
+-------------------------------
+
+ets_sdram drives a 16-bit SDR SDRAM at 133.33 MHz with CAS latency 3 and
+burst length 1 (assumed 256 Mbit, four banks of 8,192 rows by 512 columns).
+After reset it waits SDRAM_INIT_CYCLES (200 us), precharges, gives eight
+refreshes and sets the mode register. It refreshes every 1,000 cycles
+(7.5 us) and offers the ring a burst port of up to 32,767 words.
+
+ets_ring keeps 1,024 slots of 32 KiB (16,384 words) and a directory of one
+entry per slot in a block RAM. The writer takes slot newest + 1, or
+newest + 2 when the reader holds newest + 1, clears its directory entry,
+writes the payload, then the header, and moves the commit pointer when the
+controller reports the header write as executed. A lock loss or an abort
+leaves the slot invalid and the commit pointer unchanged. The reader starts
+on RING_READ or, with STREAM_CONTROL[0] set, on each commit. It decides from
+the directory and the writer's claim before it reads any SDRAM word, and a
+slot that is invalid or claimed gives a frame packet of 0 bytes. A frame
+that is committed and superseded before the reader is free is not streamed
+and is counted in RING_STATUS[31:16].
+
+Frame ring model
+~~~~~~~~~~~~~~~~
+
+``formal/ring.m`` checks these messages with three slots, five frames and two
+lock losses, and ``formal/README.rst`` gives its sizes and limits. The model
+fixed three decisions that the design follows:
+
+* The writer's slot choice and the reader's hold are made in one clock
+  domain (sdram_clk), so neither acts on a stale copy of the other.
+* The reader decides from the directory and the writer's claim, because the
+  header in SDRAM can still be waiting behind a queued invalidate.
+* The commit pointer moves when the header write is executed, not when it is
+  queued, so a read of the newest slot never finds the old header.
+
+USB bridge and register bus
+---------------------------
+
+ets_usb runs the FT232H synchronous 245 FIFO protocol on usb_clk with a
+16-byte receive and a 16-byte transmit FIFO. A change of bus direction
+passes through an idle cycle. Writes to the host run in bursts of up to 64
+bytes and reads from the host in bursts of up to 8 bytes, whenever the other
+direction is waiting. The bridge parses 8-byte host packets, answers ID and
+the health registers itself from a snapshot on usb_clk, and hands all other
+request to ets_regbus on core_clk through a level handshake with held data.
+It copies each accepted write to a stored register to the settings store.
+Device packets are sent one at a time and never interleave. A status packet
+is sent each time a HEALTH_STICKY bit rises.
+
+ets_regbus serves one request at a time, from the replay master or the host,
+with the replay first. It decodes the address to ets_trigger, ets_adc_rx,
+ets_spi, ets_ring or the core port and answers with error code 1 for an
+unmapped address, 2 for a write to a read-only register, 3 when the target
+is in reset and 4 when no answer comes within 64 core cycles. Host requests
+are refused with code 3 while the settings are replayed. A unit whose own
+domain is in reset answers with an error after a grace of 24 core cycles, so
+that an access just after a reset ends still goes through.
+
+SPI master
+----------
+
+ets_spi runs on core_clk with a clock enable. A write of SPI_CONTROL with
+bit 0 set starts a transfer of 8 to 32 bits in mode 0, most significant bit
+first, with SCLK = core_clk / (2 (divider + 1)), 40 MHz at most. The chip
+select is asserted one SCLK period before the first rising edge and released
+half a period after the last falling edge. MISO is taken one core cycle
+before each falling SCLK edge. A start while busy is ignored.
+
+Clock and link health
+---------------------
+
+ets_health runs on ref_clk. It watches the four PLL locks, the presence of
+bit_clk and usb_clk, frame lock, training, SDRAM readiness and the domain
+resets, keeps the sticky flags and the recovery counters, drives the PLL and
+domain resets, and holds the settings store.
+
+Monitors
+~~~~~~~~
+
+bit_clk and usb_clk are counted against ref_clk in windows of 128 ref_clk
+cycles, with the presence rule given in ``doc/clock_reset_plan.rst``. The
+capture group is bad when PLL A, B or D is unlocked or bit_clk is absent.
+The core group is bad when PLL C is unlocked. A lost lock of a PLL that
+follows from a lost upstream PLL is not flagged again. Frame lock lost while
+running also counts as a loss of the capture group, and a domain reset that
+the unit did not request counts as a loss.
+
+A PLL downstream of a lost one (PLL D after PLL A, PLL B after PLL A or
+PLL D) is held in reset until its reference is locked again, in the order
+given in ``doc/clock_reset_plan.rst``.
+
+Recovery
+~~~~~~~~
+
+Any loss halts acquisition at once (acq_halt), asserts the resets of the
+failing group and sets the sticky flag. The core then opens no window,
+aborts the merge and discards the active buffer, and the ring discards the
+frame in progress. Recovery runs in these states:
+
+1. Wait until every lock is good and bit_clk is present.
+2. Settle for LOCK_SETTLE_CYCLES (2,500 ref_clk cycles, 100 us), then
+   release the domain resets.
+3. Wait 64 ref_clk cycles, restarting while a domain reset from outside is
+   still held, so that settings copies still crossing reach the store.
+4. Replay the valid entries of the settings store through ets_regbus.
+5. Wait for training and frame lock.
+6. Release the halt. The core receives acq_rearm, clears both buffers and
+   resumes, and the next frame is flagged recovered.
+
+HEALTH_STICKY[7] is set and HEALTH_COUNT records the recovery and its time
+from the start of step 2 in microseconds.
+
+Settings store
+~~~~~~~~~~~~~~
+
+The store holds 32 words on ref_clk, one per stored register (0x0010 to
+0x001F without 0x0016 and 0x0017, 0x0100 to 0x0104 and 0x0108 to 0x010F),
+with a valid bit each. ets_usb copies each accepted host write to a stored
+address through a FIFO on usb_clk. The replay writes each valid entry once,
+in address order, and waits for its answer. A write that is refused because
+its unit is still busy after its reset is retried up to seven times, 255
+ref_clk cycles apart. A replayed write of a value already held changes
+nothing, so replaying ACQ_CONTROL does not clear the trigger totals.
+
+Main sizes and margins
+----------------------
+
+Rates
+~~~~~
+
+Each ADC gives one sample per 6.25 ns, and the core takes a beat of two
+samples per ADC per 12.5 ns core cycle, 8 samples per cycle or 640 MS/s in
+both variants. A is 4 channels of 160 MS/s and B is 2 channels of 320 MS/s.
+
+Windows
+~~~~~~~
+
+A window of 256 samples of 6.25 ns is 1.6 us and 4,096 bins in A, and a
+window of 1,024 samples of 3.125 ns is 3.2 us and 8,192 bins in B. At 2 and
+4 channel samples per core cycle, both take WINDOW_CYCLES of 128 and 256.
+The delay line of 512 cycles holds a window start of up to 128 beats (A) or
+256 beats (B) before the trigger, with 384 and 256 beats to spare.
+
+Trigger rates
+~~~~~~~~~~~~~
+
+A slot can take a new window 141 beats after the start of its last one in A
+and 269 in B. With the two slots used in turn, the sustained rate is 2 / 141
+beats = 1.135 M/s in A and 2 / 269 beats = 0.595 M/s in B, against the rated
+1 M/s (80 beats apart, each slot reused after 160) and 0.5 M/s (160 beats,
+reused after 320). With two slots a sample serves at most two windows, and
+a trigger that finds both slots busy is declined and counted. Two triggers
+can be as close as the four-cycle holdoff (25 ns).
+
+Qualified events reach the core at most at 40 M/s and the event FIFO is
+drained at 80 M/s, so TRIG_DECLINED stays 0 unless the read side of the FIFO
+is held in reset.
+
+At the minimum holdoff an event arrives every two core cycles, 64 within one
+window length in A and 256 within the delay line. Only accepted events wait
+for their window start. In A a slot holds at most ceil(512 / 141) = 4
+reservations within the delay line, so the eight entries of the pending
+queue hold all accepted windows of both slots, and in B two per slot.
+
+Count limit
+~~~~~~~~~~~
+
+Every accepted window adds exactly one sample to each of its bins, so a
+bin's count is at most the triggers in the buffer. The buffer closes at no
+more than 65,535 triggers, and 65,535 x 4,095 = 268,364,325 < 2^28 =
+268,435,456, so neither the 16-bit count nor the 28-bit sum can wrap.
+
+Skew range
+~~~~~~~~~~
+
+SKEW_MAX is P + 4 = 8 cycles. When the distance at skew 0 is already above
+P, a skew of 0 or 1 suffices, because two consecutive distances cannot both
+be multiples of 4. The rest of the range serves a window that opens close
+behind the other one, and the schedule check and the pipeline model show
+that 8 covers every such case. The busy span adds the skew, the window and
+P, so a slot is busy for 1 + 8 + 127 + 4 = 140 beats after its start in A
+and 1 + 8 + 255 + 4 = 268 in B.
+
+Block RAMs and multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's figures are estimates and are kept as given. The RTL
+counts come from a run of ``flow/synth.sh`` (yosys synth_ecp5 -nowidelut) on
+the shell and on both cores as they stand.
+
+=============================== ========== ========== ========== ==========
+Unit                            Estimate A Estimate B RTL A      RTL B
+=============================== ========== ========== ========== ==========
+Bin accumulators                128        128        128        128
+Sequencer (delay line)          4          4          3          3
+Column mergers                  4          2          0          0
+Trigger converters              2          2          0          0
+SDRAM controller and ring       4          4          3          3
+USB bridge and register bus     4          4          0          0
+Total RAMs of 208               146        144        134        134
+Multipliers of 156              16         12         8          8
+=============================== ========== ========== ========== ==========
+
+The estimate's totals add up (146 and 144, 16 and 12). The RTL uses fewer,
+because the histograms and tables, the column sums and the bridge FIFOs are
+in logic or distributed RAM, and the mean comes from a divider instead of a
+multiplier.
+
+Frames
+~~~~~~
+
+A frame is 16 header words and C x CHANNELS x 3 payload words.
+
+=============================================== ============= =============
+Figure at 1,024 columns                         Variant A     Variant B
+=============================================== ============= =============
+Payload                                         24,576 bytes  12,288 bytes
+Frame with header                               24,608 bytes  12,320 bytes
+Frame packet on the link (8 more bytes)         24,616 bytes  12,328 bytes
+Frames per second at 40 MB/s                    1,625         3,245
+Ring slot (32 KiB) used                         75 %          38 %
+=============================================== ============= =============
+
+SDRAM bandwidth
+~~~~~~~~~~~~~~~
+
+The SDRAM moves 2 bytes per cycle at 133.33 MHz, 266.7 MB/s, and 186.7 MB/s
+at the specification's 70 % efficiency. Frames sent at the bridge's 40 MB/s
+are written once and read once, 80 MB/s. A frame is written as fast as the
+core produces it, whether or not the link takes it. A 16-step divider gives
+a column of a channel at most every 16 core cycles, 3 words each, so the
+write rate is at most 80 MHz x 3 x CHANNELS / 16 words, 120 MB/s in A and
+60 MB/s in B. With the read at 40 MB/s the worst case is 160 MB/s in A and
+100 MB/s in B, within 186.7 MB/s. A unit run of the controller alone on
+requests of 16,384 words reached 96.8 % efficiency for writes and 97.1 % for
+reads (``runs/memory/sdram_budget.rst``), against the specification's 70 %.
+
+Re-arm time
+~~~~~~~~~~~
+
+The specification's limit is a re-arm within 1 ms of recovery. The table
+gives the steps after the lock of PLL A returns, which is the longest chain.
+Figures marked assumed are not set by the design, and the replay time is
+estimated from the handshake stages of the RTL.
+
+======================================================= ================
+Step                                                    Time
+======================================================= ================
+PLL A lock held 15 ref_clk cycles, PLL D released        0.7 us
+PLL D locks                                             t_D, assumed
+PLL D lock held 15 cycles, PLL B released                0.7 us
+PLL B locks, and the ADC bit clock has returned         t_B, assumed
+bit_clk presence, up to two windows of 128 cycles       10.2 us
+settle, LOCK_SETTLE_CYCLES                              100 us
+release wait, 64 cycles                                 2.6 us
+replay, 32 entries of about 10 ref_clk cycles           13 us
+training from the release of bit_rst, 106 us, of which  90 us
+the release wait and replay cover 16 us
+latency measurement and sample FIFO priming             0.3 us
+halt to core_clk and clearing of both buffers, 512      13 us
+rows each
+Total without PLL lock times                            231 us
+======================================================= ================
+
+The budget holds when t_D + t_B is below 769 us. A replay write that is
+refused is retried after 255 ref_clk cycles (10.2 us), so each retry adds
+about 10 us. Recovery after a loss of PLL C alone needs no training and
+takes about 130 us.
+
+Global clocks
+~~~~~~~~~~~~~
+
+Eight capture clocks, ref_90, bit_clk, core_clk, sdram_clk, sdram_read_clk,
+usb_clk and ref_clk take 15 of the 16 global clocks.
+
+The specification's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification gives about 139 of the 205 pins. The interfaces it lists
+take 48 + 16 ADC lanes and clocks, 4 trigger pins, 2 encode pins, 39 SDRAM
+pins, 15 USB pins, 5 SPI pins, 1 reference pin, 2 ADC control pins and 2
+LEDs, 134 pins, which is what ``doc/pin_plan.rst`` assigns. The SDRAM
+bandwidth of 186 MB/s is 266.7 MB/s x 0.7 = 186.7 MB/s rounded down, and
+186 MB/s is kept. Frame rates counted from the payload alone would be 1,627
+and 3,255 per second. The specification's other figures agree with each
+other, including the totals of its resource table.
+
+Resets of one domain
+--------------------
+
+Each domain reset is asserted asynchronously and released in its own clock
+by ets_health. The testbench can also hold one reset by force. What each
+reset clears is listed in ``doc/clock_reset_plan.rst``. No port accepts a
+transfer while the logic behind it is in reset. A register request to a unit
+whose domain is in reset ends with error code 3, an ets_async_fifo reports
+full on its write side and empty on its read side while either side is in
+reset, and ets_ring holds frm_ready low. This section gives what a reset of
+each domain alone does to the rest of the design.
+
+cap_rst
+~~~~~~~
+
+The capture time counter restarts at 0, and the trigger settings,
+calibration tables, histograms and counters return to their reset values.
+ets_adc_rx drops its latency measurement and its copy of BITCLK_REFERENCE,
+and the event and sample FIFOs are emptied. The core sees smp_valid fall.
+ets_health reads the reset back and handles it as a loss. The core halts
+and discards the active buffer and open windows, and after the settle time the
+store replays the settings, the receiver measures the latency again and the
+core re-arms. The next frame is flagged recovered, and header words 8 to 10
+count from the new time origin.
+
+bit_rst
+~~~~~~~
+
+The IDDRX1F cells, the training state and the lane delays are reset and
+training starts again, so frame lock falls. The capture domain stops
+pairing and the core sees smp_valid fall. ets_health sees the lost frame
+lock and asserts both capture resets, so the rest follows as for cap_rst,
+including the restart of the capture time and the trigger counters.
+
+core_rst
+~~~~~~~~
+
+The core returns to its reset state, clears both buffers through the
+mergers and waits for the delay line to fill. ets_regbus, the core_clk side
+of the shell units and the replay master are reset, so CAL_ID and
+ADC_CONTROL read 0 and adc_reset and adc_pwdn are driven low. An outstanding
+host request is answered with error code 3. A frame in progress is cut and
+its slot stays invalid. While the event FIFO's read side is in reset the
+capture side counts qualified events in TRIG_DECLINED. ets_health reads the
+reset back and handles it as a loss, so after the settle time the store
+replays all stored settings, including the core settings, and the core
+re-arms with the next frame flagged recovered. The sequence number restarts
+at 0.
+
+sdram_rst
+~~~~~~~~~
+
+The controller waits 200 us and initializes the SDRAM again. The ring sweeps
+its directory invalid, so all stored frames are lost and RING_NEWEST shows
+no committed frame. The rest of a frame being written is dropped, and a frame
+packet being sent is filled with zero bytes to its announced length.
+Register requests to ets_ring end with error code 3. Acquisition goes on.
+The next frame waits at frm_ready until the ring is ready again.
+
+usb_rst
+~~~~~~~
+
+The bridge FIFOs, bus state and parser are reset. The link framing counters
+have no reset, so a packet cut by the reset is still finished (zero-filled
+towards the host, discarded from the host) and the next one starts on a
+packet boundary. A request in flight to ets_regbus is withdrawn and its
+answer dropped, and a settings copy still in the FIFO to the store is lost.
+The health registers cannot be read while the reset is held. Acquisition
+and the ring go on, and frames committed meanwhile can be read afterwards.
+
+Where the RTL differs
+---------------------
+
+The RTL as it stands differs from this specification in these points:
+
+* The core has no detector of a gap in the sample stream (smp_valid low
+  while running, or a stamp that is not the previous stamp plus 2). The halt
+  and re-arm after a reset of the capture or bit domain come from ets_health
+  instead, which reads cap_rst back and sees the loss of frame lock. A gap
+  that no health monitor sees, such as an underrun of the sample FIFO, is
+  not detected.
+* A slot can hold several reservations at once, each beyond the busy span of
+  the one before, so more than one window per slot can wait for its start.
+  The waiting windows are bounded by the pending queue of eight, not by one
+  pending window per slot.
+* ets_trigger resets TRIG_HOLDOFF to 0, which acts as 4 but reads as 0,
+  while ``doc/interface.rst`` gives a reset value of 4.
+* After a forced core reset alone, ets_health replays the core settings and
+  the next frame is flagged recovered. ``doc/model.rst`` expects the core
+  registers to return to their reset values and no recovered flag.
+* Whether feedback_d of PLL D takes a global clock is not known until a full
+  place and route has been run.
+* A check of the 16 sampling phases from the PLL settings, a check of each
+  crossing against its bound, and a wire-by-wire comparison of the locked
+  routes across the two images are not yet written.

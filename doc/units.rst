@@ -37,13 +37,16 @@ Instance and net names
 
 The testbench reaches into the design by these names, so they are fixed:
 ``ets_top.shell`` (ets_shell) and ``ets_top.core`` (ets_core);
-``shell.clocking`` (ets_clocking) with PLL instances ``pll_a``, ``pll_b``,
+``shell.\clocking`` (ets_clocking, an escaped name because clocking is a
+keyword) with PLL instances ``pll_a``, ``pll_b``,
 ``pll_c`` and ``pll_d``; ``shell.trigger``, ``shell.adc_rx``,
 ``shell.health``, ``shell.regbus``, ``shell.usb``, ``shell.sdram``,
 ``shell.ring`` and ``shell.spi``; and the domain reset nets of ets_shell
 ``cap_rst``, ``bit_rst``, ``core_rst``, ``sdram_rst`` and ``usb_rst`` (active
-high). The capture cells of input n are ``shell.trigger.tdc[n].cell[j]``
-for sampling instant j = 0 to 15 (instant j at 22.5 j degrees of cap_clk[0]).
+high). The capture cells of input n sample the nets ``shell.trigger.tdc[n].\cell [j]``
+for sampling instant j = 0 to 15 (instant j at 22.5 j degrees of cap_clk[0]),
+and are the flip-flops ``tdc[n].phase[j].rise_sample`` (j < 8) and
+``tdc[n].phase[j-8].fall_sample``.
 
 Parameters
 ~~~~~~~~~~
@@ -110,7 +113,11 @@ ets_adc_rx
 
 Pads adc_data, adc_frame, adc_bit_clk in; bit_clk (global from adc_bit_clk[0]),
 bit_rst, cap_clk, cap_rst, cap_time, core_clk, core_rst in; smp_* out on
-core_clk; frame_lock and trained out (cap_clk[0]); register port.
+core_clk; frame_lock and trained out (cap_clk[0]); latency_changed, a pulse on
+cap_clk[0] when a training gives a latency other than the one before;
+adc_reset and adc_pwdn pin outputs; register port. The bit clock phase is
+measured by sampling a flip-flop that toggles on bit_clk with 16 capture-phase
+cells, because the spare bit clock pads feed their own IDDRX1F.
 
 ets_health
 ~~~~~~~~~~
@@ -141,6 +148,11 @@ host requests are refused with code 3 while the health unit replays.
 
 ets_ring, ets_sdram
 ~~~~~~~~~~~~~~~~~~~
+
+ets_sdram offers a request port on sdram_clk: req_valid, req_write,
+req_address (word), req_length, req_ready and req_done; write data on
+wr_valid, wr_ready, wr_data; read data on rd_valid, rd_data in order.
+
 
 ets_ring takes the frame stream (frm_*) on core_clk, writes it to slot
 newest + 1 (skipping the slot the reader holds) through an asynchronous FIFO

@@ -1,0 +1,889 @@
+module ets_adc_rx
+  import ets_pkg::STAMP_BITS, ets_pkg::SAMPLE_BITS, ets_pkg::ADCS, ets_pkg::SMP_BITS;
+#(
+  parameter int TRAIN_DWELL_CYCLES = 256
+) (
+  input  logic [23:0]           adc_data,
+  input  logic [3:0]            adc_frame,
+  // bit clock 0 arrives as bit_clk, so only the three others are sampled as lanes
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [3:0]            adc_bit_clk,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // the resets are also sampled on core_clk to refuse register access while they are asserted
+  // verilator lint_off SYNCASYNCNET
+  input  logic                  bit_clk,
+  input  logic                  bit_rst,
+  input  logic [7:0]            cap_clk,
+  input  logic                  cap_rst,
+  // verilator lint_on SYNCASYNCNET
+  input  logic [STAMP_BITS-1:0] cap_time,
+  input  logic                  core_clk,
+  input  logic                  core_rst,
+
+  output logic                  smp_valid,
+  output logic [STAMP_BITS-1:0] smp_stamp,
+  output logic [SMP_BITS-1:0]   smp_data,
+
+  output logic                  frame_lock,
+  output logic                  trained,
+  output logic                  latency_changed,
+  output logic                  adc_reset,
+  output logic                  adc_pwdn,
+
+  input  logic                  rb_req,
+  input  logic                  rb_write,
+  input  logic [15:0]           rb_addr,
+  input  logic [31:0]           rb_wdata,
+  output logic                  rb_ack,
+  output logic                  rb_error,
+  output logic [31:0]           rb_rdata
+);
+
+  localparam int DATA_LANES  = 24;
+  localparam int LANES       = 31;
+  localparam int FRAME_LANE  = 24;
+  localparam int CLOCK_LANES = LANES - DATA_LANES;
+  localparam int WORD_BITS   = ADCS * SAMPLE_BITS;
+
+  // a tap is taken as 25 ps, so half a 3.125 ns bit is 62 taps
+  localparam int HALF_BIT_TAPS = 62;
+  localparam int SWEEP_STEPS   = 64;
+  localparam int SETTLE_CYCLES = 8;
+  localparam int CHECK_CYCLES  = 64;
+
+  // without a valid reference the delay d is taken in [0, T), which centres the unwrap window here
+  localparam logic [11:0] DEFAULT_REFERENCE = 12'(16 * 16 + 4 + 8);
+
+  // stages from the sampling edge of the first bit to the bit_clk edge that launches the word
+  localparam int WORD_STAGES = 3;
+
+  localparam logic [15:0] ADDR_REFERENCE = 16'h0013;
+  localparam logic [15:0] ADDR_CONTROL   = 16'h0014;
+  localparam logic [15:0] ADDR_LATENCY   = 16'h0070;
+  localparam logic [15:0] ADDR_STATUS    = 16'h0071;
+  localparam logic [15:0] ADDR_COMMAND   = 16'h0072;
+  localparam logic [15:0] ADDR_LANE      = 16'h0080;
+
+  localparam int REQUEST_BITS = 1 + 8 + 32;
+
+  logic clk;
+  assign clk = cap_clk[0];
+
+  // lane inputs
+  logic [LANES-1:0] lane_in, lane_delayed, rise, fall;
+  logic [LANES-1:0] delay_move;
+  logic             delay_loadn;
+
+  assign lane_in = {adc_bit_clk[3:1], adc_frame, adc_data};
+
+  // verilator lint_off PINCONNECTEMPTY
+  for (genvar n = 0; n < LANES; n++) begin : lane
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
+      .A         (lane_in[n]),
+      .LOADN     (delay_loadn),
+      .MOVE      (delay_move[n]),
+      .DIRECTION (1'b0),
+      .Z         (lane_delayed[n]),
+      .CFLAG     ()
+    );
+
+    IDDRX1F ddr (
+      .D    (lane_delayed[n]),
+      .SCLK (bit_clk),
+      .RST  (bit_rst),
+      .Q0   (rise[n]),
+      .Q1   (fall[n])
+    );
+  end
+  // verilator lint_on PINCONNECTEMPTY
+
+  // training
+  typedef enum logic [2:0] {
+    T_LOAD, T_DWELL, T_MOVE, T_RELOAD, T_SET, T_SETTLE, T_CHECK, T_LOCKED
+  } train_state_t;
+
+  // the timer counts down to zero, and the few points inside a state are flagged a cycle ahead
+  localparam int OBSERVE_FIRST = TRAIN_DWELL_CYCLES - 1 - SETTLE_CYCLES;
+
+  train_state_t train_state;
+  logic [15:0]  timer;
+  logic         timer_zero, observe_first, observing;
+  logic [5:0]   step;
+  logic [6:0]   set_count;
+  logic         set_move;
+  logic [1:0]   miss_count, check_wait, move_phase;
+  logic [3:0]   trainings;
+  logic         retrain, bit_trained, bit_lock;
+
+  logic [LANES-1:0][6:0] tap, target;
+  logic [ADCS-1:0]       offset;
+
+  // per clock lane: value in the eye, start and end step of the first edge after it
+  logic [CLOCK_LANES-1:0][1:0] observed, reference;
+  logic [CLOCK_LANES-1:0]      observed_stable;
+  logic [CLOCK_LANES-1:0][1:0] phase;
+  logic [CLOCK_LANES-1:0][5:0] edge_start, edge_end;
+
+  logic [DATA_LANES-1:0] prev_rise, prev_fall, active;
+
+  logic [CLOCK_LANES-1:0][6:0] edge_tap, centre;
+  logic [CLOCK_LANES-1:0]      edge_found, edge_late;
+
+  logic                  last_step, set_last;
+  logic [LANES-1:0]      behind;
+
+  always_ff @(posedge bit_clk) begin
+    last_step <= step == 6'(SWEEP_STEPS - 1);
+    set_last  <= set_count == 7'd127;
+    for (int n = 0; n < LANES; n++) behind[n] <= tap[n] < target[n];
+  end
+
+  always_ff @(posedge bit_clk) begin
+    for (int c = 0; c < CLOCK_LANES; c++) begin
+      edge_tap[c]   <= (phase[c] == 2'd3) ? 7'(edge_start[c]) + 7'(edge_end[c]) :
+                                            {edge_start[c], 1'b0};
+      edge_found[c] <= phase[c] >= 2'd2;
+      edge_late[c]  <= edge_tap[c] >= 7'(HALF_BIT_TAPS);
+      if (!edge_found[c])    centre[c] <= 7'd64;
+      else if (edge_late[c]) centre[c] <= edge_tap[c] - 7'(HALF_BIT_TAPS);
+      else                   centre[c] <= edge_tap[c] + 7'(HALF_BIT_TAPS);
+    end
+  end
+
+  logic [ADCS-1:0] frame_high_first, frame_high_second;
+  logic            frame_good, frame_seen;
+
+  always_ff @(posedge bit_clk) begin
+    for (int a = 0; a < ADCS; a++) begin
+      frame_high_first[a]  <= rise[FRAME_LANE + a] && !fall[FRAME_LANE + a];
+      frame_high_second[a] <= !rise[FRAME_LANE + a] && fall[FRAME_LANE + a];
+    end
+    frame_good <= ((offset & frame_high_second) | (~offset & frame_high_first)) == '1;
+    frame_seen <= (frame_high_first | frame_high_second) == '1;
+  end
+
+  // the frame checks reach the state machine through a register of their own
+  logic check_abort, lock_lost;
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      check_abort <= 1'b0;
+      lock_lost   <= 1'b0;
+      miss_count  <= '0;
+    end else begin
+      miss_count  <= (train_state == T_LOCKED && !frame_good) ? miss_count + 1'b1 : 2'd0;
+      check_abort <= train_state == T_CHECK && !frame_good && check_wait == '0 && !check_abort;
+      lock_lost   <= train_state == T_LOCKED && miss_count == 2'd3 && !frame_good && !lock_lost;
+    end
+  end
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      train_state     <= T_LOAD;
+      timer           <= 16'd3;
+      timer_zero      <= 1'b0;
+      observe_first   <= 1'b0;
+      observing       <= 1'b0;
+      step            <= '0;
+      set_count       <= '0;
+      set_move        <= 1'b0;
+      check_wait      <= '0;
+      move_phase      <= '0;
+      trainings       <= 4'd1;
+      bit_trained     <= 1'b0;
+      bit_lock        <= 1'b0;
+      delay_loadn     <= 1'b0;
+      delay_move      <= '0;
+      tap             <= '0;
+      target          <= '0;
+      offset          <= '0;
+      observed        <= '0;
+      observed_stable <= '0;
+      reference       <= '0;
+      phase           <= '0;
+      edge_start      <= '0;
+      edge_end        <= '0;
+      active          <= '0;
+    end else begin
+      timer         <= timer - 1'b1;
+      timer_zero    <= timer == 16'd1;
+      observe_first <= train_state == T_DWELL && timer == 16'(OBSERVE_FIRST + 1);
+      delay_move    <= '0;
+
+      case (train_state)
+        T_LOAD: begin
+          delay_loadn <= 1'b0;
+          tap         <= '0;
+          step        <= '0;
+          phase       <= '0;
+          active      <= '0;
+          bit_trained <= 1'b0;
+          bit_lock    <= 1'b0;
+          if (timer_zero) begin
+            delay_loadn <= 1'b1;
+            timer       <= 16'(TRAIN_DWELL_CYCLES - 1);
+            timer_zero  <= 1'b0;
+            observing   <= 1'b0;
+            train_state <= T_DWELL;
+          end
+        end
+
+        // sweep every lane together in steps of two taps
+        T_DWELL: begin
+          for (int c = 0; c < CLOCK_LANES; c++) begin
+            if (observe_first) begin
+              observed[c]        <= {rise[DATA_LANES + c], fall[DATA_LANES + c]};
+              observed_stable[c] <= rise[DATA_LANES + c] ^ fall[DATA_LANES + c];
+            end else if (observed[c] != {rise[DATA_LANES + c], fall[DATA_LANES + c]}) begin
+              observed_stable[c] <= 1'b0;
+            end
+          end
+          if (observe_first) observing <= 1'b1;
+          if (observing)
+            active <= active | (rise[DATA_LANES-1:0] ^ fall[DATA_LANES-1:0]) |
+                               (rise[DATA_LANES-1:0] ^ prev_rise);
+          if (timer_zero) begin
+            move_phase  <= '0;
+            train_state <= T_MOVE;
+          end
+        end
+
+        T_MOVE: begin
+          move_phase <= move_phase + 1'b1;
+          if (move_phase == 2'd0) begin
+            for (int c = 0; c < CLOCK_LANES; c++) begin
+              case (phase[c])
+                2'd0: if (observed_stable[c]) begin
+                  reference[c] <= observed[c];
+                  phase[c]     <= 2'd1;
+                end
+                2'd1: if (!observed_stable[c] || observed[c] != reference[c]) begin
+                  edge_start[c] <= step;
+                  edge_end[c]   <= step;
+                  phase[c]      <= observed_stable[c] ? 2'd3 : 2'd2;
+                end
+                2'd2: if (observed_stable[c] && observed[c] != reference[c]) begin
+                  edge_end[c] <= step;
+                  phase[c]    <= 2'd3;
+                end
+                default: ;
+              endcase
+            end
+          end
+          if (last_step) begin
+            timer       <= 16'd4;
+            timer_zero  <= 1'b0;
+            train_state <= T_RELOAD;
+          end else begin
+            if (!move_phase[0]) delay_move <= '1;
+            if (move_phase == 2'd3) begin
+              for (int n = 0; n < LANES; n++) tap[n] <= tap[n] + 7'd2;
+              step        <= step + 1'b1;
+              timer       <= 16'(TRAIN_DWELL_CYCLES - 1);
+              timer_zero  <= 1'b0;
+              observing   <= 1'b0;
+              train_state <= T_DWELL;
+            end
+          end
+        end
+
+        // data lanes take the centre of their own frame lane
+        T_RELOAD: begin
+          delay_loadn <= 1'b0;
+          tap         <= '0;
+          set_count   <= '0;
+          set_move    <= 1'b1;
+          for (int n = 0; n < DATA_LANES; n++) target[n] <= centre[FRAME_LANE - DATA_LANES + n / 6];
+          for (int c = 0; c < CLOCK_LANES; c++) target[DATA_LANES + c] <= centre[c];
+          if (timer_zero) begin
+            delay_loadn <= 1'b1;
+            train_state <= T_SET;
+          end
+        end
+
+        // a lane behind its target gets one move pulse every other cycle
+        T_SET: begin
+          set_move <= !set_move;
+          if (!set_move) begin
+            for (int n = 0; n < LANES; n++) begin
+              delay_move[n] <= behind[n];
+              if (behind[n]) tap[n] <= tap[n] + 1'b1;
+            end
+            set_count <= set_count + 1'b1;
+            if (set_last) begin
+              timer       <= 16'(2 * SETTLE_CYCLES);
+              timer_zero  <= 1'b0;
+              train_state <= T_SETTLE;
+            end
+          end
+        end
+
+        // word alignment from the frame clock
+        T_SETTLE: begin
+          if (timer_zero) begin
+            offset <= frame_high_second;
+            if (frame_seen) begin
+              bit_trained <= 1'b1;
+              check_wait  <= '1;
+              timer       <= 16'(CHECK_CYCLES);
+              timer_zero  <= 1'b0;
+              train_state <= T_CHECK;
+            end else begin
+              timer       <= 16'd3;
+              trainings   <= trainings + 1'b1;
+              train_state <= T_LOAD;
+            end
+          end
+        end
+
+        // the first cycles of the check still see the frame flags of the old offset
+        T_CHECK: begin
+          check_wait <= check_wait >> 1;
+          if (check_abort) begin
+            timer       <= 16'd3;
+            timer_zero  <= 1'b0;
+            trainings   <= trainings + 1'b1;
+            train_state <= T_LOAD;
+          end else if (timer_zero) begin
+            bit_lock    <= 1'b1;
+            train_state <= T_LOCKED;
+          end
+        end
+
+        // four missed frames in a row lose the lock and start a new training
+        T_LOCKED: begin
+          if (lock_lost) begin
+            bit_lock    <= 1'b0;
+            bit_trained <= 1'b0;
+            timer       <= 16'd3;
+            timer_zero  <= 1'b0;
+            trainings   <= trainings + 1'b1;
+            train_state <= T_LOAD;
+          end
+        end
+
+        default: train_state <= T_LOAD;
+      endcase
+
+      if (retrain) begin
+        timer       <= 16'd3;
+        timer_zero  <= 1'b0;
+        trainings   <= trainings + 1'b1;
+        train_state <= T_LOAD;
+      end
+    end
+  end
+
+  // word assembly
+  // lane n of an ADC carries bit 2n + 1 in the first half of the period and bit 2n in the second.
+  // when the frame clock is seen high on the falling edge, the first bit is the falling sample of
+  // the previous period, which is the case for the odd ADC of an interleaved pair.
+  logic [WORD_BITS-1:0] bit_word;
+
+  always_ff @(posedge bit_clk) begin
+    prev_rise <= rise[DATA_LANES-1:0];
+    prev_fall <= fall[DATA_LANES-1:0];
+    for (int a = 0; a < ADCS; a++) begin
+      for (int n = 0; n < 6; n++) begin
+        bit_word[SAMPLE_BITS*a + 2*n + 1] <= offset[a] ? prev_fall[6*a + n] : prev_rise[6*a + n];
+        bit_word[SAMPLE_BITS*a + 2*n]     <= offset[a] ? rise[6*a + n]      : prev_fall[6*a + n];
+      end
+    end
+  end
+
+  // bit clock phase against the capture phases
+  logic bit_toggle;
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) bit_toggle <= 1'b0;
+    else         bit_toggle <= !bit_toggle;
+  end
+
+  logic       phase_hit;
+  logic [3:0] phase_code;
+
+  // verilator lint_off PINCONNECTEMPTY
+  ets_tdc bit_phase (
+    .cap_clk     (cap_clk),
+    .cap_rst     (cap_rst),
+    .trig_pad    (bit_toggle),
+    .falling     (1'b0),
+    .cap_time    (cap_time),
+    .hit         (phase_hit),
+    .coarse      (),
+    .code        (phase_code),
+    .fine        (),
+    .table_write (1'b0),
+    .table_index (2'd0),
+    .table_data  (32'd0),
+    .table_words (),
+    .hist_enable (1'b0),
+    .hist_clear  (1'b0),
+    .hist_index  (4'd0),
+    .hist_count  ()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // lock state in the capture domain
+  logic cap_trained, cap_lock;
+
+  ets_sync #(.WIDTH(2)) sync_lock (
+    .clk(clk), .rst(cap_rst), .d({bit_trained, bit_lock}), .q({cap_trained, cap_lock})
+  );
+
+  assign trained    = cap_trained;
+  assign frame_lock = cap_lock;
+
+  // retimer taps
+  // the word is sampled on four phases, 0, 3/16, 8/16 and 11/16 of a capture cycle, and the tap
+  // nearest to half a cycle after the bit_clk edge is used, so setup and hold both keep at least
+  // 5/16 of a cycle less one code of phase error. these paths cross from bit_clk without a
+  // synchronizer and are bounded by the routed-delay check, not by the timer.
+  logic [WORD_BITS-1:0] tap_0, tap_3, tap_8, tap_11, tap_11_late, arrived;
+  logic [3:0][WORD_BITS-1:0] padding;
+  logic [WORD_BITS-1:0] word;
+  logic [1:0]           tap_select, pad;
+
+  always_ff @(posedge cap_clk[0]) tap_0  <= bit_word;
+  always_ff @(posedge cap_clk[3]) tap_3  <= bit_word;
+  always_ff @(negedge cap_clk[0]) tap_8  <= bit_word;
+  always_ff @(negedge cap_clk[3]) tap_11 <= bit_word;
+  always_ff @(negedge cap_clk[0]) tap_11_late <= tap_11;
+
+  always_ff @(posedge clk) begin
+    case (tap_select)
+      2'd0:    arrived <= tap_0;
+      2'd1:    arrived <= tap_3;
+      2'd2:    arrived <= tap_8;
+      default: arrived <= tap_11_late;
+    endcase
+    padding <= {padding[2:0], arrived};
+    word    <= padding[pad];
+  end
+
+  // tap for each measured phase, and the distance in 1/16 cycle from the bit_clk edge to it
+  function automatic logic [6:0] tap_for(input logic [3:0] measured);
+    case (measured)
+      4'd0:    return {2'd2, 5'd8};
+      4'd1:    return {2'd2, 5'd7};
+      4'd2:    return {2'd3, 5'd9};
+      4'd3:    return {2'd3, 5'd8};
+      4'd4:    return {2'd3, 5'd7};
+      4'd5:    return {2'd3, 5'd6};
+      4'd6:    return {2'd0, 5'd10};
+      4'd7:    return {2'd0, 5'd9};
+      4'd8:    return {2'd0, 5'd8};
+      4'd9:    return {2'd0, 5'd7};
+      4'd10:   return {2'd1, 5'd9};
+      4'd11:   return {2'd1, 5'd8};
+      4'd12:   return {2'd1, 5'd7};
+      4'd13:   return {2'd1, 5'd6};
+      4'd14:   return {2'd2, 5'd10};
+      default: return {2'd2, 5'd9};
+    endcase
+  endfunction
+
+  // latency measurement
+  // the delay is measured modulo a cycle and unwrapped into [R - 8, R + 8) in 1/16 cycle, R being
+  // BITCLK_REFERENCE or its default. the latency is fixed from R alone, for the latest word that
+  // the window allows, and earlier words are padded up to it, so every relock gives the same value.
+  typedef enum logic [1:0] {M_IDLE, M_MEASURE, M_COMPUTE, M_STREAM} measure_state_t;
+
+  measure_state_t measure_state;
+  logic [4:0]  hits;
+  logic [1:0]  compute_step;
+  logic [3:0]  measured;
+  logic [11:0] reference_value, centre_delay, unwrapped, previous_unwrapped;
+  logic        reference_valid, reference_changed, have_previous, moved_far, moved_step;
+  logic [4:0]  distance;
+  logic [7:0]  latency, arrival, previous_latency;
+  logic [11:0] window_base, delay_moved;
+
+  // the reference is a setting, so its derived values are simply registered
+  always_ff @(posedge clk) begin
+    centre_delay <= reference_valid ? reference_value : DEFAULT_REFERENCE;
+    window_base  <= centre_delay - 12'd8;
+  end
+
+  always_ff @(posedge clk or posedge cap_rst) begin
+    if (cap_rst) begin
+      measure_state      <= M_IDLE;
+      hits               <= '0;
+      compute_step       <= '0;
+      measured           <= '0;
+      unwrapped          <= '0;
+      tap_select         <= '0;
+      distance           <= '0;
+      latency            <= '0;
+      arrival            <= '0;
+      pad                <= '0;
+      have_previous      <= 1'b0;
+      previous_latency   <= '0;
+      previous_unwrapped <= '0;
+      moved_far          <= 1'b0;
+      moved_step         <= 1'b0;
+      latency_changed    <= 1'b0;
+    end else begin
+      latency_changed <= 1'b0;
+
+      case (measure_state)
+        M_IDLE: begin
+          hits <= '0;
+          if (cap_lock) measure_state <= M_MEASURE;
+        end
+
+        M_MEASURE: begin
+          if (phase_hit) begin
+            hits     <= hits + 1'b1;
+            measured <= phase_code;
+          end
+          if (hits == 5'd16) begin
+            compute_step  <= '0;
+            measure_state <= M_COMPUTE;
+          end
+        end
+
+        M_COMPUTE: begin
+          compute_step <= compute_step + 1'b1;
+          case (compute_step)
+            2'd0: begin
+              unwrapped               <= window_base + 12'(4'(measured - window_base[3:0]));
+              {tap_select, distance}  <= tap_for(measured);
+              latency                 <= 8'((centre_delay + 12'd18) >> 4) + 8'(WORD_STAGES + 4);
+            end
+            2'd1: begin
+              arrival     <= 8'((unwrapped + 12'(16 * WORD_STAGES) + 12'(distance)) >> 4) + 8'd1 +
+                             8'(tap_select == 2'd3);
+              delay_moved <= unwrapped - previous_unwrapped;
+            end
+            2'd2: begin
+              pad        <= 2'(latency - arrival - 8'd2);
+              moved_far  <= delay_moved > 12'd4 && delay_moved < 12'hFFC;
+              moved_step <= latency != previous_latency;
+            end
+            default: begin
+              measure_state      <= M_STREAM;
+              have_previous      <= 1'b1;
+              previous_latency   <= latency;
+              previous_unwrapped <= unwrapped;
+              if (have_previous && (moved_far || moved_step)) latency_changed <= 1'b1;
+            end
+          endcase
+        end
+
+        default: ;
+      endcase
+
+      if (!cap_lock || reference_changed) measure_state <= M_IDLE;
+    end
+  end
+
+  // stamps and pairing on even stamps
+  logic                  streaming, even_held, pair_write;
+  logic [STAMP_BITS-1:0] stamp, pair_stamp;
+  logic [WORD_BITS-1:0]  even_word;
+  logic [SMP_BITS-1:0]   pair_data;
+
+  assign streaming = measure_state == M_STREAM && cap_lock;
+
+  logic [7:0] latency_ahead;
+
+  always_ff @(posedge clk) begin
+    latency_ahead <= latency - 8'd1;
+    stamp         <= cap_time - STAMP_BITS'(latency_ahead);
+  end
+
+  always_ff @(posedge clk or posedge cap_rst) begin
+    if (cap_rst) begin
+      even_held  <= 1'b0;
+      pair_write <= 1'b0;
+    end else begin
+      pair_write <= streaming && even_held && stamp[0];
+      if (!streaming)     even_held <= 1'b0;
+      else if (!stamp[0]) even_held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stamp[0]) even_word <= word;
+    pair_stamp <= {stamp[STAMP_BITS-1:1], 1'b0};
+    for (int a = 0; a < ADCS; a++) begin
+      pair_data[SAMPLE_BITS*(2*a)     +: SAMPLE_BITS] <= even_word[SAMPLE_BITS*a +: SAMPLE_BITS];
+      pair_data[SAMPLE_BITS*(2*a + 1) +: SAMPLE_BITS] <= word[SAMPLE_BITS*a +: SAMPLE_BITS];
+    end
+  end
+
+  // sample fifo into core_clk
+  // reading starts after four cycles of a non-empty fifo and then continues every cycle, so the
+  // equal write and read rates keep a margin of entries that absorbs the synchronizer jitter. the
+  // fifo is full only while its read side is in reset, and beats written then are dropped.
+  logic                           sample_empty, sample_read, priming;
+  logic [2:0]                     prime_count;
+  logic [STAMP_BITS+SMP_BITS-1:0] sample_out, pair_beat;
+
+  assign pair_beat = {pair_stamp, pair_data};
+
+  // the beat crosses in four slices of its own fifo each, which keeps the fan-out of each write
+  // pointer low. the slices are popped together and only when none is empty, so they stay aligned.
+  localparam int SLICES      = 4;
+  localparam int SLICE_BITS  = (STAMP_BITS + SMP_BITS) / SLICES;
+
+  logic [SLICES-1:0] slice_empty;
+
+  assign sample_empty = |slice_empty;
+
+  for (genvar k = 0; k < SLICES; k++) begin : sample_fifo
+    // verilator lint_off PINCONNECTEMPTY
+    ets_async_fifo #(.WIDTH(SLICE_BITS), .DEPTH_BITS(4)) slice (
+      .wr_clk   (clk),
+      .wr_rst   (cap_rst),
+      .wr_en    (pair_write),
+      .wr_data  (pair_beat[SLICE_BITS*k +: SLICE_BITS]),
+      .wr_full  (),
+      .rd_clk   (core_clk),
+      .rd_rst   (core_rst),
+      .rd_en    (sample_read),
+      .rd_data  (sample_out[SLICE_BITS*k +: SLICE_BITS]),
+      .rd_empty (slice_empty[k])
+    );
+    // verilator lint_on PINCONNECTEMPTY
+  end
+
+  assign sample_read = !priming && !sample_empty;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      priming     <= 1'b1;
+      prime_count <= '0;
+      smp_valid   <= 1'b0;
+    end else begin
+      smp_valid <= sample_read;
+      if (priming) begin
+        prime_count <= sample_empty ? 3'd0 : prime_count + 1'b1;
+        if (prime_count == 3'd3 && !sample_empty) priming <= 1'b0;
+      end else if (sample_empty) begin
+        priming     <= 1'b1;
+        prime_count <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) {smp_stamp, smp_data} <= sample_out;
+
+  // register requests
+  logic                    cap_request_push, cap_request_full, cap_request_empty, cap_request_pop;
+  logic [REQUEST_BITS-1:0] cap_request;
+  logic                    cap_response_push, cap_response_empty;
+  logic [31:0]             cap_response_in, cap_response_out;
+  logic                    bit_request_push, bit_request_full, bit_request_empty, bit_request_pop;
+  logic [REQUEST_BITS-1:0] bit_request;
+  logic                    bit_response_push, bit_response_empty;
+  logic [31:0]             bit_response_in, bit_response_out;
+  logic                    request_write;
+  logic [7:0]              request_addr;
+  logic [31:0]             request_data;
+
+  // verilator lint_off PINCONNECTEMPTY
+  ets_async_fifo #(.WIDTH(REQUEST_BITS), .DEPTH_BITS(2)) cap_request_fifo (
+    .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(cap_request_push),
+    .wr_data({request_write, request_addr, request_data}), .wr_full(cap_request_full),
+    .rd_clk(clk), .rd_rst(cap_rst), .rd_en(cap_request_pop),
+    .rd_data(cap_request), .rd_empty(cap_request_empty)
+  );
+
+  ets_async_fifo #(.WIDTH(32), .DEPTH_BITS(2)) cap_response_fifo (
+    .wr_clk(clk), .wr_rst(cap_rst), .wr_en(cap_response_push),
+    .wr_data(cap_response_in), .wr_full(),
+    .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(!cap_response_empty),
+    .rd_data(cap_response_out), .rd_empty(cap_response_empty)
+  );
+
+  ets_async_fifo #(.WIDTH(REQUEST_BITS), .DEPTH_BITS(2)) bit_request_fifo (
+    .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(bit_request_push),
+    .wr_data({request_write, request_addr, request_data}), .wr_full(bit_request_full),
+    .rd_clk(bit_clk), .rd_rst(bit_rst), .rd_en(bit_request_pop),
+    .rd_data(bit_request), .rd_empty(bit_request_empty)
+  );
+
+  ets_async_fifo #(.WIDTH(32), .DEPTH_BITS(2)) bit_response_fifo (
+    .wr_clk(bit_clk), .wr_rst(bit_rst), .wr_en(bit_response_push),
+    .wr_data(bit_response_in), .wr_full(),
+    .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(!bit_response_empty),
+    .rd_data(bit_response_out), .rd_empty(bit_response_empty)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // register port on core_clk
+  // ADC_CONTROL is kept here. A request waits up to GRACE_CYCLES for its domain to leave reset, and
+  // one that meets the reset, or whose answer was lost to it, ends with rb_error.
+  localparam int GRACE_CYCLES   = 24;
+  localparam int TIMEOUT_CYCLES = 56;
+
+  logic        cap_down, bit_down, to_cap, to_bit;
+  logic        pending_cap, pending_bit, wait_cap, wait_bit;
+  logic [5:0]  wait_cycles;
+
+  ets_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) sync_down (
+    .clk(core_clk), .rst(core_rst), .d({cap_rst, bit_rst}), .q({cap_down, bit_down})
+  );
+
+  assign to_cap = rb_addr == ADDR_REFERENCE || rb_addr == ADDR_LATENCY;
+  assign to_bit = rb_addr == ADDR_STATUS || rb_addr == ADDR_COMMAND || rb_addr[15:5] == ADDR_LANE[15:5];
+
+  assign cap_request_push = pending_cap && !cap_down && !cap_request_full;
+  assign bit_request_push = pending_bit && !bit_down && !bit_request_full;
+
+  always_ff @(posedge core_clk) begin
+    if (rb_req) {request_write, request_addr, request_data} <= {rb_write, rb_addr[7:0], rb_wdata};
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      rb_ack      <= 1'b0;
+      rb_error    <= 1'b0;
+      rb_rdata    <= '0;
+      pending_cap <= 1'b0;
+      pending_bit <= 1'b0;
+      wait_cap    <= 1'b0;
+      wait_bit    <= 1'b0;
+      wait_cycles <= '0;
+      adc_reset   <= 1'b0;
+      adc_pwdn    <= 1'b0;
+    end else begin
+      rb_ack      <= 1'b0;
+      rb_error    <= 1'b0;
+      rb_rdata    <= '0;
+      wait_cycles <= wait_cycles + 1'b1;
+
+      if (rb_req) begin
+        wait_cycles <= '0;
+        pending_cap <= to_cap;
+        pending_bit <= to_bit;
+        if (!to_cap && !to_bit) begin
+          rb_ack <= 1'b1;
+          if (rb_addr == ADDR_CONTROL) begin
+            if (rb_write) {adc_pwdn, adc_reset} <= rb_wdata[1:0];
+            rb_rdata <= {30'd0, adc_pwdn, adc_reset};
+          end
+        end
+      end
+
+      if (cap_request_push) begin
+        pending_cap <= 1'b0;
+        wait_cap    <= 1'b1;
+      end
+      if (bit_request_push) begin
+        pending_bit <= 1'b0;
+        wait_bit    <= 1'b1;
+      end
+      if ((pending_cap || pending_bit) && !cap_request_push && !bit_request_push &&
+          wait_cycles == 6'(GRACE_CYCLES)) begin
+        pending_cap <= 1'b0;
+        pending_bit <= 1'b0;
+        rb_ack      <= 1'b1;
+        rb_error    <= 1'b1;
+      end
+
+      if (wait_cap && !cap_response_empty) begin
+        wait_cap <= 1'b0;
+        rb_ack   <= 1'b1;
+        rb_rdata <= cap_response_out;
+      end else if (wait_bit && !bit_response_empty) begin
+        wait_bit <= 1'b0;
+        rb_ack   <= 1'b1;
+        rb_rdata <= bit_response_out;
+      end else if ((wait_cap && cap_down) || (wait_bit && bit_down) ||
+                   ((wait_cap || wait_bit) && wait_cycles == 6'(TIMEOUT_CYCLES))) begin
+        wait_cap <= 1'b0;
+        wait_bit <= 1'b0;
+        rb_ack   <= 1'b1;
+        rb_error <= 1'b1;
+      end
+    end
+  end
+
+  // capture domain registers
+  logic                    cap_access, cap_answer;
+  // both request formats carry the full write data, and each domain reads only its fields
+  // verilator lint_off UNUSEDSIGNAL
+  logic [REQUEST_BITS-1:0] cap_held;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [31:0]             reference_register;
+
+  assign cap_request_pop   = !cap_request_empty && !cap_access && !cap_answer;
+  assign reference_value   = reference_register[11:0];
+  assign reference_valid   = reference_register[31];
+  assign cap_response_push = cap_answer;
+
+  always_ff @(posedge clk) if (cap_request_pop) cap_held <= cap_request;
+
+  always_ff @(posedge clk or posedge cap_rst) begin
+    if (cap_rst) begin
+      cap_access         <= 1'b0;
+      cap_answer         <= 1'b0;
+      reference_register <= '0;
+      reference_changed  <= 1'b0;
+      cap_response_in    <= '0;
+    end else begin
+      cap_access        <= cap_request_pop;
+      cap_answer        <= cap_access;
+      reference_changed <= 1'b0;
+      if (cap_access) begin
+        if (cap_held[39:32] == ADDR_REFERENCE[7:0]) begin
+          cap_response_in <= reference_register;
+          if (cap_held[40]) begin
+            reference_register <= {cap_held[31], 19'd0, cap_held[11:0]};
+            reference_changed  <= {cap_held[31], cap_held[11:0]} !=
+                                  {reference_register[31], reference_register[11:0]};
+          end
+        end else begin
+          cap_response_in <= {measure_state == M_STREAM, 7'd0, unwrapped, measured, latency};
+        end
+      end
+    end
+  end
+
+  // bit_clk domain registers
+  // A lane tap is read through eight-to-one groups that are registered before the final pick.
+  logic                    bit_access, bit_pick, bit_answer;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [REQUEST_BITS-1:0] bit_held;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0][6:0]         tap_group;
+  logic [31:0]             status_word;
+
+  assign bit_request_pop   = !bit_request_empty && !bit_access && !bit_pick && !bit_answer;
+  assign bit_response_push = bit_answer;
+
+  always_ff @(posedge bit_clk) begin
+    if (bit_request_pop) bit_held <= bit_request;
+    for (int g = 0; g < 4; g++)
+      tap_group[g] <= (8 * g + int'(bit_held[34:32]) < LANES) ? tap[8 * g + int'(bit_held[34:32])] : 7'd0;
+    status_word <= {~active, trainings, 2'd0, bit_lock, bit_trained};
+  end
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      bit_access      <= 1'b0;
+      bit_pick        <= 1'b0;
+      bit_answer      <= 1'b0;
+      retrain         <= 1'b0;
+      bit_response_in <= '0;
+    end else begin
+      bit_access <= bit_request_pop;
+      bit_pick   <= bit_access;
+      bit_answer <= bit_pick;
+      retrain    <= bit_access && bit_held[40] && bit_held[39:32] == ADDR_COMMAND[7:0] && bit_held[0];
+      if (bit_pick) begin
+        if (bit_held[39:32] == ADDR_STATUS[7:0])
+          bit_response_in <= status_word;
+        else if (bit_held[39:37] == ADDR_LANE[7:5])
+          bit_response_in <= {25'd0, tap_group[bit_held[36:35]]};
+        else
+          bit_response_in <= '0;
+      end
+    end
+  end
+
+endmodule

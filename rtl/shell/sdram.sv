@@ -1,0 +1,372 @@
+/* verilator lint_off DECLFILENAME */
+// the file names follow the unit list, without the ets_ prefix of the module
+module ets_sdram #(
+  parameter int SDRAM_INIT_CYCLES = 26700,
+  parameter int READ_CAPTURE_CYCLES = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        read_clk,
+  output logic        ready,
+
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic        req_write,
+  input  logic [23:0] req_addr,
+  input  logic [14:0] req_length,
+  output logic        req_done,
+
+  input  logic        wr_valid,
+  output logic        wr_ready,
+  input  logic [15:0] wr_data,
+
+  output logic        rd_valid,
+  output logic [15:0] rd_data,
+
+  output logic        sdram_clk_out,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [1:0]  sdram_dqm,
+  inout  wire  [15:0] sdram_dq
+);
+
+  // assumed part timing in sdram_clk cycles of 7.5 ns
+  localparam int T_RCD = 3;
+  localparam int T_RP = 3;
+  localparam int T_RC = 9;
+  localparam int T_RAS = 6;
+  localparam int T_WR = 2;
+  localparam int T_MRD = 2;
+  localparam int INIT_REFRESHES = 8;
+  localparam int REFRESH_INTERVAL = 1000;
+
+  // burst length 1, sequential, cas latency 3, single-location write mode off
+  localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_000;
+
+  typedef enum logic [2:0] {
+    CMD_NOP       = 3'b111,
+    CMD_ACTIVE    = 3'b011,
+    CMD_READ      = 3'b101,
+    CMD_WRITE     = 3'b100,
+    CMD_PRECHARGE = 3'b010,
+    CMD_REFRESH   = 3'b001,
+    CMD_MODE      = 3'b000
+  } command_t;
+
+  typedef enum logic [3:0] {
+    S_POWER_UP,
+    S_INIT_PRECHARGE,
+    S_INIT_REFRESH,
+    S_INIT_MODE,
+    S_IDLE,
+    S_ACTIVATE,
+    S_BURST,
+    S_CLOSE
+  } state_t;
+
+  state_t state;
+  logic [3:0]  timer;
+  logic [15:0] init_timer;
+  logic        init_done, timer_done, burst_more;
+  logic [3:0]  refresh_left;
+  logic [10:0] refresh_timer;
+  logic        refresh_due;
+  logic [2:0]  ras_timer;
+  logic [1:0]  recovery_timer;
+
+  logic        busy;
+  logic        burst_write;
+  logic [23:0] burst_addr;
+  logic [14:0] burst_left;
+  logic        row_end;
+
+  // pad registers, packed into the i/o cells except in an out-of-context build, which has no pads
+`ifdef ETS_OUT_OF_CONTEXT
+  `define ETS_PAD_REGISTER
+`else
+  `define ETS_PAD_REGISTER (* syn_useioff *)
+`endif
+  `ETS_PAD_REGISTER logic [2:0]  command_q;
+  `ETS_PAD_REGISTER logic [1:0]  bank_q;
+  `ETS_PAD_REGISTER logic [12:0] address_q;
+  `ETS_PAD_REGISTER logic [15:0] dq_out_q;
+  `ETS_PAD_REGISTER logic [15:0] dq_enable_q;
+  logic        column_read;
+  logic        column_write;
+
+  assign ready = state != S_POWER_UP && state != S_INIT_PRECHARGE &&
+                 state != S_INIT_REFRESH && state != S_INIT_MODE;
+
+  assign req_ready = state == S_IDLE && !busy;
+  assign timer_done = timer == 0;
+
+  // refresh timer
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      refresh_timer <= 11'(REFRESH_INTERVAL - 1);
+      refresh_due <= 1'b0;
+    end else begin
+      if (refresh_timer == 0) begin
+        refresh_timer <= 11'(REFRESH_INTERVAL - 1);
+        refresh_due <= 1'b1;
+      end else begin
+        refresh_timer <= refresh_timer - 1'b1;
+      end
+      if (state == S_IDLE && timer_done && refresh_due) refresh_due <= 1'b0;
+    end
+  end
+
+  // column commands
+  always_comb begin
+    wr_ready = 1'b0;
+    column_read = 1'b0;
+    column_write = 1'b0;
+    if (state == S_BURST && timer_done && burst_more && !row_end && !refresh_due) begin
+      if (burst_write) begin
+        wr_ready = 1'b1;
+        column_write = wr_valid;
+      end else begin
+        column_read = 1'b1;
+      end
+    end
+  end
+
+  // command sequencer
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state <= S_POWER_UP;
+      timer <= '0;
+      init_timer <= 16'(SDRAM_INIT_CYCLES);
+      init_done <= 1'b0;
+      burst_more <= 1'b0;
+      refresh_left <= '0;
+      ras_timer <= '0;
+      recovery_timer <= '0;
+      busy <= 1'b0;
+      burst_write <= 1'b0;
+      burst_addr <= '0;
+      burst_left <= '0;
+      row_end <= 1'b0;
+      req_done <= 1'b0;
+      command_q <= CMD_NOP;
+      bank_q <= '0;
+      address_q <= '0;
+      dq_out_q <= '0;
+      dq_enable_q <= '0;
+    end else begin
+      command_q <= CMD_NOP;
+      dq_enable_q <= '0;
+      req_done <= 1'b0;
+      if (timer != 0) timer <= timer - 1'b1;
+      if (init_timer != 0) init_timer <= init_timer - 1'b1;
+      init_done <= init_timer == 0;
+      if (ras_timer != 0) ras_timer <= ras_timer - 1'b1;
+      if (recovery_timer != 0) recovery_timer <= recovery_timer - 1'b1;
+
+      if (req_valid && req_ready) begin
+        busy <= 1'b1;
+        burst_write <= req_write;
+        burst_addr <= req_addr;
+        burst_left <= req_length;
+        burst_more <= req_length != 0;
+      end
+
+      case (state)
+        S_POWER_UP: begin
+          if (init_done) begin
+            command_q <= CMD_PRECHARGE;
+            address_q <= 13'h0400;
+            timer <= 4'(T_RP - 1);
+            refresh_left <= 4'(INIT_REFRESHES);
+            state <= S_INIT_PRECHARGE;
+          end
+        end
+
+        S_INIT_PRECHARGE, S_INIT_REFRESH: begin
+          if (timer_done) begin
+            if (refresh_left != 0) begin
+              command_q <= CMD_REFRESH;
+              timer <= 4'(T_RC - 1);
+              refresh_left <= refresh_left - 1'b1;
+              state <= S_INIT_REFRESH;
+            end else begin
+              command_q <= CMD_MODE;
+              bank_q <= '0;
+              address_q <= MODE_WORD;
+              timer <= 4'(T_MRD - 1);
+              state <= S_INIT_MODE;
+            end
+          end
+        end
+
+        S_INIT_MODE: begin
+          if (timer_done) state <= S_IDLE;
+        end
+
+        S_IDLE: begin
+          if (timer_done) begin
+            if (refresh_due) begin
+              command_q <= CMD_REFRESH;
+              timer <= 4'(T_RC - 1);
+            end else if (busy) begin
+              command_q <= CMD_ACTIVE;
+              bank_q <= burst_addr[10:9];
+              address_q <= burst_addr[23:11];
+              timer <= 4'(T_RCD - 1);
+              ras_timer <= 3'(T_RAS - 1);
+              row_end <= 1'b0;
+              state <= S_BURST;
+            end
+          end
+        end
+
+        S_BURST: begin
+          if (timer_done) begin
+            if (column_read || column_write) begin
+              command_q <= column_write ? CMD_WRITE : CMD_READ;
+              address_q <= {4'b0000, burst_addr[8:0]};
+              dq_out_q <= wr_data;
+              dq_enable_q <= {16{column_write}};
+              if (column_write) recovery_timer <= 2'(T_WR);
+              burst_addr <= burst_addr + 1'b1;
+              burst_left <= burst_left - 1'b1;
+              burst_more <= burst_left != 15'd1;
+              row_end <= burst_addr[8:0] == 9'h1FF;
+            end else if (!burst_more || row_end || refresh_due) begin
+              state <= S_CLOSE;
+            end
+          end
+        end
+
+        S_CLOSE: begin
+          if (ras_timer == 0 && recovery_timer == 0) begin
+            command_q <= CMD_PRECHARGE;
+            address_q <= 13'h0400;
+            timer <= 4'(T_RP - 1);
+            if (!burst_more) begin
+              busy <= 1'b0;
+              req_done <= 1'b1;
+            end
+            state <= S_IDLE;
+          end
+        end
+
+        default: state <= S_POWER_UP;
+      endcase
+    end
+  end
+
+  // pads
+  assign sdram_cke = 1'b1;
+  assign sdram_cs_n = 1'b0;
+  assign sdram_dqm = 2'b00;
+
+  logic [15:0] dq_in;
+
+`ifdef SYNTHESIS
+  assign {sdram_ras_n, sdram_cas_n, sdram_we_n} = command_q;
+  assign sdram_ba = bank_q;
+  assign sdram_a = address_q;
+`ifdef ETS_OUT_OF_CONTEXT
+  // without pads there is no tristate buffer, so the enable is folded into the data
+  assign sdram_dq = dq_enable_q & dq_out_q;
+`else
+  for (genvar i = 0; i < 16; i++) begin : dq_pad
+    assign sdram_dq[i] = dq_enable_q[i] ? dq_out_q[i] : 1'bz;
+  end
+`endif
+  assign dq_in = sdram_dq;
+
+  // the clock leaves inverted, so the part samples commands in the middle of their valid window
+`ifdef ETS_OUT_OF_CONTEXT
+  assign sdram_clk_out = 1'b0;
+`else
+  ODDRX1F clock_out (.SCLK(clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk_out));
+`endif
+`else
+  // simulation applies the i/o cell and board delays of the timing budget, so that a part
+  // model on the board ports sees the read window that the capture edge is placed for
+  logic [2:0]  command_late;
+  logic [1:0]  bank_late;
+  logic [12:0] address_late;
+  logic [15:0] dq_out_late, dq_enable_late;
+  logic        clock_late;
+
+  initial begin
+    command_late = CMD_NOP;
+    bank_late = '0;
+    address_late = '0;
+    dq_out_late = '0;
+    dq_enable_late = '0;
+    clock_late = 1'b0;
+  end
+
+  always @(command_q) command_late <= #3.7ns command_q;
+  always @(bank_q) bank_late <= #3.7ns bank_q;
+  always @(address_q) address_late <= #3.7ns address_q;
+  always @(dq_out_q) dq_out_late <= #3.7ns dq_out_q;
+  always @(dq_enable_q) dq_enable_late <= #3.7ns dq_enable_q;
+  always @(clk) clock_late <= #3.4ns ~clk;
+
+  assign {sdram_ras_n, sdram_cas_n, sdram_we_n} = command_late;
+  assign sdram_ba = bank_late;
+  assign sdram_a = address_late;
+  for (genvar i = 0; i < 16; i++) begin : dq_pad
+    assign sdram_dq[i] = dq_enable_late[i] ? dq_out_late[i] : 1'bz;
+  end
+  always @(sdram_dq) dq_in <= #1.5ns sdram_dq;
+  assign sdram_clk_out = clock_late;
+`endif
+
+  // read tag pipeline
+  logic [READ_CAPTURE_CYCLES-1:0] read_pipe;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) read_pipe <= '0;
+    else     read_pipe <= {read_pipe[READ_CAPTURE_CYCLES-2:0], column_read};
+  end
+
+  // read capture on sdram_read_clk
+  // the tag is taken on the falling edge of read_clk, so the hop from clk has half a period
+  // of margin for any read_clk phase within a quarter period of clk
+  logic read_rst;
+  logic tag_fall, tag_rise;
+  `ETS_PAD_REGISTER logic [15:0] dq_capture;
+
+  ets_reset_sync read_reset (.clk(read_clk), .rst_in(rst), .rst_out(read_rst));
+
+  always_ff @(negedge read_clk or posedge read_rst) begin
+    if (read_rst) tag_fall <= 1'b0;
+    else          tag_fall <= read_pipe[READ_CAPTURE_CYCLES-1];
+  end
+
+  always_ff @(posedge read_clk) dq_capture <= dq_in;
+
+  always_ff @(posedge read_clk or posedge read_rst) begin
+    if (read_rst) tag_rise <= 1'b0;
+    else          tag_rise <= tag_fall;
+  end
+
+  // read data back to sdram_clk
+  logic read_empty;
+
+  // the fifo is read on every cycle that it holds a word, so it never fills
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic read_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  ets_async_fifo #(.WIDTH(16), .DEPTH_BITS(4)) read_fifo (
+    .wr_clk(read_clk), .wr_rst(read_rst), .wr_en(tag_rise), .wr_data(dq_capture), .wr_full(read_full),
+    .rd_clk(clk), .rd_rst(rst), .rd_en(!read_empty), .rd_data(rd_data), .rd_empty(read_empty)
+  );
+
+  assign rd_valid = !read_empty;
+
+`undef ETS_PAD_REGISTER
+
+endmodule

@@ -1,0 +1,227 @@
+module ets_tdc
+  import ets_pkg::STAMP_BITS, ets_pkg::CODE_BITS, ets_pkg::FINE_BITS;
+(
+  input  logic [7:0]             cap_clk,
+  input  logic                   cap_rst,
+  input  logic                   trig_pad,
+  input  logic                   falling,
+  input  logic [STAMP_BITS-1:0]  cap_time,
+
+  output logic                   hit,
+  output logic [STAMP_BITS-1:0]  coarse,
+  output logic [CODE_BITS-1:0]   code,
+  output logic [FINE_BITS-1:0]   fine,
+
+  input  logic                   table_write,
+  input  logic [1:0]             table_index,
+  input  logic [31:0]            table_data,
+  output logic [3:0][31:0]       table_words,
+
+  input  logic                   hist_enable,
+  input  logic                   hist_clear,
+  input  logic [3:0]             hist_index,
+  output logic [31:0]            hist_count
+);
+
+  // capture cells
+  // each flip-flop is clocked by its own phase and edge, and the pad drives every D pin with no
+  // logic in between. every cell is a variable of its own, because a vector written from several
+  // clocks is scheduled wrongly by Verilator. the keep attribute holds the 16 flip-flops and the
+  // net names cell[j] (escaped, cell being a reserved word) for the placement lock.
+  (* keep *) logic [15:0] \cell ;
+
+  for (genvar j = 0; j < 8; j++) begin : phase
+    (* keep *) logic rise_sample, fall_sample;
+
+    always_ff @(posedge cap_clk[j]) rise_sample <= trig_pad;
+    always_ff @(negedge cap_clk[j]) fall_sample <= trig_pad;
+
+    assign \cell [j]     = rise_sample;
+    assign \cell [j + 8] = fall_sample;
+  end
+
+  // retiming into cap_clk[0]
+  // cells 0 to 8 reach the next rising edge of cap_clk[0] with at least half a period. cells 9 to 15
+  // go through the falling edge of cap_clk[0] first, which leaves them 9/16 to 15/16 of a period.
+  logic [8:0]  early;
+  logic [15:9] late;
+  logic [15:0] aligned, meta_first, meta_second;
+  logic        last_sample;
+
+  always_ff @(posedge cap_clk[0]) early <= \cell [8:0];
+  always_ff @(negedge cap_clk[0]) late  <= \cell [15:9];
+
+  always_ff @(posedge cap_clk[0]) begin
+    aligned     <= {late, early};
+    meta_first  <= aligned;
+    meta_second <= meta_first;
+    last_sample <= meta_second[15];
+  end
+
+  // polarity and bubble smoothing
+  // sample 0 of the window is the last instant of the previous period. an isolated sample is
+  // overruled by its two neighbours, so one swapped pair of cells moves the edge by at most a code.
+  logic [16:0] window, level, smooth;
+
+  assign window = {meta_second, last_sample};
+  assign level  = falling ? ~window : window;
+
+  always_comb begin
+    smooth[0]  = level[0];
+    smooth[16] = level[16];
+    for (int i = 1; i < 16; i++)
+      smooth[i] = (level[i - 1] & level[i]) | (level[i] & level[i + 1]) | (level[i - 1] & level[i + 1]);
+  end
+
+  // first edge of the period
+  logic [15:0] rise;
+  logic        edge_found;
+  logic [3:0]  edge_position;
+
+  always_ff @(posedge cap_clk[0]) rise <= ~smooth[15:0] & smooth[16:1];
+
+  // priority encode in groups of four, to keep the logic depth at three
+  function automatic logic [1:0] first_of_four(input logic [2:0] bits);
+    if (bits[0])      return 2'd0;
+    else if (bits[1]) return 2'd1;
+    else if (bits[2]) return 2'd2;
+    else              return 2'd3;
+  endfunction
+
+  logic [3:0]      group_found;
+  logic [3:0][1:0] group_position;
+  logic [1:0]      first_group;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_found[g]    = |rise[4*g +: 4];
+      group_position[g] = first_of_four(rise[4*g +: 3]);
+    end
+    first_group   = first_of_four(group_found[2:0]);
+    edge_found    = |group_found;
+    edge_position = {first_group, group_position[first_group]};
+  end
+
+  logic                 found_q, previous_q;
+  logic [CODE_BITS-1:0] code_q;
+
+  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
+    if (cap_rst) begin
+      found_q    <= 1'b0;
+      previous_q <= 1'b0;
+      code_q     <= '0;
+    end else begin
+      found_q    <= edge_found;
+      previous_q <= edge_position == 4'd0;
+      code_q     <= edge_position - 4'd1;
+    end
+  end
+
+  // calibration table, entry q resets to 16 q + 8
+  function automatic logic [127:0] nominal_table();
+    logic [127:0] words;
+    for (int q = 0; q < 16; q++) words[8*q +: 8] = 8'(16 * q + 8);
+    return words;
+  endfunction
+
+  localparam logic [127:0] NOMINAL_TABLE = nominal_table();
+
+  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
+    if (cap_rst) begin
+      table_words <= NOMINAL_TABLE;
+    end else if (table_write) begin
+      table_words[table_index] <= table_data;
+    end
+  end
+
+  logic [127:0] table_flat;
+
+  assign table_flat = table_words;
+
+  // event outputs
+  // the table is read in two steps of four to one. the edge was sampled seven cycles before
+  // cap_time reaches the output stage, one more when it fell between the last instant of the
+  // previous period and instant 0.
+  localparam int DECODE_LATENCY = 7;
+
+  logic                 found_r, previous_r;
+  logic [CODE_BITS-1:0] code_r;
+  logic [3:0][7:0]      fine_group;
+
+  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
+    if (cap_rst) begin
+      found_r    <= 1'b0;
+      previous_r <= 1'b0;
+      code_r     <= '0;
+    end else begin
+      found_r    <= found_q;
+      previous_r <= previous_q;
+      code_r     <= code_q;
+    end
+  end
+
+  // both candidate coarse times are registered a cycle ahead, so the output stage only selects
+  logic [STAMP_BITS-1:0] time_now, time_before;
+
+  always_ff @(posedge cap_clk[0]) begin
+    for (int g = 0; g < 4; g++) fine_group[g] <= table_flat[32*g + 8*code_q[1:0] +: 8];
+    time_now    <= cap_time - STAMP_BITS'(DECODE_LATENCY - 1);
+    time_before <= cap_time - STAMP_BITS'(DECODE_LATENCY);
+  end
+
+  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
+    if (cap_rst) begin
+      hit    <= 1'b0;
+      code   <= '0;
+      fine   <= '0;
+      coarse <= '0;
+    end else begin
+      hit    <= found_r;
+      code   <= code_r;
+      fine   <= fine_group[code_r[3:2]];
+      coarse <= previous_r ? time_before : time_now;
+    end
+  end
+
+  // code density histogram
+  // the increment is decoded a cycle ahead and a counter stops at its top value through a flag,
+  // which keeps the compare off the counter enable. clearing is synchronous and is held through
+  // the capture reset.
+  logic [15:0] bump, at_top;
+  logic        clearing;
+
+  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
+    if (cap_rst) begin
+      clearing <= 1'b1;
+      bump     <= '0;
+    end else begin
+      clearing <= hist_clear;
+      for (int q = 0; q < 16; q++) bump[q] <= hist_enable && found_q && code_q == 4'(q);
+    end
+  end
+
+  logic [15:0][31:0] histogram;
+
+  always_ff @(posedge cap_clk[0]) begin
+    for (int q = 0; q < 16; q++) begin
+      if (clearing) begin
+        histogram[q] <= '0;
+        at_top[q]    <= 1'b0;
+      end else if (bump[q] && !at_top[q]) begin
+        histogram[q] <= histogram[q] + 1'b1;
+        at_top[q]    <= histogram[q] == 32'hFFFF_FFFE;
+      end
+    end
+  end
+
+  // readout in two steps of four to one
+  logic [3:0][31:0] hist_group;
+  logic [1:0]       group_index;
+
+  always_ff @(posedge cap_clk[0]) begin
+    for (int g = 0; g < 4; g++) hist_group[g] <= histogram[4*g + int'(hist_index[1:0])];
+    group_index <= hist_index[3:2];
+    hist_count  <= hist_group[group_index];
+  end
+
+endmodule

@@ -1,0 +1,313 @@
+`timescale 1ps/1ps
+
+module tb_adc_rx;
+
+`ifdef INTERLEAVED
+  localparam bit INTERLEAVED = 1'b1;
+`else
+  localparam bit INTERLEAVED = 1'b0;
+`endif
+
+  // clocks from the PLL models
+  logic       ref_clk = 1'b0;
+  logic       core_clk = 1'b0, pll_core_clk, sdram_clk, sdram_read_clk, adc_encode;
+  logic [3:0] pll_lock;
+  logic [7:0] cap_clk;
+
+  always #20000 ref_clk = !ref_clk;
+
+  // core_clk is made here at 80 MHz, because the PLL C model drifts from 80 MHz with its outputs
+  // re-aligned every three reference cycles
+  initial begin
+    #3217;
+    forever #6250 core_clk = !core_clk;
+  end
+
+  ets_clocking clocks (
+    .ref_clk(ref_clk), .pll_rst(4'b0000), .cap_clk(cap_clk), .core_clk(pll_core_clk),
+    .sdram_clk(sdram_clk), .sdram_read_clk(sdram_read_clk), .pll_lock(pll_lock),
+    .adc_encode(adc_encode)
+  );
+
+  // adc, with the timing of the interface manual
+  localparam real PERIOD = 6250.0;
+
+  real delay_ps = 0.0;
+  bit  frame_block = 1'b0;
+
+  function automatic logic [11:0] sample_of(input int a, input longint unsigned edge_index);
+    logic [31:0] hashed;
+    hashed = 32'((64'(edge_index) + 64'(a)) * 64'd2654435761);
+    return 12'(edge_index * longint'(3 + 2 * a) + longint'(117 * a)) ^ 12'(hashed >> 24);
+  endfunction
+
+  logic [23:0] adc_data = '0;
+  logic [3:0]  adc_frame = '0, adc_bit_clk = '0;
+  logic [3:0]  period_start = '0;
+
+  // The encode clock is delayed only by the part of the delay below a period, and the sample
+  // index comes from the time.
+  real    last_rise, origin_time = -1.0;
+  longint origin_cycle;
+
+  always @(posedge cap_clk[0]) last_rise = $realtime;
+
+  task automatic take_origin();
+    @(negedge cap_clk[0]);
+    origin_time  = last_rise;
+    origin_cycle = longint'(cap_time);
+  endtask
+
+  for (genvar a = 0; a < 4; a++) begin : adc
+    localparam real SHIFT = (INTERLEAVED && a % 2 == 1) ? PERIOD / 2.0 : 0.0;
+    logic [11:0] value;
+    real         lag;
+
+    // two steps, each below half a period, since a longer delay drops edges in Verilator
+    logic halfway;
+
+    always @(adc_encode) begin
+      lag = 16.0 * PERIOD + delay_ps + SHIFT;
+      halfway <= #((lag - PERIOD * $floor(lag / PERIOD)) / 2.0) adc_encode;
+    end
+
+    always @(halfway) period_start[a] <= #((lag - PERIOD * $floor(lag / PERIOD)) / 2.0) halfway;
+
+    always @(period_start[a]) adc_bit_clk[a] <= #(PERIOD / 4.0) period_start[a];
+
+    always @(posedge period_start[a]) begin
+      value = sample_of(a, longint'(origin_cycle) +
+                           longint'($floor(($realtime - lag - origin_time) / PERIOD + 0.5)));
+      adc_frame[a] = !frame_block;
+      for (int n = 0; n < 6; n++) adc_data[6*a + n] = value[2*n + 1];
+    end
+
+    always @(negedge period_start[a]) begin
+      adc_frame[a] = 1'b0;
+      for (int n = 0; n < 6; n++) adc_data[6*a + n] = value[2*n];
+    end
+  end
+
+  // design
+  logic        bit_rst = 1'b1, cap_rst = 1'b1, core_rst = 1'b1;
+  logic [39:0] cap_time;
+  logic        smp_valid;
+  logic [39:0] smp_stamp;
+  logic [95:0] smp_data;
+  logic        frame_lock, trained, latency_changed, adc_reset, adc_pwdn;
+  logic        rb_req = 1'b0, rb_write = 1'b0;
+  logic [15:0] rb_addr = '0;
+  logic [31:0] rb_wdata = '0;
+  logic        rb_ack, rb_error;
+  logic [31:0] rb_rdata;
+
+  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
+    if (cap_rst) cap_time <= '0;
+    else         cap_time <= cap_time + 1'b1;
+  end
+
+  ets_adc_rx dut (
+    .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
+    .bit_clk(adc_bit_clk[0]), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst),
+    .cap_time(cap_time), .core_clk(core_clk), .core_rst(core_rst),
+    .smp_valid(smp_valid), .smp_stamp(smp_stamp), .smp_data(smp_data),
+    .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
+    .adc_reset(adc_reset), .adc_pwdn(adc_pwdn),
+    .rb_req(rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_ack(rb_ack), .rb_error(rb_error), .rb_rdata(rb_rdata)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("FAIL %0t: %s", $time, message);
+  endtask
+
+  // beat check
+  bit     checking = 1'b0;
+  int     beats = 0, gaps = 0;
+  longint last_stamp = -1;
+  int     changed = 0;
+
+  always @(posedge cap_clk[0]) if (latency_changed) changed++;
+
+  always @(posedge core_clk) begin
+    if (checking) begin
+      if (!smp_valid) begin
+        if (gaps == 0) $display("first cycle without a beat at %0t", $time);
+        gaps++;
+      end else begin
+        beats++;
+        if (smp_stamp[0]) fail("odd stamp");
+        if (last_stamp >= 0 && longint'(smp_stamp) != last_stamp + 2)
+          fail($sformatf("stamp %0d after %0d", smp_stamp, last_stamp));
+        last_stamp = longint'(smp_stamp);
+        for (int a = 0; a < 4; a++) begin
+          for (int l = 0; l < 2; l++) begin
+            logic [11:0] wanted;
+            wanted = sample_of(a, longint'(smp_stamp) + longint'(l));
+            if (smp_data[(2*a + l)*12 +: 12] !== wanted && errors < 20)
+              fail($sformatf("stamp %0d adc %0d lane %0d is %03h, expected %03h", smp_stamp, a, l,
+                             smp_data[(2*a + l)*12 +: 12], wanted));
+          end
+        end
+      end
+    end
+  end
+
+  // register port
+  task automatic access(input logic write, input logic [15:0] addr, input logic [31:0] data,
+                        output logic [31:0] read_data, output logic error);
+    int cycles;
+    // inputs change on the falling edge, away from the sampling edge
+    @(negedge core_clk);
+    rb_req = 1'b1;
+    rb_write = write;
+    rb_addr = addr;
+    rb_wdata = data;
+    @(negedge core_clk);
+    rb_req = 1'b0;
+    cycles = 1;
+    while (!rb_ack) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > 64) begin
+        fail($sformatf("no ack for 0x%04h", addr));
+        break;
+      end
+    end
+    read_data = rb_rdata;
+    error = rb_error;
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    access(1'b1, addr, data, unused, error);
+    if (error) fail($sformatf("write 0x%04h answered with an error", addr));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic error;
+    access(1'b0, addr, '0, data, error);
+    if (error) fail($sformatf("read 0x%04h answered with an error", addr));
+  endtask
+
+  task automatic wait_lock(input string what);
+    realtime start;
+    start = $realtime;
+    while (!(frame_lock && trained)) begin
+      @(posedge cap_clk[0]);
+      if ($realtime - start > 400.0e6) begin
+        fail($sformatf("%s: no frame lock", what));
+        break;
+      end
+    end
+    $display("%s: frame lock %0.1f us after start", what, ($realtime - start) / 1.0e6);
+    if ($realtime - start > 200.0e6) fail($sformatf("%s: training took over 200 us", what));
+  endtask
+
+  task automatic run_beats(input string what, input int count, input logic [7:0] latency_expected);
+    logic [31:0] latency;
+    // wait for the measurement and a primed fifo
+    repeat (200) @(posedge core_clk);
+    reg_read(16'h0070, latency);
+    $display("%s: SAMPLE_LATENCY %08h, latency %0d, phase %0d, delay %0d", what, latency,
+             latency[7:0], latency[11:8], latency[23:12]);
+    if (!latency[31]) fail($sformatf("%s: latency not valid", what));
+    if (latency[7:0] != latency_expected)
+      fail($sformatf("%s: latency %0d, expected %0d", what, latency[7:0], latency_expected));
+    beats = 0;
+    gaps = 0;
+    last_stamp = -1;
+    checking = 1'b1;
+    repeat (count) @(posedge core_clk);
+    checking = 1'b0;
+    if (gaps != 0) fail($sformatf("%s: %0d cycles without a beat", what, gaps));
+    $display("%s: %0d beats checked", what, beats);
+  endtask
+
+  logic [31:0] value;
+  logic        error;
+  int          trainings_before;
+
+  initial begin
+    wait (pll_lock == 4'b1111);
+    repeat (4) @(posedge cap_clk[0]);
+    cap_rst = 1'b0;
+    take_origin();
+    @(posedge adc_bit_clk[0]);
+    bit_rst = 1'b0;
+    repeat (2) @(posedge core_clk);
+    core_rst = 1'b0;
+
+    // default delay, no reference
+    wait_lock("d = 0");
+    run_beats("d = 0", 2000, 8'd24);
+
+    // status and lane taps
+    reg_read(16'h0071, value);
+    $display("ADC_RX_STATUS %08h", value);
+    if (value[1:0] != 2'b11) fail("status does not show trained and frame lock");
+    if (value[31:8] != 0) fail("lane faults with toggling data");
+    reg_read(16'h0080 + 16'd24, value);
+    $display("frame lane 0 tap %0d", value);
+    reg_write(16'h0014, 32'h3);
+    if (adc_reset !== 1'b1 || adc_pwdn !== 1'b1) fail("ADC_CONTROL does not drive the pins");
+    reg_write(16'h0014, 32'h0);
+
+    // a delay near the end of the cycle, relock through a retrain command
+    delay_ps = 5900.0;
+    reg_read(16'h0071, value);
+    trainings_before = value[7:4];
+    reg_write(16'h0072, 32'h1);
+    repeat (10) @(posedge cap_clk[0]);
+    wait_lock("d = 5900");
+    run_beats("d = 5900", 2000, 8'd24);
+    reg_read(16'h0071, value);
+    if (value[7:4] == 4'(trainings_before)) fail("retrain not counted");
+
+    // a delay over one cycle needs the reference
+    delay_ps = 9000.0;
+    reg_write(16'h0013, 32'h8000_0000 | (16 * 16 + 23 + 4));
+    reg_write(16'h0072, 32'h1);
+    repeat (10) @(posedge cap_clk[0]);
+    wait_lock("d = 9000");
+    run_beats("d = 9000", 2000, 8'd25);
+
+    // frame clock lost for a while, then a relock without host action
+    reg_read(16'h0071, value);
+    trainings_before = value[7:4];
+    frame_block = 1'b1;
+    repeat (40) @(posedge cap_clk[0]);
+    if (frame_lock) fail("frame lock kept without a frame clock");
+    frame_block = 1'b0;
+    wait_lock("relock");
+    run_beats("relock", 2000, 8'd25);
+    reg_read(16'h0071, value);
+    if (value[7:4] == 4'(trainings_before)) fail("relock not counted");
+
+    // capture reset alone, then an access in the first cycle after it
+    cap_rst = 1'b1;
+    repeat (4) @(posedge core_clk);
+    access(1'b0, 16'h0070, '0, value, error);
+    if (!error) fail("access during the capture reset was not refused");
+    @(posedge cap_clk[0]);
+    cap_rst = 1'b0;
+    reg_read(16'h0013, value);
+    if (value != 0) fail("BITCLK_REFERENCE kept through the capture reset");
+
+    $display("latency change flags: %0d", changed);
+    if (errors == 0) $display("PASS tb_adc_rx");
+    else $display("FAIL tb_adc_rx, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(2.0e9);
+    $display("FAIL tb_adc_rx, time-out");
+    $finish;
+  end
+
+endmodule

@@ -331,11 +331,32 @@ ACCEPTED_TOTAL and DECLINED_TOTAL clear when ACQ_CONTROL[0] changes from 0 to
 by ACQ_COMMAND[0] swaps under the same conditions as one closed by its trigger
 count, including FRAME_INTERVAL.
 
-A reset of one clock domain alone is handled by the health unit as a loss.
-Acquisition halts, the stored settings (core settings included) are written
-again, both buffers are cleared, and the next frame is flagged recovered. A
-reset of the capture or bit domain also restarts the capture time base, so
-frame header coarse times take a new origin.
+A reset of the capture, bit or core domain that the health unit did not
+request is handled as a loss, and so is a loss of frame lock. Acquisition
+halts, the resets are released after LOCK_SETTLE_CYCLES, the stored registers
+that the host has written are replayed (before the receiver trains, so that
+BITCLK_REFERENCE is in place), the receiver trains, both buffers are cleared,
+and the next frame is flagged recovered. Host requests other than the health
+registers are answered with code 3 from the halt until the replay ends.
+
+=========== ==================================================================
+Domain      Reset of this domain alone
+=========== ==================================================================
+capture     Trigger converters, capture time base and their settings reset.
+            Their registers answer code 3. Recovery as above. Frame header
+            coarse times take a new origin.
+bit         Lanes retrain and frame lock drops. Recovery as above.
+core        Register bus, core and register ports reset. An outstanding
+            request is answered with code 3. Recovery as above, and the frame
+            sequence number restarts at 0.
+sdram       SDRAM controller and ring restart, HEALTH_STATUS[10] drops.
+            Acquisition is not halted; a frame that reaches the ring before
+            it is ready waits in the core.
+usb         Bridge state clears. A partly received request is dropped and a
+            device packet cut by the reset is not completed. Acquisition
+            continues. A lost usb_clk sets HEALTH_STICKY[6] and resets only
+            this domain.
+=========== ==================================================================
 
 COLUMNS below 7 or above 10 acts as 7 or 10 and reads back as written.
 PRETRIGGER above WINDOW acts as WINDOW. A read of a write-only register

@@ -122,13 +122,15 @@ cells, because the spare bit clock pads feed their own IDDRX1F.
 ets_health
 ~~~~~~~~~~
 
-Runs on ref_clk. Inputs pll_lock, bit_clk, usb_clk, frame_lock and the
-settings copy from ets_usb (cfg_valid, cfg_addr, cfg_data on usb_clk). Outputs
+Runs on ref_clk. Inputs pll_lock, bit_clk, usb_clk, cap_clk, core_clk,
+sdram_clk (for reset release and presence), frame_lock, trained,
+latency_changed, sdram_ready and the settings copy from ets_usb (cfg_valid, cfg_addr, cfg_data on usb_clk). Outputs
 pll_rst, the domain resets (cap_rst, bit_rst, core_rst, sdram_rst, usb_rst,
 each asserted asynchronously and released in its own domain), acq_halt,
-acq_rearm (core_clk), health_status and health_sticky (synchronized to
-usb_clk for ets_usb), and the replay master (rp_req, rp_addr, rp_wdata on
-core_clk, rp_ack from ets_regbus).
+acq_rearm (core_clk), health_status, health_sticky and health_count
+(synchronized to usb_clk for ets_usb), fault, and the replay master (rp_req,
+rp_addr, rp_wdata and rp_active on core_clk; rp_ack and rp_error from
+ets_regbus).
 
 ets_usb, ets_regbus
 ~~~~~~~~~~~~~~~~~~~

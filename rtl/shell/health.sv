@@ -1,0 +1,523 @@
+module ets_health #(
+  parameter int LOCK_SETTLE_CYCLES = 2500
+) (
+  input  logic        ref_clk,
+  input  logic        cap_clk,
+  input  logic        bit_clk,
+  input  logic        core_clk,
+  input  logic        sdram_clk,
+  input  logic        usb_clk,
+
+  input  logic [3:0]  pll_lock,
+  output logic [3:0]  pll_rst,
+
+  output logic        cap_rst,
+  output logic        bit_rst,
+  output logic        core_rst,
+  output logic        sdram_rst,
+  output logic        usb_rst,
+
+  input  logic        frame_lock,
+  input  logic        trained,
+  input  logic        latency_changed,
+  input  logic        sdram_ready,
+
+  input  logic        cfg_valid,
+  input  logic [15:0] cfg_addr,
+  input  logic [31:0] cfg_data,
+
+  output logic [10:0] health_status,
+  output logic [8:0]  health_sticky,
+  output logic [31:0] health_count,
+
+  output logic        acq_halt,
+  output logic        acq_rearm,
+  output logic        rp_active,
+  output logic        rp_req,
+  output logic [15:0] rp_addr,
+  output logic [31:0] rp_wdata,
+  input  logic        rp_ack,
+  input  logic        rp_error,
+
+  output logic        fault
+);
+
+  localparam int PLL_A = 0;
+  localparam int PLL_B = 1;
+  localparam int PLL_C = 2;
+  localparam int PLL_D = 3;
+
+  // power-on reset of the ref_clk domain from flip-flop initial values
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] por_count = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       ref_rst;
+
+  always_ff @(posedge ref_clk) begin
+    if (por_count != 4'hF) por_count <= por_count + 1'b1;
+  end
+
+  assign ref_rst = por_count != 4'hF;
+
+  // input synchronizers
+  logic [3:0] lock;
+  logic       frame_lock_ref, trained_ref, sdram_ready_ref;
+  logic       latency_pulse;
+  logic       core_rst_held, cap_rst_held, core_rst_ref, cap_rst_ref;
+
+  ets_sync #(.WIDTH(4)) sync_lock (.clk(ref_clk), .rst(ref_rst), .d(pll_lock), .q(lock));
+  ets_sync #(.WIDTH(3)) sync_status (
+    .clk(ref_clk), .rst(ref_rst),
+    .d({frame_lock, trained, sdram_ready}),
+    .q({frame_lock_ref, trained_ref, sdram_ready_ref})
+  );
+
+  // domain resets read back, stretched so that a short external reset is still seen
+  ets_reset_sync stretch_core_rst (.clk(ref_clk), .rst_in(core_rst), .rst_out(core_rst_held));
+  ets_reset_sync stretch_cap_rst  (.clk(ref_clk), .rst_in(cap_rst),  .rst_out(cap_rst_held));
+  ets_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) sync_resets (
+    .clk(ref_clk), .rst(ref_rst), .d({core_rst_held, cap_rst_held}), .q({core_rst_ref, cap_rst_ref})
+  );
+  ets_pulse_sync sync_latency (
+    .src_clk(cap_clk), .src_rst(cap_rst), .src_pulse(latency_changed),
+    .dst_clk(ref_clk), .dst_rst(ref_rst), .dst_pulse(latency_pulse)
+  );
+
+  // clock presence, by edges of a divided copy in a window of ref_clk cycles
+  localparam int WINDOW_CYCLES = 128;
+  localparam int BIT_EDGES     = 160 * WINDOW_CYCLES * 2 / 16 / 25;
+  localparam int USB_EDGES     = 60 * WINDOW_CYCLES * 2 / 16 / 25;
+
+  // the dividers are never reset, so they keep running while their domain is held in reset
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] bit_divider = '0;
+  logic [3:0] usb_divider = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge bit_clk) bit_divider <= bit_divider + 1'b1;
+  always_ff @(posedge usb_clk) usb_divider <= usb_divider + 1'b1;
+
+  logic       bit_tick, usb_tick, bit_tick_seen, usb_tick_seen;
+  logic [6:0] window;
+  logic [7:0] bit_edges, usb_edges;
+  logic       bit_present, usb_present, usb_present_before;
+
+  ets_sync #(.WIDTH(2)) sync_ticks (
+    .clk(ref_clk), .rst(ref_rst),
+    .d({bit_divider[3], usb_divider[3]}), .q({bit_tick, usb_tick})
+  );
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) begin
+      window             <= '0;
+      bit_tick_seen      <= 1'b0;
+      usb_tick_seen      <= 1'b0;
+      bit_edges          <= '0;
+      usb_edges          <= '0;
+      bit_present        <= 1'b0;
+      usb_present        <= 1'b0;
+      usb_present_before <= 1'b0;
+    end else begin
+      bit_tick_seen <= bit_tick;
+      usb_tick_seen <= usb_tick;
+      window        <= window + 1'b1;
+      if (window == '1) begin
+        bit_present        <= bit_edges >= 8'(BIT_EDGES * 7 / 8) && bit_edges <= 8'(BIT_EDGES * 9 / 8);
+        usb_present        <= usb_edges >= 8'(USB_EDGES * 7 / 8) && usb_edges <= 8'(USB_EDGES * 9 / 8);
+        usb_present_before <= usb_present;
+        bit_edges          <= 8'(bit_tick ^ bit_tick_seen);
+        usb_edges          <= 8'(usb_tick ^ usb_tick_seen);
+      end else begin
+        if (bit_tick ^ bit_tick_seen) bit_edges <= bit_edges + 1'b1;
+        if (usb_tick ^ usb_tick_seen) usb_edges <= usb_edges + 1'b1;
+      end
+    end
+  end
+
+  // downstream pll resets: d waits for a, b waits for a and d
+  logic [3:0] lock_a_held, lock_d_held;
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) begin
+      lock_a_held <= '0;
+      lock_d_held <= '0;
+    end else begin
+      if (!lock[PLL_A]) lock_a_held <= '0;
+      else if (lock_a_held != '1) lock_a_held <= lock_a_held + 1'b1;
+      if (!lock[PLL_D]) lock_d_held <= '0;
+      else if (lock_d_held != '1) lock_d_held <= lock_d_held + 1'b1;
+    end
+  end
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) pll_rst <= '1;
+    else begin
+      pll_rst[PLL_A] <= 1'b0;
+      pll_rst[PLL_C] <= 1'b0;
+      pll_rst[PLL_D] <= lock_a_held != '1;
+      pll_rst[PLL_B] <= lock_a_held != '1 || lock_d_held != '1 || pll_rst[PLL_D];
+    end
+  end
+
+  // settings store
+  logic        entry_write, entry_clear;
+  logic [4:0]  entry_write_index;
+  logic [31:0] entry_write_data;
+  logic [31:0] store [32];
+  logic [31:0] store_valid;
+  logic [31:0] store_read;
+  logic [4:0]  replay_index;
+
+  logic        cfg_empty;
+  logic [47:0] cfg_entry;
+
+  // with one host request outstanding the fifo never holds more than one copy, so full is not used
+  /* verilator lint_off PINCONNECTEMPTY */
+  ets_async_fifo #(.WIDTH(48), .DEPTH_BITS(2)) cfg_fifo (
+    .wr_clk(usb_clk), .wr_rst(usb_rst), .wr_en(cfg_valid), .wr_data({cfg_addr, cfg_data}),
+    .wr_full(),
+    .rd_clk(ref_clk), .rd_rst(ref_rst), .rd_en(!cfg_empty), .rd_data(cfg_entry),
+    .rd_empty(cfg_empty)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  function automatic logic stored_address(input logic [15:0] addr);
+    return (addr[15:4] == 12'h001 && addr[3:0] != 4'h6 && addr[3:0] != 4'h7) ||
+           (addr[15:4] == 12'h010 && (addr[3:0] <= 4'h4 || addr[3]));
+  endfunction
+
+  assign entry_write       = !cfg_empty && stored_address(cfg_entry[47:32]);
+  assign entry_clear       = !cfg_empty && cfg_entry[47:32] == 16'h0002;
+  assign entry_write_index = {cfg_entry[40], cfg_entry[35:32]};
+  assign entry_write_data  = cfg_entry[31:0];
+
+  always_ff @(posedge ref_clk) begin
+    if (entry_write) store[entry_write_index] <= entry_write_data;
+    store_read <= store[replay_index];
+  end
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) store_valid <= '0;
+    else if (entry_write) store_valid[entry_write_index] <= 1'b1;
+  end
+
+  // recovery sequence
+  typedef enum logic [2:0] {
+    S_DOWN, S_SETTLE, S_RELEASE, S_REPLAY, S_TRAIN, S_RUN
+  } state_t;
+
+  typedef enum logic [2:0] {H_IDLE, H_READ, H_SEND, H_DRAIN, H_RETRY} handoff_t;
+
+  localparam int RELEASE_CYCLES  = 64;
+  localparam int HANDOFF_TIMEOUT = 255;
+  localparam int RETRIES         = 7;
+  localparam int US_CYCLES       = 25;
+
+  state_t      state;
+  handoff_t    handoff;
+  logic [$clog2(LOCK_SETTLE_CYCLES+2)-1:0] settle_count;
+  logic [6:0]  release_count;
+  logic [7:0]  handoff_timer;
+  logic        replay_go, replay_done_ref, replay_failed_ref;
+  logic [4:0]  attempts;
+  logic        replay_failed;
+  logic [15:0] replay_addr;
+  logic        capture_group_rst, core_group_rst;
+  logic        up_once, halt;
+  logic [3:0]  lock_before;
+  logic        bit_present_before, frame_lock_before;
+  logic [8:0]  sticky;
+  logic [15:0] recoveries, recovery_us, recovery_timer;
+  logic [4:0]  us_prescale;
+
+  logic        locks_good, capture_bad, core_bad, outside_reset, leave;
+  logic [3:0]  lock_fall;
+  logic        bit_fall, frame_fall, usb_fall;
+  logic [8:0]  sticky_next;
+
+  assign capture_bad = !lock[PLL_A] || !lock[PLL_B] || !lock[PLL_D] || !bit_present;
+  assign core_bad    = !lock[PLL_C];
+  assign locks_good  = !capture_bad && !core_bad;
+  assign frame_fall  = state == S_RUN && frame_lock_before && !frame_lock_ref;
+  assign leave       = state != S_DOWN && (capture_bad || core_bad || frame_fall || outside_reset);
+
+  // a domain reset that this unit did not request also loses settings, so it is handled as a loss
+  assign outside_reset = (state == S_REPLAY || state == S_TRAIN || state == S_RUN) &&
+                         (core_rst_ref || cap_rst_ref);
+
+  assign lock_fall = lock_before & ~lock;
+  assign bit_fall  = bit_present_before && !bit_present;
+  assign usb_fall  = usb_present_before && !usb_present;
+
+  always_comb begin
+    sticky_next = sticky;
+    if (entry_clear) sticky_next = sticky_next & ~entry_write_data[8:0];
+    if (up_once) begin
+      sticky_next[3:0] = sticky_next[3:0] | lock_fall;
+      if (bit_fall)   sticky_next[4] = 1'b1;
+      if (frame_fall) sticky_next[5] = 1'b1;
+      if (usb_fall)   sticky_next[6] = 1'b1;
+    end
+    if (latency_pulse) sticky_next[8] = 1'b1;
+    if (state == S_TRAIN && trained_ref && frame_lock_ref && up_once) sticky_next[7] = 1'b1;
+  end
+
+  function automatic logic [15:0] replay_address(input logic [4:0] index);
+    return index[4] ? {12'h010, index[3:0]} : {12'h001, index[3:0]};
+  endfunction
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) begin
+      state              <= S_DOWN;
+      handoff            <= H_IDLE;
+      settle_count       <= '0;
+      release_count      <= '0;
+      handoff_timer      <= '0;
+      replay_index       <= '0;
+      replay_go          <= 1'b0;
+      replay_addr        <= '0;
+      attempts           <= '0;
+      replay_failed      <= 1'b0;
+      capture_group_rst  <= 1'b1;
+      core_group_rst     <= 1'b1;
+      up_once            <= 1'b0;
+      halt               <= 1'b1;
+      lock_before        <= '0;
+      bit_present_before <= 1'b0;
+      frame_lock_before  <= 1'b0;
+      sticky             <= '0;
+      recoveries         <= '0;
+      recovery_us        <= '0;
+      recovery_timer     <= '0;
+      us_prescale        <= '0;
+    end else begin
+      lock_before        <= lock;
+      bit_present_before <= bit_present;
+      frame_lock_before  <= frame_lock_ref;
+
+      sticky             <= sticky_next;
+
+      // recovery time in microseconds
+      if (us_prescale == 5'(US_CYCLES - 1)) begin
+        us_prescale <= '0;
+        if (recovery_timer != '1) recovery_timer <= recovery_timer + 1'b1;
+      end else begin
+        us_prescale <= us_prescale + 1'b1;
+      end
+
+      if (capture_bad || frame_fall) capture_group_rst <= 1'b1;
+      if (core_bad)                  core_group_rst    <= 1'b1;
+
+      if (leave) begin
+        halt      <= 1'b1;
+        state     <= S_DOWN;
+        handoff   <= H_IDLE;
+        replay_go <= 1'b0;
+      end else begin
+        case (state)
+          S_DOWN: begin
+            settle_count <= '0;
+            if (locks_good) begin
+              state          <= S_SETTLE;
+              recovery_timer <= '0;
+              us_prescale    <= '0;
+            end
+          end
+
+          S_SETTLE: begin
+            settle_count <= settle_count + 1'b1;
+            if (32'(settle_count) >= LOCK_SETTLE_CYCLES - 1) begin
+              capture_group_rst <= 1'b0;
+              core_group_rst    <= 1'b0;
+              release_count     <= '0;
+              state             <= S_RELEASE;
+            end
+          end
+
+          // the wait also covers copies of host writes still crossing towards the store, and it
+          // restarts while a domain reset from outside this unit is still held
+          S_RELEASE: begin
+            release_count <= core_rst_ref || cap_rst_ref ? '0 : release_count + 1'b1;
+            if (release_count == 7'(RELEASE_CYCLES - 1)) begin
+              replay_index <= '0;
+              attempts     <= '0;
+              handoff      <= H_READ;
+              state        <= S_REPLAY;
+            end
+          end
+
+          S_REPLAY: begin
+            case (handoff)
+              H_READ: handoff <= H_SEND;
+
+              H_SEND: begin
+                if (!store_valid[replay_index]) begin
+                  handoff <= H_DRAIN;
+                end else if (!replay_go) begin
+                  replay_go     <= 1'b1;
+                  replay_addr   <= replay_address(replay_index);
+                  handoff_timer <= '0;
+                end else begin
+                  handoff_timer <= handoff_timer + 1'b1;
+                  if (replay_done_ref || handoff_timer == 8'(HANDOFF_TIMEOUT)) begin
+                    replay_failed <= !replay_done_ref || replay_failed_ref;
+                    replay_go     <= 1'b0;
+                    handoff_timer <= '0;
+                    handoff       <= H_DRAIN;
+                  end
+                end
+              end
+
+              // a unit still busy after its reset refuses the write, so it is tried again later
+              H_DRAIN: begin
+                handoff_timer <= handoff_timer + 1'b1;
+                if (!replay_done_ref || handoff_timer == 8'(HANDOFF_TIMEOUT)) begin
+                  handoff_timer <= '0;
+                  if (store_valid[replay_index] && replay_failed && attempts != 5'(RETRIES)) begin
+                    attempts <= attempts + 1'b1;
+                    handoff  <= H_RETRY;
+                  end else if (replay_index == 5'd31) begin
+                    handoff <= H_IDLE;
+                    state   <= S_TRAIN;
+                  end else begin
+                    replay_index <= replay_index + 1'b1;
+                    attempts     <= '0;
+                    handoff      <= H_READ;
+                  end
+                end
+              end
+
+              H_RETRY: begin
+                handoff_timer <= handoff_timer + 1'b1;
+                if (handoff_timer == 8'(HANDOFF_TIMEOUT)) begin
+                  handoff_timer <= '0;
+                  handoff       <= H_SEND;
+                end
+              end
+
+              default: handoff <= H_IDLE;
+            endcase
+          end
+
+          S_TRAIN: begin
+            if (trained_ref && frame_lock_ref) begin
+              halt  <= 1'b0;
+              state <= S_RUN;
+              if (up_once) begin
+                recoveries  <= recoveries + 16'(recoveries != '1);
+                recovery_us <= recovery_timer;
+              end
+              up_once <= 1'b1;
+            end
+          end
+
+          S_RUN: ;
+
+          default: state <= S_DOWN;
+        endcase
+      end
+    end
+  end
+
+  // domain resets, asserted at once and released in their own clock
+  logic cap_request, core_request, usb_request;
+
+  assign cap_request  = ref_rst || capture_group_rst;
+  assign core_request = ref_rst || core_group_rst;
+  assign usb_request  = ref_rst || !usb_present || !usb_present_before;
+
+  ets_reset_sync reset_cap   (.clk(cap_clk),   .rst_in(cap_request),  .rst_out(cap_rst));
+  ets_reset_sync reset_bit   (.clk(bit_clk),   .rst_in(cap_request),  .rst_out(bit_rst));
+  ets_reset_sync reset_core  (.clk(core_clk),  .rst_in(core_request), .rst_out(core_rst));
+  ets_reset_sync reset_sdram (.clk(sdram_clk), .rst_in(core_request), .rst_out(sdram_rst));
+  ets_reset_sync reset_usb   (.clk(usb_clk),   .rst_in(usb_request),  .rst_out(usb_rst));
+
+  // replay hand-off to core_clk, level request and level answer
+  logic replay_go_core, replay_active_ref, replay_busy, replay_answered, replay_done, replay_error;
+  logic halt_core, halt_core_before;
+
+  assign replay_active_ref = state == S_RELEASE || state == S_REPLAY;
+
+  ets_sync #(.WIDTH(2)) sync_replay (
+    .clk(core_clk), .rst(core_rst), .d({replay_go, replay_active_ref}), .q({replay_go_core, rp_active})
+  );
+  ets_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_halt (
+    .clk(core_clk), .rst(core_rst), .d(halt), .q(halt_core)
+  );
+  ets_sync #(.WIDTH(2)) sync_replay_done (
+    .clk(ref_clk), .rst(ref_rst), .d({replay_done, replay_error}), .q({replay_done_ref, replay_failed_ref})
+  );
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      rp_req           <= 1'b0;
+      rp_addr          <= '0;
+      rp_wdata         <= '0;
+      replay_busy      <= 1'b0;
+      replay_answered  <= 1'b0;
+      replay_done      <= 1'b0;
+      replay_error     <= 1'b0;
+      halt_core_before <= 1'b1;
+      acq_rearm        <= 1'b0;
+    end else begin
+      rp_req <= 1'b0;
+      if (!replay_go_core) begin
+        replay_done <= 1'b0;
+      end else if (!replay_busy && !replay_answered && !replay_done) begin
+        rp_req      <= 1'b1;
+        rp_addr     <= replay_addr;
+        rp_wdata    <= store_read;
+        replay_busy <= 1'b1;
+      end
+      // the error flag settles one cycle ahead of done, so the two never cross apart
+      replay_answered <= replay_busy && rp_ack;
+      if (replay_busy && rp_ack) begin
+        replay_busy  <= 1'b0;
+        replay_error <= rp_error;
+      end
+      if (replay_answered) replay_done <= 1'b1;
+
+      halt_core_before <= halt_core;
+      acq_rearm        <= halt_core_before && !halt_core;
+    end
+  end
+
+  assign acq_halt = halt_core;
+
+  // health registers to usb_clk as one coherent snapshot
+  logic [51:0] snapshot;
+  logic        snapshot_toggle, snapshot_seen_ref, snapshot_toggle_usb, snapshot_seen;
+  logic [10:0] status;
+
+  assign status = {sdram_ready_ref, cap_rst_ref, core_rst_ref,
+                   state != S_DOWN && state != S_RUN, halt,
+                   frame_lock_ref, bit_present, lock[PLL_D], lock[PLL_C], lock[PLL_B], lock[PLL_A]};
+
+  ets_sync sync_snapshot_seen (.clk(ref_clk), .rst(ref_rst), .d(snapshot_seen), .q(snapshot_seen_ref));
+  ets_sync sync_snapshot_toggle (.clk(usb_clk), .rst(usb_rst), .d(snapshot_toggle), .q(snapshot_toggle_usb));
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) begin
+      snapshot        <= '0;
+      snapshot_toggle <= 1'b0;
+    end else if (snapshot_seen_ref == snapshot_toggle) begin
+      snapshot        <= {recovery_us, recoveries, sticky, status};
+      snapshot_toggle <= !snapshot_toggle;
+    end
+  end
+
+  always_ff @(posedge usb_clk or posedge usb_rst) begin
+    if (usb_rst) begin
+      snapshot_seen <= 1'b0;
+      health_status <= '0;
+      health_sticky <= '0;
+      health_count  <= '0;
+    end else if (snapshot_toggle_usb != snapshot_seen) begin
+      snapshot_seen <= snapshot_toggle_usb;
+      {health_count, health_sticky, health_status} <= snapshot;
+    end
+  end
+
+  assign fault = |sticky;
+
+endmodule

@@ -1,0 +1,243 @@
+module ets_shell #(
+  parameter int LOCK_SETTLE_CYCLES = 2500,
+  parameter int SDRAM_INIT_CYCLES  = 26700,
+  parameter int TRAIN_DWELL_CYCLES = 256
+) (
+  input  logic        ref_clk,
+
+  input  logic [23:0] adc_data,
+  input  logic [3:0]  adc_frame,
+  input  logic [3:0]  adc_bit_clk,
+  output logic        adc_encode,
+  output logic        adc_reset,
+  output logic        adc_pwdn,
+
+  input  logic [1:0]  trig_in,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [1:0]  sdram_dqm,
+  inout  wire  [15:0] sdram_dq,
+
+  input  logic        usb_clk,
+  inout  wire  [7:0]  usb_data,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_siwu_n,
+
+  output logic        spi_sclk,
+  output logic        spi_mosi,
+  input  logic        spi_miso,
+  output logic        spi_cs_adc_n,
+  output logic        spi_cs_afe_n,
+
+  output logic        led_acquire,
+  output logic        led_fault,
+
+  output logic        core_clk,
+  output logic        core_rst,
+  output logic        smp_valid,
+  output logic [39:0] smp_stamp,
+  output logic [95:0] smp_data,
+  output logic        evt_valid,
+  output logic        evt_source,
+  output logic [39:0] evt_coarse,
+  output logic [7:0]  evt_fine,
+  output logic [3:0]  evt_code,
+  output logic        creg_req,
+  output logic        creg_write,
+  output logic [7:0]  creg_addr,
+  output logic [31:0] creg_wdata,
+  input  logic        creg_ack,
+  input  logic        creg_error,
+  input  logic [31:0] creg_rdata,
+  input  logic        frm_valid,
+  output logic        frm_ready,
+  input  logic [15:0] frm_data,
+  input  logic        frm_last,
+  input  logic        frm_abort,
+  output logic        acq_halt,
+  output logic        acq_rearm,
+  output logic [15:0] cal_id,
+  input  logic        acq_running
+);
+
+  // clocks and domain resets
+  logic [7:0]  cap_clk;
+  logic        bit_clk;
+  logic        sdram_clock, sdram_read_clock;
+  logic [3:0]  pll_lock, pll_rst;
+  logic        cap_rst, bit_rst, sdram_rst, usb_rst;
+
+  assign bit_clk = adc_bit_clk[0];
+
+  // the instance name is a keyword, so it is written as an escaped identifier
+  ets_clocking \clocking  (
+    .ref_clk(ref_clk), .pll_rst(pll_rst), .cap_clk(cap_clk), .core_clk(core_clk),
+    .sdram_clk(sdram_clock), .sdram_read_clk(sdram_read_clock), .pll_lock(pll_lock),
+    .adc_encode(adc_encode)
+  );
+
+  // register bus
+  logic        rb_write;
+  logic [15:0] rb_addr;
+  logic [31:0] rb_wdata;
+  logic        trig_rb_req, trig_rb_ack, trig_rb_error;
+  logic [31:0] trig_rb_rdata;
+  logic        adc_rb_req, adc_rb_ack, adc_rb_error;
+  logic [31:0] adc_rb_rdata;
+  logic        spi_rb_req, spi_rb_ack, spi_rb_error;
+  logic [31:0] spi_rb_rdata;
+  logic        ring_rb_req, ring_rb_ack, ring_rb_error;
+  logic [31:0] ring_rb_rdata;
+
+  logic        hr_req, hr_write, hr_ack, hr_error;
+  logic [15:0] hr_addr;
+  logic [31:0] hr_wdata, hr_rdata;
+  logic        rp_active, rp_req, rp_ack, rp_error;
+  logic [15:0] rp_addr;
+  logic [31:0] rp_wdata;
+
+  ets_regbus regbus (
+    .clk(core_clk), .rst(core_rst),
+    .hr_req(hr_req), .hr_write(hr_write), .hr_addr(hr_addr), .hr_wdata(hr_wdata),
+    .hr_ack(hr_ack), .hr_error(hr_error), .hr_rdata(hr_rdata),
+    .rp_active(rp_active), .rp_req(rp_req), .rp_addr(rp_addr), .rp_wdata(rp_wdata), .rp_ack(rp_ack),
+    .rp_error(rp_error),
+    .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .trig_rb_req(trig_rb_req), .trig_rb_ack(trig_rb_ack), .trig_rb_error(trig_rb_error),
+    .trig_rb_rdata(trig_rb_rdata),
+    .adc_rb_req(adc_rb_req), .adc_rb_ack(adc_rb_ack), .adc_rb_error(adc_rb_error),
+    .adc_rb_rdata(adc_rb_rdata),
+    .spi_rb_req(spi_rb_req), .spi_rb_ack(spi_rb_ack), .spi_rb_error(spi_rb_error),
+    .spi_rb_rdata(spi_rb_rdata),
+    .ring_rb_req(ring_rb_req), .ring_rb_ack(ring_rb_ack), .ring_rb_error(ring_rb_error),
+    .ring_rb_rdata(ring_rb_rdata),
+    .creg_req(creg_req), .creg_write(creg_write), .creg_addr(creg_addr), .creg_wdata(creg_wdata),
+    .creg_ack(creg_ack), .creg_error(creg_error), .creg_rdata(creg_rdata)
+  );
+
+  // trigger inputs
+  logic [39:0] cap_time;
+
+  ets_trigger trigger (
+    .cap_clk(cap_clk), .cap_rst(cap_rst), .trig_in(trig_in), .cap_time(cap_time),
+    .core_clk(core_clk), .core_rst(core_rst),
+    .evt_valid(evt_valid), .evt_source(evt_source), .evt_coarse(evt_coarse), .evt_fine(evt_fine),
+    .evt_code(evt_code), .cal_id(cal_id),
+    .rb_req(trig_rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_ack(trig_rb_ack), .rb_error(trig_rb_error), .rb_rdata(trig_rb_rdata)
+  );
+
+  // adc receiver
+  logic frame_lock, trained, latency_changed;
+
+  ets_adc_rx #(.TRAIN_DWELL_CYCLES(TRAIN_DWELL_CYCLES)) adc_rx (
+    .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
+    .bit_clk(bit_clk), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst), .cap_time(cap_time),
+    .core_clk(core_clk), .core_rst(core_rst),
+    .smp_valid(smp_valid), .smp_stamp(smp_stamp), .smp_data(smp_data),
+    .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
+    .adc_reset(adc_reset), .adc_pwdn(adc_pwdn),
+    .rb_req(adc_rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_ack(adc_rb_ack), .rb_error(adc_rb_error), .rb_rdata(adc_rb_rdata)
+  );
+
+  // health, resets and settings replay
+  logic        cfg_valid;
+  logic [15:0] cfg_addr;
+  logic [31:0] cfg_data;
+  logic [10:0] health_status;
+  logic [8:0]  health_sticky;
+  logic [31:0] health_count;
+  logic        sdram_ready;
+
+  ets_health #(.LOCK_SETTLE_CYCLES(LOCK_SETTLE_CYCLES)) health (
+    .ref_clk(ref_clk), .cap_clk(cap_clk[0]), .bit_clk(bit_clk), .core_clk(core_clk),
+    .sdram_clk(sdram_clock), .usb_clk(usb_clk),
+    .pll_lock(pll_lock), .pll_rst(pll_rst),
+    .cap_rst(cap_rst), .bit_rst(bit_rst), .core_rst(core_rst), .sdram_rst(sdram_rst), .usb_rst(usb_rst),
+    .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
+    .sdram_ready(sdram_ready),
+    .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
+    .health_status(health_status), .health_sticky(health_sticky), .health_count(health_count),
+    .acq_halt(acq_halt), .acq_rearm(acq_rearm),
+    .rp_active(rp_active), .rp_req(rp_req), .rp_addr(rp_addr), .rp_wdata(rp_wdata), .rp_ack(rp_ack),
+    .rp_error(rp_error),
+    .fault(led_fault)
+  );
+
+  // host link
+  logic        fr_valid, fr_ready, fr_last;
+  logic [7:0]  fr_data;
+  logic [9:0]  fr_slot;
+  logic [31:0] fr_bytes;
+
+  ets_usb usb (
+    .usb_clk(usb_clk), .usb_rst(usb_rst),
+    .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
+    .health_status(health_status), .health_sticky(health_sticky), .health_count(health_count),
+    .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
+    .fr_valid(fr_valid), .fr_ready(fr_ready), .fr_data(fr_data), .fr_last(fr_last),
+    .fr_slot(fr_slot), .fr_bytes(fr_bytes),
+    .core_clk(core_clk), .core_rst(core_rst),
+    .hr_req(hr_req), .hr_write(hr_write), .hr_addr(hr_addr), .hr_wdata(hr_wdata),
+    .hr_ack(hr_ack), .hr_error(hr_error), .hr_rdata(hr_rdata)
+  );
+
+  // sdram and frame ring
+  logic        mem_req_valid, mem_req_ready, mem_req_write, mem_req_done;
+  logic [23:0] mem_req_addr;
+  logic [14:0] mem_req_length;
+  logic        mem_wr_valid, mem_wr_ready, mem_rd_valid;
+  logic [15:0] mem_wr_data, mem_rd_data;
+
+  ets_sdram #(.SDRAM_INIT_CYCLES(SDRAM_INIT_CYCLES)) sdram (
+    .clk(sdram_clock), .rst(sdram_rst), .read_clk(sdram_read_clock), .ready(sdram_ready),
+    .req_valid(mem_req_valid), .req_ready(mem_req_ready), .req_write(mem_req_write),
+    .req_addr(mem_req_addr), .req_length(mem_req_length), .req_done(mem_req_done),
+    .wr_valid(mem_wr_valid), .wr_ready(mem_wr_ready), .wr_data(mem_wr_data),
+    .rd_valid(mem_rd_valid), .rd_data(mem_rd_data),
+    .sdram_clk_out(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+    .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq)
+  );
+
+  ets_ring ring (
+    .core_clk(core_clk), .core_rst(core_rst),
+    .frm_valid(frm_valid), .frm_ready(frm_ready), .frm_data(frm_data), .frm_last(frm_last),
+    .frm_abort(frm_abort),
+    .sdram_clk(sdram_clock), .sdram_rst(sdram_rst), .sdram_ready(sdram_ready),
+    .mem_req_valid(mem_req_valid), .mem_req_ready(mem_req_ready), .mem_req_write(mem_req_write),
+    .mem_req_addr(mem_req_addr), .mem_req_length(mem_req_length), .mem_req_done(mem_req_done),
+    .mem_wr_valid(mem_wr_valid), .mem_wr_ready(mem_wr_ready), .mem_wr_data(mem_wr_data),
+    .mem_rd_valid(mem_rd_valid), .mem_rd_data(mem_rd_data),
+    .usb_clk(usb_clk), .usb_rst(usb_rst),
+    .fr_valid(fr_valid), .fr_ready(fr_ready), .fr_data(fr_data), .fr_last(fr_last),
+    .fr_slot(fr_slot), .fr_bytes(fr_bytes),
+    .rb_req(ring_rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_ack(ring_rb_ack), .rb_error(ring_rb_error), .rb_rdata(ring_rb_rdata)
+  );
+
+  // spi master
+  ets_spi spi (
+    .clk(core_clk), .rst(core_rst),
+    .rb_req(spi_rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_ack(spi_rb_ack), .rb_error(spi_rb_error), .rb_rdata(spi_rb_rdata),
+    .spi_sclk(spi_sclk), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+    .spi_cs_adc_n(spi_cs_adc_n), .spi_cs_afe_n(spi_cs_afe_n)
+  );
+
+  assign led_acquire = acq_running;
+
+endmodule

@@ -1,0 +1,165 @@
+module ets_spi (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        rb_req,
+  input  logic        rb_write,
+  input  logic [15:0] rb_addr,
+  input  logic [31:0] rb_wdata,
+  output logic        rb_ack,
+  output logic        rb_error,
+  output logic [31:0] rb_rdata,
+
+  output logic        spi_sclk,
+  output logic        spi_mosi,
+  input  logic        spi_miso,
+  output logic        spi_cs_adc_n,
+  output logic        spi_cs_afe_n
+);
+
+  localparam logic [15:0] ADDR_CONTROL = 16'h00A0;
+  localparam logic [15:0] ADDR_TX      = 16'h00A1;
+  localparam logic [15:0] ADDR_RX      = 16'h00A2;
+
+  logic        select_afe;
+  logic [5:0]  bits;
+  logic [7:0]  divider;
+  logic [31:0] tx_data;
+  logic [31:0] rx_data;
+  logic        busy;
+
+  logic [5:0]  length;
+  logic [7:0]  prescale;
+  logic [31:0] shift_out;
+  logic [31:0] shift_in;
+  logic [5:0]  remaining;
+
+  typedef enum logic [1:0] {P_IDLE, P_SETUP, P_HIGH, P_LOW} phase_t;
+  phase_t phase;
+  logic   sclk_phase;
+
+  // miso follows our own sclk, so one input register is enough
+  logic miso_sample;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) miso_sample <= 1'b0;
+    else     miso_sample <= spi_miso;
+  end
+
+  // the length is taken from the starting write itself
+  always_comb begin
+    if (rb_wdata[13:8] < 6'd8)       length = 6'd8;
+    else if (rb_wdata[13:8] > 6'd32) length = 6'd32;
+    else                             length = rb_wdata[13:8];
+  end
+
+  // half-period strobe of SCLK
+  assign sclk_phase = busy && prescale == divider;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) prescale <= '0;
+    else if (!busy || sclk_phase) prescale <= '0;
+    else prescale <= prescale + 1'b1;
+  end
+
+  // register port
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rb_ack     <= 1'b0;
+      rb_error   <= 1'b0;
+      rb_rdata   <= '0;
+      select_afe <= 1'b0;
+      bits       <= 6'd8;
+      divider    <= '0;
+      tx_data    <= '0;
+    end else begin
+      rb_ack   <= rb_req;
+      rb_error <= 1'b0;
+      rb_rdata <= '0;
+      if (rb_req) begin
+        case (rb_addr)
+          ADDR_CONTROL: begin
+            rb_rdata <= {8'b0, divider, 2'b0, bits, 6'b0, select_afe, busy};
+            if (rb_write && !busy) begin
+              select_afe <= rb_wdata[1];
+              bits       <= rb_wdata[13:8];
+              divider    <= rb_wdata[23:16];
+            end
+          end
+          ADDR_TX: begin
+            rb_rdata <= tx_data;
+            if (rb_write) tx_data <= rb_wdata;
+          end
+          ADDR_RX: begin
+            rb_rdata <= rx_data;
+            rb_error <= rb_write;
+          end
+          default: rb_error <= 1'b1;
+        endcase
+      end
+    end
+  end
+
+  // transfer, mode 0, chip select half a period outside the clock
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      phase        <= P_IDLE;
+      busy         <= 1'b0;
+      spi_sclk     <= 1'b0;
+      spi_mosi     <= 1'b0;
+      spi_cs_adc_n <= 1'b1;
+      spi_cs_afe_n <= 1'b1;
+      shift_out    <= '0;
+      shift_in     <= '0;
+      remaining    <= '0;
+      rx_data      <= '0;
+    end else begin
+      case (phase)
+        P_IDLE: begin
+          if (rb_req && rb_write && rb_addr == ADDR_CONTROL && rb_wdata[0] && !busy) begin
+            busy         <= 1'b1;
+            phase        <= P_SETUP;
+            shift_out    <= tx_data;
+            shift_in     <= '0;
+            remaining    <= length;
+            spi_cs_adc_n <= rb_wdata[1];
+            spi_cs_afe_n <= !rb_wdata[1];
+          end
+        end
+
+        P_SETUP: if (sclk_phase) begin
+          spi_mosi  <= shift_out[31];
+          shift_out <= {shift_out[30:0], 1'b0};
+          phase     <= P_HIGH;
+        end
+
+        P_HIGH: if (sclk_phase) begin
+          if (remaining == '0) begin
+            spi_cs_adc_n <= 1'b1;
+            spi_cs_afe_n <= 1'b1;
+            rx_data      <= shift_in;
+            busy         <= 1'b0;
+            phase        <= P_IDLE;
+          end else begin
+            spi_sclk <= 1'b1;
+            phase    <= P_LOW;
+          end
+        end
+
+        P_LOW: if (sclk_phase) begin
+          spi_sclk  <= 1'b0;
+          shift_in  <= {shift_in[30:0], miso_sample};
+          remaining <= remaining - 1'b1;
+          if (remaining != 6'd1) begin
+            spi_mosi  <= shift_out[31];
+            shift_out <= {shift_out[30:0], 1'b0};
+          end
+          phase <= P_HIGH;
+        end
+
+        default: phase <= P_IDLE;
+      endcase
+    end
+  end
+
+endmodule

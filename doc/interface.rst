@@ -329,7 +329,11 @@ Settings reset to zero except TRIG_HOLDOFF (4), COLUMNS (10) and GAIN
 ACCEPTED_TOTAL and DECLINED_TOTAL clear when ACQ_CONTROL[0] changes from 0 to
 1; a replayed write of a value already held changes nothing. A buffer closed
 by ACQ_COMMAND[0] swaps under the same conditions as one closed by its trigger
-count, including FRAME_INTERVAL.
+count, after FRAME_INTERVAL and once the other buffer is cleared. After a core
+reset both buffers are cleared before acquisition runs (about 1,050 core
+cycles). Discard and re-arm clear only the buffers that hold data. An event
+whose window would start less than 4 beats ahead of the delayed stream is
+declined.
 
 A reset of the capture, bit or core domain that the health unit did not
 request is handled as a loss, and so is a loss of frame lock. Acquisition

@@ -50,6 +50,8 @@ package ets_pkg;
   // assumed ADC pipeline latency in encode cycles
   localparam int ADC_LATENCY = 16;
 
+  // bits 71:68 of a record are always zero
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [RECORD_BITS-1:0] record_update(input logic [RECORD_BITS-1:0] record,
                                                            input logic [SAMPLE_BITS-1:0] sample);
     logic [SUM_BITS-1:0]    sum;
@@ -65,5 +67,6 @@ package ets_pkg;
     if (sample > max) max = sample;
     return {4'b0000, max, min_n, count, sum};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

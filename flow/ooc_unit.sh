@@ -4,8 +4,10 @@ set -euo pipefail
 out=$1; top=$2; clocks=$3; shift 3
 mkdir -p "$out"
 export TMPDIR=/tmp
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
-yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $* ; hierarchy -top $top ; synth_ecp5 -nowidelut -top $top -json $out/$top.json" >/dev/null
+# the library cells are read as empty black boxes, so units that instantiate primitives elaborate
+yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS --empty-blackboxes $cells $* ; hierarchy -top $top ; synth_ecp5 -nowidelut -top $top -json $out/$top.json" >/dev/null
 
 {
   for spec in $clocks; do
@@ -17,4 +19,4 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static
   --json "$out/$top.json" --pre-pack "$out/clocks.py" --report "$out/report.json" \
   --log "$out/pnr.log" --quiet >/dev/null 2>&1 || { echo "nextpnr failed, see $out/pnr.log"; tail -5 "$out/pnr.log"; exit 1; }
 
-grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):" "$out/pnr.log" | tail -20
+grep -E "Max frequency for clock|Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):" "$out/pnr.log" | tail -20

@@ -1,0 +1,177 @@
+Floorplan and build flow
+========================
+
+The shell is synthesized once and placed once. Its netlist, its placement and
+the routing of its timing-critical clock and capture nets are identical in
+image A and image B, so the factory timing calibration of a board holds for
+either image. The core of each variant is placed in a rectangle of its own
+beside the shell.
+
+Synthesis
+---------
+
+``flow/synth.sh`` runs three stages, each through ``flow/stage.py``, which
+repeats a stage only when the SHA-256 of its command and of the content of its
+inputs changes.
+
+============ ================================================= ==================================
+Stage        Inputs                                            Output
+============ ================================================= ==================================
+shell        rtl/pkg, rtl/cdc, rtl/shell                       ``build/flow/shell/ets_shell.json``
+core A, B    rtl/pkg, one variant file, rtl/cdc, rtl/core      ``build/flow/core_<image>/ets_core.json``
+top A, B     shell and core netlists, rtl/top                  ``build/flow/<image>/ets_top.json``
+============ ================================================= ==================================
+
+The shell and the core are each mapped by ``synth_ecp5 -nowidelut`` with their
+own module as top. The top stage maps ``ets_top`` with both netlists read as
+black boxes, then reads the two netlists back and flattens the hierarchy
+without any optimization pass. Every shell cell therefore keeps its name with
+the prefix ``shell.``. ``flow/check_shell_netlist.py`` compares the shell
+cells of both joined netlists with the shell netlist (name, type and
+parameters) and fails on any difference.
+
+The ECP5 library cells are read as empty black boxes by ``read_slang``
+(``--empty-blackboxes`` with the installed ``cells_bb.v``), so the RTL can
+instantiate EHXPLLL, IDDRX1F, ODDRX1F, DELAYF and DCCA.
+
+Device regions
+--------------
+
+Coordinates are tile columns x (0 to 126) and rows y (0 to 95) of the
+LFE5U-85F. Block RAM rows lie at y = 22, 46, 70 and 82 (52 each) and
+multiplier rows at y = 10, 34 and 58.
+
+============ ====================== ==================================================
+Area         Tiles (x0, y0, x1, y1) Content
+============ ====================== ==================================================
+Core         26, 16, 112, 93        every core cell, block RAM rows 46, 70 and 82 and
+                                    part of row 22 (about 150 RAMs), multiplier rows
+                                    34 and 58
+Shell        the frame around it    trigger converters beside bank 7, ADC receiver
+                                    beside banks 2 and 3, host units below banks 0
+                                    and 1
+============ ====================== ==================================================
+
+Every core cell is constrained to the core rectangle by a region in the
+pre-place script. The shell is not given a region, because a region built
+from single bels (``addBelToRegion``) made the static placer of nextpnr 0.11
+stall in strict legalisation, and the frame is not a rectangle.
+``flow/check_runs.py`` fails when a shell cell of the designated placement
+lies inside the core rectangle.
+
+The accumulator of channel c is meant to take the columns from
+26 + 87 c / C to 25 + 87 (c + 1) / C of block RAM rows 46, 70 and 82 (C = 4 in
+A and 2 in B). These spans are not applied yet, because no region per
+channel has been tried with the static placer.
+
+PLL sites
+---------
+
+========= ================== ===============================================
+PLL       Bel                Reference
+========= ================== ===============================================
+A         X1/Y4/EHXPLL_UL    ref_clk on the dedicated input of the UL PLL
+B         X2/Y94/EHXPLL_LL   ref_90 from PLL D
+C         X125/Y4/EHXPLL_UR  ref_clk over the fabric
+D         X124/Y94/EHXPLL_LR cap_clk[0] from PLL A
+========= ================== ===============================================
+
+The sites are set as BEL attributes in the pre-pack script, because nextpnr
+places PLLs while packing. Without them nextpnr put PLL A in the lower left
+corner.
+
+Capture clusters
+----------------
+
+Each trigger input has 16 capture cells (``shell.trigger.tdc[n].cell[j]``).
+In the designated run they are bound to the four slice tiles nearest the
+pad of their input, one cell per slice. A tile takes one clock net per slice
+pair, so a slice pair holds the rising and falling cells of one capture clock
+(instants j and j + 8).
+
+Globals
+-------
+
+The design needs 15 of the 16 global clocks: cap_clk[0] to cap_clk[7],
+ref_90, bit_clk, core_clk, sdram_clk, sdram_read_clk, usb_clk and ref_clk.
+nextpnr 0.11 promotes a net to a global only when it has at least five clock
+pins, so a capture clock with four capture cells stays on fabric routing
+unless a DCCA is instantiated on it in ets_clocking. ``flow/check_runs.py``
+fails when a capture clock reaches its cells without a DCCA. ref_90 feeds only
+the CLKI pin of PLL B and is routed over the fabric under the routing lock
+unless ets_clocking buffers it as well.
+
+nextpnr 0.11 lets only globals 0 to 7 drive pins that it does not count as
+clock pins, and block RAM clock pins are among those. It hands out globals in
+cell order and gives a pure clock net the lowest free number, so pure clock
+nets can take all of globals 0 to 7 first. In the first run of image A, the
+capture clocks cap_clk[1] to cap_clk[7] and sdram_read_clock took globals 0
+to 7, and core_clk, cap_clk[0], sdram_clock and ref_clk were left to the
+fabric router. No more than 8 globals may drive such pins, and their order
+has to be settled before a full run can close.
+
+Timing between clocks
+---------------------
+
+nextpnr 0.11 times only paths that are launched and captured by the same
+clock net. A path between two clock nets is listed as a "Max delay" line and
+in ``critical_paths`` of the report, with no requirement, whether the two
+clocks come from one PLL (cap_clk[1] into cap_clk[0]) or are unrelated
+(cap_clk[0] into core_clk). ``set_false_path`` has no effect. The retiming of
+capture cells into cap_clk[0] is therefore checked by ``flow/check_runs.py``:
+every capture-to-capture path must be shorter than half a capture period
+(3.125 ns). Every crossing net between other domains is listed with its
+routed delay in ``capture_delays.json``.
+
+The report written by ``--report`` has an ``fmax`` section and no hold
+section, so hold cannot be read from it and the full check fails on hold
+until nextpnr reports it.
+
+Locks
+-----
+
+A designated run (image A, committed seed 1, no locks) is started by
+``make locks``. Its post-route script writes the placement of every cell and
+the routed wires and pips of these nets:
+
+* the trigger input nets to the capture cells,
+* the capture clock nets from their PLL outputs to the capture cells,
+* the reference and feedback nets of PLL D and PLL B (cap_clk[0] to PLL D,
+  ref_90 to PLL B).
+
+``flow/make_locks.py`` keeps the shell cells and these nets and writes
+``constraints/locks/shell_placement.json`` and
+``constraints/locks/shell_routing.json``, which carry the SHA-256 of the shell
+netlist they were made from. Every later run of either image binds the shell
+cells with STRENGTH_LOCKED in the pre-place script and the locked wires and
+pips in the pre-route script. A run fails when the shell netlist hash, the
+set of shell cells or a locked net differs from the locks.
+
+Checks of the full runs
+-----------------------
+
+``make full`` places and routes both images on the committed seed and on
+seeds 2, 3 and 4, two runs at a time, and ``flow/check_runs.py`` then reads
+every report.
+
+==================================== ==============================================
+Check                                Limit
+==================================== ==============================================
+every clock of every run             achieved Fmax at or above its constraint
+hold                                 a hold section in the report
+seeds                                committed seed and one other seed close
+shell placement, A against B         identical bel for every shell cell
+shell placement, image A             no shell cell inside the core rectangle
+capture path, A against B            data and clock arrival within 20 ps
+data arrival spread of one input     at most 97.7 ps over the 16 cells
+capture clocks                       driven by a DCCA
+every clock constraint               the frequency of ``constraints/clocks.py``
+capture retiming                     below 3.125 ns
+==================================== ==============================================
+
+The routed delays go to ``build/flow/<image>/capture_delays.json``. The clock
+arrival of a cell is the routed delay from its PLL output, through the global
+buffer, to the clock pin, plus for PLL B the routed reference delays of
+cap_clk[0] to PLL D and ref_90 to PLL B, less the feedback route of each PLL
+that closes its loop outside the PLL. The PLL itself is taken to align its
+feedback input with its reference input exactly, which is an assumed figure.

@@ -1,0 +1,54 @@
+FLOW := $(BUILD)/flow
+FLOW_SEED := 1
+FLOW_SEEDS := $(FLOW_SEED) 2 3 4
+FLOW_JOBS ?= 2
+FLOW_LOCKS := constraints/locks
+STAGE := $(PYTHON) flow/stage.py
+
+SHELL_SOURCES = rtl/pkg/ets_pkg.sv $(sort $(wildcard rtl/cdc/*.sv)) $(sort $(wildcard rtl/shell/*.sv))
+CORE_SOURCES = $(sort $(wildcard rtl/cdc/*.sv)) $(sort $(wildcard rtl/core/*.sv))
+TOP_SOURCES = $(sort $(wildcard rtl/top/*.sv))
+
+variant_file = rtl/variant/variant_$(shell echo $(1) | tr AB ab).sv
+
+.PHONY: pins locks primitives
+
+define image_synth
+	$(STAGE) $(FLOW)/core_$(1)/stamp --inputs flow/synth.sh rtl/pkg/ets_pkg.sv $(call variant_file,$(1)) $(CORE_SOURCES) \
+	  --outputs $(FLOW)/core_$(1)/ets_core.json -- \
+	  flow/synth.sh core $(FLOW)/core_$(1) rtl/pkg/ets_pkg.sv $(call variant_file,$(1)) $(CORE_SOURCES)
+	$(STAGE) $(FLOW)/$(1)/stamp --inputs flow/synth.sh flow/bind_netlists.py doc/units.rst \
+	  $(FLOW)/shell/ets_shell.json $(FLOW)/core_$(1)/ets_core.json $(SHELL_SOURCES) $(call variant_file,$(1)) \
+	  $(CORE_SOURCES) $(TOP_SOURCES) --outputs $(FLOW)/$(1)/ets_top.json -- \
+	  flow/synth.sh top $(FLOW)/$(1) $(FLOW)/shell/ets_shell.json $(FLOW)/core_$(1)/ets_core.json \
+	  $(SHELL_SOURCES) $(call variant_file,$(1)) $(filter-out $(SHELL_SOURCES),$(CORE_SOURCES)) $(TOP_SOURCES)
+endef
+
+synth:
+	$(STAGE) $(FLOW)/shell/stamp --inputs flow/synth.sh $(SHELL_SOURCES) --outputs $(FLOW)/shell/ets_shell.json -- \
+	  flow/synth.sh shell $(FLOW)/shell $(SHELL_SOURCES)
+	$(call image_synth,A)
+	$(call image_synth,B)
+	$(PYTHON) flow/check_shell_netlist.py $(FLOW)/shell/ets_shell.json $(FLOW)/A/ets_top.json $(FLOW)/B/ets_top.json
+	$(PYTHON) flow/check_pll.py $(FLOW)/shell/ets_shell.json
+	$(PYTHON) flow/check_bad_cases.py flow/check_pll.py tests/cases/pll_*.json
+
+pins:
+	$(PYTHON) flow/check_pins.py constraints/ets.lpf
+	$(PYTHON) flow/check_bad_cases.py flow/check_pins.py tests/cases/pins_*.lpf
+
+pack: synth pins
+	ETS_PACK_ONLY=1 flow/pnr.sh A pack $(FLOW)/A/pack $(FLOW)/A/ets_top.json $(FLOW)/shell/ets_shell.json
+	ETS_PACK_ONLY=1 flow/pnr.sh B pack $(FLOW)/B/pack $(FLOW)/B/ets_top.json $(FLOW)/shell/ets_shell.json
+
+locks: synth pins
+	flow/pnr.sh A $(FLOW_SEED) $(FLOW)/designated $(FLOW)/A/ets_top.json $(FLOW)/shell/ets_shell.json
+	$(PYTHON) flow/make_locks.py $(FLOW)/designated $(FLOW)/shell/ets_shell.json $(FLOW_LOCKS)
+
+full: synth pins
+	printf '%s\n' $(foreach image,A B,$(foreach seed,$(FLOW_SEEDS),"$(image) $(seed)")) | \
+	  xargs -P $(FLOW_JOBS) -L 1 sh -c 'flow/pnr.sh $$0 $$1 $(FLOW)/runs/$$0_$$1 $(FLOW)/$$0/ets_top.json \
+	    $(FLOW)/shell/ets_shell.json $(FLOW_LOCKS) || echo "$$0 seed $$1 failed"'
+	$(PYTHON) flow/check_runs.py --runs $(FLOW)/runs --seeds $(FLOW_SEEDS) --committed $(FLOW_SEED) --out $(FLOW)
+	$(PYTHON) flow/placement_png.py $(FLOW)/runs/A_$(FLOW_SEED)/placement.json $(FLOW)/A/placement.png
+	$(PYTHON) flow/placement_png.py $(FLOW)/runs/B_$(FLOW_SEED)/placement.json $(FLOW)/B/placement.png

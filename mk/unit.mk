@@ -1,0 +1,8 @@
+UNIT_SUITES := cdc merge capture memory acquire host
+
+.PHONY: unit $(addprefix unit-,$(UNIT_SUITES))
+
+unit: $(addprefix unit-,$(UNIT_SUITES))
+
+$(addprefix unit-,$(UNIT_SUITES)): unit-%:
+	tests/unit/$*/run.sh $(BUILD)/unit-$*

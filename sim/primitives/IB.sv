@@ -1,0 +1,6 @@
+module IB (
+  input  I,
+  output O
+);
+  assign O = I;
+endmodule

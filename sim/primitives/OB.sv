@@ -1,0 +1,6 @@
+module OB (
+  input  I,
+  output O
+);
+  assign O = I;
+endmodule

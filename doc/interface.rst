@@ -104,7 +104,8 @@ frm_data            c->s   16
 frm_last            c->s   1     last word of the frame (last header word)
 frm_abort           c->s   1     one cycle: discard the frame in progress
 acq_halt            s->c   1     health halt; the core opens no window and aborts the merge
-acq_rearm           s->c   1     one cycle after recovery: clear both buffers, then resume
+acq_rearm           s->c   1     one cycle after every bring-up: clear both buffers, then resume
+acq_recovery        s->c   1     the bring-up is a recovery from a loss; the next frame is flagged
 cal_id              s->c   16    CAL_ID, copied into every frame header
 acq_running         c->s   1     drives led_acquire
 =================== ====== ===== =========================================================
@@ -181,7 +182,7 @@ Word Header content
 10   [7:0] coarse time of the first accepted trigger [39:32]
 11   PRETRIGGER
 12   number of columns C
-13   0
+13   columns that failed the mask test, all channels (0 when the frame is not tested)
 14   0
 15   checksum: sum modulo 2^16 of header words 0 to 14 and every payload word
 ==== ===================================================================
@@ -214,15 +215,15 @@ Byte Host to device
 A packet with another opcode is answered with an error response and its 8
 bytes are discarded. Device packets:
 
-========= ===== ===== ============ ==================== =====================================
-Type      Byte0 Byte1 Bytes 2-3    Bytes 4-7            Then
-========= ===== ===== ============ ==================== =====================================
-read      0x81  tag   address      read data
-write ack 0x82  tag   address      0
-error     0x83  tag   address      error code
-frame     0x90  0     ring slot    byte count           the slot's frame, header first
+========= ===== ===== ============= ==================== =====================================
+Type      Byte0 Byte1 Bytes 2-3     Bytes 4-7            Then
+========= ===== ===== ============= ==================== =====================================
+read      0x81  tag   address       read data
+write ack 0x82  tag   address       0
+error     0x83  tag   address       error code
+frame     0x90  0     ring slot     byte count           the slot's frame, header first
 status    0xA0  0     HEALTH_STICKY 0
-========= ===== ===== ============ ==================== =====================================
+========= ===== ===== ============= ==================== =====================================
 
 Error codes: 1 unmapped address, 2 write to a read-only register, 3 target in
 reset or halted, 4 timeout (no answer in 64 core cycles), 5 bad opcode. A
@@ -319,6 +320,16 @@ Addr   Name             Acc  Content
 0x0124 DECLINED_TOTAL   R    triggers declined in the core since run was set, saturating
 0x0125 FRAME_SEQUENCE   R    sequence number of the next frame
 0x0126 BUFFER_TRIGGERS  R    triggers accepted into the active buffer
+0x0127 MASK_CONTROL     RW   stored. [0] test every merged frame against the mask, sampled at
+                             the merge start
+0x0128 MASK_COMMAND     W    [0] clear every mask counter
+0x0129 MASK_ADDRESS     RW   [9:0] column, [13:12] channel (B: [12]), reset 0. Advances after
+                             each MASK_LIMITS write and MASK_COUNT read, to column 0 of the
+                             next channel after column C - 1
+0x012A MASK_LIMITS      RW   [11:0] lower, [27:16] upper limit at MASK_ADDRESS, 0 and 4,095
+                             after configuration, kept through a core reset
+0x012B MASK_COUNT       R    [15:0] frames in which the column at MASK_ADDRESS failed,
+                             saturating, kept through a core reset
 ====== ================ ==== ========================================================
 
 Reset values and commands
@@ -394,4 +405,12 @@ Calibration table write while triggers arrive   Applied between capture cycles, 
                                                 time. An event uses either the old or the new entry.
 SPI start while busy                            Ignored; SPI_CONTROL[0] still reads busy.
 Lock loss during a merge or ring write          Merge aborted, frame discarded (frm_abort), slot left invalid.
+Column taken while the host needs a mask RAM    Column first. The register answer waits at most 2 cycles.
+MASK_LIMITS write while a frame is tested       Applied at once. Columns taken after the write use the new
+                                                limits.
+MASK_COUNT read while a frame is tested         Returns the counter at the read.
+MASK_COMMAND clear during a merge               Starts when the merge ends, so that frame is cleared too.
+                                                Counters read 0 from the write on.
+Merge during a mask clear                       Every column is counted. Columns ahead of the clear count
+                                                from zero.
 =============================================== ===========================================================

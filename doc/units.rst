@@ -87,18 +87,19 @@ rb_rdata   out    32    with rb_ack
 ets_clocking
 ~~~~~~~~~~~~
 
-========== ====== ===== ==================================================
-Signal     Dir    Width Function
-========== ====== ===== ==================================================
-ref_clk    in     1     25 MHz pad
-pll_rst    in     4     reset of PLL A, B, C, D from ets_health
-cap_clk    out    8     160 MHz, cap_clk[n] at 22.5 n degrees
-core_clk   out    1     80 MHz
-sdram_clk  out    1     133.33 MHz
-sdram_read_clk out 1    133.33 MHz, shifted for read capture
-pll_lock   out    4     lock of PLL A, B, C, D
-adc_encode out    1     encode clock pad, ODDRX1F on cap_clk[0]
-========== ====== ===== ==================================================
+============== ====== ===== ==================================================
+Signal         Dir    Width Function
+============== ====== ===== ==================================================
+ref_clk        in     1     25 MHz pad
+pll_rst        in     4     reset of PLL A, B, C, D from ets_health
+cap_clk        out    8     160 MHz, cap_clk[n] at 22.5 n degrees, each through
+                            its own DCCA
+core_clk       out    1     80 MHz
+sdram_clk      out    1     133.33 MHz
+sdram_read_clk out    1     133.33 MHz, shifted for read capture
+pll_lock       out    4     lock of PLL A, B, C, D
+adc_encode     out    1     encode clock pad, ODDRX1F on cap_clk[0]
+============== ====== ===== ==================================================
 
 ets_trigger
 ~~~~~~~~~~~
@@ -178,39 +179,43 @@ ets_accumulator              accumulator.sv     slots with skew and lane rotatio
                                                 ping-pong RAM banks, merger port
 ets_merger                   merger.sv          one per channel: read and clear, columns,
                                                 reorder, divider
-ets_frame_builder            frame_builder.sv   payload interleave, header, checksum
+ets_frame_builder            frame_builder.sv   payload interleave, header, checksum; header word 13
+                                                from mask_failures
+ets_mask_test                mask_test.sv       per-column mask limits and failure counters on the
+                                                column streams
 ============================ ================== ===============================================
 
 ets_acquire
 ~~~~~~~~~~~
 
-=================== ====== ================== =====================================================
-Signal              Dir    Width              Function
-=================== ====== ================== =====================================================
+=================== ====== ========================== =====================================================
+Signal              Dir    Width                      Function
+=================== ====== ========================== =====================================================
 clk, rst            in     1
-smp_*, evt_*        in                        from the boundary
+smp_*, evt_*        in                                from the boundary
 run                 in     1
 trigger_count       in     16
 frame_interval      in     32
 pretrigger          in     11
-gain, offset        in     4 x 16             per ADC
-force_close         in     1                  pulse
-discard             in     1                  pulse: clear both buffers and counts
-halt                in     1                  acq_halt
-rearm               in     1                  acq_rearm
-merge_request       out    1                  level: a buffer is closed, drained and must be merged
-merge_buffer        out    1                  which buffer
-merge_discard       out    1                  clear only, send no frame
-merge_info          out    struct             accepted, declined, first coarse time, forced, recovered
-merge_done          in     1                  pulse: every merger has read and cleared the buffer
-mrg_rd_en           in     CHANNELS           read row mrg_row of all four banks of merge_buffer
+gain, offset        in     4 x 16                     per ADC
+force_close         in     1                          pulse
+discard             in     1                          pulse: clear both buffers and counts
+halt                in     1                          acq_halt
+rearm               in     1                          acq_rearm
+merge_request       out    1                          level: a buffer is closed, drained and must be merged
+merge_buffer        out    1                          which buffer
+merge_discard       out    1                          clear only, send no frame
+merge_info          out    struct                     accepted, declined, first coarse time, forced, recovered
+merge_done          in     1                          pulse: every merger has read and cleared the buffer
+mrg_rd_en           in     CHANNELS                   read row mrg_row of all four banks of merge_buffer
 mrg_row             in     CHANNELS x 9
-mrg_rd_data         out    CHANNELS x 4 x LANES x 72, valid two cycles after mrg_rd_en
-mrg_clr_en          in     CHANNELS           write the cleared record to row mrg_clr_row of all banks
+mrg_rd_data         out    CHANNELS x 4 x LANES x 72  valid two cycles after mrg_rd_en
+mrg_clr_en          in     CHANNELS                   write the cleared record to row mrg_clr_row of all banks
 mrg_clr_row         in     CHANNELS x 9
-status              out                       accepted_total, declined_total, buffer_triggers,
-                                              slot_busy, active_buffer, clearing, running
-=================== ====== ================== =====================================================
+status              out                               accepted_total (32), declined_total (32),
+                                                      buffer_triggers (16), slot_busy (2), active_buffer,
+                                                      clearing, running, halted
+=================== ====== ========================== =====================================================
 
 Bank b, row r of a channel holds word k = 4 (r mod R) + b of phase p = r / R,
 with R = WINDOW_CYCLES / 4 (32 in A, 64 in B). Lane m of the word, at bits

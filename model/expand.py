@@ -9,6 +9,7 @@ import numpy as np
 from model import registers as reg
 from model.binning import Buffer, correct, signed16, window_start
 from model.frame import build_frame, column_count
+from model.mask import MASK_ADDRESS, MASK_COMMAND, MASK_CONTROL, MASK_COUNT, MASK_LIMITS, Mask
 from model.sequencer import SlotState, decide
 from model.stimulus import (CaseError, expand_generators, instant_clearance, parse,
                             stimulus_text)
@@ -113,6 +114,7 @@ class Expander:
         self.sticky = 0
         self.sticky_valid = True
         self.halt_time = NEVER
+        self.mask = None
 
     def error(self, line, message):
         raise CaseError(f"line {line}: {message}" if line else message)
@@ -261,7 +263,8 @@ class Expander:
             recovered=active.recovered, forced=active.forced,
             cal_id=self.value(reg.CAL_ID, "a frame header", active.line),
             first_coarse=active.first_coarse,
-            pretrigger=self.value(reg.PRETRIGGER, "a frame header", active.line) & 0x7FF)
+            pretrigger=self.value(reg.PRETRIGGER, "a frame header", active.line) & 0x7FF,
+            mask=self.mask, mask_enabled=bool(self.values.get(MASK_CONTROL, 0) & 1))
         words = len(active.frame.ring_order())
         active.arrival_lo = active.swap_lo + LINK_FASTEST_PER_BYTE * (2 * words + 8)
         commit_hi = active.swap_hi + merge
@@ -346,6 +349,7 @@ class Expander:
         core.declined_total = 0
         core.recovered_pending = False
         core.slots = [SlotState(), SlotState()]
+        self.mask.reset()
 
     def restart_interval(self, time):
         cleared = time + 2 * self.merge_time(10)
@@ -378,22 +382,22 @@ class Expander:
                                      f"(the line can be read as late as {self.now[1]} ps)")
         self.now = (self.now[0], max(self.now[1], start_ps))
 
-    def quiet(self, line, address):
+    def quiet(self, line, address, what="register write"):
         lo, hi = self.now
-        self.block(line, "register write")
+        self.block(line, what)
         for time in self.selected_edges:
             if lo - QUIET <= time <= hi + QUIET:
-                self.error(line, f"register write at {lo} to {hi} ps is within {QUIET // US} us of "
+                self.error(line, f"{what} at {lo} to {hi} ps is within {QUIET // US} us of "
                                  f"the edge at {time} ps")
         sources = {0, 1} if address == reg.TRIG_CONTROL else {self.values.get(reg.TRIG_CONTROL, 0) & 1}
         for time, _, kind, payload in self.heap:
             if kind == "edge" and payload[0] in sources and lo - QUIET <= time <= hi + QUIET:
-                self.error(line, f"register write at {lo} to {hi} ps is within {QUIET // US} us of "
+                self.error(line, f"{what} at {lo} to {hi} ps is within {QUIET // US} us of "
                                  f"the edge at {time} ps")
         for record in self.frames + ([self.active] if self.active and self.active.swap_hi else []):
             end = record.arrival_hi if record.frame else FOREVER
             if record.close_lo <= hi and lo <= end:
-                self.error(line, "register write while a frame is being closed, merged or sent")
+                self.error(line, f"{what} while a frame is being closed, merged or sent")
 
     def command_reg(self, command):
         address, data = command.args
@@ -405,6 +409,10 @@ class Expander:
             self.now = (lo, hi)
         self.process(lo)
         self.settle(lo)
+        if address == MASK_ADDRESS:
+            self.block(command.line, "register write")
+            self.mask.write_address(data)
+            return
         if address not in reg.NEUTRAL:
             self.quiet(command.line, address)
         else:
@@ -414,6 +422,9 @@ class Expander:
             return
         if address == reg.ACQ_COMMAND:
             self.acq_command(data, command.line)
+            return
+        if address in (MASK_COMMAND, MASK_LIMITS):
+            self.mask_write(address, data)
             return
         if address in reg.STORED:
             if address == reg.ACQ_CONTROL and data & 1 and not self.values.get(address, 0) & 1:
@@ -427,6 +438,15 @@ class Expander:
             if address == reg.TRIGGER_COUNT and self.active.buffer.accepted >= max(1, data & 0xFFFF):
                 self.error(command.line, "TRIGGER_COUNT set at or below the triggers already in the buffer")
             self.values[address] = data & reg.STORED[address]
+
+    def log2_columns(self):
+        return self.values.get(reg.COLUMNS, 10) & 0xF
+
+    def mask_write(self, address, data):
+        if address == MASK_LIMITS:
+            self.mask.write_limits(data, self.log2_columns())
+        elif data & 1:
+            self.mask.clear()
 
     def acq_command(self, data, line):
         active = self.active
@@ -443,6 +463,10 @@ class Expander:
         if self.epoch_seen:
             self.now = (self.now[0], self.now[1] + REGISTER_TIME + self.stall_time(*self.now))
         self.block(command.line, "register read", health=address < 0x0004)
+        if address in (MASK_LIMITS, MASK_COUNT):
+            self.process(self.now[0])
+            self.settle(self.now[0])
+            self.quiet(command.line, address, "mask RAM read")
         expected = self.known_register(address)
         if expected is not None and (expected & mask) != (data & mask):
             self.error(command.line, f"check_reg {address:04x} expects {data & mask:08x}, "
@@ -453,6 +477,12 @@ class Expander:
             return reg.ID_VALUE
         if address == reg.CORE_ID:
             return self.core_id()
+        if address == MASK_ADDRESS:
+            return self.mask.address()
+        if address == MASK_LIMITS:
+            return self.mask.read_limits()
+        if address == MASK_COUNT:
+            return self.mask.read_count(self.log2_columns())
         if address in reg.STORED and address in self.values:
             return self.values[address]
         return None
@@ -486,6 +516,7 @@ class Expander:
 
     def command_variant(self, command):
         self.var = variant(command.args[0])
+        self.mask = Mask(self.var)
         self.open_buffer()
 
     def command_adc(self, command):
@@ -619,6 +650,11 @@ class Expander:
             out.append(f"frame {number} {words}\n")
         for address, data, mask in self.expected_registers():
             out.append(f"reg {address:04x} {data & mask:08x} {mask:08x}\n")
+        # counter reads run in file order, each one advancing MASK_ADDRESS
+        if self.mask.used:
+            out.append(f"reg {MASK_ADDRESS:04x} {self.mask.address():08x} ffffffff\n")
+            for count in self.mask.final_reads(self.log2_columns()):
+                out.append(f"reg {MASK_COUNT:04x} {count:08x} ffffffff\n")
         return "".join(out)
 
 

@@ -55,7 +55,7 @@ def checksum(header, payload):
 
 
 def header_words(var, log2_columns, sequence, accepted, declined, recovered, forced,
-                 cal_id, first_coarse, pretrigger):
+                 cal_id, first_coarse, pretrigger, mask_failures=0):
     if not 1 <= accepted <= 65535:
         raise ValueError("a frame holds 1 to 65,535 accepted triggers")
     first_coarse &= (1 << 40) - 1
@@ -74,7 +74,7 @@ def header_words(var, log2_columns, sequence, accepted, declined, recovered, for
         (first_coarse >> 32) & 0xFF,
         pretrigger & 0xFFFF,
         column_count(log2_columns),
-        0,
+        mask_failures & 0xFFFF,
         0,
         0,
     ]
@@ -96,9 +96,11 @@ class Frame:
 
 
 def build_frame(buffer, log2_columns, sequence, declined=0, recovered=False, forced=False,
-                cal_id=0, first_coarse=0, pretrigger=0):
+                cal_id=0, first_coarse=0, pretrigger=0, mask=None, mask_enabled=False):
     var = buffer.var
-    payload = payload_words(merge_columns(buffer, log2_columns))
+    columns = merge_columns(buffer, log2_columns)
+    failures = mask.test_frame(columns, mask_enabled) if mask is not None else 0
+    payload = payload_words(columns)
     header = header_words(var, log2_columns, sequence, buffer.accepted, declined, recovered,
-                          forced, cal_id, first_coarse, pretrigger)
+                          forced, cal_id, first_coarse, pretrigger, failures)
     return Frame(header, payload)

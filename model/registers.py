@@ -1,3 +1,4 @@
+from model import mask
 from model.stimulus import CaseError
 
 TRIG_CONTROL = 0x0010
@@ -39,6 +40,7 @@ CORE_STORED = {ACQ_CONTROL: 0x1, TRIGGER_COUNT: 0xFFFF, FRAME_INTERVAL: 0xFFFFFF
                PRETRIGGER: 0x7FF, COLUMNS: 0xF}
 CORE_STORED.update({GAIN + a: 0xFFFF for a in range(4)})
 CORE_STORED.update({OFFSET + a: 0xFFFF for a in range(4)})
+CORE_STORED[mask.MASK_CONTROL] = 0x1
 
 STORED = {**SHELL_STORED, **CORE_STORED}
 
@@ -52,8 +54,12 @@ READ_ONLY = set(range(0x0000, 0x0004)) - {HEALTH_STICKY}
 READ_ONLY |= {TRIG_EDGES, TRIG_SUPPRESSED, TRIG_DECLINED}
 READ_ONLY |= set(range(0x0050, 0x0070)) | {0x0070, 0x0071} | set(range(0x0080, 0x00A0))
 READ_ONLY |= {0x00A2, 0x00B0, 0x00B1, 0x00B3, CORE_ID} | set(range(0x0122, 0x0127))
+READ_ONLY |= {mask.MASK_COUNT}
 
-WRITE_ONLY = {ACQ_COMMAND, 0x0072, 0x00B2}
+WRITE_ONLY = {ACQ_COMMAND, 0x0072, 0x00B2, mask.MASK_COMMAND}
+
+# mask registers that are neither stored nor commands
+MASK_ACCESS = {mask.MASK_ADDRESS, mask.MASK_LIMITS}
 
 
 def table_reset(register):
@@ -75,7 +81,7 @@ def check_write(address, data, line):
         raise CaseError(f"line {line}: writes to {UNMODELLED[address]} are not modelled")
     if address in READ_ONLY:
         raise CaseError(f"line {line}: register {address:04x} is read-only")
-    if address not in STORED and address not in NEUTRAL and address not in WRITE_ONLY:
+    if address not in set(STORED) | NEUTRAL | WRITE_ONLY | MASK_ACCESS:
         raise CaseError(f"line {line}: register {address:04x} is not mapped")
     if address == ADC_CONTROL and data & 0x3:
         raise CaseError(f"line {line}: the model keeps adc_reset and adc_pwdn low")
@@ -88,5 +94,5 @@ def check_write(address, data, line):
 def check_read(address, line):
     if address in WRITE_ONLY:
         raise CaseError(f"line {line}: register {address:04x} is write-only")
-    if address not in STORED and address not in NEUTRAL and address not in READ_ONLY:
+    if address not in set(STORED) | NEUTRAL | READ_ONLY | MASK_ACCESS:
         raise CaseError(f"line {line}: register {address:04x} is not mapped")

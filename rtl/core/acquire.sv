@@ -30,6 +30,7 @@ module ets_acquire
   input  logic                    discard,
   input  logic                    halt,
   input  logic                    rearm,
+  input  logic                    recovery,
 
   output logic                    merge_request,
   output logic                    merge_buffer,
@@ -79,6 +80,7 @@ module ets_acquire
     .discard            (discard),
     .halt               (halt),
     .rearm              (rearm),
+    .recovery           (recovery),
     .merge_request      (merge_request),
     .merge_buffer       (merge_buffer),
     .merge_discard      (merge_discard),

@@ -33,6 +33,7 @@ module ets_core
 
   input  logic                    acq_halt,
   input  logic                    acq_rearm,
+  input  logic                    acq_recovery,
   input  logic [15:0]             cal_id,
   output logic                    acq_running
 );
@@ -70,16 +71,27 @@ module ets_core
   logic [CHANNELS-1:0][15:0]            col_mean;
   logic [CHANNELS-1:0]                  merger_done;
 
+  // core register port, shared by the settings and the mask test
+  logic        mask_select;
+  logic        regs_ack, regs_error, mask_ack, mask_error;
+  logic [31:0] regs_rdata, mask_rdata;
+  logic [15:0] mask_failures;
+
+  assign mask_select = creg_addr >= 8'h27 && creg_addr <= 8'h2B;
+  assign creg_ack    = regs_ack | mask_ack;
+  assign creg_error  = regs_error | mask_error;
+  assign creg_rdata  = regs_rdata | mask_rdata;
+
   ets_core_regs regs (
     .clk             (core_clk),
     .rst             (core_rst),
-    .creg_req        (creg_req),
+    .creg_req        (creg_req && !mask_select),
     .creg_write      (creg_write),
     .creg_addr       (creg_addr),
     .creg_wdata      (creg_wdata),
-    .creg_ack        (creg_ack),
-    .creg_error      (creg_error),
-    .creg_rdata      (creg_rdata),
+    .creg_ack        (regs_ack),
+    .creg_error      (regs_error),
+    .creg_rdata      (regs_rdata),
     .run             (run),
     .trigger_count   (trigger_count),
     .frame_interval  (frame_interval),
@@ -122,6 +134,7 @@ module ets_core
     .discard         (discard),
     .halt            (acq_halt),
     .rearm           (acq_rearm),
+    .recovery        (acq_recovery),
     .merge_request   (merge_request),
     .merge_buffer    (merge_buffer),
     .merge_discard   (merge_discard),
@@ -208,6 +221,7 @@ module ets_core
     .info           (merge_info),
     .pretrigger     (pretrigger),
     .cal_id         (cal_id),
+    .mask_failures  (mask_failures),
     .halt           (acq_halt),
     .busy           (frame_busy),
     .frame_sequence (frame_sequence),
@@ -222,6 +236,28 @@ module ets_core
     .frm_data       (frm_data),
     .frm_last       (frm_last),
     .frm_abort      (frm_abort)
+  );
+
+  ets_mask_test mask (
+    .clk       (core_clk),
+    .rst       (core_rst),
+    .reg_req   (creg_req && mask_select),
+    .reg_write (creg_write),
+    .reg_addr  (creg_addr),
+    .reg_wdata (creg_wdata),
+    .reg_ack   (mask_ack),
+    .reg_error (mask_error),
+    .reg_rdata (mask_rdata),
+    .start     (merge_start),
+    .discard   (merge_discard),
+    .merging   (merging),
+    .columns   (columns),
+    .col_valid (col_valid),
+    .col_ready (col_ready),
+    .col_empty (col_empty),
+    .col_min   (col_min),
+    .col_max   (col_max),
+    .failures  (mask_failures)
   );
 
   assign acq_running = running;

@@ -13,6 +13,7 @@ module ets_frame_builder
   input  merge_info_t                         info,
   input  logic [10:0]                         pretrigger,
   input  logic [15:0]                         cal_id,
+  input  logic [15:0]                         mask_failures,
   input  logic                                halt,
   output logic                                busy,
   output logic [31:0]                         frame_sequence,
@@ -93,6 +94,7 @@ module ets_frame_builder
       4'd10:   header_data = {8'd0, frame_info.first_coarse[39:32]};
       4'd11:   header_data = {5'd0, frame_pretrigger};
       4'd12:   header_data = 16'd1 << frame_columns;
+      4'd13:   header_data = mask_failures;
       4'd15:   header_data = checksum;
       default: header_data = 16'd0;
     endcase

@@ -35,6 +35,7 @@ module ets_sequencer
   input  logic                    discard,
   input  logic                    halt,
   input  logic                    rearm,
+  input  logic                    recovery,
 
   output logic                    merge_request,
   output logic                    merge_buffer,
@@ -208,7 +209,7 @@ module ets_sequencer
   logic [1:0][BEAT_BITS-1:0] busy_until;
   logic                active;
   logic                closed, forced;
-  logic                halt_seen, rearm_pending, recovered_pending;
+  logic                halt_seen, rearm_pending, rearm_recovery, recovered_pending;
   logic [1:0]          clear_pending;
   logic                run_q;
   logic [31:0]         interval_count;
@@ -350,6 +351,7 @@ module ets_sequencer
       forced            <= 1'b0;
       halt_seen         <= 1'b0;
       rearm_pending     <= 1'b0;
+      rearm_recovery    <= 1'b0;
       recovered_pending <= 1'b0;
       run_q             <= 1'b0;
       interval_count    <= '0;
@@ -437,14 +439,17 @@ module ets_sequencer
 
       // halt, discard and rearm
       if (halt) halt_seen <= 1'b1;
-      if (rearm) rearm_pending <= 1'b1;
+      if (rearm) begin
+        rearm_pending  <= 1'b1;
+        rearm_recovery <= recovery;
+      end
 
       if (clear_start) begin
         clearing          <= 1'b1;
         clear_pending     <= dirty;
         halt_seen         <= 1'b0;
         rearm_pending     <= 1'b0;
-        if (rearm_pending) recovered_pending <= 1'b1;
+        if (rearm_pending && rearm_recovery) recovered_pending <= 1'b1;
         fill_info         <= '0;
         closed            <= 1'b0;
         forced            <= 1'b0;

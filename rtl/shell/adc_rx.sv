@@ -106,22 +106,21 @@ module ets_adc_rx
   // the timer counts down to zero, and the few points inside a state are flagged a cycle ahead
   localparam int OBSERVE_FIRST = TRAIN_DWELL_CYCLES - 1 - SETTLE_CYCLES;
 
-  train_state_t train_state;
-  logic [15:0]  timer;
-  logic         timer_zero, observe_first, observing;
-  logic [5:0]   step;
-  logic [6:0]   set_count;
-  logic         set_move;
-  logic [1:0]   miss_count, check_wait, move_phase;
-  logic [3:0]   trainings;
-  logic         retrain, bit_trained, bit_lock;
-
-  logic [LANES-1:0][6:0] tap, target;
-  logic [ADCS-1:0]       offset;
+  train_state_t      train_state;
+  logic [15:0]       timer;
+  logic              timer_zero, observe_first, watching, evaluate, loading, sweeping;
+  logic [5:0]        step;
+  logic [7:0]        set_count;
+  logic              set_move;
+  logic [1:0]        miss_count, check_wait, move_phase;
+  logic [3:0]        trainings;
+  logic              retrain, bit_trained, bit_lock;
+  logic              move_all, move_set;
+  logic [ADCS-1:0]   offset;
 
   // per clock lane: value in the eye, start and end step of the first edge after it
   logic [CLOCK_LANES-1:0][1:0] observed, reference;
-  logic [CLOCK_LANES-1:0]      observed_stable;
+  logic [CLOCK_LANES-1:0]      observed_stable, differs;
   logic [CLOCK_LANES-1:0][1:0] phase;
   logic [CLOCK_LANES-1:0][5:0] edge_start, edge_end;
 
@@ -130,15 +129,15 @@ module ets_adc_rx
   logic [CLOCK_LANES-1:0][6:0] edge_tap, centre;
   logic [CLOCK_LANES-1:0]      edge_found, edge_late;
 
-  logic                  last_step, set_last;
-  logic [LANES-1:0]      behind;
+  logic last_step, set_last;
 
   always_ff @(posedge bit_clk) begin
     last_step <= step == 6'(SWEEP_STEPS - 1);
-    set_last  <= set_count == 7'd127;
-    for (int n = 0; n < LANES; n++) behind[n] <= tap[n] < target[n];
+    set_last  <= set_count == 8'd127;
+    loading   <= train_state == T_LOAD;
   end
 
+  // eye of each clock lane
   always_ff @(posedge bit_clk) begin
     for (int c = 0; c < CLOCK_LANES; c++) begin
       edge_tap[c]   <= (phase[c] == 2'd3) ? 7'(edge_start[c]) + 7'(edge_end[c]) :
@@ -148,6 +147,87 @@ module ets_adc_rx
       if (!edge_found[c])    centre[c] <= 7'd64;
       else if (edge_late[c]) centre[c] <= edge_tap[c] - 7'(HALF_BIT_TAPS);
       else                   centre[c] <= edge_tap[c] + 7'(HALF_BIT_TAPS);
+    end
+  end
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      observed        <= '0;
+      observed_stable <= '0;
+      differs         <= '0;
+    end else begin
+      for (int c = 0; c < CLOCK_LANES; c++) begin
+        differs[c] <= observed[c] != reference[c];
+        if (observe_first) begin
+          observed[c]        <= {rise[DATA_LANES + c], fall[DATA_LANES + c]};
+          observed_stable[c] <= rise[DATA_LANES + c] ^ fall[DATA_LANES + c];
+        end else if (observed[c] != {rise[DATA_LANES + c], fall[DATA_LANES + c]}) begin
+          observed_stable[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // evaluate is high in the first cycle after each dwell, when observed and differs are final
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      reference  <= '0;
+      phase      <= '0;
+      edge_start <= '0;
+      edge_end   <= '0;
+    end else if (loading) begin
+      phase <= '0;
+    end else if (evaluate) begin
+      for (int c = 0; c < CLOCK_LANES; c++) begin
+        case (phase[c])
+          2'd0: if (observed_stable[c]) begin
+            reference[c] <= observed[c];
+            phase[c]     <= 2'd1;
+          end
+          2'd1: if (!observed_stable[c] || differs[c]) begin
+            edge_start[c] <= step;
+            edge_end[c]   <= step;
+            phase[c]      <= observed_stable[c] ? 2'd3 : 2'd2;
+          end
+          2'd2: if (observed_stable[c] && differs[c]) begin
+            edge_end[c] <= step;
+            phase[c]    <= 2'd3;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // lane faults, from data lanes that never toggle during the sweep
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst)       active <= '0;
+    else if (loading)  active <= '0;
+    else if (watching) active <= active | (rise[DATA_LANES-1:0] ^ fall[DATA_LANES-1:0]) |
+                                          (rise[DATA_LANES-1:0] ^ prev_rise);
+  end
+
+  // delay taps
+  // the state machine only issues registered move strobes. every lane sits at 2 step taps during
+  // the sweep, and setting gives lane n one move pulse for each set_count below its target, so no
+  // lane keeps a tap counter of its own.
+  logic [LANES-1:0][6:0] target;
+  logic [LANES-1:0]      behind;
+
+  for (genvar n = 0; n < LANES; n++) begin : lane_target
+    localparam int SOURCE = (n < DATA_LANES) ? n / 6 : n - DATA_LANES;
+    assign target[n] = centre[SOURCE];
+  end
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      behind     <= '0;
+      delay_move <= '0;
+    end else begin
+      for (int n = 0; n < LANES; n++) begin
+        behind[n]     <= {1'b0, target[n]} > set_count;
+        delay_move[n] <= move_all || (move_set && behind[n]);
+      end
     end
   end
 
@@ -180,70 +260,55 @@ module ets_adc_rx
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
-      train_state     <= T_LOAD;
-      timer           <= 16'd3;
-      timer_zero      <= 1'b0;
-      observe_first   <= 1'b0;
-      observing       <= 1'b0;
-      step            <= '0;
-      set_count       <= '0;
-      set_move        <= 1'b0;
-      check_wait      <= '0;
-      move_phase      <= '0;
-      trainings       <= 4'd1;
-      bit_trained     <= 1'b0;
-      bit_lock        <= 1'b0;
-      delay_loadn     <= 1'b0;
-      delay_move      <= '0;
-      tap             <= '0;
-      target          <= '0;
-      offset          <= '0;
-      observed        <= '0;
-      observed_stable <= '0;
-      reference       <= '0;
-      phase           <= '0;
-      edge_start      <= '0;
-      edge_end        <= '0;
-      active          <= '0;
+      train_state   <= T_LOAD;
+      timer         <= 16'd3;
+      timer_zero    <= 1'b0;
+      observe_first <= 1'b0;
+      watching      <= 1'b0;
+      evaluate      <= 1'b0;
+      sweeping      <= 1'b1;
+      step          <= '0;
+      set_count     <= '0;
+      set_move      <= 1'b0;
+      check_wait    <= '0;
+      move_phase    <= '0;
+      trainings     <= 4'd1;
+      bit_trained   <= 1'b0;
+      bit_lock      <= 1'b0;
+      delay_loadn   <= 1'b0;
+      move_all      <= 1'b0;
+      move_set      <= 1'b0;
+      offset        <= '0;
     end else begin
       timer         <= timer - 1'b1;
       timer_zero    <= timer == 16'd1;
       observe_first <= train_state == T_DWELL && timer == 16'(OBSERVE_FIRST + 1);
-      delay_move    <= '0;
+      evaluate      <= 1'b0;
+      move_all      <= 1'b0;
+      move_set      <= 1'b0;
 
       case (train_state)
         T_LOAD: begin
           delay_loadn <= 1'b0;
-          tap         <= '0;
           step        <= '0;
-          phase       <= '0;
-          active      <= '0;
+          sweeping    <= 1'b1;
+          watching    <= 1'b0;
           bit_trained <= 1'b0;
           bit_lock    <= 1'b0;
           if (timer_zero) begin
             delay_loadn <= 1'b1;
             timer       <= 16'(TRAIN_DWELL_CYCLES - 1);
             timer_zero  <= 1'b0;
-            observing   <= 1'b0;
             train_state <= T_DWELL;
           end
         end
 
         // sweep every lane together in steps of two taps
         T_DWELL: begin
-          for (int c = 0; c < CLOCK_LANES; c++) begin
-            if (observe_first) begin
-              observed[c]        <= {rise[DATA_LANES + c], fall[DATA_LANES + c]};
-              observed_stable[c] <= rise[DATA_LANES + c] ^ fall[DATA_LANES + c];
-            end else if (observed[c] != {rise[DATA_LANES + c], fall[DATA_LANES + c]}) begin
-              observed_stable[c] <= 1'b0;
-            end
-          end
-          if (observe_first) observing <= 1'b1;
-          if (observing)
-            active <= active | (rise[DATA_LANES-1:0] ^ fall[DATA_LANES-1:0]) |
-                               (rise[DATA_LANES-1:0] ^ prev_rise);
+          if (observe_first) watching <= 1'b1;
           if (timer_zero) begin
+            watching    <= 1'b0;
+            evaluate    <= 1'b1;
             move_phase  <= '0;
             train_state <= T_MOVE;
           end
@@ -251,38 +316,16 @@ module ets_adc_rx
 
         T_MOVE: begin
           move_phase <= move_phase + 1'b1;
-          if (move_phase == 2'd0) begin
-            for (int c = 0; c < CLOCK_LANES; c++) begin
-              case (phase[c])
-                2'd0: if (observed_stable[c]) begin
-                  reference[c] <= observed[c];
-                  phase[c]     <= 2'd1;
-                end
-                2'd1: if (!observed_stable[c] || observed[c] != reference[c]) begin
-                  edge_start[c] <= step;
-                  edge_end[c]   <= step;
-                  phase[c]      <= observed_stable[c] ? 2'd3 : 2'd2;
-                end
-                2'd2: if (observed_stable[c] && observed[c] != reference[c]) begin
-                  edge_end[c] <= step;
-                  phase[c]    <= 2'd3;
-                end
-                default: ;
-              endcase
-            end
-          end
           if (last_step) begin
             timer       <= 16'd4;
             timer_zero  <= 1'b0;
             train_state <= T_RELOAD;
           end else begin
-            if (!move_phase[0]) delay_move <= '1;
+            if (!move_phase[0]) move_all <= 1'b1;
             if (move_phase == 2'd3) begin
-              for (int n = 0; n < LANES; n++) tap[n] <= tap[n] + 7'd2;
               step        <= step + 1'b1;
               timer       <= 16'(TRAIN_DWELL_CYCLES - 1);
               timer_zero  <= 1'b0;
-              observing   <= 1'b0;
               train_state <= T_DWELL;
             end
           end
@@ -291,11 +334,9 @@ module ets_adc_rx
         // data lanes take the centre of their own frame lane
         T_RELOAD: begin
           delay_loadn <= 1'b0;
-          tap         <= '0;
+          sweeping    <= 1'b0;
           set_count   <= '0;
           set_move    <= 1'b1;
-          for (int n = 0; n < DATA_LANES; n++) target[n] <= centre[FRAME_LANE - DATA_LANES + n / 6];
-          for (int c = 0; c < CLOCK_LANES; c++) target[DATA_LANES + c] <= centre[c];
           if (timer_zero) begin
             delay_loadn <= 1'b1;
             train_state <= T_SET;
@@ -306,10 +347,7 @@ module ets_adc_rx
         T_SET: begin
           set_move <= !set_move;
           if (!set_move) begin
-            for (int n = 0; n < LANES; n++) begin
-              delay_move[n] <= behind[n];
-              if (behind[n]) tap[n] <= tap[n] + 1'b1;
-            end
+            move_set  <= 1'b1;
             set_count <= set_count + 1'b1;
             if (set_last) begin
               timer       <= 16'(2 * SETTLE_CYCLES);
@@ -444,20 +482,27 @@ module ets_adc_rx
   logic [3:0][WORD_BITS-1:0] padding;
   logic [WORD_BITS-1:0] word;
   logic [1:0]           tap_select, pad;
+  logic [3:0]           idle_tap;
+  logic [3:2]           idle_late;
 
-  always_ff @(posedge cap_clk[0]) tap_0  <= bit_word;
+  // unused taps on cap_clk[0] are held at zero by a synchronous reset, so the pick is an OR and the
+  // half-cycle paths from the falling-edge taps pass one LUT. their resets are copied on the falling
+  // edge for the same reason. tap_3 is gated in the LUT, to keep cap_clk[0] off the reset of a
+  // cap_clk[3] register.
+  (* keep *) logic [WORD_BITS-1:0] early_word;
+
+  always_ff @(negedge cap_clk[0]) idle_late <= idle_tap[3:2];
+
+  always_ff @(posedge cap_clk[0]) tap_0  <= idle_tap[0] ? '0 : bit_word;
   always_ff @(posedge cap_clk[3]) tap_3  <= bit_word;
-  always_ff @(negedge cap_clk[0]) tap_8  <= bit_word;
+  always_ff @(negedge cap_clk[0]) tap_8  <= idle_late[2] ? '0 : bit_word;
   always_ff @(negedge cap_clk[3]) tap_11 <= bit_word;
-  always_ff @(negedge cap_clk[0]) tap_11_late <= tap_11;
+  always_ff @(negedge cap_clk[0]) tap_11_late <= idle_late[3] ? '0 : tap_11;
+
+  assign early_word = tap_0 | (idle_tap[1] ? '0 : tap_3);
 
   always_ff @(posedge clk) begin
-    case (tap_select)
-      2'd0:    arrived <= tap_0;
-      2'd1:    arrived <= tap_3;
-      2'd2:    arrived <= tap_8;
-      default: arrived <= tap_11_late;
-    endcase
+    arrived <= early_word | tap_8 | tap_11_late;
     padding <= {padding[2:0], arrived};
     word    <= padding[pad];
   end
@@ -492,40 +537,47 @@ module ets_adc_rx
 
   measure_state_t measure_state;
   logic [4:0]  hits;
-  logic [1:0]  compute_step;
+  logic [2:0]  compute_step;
   logic [3:0]  measured;
-  logic [11:0] reference_value, centre_delay, unwrapped, previous_unwrapped;
-  logic        reference_valid, reference_changed, have_previous, moved_far, moved_step;
+  logic [11:0] reference_value, centre_delay, unwrapped;
+  logic        reference_valid, reference_changed, report_push, report_full, report_was_full;
   logic [4:0]  distance;
-  logic [7:0]  latency, arrival, previous_latency;
-  logic [11:0] window_base, delay_moved;
+  logic [7:0]  latency, latency_target, arrival, arrival_extra;
+  logic [11:0] window_base, latency_sum, distance_sum, arrival_sum;
+  logic [3:0]  phase_offset;
 
   // the reference is a setting, so its derived values are simply registered
   always_ff @(posedge clk) begin
-    centre_delay <= reference_valid ? reference_value : DEFAULT_REFERENCE;
-    window_base  <= centre_delay - 12'd8;
+    centre_delay   <= reference_valid ? reference_value : DEFAULT_REFERENCE;
+    window_base    <= centre_delay - 12'd8;
+    latency_sum    <= centre_delay + 12'd18;
+    latency_target <= 8'(latency_sum >> 4) + 8'(WORD_STAGES + 4);
   end
+
+  logic [6:0] tap_choice;
+
+  assign tap_choice = tap_for(measured);
 
   always_ff @(posedge clk or posedge cap_rst) begin
     if (cap_rst) begin
-      measure_state      <= M_IDLE;
-      hits               <= '0;
-      compute_step       <= '0;
-      measured           <= '0;
-      unwrapped          <= '0;
-      tap_select         <= '0;
-      distance           <= '0;
-      latency            <= '0;
-      arrival            <= '0;
-      pad                <= '0;
-      have_previous      <= 1'b0;
-      previous_latency   <= '0;
-      previous_unwrapped <= '0;
-      moved_far          <= 1'b0;
-      moved_step         <= 1'b0;
-      latency_changed    <= 1'b0;
+      measure_state <= M_IDLE;
+      hits          <= '0;
+      compute_step  <= '0;
+      measured      <= '0;
+      unwrapped     <= '0;
+      tap_select    <= '0;
+      idle_tap      <= 4'b1110;
+      distance      <= '0;
+      phase_offset  <= '0;
+      distance_sum  <= '0;
+      arrival_sum   <= '0;
+      arrival_extra <= '0;
+      latency       <= '0;
+      arrival       <= '0;
+      pad           <= '0;
+      report_push   <= 1'b0;
     end else begin
-      latency_changed <= 1'b0;
+      report_push <= measure_state == M_STREAM && report_was_full && !report_full;
 
       case (measure_state)
         M_IDLE: begin
@@ -547,27 +599,29 @@ module ets_adc_rx
         M_COMPUTE: begin
           compute_step <= compute_step + 1'b1;
           case (compute_step)
-            2'd0: begin
-              unwrapped               <= window_base + 12'(4'(measured - window_base[3:0]));
-              {tap_select, distance}  <= tap_for(measured);
-              latency                 <= 8'((centre_delay + 12'd18) >> 4) + 8'(WORD_STAGES + 4);
+            3'd0: begin
+              phase_offset           <= 4'(measured - window_base[3:0]);
+              {tap_select, distance} <= tap_choice;
+              idle_tap               <= ~(4'(1) << tap_choice[6:5]);
+              latency                <= latency_target;
             end
-            2'd1: begin
-              arrival     <= 8'((unwrapped + 12'(16 * WORD_STAGES) + 12'(distance)) >> 4) + 8'd1 +
-                             8'(tap_select == 2'd3);
-              delay_moved <= unwrapped - previous_unwrapped;
+            3'd1: begin
+              unwrapped     <= window_base + 12'(phase_offset);
+              distance_sum  <= 12'(16 * WORD_STAGES) + 12'(distance);
+              arrival_extra <= 8'd1 + 8'(tap_select == 2'd3);
             end
-            2'd2: begin
-              pad        <= 2'(latency - arrival - 8'd2);
-              moved_far  <= delay_moved > 12'd4 && delay_moved < 12'hFFC;
-              moved_step <= latency != previous_latency;
+            3'd2: begin
+              arrival_sum <= unwrapped + distance_sum;
+            end
+            3'd3: begin
+              arrival <= 8'(arrival_sum >> 4) + arrival_extra;
+            end
+            3'd4: begin
+              pad <= 2'(latency - arrival - 8'd2);
             end
             default: begin
-              measure_state      <= M_STREAM;
-              have_previous      <= 1'b1;
-              previous_latency   <= latency;
-              previous_unwrapped <= unwrapped;
-              if (have_previous && (moved_far || moved_step)) latency_changed <= 1'b1;
+              measure_state <= M_STREAM;
+              report_push   <= 1'b1;
             end
           endcase
         end
@@ -578,6 +632,58 @@ module ets_adc_rx
       if (!cap_lock || reference_changed) measure_state <= M_IDLE;
     end
   end
+
+  // latency history on core_clk
+  // every measurement is compared on the core side with the one before, because the previous
+  // values must survive a reset of the capture domain alone. a relock after a lock loss of PLL A
+  // then still raises latency_changed when the latency differs from the one before the loss. the
+  // report fifo is full while either side is in reset, so a core reset alone ends with the current
+  // measurement sent again as the new baseline.
+  always_ff @(posedge clk or posedge cap_rst) begin
+    if (cap_rst) report_was_full <= 1'b1;
+    else         report_was_full <= report_full;
+  end
+
+  logic        report_empty, have_previous, compare, changed, moved_step;
+  logic [19:0] report;
+  logic [7:0]  previous_latency;
+  logic [11:0] previous_unwrapped, delay_moved;
+
+  // verilator lint_off PINCONNECTEMPTY
+  ets_async_fifo #(.WIDTH(20), .DEPTH_BITS(2)) report_fifo (
+    .wr_clk(clk), .wr_rst(cap_rst), .wr_en(report_push), .wr_data({latency, unwrapped}),
+    .wr_full(report_full),
+    .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(!report_empty), .rd_data(report),
+    .rd_empty(report_empty)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      have_previous      <= 1'b0;
+      previous_latency   <= '0;
+      previous_unwrapped <= '0;
+      delay_moved        <= '0;
+      moved_step         <= 1'b0;
+      compare            <= 1'b0;
+      changed            <= 1'b0;
+    end else begin
+      compare <= !report_empty && have_previous;
+      changed <= compare && (moved_step || (delay_moved > 12'd4 && delay_moved < 12'hFFC));
+      if (!report_empty) begin
+        have_previous      <= 1'b1;
+        previous_latency   <= report[19:12];
+        previous_unwrapped <= report[11:0];
+        delay_moved        <= report[11:0] - previous_unwrapped;
+        moved_step         <= report[19:12] != previous_latency;
+      end
+    end
+  end
+
+  ets_pulse_sync latency_pulse (
+    .src_clk(core_clk), .src_rst(core_rst), .src_pulse(changed),
+    .dst_clk(clk), .dst_rst(cap_rst), .dst_pulse(latency_changed)
+  );
 
   // stamps and pairing on even stamps
   logic                  streaming, even_held, pair_write;
@@ -845,21 +951,36 @@ module ets_adc_rx
   end
 
   // bit_clk domain registers
-  // A lane tap is read through eight-to-one groups that are registered before the final pick.
-  logic                    bit_access, bit_pick, bit_answer;
+  // a lane tap is rebuilt from its target and the shared sweep and set counts. the lane is picked
+  // in eight-to-one groups that are registered before the tap is formed and the group chosen.
+  logic                    bit_access, bit_pick, bit_form, bit_answer;
   // verilator lint_off UNUSEDSIGNAL
   logic [REQUEST_BITS-1:0] bit_held;
   // verilator lint_on UNUSEDSIGNAL
-  logic [3:0][6:0]         tap_group;
+  logic [3:0][6:0]         pick_target, tap_group;
+  logic [3:0]              pick_behind, pick_present;
   logic [31:0]             status_word;
 
-  assign bit_request_pop   = !bit_request_empty && !bit_access && !bit_pick && !bit_answer;
+  assign bit_request_pop   = !bit_request_empty && !bit_access && !bit_pick && !bit_form && !bit_answer;
   assign bit_response_push = bit_answer;
 
   always_ff @(posedge bit_clk) begin
     if (bit_request_pop) bit_held <= bit_request;
-    for (int g = 0; g < 4; g++)
-      tap_group[g] <= (8 * g + int'(bit_held[34:32]) < LANES) ? tap[8 * g + int'(bit_held[34:32])] : 7'd0;
+    for (int g = 0; g < 4; g++) begin
+      if (8 * g + int'(bit_held[34:32]) < LANES) begin
+        pick_target[g]  <= target[8 * g + int'(bit_held[34:32])];
+        pick_behind[g]  <= behind[8 * g + int'(bit_held[34:32])];
+        pick_present[g] <= 1'b1;
+      end else begin
+        pick_target[g]  <= '0;
+        pick_behind[g]  <= 1'b0;
+        pick_present[g] <= 1'b0;
+      end
+      if (!pick_present[g])  tap_group[g] <= '0;
+      else if (sweeping)     tap_group[g] <= {step, 1'b0};
+      else if (pick_behind[g]) tap_group[g] <= set_count[6:0];
+      else                   tap_group[g] <= pick_target[g];
+    end
     status_word <= {~active, trainings, 2'd0, bit_lock, bit_trained};
   end
 
@@ -867,15 +988,17 @@ module ets_adc_rx
     if (bit_rst) begin
       bit_access      <= 1'b0;
       bit_pick        <= 1'b0;
+      bit_form        <= 1'b0;
       bit_answer      <= 1'b0;
       retrain         <= 1'b0;
       bit_response_in <= '0;
     end else begin
       bit_access <= bit_request_pop;
       bit_pick   <= bit_access;
-      bit_answer <= bit_pick;
+      bit_form   <= bit_pick;
+      bit_answer <= bit_form;
       retrain    <= bit_access && bit_held[40] && bit_held[39:32] == ADDR_COMMAND[7:0] && bit_held[0];
-      if (bit_pick) begin
+      if (bit_form) begin
         if (bit_held[39:32] == ADDR_STATUS[7:0])
           bit_response_in <= status_word;
         else if (bit_held[39:37] == ADDR_LANE[7:5])

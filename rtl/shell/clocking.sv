@@ -23,6 +23,7 @@ module ets_clocking #(
   localparam int READ_FPHASE = SDRAM_READ_PHASE_STEPS % 8;
 
   logic ref_90, feedback_d;
+  logic [3:0] pll_a_clock, pll_b_clock;
 
   // unused PLL outputs are left open
   // verilator lint_off PINCONNECTEMPTY
@@ -59,7 +60,7 @@ module ets_clocking #(
     .CLKOS3_FPHASE (6)
   ) pll_a (
     .CLKI         (ref_clk),
-    .CLKFB        (cap_clk[0]),
+    .CLKFB        (pll_a_clock[0]),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
     .PHASEDIR     (1'b0),
@@ -72,10 +73,10 @@ module ets_clocking #(
     .ENCLKOS      (1'b1),
     .ENCLKOS2     (1'b1),
     .ENCLKOS3     (1'b1),
-    .CLKOP        (cap_clk[0]),
-    .CLKOS        (cap_clk[1]),
-    .CLKOS2       (cap_clk[2]),
-    .CLKOS3       (cap_clk[3]),
+    .CLKOP        (pll_a_clock[0]),
+    .CLKOS        (pll_a_clock[1]),
+    .CLKOS2       (pll_a_clock[2]),
+    .CLKOS3       (pll_a_clock[3]),
     .LOCK         (pll_lock[PLL_A]),
     .INTLOCK      (),
     .REFCLK       (),
@@ -107,7 +108,7 @@ module ets_clocking #(
     .CLKOP_FPHASE  (0),
     .CLKOS_FPHASE  (0)
   ) pll_d (
-    .CLKI         (cap_clk[0]),
+    .CLKI         (pll_a_clock[0]),
     .CLKFB        (feedback_d),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
@@ -163,7 +164,7 @@ module ets_clocking #(
     .CLKOS3_FPHASE (6)
   ) pll_b (
     .CLKI         (ref_90),
-    .CLKFB        (cap_clk[4]),
+    .CLKFB        (pll_b_clock[0]),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
     .PHASEDIR     (1'b0),
@@ -176,10 +177,10 @@ module ets_clocking #(
     .ENCLKOS      (1'b1),
     .ENCLKOS2     (1'b1),
     .ENCLKOS3     (1'b1),
-    .CLKOP        (cap_clk[4]),
-    .CLKOS        (cap_clk[5]),
-    .CLKOS2       (cap_clk[6]),
-    .CLKOS3       (cap_clk[7]),
+    .CLKOP        (pll_b_clock[0]),
+    .CLKOS        (pll_b_clock[1]),
+    .CLKOS2       (pll_b_clock[2]),
+    .CLKOS3       (pll_b_clock[3]),
     .LOCK         (pll_lock[PLL_B]),
     .INTLOCK      (),
     .REFCLK       (),
@@ -240,6 +241,15 @@ module ets_clocking #(
   );
 
   // verilator lint_on PINCONNECTEMPTY
+
+  // capture clock buffers
+  // the eight capture clocks get their own DCCA cells so that nextpnr assigns them global
+  // networks after the clocks that also drive block RAMs and PLL inputs, which need globals 0 to 7.
+  // the feedback and PLL D reference stay on the PLL side of the buffers.
+  for (genvar j = 0; j < 4; j++) begin : capture_buffer
+    DCCA group_a (.CLKI(pll_a_clock[j]), .CE(1'b1), .CLKO(cap_clk[j]));
+    DCCA group_b (.CLKI(pll_b_clock[j]), .CE(1'b1), .CLKO(cap_clk[4 + j]));
+  end
 
   // encode clock, a copy of cap_clk[0] from the output register
   ODDRX1F encode_ddr (

@@ -32,6 +32,7 @@ module ets_health #(
 
   output logic        acq_halt,
   output logic        acq_rearm,
+  output logic        acq_recovery,
   output logic        rp_active,
   output logic        rp_req,
   output logic [15:0] rp_addr,
@@ -183,7 +184,8 @@ module ets_health #(
 
   function automatic logic stored_address(input logic [15:0] addr);
     return (addr[15:4] == 12'h001 && addr[3:0] != 4'h6 && addr[3:0] != 4'h7) ||
-           (addr[15:4] == 12'h010 && (addr[3:0] <= 4'h4 || addr[3]));
+           (addr[15:4] == 12'h010 && (addr[3:0] <= 4'h4 || addr[3])) ||
+           addr == 16'h0127;
   endfunction
 
   assign entry_write       = !cfg_empty && stored_address(cfg_entry[47:32]);
@@ -223,7 +225,7 @@ module ets_health #(
   logic        replay_failed;
   logic [15:0] replay_addr;
   logic        capture_group_rst, core_group_rst;
-  logic        up_once, halt;
+  logic        up_once, halt, recovery_bringup;
   logic [3:0]  lock_before;
   logic        bit_present_before, frame_lock_before;
   logic [8:0]  sticky;
@@ -263,7 +265,8 @@ module ets_health #(
   end
 
   function automatic logic [15:0] replay_address(input logic [4:0] index);
-    return index[4] ? {12'h010, index[3:0]} : {12'h001, index[3:0]};
+    // index 23 is free among the core settings and holds MASK_CONTROL
+    return index == 5'd23 ? 16'h0127 : index[4] ? {12'h010, index[3:0]} : {12'h001, index[3:0]};
   endfunction
 
   always_ff @(posedge ref_clk or posedge ref_rst) begin
@@ -281,6 +284,7 @@ module ets_health #(
       capture_group_rst  <= 1'b1;
       core_group_rst     <= 1'b1;
       up_once            <= 1'b0;
+      recovery_bringup   <= 1'b0;
       halt               <= 1'b1;
       lock_before        <= '0;
       bit_present_before <= 1'b0;
@@ -318,7 +322,8 @@ module ets_health #(
           S_DOWN: begin
             settle_count <= '0;
             if (locks_good) begin
-              state          <= S_SETTLE;
+              state            <= S_SETTLE;
+              recovery_bringup <= up_once;
               recovery_timer <= '0;
               us_prescale    <= '0;
             end
@@ -443,6 +448,12 @@ module ets_health #(
   );
   ets_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_halt (
     .clk(core_clk), .rst(core_rst), .d(halt), .q(halt_core)
+  );
+
+  // a bring-up after a loss, as opposed to the one after power-on; it changes only when a
+  // bring-up starts, long before the halt is released, so it is settled at the re-arm
+  ets_sync #(.WIDTH(1)) sync_recovery (
+    .clk(core_clk), .rst(core_rst), .d(recovery_bringup), .q(acq_recovery)
   );
   ets_sync #(.WIDTH(2)) sync_replay_done (
     .clk(ref_clk), .rst(ref_rst), .d({replay_done, replay_error}), .q({replay_done_ref, replay_failed_ref})

@@ -93,7 +93,7 @@ module ets_regbus (
   // core registers known to be read-only, so that creg_error on a write gets code 2
   function automatic logic core_read_only(input logic [7:0] offset);
     case (offset)
-      8'h20, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26: return 1'b1;
+      8'h20, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h2B: return 1'b1;
       default:                                  return 1'b0;
     endcase
   endfunction

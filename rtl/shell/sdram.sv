@@ -95,7 +95,7 @@ module ets_sdram #(
   `ETS_PAD_REGISTER logic [1:0]  bank_q;
   `ETS_PAD_REGISTER logic [12:0] address_q;
   `ETS_PAD_REGISTER logic [15:0] dq_out_q;
-  `ETS_PAD_REGISTER logic [15:0] dq_enable_q;
+  logic [15:0] dq_enable_q;
   logic        column_read;
   logic        column_write;
 
@@ -336,7 +336,7 @@ module ets_sdram #(
   // of margin for any read_clk phase within a quarter period of clk
   logic read_rst;
   logic tag_fall, tag_rise;
-  `ETS_PAD_REGISTER logic [15:0] dq_capture;
+  logic [15:0] dq_capture;
 
   ets_reset_sync read_reset (.clk(read_clk), .rst_in(rst), .rst_out(read_rst));
 

@@ -67,6 +67,7 @@ module ets_shell #(
   input  logic        frm_abort,
   output logic        acq_halt,
   output logic        acq_rearm,
+  output logic        acq_recovery,
   output logic [15:0] cal_id,
   input  logic        acq_running
 );
@@ -170,7 +171,7 @@ module ets_shell #(
     .sdram_ready(sdram_ready),
     .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
     .health_status(health_status), .health_sticky(health_sticky), .health_count(health_count),
-    .acq_halt(acq_halt), .acq_rearm(acq_rearm),
+    .acq_halt(acq_halt), .acq_rearm(acq_rearm), .acq_recovery(acq_recovery),
     .rp_active(rp_active), .rp_req(rp_req), .rp_addr(rp_addr), .rp_wdata(rp_wdata), .rp_ack(rp_ack),
     .rp_error(rp_error),
     .fault(led_fault)

@@ -74,13 +74,17 @@ module ets_tdc
   end
 
   // first edge of the period
+  // the groups of four that hold an edge are found in the same stage as the edges, so the priority
+  // encode that follows has three LUT levels. the code is kept as the edge position, one above the
+  // raw code, and the decrement is left to the next stage.
   logic [15:0] rise;
-  logic        edge_found;
-  logic [3:0]  edge_position;
+  logic [3:0]  group_found;
 
-  always_ff @(posedge cap_clk[0]) rise <= ~smooth[15:0] & smooth[16:1];
+  always_ff @(posedge cap_clk[0]) begin
+    rise <= ~smooth[15:0] & smooth[16:1];
+    for (int g = 0; g < 4; g++) group_found[g] <= |(~smooth[4*g +: 4] & smooth[4*g+1 +: 4]);
+  end
 
-  // priority encode in groups of four, to keep the logic depth at three
   function automatic logic [1:0] first_of_four(input logic [2:0] bits);
     if (bits[0])      return 2'd0;
     else if (bits[1]) return 2'd1;
@@ -88,34 +92,36 @@ module ets_tdc
     else              return 2'd3;
   endfunction
 
-  logic [3:0]      group_found;
+  logic            edge_found;
+  logic [3:0]      edge_position;
   logic [3:0][1:0] group_position;
   logic [1:0]      first_group;
 
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_found[g]    = |rise[4*g +: 4];
-      group_position[g] = first_of_four(rise[4*g +: 3]);
-    end
+    for (int g = 0; g < 4; g++) group_position[g] = first_of_four(rise[4*g +: 3]);
     first_group   = first_of_four(group_found[2:0]);
     edge_found    = |group_found;
     edge_position = {first_group, group_position[first_group]};
   end
 
-  logic                 found_q, previous_q;
-  logic [CODE_BITS-1:0] code_q;
+  logic       found_q, previous_q;
+  logic [3:0] position_q;
 
   always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
     if (cap_rst) begin
       found_q    <= 1'b0;
       previous_q <= 1'b0;
-      code_q     <= '0;
+      position_q <= '0;
     end else begin
       found_q    <= edge_found;
       previous_q <= edge_position == 4'd0;
-      code_q     <= edge_position - 4'd1;
+      position_q <= edge_position;
     end
   end
+
+  logic [CODE_BITS-1:0] code_q;
+
+  assign code_q = position_q - 4'd1;
 
   // calibration table, entry q resets to 16 q + 8
   function automatic logic [127:0] nominal_table();
@@ -196,7 +202,7 @@ module ets_tdc
       bump     <= '0;
     end else begin
       clearing <= hist_clear;
-      for (int q = 0; q < 16; q++) bump[q] <= hist_enable && found_q && code_q == 4'(q);
+      for (int q = 0; q < 16; q++) bump[q] <= hist_enable && found_q && position_q == 4'(q + 1);
     end
   end
 

@@ -324,14 +324,24 @@ module ets_trigger
   // settings writes
   assign table_write_any = access_valid && access_write && access_addr[6:3] == ADDR_TABLE[6:3];
 
+  // every write is decoded into a registered strobe, so a setting is loaded a cycle later from a
+  // single enable
+  logic set_control, set_holdoff, set_hist;
+
   always_ff @(posedge clk or posedge cap_rst) begin
     if (cap_rst) begin
       table_write <= '0;
       hist_clear  <= 1'b0;
+      set_control <= 1'b0;
+      set_holdoff <= 1'b0;
+      set_hist    <= 1'b0;
     end else begin
       table_write <= {table_write_any && access_addr[2], table_write_any && !access_addr[2]};
       hist_clear  <= access_valid && access_write && access_addr == ADDR_HIST_CTRL[6:0] &&
                      access_data[1];
+      set_control <= access_valid && access_write && access_addr == ADDR_CONTROL[6:0];
+      set_holdoff <= access_valid && access_write && access_addr == ADDR_HOLDOFF[6:0];
+      set_hist    <= access_valid && access_write && access_addr == ADDR_HIST_CTRL[6:0];
     end
   end
 
@@ -347,12 +357,12 @@ module ets_trigger
       source      <= 1'b0;
       falling     <= 1'b0;
       armed       <= 1'b0;
-      holdoff     <= '0;
+      holdoff     <= 24'd4;
       hist_enable <= 1'b0;
-    end else if (access_valid && access_write) begin
-      if (access_addr == ADDR_CONTROL[6:0])   {armed, falling, source} <= access_data[2:0];
-      if (access_addr == ADDR_HOLDOFF[6:0])   holdoff <= access_data[23:0];
-      if (access_addr == ADDR_HIST_CTRL[6:0]) hist_enable <= access_data[0];
+    end else begin
+      if (set_control) {armed, falling, source} <= access_data[2:0];
+      if (set_holdoff) holdoff <= access_data[23:0];
+      if (set_hist)    hist_enable <= access_data[0];
     end
   end
 

@@ -59,7 +59,8 @@ module ets_usb (
 
   function automatic logic stored_address(input logic [15:0] addr);
     return (addr[15:4] == 12'h001 && addr[3:0] != 4'h6 && addr[3:0] != 4'h7) ||
-           (addr[15:4] == 12'h010 && (addr[3:0] <= 4'h4 || addr[3]));
+           (addr[15:4] == 12'h010 && (addr[3:0] <= 4'h4 || addr[3])) ||
+           addr == 16'h0127;
   endfunction
 
   assign usb_siwu_n = 1'b1;

@@ -57,7 +57,7 @@ module ets_top #(
   logic [31:0] creg_wdata, creg_rdata;
   logic        frm_valid, frm_ready, frm_last, frm_abort;
   logic [15:0] frm_data;
-  logic        acq_halt, acq_rearm, acq_running;
+  logic        acq_halt, acq_rearm, acq_recovery, acq_running;
   logic [15:0] cal_id;
 
   ets_shell #(
@@ -122,6 +122,7 @@ module ets_top #(
     .frm_abort    (frm_abort),
     .acq_halt     (acq_halt),
     .acq_rearm    (acq_rearm),
+    .acq_recovery (acq_recovery),
     .cal_id       (cal_id),
     .acq_running  (acq_running)
   );
@@ -151,6 +152,7 @@ module ets_top #(
     .frm_abort   (frm_abort),
     .acq_halt    (acq_halt),
     .acq_rearm   (acq_rearm),
+    .acq_recovery(acq_recovery),
     .cal_id      (cal_id),
     .acq_running (acq_running)
   );

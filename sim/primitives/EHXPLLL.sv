@@ -118,6 +118,36 @@ module EHXPLLL #(
 
   localparam int FEEDBACK = feedback_output();
 
+  function automatic int gcd(input int a, input int b);
+    int x, y, t;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      t = x % y;
+      x = y;
+      y = t;
+    end
+    return x;
+  endfunction
+
+  // reference edges between re-alignments: a whole number of periods of every enabled output,
+  // so that a re-alignment never moves an output edge
+  function automatic int anchor_edges();
+    int edges, ratio_num, ratio_den, step;
+    edges = CLKI_DIV;
+    for (int n = 0; n < 4; n++) begin
+      if (enabled(n) || n == FEEDBACK) begin
+        ratio_num = CLKI_DIV * divider(n);
+        ratio_den = CLKFB_DIV * divider(FEEDBACK);
+        step = ratio_num / gcd(ratio_num, ratio_den);
+        edges = edges / gcd(edges, step) * step;
+      end
+    end
+    return edges;
+  endfunction
+
+  localparam int ANCHOR_EDGES = anchor_edges();
+
   // loop state
   bit  running = 1'b0;
   bit  locked  = 1'b0;
@@ -171,10 +201,10 @@ module EHXPLLL #(
         locked = 1'b1;
       end
     end else begin
-      // re-align the fed-back output only on edges where the input divider completes
+      // re-align only where every output completes whole periods
       edges_since_anchor++;
-      if (edges_since_anchor == CLKI_DIV) begin
-        vco_period = (now - anchor_edge) / real'(CLKFB_DIV * divider(FEEDBACK));
+      if (edges_since_anchor == ANCHOR_EDGES) begin
+        vco_period = (now - anchor_edge) * real'(CLKI_DIV) / real'(ANCHOR_EDGES * CLKFB_DIV * divider(FEEDBACK));
         anchor = now;
         anchor_edge = now;
         edges_since_anchor = 0;

@@ -24,6 +24,7 @@ module tb_acquire;
   logic [10:0]             pretrigger;
   logic [ADCS-1:0][15:0]   gain, offset;
   logic                    force_close, discard, halt, rearm;
+  logic                    recovery = 1'b1;
   logic                    merge_request, merge_buffer, merge_discard, merge_done;
   merge_info_t             merge_info;
   logic [CHANNELS-1:0]     mrg_rd_en, mrg_clr_en;

@@ -105,6 +105,14 @@ def analyse(netlist_path):
             if bits and isinstance(bits[0], int):
                 drivers[bits[0]] = (name, output)
 
+    # a clock buffer passes its input's driver on, so buffered outputs resolve like their source
+    buffers = [cell for cell in module["cells"].values() if cell["type"] == "DCCA"]
+    for _ in range(len(buffers)):
+        for cell in buffers:
+            source = single_bit(cell["connections"]["CLKI"], "DCCA CLKI")
+            if source in drivers:
+                drivers[single_bit(cell["connections"]["CLKO"], "DCCA CLKO")] = drivers[source]
+
     # frequency and absolute phase of every output, following the reference chain
     resolved = {}
 

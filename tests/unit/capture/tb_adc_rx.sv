@@ -230,7 +230,7 @@ module tb_adc_rx;
 
   logic [31:0] value;
   logic        error;
-  int          trainings_before;
+  int          trainings_before, changed_before;
 
   initial begin
     wait (pll_lock == 4'b1111);
@@ -279,6 +279,7 @@ module tb_adc_rx;
     // frame clock lost for a while, then a relock without host action
     reg_read(16'h0071, value);
     trainings_before = value[7:4];
+    changed_before = changed;
     frame_block = 1'b1;
     repeat (40) @(posedge cap_clk[0]);
     if (frame_lock) fail("frame lock kept without a frame clock");
@@ -287,6 +288,7 @@ module tb_adc_rx;
     run_beats("relock", 2000, 8'd25);
     reg_read(16'h0071, value);
     if (value[7:4] == 4'(trainings_before)) fail("relock not counted");
+    if (changed != changed_before) fail("latency change flagged on a relock at the same delay");
 
     // capture reset alone, then an access in the first cycle after it
     cap_rst = 1'b1;
@@ -295,8 +297,66 @@ module tb_adc_rx;
     if (!error) fail("access during the capture reset was not refused");
     @(posedge cap_clk[0]);
     cap_rst = 1'b0;
+    take_origin();
     reg_read(16'h0013, value);
     if (value != 0) fail("BITCLK_REFERENCE kept through the capture reset");
+
+    // the reference is gone, so the latency falls back to 24 and is flagged against the 25 before
+    changed_before = changed;
+    wait_lock("capture reset");
+    repeat (200) @(posedge core_clk);
+    reg_read(16'h0070, value);
+    if (!value[31] || value[7:0] != 8'd24)
+      fail($sformatf("SAMPLE_LATENCY %08h after the capture reset, expected latency 24", value));
+    if (changed != changed_before + 1)
+      fail($sformatf("%0d latency change flags across the capture reset, expected 1",
+                     changed - changed_before));
+
+    // restoring the reference brings 25 back, which is a change again
+    changed_before = changed;
+    reg_write(16'h0013, 32'h8000_0000 | (16 * 16 + 23 + 4));
+    run_beats("reference restored", 2000, 8'd25);
+    if (changed != changed_before + 1)
+      fail($sformatf("%0d latency change flags after the reference came back, expected 1",
+                     changed - changed_before));
+
+    // a lock loss of PLL A resets both domains and the reference is written again during training,
+    // so the latency from before the loss returns and nothing is flagged
+    changed_before = changed;
+    cap_rst = 1'b1;
+    bit_rst = 1'b1;
+    repeat (4) @(posedge core_clk);
+    @(posedge cap_clk[0]);
+    cap_rst = 1'b0;
+    take_origin();
+    @(posedge adc_bit_clk[0]);
+    bit_rst = 1'b0;
+    reg_write(16'h0013, 32'h8000_0000 | (16 * 16 + 23 + 4));
+    wait_lock("lock loss");
+    run_beats("lock loss", 2000, 8'd25);
+    if (changed != changed_before)
+      fail($sformatf("%0d latency change flags after a relock at the same latency", changed - changed_before));
+
+    // a core reset alone keeps the baseline, so a capture reset that then loses the reference is
+    // still flagged
+    changed_before = changed;
+    core_rst = 1'b1;
+    repeat (4) @(posedge core_clk);
+    core_rst = 1'b0;
+    repeat (20) @(posedge core_clk);
+    cap_rst = 1'b1;
+    repeat (4) @(posedge core_clk);
+    @(posedge cap_clk[0]);
+    cap_rst = 1'b0;
+    take_origin();
+    wait_lock("core then capture reset");
+    repeat (200) @(posedge core_clk);
+    reg_read(16'h0070, value);
+    if (!value[31] || value[7:0] != 8'd24)
+      fail($sformatf("SAMPLE_LATENCY %08h after the core and capture resets, expected latency 24", value));
+    if (changed != changed_before + 1)
+      fail($sformatf("%0d latency change flags across the core and capture resets, expected 1",
+                     changed - changed_before));
 
     $display("latency change flags: %0d", changed);
     if (errors == 0) $display("PASS tb_adc_rx");

@@ -185,7 +185,7 @@ module tb_trigger;
 
     // reset values
     reg_check(16'h0010, 32'h0);
-    reg_check(16'h0011, 32'h0);
+    reg_check(16'h0011, 32'h4);
     reg_check(16'h0018, 32'h38281808);
     reg_check(16'h001F, 32'hF8E8D8C8);
     reg_check(16'h0040, 32'h0);
@@ -301,6 +301,7 @@ module tb_trigger;
     @(posedge cap_clk[0]);
     cap_rst = 1'b0;
     reg_check(16'h0010, 32'h0);
+    reg_check(16'h0011, 32'h4);
     reg_check(16'h001D, 32'h78685848);
 
     if (errors == 0) $display("PASS tb_trigger");

@@ -25,6 +25,7 @@ module core_tb;
   logic                  frm_valid, frm_ready, frm_last, frm_abort;
   logic [15:0]           frm_data;
   logic                  acq_halt, acq_rearm, acq_running;
+  logic                  acq_recovery = 1'b1;
   logic [15:0]           cal_id;
 
   ets_core dut (.*);

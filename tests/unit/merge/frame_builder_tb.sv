@@ -13,6 +13,7 @@ module frame_builder_tb;
   merge_info_t                           info;
   logic [10:0]                           pretrigger;
   logic [15:0]                           cal_id;
+  logic [15:0]                           mask_failures = '0;
   logic [31:0]                           frame_sequence;
   logic [CHANNELS-1:0]                   col_valid, col_ready, col_empty;
   logic [CHANNELS-1:0][SAMPLE_BITS-1:0]  col_min, col_max;

@@ -281,7 +281,8 @@ Addr   Name             Acc  Content
 0x0041 TRIG_SUPPRESSED  R    of these, edges suppressed by holdoff or while not armed, saturating
 0x0042 TRIG_DECLINED    R    of these, events refused by the full event FIFO, saturating
 0x0043 HIST_CONTROL     RW   [0] histogram enable, [1] clear (reads 0)
-0x0050 HIST_0           R    16 registers, count of raw code q of input 0, saturating
+0x0050 HIST_0           R    16 registers, count of raw code q of input 0, saturating. Every
+                             edge of the selected polarity counts, qualified or not
 0x0060 HIST_1           R    16 registers, input 1
 0x0070 SAMPLE_LATENCY   R    [7:0] latency in capture cycles, [11:8] measured bit clock phase,
                              [23:12] unwrapped delay in 1/16 cycle, [31] valid

@@ -21,13 +21,15 @@ Command                          Action
 ================================ ===========================================================
 variant A|B                      first line; the testbench fails if its build differs
 adc A STEP BASE NOISE            waveform of ADC A (0 to 3), see below
-adc_delay PS                     board and ADC delay d of the ADC timing, 0 to 12,500 ps
+adc_delay PS                     board and ADC delay d of the ADC timing, 0 to 12,500 ps,
+                                 3,125 ps when not given
 wait_ready                       wait until HEALTH_STATUS shows every lock, frame lock and
                                  SDRAM ready, and no recovery in progress
 reg ADDR DATA                    register write through the host model, waits for the ack
 check_reg ADDR DATA MASK         register read, fails unless (read & MASK) == DATA
 epoch                            sets the time origin at the next encode edge whose capture
-                                 time is even
+                                 time (the capture time counter in the cycle that the edge
+                                 starts) is even
 trig T SRC WIDTH                 pulse on trig_in[SRC], rising T ps after the epoch,
                                  WIDTH ps wide (T in increasing order within a source)
 toggle SRC PERIOD START STOP     square wave of PERIOD ps on trig_in[SRC], complete periods

@@ -10,6 +10,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -31,24 +32,38 @@ RTL_OPERATORS = ["relational", "logical", "arithmetic", "constant", "negate"]
 LPF_OPERATORS = ["iotype", "frequency"]
 
 
+def outside_strings(text):
+    inside = [False] * len(text)
+    quoted = False
+    for index, character in enumerate(text):
+        if character == '"':
+            quoted = not quoted
+        inside[index] = quoted or character == '"'
+    return inside
+
+
 def apply_operator(text, operator):
+    code = text.split("//")[0]
+    inside = outside_strings(code)
     for pattern, replacement in OPERATORS[operator]:
-        match = re.search(pattern, text)
-        if not match:
-            continue
-        if operator == "constant":
-            value = int(match.group(1))
-            return text[:match.start(1)] + str(value + 1) + text[match.end(1):]
-        if operator == "frequency":
-            value = float(match.group(3)) / 2
-            return text[:match.start(3)] + f"{value:g}" + text[match.end(3):]
-        return text[:match.start()] + match.expand(replacement) + text[match.end():]
+        for match in re.finditer(pattern, code):
+            if operator not in LPF_OPERATORS and inside[match.start()]:
+                continue
+            if operator == "constant":
+                value = int(match.group(1))
+                return text[:match.start(1)] + str(value + 1) + text[match.end(1):]
+            if operator == "frequency":
+                value = float(match.group(3)) / 2
+                return text[:match.start(3)] + f"{value:g}" + text[match.end(3):]
+            return text[:match.start()] + match.expand(replacement) + text[match.end():]
     return None
 
 
 def eligible(line):
     body = line.split("//")[0].strip()
-    if not body or body.startswith(("module", "endmodule", "import", "package", "localparam", "parameter", "input", "output", "`")):
+    if not body or body.startswith(("module", "endmodule", "import", "package", "localparam", "parameter", "input",
+                                     "output", "`", "logic", "wire", "reg ", "int ", "bit ", "genvar", "typedef",
+                                     "for ", "for(", "function", "task", "assert", "else $", "$")):
         return False
     return True
 
@@ -125,26 +140,39 @@ def plant(row, tree):
     return number + 1, mutated
 
 
+def run_row(row, timeout):
+    with tempfile.TemporaryDirectory(prefix="fault-") as scratch:
+        tree = Path(scratch) / "tree"
+        shutil.copytree(ROOT, tree, symlinks=True, ignore=shutil.ignore_patterns(".git", "build", "__pycache__"))
+        (tree / "build").mkdir()
+        number, mutated = plant(row, tree)
+        lines = [f"fault {row['id']}: {row['file']}:{number} {row['operator']}: {mutated.strip()}"]
+        try:
+            result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True, text=True,
+                                    timeout=timeout)
+            caught = result.returncode != 0
+            how = f"exit {result.returncode}"
+        except subprocess.TimeoutExpired:
+            caught = False
+            how = "time-out"
+        lines.append(f"fault {row['id']}: {'caught' if caught else 'NOT caught'} by '{row['check']}' ({how})")
+        return row["id"], caught, "\n".join(lines)
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit("fault table is empty")
-    selected = [row for row in rows if not args.only or row["id"] in args.only]
+    selected = [row for row in rows if (not args.only or row["id"] in args.only) and row["status"] != "equivalent"]
+    for row in rows:
+        if row["status"] == "equivalent":
+            print(f"fault {row['id']}: listed as equivalent, not run")
     missed = []
-    for row in selected:
-        with tempfile.TemporaryDirectory(prefix="fault-") as scratch:
-            tree = Path(scratch) / "tree"
-            shutil.copytree(ROOT, tree, symlinks=True, ignore=shutil.ignore_patterns(".git", "build", "__pycache__"))
-            (tree / "build").mkdir()
-            number, mutated = plant(row, tree)
-            print(f"fault {row['id']}: {row['file']}:{number} {row['operator']}: {mutated.strip()}", flush=True)
-            result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True, text=True,
-                                    timeout=args.timeout)
-            if result.returncode == 0:
-                print(f"fault {row['id']}: NOT caught by '{row['check']}'")
-                missed.append(row["id"])
-            else:
-                print(f"fault {row['id']}: caught by '{row['check']}' (exit {result.returncode})")
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for identifier, caught, text in pool.map(lambda row: run_row(row, args.timeout), selected):
+            print(text, flush=True)
+            if not caught:
+                missed.append(identifier)
     print(f"{len(selected) - len(missed)} passed, {len(missed)} failed")
     if missed:
         sys.exit(1)
@@ -161,6 +189,7 @@ def main():
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=1800)
+    run_parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 

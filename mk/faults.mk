@@ -1,2 +1,2 @@
 faults:
-	$(PYTHON) faults/plant.py run
+	$(PYTHON) faults/plant.py run --jobs 4

@@ -1,4 +1,4 @@
-UNIT_SUITES := cdc merge capture memory acquire host
+UNIT_SUITES := cdc merge capture memory acquire host mask
 
 .PHONY: unit $(addprefix unit-,$(UNIT_SUITES))
 

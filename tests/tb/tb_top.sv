@@ -1,0 +1,938 @@
+`timescale 1ps/1ps
+
+module tb;
+  import ets_variant_pkg::*;
+
+  localparam int LOCK_SETTLE = 25;
+  localparam int SDRAM_INIT = 400;
+  localparam int TRAIN_DWELL = 32;
+  localparam real REF_PERIOD_PS = 40000.0;
+  localparam real CAPTURE_PERIOD_PS = 6250.0;
+  localparam real REARM_LIMIT_PS = 1.0e9;
+  localparam logic [31:0] CORE_ID_VALUE = {8'h45, 8'(VARIANT), 8'(CHANNELS), 8'($clog2(BINS))};
+
+  // board nets
+  logic        ref_clk;
+  logic [23:0] adc_data;
+  logic [3:0]  adc_frame;
+  logic [3:0]  adc_bit_clk;
+  logic        adc_encode;
+  logic [1:0]  trig_in;
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [1:0]  sdram_dqm;
+  wire  [15:0] sdram_dq;
+  logic        usb_clk;
+  wire  [7:0]  usb_data;
+  logic        usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+  logic        spi_sclk, spi_mosi, spi_miso, spi_cs_adc_n, spi_cs_afe_n;
+  logic        adc_reset, adc_pwdn, led_acquire, led_fault;
+
+  initial begin
+    ref_clk = 1'b0;
+    forever #(REF_PERIOD_PS / 2.0) ref_clk = ~ref_clk;
+  end
+
+  assign spi_miso = spi_mosi;
+
+  // waveform dump, for a build made with --trace
+  initial begin
+    string dump_path;
+    if ($value$plusargs("dump=%s", dump_path)) begin
+      $dumpfile(dump_path);
+      $dumpvars(0, tb);
+    end
+  end
+
+  // the synthesized netlist has the hardware power-up times built in
+`ifndef TB_NETLIST
+  ets_top #(
+    .LOCK_SETTLE_CYCLES(LOCK_SETTLE),
+    .SDRAM_INIT_CYCLES(SDRAM_INIT),
+    .TRAIN_DWELL_CYCLES(TRAIN_DWELL)
+  ) dut (
+`else
+  ets_top dut (
+`endif
+    .ref_clk, .adc_data, .adc_frame, .adc_bit_clk, .adc_encode, .trig_in,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
+    .usb_clk, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
+    .spi_sclk, .spi_mosi, .spi_miso, .spi_cs_adc_n, .spi_cs_afe_n,
+    .adc_reset, .adc_pwdn, .led_acquire, .led_fault
+  );
+
+  adc_model #(.INTERLEAVED(VARIANT == 4'hB)) adc (
+    .encode(adc_encode), .adc_data, .adc_frame, .adc_bit_clk
+  );
+
+  sdram_model sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
+    .dqm(sdram_dqm), .dq(sdram_dq)
+  );
+
+  usb_host_model host (
+    .usb_clk, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n
+  );
+
+  // failure and watchdog
+  string case_name = "case";
+  int    line_number = 0;
+
+  function automatic void fail(input string text);
+    $display("[%0t] FAIL %s line %0d: %s", $time, case_name, line_number, text);
+    // a coverage run ends normally so that its counts are written, the log still says FAIL
+    if ($test$plusargs("finish_on_fail")) $finish;
+    else $fatal(1, "%s", text);
+  endfunction
+
+  initial begin
+    int timeout_us;
+    if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 3000;
+    #(real'(timeout_us) * 1.0e6);
+    fail($sformatf("time-out after %0d us of simulated time", timeout_us));
+  end
+
+  // trigger sources
+  logic [1:0] pulse_level = '0;
+  logic [1:0] toggle_level = '0;
+  real        pulse_time  [2][$];
+  real        pulse_width [2][$];
+  real        last_pulse  [2] = '{-1.0, -1.0};
+  longint     rising_edges [2] = '{0, 0};
+  longint     falling_edges [2] = '{0, 0};
+  event       pulse_added;
+
+  assign trig_in = pulse_level | toggle_level;
+
+  always @(posedge trig_in[0]) rising_edges[0]++;
+  always @(posedge trig_in[1]) rising_edges[1]++;
+  always @(negedge trig_in[0]) falling_edges[0]++;
+  always @(negedge trig_in[1]) falling_edges[1]++;
+
+  for (genvar source = 0; source < 2; source++) begin : trigger_driver
+    initial begin
+      forever begin
+        real start, width;
+        while (pulse_time[source].size() == 0) @(pulse_added);
+        start = pulse_time[source].pop_front();
+        width = pulse_width[source].pop_front();
+        if (start < $realtime) fail($sformatf("trigger on input %0d at %0.0f ps is in the past", source, start));
+        #(start - $realtime);
+        pulse_level[source] = 1'b1;
+        #(width);
+        pulse_level[source] = 1'b0;
+      end
+    end
+  end
+
+  task automatic start_toggle(input int source, input real period, input real start, input real stop);
+    fork
+      begin
+        #(start - $realtime);
+        while ($realtime + period <= stop + 0.5) begin
+          toggle_level[source] = 1'b1;
+          #(period / 2.0);
+          toggle_level[source] = 1'b0;
+          #(period / 2.0);
+        end
+      end
+    join_none
+  endtask
+
+  // register shadow of the stored settings
+  logic [31:0] stored_value [int];
+  logic [31:0] stored_mask  [int];
+
+  function automatic logic [31:0] setting_mask(input int addr);
+    case (addr)
+      'h0010: return 32'h0000_0007;
+      'h0011: return 32'h00FF_FFFF;
+      'h0012: return 32'h0000_FFFF;
+      'h0013: return 32'h8000_0FFF;
+      'h0014: return 32'h0000_0003;
+      'h0015: return 32'h0000_0001;
+      'h0100: return 32'h0000_0001;
+      'h0101: return 32'h0000_FFFF;
+      'h0102: return 32'hFFFF_FFFF;
+      'h0103: return 32'h0000_07FF;
+      'h0104: return 32'h0000_000F;
+      'h0127: return 32'h0000_0001;
+      default: begin
+        if (addr >= 'h0018 && addr <= 'h001F) return 32'hFFFF_FFFF;
+        if (addr >= 'h0108 && addr <= 'h010F) return 32'h0000_FFFF;
+        return 32'h0;
+      end
+    endcase
+  endfunction
+
+  // disturbances seen by the end-of-run checks
+  int  lock_losses = 0;
+  int  domain_resets = 0;
+  int  recoveries = 0;
+  real disturbance_end = -1.0;
+  bit  settings_pending = 1'b0;
+  bit  coarse_known = 1'b0;
+  logic [39:0] coarse_offset;
+  longint hist_base [2] = '{0, 0};
+  bit  hist_enabled = 1'b0;
+  int  latency_seen = -1;
+
+  bit trace_registers = 1'b0;
+  initial trace_registers = $test$plusargs("trace_registers");
+
+  task automatic register_access(input bit write, input int addr, input logic [31:0] data,
+                                 output logic [7:0] kind, output logic [31:0] value);
+    if (trace_registers) $display("[%0t] %s 0x%04h 0x%08h", $time, write ? "write" : "read", addr, data);
+    host.access(write, 16'(addr), data, kind, value);
+    if (trace_registers) $display("[%0t]   answer 0x%02h 0x%08h", $time, kind, value);
+  endtask
+
+  task automatic write_register(input int addr, input logic [31:0] data);
+    logic [7:0] kind;
+    logic [31:0] value;
+    register_access(1'b1, addr, data, kind, value);
+    if (kind != 8'h82)
+      fail($sformatf("write of 0x%08h to 0x%04h answered with error code %0d", data, addr, value));
+    if (setting_mask(addr) != 0) begin
+      stored_value[addr] = data & setting_mask(addr);
+      stored_mask[addr] = setting_mask(addr);
+    end
+    if (addr == 'h0043 && data[0]) begin
+      hist_enabled = 1'b1;
+      hist_base[0] = selected_edges(0);
+      hist_base[1] = selected_edges(1);
+    end
+  endtask
+
+  task automatic read_register(input int addr, output logic [31:0] value);
+    logic [7:0] kind;
+    register_access(1'b0, addr, 32'h0, kind, value);
+    if (kind != 8'h81) fail($sformatf("read of 0x%04h answered with error code %0d", addr, value));
+  endtask
+
+  function automatic longint selected_edges(input int source);
+    bit falling;
+    falling = stored_value.exists('h0010) ? stored_value['h0010][1] : 1'b0;
+    return falling ? falling_edges[source] : rising_edges[source];
+  endfunction
+
+  // readiness and replay check
+  task automatic wait_ready();
+    logic [31:0] status;
+    real deadline;
+    if ($realtime < disturbance_end) #(disturbance_end - $realtime + 1.0e6);
+    deadline = $realtime + 5.0e9;
+    forever begin
+      read_register('h0001, status);
+      if (status[3:0] == 4'hF && status[5] && status[10] && !status[7]) break;
+      if ($realtime > deadline) fail($sformatf("not ready after 5 ms, HEALTH_STATUS 0x%08h", status));
+      #(2.0e6);
+    end
+    if (settings_pending) begin
+      foreach (stored_value[addr]) begin
+        logic [31:0] value;
+        read_register(addr, value);
+        if ((value & stored_mask[addr]) != stored_value[addr])
+          fail($sformatf("setting 0x%04h reads 0x%08h after recovery, 0x%08h was written",
+                         addr, value, stored_value[addr]));
+      end
+      $display("[%0t] %0d stored settings read back after recovery", $time, stored_value.size());
+      settings_pending = 1'b0;
+    end
+    check_latency();
+  endtask
+
+  // with a valid BITCLK_REFERENCE the sample latency must not step across a relock
+  task automatic check_latency();
+    logic [31:0] value;
+    if (!(stored_value.exists('h0013) && stored_value['h0013][31])) return;
+    read_register('h0070, value);
+    if (!value[31]) return;
+    if (latency_seen >= 0 && int'(value[7:0]) != latency_seen)
+      fail($sformatf("sample latency stepped from %0d to %0d cycles", latency_seen, value[7:0]));
+    latency_seen = int'(value[7:0]);
+  endtask
+
+  // lock loss and domain resets
+`ifndef TB_NETLIST
+  task automatic set_unlock(input string pll, input bit value);
+    case (pll)
+      "A": if (value) force dut.shell.\clocking .pll_a.force_unlock = 1'b1;
+           else begin release dut.shell.\clocking .pll_a.force_unlock; dut.shell.\clocking .pll_a.force_unlock = 1'b0; end
+      "B": if (value) force dut.shell.\clocking .pll_b.force_unlock = 1'b1;
+           else begin release dut.shell.\clocking .pll_b.force_unlock; dut.shell.\clocking .pll_b.force_unlock = 1'b0; end
+      "C": if (value) force dut.shell.\clocking .pll_c.force_unlock = 1'b1;
+           else begin release dut.shell.\clocking .pll_c.force_unlock; dut.shell.\clocking .pll_c.force_unlock = 1'b0; end
+      "D": if (value) force dut.shell.\clocking .pll_d.force_unlock = 1'b1;
+           else begin release dut.shell.\clocking .pll_d.force_unlock; dut.shell.\clocking .pll_d.force_unlock = 1'b0; end
+      default: fail($sformatf("unknown PLL %s", pll));
+    endcase
+  endtask
+
+  task automatic set_reset(input string domain, input bit value);
+    case (domain)
+      "cap":   if (value) force dut.shell.cap_rst = 1'b1;   else release dut.shell.cap_rst;
+      "bit":   if (value) force dut.shell.bit_rst = 1'b1;   else release dut.shell.bit_rst;
+      "core":  if (value) force dut.shell.core_rst = 1'b1;  else release dut.shell.core_rst;
+      "sdram": if (value) force dut.shell.sdram_rst = 1'b1; else release dut.shell.sdram_rst;
+      "usb":   if (value) force dut.shell.usb_rst = 1'b1;   else release dut.shell.usb_rst;
+      default: fail($sformatf("unknown domain %s", domain));
+    endcase
+  endtask
+`else
+  // the flattened netlist keeps neither the PLL models' controls nor the domain reset nets
+  task automatic set_unlock(input string pll, input bit value);
+    fail("lock_loss is not available on the netlist");
+  endtask
+
+  task automatic set_reset(input string domain, input bit value);
+    fail("reset is not available on the netlist");
+  endtask
+`endif
+
+  // a running acquisition must halt during the loss and re-arm unaided after it
+  task automatic schedule_lock_loss(input string pll, input real start, input real length);
+    fork
+      begin
+        bit was_running, halted;
+        real released;
+        if (start < $realtime) fail("lock loss scheduled in the past");
+        #(start - $realtime);
+        was_running = led_acquire;
+        halted = 1'b0;
+        $display("[%0t] lock loss of PLL %s for %0.0f ns", $time, pll, length / 1000.0);
+        set_unlock(pll, 1'b1);
+        released = $realtime + length;
+        while ($realtime < released) begin
+          halted |= !led_acquire;
+          #(1000.0);
+        end
+        set_unlock(pll, 1'b0);
+        coarse_known = 1'b0;
+        last_sequence = -1;
+        settings_pending = 1'b1;
+        if (was_running) begin
+          while (!halted && $realtime < released + 20.0e6) begin
+            halted |= !led_acquire;
+            #(1000.0);
+          end
+          if (!halted) fail($sformatf("acquisition did not halt on the PLL %s lock loss", pll));
+          while (!led_acquire && $realtime <= released + REARM_LIMIT_PS) #(1000.0);
+          if (!led_acquire) fail($sformatf("no re-arm within 1 ms of the PLL %s relock", pll));
+          $display("[%0t] re-armed %0.1f us after the PLL %s relock", $time, ($realtime - released) / 1.0e6, pll);
+        end
+      end
+    join_none
+  endtask
+
+  // the probe register of each domain, and its value where fixed
+  function automatic int probe_address(input string domain);
+    case (domain)
+      "cap":   return 'h0040;
+      "bit":   return 'h0070;
+      "core":  return 'h0120;
+      "sdram": return 'h00B3;
+      default: return 'h0000;
+    endcase
+  endfunction
+
+  // error code 3 is the only refusal allowed while the domain is in reset or recovering
+  task automatic probe(input string domain, output bit answered);
+    logic [7:0] kind;
+    logic [31:0] value;
+    int addr;
+    addr = probe_address(domain);
+    register_access(1'b0, addr, 32'h0, kind, value);
+    answered = (kind == 8'h81);
+    if (kind == 8'h83 && value != 3)
+      fail($sformatf("probe of 0x%04h around the %s reset answered with error code %0d", addr, domain, value));
+    if (answered && addr == 'h0120 && value != CORE_ID_VALUE)
+      fail($sformatf("CORE_ID reads 0x%08h after the core reset", value));
+    if (answered && addr == 'h0000 && value != 32'h4554_0001)
+      fail($sformatf("ID reads 0x%08h after the usb reset", value));
+  endtask
+
+  // requests run back to back across the release, so one meets the first cycles after it
+  task automatic schedule_reset(input string domain, input real start, input real length);
+    fork
+      begin
+        real released;
+        bit answered;
+        if (start < $realtime) fail("reset scheduled in the past");
+        #(start - $realtime);
+        domain_resets++;
+        $display("[%0t] reset of the %s domain for %0.0f ns", $time, domain, length / 1000.0);
+        if (domain == "usb") host.flush();
+        set_reset(domain, 1'b1);
+        if (domain == "cap") coarse_known = 1'b0;
+        if (domain inside {"cap", "bit"}) settings_pending = 1'b1;
+        if (domain == "core") begin
+          int core_settings [$];
+          last_sequence = -1;
+          foreach (stored_value[addr]) if (addr >= 'h0100) core_settings.push_back(addr);
+          foreach (core_settings[i]) stored_value.delete(core_settings[i]);
+        end
+        released = $realtime + length;
+        fork
+          begin
+            #(length);
+            set_reset(domain, 1'b0);
+          end
+        join_none
+
+        // a usb_clk reset drops packets, so its probes start at the release
+        if (domain == "usb") #(length);
+        else #(length > 600.0e3 ? length - 500.0e3 : length / 2.0);
+        while ($realtime < released + 1.0e6) probe(domain, answered);
+
+        answered = 1'b0;
+        while (!answered) begin
+          #(2.0e6);
+          probe(domain, answered);
+          if (!answered && $realtime > released + 1.5e9)
+            fail($sformatf("no answer from the %s domain 1.5 ms after its reset", domain));
+        end
+      end
+    join_none
+  endtask
+
+  task automatic schedule_stall(input real start, input real length);
+    fork
+      begin
+        #(start - $realtime);
+        host.stall = 1'b1;
+        #(length);
+        host.stall = 1'b0;
+      end
+    join_none
+  endtask
+
+  // expected frames and registers
+  logic [15:0] expected_words [$];
+  int          expected_lengths [$];
+  int          expected_labels [$];
+  int          expected_reg_addr [$];
+  logic [31:0] expected_reg_data [$];
+  logic [31:0] expected_reg_mask [$];
+
+  // frame checks
+  int          frames_checked = 0;
+  longint      last_sequence = -1;
+  int          recovered_frames = 0;
+  int          columns_checked = 0;
+
+  string field_name [3] = '{"min", "max", "mean"};
+
+  // every received frame in the format of the expected file, for comparison after a run
+  int received_file = 0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("received=%s", path)) begin
+      received_file = $fopen(path, "w");
+      if (received_file == 0) fail($sformatf("cannot open %s", path));
+    end
+  end
+
+  task automatic check_frame(input logic [15:0] words [$]);
+    int length, columns, payload;
+    logic [15:0] sum;
+    logic [39:0] coarse;
+    longint sequence_number;
+    string name;
+    name = $sformatf("frame %0d", frames_checked);
+    length = words.size();
+    if (received_file != 0) begin
+      $fwrite(received_file, "frame %0d", frames_checked);
+      foreach (words[i]) $fwrite(received_file, " %04h", words[i]);
+      $fwrite(received_file, "\n");
+      $fflush(received_file);
+    end
+    if (length < 16) fail($sformatf("%s has %0d words", name, length));
+    if (words[0] != 16'h4554) fail($sformatf("%s word 0 is 0x%04h", name, words[0]));
+    if (words[1] != {4'h1, 4'(VARIANT), 4'(CHANNELS), words[1][3:0]})
+      fail($sformatf("%s word 1 is 0x%04h", name, words[1]));
+    if (words[1][3:0] < 7 || words[1][3:0] > 10) fail($sformatf("%s COLUMNS %0d", name, words[1][3:0]));
+    columns = 1 << words[1][3:0];
+    if (int'(words[12]) != columns) fail($sformatf("%s column count %0d, COLUMNS %0d", name, words[12], words[1][3:0]));
+    payload = columns * CHANNELS * 3;
+    if (length != 16 + payload) fail($sformatf("%s has %0d words, %0d expected", name, length, 16 + payload));
+    if (words[4] == 0) fail($sformatf("%s has no accepted trigger", name));
+    if (words[6][15:3] != 0 || words[10][15:8] != 0 || words[14] != 0)
+      fail($sformatf("%s has reserved header bits set", name));
+    sum = '0;
+    foreach (words[i]) if (i != 15) sum += words[i];
+    if (sum != words[15]) fail($sformatf("%s checksum 0x%04h, words sum to 0x%04h", name, words[15], sum));
+    sequence_number = longint'({words[3], words[2]});
+    if (last_sequence >= 0 && sequence_number <= last_sequence)
+      fail($sformatf("%s sequence_number %0d after %0d", name, sequence_number, last_sequence));
+    last_sequence = sequence_number;
+
+    // every column, min <= mean <= max
+    for (int n = 0; n < columns * CHANNELS; n++) begin
+      logic [15:0] low, high, mean;
+      low = words[16 + 3*n];
+      high = words[16 + 3*n + 1];
+      mean = words[16 + 3*n + 2];
+      if (low[14:12] != 0 || high[15:12] != 0)
+        fail($sformatf("%s column %0d channel %0d has reserved bits set", name, n / CHANNELS, n % CHANNELS));
+      if (low[15]) begin
+        if (low[11:0] != 0 || high != 0 || mean != 0)
+          fail($sformatf("%s column %0d channel %0d is empty but not zero", name, n / CHANNELS, n % CHANNELS));
+      end else if (low[11:0] > high[11:0] || mean < {low[11:0], 4'h0} || mean > {high[11:0], 4'h0}) begin
+        fail($sformatf("%s column %0d channel %0d: min %0d, mean %0d/16, max %0d", name,
+                       n / CHANNELS, n % CHANNELS, low[11:0], mean, high[11:0]));
+      end
+      columns_checked++;
+    end
+
+    // against the model
+    if (frames_checked < expected_lengths.size()) begin
+      int base;
+      int label;
+      base = 0;
+      for (int k = 0; k < frames_checked; k++) base += expected_lengths[k];
+      label = expected_labels[frames_checked];
+      if (expected_lengths[frames_checked] != length)
+        fail($sformatf("%s has %0d words, expected frame %0d has %0d", name, length, label,
+                       expected_lengths[frames_checked]));
+      coarse = {words[10][7:0], words[9], words[8]};
+      begin
+        logic [39:0] model_coarse, offset;
+        model_coarse = {expected_words[base+10][7:0], expected_words[base+9], expected_words[base+8]};
+        offset = coarse - model_coarse;
+        if (!coarse_known) begin
+          coarse_known = 1'b1;
+          coarse_offset = offset;
+          $display("[%0t] coarse time offset n0 = %0d capture cycles", $time, offset);
+        end else if (offset != coarse_offset) begin
+          fail($sformatf("%s coarse time offset %0d, %0d earlier", name, offset, coarse_offset));
+        end
+      end
+      // payload first, so that a header difference does not hide a binning one
+      for (int k = 0; k < length; k++) begin
+        int i;
+        i = (k + 16) % length;
+        if (i inside {8, 9, 10, 15}) continue;
+        if (words[i] != expected_words[base+i]) begin
+          string place;
+          place = (i < 16) ? "header" : $sformatf("column %0d channel %0d %s", (i - 16) / 3 / CHANNELS,
+                                                  (i - 16) / 3 % CHANNELS, field_name[(i - 16) % 3]);
+          fail($sformatf("%s word %0d (%s) is 0x%04h, expected frame %0d has 0x%04h", name, i, place,
+                         words[i], label, expected_words[base+i]));
+        end
+      end
+    end
+    if (words[6][0]) begin
+      recovered_frames++;
+      if (recoveries == 0) fail($sformatf("%s flagged recovered without a lock loss or a capture reset", name));
+    end
+    $display("[%0t] %s: sequence %0d, %0d triggers, %0d declined, status %0h, %0d columns", $time, name,
+             sequence_number, words[4], words[5], words[6], columns);
+    frames_checked++;
+  endtask
+
+  initial begin
+    int taken;
+    taken = 0;
+    forever begin
+      logic [15:0] words [$];
+      int length;
+      while (host.frames_received == frames_checked) @(posedge usb_clk);
+      length = host.frame_lengths.pop_front();
+      void'(host.frame_slots.pop_front());
+      words.delete();
+      for (int i = 0; i < length; i++) words.push_back(host.frame_words.pop_front());
+      check_frame(words);
+    end
+  end
+
+  // progress every 250 us, flushed so that a slow or stuck run shows how far it got
+  initial begin
+    forever begin
+      #(250.0e6);
+      $display("[%0t] running, %0d frames checked", $time, frames_checked);
+      $fflush();
+    end
+  end
+
+  // number and token parsing
+  function automatic bit parse_integer(input string text, output longint value);
+    int start, digit;
+    bit negative, hex;
+    value = 0;
+    start = 0;
+    negative = 1'b0;
+    if (text.len() == 0) return 1'b0;
+    if (text.getc(0) == "-") begin negative = 1'b1; start = 1; end
+    hex = (text.len() > start + 2 && text.getc(start) == "0" && (text.getc(start+1) == "x" || text.getc(start+1) == "X"));
+    if (hex) start += 2;
+    if (start >= text.len()) return 1'b0;
+    for (int i = start; i < text.len(); i++) begin
+      byte c;
+      c = text.getc(i);
+      if (c >= "0" && c <= "9") digit = c - "0";
+      else if (hex && c >= "a" && c <= "f") digit = c - "a" + 10;
+      else if (hex && c >= "A" && c <= "F") digit = c - "A" + 10;
+      else if (c == "_") continue;
+      else return 1'b0;
+      value = value * (hex ? 16 : 10) + digit;
+    end
+    if (negative) value = -value;
+    return 1'b1;
+  endfunction
+
+  function automatic bit parse_hex(input string text, output longint value);
+    if (text.len() > 2 && text.getc(0) == "0" && (text.getc(1) == "x" || text.getc(1) == "X"))
+      return parse_integer(text, value);
+    return parse_integer({"0x", text}, value);
+  endfunction
+
+  function automatic bit parse_real(input string text, output real value);
+    int dots;
+    dots = 0;
+    if (text.len() == 0) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte c;
+      c = text.getc(i);
+      if (c == ".") dots++;
+      else if (!((c >= "0" && c <= "9") || (i == 0 && c == "-"))) return 1'b0;
+    end
+    if (dots > 1) return 1'b0;
+    value = text.atoreal();
+    return 1'b1;
+  endfunction
+
+  function automatic void split(input string line, ref string tokens [$]);
+    string current;
+    tokens.delete();
+    current = "";
+    for (int i = 0; i < line.len(); i++) begin
+      byte c;
+      c = line.getc(i);
+      if (c == "#") break;
+      if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+        if (current.len() != 0) tokens.push_back(current);
+        current = "";
+      end else begin
+        current = {current, string'(c)};
+      end
+    end
+    if (current.len() != 0) tokens.push_back(current);
+  endfunction
+
+  function automatic longint integer_field(ref string tokens [$], input int index);
+    longint value;
+    if (!parse_integer(tokens[index], value)) fail($sformatf("malformed number '%s'", tokens[index]));
+    return value;
+  endfunction
+
+  function automatic longint hex_field(ref string tokens [$], input int index);
+    longint value;
+    if (!parse_hex(tokens[index], value) || value < 0 || value > 64'hFFFF_FFFF)
+      fail($sformatf("malformed hexadecimal field '%s'", tokens[index]));
+    return value;
+  endfunction
+
+  function automatic real real_field(ref string tokens [$], input int index);
+    real value;
+    if (!parse_real(tokens[index], value)) fail($sformatf("malformed number '%s'", tokens[index]));
+    return value;
+  endfunction
+
+  task automatic expect_fields(ref string tokens [$], input int count);
+    if (tokens.size() != count + 1)
+      fail($sformatf("'%s' takes %0d fields, %0d given", tokens[0], count, tokens.size() - 1));
+  endtask
+
+  // expected file
+  task automatic read_expected(input string path);
+    int fd, count;
+    string line;
+    string tokens [$];
+    fd = $fopen(path, "r");
+    if (fd == 0) fail($sformatf("cannot open expected file %s", path));
+    count = 0;
+    while ($fgets(line, fd) > 0) begin
+      count++;
+      split(line, tokens);
+      if (tokens.size() == 0) continue;
+      if (tokens[0] == "frame") begin
+        longint label, word;
+        if (tokens.size() < 18) fail($sformatf("%s:%0d frame line with %0d words", path, count, tokens.size() - 2));
+        if (!parse_integer(tokens[1], label)) fail($sformatf("%s:%0d malformed frame number", path, count));
+        for (int i = 2; i < tokens.size(); i++) begin
+          if (!parse_hex(tokens[i], word) || word < 0 || word > 'hFFFF)
+            fail($sformatf("%s:%0d malformed word '%s'", path, count, tokens[i]));
+          expected_words.push_back(16'(word));
+        end
+        expected_lengths.push_back(tokens.size() - 2);
+        expected_labels.push_back(int'(label));
+      end else if (tokens[0] == "reg") begin
+        longint addr, data, mask;
+        if (tokens.size() != 4) fail($sformatf("%s:%0d reg line needs 3 fields", path, count));
+        if (!parse_hex(tokens[1], addr) || !parse_hex(tokens[2], data) || !parse_hex(tokens[3], mask))
+          fail($sformatf("%s:%0d malformed reg line", path, count));
+        expected_reg_addr.push_back(int'(addr));
+        expected_reg_data.push_back(32'(data));
+        expected_reg_mask.push_back(32'(mask));
+      end else begin
+        fail($sformatf("%s:%0d unknown line '%s'", path, count, tokens[0]));
+      end
+    end
+    $fclose(fd);
+    $display("expected: %0d frames, %0d registers", expected_lengths.size(), expected_reg_addr.size());
+  endtask
+
+  // end of run
+  task automatic finish_run();
+    real deadline;
+    deadline = $realtime + 20.0e9;
+    while (frames_checked < expected_lengths.size()) begin
+      #(1.0e6);
+      if ($realtime > deadline)
+        fail($sformatf("time-out: %0d of %0d expected frames reached the host", frames_checked, expected_lengths.size()));
+    end
+    #(20.0e6);
+    if (frames_checked != expected_lengths.size())
+      fail($sformatf("%0d frames reached the host, %0d expected", frames_checked, expected_lengths.size()));
+
+    foreach (expected_reg_addr[i]) begin
+      logic [31:0] value;
+      read_register(expected_reg_addr[i], value);
+      if ((value & expected_reg_mask[i]) != expected_reg_data[i])
+        fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                       expected_reg_addr[i], value, expected_reg_data[i], expected_reg_mask[i]));
+    end
+
+    if (recoveries != 0 && recovered_frames == 0)
+      fail("no frame after the recovery is flagged recovered");
+    if (lock_losses == 0 && domain_resets == 0) trigger_accounting();
+    $display("PASS %s: %0d frames, %0d columns checked, %0d triggers sent", case_name, frames_checked,
+             columns_checked, rising_edges[0] + rising_edges[1]);
+    $finish;
+  endtask
+
+  // every edge sent on the selected input is accepted, declined or suppressed
+  task automatic trigger_accounting();
+    logic [31:0] edges, suppressed, refused, accepted, declined, control;
+    int source;
+    longint sent;
+    control = stored_value.exists('h0010) ? stored_value['h0010] : 32'h0;
+    source = int'(control[0]);
+    sent = selected_edges(source);
+    read_register('h0040, edges);
+    read_register('h0041, suppressed);
+    read_register('h0042, refused);
+    read_register('h0123, accepted);
+    read_register('h0124, declined);
+    if (longint'(edges) != sent)
+      fail($sformatf("TRIG_EDGES %0d, %0d edges sent on input %0d", edges, sent, source));
+    if (longint'(accepted) + longint'(declined) + longint'(suppressed) + longint'(refused) != sent)
+      fail($sformatf("accepted %0d + declined %0d + suppressed %0d + refused %0d != %0d edges sent",
+                     accepted, declined, suppressed, refused, sent));
+    $display("trigger accounting: %0d edges = %0d accepted + %0d declined + %0d suppressed + %0d refused",
+             sent, accepted, declined, suppressed, refused);
+    if (hist_enabled) begin
+      for (int input_index = 0; input_index < 2; input_index++) begin
+        longint total;
+        total = 0;
+        for (int q = 0; q < 16; q++) begin
+          logic [31:0] value;
+          read_register('h0050 + 16 * input_index + q, value);
+          total += longint'(value);
+        end
+        if (total != selected_edges(input_index) - hist_base[input_index])
+          fail($sformatf("histogram of input %0d holds %0d events, %0d sent", input_index, total,
+                         selected_edges(input_index) - hist_base[input_index]));
+        $display("histogram of input %0d: %0d events", input_index, total);
+      end
+    end
+  endtask
+
+  // stimulus interpreter
+  real epoch_time = -1.0;
+  bit  seen_variant = 1'b0;
+  bit  seen_end = 1'b0;
+
+  // boundary events against the epoch, printed for diagnosis with +trace_events
+  logic [39:0] epoch_capture_time = '0;
+
+`ifndef TB_NETLIST
+  initial begin
+    if ($test$plusargs("trace_events")) begin
+      forever begin
+        @(negedge dut.core_clk);
+        if (dut.evt_valid)
+          $display("[%0t] event input %0d, coarse %0d after the epoch, fine %0d, code %0d", $time,
+                   dut.evt_source, dut.evt_coarse - epoch_capture_time, dut.evt_fine, dut.evt_code);
+      end
+    end
+  end
+`endif
+
+  // the epoch edge must have an even capture time, read just after the edge
+  task automatic set_epoch();
+`ifndef TB_NETLIST
+    forever begin
+      adc.arm_epoch();
+      #(100.0);
+      if (!dut.shell.trigger.cap_time[0]) break;
+    end
+    epoch_capture_time = dut.shell.trigger.cap_time;
+    $display("[%0t] epoch at capture time %0d", $time, epoch_capture_time);
+`else
+    adc.arm_epoch();
+`endif
+    epoch_time = adc.epoch_time;
+  endtask
+
+  function automatic void note_disturbance(input real end_time);
+    if (end_time > disturbance_end) disturbance_end = end_time;
+  endfunction
+
+  function automatic real after_epoch(input real offset_ps);
+    if (epoch_time < 0.0) fail("time given before the first epoch");
+    return epoch_time + offset_ps;
+  endfunction
+
+  initial begin
+    string stimulus_path, expected_path, line;
+    string tokens [$];
+    int fd;
+    if (!$value$plusargs("stimulus=%s", stimulus_path)) fail("no +stimulus=FILE given");
+    if (!$value$plusargs("expected=%s", expected_path)) fail("no +expected=FILE given");
+    if (!$value$plusargs("case=%s", case_name)) case_name = stimulus_path;
+    read_expected(expected_path);
+    fd = $fopen(stimulus_path, "r");
+    if (fd == 0) fail($sformatf("cannot open stimulus file %s", stimulus_path));
+
+    while (!seen_end) begin
+      if ($fgets(line, fd) <= 0) break;
+      line_number++;
+      split(line, tokens);
+      if (tokens.size() == 0) continue;
+      if (!seen_variant && tokens[0] != "variant") fail("first command must be 'variant'");
+
+      case (tokens[0])
+        "variant": begin
+          expect_fields(tokens, 1);
+          if (seen_variant) fail("second 'variant' line");
+          if (!(tokens[1] == "A" && VARIANT == 4'hA) && !(tokens[1] == "B" && VARIANT == 4'hB))
+            fail($sformatf("case is for variant %s, testbench built for %0h", tokens[1], VARIANT));
+          seen_variant = 1'b1;
+        end
+        "adc": begin
+          longint a;
+          expect_fields(tokens, 4);
+          a = integer_field(tokens, 1);
+          if (a < 0 || a > 3) fail("ADC number outside 0 to 3");
+          adc.set_wave(int'(a), 32'(integer_field(tokens, 2)), 32'(integer_field(tokens, 3)),
+                       32'(hex_field(tokens, 4)));
+        end
+        "adc_delay": begin
+          real value;
+          expect_fields(tokens, 1);
+          value = real_field(tokens, 1);
+          if (value < 0.0 || value > 12500.0) fail("adc_delay outside 0 to 12,500 ps");
+          adc.delay_ps = value;
+        end
+        "wait_ready": begin
+          expect_fields(tokens, 0);
+          wait_ready();
+        end
+        "reg": begin
+          expect_fields(tokens, 2);
+          write_register(int'(hex_field(tokens, 1)), 32'(hex_field(tokens, 2)));
+        end
+        "check_reg": begin
+          logic [31:0] value, data, mask;
+          int addr;
+          expect_fields(tokens, 3);
+          addr = int'(hex_field(tokens, 1));
+          data = 32'(hex_field(tokens, 2));
+          mask = 32'(hex_field(tokens, 3));
+          read_register(addr, value);
+          if ((value & mask) != data)
+            fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h", addr, value, data, mask));
+        end
+        "epoch": begin
+          expect_fields(tokens, 0);
+          set_epoch();
+        end
+        "trig": begin
+          real start, width;
+          longint source;
+          expect_fields(tokens, 3);
+          start = after_epoch(real_field(tokens, 1));
+          source = integer_field(tokens, 2);
+          width = real_field(tokens, 3);
+          if (source < 0 || source > 1) fail("trigger input outside 0 and 1");
+          if (width <= 0.0) fail("trigger width must be positive");
+          if (start < last_pulse[source] + width)
+            fail("trigger times not increasing within the input");
+          last_pulse[source] = start;
+          pulse_time[source].push_back(start);
+          pulse_width[source].push_back(width);
+          ->pulse_added;
+        end
+        "toggle": begin
+          longint source;
+          real period;
+          expect_fields(tokens, 4);
+          source = integer_field(tokens, 1);
+          period = real_field(tokens, 2);
+          if (source < 0 || source > 1) fail("toggle input outside 0 and 1");
+          if (period < 2.0) fail("toggle period too short");
+          start_toggle(int'(source), period, after_epoch(1000.0 * real_field(tokens, 3)),
+                       after_epoch(1000.0 * real_field(tokens, 4)));
+        end
+        "wait_us": begin
+          expect_fields(tokens, 1);
+          #(real_field(tokens, 1) * 1.0e6);
+        end
+        "wait_frames": begin
+          longint count;
+          expect_fields(tokens, 1);
+          count = integer_field(tokens, 1);
+          while (frames_checked < count) #(1.0e6);
+        end
+        "lock_loss": begin
+          expect_fields(tokens, 3);
+          if (!(tokens[1] inside {"A", "B", "C", "D"})) fail($sformatf("unknown PLL %s", tokens[1]));
+          lock_losses++;
+          recoveries++;
+          schedule_lock_loss(tokens[1], after_epoch(1000.0 * real_field(tokens, 2)), 1000.0 * real_field(tokens, 3));
+          note_disturbance(after_epoch(1000.0 * (real_field(tokens, 2) + real_field(tokens, 3))));
+        end
+        "reset": begin
+          expect_fields(tokens, 3);
+          if (!(tokens[1] inside {"cap", "bit", "core", "sdram", "usb"})) fail($sformatf("unknown domain %s", tokens[1]));
+          if (tokens[1] inside {"cap", "bit"}) recoveries++;
+          schedule_reset(tokens[1], after_epoch(1000.0 * real_field(tokens, 2)), 1000.0 * real_field(tokens, 3));
+          note_disturbance(after_epoch(1000.0 * (real_field(tokens, 2) + real_field(tokens, 3))) + 3.0e6);
+        end
+        "host_stall": begin
+          expect_fields(tokens, 2);
+          schedule_stall(after_epoch(1000.0 * real_field(tokens, 1)), 1000.0 * real_field(tokens, 2));
+        end
+        "usb_drift": begin
+          expect_fields(tokens, 1);
+          host.drift_ppm = real_field(tokens, 1);
+        end
+        "end": begin
+          expect_fields(tokens, 0);
+          seen_end = 1'b1;
+        end
+        default: fail($sformatf("unknown command '%s'", tokens[0]));
+      endcase
+    end
+    if (!seen_end) fail("stimulus ends without 'end'");
+    $fclose(fd);
+    finish_run();
+  end
+
+endmodule

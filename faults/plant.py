@@ -15,7 +15,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "faults" / "table.tsv"
-FIELDS = ["id", "file", "line", "operator", "check", "status"]
+FIELDS = ["id", "file", "line", "operator", "check", "status", "note"]
 
 # operators, each a pattern and its replacement, applied to the first match
 OPERATORS = {
@@ -107,7 +107,7 @@ def draw(args):
         for operator in chooser.sample(operators, len(operators)):
             if apply_operator(line, operator) is not None:
                 rows.append({"id": str(len(rows) + 1), "file": relative, "line": line,
-                             "operator": operator, "check": args.check, "status": "drawn"})
+                             "operator": operator, "check": args.check, "status": "drawn", "note": ""})
                 taken.add((relative, line))
                 added += 1
                 break

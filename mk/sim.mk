@@ -1,0 +1,80 @@
+.PHONY: sim sim-build sim-full coverage sim-netlist sim-4state sim-smoke
+
+TB_BUILD := $(BUILD)/tb
+TB_JOBS ?= 2
+
+TB_RTL_COMMON = rtl/pkg/ets_pkg.sv $(sort $(wildcard rtl/cdc/*.sv)) $(sort $(wildcard rtl/shell/*.sv)) \
+  $(sort $(wildcard rtl/core/*.sv)) rtl/top/ets_top.sv
+TB_PRIMITIVES = $(shell cat sim/primitives/primitives.f)
+TB_MODELS = tests/tb/adc_model.sv tests/tb/sdram_model.sv tests/tb/usb_host_model.sv tests/tb/tb_top.sv
+TB_CASES = $(sort $(wildcard tests/cases/*.case))
+TB_FULL_CASES = $(sort $(wildcard tests/cases/full/*.case))
+
+# the testbench uses delays and forces, so only its own style warnings are waived here
+TB_VERILATOR = verilator --binary --timing --timescale 1ps/1ps --top-module tb -Wno-fatal \
+  -Wno-ZERODLY -Wno-lint -Wno-style -O2 --x-assign unique --x-initial unique -j $(TB_JOBS)
+
+$(TB_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) -Mdir $(@D)/obj -o ../sim rtl/pkg/ets_pkg.sv rtl/variant/variant_$*.sv \
+	  $(TB_PRIMITIVES) $(filter-out rtl/pkg/ets_pkg.sv,$(TB_RTL_COMMON)) $(TB_MODELS) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+sim-build: $(TB_BUILD)/a/sim $(TB_BUILD)/b/sim
+
+sim: sim-build
+	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/runs --jobs $(TB_JOBS) $(TB_CASES)
+
+sim-full: sim-build
+	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/full --jobs $(TB_JOBS) \
+	  --wall-timeout 7200 --sim-timeout-us 20000 $(TB_FULL_CASES)
+
+# line coverage of rtl/ over every case of both variants
+$(TB_BUILD)/cov_%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) --coverage-line -Mdir $(@D)/obj -o ../sim rtl/pkg/ets_pkg.sv rtl/variant/variant_$*.sv \
+	  $(TB_PRIMITIVES) $(filter-out rtl/pkg/ets_pkg.sv,$(TB_RTL_COMMON)) $(TB_MODELS) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+coverage: $(TB_BUILD)/cov_a/sim $(TB_BUILD)/cov_b/sim
+	rm -rf $(TB_BUILD)/cov_runs $(TB_BUILD)/cov_bin
+	mkdir -p $(TB_BUILD)/cov_bin/a $(TB_BUILD)/cov_bin/b
+	ln -s ../../cov_a/sim $(TB_BUILD)/cov_bin/a/sim
+	ln -s ../../cov_b/sim $(TB_BUILD)/cov_bin/b/sim
+	-$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD)/cov_bin --out $(TB_BUILD)/cov_runs --jobs $(TB_JOBS) \
+	  --coverage $(TB_CASES)
+	$(PYTHON) tests/tb/coverage.py --target 90 --out $(TB_BUILD)/coverage.info $(TB_BUILD)/cov_runs/*/coverage.dat
+
+# smoke case on the synthesized netlist of variant A
+# the installed cell library brings its own I/O buffers, so only the clocking and DDR models are added
+TB_NETLIST_JSON ?= $(BUILD)/flow/A/ets_top.json
+TB_SMOKE_CASE = tests/cases/smoke_a.case
+TB_CELL_DIR = $(shell yosys-config --datdir)
+TB_NETLIST_PRIMITIVES = $(addprefix sim/primitives/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYF.sv DELAYG.sv DCCA.sv)
+
+sim-netlist: $(TB_MODELS) $(TB_SMOKE_CASE)
+	@test -f $(TB_NETLIST_JSON) || { echo "sim-netlist: $(TB_NETLIST_JSON) is missing, build the synthesized netlist first"; exit 1; }
+	@mkdir -p $(TB_BUILD)/netlist/a
+	TMPDIR=/tmp yosys -q -p "read_json $(TB_NETLIST_JSON); write_verilog -noattr $(TB_BUILD)/netlist/ets_top_a.v"
+	$(TB_VERILATOR) -Wno-MULTIDRIVEN -DTB_NETLIST +incdir+$(TB_CELL_DIR)/ecp5 -Mdir $(TB_BUILD)/netlist/a/obj -o ../sim \
+	  rtl/variant/variant_a.sv $(TB_CELL_DIR)/simcells.v $(TB_CELL_DIR)/ecp5/cells_sim.v $(TB_NETLIST_PRIMITIVES) \
+	  $(TB_BUILD)/netlist/ets_top_a.v $(TB_MODELS) > $(TB_BUILD)/netlist/build.log 2>&1 \
+	  || { tail -30 $(TB_BUILD)/netlist/build.log; exit 1; }
+	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD)/netlist --out $(TB_BUILD)/netlist/runs --jobs 1 \
+	  --wall-timeout 3600 $(TB_SMOKE_CASE)
+
+# four-state run of ets_top in Icarus
+# the testbench goes first because its timescale then holds for the files that set none
+sim-4state: tests/tb/tb_4state.sv
+	@mkdir -p $(TB_BUILD)/4state
+	iverilog -g2012 -s tb_4state -o $(TB_BUILD)/4state/sim tests/tb/tb_4state.sv rtl/pkg/ets_pkg.sv \
+	  rtl/variant/variant_a.sv $(TB_PRIMITIVES) $(filter-out rtl/pkg/ets_pkg.sv,$(TB_RTL_COMMON)) \
+	  > $(TB_BUILD)/4state/build.log 2>&1 || { tail -30 $(TB_BUILD)/4state/build.log; exit 1; }
+	vvp -n $(TB_BUILD)/4state/sim | tee $(TB_BUILD)/4state/run.log
+	grep -q '^PASS 4state' $(TB_BUILD)/4state/run.log
+
+# two short variant A cases, the check of the planted-fault rows in the main path
+TB_SMOKE_CASES = tests/cases/smoke_a.case tests/cases/basic_a.case
+
+sim-smoke: $(TB_BUILD)/a/sim
+	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/smoke --jobs 2 $(TB_SMOKE_CASES)

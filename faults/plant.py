@@ -152,6 +152,8 @@ def run_row(row, timeout):
                                     timeout=timeout)
             caught = result.returncode != 0
             how = f"exit {result.returncode}"
+            tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
+            lines.extend(f"    {line[:160]}" for line in tail)
         except subprocess.TimeoutExpired:
             caught = False
             how = "time-out"

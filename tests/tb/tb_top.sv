@@ -368,13 +368,8 @@ module tb;
         if (domain == "usb") host.flush();
         set_reset(domain, 1'b1);
         if (domain == "cap") coarse_known = 1'b0;
-        if (domain inside {"cap", "bit"}) settings_pending = 1'b1;
-        if (domain == "core") begin
-          int core_settings [$];
-          last_sequence = -1;
-          foreach (stored_value[addr]) if (addr >= 'h0100) core_settings.push_back(addr);
-          foreach (core_settings[i]) stored_value.delete(core_settings[i]);
-        end
+        if (domain inside {"cap", "bit", "core"}) settings_pending = 1'b1;
+        if (domain == "core") last_sequence = -1;
         released = $realtime + length;
         fork
           begin
@@ -528,7 +523,7 @@ module tb;
     end
     if (words[6][0]) begin
       recovered_frames++;
-      if (recoveries == 0) fail($sformatf("%s flagged recovered without a lock loss or a capture reset", name));
+      if (recoveries == 0) fail($sformatf("%s flagged recovered without a lock loss or a cap, bit or core reset", name));
     end
     $display("[%0t] %s: sequence %0d, %0d triggers, %0d declined, status %0h, %0d columns", $time, name,
              sequence_number, words[4], words[5], words[6], columns);
@@ -755,6 +750,7 @@ module tb;
 
   // stimulus interpreter
   real epoch_time = -1.0;
+  int  faults_since_epoch = 0;
   bit  seen_variant = 1'b0;
   bit  seen_end = 1'b0;
 
@@ -776,6 +772,9 @@ module tb;
 
   // the epoch edge must have an even capture time, read just after the edge
   task automatic set_epoch();
+    real previous;
+    previous = epoch_time;
+    if (previous >= 0.0 && faults_since_epoch == 0) fail("second epoch without a lock loss or reset before it");
 `ifndef TB_NETLIST
     forever begin
       adc.arm_epoch();
@@ -788,6 +787,15 @@ module tb;
     adc.arm_epoch();
 `endif
     epoch_time = adc.epoch_time;
+
+    // a later epoch restarts the waveform and the trigger times, so the coarse offset is learnt again
+    if (previous >= 0.0) begin
+      real moved;
+      moved = (epoch_time - previous) - CAPTURE_PERIOD_PS * $floor((epoch_time - previous) / CAPTURE_PERIOD_PS);
+      $display("[%0t] encode grid %0.0f ps off the grid of the previous epoch", $time, moved);
+      coarse_known = 1'b0;
+    end
+    faults_since_epoch = 0;
   endtask
 
   function automatic void note_disturbance(input real end_time);
@@ -905,13 +913,15 @@ module tb;
           if (!(tokens[1] inside {"A", "B", "C", "D"})) fail($sformatf("unknown PLL %s", tokens[1]));
           lock_losses++;
           recoveries++;
+          faults_since_epoch++;
           schedule_lock_loss(tokens[1], after_epoch(1000.0 * real_field(tokens, 2)), 1000.0 * real_field(tokens, 3));
           note_disturbance(after_epoch(1000.0 * (real_field(tokens, 2) + real_field(tokens, 3))));
         end
         "reset": begin
           expect_fields(tokens, 3);
           if (!(tokens[1] inside {"cap", "bit", "core", "sdram", "usb"})) fail($sformatf("unknown domain %s", tokens[1]));
-          if (tokens[1] inside {"cap", "bit"}) recoveries++;
+          if (tokens[1] inside {"cap", "bit", "core"}) recoveries++;
+          faults_since_epoch++;
           schedule_reset(tokens[1], after_epoch(1000.0 * real_field(tokens, 2)), 1000.0 * real_field(tokens, 3));
           note_disturbance(after_epoch(1000.0 * (real_field(tokens, 2) + real_field(tokens, 3))) + 3.0e6);
         end

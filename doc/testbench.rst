@@ -1,0 +1,243 @@
+Testbench
+=========
+
+The top-level testbench ``tb`` (``tests/tb/tb_top.sv``) drives the board
+ports of ets_top with behavioural models of the quad ADC, the trigger sources,
+the SDRAM and the FT232H bridge with its host. It reads a stimulus file and an
+expected file, both written by ``python -m model.expand`` from a case in
+``tests/cases/``, and stops with a non-zero exit and a ``FAIL`` line at the
+first mismatch, malformed line, protocol violation or time-out. A run that
+reaches ``end`` and passes every check prints ``PASS`` with the number of
+frames and columns checked. It is built once per variant with Verilator 5
+(``--timing``, 1 ps resolution) against the primitive models in
+``sim/primitives/``.
+
+ets_top is built with shortened power-up times, so that a case spends its time
+on acquisition.
+
+=================== ======= =====================================
+Parameter           Value   Time
+=================== ======= =====================================
+LOCK_SETTLE_CYCLES  25      1 us of ref_clk
+SDRAM_INIT_CYCLES   400     3 us of sdram_clk
+TRAIN_DWELL_CYCLES  32      200 ns of bit_clk per delay step
+=================== ======= =====================================
+
+Models
+------
+
+=================== ========================= ===========================================================
+Model               File                      Behaviour
+=================== ========================= ===========================================================
+Quad ADC            ``adc_model.sv``          Takes adc_encode and sends each sample ADC_LATENCY (16)
+                                              cycles plus adc_delay after its encode edge, on six lanes
+                                              with a frame clock and a centre-aligned bit clock per ADC.
+                                              The waveform is the formula of doc/verification.rst. In
+                                              variant B the odd ADCs send half a cycle later. Lanes
+                                              have fixed skews of 1 to 61 ps, and every bit clock
+                                              drifts against its data by a 150 ps triangle with a
+                                              400 us period. Until a case sets ``adc_delay``, d is
+                                              3,125 ps, so the drift cannot carry the measured delay
+                                              across its wrap at d = 0. adc_reset and adc_pwdn are
+                                              not modelled.
+Trigger sources     ``tb_top.sv``             Pulses at the times of ``trig`` lines, and square waves of
+                                              whole periods for ``toggle``. The two are ORed per input.
+SDRAM               ``sdram_model.sv``        16-bit SDR, CL3, four banks of 8,192 rows by 512 columns,
+                                              bursts of 1, 2, 4, 8 and full page. Read data is driven
+                                              from tOH to tAC with the inverted word, so a wrong capture
+                                              phase reads wrong data. Checks the timings in the table
+                                              below and the protocol.
+FT232H and host     ``usb_host_model.sv``     60 MHz usb_clk with a settable offset in ppm. The host
+                                              sends 8-byte register packets, one outstanding, and parses
+                                              every device packet. usb_txe_n rises for 64 cycles after
+                                              each 512 bytes taken, and during ``host_stall``.
+PLL lock and resets ``tb_top.sv``             ``force_unlock`` of ``shell.\clocking .pll_x`` and the
+                                              domain reset nets of ets_shell, by hierarchical force.
+SPI                 ``tb_top.sv``             spi_miso follows spi_mosi, so a transfer reads back what
+                                              it sent.
+=================== ========================= ===========================================================
+
+The SDRAM timings are assumed figures for a 256 Mbit part of the 133 MHz
+grade.
+
+========================== =========== ============================================
+Check                      Limit       Rule
+========================== =========== ============================================
+tRCD                       15 ns       activate to read or write, same bank
+tRP                        15 ns       precharge to activate or refresh
+tRC                        60 ns       activate to activate, same bank
+tRRD                       15 ns       activate to activate, other bank
+tRAS                       42 ns       activate to precharge (100 us at most)
+tWR                        15 ns       last write data to precharge
+tRFC                       60 ns       refresh to any command
+tMRD                       2 cycles    mode register set to any command
+Refresh                    7.8125 us   average interval, at most 8 refreshes owed
+========================== =========== ============================================
+
+The model also fails on an activate of an open bank, a read or write of an
+idle bank, a refresh with a bank open, a write whose data meets read data on
+dq, a mode register set other than CL3 with a sequential burst, and any
+activate before precharge-all, two refreshes and a mode register set. The
+bus is taken as configured from its first idle cycle, so the values of the
+controller's registers before that are not checked.
+
+The bridge model fails when usb_wr_n and usb_oe_n are low together, when
+usb_rd_n falls without usb_oe_n low on the edge before, and on a device packet
+of unknown type or with non-zero reserved bytes.
+
+Checks
+------
+
+Every frame that reaches the host is checked for its own consistency, then
+against the expected frame of the same arrival number, payload first. A frame
+beyond those expected fails the run.
+
+========================== ========================================================================
+Check                      Rule
+========================== ========================================================================
+Frame format               magic, version, variant, channels, COLUMNS from 7 to 10, column count,
+                           length of 16 + 3 C CHANNELS words, reserved header bits zero
+Checksum                   word 15 equals the sum of the other received words, modulo 2^16
+Sequence                   increases from frame to frame, restarting after a core reset or lock loss
+Columns                    min <= max and 16 min <= mean <= 16 max in every non-empty column,
+                           all fields zero in an empty column
+Against the model          every word except 8 to 10 and 15 equal; words 8 to 10 at a constant
+                           offset n0, taken again after a capture reset, a lock loss or a
+                           later epoch
+Registers at ``end``       every ``reg`` line of the expected file
+Trigger accounting         in a run without lock loss or reset, TRIG_EDGES equals the selected
+                           edges sent, and ACCEPTED_TOTAL + DECLINED_TOTAL + TRIG_SUPPRESSED +
+                           TRIG_DECLINED equals them too
+Histogram                  after HIST_CONTROL enable, the 16 counts of each input sum to the
+                           selected edges sent on it since the enable
+========================== ========================================================================
+
+A lock loss adds four checks when the run was acquiring. led_acquire must
+fall during the loss and rise again within 1 ms of the release of
+``force_unlock``, a later frame must carry the recovered flag, and the next
+``wait_ready`` reads back every stored setting that the host wrote and
+compares it. A reset of the cap, bit or core domain is a recovery too, with
+the same flag and read-back. Frames with the recovered flag fail in a case
+without a lock loss or such a reset. ``wait_ready`` first waits for the end of
+every scheduled lock loss and reset. Once BITCLK_REFERENCE has been written
+valid, every ``wait_ready`` reads SAMPLE_LATENCY and fails if the latency
+differs from the last value read.
+
+A second ``epoch`` fails unless a lock loss or reset was scheduled after the
+previous one. It restarts the ADC waveform and the trigger times, and the
+coarse time offset is learnt again. The log gives the position of the new
+encode grid against the old one, modulo one capture cycle. After a relock of
+PLL A this reads 1,250 or 2,500 ps in the present cases, and 0 ps after every
+other fault.
+
+A domain reset is forced on the reset net of ets_shell. From 500 ns before
+its release to 1 us after, register reads of that domain run back to back, so
+one of them meets the first cycles after the release. Each answer must be a
+read response or error code 3 (target in reset). Reads then repeat every 2 us
+until one is answered, which must happen within 1.5 ms of the release. The
+probe registers are TRIG_EDGES (cap), SAMPLE_LATENCY (bit), CORE_ID (core,
+value checked), RING_STATUS (sdram) and ID (usb, value checked). A usb_clk reset loses the packet in progress, so the host drops it
+and sends its probe only after the release.
+
+Commands
+--------
+
+========================== ================================================================
+Command                    Action
+========================== ================================================================
+``make sim``               builds both variants and runs every ``tests/cases/*.case``,
+                           two at a time, failing if any case fails
+``make sim-full``          runs ``tests/cases/full/*.case``, the full-rate runs, outside CI
+``make coverage``          builds with line coverage, runs every case and reports the line
+                           coverage of ``rtl/`` against the 90 % target, failing below it
+``make sim-netlist``       writes the synthesized netlist as Verilog from
+                           ``TB_NETLIST_JSON`` (``build/synth/a/ets_top.json`` unless set)
+                           and runs ``smoke_a`` on it with the installed ECP5 cell models
+``make sim-4state``        runs ets_top in Icarus and fails if any control output is
+                           unknown in 500 ref_clk samples taken from 60 us on
+========================== ================================================================
+
+Builds and logs go to ``build/tb/``. A run of one case by hand:
+
+.. code-block:: sh
+
+   python -m model.expand tests/cases/basic_a.case --out build/tb/runs/basic_a
+   build/tb/a/sim +stimulus=build/tb/runs/basic_a/stimulus.txt \
+     +expected=build/tb/runs/basic_a/expected.txt +case=basic_a
+
+``+timeout_us=N`` sets the time-out in simulated microseconds (3,000 by
+default). For diagnosis, ``+trace_registers`` prints every register access,
+``+trace_events`` prints every boundary event with its coarse time counted
+from the epoch, ``+received=FILE`` writes every received frame in the format
+of the expected file (``run_cases.py`` puts it beside the log), and
+``+dump=FILE`` writes a waveform from a build made with ``--trace``. ``+finish_on_fail`` ends a failing run with ``$finish`` instead of
+``$fatal``, so that a coverage run still writes its counts; the log keeps
+the ``FAIL`` line, and ``run_cases.py`` judges a case by its log. It prints
+each verdict as its case ends and writes it to ``verdict.txt`` beside the log,
+so a run that is stopped early still shows which cases ended.
+
+Cases
+-----
+
+Every case writes all the settings it depends on. Cases whose point lies in
+the shell alone (a PLL lock loss of B or D, a capture or bit reset) are run
+on variant A only, because the shell netlist is the same in both images.
+
+======================== ===================================================================
+Case                     What it shows
+======================== ===================================================================
+basic_a, basic_b         two frames of eight triggers at random phases with 400 ns of
+                         jitter, windows apart, then a 16-bit SPI transfer to the ADC (A)
+                         or front end (B); basic_b runs usb_clk 200 ppm fast
+overlap_a, overlap_b     triggers closer than a window, so two windows of a channel
+                         overlap; overlap_a runs usb_clk 300 ppm slow
+declined_a, declined_b   a third trigger while two windows are open is declined and
+                         counted in the header and in DECLINED_TOTAL
+slot_reuse_a, _b         a third trigger swept in 6.25 ns steps across the end of the
+                         first window's writes; offsets whose outcome depends on the beat
+                         alignment of the epoch are left out
+count_interval_a, _b     two triggers a frame and a 200 us FRAME_INTERVAL, so the triggers
+                         after the count are declined until the swap
+toggle_a, toggle_b       a 100 MHz toggle on the unselected input, then on the selected
+                         input at the minimum holdoff; accepted, declined and suppressed
+                         add up to the edges sent
+calibration_a, _b        both calibration tables loaded with non-default entries, then 64
+                         edges at one per capture cycle; the histogram total equals the
+                         edges sent and the frames use the new table
+lock_loss_{a,b,c,d}_a    lock loss of one PLL with non-default settings loaded and four
+                         triggers in the buffer, which is discarded; settings and tables
+                         read back, re-arm within 1 ms, then a new epoch and a frame
+                         flagged recovered
+lock_loss_a_b, _c_b      the same for PLLs A and C in variant B
+reset_{cap,bit}_a        reset of the capture or bit domain alone before the first trigger,
+                         with register reads across the release, and the recovery that
+                         follows
+reset_core_a, _b         reset of the core domain alone between frames; the settings are
+                         replayed and read back, and the next frame has sequence number 0
+                         and the recovered flag
+reset_{sdram,usb}_x      reset of one domain alone between frames, in both variants
+host_stall_a, _b         the host takes no data for 60 us while a frame is sent
+relock_a, relock_b       BITCLK_REFERENCE set for an ADC delay of 6,000 ps, the delay moved
+                         to 6,400 ps across the cycle boundary and PLL A relocked; the
+                         latency must not step, and HEALTH_STICKY[8], cleared once the
+                         reference is measured, stays clear
+mask_a, mask_b           mask limits on the last columns of the last channel and the first
+                         of channel 0, a counter clear and a limit change between frames,
+                         and the counters read across the channel wrap at the end
+smoke_a                  one frame of four triggers, for the netlist run
+full/rate_a              1 M triggers/s in bursts of 1,300 with frames of 1,024 columns
+full/rate_b              0.5 M triggers/s in bursts of 470, frames of 1,024 columns
+======================== ===================================================================
+
+The relock cases clear HEALTH_STICKY[8] before the lock loss, because at
+d = 6,000 ps the measurement taken before BITCLK_REFERENCE is written lies
+at its wrap, and the change to the unwrapped value sets the bit.
+
+The full-rate runs keep the trigger rate within each burst. Between bursts
+the expander needs a few microseconds around each buffer swap, and frames are
+spaced by its bound on merge and link time (33 MB/s), which is longer than
+the bridge's assumed 40 MB/s.
+
+The expander refuses an edge within 20 us of a lock loss, a reset or a
+register write, so the resets in these cases meet register traffic, the
+sample stream and refresh, but no trigger.

@@ -1,0 +1,148 @@
+`timescale 1ps/1ps
+
+module adc_model #(
+  parameter bit  INTERLEAVED = 1'b0,
+  parameter int  LATENCY_CYCLES = 16,
+  parameter real NOMINAL_PERIOD_PS = 6250.0
+) (
+  input  logic        encode,
+  output logic [23:0] adc_data,
+  output logic [3:0]  adc_frame,
+  output logic [3:0]  adc_bit_clk
+);
+
+  // waveform settings
+  int unsigned step  [4];
+  int unsigned base  [4];
+  int unsigned noise [4];
+  real delay_ps = 3125.0;
+
+  // slow triangle drift of the bit clocks against the data, kept inside the eye
+  real drift_amplitude_ps = 150.0;
+  real drift_period_ps = 400.0e6;
+
+  // encode edge count and epoch
+  longint unsigned edge_count = 0;
+  longint unsigned epoch_edge = 0;
+  real epoch_time = 0.0;
+  bit  epoch_armed = 1'b0;
+  bit  have_epoch = 1'b0;
+  int  epoch_serial = 0;
+  real last_rise = -1.0;
+  real period_ps = NOMINAL_PERIOD_PS;
+
+  logic [23:0] data_raw;
+  logic [3:0]  frame_raw;
+
+  initial begin
+    for (int a = 0; a < 4; a++) begin
+      step[a] = 0;
+      base[a] = 0;
+      noise[a] = 0;
+    end
+    data_raw = '0;
+    frame_raw = '0;
+    adc_bit_clk = '0;
+  end
+
+  // fixed lane skews of the board, a few tens of ps
+  for (genvar lane = 0; lane < 24; lane++) begin : lane_skew
+    localparam int SKEW_PS = 1 + (lane * 37) % 61;
+    assign #(SKEW_PS) adc_data[lane] = data_raw[lane];
+  end
+  for (genvar a = 0; a < 4; a++) begin : frame_skew
+    assign #(31) adc_frame[a] = frame_raw[a];
+  end
+
+  task automatic set_wave(input int a, input int unsigned new_step, input int unsigned new_base,
+                          input int unsigned new_noise);
+    step[a] = new_step;
+    base[a] = new_base;
+    noise[a] = new_noise;
+  endtask
+
+  // the epoch is the next rising encode edge
+  task automatic arm_epoch();
+    int serial;
+    serial = epoch_serial;
+    epoch_armed = 1'b1;
+    while (epoch_serial == serial) #(100);
+  endtask
+
+  function automatic logic [11:0] sample_of(input int a, input longint unsigned edge_index);
+    logic [31:0] u, hashed, noise_value;
+    u = 32'(edge_index - epoch_edge + 64'h100_0000);
+    hashed = 32'((64'(u) + 64'(a)) * 64'd2654435761);
+    noise_value = (hashed >> 16) & noise[a];
+    return 12'(base[a] + step[a] * u + noise_value);
+  endfunction
+
+  function automatic real drift_now();
+    real phase;
+    phase = $realtime / drift_period_ps;
+    phase = phase - $floor(phase);
+    return drift_amplitude_ps * ((phase < 0.5) ? (4.0 * phase - 1.0) : (3.0 - 4.0 * phase));
+  endfunction
+
+  // one driver per ADC, fed in time order by the encode edges
+  real         period_start  [4][$];
+  logic [11:0] period_sample [4][$];
+  real         period_length [4][$];
+  event        period_added;
+
+  for (genvar a = 0; a < 4; a++) begin : driver
+    initial begin
+      forever begin
+        real start, length, clock_offset;
+        logic [11:0] sample;
+        while (period_start[a].size() == 0) @(period_added);
+        start = period_start[a].pop_front();
+        sample = period_sample[a].pop_front();
+        length = period_length[a].pop_front();
+        if (start > $realtime) #(start - $realtime);
+        clock_offset = length / 4.0 + drift_now();
+        frame_raw[a] = 1'b1;
+        for (int n = 0; n < 6; n++) data_raw[6*a+n] = sample[2*n+1];
+        #(clock_offset);
+        adc_bit_clk[a] = 1'b1;
+        #(length / 2.0 - clock_offset);
+        frame_raw[a] = 1'b0;
+        for (int n = 0; n < 6; n++) data_raw[6*a+n] = sample[2*n];
+        #(clock_offset);
+        adc_bit_clk[a] = 1'b0;
+      end
+    end
+  end
+
+  // edge index follows real time after the epoch, so a stopped encode clock keeps the formula
+  always @(posedge encode) begin
+    real now;
+    longint unsigned index;
+    logic [11:0] samples [4];
+    real lag;
+    now = $realtime;
+    if (last_rise >= 0.0 && now - last_rise < 2.0 * NOMINAL_PERIOD_PS) period_ps = now - last_rise;
+    last_rise = now;
+    edge_count++;
+    if (epoch_armed) begin
+      epoch_edge = edge_count;
+      epoch_time = now;
+      epoch_armed = 1'b0;
+      have_epoch = 1'b1;
+      epoch_serial++;
+    end
+    if (have_epoch)
+      index = epoch_edge + longint'($rtoi((now - epoch_time) / NOMINAL_PERIOD_PS + 0.5));
+    else
+      index = edge_count;
+    for (int a = 0; a < 4; a++) samples[a] = sample_of(a, index);
+    lag = LATENCY_CYCLES * period_ps + delay_ps;
+    for (int a = 0; a < 4; a++) begin
+      period_start[a].push_back(now + lag + ((INTERLEAVED && a[0]) ? period_ps / 2.0 : 0.0));
+      period_sample[a].push_back(samples[a]);
+      period_length[a].push_back(period_ps);
+    end
+    ->period_added;
+  end
+
+endmodule

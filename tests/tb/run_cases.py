@@ -1,0 +1,103 @@
+import argparse
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+
+def case_variant(path):
+    for raw in path.read_text().splitlines():
+        body = raw.split("#", 1)[0].split()
+        if body:
+            if body[0] != "variant" or len(body) != 2 or body[1] not in ("A", "B"):
+                return None
+            return body[1].lower()
+    return None
+
+
+def run_case(case, args):
+    result = judge_case(case, args)
+    name, verdict, elapsed, note = result
+    (Path(args.out) / name / "verdict.txt").write_text(f"{verdict} {elapsed:.1f} s {note}\n")
+    print(f"done {name} {verdict} {elapsed:.1f} s", flush=True)
+    return result
+
+
+def judge_case(case, args):
+    name = case.stem
+    out = Path(args.out) / name
+    out.mkdir(parents=True, exist_ok=True)
+    log = out / "sim.log"
+    started = time.monotonic()
+
+    variant = case_variant(case)
+    if variant is None:
+        return name, "FAIL", 0.0, "first command is not 'variant A' or 'variant B'"
+    binary = Path(args.build) / variant / "sim"
+    if not binary.is_file():
+        return name, "FAIL", 0.0, f"testbench {binary} is missing"
+
+    expand = subprocess.run([sys.executable, "-m", "model.expand", str(case), "--out", str(out)],
+                            capture_output=True, text=True)
+    if expand.returncode != 0:
+        return name, "FAIL", 0.0, "expander: " + (expand.stderr.strip() or "exit %d" % expand.returncode)
+
+    command = [str(binary), f"+stimulus={out / 'stimulus.txt'}", f"+expected={out / 'expected.txt'}",
+               f"+case={name}", f"+timeout_us={args.sim_timeout_us}", f"+received={out / 'received.txt'}"]
+    if args.coverage:
+        command += [f"+verilator+coverage+file+{out / 'coverage.dat'}", "+finish_on_fail"]
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=args.wall_timeout)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        return name, "FAIL", time.monotonic() - started, f"wall-clock time-out after {args.wall_timeout} s"
+    elapsed = time.monotonic() - started
+
+    text = log.read_text(errors="replace")
+    failures = [line for line in text.splitlines() if " FAIL " in line or "ERROR" in line]
+    passed = any(line.startswith(f"PASS {name}:") for line in text.splitlines())
+    if code == 0 and passed and not failures:
+        summary = next(line for line in text.splitlines() if line.startswith(f"PASS {name}:"))
+        return name, "pass", elapsed, summary.split(":", 1)[1].strip()
+    reason = failures[0].strip() if failures else (f"exit {code}" if code else "no PASS line in the log")
+    return name, "FAIL", elapsed, reason
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="run_cases.py")
+    parser.add_argument("cases", nargs="+")
+    parser.add_argument("--build", required=True, help="folder holding a/sim and b/sim")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--wall-timeout", type=int, default=900)
+    parser.add_argument("--sim-timeout-us", type=int, default=3000)
+    parser.add_argument("--coverage", action="store_true")
+    args = parser.parse_args()
+
+    cases = [Path(c) for c in args.cases]
+    missing = [str(c) for c in cases if not c.is_file()]
+    if missing:
+        print("missing case files: " + ", ".join(missing))
+        return 1
+
+    # each verdict is written and printed as its case ends, so a stopped run still shows how far it got
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_case, case, args) for case in cases]
+    results = [future.result() for future in futures]
+
+    width = max(len(name) for name, *_ in results)
+    for name, verdict, elapsed, note in results:
+        print(f"{name:<{width}}  {verdict:<4}  {elapsed:7.1f} s  {note}")
+    failed = [name for name, verdict, *_ in results if verdict != "pass"]
+    print(f"{len(results) - len(failed)} of {len(results)} cases pass")
+    if failed:
+        print("failing: " + " ".join(failed))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

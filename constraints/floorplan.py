@@ -11,25 +11,30 @@ PLL_SITES = {
 # core area, inclusive (x0, y0, x1, y1); the shell takes the frame around it
 CORE_AREA = (26, 16, 112, 93)
 
-# capture clusters: 16 capture cells in the four tiles nearest their pad, each in a slice of its own.
-# a tile takes two clock nets, one per slice pair, so both edges of one capture clock share a pair.
+# capture clusters
+# cell j of input n sits alone in its tile, because nextpnr takes a single clock net and clock edge per
+# logic tile. the bels and the fixed routes in capture_routes.json come from one run of
+# flow/hooks/capture_route.py and must be replaced together. the search is kept to the left branch of
+# clock tap C13 in the upper left quadrant, so every capture clock reaches its cells over one spine.
 CAPTURE_INPUTS = {0: "trig_in[0]", 1: "trig_in[1]"}
-CAPTURE_SLICES = {"A": 0, "B": 8, "C": 1, "D": 9}
+CAPTURE_AREA = (12, 16, 46)
+CAPTURE_CLUSTERS = {
+    0: [
+        "X2/Y21/SLICEA.FF1", "X2/Y24/SLICEA.FF1", "X6/Y26/SLICEA.FF0", "X7/Y40/SLICEA.FF1",
+        "X8/Y26/SLICEA.FF0", "X8/Y44/SLICEA.FF1", "X9/Y28/SLICEA.FF1", "X9/Y31/SLICEA.FF1",
+        "X9/Y40/SLICEA.FF1", "X9/Y41/SLICEA.FF1", "X10/Y32/SLICEA.FF1", "X10/Y38/SLICEA.FF0",
+        "X10/Y41/SLICEA.FF1", "X11/Y32/SLICEC.FF0", "X11/Y38/SLICEA.FF0", "X11/Y41/SLICEC.FF0",
+    ],
+    1: [
+        "X2/Y30/SLICEA.FF0", "X2/Y31/SLICEA.FF0", "X2/Y33/SLICEA.FF0", "X2/Y42/SLICEA.FF0",
+        "X6/Y32/SLICEA.FF0", "X6/Y35/SLICEA.FF0", "X6/Y37/SLICEA.FF0", "X6/Y38/SLICEA.FF0",
+        "X6/Y41/SLICEA.FF0", "X6/Y44/SLICEA.FF0", "X7/Y38/SLICEA.FF0", "X8/Y35/SLICEA.FF0",
+        "X8/Y37/SLICEA.FF0", "X8/Y38/SLICEA.FF0", "X8/Y41/SLICEA.FF0", "X9/Y38/SLICEA.FF1",
+    ],
+}
+CAPTURE_BELS = {(n, j): bel for n, bels in CAPTURE_CLUSTERS.items() for j, bel in enumerate(bels)}
 
 
 def in_core_area(x, y):
     x0, y0, x1, y1 = CORE_AREA
     return x0 <= x <= x1 and y0 <= y <= y1
-
-
-def capture_bels(pad_x, pad_y, taken, has_slices):
-    tiles = [(x, y) for x in range(pad_x + 2, pad_x + 8) for y in range(pad_y - 6, pad_y + 7)
-             if (x, y) not in taken and has_slices(x, y)]
-    tiles.sort(key=lambda tile: (abs(tile[0] - pad_x) + abs(tile[1] - pad_y), tile[1], tile[0]))
-    chosen = tiles[:4]
-    taken.update(chosen)
-    bels = {}
-    for t, (x, y) in enumerate(sorted(chosen)):
-        for slice_name, offset in CAPTURE_SLICES.items():
-            bels[2 * t + offset] = f"X{x}/Y{y}/SLICE{slice_name}.FF0"
-    return bels

@@ -83,11 +83,10 @@ corner.
 Capture clusters
 ----------------
 
-Each trigger input has 16 capture cells (``shell.trigger.tdc[n].cell[j]``).
-In the designated run they are bound to the four slice tiles nearest the
-pad of their input, one cell per slice. A tile takes one clock net per slice
-pair, so a slice pair holds the rising and falling cells of one capture clock
-(instants j and j + 8).
+Each trigger input has 16 capture cells (``shell.trigger.tdc[n].cell[j]``),
+one per logic tile, at the bels of ``CAPTURE_CLUSTERS`` in
+``constraints/floorplan.py``. Their placement and routes are described under
+`Capture cluster placement`_.
 
 Globals
 -------
@@ -175,3 +174,55 @@ buffer, to the clock pin, plus for PLL B the routed reference delays of
 cap_clk[0] to PLL D and ref_90 to PLL B, less the feedback route of each PLL
 that closes its loop outside the PLL. The PLL itself is taken to align its
 feedback input with its reference input exactly, which is an assumed figure.
+
+Capture cluster placement
+-------------------------
+
+Each trigger input drives its 16 capture cells over one fixed route tree,
+and every capture cell is the only capture cell in its logic tile. The
+placer of nextpnr 0.11 requires one clock net, one clock edge and one LSR net
+for all flip-flops of a logic tile, so a tile cannot hold two capture clocks
+or both edges of one. The other flip-flops of a capture tile remain free for
+cells on the same clock and edge.
+
+The bels are listed per input in ``CAPTURE_CLUSTERS`` of
+``constraints/floorplan.py`` (cell j of input n is entry j), and the two
+routes are in ``constraints/capture_routes.json``. In the designated run the
+pre-place script binds the 32 bels and the pre-route script binds both routes
+pip by pip with STRENGTH_LOCKED, through ``flow/hooks/capture_route.py``.
+Both are then carried into image B by the placement and routing locks. The
+pre-route script fails when a route does not start at the pad, is not a
+connected tree, misses a capture cell's M input, was made for other bels or
+meets a wire that is already taken.
+
+========== ==== ============================ =================== ===========
+Input      Pad  Tiles                        Data arrival        Spread
+========== ==== ============================ =================== ===========
+trig_in[0] A2   x 2 to 11, y 21 to 44        926 to 936 ps       10 ps
+trig_in[1] C1   x 2 to 9, y 30 to 44         669 to 674 ps       5 ps
+========== ==== ============================ =================== ===========
+
+The arrivals are nextpnr's routed delays from the pad to the M input, read on
+a stand-in with the same pads and clocking. Both clusters lie in the left
+branch of clock tap C13 (x 0 to 12) in the upper left quadrant (y 0 to 46),
+so every capture clock reaches them over one spine and one branch. nextpnr
+gives no delay for the global route before the branch wire, so the clock
+arrival it reports differs only in the pips inside the tile, which are the
+same for every cell.
+
+The table and the routes are produced together by the search in
+``flow/hooks/capture_route.py``, which runs as the pre-place script of a
+nextpnr run on any netlist that contains the two trigger pads and writes the
+file named by ``ETS_CAPTURE_OUT``::
+
+    ETS_CAPTURE_OUT=constraints/capture_routes.json nextpnr-ecp5 --85k \
+        --package CABGA381 --speed 8 --lpf constraints/ets.lpf \
+        --json build/flow/A/ets_top.json \
+        --pre-place flow/hooks/capture_route.py
+
+The search grows a shortest-path tree over nextpnr's pip delays from each pad
+and takes the 16 tiles nearest the pad whose arrivals lie within a narrow
+window. The tree is then bound and timed again, because nextpnr adds delay to
+a pip for every other pip of the net that leaves the same wire. The second
+input is searched around the first input's wires. The bels of the output are
+copied into ``CAPTURE_CLUSTERS``.

@@ -10,6 +10,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "constraints"))
 import floorplan  # noqa: E402
 
+sys.path.insert(0, os.path.join(ROOT, "flow", "hooks"))
+import capture_route  # noqa: E402
+
 SHELL = "shell."
 CAPTURE_NET = re.compile(r"^shell\.trigger\.tdc\[(\d)\]\.(?:.*\.)?cell\[(\d+)\]$")
 LOCKED = nextpnr.STRENGTH_LOCKED
@@ -104,18 +107,8 @@ def pre_place(ctx):
             ctx.bindBel(wanted[name], cell, LOCKED)
     else:
         cells = capture_cells(ctx)
-        slice_tiles = set()
-        for bel in list(ctx.getBels()):
-            if ctx.getBelType(bel) == "TRELLIS_FF":
-                location = ctx.getBelLocation(bel)
-                slice_tiles.add((location.x, location.y))
-        taken = set()
-        for n, port in floorplan.CAPTURE_INPUTS.items():
-            pad = ctx.cells[port + "$tr_io"]
-            location = ctx.getBelLocation(pad.bel or str(pad.attrs["BEL"]))
-            targets = floorplan.capture_bels(location.x, location.y, taken, lambda x, y: (x, y) in slice_tiles)
-            for j in range(16):
-                ctx.bindBel(targets[j], cells[(n, j)], LOCKED)
+        for key, bel in floorplan.CAPTURE_BELS.items():
+            ctx.bindBel(bel, cells[key], LOCKED)
 
     for name, cell in items(ctx.cells):
         if not is_shell(name) and cell.bel is None:
@@ -147,6 +140,7 @@ def locked_nets(ctx):
 def pre_route(ctx):
     config = settings()
     if not config["locks"]:
+        capture_route.bind(ctx, capture_cells(ctx))
         return
     lock = load_lock(os.path.join(config["locks"], "shell_routing.json"), config["shell_json"])
     for name, route in lock["nets"].items():

@@ -1,0 +1,109 @@
+import json
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE = os.path.join(ROOT, "tests", "cases", "hold")
+SCRIPT = os.path.join(ROOT, "flow", "check_hold.py")
+
+
+def run(tmp_path, sdf=None, report=None, plan=None):
+    paths = {}
+    for name, text, source in (("tiny.sdf", sdf, "tiny.sdf"), ("tiny_report.json", report, "tiny_report.json"),
+                               ("tiny_plan.rst", plan, "tiny_plan.rst")):
+        with open(os.path.join(CASE, source)) as handle:
+            original = handle.read()
+        paths[name] = os.path.join(tmp_path, name)
+        with open(paths[name], "w") as handle:
+            handle.write(text(original) if text else original)
+    result = subprocess.run([sys.executable, SCRIPT, "--sdf", paths["tiny.sdf"], "--report", paths["tiny_report.json"],
+                             "--plan", paths["tiny_plan.rst"], "--out", os.path.join(tmp_path, "hold.json")],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout
+
+
+def edit(old, new):
+    return lambda text: text.replace(old, new)
+
+
+def test_clean_case_passes(tmp_path):
+    code, output = run(tmp_path)
+    assert code == 0, output
+    with open(os.path.join(tmp_path, "hold.json")) as handle:
+        result = json.load(handle)
+    assert round(result["hold"]["clk_a"]["slack_ps"]) == 268
+    assert round(result["hold"]["clk_b"]["slack_ps"]) == 308
+    rules = {row["rule"]: row for row in result["crossings"]}
+    assert round(rules["S"]["worst_ps"]) == 2145 and rules["S"]["bound_ps"] == 12500
+    assert round(rules["H"]["worst_ps"]) == 2895 and rules["H"]["bound_ps"] == 25000
+    assert round(rules["S reset"]["worst_ps"]) == 1382 and rules["S reset"]["bound_ps"] == 12500
+
+
+def capture_row(bound):
+    return edit("clk_a  clk_b  count held for two cycles      H    25 ns",
+                f"clk_a  clk_b  count held for two cycles      H    25 ns\n"
+                f"clk_a  clk_b  capture cells                  C    {bound} ns")
+
+
+# the held path becomes a capture group path, less the clock arrival difference of 3.120 - 3.746 ns
+def test_capture_group_path_counts_clock_arrival(tmp_path):
+    code, output = run(tmp_path, plan=capture_row(4))
+    assert code == 0, output
+    with open(os.path.join(tmp_path, "hold.json")) as handle:
+        rules = {row["rule"]: row for row in json.load(handle)["crossings"]}
+    assert "H" not in rules
+    assert round(rules["C"]["worst_ps"]) == 2895 + 626 and rules["C"]["bound_ps"] == 4000
+
+
+# a fabric clock route to one flip-flop makes the capture edge late
+def late_capture(text):
+    return text.replace(r"\$gbuf\$clk_a/CLKO count\[1\]_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0)",
+                        r"\$gbuf\$clk_a/CLKO count\[1\]_TRELLIS_FF_Q/CLK (400:500:600) (400:500:600)")
+
+
+def slow_sync(text):
+    return text.replace("sync.stage_TRELLIS_FF_Q/M (1450:1600:1750) (1450:1600:1750)",
+                        "sync.stage_TRELLIS_FF_Q/M (12000:12500:13000) (12000:12500:13000)")
+
+
+BAD = {
+    "hold": ({"sdf": late_capture}, "FAIL hold in clk_a"),
+    "crossing over its bound": ({"sdf": slow_sync}, "exceed their bound (rule S)"),
+    "unknown cell type": ({"sdf": edit('"DCCA"', '"DCSC"')}, "without a timing rule: DCSC"),
+    "unparsed line": ({"sdf": edit("(DIVIDER /)", "(DIVIDER /)\n  (INCREMENT 1)")}, "unparsed SDF line"),
+    "unlisted crossing": ({"plan": edit("through ets_sync     S", "through ets_sync     F")},
+                          "have no bound in the clock and reset plan (rule S)"),
+    "reset not listed": ({"plan": edit("into ets_reset_sync", "into ets_sync      ")},
+                         "have no bound in the clock and reset plan (rule S reset)"),
+    "capture group over its bound": ({"plan": capture_row(3)}, "exceed their bound (rule C)"),
+    "no crossing table": ({"plan": lambda text: text.split("====")[0]}, "no crossing table"),
+    "no net timings": ({"report": edit("detailed_net_timings", "net_timings")}, "no detailed_net_timings"),
+    "empty design": ({"sdf": lambda text: text.split('  (CELL\n    (CELLTYPE "TRELLIS_IO")')[0] + ")\n"},
+                     "no cells"),
+    "lost arc": ({"sdf": edit("(IOPATH A F (153:166:180) (153:166:180))", "")},
+                 "longest path in $glbnet$clk_a is 0.605 ns here and 0.673 ns"),
+    "another run": ({"report": edit('"driver": "count[1]_TRELLIS_FF_Q"', '"driver": "count[2]_TRELLIS_FF_Q"')},
+                    "names cell count[2]_TRELLIS_FF_Q, which"),
+    "loop": ({"sdf": edit("(INTERCONNECT count_LUT4_Z/F count\\[0\\]_TRELLIS_FF_Q/DI",
+                          "(INTERCONNECT count_LUT4_Z/F count_LUT4_Z/A (1:1:1) (1:1:1))\n"
+                          "        (INTERCONNECT count_LUT4_Z/F count\\[0\\]_TRELLIS_FF_Q/DI")},
+             "combinational loop"),
+}
+
+
+@pytest.mark.parametrize("name", sorted(BAD))
+def test_bad_case_fails(tmp_path, name):
+    edits, message = BAD[name]
+    code, output = run(tmp_path, **edits)
+    assert code == 1, output
+    assert message in output, output
+
+
+def test_missing_sdf_fails(tmp_path):
+    result = subprocess.run([sys.executable, SCRIPT, "--sdf", os.path.join(tmp_path, "none.sdf"),
+                             "--report", os.path.join(CASE, "tiny_report.json")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "missing" in result.stdout

@@ -91,8 +91,9 @@ Rule Crossing                                                 Bound on the route
 ==== ======================================================== ===============================
 S    level or pulse into an ets_sync, ets_pulse_sync or       T, source register to the first
      ets_reset_sync                                           stage
-F    ets_async_fifo                                           T for each Gray pointer bit, 
-                                                              2 T from the write edge through
+F    ets_async_fifo, in either direction                      the shorter of the two periods for
+                                                              each Gray pointer bit, 2 T from
+                                                              the write edge through
                                                               the storage to the read register
 H    data held stable while a synchronized level or toggle    2 T, because the data is held
      announces it                                             for two destination cycles before
@@ -102,8 +103,8 @@ C    capture group paths, given below                         as stated
 
 For rule F the tables give the bound of the write pointer and of the data,
 in that order. The read pointer returns under the period of the write
-clock. A check that compares each listed crossing with its bound is not yet
-written.
+clock. flow/check_hold.py compares each routed crossing with its bound and fails
+on a crossing that is not listed.
 
 Capture group
 ~~~~~~~~~~~~~
@@ -118,7 +119,7 @@ capture cells      rise and fall  cap_clk[0] that leaves at
 bit_clk bit_word   cap_clk[0],    retimer taps at 0, 3/16, 8/16  C    1.56 ns, see
                    cap_clk[3]     and 11/16 cycle, tap chosen                 below
                                   from the measured phase
-bit_clk toggle     cap_clk[0]     ets_tdc of the toggle          C    none, the
+bit_clk toggle     cap_clk[0:7]   ets_tdc of the toggle          C    none, the
                                                                       arrival is
                                                                       measured
 bit_clk trained,   cap_clk[0]     ets_sync                       S    6.25 ns
@@ -147,6 +148,9 @@ From                To           Primitive                               Rule Bo
 =================== ============ ======================================= ==== =================
 cap_clk[0]          core_clk     sample FIFO, 136 bits by 16             F    12.5 ns, 25 ns
 cap_clk[0]          core_clk     event FIFO, 53 bits by 16               F    12.5 ns, 25 ns
+core_clk            cap_clk[0]   ets_pulse_sync of the latency request   S    6.25 ns
+cap_clk[0]          core_clk     latency report FIFO of ets_adc_rx,      F    6.25 ns, 25 ns
+                                 20 bits by 4
 core_clk            cap_clk[0]   register requests of ets_trigger and    F    6.25 ns, 12.5 ns
                                  ets_adc_rx, by 4
 cap_clk[0]          core_clk     register responses, 32 bits by 4        F    12.5 ns, 25 ns
@@ -177,6 +181,8 @@ core_clk            ref_clk      ets_sync of replay done and error       S    40
 ref_clk             usb_clk      snapshot toggle, and its answer back    S    16.7 ns, 40 ns
 ref_clk             usb_clk      health snapshot, 52 bits                H    33.3 ns
 ref_clk             every domain ets_reset_sync, three stages            S    T of the domain
+every domain        every domain ets_reset_sync of the far side of an    S    T of the domain
+                                 ets_async_fifo or ets_pulse_sync
 =================== ============ ======================================= ==== =================
 
 Host link and memory

@@ -169,12 +169,15 @@ the upper bound, so they may be scheduled ahead or waited for, with the same
 result. A register access adds up to 20 us plus any host stall, ``wait_us``
 adds its time to both bounds, ``wait_frames N`` moves them to the arrival
 bounds of frame N, and ``wait_ready`` moves the upper bound past every
-recovery that may have started. Lines before ``epoch`` are taken to run
-before time 0.
+recovery that may have started and the lower bound to the end of every lock
+loss and reset, which the testbench waits out first. Lines before ``epoch``
+are taken to run before time 0.
 
 A register write that changes acquisition must not come within 20 us of a
 selected edge, nor while a frame is between its close and its upper arrival
-bound, nor during a recovery or a reset. Writes to HEALTH_STICKY,
+bound, nor during a recovery or a reset. A frame that a ``wait_frames`` has
+already waited for is held by the host, so it no longer holds off a later
+register access. Writes to HEALTH_STICKY,
 HIST_CONTROL, BITCLK_REFERENCE, SPI_CONTROL and SPI_TX are free of these
 rules. Writes to ADC_RX_COMMAND and RING_READ, a non-zero ADC_CONTROL, and
 TRIGGER_COUNT at or below the triggers already in the buffer are not modelled
@@ -186,11 +189,38 @@ A ``check_reg`` of a register whose value the model knows must agree with it.
 Samples
 ~~~~~~~
 
-The waveform of ADC a at encode edge e after the epoch follows the stimulus
-language. The expander takes e = floor(t / 6.25 ns) after the epoch throughout
-a run, also across a lock loss, and assumes that the capture clocks return to
-the same grid after a relock. In variant B, channel sample 2e + 1 is the odd
+The waveform of ADC a at encode edge e after the latest epoch follows the
+stimulus language, and e = floor(t / 6.25 ns) from that epoch. A window
+that would start before the epoch is an error, because the samples before it
+were sent with another origin. In variant B, channel sample 2e + 1 is the odd
 ADC's sample of encode edge e.
+
+A relock of PLL A places the capture grid on any of five phases of the 40 ns
+reference (0, 1,250, 2,500, 3,750 or 5,000 ps off the old grid), so a case
+that triggers after a lock loss of PLL A must set a new epoch. The same line
+is allowed after any other lock loss and after a reset of the cap, bit or
+core domain, where it also ends the recovery bound early.
+
+Second epoch
+~~~~~~~~~~~~
+
+A later ``epoch`` is accepted only after a lock loss or a cap, bit or core
+reset and a ``wait_ready`` that follows it. Every event scheduled before it
+must already have passed, the active buffer must hold no trigger and no
+closed buffer may wait for its swap, and every frame must have passed its
+upper arrival bound. The epoch falls between the lower bound of its line and
+the upper bound plus two capture cycles, and the times kept from before it
+(edges, pulse ends, toggles, stalls, frame bounds, spans of sdram and usb
+resets) move to the new origin, widened by that spread.
+
+Because ``wait_ready`` in the testbench returns only once every lock, frame
+lock and SDRAM ready is seen and no recovery is in progress, the recovery
+spans of earlier faults are dropped at the new epoch. What remains is the
+re-arm, in which the core clears both buffers (about 1,050 core cycles after
+acq_rearm), covered by a quiet time of 20 us from the epoch. The frame
+interval restarts as after a recovery. The last qualified edge of the
+converter is kept with the spread of the epoch, and an edge whose holdoff
+would differ between the two ends of the spread is an error.
 
 Lock loss and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -211,21 +241,29 @@ lock_loss A, D   START + LENGTH + 1.2 ms      buffer discarded, trigger counters
 lock_loss B      START + LENGTH + 1.2 ms      as for A
 lock_loss C      START + LENGTH + 1.2 ms      buffer discarded, sequence number restarts at 0,
                                               core totals restart, next frame flagged recovered
-reset core       START + LENGTH + 20 us       buffer discarded, sequence number restarts at 0,
-                                              core registers return to reset, no recovered flag
-reset cap        START + LENGTH + 1.2 ms      handled as a recovery, trigger counters restart,
+reset core       START + LENGTH + 1.2 ms      as for lock_loss C, HEALTH_STICKY[7] set
+reset cap        START + LENGTH + 1.2 ms      as for lock_loss A without the PLL bits,
                                               the buffer must be empty
-reset bit        START + LENGTH + 1.2 ms      handled as a recovery, the buffer must be empty
+reset bit        START + LENGTH + 1.2 ms      as for reset cap, trigger counters not predicted
 reset sdram, usb no trigger restriction       no frame may be in flight until LENGTH + 20 us
                                               after START, no register access during the reset
 ================ ============================ ==================================================
 
-Stored settings come back after every recovery, so the model keeps them. After
-a forced core reset the core registers return to their reset values, and the
-case must write ACQ_CONTROL, TRIGGER_COUNT, FRAME_INTERVAL and PRETRIGGER
-again before the next trigger. After a capture domain reset the capture time
-counter restarts, so header words 8 to 10 of later frames carry a new
-offset from the expected values, which the testbench learns again.
+Every lock loss and every reset of the cap, bit or core domain is a recovery.
+The stored settings are replayed, so the model keeps them, also across a core
+reset. MASK_ADDRESS returns to 0 after a core reset, while the mask limits and
+counters are kept. After a capture domain reset the capture time counter
+restarts, so header words 8 to 10 of later frames carry a new offset from the
+expected values, which the testbench learns again.
+
+The quiet time of 1.2 ms is the re-arm limit of 1 ms with a margin, and it
+holds for any recovery that meets the specification. With the shortened
+settle and training times of the testbench, the design re-arms 24 to 56 us
+after a relock, but a quiet time tied to those figures would let the model
+predict triggers in a window where a slower, still compliant recovery
+declines them. Cases that trigger
+after a recovery therefore set a new epoch after ``wait_ready`` instead,
+which ends the quiet time at the recovery that the testbench has seen.
 
 Expected file
 ~~~~~~~~~~~~~
@@ -239,7 +277,8 @@ BUFFER_TRIGGERS. TRIG_EDGES, TRIG_SUPPRESSED and TRIG_DECLINED are left out
 after a bit domain reset. ACCEPTED_TOTAL and DECLINED_TOTAL are left out
 after a lock loss of PLL A, B or D and after a capture or bit domain reset,
 because it is not settled whether the replayed ACQ_CONTROL write counts as
-setting run. HEALTH_STICKY is listed only when every fault was a lock loss.
+setting run. HEALTH_STICKY is listed after any lock loss or cap, bit or core
+reset, under a mask of the bits of the lost PLLs and bit 7 (recovered).
 
 Bank schedule check
 -------------------

@@ -146,7 +146,7 @@ Commands
 Command                    Action
 ========================== ================================================================
 ``make sim``               builds both variants and runs every ``tests/cases/*.case``,
-                           two at a time, failing if any case fails
+                           four at a time (``TB_JOBS``), failing if any case fails
 ``make sim-full``          runs ``tests/cases/full/*.case``, the full-rate runs, outside CI
 ``make coverage``          builds with line coverage, runs every case and reports the line
                            coverage of ``rtl/`` against the 90 % target, failing below it

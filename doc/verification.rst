@@ -29,7 +29,7 @@ reg ADDR DATA                    register write through the host model, waits fo
 check_reg ADDR DATA MASK         register read, fails unless (read & MASK) == DATA
 epoch                            sets the time origin at the next encode edge whose capture
                                  time (the capture time counter in the cycle that the edge
-                                 starts) is even
+                                 starts) is even, and again after a recovery as given below
 trig T SRC WIDTH                 pulse on trig_in[SRC], rising T ps after the epoch,
                                  WIDTH ps wide (T in increasing order within a source)
 toggle SRC PERIOD START STOP     square wave of PERIOD ps on trig_in[SRC], complete periods
@@ -45,9 +45,9 @@ usb_drift PPM                    usb_clk frequency offset
 end                              wait for outstanding frames, then compare and finish
 ================================ ===========================================================
 
-Times START are in ns after the epoch. The waveform of ADC A at encode edge e
-is, with u = e - e0 + 2^24 taken modulo 2^32 and e0 the encode edge of the
-epoch,
+Times START are in ns after the latest epoch. The waveform of ADC A at encode
+edge e is, with u = e - e0 + 2^24 taken modulo 2^32 and e0 the encode edge of
+the latest epoch,
 
     noise  = ((((u + A) * 2654435761) mod 2^32) >> 16) & NOISE
     sample = (BASE + STEP * u + noise) mod 4096
@@ -58,7 +58,18 @@ edge e.
 
 A trigger edge at time T after the epoch has coarse time n0 + floor(T / 6250)
 and raw code floor(16 (T mod 6250) / 6250), where n0 is the capture cycle of
-the epoch. Cases keep every edge at least 5 ps away from a sampling instant.
+the epoch. Cases keep every edge at least 5 ps away from a sampling instant,
+and no window starts before the epoch.
+
+A relock of PLL A can bring the encode and capture clocks back on another
+phase of the 40 ns reference, and the encode clock stops while the lock is
+lost, so the waveform and trigger times of the first epoch no longer hold
+after it. A case therefore sets a new epoch after a recovery. The line is
+accepted only after a lock loss or a reset of the cap, bit or core domain,
+followed by ``wait_ready``, and only while no trigger, toggle, lock loss or
+reset is scheduled beyond it, no window or closed buffer is open and no frame
+may still be on its way to the host. No selected edge may follow it by less
+than 20 us, because the core clears both buffers after the re-arm.
 
 Expected file
 -------------
@@ -72,7 +83,7 @@ reg ADDR DATA MASK                  register value at the end of the run
 =================================== ====================================================
 
 Header words 8 to 10 carry absolute coarse times. The testbench checks them as
-a constant offset n0 from the expected value over all frames up to a reset of
-the capture domain, after which the offset is taken again, and checks word
-15 as the checksum of the received words. Every other word is compared
-exactly.
+a constant offset n0 from the expected value over all frames up to a lock
+loss, a reset of the capture domain or a later epoch, after each of which the
+offset is taken again, and checks word 15 as the checksum of the received
+words. Every other word is compared exactly.

@@ -1,7 +1,8 @@
 .PHONY: sim sim-build sim-full coverage sim-netlist sim-4state sim-smoke
 
 TB_BUILD := $(BUILD)/tb
-TB_JOBS ?= 2
+TB_JOBS ?= 4
+TB_BUILD_JOBS ?= 2
 
 TB_RTL_COMMON = rtl/pkg/ets_pkg.sv $(sort $(wildcard rtl/cdc/*.sv)) $(sort $(wildcard rtl/shell/*.sv)) \
   $(sort $(wildcard rtl/core/*.sv)) rtl/top/ets_top.sv
@@ -12,7 +13,7 @@ TB_FULL_CASES = $(sort $(wildcard tests/cases/full/*.case))
 
 # the testbench uses delays and forces, so only its own style warnings are waived here
 TB_VERILATOR = verilator --binary --timing --timescale 1ps/1ps --top-module tb -Wno-fatal \
-  -Wno-ZERODLY -Wno-lint -Wno-style -O2 --x-assign unique --x-initial unique -j $(TB_JOBS)
+  -Wno-ZERODLY -Wno-lint -Wno-style -O2 --x-assign unique --x-initial unique -j $(TB_BUILD_JOBS)
 
 $(TB_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS)
 	@mkdir -p $(@D)

@@ -34,7 +34,9 @@ LINK_PER_BYTE = 30 * NS
 LINK_FASTEST_PER_BYTE = 16 * NS
 HALT_LATENCY = 5 * US
 RECOVERY_TIME = 1200 * US
+REARM_TIME = 20 * US
 MIN_WIDTH = 1000
+RECOVERY_FAULTS = ("cap", "bit", "core")
 
 
 @dataclass
@@ -54,6 +56,7 @@ class FrameRecord:
     log2_columns: int = 10
     arrival_lo: int = 0
     arrival_hi: int = 0
+    arrived: bool = False
     line: int = 0
 
 
@@ -71,6 +74,7 @@ class Converter:
     suppressed: int = 0
     declined: int = 0
     last_coarse: object = None
+    last_spread: int = 0
     last_selected_coarse: object = None
     valid: bool = True
 
@@ -96,6 +100,9 @@ class Expander:
         self.values = reg.reset_values()
         self.now = (0, 0)
         self.epoch_seen = False
+        self.fault_ends = []
+        self.recovery_since_epoch = False
+        self.ready_since_fault = False
         self.heap = []
         self.pushed = 0
         self.pulse_end = {0: NEVER, 1: NEVER}
@@ -112,7 +119,6 @@ class Expander:
         self.host_frames = []
         self.sticky_mask = 0
         self.sticky = 0
-        self.sticky_valid = True
         self.halt_time = NEVER
         self.mask = None
 
@@ -162,10 +168,15 @@ class Expander:
         if not control & 4:
             converter.suppressed += 1
             return
-        if converter.last_coarse is not None and coarse - converter.last_coarse < holdoff:
-            converter.suppressed += 1
-            return
+        if converter.last_coarse is not None:
+            near = coarse - converter.last_coarse < holdoff
+            if near != (coarse - converter.last_coarse + converter.last_spread < holdoff):
+                self.error(line, f"holdoff of the edge at {time} ps depends on where the epoch fell")
+            if near:
+                converter.suppressed += 1
+                return
         converter.last_coarse = coarse
+        converter.last_spread = 0
         self.core_event(time, source, coarse, self.table_entry(source, code), line)
 
     # core decisions
@@ -190,6 +201,8 @@ class Expander:
         pretrigger = self.value(reg.PRETRIGGER, "a trigger in the core", line) & 0x7FF
         count = self.value(reg.TRIGGER_COUNT, "a trigger in the core", line) & 0xFFFF
         start, phase = window_start(self.var, coarse, fine, pretrigger)
+        if start < 0:
+            self.error(line, f"the window of the trigger at {time} ps starts before the epoch")
         closed = bool(active.swap_hi)
         decisions = []
         for alignment in (0, 1):
@@ -310,35 +323,26 @@ class Expander:
         self.halt_time = time + HALT_LATENCY
         what = f"{kind} {name}"
         self.in_flight(time, line, what)
-        if kind == "lock_loss" or name in ("cap", "bit"):
-            if kind == "reset" and self.active.buffer.accepted:
+        if kind == "lock_loss" or name in RECOVERY_FAULTS:
+            if name in ("cap", "bit") and self.active.buffer.accepted:
                 self.error(line, f"reset {name} while the buffer holds triggers is not settled")
             self.discard_active(line, what)
             self.core.halted = True
-            self.core.totals_valid = self.core.totals_valid and name == "C"
+            self.core.totals_valid = self.core.totals_valid and name in ("C", "core")
             if name in ("A", "B", "D", "cap"):
                 self.converter = Converter(valid=self.converter.valid)
             if name == "bit":
                 self.converter.valid = False
-            if name == "C":
+            if name in ("C", "core"):
                 self.core_reset()
             if kind == "lock_loss":
                 downstream = {"A": "ABD", "B": "B", "C": "C", "D": "BD"}[name]
                 for pll in downstream:
                     self.sticky |= 1 << "ABCD".index(pll)
-                self.sticky |= 0x80
-                self.sticky_mask |= (1 << "ABCD".index(name)) | 0x80
-            else:
-                self.sticky_valid = False
+                self.sticky_mask |= 1 << "ABCD".index(name)
+            self.sticky |= 0x80
+            self.sticky_mask |= 0x80
             self.push(time + length + RECOVERY_TIME, "release", (kind, name, line))
-        elif name == "core":
-            self.discard_active(line, what)
-            self.core_reset()
-            for address in reg.CORE_STORED:
-                self.values.pop(address, None)
-            self.values.update(reg.reset_values(core_only=True))
-            self.core.halted = True
-            self.push(time + length, "release", (kind, name, line))
         elif self.active.swap_hi:
             self.error(line, f"{what} while a closed buffer waits for its swap is not settled")
 
@@ -361,8 +365,7 @@ class Expander:
         core.halted = False
         core.slots = [SlotState(), SlotState()]
         self.restart_interval(time)
-        if kind == "lock_loss" or name in ("cap", "bit"):
-            core.recovered_pending = True
+        core.recovered_pending = True
         self.open_buffer()
 
     # commands
@@ -395,6 +398,8 @@ class Expander:
                 self.error(line, f"{what} at {lo} to {hi} ps is within {QUIET // US} us of "
                                  f"the edge at {time} ps")
         for record in self.frames + ([self.active] if self.active and self.active.swap_hi else []):
+            if record.arrived:
+                continue
             end = record.arrival_hi if record.frame else FOREVER
             if record.close_lo <= hi and lo <= end:
                 self.error(line, f"{what} while a frame is being closed, merged or sent")
@@ -505,6 +510,9 @@ class Expander:
         if wanted:
             record = self.host_frames[wanted - 1]
             self.now = (max(self.now[0], record.arrival_lo), max(self.now[1], record.arrival_hi))
+        # the host holds these frames, so later register accesses cannot meet them
+        for record in self.host_frames[:wanted]:
+            record.arrived = True
 
     def run(self):
         for command in self.commands:
@@ -535,12 +543,66 @@ class Expander:
         for span in self.write_blocked:
             if span.lo <= self.now[1]:
                 self.now = (self.now[0], max(self.now[1], span.hi))
+        # the testbench first waits out every scheduled loss and reset
+        self.now = (max([self.now[0]] + self.fault_ends), self.now[1])
+        self.ready_since_fault = True
 
     def command_epoch(self, command):
         if self.epoch_seen:
-            self.error(command.line, "epoch may appear only once")
+            self.second_epoch(command.line)
         self.epoch_seen = True
+        self.recovery_since_epoch = False
         self.now = (0, CAPTURE_PERIOD_PS)
+
+    def second_epoch(self, line):
+        if not self.recovery_since_epoch:
+            self.error(line, "epoch may come again only after a lock loss or a cap, bit or core reset")
+        if not self.ready_since_fault:
+            self.error(line, "a second epoch needs a wait_ready after the last lock loss or reset")
+        lo = self.now[0]
+        hi = self.now[1] + 2 * CAPTURE_PERIOD_PS
+        self.process(lo)
+        for time, _, kind, payload in sorted(self.heap):
+            if kind != "release":
+                self.error(line, f"the {kind} at {time} ps is scheduled across the epoch")
+        while self.heap:
+            time, _, kind, payload = heapq.heappop(self.heap)
+            self.process_release(time, *payload)
+        self.settle(lo)
+        if self.active.buffer.accepted or self.active.swap_hi:
+            self.error(line, "a window or a closed buffer is open across the epoch")
+        for record in self.frames:
+            if record.arrival_hi >= lo:
+                self.error(line, f"frame sequence {record.sequence} may be in flight across the epoch")
+        self.rebase(lo, hi, line)
+
+    # times before the epoch move to the new origin, widened by the uncertainty of the epoch
+    def rebase(self, lo, hi, line):
+        spread = hi - lo
+        for record in self.frames:
+            record.close_lo, record.close_hi = record.close_lo - hi, record.close_hi - lo
+            record.swap_lo, record.swap_hi = record.swap_lo - hi, record.swap_hi - lo
+            record.arrival_lo, record.arrival_hi = record.arrival_lo - hi, record.arrival_hi - lo
+        self.selected_edges = [time - lo for time in self.selected_edges]
+        self.pulse_end = {source: end - lo for source, end in self.pulse_end.items()}
+        self.toggles = [(source, start - hi, stop - lo) for source, start, stop in self.toggles]
+        self.stalls = [(start - hi, length + spread) for start, length in self.stalls]
+        self.fault_ends = [end - lo for end in self.fault_ends]
+
+        # wait_ready has seen every recovery end, so only the re-arm and buffer clear remain
+        rearm = Interval(NEVER, REARM_TIME, "re-arm after the recovery", line)
+        self.forbidden = [rearm]
+        self.write_blocked = [Interval(span.lo - hi, span.hi - lo, span.what, span.line)
+                              for span in self.write_blocked if "recovery" not in span.what] + [rearm]
+        self.link_blocked = [Interval(span.lo - hi, span.hi - lo, span.what, span.line)
+                             for span in self.link_blocked]
+
+        converter = self.converter
+        converter.last_selected_coarse = None
+        if converter.last_coarse is not None:
+            converter.last_coarse -= lo // CAPTURE_PERIOD_PS
+            converter.last_spread += -(-hi // CAPTURE_PERIOD_PS) - lo // CAPTURE_PERIOD_PS + 1
+        self.restart_interval(0)
 
     def command_trig(self, command):
         time, source, width = command.args
@@ -587,13 +649,16 @@ class Expander:
         start, length = start_ns * NS, length_ns * NS
         self.timed(command, start)
         what = f"{kind} {name}"
+        self.fault_ends.append(start + length)
+        self.ready_since_fault = False
+        if kind == "lock_loss" or name in RECOVERY_FAULTS:
+            self.recovery_since_epoch = True
         if name in ("sdram", "usb"):
             span = Interval(start, start + length + QUIET, what, command.line)
             self.link_blocked.append(span)
             self.write_blocked.append(Interval(start, start + length, what, command.line))
         else:
-            recovery = RECOVERY_TIME if kind == "lock_loss" or name in ("cap", "bit") else QUIET
-            span = Interval(start - QUIET, start + length + recovery, f"{what} recovery", command.line)
+            span = Interval(start - QUIET, start + length + RECOVERY_TIME, f"{what} recovery", command.line)
             for time in self.selected_edges:
                 if span.lo <= time <= span.hi:
                     self.error(command.line, f"{what} comes within the quiet time of the edge at {time} ps")
@@ -639,7 +704,7 @@ class Expander:
                       (reg.DECLINED_TOTAL, core.declined_total, 0xFFFFFFFF)]
         lines += [(reg.FRAME_SEQUENCE, core.sequence, 0xFFFFFFFF),
                   (reg.BUFFER_TRIGGERS, self.active.buffer.accepted, 0xFFFFFFFF)]
-        if self.sticky_valid and self.sticky_mask:
+        if self.sticky_mask:
             lines.append((reg.HEALTH_STICKY, self.sticky & self.sticky_mask, self.sticky_mask))
         return sorted(lines)
 

@@ -66,13 +66,12 @@ def table_reset(register):
     return sum((16 * (4 * (register % 4) + q) + 8) << (8 * q) for q in range(4))
 
 
-def reset_values(core_only=False):
+def reset_values():
     values = {COLUMNS: 10}
     values.update({GAIN + a: 0x4000 for a in range(4)})
     values.update({OFFSET + a: 0 for a in range(4)})
-    if not core_only:
-        for base in CAL_TABLE:
-            values.update({base + r: table_reset(r) for r in range(4)})
+    for base in CAL_TABLE:
+        values.update({base + r: table_reset(r) for r in range(4)})
     return values
 
 

@@ -206,3 +206,81 @@ def test_holdoff_boundary_and_selection():
     _, expected, _ = expand(HOLDOFF_CASE.format(control="6"))
     values = registers(expected)
     assert (values[0x0040], values[0x0041], values[0x0123]) == (3, 1, 2)
+
+
+RECOVERY_CASE = """variant A
+adc 0 1 100 f
+adc 1 0 200 0
+adc 2 2 300 7
+adc 3 0 400 0
+reg 0010 4
+reg 0011 10
+reg 0012 1
+reg 0015 1
+reg 0100 1
+reg 0101 2
+reg 0102 0
+reg 0103 40
+reg 0104 7
+epoch
+trig 30000100 0 3000
+trig 34000300 0 3000
+wait_frames 1
+{fault}
+{ready}
+epoch
+trig {first} 0 3000
+trig 34000300 0 3000
+wait_frames 2
+end
+"""
+
+
+def recovery_case(fault="reset core 400000 2000", ready="wait_ready", first=30000100):
+    return RECOVERY_CASE.format(fault=fault, ready=ready, first=first)
+
+
+def test_second_epoch_restarts_waveform_and_times():
+    _, expected, _ = expand(recovery_case())
+    first, second = frames(expected)
+    assert first[16:] == second[16:]
+    assert first[8:11] == second[8:11]
+    assert (first[2], first[6]) == (0, 0)
+    assert (second[2], second[6]) == (0, 1)
+    values = registers(expected)
+    assert values[0x0002] == 0x80 and values[0x0125] == 1 and values[0x0104] == 7
+    _, expected, _ = expand(recovery_case(fault="lock_loss A 400000 20000"))
+    first, second = frames(expected)
+    assert first[16:] == second[16:]
+    assert (second[2], second[6]) == (1, 1)
+
+
+@pytest.mark.parametrize("fault, ready, first", [
+    ("reset sdram 400000 2000", "wait_ready", 30000100),
+    ("reset core 400000 2000", "wait_us 2000", 30000100),
+    ("reset core 400000 2000", "wait_ready\ntrig 2000000100 0 3000", 30000100),
+    ("reset core 400000 2000", "wait_ready\ntrig 1700000100 0 3000\nwait_us 1400", 30000100),
+    ("reset core 400000 2000", "wait_ready", 10000100),
+], ids=["sdram", "no-wait-ready", "edge-across", "window-across", "re-arm"])
+def test_second_epoch_rules(fault, ready, first):
+    with pytest.raises(CaseError, match="epoch|re-arm"):
+        expand(recovery_case(fault, ready, first))
+
+
+def test_window_before_epoch_is_refused():
+    text = recovery_case().replace("trig 30000100 0 3000\ntrig 34000300 0 3000\nwait_frames 1",
+                                   "trig 100100 0 3000\nwait_frames 1", 1)
+    with pytest.raises(CaseError, match="before the epoch"):
+        expand(text)
+
+
+def test_core_reset_keeps_stored_settings():
+    _, expected, expander = expand(recovery_case())
+    assert expander.values[0x0101] == 2 and expander.values[0x0103] == 0x40
+    assert expander.core.sequence == 1
+
+
+def test_holdoff_across_second_epoch_is_refused():
+    text = recovery_case().replace("reg 0011 10\n", "reg 0011 30000\n").replace("reg 0101 2\n", "reg 0101 1\n")
+    with pytest.raises(CaseError, match="holdoff"):
+        expand(text)

@@ -113,7 +113,7 @@ def test_case_failures_match_the_limits_and_counts(case):
 
 def test_mask_access_during_a_merge_is_refused_by_the_expander():
     text = (CASES / "mask_a.case").read_text()
-    bad = text.replace("wait_frames 1\nwait_us 150\n", "wait_frames 1\n", 1)
+    bad = text.replace("wait_frames 1\n", "wait_us 80\n", 1)
     assert bad != text
     with pytest.raises(CaseError, match="mask RAM read while a frame"):
         expand(bad)

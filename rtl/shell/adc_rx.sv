@@ -56,7 +56,7 @@ module ets_adc_rx
   localparam logic [11:0] DEFAULT_REFERENCE = 12'(16 * 16 + 4 + 8);
 
   // stages from the sampling edge of the first bit to the bit_clk edge that launches the word
-  localparam int WORD_STAGES = 3;
+  localparam int WORD_STAGES = 4;
 
   localparam logic [15:0] ADDR_REFERENCE = 16'h0013;
   localparam logic [15:0] ADDR_CONTROL   = 16'h0014;
@@ -272,7 +272,6 @@ module ets_adc_rx
       set_move      <= 1'b0;
       check_wait    <= '0;
       move_phase    <= '0;
-      trainings     <= 4'd1;
       bit_trained   <= 1'b0;
       bit_lock      <= 1'b0;
       delay_loadn   <= 1'b0;
@@ -369,7 +368,6 @@ module ets_adc_rx
               train_state <= T_CHECK;
             end else begin
               timer       <= 16'd3;
-              trainings   <= trainings + 1'b1;
               train_state <= T_LOAD;
             end
           end
@@ -381,7 +379,6 @@ module ets_adc_rx
           if (check_abort) begin
             timer       <= 16'd3;
             timer_zero  <= 1'b0;
-            trainings   <= trainings + 1'b1;
             train_state <= T_LOAD;
           end else if (timer_zero) begin
             bit_lock    <= 1'b1;
@@ -396,7 +393,6 @@ module ets_adc_rx
             bit_trained <= 1'b0;
             timer       <= 16'd3;
             timer_zero  <= 1'b0;
-            trainings   <= trainings + 1'b1;
             train_state <= T_LOAD;
           end
         end
@@ -407,25 +403,99 @@ module ets_adc_rx
       if (retrain) begin
         timer       <= 16'd3;
         timer_zero  <= 1'b0;
-        trainings   <= trainings + 1'b1;
         train_state <= T_LOAD;
       end
+    end
+  end
+
+  // a training is counted when the state machine returns to its first state
+  logic was_loading;
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      was_loading <= 1'b1;
+      trainings   <= 4'd1;
+    end else begin
+      was_loading <= train_state == T_LOAD;
+      if (train_state == T_LOAD && !was_loading) trainings <= trainings + 1'b1;
     end
   end
 
   // word assembly
   // lane n of an ADC carries bit 2n + 1 in the first half of the period and bit 2n in the second.
   // when the frame clock is seen high on the falling edge, the first bit is the falling sample of
-  // the previous period, which is the case for the odd ADC of an interleaved pair.
-  logic [WORD_BITS-1:0] bit_word;
+  // the previous period.
+  logic [WORD_BITS-1:0] aligned, assembled, assembled_late;
 
-  always_ff @(posedge bit_clk) begin
-    prev_rise <= rise[DATA_LANES-1:0];
-    prev_fall <= fall[DATA_LANES-1:0];
+  always_comb begin
     for (int a = 0; a < ADCS; a++) begin
       for (int n = 0; n < 6; n++) begin
-        bit_word[SAMPLE_BITS*a + 2*n + 1] <= offset[a] ? prev_fall[6*a + n] : prev_rise[6*a + n];
-        bit_word[SAMPLE_BITS*a + 2*n]     <= offset[a] ? rise[6*a + n]      : prev_fall[6*a + n];
+        aligned[SAMPLE_BITS*a + 2*n + 1] = offset[a] ? prev_fall[6*a + n] : prev_rise[6*a + n];
+        aligned[SAMPLE_BITS*a + 2*n]     = offset[a] ? rise[6*a + n]      : prev_fall[6*a + n];
+      end
+    end
+  end
+
+  always_ff @(posedge bit_clk) begin
+    prev_rise      <= rise[DATA_LANES-1:0];
+    prev_fall      <= fall[DATA_LANES-1:0];
+    assembled      <= aligned;
+    assembled_late <= assembled;
+  end
+
+  // encode edge of each word
+  // a word starts at the pad at its sampling edge less its tap delay. a word of ADC a that starts
+  // from a quarter period before to three quarters after the word of ADC 0 belongs to the same
+  // encode edge, which covers board skew in both images and the odd ADC of an interleaved pair.
+  // ADC 0 always takes the middle one of three words, so any other ADC can move a period either
+  // way, at the cost of one bit_clk cycle of latency.
+  localparam int BIT_TAPS = 2 * HALF_BIT_TAPS + 1;
+  localparam logic signed [9:0] EARLIEST_START = 10'(-HALF_BIT_TAPS);
+  localparam logic signed [9:0] LATEST_START   = 10'(BIT_TAPS + HALF_BIT_TAPS);
+
+  logic signed [9:0] tap_lead [1:ADCS-1];
+  logic signed [9:0] word_start [1:ADCS-1];
+  logic [ADCS-1:1]   word_early, word_late, take_rise;
+
+  always_ff @(posedge bit_clk) begin
+    for (int a = 1; a < ADCS; a++) begin
+      tap_lead[a]   <= 10'(centre[0]) - 10'(centre[a]) + (offset[a] ? 10'(BIT_TAPS) : 10'd0);
+      word_start[a] <= tap_lead[a] - (offset[0] ? 10'(BIT_TAPS) : 10'd0);
+      word_early[a] <= word_start[a] < EARLIEST_START;
+      word_late[a]  <= word_start[a] > LATEST_START;
+      take_rise[a]  <= word_early[a] && offset[a];
+    end
+  end
+
+  // the route from the IOL takes most of a cycle, so the newest rise sample passes a single LUT
+  // and every other choice is made beforehand in held_word
+  (* keep *) logic [WORD_BITS-1:SAMPLE_BITS] held_word;
+  logic [WORD_BITS-1:0] bit_word;
+
+  always_comb begin
+    for (int a = 1; a < ADCS; a++) begin
+      for (int n = 0; n < 6; n++) begin
+        if (word_early[a]) begin
+          held_word[SAMPLE_BITS*a + 2*n + 1] = offset[a] ? prev_fall[6*a + n] : prev_rise[6*a + n];
+          held_word[SAMPLE_BITS*a + 2*n]     = prev_fall[6*a + n];
+        end else if (word_late[a]) begin
+          held_word[SAMPLE_BITS*a + 2*n + 1] = assembled_late[SAMPLE_BITS*a + 2*n + 1];
+          held_word[SAMPLE_BITS*a + 2*n]     = assembled_late[SAMPLE_BITS*a + 2*n];
+        end else begin
+          held_word[SAMPLE_BITS*a + 2*n + 1] = assembled[SAMPLE_BITS*a + 2*n + 1];
+          held_word[SAMPLE_BITS*a + 2*n]     = assembled[SAMPLE_BITS*a + 2*n];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge bit_clk) begin
+    bit_word[SAMPLE_BITS-1:0] <= assembled[SAMPLE_BITS-1:0];
+    for (int a = 1; a < ADCS; a++) begin
+      for (int n = 0; n < 6; n++) begin
+        bit_word[SAMPLE_BITS*a + 2*n + 1] <= held_word[SAMPLE_BITS*a + 2*n + 1];
+        bit_word[SAMPLE_BITS*a + 2*n]     <= take_rise[a] ? rise[6*a + n]
+                                                            : held_word[SAMPLE_BITS*a + 2*n];
       end
     end
   end

@@ -35,12 +35,26 @@ module tb_adc_rx;
   real delay_ps = 0.0;
   bit  frame_block = 1'b0;
 
+  // board skew of each ADC, and a bit clock edge ahead of the middle of its bit
+  real skew_ps [4];
+  real clock_lead_ps = 0.0;
+
+  task automatic set_skew(input real skew_1, input real skew_2, input real skew_3);
+    skew_ps[0] = 0.0;
+    skew_ps[1] = skew_1;
+    skew_ps[2] = skew_2;
+    skew_ps[3] = skew_3;
+  endtask
+
+  initial set_skew(0.0, 0.0, 0.0);
+
   function automatic logic [11:0] sample_of(input int a, input longint unsigned edge_index);
     logic [31:0] hashed;
     hashed = 32'((64'(edge_index) + 64'(a)) * 64'd2654435761);
     return 12'(edge_index * longint'(3 + 2 * a) + longint'(117 * a)) ^ 12'(hashed >> 24);
   endfunction
 
+  logic [39:0] cap_time;
   logic [23:0] adc_data = '0;
   logic [3:0]  adc_frame = '0, adc_bit_clk = '0;
   logic [3:0]  period_start = '0;
@@ -63,17 +77,24 @@ module tb_adc_rx;
     logic [11:0] value;
     real         lag;
 
-    // two steps, each below half a period, since a longer delay drops edges in Verilator
-    logic halfway;
+    // delays are split into steps below half a period, since a longer delay drops edges in
+    // Verilator
+    logic halfway, clock_first, clock_second;
 
     always @(adc_encode) begin
-      lag = 16.0 * PERIOD + delay_ps + SHIFT;
+      lag = 16.0 * PERIOD + delay_ps + SHIFT + skew_ps[a];
       halfway <= #((lag - PERIOD * $floor(lag / PERIOD)) / 2.0) adc_encode;
     end
 
     always @(halfway) period_start[a] <= #((lag - PERIOD * $floor(lag / PERIOD)) / 2.0) halfway;
 
-    always @(period_start[a]) adc_bit_clk[a] <= #(PERIOD / 4.0) period_start[a];
+    // a late bit clock takes its lag in two further steps, so d = 0 keeps its exact edge
+    always @(period_start[a])
+      clock_first <= #(PERIOD / 4.0 - ((clock_lead_ps > 0.0) ? clock_lead_ps : 0.0)) period_start[a];
+    always @(clock_first)
+      clock_second <= #((clock_lead_ps < 0.0) ? -clock_lead_ps / 2.0 : 0.0) clock_first;
+    always @(clock_second)
+      adc_bit_clk[a] <= #((clock_lead_ps < 0.0) ? -clock_lead_ps / 2.0 : 0.0) clock_second;
 
     always @(posedge period_start[a]) begin
       value = sample_of(a, longint'(origin_cycle) +
@@ -90,7 +111,6 @@ module tb_adc_rx;
 
   // design
   logic        bit_rst = 1'b1, cap_rst = 1'b1, core_rst = 1'b1;
-  logic [39:0] cap_time;
   logic        smp_valid;
   logic [39:0] smp_stamp;
   logic [95:0] smp_data;
@@ -128,6 +148,7 @@ module tb_adc_rx;
   bit     checking = 1'b0;
   int     beats = 0, gaps = 0;
   longint last_stamp = -1;
+  int     edge_shift = 0;
   int     changed = 0;
 
   always @(posedge cap_clk[0]) if (latency_changed) changed++;
@@ -146,7 +167,7 @@ module tb_adc_rx;
         for (int a = 0; a < 4; a++) begin
           for (int l = 0; l < 2; l++) begin
             logic [11:0] wanted;
-            wanted = sample_of(a, longint'(smp_stamp) + longint'(l));
+            wanted = sample_of(a, longint'(smp_stamp) + longint'(l + edge_shift));
             if (smp_data[(2*a + l)*12 +: 12] !== wanted && errors < 20)
               fail($sformatf("stamp %0d adc %0d lane %0d is %03h, expected %03h", smp_stamp, a, l,
                              smp_data[(2*a + l)*12 +: 12], wanted));
@@ -208,6 +229,24 @@ module tb_adc_rx;
     if ($realtime - start > 200.0e6) fail($sformatf("%s: training took over 200 us", what));
   endtask
 
+  task automatic show_taps(input string what);
+    logic [31:0] tap;
+    string       taps;
+    taps = "";
+    for (int a = 0; a < 4; a++) begin
+      reg_read(16'h0080 + 16'(24 + a), tap);
+      taps = {taps, $sformatf(" %0d", tap)};
+    end
+    $display("%s: frame lane taps%s", what, taps);
+  endtask
+
+  task automatic retrain(input string what);
+    reg_write(16'h0072, 32'h1);
+    repeat (10) @(posedge cap_clk[0]);
+    wait_lock(what);
+    show_taps(what);
+  endtask
+
   task automatic run_beats(input string what, input int count, input logic [7:0] latency_expected);
     logic [31:0] latency;
     // wait for the measurement and a primed fifo
@@ -244,7 +283,7 @@ module tb_adc_rx;
 
     // default delay, no reference
     wait_lock("d = 0");
-    run_beats("d = 0", 2000, 8'd24);
+    run_beats("d = 0", 2000, 8'd25);
 
     // status and lane taps
     reg_read(16'h0071, value);
@@ -257,6 +296,47 @@ module tb_adc_rx;
     if (adc_reset !== 1'b1 || adc_pwdn !== 1'b1) fail("ADC_CONTROL does not drive the pins");
     reg_write(16'h0014, 32'h0);
 
+    // bit clocks early, so every lane is centred near a whole bit of delay and the frame clock of
+    // ADC 0 is seen on the falling edge. an odd ADC that is half a period late then shows its frame
+    // clock on the rising edge, and its word of the same encode edge is the next one assembled.
+    // the delay moves to mid-cycle first, because d = 0 less the lead would unwrap a cycle late.
+    delay_ps = 3125.0;
+    clock_lead_ps = 120.0;
+    retrain("bit clock early");
+    run_beats("bit clock early", 2000, 8'd25);
+    clock_lead_ps = 0.0;
+
+    // board skew close to a quarter period either way
+    set_skew(1300.0, -1300.0, 650.0);
+    retrain("board skew");
+    run_beats("board skew", 2000, 8'd25);
+    clock_lead_ps = 120.0;
+    retrain("board skew, bit clock early");
+    run_beats("board skew, bit clock early", 2000, 8'd25);
+    clock_lead_ps = 0.0;
+
+    // bit clocks late by more than a quarter bit, which puts ADC 0 at a large tap with its frame
+    // clock on the rising edge. ADC 2 is early enough to sit at a small tap with its frame clock on
+    // the falling edge, so its word of the same encode edge is the one assembled before.
+    clock_lead_ps = -1800.0;
+    set_skew(0.0, -1450.0, 0.0);
+    retrain("bit clock late");
+    run_beats("bit clock late", 2000, 8'd25);
+
+    // bit clocks late by more than half a period, so ADC 0 sits at a small tap with its frame clock
+    // on the falling edge. ADC 1 is late by a quarter period more and needs the newest rise sample.
+    // a bit clock this far from the middle of its bit is outside the ADC timing, and the stamps then
+    // run one edge behind the words, so this case checks only the alignment of the ADCs to ADC 0.
+    delay_ps = 0.0;
+    clock_lead_ps = -3300.0;
+    set_skew(1000.0, 0.0, 0.0);
+    retrain("bit clock half a period late");
+    edge_shift = 1;
+    run_beats("bit clock half a period late", 2000, 8'd25);
+    edge_shift = 0;
+    clock_lead_ps = 0.0;
+    set_skew(0.0, 0.0, 0.0);
+
     // a delay near the end of the cycle, relock through a retrain command
     delay_ps = 5900.0;
     reg_read(16'h0071, value);
@@ -264,7 +344,7 @@ module tb_adc_rx;
     reg_write(16'h0072, 32'h1);
     repeat (10) @(posedge cap_clk[0]);
     wait_lock("d = 5900");
-    run_beats("d = 5900", 2000, 8'd24);
+    run_beats("d = 5900", 2000, 8'd25);
     reg_read(16'h0071, value);
     if (value[7:4] == 4'(trainings_before)) fail("retrain not counted");
 
@@ -274,7 +354,7 @@ module tb_adc_rx;
     reg_write(16'h0072, 32'h1);
     repeat (10) @(posedge cap_clk[0]);
     wait_lock("d = 9000");
-    run_beats("d = 9000", 2000, 8'd25);
+    run_beats("d = 9000", 2000, 8'd26);
 
     // frame clock lost for a while, then a relock without host action
     reg_read(16'h0071, value);
@@ -285,7 +365,7 @@ module tb_adc_rx;
     if (frame_lock) fail("frame lock kept without a frame clock");
     frame_block = 1'b0;
     wait_lock("relock");
-    run_beats("relock", 2000, 8'd25);
+    run_beats("relock", 2000, 8'd26);
     reg_read(16'h0071, value);
     if (value[7:4] == 4'(trainings_before)) fail("relock not counted");
     if (changed != changed_before) fail("latency change flagged on a relock at the same delay");
@@ -301,21 +381,21 @@ module tb_adc_rx;
     reg_read(16'h0013, value);
     if (value != 0) fail("BITCLK_REFERENCE kept through the capture reset");
 
-    // the reference is gone, so the latency falls back to 24 and is flagged against the 25 before
+    // the reference is gone, so the latency falls back to 25 and is flagged against the 26 before
     changed_before = changed;
     wait_lock("capture reset");
     repeat (200) @(posedge core_clk);
     reg_read(16'h0070, value);
-    if (!value[31] || value[7:0] != 8'd24)
-      fail($sformatf("SAMPLE_LATENCY %08h after the capture reset, expected latency 24", value));
+    if (!value[31] || value[7:0] != 8'd25)
+      fail($sformatf("SAMPLE_LATENCY %08h after the capture reset, expected latency 25", value));
     if (changed != changed_before + 1)
       fail($sformatf("%0d latency change flags across the capture reset, expected 1",
                      changed - changed_before));
 
-    // restoring the reference brings 25 back, which is a change again
+    // restoring the reference brings 26 back, which is a change again
     changed_before = changed;
     reg_write(16'h0013, 32'h8000_0000 | (16 * 16 + 23 + 4));
-    run_beats("reference restored", 2000, 8'd25);
+    run_beats("reference restored", 2000, 8'd26);
     if (changed != changed_before + 1)
       fail($sformatf("%0d latency change flags after the reference came back, expected 1",
                      changed - changed_before));
@@ -333,7 +413,7 @@ module tb_adc_rx;
     bit_rst = 1'b0;
     reg_write(16'h0013, 32'h8000_0000 | (16 * 16 + 23 + 4));
     wait_lock("lock loss");
-    run_beats("lock loss", 2000, 8'd25);
+    run_beats("lock loss", 2000, 8'd26);
     if (changed != changed_before)
       fail($sformatf("%0d latency change flags after a relock at the same latency", changed - changed_before));
 
@@ -352,8 +432,8 @@ module tb_adc_rx;
     wait_lock("core then capture reset");
     repeat (200) @(posedge core_clk);
     reg_read(16'h0070, value);
-    if (!value[31] || value[7:0] != 8'd24)
-      fail($sformatf("SAMPLE_LATENCY %08h after the core and capture resets, expected latency 24", value));
+    if (!value[31] || value[7:0] != 8'd25)
+      fail($sformatf("SAMPLE_LATENCY %08h after the core and capture resets, expected latency 25", value));
     if (changed != changed_before + 1)
       fail($sformatf("%0d latency change flags across the core and capture resets, expected 1",
                      changed - changed_before));

@@ -28,7 +28,7 @@ ref_clk          pad A6, dedicated input of   25 MHz     none         yes    PLL
 cap_clk[0:3]     PLL A CLKOP, CLKOS, CLKOS2,  160 MHz    0, 22.5, 45, yes    capture cells and time base,
                  CLKOS3, 25 MHz / 5 x 32,                67.5 deg            trigger and ADC capture side,
                  VCO 640 MHz, DIV 4                                          encode clock, PLL D reference
-ref_90           PLL D CLKOS, CPHASE 4        160 MHz    90 deg       yes    PLL B reference only
+ref_90           PLL D CLKOS, CPHASE 4        160 MHz    90 deg       no     PLL B reference only
 feedback_d       PLL D CLKOP                  160 MHz    0 deg        open   PLL D feedback only
 cap_clk[4:7]     PLL B CLKOP, CLKOS, CLKOS2,  160 MHz    90, 112.5,   yes    capture cells
                  CLKOS3, VCO 640 MHz, DIV 4              135, 157.5
@@ -55,11 +55,10 @@ ODDRX1F on cap_clk[0] with D0 = 1 and D1 = 0, a copy of cap_clk[0]. The SDRAM
 clock pin is an ODDRX1F on sdram_clk with D0 = 0 and D1 = 1, so the part
 samples commands in the middle of their valid window.
 
-The capture clocks, ref_90, bit_clk, core_clk, sdram_clk, sdram_read_clk,
-usb_clk and ref_clk take 15 of the 16 global clocks. feedback_d drives only
-the feedback pin of PLL D, and the table marks it open because whether the
-placer puts it on a global is not settled until a full place and route has
-been run. It would take the sixteenth.
+The capture clocks, bit_clk, core_clk, sdram_clk, sdram_read_clk, usb_clk and
+ref_clk take 14 of the 16 global clocks (nextpnr's pack log of both images
+shows 14 DCCA cells). ref_90 and feedback_d drive only PLL pins and are routed
+on the fabric, and their routes are locked with the shell.
 
 PLL reset order
 ~~~~~~~~~~~~~~~

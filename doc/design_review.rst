@@ -4,8 +4,10 @@ Design review
 The architecture was checked against the specification before design work,
 by working concrete cases through it and recomputing its budgets. Rows 1 to
 9 are the faults found then. Rows A to D come from a second reading of the
-architecture, and rows E to G were found while the interfaces were fixed.
-Every row is fixed in the design. A test named here is a case in
+architecture, rows E to G were found while the interfaces were fixed, and
+rows H to O were found while the units, the testbench and the flow were
+built. Every row has a fix in the design, and a row whose test or run has
+not been done says so. A test named here is a case in
 ``tests/cases/``, a pytest test in ``tests/``, a Murphi model in ``formal/``
 or a check in ``flow/``.
 
@@ -26,9 +28,10 @@ or a check in ``flow/``.
      - PLL D makes a 90 deg reference from cap_clk[0], and PLL B's outputs
        are 90 to 157.5 deg. The group offset is trimmed by site and route
        choice.
-     - A check that lists the 16 sampling phases from the instantiated PLL
-       settings is not yet written. ``test_model_capture.py`` (bad_dnl
-       cases) shows that a misplaced PLL B group fails the DNL limit.
+     - ``flow/check_pll.py``, which lists the 16 sampling phases from the
+       instantiated PLL settings and rejects ``pll_b_from_cap_clk0.json``.
+       ``test_model_capture.py`` (bad_dnl cases) shows that a misplaced
+       PLL B group fails the DNL limit.
    * - 2
      - With selection and holdoff behind the event FIFO, the unselected
        input toggling at 100 MHz fills it (100 M/s in, 80 M/s out) and
@@ -105,8 +108,10 @@ or a check in ``flow/``.
      - serious
      - A settings store on ref_clk keeps each accepted write to a stored
        register and replays it before re-arming.
-     - ``lock_loss_a_a.case`` to ``lock_loss_d_b.case`` (non-default
-       settings loaded)
+     - ``lock_loss_a_a.case``, ``lock_loss_a_b.case``,
+       ``lock_loss_b_a.case``, ``lock_loss_c_a.case``,
+       ``lock_loss_c_b.case``, ``lock_loss_d_a.case`` (non-default settings
+       loaded)
    * - B
      - A relock near a phase boundary moves the sample latency by one cycle,
        which shifts all bins by a sample period.
@@ -120,8 +125,8 @@ or a check in ``flow/``.
      - serious
      - All four locks are watched. PLL D is held in reset until PLL A is
        locked, and PLL B until PLL A and PLL D are.
-     - ``lock_loss_d_a.case``, ``lock_loss_d_b.case``,
-       ``lock_loss_b_a.case``, ``lock_loss_b_b.case``
+     - ``lock_loss_d_a.case``, ``lock_loss_b_a.case``. Neither has a
+       variant B case.
    * - D
      - The routing lock left out the reference routes of PLL D and PLL B,
        PLL D's feedback and the capture clocks' global routes, so the group
@@ -130,8 +135,9 @@ or a check in ``flow/``.
      - The lock includes them, and the cross-image comparison covers them.
      - ``flow/pnr_hooks.py`` (locked nets),
        ``test_model_capture.py`` (bad_match, bad_offset) on clock arrival
-       including the reference chain. A wire-by-wire comparison of the
-       locked routes across images is not yet written.
+       including the reference chain, and the wire and pip comparison of
+       the locked nets in ``flow/check_runs.py``, not yet run on two routed
+       images.
    * - E
      - A window start that is not aligned to a beat puts samples of two
        beats into one word.
@@ -155,6 +161,67 @@ or a check in ``flow/``.
      - A reset of the capture or bit domain alone restarts the stamps under
        open windows.
      - serious
-     - The core treats a stream gap as a halt followed by a re-arm.
-     - ``reset_cap_a.case``, ``reset_cap_b.case``, ``reset_bit_a.case``,
-       ``reset_bit_b.case``
+     - ets_health reads the reset back, or sees frame lock fall, and handles
+       it as a loss, so the core halts and re-arms with the settings
+       replayed.
+     - ``reset_cap_a.case``, ``reset_bit_a.case``. Neither has a variant B
+       case.
+   * - H
+     - Capture cells placed four to a logic tile, on two clocks and both
+       edges, failed the placer's validity check, and the data spread was
+       191 and 204 ps against 97.7 ps.
+     - serious
+     - One capture cell per tile, on tiles chosen from routed pip delays,
+       and each input on a fixed route tree. Routed spread 10.0 and 5.0 ps.
+     - ``runs/flow/capture_cluster.rst`` (stand-in). No full image has been
+       routed with the clusters.
+   * - I
+     - The capture clocks took globals 0 to 7, so core_clk, cap_clk[0],
+       sdram_clk and ref_clk, which drive block RAMs and PLL inputs, were
+       routed on the fabric.
+     - serious
+     - Each capture clock has an explicit DCCA, and the clocks with block
+       RAM or PLL loads keep globals 0 to 7.
+     - The global assignment in the log of a full run. No full run has been
+       made since the fix.
+   * - J
+     - In variant B every sample of an odd ADC reached the core one encode
+       edge late.
+     - serious
+     - A word of an ADC that starts from a quarter period before to three
+       quarters after ADC 0's word belongs to ADC 0's encode edge.
+     - ``basic_b.case``, ``overlap_b.case`` and the other variant B cases.
+       The rule is not yet in the committed RTL, and no passing run of the
+       B cases with it is recorded.
+   * - K
+     - The first frame after power-up was flagged recovered.
+     - moderate
+     - acq_recovery marks a bring-up after a loss, and only that one flags
+       the next frame.
+     - ``smoke_a.case``
+   * - L
+     - The fabric-routed references of PLL D and PLL B left a group offset
+       of about 0.7 ns after folding on a stand-in, against a 40 ps budget.
+     - serious
+     - PLL D's ref_90 phase is trimmed from the routed delays.
+     - ``flow/group_offset.py``, ``runs/flow/group_offset.rst``. Not yet run
+       at full size.
+   * - M
+     - The SDRAM data pins asked for I/O registers on two clocks and one
+       output enable shared by 16 pins, which cannot be packed.
+     - serious
+     - The output enable and the read capture are fabric registers.
+     - ``make pack``
+   * - N
+     - nextpnr 0.11 reports no hold and times no path between two clock
+       nets, so hold and the crossings were unchecked.
+     - serious
+     - ``flow/check_hold.py`` computes both from the SDF and the report
+       against the clock and reset plan.
+     - ``tests/test_check_hold.py``. Not yet run on a full routed image.
+   * - O
+     - Planted fault 2 (delay line pointer) passed the unit testbench of
+       ets_acquire, whose windows start close to their triggers.
+     - moderate
+     - The row is checked by the top-level smoke run.
+     - ``faults/table.tsv`` row 2, ``make sim-smoke``

@@ -122,9 +122,84 @@ every capture-to-capture path must be shorter than half a capture period
 (3.125 ns). Every crossing net between other domains is listed with its
 routed delay in ``capture_delays.json``.
 
-The report written by ``--report`` has an ``fmax`` section and no hold
-section, so hold cannot be read from it and the full check fails on hold
-until nextpnr reports it.
+Hold and the paths between two clock nets are checked after routing by
+``flow/check_hold.py``. It reads the SDF that nextpnr writes with ``--sdf``
+(``ets.sdf``) and the ``critical_paths`` and ``detailed_net_timings``
+sections of ``report.json``. The SDF holds the routed delay of every
+connection and, from the speed 8 database, the minimum and maximum delay,
+setup and hold of every cell. The report names the clock of every launching
+and capturing pin.
+
+Every clock pin is traced back through its global buffer to the PLL output or
+pad that drives it, and the routed delay of that trace is its clock arrival.
+Every clock-to-output arc starts a path. Arrivals are propagated through
+routing and logic in topological order, and each pin keeps the minimum
+arrival and the maximum data delay for every launching clock and edge. The
+longest path found in each clock must equal the critical path that nextpnr
+reports for it within 2 ps, which shows that no arc of the SDF was lost.
+
+For a path launched and captured by the same clock, the hold slack is the
+minimum arrival (clock arrival, clock to output, routing and logic) less the
+maximum clock arrival at the capture cell and its maximum hold time. The
+clock route that all sinks of a clock share is counted once, at one delay. A
+path from one edge to the other gains half a period. Every clock must have a
+slack of zero or more.
+
+A path between two clock nets is given a rule of the crossing tables in
+``doc/clock_reset_plan.rst`` from its structure, and its pair of clocks must
+be listed under that rule. A first synchronizer stage is a flip-flop whose
+output feeds only flip-flops of its own clock, directly. A row whose
+primitive is ets_reset_sync covers asynchronous reset pins, and every other
+row covers data pins. A row whose first cell names a register (bit_word,
+toggle) covers only paths from that register. The delay compared with the
+bound is the maximum of clock to output, routing, logic and setup.
+
+=============================================== ==== ========================================
+Path                                            Rule Bound
+=============================================== ==== ========================================
+into a first synchronizer stage                 S    destination period
+into a first stage, Gray pointer at either end  F    shorter of source and destination period,
+                                                     listed in either direction
+write clock of a distributed RAM to its output  F    two destination periods
+into an asynchronous reset pin                  S    destination period
+between clocks listed under rule C              C    bound of the row, less the clock
+                                                     arrival difference
+any other path                                  H    two destination periods
+=============================================== ==== ========================================
+
+For rule C the clock arrival of a PLL fed by another PLL includes its
+reference route less its feedback route, below the last PLL that both clocks
+share. For two clocks of one frequency the arrival difference is taken within
+half a period either way, because their edges repeat every period. The
+retimer paths from bit_word are compared with the toggle paths into the phase
+cells. The latest word less the earliest toggle, plus setup, and the latest
+toggle less the earliest word, plus hold, must each stay below 1.56 ns. The
+toggle paths have no bound of their own, because their arrival is measured.
+A block RAM with its ports on two clocks is listed as a crossing inside the
+RAM, which has no routed delay, and its pair must be listed under rule F.
+
+The check fails on a missing file or report section, an SDF line that is not
+parsed, a cell type without a rule, a report that names a cell missing from
+the SDF, a combinational loop, a clock reached through logic, a clock
+without a frequency and a crossing that is not listed.
+
+============================================== ================= ===========================
+Assumed figure                                 Value             Source
+============================================== ================= ===========================
+slice flip-flop hold, M and DI                 0.231, 0.232 ns   Trellis speed 8, SLOGICB
+slice flip-flop setup, M and DI                0                 Trellis speed 8, SLOGICB
+slice clock to output                          0.329 to 0.395 ns Trellis speed 8, SLOGICB
+distributed RAM write clock to read output     0.706 to 0.717 ns Trellis speed 8, SDPRAME
+delay on the global clock network              0                 nextpnr 0.11 routing model
+PLL feedback pin against reference pin         aligned exactly   assumed
+============================================== ================= ===========================
+
+The write-clock-to-output arc of the distributed RAM is read from the Trellis
+database, because nextpnr leaves it out of the SDF. nextpnr gives the global
+clock network no delay, so skew between the sinks of one global is zero in
+these figures and is not checked. Hold between two capture group clocks is
+not checked. Paths from pads and from PLL lock outputs into synchronizers
+start at no clock and are not listed.
 
 Locks
 -----
@@ -134,17 +209,75 @@ A designated run (image A, committed seed 1, no locks) is started by
 the routed wires and pips of these nets:
 
 * the trigger input nets to the capture cells,
-* the capture clock nets from their PLL outputs to the capture cells,
+* the capture clock nets from their PLL outputs, through the global buffer,
+  to the shell cells they clock,
 * the reference and feedback nets of PLL D and PLL B (cap_clk[0] to PLL D,
   ref_90 to PLL B).
 
-``flow/make_locks.py`` keeps the shell cells and these nets and writes
-``constraints/locks/shell_placement.json`` and
+Only the branches from the driver to pins on shell cells are kept, because a
+branch to a core cell has no counterpart in the other image. On a global net
+the walk back from a pin stops at the first wire that the global router bound
+without a pip, so the spine between the global buffer and that wire is not in
+the lock. It follows from the global number, which the global router gave out
+in the same order in both images (cap_clk[0] on global 13).
+``flow/make_locks.py`` keeps the shell cells, their carry feed cells and these
+routes and writes ``constraints/locks/shell_placement.json`` and
 ``constraints/locks/shell_routing.json``, which carry the SHA-256 of the shell
 netlist they were made from. Every later run of either image binds the shell
 cells with STRENGTH_LOCKED in the pre-place script and the locked wires and
-pips in the pre-route script. A run fails when the shell netlist hash, the
-set of shell cells or a locked net differs from the locks.
+pips in the pre-route script. The code is in ``flow/shell_lock.py``.
+
+Cells tied to the shell
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECP5 packer of nextpnr 0.11 puts some cells from outside the shell into
+clusters with shell cells, and the static placer moves a cluster only as a
+whole. Two cases occur in the shell netlist:
+
+* Every carry chain that is entered or left over general routing gets feed
+  cells (``$nextpnr_CCU2C_<n>``) at its ends. The packer numbers them over the
+  whole design, so the same feed cell has a different name in each image.
+  The shell has 165 such links into and out of its chains.
+* A flip-flop is paired with the LUT that drives its D input. Every constant
+  D input is driven by one shared constant LUT (``$PACKER_GND`` or
+  ``$PACKER_VCC``), which is paired with whichever flip-flop the packer
+  reaches first. That was ``shell.health.sync_status`` in image A and
+  ``shell.ring.out_fifo.wr_reset`` in image B.
+
+A lock that named only ``shell.*`` cells bound the members of a shell carry
+chain and left its feed cells free. The static placer takes a cluster as
+placed when the first cell of a cluster group is placed, so the feed cells
+were never legalised, and the annealing refinement aborted on the first
+unplaced cluster root::
+
+    terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+      what():  Assertion failure: index < length (/.in/nextpnr/common/kernel/relptr.h:56)
+
+Feed cells are therefore recorded under the shell cell that they join and
+their distance from it along the chain (``carry_in:1:<shell cell>``), never
+under their own name, and bound with the shell. A core LUT paired with a
+shell flip-flop would be bound to the LUT bel of the same slice position, and
+a shell LUT may not pair with a core carry chain. The pre-pack script gives
+each shell flip-flop with a constant D input a LUT of its own
+(``<flip-flop>$tie``, 40 in the current shell) on a new net, so that no shell
+flip-flop pairs with the shared constant LUT. Feed cells and paired LUTs are
+kept out of the core region in the designated run, because they must sit with
+their shell cluster.
+
+The strict legaliser of the static placer may rip up a bound cell that is not
+in a cluster, so every locked cell is checked again before routing.
+
+======================================= ===================================================
+Check                                   A locked run fails when
+======================================= ===================================================
+shell netlist                           its SHA-256 differs from the one in the locks
+shell cells                             a shell cell is added or missing
+carry feed cells                        a feed cell key is added or missing
+locked bels                             a bel is taken or wanted by two cells, or a bel of
+                                        a feed cell or paired LUT is not valid
+placement, before routing               any locked cell has left its bel
+locked nets                             a locked net is missing from the design
+======================================= ===================================================
 
 Checks of the full runs
 -----------------------
@@ -157,9 +290,14 @@ every report.
 Check                                Limit
 ==================================== ==============================================
 every clock of every run             achieved Fmax at or above its constraint
-hold                                 a hold section in the report
+hold                                 worst hold slack of every clock at or above zero
+                                     (``flow/check_hold.py``)
+every crossing                       listed in the clock and reset plan and within the
+                                     bound of its rule
 seeds                                committed seed and one other seed close
 shell placement, A against B         identical bel for every shell cell
+carry feed cells, A against B        identical bel for every feed cell
+locked nets, A against B             identical wires and pips
 shell placement, image A             no shell cell inside the core rectangle
 capture path, A against B            data and clock arrival within 20 ps
 data arrival spread of one input     at most 97.7 ps over the 16 cells

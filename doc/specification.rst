@@ -74,6 +74,15 @@ and gives sdram_clk (133.33 MHz, closing the loop), sdram_read_clk
 relation to the capture clocks. The clocks, their globals and the crossings
 between them are given in ``doc/clock_reset_plan.rst``.
 
+Each capture clock leaves ets_clocking through a DCCA of its own. nextpnr
+0.11 allows block RAM clock pins and PLL inputs only on globals 0 to 7, and
+without explicit buffers it gave those globals to the capture clocks first,
+so core_clk, cap_clk[0], sdram_clk and ref_clk were left to the fabric
+router. With the eight DCCA cells the clocks with such loads keep globals 0
+to 7. PLL D's reference and both feedback nets are taken on the PLL side of
+the buffers, and ref_90, which has only the CLKI pin of PLL B as a load,
+routes on the fabric.
+
 The encode clock is an ODDRX1F on cap_clk[0] driving an LVDS output on an A/B
 pair of bank 7.
 
@@ -100,7 +109,10 @@ dwells TRAIN_DWELL_CYCLES (256) bit_clk cycles at each step. A tap is taken
 as 25 ps, so the sweep covers 3.2 ns, one bit period and a little more. On
 each clock lane (frame clocks and the three spare bit clocks) the sweep finds
 the first edge after a stable value and centres the lane half a bit (62 taps)
-away from it. Data lanes take the centre of their own ADC's frame lane. After
+away from it. Data lanes take the centre of their own ADC's frame lane,
+because a lane has one sampler and, with unknown data, its eye edges cannot
+be found without the ADC test patterns. Those patterns are set by the host
+over SPI, and a recovery cannot use them. After
 the taps are set, the frame clock gives the word alignment. A frame seen high
 on the rising sample marks the first bit pair in the first half of the
 period, and a frame seen high on the falling sample marks it in the second
@@ -110,6 +122,18 @@ cycles of matching frames. Four missed frames in a row drop the lock and
 start a new training. A full training takes about 17,000 bit_clk cycles
 (106 us). A lane that never toggles during the sweep is reported as a lane
 fault in ADC_RX_STATUS[31:8].
+
+Word assignment
+~~~~~~~~~~~~~~~
+
+Each ADC's word starts at the pad at its sampling edge less its tap delay.
+A word of ADC a that starts from a quarter period before to three quarters
+after the word of ADC 0 belongs to the same encode edge. The window covers
+the board skew between ADCs in both images, and in variant B it places the
+odd ADC of a pair, whose word starts half a bit clock period after the even
+ADC's, with the even ADC's word of the same encode edge. ADC 0 always takes
+the middle one of three held words, so any other ADC can move by a period
+either way. This costs one bit_clk cycle of latency.
 
 Retimer and sample latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,6 +159,14 @@ half a cycle of R, even when it crosses a cycle boundary. When the unwrapped
 delay moves by more than 4/16 cycle or the latency changes between two
 measurements, latency_changed raises HEALTH_STICKY[8].
 
+The comparison with the previous measurement is made on core_clk. Each
+measurement crosses to core_clk through a small FIFO, and the baseline
+(latency and unwrapped delay) is kept there, because it must survive a reset
+of the capture domain alone. A relock after a lock loss of PLL A is then
+still compared with the latency before the loss. The FIFO is full while
+either side is in reset, so a core reset alone ends with the current
+measurement sent again as the new baseline.
+
 Each sample is stamped with its encode edge on the capture time base
 (cap_time less the latency). Samples are paired on even stamps, so a beat
 holds the samples of encode edges smp_stamp and smp_stamp + 1 of all four ADCs,
@@ -150,9 +182,7 @@ ets_trigger holds two ets_tdc converters, the capture time counter
 (cap_time, 40 bits on cap_clk[0]), the qualification logic and the event
 FIFO. Each trigger input drives 16 capture flip-flops clocked on the rising
 and falling edges of the eight capture clocks. Cell j samples at 22.5 j deg
-of cap_clk[0], so the instants are 390.625 ps apart. The cells sit in a
-fixed cluster of four tiles beside the trigger pad, and each cell has a
-slice of its own because a slice has one clock and one polarity.
+of cap_clk[0], so the instants are 390.625 ps apart.
 
 Cells 0 to 8 are registered on the next rising edge of cap_clk[0] and cells 9
 to 15 on its falling edge first, so each hop keeps at least half a period.
@@ -161,12 +191,37 @@ Two flip-flops on cap_clk[0] follow for metastability. The decoder takes the
 for a falling edge, overrules an isolated sample by its two neighbours so
 that one swapped pair of cells moves the edge by at most a code, and emits
 the first edge of the period as the raw code 0 to 15. The coarse time is
-cap_time less the decode latency of six cycles, one more when the edge fell
+cap_time less the decode latency of seven cycles, one more when the edge fell
 between the last instant of the previous period and instant 0. The
 partitioned retiming and the thermometer decode follow section 7.3 (16-bin
 TDC-Entwurf) of the first thesis, and the coarse counter with a fine
 interpolation follows section 3.2 (Tecniche di misura) of the thesis
 "Elettronica integrata per la comunicazione quantistica".
+
+Capture clusters
+~~~~~~~~~~~~~~~~
+
+Each input's 16 capture cells are placed one to a logic tile, because the
+nextpnr 0.11 placer requires one clock net, one clock edge and one LSR net
+for every flip-flop of a tile. The tiles are chosen from nextpnr's routed pip
+delays, and each input's net is bound to a fixed route tree from its pad.
+Both clusters lie on one spine and one branch of the upper left quadrant.
+The bels are listed in ``constraints/floorplan.py`` and the routes in
+``constraints/capture_routes.json``, and both are carried into image B by the
+shell lock.
+
+========== ==== ================ ============
+Input      Pad  Data arrival     Data spread
+========== ==== ================ ============
+trig_in[0] A2   926 to 936 ps    10.0 ps
+trig_in[1] C1   669 to 674 ps    5.0 ps
+========== ==== ================ ============
+
+These are routed delays of a stand-in with the same pads and clocking
+(``runs/flow/capture_cluster.rst``). nextpnr 0.11 gives the global clock
+routes no delay, so the clock arrival spread within a cluster is not
+measured. Placing both clusters on one branch is the only measure taken
+against it.
 
 Qualification and holdoff
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,7 +251,9 @@ cycles, so an event uses either the old or the new entry. The factory table
 is loaded at start-up and kept by the settings store.
 
 Events leave the capture domain as source, 40-bit coarse time, corrected
-fine time and raw code through an event FIFO of 16 entries.
+fine time and raw code through an event FIFO of 4 entries. Qualified
+events are at least four capture cycles apart, so the FIFO cannot fill while
+its read side runs.
 
 Capture cell budget
 ~~~~~~~~~~~~~~~~~~~
@@ -219,10 +276,18 @@ limit, a quarter bin                           97.66 ps
 each capture path, image A against image B     20 ps
 ============================================== ==============
 
-The worst bin edge is 90 ps = 0.23 bin against 0.25. PLL D's phase step
-alone trims the group offset only to 97.7 ps. The rest comes from the sites
-of PLL B and PLL D and from the routes of cap_clk[0] and ref_90 to their
-inputs, which are locked with the shell. Drift of the unmatched clock paths
+The worst bin edge is 90 ps = 0.23 bin against 0.25.
+
+The offset between the PLL A and PLL B groups is the routed delay of
+cap_clk[0] to PLL D and of ref_90 to PLL B, less the feedback route of each
+PLL, taken modulo the 6.25 ns period. It is trimmed by the phase of ref_90,
+which sits REF_90_STEPS eighths of a VCO period (195.3 ps each) after PLL D's
+fed-back output, 8 for the nominal 90 deg. ``flow/group_offset.py`` reads
+these routes from a routed run, picks the step count with the smallest
+residual and writes it to ``rtl/shell/clock_trim.sv``, and it fails when the
+residual exceeds the 40 ps budget. The step alone leaves up to 97.7 ps, so
+the rest comes from the sites of PLL B and PLL D and from their reference
+routes, which are locked with the shell. Drift of the unmatched clock paths
 with temperature is outside the routed-delay proof and is corrected in the
 field by rerunning the histogram on live triggers.
 
@@ -348,6 +413,18 @@ maximum, and simulation asserts this on every column. Columns leave in order
 through a queue of four. A merge started with discard or met by a halt reads
 and clears all rows but sends no column.
 
+Mask test
+~~~~~~~~~
+
+ets_mask_test watches the column stream between the mergers and the frame
+builder and counts, per column and channel, the frames in which a column lay
+outside the limits that the host loaded. It never stalls the stream, and the
+frame builder sends the number of failing columns in header word 13. Its
+limits and counters are kept in block RAMs (10 in A, 5 in B) and survive a
+core reset. The unit adds 552 LUTs in A and 449 in B, 7.0 % and 7.1 % of the
+mergers, against the specification's limit of a tenth. Its registers and
+rules are given in ``doc/mask_test.rst``.
+
 Frame builder
 -------------
 
@@ -357,7 +434,8 @@ header words, with the checksum last, at the pace of the ring. A halt drops
 the frame in progress with frm_abort unless its last word has just been
 taken. The header carries the sequence number, accepted and declined
 triggers, status (recovered, forced, declined saturated), CAL_ID, the coarse
-time of the first accepted trigger, PRETRIGGER and the column count.
+time of the first accepted trigger, PRETRIGGER, the column count and the
+number of columns that failed the mask test.
 
 SDRAM controller and frame ring
 -------------------------------
@@ -366,7 +444,11 @@ ets_sdram drives a 16-bit SDR SDRAM at 133.33 MHz with CAS latency 3 and
 burst length 1 (assumed 256 Mbit, four banks of 8,192 rows by 512 columns).
 After reset it waits SDRAM_INIT_CYCLES (200 us), precharges, gives eight
 refreshes and sets the mode register. It refreshes every 1,000 cycles
-(7.5 us) and offers the ring a burst port of up to 32,767 words.
+(7.5 us) and offers the ring a burst port of up to 32,767 words. The
+command, address and output data registers are packed into the I/O cells.
+The data output enable and the read capture are fabric registers, because
+one enable serves all 16 data pins and an ECP5 I/O cell has a single clock,
+while the read capture runs on sdram_read_clk.
 
 ets_ring keeps 1,024 slots of 32 KiB (16,384 words) and a directory of one
 entry per slot in a block RAM. The writer takes slot newest + 1, or
@@ -466,19 +548,23 @@ frame in progress. Recovery runs in these states:
 4. Replay the valid entries of the settings store through ets_regbus.
 5. Wait for training and frame lock.
 6. Release the halt. The core receives acq_rearm, clears both buffers and
-   resumes, and the next frame is flagged recovered.
+   resumes.
 
-HEALTH_STICKY[7] is set and HEALTH_COUNT records the recovery and its time
-from the start of step 2 in microseconds.
+The power-on bring-up runs through the same states with an empty store.
+acq_rearm follows every bring-up, and acq_recovery is asserted with it only
+when the bring-up follows a loss, so that only a real recovery flags the
+next frame. For a recovery, HEALTH_STICKY[7] is set and HEALTH_COUNT records
+it and its time from the start of step 2 in microseconds.
 
 Settings store
 ~~~~~~~~~~~~~~
 
-The store holds 32 words on ref_clk, one per stored register (0x0010 to
-0x001F without 0x0016 and 0x0017, 0x0100 to 0x0104 and 0x0108 to 0x010F),
-with a valid bit each. ets_usb copies each accepted host write to a stored
-address through a FIFO on usb_clk. The replay writes each valid entry once,
-in address order, and waits for its answer. A write that is refused because
+The store holds 32 words on ref_clk with a valid bit each. The 28 stored
+registers (0x0010 to 0x001F without 0x0016 and 0x0017, 0x0100 to 0x0104,
+0x0108 to 0x010F, and MASK_CONTROL at 0x0127 in the free entry 23) each have
+one word. ets_usb copies each accepted host write to a stored address
+through a FIFO on usb_clk. The replay writes each valid entry once, in entry
+order (shell settings first), and waits for its answer. A write that is refused because
 its unit is still busy after its reset is retried up to seven times, 255
 ref_clk cycles apart. A replayed write of a value already held changes
 nothing, so replaying ACQ_CONTROL does not clear the trigger totals.
@@ -555,14 +641,18 @@ Unit                            Estimate A Estimate B RTL A      RTL B
 Bin accumulators                128        128        128        128
 Sequencer (delay line)          4          4          3          3
 Column mergers                  4          2          0          0
+Mask test                       none       none       10         5
 Trigger converters              2          2          0          0
 SDRAM controller and ring       4          4          3          3
 USB bridge and register bus     4          4          0          0
-Total RAMs of 208               146        144        134        134
+Total RAMs of 208               146        144        144        139
 Multipliers of 156              16         12         8          8
 =============================== ========== ========== ========== ==========
 
-The estimate's totals add up (146 and 144, 16 and 12). The RTL uses fewer,
+The estimate's totals add up (146 and 144, 16 and 12). The image totals are
+the DP16KD counts of the synthesized images in
+``runs/flow/first_full_design.rst``, of which 3 are in the shell. Without the
+mask test, which the estimate does not include, the RTL uses fewer RAMs,
 because the histograms and tables, the column sums and the bridge FIFOs are
 in logic or distributed RAM, and the mean comes from a divider instead of a
 multiplier.
@@ -631,8 +721,9 @@ takes about 130 us.
 Global clocks
 ~~~~~~~~~~~~~
 
-Eight capture clocks, ref_90, bit_clk, core_clk, sdram_clk, sdram_read_clk,
-usb_clk and ref_clk take 15 of the 16 global clocks.
+The eight capture clocks, bit_clk, core_clk, sdram_clk, sdram_read_clk,
+usb_clk and ref_clk take 14 of the 16 global clocks. nextpnr promoted 14
+clock nets in the pack of both images, and ref_90 stayed on the fabric.
 
 The specification's figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -664,7 +755,9 @@ cap_rst
 The capture time counter restarts at 0, and the trigger settings,
 calibration tables, histograms and counters return to their reset values.
 ets_adc_rx drops its latency measurement and its copy of BITCLK_REFERENCE,
-and the event and sample FIFOs are emptied. The core sees smp_valid fall.
+but the baseline on core_clk is kept, so the next measurement is compared
+with the one before the reset. The event and sample FIFOs are emptied. The
+core sees smp_valid fall.
 ets_health reads the reset back and handles it as a loss. The core halts
 and discards the active buffer and open windows, and after the settle time the
 store replays the settings, the receiver measures the latency again and the
@@ -686,8 +779,10 @@ core_rst
 The core returns to its reset state, clears both buffers through the
 mergers and waits for the delay line to fill. ets_regbus, the core_clk side
 of the shell units and the replay master are reset, so CAL_ID and
-ADC_CONTROL read 0 and adc_reset and adc_pwdn are driven low. An outstanding
-host request is answered with error code 3. A frame in progress is cut and
+ADC_CONTROL read 0 and adc_reset and adc_pwdn are driven low. The receiver's
+latency baseline is cleared and taken again from the current measurement.
+The mask limits and counters are kept. An outstanding host request is
+answered with error code 3. A frame in progress is cut and
 its slot stays invalid. While the event FIFO's read side is in reset the
 capture side counts qualified events in TRIG_DECLINED. ets_health reads the
 reset back and handles it as a loss, so after the settle time the store
@@ -716,6 +811,36 @@ answer dropped, and a settings copy still in the FIFO to the store is lost.
 The health registers cannot be read while the reset is held. Acquisition
 and the ring go on, and frames committed meanwhile can be read afterwards.
 
+Routed checks
+-------------
+
+nextpnr 0.11 reports no hold and times no path between two clock nets.
+``flow/check_hold.py`` therefore reads the SDF and the report of a routed
+image and computes the hold slack of every clock and the routed delay of
+every path between two clocks. Every clock must have a hold slack of zero or
+more, and every crossing must be listed in ``doc/clock_reset_plan.rst`` and
+stay within the bound of its rule. The longest path that it finds in each
+clock must match nextpnr's critical path within 2 ps. The method, its rules
+and its assumed figures are given in ``doc/floorplan.rst``.
+``flow/check_pll.py`` lists the 16 sampling phases from the instantiated PLL
+settings, and ``flow/check_runs.py`` compares the shell placement and the
+locked routes of the two images.
+
+Planted faults
+--------------
+
+``faults/table.tsv`` lists faults planted in copies of the design, each with
+the check that must catch it. The rows are drawn by ``faults/plant.py`` from
+a fixed list of operators and are only added to. Rows 1, 2 and 5 change a
+compare in the merger, the delay line pointer of the sequencer and the
+previous-period sample of the trigger decoder, and row 4 changes the I/O
+standard of an ADC data lane in the LPF. Row 3 moves the retiming of cells
+9 to 15 to another falling edge. It is equivalent in simulation, because
+those cells still reach the retiming register from the previous period, and
+only the routed retiming check can see the lost margin. It stays listed, and row 5 was drawn in its place. Row
+2 is checked by the top-level smoke run, because the windows of the unit
+testbench of ets_acquire start close to their triggers.
+
 Where the RTL differs
 ---------------------
 
@@ -731,13 +856,9 @@ The RTL as it stands differs from this specification in these points:
   the one before, so more than one window per slot can wait for its start.
   The waiting windows are bounded by the pending queue of eight, not by one
   pending window per slot.
-* ets_trigger resets TRIG_HOLDOFF to 0, which acts as 4 but reads as 0,
-  while ``doc/interface.rst`` gives a reset value of 4.
-* After a forced core reset alone, ets_health replays the core settings and
-  the next frame is flagged recovered. ``doc/model.rst`` expects the core
-  registers to return to their reset values and no recovered flag.
-* Whether feedback_d of PLL D takes a global clock is not known until a full
-  place and route has been run.
-* A check of the 16 sampling phases from the PLL settings, a check of each
-  crossing against its bound, and a wire-by-wire comparison of the locked
-  routes across the two images are not yet written.
+* No full image has been routed, so the routed checks, the group offset trim
+  and the comparison of the locked images have not been run at full size,
+  and the capture clusters have been timed only on a stand-in. Whether
+  feedback_d takes a global is not known until then.
+* The word assignment rule of the receiver has no figures yet for the board
+  skew that it leaves in either image.

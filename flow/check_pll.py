@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import sys
 
 OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
 FEEDBACK = {"CLKOP": "CLKOP", "INT_OP": "CLKOP", "USERCLOCK": "CLKOP", "CLKOS": "CLKOS", "INT_OS": "CLKOS",
             "CLKOS2": "CLKOS2", "INT_OS2": "CLKOS2", "CLKOS3": "CLKOS3", "INT_OS3": "CLKOS3"}
 STEP = 22.5
+REF_90 = 90.0
 
 
 def number(value):
@@ -62,9 +64,18 @@ def output_phases(cell):
     return phases
 
 
+def committed_trim(path):
+    with open(path) as handle:
+        found = re.findall(r"REF_90_STEPS\s*=\s*(\d+)", handle.read())
+    if len(found) != 1:
+        raise SystemExit(f"{path}: no single REF_90_STEPS")
+    return int(found[0])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--trim", metavar="SV", help="package with the committed REF_90_STEPS")
     args = parser.parse_args()
 
     module = load(args.netlist)
@@ -95,7 +106,36 @@ def main():
         phase, _ = output_phases(plls[source])[output]
         return reference_phase(source, seen + (name,)) + phase
 
+    def capture_driver(n):
+        label = f"cap_clk[{n}]"
+        bits = [bit for bit, labels in names.items()
+                if any(net == label or net.endswith("." + label) for net in labels)]
+        drivers = [by_output[bit] for bit in bits if bit in by_output]
+        return drivers[0] if drivers else None
+
+    # group trim: a reference pll that drives no capture clock may place its output off 90 degrees, to take
+    # back the routed delay of the references. a capture pll's own output is never trimmed.
     errors = []
+    capture_plls = {driver[0] for driver in map(capture_driver, range(8)) if driver}
+    trim = 0.0
+    group_b = capture_driver(4)
+    source = by_output.get(plls[group_b[0]]["connections"]["CLKI"][0]) if group_b else None
+    if source and source[0] not in capture_plls:
+        phase, divider = output_phases(plls[source[0]])[source[1]]
+        step = 360.0 / (8 * divider)
+        steps = round(phase / step)
+        if abs(steps * step - phase) > 1e-6:
+            errors.append(f"{source[0]} {source[1]} is at {phase:g} degrees, not a whole number of phase steps")
+        trim = (phase - REF_90 + 180.0) % 360.0 - 180.0
+        print(f"{source[0]} {source[1]} at {steps} steps of {step:g} degrees, trim {trim:+g} degrees "
+              f"({trim / 360.0 * 6250.0:+.1f} ps at 160 MHz), taken out of the {group_b[0]} group below")
+        if args.trim:
+            wanted = committed_trim(args.trim)
+            if steps != wanted:
+                errors.append(f"{source[0]} {source[1]} is at {steps} steps, {args.trim} sets {wanted}")
+    elif args.trim:
+        errors.append(f"cap_clk[4] has no trimmed reference pll, {args.trim} cannot apply")
+
     sampling = []
     for n in range(8):
         label = f"cap_clk[{n}]"
@@ -107,7 +147,8 @@ def main():
             continue
         pll, output = drivers[0]
         phase, divider = output_phases(plls[pll])[output]
-        rise = (reference_phase(pll) + phase) % 360.0
+        removed = trim if group_b and pll == group_b[0] else 0.0
+        rise = (reference_phase(pll) + phase - removed) % 360.0
         sampling.append((rise, f"{label} rising", pll, output))
         sampling.append(((rise + 180.0) % 360.0, f"{label} falling", pll, output))
 

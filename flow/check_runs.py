@@ -107,6 +107,7 @@ def main():
     committed = {image: os.path.join(args.runs, f"{image}_{args.committed}") for image in ("A", "B")}
     placements = {image: load(os.path.join(path, "placement.json"), failures) for image, path in committed.items()}
     delays = {image: load(os.path.join(path, "capture_delays.json"), failures) for image, path in committed.items()}
+    routes = {image: load(os.path.join(path, "routing.json"), failures) for image, path in committed.items()}
 
     if all(placements.values()):
         shell = {image: {name: bel for name, bel in placements[image]["cells"].items()
@@ -123,6 +124,19 @@ def main():
         moved = sorted(name for name in set(shell["A"]) | set(shell["B"]) if shell["A"].get(name) != shell["B"].get(name))
         if moved:
             failures.append(f"shell placement differs in {len(moved)} cells, first {moved[:3]}")
+        if placements["A"].get("partners") != placements["B"].get("partners"):
+            failures.append("carry feed cells of the shell are placed differently in the two images")
+
+    if all(routes.values()):
+        nets = {image: routes[image]["nets"] for image in ("A", "B")}
+        if not nets["A"]:
+            failures.append("image A: no locked nets in the routing dump")
+        for name in sorted(set(nets["A"]) | set(nets["B"])):
+            if name not in nets["A"] or name not in nets["B"]:
+                failures.append(f"locked net {name} is missing in one image")
+            elif nets["A"][name] != nets["B"][name]:
+                pips = {image: {pip for _, pip in nets[image][name] if pip} for image in ("A", "B")}
+                failures.append(f"locked net {name} differs in {len(pips['A'] ^ pips['B'])} pips between images")
 
     if all(delays.values()):
         for image in ("A", "B"):

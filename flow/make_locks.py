@@ -33,19 +33,27 @@ def main():
     with open(args.shell_json, "rb") as handle:
         shell_hash = hashlib.sha256(handle.read()).hexdigest()
 
+    if "partners" not in placement:
+        print(f"FAIL {args.run}: placement.json has no partners section")
+        return 1
     cells = {name: bel for name, bel in placement["cells"].items() if is_shell(name)}
+    partners = placement["partners"]
     nets = routing["nets"]
     if not cells or not nets:
         print(f"FAIL {args.run}: {len(cells)} shell cells and {len(nets)} locked nets found")
+        return 1
+    unrouted = sorted(name for name, route in nets.items() if not any(pip for _, pip in route))
+    if unrouted:
+        print(f"FAIL {args.run}: locked nets without a pip: {unrouted[:5]}")
         return 1
 
     os.makedirs(args.out, exist_ok=True)
     common = {"generated_by": GENERATOR, "shell_netlist": shell_hash}
     with open(os.path.join(args.out, "shell_placement.json"), "w") as handle:
-        json.dump({**common, "cells": cells}, handle, indent=0, sort_keys=True)
+        json.dump({**common, "cells": cells, "partners": partners}, handle, indent=0, sort_keys=True)
     with open(os.path.join(args.out, "shell_routing.json"), "w") as handle:
         json.dump({**common, "nets": nets}, handle, indent=0, sort_keys=True)
-    print(f"{len(cells)} shell cells and {len(nets)} nets locked in {args.out}")
+    print(f"{len(cells)} shell cells, {len(partners)} carry feed cells and {len(nets)} nets locked in {args.out}")
     return 0
 
 

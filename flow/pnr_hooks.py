@@ -1,4 +1,3 @@
-import hashlib
 import json
 import os
 import re
@@ -9,11 +8,11 @@ import nextpnrpy_ecp5 as nextpnr
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "constraints"))
 import floorplan  # noqa: E402
+import shell_lock  # noqa: E402
 
 sys.path.insert(0, os.path.join(ROOT, "flow", "hooks"))
 import capture_route  # noqa: E402
 
-SHELL = "shell."
 CAPTURE_NET = re.compile(r"^shell\.trigger\.tdc\[(\d)\]\.(?:.*\.)?cell\[(\d+)\]$")
 LOCKED = nextpnr.STRENGTH_LOCKED
 
@@ -31,13 +30,7 @@ def items(mapping):
     return [(item.first, item.second) for item in list(mapping)]
 
 
-def is_shell(name):
-    return name.startswith(SHELL) or name.startswith("$gbuf$" + SHELL)
-
-
-def file_hash(path):
-    with open(path, "rb") as handle:
-        return hashlib.sha256(handle.read()).hexdigest()
+is_shell = shell_lock.is_shell
 
 
 def fail(message):
@@ -57,6 +50,29 @@ def pre_pack(ctx):
     missing = sorted(set(floorplan.PLL_SITES) - placed)
     if missing:
         fail("PLL instances not found: " + ", ".join(missing))
+
+    # a constant d input would pair its flip-flop with the one constant lut of the packer, which goes to a
+    # different flip-flop in each image. every such shell flip-flop gets a lut of its own on a new net.
+    # driving the old constant net from the new lut instead made the static placer stall.
+    ties = 0
+    for name, cell in items(ctx.cells):
+        if not is_shell(name) or cell.type != "TRELLIS_FF" or "DI" not in [p.first for p in list(cell.ports)]:
+            continue
+        net = cell.ports["DI"].net
+        source = net.driver.cell if net is not None else None
+        if source is None or source.type not in ("GND", "VCC"):
+            continue
+        tie = ctx.createCell(name + "$tie", "LUT4")
+        tie.addOutput("Z")
+        for pin in "ABCD":
+            tie.addInput(pin)
+        tie.setParam("INIT", ("1" if source.type == "VCC" else "0") * 16)
+        ctx.disconnectPort(name, "DI")
+        tied_net = ctx.createNet(name + "$tie")
+        ctx.connectPort(tied_net.name, tie.name, "Z")
+        ctx.connectPort(tied_net.name, name, "DI")
+        ties += 1
+    print(f"constant inputs of shell flip-flops tied: {ties}")
 
 
 def capture_cells(ctx):
@@ -78,14 +94,6 @@ def capture_cells(ctx):
     return cells
 
 
-def load_lock(path, shell_json):
-    with open(path) as handle:
-        lock = json.load(handle)
-    if lock.get("shell_netlist") != file_hash(shell_json):
-        fail(f"{path} was made from another shell netlist, run the designated run again")
-    return lock
-
-
 # pre-place: regions, capture clusters and the shell placement lock
 def pre_place(ctx):
     config = settings()
@@ -93,25 +101,18 @@ def pre_place(ctx):
     ctx.createRectangularRegion("core", x0, y0, x1, y1)
 
     if config["locks"]:
-        lock = load_lock(os.path.join(config["locks"], "shell_placement.json"), config["shell_json"])
-        wanted = lock["cells"]
-        present = {name: cell for name, cell in items(ctx.cells) if is_shell(name)}
-        stale = sorted(set(present) ^ set(wanted))
-        if stale:
-            fail(f"shell cells differ from the placement lock: {stale[:5]} ({len(stale)} in all)")
-        for name, cell in present.items():
-            if cell.bel is not None:
-                if cell.bel != wanted[name]:
-                    fail(f"{name} was placed at {cell.bel} before the lock, the lock has {wanted[name]}")
-                continue
-            ctx.bindBel(wanted[name], cell, LOCKED)
+        lock = shell_lock.load(os.path.join(config["locks"], "shell_placement.json"), config["shell_json"])
+        count = shell_lock.bind(ctx, lock)
+        print(f"placement lock: {count} cells bound")
     else:
         cells = capture_cells(ctx)
         for key, bel in floorplan.CAPTURE_BELS.items():
             ctx.bindBel(bel, cells[key], LOCKED)
 
+    # carry feed cells and paired luts of shell cells stay out of the core region
+    tied = {cell.name for cell in shell_lock.partners(ctx).values()}
     for name, cell in items(ctx.cells):
-        if not is_shell(name) and cell.bel is None:
+        if not is_shell(name) and name not in tied and cell.bel is None:
             ctx.constrainCellToRegion(name, "core")
 
 
@@ -142,23 +143,12 @@ def pre_route(ctx):
     if not config["locks"]:
         capture_route.bind(ctx, capture_cells(ctx))
         return
-    lock = load_lock(os.path.join(config["locks"], "shell_routing.json"), config["shell_json"])
-    for name, route in lock["nets"].items():
-        if name not in [n for n, _ in items(ctx.nets)]:
-            fail(f"locked net {name} is not in the design")
-        net = ctx.nets[name]
-        for wire, pip in route:
-            if pip:
-                ctx.bindPip(pip, net, LOCKED)
-            else:
-                ctx.bindWire(wire, net, LOCKED)
-
-
-def route_of(net):
-    route = []
-    for wire, info in items(net.wires):
-        route.append((wire, info.pip or ""))
-    return sorted(route, key=lambda entry: (entry[1] != "", entry[0]))
+    placement = shell_lock.load(os.path.join(config["locks"], "shell_placement.json"), config["shell_json"])
+    count = shell_lock.check_placement(ctx, placement)
+    print(f"placement lock: {count} cells on their locked bels after placement")
+    routing = shell_lock.load(os.path.join(config["locks"], "shell_routing.json"), config["shell_json"])
+    count = shell_lock.bind_routes(ctx, routing)
+    print(f"routing lock: {count} nets bound")
 
 
 def delay_ps(ctx, net, user):
@@ -247,10 +237,11 @@ def post_route(ctx):
 
     placement = {name: cell.bel for name, cell in items(ctx.cells) if cell.bel is not None}
     with open(os.path.join(out, "placement.json"), "w") as handle:
-        json.dump({"image": config["image"], "cells": placement}, handle, indent=0, sort_keys=True)
+        json.dump({"image": config["image"], "cells": placement, "partners": shell_lock.partner_bels(ctx)},
+                  handle, indent=0, sort_keys=True)
 
     lock_nets = locked_nets(ctx)
-    routing = {name: route_of(ctx.nets[name]) for name in lock_nets}
+    routing = {name: shell_lock.shell_route(ctx, ctx.nets[name]) for name in lock_nets}
     with open(os.path.join(out, "routing.json"), "w") as handle:
         json.dump({"image": config["image"], "nets": routing}, handle, indent=0, sort_keys=True)
 

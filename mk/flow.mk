@@ -30,7 +30,7 @@ synth:
 	$(call image_synth,A)
 	$(call image_synth,B)
 	$(PYTHON) flow/check_shell_netlist.py $(FLOW)/shell/ets_shell.json $(FLOW)/A/ets_top.json $(FLOW)/B/ets_top.json
-	$(PYTHON) flow/check_pll.py $(FLOW)/shell/ets_shell.json
+	$(PYTHON) flow/check_pll.py --trim rtl/shell/clock_trim.sv $(FLOW)/shell/ets_shell.json
 	$(PYTHON) flow/check_bad_cases.py flow/check_pll.py tests/cases/pll_*.json
 
 pins:

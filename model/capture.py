@@ -17,6 +17,11 @@ MATCH_LIMIT_PS = 20.0
 # instants 0 to 3 and 8 to 11 come from PLL A (cap_clk[0:3]), the others from PLL B
 PLL_B_INSTANTS = frozenset((4, 5, 6, 7, 12, 13, 14, 15))
 
+# each PLL is assumed to hold its CLKFB pin exactly on its CLKI pin. no routed figure exists for that
+# alignment, so it stays an input (--pll-b-offset) on top of the routed group offset.
+ASSUMED_ALIGNMENT_PS = 0.0
+GROUP_FIELDS = ("in_clock_ps", "reference_folded_ps", "residual_ps", "ref_90_steps")
+
 
 class DelayFileError(Exception):
     pass
@@ -77,6 +82,43 @@ def load(path):
     return image, result
 
 
+@dataclass
+class GroupOffset:
+    in_clock_ps: float
+    reference_folded_ps: float
+    residual_ps: float
+    ref_90_steps: int
+
+    # the post-route dump puts the unfolded reference routes into every PLL B clock_ps, so they are
+    # swapped for the folded figure here
+    @property
+    def correction_ps(self):
+        return self.reference_folded_ps - self.in_clock_ps
+
+
+def load_group_offset(path):
+    try:
+        document = json.loads(Path(path).read_text())
+    except (OSError, ValueError) as problem:
+        raise DelayFileError(f"{path}: {problem}") from None
+    entry = document.get("group_offset_ps") if isinstance(document, dict) else None
+    if entry is None:
+        clocks = document.get("clocks", {}) if isinstance(document, dict) else {}
+        routed = [label for label, clock in clocks.items()
+                  if isinstance(clock, dict) and clock.get("reference_ps")]
+        if routed:
+            raise DelayFileError(f"{path}: {', '.join(sorted(routed))} carry reference routes but there is "
+                                 "no group_offset_ps, run flow/group_offset.py on the run first")
+        return None
+    if not isinstance(entry, dict):
+        raise DelayFileError(f"{path}: group_offset_ps is not an object")
+    values = {name: _number(entry.get(name), f"{path}: group_offset_ps {name}") for name in GROUP_FIELDS}
+    if abs(values["reference_folded_ps"]) > CAPTURE_PERIOD_PS / 2:
+        raise DelayFileError(f"{path}: group_offset_ps reference_folded_ps is not folded into one period")
+    return GroupOffset(values["in_clock_ps"], values["reference_folded_ps"], values["residual_ps"],
+                       int(values["ref_90_steps"]))
+
+
 def sampling_instants(cells, pll_b_offset_ps=0.0):
     times = []
     for cell in cells:
@@ -125,13 +167,16 @@ class Limits:
     match_ps: float = MATCH_LIMIT_PS
 
 
-def evaluate(images, pll_b_offset_ps=0.0, limits=Limits()):
+def evaluate(images, pll_b_offset_ps=0.0, limits=Limits(), groups=None):
+    groups = groups or {}
     rows = []
     widths = {}
     tables = {}
     for image, inputs in images.items():
+        group = groups.get(image)
+        offset_ps = pll_b_offset_ps + (group.correction_ps if group else 0.0)
         for number, cells in inputs.items():
-            times = sampling_instants(cells, pll_b_offset_ps)
+            times = sampling_instants(cells, offset_ps)
             offset = times[0]
             relative = [t - offset for t in times]
             width = bin_widths(relative)
@@ -146,6 +191,11 @@ def evaluate(images, pll_b_offset_ps=0.0, limits=Limits()):
     names = sorted(images)
     if len(names) == 2:
         first, second = names
+        if first in groups and second in groups:
+            apart = abs(groups[first].residual_ps - groups[second].residual_ps)
+            rows.append(("match group offset (ps)", apart, limits.match_ps, apart <= limits.match_ps))
+            steps = abs(groups[first].ref_90_steps - groups[second].ref_90_steps)
+            rows.append(("ref_90 steps apart", steps, 0, steps == 0))
         for number in range(INPUTS):
             for image, other in ((first, second), (second, first)):
                 width, offset = widths[image, number]
@@ -169,20 +219,31 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python -m model.capture")
     parser.add_argument("image_a")
     parser.add_argument("image_b")
-    parser.add_argument("--pll-b-offset", type=float, default=0.0,
-                        help="assumed alignment of the PLL B group against PLL A, ps")
+    parser.add_argument("--pll-b-offset", type=float, default=ASSUMED_ALIGNMENT_PS,
+                        help="assumed alignment error of PLLs D and B, ps, added to the routed group offset")
     args = parser.parse_args(argv)
     images = {}
+    groups = {}
     try:
         for path in (args.image_a, args.image_b):
             image, inputs = load(path)
             if image in images:
                 raise DelayFileError(f"{path}: image {image} given twice")
             images[image] = inputs
+            group = load_group_offset(path)
+            if group is not None:
+                groups[image] = group
     except DelayFileError as problem:
         print(f"error: {problem}", file=sys.stderr)
         return 2
-    rows = evaluate(images, args.pll_b_offset)
+    for image in sorted(images):
+        if image in groups:
+            group = groups[image]
+            print(f"PLL B group of image {image}: routed residual {group.residual_ps:+.1f} ps at ref_90 step "
+                  f"{group.ref_90_steps}, assumed alignment {args.pll_b_offset:+.1f} ps")
+        else:
+            print(f"PLL B group of image {image}: no routed offset, assumed {args.pll_b_offset:+.1f} ps")
+    rows = evaluate(images, args.pll_b_offset, groups=groups)
     print(f"{'check':<36} {'worst':>10} {'limit':>8}  result")
     for name, worst, limit, ok in rows:
         print(f"{name:<36} {worst:>10.3f} {limit:>8.3f}  {'pass' if ok else 'FAIL'}")

@@ -96,3 +96,56 @@ def test_malformed_files(tmp_path):
     truncated.write_text((CASES / "capture_good_nominal_A.json").read_text()[:300])
     assert run(truncated, other).returncode == 2
     assert run(tmp_path / "absent.json", other).returncode == 2
+
+
+def routed_pair(tmp_path, residuals=(7.0, 7.0), chain=13093.0, folded=-0.9, keep_group=True):
+    paths = []
+    for image, residual in zip("AB", residuals):
+        document = json.loads((CASES / f"capture_good_nominal_{image}.json").read_text())
+        for entry in document["inputs"]:
+            for cell in entry["cells"]:
+                if cell["instant"] % 8 >= 4:
+                    cell["clock_ps"] += chain
+        document["clocks"] = {f"cap_clk[{k}]": {"reference_ps": chain if k >= 4 else 0.0} for k in range(8)}
+        if keep_group:
+            document["group_offset_ps"] = {"in_clock_ps": chain, "reference_folded_ps": folded,
+                                           "residual_ps": residual, "ref_90_steps": 5}
+        path = tmp_path / f"routed_{image}.json"
+        path.write_text(json.dumps(document))
+        paths.append(path)
+    return paths
+
+
+def test_routed_group_offset_replaces_reference_routes(tmp_path):
+    result = run(*routed_pair(tmp_path))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "routed residual +7.0 ps at ref_90 step 5" in result.stdout
+
+
+def test_routed_group_offset_moves_the_group(tmp_path):
+    image, inputs = load(routed_pair(tmp_path, folded=100.0)[0])
+    from model.capture import load_group_offset
+    group = load_group_offset(tmp_path / "routed_A.json")
+    assert group.correction_ps == pytest.approx(100.0 - 13093.0)
+    times = sampling_instants(inputs[0], group.correction_ps)
+    plain = sampling_instants(load(CASES / "capture_good_nominal_A.json")[1][0])
+    assert times[4] - plain[4] == pytest.approx(100.0)
+    assert times[3] == pytest.approx(plain[3])
+
+
+def test_reference_routes_without_group_offset_are_refused(tmp_path):
+    result = run(*routed_pair(tmp_path, keep_group=False))
+    assert result.returncode == 2
+    assert "flow/group_offset.py" in result.stderr
+
+
+def test_unfolded_group_offset_is_refused(tmp_path):
+    result = run(*routed_pair(tmp_path, folded=3500.0))
+    assert result.returncode == 2
+    assert "not folded" in result.stderr
+
+
+def test_group_offsets_apart_between_images_fail(tmp_path):
+    result = run(*routed_pair(tmp_path, residuals=(7.0, 31.0)))
+    assert result.returncode == 1
+    assert "match group offset" in result.stdout and "FAIL" in result.stdout

@@ -88,10 +88,12 @@ module ets_adc_rx
       .CFLAG     ()
     );
 
+    // the lane registers take no reset, because bit_rst cannot reach every i/o cell of
+    // banks 2 and 3 within one bit_clk period (7.87 ns routed against 6.25)
     IDDRX1F ddr (
       .D    (lane_delayed[n]),
       .SCLK (bit_clk),
-      .RST  (bit_rst),
+      .RST  (1'b0),
       .Q0   (rise[n]),
       .Q1   (fall[n])
     );

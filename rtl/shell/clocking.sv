@@ -1,5 +1,6 @@
 module ets_clocking #(
-  parameter int SDRAM_READ_PHASE_STEPS = 12
+  parameter int SDRAM_READ_PHASE_STEPS = 12,
+  parameter int REF_90_STEPS = 8
 ) (
   input  logic       ref_clk,
   input  logic [3:0] pll_rst,
@@ -21,6 +22,16 @@ module ets_clocking #(
   // is taken relative to the output that closes the loop, which stays at the phase of CLKI.
   localparam int READ_CPHASE = 5 + SDRAM_READ_PHASE_STEPS / 8;
   localparam int READ_FPHASE = SDRAM_READ_PHASE_STEPS % 8;
+
+  // ref_90 sits REF_90_STEPS eighths of the VCO period after PLL D's fed-back output, 8 for 90 degrees.
+  // the shell sets fewer steps to take back the fabric routes of PLL D's and PLL B's references,
+  // which arrive modulo the 6.25 ns period.
+  localparam int REF_90_CPHASE = 3 + REF_90_STEPS / 8;
+  localparam int REF_90_FPHASE = REF_90_STEPS % 8;
+
+  if (REF_90_STEPS < 0 || REF_90_STEPS > 31) begin : ref_90_range
+    $error("REF_90_STEPS must lie in 0 to 31");
+  end
 
   logic ref_90, feedback_d;
   logic [3:0] pll_a_clock, pll_b_clock;
@@ -104,9 +115,9 @@ module ets_clocking #(
     .CLKOP_DIV     (4),
     .CLKOS_DIV     (4),
     .CLKOP_CPHASE  (3),
-    .CLKOS_CPHASE  (4),
+    .CLKOS_CPHASE  (REF_90_CPHASE),
     .CLKOP_FPHASE  (0),
-    .CLKOS_FPHASE  (0)
+    .CLKOS_FPHASE  (REF_90_FPHASE)
   ) pll_d (
     .CLKI         (pll_a_clock[0]),
     .CLKFB        (feedback_d),

@@ -4,6 +4,7 @@ import json
 import os
 import re
 import shutil
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "constraints"))
@@ -14,6 +15,16 @@ MATCH_PS = 20.0
 SPREAD_PS = 97.7
 HALF_PERIOD_NS = 3.125
 CAPTURE_CLOCK = "cap_clk["
+
+
+def check_hold(run, failures):
+    result = subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_hold.py"),
+                             "--sdf", os.path.join(run, "ets.sdf"), "--report", os.path.join(run, "report.json"),
+                             "--out", os.path.join(run, "hold.json")], capture_output=True, text=True)
+    found = [line[5:] for line in result.stdout.splitlines() if line.startswith("FAIL ")]
+    failures.extend(f"{run}: {line}" for line in found)
+    if result.returncode != 0 and not found:
+        failures.append(f"{run}: check_hold.py stopped: {result.stderr.strip()[-300:]}")
 
 
 def load(path, failures):
@@ -53,8 +64,7 @@ def check_timing(run, report, failures):
             delay = sum(step["delay"] for step in path["path"])
             if delay > HALF_PERIOD_NS:
                 failures.append(f"{run}: {source} to {target} takes {delay:.3f} ns, more than half a period")
-    if "hold" not in report:
-        failures.append(f"{run}: report has no hold section, hold is unchecked")
+    check_hold(run, failures)
 
 
 def check_capture(image, delays, failures):

@@ -33,6 +33,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --pre-route "$hooks/pre_route.py" \
   --post-route "$hooks/post_route.py" \
   --report "$out/report.json" --detailed-timing-report \
+  --sdf "$out/ets.sdf" \
   --placed-svg "$out/placed.svg" \
   --textcfg "$out/ets.config" \
   --log "$out/pnr.log" --quiet

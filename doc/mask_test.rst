@@ -27,9 +27,19 @@ value of 65,535.
 The frame builder takes columns in payload order (column n of channel 0 to
 CHANNELS - 1, then column n + 1), one every three cycles at most. The unit
 counts the columns it sees taken and keeps the limits and count of the next
-one in registers, read from the RAMs in the two cycles after each column is
-taken and after each merge ends. A column is tested in the cycle in which it
-is taken, and a failing count is written two cycles later.
+one in registers. These are read from the RAMs in the cycle after the merge
+starts and in the cycle after each column is taken, and are valid two cycles
+after the read. The first column of a merge must therefore be taken at least
+three cycles after the merge starts. The mergers offer it far later, and a
+simulation assertion checks the rule. A column is tested in the cycle in
+which it is taken, and a failing count is written two cycles later.
+
+The read-ahead registers follow the RAMs between the read and the take. A
+MASK_LIMITS write or a clear step at the address that they hold is applied
+to the registers as well as to the RAM, so a column always meets the limits
+and count that the RAM holds when it is taken. Because the first read of a
+merge happens after the merge has started, limits loaded, counters cleared
+and core resets between frames all reach the next frame.
 
 Limits and counters are not changed by a core reset. After configuration the
 block RAMs hold zero, which stands for a lower limit of 0, an upper limit of
@@ -84,8 +94,9 @@ Each memory is used through one port, so no two accesses ever meet on one
 address in one cycle. Per column taken, the port of each memory belongs to
 the read-ahead in the first cycle after the take and to the count write in
 the second (a failing column, or any column that a clear has not reached).
-Host accesses take the next free cycle and the clear takes every cycle left
-over. With the unit, ets_core holds 141 block RAMs in variant A and 136 in
+The read-ahead of column 0 takes the cycle after the merge starts. Host
+accesses take the next free cycle and the clear takes every cycle left over.
+With the unit, ets_core holds 141 block RAMs in variant A and 136 in
 variant B.
 
 Collisions
@@ -108,11 +119,18 @@ MASK_COMMAND clear during a merge               The clear starts when the merge 
                                                 counts.
 Merge that starts during a clear                Every column of the frame is counted. A column that the
                                                 clear has not reached counts from zero and is written
-                                                even when it passes, and the clear skips every column
-                                                that the merge has taken.
+                                                even when it passes. The clear then continues above the
+                                                highest address that any merge has written since it
+                                                started, also when a frame of the widest format has
+                                                reached the end of the memory.
+Core reset between frames                       Limits and counts are kept, and the next frame counts on
+                                                from the values in the RAMs.
 Core reset during a clear                       The clear stops. MASK_COMMAND must be written again.
-Halt during a tested merge                      Counts of the columns taken before the halt are kept. The
-                                                frame and its header are discarded.
+Halt during a tested merge                      Counts of the columns taken before the halt are kept,
+                                                although the frame and its header are discarded and never
+                                                reach the host. The counters can then exceed the sum of
+                                                header word 13 over the frames received. A host that
+                                                needs the two to agree clears the counters after a halt.
 =============================================== ===========================================================
 
 Logic
@@ -129,15 +147,15 @@ distributed RAM cell.
 Variant Mergers Tenth ets_core     ets_core   Added Added, share of
                       without unit with unit        the mergers
 ======= ======= ===== ============ ========== ===== ===============
-A       7,868   786   25,594       26,146     552   7.0 %
-B       6,314   631   24,265       24,714     449   7.1 %
+A       7,868   786   25,605       26,133     528   6.7 %
+B       6,314   631   24,246       24,731     485   7.7 %
 ======= ======= ===== ============ ========== ===== ===============
 
-The unit also adds 186 flip-flops in variant A and 181 in variant B, and no
+The unit also adds 187 flip-flops in variant A and 182 in variant B, and no
 multiplier.
 
 Out of context, ``flow/ooc_unit.sh`` places and routes ets_mask_test at
-147 MHz routed in variant A and 161 MHz in variant B, against 107 MHz for
+140 MHz routed in variant A and 152 MHz in variant B, against 107 MHz for
 core_clk.
 
 Verification
@@ -149,8 +167,22 @@ with random valid and ready, while the testbench loads limits, reads counts
 and limits during merges, clears during a merge and just before one, and
 preloads counters near saturation. It checks header word 13 of every frame,
 every counter of the format after each phase, and the answer time of every
-access. ``tests/cases/mask_a.case`` and ``mask_b.case`` run the mask through
-the whole design, and ``tests/test_model_mask.py`` checks the model and the
-case expander, which ends the expected file with MASK_ADDRESS and the
-counters read in order from the last address written, up to the last
-counter that is not zero.
+access.
+
+A further group of frames uses the widest format with every column failing,
+so that a stale read-ahead or a lost count shows in the header and in the
+counters. The group covers a full mask load after a narrow frame, a clear
+that ends before the next frame, a clear pending when a merge ends, a core
+reset between frames, a clear overtaken by full-rate frames (one of them with
+pauses of twelve cycles after random takes), and a MASK_LIMITS write to the
+next column while the stream is held after its read-ahead.
+
+``tests/cases/mask_a.case`` and ``mask_b.case`` run the mask through the
+whole design, and ``tests/test_model_mask.py`` checks the model and the case
+expander, which ends the expected file with MASK_ADDRESS and the counters
+read in order from the last address written, up to the last counter that is
+not zero.
+
+Verilator builds ``mask_tb`` with ``--output-split-cfuncs 0``, because with
+split functions it emits C++ that refers to a fork's local variable outside
+the function that declares it.

@@ -51,7 +51,7 @@ coverage: $(TB_BUILD)/cov_a/sim $(TB_BUILD)/cov_b/sim
 TB_NETLIST_JSON ?= $(BUILD)/flow/A/ets_top.json
 TB_SMOKE_CASE = tests/cases/smoke_a.case
 TB_CELL_DIR = $(shell yosys-config --datdir)
-TB_NETLIST_PRIMITIVES = $(addprefix sim/primitives/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYF.sv DELAYG.sv DCCA.sv)
+TB_NETLIST_PRIMITIVES = $(addprefix sim/primitives/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYF.sv DELAYG.sv DCCA.sv MULT18X18D.sv)
 
 sim-netlist: $(TB_MODELS) $(TB_SMOKE_CASE)
 	@test -f $(TB_NETLIST_JSON) || { echo "sim-netlist: $(TB_NETLIST_JSON) is missing, build the synthesized netlist first"; exit 1; }

@@ -59,14 +59,17 @@ module ets_mask_test
   end
 `endif
 
-  // column stream position, RAM address {column, channel} in stream order
+  // Column stream position, RAM address {column, channel} in stream order. The position and the
+  // clear carry one bit more than the address, so that a clear overtaken by a frame of the widest
+  // format stops at the end of the memory instead of wrapping onto the last column written.
+  logic [ADDRESS_BITS:0]   stream_position, walk_address;
   logic [ADDRESS_BITS-1:0] stream_address;
   logic [CHANNEL_BITS-1:0] stream_channel;
   logic                    hit;
   logic                    frame_enable;
   logic                    clear_pending, walking;
-  logic [ADDRESS_BITS-1:0] walk_address;
 
+  assign stream_address = stream_position[ADDRESS_BITS-1:0];
   assign stream_channel = stream_address[CHANNEL_BITS-1:0];
   assign hit            = |(col_valid & col_ready);
 
@@ -89,7 +92,7 @@ module ets_mask_test
   logic                    clear_ahead;
   logic [COUNTER_BITS-1:0] count_base;
 
-  assign clear_ahead  = walking && stream_address >= walk_address;
+  assign clear_ahead  = walking && stream_position >= walk_address;
   assign count_base   = clear_ahead ? '0 : count_next;
   assign column_empty = col_empty[stream_channel];
   assign column_min   = col_min[stream_channel];
@@ -101,29 +104,25 @@ module ets_mask_test
   logic [COUNTER_BITS-1:0] tap_count;
   logic [FAILURE_BITS-1:0] failure_count;
 
-  // the stream position returns to zero after every merge, so column 0 is read ahead long before
-  // the next merge can offer it
-  logic merged;
-
+  // Column 0 is read ahead in the cycle after the merge starts and is ready two cycles later. The
+  // mergers offer their first column far later than that, and the assertion below checks it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      stream_address <= '0;
-      merged         <= 1'b0;
-      prefetch       <= 1'b1;
-      tap_store      <= 1'b0;
-      tap_write      <= 1'b0;
-      failure_count  <= '0;
+      stream_position <= '0;
+      prefetch        <= 1'b0;
+      tap_store       <= 1'b0;
+      tap_write       <= 1'b0;
+      failure_count   <= '0;
     end else begin
-      merged    <= merging;
-      prefetch  <= hit || (merged && !merging);
+      prefetch  <= hit || start;
       tap_store <= hit && (clear_ahead || (column_fails && count_base != '1));
       tap_write <= tap_store;
 
       if (start) failure_count <= '0;
       else if (hit && column_fails) failure_count <= failure_count + 1'b1;
 
-      if (!merging) stream_address <= '0;
-      else if (hit) stream_address <= stream_address + 1'b1;
+      if (!merging) stream_position <= '0;
+      else if (hit) stream_position <= stream_position + 1'b1;
     end
   end
 
@@ -159,12 +158,12 @@ module ets_mask_test
   logic [COUNTER_BITS-1:0] count_read;
 
   assign host_turn     = access == ACCESS && !prefetch && !tap_write;
-  assign walk_behind   = walking && merging && walk_address < stream_address;
+  assign walk_behind   = walking && merging && walk_address < stream_position;
   assign walk_turn     = walking && !walk_behind && !prefetch && !tap_write && !host_turn;
   assign limit_address = host_turn ? host_address : stream_address;
   assign limit_write   = host_turn && access_write;
   assign count_address = prefetch ? stream_address : tap_write ? tap_address :
-                         host_turn ? host_address : walk_address;
+                         host_turn ? host_address : walk_address[ADDRESS_BITS-1:0];
   assign count_write   = tap_write || walk_turn;
   assign count_data    = tap_write ? tap_count : '0;
 
@@ -178,15 +177,17 @@ module ets_mask_test
     count_read <= count_ram[count_address];
   end
 
-  // A write to the address already read ahead lands after that read, so it is copied into the
-  // read-ahead registers as well.
+  // A host write or a clear step at the address held in the read-ahead registers lands after the
+  // read, so it is copied into the registers as well. This keeps them current from the read-ahead
+  // at the start of a merge to the take, however long the column takes to come.
   always_ff @(posedge clk) begin
-    prefetch_capture <= prefetch;
+    if (rst) prefetch_capture <= 1'b0;
+    else prefetch_capture <= prefetch;
 
     if (limit_write && host_address == stream_address) limit_next <= access_limits;
     else if (prefetch_capture) limit_next <= limit_read;
 
-    if (walk_turn && walk_address == stream_address) count_next <= '0;
+    if (walk_turn && walk_address[ADDRESS_BITS-1:0] == stream_address) count_next <= '0;
     else if (prefetch_capture) count_next <= count_read;
   end
 
@@ -265,7 +266,7 @@ module ets_mask_test
         ACCESS: begin
           if (host_turn) begin
             access        <= ANSWER;
-            count_cleared <= clear_pending || (walking && host_address >= walk_address);
+            count_cleared <= clear_pending || (walking && {1'b0, host_address} >= walk_address);
           end
         end
 
@@ -291,17 +292,19 @@ module ets_mask_test
       endcase
 
       // A clear written during a merge waits for the merge to end, so the frame is cleared too. A
-      // merge that starts during a clear counts from zero ahead of it, and the clear skips those
-      // columns.
+      // merge that starts during a clear counts from zero ahead of it. The clear address follows
+      // the stream whenever the stream gets ahead, so it never falls below any address that a merge
+      // has written since the clear started.
       if (clear_pending && !merging && !start) begin
         clear_pending <= 1'b0;
         walking       <= 1'b1;
         walk_address  <= '0;
       end else if (walk_behind) begin
-        walk_address <= stream_address;
+        walk_address <= stream_position;
+        if (stream_position[ADDRESS_BITS]) walking <= 1'b0;
       end else if (walk_turn) begin
         walk_address <= walk_address + 1'b1;
-        if (walk_address == ADDRESS_BITS'(DEPTH - 1)) walking <= 1'b0;
+        if (walk_address == (ADDRESS_BITS + 1)'(DEPTH - 1)) walking <= 1'b0;
       end
     end
   end

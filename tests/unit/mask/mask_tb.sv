@@ -47,7 +47,7 @@ module mask_tb;
   int overtaken = 0;
 
   always @(posedge clk) begin
-    if (dut.walking && dut.merging && dut.walk_address < dut.stream_address) overtaken++;
+    if (dut.walking && dut.merging && dut.walk_address < dut.stream_position) overtaken++;
   end
 
   task automatic fail(input string text);
@@ -67,6 +67,10 @@ module mask_tb;
   int          taken;
   int          valid_percent = 60;
   int          ready_percent = 70;
+  int          empty_percent = 12;
+  int          pause_after = 1 << 30;
+  int          gap_odds = 0;
+  int          gap_left = 0;
   int          frames_checked = 0;
 
   // column sources in the frame builder's order
@@ -85,7 +89,8 @@ module mask_tb;
         offered[c] <= random_column();
       end
     end
-    assign col_valid[c] = offer && next_column[c] < total_columns && feeding;
+    assign col_valid[c] = offer && next_column[c] < total_columns && feeding && taken < pause_after &&
+                          gap_left == 0;
     assign col_empty[c] = offered[c][24];
     assign col_min[c]   = offered[c][23:12];
     assign col_max[c]   = offered[c][11:0];
@@ -96,11 +101,17 @@ module mask_tb;
     int a, b;
     a = $urandom % 4096;
     b = $urandom % 4096;
-    if (($urandom % 8) == 0) return {1'b1, 24'd0};
+    if (($urandom % 100) < empty_percent) return {1'b1, 24'd0};
     return a < b ? {1'b0, 12'(a), 12'(b)} : {1'b0, 12'(b), 12'(a)};
   endfunction
 
   always @(posedge clk) frm_ready <= ($urandom % 100) < ready_percent;
+
+  // with gap_odds set, one take in gap_odds is followed by a pause of twelve cycles
+  always @(posedge clk) begin
+    if (gap_left > 0) gap_left <= gap_left - 1;
+    else if (gap_odds != 0 && (col_valid & col_ready) != '0 && ($urandom % gap_odds) == 0) gap_left <= 12;
+  end
 
   // every column taken by the frame builder is tested against the limits it meets
   always @(posedge clk) begin : monitor
@@ -265,10 +276,19 @@ module mask_tb;
 
   // Kind 1 reads counts, kind 2 writes limits and kind 3 reads counts back to back. Limit writes
   // during a merge go only to columns that the stream has passed or is at least eight columns
-  // away from, so the reference knows which limits every column meets.
+  // away from, so the reference knows which limits every column meets. Kind 4 holds the stream
+  // after pause_after columns, well after the next one has been read ahead, and makes that next
+  // column fail before letting the stream go on.
   task automatic host_traffic(input int kind);
     int position, target, n;
-    while (merging) begin
+    if (kind == 4) begin
+      wait (taken == pause_after);
+      repeat (8) @(negedge clk);
+      set_address(pause_after % CHANNELS, pause_after / CHANNELS);
+      write_limits(4095, 0);
+      pause_after = 1 << 30;
+    end
+    while (merging && kind != 4) begin
       if (kind != 3) repeat ($urandom % 20) @(negedge clk);
       if (!merging) break;
       case (kind)
@@ -285,6 +305,90 @@ module mask_tb;
         default: ;
       endcase
     end
+  endtask
+
+  task automatic clear_during_frame(input int log_columns);
+    logic [31:0] value;
+    fork
+      run_frame(log_columns, 0);
+      begin
+        repeat (200) @(negedge clk);
+        clear_counts();
+        set_address(0, 5);
+        read_reg(MASK_COUNT, value);
+        if (value != 0) fail($sformatf("MASK_COUNT reads %0d after a clear", value));
+      end
+    join
+    zero_counts();
+  endtask
+
+  // Read-ahead after limit loads, clears and resets between frames, with every column failing.
+  // A narrow frame first counts its own columns only and leaves the stream position away from
+  // column 0, so column 0 and the address after the narrow frame hold different counts.
+  task automatic read_ahead_phases();
+    empty_percent = 0;
+    columns = 4'd10;
+    clear_counts();
+    repeat (CHANNELS * 1024 + 100) @(negedge clk);
+    set_address(0, 0);
+    repeat (CHANNELS * 1024) begin
+      if (host_column < 128) write_limits(4095, 0);
+      else write_limits(0, 4095);
+    end
+    run_frame(7, 0);
+    columns = 4'd10;
+    set_address(0, 0);
+    repeat (CHANNELS * 1024) write_limits(4095, 0);
+    run_frame(10, 0);
+    check_all_counts();
+
+    // clear finished before the frame
+    clear_counts();
+    repeat (CHANNELS * 1024 + 100) @(negedge clk);
+    run_frame(10, 0);
+    check_all_counts();
+
+    // clear pending when the merge ends
+    clear_during_frame(10);
+    run_frame(10, 0);
+    check_all_counts();
+
+    // core reset between frames
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+    host_channel = 0;
+    host_column  = 0;
+    write_reg(MASK_CONTROL, 32'd1);
+    run_frame(10, 0);
+    check_all_counts();
+
+    // Frames of the widest format overtake a clear and end before it would have. The second one
+    // pauses now and then, so the clear also zeroes columns that have been read ahead.
+    valid_percent = 100;
+    ready_percent = 100;
+    clear_counts();
+    run_frame(10, 3);
+    check_all_counts();
+    gap_odds = 16;
+    clear_counts();
+    run_frame(10, 3);
+    gap_odds = 0;
+    valid_percent = 60;
+    ready_percent = 70;
+    check_all_counts();
+
+    // limits changed after the next column was read ahead
+    set_address(0, 0);
+    repeat (CHANNELS * 1024) write_limits(0, 4095);
+    pause_after = 37;
+    run_frame(10, 4);
+    pause_after = 4 * CHANNELS - 1;
+    run_frame(10, 4);
+    check_all_counts();
+    empty_percent = 12;
   endtask
 
   initial begin
@@ -345,17 +449,7 @@ module mask_tb;
     // a clear written during a merge also clears that frame
     write_reg(MASK_CONTROL, 32'd1);
     enabled = 1'b1;
-    fork
-      run_frame(7, 0);
-      begin
-        repeat (200) @(negedge clk);
-        clear_counts();
-        set_address(0, 5);
-        read_reg(MASK_COUNT, value);
-        if (value != 0) fail($sformatf("MASK_COUNT reads %0d after a clear", value));
-      end
-    join
-    zero_counts();
+    clear_during_frame(7);
     check_all_counts();
 
     // a merge that starts right after a clear is counted in full, also when its columns come at
@@ -370,9 +464,8 @@ module mask_tb;
     check_all_counts();
     if (overtaken == 0) fail("no column overtook the clear");
 
-    // Counts saturate at 65,535. The preload skips column 0 of channel 0, whose count the unit
-    // has already read ahead.
-    for (int n = 1; n < 8; n++) begin
+    // counts saturate at 65,535
+    for (int n = 0; n < 8; n++) begin
       set_address(0, n);
       write_limits(4095, 0);
       dut.count_ram[n * CHANNELS] = 16'hFFFE;
@@ -391,6 +484,8 @@ module mask_tb;
       run_frame(log_columns, 1);
       check_all_counts();
     end
+
+    read_ahead_phases();
 
     // refused accesses
     access(1'b1, MASK_COUNT, 32'd5, value, error);
@@ -421,7 +516,7 @@ module mask_tb;
     columns = 4'd10;
     check_all_counts();
 
-    if (frames_checked != 18) fail($sformatf("%0d frames checked, 18 sent", frames_checked));
+    if (frames_checked != 28) fail($sformatf("%0d frames checked, 28 sent", frames_checked));
     $display("%0d frames, longest answer %0d cycles after the request", frames_checked, longest_wait);
     if (errors == 0) $display("PASS mask_tb");
     else $display("FAIL mask_tb: %0d errors", errors);

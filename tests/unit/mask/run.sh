@@ -15,7 +15,10 @@ sources=(rtl/core/mask_test.sv rtl/core/frame_builder.sv tests/unit/mask/mask_tb
 for variant in a b; do
   dir="$out/verilator_$variant"
   mkdir -p "$dir"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$dir" --top-module mask_tb \
+  # Split functions are turned off because Verilator then refers to a fork's local variable from
+  # outside the function that declares it, and the C++ build fails.
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --output-split-cfuncs 0 \
+    --Mdir "$dir" --top-module mask_tb \
     rtl/pkg/ets_pkg.sv "rtl/variant/variant_$variant.sv" "${sources[@]}" -o mask_tb > "$dir/build.log" 2>&1 ||
     { tail -20 "$dir/build.log"; echo "FAIL: mask_tb ($variant) did not build in Verilator"; exit 1; }
   timeout 600 "$dir/mask_tb" > "$dir/run.log" 2>&1 || true

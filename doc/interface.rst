@@ -69,8 +69,19 @@ t_e + ADC_LATENCY T + d, with ADC_LATENCY = 16 cycles (an assumed figure) and
 a board and ADC delay d. BITCLK_REFERENCE holds the factory value of
 16 (ADC_LATENCY T + d) / T + 4, the delay from an encode edge to the bit clock
 rising edge of its sample, in 1/16 capture cycle. The receiver measures that
-delay modulo one cycle and unwraps it to within half a cycle of the reference.
-Without a valid reference it takes d in [0, T).
+delay modulo one cycle and unwraps it into (R - 8, R + 8] sixteenths of a
+cycle, R being the reference, so a delay exactly half a cycle from R is taken
+as the later one. Without a valid reference it takes d in [0, T).
+
+The receiver pairs the word of each ADC with the word of ADC 0 by where it
+starts at the pad. The nominal start of ADC a is c = 0 after ADC 0's word, or
+c = T/2 for the odd ADCs while ADC_CONTROL[2] is set, and a word that starts
+within [c - T/2, c + T/2) of ADC 0's belongs to the same encode edge. The
+board skew between ADCs must stay within T/4 either way, which leaves T/4 for
+the error of the tap measurement. In variant B the host sets ADC_CONTROL[2]
+together with the ADCs' own setting for sampling on the falling encode edge,
+and in variant A it leaves the bit clear. The bit is a stored setting, so it
+is replayed after a recovery.
 
 Shell and core boundary
 -----------------------
@@ -263,7 +274,8 @@ Addr   Name             Acc  Content
 0x0011 TRIG_HOLDOFF     RW   [23:0] holdoff in capture cycles; values below 4 act as 4
 0x0012 CAL_ID           RW   [15:0] identifier of the loaded calibration table
 0x0013 BITCLK_REFERENCE RW   [11:0] factory bit clock delay in 1/16 capture cycle, [31] valid
-0x0014 ADC_CONTROL      RW   [0] adc_reset pin, [1] adc_pwdn pin
+0x0014 ADC_CONTROL      RW   [0] adc_reset pin, [1] adc_pwdn pin, [2] odd ADCs sample on the
+                             falling encode edge
 0x0015 STREAM_CONTROL   RW   [0] send every committed frame to the host
 0x0018 CAL_TABLE_0      RW   4 registers, code 4r+q of input 0 at bits [8q+7:8q]
 0x001C CAL_TABLE_1      RW   4 registers, input 1

@@ -12,7 +12,7 @@ TB_CASES = $(sort $(wildcard tests/cases/*.case))
 TB_FULL_CASES = $(sort $(wildcard tests/cases/full/*.case))
 
 # the testbench uses delays and forces, so only its own style warnings are waived here
-TB_VERILATOR = verilator --binary --timing --timescale 1ps/1ps --top-module tb -Wno-fatal \
+TB_VERILATOR = verilator --binary --timing --timescale 1ps/1ps --top-module tb -Wno-fatal +define+ETS_NOMINAL_CLOCKS \
   -Wno-ZERODLY -Wno-lint -Wno-style -O2 --x-assign unique --x-initial unique -j $(TB_BUILD_JOBS)
 
 $(TB_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS)
@@ -68,7 +68,7 @@ sim-netlist: $(TB_MODELS) $(TB_SMOKE_CASE)
 # the testbench goes first because its timescale then holds for the files that set none
 sim-4state: tests/tb/tb_4state.sv
 	@mkdir -p $(TB_BUILD)/4state
-	iverilog -g2012 -s tb_4state -o $(TB_BUILD)/4state/sim tests/tb/tb_4state.sv rtl/pkg/ets_pkg.sv \
+	iverilog -g2012 -DETS_NOMINAL_CLOCKS -s tb_4state -o $(TB_BUILD)/4state/sim tests/tb/tb_4state.sv rtl/pkg/ets_pkg.sv \
 	  rtl/variant/variant_a.sv $(TB_PRIMITIVES) $(filter-out rtl/pkg/ets_pkg.sv,$(TB_RTL_COMMON)) \
 	  > $(TB_BUILD)/4state/build.log 2>&1 || { tail -30 $(TB_BUILD)/4state/build.log; exit 1; }
 	vvp -n $(TB_BUILD)/4state/sim | tee $(TB_BUILD)/4state/run.log

@@ -52,8 +52,9 @@ module ets_adc_rx
   localparam int SETTLE_CYCLES = 8;
   localparam int CHECK_CYCLES  = 64;
 
-  // without a valid reference the delay d is taken in [0, T), which centres the unwrap window here
-  localparam logic [11:0] DEFAULT_REFERENCE = 12'(16 * 16 + 4 + 8);
+  // without a valid reference the delay d is taken in [0, T). the unwrap window is open below and
+  // closed above, so this default sits half a sixteenth under the middle of that range.
+  localparam logic [11:0] DEFAULT_REFERENCE = 12'(16 * 16 + 4 + 7);
 
   // stages from the sampling edge of the first bit to the bit_clk edge that launches the word
   localparam int WORD_STAGES = 4;
@@ -447,25 +448,31 @@ module ets_adc_rx
 
   // encode edge of each word
   // a word starts at the pad at its sampling edge less its tap delay. a word of ADC a that starts
-  // from a quarter period before to three quarters after the word of ADC 0 belongs to the same
-  // encode edge, which covers board skew in both images and the odd ADC of an interleaved pair.
-  // ADC 0 always takes the middle one of three words, so any other ADC can move a period either
-  // way, at the cost of one bit_clk cycle of latency.
+  // within half a period of its nominal place after the word of ADC 0 belongs to the same encode
+  // edge. the nominal place is zero, or half a period for the odd ADCs when ADC_CONTROL[2] says
+  // they sample on the falling encode edge, so a quarter period of board skew either way still
+  // leaves a quarter period to the edge of the window. ADC 0 always takes the middle one of three
+  // words, so any other ADC can move a period either way, at the cost of one bit_clk cycle of
+  // latency.
   localparam int BIT_TAPS = 2 * HALF_BIT_TAPS + 1;
-  localparam logic signed [9:0] EARLIEST_START = 10'(-HALF_BIT_TAPS);
-  localparam logic signed [9:0] LATEST_START   = 10'(BIT_TAPS + HALF_BIT_TAPS);
+  localparam logic signed [9:0] EARLIEST_START = 10'(-BIT_TAPS);
+  localparam logic signed [9:0] LATEST_START   = 10'(BIT_TAPS - 1);
 
+  logic              odd_falling_bit;
   logic signed [9:0] tap_lead [1:ADCS-1];
+  logic signed [9:0] window_shift [1:ADCS-1];
   logic signed [9:0] word_start [1:ADCS-1];
   logic [ADCS-1:1]   word_early, word_late, take_rise;
 
   always_ff @(posedge bit_clk) begin
     for (int a = 1; a < ADCS; a++) begin
-      tap_lead[a]   <= 10'(centre[0]) - 10'(centre[a]) + (offset[a] ? 10'(BIT_TAPS) : 10'd0);
-      word_start[a] <= tap_lead[a] - (offset[0] ? 10'(BIT_TAPS) : 10'd0);
-      word_early[a] <= word_start[a] < EARLIEST_START;
-      word_late[a]  <= word_start[a] > LATEST_START;
-      take_rise[a]  <= word_early[a] && offset[a];
+      tap_lead[a]     <= 10'(centre[0]) - 10'(centre[a]) + (offset[a] ? 10'(BIT_TAPS) : 10'd0);
+      window_shift[a] <= (offset[0] ? 10'(BIT_TAPS) : 10'd0) +
+                         ((odd_falling_bit && a % 2 == 1) ? 10'(BIT_TAPS) : 10'd0);
+      word_start[a]   <= tap_lead[a] - window_shift[a];
+      word_early[a]   <= word_start[a] < EARLIEST_START;
+      word_late[a]    <= word_start[a] > LATEST_START;
+      take_rise[a]    <= word_early[a] && offset[a];
     end
   end
 
@@ -602,7 +609,7 @@ module ets_adc_rx
   endfunction
 
   // latency measurement
-  // the delay is measured modulo a cycle and unwrapped into [R - 8, R + 8) in 1/16 cycle, R being
+  // the delay is measured modulo a cycle and unwrapped into (R - 8, R + 8] in 1/16 cycle, R being
   // BITCLK_REFERENCE or its default. the latency is fixed from R alone, for the latest word that
   // the window allows, and earlier words are padded up to it, so every relock gives the same value.
   typedef enum logic [1:0] {M_IDLE, M_MEASURE, M_COMPUTE, M_STREAM} measure_state_t;
@@ -621,7 +628,7 @@ module ets_adc_rx
   // the reference is a setting, so its derived values are simply registered
   always_ff @(posedge clk) begin
     centre_delay   <= reference_valid ? reference_value : DEFAULT_REFERENCE;
-    window_base    <= centre_delay - 12'd8;
+    window_base    <= centre_delay - 12'd7;
     latency_sum    <= centre_delay + 12'd18;
     latency_target <= 8'(latency_sum >> 4) + 8'(WORD_STAGES + 4);
   end
@@ -898,12 +905,16 @@ module ets_adc_rx
   localparam int GRACE_CYCLES   = 24;
   localparam int TIMEOUT_CYCLES = 56;
 
-  logic        cap_down, bit_down, to_cap, to_bit;
+  logic        cap_down, bit_down, to_cap, to_bit, odd_falling;
   logic        pending_cap, pending_bit, wait_cap, wait_bit;
   logic [5:0]  wait_cycles;
 
   ets_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) sync_down (
     .clk(core_clk), .rst(core_rst), .d({cap_rst, bit_rst}), .q({cap_down, bit_down})
+  );
+
+  ets_sync sync_odd_falling (
+    .clk(bit_clk), .rst(bit_rst), .d(odd_falling), .q(odd_falling_bit)
   );
 
   assign to_cap = rb_addr == ADDR_REFERENCE || rb_addr == ADDR_LATENCY;
@@ -928,6 +939,7 @@ module ets_adc_rx
       wait_cycles <= '0;
       adc_reset   <= 1'b0;
       adc_pwdn    <= 1'b0;
+      odd_falling <= 1'b0;
     end else begin
       rb_ack      <= 1'b0;
       rb_error    <= 1'b0;
@@ -941,8 +953,8 @@ module ets_adc_rx
         if (!to_cap && !to_bit) begin
           rb_ack <= 1'b1;
           if (rb_addr == ADDR_CONTROL) begin
-            if (rb_write) {adc_pwdn, adc_reset} <= rb_wdata[1:0];
-            rb_rdata <= {30'd0, adc_pwdn, adc_reset};
+            if (rb_write) {odd_falling, adc_pwdn, adc_reset} <= rb_wdata[2:0];
+            rb_rdata <= {29'd0, odd_falling, adc_pwdn, adc_reset};
           end
         end
       end

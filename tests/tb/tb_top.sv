@@ -152,7 +152,7 @@ module tb;
       'h0011: return 32'h00FF_FFFF;
       'h0012: return 32'h0000_FFFF;
       'h0013: return 32'h8000_0FFF;
-      'h0014: return 32'h0000_0003;
+      'h0014: return 32'h0000_0007;
       'h0015: return 32'h0000_0001;
       'h0100: return 32'h0000_0001;
       'h0101: return 32'h0000_FFFF;

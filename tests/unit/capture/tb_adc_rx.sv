@@ -8,6 +8,11 @@ module tb_adc_rx;
   localparam bit INTERLEAVED = 1'b0;
 `endif
 
+  // ADC_CONTROL[2] moves the pairing window of the odd ADCs by half a period
+  localparam logic [31:0] ODD_FALLING = INTERLEAVED ? 32'h4 : 32'h0;
+  localparam real QUARTER = 6250.0 / 4.0;
+  localparam real TAP = 25.0;
+
   // clocks from the PLL models
   logic       ref_clk = 1'b0;
   logic       core_clk = 1'b0, pll_core_clk, sdram_clk, sdram_read_clk, adc_encode;
@@ -280,6 +285,7 @@ module tb_adc_rx;
     bit_rst = 1'b0;
     repeat (2) @(posedge core_clk);
     core_rst = 1'b0;
+    reg_write(16'h0014, ODD_FALLING);
 
     // default delay, no reference
     wait_lock("d = 0");
@@ -292,9 +298,13 @@ module tb_adc_rx;
     if (value[31:8] != 0) fail("lane faults with toggling data");
     reg_read(16'h0080 + 16'd24, value);
     $display("frame lane 0 tap %0d", value);
-    reg_write(16'h0014, 32'h3);
+    reg_write(16'h0014, ODD_FALLING | 32'h3);
     if (adc_reset !== 1'b1 || adc_pwdn !== 1'b1) fail("ADC_CONTROL does not drive the pins");
-    reg_write(16'h0014, 32'h0);
+    reg_read(16'h0014, value);
+    if (value != (ODD_FALLING | 32'h3)) fail($sformatf("ADC_CONTROL reads %08h", value));
+    reg_write(16'h0014, ODD_FALLING);
+    reg_read(16'h0014, value);
+    if (value != ODD_FALLING) fail($sformatf("ADC_CONTROL reads %08h", value));
 
     // bit clocks early, so every lane is centred near a whole bit of delay and the frame clock of
     // ADC 0 is seen on the falling edge. an odd ADC that is half a period late then shows its frame
@@ -314,6 +324,21 @@ module tb_adc_rx;
     retrain("board skew, bit clock early");
     run_beats("board skew, bit clock early", 2000, 8'd25);
     clock_lead_ps = 0.0;
+
+    // board skew at a quarter period, and one tap beyond it, in both directions
+    set_skew(QUARTER, -QUARTER, QUARTER);
+    retrain("skew of a quarter period");
+    run_beats("skew of a quarter period", 2000, 8'd25);
+    set_skew(-QUARTER, QUARTER, -QUARTER);
+    retrain("skew of minus a quarter period");
+    run_beats("skew of minus a quarter period", 2000, 8'd25);
+    set_skew(QUARTER + TAP, -QUARTER - TAP, QUARTER + TAP);
+    retrain("skew of a quarter period and a tap");
+    run_beats("skew of a quarter period and a tap", 2000, 8'd25);
+    set_skew(-QUARTER - TAP, QUARTER + TAP, -QUARTER - TAP);
+    retrain("skew of minus a quarter period and a tap");
+    run_beats("skew of minus a quarter period and a tap", 2000, 8'd25);
+    set_skew(0.0, 0.0, 0.0);
 
     // bit clocks late by more than a quarter bit, which puts ADC 0 at a large tap with its frame
     // clock on the rising edge. ADC 2 is early enough to sit at a small tap with its frame clock on
@@ -355,6 +380,19 @@ module tb_adc_rx;
     repeat (10) @(posedge cap_clk[0]);
     wait_lock("d = 9000");
     run_beats("d = 9000", 2000, 8'd26);
+
+    // a delay exactly half a cycle above the reference unwraps upwards, to the true 283
+    reg_write(16'h0013, 32'h8000_0000 | (16 * 16 + 23 + 4 - 8));
+    reg_write(16'h0072, 32'h1);
+    repeat (10) @(posedge cap_clk[0]);
+    wait_lock("half a cycle above the reference");
+    run_beats("half a cycle above the reference", 2000, 8'd26);
+    reg_read(16'h0070, value);
+    if (value[23:12] != 12'd283) fail($sformatf("delay unwrapped to %0d, expected 283", value[23:12]));
+    reg_write(16'h0013, 32'h8000_0000 | (16 * 16 + 23 + 4));
+    reg_write(16'h0072, 32'h1);
+    repeat (10) @(posedge cap_clk[0]);
+    wait_lock("reference back");
 
     // frame clock lost for a while, then a relock without host action
     reg_read(16'h0071, value);
@@ -445,7 +483,7 @@ module tb_adc_rx;
   end
 
   initial begin
-    #(2.0e9);
+    #(3.0e9);
     $display("FAIL tb_adc_rx, time-out");
     $finish;
   end

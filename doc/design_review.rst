@@ -182,17 +182,17 @@ or a check in ``flow/``.
      - serious
      - Each capture clock has an explicit DCCA, and the clocks with block
        RAM or PLL loads keep globals 0 to 7.
-     - The global assignment in the log of a full run. No full run has been
-       made since the fix.
+     - The global assignment in the log of the full runs of 18:17: the six
+       clocks with such loads took globals 0 to 5 and the capture clocks 6
+       to 13.
    * - J
      - In variant B every sample of an odd ADC reached the core one encode
        edge late.
      - serious
-     - A word of an ADC that starts from a quarter period before to three
-       quarters after ADC 0's word belongs to ADC 0's encode edge.
-     - ``basic_b.case``, ``overlap_b.case`` and the other variant B cases.
-       The rule is not yet in the committed RTL, and no passing run of the
-       B cases with it is recorded.
+     - Each ADC's word is paired with ADC 0's by where it starts at the
+       pad, in a window centred on its nominal offset (see row P).
+     - ``basic_b.case``, ``overlap_b.case`` and the other variant B cases,
+       and the skew cases of ``tests/unit/capture/tb_adc_rx.sv``.
    * - K
      - The first frame after power-up was flagged recovered.
      - moderate
@@ -225,3 +225,36 @@ or a check in ``flow/``.
      - moderate
      - The row is checked by the top-level smoke run.
      - ``faults/table.tsv`` row 2, ``make sim-smoke``
+   * - P
+     - The first word window, from T/4 before to 3T/4 after ADC 0's word,
+       was exactly one period long with its edges on the skew limits it
+       claimed, so T/4 of skew and one tap of error picked the wrong edge.
+     - serious
+     - The window is centred on 0, or on T/2 for the odd ADCs while the
+       stored bit ADC_CONTROL[2] is set, leaving T/4 of guard. The unwrap
+       takes (R - 8, R + 8] to break the tie at half a cycle.
+     - Skew cases at plus and minus T/4 and T/4 plus one tap in
+       ``tests/unit/capture/tb_adc_rx.sv``, both settings. The minus T/4
+       plus one tap case in A passed against the old code too, so that
+       boundary is not shown to be caught.
+   * - Q
+     - With COLUMNS = 10 the mask test's stream address wrapped after the
+       last column, so a clear that a frame had overtaken zeroed the count
+       of channel 3 column 1,023. A stale read-ahead of the first column was
+       also suspected.
+     - serious
+     - The stream and clear addresses are one bit wider and the clear stops
+       at the end of the memory. The read-ahead of the first column happens
+       at each merge start, and host writes and clear steps update the held
+       copy.
+     - ``tests/unit/mask/mask_tb.sv``, widest-format frames that overtake a
+       clear, with and without gaps.
+   * - R
+     - The order of core_rst release, the fall of acq_halt and the
+       acq_rearm pulse is not stated; a request forwarded just before a halt
+       may get code 3 although it took effect; the re-arm time had no
+       budget; counts of a halted frame stay in the mask counters.
+     - moderate
+     - The mask outcome is stated in ``doc/mask_test.rst``. The others are
+       open and listed in the README's known issues.
+     - None yet.

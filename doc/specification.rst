@@ -127,11 +127,13 @@ Word assignment
 ~~~~~~~~~~~~~~~
 
 Each ADC's word starts at the pad at its sampling edge less its tap delay.
-A word of ADC a that starts from a quarter period before to three quarters
-after the word of ADC 0 belongs to the same encode edge. The window covers
-the board skew between ADCs in both images, and in variant B it places the
-odd ADC of a pair, whose word starts half a bit clock period after the even
-ADC's, with the even ADC's word of the same encode edge. ADC 0 always takes
+The nominal start of ADC a is c = 0 after ADC 0's word, or c = T/2 for the
+odd ADCs while ADC_CONTROL[2] is set, which the host does in variant B
+together with the ADCs' own falling-edge setting. A word that starts within
+[c - T/2, c + T/2) of ADC 0's word belongs to the same encode edge, which
+leaves T/4 of guard for the tap measurement beyond a board skew of T/4 either
+way. ADC_CONTROL is a stored setting, so the bit is replayed after a
+recovery. ADC 0 always takes
 the middle one of three held words, so any other ADC can move by a period
 either way. This costs one bit_clk cycle of latency.
 
@@ -148,8 +150,8 @@ converter as a trigger input.
 
 The receiver measures the delay from an encode edge to the bit_clk rising
 edge of its sample modulo one capture cycle, in 1/16 cycle, from 16 hits of
-that converter. It unwraps the measurement into [R - 8, R + 8), where R is
-BITCLK_REFERENCE. Without a valid reference R is 16 (16 + 1/2) + 4 = 268,
+that converter. It unwraps the measurement into (R - 8, R + 8], where R is
+BITCLK_REFERENCE. Without a valid reference R is 267,
 which centres the window on a delay d in [0, T). The latency in capture
 cycles is computed from R alone, for the latest word that the unwrap window
 allows, and earlier words are padded up to it through a register chain of

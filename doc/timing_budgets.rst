@@ -64,7 +64,7 @@ path                                              image
 margin before the routed difference               1.21 ns
 ================================================= ==========
 
-The receiver unwraps the measured phase into [R - 8, R + 8) sixteenths of a
+The receiver unwraps the measured phase into (R - 8, R + 8] sixteenths of a
 cycle around BITCLK_REFERENCE, so the encode to bit clock delay may move by
 7/16 of a cycle (2.73 ns) either way from its factory value before the sample
 latency changes. A drift of the board and ADC delay of 1 ns over temperature

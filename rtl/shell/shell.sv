@@ -82,15 +82,7 @@ module ets_shell #(
   assign bit_clk = adc_bit_clk[0];
 
   // the instance name is a keyword, so it is written as an escaped identifier
-  // the trim offsets routed delays of the PLL reference paths, which an RTL simulation does not
-  // have, so the testbench builds the nominal 90 degrees
-`ifdef ETS_NOMINAL_CLOCKS
-  localparam int REF_90_STEPS = 8;
-`else
-  localparam int REF_90_STEPS = ets_clock_trim_pkg::REF_90_STEPS;
-`endif
-
-  ets_clocking #(.REF_90_STEPS(REF_90_STEPS)) \clocking  (
+  ets_clocking #(.REF_90_STEPS(ets_clock_trim_pkg::REF_90_STEPS)) \clocking  (
     .ref_clk(ref_clk), .pll_rst(pll_rst), .cap_clk(cap_clk), .core_clk(core_clk),
     .sdram_clk(sdram_clock), .sdram_read_clk(sdram_read_clock), .pll_lock(pll_lock),
     .adc_encode(adc_encode)

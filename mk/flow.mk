@@ -1,6 +1,6 @@
 FLOW := $(BUILD)/flow
-FLOW_SEED := 1
-FLOW_SEEDS := $(FLOW_SEED) 2 3 4
+FLOW_SEED := 4
+FLOW_SEEDS := $(FLOW_SEED) 1 2 3
 FLOW_JOBS ?= 2
 FLOW_LOCKS := constraints/locks
 STAGE := $(PYTHON) flow/stage.py

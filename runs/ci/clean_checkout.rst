@@ -17,7 +17,7 @@ pack                both images packed
 planted faults      4 passed, 0 failed (row 3 listed as equivalent)
 =================== ==========================================
 
-An earlier clean-checkout run (commit 5d412c8) stopped in synthesis, because
+An earlier clean-checkout run (commit f893d3c) stopped in synthesis, because
 a localparam added to ets_shell for the testbench's nominal phase was taken
 by the netlist check for a shell parameter. The switch moved into the trim
 package (5d412c8 onwards), and the run above is the next one.

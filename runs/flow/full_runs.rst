@@ -62,8 +62,10 @@ failed on adc_bit_clk[0] at 127 MHz, on bit_rst reaching the LSR of every lane
 register of banks 2 and 3; with the lane registers off that reset, bit_clk
 reaches 170.9 to 190.8 MHz in every run above.
 
-``flow/check_hold.py`` on B 1 and B 2 (SDF and report of each run), with the
-same figures for both: worst hold slack
+``flow/check_hold.py`` on A 4, B 1 and B 2 (SDF and report of each run). The
+worst hold slack is 0.359 ns in every clock of B 1 and B 2 and in every clock
+of A 4 but sdram_read_clk (0.263 ns). Every crossing is within the bound of
+its rule, with the same figures in all three to within a few tens of ps: worst hold slack
 0.359 ns in each of the seven analysed clocks, and every crossing within the
 bound of its rule, for example::
 

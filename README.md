@@ -68,7 +68,7 @@ of the tree each run was made from.
 | Target | State | Figure and run |
 |---|---|---|
 | Both images at full size | met | A: 26,312 LUT4, 4,408 CCU2C, 154 LUT RAMs, 38,611 FF, 144 block RAMs, 8 multipliers; B: 25,248 LUT4, 4,242 CCU2C, 154 LUT RAMs, 27,683 FF, 139 block RAMs, 8 multipliers (yosys, commit 021844c). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
-| Every clock met on the committed seed and one of three others, hold too, both images | open | A meets every clock on the committed seed 4 and on none of seeds 1 to 3 (sdram_clk 126.8 to 131.3 MHz against 133.33); B meets every clock on seeds 1, 2 and 5 and misses sdram_clk on the committed seed 4 (128.4 MHz). Hold: worst slack 0.359 ns in every clock of B 1 and B 2 (flow/check_hold.py). runs/flow/full_runs.rst, RTL of commit 021844c |
+| Every clock met on the committed seed and one of three others, hold too, both images | open | A meets every clock on the committed seed 4 and on none of seeds 1 to 3 (sdram_clk 126.8 to 131.3 MHz against 133.33); B meets every clock on seeds 1, 2 and 5 and misses sdram_clk on the committed seed 4 (128.4 MHz). Hold: worst slack 0.263 ns (A 4, sdram_read_clk) and 0.359 ns in every other clock of A 4, B 1 and B 2 (flow/check_hold.py). runs/flow/full_runs.rst, RTL of commit 021844c |
 | Shell placed once and locked, placement identical in both images | open | A second locked run of image A kept all 18,005 shell cells and 20 locked nets on their positions (runs/flow/shell_lock.rst); locked runs of image B stopped in the router, so identity across the two images is not shown |
 | Capture cells of one input within a quarter bin (97.7 ps) | met in routing | 10.0 ps and 5.0 ps of data spread (runs/flow/capture_cluster.rst); clock arrival is not measured, see known issues |
 | Each capture path matched across images within 20 ps | open | Data arrivals identical in both images (0 ps), because the capture routes are bound; clock arrivals differ by 157 ps through the unlocked PLL reference routes (runs/flow/full_runs.rst) |
@@ -83,7 +83,7 @@ of the tree each run was made from.
 | Four-state run shows no unknown control output after reset | met | `make sim-4state` |
 | Murphi models of the accumulator pipeline and frame ring | met | 378,108 states in 35 s and 1,028,017 states in 9 s, no error, every planted fault caught (runs/murphi) |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
-| Every clock crossing listed, synchronized and bounded in routed delays | met in image B | Every crossing within the bound of its rule on B 1 and B 2 (flow/check_hold.py against doc/clock_reset_plan.rst); not run on A 4, whose report came last |
+| Every clock crossing listed, synchronized and bounded in routed delays | met | Every crossing within the bound of its rule on A 4, B 1 and B 2 (flow/check_hold.py against doc/clock_reset_plan.rst, runs/flow/full_runs.rst) |
 | Each external interface has a timing budget | met | doc/timing_budgets.rst and runs/memory/sdram_budget.rst, assumed figures marked |
 | Per-column mask-test counters within a tenth more logic | met | 528 LUTs in A (6.7% of the mergers) and 485 in B (7.7%), tests/unit/mask/budget.sh |
 | Planted faults caught by CI | met | 4 of 4 rows that are not equivalent (runs/faults/planted.rst) |

@@ -65,7 +65,8 @@ reaches 170.9 to 190.8 MHz in every run above.
 ``flow/check_hold.py`` on A 4, B 1 and B 2 (SDF and report of each run). The
 worst hold slack is 0.359 ns in every clock of B 1 and B 2 and in every clock
 of A 4 but sdram_read_clk (0.263 ns). Every crossing is within the bound of
-its rule, with the same figures in all three to within a few tens of ps: worst hold slack
+its rule in all three (cap_clk[3] to cap_clk[0], for example, 2.178 ns in
+A 4 and 2.204 ns in B 2 against 3.125 ns): worst hold slack
 0.359 ns in each of the seven analysed clocks, and every crossing within the
 bound of its rule, for example::
 

@@ -66,9 +66,7 @@ reaches 170.9 to 190.8 MHz in every run above.
 worst hold slack is 0.359 ns in every clock of B 1 and B 2 and in every clock
 of A 4 but sdram_read_clk (0.263 ns). Every crossing is within the bound of
 its rule in all three (cap_clk[3] to cap_clk[0], for example, 2.178 ns in
-A 4 and 2.204 ns in B 2 against 3.125 ns): worst hold slack
-0.359 ns in each of the seven analysed clocks, and every crossing within the
-bound of its rule, for example::
+A 4 and 2.204 ns in B 2 against 3.125 ns). From the B 2 report::
 
     cap_clk[3]       cap_clk[0]       C                 102   2.204 ns   3.125 ns
     usb_clk          ref_clk          F data            459   5.829 ns  80.000 ns

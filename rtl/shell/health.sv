@@ -1,5 +1,6 @@
 module ets_health #(
-  parameter int LOCK_SETTLE_CYCLES = 2500
+  parameter int LOCK_SETTLE_CYCLES = 2500,
+  parameter int US_CYCLES          = 25
 ) (
   input  logic        ref_clk,
   input  logic        cap_clk,
@@ -31,10 +32,25 @@ module ets_health #(
   input  logic [15:0] cfg_addr,
   input  logic [31:0] cfg_data,
 
-  output logic [11:0] health_status,
-  output logic [8:0]  health_sticky,
+  output logic [12:0] health_status,
+  output logic [9:0]  health_sticky,
   output logic [31:0] health_count,
   output logic [31:0] health_trim,
+  output logic [31:0] health_lock_timeout,
+  output logic [31:0] health_retry_limit,
+  output logic [31:0] health_pll_fault,
+  output logic [3:0][31:0] health_cal,
+
+  output logic        host_write_valid,
+  output logic [15:0] host_write_addr,
+  output logic [31:0] host_write_data,
+  output logic [7:0]  trim_index,
+  output logic        acq_up,
+  output logic        restore_window,
+  input  logic        cal_restore_busy,
+  input  logic        cal_trim_valid,
+  input  logic [7:0]  cal_trim_value,
+  input  logic [3:0][31:0] cal_regs,
 
   output logic        acq_halt,
   output logic        acq_rearm,
@@ -365,7 +381,6 @@ module ets_health #(
   localparam int RELEASE_CYCLES  = 64;
   localparam int HANDOFF_TIMEOUT = 255;
   localparam int RETRIES         = 7;
-  localparam int US_CYCLES       = 25;
 
   state_t      state;
   handoff_t    handoff;
@@ -692,12 +707,24 @@ module ets_health #(
       trim_usb      <= '0;
     end else if (snapshot_toggle_usb != snapshot_seen) begin
       snapshot_seen <= snapshot_toggle_usb;
-      {trim_usb, health_count, health_sticky, health_status} <= snapshot;
+      {trim_usb, health_count, health_sticky[8:0], health_status[11:0]} <= snapshot;
     end
   end
 
   assign health_trim = {6'b0, trim_usb[15:14], 2'b0, trim_usb[13:8], 6'b0, trim_usb[7:6], 2'b0, trim_usb[5:0]};
 
   assign fault = |sticky;
+
+  // calibration engine ports, logic to follow
+  assign host_write_valid    = 1'b0;
+  assign host_write_addr     = '0;
+  assign host_write_data     = '0;
+  assign trim_index          = '0;
+  assign acq_up              = 1'b0;
+  assign restore_window      = 1'b0;
+  assign health_lock_timeout = '0;
+  assign health_retry_limit  = '0;
+  assign health_pll_fault    = '0;
+  assign health_cal          = '0;
 
 endmodule

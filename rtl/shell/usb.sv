@@ -10,10 +10,14 @@ module ets_usb (
   output logic        usb_oe_n,
   output logic        usb_siwu_n,
 
-  input  logic [11:0] health_status,
-  input  logic [8:0]  health_sticky,
+  input  logic [12:0] health_status,
+  input  logic [9:0]  health_sticky,
   input  logic [31:0] health_count,
   input  logic [31:0] health_trim,
+  input  logic [31:0] health_lock_timeout,
+  input  logic [31:0] health_retry_limit,
+  input  logic [31:0] health_pll_fault,
+  input  logic [3:0][31:0] health_cal,
 
   output logic        cfg_valid,
   output logic [15:0] cfg_addr,
@@ -358,7 +362,7 @@ module ets_usb (
   logic [63:0] packet;
   logic [2:0]  packet_bytes;
   logic        frame_follows, frame_empty;
-  logic [8:0]  sticky_before;
+  logic [9:0]  sticky_before;
   logic        status_pending;
 
   assign resp_taken = send == T_IDLE && resp_valid;
@@ -387,7 +391,7 @@ module ets_usb (
             frame_follows <= 1'b0;
             send          <= T_PACKET;
           end else if (status_pending) begin
-            packet         <= {32'b0, 7'b0, health_sticky, 8'h00, PK_STATUS};
+            packet         <= {32'b0, 6'b0, health_sticky, 8'h00, PK_STATUS};
             frame_follows  <= 1'b0;
             status_pending <= (health_sticky & ~sticky_before) != '0;
             send           <= T_PACKET;

@@ -187,6 +187,8 @@ module ets_health #(
   logic       stepping_c, stepping_d;
   logic       trim_write;
 
+  logic [3:0] lock_expired;
+
   always_ff @(posedge ref_clk or posedge ref_rst) begin
     if (ref_rst) begin
       for (int n = 0; n < 4; n++) lock_held[n] <= '0;
@@ -234,6 +236,7 @@ module ets_health #(
           L_WAIT: begin
             if (!upstream_ready[k] || !trim_done[k]) link[k] <= L_HOLD;
             else if (lock[link_pll(k)]) link[k] <= L_LOCKED;
+            else if (lock_expired[link_pll(k)]) link[k] <= L_HOLD;
           end
           default: begin
             if (!lock[link_pll(k)] || !upstream_ready[k] || !trim_done[k]) link[k] <= L_HOLD;
@@ -255,6 +258,68 @@ module ets_health #(
       pll_rst[PLL_C] <= link[LINK_C] == L_HOLD;
       pll_rst[PLL_D] <= link[LINK_D] == L_HOLD;
       pll_rst[PLL_B] <= link[LINK_B] == L_HOLD;
+    end
+  end
+
+  // microsecond tick
+  localparam int US_BITS = $clog2(US_CYCLES + 1);
+
+  logic [US_BITS-1:0] tick_prescale;
+  logic               us_tick;
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) tick_prescale <= '0;
+    else         tick_prescale <= us_tick ? '0 : tick_prescale + 1'b1;
+  end
+
+  assign us_tick = tick_prescale == US_BITS'(US_CYCLES - 1);
+
+  // lock time-out
+  // a released pll that has not locked within its time-out is reset and released again. the
+  // time-out doubles with every consecutive failure and stays at 16 times LOCK_TIMEOUT once the
+  // fault flag is set. pll a is never reset, so its time-out only counts and flags.
+  logic [15:0] lock_timeout, timeout_base;
+  logic [3:0]  retry_limit, failure_limit;
+  logic [3:0]  lock_waiting, pll_fault, fault_set;
+  logic [20:0] lock_wait_us [4];
+  logic [3:0]  failures [4];
+  logic [20:0] lock_limit_us [4];
+
+  assign timeout_base  = lock_timeout < 16'd16 ? 16'd16 : lock_timeout;
+  assign failure_limit = retry_limit == '0 ? 4'd1 : retry_limit;
+
+  assign lock_waiting[PLL_A] = !lock[PLL_A];
+  assign lock_waiting[PLL_C] = link[LINK_C] == L_WAIT;
+  assign lock_waiting[PLL_D] = link[LINK_D] == L_WAIT;
+  assign lock_waiting[PLL_B] = link[LINK_B] == L_WAIT;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      lock_limit_us[n] = failures[n] >= 4'd4 || pll_fault[n] ? {1'b0, timeout_base, 4'b0} :
+                         21'(timeout_base) << failures[n];
+      lock_expired[n]  = us_tick && lock_waiting[n] && lock_wait_us[n] >= lock_limit_us[n] - 1'b1;
+      fault_set[n]     = lock_expired[n] && (n == PLL_A || 5'(failures[n]) + 5'd1 >= 5'(failure_limit));
+    end
+  end
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) begin
+      for (int n = 0; n < 4; n++) begin
+        lock_wait_us[n] <= '0;
+        failures[n]     <= '0;
+      end
+      pll_fault <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (!lock_waiting[n])  lock_wait_us[n] <= '0;
+        else if (us_tick)      lock_wait_us[n] <= lock_expired[n] ? '0 : lock_wait_us[n] + 1'b1;
+
+        if (pll_ready[n])                             failures[n] <= '0;
+        else if (lock_expired[n] && failures[n] != '1) failures[n] <= failures[n] + 1'b1;
+
+        if (lock[n] && !pll_rst[n]) pll_fault[n] <= 1'b0;
+        else if (fault_set[n])      pll_fault[n] <= 1'b1;
+      end
     end
   end
 
@@ -318,12 +383,12 @@ module ets_health #(
 
   // settings store
   logic        entry_write, entry_clear;
-  logic [4:0]  entry_write_index;
+  logic [5:0]  entry_write_index;
   logic [31:0] entry_write_data;
-  logic [31:0] store [32];
-  logic [31:0] store_valid;
+  logic [31:0] store [64];
+  logic [63:0] store_valid;
   logic [31:0] store_read;
-  logic [4:0]  replay_index;
+  logic [5:0]  replay_index;
 
   logic        cfg_empty;
   logic [47:0] cfg_entry;
@@ -341,25 +406,78 @@ module ets_health #(
   function automatic logic stored_address(input logic [15:0] addr);
     return (addr[15:4] == 12'h001 && addr[3:0] != 4'h6 && addr[3:0] != 4'h7) ||
            (addr[15:4] == 12'h010 && (addr[3:0] <= 4'h4 || addr[3])) ||
-           addr == 16'h0127;
+           addr == 16'h0127 ||
+           (addr[15:4] == 12'h003 && addr[3:0] <= 4'h4);
   endfunction
+
+  // entries 0 to 31 as in the first release, the training words from 32
+  function automatic logic [5:0] store_index(input logic [15:0] addr);
+    return addr[15:4] == 12'h003 ? {3'b100, addr[2:0]} : {1'b0, addr[8], addr[3:0]};
+  endfunction
+
+  logic timeout_write, retry_write, cal_trim_write, cal_trim_change;
 
   assign entry_write       = !cfg_empty && stored_address(cfg_entry[47:32]);
   assign entry_clear       = !cfg_empty && cfg_entry[47:32] == 16'h0002;
   assign trim_write        = !cfg_empty && cfg_entry[47:32] == 16'h0004;
+  assign timeout_write     = !cfg_empty && cfg_entry[47:32] == 16'h0009;
+  assign retry_write       = !cfg_empty && cfg_entry[47:32] == 16'h000A;
 
-  assign entry_write_index = {cfg_entry[40], cfg_entry[35:32]};
+  assign entry_write_index = store_index(cfg_entry[47:32]);
   assign entry_write_data  = cfg_entry[31:0];
+
+  // host writes to the calibration engine
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) begin
+      host_write_valid <= 1'b0;
+      host_write_addr  <= '0;
+      host_write_data  <= '0;
+    end else begin
+      host_write_valid <= !cfg_empty;
+      host_write_addr  <= cfg_entry[47:32];
+      host_write_data  <= cfg_entry[31:0];
+    end
+  end
 
   // trim register
   // CLOCK_TRIM is cleared only at configuration. TRIM_C values of 40 to 63 act as the value less 40.
+  // a host write in the same cycle as an engine retrim wins, because it also stops the engine.
+  function automatic logic [5:0] fold_c(input logic [5:0] value);
+    return value >= 6'd40 ? value - 6'd40 : value;
+  endfunction
+
+  assign cal_trim_write  = cal_trim_valid && !trim_write;
+  assign cal_trim_change = cal_trim_write &&
+                           (fold_c(cal_trim_value[5:0]) != target_c || cal_trim_value[7:6] != target_d);
+
   always_ff @(posedge ref_clk or posedge ref_rst) begin
     if (ref_rst) trim_value <= '0;
     else if (trim_write) trim_value <= {cfg_entry[9:8], cfg_entry[5:0]};
+    else if (cal_trim_write) trim_value <= cal_trim_value;
   end
 
-  assign target_c = trim_value[5:0] >= 6'd40 ? trim_value[5:0] - 6'd40 : trim_value[5:0];
+  assign target_c = fold_c(trim_value[5:0]);
   assign target_d = trim_value[7:6];
+
+  logic [7:0] index_sum;
+
+  assign index_sum = 8'({target_c, 2'b00}) + 8'({target_d, 2'b00}) + 8'(target_d);
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) trim_index <= '0;
+    else         trim_index <= index_sum >= 8'd160 ? index_sum - 8'd160 : index_sum;
+  end
+
+  // lock time-out registers, kept like CLOCK_TRIM
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) begin
+      lock_timeout <= 16'd1000;
+      retry_limit  <= 4'd4;
+    end else begin
+      if (timeout_write) lock_timeout <= cfg_entry[15:0];
+      if (retry_write)   retry_limit  <= cfg_entry[3:0];
+    end
+  end
 
   always_ff @(posedge ref_clk) begin
     if (entry_write) store[entry_write_index] <= entry_write_data;
@@ -381,6 +499,7 @@ module ets_health #(
   localparam int RELEASE_CYCLES  = 64;
   localparam int HANDOFF_TIMEOUT = 255;
   localparam int RETRIES         = 7;
+  localparam int RESTORE_GUARD   = 8;
 
   state_t      state;
   handoff_t    handoff;
@@ -395,14 +514,16 @@ module ets_health #(
   logic        up_once, halt, recovery_bringup;
   logic [3:0]  lock_before;
   logic        bit_present_before, frame_lock_before;
-  logic [8:0]  sticky;
+  logic [9:0]  sticky;
   logic [15:0] recoveries, recovery_us, recovery_timer;
-  logic [4:0]  us_prescale;
+  logic [US_BITS-1:0] us_prescale;
+  logic [2:0]  restore_count;
+  logic        retrim_quiet;
 
-  logic        locks_good, capture_bad, core_bad, outside_reset, leave;
+  logic        locks_good, capture_bad, core_bad, outside_reset, leave, real_loss, release_halt, reported;
   logic [3:0]  lock_fall;
   logic        bit_fall, frame_fall, usb_fall;
-  logic [8:0]  sticky_next;
+  logic [9:0]  sticky_next;
 
   assign capture_bad = !lock[PLL_A] || !lock[PLL_B] || !lock[PLL_D] || !bit_present;
   assign core_bad    = !lock[PLL_C];
@@ -426,9 +547,18 @@ module ets_health #(
   assign bit_fall  = bit_present_before && !bit_present;
   assign usb_fall  = usb_present_before && !usb_present;
 
+  // the halt waits for the engine's table restore, which must be raised within the guard cycles
+  assign release_halt = state == S_TRAIN && trained_ref && frame_lock_ref && !cal_restore_busy &&
+                        restore_count == 3'(RESTORE_GUARD - 1);
+
+  // an engine retrim re-arms like a CLOCK_TRIM write but is not reported as a recovery, unless a
+  // real loss or a host trim write joins it before the halt is released
+  assign real_loss = (lock_fall & ~commanded_pll) != '0 || bit_fall || frame_fall || outside_reset || core_bad;
+  assign reported  = up_once && !retrim_quiet;
+
   always_comb begin
     sticky_next = sticky;
-    if (entry_clear) sticky_next = sticky_next & ~entry_write_data[8:0];
+    if (entry_clear) sticky_next = sticky_next & ~entry_write_data[9:0];
     if (up_once) begin
       sticky_next[3:0] = sticky_next[3:0] | (lock_fall & ~commanded_pll);
       if (bit_fall)   sticky_next[4] = 1'b1;
@@ -436,12 +566,14 @@ module ets_health #(
       if (usb_fall)   sticky_next[6] = 1'b1;
     end
     if (latency_pulse) sticky_next[8] = 1'b1;
-    if (state == S_TRAIN && trained_ref && frame_lock_ref && up_once) sticky_next[7] = 1'b1;
+    if (release_halt && reported) sticky_next[7] = 1'b1;
+    if (fault_set != '0) sticky_next[9] = 1'b1;
   end
 
-  function automatic logic [15:0] replay_address(input logic [4:0] index);
+  function automatic logic [15:0] replay_address(input logic [5:0] index);
     // index 23 is free among the core settings and holds MASK_CONTROL
-    return index == 5'd23 ? 16'h0127 : index[4] ? {12'h010, index[3:0]} : {12'h001, index[3:0]};
+    if (index[5]) return {13'h0006, index[2:0]};
+    return index == 6'd23 ? 16'h0127 : index[4] ? {12'h010, index[3:0]} : {12'h001, index[3:0]};
   endfunction
 
   always_ff @(posedge ref_clk or posedge ref_rst) begin
@@ -469,6 +601,8 @@ module ets_health #(
       recovery_us        <= '0;
       recovery_timer     <= '0;
       us_prescale        <= '0;
+      restore_count      <= '0;
+      retrim_quiet       <= 1'b0;
     end else begin
       lock_before        <= lock;
       bit_present_before <= bit_present;
@@ -477,12 +611,15 @@ module ets_health #(
       sticky             <= sticky_next;
 
       // recovery time in microseconds
-      if (us_prescale == 5'(US_CYCLES - 1)) begin
+      if (us_prescale == US_BITS'(US_CYCLES - 1)) begin
         us_prescale <= '0;
         if (recovery_timer != '1) recovery_timer <= recovery_timer + 1'b1;
       end else begin
         us_prescale <= us_prescale + 1'b1;
       end
+
+      if (trim_write || real_loss || release_halt) retrim_quiet <= 1'b0;
+      else if (cal_trim_change && state == S_RUN)  retrim_quiet <= 1'b1;
 
       if (capture_bad || frame_fall) capture_group_rst <= 1'b1;
       if (core_bad)                  core_group_rst    <= 1'b1;
@@ -498,7 +635,7 @@ module ets_health #(
             settle_count <= '0;
             if (locks_good) begin
               state            <= S_SETTLE;
-              recovery_bringup <= up_once;
+              recovery_bringup <= reported;
               recovery_timer <= '0;
               us_prescale    <= '0;
             end
@@ -556,9 +693,10 @@ module ets_health #(
                   if (store_valid[replay_index] && replay_failed && attempts != 5'(RETRIES)) begin
                     attempts <= attempts + 1'b1;
                     handoff  <= H_RETRY;
-                  end else if (replay_index == 5'd31) begin
-                    handoff <= H_IDLE;
-                    state   <= S_TRAIN;
+                  end else if (replay_index == 6'd63) begin
+                    handoff       <= H_IDLE;
+                    restore_count <= '0;
+                    state         <= S_TRAIN;
                   end else begin
                     replay_index <= replay_index + 1'b1;
                     attempts     <= '0;
@@ -580,10 +718,11 @@ module ets_health #(
           end
 
           S_TRAIN: begin
-            if (trained_ref && frame_lock_ref) begin
+            if (restore_count != 3'(RESTORE_GUARD - 1)) restore_count <= restore_count + 1'b1;
+            if (release_halt) begin
               halt  <= 1'b0;
               state <= S_RUN;
-              if (up_once) begin
+              if (reported) begin
                 recoveries  <= recoveries + 16'(recoveries != '1);
                 recovery_us <= recovery_timer;
               end
@@ -671,17 +810,29 @@ module ets_health #(
   assign acq_halt = halt_core;
 
   // health registers to usb_clk as one coherent snapshot
-  logic [68:0] snapshot;
+  localparam int SNAPSHOT_BITS = 128 + 20 + 4 + 16 + 16 + 32 + 10 + 13;
+
+  logic [SNAPSHOT_BITS-1:0] snapshot;
   logic        snapshot_toggle, snapshot_seen_ref, snapshot_toggle_usb, snapshot_seen;
-  logic [11:0] status;
+  logic [12:0] status;
   logic [15:0] trim_status;
+  logic [19:0] fault_status;
   logic        trim_busy;
 
-  assign trim_busy   = applied_c != target_c || applied_d != 5'(target_d) || |commanded;
-  assign trim_status = {applied_d[1:0], applied_c, trim_value};
-  assign status      = {trim_busy, sdram_ready_ref, cap_rst_ref, core_rst_ref,
-                   state != S_DOWN && state != S_RUN, halt,
-                   frame_lock_ref, bit_present, lock[PLL_D], lock[PLL_C], lock[PLL_B], lock[PLL_A]};
+  assign trim_busy    = applied_c != target_c || applied_d != 5'(target_d) || |commanded;
+  assign trim_status  = {applied_d[1:0], applied_c, trim_value};
+  assign fault_status = {failures[PLL_D], failures[PLL_C], failures[PLL_B], failures[PLL_A], pll_fault};
+  assign status       = {pll_fault != '0, trim_busy, sdram_ready_ref, cap_rst_ref, core_rst_ref,
+                    state != S_DOWN && state != S_RUN, halt,
+                    frame_lock_ref, bit_present, lock[PLL_D], lock[PLL_C], lock[PLL_B], lock[PLL_A]};
+
+  // engine hand-shake levels
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) acq_up <= 1'b0;
+    else         acq_up <= state == S_RUN && !trim_busy && !leave;
+  end
+
+  assign restore_window = state == S_TRAIN;
 
   ets_sync sync_snapshot_seen (.clk(ref_clk), .rst(ref_rst), .d(snapshot_seen), .q(snapshot_seen_ref));
   ets_sync sync_snapshot_toggle (.clk(usb_clk), .rst(usb_rst), .d(snapshot_toggle), .q(snapshot_toggle_usb));
@@ -691,12 +842,15 @@ module ets_health #(
       snapshot        <= '0;
       snapshot_toggle <= 1'b0;
     end else if (snapshot_seen_ref == snapshot_toggle) begin
-      snapshot        <= {trim_status, recovery_us, recoveries, sticky, status};
+      snapshot        <= {cal_regs, fault_status, retry_limit, lock_timeout, trim_status,
+                          recovery_us, recoveries, sticky, status};
       snapshot_toggle <= !snapshot_toggle;
     end
   end
 
-  logic [15:0] trim_usb;
+  logic [15:0] trim_usb, timeout_usb;
+  logic [3:0]  retry_usb;
+  logic [19:0] fault_usb;
 
   always_ff @(posedge usb_clk or posedge usb_rst) begin
     if (usb_rst) begin
@@ -705,26 +859,23 @@ module ets_health #(
       health_sticky <= '0;
       health_count  <= '0;
       trim_usb      <= '0;
+      timeout_usb   <= '0;
+      retry_usb     <= '0;
+      fault_usb     <= '0;
+      health_cal    <= '0;
     end else if (snapshot_toggle_usb != snapshot_seen) begin
       snapshot_seen <= snapshot_toggle_usb;
-      {trim_usb, health_count, health_sticky[8:0], health_status[11:0]} <= snapshot;
+      {health_cal, fault_usb, retry_usb, timeout_usb, trim_usb, health_count, health_sticky,
+       health_status} <= snapshot;
     end
   end
 
-  assign health_trim = {6'b0, trim_usb[15:14], 2'b0, trim_usb[13:8], 6'b0, trim_usb[7:6], 2'b0, trim_usb[5:0]};
+  assign health_trim         = {6'b0, trim_usb[15:14], 2'b0, trim_usb[13:8], 6'b0, trim_usb[7:6], 2'b0,
+                                trim_usb[5:0]};
+  assign health_lock_timeout = {16'b0, timeout_usb};
+  assign health_retry_limit  = {28'b0, retry_usb};
+  assign health_pll_fault    = {fault_usb[19:4], 12'b0, fault_usb[3:0]};
 
   assign fault = |sticky;
-
-  // calibration engine ports, logic to follow
-  assign host_write_valid    = 1'b0;
-  assign host_write_addr     = '0;
-  assign host_write_data     = '0;
-  assign trim_index          = '0;
-  assign acq_up              = 1'b0;
-  assign restore_window      = 1'b0;
-  assign health_lock_timeout = '0;
-  assign health_retry_limit  = '0;
-  assign health_pll_fault    = '0;
-  assign health_cal          = '0;
 
 endmodule

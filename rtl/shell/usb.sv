@@ -66,7 +66,18 @@ module ets_usb (
   function automatic logic stored_address(input logic [15:0] addr);
     return (addr[15:4] == 12'h001 && addr[3:0] != 4'h6 && addr[3:0] != 4'h7) ||
            (addr[15:4] == 12'h010 && (addr[3:0] <= 4'h4 || addr[3])) ||
-           addr == 16'h0127;
+           addr == 16'h0127 ||
+           (addr[15:4] == 12'h003 && addr[3:0] <= 4'h4);
+  endfunction
+
+  // core registers whose accepted host writes are copied to ref_clk: the stored settings and
+  // HIST_CONTROL, which the calibration engine watches
+  function automatic logic copied_address(input logic [15:0] addr);
+    return stored_address(addr) || addr == 16'h0043;
+  endfunction
+
+  function automatic logic health_writable(input logic [3:0] addr);
+    return addr == 4'h2 || addr == 4'h4 || addr == 4'h5 || addr == 4'h9 || addr == 4'hA;
   endfunction
 
   assign usb_siwu_n = 1'b1;
@@ -236,6 +247,26 @@ module ets_usb (
   assign req_addr   = request[31:16];
   assign req_data   = request[63:32];
 
+  // health block, served here on usb_clk
+  logic [31:0] health_read;
+
+  always_comb begin
+    case (req_addr[3:0])
+      4'h0:    health_read = ID_VALUE;
+      4'h1:    health_read = 32'(health_status);
+      4'h2:    health_read = 32'(health_sticky);
+      4'h3:    health_read = health_count;
+      4'h4:    health_read = health_trim;
+      4'h5:    health_read = health_cal[0];
+      4'h6:    health_read = health_cal[1];
+      4'h7:    health_read = health_cal[2];
+      4'h8:    health_read = health_cal[3];
+      4'h9:    health_read = health_lock_timeout;
+      4'hA:    health_read = health_retry_limit;
+      default: health_read = health_pll_fault;
+    endcase
+  end
+
   assign rx_pop        = parse == P_COLLECT && !rx_empty && !resp_valid;
   assign head_position = rx_head[10:8];
   assign head_byte     = rx_head[7:0];
@@ -293,9 +324,9 @@ module ets_usb (
           end else if (req_addr[15:4] == '0) begin
             resp_valid <= 1'b1;
             parse      <= P_COLLECT;
-            if (req_addr[3:0] > 4'h4)
+            if (req_addr[3:0] > 4'hB)
               resp_packet <= response(PK_ERROR, req_tag, req_addr, ERR_UNMAPPED);
-            else if (req_opcode == OP_WRITE && req_addr[3:0] != 4'h2 && req_addr[3:0] != 4'h4)
+            else if (req_opcode == OP_WRITE && !health_writable(req_addr[3:0]))
               resp_packet <= response(PK_ERROR, req_tag, req_addr, ERR_READ_ONLY);
             else if (req_opcode == OP_WRITE) begin
               resp_packet <= response(PK_WRITE, req_tag, req_addr, '0);
@@ -303,13 +334,7 @@ module ets_usb (
               cfg_addr    <= req_addr;
               cfg_data    <= req_data;
             end else begin
-              case (req_addr[2:0])
-                3'd0: resp_packet <= response(PK_READ, req_tag, req_addr, ID_VALUE);
-                3'd1: resp_packet <= response(PK_READ, req_tag, req_addr, 32'(health_status));
-                3'd2: resp_packet <= response(PK_READ, req_tag, req_addr, 32'(health_sticky));
-                3'd3: resp_packet <= response(PK_READ, req_tag, req_addr, health_count);
-                default: resp_packet <= response(PK_READ, req_tag, req_addr, health_trim);
-              endcase
+              resp_packet <= response(PK_READ, req_tag, req_addr, health_read);
             end
           end else if (core_in_reset) begin
             resp_packet <= response(PK_ERROR, req_tag, req_addr, ERR_RESET);
@@ -337,7 +362,7 @@ module ets_usb (
               resp_packet <= response(PK_WRITE, req_tag, req_addr, '0);
             else
               resp_packet <= response(PK_READ, req_tag, req_addr, cross_rdata);
-            if (cross_write && !cross_error && stored_address(req_addr)) begin
+            if (cross_write && !cross_error && copied_address(req_addr)) begin
               cfg_valid <= 1'b1;
               cfg_addr  <= req_addr;
               cfg_data  <= req_data;

@@ -50,9 +50,14 @@ module tb_host;
   logic        cfg_valid;
   logic [15:0] cfg_addr;
   logic [31:0] cfg_data;
-  logic [10:0] health_status;
-  logic [8:0]  health_sticky;
-  logic [31:0] health_count;
+  logic [12:0] health_status;
+  logic [9:0]  health_sticky;
+  logic [31:0] health_count, health_trim, health_lock_timeout, health_retry_limit, health_pll_fault;
+  logic [3:0][31:0] health_cal;
+  logic        host_write_valid, acq_up, restore_window;
+  logic [15:0] host_write_addr;
+  logic [31:0] host_write_data;
+  logic [7:0]  trim_index;
   logic        acq_halt, acq_rearm, fault;
   logic        rp_active, rp_req, rp_ack, rp_error;
   logic [15:0] rp_addr;
@@ -66,6 +71,12 @@ module tb_host;
     .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed), .sdram_ready(1'b1),
     .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
     .health_status(health_status), .health_sticky(health_sticky), .health_count(health_count),
+    .health_trim(health_trim), .health_lock_timeout(health_lock_timeout), .health_retry_limit(health_retry_limit),
+    .health_pll_fault(health_pll_fault), .health_cal(health_cal),
+    .host_write_valid(host_write_valid), .host_write_addr(host_write_addr), .host_write_data(host_write_data),
+    .trim_index(trim_index), .acq_up(acq_up), .restore_window(restore_window),
+    .cal_restore_busy(1'b0), .cal_trim_valid(1'b0), .cal_trim_value(8'h00),
+    .cal_regs({32'h0000_0400, 32'h0000_0300, 32'h0000_0200, 32'h0000_1003}),
     .acq_halt(acq_halt), .acq_rearm(acq_rearm),
     .rp_active(rp_active), .rp_req(rp_req), .rp_addr(rp_addr), .rp_wdata(rp_wdata), .rp_ack(rp_ack),
     .rp_error(rp_error),
@@ -86,6 +97,8 @@ module tb_host;
     .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
     .health_status(health_status), .health_sticky(health_sticky), .health_count(health_count),
+    .health_trim(health_trim), .health_lock_timeout(health_lock_timeout), .health_retry_limit(health_retry_limit),
+    .health_pll_fault(health_pll_fault), .health_cal(health_cal),
     .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
     .fr_valid(fr_valid), .fr_ready(fr_ready), .fr_data(fr_data), .fr_last(fr_last),
     .fr_slot(10'd5), .fr_bytes(frame_length),
@@ -329,7 +342,13 @@ module tb_host;
     transact(8'h01, 16'h0010, 0, 8'h81, 32'h5, "TRIG_CONTROL read");
     transact(8'h02, 16'h0040, 32'h1, 8'h83, 32'd2, "read-only write");
     transact(8'h01, 16'h0016, 0, 8'h83, 32'd1, "unmapped read");
-    transact(8'h01, 16'h0007, 0, 8'h83, 32'd1, "unmapped health read");
+    transact(8'h01, 16'h000C, 0, 8'h83, 32'd1, "unmapped health read");
+    transact(8'h01, 16'h0005, 0, 8'h81, 32'h0000_1003, "CAL_CONTROL read from the engine");
+    transact(8'h01, 16'h0008, 0, 8'h81, 32'h0000_0400, "CAL_RETRIMS read from the engine");
+    transact(8'h02, 16'h0006, 0, 8'h83, 32'd2, "CAL_STATUS write");
+    transact(8'h01, 16'h0009, 0, 8'h81, 32'd1000, "LOCK_TIMEOUT default");
+    transact(8'h01, 16'h000A, 0, 8'h81, 32'd4, "RETRY_LIMIT default");
+    transact(8'h01, 16'h000B, 0, 8'h81, 32'd0, "PLL_FAULT clear");
     transact(8'h02, 16'h0001, 0, 8'h83, 32'd2, "HEALTH_STATUS write");
     transact(8'h07, 16'h0010, 0, 8'h83, 32'd5, "bad opcode");
     transact(8'h01, 16'h0120, 0, 8'h81, 32'h4541_0412, "core read");

@@ -93,7 +93,9 @@ ets_health releases the chain in order. A PLL is released when the PLL
 before it has held its lock for 15 ref_clk cycles (0.6 us) and the steps of
 its reference equal their target, and it is reset again on any loss of its
 own lock or of a PLL upstream of it. A retrim holds the PLLs behind the
-stepped output in reset on command.
+stepped output in reset on command. A released PLL that has not locked
+within its lock time-out is reset again for four ref_clk cycles and then
+released, as given in ``doc/specification.rst``.
 
 ====== ========================================= ==============================================
 PLL    Held in reset while                       Released
@@ -211,18 +213,27 @@ core_rst, cap_rst   ref_clk      ets_reset_sync to stretch, then         S    40
                                  ets_sync
 bit_clk, usb_clk    ref_clk      ets_sync of bit 3 of a free-running     S    40 ns
                                  divider
-usb_clk             ref_clk      settings copies and CLOCK_TRIM writes,  F    40 ns, 80 ns
-                                 48 bits by 4
+usb_clk             ref_clk      copies of host writes to the health     F    40 ns, 80 ns
+                                 block, the stored settings and
+                                 HIST_CONTROL, 48 bits by 4
 ref_clk             core_clk     ets_sync of the replay request, the     S    12.5 ns
                                  replay window and the halt level
 ref_clk             core_clk     replay address and data                 H    25 ns
 core_clk            ref_clk      ets_sync of replay done and error       S    40 ns
 ref_clk             usb_clk      snapshot toggle, and its answer back    S    16.7 ns, 40 ns
-ref_clk             usb_clk      health snapshot, 69 bits                H    33.3 ns
+ref_clk             usb_clk      health snapshot, 239 bits               H    33.3 ns
 ref_clk             every domain ets_reset_sync, three stages            S    T of the domain
 every domain        every domain ets_reset_sync of the far side of an    S    T of the domain
                                  ets_async_fifo or ets_pulse_sync
 =================== ============ ======================================= ==== =================
+
+The health snapshot holds HEALTH_STATUS (13 bits), HEALTH_STICKY (10),
+HEALTH_COUNT (32), CLOCK_TRIM (16), LOCK_TIMEOUT (16), RETRY_LIMIT (4),
+PLL_FAULT (20) and the four registers of the calibration engine (128). It is
+loaded on ref_clk only when the previous one has been taken on usb_clk, and
+stays still until usb_clk has taken it, so every bit is sampled at least one
+synchronizer delay after its last change. The calibration engine runs on
+ref_clk, so its ports to ets_health cross no clock.
 
 Host link and memory
 ~~~~~~~~~~~~~~~~~~~~
@@ -274,8 +285,10 @@ Reset       Asserted when              Released                         Clears
 =========== ========================== ================================ ==================================
 ref_rst     configuration              after 15 ref_clk cycles          health state, settings store
                                                                         valid bits, sticky flags,
-                                                                        recovery counters, and requests
-                                                                        every other reset
+                                                                        recovery counters, CLOCK_TRIM,
+                                                                        LOCK_TIMEOUT, RETRY_LIMIT, PLL
+                                                                        fault flags and failure counts,
+                                                                        and requests every other reset
 cap_rst     power-on reset, PLL A, B   100 us after every lock is good  capture time counter, capture
             or D unlocked, bit_clk     (LOCK_SETTLE_CYCLES), three      pipelines, calibration tables to
             absent, or frame lock lost cap_clk[0] cycles later          16 q + 8, trigger settings and

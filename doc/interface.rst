@@ -263,14 +263,40 @@ Addr   Name            Acc  Content
 0x0000 ID              R    0x45540001
 0x0001 HEALTH_STATUS   R    [3:0] lock of PLL A, B, C, D, [4] bit_clk present, [5] frame lock,
                             [6] halted, [7] recovery in progress, [8] core in reset,
-                            [9] capture in reset, [10] SDRAM ready, [11] trim in progress
+                            [9] capture in reset, [10] SDRAM ready, [11] trim in progress,
+                            [12] a PLL fault flag is set
 0x0002 HEALTH_STICKY   RW1C [3:0] lock lost on PLL A, B, C, D, [4] bit_clk lost, [5] frame lock lost,
-                            [6] usb_clk lost, [7] recovered, [8] sample latency changed
+                            [6] usb_clk lost, [7] recovered, [8] sample latency changed,
+                            [9] PLL fault
 0x0003 HEALTH_COUNT    R    [15:0] recoveries, [31:16] last recovery time in microseconds
 0x0004 CLOCK_TRIM      RW   [5:0] TRIM_C, steps of 156.25 ps on ref_160, [9:8] TRIM_D, steps of
                             195.3125 ps on ref_90, [21:16] steps applied at PLL C, [25:24]
                             steps applied at PLL D (modulo 4). Cleared only at configuration
+0x0005 CAL_CONTROL     RW   [0] enable, [1] auto-retrim, [2] sweep command (a write of 1 grants
+                            one sweep, reads 0), [12:8] k, log2 of the events per round.
+                            Reset 0x0000_1003
+0x0006 CAL_STATUS      R    [2:0] engine state, [3] sweep failed, [4] sweep done, [5] a table
+                            has been accepted, [7:6] stop cause, [15:8] table generation,
+                            [31:16] last delta in ps, signed
+0x0007 CAL_ROUNDS      R    [15:0] rounds passed, [31:16] rounds held
+0x0008 CAL_RETRIMS     R    [7:0] retrims requested, [15:8] applied, [23:16] dropped or
+                            cancelled, [31:24] trim index of the last request
+0x0009 LOCK_TIMEOUT    RW   [15:0] first lock time-out in microseconds, values below 16 act as
+                            16 and read back as written. Reset 1000
+0x000A RETRY_LIMIT     RW   [3:0] consecutive failures of one PLL that set its fault flag, 0
+                            acts as 1 and reads back as written. Reset 4
+0x000B PLL_FAULT       R    [3:0] fault flag of PLL A, B, C, D, [19:16] consecutive failures of
+                            PLL A, [23:20] of B, [27:24] of C, [31:28] of D, saturating at 15
 ====== =============== ==== ===========================================================
+
+Addresses 0x000C to 0x000F are unmapped. CAL_CONTROL, LOCK_TIMEOUT and
+RETRY_LIMIT are kept like CLOCK_TRIM: no loss or domain reset clears them, and
+they are not in the settings store. The CAL registers are those of the
+calibration engine, whose fields are specified in ``doc/specification.rst``.
+CAL_CONTROL reads the engine's own copy. The health registers reach usb_clk as
+one snapshot, so a read can return the value from before a write for about
+0.5 us after the write is acknowledged (an estimate from the synchronizer
+stages, not a simulated bound).
 
 CLOCK_TRIM moves the B capture group later by 39.0625 (4 TRIM_C + 5 TRIM_D)
 ps modulo 6.25 ns. TRIM_C values of 40 to 63 act as the value less 40 and
@@ -283,6 +309,24 @@ HEALTH_STICKY[3:0]. HEALTH_STATUS[11] is set from the write until PLL B has
 locked again. core_clk keeps running through a retrim, so the register bus
 keeps answering, with the refusals of a halt given below. A write that
 leaves both targets unchanged has no effect.
+
+A retrim by the calibration engine sets the same targets and halts and
+re-arms in the same way, and CLOCK_TRIM then reads the new target. It is not
+a loss, so it sets no HEALTH_STICKY bit, HEALTH_COUNT does not count it and
+the next frame is not flagged recovered. It is counted in CAL_RETRIMS. A real
+loss or a host write of CLOCK_TRIM during such a retrim makes the re-arm a
+recovery again.
+
+Every PLL that the health unit releases from reset must lock within its
+time-out. The first time-out is LOCK_TIMEOUT, and each consecutive failure
+doubles it, up to 16 x LOCK_TIMEOUT. A PLL that has not locked by then is
+reset and released again. After RETRY_LIMIT consecutive failures its
+PLL_FAULT flag is set, together with HEALTH_STATUS[12] and HEALTH_STICKY[9],
+and the retries go on at 16 x LOCK_TIMEOUT. Acquisition stays halted and the
+health registers stay readable. PLL A is never reset, so its time-out runs
+from configuration or from its loss, and its flag is set at the first
+time-out. A flag clears when its PLL locks, and the failure count when the
+lock has been held until the PLL is ready.
 
 Shell settings on core_clk (stored):
 
@@ -382,8 +426,9 @@ A reset of the capture, bit or core domain that the health unit did not
 request is handled as a loss, and so is a loss of frame lock. Acquisition
 halts, the resets are released after LOCK_SETTLE_CYCLES, the stored registers
 that the host has written are replayed (before the receiver trains, so that
-BITCLK_REFERENCE is in place), the receiver trains, both buffers are cleared,
-and the next frame is flagged recovered. Host requests other than the health
+BITCLK_REFERENCE and the training words are in place), the receiver trains,
+the calibration engine restores its table, both buffers are cleared, and the
+next frame is flagged recovered. Host requests other than the health
 registers are refused with code 3 while the settings are replayed, and the
 answers around a halt are given in the section below.
 
@@ -441,7 +486,8 @@ Step Event                             Timing
 2    replay (rp_active high), host     starts with the release of the resets and lasts at least
      requests refused with code 3      RELEASE_CYCLES (64 ref_clk cycles) plus one hand-off per
                                        stored register
-3    receiver trains, frame lock       requests are served again, and writes to settings are stored
+3    receiver trains, frame lock,      requests are served again, and writes to settings are stored.
+     table restore                     The halt waits for the restore of the calibration engine
 4    acq_halt falls                    two to three core_clk cycles after the health unit's halt falls
 5    acq_rearm high for one cycle      the cycle after the first cycle in which acq_halt is low
 6    both buffers cleared              about 1,050 core cycles, then acquisition runs

@@ -580,7 +580,9 @@ bytes and reads from the host in bursts of up to 8 bytes, whenever the other
 direction is waiting. The bridge parses 8-byte host packets, answers ID and
 the health registers itself from a snapshot on usb_clk, and hands all other
 request to ets_regbus on core_clk through a level handshake with held data.
-It copies each accepted write to a stored register to the settings store.
+It copies each accepted host write of HEALTH_STICKY, CLOCK_TRIM,
+CAL_CONTROL, LOCK_TIMEOUT, RETRY_LIMIT, a stored register or HIST_CONTROL
+(0x0043) through one FIFO to ref_clk, in the order of the acknowledgements.
 Device packets are sent one at a time and never interleave. A status packet
 is sent each time a HEALTH_STICKY bit rises.
 
@@ -609,8 +611,9 @@ Clock and link health
 ets_health runs on ref_clk. It watches the four PLL locks, the presence of
 bit_clk and usb_clk, frame lock, training, SDRAM readiness and the domain
 resets, keeps the sticky flags and the recovery counters, drives the PLL
-resets and the phase steps of PLL C and PLL D, drives the domain resets,
-holds CLOCK_TRIM and holds the settings store.
+resets with their lock time-outs and the phase steps of PLL C and PLL D,
+drives the domain resets, holds CLOCK_TRIM, LOCK_TIMEOUT and RETRY_LIMIT,
+holds the settings store and serves the calibration engine.
 
 Monitors
 ~~~~~~~~
@@ -649,6 +652,56 @@ lock, and locked. A link in either of the last two states returns to reset
 when its upstream PLL stops being locked, when the steps of its reference
 no longer match their target, or, once locked, when its own lock falls.
 
+Lock time-out
+~~~~~~~~~~~~~
+
+A link that is released and waiting for its lock counts microseconds, from
+a free-running tick of US_CYCLES (25) ref_clk cycles. If the count reaches
+the link's time-out before the lock arrives, the link returns to reset for
+four ref_clk cycles and is released again, and the PLL's failure count rises
+by one. After f consecutive failures the time-out is LOCK_TIMEOUT x
+2^min(f, 4), and it is 16 x LOCK_TIMEOUT while the PLL's fault flag is set.
+Because the tick runs free, an attempt may end up to 1 us early.
+
+======= ================= ===================================== ===========
+Attempt Time-out          Released time since the first release Fault flag
+======= ================= ===================================== ===========
+1       1 ms              1 ms                                  clear
+2       2 ms              3 ms                                  clear
+3       4 ms              7 ms                                  clear
+4       8 ms              15 ms                                 set at its end
+5, ...  16 ms             31 ms, then every 16 ms               set
+======= ================= ===================================== ===========
+
+The table holds for the defaults, LOCK_TIMEOUT 1,000 us and RETRY_LIMIT 4.
+The failure count is kept per PLL, saturates at 15 and clears when the PLL
+is ready, that is when its lock has been held for 15 cycles and its steps
+are applied. The fault flag is set by the failure that brings the count to
+RETRY_LIMIT (0 acts as 1) and by every later one, and it clears as soon as
+the PLL locks. Every failure that sets or keeps a flag sets
+HEALTH_STICKY[9], and HEALTH_STATUS[12] is high while any flag is set. A
+lock that falls after it was seen is a loss, not a failure. The PLLs behind
+one that does not lock stay in reset and are not timed.
+
+PLL A is never reset. Its count runs whenever its synchronized lock is low,
+from configuration or from its loss, and every time-out counts a failure and
+sets its flag at once, whatever RETRY_LIMIT holds, so every later time-out
+of PLL A runs at the ceiling.
+
+Acquisition stays halted while a PLL is unlocked, because its group is bad,
+and the retries go on without end. The health registers stay readable, since
+usb_clk comes from the bridge and not from a PLL.
+
+LOCK_TIMEOUT defaults to 1,000 us, ten times the 100 us lock time assumed in
+the re-arm budget and equal to the whole 1 ms budget, so a PLL that needs
+longer has missed the budget whether or not it is reset. The doubling lets a
+PLL that is slower than assumed still lock at the ceiling of 16 ms, and it
+keeps a PLL that never locks from being reset more than about 60 times a
+second. With RETRY_LIMIT 4 the flag is set after 15 ms of failed attempts,
+and every attempt at the ceiling runs with the flag set. Values of
+LOCK_TIMEOUT below 16 act as 16, which keeps the shortest time-out far above
+the reset pulse and the lock hold of 15 cycles.
+
 Trim sequencers
 ~~~~~~~~~~~~~~~
 
@@ -681,6 +734,16 @@ resets. HEALTH_STATUS[11] is set from the write until PLL B has locked again,
 and also while a relock still has steps to apply. A write that leaves both
 targets as they are changes nothing.
 
+A retrim from the calibration engine (cal_trim_valid) sets the targets in
+the same way and runs the same steps. It is not reported as a recovery when
+it changes a target while the unit is in its run state: the re-arm after it
+sets no HEALTH_STICKY bit, is not counted in HEALTH_COUNT and leaves
+acq_recovery low. A real loss before the halt is released (a lock that
+falls without a command, PLL C unlocked, bit_clk lost, frame lock lost or a
+domain reset from outside) or a host write of CLOCK_TRIM makes it a recovery
+again. A host write of CLOCK_TRIM in the same cycle as an engine retrim
+wins. An engine retrim outside the run state joins the bring-up under way.
+
 Recovery
 ~~~~~~~~
 
@@ -695,7 +758,9 @@ frame in progress. Recovery runs in these states:
 3. Wait 64 ref_clk cycles, restarting while a domain reset from outside is
    still held, so that settings copies still crossing reach the store.
 4. Replay the valid entries of the settings store through ets_regbus.
-5. Wait for training and frame lock.
+5. Wait for training and frame lock, for at least eight ref_clk cycles, and
+   while the calibration engine holds cal_restore_busy high
+   (restore_window is high through this step).
 6. Release the halt. The core receives acq_rearm, clears both buffers and
    resumes.
 
@@ -705,15 +770,57 @@ when the bring-up follows a loss, so that only a real recovery flags the
 next frame. For a recovery, HEALTH_STICKY[7] is set and HEALTH_COUNT records
 it and its time from the start of step 2 in microseconds.
 
+The 1 ms re-arm is counted from the lock that succeeds, which is the end of
+step 1, when the last lock of the chain has returned. Attempts that time out
+lie before that point, so they lengthen the outage but not the re-arm, and
+HEALTH_COUNT[31:16] does not include them.
+
+Calibration engine ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The calibration engine (ets_cal_engine) runs on ref_clk beside ets_health,
+so these ports cross no clock.
+
+================= ==== ===== ===================================================
+Port              Dir  Width Function
+================= ==== ===== ===================================================
+host_write_valid  out  1     one cycle per entry of the host write copies
+host_write_addr   out  16    address of that host write
+host_write_data   out  32    data of that host write
+trim_index        out  8     n = (4 TRIM_C + 5 TRIM_D) mod 160 of the current
+                             target, TRIM_C after its fold, one cycle after
+                             the target changes
+acq_up            out  1     the unit is in its run state, no trim is in
+                             progress and no loss is seen
+restore_window    out  1     high from the end of the replay until the halt is
+                             released (step 5)
+cal_restore_busy  in   1     the halt is not released while it is high
+cal_trim_valid    in   1     one cycle, sets the targets from cal_trim_value
+cal_trim_value    in   8     {TRIM_D, TRIM_C}, TRIM_C 0 to 39
+cal_regs          in   128   CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS in
+                             words 0 to 3, sent in the health snapshot
+================= ==== ===== ===================================================
+
+Every copy that reaches ref_clk is passed on as a host write, also those of
+HEALTH_STICKY, LOCK_TIMEOUT and RETRY_LIMIT. Writes replayed from the store
+never are. The halt is released no earlier than the eighth cycle of
+restore_window, and cal_restore_busy is sampled there, so the engine must
+raise it by then.
+
 Settings store
 ~~~~~~~~~~~~~~
 
-The store holds 32 words on ref_clk with a valid bit each. The 28 stored
-registers (0x0010 to 0x001F without 0x0016 and 0x0017, 0x0100 to 0x0104,
-0x0108 to 0x010F, and MASK_CONTROL at 0x0127 in the free entry 23) each have
-one word. ets_usb copies each accepted host write to a stored address
-through a FIFO on usb_clk. The replay writes each valid entry once, in entry
-order (shell settings first), and waits for its answer. A write that is refused because
+The store holds 64 words on ref_clk with a valid bit each. The 33 stored
+registers each have one word: 0x0010 to 0x001F without 0x0016 and 0x0017 in
+entries 0 to 15, 0x0100 to 0x0104 and 0x0108 to 0x010F in entries 16 to 31,
+MASK_CONTROL (0x0127) in the free entry 23, and the training registers
+0x0030 to 0x0034 in entries 32 to 36. Entries 37 to 63 are not used. The
+store takes the copies of accepted host writes to stored addresses. The
+replay visits every entry in entry order (shell settings, then core
+settings, then the training words), writes each valid one once and waits
+for its answer. An empty entry takes three ref_clk cycles. The training
+words are therefore in place when rp_active falls, about 20 us after the
+domain resets are released. A write that is refused because
 its unit is still busy after its reset is retried up to seven times, 255
 ref_clk cycles apart. A replayed write of a value already held changes
 nothing, so replaying ACQ_CONTROL does not clear the trigger totals.
@@ -858,9 +965,10 @@ PLL B locks, and the ADC bit clock has returned         t_B, assumed
 bit_clk presence, up to two windows of 128 cycles       10.2 us
 settle, LOCK_SETTLE_CYCLES                              100 us
 release wait, 64 cycles                                 2.6 us
-replay, 32 entries of about 10 ref_clk cycles           13 us
-training from the release of bit_rst, 106 us, of which  90 us
-the release wait and replay cover 16 us
+replay, 33 entries of about 10 ref_clk cycles and 31    17 us
+empty ones of 3
+training from the release of bit_rst, 106 us, of which  86 us
+the release wait and replay cover 20 us
 latency measurement and sample FIFO priming             0.3 us
 halt to core_clk and clearing of both buffers, 512      13 us
 rows each
@@ -871,7 +979,11 @@ its buffers, at most two of 255 ref_clk cycles
 Total without PLL lock times                            265 us
 ======================================================= ================
 
-The budget holds when t_C + t_D + t_B is below 735 us. Any further refused
+The budget holds when t_C + t_D + t_B is below 735 us. The table starts at
+the lock that succeeds, so a lock time-out and its retry come before it. The
+guard of eight ref_clk cycles before the halt release lies inside the
+training time, and the table restore of the calibration engine is not in
+the table. Any further refused
 replay write adds about 10 us. Recovery after a loss of PLL B alone needs
 no trim steps, and one of PLL D alone only the TRIM_D steps. A retrim of
 TRIM_C takes the TRIM_C steps, t_D, at most 3 TRIM_D steps and t_B. A retrim

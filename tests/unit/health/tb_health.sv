@@ -84,6 +84,14 @@ module tb_health;
     resets_c++;
   end
   always @(posedge pll_lock[PLL_B]) lock_b_at = $realtime;
+
+  real     released_d [$];
+  realtime release_d_at;
+  int      d_flags = 0;
+
+  always @(negedge pll_rst[PLL_D]) release_d_at = $realtime;
+  always @(posedge pll_rst[PLL_D]) if ($realtime > 1000.0) released_d.push_back($realtime - release_d_at);
+  always @(posedge health.pll_fault[PLL_D]) d_flags++;
   always @(posedge ref_clk) if ($realtime > 1000.0 && pll_rst[PLL_A] !== 1'b0) a_was_reset = 1'b1;
 
   // adc receiver stand-in, trained and locked 32 capture cycles after the capture reset ends
@@ -543,6 +551,24 @@ module tb_health;
     check(value[15:0] == recoveries + 1, "host trim write counted in HEALTH_COUNT");
     check(trim_index == 8'd10, $sformatf("trim index %0d for TRIM_D 2", trim_index));
     check(windows >= 7, $sformatf("restore window opened at every bring-up (%0d)", windows));
+
+    // the smallest settings: LOCK_TIMEOUT 5 acts as 16 and RETRY_LIMIT 0 as 1
+    write_register(16'h0009, 32'd5);
+    write_register(16'h000A, 32'd0);
+    expect_register(16'h0009, 32'd5, "LOCK_TIMEOUT reads back as written");
+    expect_register(16'h000A, 32'd0, "RETRY_LIMIT reads back as written");
+    write_register(16'h0002, 32'h3FF);
+    fail_releases[PLL_D] = 1;
+    lock_drop[PLL_D] = 1'b1;
+    #400;
+    lock_drop[PLL_D] = 1'b0;
+    released_d.delete();
+    wait_running("re-arm after pll d locks on its second release");
+    check(released_d.size() == 1 && timeout_matches(released_d[0], 16),
+          $sformatf("pll d timed out once after %0.0f ns, 16 ticks", released_d.size() ? released_d[0] : 0.0));
+    check(d_flags == 1 && health.pll_fault == 4'b0000, "pll d flagged at its first failure, cleared by its lock");
+    read_register(16'h0002, value);
+    check(value[9] && value[3], $sformatf("HEALTH_STICKY %h: pll d lost and faulted", value));
 
     if (failures == 0) $display("PASSED tb_health");
     else               $display("FAILED tb_health, %0d checks", failures);

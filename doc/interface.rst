@@ -273,14 +273,18 @@ Addr   Name            Acc  Content
                             195.3125 ps on ref_90, [21:16] steps applied at PLL C, [25:24]
                             steps applied at PLL D (modulo 4). Cleared only at configuration
 0x0005 CAL_CONTROL     RW   [0] enable, [1] auto-retrim, [2] sweep command (a write of 1 grants
-                            one sweep, reads 0), [12:8] k, log2 of the events per round.
-                            Reset 0x0000_1003
-0x0006 CAL_STATUS      R    [2:0] engine state, [3] sweep failed, [4] sweep done, [5] a table
-                            has been accepted, [7:6] stop cause, [15:8] table generation,
-                            [31:16] last delta in ps, signed
-0x0007 CAL_ROUNDS      R    [15:0] rounds passed, [31:16] rounds held
+                            one sweep, reads 0), [12:8] k, log2 of the events per round; k
+                            below CAL_K_MIN acts as CAL_K_MIN and above 20 as 20, and reads
+                            back as written. Reset 0x0000_1003 (enabled, auto-retrim, k 16)
+0x0006 CAL_STATUS      R    [2:0] state (0 off, 1 counting, 2 computing, 3 waiting for a swap,
+                            4 retrim in progress, 5 sweep), [3] sweep failed, [4] sweep done,
+                            [5] a table has been accepted, [7:6] stop cause (0 none, 1 host
+                            CLOCK_TRIM write, 2 host table write, 3 host HIST_CONTROL write),
+                            [15:8] table generation, [31:16] last delta in ps, signed,
+                            saturating
+0x0007 CAL_ROUNDS      R    [15:0] rounds passed, [31:16] rounds held, both saturating
 0x0008 CAL_RETRIMS     R    [7:0] retrims requested, [15:8] applied, [23:16] dropped or
-                            cancelled, [31:24] trim index of the last request
+                            cancelled, all saturating, [31:24] trim index n of the last request
 0x0009 LOCK_TIMEOUT    RW   [15:0] first lock time-out in microseconds, values below 16 act as
                             16 and read back as written. Reset 1000
 0x000A RETRY_LIMIT     RW   [3:0] consecutive failures of one PLL that set its fault flag, 0

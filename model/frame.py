@@ -55,9 +55,11 @@ def checksum(header, payload):
 
 
 def header_words(var, log2_columns, sequence, accepted, declined, recovered, forced,
-                 cal_id, first_coarse, pretrigger, mask_failures=0):
+                 cal_id, first_coarse, pretrigger, mask_failures=0, generation=0):
     if not 1 <= accepted <= 65535:
         raise ValueError("a frame holds 1 to 65,535 accepted triggers")
+    if not 0 <= generation <= 255:
+        raise ValueError("a table generation is 0 to 255")
     first_coarse &= (1 << 40) - 1
     status = (1 if recovered else 0) | (2 if forced else 0) | (4 if declined > 65535 else 0)
     return [
@@ -75,7 +77,7 @@ def header_words(var, log2_columns, sequence, accepted, declined, recovered, for
         pretrigger & 0xFFFF,
         column_count(log2_columns),
         mask_failures & 0xFFFF,
-        0,
+        generation,
         0,
     ]
 
@@ -96,11 +98,11 @@ class Frame:
 
 
 def build_frame(buffer, log2_columns, sequence, declined=0, recovered=False, forced=False,
-                cal_id=0, first_coarse=0, pretrigger=0, mask=None, mask_enabled=False):
+                cal_id=0, first_coarse=0, pretrigger=0, mask=None, mask_enabled=False, generation=0):
     var = buffer.var
     columns = merge_columns(buffer, log2_columns)
     failures = mask.test_frame(columns, mask_enabled) if mask is not None else 0
     payload = payload_words(columns)
     header = header_words(var, log2_columns, sequence, buffer.accepted, declined, recovered,
-                          forced, cal_id, first_coarse, pretrigger, failures)
+                          forced, cal_id, first_coarse, pretrigger, failures, generation)
     return Frame(header, payload)

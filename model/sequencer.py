@@ -33,11 +33,16 @@ def reserve_slot(var, slots, start, alignment=0):
     return -1
 
 
-def decide(var, slots, start, running, halted, buffer_accepted, trigger_count, alignment=0):
+def decide(var, slots, start, running, halted, buffer_accepted, trigger_count, alignment=0,
+           event_generation=0, buffer_generation=0, holding=False):
     if halted:
         return Decision(False, reason="halted")
     if not running:
         return Decision(False, reason="not running")
+    if holding:
+        return Decision(False, reason="hold")
+    if event_generation != buffer_generation:
+        return Decision(False, reason="generation")
     if buffer_accepted >= max(1, trigger_count) or buffer_accepted >= MAX_TRIGGERS:
         return Decision(False, reason="count reached")
     slot = reserve_slot(var, slots, start, alignment)

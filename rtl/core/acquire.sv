@@ -19,6 +19,13 @@ module ets_acquire
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [STAMP_BITS-1:0]   evt_coarse,
   input  logic [FINE_BITS-1:0]    evt_fine,
+  input  logic [GEN_BITS-1:0]     evt_gen,
+
+  input  logic [GEN_BITS-1:0]     cal_next_gen,
+  input  logic                    cal_hold,
+  input  logic                    frame_idle,
+  output logic                    acq_open,
+  output logic                    acq_held,
 
   input  logic                    run,
   input  logic [15:0]             trigger_count,
@@ -70,6 +77,12 @@ module ets_acquire
     .evt_valid          (evt_valid),
     .evt_coarse         (evt_coarse),
     .evt_fine           (evt_fine),
+    .evt_gen            (evt_gen),
+    .cal_next_gen       (cal_next_gen),
+    .cal_hold           (cal_hold),
+    .frame_idle         (frame_idle),
+    .acq_open           (acq_open),
+    .acq_held           (acq_held),
     .run                (run),
     .trigger_count      (trigger_count),
     .frame_interval     (frame_interval),

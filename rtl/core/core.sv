@@ -16,6 +16,7 @@ module ets_core
   input  logic [STAMP_BITS-1:0]   evt_coarse,
   input  logic [FINE_BITS-1:0]    evt_fine,
   input  logic [CODE_BITS-1:0]    evt_code,
+  input  logic [GEN_BITS-1:0]     evt_gen,
 
   input  logic                    creg_req,
   input  logic                    creg_write,
@@ -35,7 +36,12 @@ module ets_core
   input  logic                    acq_rearm,
   input  logic                    acq_recovery,
   input  logic [15:0]             cal_id,
-  output logic                    acq_running
+  output logic                    acq_running,
+
+  input  logic [GEN_BITS-1:0]     cal_next_gen,
+  input  logic                    cal_hold,
+  output logic                    acq_open,
+  output logic                    acq_held
 );
 
   // settings and commands
@@ -125,6 +131,12 @@ module ets_core
     .evt_coarse      (evt_coarse),
     .evt_fine        (evt_fine),
     .evt_code        (evt_code),
+    .evt_gen         (evt_gen),
+    .cal_next_gen    (cal_next_gen),
+    .cal_hold        (cal_hold),
+    .frame_idle      (frame_idle),
+    .acq_open        (acq_open),
+    .acq_held        (acq_held),
     .run             (run),
     .trigger_count   (trigger_count),
     .frame_interval  (frame_interval),
@@ -160,7 +172,7 @@ module ets_core
   logic                merge_start;
   logic [CHANNELS-1:0] cleared;
   logic [1:0]          request_guard;
-  logic                frame_busy;
+  logic                frame_busy, frame_idle;
 
   // merge_request is a level that falls only after merge_done, so it is ignored for two cycles after each merge
   assign merge_start = merge_request && !merging && request_guard == '0;
@@ -171,8 +183,10 @@ module ets_core
       merge_done    <= 1'b0;
       cleared       <= '0;
       request_guard <= '0;
+      frame_idle    <= 1'b0;
     end else begin
       merge_done <= 1'b0;
+      frame_idle <= !merging && !frame_busy;
       if (request_guard != '0) request_guard <= request_guard - 1'b1;
 
       if (merge_start) begin

@@ -101,6 +101,7 @@ module ets_frame_builder
       4'd11:   header_data = {5'd0, frame_pretrigger};
       4'd12:   header_data = 16'd1 << frame_columns;
       4'd13:   header_data = mask_failures;
+      4'd14:   header_data = {8'd0, frame_info.generation};
       4'd15:   header_data = checksum;
       default: header_data = 16'd0;
     endcase

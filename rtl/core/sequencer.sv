@@ -24,6 +24,13 @@ module ets_sequencer
   input  logic                    evt_valid,
   input  logic [STAMP_BITS-1:0]   evt_coarse,
   input  logic [FINE_BITS-1:0]    evt_fine,
+  input  logic [GEN_BITS-1:0]     evt_gen,
+
+  input  logic [GEN_BITS-1:0]     cal_next_gen,
+  input  logic                    cal_hold,
+  input  logic                    frame_idle,
+  output logic                    acq_open,
+  output logic                    acq_held,
 
   input  logic                    run,
   input  logic [15:0]             trigger_count,
@@ -153,6 +160,7 @@ module ets_sequencer
   logic [LANE_BITS-1:0]  event_offset;
   logic [PHASE_BITS-1:0] event_phase;
   logic [STAMP_BITS-1:0] event_coarse;
+  logic [GEN_BITS-1:0]   event_gen;
 
   logic [10:0]           pretrigger_q;
   logic [BEAT_BITS+LANE_BITS-1:0] trigger_sample, window_sample;
@@ -169,6 +177,7 @@ module ets_sequencer
     event_offset <= window_sample[LANE_BITS-1:0];
     event_phase  <= PHASE_BITS'(PHASES - 1) - evt_fine[PHASE_TOP -: PHASE_BITS];
     event_coarse <= evt_coarse;
+    event_gen    <= evt_gen;
   end
 
   always_ff @(posedge clk) begin
@@ -223,16 +232,19 @@ module ets_sequencer
   logic        chosen_slot;
   logic [1:0]  done_slot;
   logic        swap, clear_start;
+  logic        live, live_q, holding, hold_start;
 
   assign count_limit = (trigger_count == 0) ? 16'd1 : trigger_count;
   assign halted      = halt || halt_seen;
   assign stopped     = halted || clearing;
   assign flush       = stopped;
-  assign running     = run && !stopped;
+  assign live        = run && !stopped;
+  assign running     = live;
 
   // a window that starts less than four beats ahead of the delay line would lose its first words, so its event is declined
   assign late_next   = !delayed_valid || $signed(event_beat[MARK_BITS-1:0] + 1'b1 - delayed_beat) < 4;
-  assign accept_open = run && !stopped && !closed;
+  // a buffer takes no event in its acq_open cycle, because its generation is latched at the end of that cycle
+  assign accept_open = live && live_q && !acq_open && !closed && !holding;
 
   // a slot left idle for 2^11 cycles is free whatever its old reservation, because the beat compare wraps after 2^38
   logic [11:0] slot_idle [2];
@@ -243,6 +255,7 @@ module ets_sequencer
   logic [LANE_BITS-1:0]  decide_offset;
   logic [PHASE_BITS-1:0] decide_phase;
   logic [STAMP_BITS-1:0] decide_coarse;
+  logic                  decide_current;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
@@ -254,6 +267,7 @@ module ets_sequencer
     decide_offset <= event_offset;
     decide_phase  <= event_phase;
     decide_coarse <= event_coarse;
+    decide_current <= event_gen == (acq_open ? cal_next_gen : fill_info.generation);
     accept_last   <= accept;
     slot_last     <= chosen_slot;
   end
@@ -278,7 +292,7 @@ module ets_sequencer
   end
 
   assign chosen_slot = !slot_free[0];
-  assign accept  = decide_valid && accept_open && !event_late && (slot_free != 2'b00) &&
+  assign accept  = decide_valid && accept_open && decide_current && !event_late && (slot_free != 2'b00) &&
                    queue_count != ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH);
   assign decline = decide_valid && !accept;
 
@@ -333,7 +347,8 @@ module ets_sequencer
   end
 
   // swap and merge hand-over
-  assign swap = !stopped && !discard && closed && state[!active] == EMPTY && interval_count >= frame_interval;
+  assign swap = !stopped && !discard && !holding && closed && state[!active] == EMPTY &&
+                interval_count >= frame_interval;
 
   assign clear_start = discard || (rearm_pending && !halt);
 
@@ -474,6 +489,29 @@ module ets_sequencer
         outstanding  <= '0;
         reservations <= '0;
       end
+
+      if (acq_open) fill_info.generation <= cal_next_gen;
+    end
+  end
+
+  // retrim hold
+  assign hold_start = acq_open || (fill_info.accepted == 0 && !accept && state[!active] == EMPTY &&
+                                   !merge_request && frame_idle);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_q   <= 1'b0;
+      acq_open <= 1'b0;
+      holding  <= 1'b0;
+      acq_held <= 1'b0;
+    end else begin
+      live_q   <= live;
+      acq_open <= swap || (live && !live_q);
+
+      if (!cal_hold || rearm) holding <= 1'b0;
+      else if (hold_start)    holding <= 1'b1;
+
+      acq_held <= holding && cal_hold && state[!active] == EMPTY && !merge_request && frame_idle;
     end
   end
 

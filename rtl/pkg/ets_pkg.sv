@@ -29,6 +29,7 @@ package ets_pkg;
 
   // frame format
   localparam int HEADER_WORDS   = 16;
+  localparam int GEN_BITS       = 8;
   localparam logic [15:0] FRAME_MAGIC = 16'h4554;
   localparam int FRAME_VERSION  = 1;
   localparam int RING_SLOTS     = 1024;
@@ -39,6 +40,7 @@ package ets_pkg;
 
   // closed buffer, handed from the sequencer to the mergers and frame builder
   typedef struct packed {
+    logic [GEN_BITS-1:0]   generation;
     logic [15:0]           accepted;
     logic [15:0]           declined;
     logic                  declined_saturated;

@@ -59,6 +59,8 @@ module ets_top #(
   logic [15:0] frm_data;
   logic        acq_halt, acq_rearm, acq_recovery, acq_running;
   logic [15:0] cal_id;
+  logic [7:0]  evt_gen, cal_next_gen;
+  logic        cal_hold, acq_open, acq_held;
 
   ets_shell #(
     .LOCK_SETTLE_CYCLES (LOCK_SETTLE_CYCLES),
@@ -124,7 +126,12 @@ module ets_top #(
     .acq_rearm    (acq_rearm),
     .acq_recovery (acq_recovery),
     .cal_id       (cal_id),
-    .acq_running  (acq_running)
+    .acq_running  (acq_running),
+    .evt_gen      (evt_gen),
+    .cal_next_gen (cal_next_gen),
+    .cal_hold     (cal_hold),
+    .acq_open     (acq_open),
+    .acq_held     (acq_held)
   );
 
   ets_core core (
@@ -138,6 +145,7 @@ module ets_top #(
     .evt_coarse  (evt_coarse),
     .evt_fine    (evt_fine),
     .evt_code    (evt_code),
+    .evt_gen     (evt_gen),
     .creg_req    (creg_req),
     .creg_write  (creg_write),
     .creg_addr   (creg_addr),
@@ -154,7 +162,11 @@ module ets_top #(
     .acq_rearm   (acq_rearm),
     .acq_recovery(acq_recovery),
     .cal_id      (cal_id),
-    .acq_running (acq_running)
+    .acq_running (acq_running),
+    .cal_next_gen(cal_next_gen),
+    .cal_hold    (cal_hold),
+    .acq_open    (acq_open),
+    .acq_held    (acq_held)
   );
 
 endmodule

@@ -704,7 +704,7 @@ module tb;
     payload = columns * CHANNELS * 3;
     if (length != 16 + payload) fail($sformatf("%s has %0d words, %0d expected", name, length, 16 + payload));
     if (words[4] == 0) fail($sformatf("%s has no accepted trigger", name));
-    if (words[6][15:3] != 0 || words[10][15:8] != 0 || words[14] != 0)
+    if (words[6][15:3] != 0 || words[10][15:8] != 0 || words[14][15:8] != 0)
       fail($sformatf("%s has reserved header bits set", name));
     sum = '0;
     foreach (words[i]) if (i != 15) sum += words[i];

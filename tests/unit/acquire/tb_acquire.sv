@@ -25,6 +25,11 @@ module tb_acquire;
   logic [ADCS-1:0][15:0]   gain, offset;
   logic                    force_close, discard, halt, rearm;
   logic                    recovery = 1'b1;
+  logic [GEN_BITS-1:0]     evt_gen = '0;
+  logic [GEN_BITS-1:0]     cal_next_gen = '0;
+  logic                    cal_hold = 1'b0;
+  logic                    frame_idle;
+  logic                    acq_open, acq_held;
   logic                    merge_request, merge_buffer, merge_discard, merge_done;
   merge_info_t             merge_info;
   logic [CHANNELS-1:0]     mrg_rd_en, mrg_clr_en;
@@ -207,6 +212,10 @@ module tb_acquire;
 
   // merger stand-in, reads and clears every row of the closed buffer
   merge_info_t last_info;
+  logic        merging = 1'b0;
+
+  assign frame_idle = !merging;
+
   int          last_buffer;
   logic [CHANNELS*BANKS*LANES*RECORD_BITS-1:0] read_flat;
 
@@ -218,6 +227,7 @@ module tb_acquire;
     bit compare;
     buffer = int'(merge_buffer);
     compare = !merge_discard;
+    merging = 1'b1;
     last_info = merge_info;
     last_buffer = buffer;
     if (compare && merge_info.accepted != 16'(expected_accepted[buffer]))
@@ -257,6 +267,7 @@ module tb_acquire;
     merge_done = 1'b1;
     @(negedge clk);
     merge_done = 1'b0;
+    merging = 1'b0;
     clear_expected(buffer);
     if (compare) frames++;
     else discards++;

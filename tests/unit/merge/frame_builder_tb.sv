@@ -52,11 +52,33 @@ module frame_builder_tb;
     assign col_mean[c]  = value[15:0];
   end
 
-  always @(posedge clk) frm_ready <= ($urandom % 100) < ready_percent;
+  // the ring stops taking words once stall_words have arrived, set on the falling edge to avoid a race
+  int stall_words = -1;
+  always @(negedge clk) frm_ready <= !(stall_words >= 0 && words.size() >= stall_words) &&
+                                     ($urandom % 100) < ready_percent;
 
-  // halt once a given number of words has arrived
+  // halt once a given number of words has arrived, or a few cycles into the stall
   int halt_words = -1;
-  always @(negedge clk) halt <= halt_words >= 0 && words.size() >= halt_words;
+  int stall_halt_cycles = -1;
+  int stalled_cycles = 0;
+  always @(negedge clk) begin
+    stalled_cycles = (stall_words >= 0 && words.size() >= stall_words) ? stalled_cycles + 1 : 0;
+    halt <= (halt_words >= 0 && words.size() >= halt_words) ||
+            (stall_halt_cycles >= 0 && stalled_cycles > stall_halt_cycles);
+  end
+
+  // state of the output stage when the halt rises
+  logic halt_q = 1'b0;
+  logic spare_at_halt, valid_at_halt;
+  int   words_at_halt;
+  always @(posedge clk) begin
+    halt_q <= halt;
+    if (halt && !halt_q) begin
+      spare_at_halt = dut.spare_valid;
+      valid_at_halt = frm_valid;
+      words_at_halt = words.size();
+    end
+  end
 
   // received words
   logic [15:0] words [$];
@@ -120,7 +142,7 @@ module frame_builder_tb;
     expect_header[11] = {5'd0, sent_pretrigger};
     expect_header[12] = 16'(1 << log_columns);
     expect_header[13] = 16'd0;
-    expect_header[14] = 16'd0;
+    expect_header[14] = {8'd0, sent_info.generation};
     for (int h = 0; h < 15; h++) sum += expect_header[h];
     expect_header[15] = sum;
     for (int h = 0; h < HEADER_WORDS; h++) begin
@@ -132,8 +154,10 @@ module frame_builder_tb;
   endtask
 
   task automatic run_frame(input int log_columns, input int valid, input int ready,
-                           input bit drop, input int halt_at, input int sequence_number);
+                           input bit drop, input int halt_at, input int sequence_number,
+                           input int stall_at = -1);
     int cycles;
+    bit halted_run;
     words.delete();
     aborts = 0;
     for (int c = 0; c < CHANNELS; c++) next_column[c] = 0;
@@ -147,10 +171,17 @@ module frame_builder_tb;
     info.forced = 1'($urandom);
     info.recovered = 1'($urandom);
     info.first_coarse = {8'($urandom), 32'($urandom)};
+    info.generation = 8'($urandom);
     pretrigger = 11'($urandom);
     cal_id = 16'($urandom);
     discard = drop;
     halt_words = halt_at;
+    stall_words = stall_at;
+    stall_halt_cycles = stall_at >= 0 ? 6 : -1;
+    halted_run = halt_at >= 0 || stall_at >= 0;
+    spare_at_halt = 1'b0;
+    valid_at_halt = 1'b0;
+    words_at_halt = -1;
     sent_info = info;
     sent_cal_id = cal_id;
     sent_pretrigger = pretrigger;
@@ -169,13 +200,30 @@ module frame_builder_tb;
     end
     repeat (2) @(posedge clk);
     halt_words = -1;
+    stall_words = -1;
+    stall_halt_cycles = -1;
     repeat (2) @(posedge clk);
     if (busy) begin
       errors++;
       $display("frame builder still busy");
     end
-    if (drop || halt_at >= 0) begin
-      if (aborts != (halt_at >= 0 && !drop ? 1 : 0)) begin
+    if (stall_at >= 0) begin
+      if (!spare_at_halt || !valid_at_halt) begin
+        errors++;
+        $display("halt came with frm_valid %b and the spare word %b, both full expected", valid_at_halt,
+                 spare_at_halt);
+      end
+      if (words.size() != words_at_halt) begin
+        errors++;
+        $display("%0d words taken after the halt", words.size() - words_at_halt);
+      end
+      if (frm_valid) begin
+        errors++;
+        $display("frm_valid still high after the halt");
+      end
+    end
+    if (drop || halted_run) begin
+      if (aborts != (halted_run && !drop ? 1 : 0)) begin
         errors++;
         $display("%0d aborts", aborts);
       end
@@ -186,12 +234,12 @@ module frame_builder_tb;
     end else begin
       check_frame(log_columns, sequence_number);
     end
-    if (frame_sequence != 32'(sequence_number + (drop || halt_at >= 0 ? 0 : 1))) begin
+    if (frame_sequence != 32'(sequence_number + (drop || halted_run ? 0 : 1))) begin
       errors++;
       $display("sequence %0d after frame %0d", frame_sequence, sequence_number);
     end
-    $display("variant %h columns %0d valid %0d%% ready %0d%% discard %0d halt %0d: %0d words, %0d cycles",
-             VARIANT, 1 << log_columns, valid, ready, drop, halt_at, words.size(), cycles);
+    $display("variant %h columns %0d valid %0d%% ready %0d%% discard %0d halt %0d stall %0d: %0d words, %0d cycles",
+             VARIANT, 1 << log_columns, valid, ready, drop, halt_at, stall_at, words.size(), cycles);
   endtask
 
   initial begin
@@ -217,6 +265,14 @@ module frame_builder_tb;
     run_frame(10, 80, 80, 0, 1000, 4);
     run_frame(7, 100, 100, 0, 3 * CHANNELS * 128 + 14, 4);
     run_frame(7, 100, 100, 0, -1, 4);
+
+    // halt while the ring holds off and the spare word is full, in the payload, in the header and with
+    // the last header word in the spare, then a whole frame must follow with nothing of the cut one
+    run_frame(7, 100, 100, 0, -1, 5, 100);
+    run_frame(7, 100, 100, 0, -1, 5);
+    run_frame(8, 100, 100, 0, -1, 6, 3 * CHANNELS * 256 + 5);
+    run_frame(7, 100, 100, 0, -1, 6, 3 * CHANNELS * 128 + 14);
+    run_frame(9, 100, 60, 0, -1, 6);
 
     if (errors == 0) $display("PASS frame_builder_tb");
     else $display("FAIL frame_builder_tb: %0d errors", errors);

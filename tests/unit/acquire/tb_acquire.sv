@@ -177,15 +177,28 @@ module tb_acquire;
     evt_valid = 1'b0;
   endtask
 
+  // lead of a window start over the delayed stream, which trails the sample input by the correction (3 cycles)
+  // and DELAY_CYCLES; the figure is exact to a few cycles of pipeline, so only leads clear of the 4-beat
+  // limit by LEAD_MARGIN are checked
+  localparam int LEAD_MARGIN = 16;
+  int late_declined = 0;
+
   always @(posedge clk) begin
     if (!rst && dut.sequencer.decide_valid) begin
-      longint coarse, beat, t;
+      longint coarse, beat, t, lead;
       int fine;
-      bit free;
+      bit free, early, late;
       coarse = event_coarse_queue.pop_front();
       fine = event_fine_queue.pop_front();
       t = (ADCS_PER_CHANNEL == 1) ? coarse : 2 * coarse + ((fine >> 7) & 1);
       beat = (t - longint'(pretrigger)) >>> $clog2(LANES);
+      lead = beat - (stamp_now / 2 - DELAY_CYCLES - 3);
+      early = lead >= 4 + LEAD_MARGIN;
+      late  = lead < 4 - LEAD_MARGIN;
+      if (late && dut.sequencer.accept)
+        fail($sformatf("event at %0d accepted with its window start %0d beats ahead of the delayed stream",
+                       coarse, lead));
+      if (late) late_declined++;
       free = busy_until[0] < beat || busy_until[1] < beat;
       if (dut.sequencer.accept) begin
         int slot;
@@ -196,8 +209,9 @@ module tb_acquire;
         add_window(int'(dut.sequencer.active), coarse, fine);
         accepted_events++;
       end else begin
-        if (free && dut.sequencer.accept_open && !dut.sequencer.event_late && dut.sequencer.queue_count != 8)
-          fail($sformatf("event at %0d declined with a free slot", coarse));
+        if (free && dut.sequencer.accept_open && early && dut.sequencer.queue_count != 8)
+          fail($sformatf("event at %0d declined with a free slot and its window start %0d beats ahead of the delayed stream",
+                         coarse, lead));
         declined_events++;
       end
     end
@@ -521,6 +535,26 @@ module tb_acquire;
     trigger(stamp_now + 64, 8'h60);
     wait_frames(1);
     if (!last_info.recovered) fail("frame after a halted merge not marked recovered");
+    opened = 0;
+
+    // windows that start PRETRIGGER = WINDOW samples before their trigger lie well inside the delay line,
+    // and an event older than the delay line is declined
+    wait_idle();
+    trigger_count = 16'd3;
+    pretrigger = 11'(WINDOW);
+    accepted_before = accepted_events;
+    declined_before = late_declined;
+    base = stamp_now + 64;
+    trigger(coarse_of(base, 0), 8'h80);
+    trigger(coarse_of(base, 3 * WINDOW_CYCLES), 8'h30);
+    trigger(stamp_now - 2 * (DELAY_CYCLES + 64), 8'h30);
+    trigger(coarse_of(base, 6 * WINDOW_CYCLES), 8'hE0);
+    wait_frames(1);
+    if (accepted_events != accepted_before + 3 || last_info.accepted != 16'd3)
+      fail($sformatf("%0d of 3 windows at the largest PRETRIGGER accepted", accepted_events - accepted_before));
+    if (late_declined != declined_before + 1) fail("event older than the delay line not seen as late");
+    if (last_info.declined != 16'd1)
+      fail($sformatf("frame at the largest PRETRIGGER counts %0d declined, expected 1", last_info.declined));
     opened = 0;
 
     // random phases, lane offsets and gaps at and beyond the rated trigger rate

@@ -102,6 +102,7 @@ evt_source          s->c   1     trigger input of the event
 evt_coarse          s->c   40    capture cycle of the edge
 evt_fine            s->c   8     corrected fine time in 1/256 capture cycle
 evt_code            s->c   4     raw code of the thermometer decoder
+evt_gen             s->c   8     generation of the table that timed the event, with evt_valid
 creg_req            s->c   1     register request, one cycle, at most one outstanding
 creg_write          s->c   1
 creg_addr           s->c   8     word address below CORE_BASE (0x0100)
@@ -119,7 +120,47 @@ acq_rearm           s->c   1     one cycle after every bring-up: clear both buff
 acq_recovery        s->c   1     the bring-up is a recovery from a loss; the next frame is flagged
 cal_id              s->c   16    CAL_ID, copied into every frame header
 acq_running         c->s   1     drives led_acquire
+cal_next_gen        s->c   8     generation that a buffer opened in this cycle takes
+cal_hold            s->c   1     level: the calibration engine asks the core to hold for a retrim
+acq_open            c->s   1     one cycle: a buffer opens (every swap, every re-arm and run rising)
+acq_held            c->s   1     level: the hold is in force and the closed buffer's frame has left
 =================== ====== ===== =========================================================
+
+Table generations
+~~~~~~~~~~~~~~~~~
+
+Every buffer has the 8-bit generation of the calibration table that timed its
+events. acq_open is asserted for one cycle after every buffer swap, after the
+clear that follows a re-arm or a discard, and after ACQ_CONTROL[0] rises, and
+the core latches cal_next_gen in that cycle as the generation of the buffer
+now filling. The shell loads an armed shadow table in the same cycle, so both
+change on one clock edge. The buffer takes no event in the acq_open cycle
+itself. From the next cycle on it accepts only events whose evt_gen equals its
+generation, and any other event is declined and counted as every core decline
+(DECLINED_TOTAL and header word 5). Events that were timed with the old table
+and are still in the event path at a table change are therefore never binned
+with the new one. The generation of a buffer is sent in header word 14, and it
+is 0 after a core reset until the first acq_open.
+
+Retrim hold
+~~~~~~~~~~~
+
+The calibration engine raises cal_hold to have a retrim applied between two
+frames. The core enters the hold in either of two ways:
+
+1. cal_hold is high in an acq_open cycle. The buffer that has just closed
+   drains, merges and sends its frame as usual.
+2. cal_hold is high while the active buffer holds no trigger, no buffer waits
+   to be merged and no merge or frame is in progress.
+
+In the hold every event is declined and counted, and no buffer swaps.
+acq_held is asserted once the hold is in force and the last word of the
+frame of the buffer closed at that swap has been taken (frm_valid, frm_ready
+and frm_last), at most 8 core cycles after that word. With no such frame it
+is asserted in the cycle after the hold starts. The hold ends, and acq_held
+falls in the next cycle, when cal_hold falls or at acq_rearm. A hold that ends at acq_rearm
+while cal_hold is still high is taken again at the acq_open that follows the
+clear.
 
 A beat carries two consecutive samples of every ADC, taken at encode edges
 smp_stamp and smp_stamp + 1 on the capture time base. In variant B the odd ADC
@@ -194,7 +235,7 @@ Word Header content
 11   PRETRIGGER
 12   number of columns C
 13   columns that failed the mask test, all channels (0 when the frame is not tested)
-14   0
+14   [7:0] table generation of the buffer, [15:8] 0
 15   checksum: sum modulo 2^16 of header words 0 to 14 and every payload word
 ==== ===================================================================
 
@@ -376,7 +417,9 @@ count, after FRAME_INTERVAL and once the other buffer is cleared. After a core
 reset both buffers are cleared before acquisition runs (about 1,050 core
 cycles). Discard and re-arm clear only the buffers that hold data. An event
 whose window would start less than 4 beats ahead of the delayed stream is
-declined.
+declined. So are an event decided in an acq_open cycle or in the cycle before
+it when run rises or a clear ends, one whose evt_gen differs from its buffer's
+generation, and every event during a retrim hold.
 
 A reset of the capture, bit or core domain that the health unit did not
 request is handled as a loss, and so is a loss of frame lock. Acquisition
@@ -502,6 +545,20 @@ Two windows of one channel on one word          Never in flight together. Skew m
                                                 later window reads the earlier window's written record.
 Trigger while both slots are reserved           Declined and counted in DECLINED_TOTAL and the header.
 Trigger after TRIGGER_COUNT is reached          Declined and counted until the buffer swaps.
+Event timed with a table other than its         Declined and counted in DECLINED_TOTAL and the header.
+buffer's generation
+Shadow table load at a swap with events in      The new buffer takes the new generation in the acq_open
+flight                                          cycle. Events timed with the old table are declined.
+Trigger in the acq_open cycle                   Declined and counted in the buffer that opens.
+cal_hold raised while a buffer fills            The hold starts at the next acq_open. The closed buffer's
+                                                frame is sent whole before acq_held rises.
+cal_hold raised while a frame is sent           The hold starts at once if the active buffer is empty,
+                                                and acq_held waits for the frame's last word.
+acq_halt during a retrim hold                   The hold stays. A frame in progress is aborted as in
+                                                every halt, and acq_held may then be asserted without a
+                                                frame once that merge has ended.
+acq_rearm during a retrim hold                  The hold ends. If cal_hold is still high, it is taken
+                                                again at the acq_open after the clear.
 Event FIFO full in the capture domain           Refused and counted in TRIG_DECLINED.
 Host read of a slot that the writer reaches     The slot that the reader holds is skipped, so it keeps its
                                                 frame for one more lap. A read of a slot that the writer

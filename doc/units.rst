@@ -214,7 +214,12 @@ ets_acquire
 Signal              Dir    Width                      Function
 =================== ====== ========================== =====================================================
 clk, rst            in     1
-smp_*, evt_*        in                                from the boundary
+smp_*, evt_*        in                                from the boundary, evt_gen included
+cal_next_gen        in     8                          generation latched at acq_open
+cal_hold            in     1                          retrim hold request
+frame_idle          in     1                          no merge or frame in progress, registered in ets_core
+acq_open            out    1                          pulse: a buffer opens
+acq_held            out    1                          level: hold in force and the closed buffer's frame sent
 run                 in     1
 trigger_count       in     16
 frame_interval      in     32
@@ -227,7 +232,8 @@ rearm               in     1                          acq_rearm
 merge_request       out    1                          level: a buffer is closed, drained and must be merged
 merge_buffer        out    1                          which buffer
 merge_discard       out    1                          clear only, send no frame
-merge_info          out    struct                     accepted, declined, first coarse time, forced, recovered
+merge_info          out    struct                     generation, accepted, declined, first coarse time,
+                                                      forced, recovered
 merge_done          in     1                          pulse: every merger has read and cleared the buffer
 mrg_rd_en           in     CHANNELS                   read row mrg_row of all four banks of merge_buffer
 mrg_row             in     CHANNELS x 9
@@ -252,6 +258,14 @@ record.
 RMW_LATENCY (P) is 4: a slot that reads a word with its address registered
 into the RAM on edge c writes the updated record on edge c + 4, and a read on
 edge c + 5 or later returns it.
+
+acq_open, acq_held and the hold state are registers in ets_sequencer. The
+generation compare is made one stage ahead of the decision and registered,
+against cal_next_gen when acq_open is high and against the active buffer's
+generation otherwise, so the decision gains only registered terms. acq_open
+is registered, so after run rises or a clear ends the first two cycles
+decline their events, and the buffer's generation is in place before its
+first accepted event.
 
 ets_merger
 ~~~~~~~~~~
@@ -292,4 +306,5 @@ stalls.
 A halt ends the frame in the builder at once. The stage sends frm_abort and
 drops its words unless the last word is taken in the cycle of the halt or
 was taken in the cycle before. frame_sequence counts up, and busy falls, one
-cycle after the last word is taken.
+cycle after the last word is taken. Header word 14 is the generation in
+merge_info.

@@ -26,7 +26,7 @@ module tb_acquire;
   logic                    force_close, discard, halt, rearm;
   logic                    recovery = 1'b1;
   logic [GEN_BITS-1:0]     evt_gen = '0;
-  logic [GEN_BITS-1:0]     cal_next_gen = '0;
+  logic [GEN_BITS-1:0]     cal_next_gen;
   logic                    cal_hold = 1'b0;
   logic                    frame_idle;
   logic                    acq_open, acq_held;
@@ -150,6 +150,27 @@ module tb_acquire;
   int     slot_skews [64];
   int     opened = 0;
 
+  // table generations as the trigger unit keeps them: an armed shadow is loaded at acq_open, and an event
+  // carries the generation of the table in place when it reaches the core
+  logic [GEN_BITS-1:0] table_gen = '0;
+  logic [GEN_BITS-1:0] shadow_gen = '0;
+  logic                shadow_armed = 1'b0;
+  logic [GEN_BITS-1:0] buffer_gen [2] = '{'0, '0};
+  int                  event_gen_queue [$];
+  int                  stale_declined = 0;
+
+  assign cal_next_gen = shadow_armed ? shadow_gen : table_gen;
+
+  always @(posedge clk) begin
+    if (acq_open) begin
+      buffer_gen[active_buffer] <= cal_next_gen;
+      if (shadow_armed) begin
+        table_gen    <= shadow_gen;
+        shadow_armed <= 1'b0;
+      end
+    end
+  end
+
   task automatic trigger(input longint coarse, input int fine);
     while (stamp_now < coarse + 2) @(posedge clk);
     @(negedge clk);
@@ -158,6 +179,8 @@ module tb_acquire;
     evt_fine   = FINE_BITS'(fine);
     event_coarse_queue.push_back(coarse);
     event_fine_queue.push_back(fine);
+    evt_gen = table_gen;
+    event_gen_queue.push_back(int'(table_gen));
     @(negedge clk);
     evt_valid = 1'b0;
   endtask
@@ -172,6 +195,8 @@ module tb_acquire;
       evt_fine   = FINE_BITS'(fine);
       event_coarse_queue.push_back(coarse + n * step);
       event_fine_queue.push_back(fine);
+      evt_gen = table_gen;
+      event_gen_queue.push_back(int'(table_gen));
     end
     @(negedge clk);
     evt_valid = 1'b0;
@@ -186,10 +211,16 @@ module tb_acquire;
   always @(posedge clk) begin
     if (!rst && dut.sequencer.decide_valid) begin
       longint coarse, beat, t, lead;
-      int fine;
-      bit free, early, late;
+      int fine, generation;
+      bit free, early, late, current;
       coarse = event_coarse_queue.pop_front();
       fine = event_fine_queue.pop_front();
+      generation = event_gen_queue.pop_front();
+      current = generation == int'(buffer_gen[active_buffer]);
+      if (!current && dut.sequencer.accept)
+        fail($sformatf("event at %0d of generation %0d accepted by a buffer of generation %0d", coarse,
+                       generation, buffer_gen[active_buffer]));
+      if (!current && !dut.sequencer.accept) stale_declined++;
       t = (ADCS_PER_CHANNEL == 1) ? coarse : 2 * coarse + ((fine >> 7) & 1);
       beat = (t - longint'(pretrigger)) >>> $clog2(LANES);
       lead = beat - (stamp_now / 2 - DELAY_CYCLES - 3);
@@ -209,7 +240,7 @@ module tb_acquire;
         add_window(int'(dut.sequencer.active), coarse, fine);
         accepted_events++;
       end else begin
-        if (free && dut.sequencer.accept_open && early && dut.sequencer.queue_count != 8)
+        if (free && dut.sequencer.accept_open && early && current && dut.sequencer.queue_count != 8)
           fail($sformatf("event at %0d declined with a free slot and its window start %0d beats ahead of the delayed stream",
                          coarse, lead));
         declined_events++;
@@ -243,6 +274,9 @@ module tb_acquire;
     compare = !merge_discard;
     merging = 1'b1;
     last_info = merge_info;
+    if (compare && merge_info.generation != buffer_gen[buffer])
+      fail($sformatf("buffer %0d closed with generation %0d, opened with %0d", buffer, merge_info.generation,
+                     buffer_gen[buffer]));
     last_buffer = buffer;
     if (compare && merge_info.accepted != 16'(expected_accepted[buffer]))
       fail($sformatf("buffer %0d closed with %0d triggers, expected %0d", buffer, merge_info.accepted, expected_accepted[buffer]));
@@ -555,6 +589,35 @@ module tb_acquire;
     if (late_declined != declined_before + 1) fail("event older than the delay line not seen as late");
     if (last_info.declined != 16'd1)
       fail($sformatf("frame at the largest PRETRIGGER counts %0d declined, expected 1", last_info.declined));
+    opened = 0;
+
+    // a table change at a swap under a burst of one event every two cycles: the closed buffer keeps its
+    // generation, events timed with the old table and decided after the swap are declined, and the first
+    // event of the new table is taken
+    wait_idle();
+    trigger_count = 16'd1;
+    pretrigger = 11'd0;
+    frame_interval = 32'd2000;
+    trigger(stamp_now + 64, 8'h40);
+    while (!acq_open) @(posedge clk);
+    base = stamp_now;
+    trigger(stamp_now + 64, 8'h50);
+    @(negedge clk);
+    shadow_gen   = table_gen + 8'd101;
+    shadow_armed = 1'b1;
+    declined_before = stale_declined;
+    accepted_before = accepted_events;
+    while (stamp_now < base + 2 * 1900) @(posedge clk);
+    trigger_burst(stamp_now + 4, 160, 2, 8'h60);
+    frame_interval = 32'd0;
+    wait_frames(2);
+    if (shadow_armed || table_gen != shadow_gen) fail("shadow not loaded at the swap");
+    if (stale_declined == declined_before) fail("no event of the old table was decided after the swap");
+    if (accepted_events != accepted_before + 2)
+      fail($sformatf("%0d events accepted across the table change, expected 2", accepted_events - accepted_before));
+    if (last_info.generation != shadow_gen)
+      fail($sformatf("buffer after the table change has generation %0d, expected %0d", last_info.generation,
+                     shadow_gen));
     opened = 0;
 
     // random phases, lane offsets and gaps at and beyond the rated trigger rate

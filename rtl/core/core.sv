@@ -67,6 +67,7 @@ module ets_core
   logic        merge_buffer;
   /* verilator lint_on UNUSEDSIGNAL */
   merge_info_t merge_info;
+  logic        frame_idle;
 
   logic [CHANNELS-1:0]                                         mrg_rd_en, mrg_clr_en;
   logic [CHANNELS-1:0][ROW_BITS-1:0]                           mrg_row, mrg_clr_row;
@@ -172,7 +173,7 @@ module ets_core
   logic                merge_start;
   logic [CHANNELS-1:0] cleared;
   logic [1:0]          request_guard;
-  logic                frame_busy, frame_idle;
+  logic                frame_busy;
 
   // merge_request is a level that falls only after merge_done, so it is ignored for two cycles after each merge
   assign merge_start = merge_request && !merging && request_guard == '0;

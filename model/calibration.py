@@ -1,0 +1,429 @@
+import argparse
+import math
+import sys
+from dataclasses import dataclass, field, replace
+from pathlib import Path
+
+import numpy
+
+CODES = 16
+EDGE_CODES = (3, 7, 11, 15)
+NON_EDGE_CODES = tuple(q for q in range(CODES) if q not in EDGE_CODES)
+K_MIN = 8
+K_MAX = 20
+K_MIN_IMAGE = 14
+K_DEFAULT = 16
+TRIM_UNITS = 160
+TRIM_C_STEPS = 40
+TRIM_D_STEPS = 4
+SWEEP_STRIDE = 10
+SWEEP_ROUNDS = 16
+DELTA_MIN = -(1 << 15)
+DELTA_MAX = (1 << 15) - 1
+ENTRY_MAX = 255
+
+
+def half_bound(k):
+    # smallest b with 16 b >= 5 sqrt(15 2^k), kept in integers
+    target = 375 << k
+    bound = math.isqrt(target) // 16
+    while 256 * bound * bound < target:
+        bound += 1
+    return bound
+
+
+HALF_BOUND = {k: half_bound(k) for k in range(K_MIN, K_MAX + 1)}
+
+
+def clamp_k(k, k_min=K_MIN_IMAGE):
+    return min(max(k, k_min), K_MAX)
+
+
+# trim index
+def trim_of_index(n):
+    if not 0 <= n < TRIM_UNITS:
+        raise ValueError(f"trim index {n} is outside 0 to {TRIM_UNITS - 1}")
+    trim_d = n % TRIM_D_STEPS
+    trim_c = (n - 5 * trim_d) // 4 % TRIM_C_STEPS
+    return trim_c, trim_d
+
+
+def index_of_trim(trim_c, trim_d):
+    if not 0 <= trim_c < 64 or not 0 <= trim_d < TRIM_D_STEPS:
+        raise ValueError(f"TRIM_C {trim_c} or TRIM_D {trim_d} out of range")
+    if trim_c >= TRIM_C_STEPS:
+        trim_c -= TRIM_C_STEPS
+    return (4 * trim_c + 5 * trim_d) % TRIM_UNITS
+
+
+# round arithmetic
+@dataclass(frozen=True)
+class Round:
+    k: int
+    n: int
+    passed: bool
+    difference: int = 0
+    delta_ps: int = 0
+    sweep: bool = False
+    retrim: bool = False
+    steps: int = 0
+    new_n: int = 0
+    table: tuple = (0,) * CODES
+    edges_populated: bool = False
+
+    @property
+    def candidate(self):
+        return self.passed and self.edges_populated
+
+
+def check_round(k, n, counts, first_half):
+    if not K_MIN <= k <= K_MAX:
+        raise ValueError(f"k {k} is outside {K_MIN} to {K_MAX}")
+    if not 0 <= n < TRIM_UNITS:
+        raise ValueError(f"trim index {n} is outside 0 to {TRIM_UNITS - 1}")
+    if len(counts) != CODES or len(first_half) != CODES:
+        raise ValueError("a round has 16 counts and 16 first-half counts")
+    if sum(counts) != 1 << k or sum(first_half) != 1 << (k - 1):
+        raise ValueError(f"totals {sum(counts)} and {sum(first_half)} are not 2^{k} and 2^{k - 1}")
+    if any(not 0 <= a <= h for a, h in zip(first_half, counts)):
+        raise ValueError("a first-half count is negative or above its full count")
+
+
+def uncorrelated(k, counts, first_half):
+    total = 1 << k
+    bound = HALF_BOUND[k]
+    return all(abs(160 * counts[q] - 10 * total) <= total and abs(2 * first_half[q] - counts[q]) <= bound
+               for q in NON_EDGE_CODES)
+
+
+def edge_difference(counts):
+    return counts[3] + counts[11] - counts[7] - counts[15]
+
+
+def delta_of(k, difference):
+    value = (3125 * difference + (1 << k)) >> (k + 1)
+    return min(max(value, DELTA_MIN), DELTA_MAX)
+
+
+def sweep_needed(k, counts, difference):
+    return any(counts[q] == 0 for q in EDGE_CODES) or 4 * abs(difference) >= 1 << k
+
+
+def retrim_needed(k, difference):
+    return 625 * abs(difference) > 1 << (k + 4)
+
+
+def retrim_steps(k, difference):
+    return (40 * difference + (1 << (k - 1))) >> k
+
+
+def table_of(k, counts):
+    entries = []
+    before = 0
+    for count in counts:
+        entries.append(min(ENTRY_MAX, (2 * before + count + (1 << (k - 8))) >> (k - 7)))
+        before += count
+    return tuple(entries)
+
+
+def evaluate(k, n, counts, first_half):
+    check_round(k, n, counts, first_half)
+    counts = tuple(counts)
+    if not uncorrelated(k, counts, first_half):
+        return Round(k, n, False, new_n=n)
+    difference = edge_difference(counts)
+    delta = delta_of(k, difference)
+    populated = all(counts[q] for q in EDGE_CODES)
+    if sweep_needed(k, counts, difference):
+        return Round(k, n, True, difference, delta, sweep=True, new_n=n, edges_populated=populated)
+    if retrim_needed(k, difference):
+        steps = retrim_steps(k, difference)
+        return Round(k, n, True, difference, delta, retrim=True, steps=steps, new_n=(n - steps) % TRIM_UNITS,
+                     edges_populated=populated)
+    return Round(k, n, True, difference, delta, new_n=n, table=table_of(k, counts), edges_populated=populated)
+
+
+def vector_line(k, n, counts, first_half):
+    result = evaluate(k, n, counts, first_half)
+    fields = [k, n, *counts, *first_half, int(result.passed), result.difference, result.delta_ps, result.steps,
+              result.new_n, int(result.sweep), *result.table]
+    return " ".join(str(value) for value in fields)
+
+
+# sweep
+@dataclass(frozen=True)
+class Sweep:
+    start: int
+    index: int = 0
+    best_n: int = None
+    best_magnitude: int = None
+
+    def target(self, index=None):
+        return (self.start + SWEEP_STRIDE * (self.index if index is None else index)) % TRIM_UNITS
+
+
+@dataclass(frozen=True)
+class SweepStep:
+    sweep: Sweep
+    next_n: int
+    done: bool = False
+    failed: bool = False
+
+
+def sweep_record(sweep, result):
+    if result.n != sweep.target():
+        raise ValueError(f"sweep round at n {result.n}, expected {sweep.target()}")
+    if not result.passed:
+        return SweepStep(sweep, sweep.target())
+    if result.candidate and (sweep.best_magnitude is None or abs(result.difference) < sweep.best_magnitude):
+        sweep = replace(sweep, best_n=result.n, best_magnitude=abs(result.difference))
+    if sweep.index + 1 < SWEEP_ROUNDS:
+        sweep = replace(sweep, index=sweep.index + 1)
+        return SweepStep(sweep, sweep.target())
+    if sweep.best_n is None:
+        return SweepStep(sweep, sweep.start, done=True, failed=True)
+    return SweepStep(sweep, sweep.best_n, done=True)
+
+
+def sweep_begin(result):
+    return sweep_record(Sweep(result.n), result)
+
+
+# engine procedure, one passing or held round at a time
+@dataclass(frozen=True)
+class Engine:
+    n: int
+    k: int = K_DEFAULT
+    auto_retrim: bool = True
+    grants: int = 1
+    sweep: Sweep = None
+    sweep_done: bool = False
+    sweep_failed: bool = False
+    table: tuple = None
+    rounds_passed: int = 0
+    rounds_held: int = 0
+    retrims_requested: int = 0
+    tables_accepted: int = 0
+    history: tuple = field(default=(), repr=False)
+
+
+@dataclass(frozen=True)
+class Action:
+    kind: str
+    n: int = None
+    table: tuple = None
+
+
+def step(engine, result):
+    if result.n != engine.n:
+        raise ValueError(f"round measured at n {result.n}, engine at {engine.n}")
+    engine = replace(engine, history=engine.history + (result,))
+    if result.passed:
+        engine = replace(engine, rounds_passed=engine.rounds_passed + 1)
+    else:
+        engine = replace(engine, rounds_held=engine.rounds_held + 1)
+
+    if engine.sweep is not None:
+        outcome = sweep_record(engine.sweep, result)
+        if not outcome.done:
+            engine = replace(engine, sweep=outcome.sweep)
+        else:
+            engine = replace(engine, sweep=None, sweep_done=not outcome.failed, sweep_failed=outcome.failed)
+        if outcome.next_n == engine.n:
+            return engine, Action("round")
+        return replace(engine, n=outcome.next_n), Action("retrim", outcome.next_n)
+
+    if not result.passed:
+        return engine, Action("round")
+    if result.sweep:
+        if not (engine.auto_retrim and engine.grants):
+            return engine, Action("round")
+        outcome = sweep_begin(result)
+        engine = replace(engine, grants=engine.grants - 1, sweep=outcome.sweep, sweep_done=False,
+                         sweep_failed=False)
+        return replace(engine, n=outcome.next_n), Action("retrim", outcome.next_n)
+    if result.retrim:
+        engine = replace(engine, retrims_requested=engine.retrims_requested + 1)
+        if not engine.auto_retrim:
+            return engine, Action("round")
+        return replace(engine, n=result.new_n), Action("retrim", result.new_n)
+    engine = replace(engine, table=result.table, tables_accepted=engine.tables_accepted + 1)
+    return engine, Action("table", table=result.table)
+
+
+# test vectors
+def random_round(random, k, probabilities):
+    total = 1 << k
+    first = random.multinomial(total // 2, probabilities)
+    second = random.multinomial(total // 2, probabilities)
+    return [int(x) for x in first + second], [int(x) for x in first]
+
+
+def code_fractions(offset_bins=0.0, spread=None):
+    widths = numpy.ones(CODES)
+    widths[[3, 11]] += offset_bins
+    widths[[7, 15]] -= offset_bins
+    if spread is not None:
+        widths[list(NON_EDGE_CODES)] += spread
+    widths = numpy.clip(widths, 0.0, None)
+    return widths / widths.sum()
+
+
+def even_split(counts):
+    first = [h // 2 for h in counts]
+    for q in range(CODES):
+        if sum(first) == sum(counts) // 2:
+            break
+        if counts[q] % 2:
+            first[q] += 1
+    return first
+
+
+def with_difference(total, difference):
+    magnitude = abs(difference)
+    low = max(1, total // CODES - magnitude // 4)
+    high = (low + magnitude // 2, low + magnitude - magnitude // 2)
+    edges = {3: high[0], 11: high[1], 7: low, 15: low}
+    if difference < 0:
+        edges = {3: low, 11: low, 7: high[0], 15: high[1]}
+    rest = total - sum(edges.values())
+    counts = [0] * CODES
+    for number, q in enumerate(NON_EDGE_CODES):
+        counts[q] = rest // len(NON_EDGE_CODES) + (number < rest % len(NON_EDGE_CODES))
+    for q, value in edges.items():
+        counts[q] = value
+    return counts
+
+
+def slipping_round(k, periods):
+    total = 1 << k
+    phase = (numpy.arange(total) + 0.5) * periods / total % 1.0
+    codes = numpy.minimum((phase * CODES).astype(int), CODES - 1)
+    counts = numpy.bincount(codes, minlength=CODES)
+    first = numpy.bincount(codes[:total // 2], minlength=CODES)
+    return [int(x) for x in counts], [int(x) for x in first]
+
+
+def edge_rounds(k):
+    total = 1 << k
+    uniform = [total // CODES] * CODES
+    rounds = [(uniform, even_split(uniform))]
+
+    # 10 % rule, one count inside and one outside on each side
+    high = 11 * total // 160
+    low = -(-9 * total // 160)
+    for q, donor in ((0, 3), (6, 7), (14, 11)):
+        for value in (high, high + 1, low, low - 1):
+            counts = list(uniform)
+            counts[donor] -= value - counts[q]
+            counts[q] = value
+            rounds.append((counts, even_split(counts)))
+
+    # half rule at the bound and one beyond, both signs, balanced on an edge code
+    bound = HALF_BOUND[k]
+    for q, edge in ((1, 3), (12, 15)):
+        for amount in (bound, bound + 1, -bound, -bound - 1):
+            counts = list(uniform)
+            if amount % 2:
+                counts[q] += 1
+                counts[edge] -= 1
+            first = even_split(counts)
+            shift = (counts[q] + amount) // 2 - first[q]
+            first[q] += shift
+            first[edge] -= shift
+            if 0 <= first[q] <= counts[q] and 0 <= first[edge] <= counts[edge]:
+                rounds.append((counts, first))
+
+    # retrim rule at 40 ps, sweep rule at one bin, and a half-way step, both signs
+    limit = (1 << (k + 4)) // 625
+    for magnitude in (limit, limit + 1, total // 16, total // 4 - 1, total // 4):
+        for sign in (1, -1):
+            counts = with_difference(total, sign * magnitude)
+            rounds.append((counts, even_split(counts)))
+
+    # empty edge codes
+    for q in EDGE_CODES:
+        counts = list(uniform)
+        counts[(q + 4) % CODES] += counts[q]
+        counts[q] = 0
+        rounds.append((counts, even_split(counts)))
+
+    # entry 15 saturates when h15 is at most 2^(k-8)
+    for small in sorted({1, max(1, (1 << (k - 8)) - 1), 1 << (k - 8), (1 << (k - 8)) + 1}):
+        counts = list(uniform)
+        counts[7] += counts[15] - small
+        counts[15] = small
+        rounds.append((counts, even_split(counts)))
+    return rounds
+
+
+def adversarial_rounds(k):
+    total = 1 << k
+    rounds = []
+
+    # trigger locked to the sample clock, with and without jitter over two codes
+    counts = [0] * CODES
+    counts[5] = total
+    rounds.append((counts, even_split(counts)))
+    counts = [0] * CODES
+    counts[5] = counts[6] = total // 2
+    rounds.append((counts, even_split(counts)))
+
+    # slipping triggers
+    for periods in (1.0, 2.0, 2.3, 3.7):
+        rounds.append(slipping_round(k, periods))
+
+    # uniform round whose first half sits in half of the codes
+    counts = [total // CODES] * CODES
+    first = [counts[q] if q < CODES // 2 else 0 for q in range(CODES)]
+    rounds.append((counts, first))
+    return rounds
+
+
+def random_rounds(random, k, count):
+    rounds = []
+    for _ in range(count):
+        if random.random() < 0.3:
+            offset = random.uniform(-1.3, 1.3)
+        else:
+            offset = random.normal(0.0, 0.15)
+        spread = random.uniform(-0.08, 0.08, len(NON_EDGE_CODES))
+        rounds.append(random_round(random, k, code_fractions(offset, spread)))
+    return rounds
+
+
+VECTOR_SEED = 20261222
+FIXED_INDICES = (0, 159, 1, 80)
+
+
+def write_vectors(folder, seed=VECTOR_SEED, per_k=40):
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    random = numpy.random.default_rng(seed)
+    written = {}
+    for k in range(K_MIN, K_MAX + 1):
+        lines = []
+        rounds = edge_rounds(k) + adversarial_rounds(k) + random_rounds(random, k, per_k)
+        for number, (counts, first) in enumerate(rounds):
+            indices = FIXED_INDICES if number < 24 else (int(random.integers(TRIM_UNITS)),)
+            lines += [vector_line(k, n, counts, first) for n in indices]
+        (folder / f"cal_k{k:02d}.txt").write_text("\n".join(lines) + "\n")
+        written[k] = len(lines)
+    return written
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.calibration")
+    commands = parser.add_subparsers(dest="command", required=True)
+    vectors = commands.add_parser("vectors", help="write round vectors for the engine's unit testbench")
+    vectors.add_argument("folder")
+    vectors.add_argument("--seed", type=int, default=VECTOR_SEED)
+    vectors.add_argument("--per-k", type=int, default=40, help="random rounds per k")
+    args = parser.parse_args(argv)
+    written = write_vectors(args.folder, args.seed, args.per_k)
+    print(f"{sum(written.values())} rounds for k {min(written)} to {max(written)} written to {args.folder}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

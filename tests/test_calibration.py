@@ -1,0 +1,347 @@
+import math
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy
+import pytest
+
+from model import calibration as cal
+from model.capture import bin_widths, fold, sampling_instants, table_from_histogram, trim_shift, Cell
+
+ROOT = Path(__file__).resolve().parent.parent
+KS = range(cal.K_MIN, cal.K_MAX + 1)
+LISTED_BOUNDS = {8: 20, 9: 28, 10: 39, 11: 55, 12: 78, 13: 110, 14: 155, 15: 220, 16: 310, 17: 439, 18: 620,
+                 19: 877, 20: 1240}
+
+
+def uniform(k):
+    return [(1 << k) // 16] * 16
+
+
+def halves(counts):
+    return cal.even_split(counts)
+
+
+def run(k, counts, first=None, n=0):
+    return cal.evaluate(k, n, counts, halves(counts) if first is None else first)
+
+
+def counts_for_widths(k, widths):
+    total = 1 << k
+    edges = numpy.cumsum([0.0] + list(widths)) / sum(widths)
+    points = numpy.floor(edges * total + 0.5).astype(int)
+    return [int(x) for x in numpy.diff(points)]
+
+
+# round arithmetic
+@pytest.mark.parametrize("k", KS)
+def test_uniform_histogram_gives_nominal_table(k):
+    result = run(k, uniform(k))
+    assert result.passed and not result.sweep and not result.retrim
+    assert (result.difference, result.delta_ps, result.steps, result.new_n) == (0, 0, 0, 0)
+    assert result.table == tuple(16 * q + 8 for q in range(16))
+
+
+@pytest.mark.parametrize("k", (8, 14, 20))
+def test_totals_must_be_exact(k):
+    counts = uniform(k)
+    with pytest.raises(ValueError):
+        cal.evaluate(k, 0, [counts[0] + 1] + counts[1:], halves(counts))
+    first = halves(counts)
+    with pytest.raises(ValueError):
+        cal.evaluate(k, 0, counts, [first[0] + 1] + first[1:])
+    first = list(first)
+    first[0], first[1] = counts[0] + 1, first[1] - (counts[0] + 1 - first[0])
+    with pytest.raises(ValueError):
+        cal.evaluate(k, 0, counts, first)
+
+
+def test_k_and_n_ranges():
+    for k, n in ((7, 0), (21, 0), (16, 160), (16, -1)):
+        with pytest.raises(ValueError):
+            cal.check_round(k, n, [0] * 16, [0] * 16)
+    assert [cal.clamp_k(k) for k in (0, 13, 14, 16, 20, 21, 31)] == [14, 14, 14, 16, 20, 20, 20]
+    assert cal.clamp_k(9, k_min=8) == 9
+
+
+@pytest.mark.parametrize("k", KS)
+def test_half_bound_values(k):
+    assert cal.HALF_BOUND[k] == LISTED_BOUNDS[k]
+    assert cal.HALF_BOUND[k] == math.ceil(5 * math.sqrt(15 * 2 ** k) / 16)
+
+
+@pytest.mark.parametrize("k", (9, 14, 16, 20))
+def test_table_entry_saturates(k):
+    third = 1 << (k - 8)
+    for small, entry in ((1, 255), (third, 255), (third + 1, 255), (3 * third, 255), (3 * third + 1, 254)):
+        counts = uniform(k)
+        counts[7] += counts[15] - small
+        counts[15] = small
+        result = run(k, counts)
+        assert not result.sweep and result.table[15] == entry
+    before = (1 << k) - third
+    assert (2 * before + third + third) >> (k - 7) == 256
+
+
+def test_table_matches_the_capture_model_rounding():
+    random = numpy.random.default_rng(7)
+    for k in (12, 16, 20):
+        for _ in range(50):
+            counts, first = cal.random_round(random, k, cal.code_fractions(random.normal(0, 0.1)))
+            result = cal.evaluate(k, 0, counts, first)
+            if result.passed and not result.sweep and not result.retrim:
+                assert list(result.table) == table_from_histogram(counts)
+
+
+@pytest.mark.parametrize("k", (14, 16, 20))
+@pytest.mark.parametrize("offset_ps", (60.0, -60.0, 150.0, -150.0, 300.0, -300.0))
+def test_delta_sign_follows_the_pll_b_group(k, offset_ps):
+    cells = [Cell(j, 800.0, 1500.0, f"S{j}") for j in range(16)]
+    times = sampling_instants(cells, pll_b_offset_ps=offset_ps)
+    counts = counts_for_widths(k, bin_widths([t - times[0] for t in times]))
+    result = run(k, counts, n=40)
+    assert result.passed and result.retrim
+    assert result.delta_ps == pytest.approx(offset_ps, abs=1)
+    assert math.copysign(1, result.steps) == math.copysign(1, offset_ps)
+
+    # the requested trim takes the offset out to within half a step
+    before = trim_shift(*cal.trim_of_index(40))
+    after = trim_shift(*cal.trim_of_index(result.new_n))
+    assert abs(fold(offset_ps + after - before)) <= 39.0625 / 2 + 1
+
+
+@pytest.mark.parametrize("k", KS)
+def test_delta_and_steps_are_rounded_half_up(k):
+    total = 1 << k
+    for difference in (-total // 4 + 1, -total // 16, -7, -1, 0, 1, 7, total // 16, total // 4 - 1):
+        exact = 3125 * difference / 2 ** (k + 1)
+        assert cal.delta_of(k, difference) == math.floor(exact + 0.5)
+        assert cal.retrim_steps(k, difference) == math.floor(40 * difference / total + 0.5)
+    assert cal.retrim_steps(k, total // 16) == 3
+    assert cal.retrim_steps(k, -total // 16) == -2
+    assert cal.delta_of(k, total) == 1563 and cal.delta_of(k, -total) == -1562
+
+
+@pytest.mark.parametrize("n, steps, wrapped", ((1, 3, 158), (0, 1, 159), (158, -3, 1), (159, -1, 0), (80, 5, 75)))
+def test_requested_index_wraps_modulo_160(n, steps, wrapped):
+    k = 16
+    total = 1 << k
+    limit = (1 << (k + 4)) // 625
+    difference = (steps * total) // 40 if abs(steps) > 1 else steps * (limit + 1)
+    assert cal.retrim_steps(k, difference) == steps
+    counts = cal.with_difference(total, difference)
+    result = run(k, counts, n=n)
+    assert result.retrim and result.steps == steps and result.new_n == wrapped
+
+
+@pytest.mark.parametrize("k", KS)
+def test_retrim_boundary_at_40_ps(k):
+    total = 1 << k
+    limit = (1 << (k + 4)) // 625
+    for sign in (1, -1):
+        inside = run(k, cal.with_difference(total, sign * limit))
+        outside = run(k, cal.with_difference(total, sign * (limit + 1)))
+        if not inside.passed:
+            continue
+        assert inside.difference == sign * limit and not inside.retrim and inside.table[0]
+        assert abs(1562.5 * limit / total) <= 40 < 1562.5 * (limit + 1) / total
+        assert outside.passed and outside.retrim and outside.steps == sign * abs(outside.steps)
+        assert outside.table == (0,) * 16
+
+
+@pytest.mark.parametrize("k", KS)
+def test_sweep_boundary_at_one_bin(k):
+    total = 1 << k
+    for sign in (1, -1):
+        at = run(k, cal.with_difference(total, sign * total // 4))
+        below = run(k, cal.with_difference(total, sign * (total // 4 - 1)))
+        assert at.passed and at.sweep and at.candidate and not at.retrim and at.new_n == at.n
+        assert below.passed and not below.sweep and below.retrim and abs(below.steps) == 10
+        assert at.table == below.table == (0,) * 16
+
+
+@pytest.mark.parametrize("q", cal.EDGE_CODES)
+def test_empty_edge_code_starts_a_sweep(q):
+    k = 16
+    counts = uniform(k)
+    counts[(q + 4) % 16] += counts[q]
+    counts[q] = 0
+    result = run(k, counts)
+    assert result.passed and result.sweep and not result.candidate and result.table == (0,) * 16
+
+
+@pytest.mark.parametrize("k", KS)
+def test_ten_percent_rule_boundaries(k):
+    total = 1 << k
+    high = 11 * total // 160
+    low = -(-9 * total // 160)
+    assert 160 * high - 10 * total <= total < 160 * (high + 1) - 10 * total
+    for value, passes in ((high, True), (high + 1, False), (low, True), (low - 1, False)):
+        for q, donor in ((0, 3), (10, 11)):
+            counts = uniform(k)
+            counts[donor] -= value - counts[q]
+            counts[q] = value
+            assert run(k, counts).passed == passes
+
+
+@pytest.mark.parametrize("k", range(10, cal.K_MAX + 1))
+def test_half_rule_boundaries(k):
+    bound = cal.HALF_BOUND[k]
+    for amount in (bound, -bound, bound + 1, -bound - 1):
+        counts = uniform(k)
+        if amount % 2:
+            counts[5] += 1
+            counts[7] -= 1
+        first = halves(counts)
+        shift = (counts[5] + amount) // 2 - first[5]
+        first[5] += shift
+        first[7] -= shift
+        assert 2 * first[5] - counts[5] == amount
+        assert run(k, counts, first).passed == (abs(amount) <= bound)
+
+
+def test_edge_codes_are_not_tested_for_uncorrelation():
+    k = 16
+    counts = uniform(k)
+    first = halves(counts)
+    first[3] += 1000
+    first[4] -= 0
+    first[7] -= 1000
+    assert run(k, counts, first).passed
+
+
+@pytest.mark.parametrize("k", (8, 14, 16, 20))
+def test_correlated_histograms_are_held(k):
+    total = 1 << k
+    for codes in ((5,), (5, 6), (0, 4, 8, 12)):
+        counts = [0] * 16
+        for q in codes:
+            counts[q] = total // len(codes)
+        result = run(k, counts)
+        assert not result.passed
+        assert (result.difference, result.delta_ps, result.sweep, result.retrim) == (0, 0, False, False)
+        assert result.table == (0,) * 16 and result.new_n == result.n
+
+
+@pytest.mark.parametrize("k", range(cal.K_MIN_IMAGE, cal.K_MAX + 1))
+def test_slipping_trigger_is_held(k):
+    for periods in (0.5, 1.0, 2.3, 3.0, 3.7):
+        assert not run(k, *cal.slipping_round(k, periods)).passed
+
+
+@pytest.mark.parametrize("k", range(cal.K_MIN_IMAGE, cal.K_MAX + 1))
+def test_even_periods_of_slip_pass_as_uniform(k):
+    for periods in (2.0, 4.0, 16.0):
+        result = run(k, *cal.slipping_round(k, periods))
+        assert result.passed and result.table == tuple(16 * q + 8 for q in range(16))
+
+
+# trim index
+def test_trim_index_mapping_is_a_bijection():
+    pairs = [cal.trim_of_index(n) for n in range(160)]
+    assert sorted(pairs) == [(c, d) for c in range(40) for d in range(4)]
+    for n, (c, d) in enumerate(pairs):
+        assert cal.index_of_trim(c, d) == n
+        assert trim_shift(c, d) % 6250 == pytest.approx(39.0625 * n)
+    assert cal.trim_of_index(1) == (39, 1)
+    for bad in (-1, 160):
+        with pytest.raises(ValueError):
+            cal.trim_of_index(bad)
+
+
+def test_trim_c_folds_40_to_63():
+    for c in range(40, 64):
+        for d in range(4):
+            assert cal.index_of_trim(c, d) == cal.index_of_trim(c - 40, d)
+
+
+# sweep
+def sweep_round(n, difference, held=False, populated=True):
+    return cal.Round(16, n, not held, difference, sweep=True, new_n=n, edges_populated=populated)
+
+
+def test_sweep_visits_sixteen_indices_and_keeps_the_best():
+    differences = [30000, 9000, 800, -800, 5000] + [20000] * 11
+    start = 155
+    outcome = cal.sweep_begin(sweep_round(start, differences[0], populated=False))
+    visited = [start]
+    for i in range(1, 16):
+        n = outcome.next_n
+        visited.append(n)
+        assert n == (start + 10 * i) % 160
+        held = cal.sweep_record(outcome.sweep, sweep_round(n, 0, held=True))
+        assert held.next_n == n and held.sweep == outcome.sweep
+        outcome = cal.sweep_record(outcome.sweep, sweep_round(n, differences[i]))
+    assert len(set(visited)) == 16
+    assert outcome.done and not outcome.failed
+    assert outcome.next_n == (start + 20) % 160
+
+
+def test_sweep_without_candidate_returns_to_start():
+    outcome = cal.sweep_begin(sweep_round(7, 0, populated=False))
+    for _ in range(15):
+        outcome = cal.sweep_record(outcome.sweep, sweep_round(outcome.next_n, 0, populated=False))
+    assert outcome.done and outcome.failed and outcome.next_n == 7
+
+
+def test_sweep_refuses_a_round_at_the_wrong_index():
+    outcome = cal.sweep_begin(sweep_round(0, 100))
+    with pytest.raises(ValueError):
+        cal.sweep_record(outcome.sweep, sweep_round(20, 100))
+
+
+# engine procedure
+def test_sweep_needs_a_grant_and_auto_retrim():
+    k = 16
+    total = 1 << k
+    counts = cal.with_difference(total, total // 4)
+    result = run(k, counts, n=30)
+    for engine in (cal.Engine(30, grants=0), cal.Engine(30, auto_retrim=False)):
+        after, action = cal.step(engine, result)
+        assert action.kind == "round" and after.sweep is None and after.n == 30 and after.rounds_passed == 1
+    after, action = cal.step(cal.Engine(30), result)
+    assert action == cal.Action("retrim", 40) and after.grants == 0 and after.sweep is not None
+
+
+def test_engine_retrim_table_and_hold():
+    k = 16
+    total = 1 << k
+    engine = cal.Engine(12)
+    engine, action = cal.step(engine, run(k, cal.with_difference(total, 4000), n=12))
+    assert action.kind == "retrim" and action.n == 10 and engine.retrims_requested == 1
+    engine, action = cal.step(engine, run(k, [total] + [0] * 15, n=10))
+    assert action.kind == "round" and engine.rounds_held == 1 and engine.n == 10
+    engine, action = cal.step(engine, run(k, uniform(k), n=10))
+    assert action.kind == "table" and engine.table == tuple(16 * q + 8 for q in range(16))
+    manual, action = cal.step(cal.Engine(12, auto_retrim=False), run(k, cal.with_difference(total, 4000), n=12))
+    assert action.kind == "round" and manual.n == 12 and manual.retrims_requested == 1
+
+
+# vectors
+def test_vectors_are_deterministic_and_consistent(tmp_path):
+    first = cal.write_vectors(tmp_path / "one")
+    second = cal.write_vectors(tmp_path / "two")
+    assert first == second and sorted(first) == list(KS)
+    for k in KS:
+        text = (tmp_path / "one" / f"cal_k{k:02d}.txt").read_text()
+        assert text == (tmp_path / "two" / f"cal_k{k:02d}.txt").read_text()
+        kinds = set()
+        for line in text.splitlines():
+            fields = [int(x) for x in line.split()]
+            assert len(fields) == 56 and fields[0] == k
+            counts, first_half = fields[2:18], fields[18:34]
+            verdict, difference, delta, steps, new_n, sweep = fields[34:40]
+            result = cal.evaluate(k, fields[1], counts, first_half)
+            assert verdict == result.passed and sweep == result.sweep and new_n == result.new_n
+            assert (difference, delta, steps) == (result.difference, result.delta_ps, result.steps)
+            assert tuple(fields[40:]) == result.table
+            kinds.add("held" if not verdict else "sweep" if sweep else "retrim" if steps else "table")
+        assert kinds == {"held", "sweep", "retrim", "table"}
+
+
+def test_vector_command(tmp_path):
+    done = subprocess.run([sys.executable, "-m", "model.calibration", "vectors", str(tmp_path)], cwd=ROOT,
+                          capture_output=True, text=True, timeout=120)
+    assert done.returncode == 0, done.stderr
+    assert sorted(path.name for path in tmp_path.iterdir()) == [f"cal_k{k:02d}.txt" for k in KS]

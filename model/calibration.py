@@ -70,6 +70,7 @@ class Round:
     new_n: int = 0
     table: tuple = (0,) * CODES
     edges_populated: bool = False
+    halves_agree: bool = True
 
     @property
     def candidate(self):
@@ -89,11 +90,17 @@ def check_round(k, n, counts, first_half):
         raise ValueError("a first-half count is negative or above its full count")
 
 
-def uncorrelated(k, counts, first_half):
+def near_nominal(k, counts):
     total = 1 << k
-    bound = HALF_BOUND[k]
-    return all(abs(160 * counts[q] - 10 * total) <= total and abs(2 * first_half[q] - counts[q]) <= bound
-               for q in NON_EDGE_CODES)
+    return all(abs(160 * counts[q] - 10 * total) <= total for q in NON_EDGE_CODES)
+
+
+def halves_agree(k, counts, first_half):
+    return all(abs(2 * first_half[q] - counts[q]) <= HALF_BOUND[k] for q in NON_EDGE_CODES)
+
+
+def uncorrelated(k, counts, first_half):
+    return near_nominal(k, counts) and halves_agree(k, counts, first_half)
 
 
 def edge_difference(counts):
@@ -130,7 +137,7 @@ def evaluate(k, n, counts, first_half):
     check_round(k, n, counts, first_half)
     counts = tuple(counts)
     if not uncorrelated(k, counts, first_half):
-        return Round(k, n, False, new_n=n)
+        return Round(k, n, False, new_n=n, halves_agree=halves_agree(k, counts, first_half))
     difference = edge_difference(counts)
     delta = delta_of(k, difference)
     populated = all(counts[q] for q in EDGE_CODES)
@@ -170,10 +177,10 @@ class SweepStep:
     failed: bool = False
 
 
-def sweep_record(sweep, result):
+def sweep_record(sweep, result, advance_on_hold=False):
     if result.n != sweep.target():
         raise ValueError(f"sweep round at n {result.n}, expected {sweep.target()}")
-    if not result.passed:
+    if not result.passed and not (advance_on_hold and result.halves_agree):
         return SweepStep(sweep, sweep.target())
     if result.candidate and (sweep.best_magnitude is None or abs(result.difference) < sweep.best_magnitude):
         sweep = replace(sweep, best_n=result.n, best_magnitude=abs(result.difference))
@@ -185,8 +192,8 @@ def sweep_record(sweep, result):
     return SweepStep(sweep, sweep.best_n, done=True)
 
 
-def sweep_begin(result):
-    return sweep_record(Sweep(result.n), result)
+def sweep_begin(result, advance_on_hold=False):
+    return sweep_record(Sweep(result.n), result, advance_on_hold)
 
 
 # engine procedure, one passing or held round at a time
@@ -204,6 +211,9 @@ class Engine:
     rounds_held: int = 0
     retrims_requested: int = 0
     tables_accepted: int = 0
+    # not part of the engine arithmetic: a round held by the 10 % rule alone, with both halves agreeing,
+    # starts a sweep and advances one, to reach group offsets above about 1.07 bins
+    sweep_on_hold: bool = False
     history: tuple = field(default=(), repr=False)
 
 
@@ -224,7 +234,7 @@ def step(engine, result):
         engine = replace(engine, rounds_held=engine.rounds_held + 1)
 
     if engine.sweep is not None:
-        outcome = sweep_record(engine.sweep, result)
+        outcome = sweep_record(engine.sweep, result, engine.sweep_on_hold)
         if not outcome.done:
             engine = replace(engine, sweep=outcome.sweep)
         else:
@@ -233,12 +243,13 @@ def step(engine, result):
             return engine, Action("round")
         return replace(engine, n=outcome.next_n), Action("retrim", outcome.next_n)
 
-    if not result.passed:
+    starts = result.sweep or (engine.sweep_on_hold and not result.passed and result.halves_agree)
+    if not result.passed and not starts:
         return engine, Action("round")
-    if result.sweep:
+    if starts:
         if not (engine.auto_retrim and engine.grants):
             return engine, Action("round")
-        outcome = sweep_begin(result)
+        outcome = sweep_begin(result, engine.sweep_on_hold)
         engine = replace(engine, grants=engine.grants - 1, sweep=outcome.sweep, sweep_done=False,
                          sweep_failed=False)
         return replace(engine, n=outcome.next_n), Action("retrim", outcome.next_n)
@@ -419,7 +430,14 @@ def main(argv=None):
     vectors.add_argument("folder")
     vectors.add_argument("--seed", type=int, default=VECTOR_SEED)
     vectors.add_argument("--per-k", type=int, default=40, help="random rounds per k")
+    stats = commands.add_parser("stats", help="print the round statistics, analytic and by Monte Carlo")
+    stats.add_argument("--seed", type=int, default=None)
+    stats.add_argument("--rounds", type=int, default=None, help="Monte Carlo rounds per k")
     args = parser.parse_args(argv)
+    if args.command == "stats":
+        from model import calibration_stats
+        return calibration_stats.report(args.seed or calibration_stats.STATS_SEED,
+                                        args.rounds or calibration_stats.STATS_ROUNDS)
     written = write_vectors(args.folder, args.seed, args.per_k)
     print(f"{sum(written.values())} rounds for k {min(written)} to {max(written)} written to {args.folder}")
     return 0

@@ -1,0 +1,217 @@
+import math
+
+import numpy
+
+from model import calibration as cal
+from model.variant import BIN_PS, CAPTURE_PERIOD_PS
+
+STATS_SEED = 20261222
+STATS_ROUNDS = 100000
+KS = (10, 12, 14, 15, 16, 17, 18, 19, 20)
+RATES = (("1 k/s", 1e3), ("1 M/s", 1e6), ("40 M/s", 40e6))
+SPREAD = 0.05
+SLIPS = (0.5, 1.0, 2.0, 2.3, 3.0, 3.7, 10.4, 64.3, 1000.3)
+SLIP_PHASES = 40
+JITTERS_PS = (0.0, 100.0, 390.625, 1000.0, 2000.0, 3000.0)
+JITTER_ROUNDS = 200
+
+
+def normal_tail(z):
+    return 0.5 * math.erfc(z / math.sqrt(2))
+
+
+def binomial_outside(total, probability, low, high):
+    # exact P(X < low or X > high) for X ~ B(total, probability), summed over the tails that matter
+    mean = total * probability
+    spread = math.sqrt(total * probability * (1 - probability))
+    start = max(0, int(mean - 40 * spread))
+    stop = min(total, int(mean + 40 * spread) + 1)
+    values = numpy.arange(start, stop + 1)
+    logs = (math.lgamma(total + 1) - numpy.array([math.lgamma(v + 1) + math.lgamma(total - v + 1) for v in values])
+            + values * math.log(probability) + (total - values) * math.log1p(-probability))
+    mass = numpy.exp(logs)
+    return float(mass[(values < low) | (values > high)].sum())
+
+
+def widths_with_spread(spread):
+    widths = numpy.ones(cal.CODES)
+    for number, q in enumerate(cal.NON_EDGE_CODES):
+        widths[q] += spread if number % 2 == 0 else -spread
+    return widths / widths.sum()
+
+
+# analytic figures
+def delta_sd_ps(k):
+    return CAPTURE_PERIOD_PS / 8 / math.sqrt(1 << k)
+
+
+def centre_sd_ps(k, q):
+    variance = (q + 0.25) / 16 - (q + 0.5) ** 2 / 256
+    return CAPTURE_PERIOD_PS * math.sqrt(variance / (1 << k))
+
+
+def false_retrim_rate(k):
+    total = 1 << k
+    limit = (1 << (k + 4)) // 625
+    return 2 * normal_tail((limit + 0.5) / (math.sqrt(total) / 2))
+
+
+def hold_rate(k, probabilities):
+    total = 1 << k
+    high = 11 * total // 160
+    low = -(-9 * total // 160)
+    bound = cal.HALF_BOUND[k]
+    passing = 1.0
+    for q in cal.NON_EDGE_CODES:
+        p = probabilities[q]
+        ten = binomial_outside(total, p, low, high)
+        half = 2 * normal_tail((bound + 0.5) / math.sqrt(total * p * (1 - p)))
+        passing *= (1 - ten) * (1 - half)
+    return 1 - passing
+
+
+# monte carlo
+def draw(random, k, probabilities, rounds):
+    total = 1 << k
+    first = random.multinomial(total // 2, probabilities, size=rounds)
+    second = random.multinomial(total // 2, probabilities, size=rounds)
+    return first + second, first
+
+
+def held(k, counts, first):
+    total = 1 << k
+    non_edge = list(cal.NON_EDGE_CODES)
+    h = counts[:, non_edge]
+    a = first[:, non_edge]
+    ten = numpy.abs(160 * h - 10 * total) <= total
+    half = numpy.abs(2 * a - h) <= cal.HALF_BOUND[k]
+    return ~numpy.all(ten & half, axis=1)
+
+
+def uniform_check(random, k, rounds):
+    total = 1 << k
+    counts, first = draw(random, k, numpy.full(cal.CODES, 1 / cal.CODES), rounds)
+    difference = counts[:, 3] + counts[:, 11] - counts[:, 7] - counts[:, 15]
+    delta = (3125 * difference + total) >> (k + 1)
+    retrim = 625 * numpy.abs(difference) > 1 << (k + 4)
+    before = numpy.cumsum(counts, axis=1) - counts
+    centres = (before + counts / 2) * CAPTURE_PERIOD_PS / total
+    return {
+        "delta_sd": float(numpy.std(1562.5 * difference / total)),
+        "reported_sd": float(numpy.std(delta)),
+        "retrims": int(numpy.count_nonzero(retrim)),
+        "holds": int(numpy.count_nonzero(held(k, counts, first))),
+        "centre_sd": numpy.std(centres, axis=0),
+    }
+
+
+def spread_holds(random, k, rounds, spread):
+    counts, first = draw(random, k, widths_with_spread(spread), rounds)
+    return int(numpy.count_nonzero(held(k, counts, first)))
+
+
+def slip_round(k, periods, start):
+    total = 1 << k
+    phase = (start + (numpy.arange(total) + 0.5) * periods / total) % 1.0
+    codes = numpy.minimum((phase * cal.CODES).astype(int), cal.CODES - 1)
+    return numpy.bincount(codes, minlength=cal.CODES), numpy.bincount(codes[:total // 2], minlength=cal.CODES)
+
+
+def slip_check(random, k, periods):
+    passed = 0
+    worst = 0.0
+    nominal = numpy.arange(cal.CODES) * 16 + 8
+    for start in random.random(SLIP_PHASES):
+        counts, first = slip_round(k, periods, start)
+        result = cal.evaluate(k, 0, [int(x) for x in counts], [int(x) for x in first])
+        if result.passed:
+            passed += 1
+            if not result.sweep and not result.retrim:
+                worst = max(worst, float(numpy.max(numpy.abs(numpy.array(result.table) - nominal))) / 16)
+            else:
+                worst = max(worst, abs(result.delta_ps) / BIN_PS)
+    return passed, worst
+
+
+def locked_probabilities(centre_ps, jitter_ps):
+    edges = numpy.arange(cal.CODES + 1) * BIN_PS
+    if jitter_ps == 0:
+        probabilities = numpy.zeros(cal.CODES)
+        probabilities[min(int(centre_ps // BIN_PS), cal.CODES - 1)] = 1.0
+        return probabilities
+    cumulative = numpy.zeros(cal.CODES + 1)
+    for wrap in range(-8, 9):
+        shifted = (edges - centre_ps + wrap * CAPTURE_PERIOD_PS) / (jitter_ps * math.sqrt(2))
+        cumulative += 0.5 * numpy.array([math.erfc(-x) for x in shifted])
+    probabilities = numpy.clip(numpy.diff(cumulative), 0.0, None)
+    return probabilities / probabilities.sum()
+
+
+def jitter_check(random, k, jitter_ps):
+    held_rounds = 0
+    for _ in range(JITTER_ROUNDS):
+        probabilities = locked_probabilities(random.random() * CAPTURE_PERIOD_PS, jitter_ps)
+        counts, first = draw(random, k, probabilities, 1)
+        held_rounds += bool(held(k, counts, first)[0])
+    return held_rounds
+
+
+def rate_text(value):
+    if value == 0:
+        return "0"
+    if value < 1e-3:
+        return f"{value:.1e}"
+    return f"{value:.4f}"
+
+
+def duration_text(seconds):
+    if seconds >= 60:
+        return f"{seconds / 60:.1f} min"
+    if seconds >= 1:
+        return f"{seconds:.1f} s"
+    return f"{seconds * 1e3:.2f} ms"
+
+
+def report(seed=STATS_SEED, rounds=STATS_ROUNDS, out=print):
+    random = numpy.random.default_rng(seed)
+    out(f"seed {seed}, {rounds} Monte Carlo rounds per k, delta = 0, nominal code widths unless stated")
+    out("")
+    out(f"{'k':>3} {'sd delta ps':>12} {'MC':>6} {'MC reported':>12} {'false retrim':>13} {'MC':>9} "
+        f"{'hold uniform':>13} {'MC':>9} {'hold 5 %':>10} {'MC':>9}")
+    centres = {}
+    for k in KS:
+        check = uniform_check(random, k, rounds)
+        centres[k] = check["centre_sd"]
+        spread = widths_with_spread(SPREAD)
+        spread_mc = spread_holds(random, k, rounds, SPREAD)
+        out(f"{k:>3} {delta_sd_ps(k):>12.2f} {check['delta_sd']:>6.2f} {check['reported_sd']:>12.2f} "
+            f"{rate_text(false_retrim_rate(k)):>13} {rate_text(check['retrims'] / rounds):>9} "
+            f"{rate_text(hold_rate(k, numpy.full(cal.CODES, 1 / cal.CODES))):>13} "
+            f"{rate_text(check['holds'] / rounds):>9} {rate_text(hold_rate(k, spread)):>10} "
+            f"{rate_text(spread_mc / rounds):>9}")
+    out("")
+    out("standard deviation of table centre q in ps, analytic / Monte Carlo")
+    out(f"{'q':>3} " + " ".join(f"{'k ' + str(k):>11}" for k in KS))
+    for q in range(cal.CODES):
+        out(f"{q:>3} " + " ".join(f"{centre_sd_ps(k, q):>5.1f}/{centres[k][q]:<5.1f}" for k in KS))
+    out("")
+    out(f"slipping trigger, {SLIP_PHASES} random start phases per point: rounds passed, worst error of a passing "
+        "round in bins (table entry, or delta when it asks for a retrim)")
+    out(f"{'periods':>8} " + " ".join(f"{'k ' + str(k):>11}" for k in KS))
+    for periods in SLIPS:
+        cells = []
+        for k in KS:
+            passed, worst = slip_check(random, k, periods)
+            cells.append(f"{passed:>2} {worst:>8.3f}")
+        out(f"{periods:>8} " + " ".join(cells))
+    out("")
+    out(f"trigger locked to the sample clock with Gaussian jitter, {JITTER_ROUNDS} rounds per point: rounds held")
+    out(f"{'jitter ps':>9} " + " ".join(f"{'k ' + str(k):>6}" for k in KS))
+    for jitter in JITTERS_PS:
+        out(f"{jitter:>9.1f} " + " ".join(f"{jitter_check(random, k, jitter):>6}" for k in KS))
+    out("")
+    out("time of a round, 2^k edges of one input")
+    out(f"{'k':>3} " + " ".join(f"{label:>10}" for label, _ in RATES))
+    for k in KS:
+        out(f"{k:>3} " + " ".join(f"{duration_text((1 << k) / rate):>10}" for _, rate in RATES))
+    return 0

@@ -1,0 +1,344 @@
+import argparse
+import json
+import math
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy
+
+from model import calibration as cal
+from model.capture import (CLOCK_SPREAD_PS, DNL_LIMIT, GLOBAL_INSERTION_PS, INL_LIMIT, NOMINAL_GROUP_PS,
+                           PLL_ALIGNMENT_PS, PLL_B_INSTANTS, TRIM_UNIT_PS, DelayFileError, fold, load,
+                           load_trim)
+from model.variant import BIN_PS, CAPTURE_PERIOD_PS
+
+RESIDUAL_LIMIT_PS = 40.0
+CORNERS = ("min", "max")
+ROUND_LIMIT = 400
+SELFCAL_SEED = 20261222
+EARLY_CELLS = 9
+WINDOWS = range(-2, 3)
+# trigger edges are taken as uniform in phase and apart by more than two periods, so every
+# sample of the windows around an edge sees one level change
+GROUP_FIELDS = ("chain_min_ps", "chain_max_ps", "phase_c_ps", "phase_d_ps", "in_clock_ps", "reference_offset_ps")
+
+
+class SelfcalError(Exception):
+    pass
+
+
+@dataclass
+class Run:
+    path: Path
+    image: str
+    inputs: dict
+    reference_ps: dict
+    in_clock_ps: float
+
+
+def load_run(folder):
+    path = Path(folder) / "capture_delays.json"
+    if not path.exists():
+        raise SelfcalError(f"{folder}: no capture_delays.json")
+    try:
+        image, inputs = load(path)
+        document = json.loads(path.read_text())
+    except (DelayFileError, ValueError) as problem:
+        raise SelfcalError(str(problem)) from None
+    group = document.get("group_offset_ps")
+    if not isinstance(group, dict):
+        raise SelfcalError(f"{path}: no group_offset_ps, run flow/group_offset.py on the run first")
+    values = {}
+    for name in GROUP_FIELDS:
+        value = group.get(name)
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+            raise SelfcalError(f"{path}: group_offset_ps {name} is missing or not a number")
+        values[name] = float(value)
+    if values["chain_min_ps"] > values["chain_max_ps"]:
+        raise SelfcalError(f"{path}: chain_min_ps is above chain_max_ps")
+    static = values["phase_c_ps"] + values["phase_d_ps"] - NOMINAL_GROUP_PS
+    reference = {corner: fold(values[f"chain_{corner}_ps"] + static) for corner in CORNERS}
+    if abs(reference["max"] - values["reference_offset_ps"]) > 0.1:
+        raise SelfcalError(f"{path}: reference_offset_ps {values['reference_offset_ps']} does not follow from "
+                           f"chain_max_ps and the phases ({reference['max']:.1f})")
+    return Run(Path(folder), image, inputs, reference, values["in_clock_ps"])
+
+
+# capture and decode
+def spread_offsets(spread_ps):
+    # every bin is widened or narrowed by the full spread, in the same way in both images
+    return [spread_ps / 2 if j % 2 == 0 else -spread_ps / 2 for j in range(cal.CODES)]
+
+
+def cell_times(cells, offset_ps, in_clock_ps, spread_ps):
+    spread = spread_offsets(spread_ps)
+    clocks = []
+    for cell in cells:
+        clock = BIN_PS * cell.instant + cell.clock_ps + spread[cell.instant]
+        if cell.instant in PLL_B_INSTANTS:
+            clock += offset_ps - in_clock_ps
+        clocks.append(clock)
+
+    # each cell is retimed into cap_clk[0], the first nine at its next rising edge and the others
+    # through its falling edge, so a cell whose clock moved past its window samples a period apart
+    origin = clocks[0]
+    samples = []
+    for j, (cell, clock) in enumerate(zip(cells, clocks)):
+        start = origin if j < EARLY_CELLS else origin + CAPTURE_PERIOD_PS / 2
+        wrapped = start + (clock - start) % CAPTURE_PERIOD_PS
+        samples.append(wrapped - cell.data_ps)
+    return samples
+
+
+def decode(samples, edge):
+    codes = []
+    for window in WINDOWS:
+        base = window * CAPTURE_PERIOD_PS
+        level = [samples[15] + base - CAPTURE_PERIOD_PS >= edge] + [t + base >= edge for t in samples]
+        smooth = list(level)
+        for i in range(1, 16):
+            smooth[i] = (level[i - 1] + level[i] + level[i + 1]) >= 2
+        for position in range(16):
+            if not smooth[position] and smooth[position + 1]:
+                codes.append((position - 1) % cal.CODES)
+                break
+    return tuple(codes)
+
+
+def segments(samples):
+    points = {0.0, float(CAPTURE_PERIOD_PS)}
+    for t in samples:
+        for window in range(-3, 4):
+            value = t + window * CAPTURE_PERIOD_PS
+            if 0.0 < value < CAPTURE_PERIOD_PS:
+                points.add(value)
+    points = sorted(points)
+    found = []
+    for low, high in zip(points, points[1:]):
+        if high - low > 1e-9:
+            found.append((high - low, decode(samples, (low + high) / 2)))
+    return found
+
+
+def code_widths(found):
+    widths = [0.0] * cal.CODES
+    for length, codes in found:
+        for q in codes:
+            widths[q] += length
+    return widths
+
+
+def monotone(found):
+    return all(len(codes) == 1 for _, codes in found)
+
+
+class Source:
+    def __init__(self, samples):
+        self.found = segments(samples)
+        self.widths = code_widths(self.found)
+        self.lengths = numpy.array([length for length, _ in self.found]) / CAPTURE_PERIOD_PS
+        self.codes = [codes for _, codes in self.found]
+        self.single = monotone(self.found)
+        self.per_edge = sum(length * len(codes) for length, codes in self.found) / CAPTURE_PERIOD_PS
+        total = sum(self.widths)
+        self.probabilities = numpy.array(self.widths) / total if total else None
+
+    def round(self, random, k):
+        total = 1 << k
+        if self.probabilities is None:
+            return None
+        if self.single:
+            first = random.multinomial(total // 2, self.probabilities)
+            second = random.multinomial(total // 2, self.probabilities)
+            return [int(x) for x in first + second], [int(x) for x in first]
+        padded = numpy.full((len(self.codes), max(len(c) for c in self.codes)), -1)
+        for row, codes in enumerate(self.codes):
+            padded[row, :len(codes)] = codes
+        stream = numpy.zeros(0, dtype=int)
+        while stream.size < total:
+            edges = random.choice(len(self.codes), size=int(1.1 * total / self.per_edge) + 64, p=self.lengths)
+            drawn = padded[edges].ravel()
+            stream = numpy.concatenate([stream, drawn[drawn >= 0]])
+        counts = numpy.bincount(stream[:total], minlength=cal.CODES)
+        first = numpy.bincount(stream[:total // 2], minlength=cal.CODES)
+        return [int(x) for x in counts], [int(x) for x in first]
+
+
+# linearity
+def dnl(widths):
+    return [w / BIN_PS - 1 for w in widths]
+
+
+def inl(widths, table, shift_ps=0.0):
+    errors = []
+    before = 0.0
+    for q, width in enumerate(widths):
+        centre = before + width / 2
+        errors.append((table[q] * CAPTURE_PERIOD_PS / 256 - centre - shift_ps) / BIN_PS)
+        before += width
+    return errors
+
+
+def worst(values):
+    return max(values, key=abs)
+
+
+# engine procedure on both inputs
+@dataclass
+class Case:
+    image: str
+    corner: str
+    start_label: str
+    start: int
+    final: int = None
+    converged: bool = False
+    rounds: int = 0
+    held: int = 0
+    retrims: int = 0
+    sweeps: int = 0
+    sweep_failed: bool = False
+    tables: dict = None
+    sources: dict = None
+    origins: dict = None
+    residual_ps: float = None
+    delta_ps: dict = None
+    note: str = ""
+
+
+def group_offset(run, corner, n):
+    return fold(run.reference_ps[corner] + TRIM_UNIT_PS * n) + GLOBAL_INSERTION_PS + PLL_ALIGNMENT_PS
+
+
+def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=ROUND_LIMIT,
+             sweep_on_hold=False):
+    case = Case(run.image, corner, start_label, start, tables={}, delta_ps={})
+    engine = cal.Engine(start, k=k, sweep_on_hold=sweep_on_hold)
+    cache = {}
+
+    def sources(n):
+        if n not in cache:
+            offset = group_offset(run, corner, n)
+            cache[n] = {number: Source(cell_times(cells, offset, run.in_clock_ps, spread_ps))
+                        for number, cells in run.inputs.items()}
+        return cache[n]
+
+    accepted = {}
+    number = 0
+    while case.rounds < round_limit:
+        source = sources(engine.n)[number]
+        drawn = source.round(random, k)
+        if drawn is None:
+            case.note = f"input {number} gives no code at n {engine.n}"
+            break
+        result = cal.evaluate(k, engine.n, *drawn)
+        was_sweeping = engine.sweep is not None
+        engine, action = cal.step(engine, result)
+        case.rounds += 1
+        case.held += not result.passed
+        if result.passed:
+            case.delta_ps[number] = result.delta_ps
+        if engine.sweep is not None and not was_sweeping:
+            case.sweeps += 1
+        if action.kind == "retrim":
+            case.retrims += 1
+            accepted = {}
+        elif action.kind == "table":
+            accepted[number] = action.table
+        if engine.sweep is None and len(accepted) == len(run.inputs):
+            case.converged = True
+            break
+        number = (number + 1) % len(run.inputs)
+    case.final = engine.n
+    case.sweep_failed = engine.sweep_failed
+    case.tables = accepted
+    case.sources = sources(engine.n)
+    case.origins = {number: cell_times(cells, group_offset(run, corner, engine.n), run.in_clock_ps, spread_ps)[0]
+                    for number, cells in run.inputs.items()}
+    case.residual_ps = group_offset(run, corner, engine.n)
+    if not case.converged and not case.note:
+        case.note = f"no table on both inputs after {case.rounds} rounds ({case.held} held)"
+    return case
+
+
+def pair_runs(runs):
+    by_image = {"A": [], "B": []}
+    for run in runs:
+        by_image[run.image].append(run)
+    if not by_image["A"] or len(by_image["A"]) != len(by_image["B"]):
+        raise SelfcalError(f"give as many image A runs as image B runs ({len(by_image['A'])} A, "
+                           f"{len(by_image['B'])} B)")
+    return list(zip(by_image["A"], by_image["B"]))
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.selfcal")
+    parser.add_argument("runs", nargs="+", help="routed run folders, image A and image B runs paired in order")
+    parser.add_argument("--trim", required=True, help="trim of the designated run (constraints/locks/trim.json)")
+    parser.add_argument("--k", type=int, default=cal.K_DEFAULT)
+    parser.add_argument("--spread-ps", type=float, default=CLOCK_SPREAD_PS, help="in-group clock spread")
+    parser.add_argument("--seed", type=int, default=SELFCAL_SEED)
+    parser.add_argument("--rounds", type=int, default=ROUND_LIMIT, help="round limit per case")
+    parser.add_argument("--sweep-on-hold", action="store_true",
+                        help="let a round held by the 10 %% rule alone start and advance a sweep (not the "
+                             "engine's rule)")
+    args = parser.parse_args(argv)
+
+    try:
+        if not cal.K_MIN_IMAGE <= args.k <= cal.K_MAX:
+            raise SelfcalError(f"k {args.k} is outside {cal.K_MIN_IMAGE} to {cal.K_MAX}")
+        trim, trim_run = load_trim(args.trim)
+        designated = cal.index_of_trim(*trim)
+        pairs = pair_runs([load_run(folder) for folder in args.runs])
+    except (SelfcalError, DelayFileError) as problem:
+        print(f"error: {problem}", file=sys.stderr)
+        return 2
+
+    print(f"k {args.k}, in-group clock spread {args.spread_ps:g} ps, seed {args.seed}, designated trim "
+          f"TRIM_C {trim[0]} TRIM_D {trim[1]} (n {designated}) from {trim_run}")
+    if args.sweep_on_hold:
+        print("sweep rule changed: a round held by the 10 % rule alone starts and advances a sweep")
+    random = numpy.random.default_rng(args.seed)
+    header = (f"{'runs':<10} {'img':<3} {'corner':<6} {'start':>5} {'final':>9} {'rounds':>6} {'held':>5} "
+              f"{'retrims':>7} {'residual':>9} {'in':>2} {'DNL':>7} {'INL own':>8} {'INL other':>9}  result")
+    print(header)
+    failures = 0
+    for run_a, run_b in pairs:
+        label = f"{run_a.path.name}/{run_b.path.name}"
+        for corner in CORNERS:
+            for start_label, start in (("0", 0), ("lock", designated)):
+                cases = {run.image: simulate(run, corner, start_label, start, args.k, args.spread_ps, random,
+                                             args.rounds, args.sweep_on_hold) for run in (run_a, run_b)}
+                for image, case in cases.items():
+                    other = cases["B" if image == "A" else "A"]
+                    for number in sorted(case.sources):
+                        widths = case.sources[number].widths
+                        values = [worst(dnl(widths))]
+                        own = case.tables.get(number)
+                        theirs = other.tables.get(number)
+                        values.append(worst(inl(widths, own)) if own else None)
+                        shift = case.origins[number] - other.origins[number]
+                        values.append(worst(inl(widths, theirs, shift)) if theirs else None)
+                        problems = []
+                        if not case.converged:
+                            problems.append("no convergence")
+                        if abs(case.residual_ps) > RESIDUAL_LIMIT_PS:
+                            problems.append("residual")
+                        if abs(values[0]) > DNL_LIMIT:
+                            problems.append("DNL")
+                        if values[2] is None or abs(values[2]) > INL_LIMIT:
+                            problems.append("INL other")
+                        failures += bool(problems)
+                        final = f"{case.final} ({cal.trim_of_index(case.final)[0]},{cal.trim_of_index(case.final)[1]})"
+                        text = [f"{value:+7.3f}" if value is not None else f"{'-':>7}" for value in values]
+                        print(f"{label:<10} {image:<3} {corner:<6} {start:>5} {final:>9} {case.rounds:>6} "
+                              f"{case.held:>5} {case.retrims:>7} {case.residual_ps:>+9.1f} {number:>2} {text[0]} "
+                              f"{text[1]:>8} {text[2]:>9}  {'FAIL ' + ', '.join(problems) if problems else 'pass'}")
+                    if case.note:
+                        print(f"  {image} {corner} from {start_label}: {case.note}")
+    print(f"{failures} of {len(pairs) * len(CORNERS) * 2 * 2 * 2} input cases failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -72,6 +72,7 @@ def spread_offsets(spread_ps):
 
 
 def cell_times(cells, offset_ps, in_clock_ps, spread_ps):
+    offset_ps = float(offset_ps)
     spread = spread_offsets(spread_ps)
     clocks = []
     for cell in cells:
@@ -95,10 +96,10 @@ def decode(samples, edge):
     codes = []
     for window in WINDOWS:
         base = window * CAPTURE_PERIOD_PS
-        level = [samples[15] + base - CAPTURE_PERIOD_PS >= edge] + [t + base >= edge for t in samples]
+        level = [int(samples[15] + base - CAPTURE_PERIOD_PS >= edge)] + [int(t + base >= edge) for t in samples]
         smooth = list(level)
         for i in range(1, 16):
-            smooth[i] = (level[i - 1] + level[i] + level[i + 1]) >= 2
+            smooth[i] = int(level[i - 1] + level[i] + level[i + 1] >= 2)
         for position in range(16):
             if not smooth[position] and smooth[position + 1]:
                 codes.append((position - 1) % cal.CODES)
@@ -300,7 +301,7 @@ def main(argv=None):
         print("sweep rule changed: a round held by the 10 % rule alone starts and advances a sweep")
     random = numpy.random.default_rng(args.seed)
     header = (f"{'runs':<10} {'img':<3} {'corner':<6} {'start':>5} {'final':>9} {'rounds':>6} {'held':>5} "
-              f"{'retrims':>7} {'residual':>9} {'in':>2} {'DNL':>7} {'INL own':>8} {'INL other':>9}  result")
+              f"{'retrims':>7} {'residual':>9} {'in':>2} {'delta':>6} {'DNL':>7} {'INL own':>8} {'INL other':>9}  result")
     print(header)
     failures = 0
     for run_a, run_b in pairs:
@@ -332,7 +333,8 @@ def main(argv=None):
                         final = f"{case.final} ({cal.trim_of_index(case.final)[0]},{cal.trim_of_index(case.final)[1]})"
                         text = [f"{value:+7.3f}" if value is not None else f"{'-':>7}" for value in values]
                         print(f"{label:<10} {image:<3} {corner:<6} {start:>5} {final:>9} {case.rounds:>6} "
-                              f"{case.held:>5} {case.retrims:>7} {case.residual_ps:>+9.1f} {number:>2} {text[0]} "
+                              f"{case.held:>5} {case.retrims:>7} {case.residual_ps:>+9.1f} {number:>2} "
+                              f"{case.delta_ps.get(number, '-'):>6} {text[0]} "
                               f"{text[1]:>8} {text[2]:>9}  {'FAIL ' + ', '.join(problems) if problems else 'pass'}")
                     if case.note:
                         print(f"  {image} {corner} from {start_label}: {case.note}")

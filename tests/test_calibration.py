@@ -345,3 +345,21 @@ def test_vector_command(tmp_path):
                           capture_output=True, text=True, timeout=120)
     assert done.returncode == 0, done.stderr
     assert sorted(path.name for path in tmp_path.iterdir()) == [f"cal_k{k:02d}.txt" for k in KS]
+
+
+def test_held_round_starts_a_sweep_only_with_the_optional_rule():
+    k = 16
+    total = 1 << k
+    counts = [0] * 16
+    counts[5] = total
+    result = run(k, counts, n=3)
+    assert not result.passed and result.halves_agree
+    engine, action = cal.step(cal.Engine(3), result)
+    assert action.kind == "round" and engine.sweep is None and engine.grants == 1
+    engine, action = cal.step(cal.Engine(3, sweep_on_hold=True), result)
+    assert action == cal.Action("retrim", 13) and engine.grants == 0
+    for i in range(2, 16):
+        engine, action = cal.step(engine, run(k, counts, n=engine.n))
+        assert action == cal.Action("retrim", (3 + 10 * i) % 160)
+    engine, action = cal.step(engine, run(k, counts, n=engine.n))
+    assert action == cal.Action("retrim", 3) and engine.sweep_failed

@@ -1,0 +1,114 @@
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy
+import pytest
+
+from model import calibration as cal
+from model import selfcal
+from model.capture import bin_widths, sampling_instants
+from model.variant import BIN_PS, CAPTURE_PERIOD_PS
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "cal"
+TRIM = CASES / "selfcal_trim.json"
+
+
+def case_run(name, image="A"):
+    return selfcal.load_run(CASES / name / image)
+
+
+def tool(name, *extra):
+    folders = [str(CASES / name / image) for image in "AB"]
+    return subprocess.run([sys.executable, "-m", "model.selfcal", *folders, "--trim", str(TRIM), *extra], cwd=ROOT,
+                          capture_output=True, text=True, timeout=300)
+
+
+def widths_at(run, offset, spread=0.0, number=0):
+    return selfcal.Source(selfcal.cell_times(run.inputs[number], offset, run.in_clock_ps, spread))
+
+
+@pytest.mark.parametrize("offset", (-380.0, -150.0, 0.0, 39.0, 250.0, 380.0))
+def test_decoder_matches_the_capture_model_in_order(offset):
+    run = case_run("selfcal_good")
+    source = widths_at(run, offset)
+    assert source.single
+    times = sampling_instants(run.inputs[0], offset - run.in_clock_ps)
+    expected = bin_widths([t - times[0] for t in times])
+    assert source.widths == pytest.approx(expected, abs=1e-6)
+    assert sum(source.widths) == pytest.approx(CAPTURE_PERIOD_PS)
+
+
+def test_spread_moves_every_bin_by_its_full_value():
+    run = case_run("selfcal_good")
+    plain = widths_at(run, 0.0).widths
+    spread = widths_at(run, 0.0, 20.0).widths
+    assert [abs(a - b) for a, b in zip(plain, spread)] == pytest.approx([20.0] * 16)
+
+
+def test_group_offset_above_one_bin_breaks_non_edge_codes():
+    run = case_run("selfcal_good")
+    for offset in (600.0, 1000.0, -600.0, 2047.0, -1424.0):
+        widths = widths_at(run, offset).widths
+        assert max(abs(widths[q] / BIN_PS - 1) for q in cal.NON_EDGE_CODES) > 0.1
+
+
+def test_out_of_order_cells_can_count_an_edge_twice():
+    run = case_run("selfcal_good")
+    source = widths_at(run, 2047.0)
+    assert not source.single and source.per_edge > 1
+    counts, first = source.round(numpy.random.default_rng(1), 14)
+    assert sum(counts) == 1 << 14 and sum(first) == 1 << 13
+
+
+def test_engine_converges_from_a_quarter_bin():
+    run = case_run("selfcal_good")
+    case = selfcal.simulate(run, "max", "test", 4, 16, 20.0, numpy.random.default_rng(3))
+    assert case.converged and abs(case.residual_ps) <= selfcal.RESIDUAL_LIMIT_PS
+    assert case.retrims >= 1 and set(case.tables) == {0, 1}
+
+
+def test_engine_holds_every_round_beyond_its_capture_range():
+    run = case_run("selfcal_bad_spread")
+    case = selfcal.simulate(run, "max", "test", 0, 16, 20.0, numpy.random.default_rng(3), round_limit=40)
+    assert not case.converged and case.held == 40 and case.retrims == 0
+
+
+def test_tool_passes_a_good_case():
+    done = tool("selfcal_good")
+    assert done.returncode == 0, done.stdout + done.stderr
+    assert "0 of 16 input cases failed" in done.stdout
+
+
+def test_tool_fails_when_the_engine_cannot_converge():
+    done = tool("selfcal_bad_spread", "--rounds", "40")
+    assert done.returncode == 1
+    assert "FAIL no convergence, residual" in done.stdout
+
+
+def test_sweep_on_hold_reaches_the_bad_spread_case():
+    done = tool("selfcal_bad_spread", "--sweep-on-hold")
+    assert done.returncode == 0, done.stdout
+    assert "sweep rule changed" in done.stdout
+
+
+@pytest.mark.parametrize("name, message", (("selfcal_bad_group", "no group_offset_ps"),
+                                           ("selfcal_bad_reference", "does not follow from chain_max_ps")))
+def test_tool_rejects_bad_group_data(name, message):
+    done = tool(name)
+    assert done.returncode == 2 and message in done.stderr
+
+
+def test_tool_needs_both_images(tmp_path):
+    done = subprocess.run([sys.executable, "-m", "model.selfcal", str(CASES / "selfcal_good" / "A"), "--trim",
+                           str(TRIM)], cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert done.returncode == 2 and "as many image A runs as image B runs" in done.stderr
+    done = subprocess.run([sys.executable, "-m", "model.selfcal", str(tmp_path), str(tmp_path), "--trim",
+                           str(TRIM)], cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert done.returncode == 2 and "no capture_delays.json" in done.stderr
+
+
+def test_decoder_takes_numpy_offsets():
+    run = case_run("selfcal_good")
+    assert widths_at(run, numpy.float64(120.0)).widths == pytest.approx(widths_at(run, 120.0).widths)

@@ -212,7 +212,7 @@ class Engine:
     retrims_requested: int = 0
     tables_accepted: int = 0
     # not part of the engine arithmetic: a round held by the 10 % rule alone, with both halves agreeing,
-    # starts a sweep and advances one, to reach group offsets above about 1.07 bins
+    # starts a sweep and advances a running one, so that group offsets above about 1.09 bins are reached
     sweep_on_hold: bool = False
     history: tuple = field(default=(), repr=False)
 

@@ -18,9 +18,9 @@ CORNERS = ("min", "max")
 ROUND_LIMIT = 400
 SELFCAL_SEED = 20261222
 EARLY_CELLS = 9
+# trigger edges are taken as uniform in phase and more than two periods apart, so every sample of
+# the windows around an edge sees exactly one level change
 WINDOWS = range(-2, 3)
-# trigger edges are taken as uniform in phase and apart by more than two periods, so every
-# sample of the windows around an edge sees one level change
 GROUP_FIELDS = ("chain_min_ps", "chain_max_ps", "phase_c_ps", "phase_d_ps", "in_clock_ps", "reference_offset_ps")
 
 

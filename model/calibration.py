@@ -57,11 +57,16 @@ def index_of_trim(trim_c, trim_d):
 
 
 # round arithmetic
+HELD, PASSED, SWEEP_START = 0, 1, 2
+SWEEP_START_CODES = 12
+SWEEP_REPEATS = 2
+
+
 @dataclass(frozen=True)
 class Round:
     k: int
     n: int
-    passed: bool
+    verdict: int
     difference: int = 0
     delta_ps: int = 0
     sweep: bool = False
@@ -70,7 +75,13 @@ class Round:
     new_n: int = 0
     table: tuple = (0,) * CODES
     edges_populated: bool = False
-    halves_agree: bool = True
+    consistent: bool = True
+    uniform: bool = True
+    codes_populated: int = CODES
+
+    @property
+    def passed(self):
+        return self.verdict == PASSED
 
     @property
     def candidate(self):
@@ -103,6 +114,10 @@ def uncorrelated(k, counts, first_half):
     return near_nominal(k, counts) and halves_agree(k, counts, first_half)
 
 
+def populated_codes(counts):
+    return sum(1 for count in counts if count)
+
+
 def edge_difference(counts):
     return counts[3] + counts[11] - counts[7] - counts[15]
 
@@ -117,7 +132,7 @@ def sweep_needed(k, counts, difference):
 
 
 def retrim_needed(k, difference):
-    return 625 * abs(difference) > 1 << (k + 4)
+    return 625 * abs(difference) > 12 << k
 
 
 def retrim_steps(k, difference):
@@ -136,23 +151,32 @@ def table_of(k, counts):
 def evaluate(k, n, counts, first_half):
     check_round(k, n, counts, first_half)
     counts = tuple(counts)
-    if not uncorrelated(k, counts, first_half):
-        return Round(k, n, False, new_n=n, halves_agree=halves_agree(k, counts, first_half))
+    consistent = halves_agree(k, counts, first_half)
+    uniform = near_nominal(k, counts)
+    populated = populated_codes(counts)
+    flags = dict(consistent=consistent, uniform=uniform, codes_populated=populated, new_n=n,
+                 edges_populated=all(counts[q] for q in EDGE_CODES))
+    if not consistent:
+        return Round(k, n, HELD, **flags)
     difference = edge_difference(counts)
     delta = delta_of(k, difference)
-    populated = all(counts[q] for q in EDGE_CODES)
-    if sweep_needed(k, counts, difference):
-        return Round(k, n, True, difference, delta, sweep=True, new_n=n, edges_populated=populated)
+    sweep = sweep_needed(k, counts, difference)
+    if not uniform:
+        if sweep and populated >= SWEEP_START_CODES:
+            return Round(k, n, SWEEP_START, difference, delta, sweep=True, **flags)
+        return Round(k, n, HELD, **flags)
+    if sweep:
+        return Round(k, n, PASSED, difference, delta, sweep=True, **flags)
     if retrim_needed(k, difference):
         steps = retrim_steps(k, difference)
-        return Round(k, n, True, difference, delta, retrim=True, steps=steps, new_n=(n - steps) % TRIM_UNITS,
-                     edges_populated=populated)
-    return Round(k, n, True, difference, delta, new_n=n, table=table_of(k, counts), edges_populated=populated)
+        flags["new_n"] = (n - steps) % TRIM_UNITS
+        return Round(k, n, PASSED, difference, delta, retrim=True, steps=steps, **flags)
+    return Round(k, n, PASSED, difference, delta, table=table_of(k, counts), **flags)
 
 
 def vector_line(k, n, counts, first_half):
     result = evaluate(k, n, counts, first_half)
-    fields = [k, n, *counts, *first_half, int(result.passed), result.difference, result.delta_ps, result.steps,
+    fields = [k, n, *counts, *first_half, result.verdict, result.difference, result.delta_ps, result.steps,
               result.new_n, int(result.sweep), *result.table]
     return " ".join(str(value) for value in fields)
 
@@ -162,6 +186,7 @@ def vector_line(k, n, counts, first_half):
 class Sweep:
     start: int
     index: int = 0
+    repeats: int = 0
     best_n: int = None
     best_magnitude: int = None
 
@@ -177,26 +202,26 @@ class SweepStep:
     failed: bool = False
 
 
-def sweep_record(sweep, result, advance_on_hold=False):
+def sweep_record(sweep, result):
     if result.n != sweep.target():
         raise ValueError(f"sweep round at n {result.n}, expected {sweep.target()}")
-    if not result.passed and not (advance_on_hold and result.halves_agree):
-        return SweepStep(sweep, sweep.target())
+    if not result.passed and sweep.index and sweep.repeats < SWEEP_REPEATS:
+        return SweepStep(replace(sweep, repeats=sweep.repeats + 1), sweep.target())
     if result.candidate and (sweep.best_magnitude is None or abs(result.difference) < sweep.best_magnitude):
         sweep = replace(sweep, best_n=result.n, best_magnitude=abs(result.difference))
     if sweep.index + 1 < SWEEP_ROUNDS:
-        sweep = replace(sweep, index=sweep.index + 1)
+        sweep = replace(sweep, index=sweep.index + 1, repeats=0)
         return SweepStep(sweep, sweep.target())
     if sweep.best_n is None:
         return SweepStep(sweep, sweep.start, done=True, failed=True)
     return SweepStep(sweep, sweep.best_n, done=True)
 
 
-def sweep_begin(result, advance_on_hold=False):
-    return sweep_record(Sweep(result.n), result, advance_on_hold)
+def sweep_begin(result):
+    return sweep_record(Sweep(result.n), result)
 
 
-# engine procedure, one passing or held round at a time
+# engine procedure, one round at a time
 @dataclass(frozen=True)
 class Engine:
     n: int
@@ -210,10 +235,8 @@ class Engine:
     rounds_passed: int = 0
     rounds_held: int = 0
     retrims_requested: int = 0
+    sweeps_started: int = 0
     tables_accepted: int = 0
-    # not part of the engine arithmetic: a round held by the 10 % rule alone, with both halves agreeing,
-    # starts a sweep and advances a running one, so that group offsets above about 1.09 bins are reached
-    sweep_on_hold: bool = False
     history: tuple = field(default=(), repr=False)
 
 
@@ -222,6 +245,10 @@ class Action:
     kind: str
     n: int = None
     table: tuple = None
+
+
+def retrim(engine, n):
+    return replace(engine, n=n, retrims_requested=engine.retrims_requested + 1), Action("retrim", n)
 
 
 def step(engine, result):
@@ -234,30 +261,28 @@ def step(engine, result):
         engine = replace(engine, rounds_held=engine.rounds_held + 1)
 
     if engine.sweep is not None:
-        outcome = sweep_record(engine.sweep, result, engine.sweep_on_hold)
+        outcome = sweep_record(engine.sweep, result)
         if not outcome.done:
             engine = replace(engine, sweep=outcome.sweep)
         else:
             engine = replace(engine, sweep=None, sweep_done=not outcome.failed, sweep_failed=outcome.failed)
         if outcome.next_n == engine.n:
             return engine, Action("round")
-        return replace(engine, n=outcome.next_n), Action("retrim", outcome.next_n)
+        return retrim(engine, outcome.next_n)
 
-    starts = result.sweep or (engine.sweep_on_hold and not result.passed and result.halves_agree)
-    if not result.passed and not starts:
-        return engine, Action("round")
-    if starts:
+    if result.sweep:
         if not (engine.auto_retrim and engine.grants):
             return engine, Action("round")
-        outcome = sweep_begin(result, engine.sweep_on_hold)
+        outcome = sweep_begin(result)
         engine = replace(engine, grants=engine.grants - 1, sweep=outcome.sweep, sweep_done=False,
-                         sweep_failed=False)
-        return replace(engine, n=outcome.next_n), Action("retrim", outcome.next_n)
+                         sweep_failed=False, sweeps_started=engine.sweeps_started + 1)
+        return retrim(engine, outcome.next_n)
+    if not result.passed:
+        return engine, Action("round")
     if result.retrim:
-        engine = replace(engine, retrims_requested=engine.retrims_requested + 1)
         if not engine.auto_retrim:
-            return engine, Action("round")
-        return replace(engine, n=result.new_n), Action("retrim", result.new_n)
+            return replace(engine, retrims_requested=engine.retrims_requested + 1), Action("round")
+        return retrim(engine, result.new_n)
     engine = replace(engine, table=result.table, tables_accepted=engine.tables_accepted + 1)
     return engine, Action("table", table=result.table)
 
@@ -306,6 +331,14 @@ def with_difference(total, difference):
     return counts
 
 
+def sparse_counts(total, empty):
+    filled = [q for q in range(CODES) if q not in empty]
+    counts = [0] * CODES
+    for number, q in enumerate(filled):
+        counts[q] = total // len(filled) + (number < total % len(filled))
+    return counts
+
+
 def slipping_round(k, periods):
     total = 1 << k
     phase = (numpy.arange(total) + 0.5) * periods / total % 1.0
@@ -345,12 +378,22 @@ def edge_rounds(k):
             if 0 <= first[q] <= counts[q] and 0 <= first[edge] <= counts[edge]:
                 rounds.append((counts, first))
 
-    # retrim rule at 40 ps, sweep rule at one bin, and a half-way step, both signs
-    limit = (1 << (k + 4)) // 625
+    # retrim rule at 30 ps, sweep rule at one bin, and a half-way step, both signs
+    limit = (12 << k) // 625
     for magnitude in (limit, limit + 1, total // 16, total // 4 - 1, total // 4):
         for sign in (1, -1):
             counts = with_difference(total, sign * magnitude)
             rounds.append((counts, even_split(counts)))
+
+    # sweep start from a round outside the 10 % rule, on 12 and 11 codes, and at one bin
+    for empty in ((3, 4, 5, 6), (3, 4, 5, 6, 8), (7, 0, 1, 2), (7, 0, 1, 2, 9, 10)):
+        counts = sparse_counts(total, empty)
+        rounds.append((counts, even_split(counts)))
+    for sign in (1, -1):
+        counts = with_difference(total, sign * total // 4)
+        counts[0] += counts[1] // 2
+        counts[1] -= counts[1] // 2
+        rounds.append((counts, even_split(counts)))
 
     # empty edge codes
     for q in EDGE_CODES:
@@ -426,7 +469,10 @@ def write_vectors(folder, seed=VECTOR_SEED, per_k=40):
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.calibration")
     commands = parser.add_subparsers(dest="command", required=True)
-    vectors = commands.add_parser("vectors", help="write round vectors for the engine's unit testbench")
+    verdicts = ("verdict field: 0 held, 1 passed, 2 halves agree, the 10 % rule fails, 12 or more codes are "
+                "non-zero and the sweep condition holds (starts a sweep when granted)")
+    vectors = commands.add_parser("vectors", help="write round vectors for the engine's unit testbench",
+                                  description=f"Write round vectors for the engine's unit testbench, {verdicts}.")
     vectors.add_argument("folder")
     vectors.add_argument("--seed", type=int, default=VECTOR_SEED)
     vectors.add_argument("--per-k", type=int, default=40, help="random rounds per k")

@@ -12,8 +12,12 @@ RATES = (("1 k/s", 1e3), ("1 M/s", 1e6), ("40 M/s", 40e6))
 SPREAD = 0.05
 SLIPS = (0.5, 1.0, 2.0, 2.3, 3.0, 3.7, 10.4, 64.3, 1000.3)
 SLIP_PHASES = 40
-JITTERS_PS = (0.0, 100.0, 390.625, 1000.0, 2000.0, 3000.0)
+JITTERS_PS = (0.0, 100.0, 200.0, 300.0, 390.625, 500.0, 600.0, 700.0, 800.0, 900.0, 1000.0, 1250.0, 1500.0,
+              1750.0, 2000.0, 3000.0)
 JITTER_ROUNDS = 200
+JITTER_KS = (14, 16, 20)
+NEEDLESS_KS = (14, 16)
+NEEDLESS_OFFSETS_PS = (0.0, 19.5, 40.0)
 
 
 def normal_tail(z):
@@ -52,8 +56,15 @@ def centre_sd_ps(k, q):
 
 def false_retrim_rate(k):
     total = 1 << k
-    limit = (1 << (k + 4)) // 625
+    limit = (12 << k) // 625
     return 2 * normal_tail((limit + 0.5) / (math.sqrt(total) / 2))
+
+
+def needless_sweep_bound(k, offset_ps):
+    # sweep condition 4 |D| >= N with D normal around N offset / 1562.5, empty edge codes negligible
+    total = 1 << k
+    mean = total * abs(offset_ps) / 1562.5
+    return normal_tail((total / 4 - 0.5 - mean) / (math.sqrt(total) / 2))
 
 
 def hold_rate(k, probabilities):
@@ -78,36 +89,54 @@ def draw(random, k, probabilities, rounds):
     return first + second, first
 
 
-def held(k, counts, first):
+def classify(k, counts, first):
     total = 1 << k
     non_edge = list(cal.NON_EDGE_CODES)
     h = counts[:, non_edge]
     a = first[:, non_edge]
-    ten = numpy.abs(160 * h - 10 * total) <= total
-    half = numpy.abs(2 * a - h) <= cal.HALF_BOUND[k]
-    return ~numpy.all(ten & half, axis=1)
+    uniform = numpy.all(numpy.abs(160 * h - 10 * total) <= total, axis=1)
+    consistent = numpy.all(numpy.abs(2 * a - h) <= cal.HALF_BOUND[k], axis=1)
+    difference = counts[:, 3] + counts[:, 11] - counts[:, 7] - counts[:, 15]
+    populated = numpy.count_nonzero(counts, axis=1)
+    sweep = numpy.any(counts[:, list(cal.EDGE_CODES)] == 0, axis=1) | (4 * numpy.abs(difference) >= total)
+    passed = consistent & uniform
+    start = consistent & ~uniform & sweep & (populated >= cal.SWEEP_START_CODES)
+    verdict = numpy.where(passed, cal.PASSED, numpy.where(start, cal.SWEEP_START, cal.HELD))
+    return {"verdict": verdict, "passed": passed, "start": start, "sweep": sweep, "populated": populated,
+            "difference": difference, "retrim": passed & ~sweep & (625 * numpy.abs(difference) > 12 << k)}
+
+
+def held(k, counts, first):
+    return ~classify(k, counts, first)["passed"]
 
 
 def uniform_check(random, k, rounds):
     total = 1 << k
     counts, first = draw(random, k, numpy.full(cal.CODES, 1 / cal.CODES), rounds)
-    difference = counts[:, 3] + counts[:, 11] - counts[:, 7] - counts[:, 15]
+    kinds = classify(k, counts, first)
+    difference = kinds["difference"]
     delta = (3125 * difference + total) >> (k + 1)
-    retrim = 625 * numpy.abs(difference) > 1 << (k + 4)
     before = numpy.cumsum(counts, axis=1) - counts
     centres = (before + counts / 2) * CAPTURE_PERIOD_PS / total
     return {
         "delta_sd": float(numpy.std(1562.5 * difference / total)),
         "reported_sd": float(numpy.std(delta)),
-        "retrims": int(numpy.count_nonzero(retrim)),
-        "holds": int(numpy.count_nonzero(held(k, counts, first))),
+        "retrims": int(numpy.count_nonzero(kinds["retrim"])),
+        "holds": int(numpy.count_nonzero(~kinds["passed"])),
+        "sweeps": int(numpy.count_nonzero(kinds["sweep"] & (kinds["passed"] | kinds["start"]))),
         "centre_sd": numpy.std(centres, axis=0),
     }
 
 
-def spread_holds(random, k, rounds, spread):
-    counts, first = draw(random, k, widths_with_spread(spread), rounds)
-    return int(numpy.count_nonzero(held(k, counts, first)))
+def spread_check(random, k, rounds, spread, offset_ps=0.0):
+    probabilities = widths_with_spread(spread)
+    shift = offset_ps / BIN_PS / cal.CODES
+    probabilities[[3, 11]] += shift
+    probabilities[[7, 15]] -= shift
+    counts, first = draw(random, k, probabilities, rounds)
+    kinds = classify(k, counts, first)
+    return (int(numpy.count_nonzero(~kinds["passed"])),
+            int(numpy.count_nonzero(kinds["sweep"] & (kinds["passed"] | kinds["start"]))))
 
 
 def slip_round(k, periods, start):
@@ -119,18 +148,20 @@ def slip_round(k, periods, start):
 
 def slip_check(random, k, periods):
     passed = 0
+    starts = 0
     worst = 0.0
     nominal = numpy.arange(cal.CODES) * 16 + 8
     for start in random.random(SLIP_PHASES):
         counts, first = slip_round(k, periods, start)
         result = cal.evaluate(k, 0, [int(x) for x in counts], [int(x) for x in first])
+        starts += result.sweep and result.verdict != cal.HELD
         if result.passed:
             passed += 1
             if not result.sweep and not result.retrim:
                 worst = max(worst, float(numpy.max(numpy.abs(numpy.array(result.table) - nominal))) / 16)
             else:
                 worst = max(worst, abs(result.delta_ps) / BIN_PS)
-    return passed, worst
+    return passed, starts, worst
 
 
 def locked_probabilities(centre_ps, jitter_ps):
@@ -148,12 +179,16 @@ def locked_probabilities(centre_ps, jitter_ps):
 
 
 def jitter_check(random, k, jitter_ps):
-    held_rounds = 0
+    found = {"passed": 0, "start": 0, "sweep": 0, "populated": 0}
     for _ in range(JITTER_ROUNDS):
         probabilities = locked_probabilities(random.random() * CAPTURE_PERIOD_PS, jitter_ps)
         counts, first = draw(random, k, probabilities, 1)
-        held_rounds += bool(held(k, counts, first)[0])
-    return held_rounds
+        kinds = classify(k, counts, first)
+        found["passed"] += int(kinds["passed"][0])
+        found["start"] += int(kinds["start"][0])
+        found["sweep"] += int(kinds["sweep"][0] and (kinds["passed"][0] or kinds["start"][0]))
+        found["populated"] = max(found["populated"], int(kinds["populated"][0]))
+    return found
 
 
 def rate_text(value):
@@ -177,38 +212,54 @@ def report(seed=STATS_SEED, rounds=STATS_ROUNDS, out=print):
     out(f"seed {seed}, {rounds} Monte Carlo rounds per k, delta = 0, nominal code widths unless stated")
     out("")
     out(f"{'k':>3} {'sd delta ps':>12} {'MC':>6} {'MC reported':>12} {'false retrim':>13} {'MC':>9} "
-        f"{'hold uniform':>13} {'MC':>9} {'hold 5 %':>10} {'MC':>9}")
+        f"{'hold uniform':>13} {'MC':>9} {'hold 5 %':>10} {'MC':>9} {'sweeps 0 %':>11} {'5 %':>5}")
     centres = {}
     for k in KS:
         check = uniform_check(random, k, rounds)
         centres[k] = check["centre_sd"]
         spread = widths_with_spread(SPREAD)
-        spread_mc = spread_holds(random, k, rounds, SPREAD)
+        spread_holds, spread_sweeps = spread_check(random, k, rounds, SPREAD)
         out(f"{k:>3} {delta_sd_ps(k):>12.2f} {check['delta_sd']:>6.2f} {check['reported_sd']:>12.2f} "
             f"{rate_text(false_retrim_rate(k)):>13} {rate_text(check['retrims'] / rounds):>9} "
             f"{rate_text(hold_rate(k, numpy.full(cal.CODES, 1 / cal.CODES))):>13} "
             f"{rate_text(check['holds'] / rounds):>9} {rate_text(hold_rate(k, spread)):>10} "
-            f"{rate_text(spread_mc / rounds):>9}")
+            f"{rate_text(spread_holds / rounds):>9} {check['sweeps']:>11} {spread_sweeps:>5}")
+    out("")
+    out(f"needless sweeps with the 5 % spread, {rounds} Monte Carlo rounds per point: rounds that would start a "
+        "sweep (Monte Carlo count, normal bound)")
+    out(f"{'k':>3} " + " ".join(f"{str(offset) + ' ps':>22}" for offset in NEEDLESS_OFFSETS_PS))
+    for k in NEEDLESS_KS:
+        cells = []
+        for offset in NEEDLESS_OFFSETS_PS:
+            _, sweeps = spread_check(random, k, rounds, SPREAD, offset)
+            cells.append(f"{sweeps:>8} {rate_text(needless_sweep_bound(k, offset)):>13}")
+        out(f"{k:>3} " + " ".join(cells))
     out("")
     out("standard deviation of table centre q in ps, analytic / Monte Carlo")
     out(f"{'q':>3} " + " ".join(f"{'k ' + str(k):>11}" for k in KS))
     for q in range(cal.CODES):
         out(f"{q:>3} " + " ".join(f"{centre_sd_ps(k, q):>5.1f}/{centres[k][q]:<5.1f}" for k in KS))
     out("")
-    out(f"slipping trigger, {SLIP_PHASES} random start phases per point: rounds passed, worst error of a passing "
-        "round in bins (table entry, or delta when it asks for a retrim)")
-    out(f"{'periods':>8} " + " ".join(f"{'k ' + str(k):>11}" for k in KS))
+    out(f"slipping trigger, {SLIP_PHASES} random start phases per point: rounds passed, rounds that would start "
+        "a sweep, worst error of a passing round in bins (table entry, or delta when it asks for a retrim)")
+    out(f"{'periods':>8} " + " ".join(f"{'k ' + str(k):>14}" for k in KS))
     for periods in SLIPS:
         cells = []
         for k in KS:
-            passed, worst = slip_check(random, k, periods)
-            cells.append(f"{passed:>2} {worst:>8.3f}")
+            passed, starts, worst = slip_check(random, k, periods)
+            cells.append(f"{passed:>2} {starts:>2} {worst:>8.3f}")
         out(f"{periods:>8} " + " ".join(cells))
     out("")
-    out(f"trigger locked to the sample clock with Gaussian jitter, {JITTER_ROUNDS} rounds per point: rounds held")
-    out(f"{'jitter ps':>9} " + " ".join(f"{'k ' + str(k):>6}" for k in KS))
+    out(f"trigger locked to the sample clock with Gaussian jitter, {JITTER_ROUNDS} rounds per point at random "
+        "phase: rounds passed, sweep starts outside the 10 % rule (A2), all rounds that would start a sweep, "
+        "most non-zero codes in a round")
+    out(f"{'jitter ps':>9} " + " ".join(f"{'k ' + str(k):>18}" for k in JITTER_KS))
     for jitter in JITTERS_PS:
-        out(f"{jitter:>9.1f} " + " ".join(f"{jitter_check(random, k, jitter):>6}" for k in KS))
+        cells = []
+        for k in JITTER_KS:
+            found = jitter_check(random, k, jitter)
+            cells.append(f"{found['passed']:>4} {found['start']:>4} {found['sweep']:>4} {found['populated']:>4}")
+        out(f"{jitter:>9.1f} " + " ".join(cells))
     out("")
     out("time of a round, 2^k edges of one input")
     out(f"{'k':>3} " + " ".join(f"{label:>10}" for label, _ in RATES))

@@ -212,9 +212,14 @@ def group_offset(run, corner, n):
 
 
 def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=ROUND_LIMIT,
-             sweep_on_hold=False):
+             sweep_at_start=False):
     case = Case(run.image, corner, start_label, start, tables={}, delta_ps={})
-    engine = cal.Engine(start, k=k, sweep_on_hold=sweep_on_hold)
+    engine = cal.Engine(start, k=k)
+    if sweep_at_start:
+        # as if a false sweep condition at the start had used the grant
+        sweep = cal.Sweep(start, index=1)
+        engine = cal.Engine(sweep.target(), k=k, grants=0, sweep=sweep)
+        case.sweeps = case.retrims = 1
     cache = {}
 
     def sources(n):
@@ -242,9 +247,12 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
         if engine.sweep is not None and not was_sweeping:
             case.sweeps += 1
         if action.kind == "retrim":
+            # both inputs restart after a retrim, and input 0 is taken to finish first
             case.retrims += 1
             accepted = {}
-        elif action.kind == "table":
+            number = 0
+            continue
+        if action.kind == "table":
             accepted[number] = action.table
         if engine.sweep is None and len(accepted) == len(run.inputs):
             case.converged = True
@@ -280,9 +288,8 @@ def main(argv=None):
     parser.add_argument("--spread-ps", type=float, default=CLOCK_SPREAD_PS, help="in-group clock spread")
     parser.add_argument("--seed", type=int, default=SELFCAL_SEED)
     parser.add_argument("--rounds", type=int, default=ROUND_LIMIT, help="round limit per case")
-    parser.add_argument("--sweep-on-hold", action="store_true",
-                        help="let a round held by the 10 %% rule alone start and advance a sweep (not the "
-                             "engine's rule)")
+    parser.add_argument("--sweep-at-start", action="store_true",
+                        help="start every case inside a sweep begun at its start index")
     args = parser.parse_args(argv)
 
     try:
@@ -297,11 +304,11 @@ def main(argv=None):
 
     print(f"k {args.k}, in-group clock spread {args.spread_ps:g} ps, seed {args.seed}, designated trim "
           f"TRIM_C {trim[0]} TRIM_D {trim[1]} (n {designated}) from {trim_run}")
-    if args.sweep_on_hold:
-        print("sweep rule changed: a round held by the 10 % rule alone starts and advances a sweep")
+    if args.sweep_at_start:
+        print("every case starts inside a sweep begun at its start index")
     random = numpy.random.default_rng(args.seed)
     header = (f"{'runs':<10} {'img':<3} {'corner':<6} {'start':>5} {'final':>9} {'rounds':>6} {'held':>5} "
-              f"{'retrims':>7} {'residual':>9} {'in':>2} {'delta':>6} {'DNL':>7} {'INL own':>8} {'INL other':>9}  result")
+              f"{'retrims':>7} {'sweeps':>6} {'residual':>9} {'in':>2} {'delta':>6} {'DNL':>7} {'INL own':>8} {'INL other':>9}  result")
     print(header)
     failures = 0
     for run_a, run_b in pairs:
@@ -309,7 +316,7 @@ def main(argv=None):
         for corner in CORNERS:
             for start_label, start in (("0", 0), ("lock", designated)):
                 cases = {run.image: simulate(run, corner, start_label, start, args.k, args.spread_ps, random,
-                                             args.rounds, args.sweep_on_hold) for run in (run_a, run_b)}
+                                             args.rounds, args.sweep_at_start) for run in (run_a, run_b)}
                 for image, case in cases.items():
                     other = cases["B" if image == "A" else "A"]
                     for number in sorted(case.sources):
@@ -333,7 +340,7 @@ def main(argv=None):
                         final = f"{case.final} ({cal.trim_of_index(case.final)[0]},{cal.trim_of_index(case.final)[1]})"
                         text = [f"{value:+7.3f}" if value is not None else f"{'-':>7}" for value in values]
                         print(f"{label:<10} {image:<3} {corner:<6} {start:>5} {final:>9} {case.rounds:>6} "
-                              f"{case.held:>5} {case.retrims:>7} {case.residual_ps:>+9.1f} {number:>2} "
+                              f"{case.held:>5} {case.retrims:>7} {case.sweeps:>6} {case.residual_ps:>+9.1f} {number:>2} "
                               f"{case.delta_ps.get(number, '-'):>6} {text[0]} "
                               f"{text[1]:>8} {text[2]:>9}  {'FAIL ' + ', '.join(problems) if problems else 'pass'}")
                     if case.note:

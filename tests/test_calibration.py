@@ -136,18 +136,26 @@ def test_requested_index_wraps_modulo_160(n, steps, wrapped):
 
 
 @pytest.mark.parametrize("k", KS)
-def test_retrim_boundary_at_40_ps(k):
+def test_retrim_boundary_at_30_ps(k):
     total = 1 << k
-    limit = (1 << (k + 4)) // 625
+    limit = (12 << k) // 625
+    assert 1562.5 * limit / total <= 30 < 1562.5 * (limit + 1) / total
     for sign in (1, -1):
         inside = run(k, cal.with_difference(total, sign * limit))
         outside = run(k, cal.with_difference(total, sign * (limit + 1)))
-        if not inside.passed:
-            continue
+        assert inside.passed and outside.passed
         assert inside.difference == sign * limit and not inside.retrim and inside.table[0]
-        assert abs(1562.5 * limit / total) <= 40 < 1562.5 * (limit + 1) / total
-        assert outside.passed and outside.retrim and outside.steps == sign * abs(outside.steps)
-        assert outside.table == (0,) * 16
+        assert outside.difference == sign * (limit + 1) and outside.retrim
+        assert outside.steps == sign * abs(outside.steps) and outside.table == (0,) * 16
+
+
+@pytest.mark.parametrize("k", (14, 16, 20))
+def test_retrim_between_30_and_40_ps(k):
+    total = 1 << k
+    difference = (35 * total) // 1562
+    result = run(k, cal.with_difference(total, difference), n=50)
+    assert 30 < result.delta_ps <= 40
+    assert result.retrim and result.steps == 1 and result.new_n == 49
 
 
 @pytest.mark.parametrize("k", KS)
@@ -219,7 +227,7 @@ def test_correlated_histograms_are_held(k):
         for q in codes:
             counts[q] = total // len(codes)
         result = run(k, counts)
-        assert not result.passed
+        assert not result.passed and result.verdict == cal.HELD and result.consistent
         assert (result.difference, result.delta_ps, result.sweep, result.retrim) == (0, 0, False, False)
         assert result.table == (0,) * 16 and result.new_n == result.n
 
@@ -227,7 +235,7 @@ def test_correlated_histograms_are_held(k):
 @pytest.mark.parametrize("k", range(cal.K_MIN_IMAGE, cal.K_MAX + 1))
 def test_slipping_trigger_is_held(k):
     for periods in (0.5, 1.0, 2.3, 3.0, 3.7):
-        assert not run(k, *cal.slipping_round(k, periods)).passed
+        assert run(k, *cal.slipping_round(k, periods)).verdict == cal.HELD
 
 
 @pytest.mark.parametrize("k", range(cal.K_MIN_IMAGE, cal.K_MAX + 1))
@@ -258,7 +266,8 @@ def test_trim_c_folds_40_to_63():
 
 # sweep
 def sweep_round(n, difference, held=False, populated=True):
-    return cal.Round(16, n, not held, difference, sweep=True, new_n=n, edges_populated=populated)
+    return cal.Round(16, n, cal.HELD if held else cal.PASSED, difference, sweep=True, new_n=n,
+                     edges_populated=populated)
 
 
 def test_sweep_visits_sixteen_indices_and_keeps_the_best():
@@ -271,8 +280,8 @@ def test_sweep_visits_sixteen_indices_and_keeps_the_best():
         visited.append(n)
         assert n == (start + 10 * i) % 160
         held = cal.sweep_record(outcome.sweep, sweep_round(n, 0, held=True))
-        assert held.next_n == n and held.sweep == outcome.sweep
-        outcome = cal.sweep_record(outcome.sweep, sweep_round(n, differences[i]))
+        assert held.next_n == n and held.sweep.index == i and held.sweep.repeats == 1
+        outcome = cal.sweep_record(held.sweep, sweep_round(n, differences[i]))
     assert len(set(visited)) == 16
     assert outcome.done and not outcome.failed
     assert outcome.next_n == (start + 20) % 160
@@ -333,11 +342,15 @@ def test_vectors_are_deterministic_and_consistent(tmp_path):
             counts, first_half = fields[2:18], fields[18:34]
             verdict, difference, delta, steps, new_n, sweep = fields[34:40]
             result = cal.evaluate(k, fields[1], counts, first_half)
-            assert verdict == result.passed and sweep == result.sweep and new_n == result.new_n
+            assert verdict == result.verdict and sweep == result.sweep and new_n == result.new_n
             assert (difference, delta, steps) == (result.difference, result.delta_ps, result.steps)
             assert tuple(fields[40:]) == result.table
-            kinds.add("held" if not verdict else "sweep" if sweep else "retrim" if steps else "table")
-        assert kinds == {"held", "sweep", "retrim", "table"}
+            if verdict == cal.HELD:
+                assert (difference, delta, sweep) == (0, 0, 0)
+            if verdict == cal.SWEEP_START:
+                assert sweep and not steps and not any(fields[40:])
+            kinds.add({0: "held", 2: "start"}.get(verdict) or ("sweep" if sweep else "retrim" if steps else "table"))
+        assert kinds == {"held", "start", "sweep", "retrim", "table"}
 
 
 def test_vector_command(tmp_path):
@@ -347,19 +360,134 @@ def test_vector_command(tmp_path):
     assert sorted(path.name for path in tmp_path.iterdir()) == [f"cal_k{k:02d}.txt" for k in KS]
 
 
-def test_held_round_starts_a_sweep_only_with_the_optional_rule():
+# sweep start outside the 10 % rule
+def sparse(k, empty):
+    counts = cal.sparse_counts(1 << k, empty)
+    return counts, halves(counts)
+
+
+@pytest.mark.parametrize("k", KS)
+def test_sweep_start_needs_twelve_codes(k):
+    for empty, verdict in (((3, 4, 5, 6), cal.SWEEP_START), ((3, 4, 5, 6, 8), cal.HELD),
+                           ((15, 0, 1, 2), cal.SWEEP_START), ((15, 0, 1, 2, 9), cal.HELD)):
+        result = run(k, *sparse(k, empty))
+        assert result.consistent and not result.uniform and result.codes_populated == 16 - len(empty)
+        assert result.verdict == verdict and result.sweep == (verdict == cal.SWEEP_START)
+        assert not result.retrim and result.new_n == result.n and result.table == (0,) * 16
+
+
+@pytest.mark.parametrize("k", (14, 16, 20))
+def test_sweep_start_needs_the_sweep_condition(k):
+    total = 1 << k
+    for magnitude, verdict in ((total // 4, cal.SWEEP_START), (total // 4 - 1, cal.HELD)):
+        for sign in (1, -1):
+            counts = cal.with_difference(total, sign * magnitude)
+            counts[0] += counts[1] // 2
+            counts[1] -= counts[1] // 2
+            result = run(k, counts)
+            assert result.codes_populated == 16 and not result.uniform
+            assert result.verdict == verdict
+            if verdict == cal.SWEEP_START:
+                assert result.difference == sign * magnitude and result.delta_ps == cal.delta_of(k, sign * magnitude)
+    # twelve codes, edges populated, no sweep condition
+    counts, first = sparse(k, (0, 1, 2, 4))
+    result = run(k, counts, first)
+    assert result.codes_populated == 12 and result.verdict == cal.HELD and not result.sweep
+
+
+def test_sweep_start_needs_agreeing_halves():
+    k = 16
+    counts, first = sparse(k, (3, 4, 5, 6))
+    bound = cal.HALF_BOUND[k]
+    first[0] += bound
+    first[1] -= bound
+    result = run(k, counts, first)
+    assert not result.consistent and result.verdict == cal.HELD and not result.sweep
+
+
+def test_sweep_start_is_counted_held_and_needs_a_grant():
+    result = run(16, *sparse(16, (3, 4, 5, 6)), n=20)
+    for engine in (cal.Engine(20, grants=0), cal.Engine(20, auto_retrim=False)):
+        after, action = cal.step(engine, result)
+        assert action.kind == "round" and after.sweep is None and after.rounds_held == 1
+    after, action = cal.step(cal.Engine(20), result)
+    assert action == cal.Action("retrim", 30) and after.grants == 0 and after.sweeps_started == 1
+    assert after.rounds_held == 1 and after.rounds_passed == 0 and after.retrims_requested == 1
+
+
+# sweep repeats
+def test_held_sweep_round_repeats_at_most_twice():
+    outcome = cal.sweep_begin(sweep_round(40, 0, populated=False))
+    assert outcome.next_n == 50
+    for repeat in (1, 2):
+        outcome = cal.sweep_record(outcome.sweep, sweep_round(50, 0, held=True))
+        assert outcome.next_n == 50 and outcome.sweep.repeats == repeat and outcome.sweep.index == 1
+    outcome = cal.sweep_record(outcome.sweep, sweep_round(50, 0, held=True))
+    assert outcome.next_n == 60 and outcome.sweep.index == 2 and outcome.sweep.repeats == 0
+    assert outcome.sweep.best_n is None
+
+    # a pass after one repeat moves on at once and is a candidate
+    outcome = cal.sweep_record(outcome.sweep, sweep_round(60, 0, held=True))
+    outcome = cal.sweep_record(outcome.sweep, sweep_round(60, 500))
+    assert outcome.next_n == 70 and outcome.sweep.best_n == 60 and outcome.sweep.repeats == 0
+
+
+def test_sweep_of_held_rounds_ends_after_48_rounds():
+    k = 16
+    held = sparse(k, (3, 4, 5, 6, 8))
+    engine, action = cal.step(cal.Engine(0), run(k, *sparse(k, (3, 4, 5, 6)), n=0))
+    rounds = 1
+    while engine.sweep is not None:
+        engine, action = cal.step(engine, run(k, *held, n=engine.n))
+        rounds += 1
+    assert rounds == 1 + 15 * 3 and engine.sweep_failed and action == cal.Action("retrim", 0)
+    assert engine.retrims_requested == 16 and engine.rounds_held == rounds
+
+
+def test_sweep_start_round_is_not_a_candidate():
     k = 16
     total = 1 << k
-    counts = [0] * 16
-    counts[5] = total
-    result = run(k, counts, n=3)
-    assert not result.passed and result.halves_agree
-    engine, action = cal.step(cal.Engine(3), result)
-    assert action.kind == "round" and engine.sweep is None and engine.grants == 1
-    engine, action = cal.step(cal.Engine(3, sweep_on_hold=True), result)
-    assert action == cal.Action("retrim", 13) and engine.grants == 0
-    for i in range(2, 16):
+    engine, _ = cal.step(cal.Engine(10), run(k, *sparse(k, (3, 4, 5, 6)), n=10))
+    for _ in range(15):
+        counts = cal.with_difference(total, 3000 if engine.n == 60 else 9000)
         engine, action = cal.step(engine, run(k, counts, n=engine.n))
-        assert action == cal.Action("retrim", (3 + 10 * i) % 160)
-    engine, action = cal.step(engine, run(k, counts, n=engine.n))
-    assert action == cal.Action("retrim", 3) and engine.sweep_failed
+    assert engine.sweep_done and action == cal.Action("retrim", 60) and engine.retrims_requested == 16
+
+
+# locked trigger
+@pytest.mark.parametrize("k", (8, 14, 16, 20))
+def test_locked_trigger_never_starts_a_sweep(k):
+    total = 1 << k
+    engine = cal.Engine(3, k=k)
+    for codes in ((5,), (5, 6), (15, 0), (3,), (2, 3, 4), tuple(range(11)), (0, 2, 4, 6, 8, 10, 12, 14, 1, 5, 9)):
+        counts = [0] * 16
+        for number, q in enumerate(codes):
+            counts[q] = total // len(codes) + (number < total % len(codes))
+        result = run(k, counts, n=3)
+        assert result.verdict == cal.HELD and not result.sweep
+        engine, action = cal.step(engine, result)
+        assert action.kind == "round" and engine.sweep is None and engine.grants == 1
+    assert engine.rounds_held == 7 and engine.n == 3
+
+
+# statistics
+def test_stats_classification_matches_the_model():
+    from model import calibration_stats as stats
+    random = numpy.random.default_rng(11)
+    sources = [numpy.full(16, 1 / 16), stats.widths_with_spread(0.12), cal.code_fractions(1.2),
+               stats.locked_probabilities(1000.0, 700.0), stats.locked_probabilities(3000.0, 300.0)]
+    for k in (8, 14, 16):
+        for probabilities in sources:
+            counts, first = stats.draw(random, k, probabilities, 40)
+            kinds = stats.classify(k, counts, first)
+            for row in range(40):
+                result = cal.evaluate(k, 0, [int(x) for x in counts[row]], [int(x) for x in first[row]])
+                assert kinds["verdict"][row] == result.verdict
+                assert kinds["retrim"][row] == result.retrim
+
+
+def test_false_retrim_rate_uses_30_ps():
+    from model import calibration_stats as stats
+    k = 12
+    limit = (12 << k) // 625
+    assert stats.false_retrim_rate(k) == pytest.approx(2 * stats.normal_tail((limit + 0.5) / 32))

@@ -72,7 +72,15 @@ def test_engine_converges_from_a_quarter_bin():
 def test_engine_holds_every_round_beyond_its_capture_range():
     run = case_run("selfcal_bad_spread")
     case = selfcal.simulate(run, "max", "test", 0, 16, 20.0, numpy.random.default_rng(3), round_limit=40)
-    assert not case.converged and case.held == 40 and case.retrims == 0
+    assert not case.converged and case.held == 40 and case.retrims == 0 and case.sweeps == 0
+
+
+def test_engine_sweeps_from_outside_the_ten_percent_range():
+    run = case_run("selfcal_bad_spread")
+    assert selfcal.group_offset(run, "min", 0) == pytest.approx(607.0)
+    case = selfcal.simulate(run, "min", "test", 0, 16, 20.0, numpy.random.default_rng(3))
+    assert case.converged and case.sweeps == 1 and abs(case.residual_ps) <= selfcal.RESIDUAL_LIMIT_PS
+    assert case.retrims >= 16 and set(case.tables) == {0, 1}
 
 
 def test_tool_passes_a_good_case():
@@ -87,10 +95,11 @@ def test_tool_fails_when_the_engine_cannot_converge():
     assert "FAIL no convergence, residual" in done.stdout
 
 
-def test_sweep_on_hold_reaches_the_bad_spread_case():
-    done = tool("selfcal_bad_spread", "--sweep-on-hold")
+def test_needless_sweep_returns_to_the_good_trim():
+    done = tool("selfcal_good", "--sweep-at-start")
     assert done.returncode == 0, done.stdout
-    assert "sweep rule changed" in done.stdout
+    assert "every case starts inside a sweep" in done.stdout
+    assert "0 of 16 input cases failed" in done.stdout
 
 
 @pytest.mark.parametrize("name, message", (("selfcal_bad_group", "no group_offset_ps"),

@@ -270,6 +270,23 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
     return case
 
 
+def settle(run, corner, n, k, spread_ps, random, rounds):
+    offset = group_offset(run, corner, n)
+    found = {}
+    for number, cells in run.inputs.items():
+        source = Source(cell_times(cells, offset, run.in_clock_ps, spread_ps))
+        deltas = []
+        retrims = 0
+        for _ in range(rounds):
+            result = cal.evaluate(k, n, *source.round(random, k))
+            if result.passed:
+                deltas.append(result.delta_ps)
+            retrims += result.retrim
+        found[number] = (offset, float(numpy.mean(deltas)) if deltas else None,
+                         float(numpy.std(deltas)) if deltas else None, retrims / rounds)
+    return found
+
+
 def pair_runs(runs):
     by_image = {"A": [], "B": []}
     for run in runs:
@@ -288,6 +305,8 @@ def main(argv=None):
     parser.add_argument("--spread-ps", type=float, default=CLOCK_SPREAD_PS, help="in-group clock spread")
     parser.add_argument("--seed", type=int, default=SELFCAL_SEED)
     parser.add_argument("--rounds", type=int, default=ROUND_LIMIT, help="round limit per case")
+    parser.add_argument("--settle-rounds", type=int, default=0,
+                        help="rounds per input at every final trim and its neighbours, for the retrim rate there")
     parser.add_argument("--sweep-at-start", action="store_true",
                         help="start every case inside a sweep begun at its start index")
     args = parser.parse_args(argv)
@@ -311,6 +330,7 @@ def main(argv=None):
               f"{'retrims':>7} {'sweeps':>6} {'residual':>9} {'in':>2} {'delta':>6} {'DNL':>7} {'INL own':>8} {'INL other':>9}  result")
     print(header)
     failures = 0
+    finals = {corner: set() for corner in CORNERS}
     for run_a, run_b in pairs:
         label = f"{run_a.path.name}/{run_b.path.name}"
         for corner in CORNERS:
@@ -318,6 +338,8 @@ def main(argv=None):
                 cases = {run.image: simulate(run, corner, start_label, start, args.k, args.spread_ps, random,
                                              args.rounds, args.sweep_at_start) for run in (run_a, run_b)}
                 for image, case in cases.items():
+                    if case.converged:
+                        finals[corner].add(case.final)
                     other = cases["B" if image == "A" else "A"]
                     for number in sorted(case.sources):
                         widths = case.sources[number].widths
@@ -346,6 +368,17 @@ def main(argv=None):
                     if case.note:
                         print(f"  {image} {corner} from {start_label}: {case.note}")
     print(f"{failures} of {len(pairs) * len(CORNERS) * 2 * 2 * 2} input cases failed")
+    if args.settle_rounds > 0:
+        run = pairs[0][0]
+        print(f"retrim rate at the final trims, {run.path.name}, {args.settle_rounds} rounds per input")
+        print(f"{'corner':<6} {'n':>4} {'residual':>9} {'in':>2} {'mean delta':>10} {'sd':>5} {'retrims':>8}")
+        for corner in CORNERS:
+            near = sorted({(n + step) % cal.TRIM_UNITS for n in finals[corner] for step in (-1, 0, 1)})
+            for n in near:
+                for number, (offset, mean, spread, rate) in settle(run, corner, n, args.k, args.spread_ps, random,
+                                                                   args.settle_rounds).items():
+                    text = f"{mean:>+10.1f} {spread:>5.1f}" if mean is not None else f"{'-':>10} {'-':>5}"
+                    print(f"{corner:<6} {n:>4} {offset:>+9.1f} {number:>2} {text} {rate:>8.4f}")
     return 1 if failures else 0
 
 

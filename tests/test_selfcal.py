@@ -121,3 +121,13 @@ def test_tool_needs_both_images(tmp_path):
 def test_decoder_takes_numpy_offsets():
     run = case_run("selfcal_good")
     assert widths_at(run, numpy.float64(120.0)).widths == pytest.approx(widths_at(run, 120.0).widths)
+
+
+def test_tool_reports_the_retrim_rate_at_the_final_trims():
+    done = tool("selfcal_good", "--settle-rounds", "20")
+    assert done.returncode == 0, done.stdout
+    lines = done.stdout.splitlines()
+    start = lines.index(next(line for line in lines if line.startswith("retrim rate at the final trims")))
+    rows = [line.split() for line in lines[start + 2:]]
+    assert rows and all(len(row) == 7 and row[0] in selfcal.CORNERS for row in rows)
+    assert all(0.0 <= float(row[6]) <= 1.0 for row in rows)

@@ -2,14 +2,48 @@ Self-calibration
 ================
 
 The calibration engine measures the code density of one trigger input over a
-round of N = 2^k edges, holds the round unless the twelve codes that lie
-inside a PLL group look uncorrelated, estimates the group offset from the four
-codes that end on a group edge, and then either asks for a retrim of the trim
-index n or computes a new table. ``model/calibration.py`` is the bit-exact
-model of that arithmetic, of the mapping between n and CLOCK_TRIM, of the sweep
-and of the engine's choice between round, retrim and table. The RTL, the model
+round of N = 2^k edges, checks the twelve codes that lie inside a PLL group,
+estimates the group offset from the four codes that end on a group edge, and
+then either asks for a retrim of the trim index n, starts a sweep of n, or
+computes a new table. ``model/calibration.py`` is the bit-exact model of that
+arithmetic, of the mapping between n and CLOCK_TRIM, of the sweep and of the
+engine's choice between round, retrim, sweep and table. The RTL, the model
 and the tests follow the same integer formulas, so every division is a shift
 with floor rounding (an arithmetic shift for the signed D).
+
+Round verdict
+-------------
+
+A round is consistent when both halves agree on every non-edge code
+(\|2 a_q - h_q\| <= HALF_BOUND[k]) and uniform when every non-edge code is
+within 10 % of N/16. It passes when it is both. A consistent round that is
+not uniform still starts a sweep when at least 12 of its 16 codes are
+non-zero and the sweep condition holds (an edge code is 0, or 4 \|D\| >= N),
+because beyond about one bin of group offset the decoder deforms the
+non-edge codes and no round can pass. Every other round is held.
+
+======================= ======= ================================================
+Round                   Verdict Action
+======================= ======= ================================================
+held                    0       none, the next round starts
+sweep start             2       sweep, when a grant is available and auto-retrim
+                                is set, otherwise none
+passed, sweep condition 1       as a sweep start
+passed, above 30 ps     1       retrim request, 625 \|D\| > 12 x 2^k
+passed                  1       table
+======================= ======= ================================================
+
+CAL_ROUNDS counts verdict 1 as passed and verdicts 0 and 2 as held, also when
+a verdict 2 round starts a sweep. The 30 ps threshold leaves 10 ps of the
+40 ps budget for the edge cells' own skew, because a retrim lands within half
+a step (19.5 ps) of the measured zero.
+
+A sweep visits n0 + 10 i (mod 160) for i = 1 to 15. A round at a sweep index
+that does not pass (verdict 0 or 2) repeats at the same n at most twice, so
+the sweep takes at most 46 rounds. Only a passing round with every edge code
+non-zero is a candidate. Each input runs its own rounds, a retrim request of
+either input is served, and after every retrim both inputs start new rounds.
+Sweep retrims count in CAL_RETRIMS as formula retrims do.
 
 Round vectors
 -------------
@@ -27,26 +61,28 @@ k           1       log2 of the events per round, 8 to 20
 n           1       trim index the round was measured at
 h0 to h15   16      full counts, summing to 2^k
 a0 to a15   16      counts when the total reached 2^(k-1)
-verdict     1       0 held, 1 passed
-D           1       h3 + h11 - h7 - h15, 0 when held
-delta       1       reported delta in ps, 0 when held
+verdict     1       0 held, 1 passed, 2 sweep start
+D           1       h3 + h11 - h7 - h15, 0 with verdict 0
+delta       1       reported delta in ps, 0 with verdict 0
 steps       1       retrim steps, 0 without a retrim request
 new_n       1       requested n, equal to n without a retrim request
-sweep       1       1 when the sweep condition holds
+sweep       1       1 when the sweep condition holds, 0 with verdict 0
 table       16      table entries, all 0 when no table is computed
 =========== ======= ==================================================
 
 Every file contains the uniform round, both sides of the 10 % rule on three
 codes, both sides of the half rule on two codes (from k = 9, below which the
-half bound cannot be reached), both sides of the 40 ps and one-bin rules for
-either sign, each empty edge code, the saturation of entry 15, a trigger
+half bound cannot be reached), both sides of the 30 ps and one-bin rules for
+either sign, sweep starts outside the 10 % rule on 12 codes beside held
+rounds on 11 and 10 codes, a sweep start at one bin with one code outside the
+10 % rule, each empty edge code, the saturation of entry 15, a trigger
 locked to the sample clock, triggers slipping by 1, 2, 2.3 and 3.7 periods
 per round, a round whose first half covers half of the codes, and 40 random
 rounds with group offsets up to 1.3 bins and code-width spreads up to 8 %.
 The first 24 rounds are repeated at n = 0, 159, 1 and 80, so that every
 retrim wraps modulo 160 in some line.
 
-A sweep-condition round passes but requests no retrim and computes no table.
+A round with the sweep condition requests no retrim and computes no table.
 The reported delta never reaches the 16-bit saturation, because \|D\| <= N
 bounds it to 1,563 ps.
 
@@ -63,8 +99,9 @@ Figure                          Formula
 =============================== =============================================================
 standard deviation of delta     6,250 ps / (8 sqrt(N)) = 781.25 ps / sqrt(N)
 standard deviation of centre q  6,250 ps sqrt(((q + 1/4) / 16 - (q + 1/2)^2 / 256) / N)
-false retrim at delta = 0       2 Q((floor(2^(k+4) / 625) + 1/2) / (sqrt(N) / 2))
+false retrim at delta = 0       2 Q((floor(12 x 2^k / 625) + 1/2) / (sqrt(N) / 2))
 false hold                      1 - product over E' of (1 - P10_q)(1 - Phalf_q)
+needless sweep at offset t      Q((N/4 - 1/2 - N \|t\| / 1,562.5 ps) / (sqrt(N) / 2))
 round time                      2^k / edge rate of the input
 =============================== =============================================================
 
@@ -75,25 +112,33 @@ treats the twelve codes as independent, which the Monte Carlo check
 confirms to within its counting error.
 
 The figures were made with ``python3 -m model.calibration stats`` (seed
-20261222, 100,000 rounds per k, 50 s). The in-group spread is taken as every
+20261222, 100,000 rounds per k, 45 s). The in-group spread is taken as every
 non-edge code 5 % of a bin (19.5 ps) wide or narrow, six each way, which is
 the assumed 20 ps in-group clock spread of the capture model applied in full
-to every code. The false-retrim column is the share of all rounds, held ones
-included.
+to every code. The false-retrim and sweep columns are shares and counts of all
+rounds, held ones included. The sweep column counts the rounds that would
+start a sweep (verdict 2, or a pass with the sweep condition), with nominal
+and with 5 % widths alike.
 
-=== ========= ========= ============ ========= =========== ======== ========== ========
-k   sd delta  MC        false retrim MC        hold, 0 %   MC       hold, 5 %  MC
-=== ========= ========= ============ ========= =========== ======== ========== ========
-10  24.41 ps  24.43 ps  0.0977       0.0978    0.9979      0.9976   0.9991     0.9990
-12  12.21 ps  12.20 ps  0.0011       0.0011    0.7161      0.7113   0.9432     0.9385
-14  6.10 ps   6.10 ps   5.6e-11      0         0.0113      0.0108   0.4516     0.4454
-15  4.32 ps   4.33 ps   2.0e-20      0         4.4e-05     5.0e-05  0.1131     0.1145
-16  3.05 ps   3.07 ps   3.1e-39      0         6.5e-06     0        0.0060     0.0056
-17  2.16 ps   2.15 ps   1.0e-76      0         6.4e-06     1.0e-05  2.8e-05    6.0e-05
-18  1.53 ps   1.52 ps   1.9e-151     0         6.6e-06     0        7.7e-06    2.0e-05
-19  1.08 ps   1.08 ps   7.9e-301     0         6.7e-06     0        7.7e-06    1.0e-05
-20  0.76 ps   0.76 ps   0            0         6.7e-06     0        7.8e-06    2.0e-05
-=== ========= ========= ============ ========= =========== ======== ========== ========
+=== ========= ========= ============ ========= =========== ======== ========== ======== ========
+k   sd delta  MC        false retrim MC        hold, 0 %   MC       hold, 5 %  MC       sweeps
+=== ========= ========= ============ ========= =========== ======== ========== ======== ========
+10  24.41 ps  24.43 ps  0.2229       5.9e-04   0.9979      0.9976   0.9991     0.9990   0
+12  12.21 ps  12.20 ps  0.0142       0.0041    0.7161      0.7113   0.9432     0.9385   0
+14  6.10 ps   6.10 ps   8.9e-07      0         0.0113      0.0108   0.4516     0.4454   0
+15  4.32 ps   4.33 ps   3.5e-12      0         4.4e-05     5.0e-05  0.1131     0.1145   0
+16  3.05 ps   3.07 ps   8.2e-23      0         6.5e-06     0        0.0060     0.0056   0
+17  2.16 ps   2.15 ps   6.2e-44      0         6.4e-06     1.0e-05  2.8e-05    6.0e-05  0
+18  1.53 ps   1.52 ps   4.6e-86      0         6.6e-06     0        7.7e-06    2.0e-05  0
+19  1.08 ps   1.08 ps   3.8e-170     0         6.7e-06     0        7.7e-06    1.0e-05  0
+20  0.76 ps   0.76 ps   0            0         6.7e-06     0        7.8e-06    2.0e-05  0
+=== ========= ========= ============ ========= =========== ======== ========== ======== ========
+
+The false-retrim formula leaves the hold out, while a held round never asks
+for a retrim. Below k = 14 most rounds are held, so the Monte Carlo share of
+all rounds is far lower (0.41 % against 1.4 % at k = 12, where 71 % of the
+rounds are held). At the images' smallest k of 14 a false retrim at
+delta = 0 comes once in about a million rounds.
 
 The reported delta is rounded to 1 ps, which adds 1/12 ps^2 to the variance
 (0.82 ps by Monte Carlo at k = 20). From
@@ -103,6 +148,30 @@ standard deviations on each of twelve codes (12 x 5.7e-7). Below k = 16 the
 wide at k = 14. With the assumed 5 % spread a round at k = 14 is held 45 %
 of the time and at k = 15 11 % of the time, so the default k = 16 is the
 smallest k at which the assumed spread costs less than 1 % of the rounds.
+
+Needless sweeps and retrims at a good trim
+------------------------------------------
+
+A sweep at a good trim needs 4 \|D\| >= N or an empty edge code. At a group
+offset t, D is close to normal with mean N t / 1,562.5 ps and standard
+deviation sqrt(N) / 2, so the sweep condition lies 57 standard deviations
+away at k = 14 and t = 40 ps. With the 5 % spread, no round of 100,000 at
+k = 14 and k = 16 would have started a sweep at t = 0, 19.5 and 40 ps
+(``python3 -m model.calibration stats``), and the normal bound underflows
+to 0. A needless sweep that starts anyway (forced with ``model.selfcal
+--sweep-at-start`` on the release 1.0 routed delays, see
+``runs/model/self_cal_1_0.rst``) ends at the good trim at k = 16 and within
+one step of it at k = 14.
+
+After a retrim the offset is within half a step (19.5 ps) of the measured
+zero, so a settled trim can sit up to 10.5 ps below the 30 ps threshold, less
+the edge cells' own skew. A round there asks for a retrim with probability
+up to Q(10.5 ps / sd delta): 4.3 % at k = 14, 0.76 % at k = 15, 3.0e-4 at
+k = 16 and 6.1e-7 at k = 17. With the release 1.0 routed delays the minimum
+figures' zero lies almost midway between n = 144 and 145, and the engine
+toggles between them once in 26 to 56 rounds at k = 14 and once in 700 rounds
+or more at k = 16. Every such retrim halts and re-arms acquisition, so k = 14
+is not a setting for continuous operation.
 
 The centre of table entry q has the standard deviation below, in ps; the
 Monte Carlo figure of every entry agrees with the formula to within 0.2 ps
@@ -149,15 +218,47 @@ k   1 k/s     1 M/s     40 M/s
 Correlated and slipping triggers
 --------------------------------
 
-A trigger locked to the sample clock puts every edge into one code, or into a
-few codes when it jitters, so the 10 % rule holds every round. With Gaussian
-jitter of 0, 100, 390.6, 1,000 and 2,000 ps all 200 rounds of every k were
-held. At 3,000 ps the phase density is uniform to about 1 %, and the rounds
-pass (5 of 200 held at k = 14, none from k = 16), which is correct because
-such a trigger is uncorrelated for the purpose of code density.
+A trigger locked to the sample clock puts its edges into a Gaussian around
+one phase. It fails the 10 % rule, but its halves agree, so only the 12-code
+condition keeps it from starting a sweep. It was run with jitter from 0 to
+3 ns rms, 200 rounds per point at a random phase (``python3 -m
+model.calibration stats``, seed 20261222). The table gives the rounds that
+would start a sweep, none of which passed, and the most non-zero codes seen
+in a round:
+
+========== ============ ============ ============
+Jitter rms k 14         k 16         k 20
+========== ============ ============ ============
+0 to 300   0 (8)        0 (9)        0 (10)
+390.6      0 (10)       0 (11)       13 (12)
+500        55 (13)      133 (14)     138 (15)
+600        137 (15)     85 (16)      12 (16)
+700        42 (16)      10 (16)      0 (16)
+800        6 (16)       0 (16)       0 (16)
+900 to 2 k 0 (16)       0 (16)       0 (16)
+3,000      0 (16)       0 (16)       0 (16)
+========== ============ ============ ============
+
+With jitter from about one to two bins (390 to 800 ps rms) the Gaussian
+spreads over 12 or more codes while an edge code can still be empty or the
+edge codes unbalanced, so A2 fires in up to 69 % of the rounds. From 900 ps
+up every code is populated, the fundamental of the density's modulation
+cancels in D (codes 3 and 11, and 7 and 15, are half a period apart) and the
+second harmonic is too weak to reach 4 \|D\| >= N, so no round starts a
+sweep. At 3,000 ps the density is uniform to about 1 % and the rounds pass
+(191 of 200 at k = 14, all at k = 16 and 20), which is correct because such a
+trigger is uncorrelated for the purpose of code density.
+
+A sweep started by such a trigger finds no candidate, because no round
+passes at any index. It ends at n0 after at most 46 rounds and 16 retrims
+with CAL_STATUS[3] set, and it uses the grant. With 600 ps rms, 100 engine
+runs of up to 200 rounds from a random phase started a sweep in 100 at
+k = 14 and 89 at k = 16. Every sweep that finished (all at k = 14, 88 at
+k = 16) returned to n0 after 46 rounds (same command and seed).
 
 A trigger that slips linearly through s sample periods per round was run
-from 40 random start phases per point:
+from 40 random start phases per point. No round of any slip and any k would
+start a sweep:
 
 =============== ============================= ================================
 s per round     rounds passed                 worst error of a passing round
@@ -169,7 +270,7 @@ s per round     rounds passed                 worst error of a passing round
 10.4            every round for k <= 15       0.375 bin
 10.4            none from k = 16              -
 64.3            every round                   0.062 bin (one table LSB)
-1000.3          every round                   0 from k = 12
+1000.3          every round                   0.125 bin at k = 10, 0 above
 =============== ============================= ================================
 
 A slip of a whole even number of periods fills every code in exact
@@ -191,12 +292,25 @@ smoothing and the first-rise priority. While the B group offset stays within
 about one bin, every edge gives exactly one code and the code widths are the
 differences of the sampling instants. Beyond that, B cells overtake A cells,
 so non-edge codes shrink or grow (code 8 is 0.45 bin wide at +607 ps, codes 2
-and 10 are empty at -1,424 ps), and some edges are counted twice (1.2 codes
-per edge at +2,047 ps). The 10 % rule then holds every round, so no round
-passes, no sweep can start and a running sweep repeats at the same n. With
-the routed cells of release 1.0 the expected non-edge widths stay within
-10 % only for B group offsets from -425 to +429 ps (about 1.09 bins), with or
-without the 20 ps spread, so the engine reaches its result only from an
-offset in that range.
-``runs/model/self_cal_1_0.rst`` shows what this means for the release 1.0
-routed delays.
+to 4 and 10 to 12 are empty at -1,424 ps), and some edges are counted twice
+(1.04 codes per edge at -1,815 ps).
+
+With the expected code widths of the release 1.0 routed cells and the 20 ps
+spread, the offsets fall into these ranges:
+
+======================= ============================== =======================
+B group offset          Rounds                         Engine
+======================= ============================== =======================
+-385 to +390 ps         pass                           retrim or table
+-425 to +429 ps, beyond pass with the sweep condition  sweep
+  the above
+-1,145 to +1,150 ps,    sweep start (12 to 16 non-zero sweep
+  beyond the above      codes)
+elsewhere               held (6 to 11 non-zero codes)  none
+======================= ============================== =======================
+
+The engine therefore reaches its result from 59 of the 160 trims. At the
+other trims every round is held. The count of non-zero codes cannot be
+lowered to reach them, because a locked trigger with 300 to 400 ps rms of
+jitter already fills 8 to 12 codes. ``runs/model/self_cal_1_0.rst`` shows
+what this means for the release 1.0 routed delays.

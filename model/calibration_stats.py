@@ -16,6 +16,9 @@ JITTERS_PS = (0.0, 100.0, 200.0, 300.0, 390.625, 500.0, 600.0, 700.0, 800.0, 900
               1750.0, 2000.0, 3000.0)
 JITTER_ROUNDS = 200
 JITTER_KS = (14, 16, 20)
+LOCKED_JITTER_PS = 600.0
+LOCKED_RUNS = 100
+LOCKED_ROUNDS = 200
 NEEDLESS_KS = (14, 16)
 NEEDLESS_OFFSETS_PS = (0.0, 19.5, 40.0)
 
@@ -191,6 +194,27 @@ def jitter_check(random, k, jitter_ps):
     return found
 
 
+def locked_sweeps(random, k, jitter_ps, runs=LOCKED_RUNS, limit=LOCKED_ROUNDS, start=50):
+    started = finished = returned = longest = 0
+    for _ in range(runs):
+        probabilities = locked_probabilities(random.random() * CAPTURE_PERIOD_PS, jitter_ps)
+        engine = cal.Engine(start, k=k)
+        sweep_rounds = 0
+        for _ in range(limit):
+            counts, first = draw(random, k, probabilities, 1)
+            result = cal.evaluate(k, engine.n, [int(x) for x in counts[0]], [int(x) for x in first[0]])
+            engine, _ = cal.step(engine, result)
+            sweep_rounds += engine.sweeps_started > 0
+            if engine.sweeps_started and engine.sweep is None:
+                break
+        if engine.sweeps_started:
+            started += 1
+            finished += engine.sweep is None
+            returned += engine.sweep is None and engine.sweep_failed and engine.n == start
+            longest = max(longest, sweep_rounds)
+    return started, finished, returned, longest
+
+
 def rate_text(value):
     if value == 0:
         return "0"
@@ -260,6 +284,13 @@ def report(seed=STATS_SEED, rounds=STATS_ROUNDS, out=print):
             found = jitter_check(random, k, jitter)
             cells.append(f"{found['passed']:>4} {found['start']:>4} {found['sweep']:>4} {found['populated']:>4}")
         out(f"{jitter:>9.1f} " + " ".join(cells))
+    out("")
+    out(f"engine runs on a locked trigger with {LOCKED_JITTER_PS:g} ps rms jitter, {LOCKED_RUNS} runs of up to "
+        f"{LOCKED_ROUNDS} rounds from n 50: runs that started a sweep, finished it, failed back at n 50, most "
+        "rounds from the sweep start to its end")
+    for k in NEEDLESS_KS:
+        started, finished, returned, longest = locked_sweeps(random, k, LOCKED_JITTER_PS)
+        out(f"k {k}: {started} {finished} {returned} {longest}")
     out("")
     out("time of a round, 2^k edges of one input")
     out(f"{'k':>3} " + " ".join(f"{label:>10}" for label, _ in RATES))

@@ -127,7 +127,7 @@ def test_delta_and_steps_are_rounded_half_up(k):
 def test_requested_index_wraps_modulo_160(n, steps, wrapped):
     k = 16
     total = 1 << k
-    limit = (1 << (k + 4)) // 625
+    limit = (12 << k) // 625
     difference = (steps * total) // 40 if abs(steps) > 1 else steps * (limit + 1)
     assert cal.retrim_steps(k, difference) == steps
     counts = cal.with_difference(total, difference)

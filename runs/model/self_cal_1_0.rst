@@ -11,7 +11,7 @@ that release (TRIM_C 27, TRIM_D 0, n = 108)::
 
     make selfcal BUILD=/var/cache/monmouth-ets/release_1_0_b/build
 
-It exited 1 with 32 of 64 input cases failed (16 before the amendment). The
+It exited 1 with 32 of 64 input cases failed (48 before the amendment). The
 shell is locked, so all eight runs carry the same cell delays and the same
 reference routes (607 ps at nextpnr's minimum figures and 2,047 ps at its
 maximum, folded into one period), and the four pairs differ only in their
@@ -76,10 +76,10 @@ Change from the first pass
 
 The minimum figures started from n = 0 (+607 ps, 1.55 bins) now converge in
 every pair. Their first round is consistent, fails the 10 % rule, has 15
-non-zero codes and an empty edge code, so it starts the sweep. The sweep
-takes 44 more rounds (40 of all 45 held, because the indices beyond about
-one bin give three held rounds each), then the engine retrims to the best
-sweep index and once more by the formula: 17 retrims in all. Where the two
+non-zero codes and an empty edge code, so it starts the sweep. The case
+takes 45 rounds, 40 of them held because the sweep indices beyond about one
+bin give three held rounds each, and 17 retrims: 15 sweep steps, the move to
+the best sweep index and one by the formula. Where the two
 images of a pair ended on different sides of the minimum figures' zero (144
 and 145, -18.0 and +21.1 ps), the other image's table is one trim step off,
 which gives the INL of up to 0.147 bin in the last column.

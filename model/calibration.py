@@ -110,10 +110,6 @@ def halves_agree(k, counts, first_half):
     return all(abs(2 * first_half[q] - counts[q]) <= HALF_BOUND[k] for q in NON_EDGE_CODES)
 
 
-def uncorrelated(k, counts, first_half):
-    return near_nominal(k, counts) and halves_agree(k, counts, first_half)
-
-
 def populated_codes(counts):
     return sum(1 for count in counts if count)
 

@@ -295,20 +295,23 @@ so non-edge codes shrink or grow (code 8 is 0.45 bin wide at +607 ps, codes 2
 to 4 and 10 to 12 are empty at -1,424 ps), and some edges are counted twice
 (1.04 codes per edge at -1,815 ps).
 
-With the expected code widths of the release 1.0 routed cells and the 20 ps
-spread, the offsets fall into these ranges:
+With the expected code widths of the release 1.0 routed cells (run A_1) and
+the 20 ps spread, the offsets fall into these ranges, in 5 ps steps
+(``python3 -m model.selfcal`` on the eight release runs with
+``--capture-map 5``):
 
-======================= ============================== =======================
-B group offset          Rounds                         Engine
-======================= ============================== =======================
--385 to +390 ps         pass                           retrim or table
--425 to +429 ps, beyond pass with the sweep condition  sweep
-  the above
--1,145 to +1,150 ps,    sweep start (12 to 16 non-zero sweep
-  beyond the above      codes)
-elsewhere               held (6 to 11 non-zero codes)  none
-======================= ============================== =======================
+=================== ================================ ===========================
+B group offset      Rounds                           Non-zero codes
+=================== ================================ ===========================
+-385 to +390 ps     pass, then retrim or table       16
+-425 to -390 ps,    pass with the sweep condition    15 or 16
++395 to +425 ps
+-1,145 to -430 ps,  sweep start                      12 to 16
++430 to +1,150 ps
+elsewhere           held                             6 to 11
+=================== ================================ ===========================
 
+At -1,150 and +1,155 ps one input already has 11 codes and the other 12.
 The engine therefore reaches its result from 59 of the 160 trims. At the
 other trims every round is held. The count of non-zero codes cannot be
 lowered to reach them, because a locked trigger with 300 to 400 ps rms of

@@ -287,6 +287,35 @@ def settle(run, corner, n, k, spread_ps, random, rounds):
     return found
 
 
+def expected_kind(widths):
+    share = numpy.array(widths) / sum(widths) * cal.CODES
+    populated = int(numpy.count_nonzero(share > 1e-9))
+    uniform = all(abs(share[q] - 1) <= 0.1 for q in cal.NON_EDGE_CODES)
+    difference = (share[3] + share[11] - share[7] - share[15]) / cal.CODES
+    sweep = min(share[q] for q in cal.EDGE_CODES) <= 1e-9 or 4 * abs(difference) >= 1
+    if uniform:
+        return ("pass, sweep" if sweep else "pass"), populated
+    return ("sweep start" if sweep and populated >= cal.SWEEP_START_CODES else "held"), populated
+
+
+def capture_map(run, spread_ps, step_ps):
+    # expected code widths only, both inputs must agree on the kind
+    found = []
+    for offset in numpy.arange(-CAPTURE_PERIOD_PS / 2, CAPTURE_PERIOD_PS / 2, step_ps):
+        kinds = [expected_kind(Source(cell_times(cells, offset, run.in_clock_ps, spread_ps)).widths)
+                 for cells in run.inputs.values()]
+        names = {kind for kind, _ in kinds}
+        kind = names.pop() if len(names) == 1 else "mixed"
+        populated = [count for _, count in kinds]
+        if found and found[-1][0] == kind:
+            found[-1][2] = offset
+            found[-1][3] = min(found[-1][3], *populated)
+            found[-1][4] = max(found[-1][4], *populated)
+        else:
+            found.append([kind, offset, offset, min(populated), max(populated)])
+    return found
+
+
 def pair_runs(runs):
     by_image = {"A": [], "B": []}
     for run in runs:
@@ -307,6 +336,8 @@ def main(argv=None):
     parser.add_argument("--rounds", type=int, default=ROUND_LIMIT, help="round limit per case")
     parser.add_argument("--settle-rounds", type=int, default=0,
                         help="rounds per input at every final trim and its neighbours, for the retrim rate there")
+    parser.add_argument("--capture-map", type=float, default=0.0, metavar="STEP_PS",
+                        help="print the round kinds of the expected code widths over one period of B group offset")
     parser.add_argument("--sweep-at-start", action="store_true",
                         help="start every case inside a sweep begun at its start index")
     args = parser.parse_args(argv)
@@ -368,6 +399,12 @@ def main(argv=None):
                     if case.note:
                         print(f"  {image} {corner} from {start_label}: {case.note}")
     print(f"{failures} of {len(pairs) * len(CORNERS) * 2 * 2 * 2} input cases failed")
+    if args.capture_map > 0:
+        run = pairs[0][0]
+        print(f"round kinds of the expected code widths, {run.path.name}, step {args.capture_map:g} ps")
+        print(f"{'from ps':>9} {'to ps':>9} {'codes':>7}  kind")
+        for kind, low, high, fewest, most in capture_map(run, args.spread_ps, args.capture_map):
+            print(f"{low:>+9.1f} {high:>+9.1f} {fewest:>3} {most:>3}  {kind}")
     if args.settle_rounds > 0:
         run = pairs[0][0]
         print(f"retrim rate at the final trims, {run.path.name}, {args.settle_rounds} rounds per input")

@@ -131,3 +131,14 @@ def test_tool_reports_the_retrim_rate_at_the_final_trims():
     rows = [line.split() for line in lines[start + 2:]]
     assert rows and all(len(row) == 7 and row[0] in selfcal.CORNERS for row in rows)
     assert all(0.0 <= float(row[6]) <= 1.0 for row in rows)
+
+
+def test_capture_map_covers_one_period():
+    done = tool("selfcal_good", "--capture-map", "100")
+    assert done.returncode == 0, done.stdout
+    lines = done.stdout.splitlines()
+    start = lines.index(next(line for line in lines if line.startswith("round kinds of the expected")))
+    rows = [line.split(None, 3) for line in lines[start + 2:] if not line.startswith("retrim")]
+    assert float(rows[0][0]) == -3125.0 and float(rows[-1][1]) == 3075.0
+    kinds = {row[3] for row in rows}
+    assert {"pass", "held"} <= kinds

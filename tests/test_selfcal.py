@@ -138,7 +138,7 @@ def test_capture_map_covers_one_period():
     assert done.returncode == 0, done.stdout
     lines = done.stdout.splitlines()
     start = lines.index(next(line for line in lines if line.startswith("round kinds of the expected")))
-    rows = [line.split(None, 3) for line in lines[start + 2:] if not line.startswith("retrim")]
+    rows = [line.split(None, 4) for line in lines[start + 2:] if not line.startswith("retrim")]
     assert float(rows[0][0]) == -3125.0 and float(rows[-1][1]) == 3075.0
-    kinds = {row[3] for row in rows}
+    kinds = {row[4] for row in rows}
     assert {"pass", "held"} <= kinds

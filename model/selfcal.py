@@ -295,7 +295,7 @@ def expected_kind(widths):
     sweep = min(share[q] for q in cal.EDGE_CODES) <= 1e-9 or 4 * abs(difference) >= 1
     if uniform:
         return ("pass, sweep" if sweep else "pass"), populated
-    return ("sweep start" if sweep and populated >= cal.SWEEP_START_CODES else "held"), populated
+    return ("sweep start" if sweep and populated >= cal.SWEEP_CODES else "held"), populated
 
 
 def capture_map(run, spread_ps, step_ps):
@@ -314,6 +314,67 @@ def capture_map(run, spread_ps, step_ps):
         else:
             found.append([kind, offset, offset, min(populated), max(populated)])
     return found
+
+
+def round_kind(k, counts, first):
+    consistent = cal.halves_agree(k, counts, first)
+    uniform = cal.near_nominal(k, counts)
+    sweep = cal.sweep_needed(k, counts, cal.edge_difference(counts))
+    return consistent, uniform, sweep, cal.populated_codes(counts)
+
+
+def trim_map(run, corner, k, spread_ps, random, draws):
+    # drawn rounds at every trim index: codes, consistent, uniform, sweep condition and the fewest
+    # codes of a round that would start a sweep outside the 10 % rule
+    rows = []
+    for n in range(cal.TRIM_UNITS):
+        offset = group_offset(run, corner, n)
+        found = []
+        for cells in run.inputs.values():
+            source = Source(cell_times(cells, offset, run.in_clock_ps, spread_ps))
+            kinds = [round_kind(k, *source.round(random, k)) for _ in range(draws)]
+            starts = [codes for consistent, uniform, sweep, codes in kinds if consistent and not uniform and sweep]
+            found.append({"expected": expected_kind(source.widths)[1],
+                          "fewest": min(kind[3] for kind in kinds), "most": max(kind[3] for kind in kinds),
+                          "consistent": sum(kind[0] for kind in kinds), "uniform": sum(kind[1] for kind in kinds),
+                          "sweep": sum(kind[2] for kind in kinds),
+                          "table": sum(kind[0] and kind[1] and not kind[2] for kind in kinds),
+                          "passed_sweep": sum(kind[0] and kind[1] and kind[2] for kind in kinds),
+                          "starts": len(starts), "start_fewest": min(starts, default=None)})
+        rows.append((n, offset, found))
+    return rows
+
+
+def trim_map_report(pair, k, spread_ps, random, draws):
+    print(f"rounds at every trim index, {pair[0].path.name}/{pair[1].path.name}, k {k}, {draws} rounds per input: "
+          "expected codes, fewest and most drawn codes, rounds consistent, uniform, with the sweep condition, "
+          "taking a table, passing with the sweep condition, starting a sweep outside the 10 % rule, fewest "
+          "codes of such a start")
+    print(f"{'img':<3} {'corner':<6} {'n':>3} {'offset':>8} {'in':>2} {'exp':>3} {'min':>3} {'max':>3} {'cons':>4} "
+          f"{'unif':>4} {'swp':>4} {'tab':>4} {'pswp':>4} {'start':>5} {'fewest':>6}  kind")
+    fewest = None
+    for run in pair:
+        for corner in CORNERS:
+            for n, offset, found in trim_map(run, corner, k, spread_ps, random, draws):
+                for number, row in enumerate(found):
+                    if row["starts"] + row["passed_sweep"] == draws:
+                        kind = "sweep, every round"
+                    elif row["table"] and not row["starts"] and not row["passed_sweep"]:
+                        kind = "formula"
+                    elif row["starts"] + row["passed_sweep"]:
+                        kind = "sweep, some rounds"
+                    elif row["consistent"] < draws:
+                        kind = "no sweep, halves disagree"
+                    else:
+                        kind = "no sweep, no sweep condition"
+                    if row["start_fewest"] is not None:
+                        fewest = row["start_fewest"] if fewest is None else min(fewest, row["start_fewest"])
+                    start_fewest = row["start_fewest"] if row["start_fewest"] is not None else "-"
+                    print(f"{run.image:<3} {corner:<6} {n:>3} {offset:>+8.1f} {number:>2} {row['expected']:>3} "
+                          f"{row['fewest']:>3} {row['most']:>3} {row['consistent']:>4} {row['uniform']:>4} "
+                          f"{row['sweep']:>4} {row['table']:>4} {row['passed_sweep']:>4} {row['starts']:>5} "
+                          f"{start_fewest:>6}  {kind}")
+    print(f"fewest non-zero codes of a round that starts a sweep outside the 10 % rule: {fewest}")
 
 
 def pair_runs(runs):
@@ -338,6 +399,9 @@ def main(argv=None):
                         help="rounds per input at every final trim and its neighbours, for the retrim rate there")
     parser.add_argument("--capture-map", type=float, default=0.0, metavar="STEP_PS",
                         help="print the round kinds of the expected code widths over one period of B group offset")
+    parser.add_argument("--trim-map", type=int, default=0, metavar="DRAWS",
+                        help="draw this many rounds per input at every trim index of both figures and images and "
+                             "print the codes, halves and sweep condition")
     parser.add_argument("--sweep-at-start", action="store_true",
                         help="start every case inside a sweep begun at its start index")
     args = parser.parse_args(argv)
@@ -405,6 +469,8 @@ def main(argv=None):
         print(f"{'from ps':>9} {'to ps':>9} {'codes':>7}  kind")
         for kind, low, high, fewest, most in capture_map(run, args.spread_ps, args.capture_map):
             print(f"{low:>+9.1f} {high:>+9.1f} {fewest:>3} {most:>3}  {kind}")
+    if args.trim_map > 0:
+        trim_map_report(pairs[0], args.k, args.spread_ps, random, args.trim_map)
     if args.settle_rounds > 0:
         run = pairs[0][0]
         print(f"retrim rate at the final trims, {run.path.name}, {args.settle_rounds} rounds per input")

@@ -142,3 +142,16 @@ def test_capture_map_covers_one_period():
     assert float(rows[0][0]) == -3125.0 and float(rows[-1][1]) == 3075.0
     kinds = {row[4] for row in rows}
     assert {"pass", "held"} <= kinds
+
+
+def test_trim_map_covers_every_trim_of_both_figures_and_images():
+    done = tool("selfcal_good", "--trim-map", "1", "--rounds", "1")
+    lines = done.stdout.splitlines()
+    start = lines.index(next(line for line in lines if line.startswith("rounds at every trim index")))
+    rows = [line.split(None, 15) for line in lines[start + 2:] if line[:1] in "AB"]
+    assert len(rows) == 2 * 2 * cal.TRIM_UNITS * 2
+    assert {(row[0], row[1]) for row in rows} == {(image, corner) for image in "AB" for corner in selfcal.CORNERS}
+    assert {int(row[2]) for row in rows} == set(range(cal.TRIM_UNITS))
+    assert all(row[15] in ("formula", "sweep, every round", "sweep, some rounds", "no sweep, halves disagree",
+                           "no sweep, no sweep condition") for row in rows)
+    assert lines[-1].startswith("fewest non-zero codes of a round that starts a sweep outside the 10 % rule: ")

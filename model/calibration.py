@@ -58,7 +58,9 @@ def index_of_trim(trim_c, trim_d):
 
 # round arithmetic
 HELD, PASSED, SWEEP_START = 0, 1, 2
-SWEEP_START_CODES = 12
+# fewest non-zero codes of a sweep start outside the 10 % rule: the release 1.0 capture map gives
+# 6 at its farthest trims (model.selfcal --trim-map), less one code of margin
+SWEEP_CODES = 5
 SWEEP_REPEATS = 2
 
 
@@ -158,7 +160,7 @@ def evaluate(k, n, counts, first_half):
     delta = delta_of(k, difference)
     sweep = sweep_needed(k, counts, difference)
     if not uniform:
-        if sweep and populated >= SWEEP_START_CODES:
+        if sweep and populated >= SWEEP_CODES:
             return Round(k, n, SWEEP_START, difference, delta, sweep=True, **flags)
         return Round(k, n, HELD, **flags)
     if sweep:
@@ -381,8 +383,14 @@ def edge_rounds(k):
             counts = with_difference(total, sign * magnitude)
             rounds.append((counts, even_split(counts)))
 
-    # sweep start from a round outside the 10 % rule, on 12 and 11 codes, and at one bin
-    for empty in ((3, 4, 5, 6), (3, 4, 5, 6, 8), (7, 0, 1, 2), (7, 0, 1, 2, 9, 10)):
+    # sweep start from a round outside the 10 % rule, on SWEEP_CODES codes beside one fewer, on 12 codes,
+    # on SWEEP_CODES codes with every edge code and D = 0, and at one bin
+    for first_code in (4, 13):
+        for filled in (SWEEP_CODES, SWEEP_CODES - 1):
+            codes = {(first_code + j) % CODES for j in range(filled)}
+            counts = sparse_counts(total, [q for q in range(CODES) if q not in codes])
+            rounds.append((counts, even_split(counts)))
+    for empty in ((3, 4, 5, 6), [q for q in range(CODES) if q not in (*EDGE_CODES, 0)]):
         counts = sparse_counts(total, empty)
         rounds.append((counts, even_split(counts)))
     for sign in (1, -1):
@@ -465,8 +473,9 @@ def write_vectors(folder, seed=VECTOR_SEED, per_k=40):
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.calibration")
     commands = parser.add_subparsers(dest="command", required=True)
-    verdicts = ("verdict field: 0 held, 1 passed, 2 halves agree, the 10 % rule fails, 12 or more codes are "
-                "non-zero and the sweep condition holds (starts a sweep when granted)")
+    verdicts = ("verdict field: 0 held, 1 passed, 2 halves agree, the 10 % rule fails, "
+                f"{SWEEP_CODES} or more codes are non-zero and the sweep condition holds (starts a sweep when "
+                "granted)")
     vectors = commands.add_parser("vectors", help="write round vectors for the engine's unit testbench",
                                   description=f"Write round vectors for the engine's unit testbench, {verdicts}.")
     vectors.add_argument("folder")

@@ -12,11 +12,12 @@ RATES = (("1 k/s", 1e3), ("1 M/s", 1e6), ("40 M/s", 40e6))
 SPREAD = 0.05
 SLIPS = (0.5, 1.0, 2.0, 2.3, 3.0, 3.7, 10.4, 64.3, 1000.3)
 SLIP_PHASES = 40
-JITTERS_PS = (0.0, 100.0, 200.0, 300.0, 390.625, 500.0, 600.0, 700.0, 800.0, 900.0, 1000.0, 1250.0, 1500.0,
-              1750.0, 2000.0, 3000.0)
+JITTERS_PS = (0.0, 60.0, 80.0, 100.0, 120.0, 140.0, 160.0, 180.0, 200.0, 250.0, 300.0, 390.625, 500.0, 600.0,
+              700.0, 800.0, 900.0, 1000.0, 1250.0, 1500.0, 1750.0, 2000.0, 3000.0)
+THRESHOLD_JITTERS_PS = tuple(float(value) for value in range(50, 201, 5))
 JITTER_ROUNDS = 200
 JITTER_KS = (14, 16, 20)
-LOCKED_JITTER_PS = 600.0
+LOCKED_JITTER_PS = 200.0
 LOCKED_RUNS = 100
 LOCKED_ROUNDS = 200
 NEEDLESS_KS = (14, 16)
@@ -103,7 +104,7 @@ def classify(k, counts, first):
     populated = numpy.count_nonzero(counts, axis=1)
     sweep = numpy.any(counts[:, list(cal.EDGE_CODES)] == 0, axis=1) | (4 * numpy.abs(difference) >= total)
     passed = consistent & uniform
-    start = consistent & ~uniform & sweep & (populated >= cal.SWEEP_START_CODES)
+    start = consistent & ~uniform & sweep & (populated >= cal.SWEEP_CODES)
     verdict = numpy.where(passed, cal.PASSED, numpy.where(start, cal.SWEEP_START, cal.HELD))
     return {"verdict": verdict, "passed": passed, "start": start, "sweep": sweep, "populated": populated,
             "difference": difference, "retrim": passed & ~sweep & (625 * numpy.abs(difference) > 12 << k)}
@@ -284,6 +285,18 @@ def report(seed=STATS_SEED, rounds=STATS_ROUNDS, out=print):
             found = jitter_check(random, k, jitter)
             cells.append(f"{found['passed']:>4} {found['start']:>4} {found['sweep']:>4} {found['populated']:>4}")
         out(f"{jitter:>9.1f} " + " ".join(cells))
+    out("")
+    out(f"jitter threshold of a sweep start, {JITTER_ROUNDS} rounds per point in 5 ps steps: smallest jitter with "
+        "a start, smallest with half of the rounds starting")
+    for k in JITTER_KS:
+        first = half = None
+        for jitter in THRESHOLD_JITTERS_PS:
+            starts = jitter_check(random, k, jitter)["start"]
+            if starts and first is None:
+                first = jitter
+            if 2 * starts >= JITTER_ROUNDS and half is None:
+                half = jitter
+        out(f"k {k}: {first} {half}")
     out("")
     out(f"engine runs on a locked trigger with {LOCKED_JITTER_PS:g} ps rms jitter, {LOCKED_RUNS} runs of up to "
         f"{LOCKED_ROUNDS} rounds from n 50: runs that started a sweep, finished it, failed back at n 50, most "

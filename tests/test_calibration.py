@@ -366,12 +366,24 @@ def sparse(k, empty):
     return counts, halves(counts)
 
 
+def filled(k, codes):
+    return sparse(k, [q for q in range(16) if q not in codes])
+
+
+def test_sweep_codes_from_the_capture_map():
+    assert cal.SWEEP_CODES == 5
+
+
 @pytest.mark.parametrize("k", KS)
-def test_sweep_start_needs_twelve_codes(k):
-    for empty, verdict in (((3, 4, 5, 6), cal.SWEEP_START), ((3, 4, 5, 6, 8), cal.HELD),
-                           ((15, 0, 1, 2), cal.SWEEP_START), ((15, 0, 1, 2, 9), cal.HELD)):
-        result = run(k, *sparse(k, empty))
-        assert result.consistent and not result.uniform and result.codes_populated == 16 - len(empty)
+def test_sweep_start_needs_sweep_codes(k):
+    cases = []
+    for start in (4, 13):
+        for count, verdict in ((cal.SWEEP_CODES, cal.SWEEP_START), (cal.SWEEP_CODES - 1, cal.HELD)):
+            cases.append(({(start + j) % 16 for j in range(count)}, verdict))
+    cases += [(set(range(16)) - {3, 4, 5, 6}, cal.SWEEP_START), (set(range(16)) - {15, 0, 1, 2}, cal.SWEEP_START)]
+    for codes, verdict in cases:
+        result = run(k, *filled(k, codes))
+        assert result.consistent and not result.uniform and result.codes_populated == len(codes)
         assert result.verdict == verdict and result.sweep == (verdict == cal.SWEEP_START)
         assert not result.retrim and result.new_n == result.n and result.table == (0,) * 16
 
@@ -389,10 +401,14 @@ def test_sweep_start_needs_the_sweep_condition(k):
             assert result.verdict == verdict
             if verdict == cal.SWEEP_START:
                 assert result.difference == sign * magnitude and result.delta_ps == cal.delta_of(k, sign * magnitude)
-    # twelve codes, edges populated, no sweep condition
+    # twelve codes, and SWEEP_CODES codes, with every edge code populated and no sweep condition
     counts, first = sparse(k, (0, 1, 2, 4))
     result = run(k, counts, first)
     assert result.codes_populated == 12 and result.verdict == cal.HELD and not result.sweep
+    codes = set(cal.EDGE_CODES) | set(range(cal.SWEEP_CODES - 4))
+    result = run(k, *filled(k, codes))
+    assert result.codes_populated == cal.SWEEP_CODES and result.difference == 0
+    assert result.verdict == cal.HELD and not result.sweep
 
 
 def test_sweep_start_needs_agreeing_halves():
@@ -456,10 +472,11 @@ def test_sweep_start_round_is_not_a_candidate():
 
 # locked trigger
 @pytest.mark.parametrize("k", (8, 14, 16, 20))
-def test_locked_trigger_never_starts_a_sweep(k):
+def test_locked_trigger_with_little_jitter_never_starts_a_sweep(k):
     total = 1 << k
     engine = cal.Engine(3, k=k)
-    for codes in ((5,), (5, 6), (15, 0), (3,), (2, 3, 4), tuple(range(11)), (0, 2, 4, 6, 8, 10, 12, 14, 1, 5, 9)):
+    sets = ((5,), (5, 6), (15, 0), (3,), (2, 3, 4), (14, 15, 0, 1), tuple(range(cal.SWEEP_CODES - 1)))
+    for codes in sets:
         counts = [0] * 16
         for number, q in enumerate(codes):
             counts[q] = total // len(codes) + (number < total % len(codes))
@@ -467,7 +484,22 @@ def test_locked_trigger_never_starts_a_sweep(k):
         assert result.verdict == cal.HELD and not result.sweep
         engine, action = cal.step(engine, result)
         assert action.kind == "round" and engine.sweep is None and engine.grants == 1
-    assert engine.rounds_held == 7 and engine.n == 3
+    assert engine.rounds_held == len(sets) and engine.n == 3
+
+
+@pytest.mark.parametrize("k", (14, 16))
+def test_locked_trigger_on_sweep_codes_spends_the_grant_on_a_failed_sweep(k):
+    # known weakness: a locked trigger with jitter over SWEEP_CODES codes starts one sweep per grant
+    counts, first = filled(k, set(range(4, 4 + cal.SWEEP_CODES)))
+    engine = cal.Engine(50, k=k)
+    for _ in range(1 + 15 * 3):
+        engine, action = cal.step(engine, run(k, counts, first, n=engine.n))
+        if engine.sweeps_started and engine.sweep is None:
+            break
+    assert engine.sweeps_started == 1 and engine.sweep is None and engine.sweep_failed and engine.n == 50
+    assert engine.grants == 0 and engine.tables_accepted == 0
+    engine, action = cal.step(engine, run(k, counts, first, n=50))
+    assert action.kind == "round" and engine.sweep is None and engine.sweeps_started == 1
 
 
 # statistics

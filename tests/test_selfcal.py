@@ -69,10 +69,14 @@ def test_engine_converges_from_a_quarter_bin():
     assert case.retrims >= 1 and set(case.tables) == {0, 1}
 
 
-def test_engine_holds_every_round_beyond_its_capture_range():
+def test_engine_sweeps_from_the_far_offset():
     run = case_run("selfcal_bad_spread")
-    case = selfcal.simulate(run, "max", "test", 0, 16, 20.0, numpy.random.default_rng(3), round_limit=40)
-    assert not case.converged and case.held == 40 and case.retrims == 0 and case.sweeps == 0
+    assert selfcal.group_offset(run, "max", 0) == pytest.approx(2047.0)
+    first = selfcal.Source(selfcal.cell_times(run.inputs[0], 2047.0, run.in_clock_ps, 20.0))
+    assert cal.SWEEP_CODES <= cal.populated_codes(first.widths) < 12
+    case = selfcal.simulate(run, "max", "test", 0, 16, 20.0, numpy.random.default_rng(3))
+    assert case.converged and case.sweeps == 1 and abs(case.residual_ps) <= selfcal.RESIDUAL_LIMIT_PS
+    assert case.retrims >= 16 and set(case.tables) == {0, 1}
 
 
 def test_engine_sweeps_from_outside_the_ten_percent_range():
@@ -141,7 +145,7 @@ def test_capture_map_covers_one_period():
     rows = [line.split(None, 4) for line in lines[start + 2:] if not line.startswith("retrim")]
     assert float(rows[0][0]) == -3125.0 and float(rows[-1][1]) == 3075.0
     kinds = {row[4] for row in rows}
-    assert {"pass", "held"} <= kinds
+    assert {"pass", "sweep start"} <= kinds and "held" not in kinds
 
 
 def test_trim_map_covers_every_trim_of_both_figures_and_images():

@@ -17,10 +17,12 @@ Round verdict
 A round is consistent when both halves agree on every non-edge code
 (\|2 a_q - h_q\| <= HALF_BOUND[k]) and uniform when every non-edge code is
 within 10 % of N/16. It passes when it is both. A consistent round that is
-not uniform still starts a sweep when at least 12 of its 16 codes are
-non-zero and the sweep condition holds (an edge code is 0, or 4 \|D\| >= N),
-because beyond about one bin of group offset the decoder deforms the
-non-edge codes and no round can pass. Every other round is held.
+not uniform still starts a sweep when at least SWEEP_CODES = 5 of its 16
+codes are non-zero and the sweep condition holds (an edge code is 0, or
+4 \|D\| >= N), because beyond about one bin of group offset the decoder
+deforms the non-edge codes and no round can pass. Every other round is held.
+SWEEP_CODES is one less than the fewest codes found at any trim of the
+release 1.0 routed cells (see Capture range).
 
 ======================= ======= ================================================
 Round                   Verdict Action
@@ -73,9 +75,11 @@ table       16      table entries, all 0 when no table is computed
 Every file contains the uniform round, both sides of the 10 % rule on three
 codes, both sides of the half rule on two codes (from k = 9, below which the
 half bound cannot be reached), both sides of the 30 ps and one-bin rules for
-either sign, sweep starts outside the 10 % rule on 12 codes beside held
-rounds on 11 and 10 codes, a sweep start at one bin with one code outside the
-10 % rule, each empty edge code, the saturation of entry 15, a trigger
+either sign, sweep starts outside the 10 % rule on SWEEP_CODES contiguous
+codes beside held rounds on one code fewer (from codes 4 and 13, the second
+wrapping), a sweep start on 12 codes, a held round on SWEEP_CODES codes that
+holds every edge code with D = 0, a sweep start at one bin with one code
+outside the 10 % rule, each empty edge code, the saturation of entry 15, a trigger
 locked to the sample clock, triggers slipping by 1, 2, 2.3 and 3.7 periods
 per round, a round whose first half covers half of the codes, and 40 random
 rounds with group offsets up to 1.3 bins and code-width spreads up to 8 %.
@@ -219,9 +223,9 @@ Correlated and slipping triggers
 --------------------------------
 
 A trigger locked to the sample clock puts its edges into a Gaussian around
-one phase. It fails the 10 % rule, but its halves agree, so only the 12-code
-condition keeps it from starting a sweep. It was run with jitter from 0 to
-3 ns rms, 200 rounds per point at a random phase (``python3 -m
+one phase. It fails the 10 % rule, but its halves agree, so only the
+SWEEP_CODES condition keeps it from starting a sweep. It was run with jitter
+from 0 to 3 ns rms, 200 rounds per point at a random phase (``python3 -m
 model.calibration stats``, seed 20261222). The table gives the rounds that
 would start a sweep, none of which passed, and the most non-zero codes seen
 in a round:
@@ -229,32 +233,52 @@ in a round:
 ========== ============ ============ ============
 Jitter rms k 14         k 16         k 20
 ========== ============ ============ ============
-0 to 300   0 (8)        0 (9)        0 (10)
-390.6      0 (10)       0 (11)       13 (12)
-500        55 (13)      133 (14)     138 (15)
-600        137 (15)     85 (16)      12 (16)
-700        42 (16)      10 (16)      0 (16)
-800        6 (16)       0 (16)       0 (16)
-900 to 2 k 0 (16)       0 (16)       0 (16)
+0          0 (1)        0 (1)        0 (1)
+60, 80     0 (3)        0 (3)        0 (3 or 4)
+100        0 (4)        0 (4)        0 (4)
+120        0 (4)        0 (4)        7 (5)
+140        1 (5)        18 (5)       110 (5)
+160        49 (5)       115 (5)      185 (6)
+200        190 (6)      196 (6)      197 (7)
+250 to 500 195 to 198   189 to 199   129 to 199
+600        151 (15)     90 (16)      20 (16)
+700        41 (16)      6 (16)       0 (16)
+800 to 2 k 0 (16)       0 (16)       0 (16)
 3,000      0 (16)       0 (16)       0 (16)
 ========== ============ ============ ============
 
-With jitter from about one to two bins (390 to 800 ps rms) the Gaussian
-spreads over 12 or more codes while an edge code can still be empty or the
-edge codes unbalanced, so A2 fires in up to 69 % of the rounds. From 900 ps
-up every code is populated, the fundamental of the density's modulation
-cancels in D (codes 3 and 11, and 7 and 15, are half a period apart) and the
-second harmonic is too weak to reach 4 \|D\| >= N, so no round starts a
-sweep. At 3,000 ps the density is uniform to about 1 % and the rounds pass
-(191 of 200 at k = 14, all at k = 16 and 20), which is correct because such a
-trigger is uncorrelated for the purpose of code density.
+The same run stepped the jitter from 50 to 200 ps in 5 ps steps. The first
+sweep start appeared at the jitter below, and half of the rounds started a
+sweep from the second figure:
+
+=== ================== ==================
+k   First start, rms   Half the rounds
+=== ================== ==================
+14  130 ps             170 ps
+16  125 ps             160 ps
+20  115 ps             140 ps
+=== ================== ==================
+
+A locked trigger with up to 100 ps rms fills at most four codes and never
+starts a sweep. From about 115 to 130 ps rms, a third of a bin, the Gaussian
+reaches five codes while at least one edge code stays empty, and from
+200 ps to 500 ps nearly every round would start a sweep. From 800 ps up every
+code is populated, the fundamental of the density's modulation cancels in D
+(codes 3 and 11, and 7 and 15, are half a period apart) and the second
+harmonic is too weak to reach 4 \|D\| >= N, so no round starts a sweep. At
+3,000 ps the density is uniform to about 1 % and the rounds pass (195 of 200
+at k = 14, all at k = 16 and 20), which is correct because such a trigger is
+uncorrelated for the purpose of code density. A larger k lowers the
+threshold slightly, because a longer round populates the Gaussian's tails
+further out.
 
 A sweep started by such a trigger finds no candidate, because no round
-passes at any index. It ends at n0 after at most 46 rounds and 16 retrims
-with CAL_STATUS[3] set, and it uses the grant. With 600 ps rms, 100 engine
-runs of up to 200 rounds from a random phase started a sweep in 100 at
-k = 14 and 89 at k = 16. Every sweep that finished (all at k = 14, 88 at
-k = 16) returned to n0 after 46 rounds (same command and seed).
+passes at any index. It ends at n0 after 46 rounds and 16 retrims with
+CAL_STATUS[3] set, and it uses the grant, so a locked trigger with 115 ps to
+800 ps rms of jitter costs one failed sweep per grant. With 200 ps rms, 100
+engine runs of up to 200 rounds from a random phase started a sweep in every
+run at k = 14 and 16, and every sweep returned to n0 after 46 rounds (same
+command and seed).
 
 A trigger that slips linearly through s sample periods per round was run
 from 40 random start phases per point. No round of any slip and any k would
@@ -297,8 +321,7 @@ to 4 and 10 to 12 are empty at -1,424 ps), and some edges are counted twice
 
 With the expected code widths of the release 1.0 routed cells (run A_1) and
 the 20 ps spread, the offsets fall into these ranges, in 5 ps steps
-(``python3 -m model.selfcal`` on the eight release runs with
-``--capture-map 5``):
+(``python3 -m model.selfcal`` on runs A_1 and B_1 with ``--capture-map 5``):
 
 =================== ================================ ===========================
 B group offset      Rounds                           Non-zero codes
@@ -306,14 +329,20 @@ B group offset      Rounds                           Non-zero codes
 -385 to +390 ps     pass, then retrim or table       16
 -425 to -390 ps,    pass with the sweep condition    15 or 16
 +395 to +425 ps
--1,145 to -430 ps,  sweep start                      12 to 16
-+430 to +1,150 ps
-elsewhere           held                             6 to 11
+-3,125 to -430 ps   sweep start                      6 to 16
++430 to +3,120 ps   sweep start                      9 to 15
 =================== ================================ ===========================
 
-At -1,150 and +1,155 ps one input already has 11 codes and the other 12.
-The engine therefore reaches its result from 59 of the 160 trims. At the
-other trims every round is held. The count of non-zero codes cannot be
-lowered to reach them, because a locked trigger with 300 to 400 ps rms of
-jitter already fills 8 to 12 codes. ``runs/model/self_cal_1_0.rst`` shows
-what this means for the release 1.0 routed delays.
+Both inputs agree on the kind at every offset, and every offset outside the
+formula's range starts a sweep with SWEEP_CODES = 5.
+
+Rounds drawn at every trim index of both figures, both images and both
+inputs (``--trim-map 20`` at k = 14 and 16, ``--trim-map 8`` at k = 20, see
+``runs/model/self_cal_1_0.rst``) confirm the map. The fewest non-zero codes
+of a consistent round with the sweep condition is 6, at offsets from
+-2,328 to -1,937 ps, and SWEEP_CODES is set one below that. The halves agreed
+in every drawn round at every trim. At k = 16 every round outside the
+formula's 20 trims started a sweep or passed with the sweep condition, so
+the engine reaches its result from all 160 trims. At k = 14 a trim at about
+-720 ps, near the edge of the one-bin sweep rule, occasionally gives a round
+just short of 4 \|D\| >= N, which is held and repeated.

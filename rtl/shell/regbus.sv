@@ -18,6 +18,7 @@ module ets_regbus (
   output logic        rp_error,
 
   output logic        rb_write,
+  output logic        rb_replay,
   output logic [15:0] rb_addr,
   output logic [31:0] rb_wdata,
 
@@ -219,8 +220,11 @@ module ets_regbus (
           if (target_ack) begin
             answer_error <= target_error;
             // a shell unit reports a request cut by its domain reset as an error, and it cannot say
-            // whether a write reached its registers first
+            // whether a write reached its registers first. a unit that refuses a request for a
+            // reason of its own gives the code in the read data.
             if (!target_error)
+              answer_data <= target_rdata;
+            else if (route.target != T_CORE && target_rdata != '0)
               answer_data <= target_rdata;
             else if (route.target != T_CORE)
               answer_data <= write ? ERR_ABORTED : ERR_RESET;
@@ -254,6 +258,7 @@ module ets_regbus (
   end
 
   assign rb_write   = write;
+  assign rb_replay  = from_replay;
   assign rb_addr    = addr;
   assign rb_wdata   = wdata;
   assign creg_write = write;

@@ -42,7 +42,9 @@ module ets_ring (
   output logic [7:0]  fr_data,
   output logic        fr_last,
   output logic [9:0]  fr_slot,
-  output logic [31:0] fr_bytes
+  output logic [31:0] fr_bytes,
+
+  output logic        writer_idle
 );
 
   import ets_pkg::*;
@@ -572,6 +574,13 @@ module ets_ring (
         default: writer_state <= W_IDLE;
       endcase
     end
+  end
+
+  // no frame word waits in front of the writer and no frame is open, so every frame handed over
+  // before the words crossed the input fifo has been committed
+  always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+    if (sdram_rst) writer_idle <= 1'b0;
+    else writer_idle <= writer_state == W_IDLE && in_empty && fifo_empty;
   end
 
   // commit pointer and directory writes

@@ -1,7 +1,8 @@
 module ets_shell #(
   parameter int LOCK_SETTLE_CYCLES = 2500,
   parameter int SDRAM_INIT_CYCLES  = 26700,
-  parameter int TRAIN_DWELL_CYCLES = 256
+  parameter int TRAIN_DWELL_CYCLES = 256,
+  parameter int CAL_K_MIN          = 14
 ) (
   input  logic        ref_clk,
 
@@ -53,6 +54,11 @@ module ets_shell #(
   output logic [39:0] evt_coarse,
   output logic [7:0]  evt_fine,
   output logic [3:0]  evt_code,
+  output logic [7:0]  evt_gen,
+  output logic [7:0]  cal_next_gen,
+  output logic        cal_hold,
+  input  logic        acq_open,
+  input  logic        acq_held,
   output logic        creg_req,
   output logic        creg_write,
   output logic [7:0]  creg_addr,
@@ -94,7 +100,7 @@ module ets_shell #(
   );
 
   // register bus
-  logic        rb_write;
+  logic        rb_write, rb_replay;
   logic [15:0] rb_addr;
   logic [31:0] rb_wdata;
   logic        trig_rb_req, trig_rb_ack, trig_rb_error;
@@ -119,7 +125,7 @@ module ets_shell #(
     .hr_ack(hr_ack), .hr_error(hr_error), .hr_rdata(hr_rdata),
     .rp_active(rp_active), .rp_req(rp_req), .rp_addr(rp_addr), .rp_wdata(rp_wdata), .rp_ack(rp_ack),
     .rp_error(rp_error),
-    .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_write(rb_write), .rb_replay(rb_replay), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
     .trig_rb_req(trig_rb_req), .trig_rb_ack(trig_rb_ack), .trig_rb_error(trig_rb_error),
     .trig_rb_rdata(trig_rb_rdata),
     .adc_rb_req(adc_rb_req), .adc_rb_ack(adc_rb_ack), .adc_rb_error(adc_rb_error),
@@ -133,15 +139,32 @@ module ets_shell #(
   );
 
   // trigger inputs
-  logic [39:0] cap_time;
+  logic [39:0]       cap_time;
+  logic              round_mode, round_input;
+  logic [1:0]        round_request, round_done;
+  logic [1:0][4:0]   round_k;
+  logic [3:0]        round_index;
+  logic [20:0]       round_h;
+  logic [19:0]       round_a;
+  logic              shadow_request, shadow_at_once, shadow_ack, shadow_loaded;
+  logic [1:0]        shadow_mask;
+  logic [7:0]        shadow_generation;
+  logic [1:0][127:0] shadow_tables;
 
   ets_trigger trigger (
     .cap_clk(cap_clk), .cap_rst(cap_rst), .trig_in(trig_in), .cap_time(cap_time),
     .core_clk(core_clk), .core_rst(core_rst),
     .evt_valid(evt_valid), .evt_source(evt_source), .evt_coarse(evt_coarse), .evt_fine(evt_fine),
-    .evt_code(evt_code), .cal_id(cal_id),
-    .rb_req(trig_rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
-    .rb_ack(trig_rb_ack), .rb_error(trig_rb_error), .rb_rdata(trig_rb_rdata)
+    .evt_code(evt_code), .evt_gen(evt_gen), .cal_id(cal_id), .cal_next_gen(cal_next_gen),
+    .acq_open(acq_open), .acq_running(acq_running),
+    .rb_req(trig_rb_req), .rb_write(rb_write), .rb_replay(rb_replay), .rb_addr(rb_addr),
+    .rb_wdata(rb_wdata), .rb_ack(trig_rb_ack), .rb_error(trig_rb_error), .rb_rdata(trig_rb_rdata),
+    .round_mode(round_mode), .round_request(round_request), .round_k(round_k),
+    .round_input(round_input), .round_index(round_index), .round_done(round_done),
+    .round_h(round_h), .round_a(round_a),
+    .shadow_request(shadow_request), .shadow_mask(shadow_mask), .shadow_generation(shadow_generation),
+    .shadow_at_once(shadow_at_once), .shadow_tables(shadow_tables), .shadow_ack(shadow_ack),
+    .shadow_loaded(shadow_loaded)
   );
 
   // adc receiver
@@ -162,10 +185,20 @@ module ets_shell #(
   logic        cfg_valid;
   logic [15:0] cfg_addr;
   logic [31:0] cfg_data;
-  logic [11:0] health_status;
-  logic [8:0]  health_sticky;
+  logic [12:0] health_status;
+  logic [9:0]  health_sticky;
   logic [31:0] health_count, health_trim;
+  logic [31:0] health_lock_timeout, health_retry_limit, health_pll_fault;
+  logic [3:0][31:0] health_cal;
   logic        sdram_ready;
+
+  logic        host_write_valid, acq_up, restore_window;
+  logic [15:0] host_write_addr;
+  logic [31:0] host_write_data;
+  logic [7:0]  trim_index;
+  logic        cal_restore_busy, cal_trim_valid;
+  logic [7:0]  cal_trim_value;
+  logic [3:0][31:0] cal_regs;
 
   ets_health #(.LOCK_SETTLE_CYCLES(LOCK_SETTLE_CYCLES)) health (
     .ref_clk(ref_clk), .cap_clk(cap_clk[0]), .bit_clk(bit_clk), .core_clk(core_clk),
@@ -178,12 +211,49 @@ module ets_shell #(
     .sdram_ready(sdram_ready),
     .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
     .health_status(health_status), .health_sticky(health_sticky), .health_count(health_count),
-    .health_trim(health_trim),
+    .health_trim(health_trim), .health_lock_timeout(health_lock_timeout),
+    .health_retry_limit(health_retry_limit), .health_pll_fault(health_pll_fault), .health_cal(health_cal),
+    .host_write_valid(host_write_valid), .host_write_addr(host_write_addr), .host_write_data(host_write_data),
+    .trim_index(trim_index), .acq_up(acq_up), .restore_window(restore_window),
+    .cal_restore_busy(cal_restore_busy), .cal_trim_valid(cal_trim_valid), .cal_trim_value(cal_trim_value),
+    .cal_regs(cal_regs),
     .acq_halt(acq_halt), .acq_rearm(acq_rearm), .acq_recovery(acq_recovery),
     .rp_active(rp_active), .rp_req(rp_req), .rp_addr(rp_addr), .rp_wdata(rp_wdata), .rp_ack(rp_ack),
     .rp_error(rp_error),
     .fault(led_fault)
   );
+
+  // calibration engine
+  // its power-on reset is made like the health unit's, from flip-flop initial values, so both leave
+  // reset in the same ref_clk cycle after configuration
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] ref_por_count = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       ref_rst;
+
+  always_ff @(posedge ref_clk) begin
+    if (ref_por_count != 4'hF) ref_por_count <= ref_por_count + 1'b1;
+  end
+
+  assign ref_rst = ref_por_count != 4'hF;
+
+  logic cal_hold_ref, writer_idle;
+
+  ets_cal_engine #(.CAL_K_MIN(CAL_K_MIN)) cal_engine (
+    .ref_clk(ref_clk), .ref_rst(ref_rst),
+    .host_write_valid(host_write_valid), .host_write_addr(host_write_addr), .host_write_data(host_write_data),
+    .trim_index(trim_index), .acq_up(acq_up), .restore_window(restore_window),
+    .cal_restore_busy(cal_restore_busy), .cal_trim_valid(cal_trim_valid), .cal_trim_value(cal_trim_value),
+    .cal_regs(cal_regs),
+    .round_mode(round_mode), .round_request(round_request), .round_k(round_k), .round_input(round_input),
+    .round_index(round_index), .round_done(round_done), .round_h(round_h), .round_a(round_a),
+    .shadow_request(shadow_request), .shadow_mask(shadow_mask), .shadow_generation(shadow_generation),
+    .shadow_at_once(shadow_at_once), .shadow_tables(shadow_tables), .shadow_ack(shadow_ack),
+    .shadow_loaded(shadow_loaded),
+    .cal_hold(cal_hold_ref), .acq_held(acq_held), .writer_idle(writer_idle)
+  );
+
+  ets_sync #(.WIDTH(1)) sync_cal_hold (.clk(core_clk), .rst(core_rst), .d(cal_hold_ref), .q(cal_hold));
 
   // host link
   logic        fr_valid, fr_ready, fr_last;
@@ -196,7 +266,8 @@ module ets_shell #(
     .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
     .health_status(health_status), .health_sticky(health_sticky), .health_count(health_count),
-    .health_trim(health_trim),
+    .health_trim(health_trim), .health_lock_timeout(health_lock_timeout),
+    .health_retry_limit(health_retry_limit), .health_pll_fault(health_pll_fault), .health_cal(health_cal),
     .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
     .fr_valid(fr_valid), .fr_ready(fr_ready), .fr_data(fr_data), .fr_last(fr_last),
     .fr_slot(fr_slot), .fr_bytes(fr_bytes),
@@ -236,7 +307,8 @@ module ets_shell #(
     .fr_valid(fr_valid), .fr_ready(fr_ready), .fr_data(fr_data), .fr_last(fr_last),
     .fr_slot(fr_slot), .fr_bytes(fr_bytes),
     .rb_req(ring_rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
-    .rb_ack(ring_rb_ack), .rb_error(ring_rb_error), .rb_rdata(ring_rb_rdata)
+    .rb_ack(ring_rb_ack), .rb_error(ring_rb_error), .rb_rdata(ring_rb_rdata),
+    .writer_idle(writer_idle)
   );
 
   // spi master

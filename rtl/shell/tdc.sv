@@ -1,5 +1,5 @@
 module ets_tdc
-  import ets_pkg::STAMP_BITS, ets_pkg::CODE_BITS, ets_pkg::FINE_BITS;
+  import ets_pkg::STAMP_BITS, ets_pkg::CODE_BITS;
 (
   input  logic [7:0]             cap_clk,
   input  logic                   cap_rst,
@@ -9,18 +9,7 @@ module ets_tdc
 
   output logic                   hit,
   output logic [STAMP_BITS-1:0]  coarse,
-  output logic [CODE_BITS-1:0]   code,
-  output logic [FINE_BITS-1:0]   fine,
-
-  input  logic                   table_write,
-  input  logic [1:0]             table_index,
-  input  logic [31:0]            table_data,
-  output logic [3:0][31:0]       table_words,
-
-  input  logic                   hist_enable,
-  input  logic                   hist_clear,
-  input  logic [3:0]             hist_index,
-  output logic [31:0]            hist_count
+  output logic [CODE_BITS-1:0]   code
 );
 
   // capture cells
@@ -123,36 +112,13 @@ module ets_tdc
 
   assign code_q = position_q - 4'd1;
 
-  // calibration table, entry q resets to 16 q + 8
-  function automatic logic [127:0] nominal_table();
-    logic [127:0] words;
-    for (int q = 0; q < 16; q++) words[8*q +: 8] = 8'(16 * q + 8);
-    return words;
-  endfunction
-
-  localparam logic [127:0] NOMINAL_TABLE = nominal_table();
-
-  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
-    if (cap_rst) begin
-      table_words <= NOMINAL_TABLE;
-    end else if (table_write) begin
-      table_words[table_index] <= table_data;
-    end
-  end
-
-  logic [127:0] table_flat;
-
-  assign table_flat = table_words;
-
   // event outputs
-  // the table is read in two steps of four to one. the edge was sampled seven cycles before
-  // cap_time reaches the output stage, one more when it fell between the last instant of the
-  // previous period and instant 0.
+  // the edge was sampled seven cycles before cap_time reaches the output stage, one more when it
+  // fell between the last instant of the previous period and instant 0
   localparam int DECODE_LATENCY = 7;
 
   logic                 found_r, previous_r;
   logic [CODE_BITS-1:0] code_r;
-  logic [3:0][7:0]      fine_group;
 
   always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
     if (cap_rst) begin
@@ -170,7 +136,6 @@ module ets_tdc
   logic [STAMP_BITS-1:0] time_now, time_before;
 
   always_ff @(posedge cap_clk[0]) begin
-    for (int g = 0; g < 4; g++) fine_group[g] <= table_flat[32*g + 8*code_q[1:0] +: 8];
     time_now    <= cap_time - STAMP_BITS'(DECODE_LATENCY - 1);
     time_before <= cap_time - STAMP_BITS'(DECODE_LATENCY);
   end
@@ -179,55 +144,12 @@ module ets_tdc
     if (cap_rst) begin
       hit    <= 1'b0;
       code   <= '0;
-      fine   <= '0;
       coarse <= '0;
     end else begin
       hit    <= found_r;
       code   <= code_r;
-      fine   <= fine_group[code_r[3:2]];
       coarse <= previous_r ? time_before : time_now;
     end
-  end
-
-  // code density histogram
-  // the increment is decoded a cycle ahead and a counter stops at its top value through a flag,
-  // which keeps the compare off the counter enable. clearing is synchronous and is held through
-  // the capture reset.
-  logic [15:0] bump, at_top;
-  logic        clearing;
-
-  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
-    if (cap_rst) begin
-      clearing <= 1'b1;
-      bump     <= '0;
-    end else begin
-      clearing <= hist_clear;
-      for (int q = 0; q < 16; q++) bump[q] <= hist_enable && found_q && position_q == 4'(q + 1);
-    end
-  end
-
-  logic [15:0][31:0] histogram;
-
-  always_ff @(posedge cap_clk[0]) begin
-    for (int q = 0; q < 16; q++) begin
-      if (clearing) begin
-        histogram[q] <= '0;
-        at_top[q]    <= 1'b0;
-      end else if (bump[q] && !at_top[q]) begin
-        histogram[q] <= histogram[q] + 1'b1;
-        at_top[q]    <= histogram[q] == 32'hFFFF_FFFE;
-      end
-    end
-  end
-
-  // readout in two steps of four to one
-  logic [3:0][31:0] hist_group;
-  logic [1:0]       group_index;
-
-  always_ff @(posedge cap_clk[0]) begin
-    for (int g = 0; g < 4; g++) hist_group[g] <= histogram[4*g + int'(hist_index[1:0])];
-    group_index <= hist_index[3:2];
-    hist_count  <= hist_group[group_index];
   end
 
 endmodule

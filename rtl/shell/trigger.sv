@@ -17,19 +17,41 @@ module ets_trigger
   output logic [STAMP_BITS-1:0] evt_coarse,
   output logic [FINE_BITS-1:0]  evt_fine,
   output logic [CODE_BITS-1:0]  evt_code,
+  output logic [7:0]            evt_gen,
   output logic [15:0]           cal_id,
+  output logic [7:0]            cal_next_gen,
+  input  logic                  acq_open,
+  input  logic                  acq_running,
 
   input  logic                  rb_req,
   input  logic                  rb_write,
+  input  logic                  rb_replay,
   input  logic [15:0]           rb_addr,
   input  logic [31:0]           rb_wdata,
   output logic                  rb_ack,
   output logic                  rb_error,
-  output logic [31:0]           rb_rdata
+  output logic [31:0]           rb_rdata,
+
+  // calibration engine, ref_clk levels and the data that they announce
+  input  logic                  round_mode,
+  input  logic [1:0]            round_request,
+  input  logic [1:0][4:0]       round_k,
+  input  logic                  round_input,
+  input  logic [3:0]            round_index,
+  output logic [1:0]            round_done,
+  output logic [20:0]           round_h,
+  output logic [19:0]           round_a,
+  input  logic                  shadow_request,
+  input  logic [1:0]            shadow_mask,
+  input  logic [7:0]            shadow_generation,
+  input  logic                  shadow_at_once,
+  input  logic [1:0][127:0]     shadow_tables,
+  output logic                  shadow_ack,
+  output logic                  shadow_loaded
 );
 
-  localparam int EVENT_BITS   = 1 + STAMP_BITS + FINE_BITS + CODE_BITS;
-  localparam int REQUEST_BITS = 1 + 7 + 32;
+  localparam int EVENT_BITS   = 1 + STAMP_BITS + CODE_BITS;
+  localparam int REQUEST_BITS = 1 + 1 + 7 + 24;
 
   localparam logic [15:0] ADDR_CONTROL    = 16'h0010;
   localparam logic [15:0] ADDR_HOLDOFF    = 16'h0011;
@@ -55,48 +77,135 @@ module ets_trigger
   logic        source, falling, armed, hist_enable;
   logic [23:0] holdoff;
 
-  logic                 table_write_any;
-  logic [1:0]           table_write;
-  logic [1:0]           table_index;
-  logic [31:0]          table_data;
   logic                 hist_clear;
   logic [3:0]           hist_index;
+  logic                 round_spoil;
+
+  // engine levels into the capture domain
+  logic       round_mode_cap;
+  logic [1:0] round_request_cap;
+
+  ets_sync #(.WIDTH(3)) sync_round (
+    .clk(clk), .rst(cap_rst), .d({round_mode, round_request}), .q({round_mode_cap, round_request_cap})
+  );
 
   // converters
   logic [1:0]                  tdc_hit;
   logic [1:0][STAMP_BITS-1:0]  tdc_coarse;
   logic [1:0][CODE_BITS-1:0]   tdc_code;
-  logic [1:0][FINE_BITS-1:0]   tdc_fine;
-  logic [1:0][3:0][31:0]       tdc_table;
-  logic [255:0]                tdc_table_flat;
-  logic [1:0][31:0]            tdc_hist;
 
   ets_tdc tdc [1:0] (
-    .cap_clk     (cap_clk),
-    .cap_rst     (cap_rst),
-    .trig_pad    (trig_in),
-    .falling     (falling),
-    .cap_time    (cap_time),
-    .hit         (tdc_hit),
-    .coarse      (tdc_coarse),
-    .code        (tdc_code),
-    .fine        (tdc_fine),
-    .table_write (table_write),
-    .table_index (table_index),
-    .table_data  (table_data),
-    .table_words (tdc_table),
-    .hist_enable (hist_enable),
-    .hist_clear  (hist_clear),
-    .hist_index  (hist_index),
-    .hist_count  (tdc_hist)
+    .cap_clk  (cap_clk),
+    .cap_rst  (cap_rst),
+    .trig_pad (trig_in),
+    .falling  (falling),
+    .cap_time (cap_time),
+    .hit      (tdc_hit),
+    .coarse   (tdc_coarse),
+    .code     (tdc_code)
   );
 
-  assign tdc_table_flat = tdc_table;
+  // code density histograms
+  // a counter stops at its top value through a flag, which keeps the compare off the counter
+  // enable. clearing is synchronous and is held through the capture reset.
+  // in round mode the engine's request clears the histogram and starts a round, which stops when
+  // the histogram's own total reaches 2^k, and the counts at 2^(k-1) are kept as the first half.
+  // both points are flagged a cycle ahead from the total and the increment, so the counter enables
+  // see only registers.
+  logic [1:0][31:0] hist_count;
+  logic [1:0][20:0] input_round_h;
+  logic [1:0][19:0] input_round_a;
+
+  for (genvar i = 0; i < 2; i++) begin : histogram_unit
+    logic [15:0]       bump, at_top;
+    logic              bump_any, clearing, request_seen, round_start, round_active;
+    logic [20:0]       total, low_mask, half_mask;
+    logic              total_full, total_half, counting, increment;
+    logic [15:0][31:0] histogram;
+    logic [15:0][19:0] first_half;
+
+    assign round_start = round_mode_cap && round_request_cap[i] && !request_seen;
+    assign counting    = !(round_mode_cap && total_full);
+    assign increment   = bump_any && counting;
+
+    always_ff @(posedge clk) begin
+      low_mask  <= (21'd1 << round_k[i]) - 21'd1;
+      half_mask <= (21'd1 << (round_k[i] - 5'd1)) - 21'd1;
+    end
+
+    always_ff @(posedge clk or posedge cap_rst) begin
+      if (cap_rst) begin
+        clearing     <= 1'b1;
+        bump         <= '0;
+        bump_any     <= 1'b0;
+        request_seen <= 1'b0;
+        round_active <= 1'b0;
+        round_done[i] <= 1'b0;
+      end else begin
+        clearing     <= hist_clear || round_start;
+        request_seen <= round_mode_cap && round_request_cap[i];
+        bump_any     <= (round_mode_cap ? round_active : hist_enable) && tdc_hit[i];
+        for (int q = 0; q < 16; q++)
+          bump[q] <= (round_mode_cap ? round_active : hist_enable) && tdc_hit[i] && tdc_code[i] == 4'(q);
+
+        if (round_start) round_active <= 1'b1;
+        else if (!round_mode_cap || !round_request_cap[i] || round_spoil) round_active <= 1'b0;
+
+        if (!round_mode_cap || !round_request_cap[i] || round_spoil) round_done[i] <= 1'b0;
+        else if (round_active && !clearing && total_full) round_done[i] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (clearing) begin
+        total      <= '0;
+        total_full <= 1'b0;
+        total_half <= 1'b0;
+      end else begin
+        if (increment) total <= total + 1'b1;
+        total_full <= total_full || (increment && (total & low_mask) == low_mask);
+        total_half <= increment && (total & low_mask) == half_mask;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < 16; q++) begin
+        if (clearing) begin
+          histogram[q] <= '0;
+          at_top[q]    <= 1'b0;
+        end else if (bump[q] && !at_top[q] && counting) begin
+          histogram[q] <= histogram[q] + 1'b1;
+          at_top[q]    <= histogram[q] == 32'hFFFF_FFFE;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (round_mode_cap && total_half)
+        for (int q = 0; q < 16; q++) first_half[q] <= histogram[q][19:0];
+    end
+
+    // readout in two steps of four to one
+    logic [3:0][31:0] hist_group;
+    logic [1:0]       group_index;
+
+    always_ff @(posedge clk) begin
+      for (int g = 0; g < 4; g++) hist_group[g] <= histogram[4*g + int'(hist_index[1:0])];
+      group_index   <= hist_index[3:2];
+      hist_count[i] <= hist_group[group_index];
+    end
+
+    // a finished round stays frozen while round_done is high, and the engine reads it on ref_clk
+    assign input_round_h[i] = histogram[round_index][20:0];
+    assign input_round_a[i] = first_half[round_index];
+  end
+
+  assign round_h = input_round_h[round_input];
+  assign round_a = input_round_a[round_input];
 
   // source selection
   logic                  edge_seen;
   logic [STAMP_BITS-1:0] edge_coarse;
-  logic [FINE_BITS-1:0]  edge_fine;
   logic [CODE_BITS-1:0]  edge_code;
   logic                  edge_source;
 
@@ -107,7 +216,6 @@ module ets_trigger
 
   always_ff @(posedge clk) begin
     edge_coarse <= tdc_coarse[source];
-    edge_fine   <= tdc_fine[source];
     edge_code   <= tdc_code[source];
     edge_source <= source;
   end
@@ -168,7 +276,7 @@ module ets_trigger
     else         event_write <= qualified && !event_full;
   end
 
-  always_ff @(posedge clk) event_in <= {edge_source, edge_coarse, edge_fine, edge_code};
+  always_ff @(posedge clk) event_in <= {edge_source, edge_coarse, edge_code};
 
   ets_async_fifo #(.WIDTH(EVENT_BITS), .DEPTH_BITS(2)) event_fifo (
     .wr_clk   (clk),
@@ -188,7 +296,15 @@ module ets_trigger
     else          evt_valid <= !event_empty;
   end
 
-  always_ff @(posedge core_clk) {evt_source, evt_coarse, evt_fine, evt_code} <= event_out;
+  // fine time looked up on core_clk, in the cycle that 1.0 took to register the event
+  logic [1:0][15:0][7:0] tables;
+  logic [7:0]            generation;
+
+  always_ff @(posedge core_clk) begin
+    {evt_source, evt_coarse, evt_code} <= event_out;
+    evt_fine <= tables[event_out[EVENT_BITS-1]][event_out[CODE_BITS-1:0]];
+    evt_gen  <= generation;
+  end
 
   // register requests into the capture domain
   logic                    request_full, request_empty, request_pop;
@@ -196,15 +312,15 @@ module ets_trigger
   logic                    response_full, response_empty, response_push;
   logic [31:0]             response_in, response_out;
   logic                    request_push;
-  logic                    request_write;
+  logic                    request_write, request_replay;
   logic [6:0]              request_addr;
-  logic [31:0]             request_data;
+  logic [23:0]             request_data;
 
   ets_async_fifo #(.WIDTH(REQUEST_BITS), .DEPTH_BITS(2)) request_fifo (
     .wr_clk   (core_clk),
     .wr_rst   (core_rst),
     .wr_en    (request_push),
-    .wr_data  ({request_write, request_addr, request_data}),
+    .wr_data  ({request_write, request_replay, request_addr, request_data}),
     .wr_full  (request_full),
     .rd_clk   (clk),
     .rd_rst   (cap_rst),
@@ -243,7 +359,8 @@ module ets_trigger
   assign request_push = pending && !cap_down && !request_full;
 
   always_ff @(posedge core_clk) begin
-    if (rb_req) {request_write, request_addr, request_data} <= {rb_write, rb_addr[6:0], rb_wdata};
+    if (rb_req)
+      {request_write, request_replay, request_addr, request_data} <= {rb_write, rb_replay, rb_addr[6:0], rb_wdata[23:0]};
   end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
@@ -265,6 +382,9 @@ module ets_trigger
         if (rb_write) cal_id <= rb_wdata[15:0];
         rb_ack   <= 1'b1;
         rb_rdata <= {16'd0, cal_id};
+      end else if (table_access) begin
+        rb_ack   <= 1'b1;
+        rb_rdata <= tables[rb_addr[2]][4*rb_addr[1:0] +: 4];
       end else if (rb_req) begin
         pending     <= 1'b1;
         wait_cycles <= '0;
@@ -295,11 +415,75 @@ module ets_trigger
     end
   end
 
+  // tables and shadow load on core_clk
+  // the engine holds its tables, mask and generation stable from before its request rises until
+  // the answer has been seen, so they are taken straight from the ref_clk registers
+  function automatic logic [1:0][15:0][7:0] nominal_tables();
+    logic [1:0][15:0][7:0] words;
+    for (int i = 0; i < 2; i++)
+      for (int q = 0; q < 16; q++) words[i][q] = 8'(16 * q + 8);
+    return words;
+  endfunction
+
+  localparam logic [1:0][15:0][7:0] NOMINAL_TABLES = nominal_tables();
+
+  logic       table_access, table_write, host_cancel;
+  logic       shadow_seen, shadow_armed, shadow_now;
+  logic [1:0] armed_mask;
+  logic [7:0] armed_generation;
+  logic       armed_at_once;
+
+  assign table_access = rb_req && rb_addr[15:3] == ADDR_TABLE[15:3];
+  assign table_write  = table_access && rb_write;
+  assign host_cancel  = rb_req && rb_write && !rb_replay &&
+                        (rb_addr[15:3] == ADDR_TABLE[15:3] || rb_addr == ADDR_HIST_CTRL);
+  assign shadow_now   = shadow_armed && (acq_open || !acq_running || armed_at_once);
+  assign cal_next_gen = shadow_armed ? armed_generation : generation;
+
+  ets_sync #(.WIDTH(1)) sync_shadow (.clk(core_clk), .rst(core_rst), .d(shadow_request), .q(shadow_seen));
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      tables           <= NOMINAL_TABLES;
+      generation       <= '0;
+      shadow_armed     <= 1'b0;
+      shadow_ack       <= 1'b0;
+      shadow_loaded    <= 1'b0;
+      armed_mask       <= '0;
+      armed_generation <= '0;
+      armed_at_once    <= 1'b0;
+    end else begin
+      if (!shadow_seen) begin
+        shadow_armed <= 1'b0;
+        shadow_ack   <= 1'b0;
+      end else if (!shadow_armed && !shadow_ack) begin
+        shadow_armed     <= 1'b1;
+        armed_mask       <= shadow_mask;
+        armed_generation <= shadow_generation;
+        armed_at_once    <= shadow_at_once;
+      end else if (shadow_now) begin
+        for (int i = 0; i < 2; i++)
+          if (armed_mask[i]) tables[i] <= shadow_tables[i];
+        generation    <= armed_generation;
+        shadow_armed  <= 1'b0;
+        shadow_ack    <= 1'b1;
+        shadow_loaded <= 1'b1;
+      end else if (shadow_armed && host_cancel) begin
+        shadow_armed  <= 1'b0;
+        shadow_ack    <= 1'b1;
+        shadow_loaded <= 1'b0;
+      end
+
+      // a host or replay write lands after a load in the same cycle
+      if (table_write) tables[rb_addr[2]][4*rb_addr[1:0] +: 4] <= rb_wdata;
+    end
+  end
+
   // register access in the capture domain
   logic        access_valid, read_valid, select_valid, answer_valid;
-  logic        access_write;
+  logic        access_write, access_replay;
   logic [6:0]  access_addr;
-  logic [31:0] access_data;
+  logic [23:0] access_data;
 
   assign request_pop = !request_empty && !access_valid && !read_valid && !select_valid && !answer_valid;
 
@@ -318,36 +502,29 @@ module ets_trigger
   end
 
   always_ff @(posedge clk) begin
-    if (request_pop) {access_write, access_addr, access_data} <= request_out;
+    if (request_pop) {access_write, access_replay, access_addr, access_data} <= request_out;
   end
 
   // settings writes
-  assign table_write_any = access_valid && access_write && access_addr[6:3] == ADDR_TABLE[6:3];
-
   // every write is decoded into a registered strobe, so a setting is loaded a cycle later from a
   // single enable
   logic set_control, set_holdoff, set_hist;
 
   always_ff @(posedge clk or posedge cap_rst) begin
     if (cap_rst) begin
-      table_write <= '0;
       hist_clear  <= 1'b0;
+      round_spoil <= 1'b0;
       set_control <= 1'b0;
       set_holdoff <= 1'b0;
       set_hist    <= 1'b0;
     end else begin
-      table_write <= {table_write_any && access_addr[2], table_write_any && !access_addr[2]};
       hist_clear  <= access_valid && access_write && access_addr == ADDR_HIST_CTRL[6:0] &&
                      access_data[1];
+      round_spoil <= access_valid && access_write && access_addr == ADDR_HIST_CTRL[6:0] && !access_replay;
       set_control <= access_valid && access_write && access_addr == ADDR_CONTROL[6:0];
       set_holdoff <= access_valid && access_write && access_addr == ADDR_HOLDOFF[6:0];
       set_hist    <= access_valid && access_write && access_addr == ADDR_HIST_CTRL[6:0];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    table_index <= access_addr[1:0];
-    table_data  <= access_data;
   end
 
   assign hist_index = access_addr[3:0];
@@ -368,44 +545,35 @@ module ets_trigger
 
   // read data, selected in steps
   // the address is decoded into a one-hot pick first, so no step holds more than a 4:1 mux.
-  logic [1:0][31:0] read_table;
-  logic             read_input, read_is_table;
-  logic [6:4]       read_group;
-  logic [5:0]       pick;
+  logic [6:4] read_group;
+  logic [5:0] pick;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) read_table[i] <= tdc_table_flat[128*i + 32*access_addr[1:0] +: 32];
-    read_input    <= access_addr[2];
-    read_group    <= access_addr[6:4];
-    read_is_table <= access_addr[6:3] == ADDR_TABLE[6:3];
-    pick[0]       <= access_addr == ADDR_CONTROL[6:0];
-    pick[1]       <= access_addr == ADDR_HOLDOFF[6:0];
-    pick[2]       <= access_addr == ADDR_EDGES[6:0];
-    pick[3]       <= access_addr == ADDR_SUPPRESSED[6:0];
-    pick[4]       <= access_addr == ADDR_DECLINED[6:0];
-    pick[5]       <= access_addr == ADDR_HIST_CTRL[6:0];
+    read_group <= access_addr[6:4];
+    pick[0]    <= access_addr == ADDR_CONTROL[6:0];
+    pick[1]    <= access_addr == ADDR_HOLDOFF[6:0];
+    pick[2]    <= access_addr == ADDR_EDGES[6:0];
+    pick[3]    <= access_addr == ADDR_SUPPRESSED[6:0];
+    pick[4]    <= access_addr == ADDR_DECLINED[6:0];
+    pick[5]    <= access_addr == ADDR_HIST_CTRL[6:0];
   end
 
-  logic [31:0] held_table, held_status;
+  logic [31:0] held_status;
   logic [6:4]  held_group;
-  logic        held_is_table;
 
   always_ff @(posedge clk) begin
-    held_table    <= read_table[read_input];
-    held_group    <= read_group;
-    held_is_table <= read_is_table;
-    held_status   <= ({32{pick[0]}} & {29'd0, armed, falling, source}) |
-                     ({32{pick[1]}} & {8'd0, holdoff}) |
-                     ({32{pick[2]}} & edges) |
-                     ({32{pick[3]}} & suppressed) |
-                     ({32{pick[4]}} & declined) |
-                     ({32{pick[5]}} & {31'd0, hist_enable});
+    held_group  <= read_group;
+    held_status <= ({32{pick[0]}} & {29'd0, armed, falling, source}) |
+                   ({32{pick[1]}} & {8'd0, holdoff}) |
+                   ({32{pick[2]}} & edges) |
+                   ({32{pick[3]}} & suppressed) |
+                   ({32{pick[4]}} & declined) |
+                   ({32{pick[5]}} & {31'd0, hist_enable});
   end
 
   always_ff @(posedge clk) begin
-    if (held_group == ADDR_HIST_0[6:4])      response_in <= tdc_hist[0];
-    else if (held_group == ADDR_HIST_1[6:4]) response_in <= tdc_hist[1];
-    else if (held_is_table)                  response_in <= held_table;
+    if (held_group == ADDR_HIST_0[6:4])      response_in <= hist_count[0];
+    else if (held_group == ADDR_HIST_1[6:4]) response_in <= hist_count[1];
     else                                     response_in <= held_status;
   end
 

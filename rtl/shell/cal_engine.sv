@@ -1,0 +1,565 @@
+module ets_cal_engine #(
+  parameter int CAL_K_MIN = 14
+) (
+  input  logic             ref_clk,
+  input  logic             ref_rst,
+
+  input  logic             host_write_valid,
+  input  logic [15:0]      host_write_addr,
+  // only CAL_CONTROL is decoded from the data
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]      host_write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]       trim_index,
+  input  logic             acq_up,
+  input  logic             restore_window,
+  output logic             cal_restore_busy,
+  output logic             cal_trim_valid,
+  output logic [7:0]       cal_trim_value,
+  output logic [3:0][31:0] cal_regs,
+
+  // capture side of ets_trigger
+  output logic             round_mode,
+  output logic [1:0]       round_request,
+  output logic [1:0][4:0]  round_k,
+  output logic             round_input,
+  output logic [3:0]       round_index,
+  input  logic [1:0]       round_done,
+  input  logic [20:0]      round_h,
+  input  logic [19:0]      round_a,
+
+  // core side of ets_trigger
+  output logic             shadow_request,
+  output logic [1:0]       shadow_mask,
+  output logic [7:0]       shadow_generation,
+  output logic             shadow_at_once,
+  output logic [1:0][127:0] shadow_tables,
+  input  logic             shadow_ack,
+  input  logic             shadow_loaded,
+
+  // core boundary and ring
+  output logic             cal_hold,
+  input  logic             acq_held,
+  input  logic             writer_idle
+);
+
+  localparam logic [15:0] ADDR_CLOCK_TRIM   = 16'h0004;
+  localparam logic [15:0] ADDR_CAL_CONTROL  = 16'h0005;
+  localparam logic [15:0] ADDR_HIST_CONTROL = 16'h0043;
+
+  localparam int HOLD_SETTLE_CYCLES  = 16;
+  localparam int TRIM_SETTLE_CYCLES  = 8;
+  localparam int CONFIRM_CYCLES      = 4;
+
+  // derived from the counting statistics, ceil(5 sqrt(15 2^k) / 16)
+  function automatic logic [10:0] half_bound(input logic [4:0] k);
+    case (k)
+      5'd8:    return 11'd20;
+      5'd9:    return 11'd28;
+      5'd10:   return 11'd39;
+      5'd11:   return 11'd55;
+      5'd12:   return 11'd78;
+      5'd13:   return 11'd110;
+      5'd14:   return 11'd155;
+      5'd15:   return 11'd220;
+      5'd16:   return 11'd310;
+      5'd17:   return 11'd439;
+      5'd18:   return 11'd620;
+      5'd19:   return 11'd877;
+      default: return 11'd1240;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] trim_of(input logic [7:0] n);
+    logic [1:0] d;
+    logic [6:0] c;
+    d = n[1:0];
+    c = 7'((9'(n) + 9'd160 - 9'(5 * d)) >> 2);
+    if (c >= 7'd40) c = c - 7'd40;
+    return {d, c[5:0]};
+  endfunction
+
+  function automatic logic [7:0] add_mod_160(input logic [7:0] n, input logic signed [8:0] step);
+    logic signed [9:0] sum;
+    sum = 10'(signed'({2'b00, n})) + 10'(step);
+    if (sum < 0) sum = sum + 10'sd160;
+    else if (sum >= 10'sd160) sum = sum - 10'sd160;
+    return sum[7:0];
+  endfunction
+
+  // input synchronizers
+  logic [1:0] done_seen;
+  logic       ack_seen, held_seen, idle_seen;
+
+  ets_sync #(.WIDTH(5)) sync_inputs (
+    .clk(ref_clk), .rst(ref_rst),
+    .d({round_done, shadow_ack, acq_held, writer_idle}),
+    .q({done_seen, ack_seen, held_seen, idle_seen})
+  );
+
+  // control and status registers
+  logic        enable, auto_retrim, sweep_grant;
+  logic [4:0]  k_field, k_clamped;
+  logic [1:0]  stop_cause;
+  logic        sweep_failed, sweep_done, accepted;
+  logic [7:0]  generation;
+  logic signed [15:0] last_delta;
+  logic [15:0] rounds_passed, rounds_held;
+  logic [7:0]  retrims_requested, retrims_applied, retrims_dropped, last_request;
+  logic [2:0]  state_code;
+
+  assign k_clamped = k_field < 5'(CAL_K_MIN) ? 5'(CAL_K_MIN) : k_field > 5'd20 ? 5'd20 : k_field;
+
+  // host writes
+  logic       control_write, stop_write;
+  logic [1:0] stop_code;
+
+  assign control_write = host_write_valid && host_write_addr == ADDR_CAL_CONTROL;
+
+  always_comb begin
+    stop_code = 2'd0;
+    if (host_write_addr == ADDR_CLOCK_TRIM)                stop_code = 2'd1;
+    else if (host_write_addr[15:3] == 13'h0003)            stop_code = 2'd2;
+    else if (host_write_addr == ADDR_HIST_CONTROL)         stop_code = 2'd3;
+    stop_write = host_write_valid && stop_code != 2'd0;
+  end
+
+  // main sequence
+  typedef enum logic [3:0] {
+    E_OFF, E_COUNT, E_READ, E_CONFIRM, E_DECIDE, E_TABLE,
+    E_HOLD, E_HOLD_SETTLE, E_IDLE_WAIT, E_APPLY, E_TRIM_WAIT, E_TRIM_SETTLE
+  } engine_t;
+
+  typedef enum logic [1:0] {SH_IDLE, SH_REQUEST, SH_RELEASE} sender_t;
+
+  engine_t     state;
+  sender_t     sender;
+  logic        sending_restore, restore_pending, restore_before;
+  logic [1:0]  accepted_mask;
+  logic [1:0][127:0] master;
+  logic [127:0] scratch;
+
+  logic [1:0][7:0] round_n;
+  logic        current;
+  logic        phase;
+  logic [3:0]  code_index;
+  logic [4:0]  round_k_now;
+  logic [20:0] h_value;
+  logic [19:0] a_value;
+  logic        round_failed, edge_empty;
+  logic signed [22:0] group_sum;
+  logic [21:0] prefix;
+  logic [3:0]  wait_count;
+
+  logic        sweep_active;
+  logic [3:0]  sweep_step;
+  logic [7:0]  sweep_start, sweep_best;
+  logic        sweep_found;
+  logic [21:0] sweep_best_magnitude;
+  logic [7:0]  retrim_target;
+
+  assign round_k_now = round_k[current];
+
+  // arithmetic of one code
+  logic signed [30:0] width_error;
+  logic signed [22:0] half_error;
+  logic [22:0]        centre;
+  logic [22:0]        entry_wide;
+  logic [7:0]         entry;
+  logic               code_fails, edge_code;
+
+  always_comb begin
+    width_error = 31'(signed'({1'b0, h_value, 7'd0})) + 31'(signed'({1'b0, h_value, 5'd0})) -
+                  31'(signed'({1'b0, 30'd10 << round_k_now}));
+    half_error  = 23'(signed'({1'b0, a_value, 1'b0})) - 23'(signed'({1'b0, h_value}));
+    code_fails  = (width_error < 0 ? -width_error : width_error) > 31'(signed'({1'b0, 30'd1 << round_k_now})) ||
+                  (half_error < 0 ? -half_error : half_error) > 23'(half_bound(round_k_now));
+    edge_code   = code_index[1:0] == 2'd3;
+    centre      = {prefix, 1'b0} + 23'(h_value) + (23'd1 << (round_k_now - 5'd8));
+    entry_wide  = centre >> (round_k_now - 5'd7);
+    entry       = entry_wide > 23'd255 ? 8'd255 : entry_wide[7:0];
+  end
+
+  // decision of a round
+  logic signed [36:0] delta_scaled;
+  logic signed [36:0] delta_wide;
+  logic signed [15:0] delta;
+  logic [21:0]        group_magnitude;
+  logic               sweep_case, retrim_case, candidate;
+  logic signed [8:0]  steps;
+  logic [7:0]         request_n, sweep_next, sweep_final;
+
+  always_comb begin
+    delta_scaled = 37'(group_sum) * 37'sd3125 + (37'sd1 <<< round_k_now);
+    delta_wide   = delta_scaled >>> (round_k_now + 5'd1);
+    if (delta_wide > 37'sd32767)       delta = 16'sh7FFF;
+    else if (delta_wide < -37'sd32768) delta = -16'sh8000;
+    else                               delta = delta_wide[15:0];
+
+    group_magnitude = group_sum < 0 ? 22'(-group_sum) : 22'(group_sum);
+    sweep_case  = edge_empty || {group_magnitude, 2'b00} >= (24'd1 << round_k_now);
+    retrim_case = 32'(group_magnitude) * 32'd625 > (32'd1 << (round_k_now + 5'd4));
+    candidate   = !edge_empty && (!sweep_found || group_magnitude < sweep_best_magnitude);
+
+    steps      = 9'((30'(group_sum) * 30'sd40 + (30'sd1 <<< (round_k_now - 5'd1))) >>> round_k_now);
+    request_n  = add_mod_160(round_n[current], -steps);
+    sweep_next = add_mod_160(sweep_start, 9'(10 * (32'(sweep_step) + 1)));
+    sweep_final = candidate ? round_n[current] : sweep_found ? sweep_best : sweep_start;
+  end
+
+  // counters saturate
+  function automatic logic [15:0] bump16(input logic [15:0] value);
+    return value == '1 ? value : value + 1'b1;
+  endfunction
+
+  function automatic logic [7:0] bump8(input logic [7:0] value);
+    return value == '1 ? value : value + 1'b1;
+  endfunction
+
+  logic restore_rise, round_spoilt, retrim_queued;
+
+  assign restore_rise  = restore_window && !restore_before;
+  assign round_spoilt  = !acq_up || !done_seen[current];
+  assign retrim_queued = state == E_HOLD || state == E_HOLD_SETTLE || state == E_IDLE_WAIT;
+
+  always_ff @(posedge ref_clk or posedge ref_rst) begin
+    if (ref_rst) begin
+      enable               <= 1'b1;
+      auto_retrim          <= 1'b1;
+      sweep_grant          <= 1'b1;
+      k_field              <= 5'd16;
+      stop_cause           <= '0;
+      sweep_failed         <= 1'b0;
+      sweep_done           <= 1'b0;
+      accepted             <= 1'b0;
+      accepted_mask        <= '0;
+      generation           <= '0;
+      last_delta           <= '0;
+      rounds_passed        <= '0;
+      rounds_held          <= '0;
+      retrims_requested    <= '0;
+      retrims_applied      <= '0;
+      retrims_dropped      <= '0;
+      last_request         <= '0;
+      state                <= E_COUNT;
+      sender               <= SH_IDLE;
+      sending_restore      <= 1'b0;
+      restore_pending      <= 1'b0;
+      restore_before       <= 1'b0;
+      round_request        <= '0;
+      round_k              <= '0;
+      round_n              <= '0;
+      current              <= 1'b0;
+      phase                <= 1'b0;
+      code_index           <= '0;
+      h_value              <= '0;
+      a_value              <= '0;
+      round_failed         <= 1'b0;
+      edge_empty           <= 1'b0;
+      group_sum            <= '0;
+      prefix               <= '0;
+      wait_count           <= '0;
+      sweep_active         <= 1'b0;
+      sweep_step           <= '0;
+      sweep_start          <= '0;
+      sweep_best           <= '0;
+      sweep_found          <= 1'b0;
+      sweep_best_magnitude <= '0;
+      retrim_target        <= '0;
+      cal_hold             <= 1'b0;
+      cal_trim_valid       <= 1'b0;
+      cal_trim_value       <= '0;
+      shadow_request       <= 1'b0;
+      shadow_mask          <= '0;
+      shadow_generation    <= '0;
+      shadow_at_once       <= 1'b0;
+      master               <= '0;
+      scratch              <= '0;
+    end else begin
+      cal_trim_valid <= 1'b0;
+      restore_before <= restore_window;
+
+      // shadow hand-off, level request and level answer
+      case (sender)
+        SH_REQUEST: begin
+          if (ack_seen) begin
+            if (shadow_loaded) generation <= shadow_generation;
+            shadow_request <= 1'b0;
+            sender         <= SH_RELEASE;
+          end
+        end
+        SH_RELEASE: begin
+          if (!ack_seen) begin
+            sender          <= SH_IDLE;
+            sending_restore <= 1'b0;
+          end
+        end
+        default: ;
+      endcase
+
+      if (restore_rise && enable && accepted_mask != '0) restore_pending <= 1'b1;
+
+      // restore whenever the master copy is not being written
+      if (restore_pending && sender == SH_IDLE && state != E_TABLE) begin
+        restore_pending   <= 1'b0;
+        sending_restore   <= 1'b1;
+        shadow_mask       <= accepted_mask;
+        shadow_generation <= generation;
+        shadow_at_once    <= 1'b1;
+        shadow_request    <= 1'b1;
+        sender            <= SH_REQUEST;
+      end
+
+      // rounds run on both inputs, each restarted once its last result has been withdrawn
+      if (!acq_up || !(state inside {E_COUNT, E_READ, E_CONFIRM, E_DECIDE, E_TABLE})) begin
+        round_request <= '0;
+      end else begin
+        for (int i = 0; i < 2; i++) begin
+          if (!round_request[i] && !done_seen[i]) begin
+            round_request[i] <= 1'b1;
+            round_k[i]       <= k_clamped;
+            round_n[i]       <= trim_index;
+          end
+        end
+      end
+
+      case (state)
+        E_OFF: ;
+
+        E_COUNT: begin
+          if (acq_up && sender == SH_IDLE && !restore_pending) begin
+            for (int i = 1; i >= 0; i--) begin
+              if (round_request[i] && done_seen[i]) current <= 1'(i);
+            end
+            if ((round_request[0] && done_seen[0]) || (round_request[1] && done_seen[1])) begin
+              code_index   <= '0;
+              phase        <= 1'b0;
+              round_failed <= 1'b0;
+              edge_empty   <= 1'b0;
+              group_sum    <= '0;
+              prefix       <= '0;
+              state        <= E_READ;
+            end
+          end
+        end
+
+        // one code every two cycles, the index having settled for a cycle before the sample
+        E_READ: begin
+          phase <= !phase;
+          if (!phase) begin
+            h_value <= round_h;
+            a_value <= round_a;
+          end else begin
+            if (!edge_code && code_fails) round_failed <= 1'b1;
+            if (edge_code && h_value == '0) edge_empty <= 1'b1;
+            if (code_index == 4'd3 || code_index == 4'd11) group_sum <= group_sum + 23'(h_value);
+            if (code_index == 4'd7 || code_index == 4'd15) group_sum <= group_sum - 23'(h_value);
+            prefix <= prefix + 22'(h_value);
+            scratch[8*code_index +: 8] <= entry;
+            code_index <= code_index + 1'b1;
+            if (code_index == 4'd15) begin
+              wait_count <= '0;
+              state      <= E_CONFIRM;
+            end
+          end
+          if (round_spoilt) begin
+            round_request[current] <= 1'b0;
+            state                  <= E_COUNT;
+          end
+        end
+
+        // a capture reset or a host clear that met the read shows here before the result is used
+        E_CONFIRM: begin
+          wait_count <= wait_count + 1'b1;
+          if (round_spoilt) begin
+            round_request[current] <= 1'b0;
+            state                  <= E_COUNT;
+          end else if (wait_count == 4'(CONFIRM_CYCLES - 1)) begin
+            state <= E_DECIDE;
+          end
+        end
+
+        E_DECIDE: begin
+          round_request[current] <= 1'b0;
+          state                  <= E_COUNT;
+          if (round_failed) begin
+            rounds_held <= bump16(rounds_held);
+          end else begin
+            rounds_passed <= bump16(rounds_passed);
+            last_delta    <= delta;
+            if (sweep_active) begin
+              if (candidate) begin
+                sweep_found          <= 1'b1;
+                sweep_best           <= round_n[current];
+                sweep_best_magnitude <= group_magnitude;
+              end
+              if (!auto_retrim) begin
+                sweep_active <= 1'b0;
+              end else if (sweep_step == 4'd15) begin
+                sweep_active  <= 1'b0;
+                sweep_done    <= sweep_found || candidate;
+                sweep_failed  <= !(sweep_found || candidate);
+                retrim_target <= sweep_final;
+                if (sweep_final != round_n[current]) begin
+                  retrims_requested <= bump8(retrims_requested);
+                  last_request      <= sweep_final;
+                  cal_hold          <= 1'b1;
+                  state             <= E_HOLD;
+                end
+              end else begin
+                sweep_step        <= sweep_step + 1'b1;
+                retrim_target     <= sweep_next;
+                retrims_requested <= bump8(retrims_requested);
+                last_request      <= sweep_next;
+                cal_hold          <= 1'b1;
+                state             <= E_HOLD;
+              end
+            end else if (sweep_case) begin
+              if (auto_retrim && sweep_grant) begin
+                sweep_grant          <= 1'b0;
+                sweep_active         <= 1'b1;
+                sweep_failed         <= 1'b0;
+                sweep_done           <= 1'b0;
+                sweep_start          <= round_n[current];
+                sweep_step           <= 4'd1;
+                sweep_found          <= !edge_empty;
+                sweep_best           <= round_n[current];
+                sweep_best_magnitude <= group_magnitude;
+                retrim_target        <= add_mod_160(round_n[current], 9'sd10);
+                retrims_requested    <= bump8(retrims_requested);
+                last_request         <= add_mod_160(round_n[current], 9'sd10);
+                cal_hold             <= 1'b1;
+                state                <= E_HOLD;
+              end
+            end else if (retrim_case) begin
+              retrims_requested <= bump8(retrims_requested);
+              last_request      <= request_n;
+              retrim_target     <= request_n;
+              if (auto_retrim) begin
+                cal_hold <= 1'b1;
+                state    <= E_HOLD;
+              end
+            end else begin
+              state <= E_TABLE;
+            end
+          end
+        end
+
+        E_TABLE: begin
+          if (sender == SH_IDLE) begin
+            master[current]          <= scratch;
+            accepted_mask[current]   <= 1'b1;
+            accepted                 <= 1'b1;
+            shadow_mask              <= current ? 2'b10 : 2'b01;
+            shadow_generation        <= generation + 1'b1;
+            shadow_at_once           <= 1'b0;
+            shadow_request           <= 1'b1;
+            sender                   <= SH_REQUEST;
+            state                    <= E_COUNT;
+          end
+        end
+
+        // retrim: hold the core, let the closed buffer's frame reach the ring, then step
+        E_HOLD: begin
+          wait_count <= '0;
+          if (held_seen) state <= E_HOLD_SETTLE;
+        end
+
+        // the ring idle flag trails the last word through the ring's input fifo
+        E_HOLD_SETTLE: begin
+          wait_count <= wait_count + 1'b1;
+          if (!held_seen) state <= E_HOLD;
+          else if (wait_count == 4'(HOLD_SETTLE_CYCLES - 1)) state <= E_IDLE_WAIT;
+        end
+
+        E_IDLE_WAIT: begin
+          if (!held_seen)     state <= E_HOLD;
+          else if (idle_seen) state <= E_APPLY;
+        end
+
+        E_APPLY: begin
+          cal_hold   <= 1'b0;
+          wait_count <= '0;
+          if (trim_index != round_n[current]) begin
+            retrims_dropped <= bump8(retrims_dropped);
+            sweep_active    <= 1'b0;
+            state           <= E_COUNT;
+          end else begin
+            cal_trim_valid  <= 1'b1;
+            cal_trim_value  <= trim_of(retrim_target);
+            retrims_applied <= bump8(retrims_applied);
+            state           <= E_TRIM_WAIT;
+          end
+        end
+
+        // the health unit shows the new target and drops acq_up within a few cycles of the pulse
+        E_TRIM_WAIT: begin
+          wait_count <= '0;
+          if (trim_index == retrim_target) state <= E_TRIM_SETTLE;
+        end
+
+        E_TRIM_SETTLE: begin
+          if (wait_count != 4'(TRIM_SETTLE_CYCLES)) wait_count <= wait_count + 1'b1;
+          else if (acq_up) state <= E_COUNT;
+        end
+
+        default: state <= E_COUNT;
+      endcase
+
+      // host writes come last, so a stop overrides whatever the sequence did in this cycle
+      if (control_write) begin
+        auto_retrim <= host_write_data[1];
+        k_field     <= host_write_data[12:8];
+        if (host_write_data[2]) sweep_grant <= 1'b1;
+        if (host_write_data[0] && !enable) begin
+          enable        <= 1'b1;
+          stop_cause    <= '0;
+          accepted      <= 1'b0;
+          accepted_mask <= '0;
+          sweep_done    <= 1'b0;
+          sweep_failed  <= 1'b0;
+          state         <= E_COUNT;
+        end
+      end
+
+      if (enable && (stop_write || (control_write && !host_write_data[0]))) begin
+        enable          <= 1'b0;
+        if (stop_write) stop_cause <= stop_code;
+        if (retrim_queued) retrims_dropped <= bump8(retrims_dropped);
+        state           <= E_OFF;
+        round_request   <= '0;
+        cal_hold        <= 1'b0;
+        sweep_active    <= 1'b0;
+        restore_pending <= 1'b0;
+        if (sender == SH_REQUEST) begin
+          shadow_request <= 1'b0;
+          sender         <= SH_RELEASE;
+        end
+      end
+    end
+  end
+
+  // a restore that a stop cancels no longer keeps the health unit waiting
+  assign cal_restore_busy = restore_pending || (sending_restore && sender == SH_REQUEST);
+
+  assign round_mode    = enable;
+  assign round_input   = current;
+  assign round_index   = code_index;
+  assign shadow_tables = master;
+
+  always_comb begin
+    if (!enable)                                                    state_code = 3'd0;
+    else if (state inside {E_HOLD, E_HOLD_SETTLE, E_IDLE_WAIT, E_APPLY, E_TRIM_WAIT, E_TRIM_SETTLE})
+                                                                    state_code = 3'd4;
+    else if (sweep_active)                                          state_code = 3'd5;
+    else if (state inside {E_READ, E_CONFIRM, E_DECIDE, E_TABLE})   state_code = 3'd2;
+    else if (sender != SH_IDLE && !sending_restore)                 state_code = 3'd3;
+    else                                                            state_code = 3'd1;
+  end
+
+  assign cal_regs[0] = {19'd0, k_field, 5'd0, 1'b0, auto_retrim, enable};
+  assign cal_regs[1] = {last_delta, generation, stop_cause, accepted, sweep_done, sweep_failed, state_code};
+  assign cal_regs[2] = {rounds_held, rounds_passed};
+  assign cal_regs[3] = {last_request, retrims_dropped, retrims_applied, retrims_requested};
+
+endmodule

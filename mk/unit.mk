@@ -1,4 +1,4 @@
-UNIT_SUITES := cdc merge capture memory acquire host mask clocking
+UNIT_SUITES := cdc merge capture memory acquire host mask clocking cal
 
 .PHONY: unit $(addprefix unit-,$(UNIT_SUITES))
 

@@ -216,11 +216,14 @@ module ets_cal_engine #(
     return value == '1 ? value : value + 1'b1;
   endfunction
 
-  logic restore_rise, round_spoilt, retrim_queued;
+  logic restore_rise, round_spoilt, retrim_queued, rounds_wanted, retrimming, computing;
 
   assign restore_rise  = restore_window && !restore_before;
   assign round_spoilt  = !acq_up || !done_seen[current];
   assign retrim_queued = state == E_HOLD || state == E_HOLD_SETTLE || state == E_IDLE_WAIT;
+  assign retrimming    = retrim_queued || state == E_APPLY || state == E_TRIM_WAIT || state == E_TRIM_SETTLE;
+  assign computing     = state == E_READ || state == E_CONFIRM || state == E_DECIDE || state == E_TABLE;
+  assign rounds_wanted = state == E_COUNT || computing;
 
   always_ff @(posedge ref_clk or posedge ref_rst) begin
     if (ref_rst) begin
@@ -311,7 +314,7 @@ module ets_cal_engine #(
       end
 
       // rounds run on both inputs, each restarted once its last result has been withdrawn
-      if (!acq_up || !(state inside {E_COUNT, E_READ, E_CONFIRM, E_DECIDE, E_TABLE})) begin
+      if (!acq_up || !rounds_wanted) begin
         round_request <= '0;
       end else begin
         for (int i = 0; i < 2; i++) begin
@@ -549,10 +552,9 @@ module ets_cal_engine #(
 
   always_comb begin
     if (!enable)                                                    state_code = 3'd0;
-    else if (state inside {E_HOLD, E_HOLD_SETTLE, E_IDLE_WAIT, E_APPLY, E_TRIM_WAIT, E_TRIM_SETTLE})
-                                                                    state_code = 3'd4;
+    else if (retrimming)                                            state_code = 3'd4;
     else if (sweep_active)                                          state_code = 3'd5;
-    else if (state inside {E_READ, E_CONFIRM, E_DECIDE, E_TABLE})   state_code = 3'd2;
+    else if (computing)                                             state_code = 3'd2;
     else if (sender != SH_IDLE && !sending_restore)                 state_code = 3'd3;
     else                                                            state_code = 3'd1;
   end

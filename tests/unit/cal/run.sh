@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# usage: tests/unit/cal/run.sh [BUILD_DIR] [VECTOR_FILE]
+# without a vector file, vectors.py writes its own
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${1:-$root/build/unit-cal}
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+for tool in iverilog vvp verilator python3; do
+  command -v "$tool" >/dev/null || { echo "FAIL $tool not found"; exit 1; }
+done
+
+failed=0
+
+result() {
+  local name=$1 log=$2
+  if grep -q "^PASS" "$log" && ! grep -q "^FAIL" "$log"; then
+    echo "PASS $name"
+  else
+    echo "FAIL $name, see $log"
+    failed=1
+  fi
+}
+
+vectors=${2:-$out/vectors.txt}
+if [ -z "${2:-}" ]; then
+  python3 "$root/tests/unit/cal/vectors.py" "$vectors" > "$out/vectors.log" 2>&1 || {
+    echo "FAIL vectors, see $out/vectors.log"; exit 1; }
+fi
+
+rtl=("$root/rtl/cdc/ets_sync.sv" "$root/rtl/shell/cal_engine.sv")
+tb="$root/tests/unit/cal/tb_cal_engine.sv"
+
+# engine in icarus, the testbench first so that its timescale reaches the design
+log="$out/tb_cal_engine_icarus.log"
+iverilog -g2012 -o "$out/tb_cal_engine.vvp" "$tb" "${rtl[@]}" > "$log" 2>&1 &&
+  timeout 900 vvp -n "$out/tb_cal_engine.vvp" +vectors="$vectors" >> "$log" 2>&1
+result tb_cal_engine_icarus "$log"
+
+# engine in verilator
+log="$out/tb_cal_engine_verilator.log"
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cal_engine \
+  -Mdir "$out/obj_cal_engine" "$tb" "${rtl[@]}" > "$log" 2>&1 &&
+  timeout 900 "$out/obj_cal_engine/Vtb_cal_engine" +vectors="$vectors" >> "$log" 2>&1
+result tb_cal_engine_verilator "$log"
+
+exit $failed

@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+"""Round vectors for the calibration engine testbench.
+
+Each line is one round: k n, the 16 full counts h, the 16 first-half counts a, then the expected
+verdict (0 held, 1 table, 2 retrim, 3 sweep condition), the delta in ps, the trim steps and the 16
+table entries. Fields that a verdict does not define are 0.
+"""
+import argparse
+import math
+import random
+import sys
+
+EDGE_CODES = (3, 7, 11, 15)
+NON_EDGE = [q for q in range(16) if q not in EDGE_CODES]
+HELD, TABLE, RETRIM, SWEEP = 0, 1, 2, 3
+
+
+def half_bound(k):
+    # ceil(5 sqrt(15 2^k) / 16), exactly
+    value = 25 * 15 * 2 ** k
+    root = math.isqrt(value)
+    if root * root < value:
+        root += 1
+    return -(-root // 16)
+
+
+def judge(k, n, h, a):
+    total = 2 ** k
+    for q in NON_EDGE:
+        if abs(160 * h[q] - 10 * total) > total or abs(2 * a[q] - h[q]) > half_bound(k):
+            return HELD, 0, 0, [0] * 16
+    group = h[3] + h[11] - h[7] - h[15]
+    delta = (3125 * group + 2 ** k) // 2 ** (k + 1)
+    delta = max(-32768, min(32767, delta))
+    if any(h[q] == 0 for q in EDGE_CODES) or 4 * abs(group) >= total:
+        return SWEEP, delta, 0, [0] * 16
+    if 625 * abs(group) > 2 ** (k + 4):
+        steps = (40 * group + 2 ** (k - 1)) // 2 ** k
+        return RETRIM, delta, steps, [0] * 16
+    table = []
+    before = 0
+    for q in range(16):
+        table.append(min(255, (2 * before + h[q] + 2 ** (k - 8)) // 2 ** (k - 7)))
+        before += h[q]
+    return TABLE, delta, 0, table
+
+
+def spread(total, weights, rng):
+    # integer counts in proportion to the weights, summing to total exactly
+    raw = [w * total / sum(weights) for w in weights]
+    counts = [int(v) for v in raw]
+    rest = total - sum(counts)
+    order = sorted(range(len(weights)), key=lambda q: raw[q] - counts[q], reverse=True)
+    for q in order[:rest]:
+        counts[q] += 1
+    return counts
+
+
+def halves(h, rng, skew=0.0):
+    # first-half counts with a binomial-like spread, and a total of exactly half
+    total = sum(h)
+    a = [min(c, max(0, round(c / 2 * (1 + skew * (1 if q < 8 else -1)) + rng.gauss(0, math.sqrt(c) / 4))))
+         for q, c in enumerate(h)]
+    difference = total // 2 - sum(a)
+    q = 0
+    while difference != 0:
+        if difference > 0 and a[q] < h[q]:
+            a[q] += 1
+            difference -= 1
+        elif difference < 0 and a[q] > 0:
+            a[q] -= 1
+            difference += 1
+        q = (q + 1) % 16
+    return a
+
+
+def even_half(h):
+    a = [c // 2 for c in h]
+    odd = [q for q in range(16) if h[q] % 2]
+    for q in odd[:sum(h) // 2 - sum(a)]:
+        a[q] += 1
+    return a
+
+
+def round_for(k, n, offset_ps, rng, in_group_ps=5.0, skew=0.0, empty=None):
+    widths = []
+    for q in range(16):
+        width = 390.625 + rng.uniform(-in_group_ps, in_group_ps)
+        if q in (3, 11):
+            width += offset_ps
+        elif q in (7, 15):
+            width -= offset_ps
+        widths.append(max(0.0, width))
+    if empty is not None:
+        for q in empty:
+            widths[q] = 0.0
+    h = spread(2 ** k, widths, rng)
+    return h, halves(h, rng, skew)
+
+
+def build(seed, k_min):
+    rng = random.Random(seed)
+    rounds = []
+    ks = [k for k in range(k_min, 21)]
+    for index in range(48):
+        k = ks[index % len(ks)]
+        n = rng.randrange(160)
+        kind = index % 6
+        if kind == 0:
+            h, a = round_for(k, n, rng.uniform(-30, 30), rng)
+        elif kind == 1:
+            h, a = round_for(k, n, rng.choice([-1, 1]) * rng.uniform(45, 300), rng)
+        elif kind == 2:
+            h, a = round_for(k, n, rng.choice([-1, 1]) * rng.uniform(400, 700), rng)
+        elif kind == 3:
+            h, a = round_for(k, n, 0.0, rng, empty=[rng.choice(EDGE_CODES)])
+        elif kind == 4:
+            # correlated trigger, two codes hold everything
+            h = [0] * 16
+            h[rng.randrange(16)] = 2 ** (k - 1)
+            h[rng.randrange(16)] += 2 ** (k - 1)
+            a = [c // 2 for c in h]
+        else:
+            # slipping trigger, the halves disagree
+            h, a = round_for(k, n, 0.0, rng, skew=0.3)
+        rounds.append((k, n, h, a))
+    # bounds met exactly and just missed, with the parity of each bound
+    for k in (max(k_min, 12), 16, 20):
+        total = 2 ** k
+        for excess in (0, 1):
+            h = [total // 16] * 16
+            h[0] = 11 * total // 160 + excess
+            h[1] = total // 8 - h[0]
+            rounds.append((k, 5, h, even_half(h)))
+        for excess in (0, 1):
+            target = half_bound(k) + excess
+            h = [total // 16] * 16
+            if target % 2:
+                h[2] += 1
+                h[6] -= 1
+            a = even_half(h)
+            shift = (h[2] + target) // 2 - a[2]
+            a[2] += shift
+            a[3] -= shift
+            rounds.append((k, 6 + excess, h, a))
+    return rounds
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--k-min", type=int, default=8)
+    args = parser.parse_args(argv)
+    rounds = build(args.seed, args.k_min)
+    verdicts = [0, 0, 0, 0]
+    with open(args.out, "w") as handle:
+        for k, n, h, a in rounds:
+            assert sum(h) == 2 ** k and sum(a) == 2 ** (k - 1) and all(0 <= x <= y for x, y in zip(a, h))
+            verdict, delta, steps, table = judge(k, n, h, a)
+            verdicts[verdict] += 1
+            fields = [k, n] + h + a + [verdict, delta, steps] + table
+            handle.write(" ".join(str(v) for v in fields) + "\n")
+    print(f"{len(rounds)} rounds: {verdicts[HELD]} held, {verdicts[TABLE]} table, {verdicts[RETRIM]} retrim, "
+          f"{verdicts[SWEEP]} sweep")
+    if min(verdicts) == 0:
+        print("FAIL a verdict has no round")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -182,7 +182,7 @@ module ets_trigger
 
     always_ff @(posedge clk) begin
       if (round_mode_cap && total_half)
-        for (int q = 0; q < 16; q++) first_half[q] <= histogram[q][19:0];
+        for (int q = 0; q < 16; q++) first_half[q] <= 20'(histogram[q]);
     end
 
     // readout in two steps of four to one
@@ -196,7 +196,7 @@ module ets_trigger
     end
 
     // a finished round stays frozen while round_done is high, and the engine reads it on ref_clk
-    assign input_round_h[i] = histogram[round_index][20:0];
+    assign input_round_h[i] = 21'(histogram[round_index]);
     assign input_round_a[i] = first_half[round_index];
   end
 
@@ -297,12 +297,14 @@ module ets_trigger
   end
 
   // fine time looked up on core_clk, in the cycle that 1.0 took to register the event
-  logic [1:0][15:0][7:0] tables;
-  logic [7:0]            generation;
+  // entry q of input i is at bits [128 i + 8 q +: 8]
+  logic [255:0] tables;
+  logic [7:0]   generation;
+  logic         table_access, table_write, host_cancel;
 
   always_ff @(posedge core_clk) begin
     {evt_source, evt_coarse, evt_code} <= event_out;
-    evt_fine <= tables[event_out[EVENT_BITS-1]][event_out[CODE_BITS-1:0]];
+    evt_fine <= tables[128*event_out[EVENT_BITS-1] + 8*event_out[CODE_BITS-1:0] +: 8];
     evt_gen  <= generation;
   end
 
@@ -384,7 +386,7 @@ module ets_trigger
         rb_rdata <= {16'd0, cal_id};
       end else if (table_access) begin
         rb_ack   <= 1'b1;
-        rb_rdata <= tables[rb_addr[2]][4*rb_addr[1:0] +: 4];
+        rb_rdata <= tables[128*rb_addr[2] + 32*rb_addr[1:0] +: 32];
       end else if (rb_req) begin
         pending     <= 1'b1;
         wait_cycles <= '0;
@@ -418,16 +420,15 @@ module ets_trigger
   // tables and shadow load on core_clk
   // the engine holds its tables, mask and generation stable from before its request rises until
   // the answer has been seen, so they are taken straight from the ref_clk registers
-  function automatic logic [1:0][15:0][7:0] nominal_tables();
-    logic [1:0][15:0][7:0] words;
+  function automatic logic [255:0] nominal_tables();
+    logic [255:0] words;
     for (int i = 0; i < 2; i++)
-      for (int q = 0; q < 16; q++) words[i][q] = 8'(16 * q + 8);
+      for (int q = 0; q < 16; q++) words[128*i + 8*q +: 8] = 8'(16 * q + 8);
     return words;
   endfunction
 
-  localparam logic [1:0][15:0][7:0] NOMINAL_TABLES = nominal_tables();
+  localparam logic [255:0] NOMINAL_TABLES = nominal_tables();
 
-  logic       table_access, table_write, host_cancel;
   logic       shadow_seen, shadow_armed, shadow_now;
   logic [1:0] armed_mask;
   logic [7:0] armed_generation;
@@ -462,8 +463,8 @@ module ets_trigger
         armed_generation <= shadow_generation;
         armed_at_once    <= shadow_at_once;
       end else if (shadow_now) begin
-        for (int i = 0; i < 2; i++)
-          if (armed_mask[i]) tables[i] <= shadow_tables[i];
+        if (armed_mask[0]) tables[127:0]   <= shadow_tables[0];
+        if (armed_mask[1]) tables[255:128] <= shadow_tables[1];
         generation    <= armed_generation;
         shadow_armed  <= 1'b0;
         shadow_ack    <= 1'b1;
@@ -475,7 +476,7 @@ module ets_trigger
       end
 
       // a host or replay write lands after a load in the same cycle
-      if (table_write) tables[rb_addr[2]][4*rb_addr[1:0] +: 4] <= rb_wdata;
+      if (table_write) tables[128*rb_addr[2] + 32*rb_addr[1:0] +: 32] <= rb_wdata;
     end
   end
 

@@ -46,4 +46,19 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb
   timeout 900 "$out/obj_cal_engine/Vtb_cal_engine" +vectors="$vectors" >> "$log" 2>&1
 result tb_cal_engine_verilator "$log"
 
+# trigger unit: round histograms, core_clk tables and shadow loads
+trigger=("$root/rtl/pkg/ets_pkg.sv" "$root"/rtl/cdc/*.sv "$root/rtl/shell/tdc.sv" "$root/rtl/shell/trigger.sv")
+tb="$root/tests/unit/cal/tb_trigger_cal.sv"
+
+log="$out/tb_trigger_cal_icarus.log"
+iverilog -g2012 -o "$out/tb_trigger_cal.vvp" "$tb" "${trigger[@]}" > "$log" 2>&1 &&
+  timeout 900 vvp -n "$out/tb_trigger_cal.vvp" >> "$log" 2>&1
+result tb_trigger_cal_icarus "$log"
+
+log="$out/tb_trigger_cal_verilator.log"
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_trigger_cal \
+  -Mdir "$out/obj_trigger_cal" "$tb" "${trigger[@]}" > "$log" 2>&1 &&
+  timeout 900 "$out/obj_trigger_cal/Vtb_trigger_cal" >> "$log" 2>&1
+result tb_trigger_cal_verilator "$log"
+
 exit $failed

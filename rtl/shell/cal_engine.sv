@@ -130,16 +130,17 @@ module ets_cal_engine #(
     E_HOLD, E_HOLD_SETTLE, E_IDLE_WAIT, E_APPLY, E_TRIM_WAIT, E_TRIM_SETTLE
   } engine_t;
 
-  typedef enum logic [1:0] {SH_IDLE, SH_REQUEST, SH_RELEASE} sender_t;
+  typedef enum logic [1:0] {SH_IDLE, SH_SETUP, SH_REQUEST, SH_RELEASE} sender_t;
 
   engine_t     state;
   sender_t     sender;
-  logic        sending_restore, restore_pending, restore_before;
+  logic        sending_restore, restore_served, restore_wanted;
   logic [1:0]  accepted_mask;
   logic [1:0][127:0] master;
   logic [127:0] scratch;
 
   logic [1:0][7:0] round_n;
+  logic [1:0]  round_setup;
   logic        current;
   logic        phase;
   logic [3:0]  code_index;
@@ -216,9 +217,11 @@ module ets_cal_engine #(
     return value == '1 ? value : value + 1'b1;
   endfunction
 
-  logic restore_rise, round_spoilt, retrim_queued, rounds_wanted, retrimming, computing;
+  logic round_spoilt, retrim_queued, rounds_wanted, retrimming, computing;
 
-  assign restore_rise  = restore_window && !restore_before;
+  // the master copy goes back once per restore window, and the health unit waits for it
+  assign restore_wanted   = restore_window && enable && accepted_mask != '0 && !restore_served;
+  assign cal_restore_busy = restore_wanted;
   assign round_spoilt  = !acq_up || !done_seen[current];
   assign retrim_queued = state == E_HOLD || state == E_HOLD_SETTLE || state == E_IDLE_WAIT;
   assign retrimming    = retrim_queued || state == E_APPLY || state == E_TRIM_WAIT || state == E_TRIM_SETTLE;
@@ -247,9 +250,9 @@ module ets_cal_engine #(
       state                <= E_COUNT;
       sender               <= SH_IDLE;
       sending_restore      <= 1'b0;
-      restore_pending      <= 1'b0;
-      restore_before       <= 1'b0;
+      restore_served       <= 1'b0;
       round_request        <= '0;
+      round_setup          <= '0;
       round_k              <= '0;
       round_n              <= '0;
       current              <= 1'b0;
@@ -280,13 +283,18 @@ module ets_cal_engine #(
       scratch              <= '0;
     end else begin
       cal_trim_valid <= 1'b0;
-      restore_before <= restore_window;
+      if (!restore_window) restore_served <= 1'b0;
 
-      // shadow hand-off, level request and level answer
+      // shadow hand-off, level request and level answer, the data set a cycle ahead of the request
       case (sender)
+        SH_SETUP: begin
+          shadow_request <= 1'b1;
+          sender         <= SH_REQUEST;
+        end
         SH_REQUEST: begin
           if (ack_seen) begin
             if (shadow_loaded) generation <= shadow_generation;
+            if (sending_restore) restore_served <= 1'b1;
             shadow_request <= 1'b0;
             sender         <= SH_RELEASE;
           end
@@ -300,28 +308,30 @@ module ets_cal_engine #(
         default: ;
       endcase
 
-      if (restore_rise && enable && accepted_mask != '0) restore_pending <= 1'b1;
-
       // restore whenever the master copy is not being written
-      if (restore_pending && sender == SH_IDLE && state != E_TABLE) begin
-        restore_pending   <= 1'b0;
+      if (restore_wanted && !sending_restore && sender == SH_IDLE && state != E_TABLE) begin
         sending_restore   <= 1'b1;
         shadow_mask       <= accepted_mask;
         shadow_generation <= generation;
         shadow_at_once    <= 1'b1;
-        shadow_request    <= 1'b1;
-        sender            <= SH_REQUEST;
+        sender            <= SH_SETUP;
       end
 
-      // rounds run on both inputs, each restarted once its last result has been withdrawn
+      // rounds run on both inputs, each restarted once its last result has been withdrawn. k and
+      // n are set a cycle before the request rises.
       if (!acq_up || !rounds_wanted) begin
         round_request <= '0;
+        round_setup   <= '0;
       end else begin
         for (int i = 0; i < 2; i++) begin
-          if (!round_request[i] && !done_seen[i]) begin
+          if (round_request[i]) begin
+            round_setup[i] <= 1'b0;
+          end else if (!done_seen[i] && !round_setup[i]) begin
+            round_setup[i] <= 1'b1;
+            round_k[i]     <= k_clamped;
+            round_n[i]     <= trim_index;
+          end else if (!done_seen[i]) begin
             round_request[i] <= 1'b1;
-            round_k[i]       <= k_clamped;
-            round_n[i]       <= trim_index;
           end
         end
       end
@@ -330,7 +340,7 @@ module ets_cal_engine #(
         E_OFF: ;
 
         E_COUNT: begin
-          if (acq_up && sender == SH_IDLE && !restore_pending) begin
+          if (acq_up && sender == SH_IDLE && !restore_wanted) begin
             for (int i = 1; i >= 0; i--) begin
               if (round_request[i] && done_seen[i]) current <= 1'(i);
             end
@@ -456,8 +466,7 @@ module ets_cal_engine #(
             shadow_mask              <= current ? 2'b10 : 2'b01;
             shadow_generation        <= generation + 1'b1;
             shadow_at_once           <= 1'b0;
-            shadow_request           <= 1'b1;
-            sender                   <= SH_REQUEST;
+            sender                   <= SH_SETUP;
             state                    <= E_COUNT;
           end
         end
@@ -531,19 +540,19 @@ module ets_cal_engine #(
         if (retrim_queued) retrims_dropped <= bump8(retrims_dropped);
         state           <= E_OFF;
         round_request   <= '0;
+        round_setup     <= '0;
         cal_hold        <= 1'b0;
         sweep_active    <= 1'b0;
-        restore_pending <= 1'b0;
-        if (sender == SH_REQUEST) begin
+        if (sender == SH_SETUP) begin
+          sender          <= SH_IDLE;
+          sending_restore <= 1'b0;
+        end else if (sender == SH_REQUEST) begin
           shadow_request <= 1'b0;
           sender         <= SH_RELEASE;
         end
       end
     end
   end
-
-  // a restore that a stop cancels no longer keeps the health unit waiting
-  assign cal_restore_busy = restore_pending || (sending_restore && sender == SH_REQUEST);
 
   assign round_mode    = enable;
   assign round_input   = current;

@@ -183,7 +183,7 @@ Core and shell boundary
 From                To           Primitive                               Rule Bound
 =================== ============ ======================================= ==== =================
 cap_clk[0]          core_clk     sample FIFO, 136 bits by 16             F    12.5 ns, 25 ns
-cap_clk[0]          core_clk     event FIFO, 53 bits by 16               F    12.5 ns, 25 ns
+cap_clk[0]          core_clk     event FIFO, 45 bits by 4                F    12.5 ns, 25 ns
 core_clk            cap_clk[0]   ets_pulse_sync of the latency request   S    6.25 ns
 cap_clk[0]          core_clk     latency report FIFO of ets_adc_rx,      F    6.25 ns, 25 ns
                                  20 bits by 4
@@ -223,6 +223,43 @@ ref_clk             every domain ets_reset_sync, three stages            S    T 
 every domain        every domain ets_reset_sync of the far side of an    S    T of the domain
                                  ets_async_fifo or ets_pulse_sync
 =================== ============ ======================================= ==== =================
+
+Calibration engine
+~~~~~~~~~~~~~~~~~~
+
+The engine on ref_clk meets the capture domain, core_clk and the ring only
+through levels that cross in ets_sync and data that is held stable while a
+level announces it. The engine sets k, the shadow tables, mask, generation
+and at once flag a ref_clk cycle before it raises the level, and changes
+none of them until the answer has fallen. A frozen round is read through
+the engine's code multiplexer, whose select is a ref_clk register, while
+round_done is high.
+
+=================== ============ ======================================= ==== =================
+From                To           Primitive                               Rule Bound
+=================== ============ ======================================= ==== =================
+ref_clk             cap_clk[0]   ets_sync of round_mode and the two      S    6.25 ns
+                                 round requests
+ref_clk             cap_clk[0]   round k of each input, into the count   H    12.5 ns
+                                 masks
+cap_clk[0]          ref_clk      ets_sync of the two round_done levels   S    40 ns
+cap_clk[0]          ref_clk      frozen round counts through the code    H    80 ns
+                                 multiplexer
+ref_clk             core_clk     ets_sync of the shadow request and of   S    12.5 ns
+                                 cal_hold
+ref_clk             core_clk     shadow tables, mask, generation and at  H    25 ns
+                                 once flag
+core_clk            ref_clk      ets_sync of the shadow answer and of    S    40 ns
+                                 acq_held
+core_clk            ref_clk      shadow loaded flag, held with the       H    80 ns
+                                 answer
+sdram_clk           ref_clk      ets_sync of the ring's writer_idle      S    40 ns
+=================== ============ ======================================= ==== =================
+
+writer_idle trails the last word of a frame through the ring's input FIFO
+(at most three sdram_clk cycles for the pointer and two for the stage). The
+engine samples it only after acq_held has been high for 16 ref_clk cycles,
+so a frame handed over before acq_held rose is always seen by the writer.
 
 Host link and memory
 ~~~~~~~~~~~~~~~~~~~~
@@ -274,12 +311,14 @@ Reset       Asserted when              Released                         Clears
 =========== ========================== ================================ ==================================
 ref_rst     configuration              after 15 ref_clk cycles          health state, settings store
                                                                         valid bits, sticky flags,
-                                                                        recovery counters, and requests
-                                                                        every other reset
+                                                                        recovery counters, calibration
+                                                                        engine (its own copy of the
+                                                                        counter in ets_shell), and
+                                                                        requests every other reset
 cap_rst     power-on reset, PLL A, B   100 us after every lock is good  capture time counter, capture
-            or D unlocked, bit_clk     (LOCK_SETTLE_CYCLES), three      pipelines, calibration tables to
-            absent, or frame lock lost cap_clk[0] cycles later          16 q + 8, trigger settings and
-            while running                                               counters, histograms, latency
+            or D unlocked, bit_clk     (LOCK_SETTLE_CYCLES), three      pipelines, trigger settings and
+            absent, or frame lock lost cap_clk[0] cycles later          counters, histograms and the
+            while running                                               round in progress, latency
                                                                         measurement, BITCLK_REFERENCE,
                                                                         pairing, the FIFOs with a
                                                                         cap_clk[0] side
@@ -289,9 +328,12 @@ bit_rst     as cap_rst                 as cap_rst, in bit_clk           IDDRX1F 
                                                                         the FIFOs with a bit_clk side
 core_rst    power-on reset or PLL C    100 us after every lock is good, the whole core, ets_regbus, the
             unlocked, which follows    three core_clk cycles later      core_clk side of the shell
-            every loss of PLL A                                         units, CAL_ID, ADC_CONTROL (both
-                                                                        pins low), the replay master,
-                                                                        the FIFOs with a core_clk side
+            every loss of PLL A                                         units, CAL_ID, calibration
+                                                                        tables to 16 q + 8, table
+                                                                        generation to 0, an armed
+                                                                        shadow, ADC_CONTROL (both pins
+                                                                        low), the replay master, the
+                                                                        FIFOs with a core_clk side
 sdram_rst   as core_rst                as core_rst, in sdram_clk        SDRAM controller (power-up wait
                                                                         and initialization again), ring
                                                                         writer and reader, directory

@@ -102,6 +102,13 @@ evt_source          s->c   1     trigger input of the event
 evt_coarse          s->c   40    capture cycle of the edge
 evt_fine            s->c   8     corrected fine time in 1/256 capture cycle
 evt_code            s->c   4     raw code of the thermometer decoder
+evt_gen             s->c   8     generation of the table that gave evt_fine, with evt_valid
+cal_next_gen        s->c   8     generation that a buffer opened in this cycle takes
+cal_hold            s->c   1     level: the calibration engine asks the core to hold for a retrim
+acq_open            c->s   1     one cycle: a buffer starts accepting (every swap, re-arm and
+                                 rise of run); the core latches cal_next_gen in this cycle
+acq_held            c->s   1     level: the hold is in force and the frame of the buffer closed
+                                 at the swap has been handed to the ring (its last word taken)
 creg_req            s->c   1     register request, one cycle, at most one outstanding
 creg_write          s->c   1
 creg_addr           s->c   8     word address below CORE_BASE (0x0100)
@@ -246,6 +253,33 @@ frame packet of a slot that holds no frame has byte count 0. Packets never
 interleave, so a register response waits for a frame packet that has started.
 A status packet is sent once each time a HEALTH_STICKY bit rises.
 
+Table generations and shadow loads
+----------------------------------
+
+Each event carries evt_gen, the generation of the table that gave its fine
+time. The generation is 8 bits, 0 after configuration and after a core reset
+until the calibration engine restores its tables, and each table load by the
+engine sets it to the engine's generation counter, which counts loads modulo
+256. Host and replayed writes of table registers never change it.
+
+The engine offers a shadow (one or both tables, their generation and an at
+once flag), which core_clk arms and then loads in one cycle:
+
+* in the cycle of acq_open, or
+* at once while acq_running is low, or when the at once flag is set (the
+  restore after a recovery).
+
+cal_next_gen is the shadow's generation while a shadow is armed and the
+current generation otherwise, so a buffer opened in the cycle of a load
+takes the new generation. Events registered on evt_* in that cycle still
+carry the old generation, and every later one the new. A buffer accepts only
+events whose evt_gen equals its own generation, and the frame header gives
+that generation.
+
+A host write (not a replayed one) of a table register or of HIST_CONTROL
+cancels an armed shadow. The retrim hold (cal_hold, acq_held) is given with
+the calibration engine in ``doc/specification.rst``.
+
 Register map
 ------------
 
@@ -270,6 +304,18 @@ Addr   Name            Acc  Content
 0x0004 CLOCK_TRIM      RW   [5:0] TRIM_C, steps of 156.25 ps on ref_160, [9:8] TRIM_D, steps of
                             195.3125 ps on ref_90, [21:16] steps applied at PLL C, [25:24]
                             steps applied at PLL D (modulo 4). Cleared only at configuration
+0x0005 CAL_CONTROL     RW   [0] engine enabled, [1] auto-retrim, [2] sweep grant (a write of 1
+                            grants one sweep, reads 0), [12:8] k, log2 of the edges per round,
+                            below CAL_K_MIN acts as CAL_K_MIN and above 20 as 20, read back as
+                            written. Reset 0x00001003
+0x0006 CAL_STATUS      R    [2:0] state (0 off, 1 counting, 2 computing, 3 waiting for a swap,
+                            4 retrim in progress, 5 sweep), [3] sweep failed, [4] sweep done,
+                            [5] a table has been accepted, [7:6] stop cause (0 none, 1 host
+                            CLOCK_TRIM write, 2 host table write, 3 host HIST_CONTROL write),
+                            [15:8] table generation, [31:16] last delta in ps, signed, saturating
+0x0007 CAL_ROUNDS      R    [15:0] rounds passed, [31:16] rounds held, both saturating
+0x0008 CAL_RETRIMS     R    [7:0] retrims requested, [15:8] applied, [23:16] dropped or
+                            cancelled, all saturating, [31:24] trim index n of the last request
 ====== =============== ==== ===========================================================
 
 CLOCK_TRIM moves the B capture group later by 39.0625 (4 TRIM_C + 5 TRIM_D)
@@ -301,7 +347,9 @@ Addr   Name             Acc  Content
 ====== ================ ==== ========================================================
 
 The reset value of entry q of a table is 16 q + 8, the centre of a raw code
-of nominal width.
+of nominal width. CAL_ID and the tables are served on core_clk, so they are
+answered during a capture reset, and the tables are reset only by a core
+reset.
 
 Shell status and commands on core_clk (not stored):
 
@@ -311,9 +359,11 @@ Addr   Name             Acc  Content
 0x0040 TRIG_EDGES       R    edges of the selected polarity on the selected input, saturating
 0x0041 TRIG_SUPPRESSED  R    of these, edges suppressed by holdoff or while not armed, saturating
 0x0042 TRIG_DECLINED    R    of these, events refused by the full event FIFO, saturating
-0x0043 HIST_CONTROL     RW   [0] histogram enable, [1] clear (reads 0)
+0x0043 HIST_CONTROL     RW   [0] histogram enable, [1] clear (reads 0). While the engine is
+                             enabled it runs the histograms itself
 0x0050 HIST_0           R    16 registers, count of raw code q of input 0, saturating. Every
-                             edge of the selected polarity counts, qualified or not
+                             edge of the selected polarity counts, qualified or not. While
+                             the engine is enabled, the count of the round in progress
 0x0060 HIST_1           R    16 registers, input 1
 0x0070 SAMPLE_LATENCY   R    [7:0] latency in capture cycles, [11:8] measured bit clock phase,
                              [23:12] unwrapped delay in 1/16 cycle, [31] valid
@@ -400,9 +450,11 @@ loss of PLL B or PLL D leaves the core running.
 =========== ==================================================================
 Domain      Reset of this domain alone
 =========== ==================================================================
-capture     Trigger converters, capture time base and their settings reset.
-            Their registers answer code 3. Recovery as above. Frame header
-            coarse times take a new origin.
+capture     Trigger converters, capture time base, their settings and the
+            histograms reset. Their registers other than CAL_ID and the
+            tables answer code 3. Recovery as above. Frame header coarse
+            times take a new origin. The calibration engine restores its
+            tables before the halt is released.
 bit         Lanes retrain and frame lock drops. Recovery as above.
 core        Register bus, core and register ports reset. An outstanding
             read is answered with code 3 and an outstanding write with code
@@ -512,8 +564,29 @@ Host register access while the settings are     Error response, code 3. No write
 replayed
 Outstanding request when core_rst is asserted   Code 3 for a read, code 6 for a write, which may have
                                                 taken effect and is not stored.
-Calibration table write while triggers arrive   Applied between capture cycles, one register (4 codes) at a
-                                                time. An event uses either the old or the new entry.
+Calibration table write while triggers arrive   Applied in one core cycle, one register (4 codes) at a time.
+                                                An event looked up in that cycle uses the old entries.
+Host table write and an armed shadow            The shadow is cancelled and never loaded, the write is
+                                                applied and the generation is kept. The engine stops
+                                                (cause 2) when the write's copy reaches ref_clk.
+Host or replayed table write in the cycle of a  The load is applied first and the write after it, so the
+shadow load                                     written register holds the written value.
+Replayed table write and an armed shadow        The write is applied and the shadow stays armed. Its load
+                                                replaces the tables in its mask.
+Host HIST_CONTROL write during a round          The round is spoilt in the capture domain and gives no
+                                                result, and an armed shadow is cancelled. The engine stops
+                                                (cause 3) when the copy reaches ref_clk.
+Host CLOCK_TRIM write and a queued retrim       The host trim is applied. The engine stops (cause 1), lowers
+                                                cal_hold and counts the retrim as cancelled.
+Host CLOCK_TRIM write in the ref_clk cycle of   The host value is taken and the engine's pulse is lost,
+the engine's trim pulse                         though it counts it as applied. The engine stops.
+Host CAL_CONTROL write during a round or sweep  k applies from the next round of each input. Clearing
+                                                [1] ends a sweep, and clearing [0] stops the engine
+                                                without a cause.
+Restore while a shadow is armed                 Acquisition is halted, so the armed shadow loads at once,
+                                                then the restore loads the master tables.
+Histogram read during a round                   Returns the live count, or the frozen count of a finished
+                                                round.
 SPI start while busy                            Ignored; SPI_CONTROL[0] still reads busy.
 Lock loss during a merge or ring write          Merge aborted, frame discarded (frm_abort), slot left invalid.
 Column taken while the host needs a mask RAM    Column first. The register answer waits at most 2 cycles.

@@ -19,9 +19,9 @@ core_clk, through the boundary given in ``doc/interface.rst``.
 Part         Units                                             Same in both images
 ============ ================================================= =====================================
 Shell        clocking, ADC receiver, two trigger converters,   netlist, placement, and the routes of
-             health and settings store, register bus, USB      the capture nets, the PLL references
-             bridge, SDRAM controller and frame ring, SPI      and feedback, and the capture clocks
-             master
+             calibration engine, health and settings store,    the capture nets, the PLL references
+             register bus, USB bridge, SDRAM controller and    and feedback, and the capture clocks
+             frame ring, SPI master
 Core         sequencer, two window slots, bin accumulators,    no
              column mergers, frame builder
 ============ ================================================= =====================================
@@ -224,8 +224,8 @@ Trigger converters
 ------------------
 
 ets_trigger holds two ets_tdc converters, the capture time counter
-(cap_time, 40 bits on cap_clk[0]), the qualification logic and the event
-FIFO. Each trigger input drives 16 capture flip-flops clocked on the rising
+(cap_time, 40 bits on cap_clk[0]), the qualification logic, the histograms
+and the event FIFO in the capture domain, and the tables on core_clk. Each trigger input drives 16 capture flip-flops clocked on the rising
 and falling edges of the eight capture clocks. Cell j samples at 22.5 j deg
 of cap_clk[0], so the instants are 390.625 ps apart.
 
@@ -286,47 +286,149 @@ Calibration
 
 Bin widths are set by the routed delays and are corrected by code density.
 With triggers uncorrelated to the capture clock, the count of a raw code is
-proportional to its bin width, so the host runs the histogram, computes the
-bin centres and loads them as a table of 16 fine times in 1/256 of a capture
-cycle per input. The table resets to 16 q + 8, the centre of a code of
-nominal width. The histogram (16 saturating 32-bit counters per input) and
-the table are kept in logic and take one event per capture cycle while the
-host reads them. A table register (four codes) is applied between capture
-cycles, so an event uses either the old or the new entry. The factory table
-is loaded at start-up and kept by the settings store.
+proportional to its bin width, so a table of 16 fine times per input, in
+1/256 of a capture cycle, turns each raw code into its bin centre. The table
+resets to 16 q + 8, the centre of a code of nominal width. The factory table
+is loaded at start-up and kept by the settings store, and the calibration
+engine (below) replaces it with tables measured on the board while it runs.
 
-The factory calibration of a board also sets CLOCK_TRIM, because the code
+The tables are kept in logic on core_clk, so that neither a capture reset nor
+a retrim clears them. Events leave the capture domain as source, 40-bit
+coarse time and raw code through an event FIFO of 4 entries, and the fine
+time is looked up from the table of the event's input at the FIFO output, in
+the cycle that registers the event, so evt_fine keeps the latency of the
+earlier design. Each event carries the table generation (evt_gen) of the
+table that timed it. Qualified events are at least four capture cycles
+apart, so the FIFO cannot fill while its read side runs.
+
+The histogram of each input is 16 saturating 32-bit counters in the capture
+domain. Every edge of the selected polarity on that input counts, qualified
+or not, and one edge per capture cycle is taken while the host or the engine
+reads it. While the engine is off the host runs it through HIST_CONTROL.
+While the engine is on it runs rounds instead: a request clears the
+histogram, every count stops in the cycle that the histogram's own total
+reaches 2^k, and the 16 counts of the cycle in which the total reached
+2^(k-1) are kept as the first half. Both points are decoded a cycle ahead
+from the total and the increment, so the counter enables see only
+registers. The round is then frozen and announced to the engine by a level,
+and it stays frozen until the engine withdraws its request. A host write of
+HIST_CONTROL (not a replayed one) spoils the round in progress in the
+capture domain, so that round never gives a result.
+
+The factory calibration of a board sets CLOCK_TRIM too, because the code
 density of the raw codes shows the offset between the two groups. Bins 3 and
 11 end at the first instant of the B group and bins 7 and 15 at the first
-instant of the A group, so the group offset is
+instant of the A group, so a B group that is late widens codes 3 and 11 and
+narrows 7 and 15, and the group offset is
 
    delta = (w3 + w11 - w7 - w15) / 4
 
 from the bin widths w_k, valid while the magnitude of delta is below one
 bin. The trim is counted as n = 4 TRIM_C + 5 TRIM_D modulo 160, in units of
 39.0625 ps, and is written as TRIM_D = n mod 4 and TRIM_C = ((n - 5 TRIM_D) /
-4) mod 40. The procedure is:
+4) mod 40. A step of n moves the B group later, so a positive delta is
+corrected by lowering n. The trim is stored with the table and loaded at
+start-up. It is not in the settings store, because CLOCK_TRIM lives on
+ref_clk and survives every loss.
 
-1. Start from the trim stored for the design, which is the trim computed
-   from the designated routed run, loaded by the host before a board's first
-   calibration.
-2. Run the histogram on uncorrelated triggers and compute delta.
-3. If any code is empty or the magnitude of delta is above one bin, sweep n over 16 values
-   10 units (390.6 ps) apart with short histograms, and keep the n with every
-   code populated and the smallest delta.
-4. Repeat n := n - round(delta / 39.0625 ps) with a new histogram until the
-   magnitude of delta is below 20 ps, at most four times, and otherwise
-   report a calibration failure.
-5. Compute and load the fine-time table.
+Calibration engine
+~~~~~~~~~~~~~~~~~~
 
-The trim is stored with the table and loaded at start-up. It is not in the
-settings store, because CLOCK_TRIM lives on ref_clk and survives every loss.
-A field recalibration runs the same steps from the current trim.
+The engine (ets_cal_engine) runs on ref_clk and is reset only by the
+power-on reset, so its state, its sweep, the table generation and a master
+copy of the last accepted tables survive every retrim and loss. It is
+enabled at power-up with auto-retrim and one sweep grant (CAL_CONTROL). It
+runs a round on both inputs at once and takes the results in the order that
+they finish, input 0 first when both are ready. A round is taken at the trim
+index n and the k that the engine holds when it requests the round, k being
+CAL_CONTROL[12:8] clamped to CAL_K_MIN to 20 (CAL_K_MIN is a shell
+parameter, 14 in the images). With N = 2^k, h_q the count of code q and a_q
+its first-half count, a round is judged as follows, in integer arithmetic.
+E' is the set of non-edge codes (every code except 3, 7, 11 and 15).
 
-Events leave the capture domain as source, 40-bit coarse time, corrected
-fine time and raw code through an event FIFO of 4 entries. Qualified
-events are at least four capture cycles apart, so the FIFO cannot fill while
-its read side runs.
+1. The round passes if for every q in E', ``abs(160 h_q - 10 N) <= N`` and
+   ``abs(2 a_q - h_q) <= HALF_BOUND[k]``, with
+   ``HALF_BOUND[k] = ceil(5 sqrt(15 2^k) / 16)``. A round that
+   fails is held, counted in CAL_ROUNDS[31:16], and nothing else is taken
+   from it.
+2. D = h3 + h11 - h7 - h15, and the reported delta is
+   floor((3125 D + 2^k) / 2^(k+1)) ps, saturated to 16 bits signed.
+3. If any of h3, h7, h11 and h15 is 0, or ``4 abs(D) >= N``, the round meets the
+   sweep condition. It starts a sweep if auto-retrim is set and a grant is
+   held, and otherwise it is only counted as passed.
+4. Otherwise, if ``625 abs(D) > 2^(k+4)`` (delta above 40 ps), a retrim to
+   n' = (n - floor((40 D + 2^(k-1)) / 2^k)) mod 160 is requested.
+5. Otherwise entry q of the input's new table is
+   min(255, floor((2 S_q + h_q + 2^(k-8)) / 2^(k-7))), S_q being the sum of
+   h_j for j < q. The table becomes the input's master copy and is sent as a
+   shadow with the next generation.
+
+HALF_BOUND is 20, 28, 39, 55, 78, 110, 155, 220, 310, 439, 620, 877 and 1240
+for k = 8 to 20. The engine reads a finished round one code every two
+ref_clk cycles through a multiplexer on the frozen counts, checks that the
+round is still announced and that acquisition stayed up for four more
+cycles, and only then acts on it, so a round cut by a capture reset, a loss
+or a host clear gives no result.
+
+The counts of a round are multinomial with p = 1/16 per code of nominal
+width. D then has a standard deviation of sqrt(N) / 2, so delta has
+781.25 / sqrt(N) ps, which is 6.1 ps at k = 14, 3.1 ps at k = 16 and 24 ps
+at k = 10, and the 40 ps retrim threshold is 6.5 standard deviations at
+k = 14. 2 a_q - h_q is the difference of two halves of N / 2 events, with a
+standard deviation of sqrt(15 N) / 16, so HALF_BOUND is five standard
+deviations and a round of uncorrelated triggers is held by it with a
+probability of about 7e-6 (12 codes at 5.7e-7 each). The 10 % width bound is
+3.3 standard deviations of h_q / N at k = 14 and 6.6 at k = 16 for a code
+of nominal width. A non-edge code 5 % wide of nominal (the in-group spread)
+keeps only half that margin, 1.65 standard deviations at k = 14, so at that
+k such a code holds about 5 % of rounds, and k = 16 is the default.
+
+Sweep. The round that starts a sweep is step 0 at n0, and steps 1 to 15 are
+retrims to (n0 + 10 i) mod 160, one passing round each. A held round is
+repeated at the same n. A candidate is a passing round with every edge code
+non-zero, and the best candidate has the smallest magnitude of D, the first one on a
+tie. After step 15 the engine retrims to the best n (when it differs from
+the current one) and sets CAL_STATUS[4], or with no candidate retrims to n0
+and sets CAL_STATUS[3]. A sweep needs auto-retrim and a grant, which is held
+once after power-up and once per host write of CAL_CONTROL[2] = 1. A sweep
+ends without a result if auto-retrim is cleared or a step is dropped.
+
+Retrim. With auto-retrim set, the engine raises cal_hold and waits for
+acq_held, which the core raises once it declines every event and the frame of
+the buffer closed at the swap has been handed to the ring. It then waits 16
+ref_clk cycles, which covers the ring's input FIFO, and for the ring writer
+to be idle, so that frame is committed. If the trim index still equals the n
+that the round was measured at, it sets the trim target to n' through the
+health unit as a CLOCK_TRIM write would and lowers cal_hold, and otherwise it
+drops the request (CAL_RETRIMS[23:16]) and lowers cal_hold. The next round
+starts when acq_up returns. Without auto-retrim a request is only counted and
+reported. A retrim is not a loss: it sets no HEALTH_STICKY bit and the next
+frame is not flagged recovered.
+
+Stops. A host write of CLOCK_TRIM, of a table register or of HIST_CONTROL
+clears CAL_CONTROL[0], records the cause in CAL_STATUS[7:6], ends the round
+without result, cancels a queued retrim (counted in CAL_RETRIMS[23:16]) and
+withdraws an armed shadow. A host write of CAL_CONTROL[0] = 0 does the same
+without a cause. Replayed writes never reach the engine, so a recovery never
+stops it. A round also ends without result whenever acq_up is low, and the
+engine restarts it when acq_up returns. The engine stays off until the host
+sets CAL_CONTROL[0] again, which clears the cause, the sweep flags and the
+accepted tables.
+
+Restore. While the engine is enabled and holds an accepted table, it raises
+cal_restore_busy from the first cycle of every restore window (from the end
+of the replay until the halt is released) and sends its master copy, the
+accepted tables with the generation of the last load, with the at once flag.
+The health unit keeps the halt until the load has been acknowledged on
+core_clk, so the replayed factory table never times an event after a
+recovery.
+
+Generations and shadow loads. The engine's tables reach core_clk as a
+shadow, which is armed there and loaded at the next buffer opening, or at
+once for a restore or while acquisition is stopped, and each load sets the
+generation that events and buffers carry. The rules seen at the boundary and
+the registers are given in ``doc/interface.rst`` (Table generations and
+shadow loads, Collisions).
 
 Capture cell budget
 ~~~~~~~~~~~~~~~~~~~

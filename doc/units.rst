@@ -19,9 +19,12 @@ ets_shell                    shell.sv       assembly of the units below, ports o
                                             of the shell/core boundary
 ets_clocking                 clocking.sv    PLLs A, B, C, D and the forwarded encode clock
 ets_trigger                  trigger.sv     two ets_tdc, qualification, holdoff, counters,
-                                            capture time counter, event FIFO
-ets_tdc                      tdc.sv         16 capture cells, retiming, thermometer decode,
-                                            histogram and calibration table of one input
+                                            capture time counter, histograms and rounds,
+                                            event FIFO, tables and shadow load on core_clk
+ets_tdc                      tdc.sv         16 capture cells, retiming and thermometer decode
+                                            of one input
+ets_cal_engine               cal_engine.sv  calibration engine on ref_clk: round judgement,
+                                            sweep, retrim protocol, master tables, restore
 ets_adc_rx                   adc_rx.sv      IDDRX1F and DELAYF per lane, training, word alignment,
                                             retimer, stamps, sample FIFO to core_clk
 ets_health                   health.sv      monitors, reset controller, settings store and replay
@@ -41,7 +44,7 @@ The testbench reaches into the design by these names, so they are fixed:
 keyword) with PLL instances ``pll_a``, ``pll_b``,
 ``pll_c`` and ``pll_d``; ``shell.trigger``, ``shell.adc_rx``,
 ``shell.health``, ``shell.regbus``, ``shell.usb``, ``shell.sdram``,
-``shell.ring`` and ``shell.spi``; and the domain reset nets of ets_shell
+``shell.ring``, ``shell.spi`` and ``shell.cal_engine``; and the domain reset nets of ets_shell
 ``cap_rst``, ``bit_rst``, ``core_rst``, ``sdram_rst`` and ``usb_rst`` (active
 high). The capture cells of input n sample the nets ``shell.trigger.tdc[n].\cell [j]``
 for sampling instant j = 0 to 15 (instant j at 22.5 j degrees of cap_clk[0]),
@@ -61,6 +64,9 @@ LOCK_SETTLE_CYCLES    2500      ref_clk cycles that every lock must hold before
                                 release (100 us)
 SDRAM_INIT_CYCLES     26700     sdram_clk cycles of SDRAM power-up wait (200 us)
 TRAIN_DWELL_CYCLES    256       bit_clk cycles per delay tap during training
+CAL_K_MIN             14        least k of a calibration round, 8 to 20; the
+                                testbench builds with a lower one for short
+                                rounds
 ===================== ========= ===============================================
 
 Register port
@@ -77,12 +83,18 @@ Signal     Dir    Width Function
 ========== ====== ===== ==================================================
 rb_req     in     1     request
 rb_write   in     1
+rb_replay  in     1     the request is a replayed write (ets_trigger only)
 rb_addr    in     16    full word address
 rb_wdata   in     32
 rb_ack     out    1
 rb_error   out    1     with rb_ack
-rb_rdata   out    32    with rb_ack
+rb_rdata   out    32    with rb_ack; with rb_error, 0 or the unit's own error
+                        code
 ========== ====== ===== ==================================================
+
+ets_regbus passes a non-zero rb_rdata given with rb_error to the host as the
+error code. With 0 it answers code 3 for a read and code 6 for a write as
+before.
 
 ets_clocking
 ~~~~~~~~~~~~
@@ -105,9 +117,45 @@ ets_trigger
 ~~~~~~~~~~~
 
 Runs on cap_clk[0] with cap_rst, and on core_clk with core_rst for its
-register port and the read side of the event FIFO. It owns the capture time
-counter ``cap_time`` (40 bits, +1 per capture cycle) and exports it to
-ets_adc_rx. Its event outputs are the evt_* signals of the boundary.
+register port, the read side of the event FIFO, the tables and the shadow
+load. It owns the capture time counter ``cap_time`` (40 bits, +1 per capture
+cycle) and exports it to ets_adc_rx. Its event outputs are the evt_* signals
+of the boundary, and it drives cal_next_gen and takes acq_open and
+acq_running. CAL_ID and the tables are served on core_clk, every other
+register in the capture domain. Towards ets_cal_engine:
+
+=================== ====== ======= ============ ===========================================
+Signal              Dir    Width   Domain       Function
+=================== ====== ======= ============ ===========================================
+round_mode          in     1       ref_clk      the engine is on and runs the histograms
+round_request       in     2       ref_clk      level per input: clear and count a round
+round_k             in     2 x 5   ref_clk      k of each input's round, set before its
+                                                request rises
+round_done          out    2       cap_clk[0]   level per input: the round is frozen
+round_input         in     1       ref_clk      input read through round_h and round_a
+round_index         in     4       ref_clk      code read through round_h and round_a
+round_h, round_a    out    21, 20  cap_clk[0]   full and first-half count of the code,
+                                                stable while round_done is high
+shadow_request      in     1       ref_clk      level: a shadow is offered
+shadow_mask,        in     2, 8, 1 ref_clk      tables to load, their generation and the
+shadow_generation,                              at once flag, set before the request rises
+shadow_at_once
+shadow_tables       in     2 x 128 ref_clk      master tables, entry q at bits [8q+7:8q]
+shadow_ack          out    1       core_clk     level: the shadow was loaded or cancelled
+shadow_loaded       out    1       core_clk     with shadow_ack: loaded
+=================== ====== ======= ============ ===========================================
+
+ets_cal_engine
+~~~~~~~~~~~~~~
+
+Runs on ref_clk with the power-on reset ref_rst only, which ets_shell makes
+from flip-flop initial values like the health unit's own. It takes the host
+writes, trim index, acq_up and restore window from ets_health and gives it
+cal_restore_busy, the trim pulse and the four CAL registers (cal_regs[0] to
+[3] are CAL_CONTROL, CAL_STATUS, CAL_ROUNDS and CAL_RETRIMS). It drives
+cal_hold, which ets_shell passes to core_clk through an ets_sync, and
+synchronizes round_done, shadow_ack, acq_held and the ring's writer_idle
+(sdram_clk) itself. The arithmetic is serial, one code every two cycles.
 
 ets_adc_rx
 ~~~~~~~~~~
@@ -148,6 +196,8 @@ to ets_trigger, 0x0013-0x0014 and 0x0070-0x009F to ets_adc_rx,
 0x00A0-0x00AF to ets_spi, 0x0015 and 0x00B0-0x00BF to ets_ring,
 0x0100-0x01FF to the core port (creg_*). Replay requests have priority, and
 host requests are refused with code 3 while the health unit replays.
+rb_replay marks a replayed request, so that only host writes cancel a
+shadow or spoil a round.
 
 ets_ring, ets_sdram
 ~~~~~~~~~~~~~~~~~~~
@@ -160,7 +210,8 @@ wr_valid, wr_ready, wr_data; read data on rd_valid, rd_data in order.
 ets_ring takes the frame stream (frm_*) on core_clk, writes it to slot
 newest + 1 (skipping the slot the reader holds) through an asynchronous FIFO
 into sdram_clk, invalidates the slot first and writes the header and then
-the commit pointer last. It reads slots for the host on request or when
+the commit pointer last. writer_idle (sdram_clk) is high while no frame word
+waits in front of the writer and the writer holds no frame. It reads slots for the host on request or when
 STREAM_CONTROL[0] is set, and hands bytes to ets_usb. ets_sdram offers ets_ring
 a burst port on sdram_clk and performs initialization and refresh.
 

@@ -24,27 +24,46 @@ result() {
   fi
 }
 
-vectors=${2:-$out/vectors.txt}
-if [ -z "${2:-}" ]; then
-  python3 "$root/tests/unit/cal/vectors.py" "$vectors" > "$out/vectors.log" 2>&1 || {
+# the test's own rounds, and those of model.calibration once it is in the tree, each checked
+# against the script's own arithmetic first
+vector_files=()
+if [ -n "${2:-}" ]; then
+  vector_files+=("$2")
+else
+  python3 "$root/tests/unit/cal/vectors.py" "$out/vectors.txt" > "$out/vectors.log" 2>&1 || {
     echo "FAIL vectors, see $out/vectors.log"; exit 1; }
+  vector_files+=("$out/vectors.txt")
+  if [ -f "$root/model/calibration.py" ]; then
+    rm -rf "$out/model_vectors"
+    (cd "$root" && PYTHONPATH="$root" python3 -m model.calibration vectors "$out/model_vectors") \
+      > "$out/model_vectors.log" 2>&1 &&
+      python3 "$root/tests/unit/cal/vectors.py" "$out/model_vectors.txt" --from-model "$out/model_vectors" \
+      >> "$out/model_vectors.log" 2>&1 || { echo "FAIL model vectors, see $out/model_vectors.log"; exit 1; }
+    vector_files+=("$out/model_vectors.txt")
+  else
+    echo "model/calibration.py is not in this tree, so only the test's own vectors run"
+  fi
 fi
 
 rtl=("$root/rtl/cdc/ets_sync.sv" "$root/rtl/shell/cal_engine.sv")
 tb="$root/tests/unit/cal/tb_cal_engine.sv"
 
-# engine in icarus, the testbench first so that its timescale reaches the design
-log="$out/tb_cal_engine_icarus.log"
-iverilog -g2012 -o "$out/tb_cal_engine.vvp" "$tb" "${rtl[@]}" > "$log" 2>&1 &&
-  timeout 900 vvp -n "$out/tb_cal_engine.vvp" +vectors="$vectors" >> "$log" 2>&1
-result tb_cal_engine_icarus "$log"
+for vectors in "${vector_files[@]}"; do
+  name=$(basename "$vectors" .txt)
 
-# engine in verilator
-log="$out/tb_cal_engine_verilator.log"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cal_engine \
-  -Mdir "$out/obj_cal_engine" "$tb" "${rtl[@]}" > "$log" 2>&1 &&
-  timeout 900 "$out/obj_cal_engine/Vtb_cal_engine" +vectors="$vectors" >> "$log" 2>&1
-result tb_cal_engine_verilator "$log"
+  # engine in icarus, the testbench first so that its timescale reaches the design
+  log="$out/tb_cal_engine_icarus_$name.log"
+  iverilog -g2012 -o "$out/tb_cal_engine.vvp" "$tb" "${rtl[@]}" > "$log" 2>&1 &&
+    timeout 900 vvp -n "$out/tb_cal_engine.vvp" +vectors="$vectors" >> "$log" 2>&1
+  result "tb_cal_engine_icarus $name" "$log"
+
+  # engine in verilator
+  log="$out/tb_cal_engine_verilator_$name.log"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cal_engine \
+    -Mdir "$out/obj_cal_engine" "$tb" "${rtl[@]}" > "$log" 2>&1 &&
+    timeout 900 "$out/obj_cal_engine/Vtb_cal_engine" +vectors="$vectors" >> "$log" 2>&1
+  result "tb_cal_engine_verilator $name" "$log"
+done
 
 # trigger unit: round histograms, core_clk tables and shadow loads
 trigger=("$root/rtl/pkg/ets_pkg.sv" "$root"/rtl/cdc/*.sv "$root/rtl/shell/tdc.sv" "$root/rtl/shell/trigger.sv")

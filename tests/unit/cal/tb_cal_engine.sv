@@ -322,7 +322,8 @@ module tb_cal_engine;
           fail($sformatf("vector %0d: delta %0d, expected %0d", line, delta_of(), delta));
       end
       if (verdict == 2) begin
-        if (requested_of() != requested_before + 1)
+        // the count saturates at 255, the requested n still shows the request
+        if (requested_of() != (requested_before == 255 ? 255 : requested_before + 1))
           fail($sformatf("vector %0d: retrim not requested", line));
         else if (last_n_of() != ((n - steps) % 160 + 160) % 160)
           fail($sformatf("vector %0d: requested n %0d, expected %0d", line, last_n_of(),

@@ -9,6 +9,7 @@ import argparse
 import math
 import random
 import sys
+from pathlib import Path
 
 EDGE_CODES = (3, 7, 11, 15)
 NON_EDGE = [q for q in range(16) if q not in EDGE_CODES]
@@ -146,23 +147,61 @@ def build(seed, k_min):
     return rounds
 
 
+def from_model(folder):
+    # lines of model.calibration: k n h[16] a[16] passed D delta steps new_n sweep table[16]
+    rounds = []
+    files = sorted(Path(folder).glob("cal_k*.txt"))
+    if not files:
+        raise SystemExit(f"FAIL no cal_k*.txt in {folder}")
+    for path in files:
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            fields = [int(v) for v in line.split()]
+            if len(fields) != 56:
+                raise SystemExit(f"FAIL {path}:{number} has {len(fields)} fields, 56 expected")
+            k, n, h, a = fields[0], fields[1], fields[2:18], fields[18:34]
+            passed, _, delta, steps, _, sweep = fields[34:40]
+            table = fields[40:56]
+            if not passed:
+                verdict = HELD
+            elif sweep:
+                verdict = SWEEP
+            elif steps:
+                verdict = RETRIM
+            else:
+                verdict = TABLE
+            rounds.append((k, n, h, a, (verdict, delta, steps, table if verdict == TABLE else [0] * 16)))
+    return rounds
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--k-min", type=int, default=8)
+    parser.add_argument("--from-model", metavar="DIR", help="take the rounds and verdicts that model.calibration wrote")
     args = parser.parse_args(argv)
-    rounds = build(args.seed, args.k_min)
+    if args.from_model:
+        rounds = from_model(args.from_model)
+    else:
+        rounds = [(k, n, h, a, None) for k, n, h, a in build(args.seed, args.k_min)]
     verdicts = [0, 0, 0, 0]
+    disagree = 0
     with open(args.out, "w") as handle:
-        for k, n, h, a in rounds:
+        for k, n, h, a, given in rounds:
             assert sum(h) == 2 ** k and sum(a) == 2 ** (k - 1) and all(0 <= x <= y for x, y in zip(a, h))
-            verdict, delta, steps, table = judge(k, n, h, a)
+            own = judge(k, n, h, a)
+            verdict, delta, steps, table = given or own
+            if given and tuple(given[:3]) + tuple(given[3]) != tuple(own[:3]) + tuple(own[3]):
+                disagree += 1
+                print(f"FAIL k {k} n {n}: model gives {given[:3]}, this script {own[:3]}")
             verdicts[verdict] += 1
             fields = [k, n] + h + a + [verdict, delta, steps] + table
             handle.write(" ".join(str(v) for v in fields) + "\n")
     print(f"{len(rounds)} rounds: {verdicts[HELD]} held, {verdicts[TABLE]} table, {verdicts[RETRIM]} retrim, "
           f"{verdicts[SWEEP]} sweep")
+    if disagree:
+        print(f"FAIL {disagree} rounds judged differently here")
+        return 1
     if min(verdicts) == 0:
         print("FAIL a verdict has no round")
         return 1

@@ -51,22 +51,30 @@ module ets_cal_engine #(
   localparam int TRIM_SETTLE_CYCLES  = 8;
   localparam int CONFIRM_CYCLES      = 4;
 
-  // derived from the counting statistics, ceil(5 sqrt(15 2^k) / 16)
-  function automatic logic [10:0] half_bound(input logic [4:0] k);
+  // counts are scaled by 2^(20 - k) as they are read, so every bound below is for N = 2^20 and every
+  // division is a fixed shift. the scaling is exact, because both sides of each test scale alike.
+  localparam int WIDTH_LOW        = 58983;  // 160 h >= 9 N
+  localparam int WIDTH_HIGH       = 72089;  // 160 h <= 11 N
+  localparam int RETRIM_MAGNITUDE = 20133;  // 625 |D| > 12 2^20, above 30 ps
+  localparam int SWEEP_CODES      = 12;
+  localparam logic [11:0] DELTA_SCALE = 12'd3125;
+
+  // HALF_BOUND[k] = ceil(5 sqrt(15 2^k) / 16) from the counting statistics, times 2^(20 - k)
+  function automatic logic [16:0] half_bound(input logic [4:0] k);
     case (k)
-      5'd8:    return 11'd20;
-      5'd9:    return 11'd28;
-      5'd10:   return 11'd39;
-      5'd11:   return 11'd55;
-      5'd12:   return 11'd78;
-      5'd13:   return 11'd110;
-      5'd14:   return 11'd155;
-      5'd15:   return 11'd220;
-      5'd16:   return 11'd310;
-      5'd17:   return 11'd439;
-      5'd18:   return 11'd620;
-      5'd19:   return 11'd877;
-      default: return 11'd1240;
+      5'd8:    return 17'(20 << 12);
+      5'd9:    return 17'(28 << 11);
+      5'd10:   return 17'(39 << 10);
+      5'd11:   return 17'(55 << 9);
+      5'd12:   return 17'(78 << 8);
+      5'd13:   return 17'(110 << 7);
+      5'd14:   return 17'(155 << 6);
+      5'd15:   return 17'(220 << 5);
+      5'd16:   return 17'(310 << 4);
+      5'd17:   return 17'(439 << 3);
+      5'd18:   return 17'(620 << 2);
+      5'd19:   return 17'(877 << 1);
+      default: return 17'd1240;
     endcase
   endfunction
 
@@ -126,7 +134,7 @@ module ets_cal_engine #(
 
   // main sequence
   typedef enum logic [3:0] {
-    E_OFF, E_COUNT, E_READ, E_CONFIRM, E_DECIDE, E_TABLE,
+    E_OFF, E_COUNT, E_READ, E_CONFIRM, E_DELTA, E_DECIDE, E_TABLE,
     E_HOLD, E_HOLD_SETTLE, E_IDLE_WAIT, E_APPLY, E_TRIM_WAIT, E_TRIM_SETTLE
   } engine_t;
 
@@ -142,70 +150,73 @@ module ets_cal_engine #(
   logic [1:0][7:0] round_n;
   logic [1:0]  round_setup;
   logic        current;
-  logic        phase;
-  logic [3:0]  code_index;
-  logic [4:0]  round_k_now;
+  logic        loading;
+  logic [3:0]  code_index, scale_left, scale;
+  logic [16:0] half_limit;
   logic [20:0] h_value;
   logic [19:0] a_value;
-  logic        round_failed, edge_empty;
-  logic signed [22:0] group_sum;
+  logic        inconsistent, nonuniform, edge_empty;
+  logic [4:0]  populated;
+  logic signed [22:0] group_sum, group_raw;
   logic [21:0] prefix;
   logic [3:0]  wait_count;
+  logic signed [36:0] product, multiplicand;
 
   logic        sweep_active;
+  logic [1:0]  sweep_repeats;
   logic [3:0]  sweep_step;
-  logic [7:0]  sweep_start, sweep_best;
+  logic [7:0]  sweep_start_n, sweep_best;
   logic        sweep_found;
   logic [21:0] sweep_best_magnitude;
   logic [7:0]  retrim_target;
 
-  assign round_k_now = round_k[current];
-
-  // arithmetic of one code
-  logic signed [30:0] width_error;
+  // arithmetic of one scaled code
   logic signed [22:0] half_error;
-  logic [22:0]        centre;
-  logic [22:0]        entry_wide;
+  logic [22:0]        half_magnitude;
+  logic [9:0]         centre;
   logic [7:0]         entry;
-  logic               code_fails, edge_code;
+  logic               width_fails, half_fails, edge_code;
 
   always_comb begin
-    width_error = 31'(signed'({1'b0, h_value, 7'd0})) + 31'(signed'({1'b0, h_value, 5'd0})) -
-                  31'(signed'({1'b0, 30'd10 << round_k_now}));
-    half_error  = 23'(signed'({1'b0, a_value, 1'b0})) - 23'(signed'({1'b0, h_value}));
-    code_fails  = (width_error < 0 ? -width_error : width_error) > 31'(signed'({1'b0, 30'd1 << round_k_now})) ||
-                  (half_error < 0 ? -half_error : half_error) > 23'(half_bound(round_k_now));
-    edge_code   = code_index[1:0] == 2'd3;
-    centre      = {prefix, 1'b0} + 23'(h_value) + (23'd1 << (round_k_now - 5'd8));
-    entry_wide  = centre >> (round_k_now - 5'd7);
-    entry       = entry_wide > 23'd255 ? 8'd255 : entry_wide[7:0];
+    half_error     = 23'(signed'({1'b0, a_value, 1'b0})) - 23'(signed'({1'b0, h_value}));
+    half_magnitude = half_error < 0 ? 23'(-half_error) : 23'(half_error);
+    width_fails    = h_value < 21'(WIDTH_LOW) || h_value > 21'(WIDTH_HIGH);
+    half_fails     = half_magnitude > 23'(half_limit);
+    edge_code      = code_index[1:0] == 2'd3;
+    centre         = 10'(({prefix, 1'b0} + 23'(h_value) + 23'd4096) >> 13);
+    entry          = centre[9:8] != '0 ? 8'd255 : centre[7:0];
   end
 
-  // decision of a round
-  logic signed [36:0] delta_scaled;
-  logic signed [36:0] delta_wide;
+  // decision of a round, on the scaled D, except for the sweep's comparison of |D|
+  logic signed [20:0] delta_wide;
   logic signed [15:0] delta;
-  logic [21:0]        group_magnitude;
-  logic               sweep_case, retrim_case, candidate;
+  logic [21:0]        group_magnitude, raw_magnitude;
+  logic               passed, sweep_opens, sweep_case, retrim_case, candidate;
+  logic signed [29:0] steps_wide;
   logic signed [8:0]  steps;
   logic [7:0]         request_n, sweep_next, sweep_final;
 
   always_comb begin
-    delta_scaled = 37'(group_sum) * 37'sd3125 + (37'sd1 <<< round_k_now);
-    delta_wide   = delta_scaled >>> (round_k_now + 5'd1);
-    if (delta_wide > 37'sd32767)       delta = 16'sh7FFF;
-    else if (delta_wide < -37'sd32768) delta = -16'sh8000;
+    delta_wide = 21'((product + 37'sd1048576) >>> 21);
+    if (delta_wide > 21'sd32767)       delta = 16'sh7FFF;
+    else if (delta_wide < -21'sd32768) delta = -16'sh8000;
     else                               delta = delta_wide[15:0];
 
     group_magnitude = group_sum < 0 ? 22'(-group_sum) : 22'(group_sum);
-    sweep_case  = edge_empty || {group_magnitude, 2'b00} >= (24'd1 << round_k_now);
-    retrim_case = 32'(group_magnitude) * 32'd625 > (32'd1 << (round_k_now + 5'd4));
-    candidate   = !edge_empty && (!sweep_found || group_magnitude < sweep_best_magnitude);
+    raw_magnitude   = group_raw < 0 ? 22'(-group_raw) : 22'(group_raw);
+    // a round is consistent when its halves agree and uniform when its widths are near nominal, and
+    // a consistent round that is not uniform can still open a sweep
+    passed      = !inconsistent && !nonuniform;
+    sweep_case  = edge_empty || group_magnitude[21:18] != '0;
+    sweep_opens = !inconsistent && nonuniform && sweep_case && populated >= 5'(SWEEP_CODES);
+    retrim_case = group_magnitude >= 22'(RETRIM_MAGNITUDE);
+    candidate   = passed && !edge_empty && (!sweep_found || raw_magnitude < sweep_best_magnitude);
 
-    steps      = 9'((30'(group_sum) * 30'sd40 + (30'sd1 <<< (round_k_now - 5'd1))) >>> round_k_now);
+    steps_wide = (30'(group_sum) <<< 5) + (30'(group_sum) <<< 3) + 30'sd524288;
+    steps      = 9'(steps_wide >>> 20);
     request_n  = add_mod_160(round_n[current], -steps);
-    sweep_next = add_mod_160(sweep_start, 9'(10 * (32'(sweep_step) + 1)));
-    sweep_final = candidate ? round_n[current] : sweep_found ? sweep_best : sweep_start;
+    sweep_next = add_mod_160(sweep_start_n, 9'(10 * (32'(sweep_step) + 1)));
+    sweep_final = candidate ? round_n[current] : sweep_found ? sweep_best : sweep_start_n;
   end
 
   // counters saturate
@@ -225,7 +236,8 @@ module ets_cal_engine #(
   assign round_spoilt  = !acq_up || !done_seen[current];
   assign retrim_queued = state == E_HOLD || state == E_HOLD_SETTLE || state == E_IDLE_WAIT;
   assign retrimming    = retrim_queued || state == E_APPLY || state == E_TRIM_WAIT || state == E_TRIM_SETTLE;
-  assign computing     = state == E_READ || state == E_CONFIRM || state == E_DECIDE || state == E_TABLE;
+  assign computing     = state == E_READ || state == E_CONFIRM || state == E_DELTA || state == E_DECIDE ||
+                         state == E_TABLE;
   assign rounds_wanted = state == E_COUNT || computing;
 
   always_ff @(posedge ref_clk or posedge ref_rst) begin
@@ -256,18 +268,27 @@ module ets_cal_engine #(
       round_k              <= '0;
       round_n              <= '0;
       current              <= 1'b0;
-      phase                <= 1'b0;
+      loading              <= 1'b0;
       code_index           <= '0;
+      scale_left           <= '0;
+      scale                <= '0;
+      half_limit           <= '0;
       h_value              <= '0;
       a_value              <= '0;
-      round_failed         <= 1'b0;
+      inconsistent         <= 1'b0;
+      nonuniform           <= 1'b0;
+      populated            <= '0;
       edge_empty           <= 1'b0;
       group_sum            <= '0;
+      group_raw            <= '0;
       prefix               <= '0;
+      product              <= '0;
+      multiplicand         <= '0;
       wait_count           <= '0;
       sweep_active         <= 1'b0;
+      sweep_repeats        <= '0;
       sweep_step           <= '0;
-      sweep_start          <= '0;
+      sweep_start_n          <= '0;
       sweep_best           <= '0;
       sweep_found          <= 1'b0;
       sweep_best_magnitude <= '0;
@@ -344,26 +365,46 @@ module ets_cal_engine #(
             for (int i = 1; i >= 0; i--) begin
               if (round_request[i] && done_seen[i]) current <= 1'(i);
             end
+            if (round_request[0] && done_seen[0]) begin
+              scale      <= 4'(5'd20 - round_k[0]);
+              half_limit <= half_bound(round_k[0]);
+            end else begin
+              scale      <= 4'(5'd20 - round_k[1]);
+              half_limit <= half_bound(round_k[1]);
+            end
             if ((round_request[0] && done_seen[0]) || (round_request[1] && done_seen[1])) begin
               code_index   <= '0;
-              phase        <= 1'b0;
-              round_failed <= 1'b0;
+              loading      <= 1'b1;
+              inconsistent <= 1'b0;
+              nonuniform   <= 1'b0;
+              populated    <= '0;
               edge_empty   <= 1'b0;
               group_sum    <= '0;
+              group_raw    <= '0;
               prefix       <= '0;
               state        <= E_READ;
             end
           end
         end
 
-        // one code every two cycles, the index having settled for a cycle before the sample
+        // a code is sampled with its index settled for a cycle, scaled a bit per cycle, then used
         E_READ: begin
-          phase <= !phase;
-          if (!phase) begin
-            h_value <= round_h;
-            a_value <= round_a;
+          if (loading) begin
+            loading    <= 1'b0;
+            scale_left <= scale;
+            h_value    <= round_h;
+            a_value    <= round_a;
+            if (code_index == 4'd3 || code_index == 4'd11) group_raw <= group_raw + 23'(round_h);
+            if (code_index == 4'd7 || code_index == 4'd15) group_raw <= group_raw - 23'(round_h);
+          end else if (scale_left != '0) begin
+            scale_left <= scale_left - 1'b1;
+            h_value    <= {h_value[19:0], 1'b0};
+            a_value    <= {a_value[18:0], 1'b0};
           end else begin
-            if (!edge_code && code_fails) round_failed <= 1'b1;
+            loading <= 1'b1;
+            if (!edge_code && half_fails) inconsistent <= 1'b1;
+            if (!edge_code && width_fails) nonuniform <= 1'b1;
+            if (h_value != '0) populated <= populated + 1'b1;
             if (edge_code && h_value == '0) edge_empty <= 1'b1;
             if (code_index == 4'd3 || code_index == 4'd11) group_sum <= group_sum + 23'(h_value);
             if (code_index == 4'd7 || code_index == 4'd15) group_sum <= group_sum - 23'(h_value);
@@ -388,23 +429,38 @@ module ets_cal_engine #(
             round_request[current] <= 1'b0;
             state                  <= E_COUNT;
           end else if (wait_count == 4'(CONFIRM_CYCLES - 1)) begin
-            state <= E_DECIDE;
+            product      <= '0;
+            multiplicand <= 37'(group_sum);
+            wait_count   <= '0;
+            state        <= E_DELTA;
           end
+        end
+
+        // 3125 D by shift and add, a bit of the constant per cycle
+        E_DELTA: begin
+          wait_count   <= wait_count + 1'b1;
+          multiplicand <= multiplicand <<< 1;
+          if (DELTA_SCALE[wait_count]) product <= product + multiplicand;
+          if (wait_count == 4'd11) state <= E_DECIDE;
         end
 
         E_DECIDE: begin
           round_request[current] <= 1'b0;
           state                  <= E_COUNT;
-          if (round_failed) begin
-            rounds_held <= bump16(rounds_held);
-          end else begin
-            rounds_passed <= bump16(rounds_passed);
-            last_delta    <= delta;
-            if (sweep_active) begin
+          if (passed) rounds_passed <= bump16(rounds_passed);
+          else        rounds_held   <= bump16(rounds_held);
+          if (passed || sweep_opens) last_delta <= delta;
+
+          if (sweep_active) begin
+            // a round that does not pass is taken again at the same n, twice at most
+            if (!passed && sweep_repeats != 2'd2) begin
+              sweep_repeats <= sweep_repeats + 1'b1;
+            end else begin
+              sweep_repeats <= '0;
               if (candidate) begin
                 sweep_found          <= 1'b1;
                 sweep_best           <= round_n[current];
-                sweep_best_magnitude <= group_magnitude;
+                sweep_best_magnitude <= raw_magnitude;
               end
               if (!auto_retrim) begin
                 sweep_active <= 1'b0;
@@ -427,34 +483,35 @@ module ets_cal_engine #(
                 cal_hold          <= 1'b1;
                 state             <= E_HOLD;
               end
-            end else if (sweep_case) begin
-              if (auto_retrim && sweep_grant) begin
-                sweep_grant          <= 1'b0;
-                sweep_active         <= 1'b1;
-                sweep_failed         <= 1'b0;
-                sweep_done           <= 1'b0;
-                sweep_start          <= round_n[current];
-                sweep_step           <= 4'd1;
-                sweep_found          <= !edge_empty;
-                sweep_best           <= round_n[current];
-                sweep_best_magnitude <= group_magnitude;
-                retrim_target        <= add_mod_160(round_n[current], 9'sd10);
-                retrims_requested    <= bump8(retrims_requested);
-                last_request         <= add_mod_160(round_n[current], 9'sd10);
-                cal_hold             <= 1'b1;
-                state                <= E_HOLD;
-              end
-            end else if (retrim_case) begin
-              retrims_requested <= bump8(retrims_requested);
-              last_request      <= request_n;
-              retrim_target     <= request_n;
-              if (auto_retrim) begin
-                cal_hold <= 1'b1;
-                state    <= E_HOLD;
-              end
-            end else begin
-              state <= E_TABLE;
             end
+          end else if ((passed && sweep_case) || sweep_opens) begin
+            if (auto_retrim && sweep_grant) begin
+              sweep_grant          <= 1'b0;
+              sweep_active         <= 1'b1;
+              sweep_failed         <= 1'b0;
+              sweep_done           <= 1'b0;
+              sweep_start_n        <= round_n[current];
+              sweep_step           <= 4'd1;
+              sweep_repeats        <= '0;
+              sweep_found          <= passed && !edge_empty;
+              sweep_best           <= round_n[current];
+              sweep_best_magnitude <= raw_magnitude;
+              retrim_target        <= add_mod_160(round_n[current], 9'sd10);
+              retrims_requested    <= bump8(retrims_requested);
+              last_request         <= add_mod_160(round_n[current], 9'sd10);
+              cal_hold             <= 1'b1;
+              state                <= E_HOLD;
+            end
+          end else if (passed && retrim_case) begin
+            retrims_requested <= bump8(retrims_requested);
+            last_request      <= request_n;
+            retrim_target     <= request_n;
+            if (auto_retrim) begin
+              cal_hold <= 1'b1;
+              state    <= E_HOLD;
+            end
+          end else if (passed) begin
+            state <= E_TABLE;
           end
         end
 

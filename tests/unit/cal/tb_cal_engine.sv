@@ -274,7 +274,7 @@ module tb_cal_engine;
     counts_t h;
     counts_t a;
     int table_expected [16];
-    int requested_before, generation_before, loads_before;
+    int requested_before, generation_before, loads_before, passed_before, held_before, delta_before;
     logic seen;
     logic [127:0] expected_table;
 
@@ -311,16 +311,24 @@ module tb_cal_engine;
       requested_before  = requested_of();
       generation_before = generation_of();
       loads_before      = loads;
+      passed_before     = passed_of();
+      held_before       = held_of();
+      delta_before      = delta_of();
       play_round(i, h, a, seen);
       if (!seen) continue;
       cycles(4);
 
-      if (verdict == 0) begin
-        if (held_of() == 0) fail($sformatf("vector %0d: not held", line));
-      end else begin
-        if (delta_of() != delta)
-          fail($sformatf("vector %0d: delta %0d, expected %0d", line, delta_of(), delta));
+      // verdicts 0 and 4 count as held, 4 with its delta
+      if (verdict == 0 || verdict == 4) begin
+        if (held_of() != held_before + 1 || passed_of() != passed_before)
+          fail($sformatf("vector %0d: not counted as held", line));
+      end else if (passed_of() != passed_before + 1 || held_of() != held_before) begin
+        fail($sformatf("vector %0d: not counted as passed", line));
       end
+      if (verdict != 0 && delta_of() != delta)
+        fail($sformatf("vector %0d: delta %0d, expected %0d", line, delta_of(), delta));
+      if (verdict == 0 && delta_of() != delta_before)
+        fail($sformatf("vector %0d: a held round changed the delta to %0d", line, delta_of()));
       if (verdict == 2) begin
         // the count saturates at 255, the requested n still shows the request
         if (requested_of() != (requested_before == 255 ? 255 : requested_before + 1))
@@ -494,6 +502,39 @@ module tb_cal_engine;
     cycles(20);
     if (cal_hold || requested_of() != count_before) fail("a sweep started without a grant");
     $display("case sweep grant done");
+
+    // a consistent round that is not uniform opens a granted sweep, and a round that keeps failing
+    // in a sweep is taken three times at one n before the sweep moves on
+    host_write(16'h0005, 32'h0000_0C07);
+    trim_index = 8'd60;
+    restart_rounds();
+    make_round(12, 0, 0, h, a);
+    h[0] += 40;
+    h[1] -= 40;
+    a[0] += 20;
+    a[1] -= 20;
+    h[7] += h[3];
+    a[7] += a[3];
+    h[3] = 0;
+    a[3] = 0;
+    count_before = held_of();
+    play_round(0, h, a, seen);
+    expect_retrim(70, "sweep opened by a round that is not uniform");
+    if (held_of() != count_before + 1) fail("the opening round was not counted as held");
+    make_round(12, 0, 0, h, a);
+    a[2] += 60;
+    a[4] -= 60;
+    for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+      count_before = trims_seen;
+      play_round(repeat_count % 2, h, a, seen);
+      cycles(20);
+      if (repeat_count < 2 && (cal_hold || trims_seen != count_before))
+        fail($sformatf("sweep moved on after %0d held rounds", repeat_count + 1));
+    end
+    expect_retrim(80, "sweep after three held rounds");
+    wait_request(0);
+    if (state_of() != 5) fail($sformatf("state %0d after the sweep moved on, expected 5", state_of()));
+    $display("case sweep opening and repeats done");
 
     // host CLOCK_TRIM write stops the engine and cancels a queued retrim
     restart_rounds();

@@ -2,8 +2,9 @@
 """Round vectors for the calibration engine testbench.
 
 Each line is one round: k n, the 16 full counts h, the 16 first-half counts a, then the expected
-verdict (0 held, 1 table, 2 retrim, 3 sweep condition), the delta in ps, the trim steps and the 16
-table entries. Fields that a verdict does not define are 0.
+verdict (0 held, 1 table, 2 retrim, 3 passing round with the sweep condition, 4 consistent round
+that is not uniform and opens a sweep), the delta in ps, the trim steps and the 16 table entries.
+Fields that a verdict does not define are 0.
 """
 import argparse
 import math
@@ -13,7 +14,7 @@ from pathlib import Path
 
 EDGE_CODES = (3, 7, 11, 15)
 NON_EDGE = [q for q in range(16) if q not in EDGE_CODES]
-HELD, TABLE, RETRIM, SWEEP = 0, 1, 2, 3
+HELD, TABLE, RETRIM, SWEEP, OPENS = 0, 1, 2, 3, 4
 
 
 def half_bound(k):
@@ -27,15 +28,20 @@ def half_bound(k):
 
 def judge(k, n, h, a):
     total = 2 ** k
-    for q in NON_EDGE:
-        if abs(160 * h[q] - 10 * total) > total or abs(2 * a[q] - h[q]) > half_bound(k):
-            return HELD, 0, 0, [0] * 16
+    if any(abs(2 * a[q] - h[q]) > half_bound(k) for q in NON_EDGE):
+        return HELD, 0, 0, [0] * 16
+    uniform = all(abs(160 * h[q] - 10 * total) <= total for q in NON_EDGE)
     group = h[3] + h[11] - h[7] - h[15]
     delta = (3125 * group + 2 ** k) // 2 ** (k + 1)
     delta = max(-32768, min(32767, delta))
-    if any(h[q] == 0 for q in EDGE_CODES) or 4 * abs(group) >= total:
+    sweep = any(h[q] == 0 for q in EDGE_CODES) or 4 * abs(group) >= total
+    if not uniform:
+        if sweep and sum(1 for count in h if count) >= 12:
+            return OPENS, delta, 0, [0] * 16
+        return HELD, 0, 0, [0] * 16
+    if sweep:
         return SWEEP, delta, 0, [0] * 16
-    if 625 * abs(group) > 2 ** (k + 4):
+    if 625 * abs(group) > 12 * 2 ** k:
         steps = (40 * group + 2 ** (k - 1)) // 2 ** k
         return RETRIM, delta, steps, [0] * 16
     table = []
@@ -83,10 +89,10 @@ def even_half(h):
     return a
 
 
-def round_for(k, n, offset_ps, rng, in_group_ps=5.0, skew=0.0, empty=None):
+def round_for(k, n, offset_ps, rng, in_group_ps=5.0, skew=0.0, empty=None, deform=0.0):
     widths = []
     for q in range(16):
-        width = 390.625 + rng.uniform(-in_group_ps, in_group_ps)
+        width = 390.625 * (1 + (deform if q % 2 else -deform)) + rng.uniform(-in_group_ps, in_group_ps)
         if q in (3, 11):
             width += offset_ps
         elif q in (7, 15):
@@ -103,10 +109,10 @@ def build(seed, k_min):
     rng = random.Random(seed)
     rounds = []
     ks = [k for k in range(k_min, 21)]
-    for index in range(48):
+    for index in range(72):
         k = ks[index % len(ks)]
         n = rng.randrange(160)
-        kind = index % 6
+        kind = index % 9
         if kind == 0:
             h, a = round_for(k, n, rng.uniform(-30, 30), rng)
         elif kind == 1:
@@ -121,18 +127,39 @@ def build(seed, k_min):
             h[rng.randrange(16)] = 2 ** (k - 1)
             h[rng.randrange(16)] += 2 ** (k - 1)
             a = [c // 2 for c in h]
-        else:
+        elif kind == 5:
             # slipping trigger, the halves disagree
             h, a = round_for(k, n, 0.0, rng, skew=0.3)
+        elif kind == 6:
+            # deformed non-edge codes and a large offset open a sweep
+            h, a = round_for(k, n, rng.choice([-1, 1]) * rng.uniform(420, 700), rng, deform=0.2)
+        elif kind == 7:
+            # deformed non-edge codes alone are held
+            h, a = round_for(k, n, rng.uniform(-20, 20), rng, deform=0.2)
+        else:
+            # 11 codes populated do not open a sweep and 12 do
+            empty = [0, 1, 2, 4, 5] if index % 2 else [0, 1, 2, 4]
+            h, a = round_for(k, n, 430.0, rng, deform=0.2, empty=empty)
         rounds.append((k, n, h, a))
     # bounds met exactly and just missed, with the parity of each bound
     for k in (max(k_min, 12), 16, 20):
         total = 2 ** k
         for excess in (0, 1):
+            for edge_value in (11 * total // 160 + excess, -(-9 * total // 160) - excess):
+                h = [total // 16] * 16
+                h[0] = edge_value
+                share = (total // 16 - edge_value) // 3
+                h[1] += share
+                h[2] += share
+                h[4] += total // 16 - edge_value - 2 * share
+                rounds.append((k, 5, h, even_half(h)))
+        # retrim threshold, 625 |D| > 12 2^k
+        for magnitude in (12 * total // 625, 12 * total // 625 + 1):
             h = [total // 16] * 16
-            h[0] = 11 * total // 160 + excess
-            h[1] = total // 8 - h[0]
-            rounds.append((k, 5, h, even_half(h)))
+            h[3] += magnitude // 2 + magnitude % 2
+            h[7] -= magnitude // 2
+            h[2] -= magnitude % 2
+            rounds.append((k, 9, h, even_half(h)))
         for excess in (0, 1):
             target = half_bound(k) + excess
             h = [total // 16] * 16
@@ -148,7 +175,8 @@ def build(seed, k_min):
 
 
 def from_model(folder):
-    # lines of model.calibration: k n h[16] a[16] passed D delta steps new_n sweep table[16]
+    # lines of model.calibration: k n h[16] a[16] verdict D delta steps new_n sweep table[16], verdict 0 held,
+    # 1 passed, 2 a consistent round that opens a sweep
     rounds = []
     files = sorted(Path(folder).glob("cal_k*.txt"))
     if not files:
@@ -159,10 +187,12 @@ def from_model(folder):
             if len(fields) != 56:
                 raise SystemExit(f"FAIL {path}:{number} has {len(fields)} fields, 56 expected")
             k, n, h, a = fields[0], fields[1], fields[2:18], fields[18:34]
-            passed, _, delta, steps, _, sweep = fields[34:40]
+            model_verdict, _, delta, steps, _, sweep = fields[34:40]
             table = fields[40:56]
-            if not passed:
+            if model_verdict == 0:
                 verdict = HELD
+            elif model_verdict == 2:
+                verdict = OPENS
             elif sweep:
                 verdict = SWEEP
             elif steps:
@@ -184,7 +214,7 @@ def main(argv=None):
         rounds = from_model(args.from_model)
     else:
         rounds = [(k, n, h, a, None) for k, n, h, a in build(args.seed, args.k_min)]
-    verdicts = [0, 0, 0, 0]
+    verdicts = [0, 0, 0, 0, 0]
     disagree = 0
     with open(args.out, "w") as handle:
         for k, n, h, a, given in rounds:
@@ -198,7 +228,7 @@ def main(argv=None):
             fields = [k, n] + h + a + [verdict, delta, steps] + table
             handle.write(" ".join(str(v) for v in fields) + "\n")
     print(f"{len(rounds)} rounds: {verdicts[HELD]} held, {verdicts[TABLE]} table, {verdicts[RETRIM]} retrim, "
-          f"{verdicts[SWEEP]} sweep")
+          f"{verdicts[SWEEP]} sweep, {verdicts[OPENS]} opening a sweep")
     if disagree:
         print(f"FAIL {disagree} rounds judged differently here")
         return 1

@@ -82,7 +82,7 @@ module ets_cal_engine #(
     logic [1:0] d;
     logic [6:0] c;
     d = n[1:0];
-    c = 7'((9'(n) + 9'd160 - 9'(5 * d)) >> 2);
+    c = 7'((9'(n) + 9'd160 - {5'd0, d, 2'd0} - 9'(d)) >> 2);
     if (c >= 7'd40) c = c - 7'd40;
     return {d, c[5:0]};
   endfunction
@@ -215,7 +215,7 @@ module ets_cal_engine #(
     steps_wide = (30'(group_sum) <<< 5) + (30'(group_sum) <<< 3) + 30'sd524288;
     steps      = 9'(steps_wide >>> 20);
     request_n  = add_mod_160(round_n[current], -steps);
-    sweep_next = add_mod_160(sweep_start_n, 9'(10 * (32'(sweep_step) + 1)));
+    sweep_next = add_mod_160(sweep_start_n, {1'b0, sweep_step + 4'd1, 3'd0} + {3'd0, sweep_step + 4'd1, 1'b0});
     sweep_final = candidate ? round_n[current] : sweep_found ? sweep_best : sweep_start_n;
   end
 

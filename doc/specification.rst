@@ -346,52 +346,72 @@ parameter, 14 in the images). With N = 2^k, h_q the count of code q and a_q
 its first-half count, a round is judged as follows, in integer arithmetic.
 E' is the set of non-edge codes (every code except 3, 7, 11 and 15).
 
-1. The round passes if for every q in E', ``abs(160 h_q - 10 N) <= N`` and
-   ``abs(2 a_q - h_q) <= HALF_BOUND[k]``, with
-   ``HALF_BOUND[k] = ceil(5 sqrt(15 2^k) / 16)``. A round that
-   fails is held, counted in CAL_ROUNDS[31:16], and nothing else is taken
-   from it.
+1. The round is consistent if ``abs(2 a_q - h_q) <= HALF_BOUND[k]`` for
+   every q in E', with ``HALF_BOUND[k] = ceil(5 sqrt(15 2^k) / 16)``, and
+   uniform if ``abs(160 h_q - 10 N) <= N`` for every q in E'. It passes when
+   it is both. An inconsistent round is held (CAL_ROUNDS[31:16]) and nothing
+   else is taken from it.
 2. D = h3 + h11 - h7 - h15, and the reported delta is
    floor((3125 D + 2^k) / 2^(k+1)) ps, saturated to 16 bits signed.
-3. If any of h3, h7, h11 and h15 is 0, or ``4 abs(D) >= N``, the round meets the
-   sweep condition. It starts a sweep if auto-retrim is set and a grant is
-   held, and otherwise it is only counted as passed.
-4. Otherwise, if ``625 abs(D) > 2^(k+4)`` (delta above 40 ps), a retrim to
-   n' = (n - floor((40 D + 2^(k-1)) / 2^k)) mod 160 is requested.
+3. The sweep condition is that one of h3, h7, h11 and h15 is 0, or
+   ``4 abs(D) >= N``. A consistent round that is not uniform is held, but
+   with the sweep condition and at least 12 of its 16 codes non-zero it also
+   opens a sweep. A passing round with the sweep condition opens a sweep too.
+   A sweep opens only with auto-retrim set and a grant held, and otherwise
+   nothing more is done with the round.
+4. Otherwise a passing round with ``625 abs(D) > 12 2^k`` (delta above
+   30 ps) requests a retrim to n' = (n - floor((40 D + 2^(k-1)) / 2^k)) mod
+   160.
 5. Otherwise entry q of the input's new table is
    min(255, floor((2 S_q + h_q + 2^(k-8)) / 2^(k-7))), S_q being the sum of
    h_j for j < q. The table becomes the input's master copy and is sent as a
    shadow with the next generation.
 
 HALF_BOUND is 20, 28, 39, 55, 78, 110, 155, 220, 310, 439, 620, 877 and 1240
-for k = 8 to 20. The engine reads a finished round one code every two
-ref_clk cycles through a multiplexer on the frozen counts, checks that the
-round is still announced and that acquisition stayed up for four more
-cycles, and only then acts on it, so a round cut by a capture reset, a loss
-or a host clear gives no result.
+for k = 8 to 20. The delta of every passing round, and of a round that opens
+a sweep, is reported in CAL_STATUS[31:16].
+
+The engine reads a finished round through a multiplexer on the frozen
+counts, a code at a time, and scales each count by 2^(20 - k), one bit per
+cycle, as it reads it. Both sides of every test scale alike, so the tests
+are exact with the bounds for N = 2^20 as constants (h between 58,983 and
+72,089, a retrim for a scaled D of 20,133 or more) and every division is a
+fixed shift. 3125 D is formed by shift and add over 12 cycles. A round takes at
+most about 250 ref_clk cycles (10 us, at k = 8). The engine then checks that the round is
+still announced and that acquisition stayed up for four more cycles, and
+only then acts on it, so a round cut by a capture reset, a loss or a host
+clear gives no result.
 
 The counts of a round are multinomial with p = 1/16 per code of nominal
 width. D then has a standard deviation of sqrt(N) / 2, so delta has
 781.25 / sqrt(N) ps, which is 6.1 ps at k = 14, 3.1 ps at k = 16 and 24 ps
-at k = 10, and the 40 ps retrim threshold is 6.5 standard deviations at
-k = 14. 2 a_q - h_q is the difference of two halves of N / 2 events, with a
-standard deviation of sqrt(15 N) / 16, so HALF_BOUND is five standard
-deviations and a round of uncorrelated triggers is held by it with a
-probability of about 7e-6 (12 codes at 5.7e-7 each). The 10 % width bound is
-3.3 standard deviations of h_q / N at k = 14 and 6.6 at k = 16 for a code
-of nominal width. A non-edge code 5 % wide of nominal (the in-group spread)
-keeps only half that margin, 1.65 standard deviations at k = 14, so at that
-k such a code holds about 5 % of rounds, and k = 16 is the default.
+at k = 10, and the 30 ps retrim threshold is 4.9 standard deviations at
+k = 14 and 9.8 at k = 16. 2 a_q - h_q is the difference of two halves of
+N / 2 events, with a standard deviation of sqrt(15 N) / 16, so HALF_BOUND is
+five standard deviations and a round of uncorrelated triggers is held by it
+with a probability of about 7e-6 (12 codes at 5.7e-7 each). The 10 % width
+bound is 3.3 standard deviations of h_q / N at k = 14 and 6.6 at k = 16 for
+a code of nominal width. A non-edge code 5 % wide of nominal (the in-group
+spread) keeps only half that margin, 1.65 standard deviations at k = 14, so
+at that k such a code holds about 5 % of rounds, and k = 16 is the default.
 
-Sweep. The round that starts a sweep is step 0 at n0, and steps 1 to 15 are
-retrims to (n0 + 10 i) mod 160, one passing round each. A held round is
-repeated at the same n. A candidate is a passing round with every edge code
-non-zero, and the best candidate has the smallest magnitude of D, the first one on a
-tie. After step 15 the engine retrims to the best n (when it differs from
-the current one) and sets CAL_STATUS[4], or with no candidate retrims to n0
-and sets CAL_STATUS[3]. A sweep needs auto-retrim and a grant, which is held
-once after power-up and once per host write of CAL_CONTROL[2] = 1. A sweep
-ends without a result if auto-retrim is cleared or a step is dropped.
+Beyond about 1.09 bins of group offset some B group cells sample after their
+A group neighbours, the bubble smoothing of the decoder deforms the non-edge
+codes and no round is uniform. Such a round is still consistent and
+populates most codes, which is why it may open a sweep. A trigger locked to
+the sample clock populates few codes and never does.
+
+Sweep. The round that opens a sweep is step 0 at n0, and steps 1 to 15 are
+retrims to (n0 + 10 i) mod 160, one round each. A round of a step that does
+not pass is taken again at the same n, twice at most, and the third one
+moves the sweep on. A candidate is a passing round with every edge code
+non-zero, and the best candidate has the smallest magnitude of D (unscaled),
+the first one on a tie. After step 15 the engine retrims to the best n (when
+it differs from the current one) and sets CAL_STATUS[4], or with no
+candidate retrims to n0 and sets CAL_STATUS[3]. A grant is held once after
+power-up and once per host write of CAL_CONTROL[2] = 1. A sweep ends without
+a result if auto-retrim is cleared or a step is dropped. Sweep retrims are
+counted in CAL_RETRIMS like the others.
 
 Retrim. With auto-retrim set, the engine raises cal_hold and waits for
 acq_held, which the core raises once it declines every event and the frame of

@@ -80,4 +80,20 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb
   timeout 900 "$out/obj_trigger_cal/Vtb_trigger_cal" >> "$log" 2>&1
 result tb_trigger_cal_verilator "$log"
 
+# engine and trigger unit together: a k 8 round of real edges to a loaded table
+path=("$root/rtl/pkg/ets_pkg.sv" "$root"/rtl/cdc/*.sv "$root/rtl/shell/tdc.sv" "$root/rtl/shell/trigger.sv"
+      "$root/rtl/shell/cal_engine.sv")
+tb="$root/tests/unit/cal/tb_cal_path.sv"
+
+log="$out/tb_cal_path_icarus.log"
+iverilog -g2012 -o "$out/tb_cal_path.vvp" "$tb" "${path[@]}" > "$log" 2>&1 &&
+  timeout 900 vvp -n "$out/tb_cal_path.vvp" >> "$log" 2>&1
+result tb_cal_path_icarus "$log"
+
+log="$out/tb_cal_path_verilator.log"
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cal_path \
+  -Mdir "$out/obj_cal_path" "$tb" "${path[@]}" > "$log" 2>&1 &&
+  timeout 900 "$out/obj_cal_path/Vtb_cal_path" >> "$log" 2>&1
+result tb_cal_path_verilator "$log"
+
 exit $failed

@@ -364,6 +364,24 @@ module tb_trigger_cal;
     core_cycles(3);
     reg_check(16'h0019, 32'h78685848);
     if (cal_next_gen != 8'd0) fail("generation not cleared by the core reset");
+
+    // a core reset that meets an armed shadow: the offer still stands and is loaded afterwards
+    acq_running = 1'b1;
+    shadow_generation = 8'd11;
+    shadow_mask = 2'b01;
+    #(20000.0);
+    shadow_request = 1'b1;
+    core_cycles(6);
+    if (cal_next_gen != 8'd11 || shadow_ack) fail("shadow not armed before the core reset");
+    core_rst = 1'b1;
+    core_cycles(3);
+    core_rst = 1'b0;
+    acq_running = 1'b0;
+    core_cycles(6);
+    if (!shadow_ack || !shadow_loaded || cal_next_gen != 8'd11) fail("shadow not loaded after the core reset");
+    reg_check(16'h0019, table_c[63:32]);
+    shadow_request = 1'b0;
+    core_cycles(6);
     $display("case resets done");
 
     if (errors == 0) $display("PASS trigger calibration paths");

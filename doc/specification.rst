@@ -355,8 +355,8 @@ E' is the set of non-edge codes (every code except 3, 7, 11 and 15).
    floor((3125 D + 2^k) / 2^(k+1)) ps, saturated to 16 bits signed.
 3. The sweep condition is that one of h3, h7, h11 and h15 is 0, or
    ``4 abs(D) >= N``. A consistent round that is not uniform is held, but
-   with the sweep condition and at least 12 of its 16 codes non-zero it also
-   opens a sweep. A passing round with the sweep condition opens a sweep too.
+   with the sweep condition and at least SWEEP_CODES (5) of its 16 codes
+   non-zero it also opens a sweep. A passing round with the sweep condition opens a sweep too.
    A sweep opens only with auto-retrim set and a grant held, and otherwise
    nothing more is done with the round.
 4. Otherwise a passing round with ``625 abs(D) > 12 2^k`` (delta above
@@ -397,9 +397,12 @@ at that k such a code holds about 5 % of rounds, and k = 16 is the default.
 
 Beyond about 1.09 bins of group offset some B group cells sample after their
 A group neighbours, the bubble smoothing of the decoder deforms the non-edge
-codes and no round is uniform. Such a round is still consistent and
-populates most codes, which is why it may open a sweep. A trigger locked to
-the sample clock populates few codes and never does.
+codes and no round is uniform. Such a round is still consistent, and it
+populates 6 to 16 codes, which is why it may open a sweep. SWEEP_CODES is
+one less than the fewest codes found at any trim of the routed runs. A
+trigger locked to the sample clock with little jitter fills 1 to 3 codes and
+never opens a sweep. One with a few hundred ps rms of jitter can open one
+sweep per grant, which fails and ends at its starting n.
 
 Sweep. The round that opens a sweep is step 0 at n0, and steps 1 to 15 are
 retrims to (n0 + 10 i) mod 160, one round each. A round of a step that does

@@ -56,7 +56,7 @@ module ets_cal_engine #(
   localparam int WIDTH_LOW        = 58983;  // 160 h >= 9 N
   localparam int WIDTH_HIGH       = 72089;  // 160 h <= 11 N
   localparam int RETRIM_MAGNITUDE = 20133;  // 625 |D| > 12 2^20, above 30 ps
-  localparam int SWEEP_CODES      = 12;
+  localparam int SWEEP_CODES      = 5;
   localparam logic [11:0] DELTA_SCALE = 12'd3125;
 
   // HALF_BOUND[k] = ceil(5 sqrt(15 2^k) / 16) from the counting statistics, times 2^(20 - k)

@@ -15,6 +15,8 @@ from pathlib import Path
 EDGE_CODES = (3, 7, 11, 15)
 NON_EDGE = [q for q in range(16) if q not in EDGE_CODES]
 HELD, TABLE, RETRIM, SWEEP, OPENS = 0, 1, 2, 3, 4
+# fewest non-zero codes of a consistent round that is not uniform and opens a sweep
+SWEEP_CODES = 5
 
 
 def half_bound(k):
@@ -36,7 +38,7 @@ def judge(k, n, h, a):
     delta = max(-32768, min(32767, delta))
     sweep = any(h[q] == 0 for q in EDGE_CODES) or 4 * abs(group) >= total
     if not uniform:
-        if sweep and sum(1 for count in h if count) >= 12:
+        if sweep and sum(1 for count in h if count) >= SWEEP_CODES:
             return OPENS, delta, 0, [0] * 16
         return HELD, 0, 0, [0] * 16
     if sweep:
@@ -137,9 +139,9 @@ def build(seed, k_min):
             # deformed non-edge codes alone are held
             h, a = round_for(k, n, rng.uniform(-20, 20), rng, deform=0.2)
         else:
-            # 11 codes populated do not open a sweep and 12 do
-            empty = [0, 1, 2, 4, 5] if index % 2 else [0, 1, 2, 4]
-            h, a = round_for(k, n, 430.0, rng, deform=0.2, empty=empty)
+            # SWEEP_CODES - 1 codes populated do not open a sweep and SWEEP_CODES do
+            filled = [3, 0, 1, 2, 4, 5][:SWEEP_CODES - (index % 2)]
+            h, a = round_for(k, n, 0.0, rng, empty=[q for q in range(16) if q not in filled])
         rounds.append((k, n, h, a))
     # bounds met exactly and just missed, with the parity of each bound
     for k in (max(k_min, 12), 16, 20):

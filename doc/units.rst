@@ -155,7 +155,8 @@ cal_restore_busy, the trim pulse and the four CAL registers (cal_regs[0] to
 [3] are CAL_CONTROL, CAL_STATUS, CAL_ROUNDS and CAL_RETRIMS). It drives
 cal_hold, which ets_shell passes to core_clk through an ets_sync, and
 synchronizes round_done, shadow_ack, acq_held and the ring's writer_idle
-(sdram_clk) itself. The arithmetic is serial, one code every two cycles.
+(sdram_clk) itself. It reads a round a code at a time and judges it
+serially, in at most about 250 cycles.
 
 ets_adc_rx
 ~~~~~~~~~~

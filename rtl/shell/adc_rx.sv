@@ -37,13 +37,20 @@ module ets_adc_rx
   input  logic [31:0]           rb_wdata,
   output logic                  rb_ack,
   output logic                  rb_error,
-  output logic [31:0]           rb_rdata
+  output logic [31:0]           rb_rdata,
+
+  output logic                  train_spi_request,
+  input  logic                  train_spi_granted,
+  output logic                  train_spi_start,
+  output logic                  train_spi_select,
+  output logic [5:0]            train_spi_bits,
+  output logic [31:0]           train_spi_data,
+  input  logic                  train_spi_busy
 );
 
   localparam int DATA_LANES  = 24;
   localparam int LANES       = 31;
   localparam int FRAME_LANE  = 24;
-  localparam int CLOCK_LANES = LANES - DATA_LANES;
   localparam int WORD_BITS   = ADCS * SAMPLE_BITS;
 
   // a tap is taken as 25 ps, so half a 3.125 ns bit is 62 taps
@@ -51,6 +58,7 @@ module ets_adc_rx
   localparam int SWEEP_STEPS   = 64;
   localparam int SETTLE_CYCLES = 8;
   localparam int CHECK_CYCLES  = 64;
+  localparam int RELOAD_CYCLES = 12;
 
   // without a valid reference the delay d is taken in [0, T). the unwrap window is open below and
   // closed above, so this default sits half a sixteenth under the middle of that range.
@@ -65,6 +73,12 @@ module ets_adc_rx
   localparam logic [15:0] ADDR_STATUS    = 16'h0071;
   localparam logic [15:0] ADDR_COMMAND   = 16'h0072;
   localparam logic [15:0] ADDR_LANE      = 16'h0080;
+  localparam logic [15:0] ADDR_ON_DATA    = 16'h0030;
+  localparam logic [15:0] ADDR_ON_FORMAT  = 16'h0031;
+  localparam logic [15:0] ADDR_OFF_DATA   = 16'h0032;
+  localparam logic [15:0] ADDR_OFF_FORMAT = 16'h0033;
+  localparam logic [15:0] ADDR_PATTERN    = 16'h0034;
+  localparam logic [15:0] ADDR_TRAIN      = 16'h0073;
 
   localparam int REQUEST_BITS = 1 + 8 + 32;
 
@@ -102,8 +116,8 @@ module ets_adc_rx
   // verilator lint_on PINCONNECTEMPTY
 
   // training
-  typedef enum logic [2:0] {
-    T_LOAD, T_DWELL, T_MOVE, T_RELOAD, T_SET, T_SETTLE, T_CHECK, T_LOCKED
+  typedef enum logic [3:0] {
+    T_LOAD, T_PATTERN, T_DWELL, T_MOVE, T_RELOAD, T_SET, T_SETTLE, T_CHECK, T_RELEASE, T_LOCKED
   } train_state_t;
 
   // the timer counts down to zero, and the few points inside a state are flagged a cycle ahead
@@ -117,22 +131,30 @@ module ets_adc_rx
   logic              set_move;
   logic [1:0]        miss_count, check_wait, move_phase;
   logic [3:0]        trainings;
-  logic              retrain, bit_trained, bit_lock;
+  logic              retrain, bit_trained, bit_lock, pattern_failed;
   logic              move_all, move_set;
   logic [ADCS-1:0]   offset;
 
-  // per clock lane: value in the eye, start and end step of the first edge after it
-  logic [CLOCK_LANES-1:0][1:0] observed, reference;
-  logic [CLOCK_LANES-1:0]      observed_stable, differs;
-  logic [CLOCK_LANES-1:0][1:0] phase;
-  logic [CLOCK_LANES-1:0][5:0] edge_start, edge_end;
+  // per lane: value in the eye, start and end step of the first edge after it
+  logic [LANES-1:0][1:0] observed, reference;
+  logic [LANES-1:0]      observed_stable, differs;
+  logic [LANES-1:0][1:0] phase;
+  logic [LANES-1:0][5:0] edge_start, edge_end;
 
   logic [DATA_LANES-1:0] prev_rise, prev_fall, active;
 
-  logic [CLOCK_LANES-1:0][6:0] edge_tap, centre;
-  logic [CLOCK_LANES-1:0]      edge_found, edge_late;
+  logic [LANES-1:0][6:0] edge_tap, centre, eye_tap;
+  logic [LANES-1:0]      edge_found, edge_late, eye_bounded;
+  logic [LANES-1:0][5:0] eye_first;
 
   logic last_step, set_last;
+
+  logic [WORD_BITS-1:0] aligned, assembled, assembled_late;
+
+  // pattern handshake with the core side, and the pattern register read while training starts
+  logic        pattern_wanted, pattern_on_bit, use_pattern;
+  logic [31:0] train_pattern;
+  logic [11:0] pattern_expected;
 
   always_ff @(posedge bit_clk) begin
     last_step <= step == 6'(SWEEP_STEPS - 1);
@@ -140,16 +162,22 @@ module ets_adc_rx
     loading   <= train_state == T_LOAD;
   end
 
-  // eye of each clock lane
+  // eye of each lane
+  // with the pattern on, an eye seen whole between two edges is centred on its own middle. an edge
+  // cut off by the end of the sweep would otherwise pull the centre by half its width, and that error
+  // enters every data lane's offset from its frame lane.
   always_ff @(posedge bit_clk) begin
-    for (int c = 0; c < CLOCK_LANES; c++) begin
-      edge_tap[c]   <= (phase[c] == 2'd3) ? 7'(edge_start[c]) + 7'(edge_end[c]) :
-                                            {edge_start[c], 1'b0};
-      edge_found[c] <= phase[c] >= 2'd2;
-      edge_late[c]  <= edge_tap[c] >= 7'(HALF_BIT_TAPS);
-      if (!edge_found[c])    centre[c] <= 7'd64;
-      else if (edge_late[c]) centre[c] <= edge_tap[c] - 7'(HALF_BIT_TAPS);
-      else                   centre[c] <= edge_tap[c] + 7'(HALF_BIT_TAPS);
+    for (int c = 0; c < LANES; c++) begin
+      edge_tap[c]    <= (phase[c] == 2'd3) ? 7'(edge_start[c]) + 7'(edge_end[c]) :
+                                             {edge_start[c], 1'b0};
+      edge_found[c]  <= phase[c] >= 2'd2;
+      edge_late[c]   <= edge_tap[c] >= 7'(HALF_BIT_TAPS);
+      eye_tap[c]     <= 7'(eye_first[c]) + 7'(edge_start[c]) - 7'd1;
+      eye_bounded[c] <= use_pattern && eye_first[c] != '0 && phase[c] >= 2'd2;
+      if (eye_bounded[c])      centre[c] <= eye_tap[c];
+      else if (!edge_found[c]) centre[c] <= 7'd64;
+      else if (edge_late[c])   centre[c] <= edge_tap[c] - 7'(HALF_BIT_TAPS);
+      else                     centre[c] <= edge_tap[c] + 7'(HALF_BIT_TAPS);
     end
   end
 
@@ -159,12 +187,12 @@ module ets_adc_rx
       observed_stable <= '0;
       differs         <= '0;
     end else begin
-      for (int c = 0; c < CLOCK_LANES; c++) begin
+      for (int c = 0; c < LANES; c++) begin
         differs[c] <= observed[c] != reference[c];
         if (observe_first) begin
-          observed[c]        <= {rise[DATA_LANES + c], fall[DATA_LANES + c]};
-          observed_stable[c] <= rise[DATA_LANES + c] ^ fall[DATA_LANES + c];
-        end else if (observed[c] != {rise[DATA_LANES + c], fall[DATA_LANES + c]}) begin
+          observed[c]        <= {rise[c], fall[c]};
+          observed_stable[c] <= rise[c] ^ fall[c];
+        end else if (observed[c] != {rise[c], fall[c]}) begin
           observed_stable[c] <= 1'b0;
         end
       end
@@ -178,13 +206,15 @@ module ets_adc_rx
       phase      <= '0;
       edge_start <= '0;
       edge_end   <= '0;
+      eye_first  <= '0;
     end else if (loading) begin
       phase <= '0;
     end else if (evaluate) begin
-      for (int c = 0; c < CLOCK_LANES; c++) begin
+      for (int c = 0; c < LANES; c++) begin
         case (phase[c])
           2'd0: if (observed_stable[c]) begin
             reference[c] <= observed[c];
+            eye_first[c] <= step;
             phase[c]     <= 2'd1;
           end
           2'd1: if (!observed_stable[c] || differs[c]) begin
@@ -210,6 +240,58 @@ module ets_adc_rx
                                           (rise[DATA_LANES-1:0] ^ prev_rise);
   end
 
+  // data lane settings
+  // with the pattern on, a data lane that showed an edge of its own is set to its frame lane's centre
+  // plus its own offset from it. the offset is wrapped into (-62, +62] taps, so the lane samples the
+  // bit that the frame lane marks and never a neighbour. a setting beyond the delay range is clamped
+  // and reported.
+  logic [DATA_LANES-1:0]       own_eye, outside, outside_held;
+  logic [DATA_LANES-1:0][7:0]  eye_difference, eye_offset;
+  logic [DATA_LANES-1:0][8:0]  lane_sum;
+  logic [DATA_LANES-1:0][6:0]  lane_setting;
+
+  always_ff @(posedge bit_clk) begin
+    for (int l = 0; l < DATA_LANES; l++) begin
+      own_eye[l]        <= use_pattern && edge_found[l];
+      eye_difference[l] <= 8'(centre[l]) - 8'(centre[FRAME_LANE + l / 6]);
+      if ($signed(eye_difference[l]) > 8'sd62)
+        eye_offset[l] <= eye_difference[l] - 8'(2 * HALF_BIT_TAPS);
+      else if ($signed(eye_difference[l]) <= -8'sd62)
+        eye_offset[l] <= eye_difference[l] + 8'(2 * HALF_BIT_TAPS);
+      else
+        eye_offset[l] <= eye_difference[l];
+      lane_sum[l] <= 9'(centre[FRAME_LANE + l / 6]) + {eye_offset[l][7], eye_offset[l]};
+      outside[l]  <= own_eye[l] && lane_sum[l][8:7] != 2'b00;
+      if (!own_eye[l])         lane_setting[l] <= centre[FRAME_LANE + l / 6];
+      else if (lane_sum[l][8]) lane_setting[l] <= 7'd0;
+      else if (lane_sum[l][7]) lane_setting[l] <= 7'd127;
+      else                     lane_setting[l] <= lane_sum[l][6:0];
+    end
+  end
+
+  // pattern check, every data lane against its two bits of the pattern word
+  logic [DATA_LANES-1:0] lane_wrong, pattern_miss;
+  logic                  pattern_checking;
+
+  always_ff @(posedge bit_clk) begin
+    for (int a = 0; a < ADCS; a++) begin
+      for (int n = 0; n < 6; n++) begin
+        lane_wrong[6*a + n] <= assembled[SAMPLE_BITS*a + 2*n +: 2] != pattern_expected[2*n +: 2];
+      end
+    end
+  end
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      pattern_checking <= 1'b0;
+      pattern_miss     <= '0;
+    end else begin
+      pattern_checking <= use_pattern && train_state == T_CHECK && check_wait == '0;
+      if (loading)               pattern_miss <= '0;
+      else if (pattern_checking) pattern_miss <= pattern_miss | lane_wrong;
+    end
+  end
+
   // delay taps
   // the state machine only issues registered move strobes. every lane sits at 2 step taps during
   // the sweep, and setting gives lane n one move pulse for each set_count below its target, so no
@@ -217,10 +299,7 @@ module ets_adc_rx
   logic [LANES-1:0][6:0] target;
   logic [LANES-1:0]      behind;
 
-  for (genvar n = 0; n < LANES; n++) begin : lane_target
-    localparam int SOURCE = (n < DATA_LANES) ? n / 6 : n - DATA_LANES;
-    assign target[n] = centre[SOURCE];
-  end
+  assign target = {centre[LANES-1:DATA_LANES], lane_setting};
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
@@ -281,6 +360,11 @@ module ets_adc_rx
       move_all      <= 1'b0;
       move_set      <= 1'b0;
       offset        <= '0;
+      use_pattern      <= 1'b0;
+      pattern_expected <= '0;
+      pattern_wanted   <= 1'b0;
+      outside_held     <= '0;
+      pattern_failed   <= 1'b0;
     end else begin
       timer         <= timer - 1'b1;
       timer_zero    <= timer == 16'd1;
@@ -290,14 +374,42 @@ module ets_adc_rx
       move_set      <= 1'b0;
 
       case (train_state)
+        // train_pattern is a core_clk register that changes only with a write, and every write
+        // restarts training, so it is read here without a synchronizer
         T_LOAD: begin
-          delay_loadn <= 1'b0;
-          step        <= '0;
-          sweeping    <= 1'b1;
-          watching    <= 1'b0;
-          bit_trained <= 1'b0;
-          bit_lock    <= 1'b0;
+          delay_loadn      <= 1'b0;
+          step             <= '0;
+          sweeping         <= 1'b1;
+          watching         <= 1'b0;
+          bit_trained      <= 1'b0;
+          bit_lock         <= 1'b0;
+          pattern_wanted   <= 1'b0;
+          use_pattern      <= train_pattern[31];
+          pattern_expected <= train_pattern[11:0];
+          outside_held     <= '0;
+          pattern_failed   <= 1'b0;
           if (timer_zero) begin
+            timer_zero <= 1'b0;
+            if (!use_pattern) begin
+              delay_loadn <= 1'b1;
+              timer       <= 16'(TRAIN_DWELL_CYCLES - 1);
+              train_state <= T_DWELL;
+            end else if (!pattern_on_bit) begin
+              pattern_wanted <= 1'b1;
+              timer          <= 16'(TRAIN_DWELL_CYCLES - 1);
+              train_state    <= T_PATTERN;
+            end else begin
+              timer <= 16'd1;
+            end
+          end
+        end
+
+        // the sweep starts a dwell after the pattern-on transfer has ended
+        T_PATTERN: begin
+          if (!pattern_on_bit) begin
+            timer      <= 16'(TRAIN_DWELL_CYCLES - 1);
+            timer_zero <= 1'b0;
+          end else if (timer_zero) begin
             delay_loadn <= 1'b1;
             timer       <= 16'(TRAIN_DWELL_CYCLES - 1);
             timer_zero  <= 1'b0;
@@ -319,7 +431,7 @@ module ets_adc_rx
         T_MOVE: begin
           move_phase <= move_phase + 1'b1;
           if (last_step) begin
-            timer       <= 16'd4;
+            timer       <= 16'(RELOAD_CYCLES);
             timer_zero  <= 1'b0;
             train_state <= T_RELOAD;
           end else begin
@@ -333,15 +445,16 @@ module ets_adc_rx
           end
         end
 
-        // data lanes take the centre of their own frame lane
+        // the lane settings are final before the taps are set
         T_RELOAD: begin
           delay_loadn <= 1'b0;
           sweeping    <= 1'b0;
           set_count   <= '0;
           set_move    <= 1'b1;
           if (timer_zero) begin
-            delay_loadn <= 1'b1;
-            train_state <= T_SET;
+            delay_loadn  <= 1'b1;
+            outside_held <= outside;
+            train_state  <= T_SET;
           end
         end
 
@@ -384,6 +497,20 @@ module ets_adc_rx
             timer_zero  <= 1'b0;
             train_state <= T_LOAD;
           end else if (timer_zero) begin
+            pattern_failed <= |pattern_miss;
+            if (use_pattern) begin
+              pattern_wanted <= 1'b0;
+              train_state    <= T_RELEASE;
+            end else begin
+              bit_lock    <= 1'b1;
+              train_state <= T_LOCKED;
+            end
+          end
+        end
+
+        // lock follows the pattern-off transfer
+        T_RELEASE: begin
+          if (!pattern_on_bit) begin
             bit_lock    <= 1'b1;
             train_state <= T_LOCKED;
           end
@@ -428,8 +555,6 @@ module ets_adc_rx
   // lane n of an ADC carries bit 2n + 1 in the first half of the period and bit 2n in the second.
   // when the frame clock is seen high on the falling edge, the first bit is the falling sample of
   // the previous period.
-  logic [WORD_BITS-1:0] aligned, assembled, assembled_late;
-
   always_comb begin
     for (int a = 0; a < ADCS; a++) begin
       for (int n = 0; n < 6; n++) begin
@@ -466,7 +591,7 @@ module ets_adc_rx
 
   always_ff @(posedge bit_clk) begin
     for (int a = 1; a < ADCS; a++) begin
-      tap_lead[a]     <= 10'(centre[0]) - 10'(centre[a]) + (offset[a] ? 10'(BIT_TAPS) : 10'd0);
+      tap_lead[a]     <= 10'(centre[FRAME_LANE]) - 10'(centre[FRAME_LANE + a]) + (offset[a] ? 10'(BIT_TAPS) : 10'd0);
       window_shift[a] <= (offset[0] ? 10'(BIT_TAPS) : 10'd0) +
                          ((odd_falling_bit && a % 2 == 1) ? 10'(BIT_TAPS) : 10'd0);
       word_start[a]   <= tap_lead[a] - window_shift[a];
@@ -906,6 +1031,9 @@ module ets_adc_rx
   localparam int TIMEOUT_CYCLES = 56;
 
   logic        cap_down, bit_down, to_cap, to_bit, odd_falling;
+  logic [31:0] on_data, off_data;
+  logic        on_select, off_select;
+  logic [5:0]  on_bits, off_bits;
   logic        pending_cap, pending_bit, wait_cap, wait_bit;
   logic [5:0]  wait_cycles;
 
@@ -918,7 +1046,8 @@ module ets_adc_rx
   );
 
   assign to_cap = rb_addr == ADDR_REFERENCE || rb_addr == ADDR_LATENCY;
-  assign to_bit = rb_addr == ADDR_STATUS || rb_addr == ADDR_COMMAND || rb_addr[15:5] == ADDR_LANE[15:5];
+  assign to_bit = rb_addr == ADDR_STATUS || rb_addr == ADDR_COMMAND || rb_addr[15:5] == ADDR_LANE[15:5] ||
+                  rb_addr == ADDR_TRAIN || (rb_addr == ADDR_PATTERN && rb_write);
 
   assign cap_request_push = pending_cap && !cap_down && !cap_request_full;
   assign bit_request_push = pending_bit && !bit_down && !bit_request_full;
@@ -940,6 +1069,13 @@ module ets_adc_rx
       adc_reset   <= 1'b0;
       adc_pwdn    <= 1'b0;
       odd_falling <= 1'b0;
+      on_data     <= '0;
+      on_select   <= 1'b0;
+      on_bits     <= '0;
+      off_data    <= '0;
+      off_select  <= 1'b0;
+      off_bits    <= '0;
+      train_pattern <= '0;
     end else begin
       rb_ack      <= 1'b0;
       rb_error    <= 1'b0;
@@ -952,11 +1088,33 @@ module ets_adc_rx
         pending_bit <= to_bit;
         if (!to_cap && !to_bit) begin
           rb_ack <= 1'b1;
-          if (rb_addr == ADDR_CONTROL) begin
-            if (rb_write) {odd_falling, adc_pwdn, adc_reset} <= rb_wdata[2:0];
-            rb_rdata <= {29'd0, odd_falling, adc_pwdn, adc_reset};
-          end
+          case (rb_addr)
+            ADDR_CONTROL: begin
+              if (rb_write) {odd_falling, adc_pwdn, adc_reset} <= rb_wdata[2:0];
+              rb_rdata <= {29'd0, odd_falling, adc_pwdn, adc_reset};
+            end
+            ADDR_ON_DATA: begin
+              if (rb_write) on_data <= rb_wdata;
+              rb_rdata <= on_data;
+            end
+            ADDR_ON_FORMAT: begin
+              if (rb_write) {on_bits, on_select} <= {rb_wdata[13:8], rb_wdata[1]};
+              rb_rdata <= {18'd0, on_bits, 6'd0, on_select, 1'b0};
+            end
+            ADDR_OFF_DATA: begin
+              if (rb_write) off_data <= rb_wdata;
+              rb_rdata <= off_data;
+            end
+            ADDR_OFF_FORMAT: begin
+              if (rb_write) {off_bits, off_select} <= {rb_wdata[13:8], rb_wdata[1]};
+              rb_rdata <= {18'd0, off_bits, 6'd0, off_select, 1'b0};
+            end
+            ADDR_PATTERN: rb_rdata <= train_pattern;
+            default: ;
+          endcase
         end
+        // the write itself goes on to bit_clk, where it restarts training
+        if (rb_write && rb_addr == ADDR_PATTERN) train_pattern <= {rb_wdata[31], 19'd0, rb_wdata[11:0]};
       end
 
       if (cap_request_push) begin
@@ -990,6 +1148,90 @@ module ets_adc_rx
         rb_ack   <= 1'b1;
         rb_error <= 1'b1;
       end
+    end
+  end
+
+  // pattern transfers on core_clk
+  // the receiver holds the spi master from its request before pattern-on to the end of pattern-off.
+  // pattern_on falls only when the off transfer has ended, so the bit_clk side never takes a lowered
+  // level for a pattern that is already off.
+  typedef enum logic [2:0] {A_OFF, A_CLAIM, A_SEND_ON, A_ON, A_SEND_OFF} pattern_state_t;
+
+  pattern_state_t pattern_state;
+  logic           pattern_wanted_core, pattern_on, spi_seen_busy;
+
+  ets_sync sync_wanted (
+    .clk(core_clk), .rst(core_rst), .d(pattern_wanted), .q(pattern_wanted_core)
+  );
+
+  ets_sync sync_pattern_on (
+    .clk(bit_clk), .rst(bit_rst), .d(pattern_on), .q(pattern_on_bit)
+  );
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      pattern_state     <= A_OFF;
+      pattern_on        <= 1'b0;
+      spi_seen_busy     <= 1'b0;
+      train_spi_request <= 1'b0;
+      train_spi_start   <= 1'b0;
+      train_spi_select  <= 1'b0;
+      train_spi_bits    <= '0;
+      train_spi_data    <= '0;
+    end else begin
+      train_spi_start <= 1'b0;
+      if (train_spi_busy) spi_seen_busy <= 1'b1;
+
+      case (pattern_state)
+        A_OFF: begin
+          if (pattern_wanted_core) begin
+            train_spi_request <= 1'b1;
+            pattern_state     <= A_CLAIM;
+          end
+        end
+
+        A_CLAIM: begin
+          if (!pattern_wanted_core) begin
+            train_spi_request <= 1'b0;
+            pattern_state     <= A_OFF;
+          end else if (train_spi_granted) begin
+            train_spi_start  <= 1'b1;
+            train_spi_select <= on_select;
+            train_spi_bits   <= on_bits;
+            train_spi_data   <= on_data;
+            spi_seen_busy    <= 1'b0;
+            pattern_state    <= A_SEND_ON;
+          end
+        end
+
+        A_SEND_ON: begin
+          if (spi_seen_busy && !train_spi_busy) begin
+            pattern_on    <= 1'b1;
+            pattern_state <= A_ON;
+          end
+        end
+
+        A_ON: begin
+          if (!pattern_wanted_core) begin
+            train_spi_start  <= 1'b1;
+            train_spi_select <= off_select;
+            train_spi_bits   <= off_bits;
+            train_spi_data   <= off_data;
+            spi_seen_busy    <= 1'b0;
+            pattern_state    <= A_SEND_OFF;
+          end
+        end
+
+        A_SEND_OFF: begin
+          if (spi_seen_busy && !train_spi_busy) begin
+            pattern_on        <= 1'b0;
+            train_spi_request <= 1'b0;
+            pattern_state     <= A_OFF;
+          end
+        end
+
+        default: pattern_state <= A_OFF;
+      endcase
     end
   end
 
@@ -1043,7 +1285,7 @@ module ets_adc_rx
   // verilator lint_on UNUSEDSIGNAL
   logic [3:0][6:0]         pick_target, tap_group;
   logic [3:0]              pick_behind, pick_present;
-  logic [31:0]             status_word;
+  logic [31:0]             status_word, train_status;
 
   assign bit_request_pop   = !bit_request_empty && !bit_access && !bit_pick && !bit_form && !bit_answer;
   assign bit_response_push = bit_answer;
@@ -1065,7 +1307,8 @@ module ets_adc_rx
       else if (pick_behind[g]) tap_group[g] <= set_count[6:0];
       else                   tap_group[g] <= pick_target[g];
     end
-    status_word <= {~active, trainings, 2'd0, bit_lock, bit_trained};
+    status_word  <= {~active, trainings, 2'd0, bit_lock, bit_trained};
+    train_status <= {6'd0, pattern_failed, !use_pattern, outside_held};
   end
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin
@@ -1081,10 +1324,13 @@ module ets_adc_rx
       bit_pick   <= bit_access;
       bit_form   <= bit_pick;
       bit_answer <= bit_form;
-      retrain    <= bit_access && bit_held[40] && bit_held[39:32] == ADDR_COMMAND[7:0] && bit_held[0];
+      retrain    <= bit_access && bit_held[40] && ((bit_held[39:32] == ADDR_COMMAND[7:0] && bit_held[0]) ||
+                                                   bit_held[39:32] == ADDR_PATTERN[7:0]);
       if (bit_form) begin
         if (bit_held[39:32] == ADDR_STATUS[7:0])
           bit_response_in <= status_word;
+        else if (bit_held[39:32] == ADDR_TRAIN[7:0])
+          bit_response_in <= train_status;
         else if (bit_held[39:37] == ADDR_LANE[7:5])
           bit_response_in <= {25'd0, tap_group[bit_held[36:35]]};
         else

@@ -74,12 +74,14 @@ module ets_regbus (
       16'h0010, 16'h0011, 16'h0012:            return {T_TRIG, 1'b1};
       16'h0013, 16'h0014:                      return {T_ADC,  1'b1};
       16'h0015:                                return {T_RING, 1'b1};
+      16'h0030, 16'h0031, 16'h0032, 16'h0033,
+      16'h0034:                                return {T_ADC,  1'b1};
       16'b0000_0000_0001_1???:                 return {T_TRIG, 1'b1};
       16'h0040, 16'h0041, 16'h0042:            return {T_TRIG, 1'b0};
       16'h0043:                                return {T_TRIG, 1'b1};
       16'b0000_0000_0101_????,
       16'b0000_0000_0110_????:                 return {T_TRIG, 1'b0};
-      16'h0070, 16'h0071:                      return {T_ADC,  1'b0};
+      16'h0070, 16'h0071, 16'h0073:            return {T_ADC,  1'b0};
       16'h0072:                                return {T_ADC,  1'b1};
       16'b0000_0000_100?_????:                 return {T_ADC,  1'b0};
       16'h00A0, 16'h00A1:                      return {T_SPI,  1'b1};

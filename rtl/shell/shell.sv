@@ -146,6 +146,9 @@ module ets_shell #(
 
   // adc receiver
   logic frame_lock, trained, latency_changed;
+  logic        train_spi_request, train_spi_granted, train_spi_start, train_spi_select, train_spi_busy;
+  logic [5:0]  train_spi_bits;
+  logic [31:0] train_spi_data;
 
   ets_adc_rx #(.TRAIN_DWELL_CYCLES(TRAIN_DWELL_CYCLES)) adc_rx (
     .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
@@ -155,7 +158,10 @@ module ets_shell #(
     .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
     .adc_reset(adc_reset), .adc_pwdn(adc_pwdn),
     .rb_req(adc_rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
-    .rb_ack(adc_rb_ack), .rb_error(adc_rb_error), .rb_rdata(adc_rb_rdata)
+    .rb_ack(adc_rb_ack), .rb_error(adc_rb_error), .rb_rdata(adc_rb_rdata),
+    .train_spi_request(train_spi_request), .train_spi_granted(train_spi_granted),
+    .train_spi_start(train_spi_start), .train_spi_select(train_spi_select),
+    .train_spi_bits(train_spi_bits), .train_spi_data(train_spi_data), .train_spi_busy(train_spi_busy)
   );
 
   // health, resets and settings replay
@@ -244,6 +250,9 @@ module ets_shell #(
     .clk(core_clk), .rst(core_rst),
     .rb_req(spi_rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
     .rb_ack(spi_rb_ack), .rb_error(spi_rb_error), .rb_rdata(spi_rb_rdata),
+    .train_request(train_spi_request), .train_granted(train_spi_granted), .train_start(train_spi_start),
+    .train_select(train_spi_select), .train_bits(train_spi_bits), .train_data(train_spi_data),
+    .train_busy(train_spi_busy),
     .spi_sclk(spi_sclk), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .spi_cs_adc_n(spi_cs_adc_n), .spi_cs_afe_n(spi_cs_afe_n)
   );

@@ -10,6 +10,14 @@ module ets_spi (
   output logic        rb_error,
   output logic [31:0] rb_rdata,
 
+  input  logic        train_request,
+  output logic        train_granted,
+  input  logic        train_start,
+  input  logic        train_select,
+  input  logic [5:0]  train_bits,
+  input  logic [31:0] train_data,
+  output logic        train_busy,
+
   output logic        spi_sclk,
   output logic        spi_mosi,
   input  logic        spi_miso,
@@ -21,6 +29,11 @@ module ets_spi (
   localparam logic [15:0] ADDR_TX      = 16'h00A1;
   localparam logic [15:0] ADDR_RX      = 16'h00A2;
 
+  // training transfers run at SCLK = core_clk / 4, the fastest rate at which a read still meets the
+  // interface budget, because the slaves' own SCLK limit is only assumed
+  localparam logic [7:0]  TRAIN_DIVIDER = 8'd1;
+  localparam logic [31:0] ERR_TRAINING  = 32'd3;
+
   logic        select_afe;
   logic [5:0]  bits;
   logic [7:0]  divider;
@@ -28,8 +41,9 @@ module ets_spi (
   logic [31:0] rx_data;
   logic        busy;
 
-  logic [5:0]  length;
-  logic [7:0]  prescale;
+  logic [5:0]  length, train_length;
+  logic [7:0]  prescale, transfer_divider;
+  logic        transfer_host;
   logic [31:0] shift_out;
   logic [31:0] shift_in;
   logic [5:0]  remaining;
@@ -72,14 +86,25 @@ module ets_spi (
   end
 
   // the length is taken from the starting write itself
-  always_comb begin
-    if (req_wdata[13:8] < 6'd8)       length = 6'd8;
-    else if (req_wdata[13:8] > 6'd32) length = 6'd32;
-    else                              length = req_wdata[13:8];
+  function automatic logic [5:0] clamp_length(input logic [5:0] requested);
+    if (requested < 6'd8)       return 6'd8;
+    else if (requested > 6'd32) return 6'd32;
+    else                        return requested;
+  endfunction
+
+  assign length       = clamp_length(req_wdata[13:8]);
+  assign train_length = clamp_length(train_bits);
+
+  // training ownership, taken only between transfers and never in the cycle of a host start
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) train_granted <= 1'b0;
+    else     train_granted <= train_request && (train_granted || (!busy && !req_start));
   end
 
+  assign train_busy = busy;
+
   // half-period strobe of SCLK
-  assign sclk_phase = busy && prescale == divider;
+  assign sclk_phase = busy && prescale == transfer_divider;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) prescale <= '0;
@@ -104,7 +129,11 @@ module ets_spi (
       if (req_valid) begin
         if (req_control) begin
           rb_rdata <= {8'b0, divider, 2'b0, bits, 6'b0, select_afe, busy};
-          if (req_write && !busy) begin
+          // a start while training holds the master is refused and changes nothing
+          if (req_start && train_granted) begin
+            rb_error <= 1'b1;
+            rb_rdata <= ERR_TRAINING;
+          end else if (req_write && !busy) begin
             select_afe <= req_wdata[1];
             bits       <= req_wdata[13:8];
             divider    <= req_wdata[23:16];
@@ -135,17 +164,31 @@ module ets_spi (
       shift_in     <= '0;
       remaining    <= '0;
       rx_data      <= '0;
+      transfer_divider <= '0;
+      transfer_host    <= 1'b0;
     end else begin
       case (phase)
         P_IDLE: begin
-          if (req_start && !busy) begin
-            busy         <= 1'b1;
-            phase        <= P_SETUP;
-            shift_out    <= tx_data;
-            shift_in     <= '0;
-            remaining    <= length;
-            spi_cs_adc_n <= req_wdata[1];
-            spi_cs_afe_n <= !req_wdata[1];
+          if (req_start && !busy && !train_granted) begin
+            busy             <= 1'b1;
+            phase            <= P_SETUP;
+            shift_out        <= tx_data;
+            shift_in         <= '0;
+            remaining        <= length;
+            transfer_divider <= req_wdata[23:16];
+            transfer_host    <= 1'b1;
+            spi_cs_adc_n     <= req_wdata[1];
+            spi_cs_afe_n     <= !req_wdata[1];
+          end else if (train_start && train_granted && !busy) begin
+            busy             <= 1'b1;
+            phase            <= P_SETUP;
+            shift_out        <= train_data;
+            shift_in         <= '0;
+            remaining        <= train_length;
+            transfer_divider <= TRAIN_DIVIDER;
+            transfer_host    <= 1'b0;
+            spi_cs_adc_n     <= train_select;
+            spi_cs_afe_n     <= !train_select;
           end
         end
 
@@ -159,7 +202,7 @@ module ets_spi (
           if (remaining == '0) begin
             spi_cs_adc_n <= 1'b1;
             spi_cs_afe_n <= 1'b1;
-            rx_data      <= shift_in;
+            if (transfer_host) rx_data <= shift_in;
             busy         <= 1'b0;
             phase        <= P_IDLE;
           end else begin

@@ -139,7 +139,9 @@ module tb_adc_rx;
     .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
     .adc_reset(adc_reset), .adc_pwdn(adc_pwdn),
     .rb_req(rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
-    .rb_ack(rb_ack), .rb_error(rb_error), .rb_rdata(rb_rdata)
+    .rb_ack(rb_ack), .rb_error(rb_error), .rb_rdata(rb_rdata),
+    .train_spi_request(), .train_spi_granted(1'b0), .train_spi_start(), .train_spi_select(),
+    .train_spi_bits(), .train_spi_data(), .train_spi_busy(1'b0)
   );
 
   int errors = 0;

@@ -1,0 +1,529 @@
+`timescale 1ps/1ps
+
+module tb_adc_train;
+
+  localparam real PERIOD = 6250.0;
+  localparam real BIT    = PERIOD / 2.0;
+
+  // every lane leaves the ADC after LAUNCH plus its own skew, and each transition moves by up to
+  // SPREAD either way, which narrows the eye of every lane to BIT - 2 SPREAD
+  localparam real LAUNCH = 2300.0;
+  localparam real SPREAD = 400.0;
+
+  localparam logic [31:0] ON_DATA    = 32'h000D_0900;
+  localparam logic [31:0] OFF_DATA   = 32'h000D_0000;
+  localparam logic [31:0] FORMAT_ADC = 32'h0000_1800;
+  localparam logic [11:0] PATTERN    = 12'hAAA;
+
+  // clocks from the PLL models
+  logic       ref_clk = 1'b0;
+  logic       core_clk = 1'b0, pll_core_clk, sdram_clk, sdram_read_clk, adc_encode;
+  logic [3:0] pll_lock;
+  logic [7:0] cap_clk;
+
+  always #20000 ref_clk = !ref_clk;
+
+  initial begin
+    #3217;
+    forever #6250 core_clk = !core_clk;
+  end
+
+  ets_clocking clocks (
+    .ref_clk(ref_clk), .pll_rst(4'b0000), .cap_clk(cap_clk), .core_clk(pll_core_clk),
+    .sdram_clk(sdram_clk), .sdram_read_clk(sdram_read_clk), .pll_lock(pll_lock),
+    .adc_encode(adc_encode)
+  );
+
+  logic [39:0] cap_time;
+  logic        bit_rst = 1'b1, cap_rst = 1'b1, core_rst = 1'b1;
+
+  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
+    if (cap_rst) cap_time <= '0;
+    else         cap_time <= cap_time + 1'b1;
+  end
+
+  // adc model
+  // lanes 0 to 23 are data, 24 to 27 the frame clocks. skews are taken against the frame lane.
+  real lane_skew [28];
+  real clock_shift = 0.0;
+  bit  pattern_mode = 1'b0;
+
+  function automatic logic [11:0] sample_of(input int a, input longint unsigned edge_index);
+    logic [31:0] hashed;
+    hashed = 32'((64'(edge_index) + 64'(a)) * 64'd2654435761);
+    return 12'(edge_index * longint'(3 + 2 * a) + longint'(117 * a)) ^ 12'(hashed >> 24);
+  endfunction
+
+  logic [23:0] adc_data = '0;
+  logic [3:0]  adc_frame = '0, adc_bit_clk = '0;
+  logic [3:0]  period_start = '0;
+  logic [27:0] launched = '0;
+
+  real    last_rise, origin_time = -1.0;
+  longint origin_cycle;
+
+  always @(posedge cap_clk[0]) last_rise = $realtime;
+
+  task automatic take_origin();
+    @(negedge cap_clk[0]);
+    origin_time  = last_rise;
+    origin_cycle = longint'(cap_time);
+  endtask
+
+  for (genvar a = 0; a < 4; a++) begin : adc
+    localparam real LAG = 16.0 * PERIOD;
+    logic [11:0] value;
+    logic        halfway;
+
+    // delays stay below half a period in every step, since a longer delay drops edges in Verilator
+    always @(adc_encode) halfway <= #((LAG - PERIOD * $floor(LAG / PERIOD)) / 2.0 + 1.0) adc_encode;
+    always @(halfway) period_start[a] <= #((LAG - PERIOD * $floor(LAG / PERIOD)) / 2.0 + 1.0) halfway;
+
+    always @(posedge period_start[a]) begin
+      value = pattern_mode ? PATTERN :
+              sample_of(a, longint'(origin_cycle) +
+                           longint'($floor(($realtime - LAG - origin_time) / PERIOD + 0.5)));
+      launched[24 + a] = 1'b1;
+      for (int n = 0; n < 6; n++) launched[6*a + n] = value[2*n + 1];
+    end
+
+    always @(negedge period_start[a]) begin
+      launched[24 + a] = 1'b0;
+      for (int n = 0; n < 6; n++) launched[6*a + n] = value[2*n];
+    end
+
+    always @(period_start[a]) adc_bit_clk[a] <= #(LAUNCH + clock_shift) period_start[a];
+  end
+
+  for (genvar l = 0; l < 28; l++) begin : lane
+    real    half_delay;
+    logic   first_half, driven;
+
+    always @(launched[l]) begin
+      half_delay = (LAUNCH + lane_skew[l] + (real'($urandom_range(0, 800)) - 400.0) * SPREAD / 400.0) / 2.0;
+      first_half <= #(half_delay) launched[l];
+    end
+
+    always @(first_half) driven <= #(half_delay) first_half;
+
+    if (l < 24) begin : data
+      assign adc_data[l] = driven;
+    end else begin : frame
+      assign adc_frame[l - 24] = driven;
+    end
+  end
+
+  // adc spi port, which takes the two stored transfers and nothing else
+  logic spi_sclk, spi_mosi, spi_cs_adc_n, spi_cs_afe_n;
+  int   spi_count, transfers_on = 0, transfers_off = 0, transfers_afe = 0;
+  logic [31:0] spi_word;
+  real  sclk_last = -1.0;
+
+  always @(negedge spi_cs_adc_n) begin
+    spi_count = 0;
+    spi_word  = '0;
+    sclk_last = -1.0;
+  end
+
+  always @(posedge spi_sclk) begin
+    if (!spi_cs_adc_n) begin
+      spi_word = {spi_word[30:0], spi_mosi};
+      spi_count++;
+      if (sclk_last >= 0.0 && $realtime - sclk_last != 50000.0)
+        fail($sformatf("training SCLK period %0.1f ns, expected 50 ns", ($realtime - sclk_last) / 1000.0));
+      sclk_last = $realtime;
+    end
+  end
+
+  always @(posedge spi_cs_adc_n) begin
+    if (!core_rst) begin
+      if (spi_count == 24 && spi_word[23:0] == ON_DATA[31:8]) begin
+        pattern_mode = 1'b1;
+        transfers_on++;
+      end else if (spi_count == 24 && spi_word[23:0] == OFF_DATA[31:8]) begin
+        pattern_mode = 1'b0;
+        transfers_off++;
+      end else begin
+        fail($sformatf("unexpected ADC transfer of %0d bits, %08h", spi_count, spi_word));
+      end
+    end
+  end
+
+  always @(posedge spi_cs_afe_n) if (!core_rst) transfers_afe++;
+
+  // design
+  logic        smp_valid;
+  logic [39:0] smp_stamp;
+  logic [95:0] smp_data;
+  logic        frame_lock, trained, latency_changed, adc_reset, adc_pwdn;
+  logic        rb_req = 1'b0, rb_write = 1'b0;
+  logic [15:0] rb_addr = '0;
+  logic [31:0] rb_wdata = '0;
+  logic        adc_rb_ack, adc_rb_error, spi_rb_ack, spi_rb_error, to_spi;
+  logic [31:0] adc_rb_rdata, spi_rb_rdata;
+  logic        train_spi_request, train_spi_granted, train_spi_start, train_spi_select, train_spi_busy;
+  logic [5:0]  train_spi_bits;
+  logic [31:0] train_spi_data;
+
+  assign to_spi = rb_addr[15:4] == 12'h00A;
+
+  ets_adc_rx dut (
+    .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
+    .bit_clk(adc_bit_clk[0]), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst),
+    .cap_time(cap_time), .core_clk(core_clk), .core_rst(core_rst),
+    .smp_valid(smp_valid), .smp_stamp(smp_stamp), .smp_data(smp_data),
+    .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
+    .adc_reset(adc_reset), .adc_pwdn(adc_pwdn),
+    .rb_req(rb_req && !to_spi), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_ack(adc_rb_ack), .rb_error(adc_rb_error), .rb_rdata(adc_rb_rdata),
+    .train_spi_request(train_spi_request), .train_spi_granted(train_spi_granted),
+    .train_spi_start(train_spi_start), .train_spi_select(train_spi_select),
+    .train_spi_bits(train_spi_bits), .train_spi_data(train_spi_data), .train_spi_busy(train_spi_busy)
+  );
+
+  ets_spi spi (
+    .clk(core_clk), .rst(core_rst),
+    .rb_req(rb_req && to_spi), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_ack(spi_rb_ack), .rb_error(spi_rb_error), .rb_rdata(spi_rb_rdata),
+    .train_request(train_spi_request), .train_granted(train_spi_granted), .train_start(train_spi_start),
+    .train_select(train_spi_select), .train_bits(train_spi_bits), .train_data(train_spi_data),
+    .train_busy(train_spi_busy),
+    .spi_sclk(spi_sclk), .spi_mosi(spi_mosi), .spi_miso(1'b0),
+    .spi_cs_adc_n(spi_cs_adc_n), .spi_cs_afe_n(spi_cs_afe_n)
+  );
+
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("FAIL %0t: %s", $time, message);
+  endfunction
+
+  // register port
+  task automatic access(input logic write, input logic [15:0] addr, input logic [31:0] data,
+                        output logic [31:0] read_data, output logic error);
+    int cycles;
+    @(negedge core_clk);
+    rb_req = 1'b1;
+    rb_write = write;
+    rb_addr = addr;
+    rb_wdata = data;
+    @(negedge core_clk);
+    rb_req = 1'b0;
+    cycles = 1;
+    while (!(adc_rb_ack || spi_rb_ack)) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > 64) begin
+        fail($sformatf("no ack for 0x%04h", addr));
+        break;
+      end
+    end
+    read_data = to_spi ? spi_rb_rdata : adc_rb_rdata;
+    error = to_spi ? spi_rb_error : adc_rb_error;
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    access(1'b1, addr, data, unused, error);
+    if (error) fail($sformatf("write 0x%04h answered with an error", addr));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic error;
+    access(1'b0, addr, '0, data, error);
+    if (error) fail($sformatf("read 0x%04h answered with an error", addr));
+  endtask
+
+  // training from a start event to frame lock
+  realtime started;
+
+  task automatic wait_lock(input string what);
+    while (!(frame_lock && trained)) begin
+      @(posedge cap_clk[0]);
+      if ($realtime - started > 400.0e6) begin
+        fail($sformatf("%s: no frame lock", what));
+        break;
+      end
+    end
+    $display("%s: frame lock %0.1f us after the start of training", what, ($realtime - started) / 1.0e6);
+  endtask
+
+  task automatic write_pattern(input string what, input logic [31:0] word);
+    started = $realtime;
+    reg_write(16'h0034, word);
+    while (frame_lock || trained) begin
+      @(posedge cap_clk[0]);
+      if ($realtime - started > 10.0e6) begin
+        fail($sformatf("%s: lock kept after the TRAIN_PATTERN write", what));
+        break;
+      end
+    end
+    wait_lock(what);
+  endtask
+
+  // taps of one ADC, frame lane first
+  task automatic show_taps(input string what, input int a);
+    logic [31:0] tap;
+    string       taps;
+    reg_read(16'h0080 + 16'(24 + a), tap);
+    taps = $sformatf("frame %0d, data", tap);
+    for (int n = 0; n < 6; n++) begin
+      reg_read(16'h0080 + 16'(6 * a + n), tap);
+      taps = {taps, $sformatf(" %0d", tap)};
+    end
+    $display("%s: adc %0d taps, %s", what, a, taps);
+  endtask
+
+  task automatic lane_tap(input int l, output int tap);
+    logic [31:0] value;
+    reg_read(16'h0080 + 16'(l), value);
+    tap = int'(value);
+  endtask
+
+  // beat check
+  // the shift between stamps and samples is taken from the first beat of ADC 0, and every bit of
+  // every other beat is then compared. wrong bits are counted per data lane.
+  int lane_errors [24];
+  int beats;
+
+  task automatic check_beats(input string what, input int count);
+    int  shift;
+    bit  found;
+    for (int l = 0; l < 24; l++) lane_errors[l] = 0;
+    beats = 0;
+    found = 1'b0;
+    shift = 0;
+    repeat (400) @(posedge core_clk);
+    while (!found) begin
+      @(posedge core_clk);
+      if (smp_valid) begin
+        for (int s = -6; s <= 6 && !found; s++) begin
+          if (smp_data[11:0] == sample_of(0, longint'(smp_stamp) + longint'(s)) &&
+              smp_data[23:12] == sample_of(0, longint'(smp_stamp) + longint'(s + 1))) begin
+            shift = s;
+            found = 1'b1;
+          end
+        end
+        if (!found) begin
+          fail($sformatf("%s: ADC 0 word %03h matches no stamp near %0d", what, smp_data[11:0], smp_stamp));
+          return;
+        end
+      end
+    end
+    while (beats < count) begin
+      @(posedge core_clk);
+      if (smp_valid) begin
+        beats++;
+        for (int a = 0; a < 4; a++) begin
+          for (int k = 0; k < 2; k++) begin
+            logic [11:0] got, wanted;
+            got    = smp_data[(2*a + k)*12 +: 12];
+            wanted = sample_of(a, longint'(smp_stamp) + longint'(k + shift));
+            for (int n = 0; n < 6; n++)
+              if (got[2*n +: 2] != wanted[2*n +: 2]) lane_errors[6*a + n]++;
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic int wrong_lanes();
+    int total = 0;
+    for (int l = 0; l < 24; l++) if (lane_errors[l] != 0) total++;
+    return total;
+  endfunction
+
+  function automatic string lane_report();
+    string text = "";
+    for (int l = 0; l < 24; l++)
+      if (lane_errors[l] != 0) text = {text, $sformatf(" lane %0d: %0d", l, lane_errors[l])};
+    return text == "" ? " none" : text;
+  endfunction
+
+  // skews
+  localparam int SKEWED_LANE = 13;
+
+  task automatic skews_one_early();
+    // every lane within -0.2 to +0.4 bit of its frame lane, and one lane 0.4 bit early
+    for (int l = 0; l < 28; l++) lane_skew[l] = 0.0;
+    for (int l = 0; l < 24; l++) lane_skew[l] = BIT * (-0.2 + 0.6 * real'((l * 7) % 24) / 23.0);
+    lane_skew[SKEWED_LANE] = -0.4 * BIT;
+  endtask
+
+  task automatic skews_spread(input int seed);
+    int unused;
+    unused = $urandom(seed);
+    for (int l = 0; l < 28; l++) lane_skew[l] = 0.0;
+    for (int l = 0; l < 24; l++) lane_skew[l] = BIT * 0.4 * (real'($urandom_range(0, 2000)) / 1000.0 - 1.0);
+    lane_skew[0] = 0.4 * BIT;
+    lane_skew[1] = -0.4 * BIT;
+  endtask
+
+  logic [31:0] value;
+  logic        error;
+  int          on_before, off_before, tap, frame_tap, wrapped;
+  real         expected_offset;
+
+  initial begin
+    for (int l = 0; l < 28; l++) lane_skew[l] = 0.0;
+    wait (pll_lock == 4'b1111);
+    repeat (4) @(posedge cap_clk[0]);
+    cap_rst = 1'b0;
+    take_origin();
+    repeat (2) @(posedge core_clk);
+    core_rst = 1'b0;
+
+    // stored transfers, written before the receiver leaves reset
+    reg_write(16'h0030, ON_DATA);
+    reg_write(16'h0031, FORMAT_ADC);
+    reg_write(16'h0032, OFF_DATA);
+    reg_write(16'h0033, FORMAT_ADC);
+    reg_read(16'h0031, value);
+    if (value != FORMAT_ADC) fail($sformatf("TRAIN_ON_FORMAT reads %08h", value));
+    reg_read(16'h0032, value);
+    if (value != OFF_DATA) fail($sformatf("TRAIN_OFF_DATA reads %08h", value));
+
+    // release 1.0 scheme, one lane 0.4 bit early: the frame lane's centre falls inside the spread of
+    // that lane's edge, so the lane must show wrong bits
+    skews_one_early();
+    started = $realtime;
+    @(posedge adc_bit_clk[0]);
+    bit_rst = 1'b0;
+    wait_lock("1.0 scheme");
+    reg_read(16'h0073, value);
+    $display("1.0 scheme: TRAIN_STATUS %08h", value);
+    if (value != 32'h0100_0000) fail($sformatf("1.0 scheme: TRAIN_STATUS %08h, expected 01000000", value));
+    if (transfers_on != 0) fail("1.0 scheme: the pattern was switched on");
+    show_taps("1.0 scheme", SKEWED_LANE / 6);
+    check_beats("1.0 scheme", 2000);
+    $display("1.0 scheme: %0d beats, wrong bit pairs per lane:%s", beats, lane_report());
+    if (lane_errors[SKEWED_LANE] == 0 || wrong_lanes() != 1)
+      fail("1.0 scheme: expected wrong bits on the early lane alone");
+    else
+      $display("1.0 scheme: the early lane fails as expected");
+
+    // the same skews with the pattern words
+    write_pattern("pattern, one early lane", {1'b1, 19'd0, PATTERN});
+    reg_read(16'h0073, value);
+    $display("pattern, one early lane: TRAIN_STATUS %08h", value);
+    if (value != 0) fail($sformatf("pattern, one early lane: TRAIN_STATUS %08h, expected 0", value));
+    if (transfers_on != 1 || transfers_off != 1 || pattern_mode)
+      fail($sformatf("pattern, one early lane: %0d on and %0d off transfers", transfers_on, transfers_off));
+    show_taps("pattern, one early lane", SKEWED_LANE / 6);
+    lane_tap(24 + SKEWED_LANE / 6, frame_tap);
+    lane_tap(SKEWED_LANE, tap);
+    if (tap - frame_tap < 42 || tap - frame_tap > 58)
+      fail($sformatf("early lane at tap %0d, frame lane at %0d, expected 50 taps more", tap, frame_tap));
+    check_beats("pattern, one early lane", 2000);
+    $display("pattern, one early lane: %0d beats, wrong bit pairs per lane:%s", beats, lane_report());
+    if (wrong_lanes() != 0) fail("pattern, one early lane: wrong bits");
+
+    // skews spread over +/-0.4 bit on every lane
+    for (int seed = 1; seed <= 2; seed++) begin
+      string what;
+      what = $sformatf("pattern, spread skews %0d", seed);
+      skews_spread(seed);
+      write_pattern(what, {1'b1, 19'd0, PATTERN});
+      reg_read(16'h0073, value);
+      $display("%s: TRAIN_STATUS %08h", what, value);
+      if (value != 0) fail($sformatf("%s: TRAIN_STATUS %08h, expected 0", what, value));
+      for (int l = 0; l < 24; l++) begin
+        lane_tap(24 + l / 6, frame_tap);
+        lane_tap(l, tap);
+        expected_offset = -lane_skew[l] / 25.0;
+        if (real'(tap - frame_tap) < expected_offset - 8.0 || real'(tap - frame_tap) > expected_offset + 8.0)
+          fail($sformatf("%s: lane %0d %0d taps from its frame lane, skew %0.0f ps", what, l,
+                         tap - frame_tap, lane_skew[l]));
+      end
+      show_taps(what, 0);
+      check_beats(what, 2000);
+      $display("%s: %0d beats, wrong bit pairs per lane:%s", what, beats, lane_report());
+      if (wrong_lanes() != 0) fail($sformatf("%s: wrong bits", what));
+    end
+
+    // a host start while training holds the master is refused with code 3 and changes nothing
+    skews_one_early();
+    on_before = transfers_on;
+    started = $realtime;
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    while (!pattern_mode) begin
+      @(posedge core_clk);
+      if ($realtime - started > 20.0e6) begin
+        fail("pattern never switched on");
+        break;
+      end
+    end
+    access(1'b1, 16'h00A0, 32'h0005_0803, value, error);
+    if (!error || value != 32'd3)
+      fail($sformatf("host start during training answered with error %0b, data %0d", error, value));
+    reg_read(16'h00A0, value);
+    if (value != 32'h0000_0800) fail($sformatf("SPI_CONTROL reads %08h after the refused start", value));
+    wait_lock("host start during training");
+    if (transfers_afe != 0) fail("the refused start reached the front end");
+    if (transfers_on != on_before + 1) fail("host start during training: pattern-on count");
+
+    // after training the host owns the master again
+    access(1'b1, 16'h00A0, 32'h0001_0803, value, error);
+    if (error) fail("host start after training refused");
+    repeat (400) @(posedge core_clk);
+    if (transfers_afe != 1) fail("host transfer after training did not run");
+
+    // a lane beyond half a bit is placed a bit off and the pattern check reports it
+    lane_skew[SKEWED_LANE] = -0.6 * BIT;
+    write_pattern("lane 0.6 bit early", {1'b1, 19'd0, PATTERN});
+    reg_read(16'h0073, value);
+    $display("lane 0.6 bit early: TRAIN_STATUS %08h", value);
+    if (value != 32'h0200_0000) fail($sformatf("lane 0.6 bit early: TRAIN_STATUS %08h, expected 02000000", value));
+
+    // frame centre near tap 20, so a late lane's setting falls below the delay range
+    skews_one_early();
+    clock_shift = -1050.0;
+    lane_skew[SKEWED_LANE] = 0.4 * BIT;
+    write_pattern("setting below the range", {1'b1, 19'd0, PATTERN});
+    reg_read(16'h0073, value);
+    $display("setting below the range: TRAIN_STATUS %08h", value);
+    if (!value[SKEWED_LANE] || value[31:24] != 0)
+      fail($sformatf("setting below the range: TRAIN_STATUS %08h, expected bit %0d", value, SKEWED_LANE));
+    show_taps("setting below the range", SKEWED_LANE / 6);
+    lane_tap(SKEWED_LANE, tap);
+    if (tap != 0) fail($sformatf("lane below the range at tap %0d, expected 0", tap));
+    clock_shift = 0.0;
+
+    // a bit_clk reset alone trains again with the stored pattern words
+    skews_spread(3);
+    off_before = transfers_off;
+    bit_rst = 1'b1;
+    repeat (4) @(posedge core_clk);
+    started = $realtime;
+    @(posedge adc_bit_clk[0]);
+    bit_rst = 1'b0;
+    wait_lock("bit_clk reset");
+    reg_read(16'h0073, value);
+    if (value != 0) fail($sformatf("bit_clk reset: TRAIN_STATUS %08h, expected 0", value));
+    if (transfers_off != off_before + 1 || pattern_mode) fail("bit_clk reset: pattern not switched off");
+    check_beats("bit_clk reset", 2000);
+    if (wrong_lanes() != 0) fail($sformatf("bit_clk reset: wrong bits:%s", lane_report()));
+
+    // clearing the pattern words goes back to the 1.0 scheme
+    skews_one_early();
+    write_pattern("pattern words cleared", 32'h0000_0AAA);
+    reg_read(16'h0073, value);
+    if (value != 32'h0100_0000) fail($sformatf("pattern words cleared: TRAIN_STATUS %08h", value));
+    reg_read(16'h0034, value);
+    if (value != 32'h0000_0AAA) fail($sformatf("TRAIN_PATTERN reads %08h", value));
+
+    $display("transfers: %0d on, %0d off", transfers_on, transfers_off);
+    if (errors == 0) $display("PASS tb_adc_train");
+    else $display("FAIL tb_adc_train, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(3.0e9);
+    $display("FAIL tb_adc_train, time-out");
+    $finish;
+  end
+
+endmodule

@@ -195,7 +195,22 @@ bit_clk             core_clk     register responses of ets_adc_rx, by 4  F    12
 core_clk            bit_clk      ets_sync of ADC_CONTROL[2], odd ADCs    S    6.25 ns
                                  on the falling edge
 cap_rst, bit_rst    core_clk     ets_sync, reset value 1                 S    12.5 ns
+bit_clk             core_clk     ets_sync of the training request for    S    12.5 ns
+                                 the ADC test pattern
+core_clk            bit_clk      ets_sync of the pattern-on level, high  S    6.25 ns
+                                 from the end of the on transfer to the
+                                 end of the off transfer
+core_clk            bit_clk      TRAIN_PATTERN, read while training      H    12.5 ns
+                                 starts
 =================== ============ ======================================= ==== =================
+
+TRAIN_PATTERN changes only with a write or a core reset. A write passes on to
+bit_clk through the register request FIFO and restarts training, which reads
+the register again, and a core reset is followed by the replay, whose write
+does the same. The pattern request and the pattern-on level change once per
+training each. A new request waits until the pattern-on level has fallen, so
+a level still high from the previous training is never taken for a new
+pattern-on.
 
 Health, resets and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -237,7 +237,8 @@ status    0xA0  0     HEALTH_STICKY 0
 ========= ===== ===== ============= ==================== =====================================
 
 Error codes: 1 unmapped address, 2 write to a read-only register, 3 refused
-(target in reset, or settings being replayed), 4 timeout (no answer in 64 core
+(target in reset, settings being replayed, or an SPI start while training
+holds the SPI master), 4 timeout (no answer in 64 core
 cycles), 5 bad opcode, 6 write aborted by a reset after it was passed on. A
 request answered with code 1, 2, 3 or 5 had no effect. A write answered with
 code 4 or 6 may have taken effect, and it is not kept in the settings store.
@@ -298,10 +299,25 @@ Addr   Name             Acc  Content
 0x0015 STREAM_CONTROL   RW   [0] send every committed frame to the host
 0x0018 CAL_TABLE_0      RW   4 registers, code 4r+q of input 0 at bits [8q+7:8q]
 0x001C CAL_TABLE_1      RW   4 registers, input 1
+0x0030 TRAIN_ON_DATA    RW   SPI word that switches the ADC test pattern on, left-aligned as
+                             SPI_TX
+0x0031 TRAIN_ON_FORMAT  RW   [1] select front end (as SPI_CONTROL[1]), [13:8] bits (8 to 32)
+0x0032 TRAIN_OFF_DATA   RW   SPI word that switches the test pattern off
+0x0033 TRAIN_OFF_FORMAT RW   as TRAIN_ON_FORMAT
+0x0034 TRAIN_PATTERN    RW   [11:0] sample word that every ADC sends with the pattern on,
+                             [31] pattern words valid. Every write starts a new training
 ====== ================ ==== ========================================================
 
 The reset value of entry q of a table is 16 q + 8, the centre of a raw code
 of nominal width.
+
+With TRAIN_PATTERN[31] set, each training sends TRAIN_ON_DATA, centres every
+data lane on its own eye in the test pattern, checks every lane against
+TRAIN_PATTERN[11:0] and sends TRAIN_OFF_DATA, all at SCLK = core_clk / 4. The
+SPI master is held by the receiver from before the first transfer to the end
+of the second. TRAIN_PATTERN[2n+1] and TRAIN_PATTERN[2n] must differ for
+every lane n to be centred. A write of TRAIN_PATTERN or ADC_RX_COMMAND[0]
+while acquiring drops frame lock, which is handled as a loss.
 
 Shell status and commands on core_clk (not stored):
 
@@ -319,6 +335,9 @@ Addr   Name             Acc  Content
                              [23:12] unwrapped delay in 1/16 cycle, [31] valid
 0x0071 ADC_RX_STATUS    R    [0] trained, [1] frame lock, [7:4] trainings (wraps), [31:8] lane faults
 0x0072 ADC_RX_COMMAND   W    [0] retrain
+0x0073 TRAIN_STATUS     R    [23:0] data lanes whose setting fell outside the delay range,
+                             [24] trained without pattern words, [25] pattern check failed on
+                             some lane, of the last training
 0x0080 LANE_DELAY       R    32 registers, delay tap of lane n (0-23 data, 24-27 frame, 28-30 bit clocks)
 0x00A0 SPI_CONTROL      RW   [0] start (reads busy), [1] select front end, [13:8] bits (8 to 32),
                              [23:16] divider, SCLK = core_clk / (2 (divider + 1))
@@ -515,6 +534,12 @@ Outstanding request when core_rst is asserted   Code 3 for a read, code 6 for a 
 Calibration table write while triggers arrive   Applied between capture cycles, one register (4 codes) at a
                                                 time. An event uses either the old or the new entry.
 SPI start while busy                            Ignored; SPI_CONTROL[0] still reads busy.
+SPI start while training holds the SPI master   Error response, code 3. No register changes and no
+                                                transfer starts.
+SPI start in the cycle that training asks for   The host transfer runs first, and training takes the
+the master                                      master when it ends.
+TRAIN_PATTERN write during a training           Training restarts. A pattern that is on is switched
+                                                off before it is switched on again.
 Lock loss during a merge or ring write          Merge aborted, frame discarded (frm_abort), slot left invalid.
 Column taken while the host needs a mask RAM    Column first. The register answer waits at most 2 cycles.
 MASK_LIMITS write while a frame is tested       Applied at once. Columns taken after the write use the new

@@ -152,19 +152,78 @@ dwells TRAIN_DWELL_CYCLES (256) bit_clk cycles at each step. A tap is taken
 as 25 ps, so the sweep covers 3.2 ns, one bit period and a little more. On
 each clock lane (frame clocks and the three spare bit clocks) the sweep finds
 the first edge after a stable value and centres the lane half a bit (62 taps)
-away from it. Data lanes take the centre of their own ADC's frame lane,
-because a lane has one sampler and, with unknown data, its eye edges cannot
-be found without the ADC test patterns. Those patterns are set by the host
-over SPI, and a recovery cannot use them. After
-the taps are set, the frame clock gives the word alignment. A frame seen high
-on the rising sample marks the first bit pair in the first half of the
-period, and a frame seen high on the falling sample marks it in the second
-half, which is the case for the odd ADC of a pair in variant B. Training
-passes when all four frames are seen, and frame lock is declared after 64
-cycles of matching frames. Four missed frames in a row drop the lock and
-start a new training. A full training takes about 17,000 bit_clk cycles
-(106 us). A lane that never toggles during the sweep is reported as a lane
-fault in ADC_RX_STATUS[31:8].
+away from it. After the taps are set, the frame clock gives the word
+alignment. A frame seen high on the rising sample marks the first bit pair in
+the first half of the period, and a frame seen high on the falling sample
+marks it in the second half, which is the case for the odd ADC of a pair in
+variant B. Training passes when all four frames are seen, and frame lock is
+declared after 64 cycles of matching frames. Four missed frames in a row drop
+the lock and start a new training. A lane that never toggles during the sweep
+is reported as a lane fault in ADC_RX_STATUS[31:8].
+
+With unknown data a data lane has no edge that the sweep can find, so each
+data lane needs the ADC's test pattern to be centred on its own eye. The
+settings store keeps the SPI words that switch the pattern on and off
+(TRAIN_ON_DATA, TRAIN_OFF_DATA, each with its length and chip select) and the
+12-bit word that every ADC then sends (TRAIN_PATTERN). When TRAIN_PATTERN[31]
+is set, every training runs as follows:
+
+1. The receiver takes the SPI master and sends TRAIN_ON_DATA.
+2. After TRAIN_DWELL_CYCLES, all 31 lanes are swept together as above.
+3. Each data lane is set to its frame lane's centre plus its own offset from
+   it, wrapped into (-62, +62] taps. The lane then samples the bit that the
+   frame lane marks, never its neighbour. A setting below tap 0 or above
+   tap 127 is clamped and reported in TRAIN_STATUS[23:0].
+4. The frame clock gives the word alignment, and during the 64 check cycles
+   both bits of every data lane are compared with TRAIN_PATTERN. A mismatch
+   sets TRAIN_STATUS[25].
+5. The receiver sends TRAIN_OFF_DATA, releases the SPI master and declares
+   frame lock.
+
+A lane's offset is taken from eye centres found in the same sweep. In this
+scheme an eye that lies whole between two edges is centred on its own middle,
+because an edge cut off by the end of the sweep would move the centre by half
+that edge's width and the error would enter every offset from that frame
+lane. The pattern must give each lane two different bits (for example 0xAAA
+or 0x555). A lane whose two bits are equal shows no edge, keeps its frame
+lane's centre, fails no check and is reported as a lane fault. A lane more
+than half a bit from its frame lane is set on the neighbouring bit, which
+the pattern check reports. The delay range is one bit, so a lane can move
+only as far as its frame lane's centre leaves room. With the frame centre
+near tap 0, lanes later than their frame lane are clamped at tap 0, where
+they sample as in the scheme without pattern words.
+
+Without pattern words (TRAIN_PATTERN[31] clear) the SPI master is not used,
+every data lane takes the centre of its own ADC's frame lane, and
+TRAIN_STATUS[24] is set. A lane skewed from its frame lane is then sampled
+off its eye centre by the skew, and one skewed by more than half its eye
+width is sampled in its edge.
+
+Every write of TRAIN_PATTERN, including the write replayed after a recovery,
+starts a new training, so a training that began before the replay uses the
+restored words. A training that restarts with the pattern on first waits for
+the pattern-off transfer. TRAIN_PATTERN is held on core_clk and read when a
+training starts, so a bit_clk reset alone keeps it. The training time with
+TRAIN_DWELL_CYCLES = 256 is given below, in bit_clk cycles of 6.25 ns and
+core_clk cycles of 12.5 ns.
+
+=================================================== ================
+Step                                                Time
+=================================================== ================
+pattern request to core_clk, SPI claim              6 core cycles
+pattern-on transfer, up to 32 bits at 20 MHz        133 core cycles
+pattern-on back to bit_clk, then one dwell          260 bit cycles
+sweep, 64 steps of 256 + 4 cycles                   16,640 bit cycles
+reload, tap setting, settle and check               350 bit cycles
+pattern-off transfer and its return to bit_clk      139 core cycles
+Total with pattern words                            111 us
+Total without pattern words                         106 us
+=================================================== ================
+
+A replayed TRAIN_PATTERN write that meets the pattern-on transfer adds one
+on and one off transfer (3.4 us), so training ends at most 115 us after that
+write. The unit testbench measures 110.5 us from the write to frame lock with
+24-bit transfers and 106.2 us without pattern words.
 
 Word assignment
 ~~~~~~~~~~~~~~~
@@ -603,6 +662,16 @@ select is asserted one SCLK period before the first rising edge and released
 half a period after the last falling edge. MISO is taken one core cycle
 before each falling SCLK edge. A start while busy is ignored.
 
+ets_adc_rx holds the master from its request before the pattern-on transfer
+to the end of the pattern-off transfer, and the master grants it only
+between transfers. Training transfers run at divider 1 (SCLK 20 MHz). That
+is the highest rate at which a read still meets the SPI budget in
+``doc/timing_budgets.rst``, and the slaves' SCLK limit is assumed to be
+20 MHz or more. A host write of SPI_CONTROL with bit 0 set while training
+holds the master is answered with error code 3 (rb_error with rb_rdata 3)
+and changes nothing. Other SPI registers answer as usual, and a training
+transfer leaves SPI_RX unchanged.
+
 Clock and link health
 ---------------------
 
@@ -716,7 +785,10 @@ through a FIFO on usb_clk. The replay writes each valid entry once, in entry
 order (shell settings first), and waits for its answer. A write that is refused because
 its unit is still busy after its reset is retried up to seven times, 255
 ref_clk cycles apart. A replayed write of a value already held changes
-nothing, so replaying ACQ_CONTROL does not clear the trigger totals.
+nothing, so replaying ACQ_CONTROL does not clear the trigger totals. The
+exception is TRAIN_PATTERN, whose every write starts a training, and it is
+replayed after the other four training registers because that training sends
+them.
 
 Main sizes and margins
 ----------------------
@@ -859,8 +931,8 @@ bit_clk presence, up to two windows of 128 cycles       10.2 us
 settle, LOCK_SETTLE_CYCLES                              100 us
 release wait, 64 cycles                                 2.6 us
 replay, 32 entries of about 10 ref_clk cycles           13 us
-training from the release of bit_rst, 106 us, of which  90 us
-the release wait and replay cover 16 us
+training, restarted by the replayed TRAIN_PATTERN       115 us
+write, from the end of the replay (bound)
 latency measurement and sample FIFO priming             0.3 us
 halt to core_clk and clearing of both buffers, 512      13 us
 rows each
@@ -868,10 +940,10 @@ core reset only: delay line refilled, 512 core cycles   6.4 us
 core reset only: replay retries while the core clears   20.4 us
 its buffers, at most two of 255 ref_clk cycles
 (estimated)
-Total without PLL lock times                            265 us
+Total without PLL lock times                            290 us
 ======================================================= ================
 
-The budget holds when t_C + t_D + t_B is below 735 us. Any further refused
+The budget holds when t_C + t_D + t_B is below 710 us. Any further refused
 replay write adds about 10 us. Recovery after a loss of PLL B alone needs
 no trim steps, and one of PLL D alone only the TRIM_D steps. A retrim of
 TRIM_C takes the TRIM_C steps, t_D, at most 3 TRIM_D steps and t_B. A retrim

@@ -360,9 +360,10 @@ module ets_adc_rx
       move_all      <= 1'b0;
       move_set      <= 1'b0;
       offset        <= '0;
+
       use_pattern      <= 1'b0;
-      pattern_expected <= '0;
       pattern_wanted   <= 1'b0;
+      pattern_expected <= '0;
       outside_held     <= '0;
       pattern_failed   <= 1'b0;
     end else begin
@@ -591,7 +592,8 @@ module ets_adc_rx
 
   always_ff @(posedge bit_clk) begin
     for (int a = 1; a < ADCS; a++) begin
-      tap_lead[a]     <= 10'(centre[FRAME_LANE]) - 10'(centre[FRAME_LANE + a]) + (offset[a] ? 10'(BIT_TAPS) : 10'd0);
+      tap_lead[a]     <= 10'(centre[FRAME_LANE]) - 10'(centre[FRAME_LANE + a]) +
+                         (offset[a] ? 10'(BIT_TAPS) : 10'd0);
       window_shift[a] <= (offset[0] ? 10'(BIT_TAPS) : 10'd0) +
                          ((odd_falling_bit && a % 2 == 1) ? 10'(BIT_TAPS) : 10'd0);
       word_start[a]   <= tap_lead[a] - window_shift[a];
@@ -1069,12 +1071,13 @@ module ets_adc_rx
       adc_reset   <= 1'b0;
       adc_pwdn    <= 1'b0;
       odd_falling <= 1'b0;
-      on_data     <= '0;
-      on_select   <= 1'b0;
-      on_bits     <= '0;
-      off_data    <= '0;
-      off_select  <= 1'b0;
-      off_bits    <= '0;
+
+      on_data       <= '0;
+      on_select     <= 1'b0;
+      on_bits       <= '0;
+      off_data      <= '0;
+      off_select    <= 1'b0;
+      off_bits      <= '0;
       train_pattern <= '0;
     end else begin
       rb_ack      <= 1'b0;

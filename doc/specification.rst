@@ -180,7 +180,9 @@ is set, every training runs as follows:
 5. The receiver sends TRAIN_OFF_DATA, releases the SPI master and declares
    frame lock.
 
-A lane's offset is taken from eye centres found in the same sweep. In this
+After the sweep the centres and settings are worked out one lane per cycle,
+the clock lanes first. A lane's offset is taken from eye centres found in the
+same sweep. In this
 scheme an eye that lies whole between two edges is centred on its own middle,
 because an edge cut off by the end of the sweep would move the centre by half
 that edge's width and the error would enter every offset from that frame
@@ -214,7 +216,7 @@ pattern request to core_clk, SPI claim              6 core cycles
 pattern-on transfer, up to 32 bits at 20 MHz        133 core cycles
 pattern-on back to bit_clk, then one dwell          260 bit cycles
 sweep, 64 steps of 256 + 4 cycles                   16,640 bit cycles
-reload, tap setting, settle and check               350 bit cycles
+lane settings, tap setting, settle and check        380 bit cycles
 pattern-off transfer and its return to bit_clk      139 core cycles
 Total with pattern words                            111 us
 Total without pattern words                         106 us
@@ -222,8 +224,8 @@ Total without pattern words                         106 us
 
 A replayed TRAIN_PATTERN write that meets the pattern-on transfer adds one
 on and one off transfer (3.4 us), so training ends at most 115 us after that
-write. The unit testbench measures 110.5 us from the write to frame lock with
-24-bit transfers and 106.2 us without pattern words.
+write. The unit testbench measures 110.7 us from the write to frame lock with
+24-bit transfers and 106.4 us without pattern words.
 
 Word assignment
 ~~~~~~~~~~~~~~~

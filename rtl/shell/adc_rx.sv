@@ -58,7 +58,7 @@ module ets_adc_rx
   localparam int SWEEP_STEPS   = 64;
   localparam int SETTLE_CYCLES = 8;
   localparam int CHECK_CYCLES  = 64;
-  localparam int RELOAD_CYCLES = 12;
+  localparam int RELOAD_CYCLES = LANES + 12;
 
   // without a valid reference the delay d is taken in [0, T). the unwrap window is open below and
   // closed above, so this default sits half a sixteenth under the middle of that range.
@@ -143,8 +143,6 @@ module ets_adc_rx
 
   logic [DATA_LANES-1:0] prev_rise, prev_fall, active;
 
-  logic [LANES-1:0][6:0] edge_tap, centre, eye_tap;
-  logic [LANES-1:0]      edge_found, edge_late, eye_bounded;
   logic [LANES-1:0][5:0] eye_first;
 
   logic last_step, set_last;
@@ -160,25 +158,6 @@ module ets_adc_rx
     last_step <= step == 6'(SWEEP_STEPS - 1);
     set_last  <= set_count == 8'd127;
     loading   <= train_state == T_LOAD;
-  end
-
-  // eye of each lane
-  // with the pattern on, an eye seen whole between two edges is centred on its own middle. an edge
-  // cut off by the end of the sweep would otherwise pull the centre by half its width, and that error
-  // enters every data lane's offset from its frame lane.
-  always_ff @(posedge bit_clk) begin
-    for (int c = 0; c < LANES; c++) begin
-      edge_tap[c]    <= (phase[c] == 2'd3) ? 7'(edge_start[c]) + 7'(edge_end[c]) :
-                                             {edge_start[c], 1'b0};
-      edge_found[c]  <= phase[c] >= 2'd2;
-      edge_late[c]   <= edge_tap[c] >= 7'(HALF_BIT_TAPS);
-      eye_tap[c]     <= 7'(eye_first[c]) + 7'(edge_start[c]) - 7'd1;
-      eye_bounded[c] <= use_pattern && eye_first[c] != '0 && phase[c] >= 2'd2;
-      if (eye_bounded[c])      centre[c] <= eye_tap[c];
-      else if (!edge_found[c]) centre[c] <= 7'd64;
-      else if (edge_late[c])   centre[c] <= edge_tap[c] - 7'(HALF_BIT_TAPS);
-      else                     centre[c] <= edge_tap[c] + 7'(HALF_BIT_TAPS);
-    end
   end
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin
@@ -240,32 +219,100 @@ module ets_adc_rx
                                           (rise[DATA_LANES-1:0] ^ prev_rise);
   end
 
-  // data lane settings
-  // with the pattern on, a data lane that showed an edge of its own is set to its frame lane's centre
-  // plus its own offset from it. the offset is wrapped into (-62, +62] taps, so the lane samples the
-  // bit that the frame lane marks and never a neighbour. a setting beyond the delay range is clamped
-  // and reported.
-  logic [DATA_LANES-1:0]       own_eye, outside, outside_held;
-  logic [DATA_LANES-1:0][7:0]  eye_difference, eye_offset;
-  logic [DATA_LANES-1:0][8:0]  lane_sum;
-  logic [DATA_LANES-1:0][6:0]  lane_setting;
+  // lane settings
+  // after the sweep one lane is worked out per cycle, the clock lanes first, so that each data lane
+  // finds its frame lane's centre in place. the sweep state of all 31 lanes stays parallel, and the
+  // arithmetic is shared.
+  //
+  // a lane's centre is half a bit from the first edge after its first stable step. with the pattern
+  // on, an eye seen whole between two edges is centred on its own middle instead, because an edge
+  // cut off by the end of the sweep would pull the centre by half its width, and that error would
+  // enter every offset from the frame lane.
+  //
+  // with the pattern on, a data lane with an edge of its own is set to its frame lane's centre plus
+  // its own offset from it, wrapped into (-62, +62] taps, so the lane samples the bit that the frame
+  // lane marks and never a neighbour. a setting beyond the delay range is clamped and reported.
+  logic [LANES-1:DATA_LANES][6:0] centre;
+  logic [DATA_LANES-1:0][6:0]     lane_setting;
+  logic [DATA_LANES-1:0]          outside;
+
+  logic             work_start, working;
+  logic [4:0]       work_lane, frame_lane;
+  logic [6:1][4:0]  stage_lane;
+  logic [6:1]       stage_valid;
+  logic [1:0]       work_phase;
+  logic [5:0]       work_start_step, work_end_step, work_first;
+  logic [6:0]       edge_position, eye_middle, lane_centre, offset_frame, sum_frame, setting_frame;
+  logic             edge_seen, eye_whole, centre_found, offset_own, sum_own, setting_own;
+  logic [7:0]       eye_difference, eye_offset;
+  logic [8:0]       lane_sum;
+
+  assign frame_lane = 5'(FRAME_LANE) + stage_lane[3] / 5'd6;
 
   always_ff @(posedge bit_clk) begin
-    for (int l = 0; l < DATA_LANES; l++) begin
-      own_eye[l]        <= use_pattern && edge_found[l];
-      eye_difference[l] <= 8'(centre[l]) - 8'(centre[FRAME_LANE + l / 6]);
-      if ($signed(eye_difference[l]) > 8'sd62)
-        eye_offset[l] <= eye_difference[l] - 8'(2 * HALF_BIT_TAPS);
-      else if ($signed(eye_difference[l]) <= -8'sd62)
-        eye_offset[l] <= eye_difference[l] + 8'(2 * HALF_BIT_TAPS);
-      else
-        eye_offset[l] <= eye_difference[l];
-      lane_sum[l] <= 9'(centre[FRAME_LANE + l / 6]) + {eye_offset[l][7], eye_offset[l]};
-      outside[l]  <= own_eye[l] && lane_sum[l][8:7] != 2'b00;
-      if (!own_eye[l])         lane_setting[l] <= centre[FRAME_LANE + l / 6];
-      else if (lane_sum[l][8]) lane_setting[l] <= 7'd0;
-      else if (lane_sum[l][7]) lane_setting[l] <= 7'd127;
-      else                     lane_setting[l] <= lane_sum[l][6:0];
+    work_phase      <= phase[work_lane];
+    work_start_step <= edge_start[work_lane];
+    work_end_step   <= edge_end[work_lane];
+    work_first      <= eye_first[work_lane];
+
+    edge_position <= (work_phase == 2'd3) ? 7'(work_start_step) + 7'(work_end_step) :
+                                            {work_start_step, 1'b0};
+    eye_middle    <= 7'(work_first) + 7'(work_start_step) - 7'd1;
+    edge_seen     <= work_phase >= 2'd2;
+    eye_whole     <= use_pattern && work_first != '0 && work_phase >= 2'd2;
+
+    if (eye_whole)                                lane_centre <= eye_middle;
+    else if (!edge_seen)                          lane_centre <= 7'd64;
+    else if (edge_position >= 7'(HALF_BIT_TAPS)) lane_centre <= edge_position - 7'(HALF_BIT_TAPS);
+    else                                          lane_centre <= edge_position + 7'(HALF_BIT_TAPS);
+    centre_found <= edge_seen;
+
+    eye_difference <= 8'(lane_centre) - 8'(centre[frame_lane]);
+    offset_frame   <= centre[frame_lane];
+    offset_own     <= use_pattern && centre_found;
+
+    if ($signed(eye_difference) > 8'sd62)        eye_offset <= eye_difference - 8'(2 * HALF_BIT_TAPS);
+    else if ($signed(eye_difference) <= -8'sd62) eye_offset <= eye_difference + 8'(2 * HALF_BIT_TAPS);
+    else                                         eye_offset <= eye_difference;
+    sum_frame <= offset_frame;
+    sum_own   <= offset_own;
+
+    lane_sum      <= 9'(sum_frame) + {eye_offset[7], eye_offset};
+    setting_frame <= sum_frame;
+    setting_own   <= sum_own;
+  end
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      working      <= 1'b0;
+      work_lane    <= 5'(FRAME_LANE);
+      stage_lane   <= '0;
+      stage_valid  <= '0;
+      centre       <= '0;
+      lane_setting <= '0;
+      outside      <= '0;
+    end else begin
+      stage_lane  <= {stage_lane[5:1], work_lane};
+      stage_valid <= {stage_valid[5:1], working};
+
+      if (work_start) begin
+        working   <= 1'b1;
+        work_lane <= 5'(FRAME_LANE);
+      end else if (working) begin
+        work_lane <= (work_lane == 5'(LANES - 1)) ? 5'd0 : work_lane + 1'b1;
+        if (work_lane == 5'(DATA_LANES - 1)) working <= 1'b0;
+      end
+
+      if (stage_valid[3] && stage_lane[3] >= 5'(DATA_LANES)) centre[stage_lane[3]] <= lane_centre;
+
+      if (loading) outside <= '0;
+      if (stage_valid[6] && stage_lane[6] < 5'(DATA_LANES)) begin
+        outside[stage_lane[6]] <= setting_own && lane_sum[8:7] != 2'b00;
+        if (!setting_own)     lane_setting[stage_lane[6]] <= setting_frame;
+        else if (lane_sum[8]) lane_setting[stage_lane[6]] <= 7'd0;
+        else if (lane_sum[7]) lane_setting[stage_lane[6]] <= 7'd127;
+        else                  lane_setting[stage_lane[6]] <= lane_sum[6:0];
+      end
     end
   end
 
@@ -299,7 +346,7 @@ module ets_adc_rx
   logic [LANES-1:0][6:0] target;
   logic [LANES-1:0]      behind;
 
-  assign target = {centre[LANES-1:DATA_LANES], lane_setting};
+  assign target = {centre, lane_setting};
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
@@ -364,8 +411,8 @@ module ets_adc_rx
       use_pattern      <= 1'b0;
       pattern_wanted   <= 1'b0;
       pattern_expected <= '0;
-      outside_held     <= '0;
       pattern_failed   <= 1'b0;
+      work_start       <= 1'b0;
     end else begin
       timer         <= timer - 1'b1;
       timer_zero    <= timer == 16'd1;
@@ -373,6 +420,7 @@ module ets_adc_rx
       evaluate      <= 1'b0;
       move_all      <= 1'b0;
       move_set      <= 1'b0;
+      work_start    <= 1'b0;
 
       case (train_state)
         // train_pattern is a core_clk register that changes only with a write, and every write
@@ -387,7 +435,6 @@ module ets_adc_rx
           pattern_wanted   <= 1'b0;
           use_pattern      <= train_pattern[31];
           pattern_expected <= train_pattern[11:0];
-          outside_held     <= '0;
           pattern_failed   <= 1'b0;
           if (timer_zero) begin
             timer_zero <= 1'b0;
@@ -432,6 +479,7 @@ module ets_adc_rx
         T_MOVE: begin
           move_phase <= move_phase + 1'b1;
           if (last_step) begin
+            work_start  <= 1'b1;
             timer       <= 16'(RELOAD_CYCLES);
             timer_zero  <= 1'b0;
             train_state <= T_RELOAD;
@@ -446,16 +494,15 @@ module ets_adc_rx
           end
         end
 
-        // the lane settings are final before the taps are set
+        // the lane settings are worked out before the taps are set
         T_RELOAD: begin
           delay_loadn <= 1'b0;
           sweeping    <= 1'b0;
           set_count   <= '0;
           set_move    <= 1'b1;
           if (timer_zero) begin
-            delay_loadn  <= 1'b1;
-            outside_held <= outside;
-            train_state  <= T_SET;
+            delay_loadn <= 1'b1;
+            train_state <= T_SET;
           end
         end
 
@@ -1311,7 +1358,7 @@ module ets_adc_rx
       else                   tap_group[g] <= pick_target[g];
     end
     status_word  <= {~active, trainings, 2'd0, bit_lock, bit_trained};
-    train_status <= {6'd0, pattern_failed, !use_pattern, outside_held};
+    train_status <= {6'd0, pattern_failed, !use_pattern, outside};
   end
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin

@@ -29,8 +29,8 @@ module ets_spi (
   localparam logic [15:0] ADDR_TX      = 16'h00A1;
   localparam logic [15:0] ADDR_RX      = 16'h00A2;
 
-  // training transfers run at SCLK = core_clk / 4, the fastest rate at which a read still meets the
-  // interface budget, because the slaves' own SCLK limit is only assumed
+  // training transfers run at divider 1 (SCLK 20 MHz), where a read still meets the interface budget
+  // and no slave is taken beyond its assumed limit
   localparam logic [7:0]  TRAIN_DIVIDER = 8'd1;
   localparam logic [31:0] ERR_TRAINING  = 32'd3;
 
@@ -164,6 +164,7 @@ module ets_spi (
       shift_in     <= '0;
       remaining    <= '0;
       rx_data      <= '0;
+
       transfer_divider <= '0;
       transfer_host    <= 1'b0;
     end else begin

@@ -182,18 +182,18 @@ is set, every training runs as follows:
 
 After the sweep the centres and settings are worked out one lane per cycle,
 the clock lanes first. A lane's offset is taken from eye centres found in the
-same sweep. In this
-scheme an eye that lies whole between two edges is centred on its own middle,
-because an edge cut off by the end of the sweep would move the centre by half
-that edge's width and the error would enter every offset from that frame
-lane. The pattern must give each lane two different bits (for example 0xAAA
+same sweep. In this scheme an eye that lies whole between two edges is
+centred on its own middle, because an edge cut off by the end of the sweep
+would move the centre by half that edge's width and the error would enter
+every offset from that frame lane. The pattern must give each lane two different bits (for example 0xAAA
 or 0x555). A lane whose two bits are equal shows no edge, keeps its frame
 lane's centre, fails no check and is reported as a lane fault. A lane more
 than half a bit from its frame lane is set on the neighbouring bit, which
 the pattern check reports. The delay range is one bit, so a lane can move
 only as far as its frame lane's centre leaves room. With the frame centre
-near tap 0, lanes later than their frame lane are clamped at tap 0, where
-they sample as in the scheme without pattern words.
+near tap 0, lanes later than their frame lane are clamped at tap 0, which
+lies between the frame centre and their own, so they sample no worse than in
+the scheme without pattern words.
 
 Without pattern words (TRAIN_PATTERN[31] clear) the SPI master is not used,
 every data lane takes the centre of its own ADC's frame lane, and
@@ -224,8 +224,9 @@ Total without pattern words                         106 us
 
 A replayed TRAIN_PATTERN write that meets the pattern-on transfer adds one
 on and one off transfer (3.4 us), so training ends at most 115 us after that
-write. The unit testbench measures 110.7 us from the write to frame lock with
-24-bit transfers and 106.4 us without pattern words.
+write. tb_adc_train (``tests/unit/capture/run.sh``) measures 110.7 us from
+the write to frame lock with 24-bit transfers and 106.4 us without pattern
+words.
 
 Word assignment
 ~~~~~~~~~~~~~~~

@@ -247,8 +247,6 @@ module ets_adc_rx
   logic [7:0]       eye_difference, eye_offset;
   logic [8:0]       lane_sum;
 
-  assign frame_lane = 5'(FRAME_LANE) + stage_lane[3] / 5'd6;
-
   always_ff @(posedge bit_clk) begin
     work_phase      <= phase[work_lane];
     work_start_step <= edge_start[work_lane];
@@ -266,6 +264,7 @@ module ets_adc_rx
     else if (edge_position >= 7'(HALF_BIT_TAPS)) lane_centre <= edge_position - 7'(HALF_BIT_TAPS);
     else                                          lane_centre <= edge_position + 7'(HALF_BIT_TAPS);
     centre_found <= edge_seen;
+    frame_lane   <= 5'(FRAME_LANE) + stage_lane[2] / 5'd6;
 
     eye_difference <= 8'(lane_centre) - 8'(centre[frame_lane]);
     offset_frame   <= centre[frame_lane];

@@ -460,9 +460,19 @@ module tb_adc_train;
       fail($sformatf("host start during training answered with error %0b, data %0d", error, value));
     reg_read(16'h00A0, value);
     if (value != 32'h0000_0800) fail($sformatf("SPI_CONTROL reads %08h after the refused start", value));
-    wait_lock("host start during training");
+
+    // a second write in mid-sweep restarts training, with the pattern switched off and on again
+    off_before = transfers_off;
+    repeat (2000) @(posedge core_clk);
+    started = $realtime;
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    wait_lock("restart in mid-sweep");
     if (transfers_afe != 0) fail("the refused start reached the front end");
-    if (transfers_on != on_before + 1) fail("host start during training: pattern-on count");
+    if (transfers_on != on_before + 2 || transfers_off != off_before + 2 || pattern_mode)
+      fail($sformatf("restart in mid-sweep: %0d on and %0d off transfers, expected 2 each",
+                     transfers_on - on_before, transfers_off - off_before));
+    reg_read(16'h0073, value);
+    if (value != 0) fail($sformatf("restart in mid-sweep: TRAIN_STATUS %08h, expected 0", value));
 
     // after training the host owns the master again
     access(1'b1, 16'h00A0, 32'h0001_0803, value, error);

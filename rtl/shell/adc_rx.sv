@@ -702,16 +702,7 @@ module ets_adc_rx
     .cap_time    (cap_time),
     .hit         (phase_hit),
     .coarse      (),
-    .code        (phase_code),
-    .fine        (),
-    .table_write (1'b0),
-    .table_index (2'd0),
-    .table_data  (32'd0),
-    .table_words (),
-    .hist_enable (1'b0),
-    .hist_clear  (1'b0),
-    .hist_index  (4'd0),
-    .hist_count  ()
+    .code        (phase_code)
   );
   // verilator lint_on PINCONNECTEMPTY
 

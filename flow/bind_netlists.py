@@ -12,7 +12,7 @@ def shell_defaults():
     defaults = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^([A-Z][A-Z_]+_CYCLES)\s+(\d+)\s", line)
+            match = re.match(r"^([A-Z][A-Z_]+_(?:CYCLES|MIN))\s+(\d+)\s", line)
             if match:
                 defaults[match[1]] = int(match[2])
     if not defaults:

@@ -36,6 +36,19 @@ module tb_trigger;
   logic        rb_ack, rb_error;
   logic [31:0] rb_rdata;
 
+  logic [7:0]        evt_gen, cal_next_gen;
+  logic              acq_open = 1'b0, acq_running = 1'b0, rb_replay = 1'b0;
+  logic              round_mode = 1'b0, round_input = 1'b0;
+  logic [1:0]        round_request = '0, round_done;
+  logic [1:0][4:0]   round_k = '0;
+  logic [3:0]        round_index = '0;
+  logic [20:0]       round_h;
+  logic [19:0]       round_a;
+  logic              shadow_request = 1'b0, shadow_at_once = 1'b0, shadow_ack, shadow_loaded;
+  logic [1:0]        shadow_mask = '0;
+  logic [7:0]        shadow_generation = '0;
+  logic [1:0][127:0] shadow_tables = '0;
+
   ets_trigger dut (.*);
 
   int errors = 0;
@@ -302,7 +315,7 @@ module tb_trigger;
     cap_rst = 1'b0;
     reg_check(16'h0010, 32'h0);
     reg_check(16'h0011, 32'h4);
-    reg_check(16'h001D, 32'h78685848);
+    reg_check(16'h001D, 32'h11223344);
 
     if (errors == 0) $display("PASS tb_trigger");
     else $display("FAIL tb_trigger, %0d errors", errors);

@@ -137,6 +137,8 @@ module tb_host;
     .clk(core_clk), .rst(core_rst),
     .rb_req(spi_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
     .rb_ack(spi_ack), .rb_error(spi_error), .rb_rdata(spi_rdata),
+    .train_request(1'b0), .train_granted(), .train_start(1'b0), .train_select(1'b0),
+    .train_bits(6'd0), .train_data(32'd0), .train_busy(),
     .spi_sclk(spi_sclk), .spi_mosi(spi_mosi), .spi_miso(spi_mosi),
     .spi_cs_adc_n(spi_cs_adc_n), .spi_cs_afe_n(spi_cs_afe_n)
   );

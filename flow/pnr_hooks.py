@@ -158,6 +158,9 @@ def channel_count(ctx):
 
 
 # a rectangle less the holes in it, as a list of rectangles
+SCARCE_TYPES = ("DP16KD", "MULT18X18D")
+
+
 def split(area, holes):
     pieces = [area]
     for hx0, hy0, hx1, hy1 in holes:
@@ -223,6 +226,7 @@ def pre_place(ctx):
     # a cluster of the packer moves as a whole, so it takes the area of the shell cells in it and its core
     # cells (carry feed cells, paired luts) get no region of their own
     counts = {}
+    placed_types = {}
     for group in clusters(ctx):
         names = [name for name in group if ctx.cells[name].bel is None and ctx.cells[name].type in LOGIC_TYPES]
         owners = [name for name in names if is_shell(name)]
@@ -237,7 +241,23 @@ def pre_place(ctx):
                 target = accumulators[int(match[1])] if match and ctx.cells[name].type == "DP16KD" else core
             ctx.constrainCellToRegion(name, target)
             counts[target] = counts.get(target, 0) + 1
+            if ctx.cells[name].type in SCARCE_TYPES:
+                placed_types[(target, ctx.cells[name].type)] = placed_types.get((target, ctx.cells[name].type), 0) + 1
     print("cells per area: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items())))
+
+    # the legaliser never ends when an area holds more block rams or multipliers than it has sites
+    areas = {"core": (floorplan.CORE_AREA, holes)}
+    areas.update({"shell_" + key: (area, ()) for key, area in floorplan.SHELL_AREAS.items()})
+    areas.update({f"accumulator_{c}": (floorplan.accumulator_area(c, channels), holes) for c in range(channels)})
+    for (target, cell_type), wanted in sorted(placed_types.items()):
+        area, area_holes = areas[target]
+        sites = 0
+        for x0, y0, x1, y1 in split(area, area_holes):
+            for x in range(x0, x1 + 1):
+                for y in range(y0, y1 + 1):
+                    sites += sum(1 for bel in tiles.get((x, y), ()) if ctx.getBelType(bel) == cell_type)
+        if wanted > sites:
+            fail(f"{target} holds {wanted} {cell_type} cells and has {sites} sites")
 
 
 # the clock of a flip-flop, or of the first flip-flops that a lut drives within three levels

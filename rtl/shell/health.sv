@@ -382,10 +382,11 @@ module ets_health #(
   end
 
   // settings store
+  // the store is kept out of block ram, because the shell bands beside the pads have no block ram row
   logic        entry_write, entry_clear;
   logic [5:0]  entry_write_index;
   logic [31:0] entry_write_data;
-  logic [31:0] store [64];
+  (* ram_style = "distributed" *) logic [31:0] store [64];
   logic [63:0] store_valid;
   logic [31:0] store_read;
   logic [5:0]  replay_index;

@@ -51,7 +51,7 @@ module ets_async_fifo #(
       wr_gray     <= to_gray(PTR'(0));
       wr_gray_1   <= to_gray(PTR'(1));
       wr_gray_2   <= to_gray(PTR'(2));
-      wr_full_reg <= 1'b0;
+      wr_full_reg <= 1'b1;
     end else begin
       if (wr_step) begin
         wr_address <= wr_address_1;
@@ -73,8 +73,9 @@ module ets_async_fifo #(
     .clk(wr_clk), .rst(wr_side_rst), .d(rd_gray), .q(rd_gray_sync)
   );
 
-  // full is held while the write side is in reset
-  assign wr_full = wr_side_rst || wr_full_reg;
+  // full is held while the write side is in reset through the flag's own reset, so the reset
+  // synchronizer, which yosys shares between fifos of the same clocks, drives no logic path
+  assign wr_full = wr_full_reg;
 
   // read side
   assign rd_step = rd_en && !rd_empty;
@@ -105,7 +106,7 @@ module ets_async_fifo #(
     .clk(rd_clk), .rst(rd_side_rst), .d(wr_gray), .q(wr_gray_sync)
   );
 
-  assign rd_empty = rd_side_rst || rd_empty_reg;
+  assign rd_empty = rd_empty_reg;
   assign rd_data  = storage[rd_address];
 
 endmodule

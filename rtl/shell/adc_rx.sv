@@ -238,8 +238,11 @@ module ets_adc_rx
 
   logic             work_start, working;
   logic [4:0]       work_lane, frame_lane;
-  logic [6:1][4:0]  stage_lane;
-  logic [6:1]       stage_valid;
+  logic [7:1][4:0]  stage_lane;
+  logic [7:1]       stage_valid;
+  logic [3:0][1:0]  pick_phase;
+  logic [3:0][5:0]  pick_start, pick_end, pick_first;
+  logic [1:0]       pick_group;
   logic [1:0]       work_phase;
   logic [5:0]       work_start_step, work_end_step, work_first;
   logic [6:0]       edge_position, eye_middle, lane_centre, offset_frame, sum_frame, setting_frame;
@@ -247,11 +250,27 @@ module ets_adc_rx
   logic [7:0]       eye_difference, eye_offset;
   logic [8:0]       lane_sum;
 
+  // the lane pick is split into eight-to-one and four-to-one stages, to keep bit_clk
   always_ff @(posedge bit_clk) begin
-    work_phase      <= phase[work_lane];
-    work_start_step <= edge_start[work_lane];
-    work_end_step   <= edge_end[work_lane];
-    work_first      <= eye_first[work_lane];
+    for (int g = 0; g < 4; g++) begin
+      if (8 * g + int'(work_lane[2:0]) < LANES) begin
+        pick_phase[g] <= phase[8 * g + int'(work_lane[2:0])];
+        pick_start[g] <= edge_start[8 * g + int'(work_lane[2:0])];
+        pick_end[g]   <= edge_end[8 * g + int'(work_lane[2:0])];
+        pick_first[g] <= eye_first[8 * g + int'(work_lane[2:0])];
+      end else begin
+        pick_phase[g] <= '0;
+        pick_start[g] <= '0;
+        pick_end[g]   <= '0;
+        pick_first[g] <= '0;
+      end
+    end
+    pick_group <= work_lane[4:3];
+
+    work_phase      <= pick_phase[pick_group];
+    work_start_step <= pick_start[pick_group];
+    work_end_step   <= pick_end[pick_group];
+    work_first      <= pick_first[pick_group];
 
     edge_position <= (work_phase == 2'd3) ? 7'(work_start_step) + 7'(work_end_step) :
                                             {work_start_step, 1'b0};
@@ -264,7 +283,7 @@ module ets_adc_rx
     else if (edge_position >= 7'(HALF_BIT_TAPS)) lane_centre <= edge_position - 7'(HALF_BIT_TAPS);
     else                                          lane_centre <= edge_position + 7'(HALF_BIT_TAPS);
     centre_found <= edge_seen;
-    frame_lane   <= 5'(FRAME_LANE) + stage_lane[2] / 5'd6;
+    frame_lane   <= 5'(FRAME_LANE) + stage_lane[3] / 5'd6;
 
     eye_difference <= 8'(lane_centre) - 8'(centre[frame_lane]);
     offset_frame   <= centre[frame_lane];
@@ -291,8 +310,8 @@ module ets_adc_rx
       lane_setting <= '0;
       outside      <= '0;
     end else begin
-      stage_lane  <= {stage_lane[5:1], work_lane};
-      stage_valid <= {stage_valid[5:1], working};
+      stage_lane  <= {stage_lane[6:1], work_lane};
+      stage_valid <= {stage_valid[6:1], working};
 
       if (work_start) begin
         working   <= 1'b1;
@@ -302,15 +321,15 @@ module ets_adc_rx
         if (work_lane == 5'(DATA_LANES - 1)) working <= 1'b0;
       end
 
-      if (stage_valid[3] && stage_lane[3] >= 5'(DATA_LANES)) centre[stage_lane[3]] <= lane_centre;
+      if (stage_valid[4] && stage_lane[4] >= 5'(DATA_LANES)) centre[stage_lane[4]] <= lane_centre;
 
       if (loading) outside <= '0;
-      if (stage_valid[6] && stage_lane[6] < 5'(DATA_LANES)) begin
-        outside[stage_lane[6]] <= setting_own && lane_sum[8:7] != 2'b00;
-        if (!setting_own)     lane_setting[stage_lane[6]] <= setting_frame;
-        else if (lane_sum[8]) lane_setting[stage_lane[6]] <= 7'd0;
-        else if (lane_sum[7]) lane_setting[stage_lane[6]] <= 7'd127;
-        else                  lane_setting[stage_lane[6]] <= lane_sum[6:0];
+      if (stage_valid[7] && stage_lane[7] < 5'(DATA_LANES)) begin
+        outside[stage_lane[7]] <= setting_own && lane_sum[8:7] != 2'b00;
+        if (!setting_own)     lane_setting[stage_lane[7]] <= setting_frame;
+        else if (lane_sum[8]) lane_setting[stage_lane[7]] <= 7'd0;
+        else if (lane_sum[7]) lane_setting[stage_lane[7]] <= 7'd127;
+        else                  lane_setting[stage_lane[7]] <= lane_sum[6:0];
       end
     end
   end

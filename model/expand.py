@@ -6,6 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
+from model import expand_cal
 from model import registers as reg
 from model.binning import Buffer, correct, signed16, window_start
 from model.frame import build_frame, column_count
@@ -586,6 +587,10 @@ class Expander:
         self.now = (max([self.now[0]] + self.fault_ends), self.now[1])
         self.ready_since_fault = True
 
+    # the testbench switches the calibration engine off before the epoch, see expand_cal
+    def command_calibration_off(self, command):
+        pass
+
     def command_epoch(self, command):
         if self.epoch_seen:
             self.second_epoch(command.line)
@@ -829,7 +834,9 @@ class Expander:
 
 
 def expand(text):
-    commands = expand_generators(parse(text))
+    if expand_cal.handles(text):
+        return expand_cal.expand(text)
+    commands = expand_cal.engine_off(expand_generators(parse(text)))
     expander = Expander(commands).run()
     return stimulus_text(commands), expander.expected_text(), expander
 

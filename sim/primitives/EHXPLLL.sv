@@ -80,6 +80,31 @@ module EHXPLLL #(
   real lock_delay_ns    = 10000.0;
   real reference_tolerance = 500.0e-6;
 
+  // output delays in ps: one for every output, one per output, and a ramp of the common delay that
+  // runs from ramp_start to ramp_stop (ps of simulated time) at ramp_ps_per_us
+  real output_delay_ps = 0.0;
+  real output_skew_ps [4] = '{0.0, 0.0, 0.0, 0.0};
+  real ramp_ps_per_us  = 0.0;
+  real ramp_start      = 0.0;
+  real ramp_stop       = 0.0;
+
+  function automatic real ramp_delay(input real at);
+    if (ramp_ps_per_us == 0.0 || at <= ramp_start) return 0.0;
+    return ramp_ps_per_us * ((at < ramp_stop ? at : ramp_stop) - ramp_start) / 1.0e6;
+  endfunction
+
+  function automatic real output_shift(input logic [1:0] n, input real at);
+    return output_delay_ps + output_skew_ps[n] + ramp_delay(at);
+  endfunction
+
+  // a new ramp starts from the delay reached by the previous one
+  function automatic void start_ramp(input real rate_ps_per_us, input real start, input real stop);
+    output_delay_ps += ramp_delay(start);
+    ramp_ps_per_us = rate_ps_per_us;
+    ramp_start = start;
+    ramp_stop = stop;
+  endfunction
+
   function automatic int divider(input int n);
     case (n)
       0:       return CLKOP_DIV;
@@ -278,7 +303,8 @@ module EHXPLLL #(
           @(posedge running);
         end else begin
           half = vco_period * real'(divider(n)) / 2.0;
-          origin = anchor + relative_phase(n) * vco_period;
+          // the shift is taken at the present time, which is exact to a few fs at the slowest ramp rates
+          origin = anchor + relative_phase(n) * vco_period + output_shift(2'(n), $realtime);
           count = longint'($ceil(($realtime - origin) / half - 1.0e-3));
           edge_time = origin + real'(count) * half;
           if (previous_edge >= 0.0 && edge_time <= previous_edge + 1.0e-3 * half) begin

@@ -45,6 +45,10 @@ def judge_case(case, args):
 
     command = [str(binary), f"+stimulus={out / 'stimulus.txt'}", f"+expected={out / 'expected.txt'}",
                f"+case={name}", f"+timeout_us={args.sim_timeout_us}", f"+received={out / 'received.txt'}"]
+    # the frames of a calibration case are compared after the run, from the boundary record
+    deferred = (out / "expected.txt").read_text().startswith("deferred")
+    if deferred:
+        command.append(f"+cal_record={out / 'cal_record.txt'}")
     if args.coverage:
         command += [f"+verilator+coverage+file+{out / 'coverage.dat'}", "+finish_on_fail"]
     try:
@@ -56,9 +60,19 @@ def judge_case(case, args):
         return name, "FAIL", time.monotonic() - started, f"wall-clock time-out after {args.wall_timeout} s"
     elapsed = time.monotonic() - started
 
+    if code == 0 and deferred:
+        with open(log, "a") as handle:
+            check = subprocess.run([sys.executable, str(Path(__file__).with_name("check_cal.py")), str(case),
+                                    str(out)], stdout=handle, stderr=subprocess.STDOUT)
+        if check.returncode != 0 and check.returncode != 1:
+            code = check.returncode
+        elapsed = time.monotonic() - started
+
     text = log.read_text(errors="replace")
-    failures = [line for line in text.splitlines() if " FAIL " in line or "ERROR" in line]
+    failures = [line for line in text.splitlines() if " FAIL " in line or line.startswith("FAIL ") or "ERROR" in line]
     passed = any(line.startswith(f"PASS {name}:") for line in text.splitlines())
+    if deferred:
+        passed = passed and "PASS check_cal" in text.splitlines()
     if code == 0 and passed and not failures:
         summary = next(line for line in text.splitlines() if line.startswith(f"PASS {name}:"))
         return name, "pass", elapsed, summary.split(":", 1)[1].strip()

@@ -11,6 +11,8 @@ module tb;
   localparam real REARM_LIMIT_PS = 1.0e9;
   localparam logic [31:0] CORE_ID_VALUE = {8'h45, 8'(VARIANT), 8'(CHANNELS), 8'($clog2(BINS))};
 
+`include "tests/tb/cal_params.svh"
+
   // board nets
   logic        ref_clk;
   logic [23:0] adc_data;
@@ -55,6 +57,9 @@ module tb;
   ets_top #(
     .LOCK_SETTLE_CYCLES(LOCK_SETTLE),
     .SDRAM_INIT_CYCLES(SDRAM_INIT),
+`ifdef TB_CAL_ENGINE
+    .CAL_K_MIN(CAL_K_MIN),
+`endif
     .TRAIN_DWELL_CYCLES(TRAIN_DWELL)
   ) dut (
 `endif
@@ -199,6 +204,7 @@ module tb;
     register_access(1'b1, addr, data, kind, value);
     if (kind != 8'h82)
       fail($sformatf("write of 0x%08h to 0x%04h answered with error code %0d", data, addr, value));
+    cal_note_write(addr, data);
     if (setting_mask(addr) != 0) begin
       stored_value[addr] = data & setting_mask(addr);
       stored_mask[addr] = setting_mask(addr);
@@ -704,7 +710,7 @@ module tb;
     payload = columns * CHANNELS * 3;
     if (length != 16 + payload) fail($sformatf("%s has %0d words, %0d expected", name, length, 16 + payload));
     if (words[4] == 0) fail($sformatf("%s has no accepted trigger", name));
-    if (words[6][15:3] != 0 || words[10][15:8] != 0 || words[14] != 0)
+    if (words[6][15:3] != 0 || words[10][15:8] != 0 || words[14][15:8] != 0)
       fail($sformatf("%s has reserved header bits set", name));
     sum = '0;
     foreach (words[i]) if (i != 15) sum += words[i];
@@ -934,6 +940,8 @@ module tb;
         swap_lo.push_back(lo);
         swap_hi.push_back(hi);
         commit_hi.push_back(merge);
+      end else if (tokens[0] == "deferred" && tokens.size() == 1) begin
+        cal_deferred = 1'b1;
       end else begin
         fail($sformatf("%s:%0d unknown line '%s'", path, count, tokens[0]));
       end
@@ -953,7 +961,7 @@ module tb;
         fail($sformatf("time-out: %0d of %0d expected frames reached the host", frames_checked, expected_lengths.size()));
     end
     #(20.0e6);
-    if (frames_checked != expected_lengths.size())
+    if (!cal_deferred && frames_checked != expected_lengths.size())
       fail($sformatf("%0d frames reached the host, %0d expected", frames_checked, expected_lengths.size()));
 
     foreach (expected_reg_addr[i]) begin
@@ -968,7 +976,7 @@ module tb;
       fail("no frame after the recovery is flagged recovered");
     if (lock_losses == 0 && domain_resets == 0) trigger_accounting();
 `ifndef TB_NETLIST
-    if (lock_losses == 0 && domain_resets == 0 && swaps_seen > swap_lo.size())
+    if (!cal_deferred && lock_losses == 0 && domain_resets == 0 && swaps_seen > swap_lo.size())
       fail($sformatf("%0d buffer swaps, the model gives %0d", swaps_seen, swap_lo.size()));
     if (lock_losses == 0 && domain_resets == 0) sample_stream_report();
 `endif
@@ -1486,12 +1494,18 @@ module tb;
           expect_fields(tokens, 0);
           seen_end = 1'b1;
         end
-        default: fail($sformatf("unknown command '%s'", tokens[0]));
+        default: begin
+          bit handled;
+          cal_command(tokens, handled);
+          if (!handled) fail($sformatf("unknown command '%s'", tokens[0]));
+        end
       endcase
     end
     if (!seen_end) fail("stimulus ends without 'end'");
     $fclose(fd);
     finish_run();
   end
+
+`include "tests/tb/cal_bench.svh"
 
 endmodule

@@ -1,0 +1,520 @@
+import argparse
+import bisect
+import sys
+from collections import Counter, defaultdict
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+
+from model import expand_cal  # noqa: E402
+from model import registers as reg  # noqa: E402
+from model.binning import Buffer, correct, signed16, window_start  # noqa: E402
+from model.frame import build_frame  # noqa: E402
+from model.sequencer import SlotState, decide  # noqa: E402
+from model.stimulus import CaseError  # noqa: E402
+from model.variant import CAPTURE_PERIOD_PS, CORE_PERIOD_PS, MAX_TRIGGERS, variant  # noqa: E402
+from model.waveform import Waveform, channel_raw  # noqa: E402
+
+# an event reaches the sequencer's decision two core cycles after the boundary shows it
+DECISION_CYCLES = 2
+# a capture reset loses the edges from the halt to the re-arm, widened by this margin
+RESET_MARGIN_PS = 2_000_000
+HOLDOFF_CYCLES = 4
+# a frame closed this long before the end of the run must have reached the host, and one closed this
+# long before a halt may have been aborted by it
+ARRIVAL_PS = 1_500_000_000
+LOST_WINDOW_PS = 1_000_000_000
+# table entries against the code centres of the clock model, in 1/256 of the capture period
+TABLE_TOLERANCE = 8
+
+
+class CheckError(Exception):
+    pass
+
+
+@dataclass
+class Record:
+    epoch: float = None
+    epoch_capture: int = 0
+    events: list = field(default_factory=list)
+    markers: list = field(default_factory=list)
+    steps: list = field(default_factory=list)
+    writes: list = field(default_factory=list)
+    retrims: list = field(default_factory=list)
+    halts: list = field(default_factory=list)
+    end: float = 0.0
+
+
+def read_record(path):
+    record = Record()
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        fields = line.split()
+        if not fields:
+            continue
+        kind, values = fields[0], fields[1:]
+        try:
+            if kind == "epoch":
+                if record.epoch is not None:
+                    raise CheckError(f"{path}:{number}: a second epoch is not checked here")
+                record.epoch, record.epoch_capture = float(values[0]), int(values[1])
+            elif kind == "event":
+                time, source, coarse, code, fine, gen = values
+                record.events.append((float(time), int(source), int(coarse), int(code), int(fine), int(gen)))
+            elif kind in ("open", "hold", "held", "halt"):
+                record.markers.append((float(values[0]), kind, int(values[1])))
+                if kind == "halt":
+                    record.halts.append((float(values[0]), int(values[1])))
+            elif kind in ("swap", "rearm"):
+                record.markers.append((float(values[0]), kind, 0))
+            elif kind == "steps":
+                record.steps.append((float(values[0]), int(values[1]), int(values[2])))
+            elif kind == "write":
+                record.writes.append((float(values[0]), int(values[1], 16), int(values[2], 16)))
+            elif kind == "retrim":
+                record.retrims.append((float(values[0]), int(values[1], 16)))
+            elif kind == "end":
+                record.end = float(values[0])
+            elif kind in ("offset", "skew", "drift", "group"):
+                pass
+            else:
+                raise CheckError(f"{path}:{number}: unknown record line '{kind}'")
+        except (ValueError, IndexError):
+            raise CheckError(f"{path}:{number}: malformed record line") from None
+    if record.epoch is None:
+        raise CheckError(f"{path}: no epoch recorded")
+    return record
+
+
+def read_frames(path):
+    frames = []
+    if not Path(path).exists():
+        return frames
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "frame":
+            frames.append([int(word, 16) for word in fields[2:]])
+    return frames
+
+
+class Checker:
+    def __init__(self, case_path, run):
+        self.run = Path(run)
+        _, _, self.case = expand_cal.expand(Path(case_path).read_text())
+        self.commands = expand_cal.parse_cal(Path(case_path).read_text())
+        self.record = read_record(self.run / "cal_record.txt")
+        self.received = read_frames(self.run / "received.txt")
+        self.notes = []
+        self.var = variant(self.case.var)
+        self.settings()
+
+    def note(self, text):
+        self.notes.append(text)
+        print(text)
+
+    # settings in force for the acquisition, all written before the epoch
+    def settings(self):
+        self.values = reg.reset_values()
+        self.waveforms = {}
+        epoch = False
+        for command in self.commands:
+            if command.op == "epoch":
+                epoch = True
+            elif command.op == "adc":
+                adc, step, base, noise = command.args
+                self.waveforms[adc] = Waveform(adc, step, base, noise)
+            elif command.op == "reg":
+                address, data = command.args
+                if address in reg.STORED:
+                    if epoch and address not in range(reg.CAL_TABLE[0], reg.CAL_TABLE[1] + 4):
+                        raise CheckError(f"line {command.line}: a setting written after the epoch is not "
+                                         f"replayed here")
+                    if not epoch:
+                        self.values[address] = data & reg.STORED[address]
+        control = self.values.get(reg.TRIG_CONTROL, 0)
+        self.source = control & 1
+        self.falling = bool(control & 2)
+        if self.values.get(reg.TRIG_HOLDOFF, 4) & 0xFFFFFF > 4:
+            raise CheckError("a calibration case keeps the minimum holdoff")
+
+    def epoch_relative(self, time):
+        return time - self.record.epoch
+
+    def clocks(self):
+        clocks = self.case.clocks
+        for time, steps_c, steps_d in self.record.steps:
+            clocks.add_steps(self.epoch_relative(time), steps_c, steps_d)
+        return clocks
+
+    # windows of capture reset, from each halt to the re-arm after it
+    def disturbed(self):
+        spans = []
+        start = None
+        for time, kind, value in sorted(self.record.markers):
+            if kind == "halt" and value == 1 and start is None:
+                start = time
+            elif kind == "rearm" and start is not None:
+                spans.append((self.epoch_relative(start) - RESET_MARGIN_PS,
+                              self.epoch_relative(time) + RESET_MARGIN_PS))
+                start = None
+        if start is not None:
+            spans.append((self.epoch_relative(start) - RESET_MARGIN_PS, float("inf")))
+        return spans
+
+    # every event against the converter model: raw code, and the coarse time base of its segment
+    def check_codes(self):
+        clocks = self.clocks()
+        detections = expand_cal.detect(clocks, self.case.pulses[self.source], self.falling)
+        self.detections = detections
+        spans = self.disturbed()
+        by_window = {}
+        for found in detections:
+            by_window[found.coarse] = found
+        windows = sorted(by_window)
+
+        def quiet(time):
+            return not any(low <= time <= high for low, high in spans)
+
+        # segments of one coarse time base, split at every re-arm
+        rearms = [self.epoch_relative(t) for t, kind, _ in self.record.markers if kind == "rearm"]
+        segments = defaultdict(list)
+        for index, event in enumerate(self.record.events):
+            time = self.epoch_relative(event[0])
+            segments[bisect.bisect_right(rearms, time)].append(index)
+
+        self.matches = {}
+        self.bases = {}
+        mismatched = 0
+        ambiguous = 0
+        for segment, indices in segments.items():
+            # the base is the coarse offset that pairs most events with an edge 100 to 400 ns before them
+            votes = Counter()
+            for index in indices[:200]:
+                time, source, coarse, code, fine, gen = self.record.events[index]
+                at = self.epoch_relative(time)
+                low = bisect.bisect_left(windows, int((at - 400_000) // CAPTURE_PERIOD_PS))
+                high = bisect.bisect_right(windows, int((at - 50_000) // CAPTURE_PERIOD_PS))
+                for window in windows[low:high]:
+                    if by_window[window].code == code:
+                        votes[coarse - window] += 1
+            if not votes:
+                raise CheckError(f"no edge of the stimulus pairs with the events of segment {segment}")
+            base, count = votes.most_common(1)[0]
+            self.bases[segment] = base
+            for index in indices:
+                time, source, coarse, code, fine, gen = self.record.events[index]
+                if source != self.source:
+                    raise CheckError(f"event at {time:.0f} ps on input {source}, not the selected one")
+                found = by_window.get(coarse - base)
+                if found is None or found.code != code:
+                    near = [by_window.get(coarse - base + d) for d in (-1, 1)]
+                    if any(f is not None and f.clearance < expand_cal.AMBIGUOUS_PS for f in near + [found]):
+                        ambiguous += 1
+                        found = next(f for f in near + [found] if f is not None)
+                    elif quiet(self.epoch_relative(time)):
+                        mismatched += 1
+                        if mismatched <= 5:
+                            self.note(f"event at {self.epoch_relative(time):.0f} ps after the epoch: coarse "
+                                      f"{coarse - base}, code {code}; the model has "
+                                      f"{'no edge' if found is None else f'code {found.code}'} there")
+                        continue
+                    else:
+                        continue
+                self.matches[index] = found
+
+        # every edge of the selected input outside a capture reset reaches the boundary
+        paired = {found.coarse for found in self.matches.values()}
+        first, last = self.epoch_relative(self.record.events[0][0]) if self.record.events else 0, \
+            self.epoch_relative(self.record.events[-1][0]) if self.record.events else 0
+        # edges within the holdoff of the last qualified one are suppressed before the boundary
+        missing = []
+        previous = None
+        for found in detections:
+            time = found.coarse * CAPTURE_PERIOD_PS
+            if not quiet(time):
+                previous = None
+                continue
+            if previous is not None and found.window - previous < HOLDOFF_CYCLES:
+                continue
+            previous = found.window
+            if found.coarse not in paired and time < last - 2_000_000:
+                missing.append(found)
+        self.note(f"codes: {len(self.record.events)} events, {len(self.matches)} paired with the model's edges, "
+                  f"{ambiguous} within {expand_cal.AMBIGUOUS_PS} ps of an instant, {mismatched} mismatched, "
+                  f"{len(missing)} edges without an event")
+        if mismatched or missing:
+            if missing:
+                self.note(f"first edge without an event: coarse {missing[0].coarse}, code {missing[0].code}")
+            raise CheckError("raw codes or events differ from the converter model")
+
+    # fine times per table generation, split at each host table write
+    def check_tables(self):
+        writes = [self.epoch_relative(t) for t, address, _ in self.record.writes
+                  if reg.CAL_TABLE[0] <= address < reg.CAL_TABLE[1] + 4]
+        tables = defaultdict(dict)
+        clashes = 0
+        for index, event in enumerate(self.record.events):
+            time, source, coarse, code, fine, gen = event
+            at = self.epoch_relative(time)
+            if any(abs(at - w) < 30_000_000 for w in writes):
+                continue
+            key = (source, gen, bisect.bisect_right(writes, at))
+            known = tables[key].setdefault(code, fine)
+            if known != fine:
+                clashes += 1
+                if clashes <= 5:
+                    self.note(f"generation {gen}: code {code} gave fine {known} and later {fine}")
+        self.tables = tables
+        host = [self.values[reg.CAL_TABLE[self.source] + code // 4] >> (8 * (code % 4)) & 0xFF
+                for code in range(16)]
+        wrong_host = 0
+        for (source, gen, part), entries in tables.items():
+            if gen == 0 and part == 0:
+                wrong_host += sum(fine != host[code] for code, fine in entries.items())
+        self.note(f"tables: {len(tables)} generation parts, {clashes} clashes, {wrong_host} entries of "
+                  f"generation 0 off the host table")
+        if clashes or wrong_host:
+            raise CheckError("fine times are not one table per generation")
+
+    # each generation's entries against the code centres of the clock model when it was first used
+    def check_table_shape(self):
+        clocks = self.case.clocks
+        worst = 0
+        for (source, gen, part), entries in sorted(self.tables.items()):
+            if gen == 0:
+                continue
+            first = min(self.epoch_relative(e[0]) for e in self.record.events if e[5] == gen)
+            centres = code_centres(clocks, first)
+            for code, fine in entries.items():
+                error = (fine - centres[code] + 128) % 256 - 128
+                worst = max(worst, abs(error))
+        self.note(f"table shape: worst entry {worst}/256 of a period from the code centres of the clock model")
+        if worst > TABLE_TOLERANCE:
+            raise CheckError(f"a table entry lies {worst}/256 of a period from its code centre")
+
+    # frames: the sequencer replayed over the recorded events and buffer boundaries
+    def check_frames(self):
+        replay = Replay(self)
+        frames = replay.run()
+        received = self.received
+        if len(received) > len(frames):
+            raise CheckError(f"{len(received)} frames received, the replay closes {len(frames)} buffers")
+        matched = 0
+        offsets = {}
+        cursor = 0
+        for number, words in enumerate(received):
+            sequence = words[2] | (words[3] << 16)
+            while cursor < len(frames) and frames[cursor].sequence != sequence:
+                if not frames[cursor].may_be_lost:
+                    raise CheckError(f"frame of sequence {frames[cursor].sequence} never reached the host")
+                cursor += 1
+            if cursor == len(frames):
+                raise CheckError(f"received frame {number} has sequence {sequence}, which the replay lacks")
+            candidates = frames[cursor].candidates
+            problem = None
+            for candidate in candidates:
+                problem = compare(words, candidate.words)
+                if problem is None:
+                    offsets.setdefault(frames[cursor].segment, set()).add(
+                        coarse_of(words) - candidate.first_coarse)
+                    break
+            if problem is not None:
+                raise CheckError(f"received frame {number} (sequence {sequence}): {problem}")
+            matched += 1
+            cursor += 1
+        for frame in frames[cursor:]:
+            if not frame.may_be_lost and frame.closed_before_end:
+                raise CheckError(f"frame of sequence {frame.sequence} never reached the host")
+        for segment, values in offsets.items():
+            if len(values) != 1:
+                raise CheckError(f"coarse times of the frames of segment {segment} differ by {sorted(values)}")
+        self.note(f"frames: {matched} received and compared against the replay, {len(frames)} buffers closed")
+
+
+def code_centres(clocks, time):
+    points = sorted((instant, cell) for cell, instant in enumerate(expand_cal.instants(clocks, time)))
+    centres = [0] * 16
+    for index, (instant, cell) in enumerate(points):
+        following = points[(index + 1) % 16][0] + (CAPTURE_PERIOD_PS if index == 15 else 0)
+        centres[cell] = round(256 * ((instant + following) / 2) / CAPTURE_PERIOD_PS) % 256
+    return centres
+
+
+def coarse_of(words):
+    return words[8] | (words[9] << 16) | ((words[10] & 0xFF) << 32)
+
+
+def compare(words, expected):
+    if len(words) != len(expected):
+        return f"{len(words)} words, the replay gives {len(expected)}"
+    for k in range(len(words)):
+        i = (k + 16) % len(words)
+        if i in (8, 9, 10, 15):
+            continue
+        if words[i] != expected[i]:
+            return f"word {i} is {words[i]:04x}, the replay gives {expected[i]:04x}"
+    return None
+
+
+@dataclass
+class Candidate:
+    words: list
+    first_coarse: int
+
+
+@dataclass
+class ClosedBuffer:
+    sequence: int
+    segment: int
+    candidates: list
+    may_be_lost: bool = False
+    closed_before_end: bool = True
+
+
+class Replay:
+    """The sequencer over the recorded boundary: one buffer per opening, closed at the trigger count,
+    taken by the swap, discarded by a halt. Events meet a buffer boundary DECISION_CYCLES after the
+    boundary shows them."""
+
+    def __init__(self, checker):
+        self.checker = checker
+        self.var = checker.var
+        values = checker.values
+        self.count = values.get(reg.TRIGGER_COUNT, 0) & 0xFFFF
+        self.pretrigger = values.get(reg.PRETRIGGER, 0) & 0x7FF
+        self.columns = values.get(reg.COLUMNS, 10) & 0xF
+        self.cal_id = values.get(reg.CAL_ID, 0) & 0xFFFF
+        self.running = bool(values.get(reg.ACQ_CONTROL, 0) & 1)
+
+    def samples(self, start):
+        var = self.var
+        checker = self.checker
+        rows = []
+        import numpy as np
+        for channel in range(var.channels):
+            adcs = [channel * var.adcs_per_channel + k for k in range(var.adcs_per_channel)]
+            raw = channel_raw(var, checker.waveforms, channel, start, var.window)
+            index = np.arange(start, start + var.window)
+            adc_of = adcs[0] + (index & 1) * (var.adcs_per_channel - 1)
+            corrected = np.zeros(var.window, dtype=np.int64)
+            for adc in adcs:
+                mask = adc_of == adc
+                gain = checker.values[reg.GAIN + adc] & 0xFFFF
+                offset = signed16(checker.values[reg.OFFSET + adc])
+                corrected[mask] = correct(raw[mask], gain, offset)
+            rows.append(corrected)
+        return np.array(rows)
+
+    def run(self):
+        checker = self.checker
+        record = checker.record
+        delay = DECISION_CYCLES * CORE_PERIOD_PS
+        # a swap closes the old buffer before the opening in its cycle
+        order = {"halt": 0, "swap": 1, "rearm": 2, "hold": 3, "open": 4, "held": 5, "event": 6}
+        timeline = [(t + delay, order["event"], "event", i) for i, (t, *_rest) in enumerate(record.events)]
+        timeline += [(t, order[kind], kind, value) for t, kind, value in record.markers]
+        timeline.sort()
+        halts = sorted(t for t, kind, value in record.markers if kind == "halt" and value == 1)
+
+        generation_based = any(kind == "open" for _, kind, _ in record.markers)
+        slots = SlotState()
+        buffer = None
+        hold = False
+        halted = True
+        sequence = 0
+        segment = 0
+        closed = []
+        state = {}
+
+        def open_buffer(gen):
+            return {"buffer": Buffer(self.var), "declined": 0, "first": None, "gen": gen, "closed": False,
+                    "held": False, "model_first": None}
+
+        for time, _, kind, value in timeline:
+            if kind == "halt":
+                halted = bool(value)
+                if halted:
+                    buffer = None
+                    slots = SlotState()
+            elif kind == "rearm":
+                segment += 1
+                if not generation_based:
+                    buffer = open_buffer(0)
+                    halted = False
+            elif kind == "hold":
+                hold = bool(value)
+            elif kind == "open":
+                buffer = open_buffer(value)
+                buffer["held"] = hold
+                halted = False
+            elif kind == "swap":
+                if buffer is not None and buffer["buffer"].accepted:
+                    frame = self.close(buffer, sequence, segment)
+                    # a loss soon after the swap may abort the merge or the ring write
+                    later = bisect.bisect_right(halts, time)
+                    frame.may_be_lost = later < len(halts) and halts[later] - time < LOST_WINDOW_PS
+                    frame.closed_before_end = record.end - time > ARRIVAL_PS
+                    closed.append(frame)
+                sequence += 1
+                if not generation_based:
+                    buffer = open_buffer(0)
+            elif kind == "event":
+                self.event(value, buffer, slots, halted, hold)
+        return closed
+
+    def event(self, index, buffer, slots, halted, hold):
+        checker = self.checker
+        found = checker.matches.get(index)
+        if buffer is None:
+            return
+        time, source, coarse, code, fine, gen = checker.record.events[index]
+        if found is None:
+            buffer["declined"] += 1
+            return
+        # an event of another generation, or one met by a hold, is declined without taking a slot
+        held = buffer["held"] or (hold and buffer["buffer"].accepted == 0)
+        if gen != buffer["gen"] or held:
+            buffer["declined"] += 1
+            return
+        closed = buffer["buffer"].accepted >= max(1, self.count)
+        start, phase = window_start(self.var, found.coarse, fine, self.pretrigger)
+        decision = decide(self.var, slots, start, self.running, halted, MAX_TRIGGERS if closed
+                          else buffer["buffer"].accepted, self.count)
+        if not decision.accepted:
+            buffer["declined"] += 1
+            return
+        if buffer["first"] is None:
+            buffer["first"] = coarse
+            buffer["model_first"] = found.coarse
+        buffer["buffer"].add_window(phase, self.samples(start))
+
+    def close(self, buffer, sequence, segment):
+        frame = build_frame(buffer["buffer"], self.columns, sequence, declined=buffer["declined"],
+                            cal_id=self.cal_id, first_coarse=buffer["model_first"] or 0,
+                            pretrigger=self.pretrigger)
+        words = frame.ring_order()
+        words[14] = buffer["gen"]
+        words[15] = sum(words[:15] + words[16:]) & 0xFFFF
+        return ClosedBuffer(sequence, segment, [Candidate(words, buffer["model_first"] or 0)])
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="check_cal.py")
+    parser.add_argument("case")
+    parser.add_argument("run")
+    args = parser.parse_args()
+    try:
+        checker = Checker(args.case, args.run)
+        checker.check_codes()
+        checker.check_tables()
+        checker.check_table_shape()
+        checker.check_frames()
+    except (CheckError, CaseError, OSError) as problem:
+        print(f"FAIL check_cal: {problem}")
+        return 1
+    print("PASS check_cal")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -9,7 +9,6 @@ from model.variant import BIN_PS, CAPTURE_PERIOD_PS
 
 NS = 1_000
 HALF_PERIOD_PS = CAPTURE_PERIOD_PS / 2
-GOLDEN = (math.sqrt(5.0) - 1.0) / 2.0
 
 CAL_CONTROL = 0x0005
 CAL_STATUS = 0x0006
@@ -24,7 +23,7 @@ TRIM_D_PS = 195.3125
 
 # edges closer than this to a sampling instant may give either code
 AMBIGUOUS_PS = 2.0
-CLEARANCE_PS = 5.0
+CLEARANCE_PS = 3.0
 
 # commands of the calibration cases, each field (name, kind) with kinds d, n, h, h16, a choice, or r (real)
 CAL_GRAMMAR = {
@@ -214,8 +213,9 @@ def detect(clocks, pulses, falling=False):
             continue
         edges = _nearby(pad, samples)
         edge = edges[0] if edges else math.nan
+        margin = min((abs(s - t) for s in samples for t in edges), default=math.inf)
         code = (position - 1) % 16
-        result.append(Detection(window, window - 1 if position == 0 else window, code, edge, clearance))
+        result.append(Detection(window, window - 1 if position == 0 else window, code, edge, margin))
     return result
 
 
@@ -237,25 +237,36 @@ def instants(clocks, time):
     return [(cell * BIN_PS + clocks.shift(cell, time)) % CAPTURE_PERIOD_PS for cell in range(16)]
 
 
-def clearance(clocks, time):
+def nearest_instant(clocks, time):
     phase = time % CAPTURE_PERIOD_PS
-    distances = []
-    for instant in instants(clocks, time) + [cell * BIN_PS for cell in range(16)]:
-        d = abs(phase - instant)
-        distances.append(min(d, CAPTURE_PERIOD_PS - d))
-    return min(distances)
+    best = None
+    for instant in instants(clocks, time):
+        d = (phase - instant + HALF_PERIOD_PS) % CAPTURE_PERIOD_PS - HALF_PERIOD_PS
+        if best is None or abs(d) < abs(best):
+            best = d
+    return best
 
 
 # trigger generators
 
+# an edge too close to an instant moves away from it on its own side, so that its code stays
 def clear_of_instants(clocks, time, width):
-    while clearance(clocks, time) < CLEARANCE_PS or clearance(clocks, time + width) < CLEARANCE_PS:
-        time += 11
+    for edge in (time, time + width):
+        distance = nearest_instant(clocks, edge)
+        if abs(distance) < CLEARANCE_PS:
+            time += round(math.copysign(CLEARANCE_PS, distance) - distance) or 1
     return time
 
 
+# any 2^k consecutive indices put exactly one phase in every 2^-k of the period, so a round that starts
+# anywhere in the stream sees code counts within one of their widths, and so do its two halves
+def van_der_corput(index, bits=24):
+    reversed_bits = int(f"{index & ((1 << bits) - 1):0{bits}b}"[::-1], 2)
+    return reversed_bits / (1 << bits)
+
+
 def uncorrelated(clocks, seed, first, count, period, width, phases, line):
-    """Edge k at first + k period + a phase in one capture period: random, or evenly spread by the golden ratio."""
+    """Edge k at first + k period + a phase in one capture period, random or evenly spread."""
     if period < max(4 * CAPTURE_PERIOD_PS, CAPTURE_PERIOD_PS + width + 2000) or width < 1000:
         raise CaseError(f"line {line}: trig_uncorrelated needs a period of at least four capture periods and "
                         f"of width + 8,250 ps, and a width of at least 1,000 ps")
@@ -266,8 +277,9 @@ def uncorrelated(clocks, seed, first, count, period, width, phases, line):
         if phases == "random":
             phase = generator.next() % CAPTURE_PERIOD_PS
         else:
-            phase = int(((start + k * GOLDEN) % 1.0) * CAPTURE_PERIOD_PS)
-        times.append(clear_of_instants(clocks, first + k * period + phase, width))
+            phase = int(((start + van_der_corput(k)) % 1.0) * CAPTURE_PERIOD_PS)
+        base = first + k * period
+        times.append(clear_of_instants(clocks, base + (phase - base) % CAPTURE_PERIOD_PS, width))
     return times
 
 
@@ -422,3 +434,53 @@ def expected_text(case):
             for code, count in enumerate(histogram(case, source)):
                 lines.append(f"reg {HIST[source] + code:04x} {count:08x} ffffffff\n")
     return "".join(lines)
+
+
+# engine arithmetic of one round, for choosing case figures and checking registers
+
+HALF_BOUND = {8: 20, 9: 28, 10: 39, 11: 55, 12: 78, 13: 110, 14: 155, 15: 220, 16: 310, 17: 439, 18: 620,
+              19: 877, 20: 1240}
+NON_EDGE = (0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14)
+EDGE = (3, 7, 11, 15)
+
+
+@dataclass
+class Round:
+    passed: bool
+    delta: int = 0
+    sweep: bool = False
+    retrim: bool = False
+    steps: int = 0
+    table: list = None
+
+
+def round_result(half, full, k):
+    n = 1 << k
+    passed = all(abs(160 * full[q] - 10 * n) <= n and abs(2 * half[q] - full[q]) <= HALF_BOUND[k]
+                 for q in NON_EDGE)
+    if not passed:
+        return Round(False)
+    d = full[3] + full[11] - full[7] - full[15]
+    delta = max(-32768, min(32767, (3125 * d + n) // (2 * n)))
+    if any(full[q] == 0 for q in EDGE) or 4 * abs(d) >= n:
+        return Round(True, delta, sweep=True)
+    if 625 * abs(d) > (n << 4):
+        return Round(True, delta, retrim=True, steps=(40 * d + n // 2) // n)
+    table = []
+    below = 0
+    for q in range(16):
+        table.append(min(255, (2 * below + full[q] + (n >> 8)) // (n >> 7)))
+        below += full[q]
+    return Round(True, delta, table=table)
+
+
+def rounds(detections, k):
+    """Rounds over a list of detections taken back to back from the first."""
+    n = 1 << k
+    result = []
+    for start in range(0, len(detections) - n + 1, n):
+        codes = [found.code for found in detections[start:start + n]]
+        half = [codes[:n // 2].count(q) for q in range(16)]
+        full = [codes.count(q) for q in range(16)]
+        result.append(round_result(half, full, k))
+    return result

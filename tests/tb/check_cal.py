@@ -101,6 +101,13 @@ class Checker:
     def __init__(self, case_path, run):
         self.run = Path(run)
         _, _, self.case = expand_cal.expand(Path(case_path).read_text())
+        # the edges are taken from the stimulus that was run
+        self.case.pulses = {0: [], 1: []}
+        for line in (self.run / "stimulus.txt").read_text().splitlines():
+            fields = line.split("#", 1)[0].split()
+            if fields and fields[0] == "trig":
+                time, source, width = int(fields[1]), int(fields[2]), int(fields[3])
+                self.case.pulses[source].append((time, time + width))
         self.commands = expand_cal.parse_cal(Path(case_path).read_text())
         self.record = read_record(self.run / "cal_record.txt")
         self.received = read_frames(self.run / "received.txt")

@@ -21,7 +21,20 @@ Parameter           Value   Time
 LOCK_SETTLE_CYCLES  25      1 us of ref_clk
 SDRAM_INIT_CYCLES   400     3 us of sdram_clk
 TRAIN_DWELL_CYCLES  32      200 ns of bit_clk per delay step
+CAL_K_MIN           8       rounds of 2^8 edges and more
 =================== ======= =====================================
+
+CAL_K_MIN is passed only while ``TB_CAL_ENGINE`` is defined in
+``tests/tb/cal_params.svh``, which is the case for a shell with the
+calibration engine.
+
+The calibration engine is enabled at power-up (CAL_CONTROL resets to
+0x1003). The expander therefore puts a ``calibration_off`` line before the
+first ``epoch`` of every case that is not a calibration case, and the
+testbench writes CAL_CONTROL = 0 there as a host write through the bridge and
+reads it back. Until that line no trigger has been sent, so the engine has
+had nothing to count. A case keeps the engine with ``calibration keep``
+(see Calibration cases).
 
 A build with ``TB_HARDWARE_TIMES`` (``make sim-rearm``) keeps the RTL's own
 values (2,500, 26,700 and 256 cycles) and sets the lock time of every PLL
@@ -60,6 +73,13 @@ FT232H and host     ``usb_host_model.sv``     60 MHz usb_clk with a settable off
                                               every device packet. usb_txe_n rises for 64 cycles after
                                               each 512 bytes taken (53.3 MB/s), or for as many as
                                               ``host_rate`` sets, and during ``host_stall``.
+Capture clocks      ``EHXPLLL.sv``            Every output of a PLL model can be delayed: ``output_delay_ps``
+                                              for all outputs, ``output_skew_ps`` per output, and a ramp
+                                              of the common delay (``ramp_ps_per_us`` from ``ramp_start``
+                                              to ``ramp_stop``). The calibration cases set them on PLL A
+                                              and PLL B only. The dynamic phase steps of PLL C and D keep
+                                              acting, so CLOCK_TRIM still moves group b by 39.0625 ps per
+                                              unit of 4 TRIM_C + 5 TRIM_D.
 PLL lock and resets ``tb_top.sv``             ``force_unlock`` of ``shell.\clocking .pll_x`` and the
                                               domain reset nets of ets_shell, by hierarchical force.
                                               ``frame_loss`` holds the four ADC frame clocks low.
@@ -205,6 +225,109 @@ the time from the release of sdram_rst to SDRAM ready.
 ``+halt_limit_ns=N`` and ``+rearm_limit_us=N`` lower the two limits, so that
 their checks can be seen to fail.
 
+Calibration cases
+~~~~~~~~~~~~~~~~~
+
+A case with a ``calibration`` line (``tests/cases/cal_*.case``) is expanded by
+``model/expand_cal.py``. Its frames cannot be predicted before the run,
+because the tables that the engine loads follow from histograms of the run, and
+because every retrim moves group b and resets the capture domain at times that
+the engine chooses. The expected file therefore starts with ``deferred``. The
+testbench then checks every frame for its own consistency as usual, skips the
+comparison with the model and the count of frames and swaps, and writes a
+boundary record (``+cal_record=FILE``): every event at the shell and core
+boundary with its coarse time, raw code, fine time and generation, every
+acq_open with cal_next_gen, every change of cal_hold, acq_held and acq_halt,
+every acq_rearm and swap, the trim steps of PLL C and D, every engine retrim
+and every acknowledged host write. ``run_cases.py`` passes the record to
+``tests/tb/check_cal.py`` after the run, and the case passes only when both
+the testbench and the check pass.
+
+The check reads the edges from the stimulus that was run and the clock knobs
+from the case, and the trim steps from the record. It then makes these
+checks.
+
+========================== ========================================================================
+Check                      Rule
+========================== ========================================================================
+Raw codes                  every event pairs with an edge of the selected input in the converter
+                           model at the same coarse time (its base taken again after every
+                           re-arm) and with the same code, unless the edge lies within 2 ps of a
+                           sampling instant
+Lost edges                 every edge of the selected input that the holdoff qualifies reaches the
+                           boundary, except from 2 us before a halt to 2 us after its re-arm
+Tables                     one fine time per code in each generation, counted apart from 30 us
+                           around each host table write, and generation 0 equal to the host table
+Table shape                every entry of a generation above 0 within 8/256 of a period of the
+                           centre of its code in the clock model when the generation was first used
+Frames                     the sequencer replayed over the recorded events: a buffer per
+                           acq_open with its generation (per re-arm and swap without the engine),
+                           events of another generation or met by a hold declined without taking
+                           a slot, closed at the trigger count and taken by the swap; every
+                           received frame equals its replayed buffer in every word but 8 to 10 and
+                           15, and words 8 to 10 sit at one offset per re-arm
+Complete                   every buffer swapped more than 400 us before the end reaches the host,
+                           unless a halt follows its swap within 1 ms
+========================== ========================================================================
+
+An event reaches the sequencer's decision two core cycles after the boundary
+shows it, and the replay places it against the buffer boundaries with that
+delay. An event that arrives while cal_hold is high and the active buffer
+holds no trigger is replayed as held, although the core may still accept it
+while a merge or frame is in progress. The settings that the replay uses are
+those written before the epoch, and a case has one epoch.
+
+The converter model follows the capture cells of ets_tdc. Each cell samples at
+its phase plus the skew of its clock, and group b's cells add the group offset,
+its ramp and the trim steps. Cells 0 to 8 are taken into a window at the next
+rising edge of cap_clk[0] and cells 9 to 15 at the falling edge before it, so
+a large offset moves a sample into the neighbouring window as the RTL does.
+The window is smoothed by the majority of three neighbours and the first rise
+gives the code. With group b more than about 400 ps off, the thermometer is
+scrambled and the model gives the RTL's codes, not the nominal ones.
+``cal_offset_sign_a`` shows the model and the knob against the release 1.0 RTL,
+with the engine off: all 32 histogram counts read by the host equal the model's.
+
+Random phases make the code counts of a round binomial, so a round of 2^k
+edges passes the 10 % test of the engine reliably only from k = 14. The
+``even`` phases of ``trig_uncorrelated`` follow the van der Corput sequence,
+under which any 2^k consecutive edges put one phase in every 2^-k of the
+period, so each code of a round and of either half is within one count of its
+width and rounds at k = 8 pass. Such a stream is uncorrelated with the sample
+clock in the sense that the engine tests.
+
+========================================== ===================================================================
+Command                                    Action
+========================================== ===================================================================
+``calibration keep`` or ``off``            marks a calibration case; ``off`` writes CAL_CONTROL = 0 before
+                                           the epoch, ``keep`` leaves the engine as the case sets it
+``clock_offset PS``                        group b PS later than its nominal phase, before the epoch
+``clock_skew J PS``                        capture clock J (1 to 7) PS late against cap_clk[0], before the
+                                           epoch
+``clock_drift RATE START STOP``            group b moves RATE ps per us from START to STOP ns after the
+                                           epoch, then stays
+``trig_uncorrelated SEED IN FIRST``        COUNT pulses of WIDTH ps on input IN, pulse k at FIRST ns +
+``COUNT PERIOD WIDTH random|even``         k PERIOD ps + a phase in one capture period, kept 3 ps from the
+                                           instants; PERIOD at least 25,000 ps (40 M/s)
+``trig_locked IN FIRST COUNT PERIOD``      pulses at a whole number of capture periods and a fixed phase
+``WIDTH PHASE``
+``trig_slipping IN FIRST COUNT PERIOD``    pulses that slip P capture periods per 2^K pulses
+``WIDTH P K``
+``hist_expect``                            expects HIST_0 and HIST_1 at ``end`` as the converter model counts
+                                           them, with HIST_CONTROL enabled before the epoch
+``check_group PS``                         group b within PS of its nominal phase, measured at cap_clk[0]
+                                           and cap_clk[4]
+``check_field ADDR LSB WIDTH LOW HIGH``    register field between LOW and HIGH
+``wait_field ADDR LSB WIDTH MIN US``       polls every 5 us until the field reaches MIN, failing after US
+``wait_reg ADDR DATA MASK US``             polls every 2 us until the register equals DATA under MASK
+``wait_change ADDR LSB WIDTH US``          polls every 5 us until the field differs from its first read
+========================================== ===================================================================
+
+A ``reg`` write of CLOCK_TRIM in a calibration case halts and re-arms like
+``trim``, and so does every retrim by the engine (cal_trim_valid), which the
+testbench counts apart from losses. A frame flagged recovered after a retrim
+fails the run.
+
 Commands
 --------
 
@@ -308,6 +431,56 @@ rearm/rearm_a, _b        the rated trigger rate, 200 (A) or 100 (B) triggers to 
                          while the open buffer holds 120 (A) or 60 (B) triggers, each for
                          20 us and recovered before the next, with the hardware times
 ======================== ===================================================================
+
+The calibration cases and the k that each uses follow. k = 16 is the reset
+value of CAL_CONTROL, and the cases that set a lower k write CAL_CONTROL
+before the epoch. Group b offsets are against the nominal 90 degrees.
+
+=========================== ==== ================================================================
+Case                        k    What it shows
+=========================== ==== ================================================================
+cal_offset_sign_a           off  group b 100 ps late and two clocks skewed, engine off: the host
+                                 histogram of both inputs equals the converter model's, codes 3
+                                 and 11 wider and 7 and 15 narrower
+cal_formula_a               10   group b 150 ps late from trim 0, acquisition off: one retrim to
+                                 n = 156 (CLOCK_TRIM 0x27), then a table loaded at once
+cal_sweep_a                 10   group b 410 ps late from trim 0 empties codes 7 and 15: the
+                                 power-up grant starts a sweep, which ends at n = 150 (0x223)
+                                 with a table
+full/cal_power_up_formula_a 16   the formula case with the engine at its reset values and no host
+                                 write at all, edges on both inputs
+full/cal_power_up_sweep_a   16   the sweep case with the engine at its reset values and no host
+                                 write at all
+cal_drift_250_a, _b         8    group b drifts 250 ps late over 1.25 ms of acquisition at the
+                                 rated trigger rate: retrims at swaps, within 40 ps at the end,
+                                 every frame compared with its generation's table
+cal_drift_500_a, _b         8    the same with 500 ps
+cal_locked_a                8    a trigger locked to the sample clock at the rated rate: every
+                                 round held, no retrim, generation 0 and the host table kept
+cal_slipping_a              8    a trigger slipping 2.3 periods per round: the same
+cal_retrim_kept_a           10   a retrim (group b steps 120 ps late) with the engine's own table
+                                 in force at 32 M/s: generation and table kept and restored over
+                                 the replayed host table, one retrim to n = 157 (0x126)
+cal_lossb_kept_a            10   a PLL B loss of 20 us in mid-round with the engine's own table in
+                                 force: no retrim, no held round, generation and table kept
+cal_stop_{trim,table,hist}  10   a host write of CLOCK_TRIM, CAL_TABLE_0 or HIST_CONTROL while a
+_retrim_a                        retrim request waits for the swap of a 1,000-trigger buffer:
+                                 engine off, cause 1, 2 or 3, request cancelled and counted,
+                                 frames of generation 0 go on
+cal_stop_{trim,table,hist}  10   the same while a shadow table waits for that swap: the shadow
+_shadow_a                        is never loaded
+cal_hist_clear_a            10   a host histogram clear in mid-round: engine off with cause 3;
+                                 enabled again, it loads a new generation from exact rounds
+cal_holdoff_a               10   a holdoff of 32 cycles under 32 M/s edges: rounds end at the
+                                 histogram's own total, tables match the code centres
+cal_swap_burst_a, _b        10   a table armed while the first buffer waits out FRAME_INTERVAL
+                                 and loaded at the next swap under a 40 M/s burst: no event of
+                                 the old table in the new buffer
+=========================== ==== ================================================================
+
+The engine may count rounds on either input, so the cases that need its
+rounds without acquisition send uncorrelated edges to both inputs, and the
+register checks take counts of rounds as ranges.
 
 The relock cases clear HEALTH_STICKY[8] before the lock loss, because at
 d = 6,000 ps the measurement taken before BITCLK_REFERENCE is written lies

@@ -41,6 +41,9 @@ CAL_GRAMMAR = {
     "check_group": (("ps", "r"),),
     "check_field": (("address", "h16"), ("lsb", "n"), ("width", "n"), ("low", "d"), ("high", "d")),
     "wait_field": (("address", "h16"), ("lsb", "n"), ("width", "n"), ("minimum", "d"), ("timeout", "n")),
+    "wait_reg": (("address", "h16"), ("data", "h"), ("mask", "h"), ("timeout", "n")),
+    "wait_change": (("address", "h16"), ("lsb", "n"), ("width", "n"), ("timeout", "n")),
+    "wait_edges": (),
 }
 
 CAL_GENERATORS = ("trig_uncorrelated", "trig_locked", "trig_slipping", "trig_random")
@@ -370,8 +373,8 @@ def expand(text):
         elif op == "trig":
             time, source, width = args
             case.pulses[source].append((time, time + width))
-        elif op in ("toggle", "trim"):
-            raise CaseError(f"line {command.line}: {op} is not modelled in a calibration case")
+        elif op == "toggle":
+            raise CaseError(f"line {command.line}: toggle is not modelled in a calibration case")
         out.append(command)
     for source in (0, 1):
         pulses = sorted(case.pulses[source])

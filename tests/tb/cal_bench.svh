@@ -16,8 +16,14 @@
     $fwrite(cal_record, "%s\n", line);
   endfunction
 
+  // a host CLOCK_TRIM write by a reg line halts and re-arms like the trim command
   function automatic void cal_note_write(input int addr, input logic [31:0] data);
     cal_note($sformatf("write %0.0f %04h %08h", $realtime, addr, data));
+    if (addr == 'h0004 && cal_deferred) begin
+      lock_losses++;
+      coarse_known = 1'b0;
+      settings_pending = 1'b1;
+    end
   endfunction
 
   // clock knobs
@@ -224,6 +230,45 @@
         expect_fields(tokens, 5);
         cal_wait_field(int'(hex_field(tokens, 1)), int'(integer_field(tokens, 2)), int'(integer_field(tokens, 3)),
                        integer_field(tokens, 4), 1.0e6 * real_field(tokens, 5));
+      end
+      "wait_reg": begin
+        logic [31:0] value, data, mask;
+        real deadline;
+        expect_fields(tokens, 4);
+        data = 32'(hex_field(tokens, 2));
+        mask = 32'(hex_field(tokens, 3));
+        deadline = $realtime + 1.0e6 * real_field(tokens, 4);
+        forever begin
+          read_register(int'(hex_field(tokens, 1)), value);
+          if ((value & mask) == data) break;
+          if ($realtime > deadline)
+            fail($sformatf("register 0x%s reads 0x%08h, 0x%08h under mask 0x%08h awaited for %s us", tokens[1],
+                           value, data, mask, tokens[4]));
+          #(2.0e6);
+        end
+        $display("[%0t] register 0x%s reads 0x%08h", $time, tokens[1], value);
+      end
+      "wait_change": begin
+        longint earlier, field;
+        real deadline;
+        expect_fields(tokens, 4);
+        cal_field(int'(hex_field(tokens, 1)), int'(integer_field(tokens, 2)), int'(integer_field(tokens, 3)), earlier);
+        deadline = $realtime + 1.0e6 * real_field(tokens, 4);
+        forever begin
+          #(5.0e6);
+          cal_field(int'(hex_field(tokens, 1)), int'(integer_field(tokens, 2)), int'(integer_field(tokens, 3)), field);
+          if (field != earlier) break;
+          if ($realtime > deadline)
+            fail($sformatf("register 0x%s [%s +: %s] stays %0d for %s us", tokens[1], tokens[2], tokens[3], earlier,
+                           tokens[4]));
+        end
+        $display("[%0t] register 0x%s [%s +: %s] moved from %0d to %0d", $time, tokens[1], tokens[2], tokens[3],
+                 earlier, field);
+      end
+      "wait_edges": begin
+        expect_fields(tokens, 0);
+        while (pulse_time[0].size() != 0 || pulse_time[1].size() != 0) #(1.0e6);
+        #(2.0e6);
       end
       default: handled = 1'b0;
     endcase

@@ -20,10 +20,9 @@ from model.waveform import Waveform, channel_raw  # noqa: E402
 DECISION_CYCLES = 2
 # a capture reset loses the edges from the halt to the re-arm, widened by this margin
 RESET_MARGIN_PS = 2_000_000
-HOLDOFF_CYCLES = 4
 # a frame closed this long before the end of the run must have reached the host, and one closed this
 # long before a halt may have been aborted by it
-ARRIVAL_PS = 1_500_000_000
+ARRIVAL_PS = 400_000_000
 LOST_WINDOW_PS = 1_000_000_000
 # table entries against the code centres of the clock model, in 1/256 of the capture period
 TABLE_TOLERANCE = 8
@@ -139,10 +138,10 @@ class Checker:
                     if not epoch:
                         self.values[address] = data & reg.STORED[address]
         control = self.values.get(reg.TRIG_CONTROL, 0)
+        self.armed = bool(control & 4)
         self.source = control & 1
         self.falling = bool(control & 2)
-        if self.values.get(reg.TRIG_HOLDOFF, 4) & 0xFFFFFF > 4:
-            raise CheckError("a calibration case keeps the minimum holdoff")
+        self.holdoff = max(4, self.values.get(reg.TRIG_HOLDOFF, 4) & 0xFFFFFF)
 
     def epoch_relative(self, time):
         return time - self.record.epoch
@@ -229,6 +228,9 @@ class Checker:
                         continue
                 self.matches[index] = found
 
+        if self.record.events and not self.armed:
+            raise CheckError("events reached the core with the trigger input not armed")
+
         # every edge of the selected input outside a capture reset reaches the boundary
         paired = {found.coarse for found in self.matches.values()}
         first, last = self.epoch_relative(self.record.events[0][0]) if self.record.events else 0, \
@@ -241,7 +243,7 @@ class Checker:
             if not quiet(time):
                 previous = None
                 continue
-            if previous is not None and found.window - previous < HOLDOFF_CYCLES:
+            if previous is not None and found.window - previous < self.holdoff:
                 continue
             previous = found.window
             if found.coarse not in paired and time < last - 2_000_000:
@@ -416,8 +418,9 @@ class Replay:
         checker = self.checker
         record = checker.record
         delay = DECISION_CYCLES * CORE_PERIOD_PS
-        # a swap closes the old buffer before the opening in its cycle
-        order = {"halt": 0, "swap": 1, "rearm": 2, "hold": 3, "open": 4, "held": 5, "event": 6}
+        # an event decided in the cycle of a swap stays with the closed buffer, and the swap closes it before
+        # the opening in that cycle
+        order = {"halt": 0, "event": 1, "swap": 2, "rearm": 3, "hold": 4, "open": 5, "held": 6}
         timeline = [(t + delay, order["event"], "event", i) for i, (t, *_rest) in enumerate(record.events)]
         timeline += [(t, order[kind], kind, value) for t, kind, value in record.markers]
         timeline.sort()

@@ -1,0 +1,108 @@
+import math
+
+import pytest
+
+from model import expand_cal as ec
+from model.expand import expand
+from model.stimulus import CaseError
+from model.variant import BIN_PS, CAPTURE_PERIOD_PS
+
+CASE = """variant A
+calibration keep
+clock_offset 100
+wait_ready
+reg 0043 1
+epoch
+trig_uncorrelated 5 1 30000 256 40000 8000 even
+hist_expect
+end
+"""
+
+
+def pulses_at(times, width=3000):
+    return [(t, t + width) for t in times]
+
+
+def test_half_bound_table_follows_its_formula():
+    for k, bound in ec.HALF_BOUND.items():
+        assert bound == math.ceil(5 * math.sqrt(15 * 2 ** k) / 16)
+
+
+def test_nominal_clocks_give_the_nominal_codes():
+    clocks = ec.CaptureClocks()
+    times = [30_000_000 + 43_750 * k + int(BIN_PS * (k % 16) + 100) for k in range(64)]
+    found = ec.detect(clocks, pulses_at(times))
+    assert [f.code for f in found] == [k % 16 for k in range(64)]
+    assert [f.coarse for f in found] == [t // CAPTURE_PERIOD_PS for t in times]
+
+
+def test_late_group_b_widens_codes_3_and_11():
+    clocks = ec.CaptureClocks(offset=100.0)
+    times = ec.uncorrelated(clocks, 1, 30_000_000, 1024, 40_000, 3000, "even", 1)
+    counts = [0] * 16
+    for found in ec.detect(clocks, pulses_at(times)):
+        counts[found.code] += 1
+    width = 1024 / 16
+    assert counts[3] > width * 1.2 and counts[11] > width * 1.2
+    assert counts[7] < width * 0.8 and counts[15] < width * 0.8
+    assert all(abs(counts[q] - width) <= 1 for q in ec.NON_EDGE)
+
+
+def test_even_phases_fill_every_cell_of_any_round():
+    for start in (0, 3, 100):
+        phases = sorted(int(ec.van_der_corput(start + i) * 256) for i in range(256))
+        assert phases == list(range(256))
+
+
+def test_round_arithmetic():
+    n = 1 << 10
+    flat = [n // 16] * 16
+    result = ec.round_result([x // 2 for x in flat], flat, 10)
+    assert result.passed and result.delta == 0 and result.table == [16 * q + 8 for q in range(16)]
+    late = list(flat)
+    late[3] += 10
+    late[11] += 10
+    late[7] -= 10
+    late[15] -= 10
+    result = ec.round_result([x // 2 for x in late], late, 10)
+    assert result.passed and result.retrim and result.delta == (3125 * 40 + n) // (2 * n)
+    assert result.steps == (40 * 40 + n // 2) // n
+    held = list(flat)
+    held[0] += 8
+    held[1] -= 8
+    assert not ec.round_result([x // 2 for x in held], held, 10).passed
+
+
+def test_random_phases_fail_small_rounds_and_locked_triggers_always_fail():
+    clocks = ec.CaptureClocks()
+    random_times = ec.uncorrelated(clocks, 3, 30_000_000, 4096, 40_000, 3000, "random", 1)
+    assert not all(r.passed for r in ec.rounds(ec.detect(clocks, pulses_at(random_times)), 8))
+    locked_times = ec.locked(clocks, 30_000_000, 1024, 1_000_000, 3000, 1234, 1)
+    assert not any(r.passed for r in ec.rounds(ec.detect(clocks, pulses_at(locked_times)), 8))
+
+
+def test_calibration_case_expands_deferred_with_the_model_histogram():
+    stimulus, expected, case = expand(CASE)
+    assert expected.startswith("deferred\n")
+    assert "trig_uncorrelated" not in stimulus and "calibration_off" not in stimulus
+    counts = [int(line.split()[2], 16) for line in expected.splitlines() if line.startswith("reg 006")]
+    assert sum(counts) == 256 and counts[3] > counts[7]
+
+
+def test_other_cases_switch_the_engine_off_before_the_epoch():
+    stimulus, _, _ = expand("variant A\nwait_ready\nreg 0010 4\nepoch\nend\n")
+    lines = stimulus.splitlines()
+    assert lines.index("calibration_off") == lines.index("epoch") - 1
+
+
+@pytest.mark.parametrize("text", [
+    "variant A\ncalibration keep\nepoch\nclock_offset 5\nend\n",
+    "variant A\ncalibration keep\nclock_skew 0 5\nend\n",
+    "variant A\ncalibration keep\ncalibration off\nend\n",
+    "variant A\ncalibration keep\nepoch\ntrig_uncorrelated 1 0 0 4 20000 8000 even\nend\n",
+    "variant A\ncalibration keep\nepoch\ntrig_locked 0 0 4 1000000 3000 7000\nend\n",
+    "variant A\ncalibration keep\nclock_offset x\nend\n",
+])
+def test_calibration_case_rejects(text):
+    with pytest.raises(CaseError):
+        expand(text)

@@ -21,6 +21,7 @@
     cal_note($sformatf("write %0.0f %04h %08h", $realtime, addr, data));
     if (addr == 'h0004 && cal_deferred) begin
       lock_losses++;
+      recoveries++;
       coarse_known = 1'b0;
       settings_pending = 1'b1;
     end
@@ -92,7 +93,7 @@
 `ifndef TB_NETLIST
   initial begin
     real epoch_seen;
-    bit halt_before;
+    bit halt_before, running_before, line_before;
 `ifdef TB_CAL_ENGINE
     bit hold_before, held_before;
     hold_before = 1'b0;
@@ -100,6 +101,8 @@
 `endif
     epoch_seen = -1.0;
     halt_before = 1'b1;
+    running_before = 1'b0;
+    line_before = 1'b0;
     forever begin
       @(negedge dut.core_clk);
       if (cal_record != 0) begin
@@ -121,15 +124,22 @@
                              dut.evt_code, dut.evt_fine));
 `endif
         if (dut.acq_halt != halt_before) cal_note($sformatf("halt %0.0f %0d", $realtime, dut.acq_halt));
-        if (dut.acq_rearm) cal_note($sformatf("rearm %0.0f", $realtime));
+        if (dut.acq_rearm) cal_note($sformatf("rearm %0.0f %0d", $realtime, dut.acq_recovery));
         if (!dut.core_rst && dut.core.acquire.sequencer.swap) cal_note($sformatf("swap %0.0f", $realtime));
+        if (dut.core.acquire.sequencer.running != running_before)
+          cal_note($sformatf("running %0.0f %0d", $realtime, dut.core.acquire.sequencer.running));
+        if (dut.core.acquire.sequencer.delayed_valid != line_before)
+          cal_note($sformatf("line %0.0f %0d", $realtime, dut.core.acquire.sequencer.delayed_valid));
       end
       halt_before = dut.acq_halt;
+      running_before = dut.core.acquire.sequencer.running;
+      line_before = dut.core.acquire.sequencer.delayed_valid;
     end
   end
 `endif
 
 `ifdef TB_CAL_ENGINE
+`ifndef TB_NETLIST
   // a retrim by the engine halts and re-arms like a CLOCK_TRIM write, without a loss flag
   initial begin
     forever begin
@@ -145,6 +155,7 @@
       end
     end
   end
+`endif
 `endif
 
   // register fields

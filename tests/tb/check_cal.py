@@ -23,6 +23,7 @@ RESET_MARGIN_PS = 2_000_000
 # a frame closed this long before the end of the run must have reached the host, and one closed this
 # long before a halt may have been aborted by it
 ARRIVAL_PS = 400_000_000
+SHIFT_LIMIT = 64
 LOST_WINDOW_PS = 1_000_000_000
 # table entries against the code centres of the clock model, in 1/256 of the capture period
 TABLE_TOLERANCE = 8
@@ -60,12 +61,14 @@ def read_record(path):
             elif kind == "event":
                 time, source, coarse, code, fine, gen = values
                 record.events.append((float(time), int(source), int(coarse), int(code), int(fine), int(gen)))
-            elif kind in ("open", "hold", "held", "halt"):
-                record.markers.append((float(values[0]), kind, int(values[1])))
+            elif kind in ("open", "hold", "held", "halt", "running", "line"):
+                record.markers.append((float(values[0]), kind, int(values[1]) if len(values) > 1 else 0))
                 if kind == "halt":
                     record.halts.append((float(values[0]), int(values[1])))
-            elif kind in ("swap", "rearm"):
+            elif kind == "swap":
                 record.markers.append((float(values[0]), kind, 0))
+            elif kind == "rearm":
+                record.markers.append((float(values[0]), kind, int(values[1]) if len(values) > 1 else 0))
             elif kind == "steps":
                 record.steps.append((float(values[0]), int(values[1]), int(values[2])))
             elif kind == "write":
@@ -302,42 +305,76 @@ class Checker:
             raise CheckError(f"a table entry lies {worst}/256 of a period from its code centre")
 
     # frames: the sequencer replayed over the recorded events and buffer boundaries
-    def check_frames(self):
-        replay = Replay(self)
-        frames = replay.run()
-        received = self.received
-        if len(received) > len(frames):
-            raise CheckError(f"{len(received)} frames received, the replay closes {len(frames)} buffers")
-        matched = 0
-        offsets = {}
+    def replays(self, shifts):
+        # the beat alignment of the capture time is not known, so both replays are made and a frame may
+        # match either
+        runs = [Replay(self, alignment, shifts).run() for alignment in (0, self.var.lanes // 2)]
+        frames = runs[0]
+        for other in runs[1:]:
+            if len(other) != len(frames):
+                raise CheckError("the two beat alignments close different numbers of buffers")
+            for frame, alternative in zip(frames, other):
+                frame.candidates += alternative.candidates
+        return frames
+
+    def match(self, frames):
+        # a buffer whose merge a loss aborted leaves no frame and no sequence number
+        offsets = defaultdict(set)
         cursor = 0
-        for number, words in enumerate(received):
+        previous = None
+        for number, words in enumerate(self.received):
             sequence = words[2] | (words[3] << 16)
-            while cursor < len(frames) and frames[cursor].sequence != sequence:
-                if not frames[cursor].may_be_lost:
-                    raise CheckError(f"frame of sequence {frames[cursor].sequence} never reached the host")
+            if previous is not None and sequence != previous + 1:
+                raise CheckError(f"received frame {number} has sequence {sequence} after {previous}")
+            previous = sequence
+            problem = "no buffer left in the replay"
+            segment = None
+            while cursor < len(frames):
+                frame = frames[cursor]
+                segment = frame.segment
                 cursor += 1
-            if cursor == len(frames):
-                raise CheckError(f"received frame {number} has sequence {sequence}, which the replay lacks")
-            candidates = frames[cursor].candidates
-            problem = None
-            for candidate in candidates:
-                problem = compare(words, candidate.words)
-                if problem is None:
-                    offsets.setdefault(frames[cursor].segment, set()).add(
-                        coarse_of(words) - candidate.first_coarse)
+                for candidate in frame.candidates:
+                    problem = compare(words, candidate.words(sequence))
+                    if problem is None:
+                        offsets[frame.segment].add(coarse_of(words) - candidate.first_coarse)
+                        break
+                if problem is None or not frame.may_be_lost:
                     break
             if problem is not None:
-                raise CheckError(f"received frame {number} (sequence {sequence}): {problem}")
-            matched += 1
-            cursor += 1
+                return segment, f"received frame {number} (sequence {sequence}): {problem}"
         for frame in frames[cursor:]:
             if not frame.may_be_lost and frame.closed_before_end:
-                raise CheckError(f"frame of sequence {frame.sequence} never reached the host")
+                raise CheckError(f"a buffer swapped {frame.time / 1e6:.1f} us after the epoch never reached "
+                                 f"the host")
         for segment, values in offsets.items():
             if len(values) != 1:
                 raise CheckError(f"coarse times of the frames of segment {segment} differ by {sorted(values)}")
-        self.note(f"frames: {matched} received and compared against the replay, {len(frames)} buffers closed")
+        return None, None
+
+    # after a capture reset the samples may sit a whole number of samples away from the trigger times, as
+    # after a relock, so the offset is learnt again from the first frame of the segment (as the
+    # testbench learns n0 again) and must then hold for every later frame of it
+    def check_frames(self):
+        shifts = {}
+        while True:
+            frames = self.replays(shifts)
+            segment, problem = self.match(frames)
+            if problem is None:
+                break
+            if segment is None or segment in shifts or segment == min(f.segment for f in frames):
+                raise CheckError(problem)
+            for shift in [d for k in range(1, SHIFT_LIMIT + 1) for d in (k, -k)]:
+                trial = dict(shifts)
+                trial[segment] = shift
+                if self.match(self.replays(trial))[0] != segment:
+                    break
+            else:
+                raise CheckError(problem)
+            shifts[segment] = shift
+            self.note(f"frames: after re-arm {segment - 1} the windows sit {shift} samples from the trigger "
+                      f"times of the first segment")
+        self.note(f"frames: {len(self.received)} received and compared against the replay, "
+                  f"{len(frames)} buffers closed")
 
 
 def code_centres(clocks, time):
@@ -367,13 +404,16 @@ def compare(words, expected):
 
 @dataclass
 class Candidate:
-    words: list
+    build: object
     first_coarse: int
+
+    def words(self, sequence):
+        return self.build(sequence)
 
 
 @dataclass
 class ClosedBuffer:
-    sequence: int
+    time: float
     segment: int
     candidates: list
     may_be_lost: bool = False
@@ -385,8 +425,11 @@ class Replay:
     taken by the swap, discarded by a halt. Events meet a buffer boundary DECISION_CYCLES after the
     boundary shows them."""
 
-    def __init__(self, checker):
+    def __init__(self, checker, alignment, shifts):
         self.checker = checker
+        self.alignment = alignment
+        self.shifts = shifts
+        self.segment = 0
         self.var = checker.var
         values = checker.values
         self.count = values.get(reg.TRIGGER_COUNT, 0) & 0xFFFF
@@ -420,7 +463,7 @@ class Replay:
         delay = DECISION_CYCLES * CORE_PERIOD_PS
         # an event decided in the cycle of a swap stays with the closed buffer, and the swap closes it before
         # the opening in that cycle
-        order = {"halt": 0, "event": 1, "swap": 2, "rearm": 3, "hold": 4, "open": 5, "held": 6}
+        order = {"line": -2, "running": -1, "halt": 0, "event": 1, "swap": 2, "rearm": 3, "hold": 4, "open": 5, "held": 6}
         timeline = [(t + delay, order["event"], "event", i) for i, (t, *_rest) in enumerate(record.events)]
         timeline += [(t, order[kind], kind, value) for t, kind, value in record.markers]
         timeline.sort()
@@ -430,8 +473,10 @@ class Replay:
         slots = SlotState()
         buffer = None
         hold = False
+        running = False
+        line = False
+        recovered = False
         halted = True
-        sequence = 0
         segment = 0
         closed = []
         state = {}
@@ -448,31 +493,37 @@ class Replay:
                     slots = SlotState()
             elif kind == "rearm":
                 segment += 1
+                self.segment = segment
+                recovered = recovered or bool(value)
                 if not generation_based:
                     buffer = open_buffer(0)
                     halted = False
             elif kind == "hold":
                 hold = bool(value)
+            elif kind == "running":
+                running = bool(value)
+            elif kind == "line":
+                line = bool(value)
             elif kind == "open":
                 buffer = open_buffer(value)
                 buffer["held"] = hold
                 halted = False
             elif kind == "swap":
                 if buffer is not None and buffer["buffer"].accepted:
-                    frame = self.close(buffer, sequence, segment)
+                    frame = self.close(buffer, time - record.epoch, segment, recovered)
+                    recovered = False
                     # a loss soon after the swap may abort the merge or the ring write
                     later = bisect.bisect_right(halts, time)
                     frame.may_be_lost = later < len(halts) and halts[later] - time < LOST_WINDOW_PS
                     frame.closed_before_end = record.end - time > ARRIVAL_PS
                     closed.append(frame)
-                sequence += 1
                 if not generation_based:
                     buffer = open_buffer(0)
             elif kind == "event":
-                self.event(value, buffer, slots, halted, hold)
+                self.event(value, buffer, slots, halted or not running, hold, not line)
         return closed
 
-    def event(self, index, buffer, slots, halted, hold):
+    def event(self, index, buffer, slots, halted, hold, late):
         checker = self.checker
         found = checker.matches.get(index)
         if buffer is None:
@@ -482,14 +533,16 @@ class Replay:
             buffer["declined"] += 1
             return
         # an event of another generation, or one met by a hold, is declined without taking a slot
+        # a window whose start the delay line cannot yet give is declined without a slot
         held = buffer["held"] or (hold and buffer["buffer"].accepted == 0)
-        if gen != buffer["gen"] or held:
+        if gen != buffer["gen"] or held or (late and not halted):
             buffer["declined"] += 1
             return
         closed = buffer["buffer"].accepted >= max(1, self.count)
         start, phase = window_start(self.var, found.coarse, fine, self.pretrigger)
+        start += self.shifts.get(self.segment, 0)
         decision = decide(self.var, slots, start, self.running, halted, MAX_TRIGGERS if closed
-                          else buffer["buffer"].accepted, self.count)
+                          else buffer["buffer"].accepted, self.count, self.alignment)
         if not decision.accepted:
             buffer["declined"] += 1
             return
@@ -498,14 +551,16 @@ class Replay:
             buffer["model_first"] = found.coarse
         buffer["buffer"].add_window(phase, self.samples(start))
 
-    def close(self, buffer, sequence, segment):
-        frame = build_frame(buffer["buffer"], self.columns, sequence, declined=buffer["declined"],
-                            cal_id=self.cal_id, first_coarse=buffer["model_first"] or 0,
-                            pretrigger=self.pretrigger)
-        words = frame.ring_order()
-        words[14] = buffer["gen"]
-        words[15] = sum(words[:15] + words[16:]) & 0xFFFF
-        return ClosedBuffer(sequence, segment, [Candidate(words, buffer["model_first"] or 0)])
+    def close(self, buffer, time, segment, recovered):
+        def build(sequence):
+            frame = build_frame(buffer["buffer"], self.columns, sequence, declined=buffer["declined"],
+                                recovered=recovered, cal_id=self.cal_id, first_coarse=buffer["model_first"] or 0,
+                                pretrigger=self.pretrigger)
+            words = frame.ring_order()
+            words[14] = buffer["gen"]
+            words[15] = sum(words[:15] + words[16:]) & 0xFFFF
+            return words
+        return ClosedBuffer(time, segment, [Candidate(build, buffer["model_first"] or 0)])
 
 
 def main():

@@ -465,7 +465,9 @@ class Replay:
         # the opening in that cycle
         order = {"line": -2, "running": -1, "halt": 0, "event": 1, "swap": 2, "rearm": 3, "hold": 4, "open": 5, "held": 6}
         timeline = [(t + delay, order["event"], "event", i) for i, (t, *_rest) in enumerate(record.events)]
-        timeline += [(t, order[kind], kind, value) for t, kind, value in record.markers]
+        # the late test is registered a cycle ahead of the decision
+        timeline += [(t + (CORE_PERIOD_PS if kind == "line" else 0), order[kind], kind, value)
+                     for t, kind, value in record.markers]
         timeline.sort()
         halts = sorted(t for t, kind, value in record.markers if kind == "halt" and value == 1)
 

@@ -260,22 +260,33 @@ Tables                     one fine time per code in each generation, counted ap
                            around each host table write, and generation 0 equal to the host table
 Table shape                every entry of a generation above 0 within 8/256 of a period of the
                            centre of its code in the clock model when the generation was first used
-Frames                     the sequencer replayed over the recorded events: a buffer per
-                           acq_open with its generation (per re-arm and swap without the engine),
-                           events of another generation or met by a hold declined without taking
-                           a slot, closed at the trigger count and taken by the swap; every
-                           received frame equals its replayed buffer in every word but 8 to 10 and
-                           15, and words 8 to 10 sit at one offset per re-arm
-Complete                   every buffer swapped more than 400 us before the end reaches the host,
-                           unless a halt follows its swap within 1 ms
+Frames                     the sequencer replayed over the recorded events, for both beat
+                           alignments: a buffer per acq_open with its generation (per re-arm and
+                           swap without the engine), events of another generation, met by a hold,
+                           arriving while the sequencer is not running or before its delay line
+                           gives samples declined without taking a slot, closed at the trigger
+                           count and taken by the swap; every received frame equals its replayed
+                           buffer in every word but 8 to 10 and 15, and words 8 to 10 sit at one
+                           offset per re-arm
+Complete                   received sequence numbers follow each other; every buffer swapped more
+                           than 400 us before the end reaches the host, unless a halt follows its
+                           swap within 100 us and aborts its merge
 ========================== ========================================================================
 
 An event reaches the sequencer's decision two core cycles after the boundary
 shows it, and the replay places it against the buffer boundaries with that
-delay. An event that arrives while cal_hold is high and the active buffer
+delay. The replay reads the sequencer's running and delayed_valid signals from
+the record, because events are declined while both buffers are cleared after a
+re-arm and until the delay line refills. A decline in the cycle of a swap stays
+with the closed buffer. The recovered flag is expected on the first frame
+swapped after a re-arm with acq_recovery high. An event that arrives while cal_hold is high and the active buffer
 holds no trigger is replayed as held, although the core may still accept it
 while a merge or frame is in progress. The settings that the replay uses are
 those written before the epoch, and a case has one epoch.
+
+The check was seen to fail on a flipped payload bit of a received frame, on a
+clock offset of 40 ps that the run did not have (raw codes) and on a CAL_ID
+that the run did not write (header word 7).
 
 The converter model follows the capture cells of ets_tdc. Each cell samples at
 its phase plus the skew of its clock, and group b's cells add the group offset,

@@ -23,8 +23,7 @@ RESET_MARGIN_PS = 2_000_000
 # a frame closed this long before the end of the run must have reached the host, and one closed this
 # long before a halt may have been aborted by it
 ARRIVAL_PS = 400_000_000
-SHIFT_LIMIT = 64
-LOST_WINDOW_PS = 1_000_000_000
+LOST_WINDOW_PS = 100_000_000
 # table entries against the code centres of the clock model, in 1/256 of the capture period
 TABLE_TOLERANCE = 8
 
@@ -305,10 +304,10 @@ class Checker:
             raise CheckError(f"a table entry lies {worst}/256 of a period from its code centre")
 
     # frames: the sequencer replayed over the recorded events and buffer boundaries
-    def replays(self, shifts):
+    def replays(self):
         # the beat alignment of the capture time is not known, so both replays are made and a frame may
         # match either
-        runs = [Replay(self, alignment, shifts).run() for alignment in (0, self.var.lanes // 2)]
+        runs = [Replay(self, alignment).run() for alignment in (0, self.var.lanes // 2)]
         frames = runs[0]
         for other in runs[1:]:
             if len(other) != len(frames):
@@ -328,20 +327,22 @@ class Checker:
                 raise CheckError(f"received frame {number} has sequence {sequence} after {previous}")
             previous = sequence
             problem = "no buffer left in the replay"
-            segment = None
             while cursor < len(frames):
                 frame = frames[cursor]
-                segment = frame.segment
                 cursor += 1
+                problems = []
                 for candidate in frame.candidates:
-                    problem = compare(words, candidate.words(sequence))
-                    if problem is None:
+                    problems.append(compare(words, candidate.words(sequence)))
+                    if problems[-1] is None:
                         offsets[frame.segment].add(coarse_of(words) - candidate.first_coarse)
                         break
+                # a candidate whose payload matched tells more than one that failed in it
+                header = [p for p in problems if p is not None and int(p.split()[1]) < 16]
+                problem = problems[-1] and (header[0] if header else problems[0])
                 if problem is None or not frame.may_be_lost:
                     break
             if problem is not None:
-                return segment, f"received frame {number} (sequence {sequence}): {problem}"
+                return f"received frame {number} (sequence {sequence}): {problem}"
         for frame in frames[cursor:]:
             if not frame.may_be_lost and frame.closed_before_end:
                 raise CheckError(f"a buffer swapped {frame.time / 1e6:.1f} us after the epoch never reached "
@@ -349,30 +350,13 @@ class Checker:
         for segment, values in offsets.items():
             if len(values) != 1:
                 raise CheckError(f"coarse times of the frames of segment {segment} differ by {sorted(values)}")
-        return None, None
+        return None
 
-    # after a capture reset the samples may sit a whole number of samples away from the trigger times, as
-    # after a relock, so the offset is learnt again from the first frame of the segment (as the
-    # testbench learns n0 again) and must then hold for every later frame of it
     def check_frames(self):
-        shifts = {}
-        while True:
-            frames = self.replays(shifts)
-            segment, problem = self.match(frames)
-            if problem is None:
-                break
-            if segment is None or segment in shifts or segment == min(f.segment for f in frames):
-                raise CheckError(problem)
-            for shift in [d for k in range(1, SHIFT_LIMIT + 1) for d in (k, -k)]:
-                trial = dict(shifts)
-                trial[segment] = shift
-                if self.match(self.replays(trial))[0] != segment:
-                    break
-            else:
-                raise CheckError(problem)
-            shifts[segment] = shift
-            self.note(f"frames: after re-arm {segment - 1} the windows sit {shift} samples from the trigger "
-                      f"times of the first segment")
+        frames = self.replays()
+        problem = self.match(frames)
+        if problem is not None:
+            raise CheckError(problem)
         self.note(f"frames: {len(self.received)} received and compared against the replay, "
                   f"{len(frames)} buffers closed")
 
@@ -425,11 +409,9 @@ class Replay:
     taken by the swap, discarded by a halt. Events meet a buffer boundary DECISION_CYCLES after the
     boundary shows them."""
 
-    def __init__(self, checker, alignment, shifts):
+    def __init__(self, checker, alignment):
         self.checker = checker
         self.alignment = alignment
-        self.shifts = shifts
-        self.segment = 0
         self.var = checker.var
         values = checker.values
         self.count = values.get(reg.TRIGGER_COUNT, 0) & 0xFFFF
@@ -495,7 +477,6 @@ class Replay:
                     slots = SlotState()
             elif kind == "rearm":
                 segment += 1
-                self.segment = segment
                 recovered = recovered or bool(value)
                 if not generation_based:
                     buffer = open_buffer(0)
@@ -542,7 +523,6 @@ class Replay:
             return
         closed = buffer["buffer"].accepted >= max(1, self.count)
         start, phase = window_start(self.var, found.coarse, fine, self.pretrigger)
-        start += self.shifts.get(self.segment, 0)
         decision = decide(self.var, slots, start, self.running, halted, MAX_TRIGGERS if closed
                           else buffer["buffer"].accepted, self.count, self.alignment)
         if not decision.accepted:

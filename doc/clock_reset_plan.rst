@@ -93,7 +93,9 @@ ets_health releases the chain in order. A PLL is released when the PLL
 before it has held its lock for 15 ref_clk cycles (0.6 us) and the steps of
 its reference equal their target, and it is reset again on any loss of its
 own lock or of a PLL upstream of it. A retrim holds the PLLs behind the
-stepped output in reset on command.
+stepped output in reset on command. A released PLL that has not locked
+within its lock time-out is reset again for four ref_clk cycles and then
+released, as given in ``doc/specification.rst``.
 
 ====== ========================================= ==============================================
 PLL    Held in reset while                       Released
@@ -183,7 +185,7 @@ Core and shell boundary
 From                To           Primitive                               Rule Bound
 =================== ============ ======================================= ==== =================
 cap_clk[0]          core_clk     sample FIFO, 136 bits by 16             F    12.5 ns, 25 ns
-cap_clk[0]          core_clk     event FIFO, 53 bits by 16               F    12.5 ns, 25 ns
+cap_clk[0]          core_clk     event FIFO, 45 bits by 4                F    12.5 ns, 25 ns
 core_clk            cap_clk[0]   ets_pulse_sync of the latency request   S    6.25 ns
 cap_clk[0]          core_clk     latency report FIFO of ets_adc_rx,      F    6.25 ns, 25 ns
                                  20 bits by 4
@@ -195,7 +197,22 @@ bit_clk             core_clk     register responses of ets_adc_rx, by 4  F    12
 core_clk            bit_clk      ets_sync of ADC_CONTROL[2], odd ADCs    S    6.25 ns
                                  on the falling edge
 cap_rst, bit_rst    core_clk     ets_sync, reset value 1                 S    12.5 ns
+bit_clk             core_clk     ets_sync of the training request for    S    12.5 ns
+                                 the ADC test pattern
+core_clk            bit_clk      ets_sync of the pattern-on level, high  S    6.25 ns
+                                 from the end of the on transfer to the
+                                 end of the off transfer
+core_clk            bit_clk      TRAIN_PATTERN, read while training      H    12.5 ns
+                                 starts
 =================== ============ ======================================= ==== =================
+
+TRAIN_PATTERN changes only with a write or a core reset. A write passes on to
+bit_clk through the register request FIFO and restarts training, which reads
+the register again, and a core reset is followed by the replay, whose write
+does the same. The pattern request and the pattern-on level change once per
+training each. A new request waits until the pattern-on level has fallen, so
+a level still high from the previous training is never taken for a new
+pattern-on.
 
 Health, resets and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,18 +228,63 @@ core_rst, cap_rst   ref_clk      ets_reset_sync to stretch, then         S    40
                                  ets_sync
 bit_clk, usb_clk    ref_clk      ets_sync of bit 3 of a free-running     S    40 ns
                                  divider
-usb_clk             ref_clk      settings copies and CLOCK_TRIM writes,  F    40 ns, 80 ns
-                                 48 bits by 4
+usb_clk             ref_clk      copies of host writes to the health     F    40 ns, 80 ns
+                                 block, the stored settings and
+                                 HIST_CONTROL, 48 bits by 4
 ref_clk             core_clk     ets_sync of the replay request, the     S    12.5 ns
                                  replay window and the halt level
 ref_clk             core_clk     replay address and data                 H    25 ns
 core_clk            ref_clk      ets_sync of replay done and error       S    40 ns
 ref_clk             usb_clk      snapshot toggle, and its answer back    S    16.7 ns, 40 ns
-ref_clk             usb_clk      health snapshot, 69 bits                H    33.3 ns
+ref_clk             usb_clk      health snapshot, 239 bits               H    33.3 ns
 ref_clk             every domain ets_reset_sync, three stages            S    T of the domain
 every domain        every domain ets_reset_sync of the far side of an    S    T of the domain
                                  ets_async_fifo or ets_pulse_sync
 =================== ============ ======================================= ==== =================
+
+The health snapshot holds HEALTH_STATUS (13 bits), HEALTH_STICKY (10),
+HEALTH_COUNT (32), CLOCK_TRIM (16), LOCK_TIMEOUT (16), RETRY_LIMIT (4),
+PLL_FAULT (20) and the four registers of the calibration engine (128). It is
+loaded on ref_clk only when the previous one has been taken on usb_clk, and
+stays still until usb_clk has taken it, so every bit is sampled at least one
+synchronizer delay after its last change. The calibration engine runs on
+ref_clk, so its ports to ets_health cross no clock.
+Calibration engine
+~~~~~~~~~~~~~~~~~~
+
+The engine on ref_clk meets the capture domain, core_clk and the ring only
+through levels that cross in ets_sync and data that is held stable while a
+level announces it. The engine sets k, the shadow tables, mask, generation
+and at once flag a ref_clk cycle before it raises the level, and changes
+none of them until the answer has fallen. A frozen round is read through
+the engine's code multiplexer, whose select is a ref_clk register, while
+round_done is high.
+
+=================== ============ ======================================= ==== =================
+From                To           Primitive                               Rule Bound
+=================== ============ ======================================= ==== =================
+ref_clk             cap_clk[0]   ets_sync of round_mode and the two      S    6.25 ns
+                                 round requests
+ref_clk             cap_clk[0]   round k of each input, into the count   H    12.5 ns
+                                 masks
+cap_clk[0]          ref_clk      ets_sync of the two round_done levels   S    40 ns
+cap_clk[0]          ref_clk      frozen round counts through the code    H    80 ns
+                                 multiplexer
+ref_clk             core_clk     ets_sync of the shadow request and of   S    12.5 ns
+                                 cal_hold
+ref_clk             core_clk     shadow tables, mask, generation and at  H    25 ns
+                                 once flag
+core_clk            ref_clk      ets_sync of the shadow answer and of    S    40 ns
+                                 acq_held
+core_clk            ref_clk      shadow loaded flag, held with the       H    80 ns
+                                 answer
+sdram_clk           ref_clk      ets_sync of the ring's writer_idle      S    40 ns
+=================== ============ ======================================= ==== =================
+
+writer_idle trails the last word of a frame through the ring's input FIFO
+(at most three sdram_clk cycles for the pointer and two for the stage). The
+engine samples it only after acq_held has been high for 16 ref_clk cycles,
+so a frame handed over before acq_held rose is always seen by the writer.
 
 Host link and memory
 ~~~~~~~~~~~~~~~~~~~~
@@ -274,12 +336,17 @@ Reset       Asserted when              Released                         Clears
 =========== ========================== ================================ ==================================
 ref_rst     configuration              after 15 ref_clk cycles          health state, settings store
                                                                         valid bits, sticky flags,
-                                                                        recovery counters, and requests
-                                                                        every other reset
+                                                                        recovery counters, CLOCK_TRIM,
+                                                                        LOCK_TIMEOUT, RETRY_LIMIT, PLL
+                                                                        fault flags and failure counts,
+                                                                        calibration engine (its own
+                                                                        copy of the counter in
+                                                                        ets_shell), and requests every
+                                                                        other reset
 cap_rst     power-on reset, PLL A, B   100 us after every lock is good  capture time counter, capture
-            or D unlocked, bit_clk     (LOCK_SETTLE_CYCLES), three      pipelines, calibration tables to
-            absent, or frame lock lost cap_clk[0] cycles later          16 q + 8, trigger settings and
-            while running                                               counters, histograms, latency
+            or D unlocked, bit_clk     (LOCK_SETTLE_CYCLES), three      pipelines, trigger settings and
+            absent, or frame lock lost cap_clk[0] cycles later          counters, histograms and the
+            while running                                               round in progress, latency
                                                                         measurement, BITCLK_REFERENCE,
                                                                         pairing, the FIFOs with a
                                                                         cap_clk[0] side
@@ -289,9 +356,12 @@ bit_rst     as cap_rst                 as cap_rst, in bit_clk           IDDRX1F 
                                                                         the FIFOs with a bit_clk side
 core_rst    power-on reset or PLL C    100 us after every lock is good, the whole core, ets_regbus, the
             unlocked, which follows    three core_clk cycles later      core_clk side of the shell
-            every loss of PLL A                                         units, CAL_ID, ADC_CONTROL (both
-                                                                        pins low), the replay master,
-                                                                        the FIFOs with a core_clk side
+            every loss of PLL A                                         units, CAL_ID, calibration
+                                                                        tables to 16 q + 8, table
+                                                                        generation to 0, an armed
+                                                                        shadow, ADC_CONTROL (both pins
+                                                                        low), the replay master, the
+                                                                        FIFOs with a core_clk side
 sdram_rst   as core_rst                as core_rst, in sdram_clk        SDRAM controller (power-up wait
                                                                         and initialization again), ring
                                                                         writer and reader, directory

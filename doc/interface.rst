@@ -102,6 +102,13 @@ evt_source          s->c   1     trigger input of the event
 evt_coarse          s->c   40    capture cycle of the edge
 evt_fine            s->c   8     corrected fine time in 1/256 capture cycle
 evt_code            s->c   4     raw code of the thermometer decoder
+evt_gen             s->c   8     generation of the table that gave evt_fine, with evt_valid
+cal_next_gen        s->c   8     generation that a buffer opened in this cycle takes
+cal_hold            s->c   1     level: the calibration engine asks the core to hold for a retrim
+acq_open            c->s   1     one cycle: a buffer starts accepting (every swap, re-arm and
+                                 rise of run); the core latches cal_next_gen in this cycle
+acq_held            c->s   1     level: the hold is in force and the frame of the buffer closed
+                                 at the swap has been handed to the ring (its last word taken)
 creg_req            s->c   1     register request, one cycle, at most one outstanding
 creg_write          s->c   1
 creg_addr           s->c   8     word address below CORE_BASE (0x0100)
@@ -119,7 +126,47 @@ acq_rearm           s->c   1     one cycle after every bring-up: clear both buff
 acq_recovery        s->c   1     the bring-up is a recovery from a loss; the next frame is flagged
 cal_id              s->c   16    CAL_ID, copied into every frame header
 acq_running         c->s   1     drives led_acquire
+cal_next_gen        s->c   8     generation that a buffer opened in this cycle takes
+cal_hold            s->c   1     level: the calibration engine asks the core to hold for a retrim
+acq_open            c->s   1     one cycle: a buffer opens (every swap, every re-arm and run rising)
+acq_held            c->s   1     level: the hold is in force and the closed buffer's frame has left
 =================== ====== ===== =========================================================
+
+Table generations
+~~~~~~~~~~~~~~~~~
+
+Every buffer has the 8-bit generation of the calibration table that timed its
+events. acq_open is asserted for one cycle after every buffer swap, after the
+clear that follows a re-arm or a discard, and after ACQ_CONTROL[0] rises, and
+the core latches cal_next_gen in that cycle as the generation of the buffer
+now filling. The shell loads an armed shadow table in the same cycle, so both
+change on one clock edge. The buffer takes no event in the acq_open cycle
+itself. From the next cycle on it accepts only events whose evt_gen equals its
+generation, and any other event is declined and counted as every core decline
+(DECLINED_TOTAL and header word 5). Events that were timed with the old table
+and are still in the event path at a table change are therefore never binned
+with the new one. The generation of a buffer is sent in header word 14, and it
+is 0 after a core reset until the first acq_open.
+
+Retrim hold
+~~~~~~~~~~~
+
+The calibration engine raises cal_hold to have a retrim applied between two
+frames. The core enters the hold in either of two ways:
+
+1. cal_hold is high in an acq_open cycle. The buffer that has just closed
+   drains, merges and sends its frame as usual.
+2. cal_hold is high while the active buffer holds no trigger, no buffer waits
+   to be merged and no merge or frame is in progress.
+
+In the hold every event is declined and counted, and no buffer swaps.
+acq_held is asserted once the hold is in force and the last word of the
+frame of the buffer closed at that swap has been taken (frm_valid, frm_ready
+and frm_last), at most 8 core cycles after that word. With no such frame it
+is asserted in the cycle after the hold starts. The hold ends, and acq_held
+falls in the next cycle, when cal_hold falls or at acq_rearm. A hold that ends at acq_rearm
+while cal_hold is still high is taken again at the acq_open that follows the
+clear.
 
 A beat carries two consecutive samples of every ADC, taken at encode edges
 smp_stamp and smp_stamp + 1 on the capture time base. In variant B the odd ADC
@@ -194,7 +241,7 @@ Word Header content
 11   PRETRIGGER
 12   number of columns C
 13   columns that failed the mask test, all channels (0 when the frame is not tested)
-14   0
+14   [7:0] table generation of the buffer, [15:8] 0
 15   checksum: sum modulo 2^16 of header words 0 to 14 and every payload word
 ==== ===================================================================
 
@@ -237,7 +284,8 @@ status    0xA0  0     HEALTH_STICKY 0
 ========= ===== ===== ============= ==================== =====================================
 
 Error codes: 1 unmapped address, 2 write to a read-only register, 3 refused
-(target in reset, or settings being replayed), 4 timeout (no answer in 64 core
+(target in reset, settings being replayed, or an SPI start while training
+holds the SPI master), 4 timeout (no answer in 64 core
 cycles), 5 bad opcode, 6 write aborted by a reset after it was passed on. A
 request answered with code 1, 2, 3 or 5 had no effect. A write answered with
 code 4 or 6 may have taken effect, and it is not kept in the settings store.
@@ -245,6 +293,33 @@ A read is never answered with code 6. A
 frame packet of a slot that holds no frame has byte count 0. Packets never
 interleave, so a register response waits for a frame packet that has started.
 A status packet is sent once each time a HEALTH_STICKY bit rises.
+
+Table generations and shadow loads
+----------------------------------
+
+Each event carries evt_gen, the generation of the table that gave its fine
+time. The generation is 8 bits, 0 after configuration and after a core reset
+until the calibration engine restores its tables, and each table load by the
+engine sets it to the engine's generation counter, which counts loads modulo
+256. Host and replayed writes of table registers never change it.
+
+The engine offers a shadow (one or both tables, their generation and an at
+once flag), which core_clk arms and then loads in one cycle:
+
+* in the cycle of acq_open, or
+* at once while acq_running is low, or when the at once flag is set (the
+  restore after a recovery).
+
+cal_next_gen is the shadow's generation while a shadow is armed and the
+current generation otherwise, so a buffer opened in the cycle of a load
+takes the new generation. Events registered on evt_* in that cycle still
+carry the old generation, and every later one the new. A buffer accepts only
+events whose evt_gen equals its own generation, and the frame header gives
+that generation.
+
+A host write (not a replayed one) of a table register or of HIST_CONTROL
+cancels an armed shadow. The retrim hold (cal_hold, acq_held) is given with
+the calibration engine in ``doc/specification.rst``.
 
 Register map
 ------------
@@ -263,14 +338,44 @@ Addr   Name            Acc  Content
 0x0000 ID              R    0x45540001
 0x0001 HEALTH_STATUS   R    [3:0] lock of PLL A, B, C, D, [4] bit_clk present, [5] frame lock,
                             [6] halted, [7] recovery in progress, [8] core in reset,
-                            [9] capture in reset, [10] SDRAM ready, [11] trim in progress
+                            [9] capture in reset, [10] SDRAM ready, [11] trim in progress,
+                            [12] a PLL fault flag is set
 0x0002 HEALTH_STICKY   RW1C [3:0] lock lost on PLL A, B, C, D, [4] bit_clk lost, [5] frame lock lost,
-                            [6] usb_clk lost, [7] recovered, [8] sample latency changed
+                            [6] usb_clk lost, [7] recovered, [8] sample latency changed,
+                            [9] PLL fault
 0x0003 HEALTH_COUNT    R    [15:0] recoveries, [31:16] last recovery time in microseconds
 0x0004 CLOCK_TRIM      RW   [5:0] TRIM_C, steps of 156.25 ps on ref_160, [9:8] TRIM_D, steps of
                             195.3125 ps on ref_90, [21:16] steps applied at PLL C, [25:24]
                             steps applied at PLL D (modulo 4). Cleared only at configuration
+0x0005 CAL_CONTROL     RW   [0] enable, [1] auto-retrim, [2] sweep command (a write of 1 grants
+                            one sweep, reads 0), [12:8] k, log2 of the events per round; k
+                            below CAL_K_MIN acts as CAL_K_MIN and above 20 as 20, and reads
+                            back as written. Reset 0x0000_1003 (enabled, auto-retrim, k 16)
+0x0006 CAL_STATUS      R    [2:0] state (0 off, 1 counting, 2 computing, 3 waiting for a swap,
+                            4 retrim in progress, 5 sweep), [3] sweep failed, [4] sweep done,
+                            [5] a table has been accepted, [7:6] stop cause (0 none, 1 host
+                            CLOCK_TRIM write, 2 host table write, 3 host HIST_CONTROL write),
+                            [15:8] table generation, [31:16] last delta in ps, signed,
+                            saturating
+0x0007 CAL_ROUNDS      R    [15:0] rounds passed, [31:16] rounds held, both saturating
+0x0008 CAL_RETRIMS     R    [7:0] retrims requested, [15:8] applied, [23:16] dropped or
+                            cancelled, all saturating, [31:24] trim index n of the last request
+0x0009 LOCK_TIMEOUT    RW   [15:0] first lock time-out in microseconds, values below 16 act as
+                            16 and read back as written. Reset 1000
+0x000A RETRY_LIMIT     RW   [3:0] consecutive failures of one PLL that set its fault flag, 0
+                            acts as 1 and reads back as written. Reset 4
+0x000B PLL_FAULT       R    [3:0] fault flag of PLL A, B, C, D, [19:16] consecutive failures of
+                            PLL A, [23:20] of B, [27:24] of C, [31:28] of D, saturating at 15
 ====== =============== ==== ===========================================================
+
+Addresses 0x000C to 0x000F are unmapped. CAL_CONTROL, LOCK_TIMEOUT and
+RETRY_LIMIT are kept like CLOCK_TRIM: no loss or domain reset clears them, and
+they are not in the settings store. The CAL registers are those of the
+calibration engine, whose fields are specified in ``doc/specification.rst``.
+CAL_CONTROL reads the engine's own copy. The health registers reach usb_clk as
+one snapshot, so a read can return the value from before a write for about
+0.5 us after the write is acknowledged (an estimate from the synchronizer
+stages, not a simulated bound).
 
 CLOCK_TRIM moves the B capture group later by 39.0625 (4 TRIM_C + 5 TRIM_D)
 ps modulo 6.25 ns. TRIM_C values of 40 to 63 act as the value less 40 and
@@ -283,6 +388,24 @@ HEALTH_STICKY[3:0]. HEALTH_STATUS[11] is set from the write until PLL B has
 locked again. core_clk keeps running through a retrim, so the register bus
 keeps answering, with the refusals of a halt given below. A write that
 leaves both targets unchanged has no effect.
+
+A retrim by the calibration engine sets the same targets and halts and
+re-arms in the same way, and CLOCK_TRIM then reads the new target. It is not
+a loss, so it sets no HEALTH_STICKY bit, HEALTH_COUNT does not count it and
+the next frame is not flagged recovered. It is counted in CAL_RETRIMS. A real
+loss or a host write of CLOCK_TRIM during such a retrim makes the re-arm a
+recovery again.
+
+Every PLL that the health unit releases from reset must lock within its
+time-out. The first time-out is LOCK_TIMEOUT, and each consecutive failure
+doubles it, up to 16 x LOCK_TIMEOUT. A PLL that has not locked by then is
+reset and released again. After RETRY_LIMIT consecutive failures its
+PLL_FAULT flag is set, together with HEALTH_STATUS[12] and HEALTH_STICKY[9],
+and the retries go on at 16 x LOCK_TIMEOUT. Acquisition stays halted and the
+health registers stay readable. PLL A is never reset, so its time-out runs
+from configuration or from its loss, and its flag is set at the first
+time-out. A flag clears when its PLL locks, and the failure count when the
+lock has been held until the PLL is ready.
 
 Shell settings on core_clk (stored):
 
@@ -298,10 +421,27 @@ Addr   Name             Acc  Content
 0x0015 STREAM_CONTROL   RW   [0] send every committed frame to the host
 0x0018 CAL_TABLE_0      RW   4 registers, code 4r+q of input 0 at bits [8q+7:8q]
 0x001C CAL_TABLE_1      RW   4 registers, input 1
+0x0030 TRAIN_ON_DATA    RW   SPI word that switches the ADC test pattern on, left-aligned as
+                             SPI_TX
+0x0031 TRAIN_ON_FORMAT  RW   [1] select front end (as SPI_CONTROL[1]), [13:8] bits (8 to 32)
+0x0032 TRAIN_OFF_DATA   RW   SPI word that switches the test pattern off
+0x0033 TRAIN_OFF_FORMAT RW   as TRAIN_ON_FORMAT
+0x0034 TRAIN_PATTERN    RW   [11:0] sample word that every ADC sends with the pattern on,
+                             [31] pattern words valid. Every write starts a new training
 ====== ================ ==== ========================================================
 
 The reset value of entry q of a table is 16 q + 8, the centre of a raw code
-of nominal width.
+of nominal width. CAL_ID and the tables are served on core_clk, so they are
+answered during a capture reset, and the tables are reset only by a core
+reset.
+
+With TRAIN_PATTERN[31] set, each training sends TRAIN_ON_DATA, centres every
+data lane on its own eye in the test pattern, checks every lane against
+TRAIN_PATTERN[11:0] and sends TRAIN_OFF_DATA, all at SCLK = core_clk / 4. The
+SPI master is held by the receiver from before the first transfer to the end
+of the second. TRAIN_PATTERN[2n+1] and TRAIN_PATTERN[2n] must differ for
+every lane n to be centred. A write of TRAIN_PATTERN or ADC_RX_COMMAND[0]
+while acquiring drops frame lock, which is handled as a loss.
 
 Shell status and commands on core_clk (not stored):
 
@@ -311,14 +451,19 @@ Addr   Name             Acc  Content
 0x0040 TRIG_EDGES       R    edges of the selected polarity on the selected input, saturating
 0x0041 TRIG_SUPPRESSED  R    of these, edges suppressed by holdoff or while not armed, saturating
 0x0042 TRIG_DECLINED    R    of these, events refused by the full event FIFO, saturating
-0x0043 HIST_CONTROL     RW   [0] histogram enable, [1] clear (reads 0)
+0x0043 HIST_CONTROL     RW   [0] histogram enable, [1] clear (reads 0). While the engine is
+                             enabled it runs the histograms itself
 0x0050 HIST_0           R    16 registers, count of raw code q of input 0, saturating. Every
-                             edge of the selected polarity counts, qualified or not
+                             edge of the selected polarity counts, qualified or not. While
+                             the engine is enabled, the count of the round in progress
 0x0060 HIST_1           R    16 registers, input 1
 0x0070 SAMPLE_LATENCY   R    [7:0] latency in capture cycles, [11:8] measured bit clock phase,
                              [23:12] unwrapped delay in 1/16 cycle, [31] valid
 0x0071 ADC_RX_STATUS    R    [0] trained, [1] frame lock, [7:4] trainings (wraps), [31:8] lane faults
 0x0072 ADC_RX_COMMAND   W    [0] retrain
+0x0073 TRAIN_STATUS     R    [23:0] data lanes whose setting fell outside the delay range,
+                             [24] trained without pattern words, [25] pattern check failed on
+                             some lane, of the last training
 0x0080 LANE_DELAY       R    32 registers, delay tap of lane n (0-23 data, 24-27 frame, 28-30 bit clocks)
 0x00A0 SPI_CONTROL      RW   [0] start (reads busy), [1] select front end, [13:8] bits (8 to 32),
                              [23:16] divider, SCLK = core_clk / (2 (divider + 1))
@@ -376,14 +521,17 @@ count, after FRAME_INTERVAL and once the other buffer is cleared. After a core
 reset both buffers are cleared before acquisition runs (about 1,050 core
 cycles). Discard and re-arm clear only the buffers that hold data. An event
 whose window would start less than 4 beats ahead of the delayed stream is
-declined.
+declined. So are an event decided in an acq_open cycle or in the cycle before
+it when run rises or a clear ends, one whose evt_gen differs from its buffer's
+generation, and every event during a retrim hold.
 
 A reset of the capture, bit or core domain that the health unit did not
 request is handled as a loss, and so is a loss of frame lock. Acquisition
 halts, the resets are released after LOCK_SETTLE_CYCLES, the stored registers
 that the host has written are replayed (before the receiver trains, so that
-BITCLK_REFERENCE is in place), the receiver trains, both buffers are cleared,
-and the next frame is flagged recovered. Host requests other than the health
+BITCLK_REFERENCE and the training words are in place), the receiver trains,
+the calibration engine restores its table, both buffers are cleared, and the
+next frame is flagged recovered. Host requests other than the health
 registers are refused with code 3 while the settings are replayed, and the
 answers around a halt are given in the section below.
 
@@ -400,9 +548,11 @@ loss of PLL B or PLL D leaves the core running.
 =========== ==================================================================
 Domain      Reset of this domain alone
 =========== ==================================================================
-capture     Trigger converters, capture time base and their settings reset.
-            Their registers answer code 3. Recovery as above. Frame header
-            coarse times take a new origin.
+capture     Trigger converters, capture time base, their settings and the
+            histograms reset. Their registers other than CAL_ID and the
+            tables answer code 3. Recovery as above. Frame header coarse
+            times take a new origin. The calibration engine restores its
+            tables before the halt is released.
 bit         Lanes retrain and frame lock drops. Recovery as above.
 core        Register bus, core and register ports reset. An outstanding
             read is answered with code 3 and an outstanding write with code
@@ -441,7 +591,8 @@ Step Event                             Timing
 2    replay (rp_active high), host     starts with the release of the resets and lasts at least
      requests refused with code 3      RELEASE_CYCLES (64 ref_clk cycles) plus one hand-off per
                                        stored register
-3    receiver trains, frame lock       requests are served again, and writes to settings are stored
+3    receiver trains, frame lock,      requests are served again, and writes to settings are stored.
+     table restore                     The halt waits for the restore of the calibration engine
 4    acq_halt falls                    two to three core_clk cycles after the health unit's halt falls
 5    acq_rearm high for one cycle      the cycle after the first cycle in which acq_halt is low
 6    both buffers cleared              about 1,050 core cycles, then acquisition runs
@@ -502,6 +653,20 @@ Two windows of one channel on one word          Never in flight together. Skew m
                                                 later window reads the earlier window's written record.
 Trigger while both slots are reserved           Declined and counted in DECLINED_TOTAL and the header.
 Trigger after TRIGGER_COUNT is reached          Declined and counted until the buffer swaps.
+Event timed with a table other than its         Declined and counted in DECLINED_TOTAL and the header.
+buffer's generation
+Shadow table load at a swap with events in      The new buffer takes the new generation in the acq_open
+flight                                          cycle. Events timed with the old table are declined.
+Trigger in the acq_open cycle                   Declined and counted in the buffer that opens.
+cal_hold raised while a buffer fills            The hold starts at the next acq_open. The closed buffer's
+                                                frame is sent whole before acq_held rises.
+cal_hold raised while a frame is sent           The hold starts at once if the active buffer is empty,
+                                                and acq_held waits for the frame's last word.
+acq_halt during a retrim hold                   The hold stays. A frame in progress is aborted as in
+                                                every halt, and acq_held may then be asserted without a
+                                                frame once that merge has ended.
+acq_rearm during a retrim hold                  The hold ends. If cal_hold is still high, it is taken
+                                                again at the acq_open after the clear.
 Event FIFO full in the capture domain           Refused and counted in TRIG_DECLINED.
 Host read of a slot that the writer reaches     The slot that the reader holds is skipped, so it keeps its
                                                 frame for one more lap. A read of a slot that the writer
@@ -512,9 +677,36 @@ Host register access while the settings are     Error response, code 3. No write
 replayed
 Outstanding request when core_rst is asserted   Code 3 for a read, code 6 for a write, which may have
                                                 taken effect and is not stored.
-Calibration table write while triggers arrive   Applied between capture cycles, one register (4 codes) at a
-                                                time. An event uses either the old or the new entry.
+Calibration table write while triggers arrive   Applied in one core cycle, one register (4 codes) at a time.
+                                                An event looked up in that cycle uses the old entries.
+Host table write and an armed shadow            The shadow is cancelled and never loaded, the write is
+                                                applied and the generation is kept. The engine stops
+                                                (cause 2) when the write's copy reaches ref_clk.
+Host or replayed table write in the cycle of a  The load is applied first and the write after it, so the
+shadow load                                     written register holds the written value.
+Replayed table write and an armed shadow        The write is applied and the shadow stays armed. Its load
+                                                replaces the tables in its mask.
+Host HIST_CONTROL write during a round          The round is spoilt in the capture domain and gives no
+                                                result, and an armed shadow is cancelled. The engine stops
+                                                (cause 3) when the copy reaches ref_clk.
+Host CLOCK_TRIM write and a queued retrim       The host trim is applied. The engine stops (cause 1), lowers
+                                                cal_hold and counts the retrim as cancelled.
+Host CLOCK_TRIM write in the ref_clk cycle of   The host value is taken and the engine's pulse is lost,
+the engine's trim pulse                         though it counts it as applied. The engine stops.
+Host CAL_CONTROL write during a round or sweep  k applies from the next round of each input. Clearing
+                                                [1] ends a sweep, and clearing [0] stops the engine
+                                                without a cause.
+Restore while a shadow is armed                 Acquisition is halted, so the armed shadow loads at once,
+                                                then the restore loads the master tables.
+Histogram read during a round                   Returns the live count, or the frozen count of a finished
+                                                round.
 SPI start while busy                            Ignored; SPI_CONTROL[0] still reads busy.
+SPI start while training holds the SPI master   Error response, code 3. No register changes and no
+                                                transfer starts.
+SPI start in the cycle that training asks for   The host transfer runs first, and training takes the
+the master                                      master when it ends.
+TRAIN_PATTERN write during a training           Training restarts. A pattern that is on is switched
+                                                off before it is switched on again.
 Lock loss during a merge or ring write          Merge aborted, frame discarded (frm_abort), slot left invalid.
 Column taken while the host needs a mask RAM    Column first. The register answer waits at most 2 cycles.
 MASK_LIMITS write while a frame is tested       Applied at once. Columns taken after the write use the new

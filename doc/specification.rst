@@ -19,9 +19,9 @@ core_clk, through the boundary given in ``doc/interface.rst``.
 Part         Units                                             Same in both images
 ============ ================================================= =====================================
 Shell        clocking, ADC receiver, two trigger converters,   netlist, placement, and the routes of
-             health and settings store, register bus, USB      the capture nets, the PLL references
-             bridge, SDRAM controller and frame ring, SPI      and feedback, and the capture clocks
-             master
+             calibration engine, health and settings store,    the capture nets, the PLL references
+             register bus, USB bridge, SDRAM controller and    and feedback, and the capture clocks
+             frame ring, SPI master
 Core         sequencer, two window slots, bin accumulators,    no
              column mergers, frame builder
 ============ ================================================= =====================================
@@ -152,19 +152,81 @@ dwells TRAIN_DWELL_CYCLES (256) bit_clk cycles at each step. A tap is taken
 as 25 ps, so the sweep covers 3.2 ns, one bit period and a little more. On
 each clock lane (frame clocks and the three spare bit clocks) the sweep finds
 the first edge after a stable value and centres the lane half a bit (62 taps)
-away from it. Data lanes take the centre of their own ADC's frame lane,
-because a lane has one sampler and, with unknown data, its eye edges cannot
-be found without the ADC test patterns. Those patterns are set by the host
-over SPI, and a recovery cannot use them. After
-the taps are set, the frame clock gives the word alignment. A frame seen high
-on the rising sample marks the first bit pair in the first half of the
-period, and a frame seen high on the falling sample marks it in the second
-half, which is the case for the odd ADC of a pair in variant B. Training
-passes when all four frames are seen, and frame lock is declared after 64
-cycles of matching frames. Four missed frames in a row drop the lock and
-start a new training. A full training takes about 17,000 bit_clk cycles
-(106 us). A lane that never toggles during the sweep is reported as a lane
-fault in ADC_RX_STATUS[31:8].
+away from it. After the taps are set, the frame clock gives the word
+alignment. A frame seen high on the rising sample marks the first bit pair in
+the first half of the period, and a frame seen high on the falling sample
+marks it in the second half, which is the case for the odd ADC of a pair in
+variant B. Training passes when all four frames are seen, and frame lock is
+declared after 64 cycles of matching frames. Four missed frames in a row drop
+the lock and start a new training. A lane that never toggles during the sweep
+is reported as a lane fault in ADC_RX_STATUS[31:8].
+
+With unknown data a data lane has no edge that the sweep can find, so each
+data lane needs the ADC's test pattern to be centred on its own eye. The
+settings store keeps the SPI words that switch the pattern on and off
+(TRAIN_ON_DATA, TRAIN_OFF_DATA, each with its length and chip select) and the
+12-bit word that every ADC then sends (TRAIN_PATTERN). When TRAIN_PATTERN[31]
+is set, every training runs as follows:
+
+1. The receiver takes the SPI master and sends TRAIN_ON_DATA.
+2. After TRAIN_DWELL_CYCLES, all 31 lanes are swept together as above.
+3. Each data lane is set to its frame lane's centre plus its own offset from
+   it, wrapped into (-62, +62] taps. The lane then samples the bit that the
+   frame lane marks, never its neighbour. A setting below tap 0 or above
+   tap 127 is clamped and reported in TRAIN_STATUS[23:0].
+4. The frame clock gives the word alignment, and during the 64 check cycles
+   both bits of every data lane are compared with TRAIN_PATTERN. A mismatch
+   sets TRAIN_STATUS[25].
+5. The receiver sends TRAIN_OFF_DATA, releases the SPI master and declares
+   frame lock.
+
+After the sweep the centres and settings are worked out one lane per cycle,
+the clock lanes first. A lane's offset is taken from eye centres found in the
+same sweep. In this scheme an eye that lies whole between two edges is
+centred on its own middle, because an edge cut off by the end of the sweep
+would move the centre by half that edge's width and the error would enter
+every offset from that frame lane. The pattern must give each lane two different bits (for example 0xAAA
+or 0x555). A lane whose two bits are equal shows no edge, keeps its frame
+lane's centre, fails no check and is reported as a lane fault. A lane more
+than half a bit from its frame lane is set on the neighbouring bit, which
+the pattern check reports. The delay range is one bit, so a lane can move
+only as far as its frame lane's centre leaves room. With the frame centre
+near tap 0, lanes later than their frame lane are clamped at tap 0, which
+lies between the frame centre and their own, so they sample no worse than in
+the scheme without pattern words.
+
+Without pattern words (TRAIN_PATTERN[31] clear) the SPI master is not used,
+every data lane takes the centre of its own ADC's frame lane, and
+TRAIN_STATUS[24] is set. A lane skewed from its frame lane is then sampled
+off its eye centre by the skew, and one skewed by more than half its eye
+width is sampled in its edge.
+
+Every write of TRAIN_PATTERN, including the write replayed after a recovery,
+starts a new training, so a training that began before the replay uses the
+restored words. A training that restarts with the pattern on first waits for
+the pattern-off transfer. TRAIN_PATTERN is held on core_clk and read when a
+training starts, so a bit_clk reset alone keeps it. The training time with
+TRAIN_DWELL_CYCLES = 256 is given below, in bit_clk cycles of 6.25 ns and
+core_clk cycles of 12.5 ns.
+
+=================================================== ================
+Step                                                Time
+=================================================== ================
+pattern request to core_clk, SPI claim              6 core cycles
+pattern-on transfer, up to 32 bits at 20 MHz        133 core cycles
+pattern-on back to bit_clk, then one dwell          260 bit cycles
+sweep, 64 steps of 256 + 4 cycles                   16,640 bit cycles
+lane settings, tap setting, settle and check        380 bit cycles
+pattern-off transfer and its return to bit_clk      139 core cycles
+Total with pattern words                            111 us
+Total without pattern words                         106 us
+=================================================== ================
+
+A replayed TRAIN_PATTERN write that meets the pattern-on transfer adds one
+on and one off transfer (3.4 us), so training ends at most 115 us after that
+write. tb_adc_train (``tests/unit/capture/run.sh``) measures 110.7 us from
+the write to frame lock with 24-bit transfers and 106.4 us without pattern
+words.
 
 Word assignment
 ~~~~~~~~~~~~~~~
@@ -224,8 +286,8 @@ Trigger converters
 ------------------
 
 ets_trigger holds two ets_tdc converters, the capture time counter
-(cap_time, 40 bits on cap_clk[0]), the qualification logic and the event
-FIFO. Each trigger input drives 16 capture flip-flops clocked on the rising
+(cap_time, 40 bits on cap_clk[0]), the qualification logic, the histograms
+and the event FIFO in the capture domain, and the tables on core_clk. Each trigger input drives 16 capture flip-flops clocked on the rising
 and falling edges of the eight capture clocks. Cell j samples at 22.5 j deg
 of cap_clk[0], so the instants are 390.625 ps apart.
 
@@ -286,47 +348,172 @@ Calibration
 
 Bin widths are set by the routed delays and are corrected by code density.
 With triggers uncorrelated to the capture clock, the count of a raw code is
-proportional to its bin width, so the host runs the histogram, computes the
-bin centres and loads them as a table of 16 fine times in 1/256 of a capture
-cycle per input. The table resets to 16 q + 8, the centre of a code of
-nominal width. The histogram (16 saturating 32-bit counters per input) and
-the table are kept in logic and take one event per capture cycle while the
-host reads them. A table register (four codes) is applied between capture
-cycles, so an event uses either the old or the new entry. The factory table
-is loaded at start-up and kept by the settings store.
+proportional to its bin width, so a table of 16 fine times per input, in
+1/256 of a capture cycle, turns each raw code into its bin centre. The table
+resets to 16 q + 8, the centre of a code of nominal width. The factory table
+is loaded at start-up and kept by the settings store, and the calibration
+engine (below) replaces it with tables measured on the board while it runs.
 
-The factory calibration of a board also sets CLOCK_TRIM, because the code
+The tables are kept in logic on core_clk, so that neither a capture reset nor
+a retrim clears them. Events leave the capture domain as source, 40-bit
+coarse time and raw code through an event FIFO of 4 entries, and the fine
+time is looked up from the table of the event's input at the FIFO output, in
+the cycle that registers the event, so evt_fine keeps the latency of the
+earlier design. Each event carries the table generation (evt_gen) of the
+table that timed it. Qualified events are at least four capture cycles
+apart, so the FIFO cannot fill while its read side runs.
+
+The histogram of each input is 16 saturating 32-bit counters in the capture
+domain. Every edge of the selected polarity on that input counts, qualified
+or not, and one edge per capture cycle is taken while the host or the engine
+reads it. While the engine is off the host runs it through HIST_CONTROL.
+While the engine is on it runs rounds instead: a request clears the
+histogram, every count stops in the cycle that the histogram's own total
+reaches 2^k, and the 16 counts of the cycle in which the total reached
+2^(k-1) are kept as the first half. Both points are decoded a cycle ahead
+from the total and the increment, so the counter enables see only
+registers. The round is then frozen and announced to the engine by a level,
+and it stays frozen until the engine withdraws its request. A host write of
+HIST_CONTROL (not a replayed one) spoils the round in progress in the
+capture domain, so that round never gives a result.
+
+The factory calibration of a board sets CLOCK_TRIM too, because the code
 density of the raw codes shows the offset between the two groups. Bins 3 and
 11 end at the first instant of the B group and bins 7 and 15 at the first
-instant of the A group, so the group offset is
+instant of the A group, so a B group that is late widens codes 3 and 11 and
+narrows 7 and 15, and the group offset is
 
    delta = (w3 + w11 - w7 - w15) / 4
 
 from the bin widths w_k, valid while the magnitude of delta is below one
 bin. The trim is counted as n = 4 TRIM_C + 5 TRIM_D modulo 160, in units of
 39.0625 ps, and is written as TRIM_D = n mod 4 and TRIM_C = ((n - 5 TRIM_D) /
-4) mod 40. The procedure is:
+4) mod 40. A step of n moves the B group later, so a positive delta is
+corrected by lowering n. The trim is stored with the table and loaded at
+start-up. It is not in the settings store, because CLOCK_TRIM lives on
+ref_clk and survives every loss.
 
-1. Start from the trim stored for the design, which is the trim computed
-   from the designated routed run, loaded by the host before a board's first
-   calibration.
-2. Run the histogram on uncorrelated triggers and compute delta.
-3. If any code is empty or the magnitude of delta is above one bin, sweep n over 16 values
-   10 units (390.6 ps) apart with short histograms, and keep the n with every
-   code populated and the smallest delta.
-4. Repeat n := n - round(delta / 39.0625 ps) with a new histogram until the
-   magnitude of delta is below 20 ps, at most four times, and otherwise
-   report a calibration failure.
-5. Compute and load the fine-time table.
+Calibration engine
+~~~~~~~~~~~~~~~~~~
 
-The trim is stored with the table and loaded at start-up. It is not in the
-settings store, because CLOCK_TRIM lives on ref_clk and survives every loss.
-A field recalibration runs the same steps from the current trim.
+The engine (ets_cal_engine) runs on ref_clk and is reset only by the
+power-on reset, so its state, its sweep, the table generation and a master
+copy of the last accepted tables survive every retrim and loss. It is
+enabled at power-up with auto-retrim and one sweep grant (CAL_CONTROL). It
+runs a round on both inputs at once and takes the results in the order that
+they finish, input 0 first when both are ready. A round is taken at the trim
+index n and the k that the engine holds when it requests the round, k being
+CAL_CONTROL[12:8] clamped to CAL_K_MIN to 20 (CAL_K_MIN is a shell
+parameter, 14 in the images). With N = 2^k, h_q the count of code q and a_q
+its first-half count, a round is judged as follows, in integer arithmetic.
+E' is the set of non-edge codes (every code except 3, 7, 11 and 15).
 
-Events leave the capture domain as source, 40-bit coarse time, corrected
-fine time and raw code through an event FIFO of 4 entries. Qualified
-events are at least four capture cycles apart, so the FIFO cannot fill while
-its read side runs.
+1. The round is consistent if ``abs(2 a_q - h_q) <= HALF_BOUND[k]`` for
+   every q in E', with ``HALF_BOUND[k] = ceil(5 sqrt(15 2^k) / 16)``, and
+   uniform if ``abs(160 h_q - 10 N) <= N`` for every q in E'. It passes when
+   it is both. An inconsistent round is held (CAL_ROUNDS[31:16]) and nothing
+   else is taken from it.
+2. D = h3 + h11 - h7 - h15, and the reported delta is
+   floor((3125 D + 2^k) / 2^(k+1)) ps, saturated to 16 bits signed.
+3. The sweep condition is that one of h3, h7, h11 and h15 is 0, or
+   ``4 abs(D) >= N``. A consistent round that is not uniform is held, but
+   with the sweep condition and at least SWEEP_CODES (5) of its 16 codes
+   non-zero it also opens a sweep. A passing round with the sweep condition opens a sweep too.
+   A sweep opens only with auto-retrim set and a grant held, and otherwise
+   nothing more is done with the round.
+4. Otherwise a passing round with ``625 abs(D) > 12 2^k`` (delta above
+   30 ps) requests a retrim to n' = (n - floor((40 D + 2^(k-1)) / 2^k)) mod
+   160.
+5. Otherwise entry q of the input's new table is
+   min(255, floor((2 S_q + h_q + 2^(k-8)) / 2^(k-7))), S_q being the sum of
+   h_j for j < q. The table becomes the input's master copy and is sent as a
+   shadow with the next generation.
+
+HALF_BOUND is 20, 28, 39, 55, 78, 110, 155, 220, 310, 439, 620, 877 and 1240
+for k = 8 to 20. The delta of every passing round, and of a round that opens
+a sweep, is reported in CAL_STATUS[31:16].
+
+The engine reads a finished round through a multiplexer on the frozen
+counts, a code at a time, and scales each count by 2^(20 - k), one bit per
+cycle, as it reads it. Both sides of every test scale alike, so the tests
+are exact with the bounds for N = 2^20 as constants (h between 58,983 and
+72,089, a retrim for a scaled D of 20,133 or more) and every division is a
+fixed shift. 3125 D is formed by shift and add over 12 cycles. A round takes at
+most about 250 ref_clk cycles (10 us, at k = 8). The engine then checks that the round is
+still announced and that acquisition stayed up for four more cycles, and
+only then acts on it, so a round cut by a capture reset, a loss or a host
+clear gives no result.
+
+The counts of a round are multinomial with p = 1/16 per code of nominal
+width. D then has a standard deviation of sqrt(N) / 2, so delta has
+781.25 / sqrt(N) ps, which is 6.1 ps at k = 14, 3.1 ps at k = 16 and 24 ps
+at k = 10, and the 30 ps retrim threshold is 4.9 standard deviations at
+k = 14 and 9.8 at k = 16. 2 a_q - h_q is the difference of two halves of
+N / 2 events, with a standard deviation of sqrt(15 N) / 16, so HALF_BOUND is
+five standard deviations and a round of uncorrelated triggers is held by it
+with a probability of about 7e-6 (12 codes at 5.7e-7 each). The 10 % width
+bound is 3.3 standard deviations of h_q / N at k = 14 and 6.6 at k = 16 for
+a code of nominal width. A non-edge code 5 % wide of nominal (the in-group
+spread) keeps only half that margin, 1.65 standard deviations at k = 14, so
+at that k such a code holds about 5 % of rounds, and k = 16 is the default.
+
+Beyond about 1.09 bins of group offset some B group cells sample after their
+A group neighbours, the bubble smoothing of the decoder deforms the non-edge
+codes and no round is uniform. Such a round is still consistent, and it
+populates 6 to 16 codes, which is why it may open a sweep. SWEEP_CODES is
+one less than the fewest codes found at any trim of the routed runs. A
+trigger locked to the sample clock with little jitter fills 1 to 3 codes and
+never opens a sweep. One with a few hundred ps rms of jitter can open one
+sweep per grant, which fails and ends at its starting n.
+
+Sweep. The round that opens a sweep is step 0 at n0, and steps 1 to 15 are
+retrims to (n0 + 10 i) mod 160, one round each. A round of a step that does
+not pass is taken again at the same n, twice at most, and the third one
+moves the sweep on. A candidate is a passing round with every edge code
+non-zero, and the best candidate has the smallest magnitude of D (unscaled),
+the first one on a tie. After step 15 the engine retrims to the best n (when
+it differs from the current one) and sets CAL_STATUS[4], or with no
+candidate retrims to n0 and sets CAL_STATUS[3]. A grant is held once after
+power-up and once per host write of CAL_CONTROL[2] = 1. A sweep ends without
+a result if auto-retrim is cleared or a step is dropped. Sweep retrims are
+counted in CAL_RETRIMS like the others.
+
+Retrim. With auto-retrim set, the engine raises cal_hold and waits for
+acq_held, which the core raises once it declines every event and the frame of
+the buffer closed at the swap has been handed to the ring. It then waits 16
+ref_clk cycles, which covers the ring's input FIFO, and for the ring writer
+to be idle, so that frame is committed. If the trim index still equals the n
+that the round was measured at, it sets the trim target to n' through the
+health unit as a CLOCK_TRIM write would and lowers cal_hold, and otherwise it
+drops the request (CAL_RETRIMS[23:16]) and lowers cal_hold. The next round
+starts when acq_up returns. Without auto-retrim a request is only counted and
+reported. A retrim is not a loss: it sets no HEALTH_STICKY bit and the next
+frame is not flagged recovered.
+
+Stops. A host write of CLOCK_TRIM, of a table register or of HIST_CONTROL
+clears CAL_CONTROL[0], records the cause in CAL_STATUS[7:6], ends the round
+without result, cancels a queued retrim (counted in CAL_RETRIMS[23:16]) and
+withdraws an armed shadow. A host write of CAL_CONTROL[0] = 0 does the same
+without a cause. Replayed writes never reach the engine, so a recovery never
+stops it. A round also ends without result whenever acq_up is low, and the
+engine restarts it when acq_up returns. The engine stays off until the host
+sets CAL_CONTROL[0] again, which clears the cause, the sweep flags and the
+accepted tables.
+
+Restore. While the engine is enabled and holds an accepted table, it raises
+cal_restore_busy from the first cycle of every restore window (from the end
+of the replay until the halt is released) and sends its master copy, the
+accepted tables with the generation of the last load, with the at once flag.
+The health unit keeps the halt until the load has been acknowledged on
+core_clk, so the replayed factory table never times an event after a
+recovery.
+
+Generations and shadow loads. The engine's tables reach core_clk as a
+shadow, which is armed there and loaded at the next buffer opening, or at
+once for a restore or while acquisition is stopped, and each load sets the
+generation that events and buffers carry. The rules seen at the boundary and
+the registers are given in ``doc/interface.rst`` (Table generations and
+shadow loads, Collisions).
 
 Capture cell budget
 ~~~~~~~~~~~~~~~~~~~
@@ -580,7 +767,9 @@ bytes and reads from the host in bursts of up to 8 bytes, whenever the other
 direction is waiting. The bridge parses 8-byte host packets, answers ID and
 the health registers itself from a snapshot on usb_clk, and hands all other
 request to ets_regbus on core_clk through a level handshake with held data.
-It copies each accepted write to a stored register to the settings store.
+It copies each accepted host write of HEALTH_STICKY, CLOCK_TRIM,
+CAL_CONTROL, LOCK_TIMEOUT, RETRY_LIMIT, a stored register or HIST_CONTROL
+(0x0043) through one FIFO to ref_clk, in the order of the acknowledgements.
 Device packets are sent one at a time and never interleave. A status packet
 is sent each time a HEALTH_STICKY bit rises.
 
@@ -603,14 +792,25 @@ select is asserted one SCLK period before the first rising edge and released
 half a period after the last falling edge. MISO is taken one core cycle
 before each falling SCLK edge. A start while busy is ignored.
 
+ets_adc_rx holds the master from its request before the pattern-on transfer
+to the end of the pattern-off transfer, and the master grants it only
+between transfers. Training transfers run at divider 1 (SCLK 20 MHz). That
+is the highest rate at which a read still meets the SPI budget in
+``doc/timing_budgets.rst``, and the slaves' SCLK limit is assumed to be
+20 MHz or more. A host write of SPI_CONTROL with bit 0 set while training
+holds the master is answered with error code 3 (rb_error with rb_rdata 3)
+and changes nothing. Other SPI registers answer as usual, and a training
+transfer leaves SPI_RX unchanged.
+
 Clock and link health
 ---------------------
 
 ets_health runs on ref_clk. It watches the four PLL locks, the presence of
 bit_clk and usb_clk, frame lock, training, SDRAM readiness and the domain
 resets, keeps the sticky flags and the recovery counters, drives the PLL
-resets and the phase steps of PLL C and PLL D, drives the domain resets,
-holds CLOCK_TRIM and holds the settings store.
+resets with their lock time-outs and the phase steps of PLL C and PLL D,
+drives the domain resets, holds CLOCK_TRIM, LOCK_TIMEOUT and RETRY_LIMIT,
+holds the settings store and serves the calibration engine.
 
 Monitors
 ~~~~~~~~
@@ -649,6 +849,56 @@ lock, and locked. A link in either of the last two states returns to reset
 when its upstream PLL stops being locked, when the steps of its reference
 no longer match their target, or, once locked, when its own lock falls.
 
+Lock time-out
+~~~~~~~~~~~~~
+
+A link that is released and waiting for its lock counts microseconds, from
+a free-running tick of US_CYCLES (25) ref_clk cycles. If the count reaches
+the link's time-out before the lock arrives, the link returns to reset for
+four ref_clk cycles and is released again, and the PLL's failure count rises
+by one. After f consecutive failures the time-out is LOCK_TIMEOUT x
+2^min(f, 4), and it is 16 x LOCK_TIMEOUT while the PLL's fault flag is set.
+Because the tick runs free, an attempt may end up to 1 us early.
+
+======= ================= ===================================== ===========
+Attempt Time-out          Released time since the first release Fault flag
+======= ================= ===================================== ===========
+1       1 ms              1 ms                                  clear
+2       2 ms              3 ms                                  clear
+3       4 ms              7 ms                                  clear
+4       8 ms              15 ms                                 set at its end
+5, ...  16 ms             31 ms, then every 16 ms               set
+======= ================= ===================================== ===========
+
+The table holds for the defaults, LOCK_TIMEOUT 1,000 us and RETRY_LIMIT 4.
+The failure count is kept per PLL, saturates at 15 and clears when the PLL
+is ready, that is when its lock has been held for 15 cycles and its steps
+are applied. The fault flag is set by the failure that brings the count to
+RETRY_LIMIT (0 acts as 1) and by every later one, and it clears as soon as
+the PLL locks. Every failure that sets or keeps a flag sets
+HEALTH_STICKY[9], and HEALTH_STATUS[12] is high while any flag is set. A
+lock that falls after it was seen is a loss, not a failure. The PLLs behind
+one that does not lock stay in reset and are not timed.
+
+PLL A is never reset. Its count runs whenever its synchronized lock is low,
+from configuration or from its loss, and every time-out counts a failure and
+sets its flag at once, whatever RETRY_LIMIT holds, so every later time-out
+of PLL A runs at the ceiling.
+
+Acquisition stays halted while a PLL is unlocked, because its group is bad,
+and the retries go on without end. The health registers stay readable, since
+usb_clk comes from the bridge and not from a PLL.
+
+LOCK_TIMEOUT defaults to 1,000 us, ten times the 100 us lock time assumed in
+the re-arm budget and equal to the whole 1 ms budget, so a PLL that needs
+longer has missed the budget whether or not it is reset. The doubling lets a
+PLL that is slower than assumed still lock at the ceiling of 16 ms, and it
+keeps a PLL that never locks from being reset more than about 60 times a
+second. With RETRY_LIMIT 4 the flag is set after 15 ms of failed attempts,
+and every attempt at the ceiling runs with the flag set. Values of
+LOCK_TIMEOUT below 16 act as 16, which keeps the shortest time-out far above
+the reset pulse and the lock hold of 15 cycles.
+
 Trim sequencers
 ~~~~~~~~~~~~~~~
 
@@ -681,6 +931,16 @@ resets. HEALTH_STATUS[11] is set from the write until PLL B has locked again,
 and also while a relock still has steps to apply. A write that leaves both
 targets as they are changes nothing.
 
+A retrim from the calibration engine (cal_trim_valid) sets the targets in
+the same way and runs the same steps. It is not reported as a recovery when
+it changes a target while the unit is in its run state: the re-arm after it
+sets no HEALTH_STICKY bit, is not counted in HEALTH_COUNT and leaves
+acq_recovery low. A real loss before the halt is released (a lock that
+falls without a command, PLL C unlocked, bit_clk lost, frame lock lost or a
+domain reset from outside) or a host write of CLOCK_TRIM makes it a recovery
+again. A host write of CLOCK_TRIM in the same cycle as an engine retrim
+wins. An engine retrim outside the run state joins the bring-up under way.
+
 Recovery
 ~~~~~~~~
 
@@ -695,7 +955,9 @@ frame in progress. Recovery runs in these states:
 3. Wait 64 ref_clk cycles, restarting while a domain reset from outside is
    still held, so that settings copies still crossing reach the store.
 4. Replay the valid entries of the settings store through ets_regbus.
-5. Wait for training and frame lock.
+5. Wait for training and frame lock, for at least eight ref_clk cycles, and
+   while the calibration engine holds cal_restore_busy high
+   (restore_window is high through this step).
 6. Release the halt. The core receives acq_rearm, clears both buffers and
    resumes.
 
@@ -705,18 +967,63 @@ when the bring-up follows a loss, so that only a real recovery flags the
 next frame. For a recovery, HEALTH_STICKY[7] is set and HEALTH_COUNT records
 it and its time from the start of step 2 in microseconds.
 
+The 1 ms re-arm is counted from the lock that succeeds, which is the end of
+step 1, when the last lock of the chain has returned. Attempts that time out
+lie before that point, so they lengthen the outage but not the re-arm, and
+HEALTH_COUNT[31:16] does not include them.
+
+Calibration engine ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The calibration engine (ets_cal_engine) runs on ref_clk beside ets_health,
+so these ports cross no clock.
+
+================= ==== ===== ===================================================
+Port              Dir  Width Function
+================= ==== ===== ===================================================
+host_write_valid  out  1     one cycle per entry of the host write copies
+host_write_addr   out  16    address of that host write
+host_write_data   out  32    data of that host write
+trim_index        out  8     n = (4 TRIM_C + 5 TRIM_D) mod 160 of the current
+                             target, TRIM_C after its fold, one cycle after
+                             the target changes
+acq_up            out  1     the unit is in its run state, no trim is in
+                             progress and no loss is seen
+restore_window    out  1     high from the end of the replay until the halt is
+                             released (step 5)
+cal_restore_busy  in   1     the halt is not released while it is high
+cal_trim_valid    in   1     one cycle, sets the targets from cal_trim_value
+cal_trim_value    in   8     {TRIM_D, TRIM_C}, TRIM_C 0 to 39
+cal_regs          in   128   CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS in
+                             words 0 to 3, sent in the health snapshot
+================= ==== ===== ===================================================
+
+Every copy that reaches ref_clk is passed on as a host write, also those of
+HEALTH_STICKY, LOCK_TIMEOUT and RETRY_LIMIT. Writes replayed from the store
+never are. The halt is released no earlier than the eighth cycle of
+restore_window, and cal_restore_busy is sampled there, so the engine must
+raise it by then.
+
 Settings store
 ~~~~~~~~~~~~~~
 
-The store holds 32 words on ref_clk with a valid bit each. The 28 stored
-registers (0x0010 to 0x001F without 0x0016 and 0x0017, 0x0100 to 0x0104,
-0x0108 to 0x010F, and MASK_CONTROL at 0x0127 in the free entry 23) each have
-one word. ets_usb copies each accepted host write to a stored address
-through a FIFO on usb_clk. The replay writes each valid entry once, in entry
-order (shell settings first), and waits for its answer. A write that is refused because
+The store holds 64 words on ref_clk with a valid bit each. The 33 stored
+registers each have one word: 0x0010 to 0x001F without 0x0016 and 0x0017 in
+entries 0 to 15, 0x0100 to 0x0104 and 0x0108 to 0x010F in entries 16 to 31,
+MASK_CONTROL (0x0127) in the free entry 23, and the training registers
+0x0030 to 0x0034 in entries 32 to 36. Entries 37 to 63 are not used. The
+store takes the copies of accepted host writes to stored addresses. The
+replay visits every entry in entry order (shell settings, then core
+settings, then the training words), writes each valid one once and waits
+for its answer. An empty entry takes three ref_clk cycles. The training
+words are therefore in place when rp_active falls, about 20 us after the
+domain resets are released. A write that is refused because
 its unit is still busy after its reset is retried up to seven times, 255
 ref_clk cycles apart. A replayed write of a value already held changes
-nothing, so replaying ACQ_CONTROL does not clear the trigger totals.
+nothing, so replaying ACQ_CONTROL does not clear the trigger totals. The
+exception is TRAIN_PATTERN, whose every write starts a training, and it is
+replayed after the other four training registers because that training sends
+them.
 
 Main sizes and margins
 ----------------------
@@ -858,9 +1165,10 @@ PLL B locks, and the ADC bit clock has returned         t_B, assumed
 bit_clk presence, up to two windows of 128 cycles       10.2 us
 settle, LOCK_SETTLE_CYCLES                              100 us
 release wait, 64 cycles                                 2.6 us
-replay, 32 entries of about 10 ref_clk cycles           13 us
-training from the release of bit_rst, 106 us, of which  90 us
-the release wait and replay cover 16 us
+replay, 33 entries of about 10 ref_clk cycles and 31    17 us
+empty ones of 3
+training, restarted by the replayed TRAIN_PATTERN       115 us
+write, from the end of the replay (bound)
 latency measurement and sample FIFO priming             0.3 us
 halt to core_clk and clearing of both buffers, 512      13 us
 rows each
@@ -868,10 +1176,14 @@ core reset only: delay line refilled, 512 core cycles   6.4 us
 core reset only: replay retries while the core clears   20.4 us
 its buffers, at most two of 255 ref_clk cycles
 (estimated)
-Total without PLL lock times                            265 us
+Total without PLL lock times                            294 us
 ======================================================= ================
 
-The budget holds when t_C + t_D + t_B is below 735 us. Any further refused
+The budget holds when t_C + t_D + t_B is below 706 us. The table starts at
+the lock that succeeds, so a lock time-out and its retry come before it. The
+guard of eight ref_clk cycles before the halt release lies inside the
+training time, and the table restore of the calibration engine is not in
+the table. Any further refused
 replay write adds about 10 us. Recovery after a loss of PLL B alone needs
 no trim steps, and one of PLL D alone only the TRIM_D steps. A retrim of
 TRIM_C takes the TRIM_C steps, t_D, at most 3 TRIM_D steps and t_B. A retrim

@@ -18,6 +18,7 @@ module ets_regbus (
   output logic        rp_error,
 
   output logic        rb_write,
+  output logic        rb_replay,
   output logic [15:0] rb_addr,
   output logic [31:0] rb_wdata,
 
@@ -74,12 +75,14 @@ module ets_regbus (
       16'h0010, 16'h0011, 16'h0012:            return {T_TRIG, 1'b1};
       16'h0013, 16'h0014:                      return {T_ADC,  1'b1};
       16'h0015:                                return {T_RING, 1'b1};
+      16'h0030, 16'h0031, 16'h0032, 16'h0033,
+      16'h0034:                                return {T_ADC,  1'b1};
       16'b0000_0000_0001_1???:                 return {T_TRIG, 1'b1};
       16'h0040, 16'h0041, 16'h0042:            return {T_TRIG, 1'b0};
       16'h0043:                                return {T_TRIG, 1'b1};
       16'b0000_0000_0101_????,
       16'b0000_0000_0110_????:                 return {T_TRIG, 1'b0};
-      16'h0070, 16'h0071:                      return {T_ADC,  1'b0};
+      16'h0070, 16'h0071, 16'h0073:            return {T_ADC,  1'b0};
       16'h0072:                                return {T_ADC,  1'b1};
       16'b0000_0000_100?_????:                 return {T_ADC,  1'b0};
       16'h00A0, 16'h00A1:                      return {T_SPI,  1'b1};
@@ -219,8 +222,11 @@ module ets_regbus (
           if (target_ack) begin
             answer_error <= target_error;
             // a shell unit reports a request cut by its domain reset as an error, and it cannot say
-            // whether a write reached its registers first
+            // whether a write reached its registers first. a unit that refuses a request for a
+            // reason of its own gives the code in the read data.
             if (!target_error)
+              answer_data <= target_rdata;
+            else if (route.target != T_CORE && target_rdata != '0)
               answer_data <= target_rdata;
             else if (route.target != T_CORE)
               answer_data <= write ? ERR_ABORTED : ERR_RESET;
@@ -254,6 +260,7 @@ module ets_regbus (
   end
 
   assign rb_write   = write;
+  assign rb_replay  = from_replay;
   assign rb_addr    = addr;
   assign rb_wdata   = wdata;
   assign creg_write = write;

@@ -25,6 +25,11 @@ module tb_acquire;
   logic [ADCS-1:0][15:0]   gain, offset;
   logic                    force_close, discard, halt, rearm;
   logic                    recovery = 1'b1;
+  logic [GEN_BITS-1:0]     evt_gen = '0;
+  logic [GEN_BITS-1:0]     cal_next_gen;
+  logic                    cal_hold = 1'b0;
+  logic                    frame_idle;
+  logic                    acq_open, acq_held;
   logic                    merge_request, merge_buffer, merge_discard, merge_done;
   merge_info_t             merge_info;
   logic [CHANNELS-1:0]     mrg_rd_en, mrg_clr_en;
@@ -145,6 +150,27 @@ module tb_acquire;
   int     slot_skews [64];
   int     opened = 0;
 
+  // table generations as the trigger unit keeps them: an armed shadow is loaded at acq_open, and an event
+  // carries the generation of the table in place when it reaches the core
+  logic [GEN_BITS-1:0] table_gen = '0;
+  logic [GEN_BITS-1:0] shadow_gen = '0;
+  logic                shadow_armed = 1'b0;
+  logic [GEN_BITS-1:0] buffer_gen [2] = '{'0, '0};
+  int                  event_gen_queue [$];
+  int                  stale_declined = 0;
+
+  assign cal_next_gen = shadow_armed ? shadow_gen : table_gen;
+
+  always @(posedge clk) begin
+    if (acq_open) begin
+      buffer_gen[active_buffer] <= cal_next_gen;
+      if (shadow_armed) begin
+        table_gen    <= shadow_gen;
+        shadow_armed <= 1'b0;
+      end
+    end
+  end
+
   task automatic trigger(input longint coarse, input int fine);
     while (stamp_now < coarse + 2) @(posedge clk);
     @(negedge clk);
@@ -153,6 +179,8 @@ module tb_acquire;
     evt_fine   = FINE_BITS'(fine);
     event_coarse_queue.push_back(coarse);
     event_fine_queue.push_back(fine);
+    evt_gen = table_gen;
+    event_gen_queue.push_back(int'(table_gen));
     @(negedge clk);
     evt_valid = 1'b0;
   endtask
@@ -167,20 +195,41 @@ module tb_acquire;
       evt_fine   = FINE_BITS'(fine);
       event_coarse_queue.push_back(coarse + n * step);
       event_fine_queue.push_back(fine);
+      evt_gen = table_gen;
+      event_gen_queue.push_back(int'(table_gen));
     end
     @(negedge clk);
     evt_valid = 1'b0;
   endtask
 
+  // lead of a window start over the delayed stream, which trails the sample input by the correction (3 cycles)
+  // and DELAY_CYCLES; the figure is exact to a few cycles of pipeline, so only leads clear of the 4-beat
+  // limit by LEAD_MARGIN are checked
+  localparam int LEAD_MARGIN = 16;
+  int late_declined = 0;
+
   always @(posedge clk) begin
     if (!rst && dut.sequencer.decide_valid) begin
-      longint coarse, beat, t;
-      int fine;
-      bit free;
+      longint coarse, beat, t, lead;
+      int fine, generation;
+      bit free, early, late, current;
       coarse = event_coarse_queue.pop_front();
       fine = event_fine_queue.pop_front();
+      generation = event_gen_queue.pop_front();
+      current = generation == int'(buffer_gen[active_buffer]);
+      if (!current && dut.sequencer.accept)
+        fail($sformatf("event at %0d of generation %0d accepted by a buffer of generation %0d", coarse,
+                       generation, buffer_gen[active_buffer]));
+      if (!current && !dut.sequencer.accept) stale_declined++;
       t = (ADCS_PER_CHANNEL == 1) ? coarse : 2 * coarse + ((fine >> 7) & 1);
       beat = (t - longint'(pretrigger)) >>> $clog2(LANES);
+      lead = beat - (stamp_now / 2 - DELAY_CYCLES - 3);
+      early = lead >= 4 + LEAD_MARGIN;
+      late  = lead < 4 - LEAD_MARGIN;
+      if (late && dut.sequencer.accept)
+        fail($sformatf("event at %0d accepted with its window start %0d beats ahead of the delayed stream",
+                       coarse, lead));
+      if (late) late_declined++;
       free = busy_until[0] < beat || busy_until[1] < beat;
       if (dut.sequencer.accept) begin
         int slot;
@@ -191,8 +240,9 @@ module tb_acquire;
         add_window(int'(dut.sequencer.active), coarse, fine);
         accepted_events++;
       end else begin
-        if (free && dut.sequencer.accept_open && !dut.sequencer.event_late && dut.sequencer.queue_count != 8)
-          fail($sformatf("event at %0d declined with a free slot", coarse));
+        if (free && dut.sequencer.accept_open && early && current && dut.sequencer.queue_count != 8)
+          fail($sformatf("event at %0d declined with a free slot and its window start %0d beats ahead of the delayed stream",
+                         coarse, lead));
         declined_events++;
       end
     end
@@ -207,6 +257,10 @@ module tb_acquire;
 
   // merger stand-in, reads and clears every row of the closed buffer
   merge_info_t last_info;
+  logic        merging = 1'b0;
+
+  assign frame_idle = !merging;
+
   int          last_buffer;
   logic [CHANNELS*BANKS*LANES*RECORD_BITS-1:0] read_flat;
 
@@ -218,7 +272,11 @@ module tb_acquire;
     bit compare;
     buffer = int'(merge_buffer);
     compare = !merge_discard;
+    merging = 1'b1;
     last_info = merge_info;
+    if (compare && merge_info.generation != buffer_gen[buffer])
+      fail($sformatf("buffer %0d closed with generation %0d, opened with %0d", buffer, merge_info.generation,
+                     buffer_gen[buffer]));
     last_buffer = buffer;
     if (compare && merge_info.accepted != 16'(expected_accepted[buffer]))
       fail($sformatf("buffer %0d closed with %0d triggers, expected %0d", buffer, merge_info.accepted, expected_accepted[buffer]));
@@ -257,6 +315,7 @@ module tb_acquire;
     merge_done = 1'b1;
     @(negedge clk);
     merge_done = 1'b0;
+    merging = 1'b0;
     clear_expected(buffer);
     if (compare) frames++;
     else discards++;
@@ -510,6 +569,55 @@ module tb_acquire;
     trigger(stamp_now + 64, 8'h60);
     wait_frames(1);
     if (!last_info.recovered) fail("frame after a halted merge not marked recovered");
+    opened = 0;
+
+    // windows that start PRETRIGGER = WINDOW samples before their trigger lie well inside the delay line,
+    // and an event older than the delay line is declined
+    wait_idle();
+    trigger_count = 16'd3;
+    pretrigger = 11'(WINDOW);
+    accepted_before = accepted_events;
+    declined_before = late_declined;
+    base = stamp_now + 64;
+    trigger(coarse_of(base, 0), 8'h80);
+    trigger(coarse_of(base, 3 * WINDOW_CYCLES), 8'h30);
+    trigger(stamp_now - 2 * (DELAY_CYCLES + 64), 8'h30);
+    trigger(coarse_of(base, 6 * WINDOW_CYCLES), 8'hE0);
+    wait_frames(1);
+    if (accepted_events != accepted_before + 3 || last_info.accepted != 16'd3)
+      fail($sformatf("%0d of 3 windows at the largest PRETRIGGER accepted", accepted_events - accepted_before));
+    if (late_declined != declined_before + 1) fail("event older than the delay line not seen as late");
+    if (last_info.declined != 16'd1)
+      fail($sformatf("frame at the largest PRETRIGGER counts %0d declined, expected 1", last_info.declined));
+    opened = 0;
+
+    // a table change at a swap under a burst of one event every two cycles: the closed buffer keeps its
+    // generation, events timed with the old table and decided after the swap are declined, and the first
+    // event of the new table is taken
+    wait_idle();
+    trigger_count = 16'd1;
+    pretrigger = 11'd0;
+    frame_interval = 32'd2000;
+    trigger(stamp_now + 64, 8'h40);
+    while (!acq_open) @(posedge clk);
+    base = stamp_now;
+    trigger(stamp_now + 64, 8'h50);
+    @(negedge clk);
+    shadow_gen   = table_gen + 8'd101;
+    shadow_armed = 1'b1;
+    declined_before = stale_declined;
+    accepted_before = accepted_events;
+    while (stamp_now < base + 2 * 1900) @(posedge clk);
+    trigger_burst(stamp_now + 4, 160, 2, 8'h60);
+    frame_interval = 32'd0;
+    wait_frames(2);
+    if (shadow_armed || table_gen != shadow_gen) fail("shadow not loaded at the swap");
+    if (stale_declined == declined_before) fail("no event of the old table was decided after the swap");
+    if (accepted_events != accepted_before + 2)
+      fail($sformatf("%0d events accepted across the table change, expected 2", accepted_events - accepted_before));
+    if (last_info.generation != shadow_gen)
+      fail($sformatf("buffer after the table change has generation %0d, expected %0d", last_info.generation,
+                     shadow_gen));
     opened = 0;
 
     // random phases, lane offsets and gaps at and beyond the rated trigger rate

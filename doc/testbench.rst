@@ -24,9 +24,10 @@ TRAIN_DWELL_CYCLES  32      200 ns of bit_clk per delay step
 CAL_K_MIN           8       rounds of 2^8 edges and more
 =================== ======= =====================================
 
-CAL_K_MIN is passed only while ``TB_CAL_ENGINE`` is defined in
-``tests/tb/cal_params.svh``, which is the case for a shell with the
-calibration engine.
+ets_top has no CAL_K_MIN parameter, so the testbench forces the engine's
+clamped k (``shell.cal_engine.k_clamped``) to the value that CAL_K_MIN = 8
+would give. A build that defines ``TB_CAL_K_MIN_PARAMETER`` passes the
+parameter to ets_top instead, for a top level that has it.
 
 The calibration engine is enabled at power-up (CAL_CONTROL resets to
 0x1003). The expander therefore puts a ``calibration_off`` line before the
@@ -489,9 +490,9 @@ cal_swap_burst_a, _b        10   a table armed while the first buffer waits out 
                                  the old table in the new buffer
 =========================== ==== ================================================================
 
-The engine may count rounds on either input, so the cases that need its
-rounds without acquisition send uncorrelated edges to both inputs, and the
-register checks take counts of rounds as ranges.
+The engine counts rounds on both inputs, each finishing on its own edges, so
+the cases that need its rounds without acquisition send uncorrelated edges to
+both inputs, and the register checks take counts of rounds as ranges.
 
 The relock cases clear HEALTH_STICKY[8] before the lock loss, because at
 d = 6,000 ps the measurement taken before BITCLK_REFERENCE is written lies

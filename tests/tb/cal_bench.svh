@@ -140,6 +140,14 @@
 
 `ifdef TB_CAL_ENGINE
 `ifndef TB_NETLIST
+`ifndef TB_CAL_K_MIN_PARAMETER
+  // ets_top passes no CAL_K_MIN to the shell, so the engine's clamp of k is forced to the test build's
+  always @(dut.shell.cal_engine.k_field) begin
+    force dut.shell.cal_engine.k_clamped = dut.shell.cal_engine.k_field < 5'(CAL_K_MIN) ? 5'(CAL_K_MIN) :
+                                           dut.shell.cal_engine.k_field > 5'd20 ? 5'd20 : dut.shell.cal_engine.k_field;
+  end
+`endif
+
   // a retrim by the engine halts and re-arms like a CLOCK_TRIM write, without a loss flag
   initial begin
     forever begin

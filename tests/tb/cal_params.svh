@@ -1,5 +1,5 @@
-  // the release 1.0 shell has no calibration engine, no table generation and no CAL_K_MIN
-  // `define TB_CAL_ENGINE
+  // the shell has the calibration engine, table generations and CAL_K_MIN
+  `define TB_CAL_ENGINE
 
   // smallest round of the test build, 2^8 events, so that short cases can set k = 8 to 13
   localparam int CAL_K_MIN = 8;

@@ -141,10 +141,14 @@
 `ifdef TB_CAL_ENGINE
 `ifndef TB_NETLIST
 `ifndef TB_CAL_K_MIN_PARAMETER
-  // ets_top passes no CAL_K_MIN to the shell, so the engine's clamp of k is forced to the test build's
+  // ets_top passes no CAL_K_MIN to the shell, so the k of both round inputs is forced to what the clamp of
+  // the test build gives. the engine's own clamp cannot be forced, because Verilator folds the assign into
+  // its reader, and a change of k so takes effect at once rather than at the next round.
   always @(dut.shell.cal_engine.k_field) begin
-    force dut.shell.cal_engine.k_clamped = dut.shell.cal_engine.k_field < 5'(CAL_K_MIN) ? 5'(CAL_K_MIN) :
-                                           dut.shell.cal_engine.k_field > 5'd20 ? 5'd20 : dut.shell.cal_engine.k_field;
+    logic [4:0] k;
+    k = dut.shell.cal_engine.k_field < 5'(CAL_K_MIN) ? 5'(CAL_K_MIN) :
+        dut.shell.cal_engine.k_field > 5'd20 ? 5'd20 : dut.shell.cal_engine.k_field;
+    force dut.shell.cal_engine.round_k = {k, k};
   end
 `endif
 

@@ -447,8 +447,9 @@ class Replay:
         # the opening in that cycle
         order = {"line": -2, "running": -1, "halt": 0, "event": 1, "swap": 2, "rearm": 3, "hold": 4, "open": 5, "held": 6}
         timeline = [(t + delay, order["event"], "event", i) for i, (t, *_rest) in enumerate(record.events)]
-        # the late test is registered a cycle ahead of the decision
-        timeline += [(t + (CORE_PERIOD_PS if kind == "line" else 0), order[kind], kind, value)
+        # the late test is registered a cycle ahead of the decision, and the buffer after a re-arm counts
+        # declines from the cycle after acq_rearm
+        timeline += [(t + (CORE_PERIOD_PS if kind in ("line", "rearm") else 0), order[kind], kind, value)
                      for t, kind, value in record.markers]
         timeline.sort()
         halts = sorted(t for t, kind, value in record.markers if kind == "halt" and value == 1)
@@ -476,11 +477,11 @@ class Replay:
                     buffer = None
                     slots = SlotState()
             elif kind == "rearm":
+                # declines count in the buffer from the re-arm, before acq_open gives it its generation
                 segment += 1
                 recovered = recovered or bool(value)
-                if not generation_based:
-                    buffer = open_buffer(0)
-                    halted = False
+                buffer = open_buffer(None if generation_based else 0)
+                halted = False
             elif kind == "hold":
                 hold = bool(value)
             elif kind == "running":
@@ -488,7 +489,9 @@ class Replay:
             elif kind == "line":
                 line = bool(value)
             elif kind == "open":
-                buffer = open_buffer(value)
+                if buffer is None or buffer["gen"] is not None or buffer["buffer"].accepted:
+                    buffer = open_buffer(value)
+                buffer["gen"] = value
                 buffer["held"] = hold
                 halted = False
             elif kind == "swap":
@@ -500,8 +503,7 @@ class Replay:
                     frame.may_be_lost = later < len(halts) and halts[later] - time < LOST_WINDOW_PS
                     frame.closed_before_end = record.end - time > ARRIVAL_PS
                     closed.append(frame)
-                if not generation_based:
-                    buffer = open_buffer(0)
+                buffer = open_buffer(None if generation_based else 0)
             elif kind == "event":
                 self.event(value, buffer, slots, halted or not running, hold, not line)
         return closed

@@ -16,9 +16,11 @@
     $fwrite(cal_record, "%s\n", line);
   endfunction
 
-  // a host CLOCK_TRIM write by a reg line halts and re-arms like the trim command
+  // a host CLOCK_TRIM write by a reg line halts and re-arms like the trim command, and an enabled engine
+  // drives the histogram itself, so the host's histogram total is no longer checked
   function automatic void cal_note_write(input int addr, input logic [31:0] data);
     cal_note($sformatf("write %0.0f %04h %08h", $realtime, addr, data));
+    if (addr == 'h0005 && data[0]) hist_enabled = 1'b0;
     if (addr == 'h0004 && cal_deferred) begin
       lock_losses++;
       recoveries++;

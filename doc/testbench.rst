@@ -280,7 +280,8 @@ delay. The replay reads the sequencer's running and delayed_valid signals from
 the record, because events are declined while both buffers are cleared after a
 re-arm and until the delay line refills. A decline in the cycle of a swap stays
 with the closed buffer. The recovered flag is expected on the first frame
-swapped after a re-arm with acq_recovery high. An event that arrives while cal_hold is high and the active buffer
+swapped after a re-arm with acq_recovery high. A buffer counts declines from
+the cycle after acq_rearm and takes its generation at acq_open. An event that arrives while cal_hold is high and the active buffer
 holds no trigger is replayed as held, although the core may still accept it
 while a merge or frame is in progress. The settings that the replay uses are
 those written before the epoch, and a case has one epoch.
@@ -338,7 +339,9 @@ Command                                    Action
 A ``reg`` write of CLOCK_TRIM in a calibration case halts and re-arms like
 ``trim``, and so does every retrim by the engine (cal_trim_valid), which the
 testbench counts apart from losses. A frame flagged recovered after a retrim
-fails the run.
+by the engine fails the run. The histogram check of a HIST_CONTROL write
+lapses when the host enables the engine again, because the engine then drives
+the histogram.
 
 Commands
 --------
@@ -468,7 +471,8 @@ full/cal_power_up_sweep_a   16   the sweep case with the engine at its reset val
 cal_drift_250_a, _b         8    group b drifts 250 ps late over 1.25 ms of acquisition at the
                                  rated trigger rate: retrims at swaps, within 40 ps at the end,
                                  every frame compared with its generation's table
-cal_drift_500_a, _b         8    the same with 500 ps
+cal_drift_500_a, _b         8    the same with 500 ps, and in B 4 M/s of uncorrelated edges on
+                                 input 1, so that a round follows the last retrim
 cal_locked_a                8    a trigger locked to the sample clock at the rated rate: every
                                  round held, no retrim, generation 0 and the host table kept
 cal_slipping_a              8    a trigger slipping 2.3 periods per round: the same

@@ -24,10 +24,10 @@ TRAIN_DWELL_CYCLES  32      200 ns of bit_clk per delay step
 CAL_K_MIN           8       rounds of 2^8 edges and more
 =================== ======= =====================================
 
-ets_top has no CAL_K_MIN parameter, so the testbench forces the engine's
-clamped k (``shell.cal_engine.k_clamped``) to the value that CAL_K_MIN = 8
-would give. A build that defines ``TB_CAL_K_MIN_PARAMETER`` passes the
-parameter to ets_top instead, for a top level that has it.
+CAL_K_MIN is passed to ets_top while ``TB_CAL_K_MIN_PARAMETER`` is defined
+in ``tests/tb/cal_params.svh``. Without it (a top level with no such
+parameter) the testbench forces the k of both round inputs
+(``shell.cal_engine.round_k``) to what CAL_K_MIN = 8 would give.
 
 The calibration engine is enabled at power-up (CAL_CONTROL resets to
 0x1003). The expander therefore puts a ``calibration_off`` line before the

@@ -449,7 +449,9 @@ rearm/rearm_a, _b        the rated trigger rate, 200 (A) or 100 (B) triggers to 
 
 The calibration cases and the k that each uses follow. k = 16 is the reset
 value of CAL_CONTROL, and the cases that set a lower k write CAL_CONTROL
-before the epoch. Group b offsets are against the nominal 90 degrees.
+before the epoch, first 0 and then the enable with k. The engine sets up its
+rounds with k = 16 as soon as acquisition is up and takes a new k only for
+the next round, which at k = 16 would wait for 2^16 edges. Group b offsets are against the nominal 90 degrees.
 
 =========================== ==== ================================================================
 Case                        k    What it shows

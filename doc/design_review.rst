@@ -9,7 +9,10 @@ rows H to O were found while the units, the testbench and the flow were
 built. Rows S to W come from a reading of the full-size runs, rows X
 to AE from a review of the capture clock chain by a reader who had no part
 in it, made before its RTL was written, and rows AF and AG from the first
-release attempt. Every row has a fix in the design, and a row whose test or
+release attempt. Rows 10 to 22 come from a reading of the release 1.1 plan
+(self-calibration, per-lane training and the lock time-out) by a reader with
+no part in it, and rows AH to AK from the model-level proof and the first
+place and route of release 1.1. Every row has a fix in the design, and a row whose test or
 run has not been done says so. A test named here is a case in
 ``tests/cases/``, a pytest test in ``tests/``, a Murphi model in ``formal/``
 or a check in ``flow/``.
@@ -227,8 +230,10 @@ or a check in ``flow/``.
      - Planted fault 2 (delay line pointer) passed the unit testbench of
        ets_acquire, whose windows start close to their triggers.
      - moderate
-     - The row is checked by the top-level smoke run.
-     - ``faults/table.tsv`` row 2, ``make sim-smoke``
+     - The unit testbench checks the decline rule of the specification with
+       windows that start well ahead of the delayed stream and beyond the
+       delay line (release 1.1).
+     - ``faults/table.tsv`` row 2, ``make unit-acquire``
    * - P
      - The first word window, from T/4 before to 3T/4 after ADC 0's word,
        was exactly one period long with its edges on the skew limits it
@@ -414,3 +419,163 @@ or a check in ``flow/``.
      - minor
      - Listed as rule S with a bound of 6.25 ns.
      - ``flow/check_hold.py`` in every run of release 1.0.
+
+   * - 10
+     - With acceptance bounds of 0.5 to 1.5 on all 16 codes, a drift of
+       250 ps makes codes 3 and 11 1.64 times nominal and 7 and 15 0.36
+       times, so every round is held and DNL stays at +/-0.64 bin.
+     - serious
+     - Uncorrelation is judged on the twelve non-edge codes only, and a
+       delta is taken from every passing round.
+     - ``cal_drift_250_a``, ``_b`` and ``cal_drift_500_a``, ``_b``: the
+       engine retrims at swaps and ends within 40 ps, every frame compared
+       with the table of its generation (k 8).
+   * - 11
+     - A trigger locked to the board clock leaves 14 codes empty, and an
+       empty-code rule would start a 16-retrim sweep every 1.05 s.
+     - serious
+     - A sweep needs a consistent round, runs once per grant (power-up or
+       host command) with auto-retrim set, and returns to its start when no
+       candidate is found. See row AH for the start rule.
+     - ``cal_locked_a``: rounds held, no retrim, table unchanged (k 8).
+       ``tests/test_calibration.py`` (locked trigger below SWEEP_CODES
+       codes, failed sweep returning to n0).
+   * - 12
+     - A retrim asserts cap_rst, which reset the tables and histograms, so an
+       engine in the capture domain restarted its own sweep, and replayed
+       writes stopped it.
+     - serious
+     - The engine, its generation and the master copy of the accepted
+       tables are on ref_clk outside every reset but configuration. The
+       tables moved to core_clk, and the engine restores them after a core
+       reset. Replayed writes never enter the host copy stream.
+     - ``cal_retrim_kept_a`` and ``cal_lossb_kept_a`` (k 10);
+       ``tests/unit/cal`` (restore after a core reset, replay not stopping).
+   * - 13
+     - A host write stopped the engine but not a request already queued, so
+       a sweep step could be applied after the host loaded its trim.
+     - serious
+     - A host write of CLOCK_TRIM, a table register or HIST_CONTROL stops the
+       engine and cancels the queued retrim and the armed shadow. A request
+       carries the n it was measured at and is dropped if CLOCK_TRIM changed.
+     - ``cal_stop_trim_retrim_a``, ``cal_stop_trim_shadow_a``,
+       ``cal_stop_table_retrim_a``, ``cal_stop_table_shadow_a``,
+       ``cal_stop_hist_retrim_a``, ``cal_stop_hist_shadow_a`` (k 10);
+       ``tests/unit/cal`` (request dropped after a trim change).
+   * - 14
+     - A data lane centred 62 taps from its own first edge can land a whole
+       bit from the frame lane and corrupt two bits of every sample.
+     - serious
+     - With the ADC test pattern on, each data lane is set to its frame
+       lane's centre plus its own offset, wrapped into (-62, +62] taps, and
+       every lane is checked against the pattern before it is switched off.
+     - ``train_skew_a``, ``train_skew_b`` (lane skews to +/-0.4 bit),
+       ``train_edge_lane_a`` and its run without pattern words
+       (``tests/cases/fail/edge_lane_nowords_a.case``, which must fail);
+       ``tests/unit/capture/tb_adc_train.sv``.
+   * - 15
+     - An auto-retrim at a swap aborted the merge of the buffer that had just
+       closed.
+     - moderate
+     - The core holds from the swap (triggers declined and counted), the
+       engine waits for the closed buffer's frame to reach the ring, then
+       retrims.
+     - ``cal_drift_*`` and ``cal_retrim_kept_a``: every frame complete and
+       compared. ``tests/unit/merge/core_tb.sv`` (hold at a swap and from
+       idle).
+   * - 16
+     - The histogram counted every edge but the round was scaled as if it
+       held N events, so holdoff or a host clear scaled the centres wrongly.
+     - moderate
+     - A round ends when the histogram's own total reaches 2^k, and a host
+       HIST_CONTROL write spoils the round in the capture domain at once.
+     - ``cal_holdoff_a`` and ``cal_hist_clear_a`` (k 10);
+       ``tests/unit/cal/tb_trigger_cal.sv``.
+   * - 17
+     - CAL_ID would label a frame one table late, and events in flight at a
+       swap used the old table in the new buffer.
+     - moderate
+     - Each event carries the generation of the table that timed it, a
+       buffer takes only its own, and the generation is in header word 14.
+     - ``cal_swap_burst_a``, ``_b`` (40 M/s burst across a swap, k 10);
+       ``tests/unit/acquire/tb_acquire.sv``.
+   * - 18
+     - Training, the settings replay and host SPI requests shared the SPI
+       master with no order, and stored words had no length or select.
+     - moderate
+     - Training owns the SPI master from pattern-on to pattern-off at
+       divider 1, and a host start then gets code 3. The words are stored
+       with length and select.
+     - ``train_spi_a``; ``tests/unit/capture/tb_adc_train.sv``.
+   * - 19
+     - A slowly slipping trigger passed 0.5 to 1.5 bounds with a table off by
+       1.46 bins and a false retrim.
+     - moderate
+     - Non-edge codes within 10 % of nominal, and the two halves of a round
+       must agree.
+     - ``cal_slipping_a`` (k 8); ``tests/test_calibration.py`` (2.3, 0.5, 1
+       and 3.7 periods per round held). A slip of about 10.4 periods per
+       round passes at k 15 and below (``doc/calibration.rst``).
+   * - 20
+     - At k = 10 the standard deviation of delta is 24 ps, and 10 % of
+       rounds at delta = 0 ask for a retrim.
+     - moderate
+     - k from 14 to 20, 16 by default.
+     - ``doc/calibration.rst``, from ``python3 -m model.calibration stats``.
+   * - 21
+     - A lock time-out tied to assumed lock times turned a slow PLL into a
+       permanent fault, and PLL A had none.
+     - moderate
+     - The time-out doubles per retry up to 16 LOCK_TIMEOUT, retries go on
+       with the fault flag set, and PLL A gets a flagged time-out.
+     - ``lock_timeout_a_a``, ``lock_timeout_b_a``, ``lock_timeout_c_a``,
+       ``lock_second_a``, ``lock_second_c_b``; ``tests/unit/health``.
+   * - 22
+     - Auto-retrims set the loss flags and counters, and the settings store
+       (32 entries, 28 used) could not hold the pattern words.
+     - minor
+     - Retrims are counted in CAL_RETRIMS and set no HEALTH_STICKY bit. The
+       store has 64 entries, and a write of TRAIN_PATTERN starts a training.
+     - ``tests/unit/health`` (engine retrim against a host trim write,
+       store replaying the training words); ``train_write_a``.
+   * - AH
+     - The model-level proof on the routed release 1.0 delays: beyond about
+       1.09 bins of group offset some PLL B cells sample after their PLL A
+       neighbours, the bubble smoothing deforms the non-edge codes, every
+       round fails the 10 % test, and a sweep can never start. The plan's
+       rules converged in 16 of 64 cases.
+     - serious
+     - A consistent round that is not uniform, with at least SWEEP_CODES (5)
+       non-zero codes and the sweep condition, starts a granted sweep, and a
+       held round is repeated at most twice per sweep step. A locked trigger
+       with little jitter fills 1 to 4 codes and starts none.
+     - ``make selfcal`` (``runs/model/self_cal_1_0.rst``: 64 of 64 cases
+       converge); ``cal_sweep_a``; ``tests/test_calibration.py``.
+   * - AI
+     - A retrim threshold equal to the 40 ps budget leaves a true residual
+       near or above 40 ps, because the measured delta carries the edge
+       cells' own skew.
+     - moderate
+     - Retrim above 30 ps. A retrim lands within +/-19.5 ps of the measured
+       zero.
+     - ``cal_threshold_a`` (26 ps, no retrim) and ``cal_threshold_retrim_a``
+       (34 ps, one retrim), k 12.
+   * - AJ
+     - The 64-entry settings store was mapped to a block RAM, and the shell's
+       top band holds no block RAM site, so the placer's legaliser never
+       ended.
+     - serious
+     - The store is kept in distributed RAM, and ``flow/pnr_hooks.py``
+       refuses an area with more block RAMs or multipliers than sites.
+     - The check failed as it should on a floorplan that sends the ring's
+       block RAMs to the top band (``runs/flow/release_1_1.rst``).
+   * - AK
+     - In the first designated run of release 1.1, cap_clk[0] reached
+       133.3 MHz on a reset synchronizer that yosys shares between FIFOs,
+       routed across the die into a FIFO's full flag, and bit_clk 149.6 MHz
+       on the receiver's 31-to-one lane pick.
+     - serious
+     - The FIFO flags hold themselves through their own reset, and the lane
+       pick is split into two registered stages.
+     - The designated run and ``make full`` of release 1.1
+       (``runs/flow/release_1_1.rst``).

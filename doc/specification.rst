@@ -1311,8 +1311,9 @@ standard of an ADC data lane in the LPF. Row 3 moves the retiming of cells
 9 to 15 to another falling edge. It is equivalent in simulation, because
 those cells still reach the retiming register from the previous period, and
 only the routed retiming check can see the lost margin. It stays listed, and row 5 was drawn in its place. Row
-2 is checked by the top-level smoke run, because the windows of the unit
-testbench of ets_acquire start close to their triggers.
+2 is caught by the unit testbench of ets_acquire, which checks the decline
+rule with windows that start well ahead of the delayed stream and beyond the
+delay line.
 
 Where the RTL differs
 ---------------------

@@ -461,8 +461,10 @@ cal_offset_sign_a           off  group b 100 ps late and two clocks skewed, engi
                                  and 11 wider and 7 and 15 narrower
 cal_formula_a               10   group b 150 ps late from trim 0, acquisition off: one retrim to
                                  n = 156 (CLOCK_TRIM 0x27), then a table loaded at once
-cal_threshold_a             12   group b 34 ps late: rounds measure 34 to 35 ps, below the 40 ps
+cal_threshold_a             12   group b 26 ps late: rounds measure about 26 ps, below the 30 ps
                                  retrim threshold, so a table and no retrim
+cal_threshold_retrim_a      12   group b 34 ps late: a round measures 34 to 35 ps, above the
+                                 threshold, so one retrim to n = 159 and then a table at -5 ps
 cal_sweep_a                 10   group b 410 ps late from trim 0 empties codes 7 and 15: the
                                  power-up grant starts a sweep, which ends at n = 150 (0x223)
                                  with a table

@@ -251,6 +251,14 @@ module ets_adc_rx
   logic [8:0]       lane_sum;
 
   // the lane pick is split into eight-to-one and four-to-one stages, to keep bit_clk
+  // frame lane of a data lane, as compares rather than a division by six
+  function automatic logic [4:0] frame_of(input logic [4:0] data_lane);
+    if (data_lane < 5'd6)       return 5'(FRAME_LANE);
+    else if (data_lane < 5'd12) return 5'(FRAME_LANE + 1);
+    else if (data_lane < 5'd18) return 5'(FRAME_LANE + 2);
+    else                   return 5'(FRAME_LANE + 3);
+  endfunction
+
   always_ff @(posedge bit_clk) begin
     for (int g = 0; g < 4; g++) begin
       if (8 * g + int'(work_lane[2:0]) < LANES) begin
@@ -283,7 +291,7 @@ module ets_adc_rx
     else if (edge_position >= 7'(HALF_BIT_TAPS)) lane_centre <= edge_position - 7'(HALF_BIT_TAPS);
     else                                          lane_centre <= edge_position + 7'(HALF_BIT_TAPS);
     centre_found <= edge_seen;
-    frame_lane   <= 5'(FRAME_LANE) + stage_lane[3] / 5'd6;
+    frame_lane   <= frame_of(stage_lane[3]);
 
     eye_difference <= 8'(lane_centre) - 8'(centre[frame_lane]);
     offset_frame   <= centre[frame_lane];

@@ -67,9 +67,15 @@ module ets_trigger
   logic clk;
   assign clk = cap_clk[0];
 
+  // the capture reset leaves the health unit far from the converters, so it is synchronized again here
+  // and reaches them over a short route
+  logic local_rst;
+
+  ets_reset_sync #(.STAGES(2)) local_reset (.clk(clk), .rst_in(cap_rst), .rst_out(local_rst));
+
   // capture time base
-  always_ff @(posedge clk or posedge cap_rst) begin
-    if (cap_rst) cap_time <= '0;
+  always_ff @(posedge clk or posedge local_rst) begin
+    if (local_rst) cap_time <= '0;
     else         cap_time <= cap_time + 1'b1;
   end
 
@@ -86,7 +92,7 @@ module ets_trigger
   logic [1:0] round_request_cap;
 
   ets_sync #(.WIDTH(3)) sync_round (
-    .clk(clk), .rst(cap_rst), .d({round_mode, round_request}), .q({round_mode_cap, round_request_cap})
+    .clk(clk), .rst(local_rst), .d({round_mode, round_request}), .q({round_mode_cap, round_request_cap})
   );
 
   // converters
@@ -96,7 +102,7 @@ module ets_trigger
 
   ets_tdc tdc [1:0] (
     .cap_clk  (cap_clk),
-    .cap_rst  (cap_rst),
+    .cap_rst  (local_rst),
     .trig_pad (trig_in),
     .falling  (falling),
     .cap_time (cap_time),
@@ -133,8 +139,8 @@ module ets_trigger
       half_mask <= (21'd1 << (round_k[i] - 5'd1)) - 21'd1;
     end
 
-    always_ff @(posedge clk or posedge cap_rst) begin
-      if (cap_rst) begin
+    always_ff @(posedge clk or posedge local_rst) begin
+      if (local_rst) begin
         clearing     <= 1'b1;
         bump         <= '0;
         bump_any     <= 1'b0;
@@ -209,8 +215,8 @@ module ets_trigger
   logic [CODE_BITS-1:0]  edge_code;
   logic                  edge_source;
 
-  always_ff @(posedge clk or posedge cap_rst) begin
-    if (cap_rst) edge_seen <= 1'b0;
+  always_ff @(posedge clk or posedge local_rst) begin
+    if (local_rst) edge_seen <= 1'b0;
     else         edge_seen <= tdc_hit[source];
   end
 
@@ -233,8 +239,8 @@ module ets_trigger
 
   assign qualified = edge_seen && armed && !holdoff_busy;
 
-  always_ff @(posedge clk or posedge cap_rst) begin
-    if (cap_rst) begin
+  always_ff @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
       holdoff_busy <= 1'b0;
       holdoff_left <= '0;
     end else if (qualified) begin
@@ -249,8 +255,8 @@ module ets_trigger
   // trigger counters
   logic [31:0] edges, suppressed, declined;
 
-  always_ff @(posedge clk or posedge cap_rst) begin
-    if (cap_rst) begin
+  always_ff @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
       edges      <= '0;
       suppressed <= '0;
       declined   <= '0;
@@ -271,8 +277,8 @@ module ets_trigger
   logic                  event_write;
   logic [EVENT_BITS-1:0] event_in;
 
-  always_ff @(posedge clk or posedge cap_rst) begin
-    if (cap_rst) event_write <= 1'b0;
+  always_ff @(posedge clk or posedge local_rst) begin
+    if (local_rst) event_write <= 1'b0;
     else         event_write <= qualified && !event_full;
   end
 
@@ -280,7 +286,7 @@ module ets_trigger
 
   ets_async_fifo #(.WIDTH(EVENT_BITS), .DEPTH_BITS(2)) event_fifo (
     .wr_clk   (clk),
-    .wr_rst   (cap_rst),
+    .wr_rst   (local_rst),
     .wr_en    (event_write),
     .wr_data  (event_in),
     .wr_full  (event_full),
@@ -325,7 +331,7 @@ module ets_trigger
     .wr_data  ({request_write, request_replay, request_addr, request_data}),
     .wr_full  (request_full),
     .rd_clk   (clk),
-    .rd_rst   (cap_rst),
+    .rd_rst   (local_rst),
     .rd_en    (request_pop),
     .rd_data  (request_out),
     .rd_empty (request_empty)
@@ -333,7 +339,7 @@ module ets_trigger
 
   ets_async_fifo #(.WIDTH(32), .DEPTH_BITS(2)) response_fifo (
     .wr_clk   (clk),
-    .wr_rst   (cap_rst),
+    .wr_rst   (local_rst),
     .wr_en    (response_push),
     .wr_data  (response_in),
     .wr_full  (response_full),
@@ -488,8 +494,8 @@ module ets_trigger
 
   assign request_pop = !request_empty && !access_valid && !read_valid && !select_valid && !answer_valid;
 
-  always_ff @(posedge clk or posedge cap_rst) begin
-    if (cap_rst) begin
+  always_ff @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
       access_valid <= 1'b0;
       read_valid   <= 1'b0;
       select_valid <= 1'b0;
@@ -511,8 +517,8 @@ module ets_trigger
   // single enable
   logic set_control, set_holdoff, set_hist;
 
-  always_ff @(posedge clk or posedge cap_rst) begin
-    if (cap_rst) begin
+  always_ff @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
       hist_clear  <= 1'b0;
       round_spoil <= 1'b0;
       set_control <= 1'b0;
@@ -530,8 +536,8 @@ module ets_trigger
 
   assign hist_index = access_addr[3:0];
 
-  always_ff @(posedge clk or posedge cap_rst) begin
-    if (cap_rst) begin
+  always_ff @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
       source      <= 1'b0;
       falling     <= 1'b0;
       armed       <= 1'b0;

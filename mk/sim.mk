@@ -8,15 +8,16 @@ TB_RTL_COMMON = rtl/pkg/ets_pkg.sv $(sort $(wildcard rtl/cdc/*.sv)) $(sort $(wil
   $(sort $(wildcard rtl/core/*.sv)) rtl/top/ets_top.sv
 TB_PRIMITIVES = $(shell cat sim/primitives/primitives.f)
 TB_MODELS = tests/tb/adc_model.sv tests/tb/sdram_model.sv tests/tb/usb_host_model.sv tests/tb/tb_top.sv
+TB_INCLUDES = $(sort $(wildcard tests/tb/*.svh))
 TB_CASES = $(sort $(wildcard tests/cases/*.case))
 TB_FULL_CASES = $(sort $(wildcard tests/cases/full/*.case))
 
 # the testbench uses delays and forces, so only its own style warnings are waived here
 # a precision of 1 fs keeps the PLL model edges exact, so the trim steps of 39.0625 ps can be measured
 TB_VERILATOR = verilator --binary --timing --timescale 1ps/1fs --top-module tb -Wno-fatal \
-  -Wno-ZERODLY -Wno-lint -Wno-style -O2 --x-assign unique --x-initial unique -j $(TB_BUILD_JOBS)
+  -Wno-ZERODLY -Wno-lint -Wno-style -O2 --x-assign unique --x-initial unique -j $(TB_BUILD_JOBS) +incdir+tests/tb
 
-$(TB_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS)
+$(TB_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS) $(TB_INCLUDES)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) -Mdir $(@D)/obj -o ../sim rtl/pkg/ets_pkg.sv rtl/variant/variant_$*.sv \
 	  $(TB_PRIMITIVES) $(filter-out rtl/pkg/ets_pkg.sv,$(TB_RTL_COMMON)) $(TB_MODELS) > $(@D)/build.log 2>&1 \
@@ -32,7 +33,7 @@ sim-full: sim-build
 	  --wall-timeout 7200 --sim-timeout-us 20000 $(TB_FULL_CASES)
 
 # line coverage of rtl/ over every case of both variants
-$(TB_BUILD)/cov_%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS)
+$(TB_BUILD)/cov_%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS) $(TB_INCLUDES)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) --coverage-line -Mdir $(@D)/obj -o ../sim rtl/pkg/ets_pkg.sv rtl/variant/variant_$*.sv \
 	  $(TB_PRIMITIVES) $(filter-out rtl/pkg/ets_pkg.sv,$(TB_RTL_COMMON)) $(TB_MODELS) > $(@D)/build.log 2>&1 \
@@ -52,7 +53,7 @@ coverage: $(TB_BUILD)/cov_a/sim $(TB_BUILD)/cov_b/sim
 # empty black box that leaves every block RAM output undriven. the project's models stand in for the
 # block RAMs, multipliers, PLLs, DDR and delay cells, and the netlist is wrapped in the SDRAM board
 # delays that ets_sdram adds only in its simulation branch
-TB_NETLIST_FLOW ?= $(BUILD)/flow
+TB_NETLIST_FLOW := $(FLOW)
 TB_NETLIST_TIMEOUT_US ?= 3000
 TB_NETLIST_CASES = tests/cases/smoke_a.case tests/cases/smoke_b.case
 TB_CELL_DIR = $(shell yosys-config --datdir)
@@ -61,8 +62,10 @@ TB_NETLIST_PRIMITIVES = $(addprefix sim/primitives/,EHXPLLL.sv IDDRX1F.sv ODDRX1
   MULT18X18D.sv DP16KD.sv)
 TB_NETLIST_BOARD = tests/tb/netlist_board.sv
 
-$(TB_NETLIST_FLOW)/%/ets_top.json:
-	@echo "sim-netlist: $@ is missing, run make synth first"; exit 1
+# the synth stages of this checkout write the netlists, and redo only a stage whose inputs changed, so
+# a netlist's time moves only when it was written again
+$(TB_NETLIST_FLOW)/%/ets_top.json: synth
+	@test -f $@ || { echo "sim-netlist: synth did not write $@"; exit 1; }
 
 # the block RAM model is checked on its own before any netlist is built on it
 $(TB_BUILD)/netlist/dp16kd.log: sim/primitives/test/dp16kd_tb.sv sim/primitives/DP16KD.sv
@@ -79,7 +82,7 @@ $(TB_BUILD)/netlist/$(1)/ets_top.v: $(TB_NETLIST_FLOW)/$(2)/ets_top.json
 	TMPDIR=/tmp yosys -q -p "read_json $$<; rename ets_top ets_top_netlist; write_verilog -noattr $$@"
 
 $(TB_BUILD)/netlist/$(1)/sim: $(TB_BUILD)/netlist/$(1)/ets_top.v rtl/variant/variant_$(1).sv $(TB_NETLIST_CELLS) \
-  $(TB_NETLIST_PRIMITIVES) $(TB_NETLIST_BOARD) $(TB_MODELS) $(TB_BUILD)/netlist/dp16kd.log
+  $(TB_NETLIST_PRIMITIVES) $(TB_NETLIST_BOARD) $(TB_MODELS) $(TB_INCLUDES) $(TB_BUILD)/netlist/dp16kd.log
 	$(TB_VERILATOR) -Wno-MULTIDRIVEN -DTB_NETLIST +incdir+$(TB_CELL_DIR)/ecp5 \
 	  -Mdir $$(@D)/obj -o ../sim rtl/variant/variant_$(1).sv $(TB_NETLIST_CELLS) $(TB_NETLIST_PRIMITIVES) $$< \
 	  $(TB_NETLIST_BOARD) $(TB_MODELS) > $$(@D)/build.log 2>&1 \
@@ -113,7 +116,7 @@ sim-smoke: $(TB_BUILD)/a/sim
 SIM_REARM_BUILD := $(BUILD)/sim_rearm
 SIM_REARM_CASES = $(sort $(wildcard tests/cases/rearm/*.case))
 
-$(SIM_REARM_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS)
+$(SIM_REARM_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS) $(TB_INCLUDES)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) -DTB_HARDWARE_TIMES -Mdir $(@D)/obj -o ../sim rtl/pkg/ets_pkg.sv rtl/variant/variant_$*.sv \
 	  $(TB_PRIMITIVES) $(filter-out rtl/pkg/ets_pkg.sv,$(TB_RTL_COMMON)) $(TB_MODELS) > $(@D)/build.log 2>&1 \

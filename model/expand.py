@@ -6,6 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
+from model import expand_recovery
 from model import registers as reg
 from model.binning import Buffer, correct, signed16, window_start
 from model.frame import build_frame, column_count
@@ -557,8 +558,11 @@ class Expander:
         for command in self.commands:
             if command.op is None:
                 continue
-            handler = getattr(self, f"command_{command.op}")
-            handler(command)
+            handler = getattr(self, f"command_{command.op}", None)
+            if handler is None:
+                expand_recovery.COMMANDS[command.op](self, command)
+            else:
+                handler(command)
         return self
 
     def command_variant(self, command):

@@ -8,7 +8,10 @@ module adc_model #(
   input  logic        encode,
   output logic [23:0] adc_data,
   output logic [3:0]  adc_frame,
-  output logic [3:0]  adc_bit_clk
+  output logic [3:0]  adc_bit_clk,
+  input  logic        spi_cs_n,
+  input  logic        spi_sclk,
+  input  logic        spi_mosi
 );
 
   // waveform settings
@@ -17,9 +20,10 @@ module adc_model #(
   int unsigned noise [4];
   real delay_ps = 3125.0;
 
-  // slow triangle drift of the bit clocks against the data, kept inside the eye
+  // slow triangle drift of the bit clocks against the data, kept inside the eye, and a settable step
   real drift_amplitude_ps = 150.0;
   real drift_period_ps = 400.0e6;
+  real clock_shift_ps = 0.0;
 
   // encode edge count and epoch
   longint unsigned edge_count = 0;
@@ -33,6 +37,13 @@ module adc_model #(
 
   logic [23:0] data_raw;
   logic [3:0]  frame_raw;
+  logic [3:0]  bit_clk_raw;
+
+  // every output leaves LEAD_PS after its raw edge and the sample is sent that much earlier, so a
+  // lane can be set early as well as late against its frame clock
+  localparam real LEAD_PS = 2000.0;
+  localparam real BIT_PS = NOMINAL_PERIOD_PS / 2.0;
+  real lane_skew_ps [24];
 
   initial begin
     for (int a = 0; a < 4; a++) begin
@@ -40,18 +51,88 @@ module adc_model #(
       base[a] = 0;
       noise[a] = 0;
     end
+    for (int lane = 0; lane < 24; lane++) lane_skew_ps[lane] = 0.0;
     data_raw = '0;
     frame_raw = '0;
+    bit_clk_raw = '0;
+    adc_data = '0;
+    adc_frame = '0;
     adc_bit_clk = '0;
   end
 
-  // fixed lane skews of the board, a few tens of ps
+  // board skews: a fixed 1 to 61 ps per data lane, 31 ps per frame lane, plus the settable lane skew
+  localparam real FRAME_SKEW_PS = 31.0;
+
+  function automatic real board_skew(input int lane);
+    return real'(1 + (lane * 37) % 61);
+  endfunction
+
   for (genvar lane = 0; lane < 24; lane++) begin : lane_skew
-    localparam int SKEW_PS = 1 + (lane * 37) % 61;
-    assign #(SKEW_PS) adc_data[lane] = data_raw[lane];
+    always @(data_raw[lane]) adc_data[lane] <= #(LEAD_PS + board_skew(lane) + lane_skew_ps[lane]) data_raw[lane];
   end
   for (genvar a = 0; a < 4; a++) begin : frame_skew
-    assign #(31) adc_frame[a] = frame_raw[a];
+    always @(frame_raw[a]) adc_frame[a] <= #(LEAD_PS + FRAME_SKEW_PS) frame_raw[a];
+    always @(bit_clk_raw[a]) adc_bit_clk[a] <= #(LEAD_PS) bit_clk_raw[a];
+  end
+
+  // a skew of half a bit or more would move the lane onto the neighbouring bit
+  function automatic bit set_lane_skew(input int lane, input real skew);
+    if (lane < 0 || lane > 23 || skew <= -BIT_PS / 2.0 || skew >= BIT_PS / 2.0) return 1'b0;
+    lane_skew_ps[lane] = skew;
+    return 1'b1;
+  endfunction
+
+  // test pattern, switched by the SPI words that the host has stored for training
+  logic [31:0] pattern_on_data = '0;
+  logic [31:0] pattern_off_data = '0;
+  int          pattern_on_bits = 0;
+  int          pattern_off_bits = 0;
+  logic [11:0] pattern_word = '0;
+  bit          pattern_on = 1'b0;
+  int          pattern_switches = 0;
+
+  // every transfer on the ADC chip select, left-aligned as SPI_TX
+  int          spi_transfers = 0;
+  logic [31:0] spi_last_data = '0;
+  int          spi_last_bits = 0;
+  real         spi_last_time = -1.0;
+  logic [31:0] spi_shift = '0;
+  int          spi_count = 0;
+
+  function automatic bit spi_matches(input logic [31:0] data, input int bits, input logic [31:0] stored,
+                                     input int stored_bits);
+    logic [31:0] used;
+    if (bits != stored_bits || bits < 1 || bits > 32) return 1'b0;
+    used = 32'hFFFF_FFFF << (32 - bits);
+    return ((data ^ stored) & used) == 0;
+  endfunction
+
+  always @(negedge spi_cs_n) begin
+    spi_shift = '0;
+    spi_count = 0;
+  end
+
+  always @(posedge spi_sclk) begin
+    if (spi_cs_n === 1'b0) begin
+      spi_shift = {spi_shift[30:0], spi_mosi};
+      spi_count++;
+    end
+  end
+
+  always @(posedge spi_cs_n) begin
+    logic [31:0] data;
+    data = (spi_count >= 32) ? spi_shift : (spi_count == 0 ? 32'h0 : spi_shift << (32 - spi_count));
+    spi_last_data = data;
+    spi_last_bits = spi_count;
+    spi_last_time = $realtime;
+    spi_transfers++;
+    if (spi_matches(data, spi_count, pattern_on_data, pattern_on_bits)) begin
+      if (!pattern_on) pattern_switches++;
+      pattern_on = 1'b1;
+    end else if (spi_matches(data, spi_count, pattern_off_data, pattern_off_bits)) begin
+      if (pattern_on) pattern_switches++;
+      pattern_on = 1'b0;
+    end
   end
 
   task automatic set_wave(input int a, input int unsigned new_step, input int unsigned new_base,
@@ -100,16 +181,16 @@ module adc_model #(
         sample = period_sample[a].pop_front();
         length = period_length[a].pop_front();
         if (start > $realtime) #(start - $realtime);
-        clock_offset = length / 4.0 + drift_now();
+        clock_offset = length / 4.0 + drift_now() + clock_shift_ps;
         frame_raw[a] = 1'b1;
         for (int n = 0; n < 6; n++) data_raw[6*a+n] = sample[2*n+1];
         #(clock_offset);
-        adc_bit_clk[a] = 1'b1;
+        bit_clk_raw[a] = 1'b1;
         #(length / 2.0 - clock_offset);
         frame_raw[a] = 1'b0;
         for (int n = 0; n < 6; n++) data_raw[6*a+n] = sample[2*n];
         #(clock_offset);
-        adc_bit_clk[a] = 1'b0;
+        bit_clk_raw[a] = 1'b0;
       end
     end
   end
@@ -135,8 +216,8 @@ module adc_model #(
       index = epoch_edge + longint'($rtoi((now - epoch_time) / NOMINAL_PERIOD_PS + 0.5));
     else
       index = edge_count;
-    for (int a = 0; a < 4; a++) samples[a] = sample_of(a, index);
-    lag = LATENCY_CYCLES * period_ps + delay_ps;
+    for (int a = 0; a < 4; a++) samples[a] = pattern_on ? pattern_word : sample_of(a, index);
+    lag = LATENCY_CYCLES * period_ps + delay_ps - LEAD_PS;
     for (int a = 0; a < 4; a++) begin
       period_start[a].push_back(now + lag + ((INTERLEAVED && a[0]) ? period_ps / 2.0 : 0.0));
       period_sample[a].push_back(samples[a]);

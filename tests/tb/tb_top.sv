@@ -67,7 +67,8 @@ module tb;
   );
 
   adc_model #(.INTERLEAVED(VARIANT == 4'hB)) adc (
-    .encode(adc_encode), .adc_data, .adc_frame, .adc_bit_clk
+    .encode(adc_encode), .adc_data, .adc_frame, .adc_bit_clk,
+    .spi_cs_n(spi_cs_adc_n), .spi_sclk, .spi_mosi
   );
 
   sdram_model sdram (
@@ -166,7 +167,7 @@ module tb;
       default: begin
         if (addr >= 'h0018 && addr <= 'h001F) return 32'hFFFF_FFFF;
         if (addr >= 'h0108 && addr <= 'h010F) return 32'h0000_FFFF;
-        return 32'h0;
+        return recovery_setting_mask(addr);
       end
     endcase
   endfunction
@@ -199,6 +200,7 @@ module tb;
     register_access(1'b1, addr, data, kind, value);
     if (kind != 8'h82)
       fail($sformatf("write of 0x%08h to 0x%04h answered with error code %0d", data, addr, value));
+    recovery_note_write(addr, data);
     if (setting_mask(addr) != 0) begin
       stored_value[addr] = data & setting_mask(addr);
       stored_mask[addr] = setting_mask(addr);
@@ -1486,12 +1488,14 @@ module tb;
           expect_fields(tokens, 0);
           seen_end = 1'b1;
         end
-        default: fail($sformatf("unknown command '%s'", tokens[0]));
+        default: recovery_command(tokens);
       endcase
     end
     if (!seen_end) fail("stimulus ends without 'end'");
     $fclose(fd);
     finish_run();
   end
+
+`include "tb_recovery.svh"
 
 endmodule

@@ -22,7 +22,7 @@ PLL_FAULT_STICKY = 9
 # a bit is half the 6.25 ns sample period, and a lane skew of half a bit or more reaches the next bit
 HALF_BIT_PS = 1562
 DRIFT_LIMIT_PS = 400
-CLOCK_STEP_LIMIT_PS = 1000
+CLOCK_STEP_LIMIT_PS = 1400
 
 reg.SHELL_STORED.update({TRAIN_ON_DATA: 0xFFFFFFFF, TRAIN_ON_FORMAT: 0x3F02, TRAIN_OFF_DATA: 0xFFFFFFFF,
                          TRAIN_OFF_FORMAT: 0x3F02, TRAIN_PATTERN: 0x80000FFF})

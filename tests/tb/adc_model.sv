@@ -67,8 +67,15 @@ module adc_model #(
     return real'(1 + (lane * 37) % 61);
   endfunction
 
+  // each lane's delay is taken in two halves, because Verilator's delayed assignment waits and then
+  // assigns the present value, so a delay of a bit or more loses edges
+  logic [23:0] data_half;
+
+  initial data_half = '0;
+
   for (genvar lane = 0; lane < 24; lane++) begin : lane_skew
-    always @(data_raw[lane]) adc_data[lane] <= #(LEAD_PS + board_skew(lane) + lane_skew_ps[lane]) data_raw[lane];
+    always @(data_raw[lane]) data_half[lane] <= #((LEAD_PS + board_skew(lane) + lane_skew_ps[lane]) / 2.0) data_raw[lane];
+    always @(data_half[lane]) adc_data[lane] <= #((LEAD_PS + board_skew(lane) + lane_skew_ps[lane]) / 2.0) data_half[lane];
   end
   for (genvar a = 0; a < 4; a++) begin : frame_skew
     always @(frame_raw[a]) adc_frame[a] <= #(LEAD_PS + FRAME_SKEW_PS) frame_raw[a];

@@ -38,13 +38,17 @@ Quad ADC            ``adc_model.sv``          Takes adc_encode and sends each sa
                                               cycles plus adc_delay after its encode edge, on six lanes
                                               with a frame clock and a centre-aligned bit clock per ADC.
                                               The waveform is the formula of doc/verification.rst. In
-                                              variant B the odd ADCs send half a cycle later. Lanes
-                                              have fixed skews of 1 to 61 ps, and every bit clock
-                                              drifts against its data by a 150 ps triangle with a
-                                              400 us period. Until a case sets ``adc_delay``, d is
-                                              3,125 ps, so the drift cannot carry the measured delay
-                                              across its wrap at d = 0. adc_reset and adc_pwdn are
-                                              not modelled.
+                                              variant B the odd ADCs send half a cycle later. Data
+                                              lanes have fixed skews of 1 to 61 ps and frame lanes
+                                              31 ps, and ``adc_skew`` adds a skew of less than half a
+                                              bit either way to a data lane. Every bit clock drifts
+                                              against its data by a triangle of 150 ps (``adc_drift``)
+                                              with a 400 us period, and ``adc_clock`` moves it by a
+                                              step. Until a case sets ``adc_delay``, d is 3,125 ps, so
+                                              the drift cannot carry the measured delay across its
+                                              wrap at d = 0. The model decodes every transfer on
+                                              spi_cs_adc_n and switches its test pattern as given
+                                              below. adc_reset and adc_pwdn are not modelled.
 Trigger sources     ``tb_top.sv``             Pulses at the times of ``trig`` lines, and square waves of
                                               whole periods for ``toggle``. The two are ORed per input.
 SDRAM               ``sdram_model.sv``        16-bit SDR, CL3, four banks of 8,192 rows by 512 columns,
@@ -63,6 +67,9 @@ FT232H and host     ``usb_host_model.sv``     60 MHz usb_clk with a settable off
 PLL lock and resets ``tb_top.sv``             ``force_unlock`` of ``shell.\clocking .pll_x`` and the
                                               domain reset nets of ets_shell, by hierarchical force.
                                               ``frame_loss`` holds the four ADC frame clocks low.
+                                              ``pll_stuck`` and ``pll_second`` hold a PLL unlocked
+                                              across the health unit's time-outs
+                                              (``tb_recovery.svh``).
 SPI                 ``tb_top.sv``             spi_miso follows spi_mosi, so a transfer reads back what
                                               it sent.
 =================== ========================= ===========================================================
@@ -184,6 +191,80 @@ probe registers are TRIG_EDGES (cap), SAMPLE_LATENCY (bit), CORE_ID (core,
 value checked), RING_STATUS (sdram) and ID (usb, value checked). A usb_clk reset loses the packet in progress, so the host drops it
 and sends its probe only after the release.
 
+Training with the test pattern
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every acknowledged host write of TRAIN_ON_DATA, TRAIN_ON_FORMAT,
+TRAIN_OFF_DATA, TRAIN_OFF_FORMAT and TRAIN_PATTERN is also given to the ADC
+model. The model shifts in spi_mosi on each rising spi_sclk edge while
+spi_cs_adc_n is low and takes the transfer, left-aligned, at the rise of the
+chip select. A transfer of the stored length whose bits equal the stored ON
+word switches the test pattern on, and one equal to the OFF word switches it
+off. A word stored for the front end (FORMAT[1] set) never matches. While
+the pattern is on, every ADC sends TRAIN_PATTERN[11:0] from the next encode
+edge, so the frames of a case show whether the pattern was switched off
+again. The model counts the transfers and the switches of the pattern.
+
+Each data lane's delay in the model is applied in two halves, each shorter
+than a bit. A Verilator delayed assignment waits its delay and then assigns
+the value of its right-hand side at that time, so a delay of a bit or more
+on a lane that toggles every bit loses edges. DELAYF in
+``sim/primitives/`` uses the same construct, so a lane set to tap 125 or
+more (3,125 ps) reads wrong bits in simulation, and the cases keep every
+lane's setting below that tap.
+
+``check_lanes TAPS`` reads TRAIN_STATUS and the 28 LANE_DELAY registers of
+the data and frame lanes. With valid pattern words stored, TRAIN_STATUS[24]
+must be clear, and each data lane must sit within TAPS of its frame lane's
+tap less its own skew from the frame lane (board and ``adc_skew``) in
+25 ps taps. A lane whose setting would lie more than TAPS outside taps 0 to
+127 must be reported in TRAIN_STATUS[23:0] and no other lane may be. Without
+them, TRAIN_STATUS[24] must be set, no lane reported, and every data lane
+must have its frame lane's tap. TRAIN_STATUS[25] and [31:26] must be clear in
+both.
+
+``spi_in_training CONTROL`` waits until the test pattern is on and writes
+CONTROL to SPI_CONTROL. The write must be answered with code 3 while the
+pattern is still on, the only transfer until the pattern goes off must be
+the OFF word, and no transfer may follow in the next 50 us.
+
+Lock time-out
+~~~~~~~~~~~~~
+
+The testbench follows LOCK_TIMEOUT and RETRY_LIMIT as the host writes them
+(values below 16 us act as 16 us and a limit of 0 as 1). ``pll_stuck PLL
+START LENGTH`` forces the PLL model unlocked for LENGTH ns. For PLL B, C or
+D it then watches the PLL's RST: the loss must reset the PLL within 10 us,
+and attempt k, from the fall of RST to its next rise, must last T 2^(k-1),
+at most 16 T, where T is LOCK_TIMEOUT, within 1 us early and 2 us late. One
+failure short of RETRY_LIMIT, PLL_FAULT must show no flag and the count of
+failures. After RETRY_LIMIT failures the PLL's flag in PLL_FAULT,
+HEALTH_STATUS[12], HEALTH_STICKY[9] and led_fault must be set, and
+acquisition must stay halted with no ring commit, all read by the host while
+the PLL is still unlocked. PLL A must never see RST and must be flagged T
+after the loss, and not at T/2. After the release the PLL must lock, and
+acquisition must re-arm within 1 ms of that lock.
+
+``pll_second PLL START LENGTH`` (B, C or D) forces the PLL unlocked until
+the unit resets it after its first attempt, which must time out after T
+within LENGTH ns. The force is released at that reset, so the second attempt
+locks. PLL_FAULT must then show one failure and no flag (unless RETRY_LIMIT
+is 1), and acquisition must re-arm within 1 ms of the lock. The cases read
+PLL_FAULT again after ``wait_ready``, when the count must have cleared.
+
+The re-arm is timed from the lock of the PLL that was held, which is no
+later than the last lock of the chain, so the check is stricter than the
+specification's.
+
+Register bus time-out
+~~~~~~~~~~~~~~~~~~~~~
+
+``timeout_read ADDR UNIT`` holds the acknowledge of one unit of the register
+bus (trig_rb_ack, adc_rb_ack, spi_rb_ack, ring_rb_ack or creg_ack of
+ets_shell) low by force and reads ADDR. The answer must be code 4, 64 to 68
+core cycles after the request reaches the unit. A second read of ADDR with
+the acknowledge free must be answered.
+
 Recovery timing
 ~~~~~~~~~~~~~~~
 
@@ -212,16 +293,20 @@ Commands
 Command                    Action
 ========================== ================================================================
 ``make sim``               builds both variants and runs every ``tests/cases/*.case``,
-                           four at a time (``TB_JOBS``), failing if any case fails
+                           four at a time (``TB_JOBS``), failing if any case fails,
+                           then the cases of ``make sim-fail``
+``make sim-fail``          runs ``tests/cases/fail/*.case``, each of which must fail with the
+                           message that its ``# fails with:`` line gives
 ``make sim-full``          runs ``tests/cases/full/*.case``, the full-rate runs, outside CI
 ``make sim-rearm``         builds both variants with ``TB_HARDWARE_TIMES`` in
                            ``build/sim_rearm/`` and runs ``tests/cases/rearm/*.case``,
                            outside CI
 ``make coverage``          builds with line coverage, runs every case and reports the line
                            coverage of ``rtl/`` against the 90 % target, failing below it
-``make sim-netlist``       writes the synthesized netlist as Verilog from
-                           ``TB_NETLIST_JSON`` (``build/synth/a/ets_top.json`` unless set)
-                           and runs ``smoke_a`` on it with the installed ECP5 cell models
+``make sim-netlist``       runs the synth stages of the checkout (``make synth``, which redoes
+                           only a stage whose inputs changed), writes each image's netlist
+                           as Verilog and runs ``smoke_a`` and ``smoke_b`` on them with the
+                           installed ECP5 cell models
 ``make sim-4state``        runs ets_top in Icarus and fails if any control output is
                            unknown in 500 ref_clk samples taken from 60 us on
 ========================== ================================================================
@@ -299,6 +384,28 @@ halt_access_a, _b        a write one core cycle before a core reset (aborted, th
                          write 80 cycles before one (acknowledged, stored and replayed) and a
                          write one cycle before a PLL B lock loss (acknowledged); after each
                          recovery a write and a read in the first cycles after acq_rearm
+halt_access_pll_a, _b    requests just before a loss of PLL C or PLL A, which stop
+                         core_clk: a write one cycle before (aborted), a read one cycle
+                         before (refused) and a write 80 cycles before (acknowledged)
+reg_timeout_a, _b        a read with the acknowledge of each unit held low (A) or of the
+                         core (B) is answered with code 4, and the next read goes through
+train_skew_a, _b         every data lane skewed, to 0.4 bit late (A) or early (B), trained
+                         with the pattern words at their write and after a loss of PLL B (A)
+                         or D (B); lanes placed on their own eyes, two late lanes of B
+                         reported outside the delay line
+train_edge_lane_a        one lane 0.4 bit late, trained with the pattern words, and the bit
+                         clocks stepped 500 ps earlier after the first frame; every frame
+                         matches
+fail/edge_lane_nowords_a train_edge_lane_a without the pattern words, so the lane keeps its
+                         frame lane's tap and the second frame must not match
+train_spi_a              SPI starts in the training at the pattern words' write and in the
+                         recovery after a loss of PLL B, refused with code 3
+train_nowords_a          words stored without TRAIN_PATTERN[31]: release 1.0 placement,
+                         TRAIN_STATUS[24], no test pattern, at power-up and after a loss
+lock_timeout_{a,b,c}_a   PLL A, B or C held unlocked past its time-outs and fault flag,
+                         then released; B with LOCK_TIMEOUT 20 us and RETRY_LIMIT 3, C with
+                         5 and 0 (acting as 16 us and 1), A with 32 us
+lock_second_a, _c_b      PLL B and D (A) or C (B) locking on the second attempt after a loss
 full/rate_a              1 M triggers/s without a pause, 625 to a frame of 1,024 columns, the
                          host draining 40 MB/s
 full/rate_b              0.5 M triggers/s without a pause, 157 to a frame of 1,024 columns,
@@ -307,6 +414,10 @@ rearm/rearm_a, _b        the rated trigger rate, 200 (A) or 100 (B) triggers to 
                          128 columns, and a loss of PLL A, B, C, D and frame lock in turn
                          while the open buffer holds 120 (A) or 60 (B) triggers, each for
                          20 us and recovered before the next, with the hardware times
+rearm/rearm_train_a, _b  rearm_a and _b with the pattern words stored, data lanes skewed
+                         from 0.16 bit early to 0.37 bit late and the bit clocks 750 ps
+                         ahead, so that every recovery trains with the test pattern; lane
+                         placement checked after the first training and at the end
 ======================== ===================================================================
 
 The relock cases clear HEALTH_STICKY[8] before the lock loss, because at

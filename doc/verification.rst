@@ -45,8 +45,32 @@ frame_loss START LENGTH          hold the four ADC frame clocks low for LENGTH n
                                  flagged in HEALTH_STICKY[5]
 host_stall START LENGTH          host takes no device data for LENGTH ns
 usb_drift PPM                    usb_clk frequency offset
+adc_skew LANE PS                 skew of data lane LANE (0 to 23) against its frame lane,
+                                 below half a bit (1,562 ps) either way, before epoch
+adc_drift PS                     amplitude of the bit clock drift triangle, 150 ps when not
+                                 given, at most 400 ps, before epoch
+adc_clock PS                     step of the bit clocks against their centred position, at
+                                 most 1,400 ps either way, at any time
+check_lanes TAPS                 lane placement and TRAIN_STATUS after a training, see
+                                 ``doc/testbench.rst``
+check_patterns N                 the ADC test pattern has been switched on and off N times
+                                 and is off
+spi_in_training CONTROL          SPI start while training holds the SPI master, answered
+                                 with code 3, before the first epoch or in a recovery
+timeout_read ADDR UNIT           read with UNIT's acknowledge held low (trig, adc, spi,
+                                 ring, core), answered with code 4
+pll_stuck PLL START LENGTH       PLL held unlocked for LENGTH ns across its time-outs
+pll_second PLL START LENGTH      PLL B, C or D held unlocked until its first attempt after
+                                 the loss times out, within LENGTH ns
 end                              wait for outstanding frames, then compare and finish
 ================================ ===========================================================
+
+The model takes no sample from a training, a skew or a step of the bit
+clocks, so these leave the expected frames as they are. A case that writes
+TRAIN_PATTERN does it before its first epoch, because a write starts a new
+training, which the model does not time. ``pll_stuck`` and ``pll_second``
+count as a lock loss of their PLL. ``pll_stuck`` also expects
+HEALTH_STICKY[9] at the end.
 
 Times START are in ns after the latest epoch. The waveform of ADC A at encode
 edge e is, with u = e - e0 + 2^24 taken modulo 2^32 and e0 the encode edge of
@@ -93,6 +117,10 @@ words. Every other word is compared exactly.
 
 Full-length runs
 ----------------
+
+Cases in ``tests/cases/fail/`` must fail. Each gives the start of its
+expected failure message in a ``# fails with:`` line, and ``make sim`` fails
+unless every one of them stops with that message.
 
 Two sets of runs are made outside CI. ``make sim-full`` shows the rated
 trigger rates (``runs/sim/full_rate.rst``). ``make sim-rearm`` is built with

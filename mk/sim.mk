@@ -1,4 +1,4 @@
-.PHONY: sim sim-build sim-full sim-rearm coverage sim-netlist sim-4state sim-smoke
+.PHONY: sim sim-build sim-fail sim-full sim-rearm coverage sim-netlist sim-4state sim-smoke
 
 TB_BUILD := $(BUILD)/tb
 TB_JOBS ?= 4
@@ -27,6 +27,25 @@ sim-build: $(TB_BUILD)/a/sim $(TB_BUILD)/b/sim
 
 sim: sim-build
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/runs --jobs $(TB_JOBS) $(TB_CASES)
+	$(fail_cases)
+
+# cases that must fail, each naming the start of its FAIL message in a "# fails with:" line
+TB_FAIL_CASES = $(sort $(wildcard tests/cases/fail/*.case))
+
+define fail_cases
+-$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/fail --jobs $(TB_JOBS) $(TB_FAIL_CASES)
+@for case in $(TB_FAIL_CASES); do \
+  name=$$(basename $$case .case); \
+  want=$$(sed -n 's/^# fails with: //p' $$case); \
+  test -n "$$want" || { echo "$$name has no '# fails with:' line"; exit 1; }; \
+  grep -q "FAIL $$name line [0-9]*: $$want" $(TB_BUILD)/fail/$$name/sim.log 2>/dev/null \
+    || { echo "$$name did not fail with '$$want'"; exit 1; }; \
+  echo "$$name failed as it must: $$want"; \
+done
+endef
+
+sim-fail: sim-build
+	$(fail_cases)
 
 sim-full: sim-build
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/full --jobs $(TB_JOBS) \

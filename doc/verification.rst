@@ -126,4 +126,6 @@ Two sets of runs are made outside CI. ``make sim-full`` shows the rated
 trigger rates (``runs/sim/full_rate.rst``). ``make sim-rearm`` is built with
 the RTL's own settle, SDRAM start-up and training times and shows the halt,
 flag, discard and re-arm of a loss of each PLL and of frame lock
-(``runs/sim/rearm.rst``).
+(``runs/sim/rearm.rst``), in rearm_train_a and _b with the pattern words
+stored, so that every recovery trains with the ADC test pattern.
+``SIM_REARM_JOBS`` (2) sets how many of its cases run at once.

@@ -141,6 +141,8 @@ $(SIM_REARM_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITI
 	  $(TB_PRIMITIVES) $(filter-out rtl/pkg/ets_pkg.sv,$(TB_RTL_COMMON)) $(TB_MODELS) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
+SIM_REARM_JOBS ?= 2
+
 sim-rearm: $(SIM_REARM_BUILD)/a/sim $(SIM_REARM_BUILD)/b/sim
-	$(PYTHON) tests/tb/run_cases.py --build $(SIM_REARM_BUILD) --out $(SIM_REARM_BUILD)/runs --jobs 2 \
+	$(PYTHON) tests/tb/run_cases.py --build $(SIM_REARM_BUILD) --out $(SIM_REARM_BUILD)/runs --jobs $(SIM_REARM_JOBS) \
 	  --wall-timeout 7200 --sim-timeout-us 30000 $(SIM_REARM_CASES)

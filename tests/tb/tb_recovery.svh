@@ -1,5 +1,3 @@
-  // training words, lock time-out and the register bus time-out, included at the end of module tb
-
   // stored training settings
   function automatic logic [31:0] recovery_setting_mask(input int addr);
     case (addr)

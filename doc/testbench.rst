@@ -226,7 +226,12 @@ both.
 ``spi_in_training CONTROL`` waits until the test pattern is on and writes
 CONTROL to SPI_CONTROL. The write must be answered with code 3 while the
 pattern is still on, the only transfer until the pattern goes off must be
-the OFF word, and no transfer may follow in the next 50 us.
+the OFF word, and no transfer other than the ON and OFF words may follow in
+the next 50 us.
+
+``check_patterns LOW HIGH`` requires the pattern to be off and to have been
+switched on LOW to HIGH times since power-up. A range is given because a
+replayed TRAIN_PATTERN write that meets a training starts it again.
 
 Lock time-out
 ~~~~~~~~~~~~~

@@ -53,8 +53,8 @@ adc_clock PS                     step of the bit clocks against their centred po
                                  most 1,400 ps either way, at any time
 check_lanes TAPS                 lane placement and TRAIN_STATUS after a training, see
                                  ``doc/testbench.rst``
-check_patterns N                 the ADC test pattern has been switched on and off N times
-                                 and is off
+check_patterns LOW HIGH          the ADC test pattern has been switched on and off LOW to
+                                 HIGH times and is off
 spi_in_training CONTROL          SPI start while training holds the SPI master, answered
                                  with code 3, before the first epoch or in a recovery
 timeout_read ADDR UNIT           read with UNIT's acknowledge held low (trig, adc, spi,

@@ -35,7 +35,7 @@ GRAMMAR["adc_drift"] = (("ps", "n"),)
 GRAMMAR["adc_clock"] = (("ps", "d"),)
 GRAMMAR["check_lanes"] = (("taps", "n"),)
 GRAMMAR["spi_in_training"] = (("control", "h"),)
-GRAMMAR["check_patterns"] = (("count", "n"),)
+GRAMMAR["check_patterns"] = (("low", "n"), ("high", "n"))
 GRAMMAR["timeout_read"] = (("address", "h16"), ("unit", ("trig", "adc", "spi", "ring", "core")))
 GRAMMAR["pll_stuck"] = (("pll", PLLS), ("start", "n"), ("length", "n"))
 GRAMMAR["pll_second"] = (("pll", PLLS), ("start", "n"), ("length", "n"))
@@ -98,7 +98,9 @@ def command_spi_in_training(expander, command):
 
 
 def command_check_patterns(expander, command):
-    pass
+    low, high = command.args
+    if high < low:
+        expander.error(command.line, "check_patterns takes LOW and HIGH with LOW <= HIGH")
 
 
 def command_timeout_read(expander, command):

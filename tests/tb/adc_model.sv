@@ -100,6 +100,7 @@ module adc_model #(
 
   // every transfer on the ADC chip select, left-aligned as SPI_TX
   int          spi_transfers = 0;
+  int          spi_other_transfers = 0;
   logic [31:0] spi_last_data = '0;
   int          spi_last_bits = 0;
   real         spi_last_time = -1.0;
@@ -139,6 +140,8 @@ module adc_model #(
     end else if (spi_matches(data, spi_count, pattern_off_data, pattern_off_bits)) begin
       if (pattern_on) pattern_switches++;
       pattern_on = 1'b0;
+    end else begin
+      spi_other_transfers++;
     end
   end
 

@@ -47,13 +47,14 @@
     logic [7:0] kind;
     logic [31:0] value;
     real deadline;
-    int transfers;
+    int transfers, others;
     deadline = $realtime + 2.0e9;
     while (!adc.pattern_on) begin
       if ($realtime > deadline) fail("the ADC test pattern was not switched on within 2 ms");
       #(100.0);
     end
     transfers = adc.spi_transfers;
+    others = adc.spi_other_transfers;
     $display("[%0t] test pattern on, SPI start 0x%08h from the host", $time, control);
     register_access(1'b1, 'h00A0, control, kind, value);
     if (!adc.pattern_on || adc.spi_transfers != transfers)
@@ -68,19 +69,19 @@
     if (adc.spi_transfers != transfers + 1)
       fail($sformatf("%0d SPI transfers from the refused start to the pattern-off word, 1 expected",
                      adc.spi_transfers - transfers));
-    transfers = adc.spi_transfers;
+    // a later training may switch the pattern again, but nothing else may go out
     #(50.0e6);
-    if (adc.spi_transfers != transfers)
-      fail($sformatf("SPI transfer of %0d bits, 0x%08h, after training ended", adc.spi_last_bits, adc.spi_last_data));
+    if (adc.spi_other_transfers != others)
+      fail($sformatf("SPI transfer of %0d bits, 0x%08h, after the refused start", adc.spi_last_bits, adc.spi_last_data));
     $display("[%0t] SPI start during training refused with code 3, no transfer of its own", $time);
   endtask
 
-  // the ADC saw N trainings with the pattern, each switched on and off again
-  task automatic check_patterns(input int count);
-    if (adc.pattern_switches != 2 * count || adc.pattern_on)
-      fail($sformatf("the ADC test pattern was switched %0d times and is %s, %0d trainings expected",
-                     adc.pattern_switches, adc.pattern_on ? "on" : "off", count));
-    $display("[%0t] %0d trainings with the test pattern", $time, count);
+  // the ADC saw LOW to HIGH trainings with the pattern, each switched on and off again
+  task automatic check_patterns(input int low, input int high);
+    if (adc.pattern_switches < 2 * low || adc.pattern_switches > 2 * high || adc.pattern_on)
+      fail($sformatf("the ADC test pattern was switched %0d times and is %s, %0d to %0d trainings expected",
+                     adc.pattern_switches, adc.pattern_on ? "on" : "off", low, high));
+    $display("[%0t] %0d trainings with the test pattern", $time, adc.pattern_switches / 2);
   endtask
 
   // lane placement after a training: with pattern words each data lane sits at its frame lane's tap
@@ -433,8 +434,8 @@
         spi_in_training(32'(hex_field(tokens, 1)));
       end
       "check_patterns": begin
-        expect_fields(tokens, 1);
-        check_patterns(int'(integer_field(tokens, 1)));
+        expect_fields(tokens, 2);
+        check_patterns(int'(integer_field(tokens, 1)), int'(integer_field(tokens, 2)));
       end
       "timeout_read": begin
         expect_fields(tokens, 2);

@@ -241,7 +241,9 @@ The testbench follows LOCK_TIMEOUT and RETRY_LIMIT as the host writes them
 START LENGTH`` forces the PLL model unlocked for LENGTH ns. For PLL B, C or
 D it then watches the PLL's RST: the loss must reset the PLL within 10 us,
 and attempt k, from the fall of RST to its next rise, must last T 2^(k-1),
-at most 16 T, where T is LOCK_TIMEOUT, within 1 us early and 2 us late. One
+at most 16 T, where T is LOCK_TIMEOUT, within 1 us early and 2 us late. An
+attempt after the fault flag is set lasts 16 T, because retries then go on
+at the ceiling. One
 failure short of RETRY_LIMIT, PLL_FAULT must show no flag and the count of
 failures. After RETRY_LIMIT failures the PLL's flag in PLL_FAULT,
 HEALTH_STATUS[12], HEALTH_STICKY[9] and led_fault must be set, and

@@ -207,8 +207,11 @@
     return pll == "A" ? 0 : pll == "B" ? 1 : pll == "C" ? 2 : 3;
   endfunction
 
+  // the time-out doubles per failure up to 16 T, and once the fault flag is set every retry takes 16 T
   function automatic real attempt_limit_ps(input int failures);
-    return 1.0e6 * real'(lock_timeout_us) * real'(1 << (failures < 4 ? failures : 4));
+    int factor;
+    factor = (failures >= retry_limit || failures >= 4) ? 16 : (1 << failures);
+    return 1.0e6 * real'(lock_timeout_us) * real'(factor);
   endfunction
 
 `ifndef TB_NETLIST

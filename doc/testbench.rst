@@ -400,9 +400,11 @@ train_skew_a, _b         every data lane skewed, to 0.4 bit late (A) or early (B
                          with the pattern words at their write and after a loss of PLL B (A)
                          or D (B); lanes placed on their own eyes, two late lanes of B
                          reported outside the delay line
-train_edge_lane_a        one lane 0.4 bit late, trained with the pattern words, and the bit
-                         clocks stepped 500 ps earlier after the first frame; every frame
-                         matches
+train_edge_lane_a        one lane 0.4 bit late, trained with the pattern words, again after a
+                         loss of PLL B, and the bit clocks stepped 500 ps earlier after the
+                         first frame; every frame matches
+train_write_a            the pattern words written after power-up: one training with the
+                         pattern, no HEALTH_STICKY bit, the first frame not flagged recovered
 fail/edge_lane_nowords_a train_edge_lane_a without the pattern words, so the lane keeps its
                          frame lane's tap and the second frame must not match
 train_spi_a              SPI starts in the training at the pattern words' write and in the

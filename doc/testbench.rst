@@ -196,7 +196,8 @@ Training with the test pattern
 
 Every acknowledged host write of TRAIN_ON_DATA, TRAIN_ON_FORMAT,
 TRAIN_OFF_DATA, TRAIN_OFF_FORMAT and TRAIN_PATTERN is also given to the ADC
-model. The model shifts in spi_mosi on each rising spi_sclk edge while
+model. A TRAIN_PATTERN write counts as a recovery, because the training that
+it starts drops frame lock. The model shifts in spi_mosi on each rising spi_sclk edge while
 spi_cs_adc_n is low and takes the transfer, left-aligned, at the rise of the
 chip select. A transfer of the stored length whose bits equal the stored ON
 word switches the test pattern on, and one equal to the OFF word switches it
@@ -403,8 +404,9 @@ train_skew_a, _b         every data lane skewed, to 0.4 bit late (A) or early (B
 train_edge_lane_a        one lane 0.4 bit late, trained with the pattern words, again after a
                          loss of PLL B, and the bit clocks stepped 500 ps earlier after the
                          first frame; every frame matches
-train_write_a            the pattern words written after power-up: one training with the
-                         pattern, no HEALTH_STICKY bit, the first frame not flagged recovered
+train_write_a            the pattern words written after power-up: the TRAIN_PATTERN write
+                         is a loss of frame lock (HEALTH_STICKY[5] and [7], the settings
+                         replayed, the first frame flagged recovered)
 fail/edge_lane_nowords_a train_edge_lane_a without the pattern words, so the lane keeps its
                          frame lane's tap and the second frame must not match
 train_spi_a              SPI starts in the training at the pattern words' write and in the

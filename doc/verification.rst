@@ -66,9 +66,10 @@ end                              wait for outstanding frames, then compare and f
 ================================ ===========================================================
 
 The model takes no sample from a training, a skew or a step of the bit
-clocks, so these leave the expected frames as they are. A case that writes
-TRAIN_PATTERN does it before its first epoch, because a write starts a new
-training, which the model does not time. ``pll_stuck`` and ``pll_second``
+clocks, so these leave the expected frames as they are. Every write of
+TRAIN_PATTERN starts a training, which drops frame lock and is handled as a
+loss. A case writes it before its first epoch, and the model then expects
+HEALTH_STICKY[5] and [7] and flags the next frame recovered. ``pll_stuck`` and ``pll_second``
 count as a lock loss of their PLL. ``pll_stuck`` also expects
 HEALTH_STICKY[9] at the end.
 

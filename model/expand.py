@@ -447,6 +447,7 @@ class Expander:
     def command_reg(self, command):
         address, data = command.args
         reg.check_write(address, data, command.line)
+        expand_recovery.note_write(self, address, data, command.line)
         lo, hi = self.now
         if self.epoch_seen:
             hi += REGISTER_TIME

@@ -18,6 +18,7 @@ TRAIN_PATTERN = 0x0034
 TRAIN_STATUS = 0x0073
 SPI_CONTROL = 0x00A0
 PLL_FAULT_STICKY = 9
+FRAME_LOCK_STICKY = 0xA0
 
 # a bit is half the 6.25 ns sample period, and a lane skew of half a bit or more reaches the next bit
 HALF_BIT_PS = 1562
@@ -55,6 +56,18 @@ def unit_of(address):
     if 0x0100 <= address <= 0x01FF:
         return "core"
     return None
+
+
+# every TRAIN_PATTERN write starts a training, which drops frame lock and is handled as a loss, so the
+# next frame is flagged recovered
+def note_write(expander, address, data, line):
+    if address != TRAIN_PATTERN:
+        return
+    if expander.epoch_seen:
+        expander.error(line, "TRAIN_PATTERN is written before the first epoch, because its write is a loss of frame lock")
+    expander.core.recovered_pending = True
+    expander.sticky |= FRAME_LOCK_STICKY
+    expander.sticky_mask |= FRAME_LOCK_STICKY
 
 
 def before_epoch(expander, command):

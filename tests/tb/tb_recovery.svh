@@ -34,9 +34,13 @@
         train_off_format = data[13:0];
         adc.pattern_off_bits = spi_bits(train_off_format);
       end
+      // the training that the write starts drops frame lock, which the health unit takes as a loss
       'h0034: begin
         adc.pattern_word = data[11:0];
         train_pattern_value = data;
+        recoveries++;
+        settings_pending = 1'b1;
+        coarse_known = 1'b0;
       end
       default: ;
     endcase

@@ -1,0 +1,348 @@
+Self-calibration
+================
+
+The calibration engine measures the code density of one trigger input over a
+round of N = 2^k edges, checks the twelve codes that lie inside a PLL group,
+estimates the group offset from the four codes that end on a group edge, and
+then either asks for a retrim of the trim index n, starts a sweep of n, or
+computes a new table. ``model/calibration.py`` is the bit-exact model of that
+arithmetic, of the mapping between n and CLOCK_TRIM, of the sweep and of the
+engine's choice between round, retrim, sweep and table. The RTL, the model
+and the tests follow the same integer formulas, so every division is a shift
+with floor rounding (an arithmetic shift for the signed D).
+
+Round verdict
+-------------
+
+A round is consistent when both halves agree on every non-edge code
+(\|2 a_q - h_q\| <= HALF_BOUND[k]) and uniform when every non-edge code is
+within 10 % of N/16. It passes when it is both. A consistent round that is
+not uniform still starts a sweep when at least SWEEP_CODES = 5 of its 16
+codes are non-zero and the sweep condition holds (an edge code is 0, or
+4 \|D\| >= N), because beyond about one bin of group offset the decoder
+deforms the non-edge codes and no round can pass. Every other round is held.
+SWEEP_CODES is one less than the fewest codes found at any trim of the
+release 1.0 routed cells (see Capture range).
+
+======================= ======= ================================================
+Round                   Verdict Action
+======================= ======= ================================================
+held                    0       none, the next round starts
+sweep start             2       sweep, when a grant is available and auto-retrim
+                                is set, otherwise none
+passed, sweep condition 1       as a sweep start
+passed, above 30 ps     1       retrim request, 625 \|D\| > 12 x 2^k
+passed                  1       table
+======================= ======= ================================================
+
+CAL_ROUNDS counts verdict 1 as passed and verdicts 0 and 2 as held, also when
+a verdict 2 round starts a sweep. The 30 ps threshold leaves 10 ps of the
+40 ps budget for the edge cells' own skew, because a retrim lands within half
+a step (19.5 ps) of the measured zero.
+
+A sweep visits n0 + 10 i (mod 160) for i = 1 to 15. A round at a sweep index
+that does not pass (verdict 0 or 2) repeats at the same n at most twice, so
+the sweep takes at most 46 rounds. Only a passing round with every edge code
+non-zero is a candidate. Each input runs its own rounds, a retrim request of
+either input is served, and after every retrim both inputs start new rounds.
+Sweep retrims count in CAL_RETRIMS as formula retrims do.
+
+Round vectors
+-------------
+
+``python3 -m model.calibration vectors DIR`` writes ``cal_k08.txt`` to
+``cal_k20.txt``, one round per line, with seed 20261222 unless ``--seed`` is
+given. The files are not committed, because the engine testbench makes them
+in its own build folder. Each line holds 56 decimal fields separated by
+spaces:
+
+=========== ======= ==================================================
+Field       Count   Content
+=========== ======= ==================================================
+k           1       log2 of the events per round, 8 to 20
+n           1       trim index the round was measured at
+h0 to h15   16      full counts, summing to 2^k
+a0 to a15   16      counts when the total reached 2^(k-1)
+verdict     1       0 held, 1 passed, 2 sweep start
+D           1       h3 + h11 - h7 - h15, 0 with verdict 0
+delta       1       reported delta in ps, 0 with verdict 0
+steps       1       retrim steps, 0 without a retrim request
+new_n       1       requested n, equal to n without a retrim request
+sweep       1       1 when the sweep condition holds, 0 with verdict 0
+table       16      table entries, all 0 when no table is computed
+=========== ======= ==================================================
+
+Every file contains the uniform round, both sides of the 10 % rule on three
+codes, both sides of the half rule on two codes (from k = 9, below which the
+half bound cannot be reached), both sides of the 30 ps and one-bin rules for
+either sign, sweep starts outside the 10 % rule on SWEEP_CODES contiguous
+codes beside held rounds on one code fewer (from codes 4 and 13, the second
+wrapping), a sweep start on 12 codes, a held round on SWEEP_CODES codes that
+holds every edge code with D = 0, a sweep start at one bin with one code
+outside the 10 % rule, each empty edge code, the saturation of entry 15, a trigger
+locked to the sample clock, triggers slipping by 1, 2, 2.3 and 3.7 periods
+per round, a round whose first half covers half of the codes, and 40 random
+rounds with group offsets up to 1.3 bins and code-width spreads up to 8 %.
+The first 24 rounds are repeated at n = 0, 159, 1 and 80, so that every
+retrim wraps modulo 160 in some line.
+
+A round with the sweep condition requests no retrim and computes no table.
+The reported delta never reaches the 16-bit saturation, because \|D\| <= N
+bounds it to 1,563 ps.
+
+Self-calibration statistics
+---------------------------
+
+At delta = 0 with nominal code widths, every code has probability p = 1/16
+and the counts of one round are multinomial. The first and second halves of
+a round are independent multinomial draws of N/2 edges each, so 2 a_q - h_q
+has mean 0 and variance N p (1 - p). The figures below follow from that:
+
+=============================== =============================================================
+Figure                          Formula
+=============================== =============================================================
+standard deviation of delta     6,250 ps / (8 sqrt(N)) = 781.25 ps / sqrt(N)
+standard deviation of centre q  6,250 ps sqrt(((q + 1/4) / 16 - (q + 1/2)^2 / 256) / N)
+false retrim at delta = 0       2 Q((floor(12 x 2^k / 625) + 1/2) / (sqrt(N) / 2))
+false hold                      1 - product over E' of (1 - P10_q)(1 - Phalf_q)
+needless sweep at offset t      Q((N/4 - 1/2 - N \|t\| / 1,562.5 ps) / (sqrt(N) / 2))
+round time                      2^k / edge rate of the input
+=============================== =============================================================
+
+Q is the upper tail of the standard normal distribution. P10_q is the exact
+binomial probability that h_q leaves [ceil(9N/160), floor(11N/160)], and
+Phalf_q = 2 Q((HALF_BOUND[k] + 1/2) / sqrt(N p_q (1 - p_q))). The product
+treats the twelve codes as independent, which the Monte Carlo check
+confirms to within its counting error.
+
+The figures were made with ``python3 -m model.calibration stats`` (seed
+20261222, 100,000 rounds per k, 45 s). The in-group spread is taken as every
+non-edge code 5 % of a bin (19.5 ps) wide or narrow, six each way, which is
+the assumed 20 ps in-group clock spread of the capture model applied in full
+to every code. The false-retrim and sweep columns are shares and counts of all
+rounds, held ones included. The sweep column counts the rounds that would
+start a sweep (verdict 2, or a pass with the sweep condition), with nominal
+and with 5 % widths alike.
+
+=== ========= ========= ============ ========= =========== ======== ========== ======== ========
+k   sd delta  MC        false retrim MC        hold, 0 %   MC       hold, 5 %  MC       sweeps
+=== ========= ========= ============ ========= =========== ======== ========== ======== ========
+10  24.41 ps  24.43 ps  0.2229       5.9e-04   0.9979      0.9976   0.9991     0.9990   0
+12  12.21 ps  12.20 ps  0.0142       0.0041    0.7161      0.7113   0.9432     0.9385   0
+14  6.10 ps   6.10 ps   8.9e-07      0         0.0113      0.0108   0.4516     0.4454   0
+15  4.32 ps   4.33 ps   3.5e-12      0         4.4e-05     5.0e-05  0.1131     0.1145   0
+16  3.05 ps   3.07 ps   8.2e-23      0         6.5e-06     0        0.0060     0.0056   0
+17  2.16 ps   2.15 ps   6.2e-44      0         6.4e-06     1.0e-05  2.8e-05    6.0e-05  0
+18  1.53 ps   1.52 ps   4.6e-86      0         6.6e-06     0        7.7e-06    2.0e-05  0
+19  1.08 ps   1.08 ps   3.8e-170     0         6.7e-06     0        7.7e-06    1.0e-05  0
+20  0.76 ps   0.76 ps   0            0         6.7e-06     0        7.8e-06    2.0e-05  0
+=== ========= ========= ============ ========= =========== ======== ========== ======== ========
+
+The false-retrim formula leaves the hold out, while a held round never asks
+for a retrim. Below k = 14 most rounds are held, so the Monte Carlo share of
+all rounds is far lower (0.41 % against 1.4 % at k = 12, where 71 % of the
+rounds are held). At the images' smallest k of 14 a false retrim at
+delta = 0 comes once in about a million rounds.
+
+The reported delta is rounded to 1 ps, which adds 1/12 ps^2 to the variance
+(0.82 ps by Monte Carlo at k = 20). From
+k = 16 up the false-hold rate is set by the half rule, whose bound is 5
+standard deviations on each of twelve codes (12 x 5.7e-7). Below k = 16 the
+10 % rule dominates, because the band is only 3.3 standard deviations of h_q
+wide at k = 14. With the assumed 5 % spread a round at k = 14 is held 45 %
+of the time and at k = 15 11 % of the time, so the default k = 16 is the
+smallest k at which the assumed spread costs less than 1 % of the rounds.
+
+Needless sweeps and retrims at a good trim
+------------------------------------------
+
+A sweep at a good trim needs 4 \|D\| >= N or an empty edge code. At a group
+offset t, D is close to normal with mean N t / 1,562.5 ps and standard
+deviation sqrt(N) / 2, so the sweep condition lies 57 standard deviations
+away at k = 14 and t = 40 ps. With the 5 % spread, no round of 100,000 at
+k = 14 and k = 16 would have started a sweep at t = 0, 19.5 and 40 ps
+(``python3 -m model.calibration stats``), and the normal bound underflows
+to 0. A needless sweep that starts anyway (forced with ``model.selfcal
+--sweep-at-start`` on the release 1.0 routed delays, see
+``runs/model/self_cal_1_0.rst``) ends at the good trim at k = 16 and within
+one step of it at k = 14.
+
+After a retrim the offset is within half a step (19.5 ps) of the measured
+zero, so a settled trim can sit up to 10.5 ps below the 30 ps threshold, less
+the edge cells' own skew. A round there asks for a retrim with probability
+up to Q(10.5 ps / sd delta): 4.3 % at k = 14, 0.76 % at k = 15, 3.0e-4 at
+k = 16 and 6.1e-7 at k = 17. With the release 1.0 routed delays the minimum
+figures' zero lies almost midway between n = 144 and 145, and the engine
+toggles between them once in 26 to 56 rounds at k = 14 and once in 700 rounds
+or more at k = 16. Every such retrim halts and re-arms acquisition, so k = 14
+is not a setting for continuous operation.
+
+The centre of table entry q has the standard deviation below, in ps; the
+Monte Carlo figure of every entry agrees with the formula to within 0.2 ps
+at k = 10 and 0.1 ps from k = 12 up. The entry itself adds its rounding to
+1/256 of a period (24.4 ps, at most 12.2 ps either way).
+
+=== ====== ====== ====== ====== ====== ====== ====== ====== ======
+q   k 10   k 12   k 14   k 15   k 16   k 17   k 18   k 19   k 20
+=== ====== ====== ====== ====== ====== ====== ====== ====== ======
+0   23.6   11.8   5.9    4.2    3.0    2.1    1.5    1.0    0.7
+1   51.4   25.7   12.9   9.1    6.4    4.5    3.2    2.3    1.6
+2   66.6   33.3   16.6   11.8   8.3    5.9    4.2    2.9    2.1
+3   77.0   38.5   19.2   13.6   9.6    6.8    4.8    3.4    2.4
+4   84.4   42.2   21.1   14.9   10.5   7.5    5.3    3.7    2.6
+5   89.5   44.7   22.4   15.8   11.2   7.9    5.6    4.0    2.8
+6   92.8   46.4   23.2   16.4   11.6   8.2    5.8    4.1    2.9
+7   94.4   47.2   23.6   16.7   11.8   8.3    5.9    4.2    2.9
+8   94.4   47.2   23.6   16.7   11.8   8.3    5.9    4.2    2.9
+9   92.8   46.4   23.2   16.4   11.6   8.2    5.8    4.1    2.9
+10  89.5   44.7   22.4   15.8   11.2   7.9    5.6    4.0    2.8
+11  84.4   42.2   21.1   14.9   10.5   7.5    5.3    3.7    2.6
+12  77.0   38.5   19.2   13.6   9.6    6.8    4.8    3.4    2.4
+13  66.6   33.3   16.6   11.8   8.3    5.9    4.2    2.9    2.1
+14  51.4   25.7   12.9   9.1    6.4    4.5    3.2    2.3    1.6
+15  23.6   11.8   5.9    4.2    3.0    2.1    1.5    1.0    0.7
+=== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+A round takes 2^k edges of its own input, plus a few cycles of arithmetic:
+
+=== ========= ========= =========
+k   1 k/s     1 M/s     40 M/s
+=== ========= ========= =========
+10  1.0 s     1.02 ms   0.03 ms
+12  4.1 s     4.10 ms   0.10 ms
+14  16.4 s    16.4 ms   0.41 ms
+15  32.8 s    32.8 ms   0.82 ms
+16  1.1 min   65.5 ms   1.64 ms
+17  2.2 min   131 ms    3.28 ms
+18  4.4 min   262 ms    6.55 ms
+19  8.7 min   524 ms    13.1 ms
+20  17.5 min  1.05 s    26.2 ms
+=== ========= ========= =========
+
+Correlated and slipping triggers
+--------------------------------
+
+A trigger locked to the sample clock puts its edges into a Gaussian around
+one phase. It fails the 10 % rule, but its halves agree, so only the
+SWEEP_CODES condition keeps it from starting a sweep. It was run with jitter
+from 0 to 3 ns rms, 200 rounds per point at a random phase (``python3 -m
+model.calibration stats``, seed 20261222). The table gives the rounds that
+would start a sweep, none of which passed, and the most non-zero codes seen
+in a round:
+
+========== ============ ============ ============
+Jitter rms k 14         k 16         k 20
+========== ============ ============ ============
+0          0 (1)        0 (1)        0 (1)
+60, 80     0 (3)        0 (3)        0 (3 or 4)
+100        0 (4)        0 (4)        0 (4)
+120        0 (4)        0 (4)        7 (5)
+140        1 (5)        18 (5)       110 (5)
+160        49 (5)       115 (5)      185 (6)
+200        190 (6)      196 (6)      197 (7)
+250 to 500 195 to 198   189 to 199   129 to 199
+600        151 (15)     90 (16)      20 (16)
+700        41 (16)      6 (16)       0 (16)
+800 to 2 k 0 (16)       0 (16)       0 (16)
+3,000      0 (16)       0 (16)       0 (16)
+========== ============ ============ ============
+
+The same run stepped the jitter from 50 to 200 ps in 5 ps steps. The first
+sweep start appeared at the jitter below, and half of the rounds started a
+sweep from the second figure:
+
+=== ================== ==================
+k   First start, rms   Half the rounds
+=== ================== ==================
+14  130 ps             170 ps
+16  125 ps             160 ps
+20  115 ps             140 ps
+=== ================== ==================
+
+A locked trigger with up to 100 ps rms fills at most four codes and never
+starts a sweep. From about 115 to 130 ps rms, a third of a bin, the Gaussian
+reaches five codes while at least one edge code stays empty, and from
+200 ps to 500 ps nearly every round would start a sweep. From 800 ps up every
+code is populated, the fundamental of the density's modulation cancels in D
+(codes 3 and 11, and 7 and 15, are half a period apart) and the second
+harmonic is too weak to reach 4 \|D\| >= N, so no round starts a sweep. At
+3,000 ps the density is uniform to about 1 % and the rounds pass (195 of 200
+at k = 14, all at k = 16 and 20), which is correct because such a trigger is
+uncorrelated for the purpose of code density. A larger k lowers the
+threshold slightly, because a longer round populates the Gaussian's tails
+further out.
+
+A sweep started by such a trigger finds no candidate, because no round
+passes at any index. It ends at n0 after 46 rounds and 16 retrims with
+CAL_STATUS[3] set, and it uses the grant, so a locked trigger with 115 ps to
+800 ps rms of jitter costs one failed sweep per grant. With 200 ps rms, 100
+engine runs of up to 200 rounds from a random phase started a sweep in every
+run at k = 14 and 16, and every sweep returned to n0 after 46 rounds (same
+command and seed).
+
+A trigger that slips linearly through s sample periods per round was run
+from 40 random start phases per point. No round of any slip and any k would
+start a sweep:
+
+=============== ============================= ================================
+s per round     rounds passed                 worst error of a passing round
+=============== ============================= ================================
+0.5, 1, 2.3     none at any k                 -
+3.7             none at any k                 -
+3               every round at k = 10 only    0
+2, and any even every round                   0 (the histogram is uniform)
+10.4            every round for k <= 15       0.375 bin
+10.4            none from k = 16              -
+64.3            every round                   0.062 bin (one table LSB)
+1000.3          every round                   0.125 bin at k = 10, 0 above
+=============== ============================= ================================
+
+A slip of a whole even number of periods fills every code in exact
+proportion to its width, in both halves, so it is a valid code-density source
+and passes with the right table. An odd number of periods leaves the halves
+unequal and is held. The weak point is a slip of around ten periods with a
+fractional remainder: at k = 14 and 15 it passes with table entries up to
+0.375 bin off, while from k = 16 the half rule holds it. Above a few tens of
+periods the excess fraction is spread thinly over many periods and the error
+falls below one table LSB.
+
+Capture range
+-------------
+
+``model/selfcal.py`` decodes the capture cells as the trigger converter does,
+including the retiming of cells 0 to 8 at the next rising edge of
+cap_clk[0] and of cells 9 to 15 through its falling edge, the bubble
+smoothing and the first-rise priority. While the B group offset stays within
+about one bin, every edge gives exactly one code and the code widths are the
+differences of the sampling instants. Beyond that, B cells overtake A cells,
+so non-edge codes shrink or grow (code 8 is 0.45 bin wide at +607 ps, codes 2
+to 4 and 10 to 12 are empty at -1,424 ps), and some edges are counted twice
+(1.04 codes per edge at -1,815 ps).
+
+With the expected code widths of the release 1.0 routed cells (run A_1) and
+the 20 ps spread, the offsets fall into these ranges, in 5 ps steps
+(``python3 -m model.selfcal`` on runs A_1 and B_1 with ``--capture-map 5``):
+
+=================== ================================ ===========================
+B group offset      Rounds                           Non-zero codes
+=================== ================================ ===========================
+-385 to +390 ps     pass, then retrim or table       16
+-425 to -390 ps,    pass with the sweep condition    15 or 16
++395 to +425 ps
+-3,125 to -430 ps   sweep start                      6 to 16
++430 to +3,120 ps   sweep start                      9 to 15
+=================== ================================ ===========================
+
+Both inputs agree on the kind at every offset, and every offset outside the
+formula's range starts a sweep with SWEEP_CODES = 5.
+
+Rounds drawn at every trim index of both figures, both images and both
+inputs (``--trim-map 20`` at k = 14 and 16, ``--trim-map 8`` at k = 20, see
+``runs/model/self_cal_1_0.rst``) confirm the map. The fewest non-zero codes
+of a consistent round with the sweep condition is 6, at offsets from
+-2,328 to -1,937 ps, and SWEEP_CODES is set one below that. The halves agreed
+in every drawn round at every trim. At k = 16 every round outside the
+formula's 20 trims started a sweep or passed with the sweep condition, so
+the engine reaches its result from all 160 trims. At k = 14 a trim at about
+-720 ps, near the edge of the one-bin sweep rule, occasionally gives a round
+just short of 4 \|D\| >= N, which is held and repeated.

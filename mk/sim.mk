@@ -1,4 +1,4 @@
-.PHONY: sim sim-build sim-full sim-rearm coverage sim-netlist sim-4state sim-smoke
+.PHONY: sim sim-build sim-fail sim-full sim-rearm coverage sim-netlist sim-4state sim-smoke
 
 TB_BUILD := $(BUILD)/tb
 TB_JOBS ?= 4
@@ -15,7 +15,7 @@ TB_FULL_CASES = $(sort $(wildcard tests/cases/full/*.case))
 # the testbench uses delays and forces, so only its own style warnings are waived here
 # a precision of 1 fs keeps the PLL model edges exact, so the trim steps of 39.0625 ps can be measured
 TB_VERILATOR = verilator --binary --timing --timescale 1ps/1fs --top-module tb -Wno-fatal \
-  -Wno-ZERODLY -Wno-lint -Wno-style -O2 --x-assign unique --x-initial unique -j $(TB_BUILD_JOBS)
+  -Wno-ZERODLY -Wno-lint -Wno-style -O2 --x-assign unique --x-initial unique -j $(TB_BUILD_JOBS) +incdir+tests/tb
 
 $(TB_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS) $(TB_INCLUDES)
 	@mkdir -p $(@D)
@@ -27,6 +27,25 @@ sim-build: $(TB_BUILD)/a/sim $(TB_BUILD)/b/sim
 
 sim: sim-build
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/runs --jobs $(TB_JOBS) $(TB_CASES)
+	$(fail_cases)
+
+# cases that must fail, each naming the start of its FAIL message in a "# fails with:" line
+TB_FAIL_CASES = $(sort $(wildcard tests/cases/fail/*.case))
+
+define fail_cases
+-$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/fail --jobs $(TB_JOBS) $(TB_FAIL_CASES)
+@for case in $(TB_FAIL_CASES); do \
+  name=$$(basename $$case .case); \
+  want=$$(sed -n 's/^# fails with: //p' $$case); \
+  test -n "$$want" || { echo "$$name has no '# fails with:' line"; exit 1; }; \
+  grep -q "FAIL $$name line [0-9]*: $$want" $(TB_BUILD)/fail/$$name/sim.log 2>/dev/null \
+    || { echo "$$name did not fail with '$$want'"; exit 1; }; \
+  echo "$$name failed as it must: $$want"; \
+done
+endef
+
+sim-fail: sim-build
+	$(fail_cases)
 
 sim-full: sim-build
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/full --jobs $(TB_JOBS) \
@@ -53,7 +72,7 @@ coverage: $(TB_BUILD)/cov_a/sim $(TB_BUILD)/cov_b/sim
 # empty black box that leaves every block RAM output undriven. the project's models stand in for the
 # block RAMs, multipliers, PLLs, DDR and delay cells, and the netlist is wrapped in the SDRAM board
 # delays that ets_sdram adds only in its simulation branch
-TB_NETLIST_FLOW ?= $(BUILD)/flow
+TB_NETLIST_FLOW := $(FLOW)
 TB_NETLIST_TIMEOUT_US ?= 3000
 TB_NETLIST_CASES = tests/cases/smoke_a.case tests/cases/smoke_b.case
 TB_CELL_DIR = $(shell yosys-config --datdir)
@@ -62,8 +81,10 @@ TB_NETLIST_PRIMITIVES = $(addprefix sim/primitives/,EHXPLLL.sv IDDRX1F.sv ODDRX1
   MULT18X18D.sv DP16KD.sv)
 TB_NETLIST_BOARD = tests/tb/netlist_board.sv
 
-$(TB_NETLIST_FLOW)/%/ets_top.json:
-	@echo "sim-netlist: $@ is missing, run make synth first"; exit 1
+# the synth stages of this checkout write the netlists, and redo only a stage whose inputs changed, so
+# a netlist's time moves only when it was written again
+$(TB_NETLIST_FLOW)/%/ets_top.json: synth
+	@test -f $@ || { echo "sim-netlist: synth did not write $@"; exit 1; }
 
 # the block RAM model is checked on its own before any netlist is built on it
 $(TB_BUILD)/netlist/dp16kd.log: sim/primitives/test/dp16kd_tb.sv sim/primitives/DP16KD.sv
@@ -120,6 +141,8 @@ $(SIM_REARM_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITI
 	  $(TB_PRIMITIVES) $(filter-out rtl/pkg/ets_pkg.sv,$(TB_RTL_COMMON)) $(TB_MODELS) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
+SIM_REARM_JOBS ?= 2
+
 sim-rearm: $(SIM_REARM_BUILD)/a/sim $(SIM_REARM_BUILD)/b/sim
-	$(PYTHON) tests/tb/run_cases.py --build $(SIM_REARM_BUILD) --out $(SIM_REARM_BUILD)/runs --jobs 2 \
+	$(PYTHON) tests/tb/run_cases.py --build $(SIM_REARM_BUILD) --out $(SIM_REARM_BUILD)/runs --jobs $(SIM_REARM_JOBS) \
 	  --wall-timeout 7200 --sim-timeout-us 30000 $(SIM_REARM_CASES)

@@ -7,6 +7,7 @@ from pathlib import Path
 import numpy as np
 
 from model import expand_cal
+from model import expand_recovery
 from model import registers as reg
 from model.binning import Buffer, correct, signed16, window_start
 from model.frame import build_frame, column_count
@@ -447,6 +448,7 @@ class Expander:
     def command_reg(self, command):
         address, data = command.args
         reg.check_write(address, data, command.line)
+        expand_recovery.note_write(self, address, data, command.line)
         lo, hi = self.now
         if self.epoch_seen:
             hi += REGISTER_TIME
@@ -558,8 +560,11 @@ class Expander:
         for command in self.commands:
             if command.op is None:
                 continue
-            handler = getattr(self, f"command_{command.op}")
-            handler(command)
+            handler = getattr(self, f"command_{command.op}", None)
+            if handler is None:
+                expand_recovery.COMMANDS[command.op](self, command)
+            else:
+                handler(command)
         return self
 
     def command_variant(self, command):

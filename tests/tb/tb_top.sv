@@ -72,7 +72,8 @@ module tb;
   );
 
   adc_model #(.INTERLEAVED(VARIANT == 4'hB)) adc (
-    .encode(adc_encode), .adc_data, .adc_frame, .adc_bit_clk
+    .encode(adc_encode), .adc_data, .adc_frame, .adc_bit_clk,
+    .spi_cs_n(spi_cs_adc_n), .spi_sclk, .spi_mosi
   );
 
   sdram_model sdram (
@@ -171,7 +172,7 @@ module tb;
       default: begin
         if (addr >= 'h0018 && addr <= 'h001F) return 32'hFFFF_FFFF;
         if (addr >= 'h0108 && addr <= 'h010F) return 32'h0000_FFFF;
-        return 32'h0;
+        return recovery_setting_mask(addr);
       end
     endcase
   endfunction
@@ -205,6 +206,7 @@ module tb;
     if (kind != 8'h82)
       fail($sformatf("write of 0x%08h to 0x%04h answered with error code %0d", data, addr, value));
     cal_note_write(addr, data);
+    recovery_note_write(addr, data);
     if (setting_mask(addr) != 0) begin
       stored_value[addr] = data & setting_mask(addr);
       stored_mask[addr] = setting_mask(addr);
@@ -1497,7 +1499,7 @@ module tb;
         default: begin
           bit handled;
           cal_command(tokens, handled);
-          if (!handled) fail($sformatf("unknown command '%s'", tokens[0]));
+          if (!handled) recovery_command(tokens);
         end
       endcase
     end
@@ -1507,5 +1509,6 @@ module tb;
   end
 
 `include "tests/tb/cal_bench.svh"
+`include "tb_recovery.svh"
 
 endmodule

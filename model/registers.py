@@ -47,6 +47,10 @@ STORED = {**SHELL_STORED, **CORE_STORED}
 # writable registers with no effect on frames or on the counters the model predicts
 NEUTRAL = {HEALTH_STICKY, HIST_CONTROL, BITCLK_REFERENCE, 0x00A0, 0x00A1}
 
+# CAL_CONTROL leaves frames alone only while no round ends, and a table loaded by the engine shows in
+# header word 14, so the frame compare fails on a case that breaks this
+NEUTRAL |= {0x0005}
+
 # accepted by the design but not modelled, so a case must not write them
 UNMODELLED = {0x0072: "ADC_RX_COMMAND", 0x00B2: "RING_READ"}
 

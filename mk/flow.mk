@@ -60,4 +60,5 @@ full: synth pins
 	$(PYTHON) flow/check_runs.py --runs $(FLOW)/runs --seeds $(FLOW_SEEDS) --committed $(FLOW_SEED) --out $(FLOW) || status=1; \
 	$(PYTHON) -m model.capture $(FLOW)/A/capture_delays.json $(FLOW)/B/capture_delays.json \
 	  --trim $(FLOW_LOCKS)/trim.json || status=1; \
+	$(PYTHON) -m model.selfcal $(SELFCAL_RUNS) --trim $(FLOW_LOCKS)/trim.json || status=1; \
 	exit $$status

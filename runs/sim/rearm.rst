@@ -131,3 +131,32 @@ after a loss. CLOCK_TRIM was 0, so the relocks applied no trim steps (at most
 6.7 us in the budget). Each loss lasted 20 us, frame lock was lost by
 stopping the frame clocks and not by corrupting them, and one PLL lock time
 was used.
+
+Release 1.1
+-----------
+
+``make sim-rearm SIM_REARM_JOBS=4`` on the RTL of commit fc69082 ran the
+two 1.0 runs and ``rearm_train_a`` and ``rearm_train_b``, which store the
+ADC test-pattern words (so every recovery trains each lane on the pattern),
+skew two lanes in three up to 0.29 bit against their frame lanes, and leave
+the calibration engine enabled at its reset value (a host write of 0x1003
+after the first epoch; too few edges arrive for a round to end at k 16). The
+lock time-out is at its default (1,000 us), above the 100 us lock time of
+the models, so it never fired. All four runs pass: every halt within 194 ns
+of the loss, no partial frame, 12 frames each compared word for word.
+
+Re-arm time in us from the return of the lost lock to acq_rearm:
+
+============== ======= ======= ======= ======= ===========
+Run            PLL A   PLL B   PLL C   PLL D   frame lock
+============== ======= ======= ======= ======= ===========
+rearm_a        508.8   206.6   408.1   307.4   186.8
+rearm_b        508.8   206.7   408.1   307.4   186.8
+rearm_train_a  524.5   223.6   423.9   324.4   203.7
+rearm_train_b  524.7   224.0   424.2   324.7   204.0
+============== ======= ======= ======= ======= ===========
+
+Training on the pattern adds about 16 us per recovery. The worst case, 524.7
+us after PLL A relocks, leaves 475 us of the 1 ms budget. Wall times were
+28 to 32 minutes per run with the place and route of the release running
+beside them.

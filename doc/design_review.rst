@@ -11,7 +11,7 @@ to AE from a review of the capture clock chain by a reader who had no part
 in it, made before its RTL was written, and rows AF and AG from the first
 release attempt. Rows 10 to 22 come from a reading of the release 1.1 plan
 (self-calibration, per-lane training and the lock time-out) by a reader with
-no part in it, and rows AH to AK from the model-level proof and the first
+no part in it, and rows AH to AL from the model-level proof and the first
 place and route of release 1.1. Every row has a fix in the design, and a row whose test or
 run has not been done says so. A test named here is a case in
 ``tests/cases/``, a pytest test in ``tests/``, a Murphi model in ``formal/``
@@ -578,4 +578,17 @@ or a check in ``flow/``.
      - The FIFO flags hold themselves through their own reset, and the lane
        pick is split into two registered stages.
      - The designated run and ``make full`` of release 1.1
+       (``runs/flow/release_1_1.rst``).
+   * - AL
+     - In the release 1.1 run the capture cells of cap_clk[4] to cap_clk[7]
+       reach their retiming registers in 3.22 to 3.50 ns against the
+       3.125 ns of rule C, in all eight locked runs, because the retiming
+       registers were placed by the designated run further from their cells
+       than in release 1.0, beside the new round histograms. B 2 also misses
+       cap_clk[0] on the histogram's round compare.
+     - serious
+     - Not yet fixed: the retiming registers are to be fixed beside their
+       cells in the floorplan and the round compare registered, then the
+       locks made again. Listed as open in the README.
+     - ``flow/check_hold.py`` in the release 1.1 run
        (``runs/flow/release_1_1.rst``).

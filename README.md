@@ -71,3 +71,124 @@ Outside CI:
 machines and an empty folder in CI. Every stage is redone when the content of
 its inputs changes.
 
+
+## Status
+
+This README describes release 1.1 as attempted at commit fc69082 (RTL and
+locks). The release is not closed: the release run of `make full` in a
+clean checkout of that commit with build/ empty (`runs/flow/release_1_1.rst`)
+fails the capture group crossing check in all eight runs and cap_clk[0] in
+one. Every other figure names its run, recorded in `runs/`. Release 1.0
+(commit 01c4c41, `runs/flow/release_1_0.rst`) is the last closed release.
+
+| Target | State | Figure and run |
+|---|---|---|
+| Both images at full size | met | A: 45,255 TRELLIS_COMB, 42,143 FF, 144 block RAMs, 8 multipliers; B: 43,787, 31,215, 139, 8 (release 1.1 run). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
+| Every clock met on the committed seed and one of three others, hold too, both images | met for the clocks, open for the crossings | Seven of eight locked runs meet every clock (worst Fmax/target 1.013, A 1 and A 2, cap_clk[0]); B 2 reaches 153.8 MHz on cap_clk[0]; worst hold slack 0.359 ns (release 1.1 run) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | open | Every crossing within bound, the new ones included, except four capture group retiming groups of rule C, 3.22 to 3.50 ns against 3.125 ns in all eight runs (release 1.1 run; known issue 1) |
+| Shell placed once and locked, identical in both images | met | 28,571 shell cells and 1,040 carry feed cells on the same bels, 20 locked nets on the same pips, 14 clocks on the same DCC and global network (release 1.1 run) |
+| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread; 0 ps match (release 1.1 run, `model.capture`) |
+| Group residual within the 40 ps budget | met | Designated trim TRIM_C 19, TRIM_D 3: +5.7 ps at nextpnr's maximum figures. The engine ends at -19.9 to +19.2 ps at the minimum figures and +5.7 ps at the maximum figures from trim 0 and from the designated trim (`runs/model/self_cal_1_1.rst`) |
+| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL -0.068 bin at the designated trim with the assumed 20 ps clock spread, INL 0.020 (`model.capture`); with the engine's own tables from any start, DNL before 0.123 and INL 0.128 with the other image's table worst (`model.selfcal`, release 1.1 run) |
+| Self-calibration on live triggers | met in simulation and in the model | 22 top-level calibration cases pass (power-up from trim 0 by formula and by sweep, drift of 250 and 500 ps at the rated rate with every frame compared, locked and slipping triggers held, retrim and PLL B loss in mid-round, six host-write races, histogram clear, holdoff, table change at a swap under 40 M/s), k 8 to 12 (`runs/sim/release_1_1_cases.rst`); statistics in `doc/calibration.rst` |
+| Per-lane ADC training on the test pattern | met in simulation | lane skews to 0.4 bit, the lane that the 1.0 scheme misplaces, SPI start during training, training without words (`runs/sim/release_1_1_cases.rst`, `tests/unit/capture/tb_adc_train.sv`) |
+| PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
+| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times | re-arm 204 to 525 us after the lock returns with pattern training and the engine enabled, each PLL and frame lock, both variants (`runs/sim/rearm.rst`) |
+| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation (release 1.0) | `runs/sim/full_rate.rst`, not run again on the 1.1 RTL |
+| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (404 tests); the engine RTL matches the model's 2,147 round vectors in `make unit-cal` |
+| Top-level testbench | met | `make sim`: 82 of 82 cases pass and the must-fail case fails, RTL of fc69082 (`runs/sim/release_1_1_cases.rst`) |
+| Line coverage of the RTL at 90% | see `runs/sim/coverage.rst` | |
+| Smoke test on the synthesized netlist | see `runs/sim/netlist_smoke.rst` | |
+| Four-state run shows no unknown control output after reset | met | `make sim-4state` on the RTL of fc69082 |
+| Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
+| Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
+| Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
+| Planted faults caught by CI | see `runs/ci/clean_checkout.rst` | |
+| Bitstream packs | met for seven runs | ecppack wrote the bitstreams of every run that met its clocks; `make pack` packs both images in CI |
+| CI within twenty minutes | see `runs/ci/clean_checkout.rst` | |
+
+## Known issues
+
+Each item gives its reason. Items marked open are targets not yet met.
+
+1. **Open: release 1.1 does not close.** In the release run all eight locked
+   runs fail the capture group retiming bound of rule C (3.125 ns): cells of
+   cap_clk[4] to cap_clk[7] reach their retiming registers in 3.22 to 3.50 ns,
+   against 2.735 ns worst in release 1.0. The retiming registers are placed by
+   the designated run and are not fixed beside their cells, and the round
+   histograms and their read-out multiplexer added to the trigger unit now
+   share the converters' part of the left band. B 2 also misses cap_clk[0]
+   (153.8 MHz) on the histogram's round logic, and the worst clock margin fell
+   from 1.168 to 1.013 of target. The per-cell windows are longer than the
+   uniform half period (3.5 to 4.7 ns), but that finer rule is not adopted, so
+   the failure stands. The fix is to fix the retiming registers in the
+   floorplan, register the round compare, and make the locks again. One
+   release attempt was made after two designated runs whose own failures
+   were fixed (`runs/flow/release_1_1.rst`, review rows AJ and AK).
+2. **Clock arrival at the capture cells is assumed, not routed.** nextpnr 0.11
+   gives the global clock network no delay, so the in-group clock spread (20
+   ps budget), the difference between the two groups' dedicated routes to the
+   top DCC row and the global spines are assumed figures in `model.capture`
+   and `model.selfcal`. The locked routes of the capture clocks and their
+   global networks are identical in both images; the spread between them on
+   silicon is not bounded by any routed figure. The calibration engine
+   measures and removes the group offset whatever its cause, but not an
+   in-group spread.
+3. **Self-calibration rests on uncorrelated triggers.** A round is used only
+   when its halves agree and its non-edge codes are within 10 % of nominal.
+   Triggers locked to the sample clock hold every round, so such a board keeps
+   its last trim and table, and drift is not followed. A locked trigger with
+   about 115 to 800 ps rms of jitter can start one sweep per grant, which
+   fails and returns to its starting trim after 46 rounds and 16 retrims
+   (`doc/calibration.rst`). A slip of about 10.4 periods per round passes at
+   k 15 and below with table entries up to 0.375 bin off. At k 14 with a 5 %
+   in-group code-width spread 45 % of rounds are held and the engine moves
+   between two adjacent trims once in 26 to 56 rounds, so k 16 (the default)
+   or more is needed for continuous operation.
+4. **Self-calibration, other limits.** The capture map that sets SWEEP_CODES
+   (5) comes from the release 1.0 routed cells with an assumed alternating
+   20 ps clock spread; other routes can move the 6-code band. While a shadow
+   table waits for a buffer swap, further rounds are not judged, so with a
+   long FRAME_INTERVAL or few triggers per buffer the engine follows drift
+   only at swaps. A new k written to CAL_CONTROL takes effect at the next
+   round. The engine's arithmetic is checked bit-exact against the model in
+   the unit testbench (`tests/unit/cal`); the top-level cases check register
+   values, tables within 8/256 of their code centres, and every frame against
+   the table of its generation, not each round's histogram.
+   `full/cal_power_up_sweep_a` (k 16, about 33 ms simulated) has not been
+   run.
+5. **Device behaviour assumed for the trim and the locks.** The dynamic phase
+   port timing, that a PLL reset restores the static phases, the PLL lock
+   times (100 us each in the re-arm runs) and the PLL alignment (0 ps) are
+   taken from public example designs or assumed, not measured. LOCK_TIMEOUT
+   defaults to 1,000 us, ten times the assumed lock time; no ECP5 lock-time
+   figure was found in the sources read.
+6. **Per-lane training.** The DELAYF line spans about one bit (128 taps of an
+   assumed 25 ps), so a data lane whose offset from its frame lane would take
+   it past an end of the line is clamped and reported in TRAIN_STATUS[23:0]
+   (two lanes in `train_skew_b`). A lane more than half a bit from its frame
+   lane cannot be placed by the (-62, +62] wrap, and no case reaches one or
+   the pattern check flag TRAIN_STATUS[25]. A failed pattern check is only
+   reported: frame lock is still declared. Every write of TRAIN_PATTERN,
+   replayed ones included, starts a training and is handled as a loss of
+   frame lock. The simulation model of DELAYF loses edges at a delay of a bit
+   or more (a Verilator delayed assignment); the cases keep lane edges away
+   from the ends of the sweep and the unit testbench uses a transport model.
+7. **Hold and crossings are checked by the project's own tool.** nextpnr 0.11
+   reports no hold and times no path between clock nets; `flow/check_hold.py`
+   does both from the SDF, with the flip-flop hold time and the RAM
+   clock-to-output arc taken from the Trellis database as assumed figures.
+8. **Fabric references.** ref_160 and ref_90 drive only PLL pins and stay on
+   the fabric, with PLL A's CLKOP to PLL C; the design uses 14 of the 16
+   globals. The three routes are locked and compared between the images.
+9. **Answer code 6 is also given to a write refused by a shell unit during its
+   reset grace period,** which had no effect, because the bus cannot tell the
+   two apart.
+10. **Unit testbench weaknesses.** Planted fault 3 is equivalent in simulation
+   and only the routed retiming check can see it.
+11. **Netlist runs.** The board wrapper of `make sim-netlist` repeats the
+    SDRAM delay figures of ets_sdram. The DP16KD model's row layout and
+    initial content order are assumed; every RAM of the design starts at zero.
+12. **Assumed figures.** ADC pipeline latency of 16 cycles, DELAYF step of
+    25 ps, SDRAM part timings, USB and SPI pad timing and the PLL figures of
+    item 4 are assumed and marked so in the documents.

@@ -170,7 +170,7 @@ module tb_cal_engine;
     acq_held <= cal_hold && hold_count > 30;
   end
 
-  // round helpers
+  // round tasks
   task automatic make_round(input int k, input int shift_3, input int shift_11, output counts_t h,
                             output counts_t a);
     // shift counts from code 7 to 3 and from 15 to 11, which moves D by twice each

@@ -1,6 +1,36 @@
 Line coverage
 =============
 
+Release 1.1
+-----------
+
+``make coverage TB_JOBS=4`` on the RTL of commit fc69082 ran all 82 cases
+of ``tests/cases/`` with Verilator line coverage, with the CI run and the
+netlist smoke run going beside it. Every case passed. Lines of ``rtl/``
+covered: 3,601 of 3,815, 94.4% against the 90% target.
+
+=========================== ========
+Least covered file          Lines
+=========================== ========
+rtl/shell/regbus.sv         74.0%
+rtl/shell/cal_engine.sv     91.2%
+rtl/shell/spi.sv            92.6%
+rtl/shell/adc_rx.sv         92.7%
+rtl/shell/tdc.sv            93.2%
+=========================== ========
+
+Of the engine's 32 lines not reached, 13 are the cases of its half-bound
+table, which Verilator counts as not reached although every round reads it.
+The others are the delta saturation, a round spoilt while it is read, a
+sweep ended by clearing auto-retrim, the sweep's final retrim when its best
+n differs from the current one, a hold lost while the engine waits, a
+request dropped after a trim change, and a shadow hand-off withdrawn before
+its request. The unit testbench in ``tests/unit/cal`` drives the dropped
+request and the sweep's final retrim; it is not part of this figure.
+
+Release 1.0
+-----------
+
 ``make coverage`` built both testbenches with Verilator line coverage from
 commit ef753dd (the RTL of commit 75b7a8f) and ran all 44 cases of
 ``tests/cases/``, 9 min 3 s on four jobs. Every case passed. Lines of

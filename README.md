@@ -97,15 +97,15 @@ one. Every other figure names its run, recorded in `runs/`. Release 1.0
 | 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation (release 1.0) | `runs/sim/full_rate.rst`, not run again on the 1.1 RTL |
 | Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (404 tests); the engine RTL matches the model's 2,147 round vectors in `make unit-cal` |
 | Top-level testbench | met | `make sim`: 82 of 82 cases pass and the must-fail case fails, RTL of fc69082 (`runs/sim/release_1_1_cases.rst`) |
-| Line coverage of the RTL at 90% | see `runs/sim/coverage.rst` | |
+| Line coverage of the RTL at 90% | met | 94.4%, 3,601 of 3,815 lines over the 82 cases, RTL of fc69082 (`runs/sim/coverage.rst`) |
 | Smoke test on the synthesized netlist | see `runs/sim/netlist_smoke.rst` | |
 | Four-state run shows no unknown control output after reset | met | `make sim-4state` on the RTL of fc69082 |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
-| Planted faults caught by CI | see `runs/ci/clean_checkout.rst` | |
+| Planted faults caught by CI | met | 4 of 4 rows that are not equivalent, row 2 now by the acquire unit testbench (CI run of commit 3758272) |
 | Bitstream packs | met for seven runs | ecppack wrote the bitstreams of every run that met its clocks; `make pack` packs both images in CI |
-| CI within twenty minutes | see `runs/ci/clean_checkout.rst` | |
+| CI within twenty minutes | open | 31 min 36 s in a clean checkout of commit 3758272 with coverage and the netlist run beside it (`runs/ci/clean_checkout.rst`); known issue 13 |
 
 ## Known issues
 
@@ -192,3 +192,9 @@ Each item gives its reason. Items marked open are targets not yet met.
 12. **Assumed figures.** ADC pipeline latency of 16 cycles, DELAYF step of
     25 ps, SDRAM part timings, USB and SPI pad timing and the PLL figures of
     item 4 are assumed and marked so in the documents.
+13. **Open: CI takes longer than twenty minutes.** The 38 new top-level cases
+    bring the simulation to about 170 min of CPU time, and the longest case
+    (`cal_sweep_a`) runs about ten minutes alone. The clean-checkout run took
+    31 min 36 s on a loaded machine; `.ci/run` runs twelve cases at once. A
+    shorter sweep case (fewer steps at a lower k) and a faster frame check in
+    `tests/tb/check_cal.py` would bring it back; neither has been done.

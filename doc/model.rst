@@ -22,6 +22,13 @@ Module                       Content
 ``model.expand``             case expander (``python -m model.expand``)
 ``model.schedule``           bank schedule check (``python -m model.schedule``)
 ``model.capture``            capture timing model (``python -m model.capture``)
+``model.calibration``        calibration engine arithmetic, vectors and statistics
+                             (``doc/calibration.rst``)
+``model.selfcal``            the engine's procedure on routed capture delays
+                             (``make selfcal``)
+``model.expand_cal``         calibration cases: clock knobs, trigger generators,
+                             converter model
+``model.expand_recovery``    training, lock time-out and register time-out cases
 ============================ =====================================================
 
 Binning and merging

@@ -34,7 +34,7 @@ locked, so that the factory timing calibration of a board holds for either:
 | `rtl/` | the design: `pkg`, `variant`, `cdc` (crossing primitives), `shell`, `core`, `top` |
 | `constraints/` | pin plan (generated LPF), clock table, floorplan, capture routes, locks |
 | `flow/` | synthesis, place and route, lock generator, checks of pins, PLL phases, runs, hold and crossings |
-| `model/` | bit-exact Python model, case expander, bank schedule check, capture timing model |
+| `model/` | bit-exact Python model, case expander, bank schedule check, capture timing model, calibration engine arithmetic (`calibration.py`) and the self-calibration run on routed delays (`selfcal.py`) |
 | `formal/` | Murphi models of the accumulator pipeline and the frame ring |
 | `sim/primitives/` | simulation models of the ECP5 primitives the RTL instantiates |
 | `tests/` | top-level testbench and models (`tb`), unit testbenches (`unit`), cases, pytest tests |

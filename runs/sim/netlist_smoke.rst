@@ -65,3 +65,14 @@ Not checked
 the netlist's ``shell.sdram.dq_out_q`` and ``dq_enable_q``. The RAM model's
 36-bit row layout and initial-content order are assumed, and every RAM of the
 design starts at zero, so only the write and read paths are exercised.
+
+Release 1.1
+-----------
+
+``make sim-netlist`` now synthesizes the checkout it runs in before it
+builds the netlist testbenches. On an earlier tree (release 1.0 RTL with the
+new testbench) it synthesized and passed smoke_a and smoke_b in 51 min 18 s
+all told. On the RTL of commit fc69082 it was started and had built the
+image A netlist testbench and was building image B's after about 40 minutes,
+with other runs sharing the machine, when the work was landed; it has no
+result on the release 1.1 netlists.

@@ -98,7 +98,7 @@ one. Every other figure names its run, recorded in `runs/`. Release 1.0
 | Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (404 tests); the engine RTL matches the model's 2,147 round vectors in `make unit-cal` |
 | Top-level testbench | met | `make sim`: 82 of 82 cases pass and the must-fail case fails, RTL of fc69082 (`runs/sim/release_1_1_cases.rst`) |
 | Line coverage of the RTL at 90% | met | 94.4%, 3,601 of 3,815 lines over the 82 cases, RTL of fc69082 (`runs/sim/coverage.rst`) |
-| Smoke test on the synthesized netlist | see `runs/sim/netlist_smoke.rst` | |
+| Smoke test on the synthesized netlist | open on the 1.1 RTL | passed on the netlists of commit 75b7a8f (`runs/sim/netlist_smoke.rst`); `make sim-netlist` on the 1.1 netlists was started at the end of the session and had not finished its netlist builds (over 40 minutes) when the work was landed, so it has no result |
 | Four-state run shows no unknown control output after reset | met | `make sim-4state` on the RTL of fc69082 |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |

@@ -117,7 +117,12 @@ module ets_trigger
   // in round mode the engine's request clears the histogram and starts a round, which stops when
   // the histogram's own total reaches 2^k, and the counts at 2^(k-1) are kept as the first half.
   // both points are flagged a cycle ahead from the total and the increment, so the counter enables
-  // see only registers.
+  // see only registers. the compares are kept one count ahead too: at_half and at_full say that
+  // the present total is 2^(k-1) - 1 or 2^k - 1, and they are formed from the total before the
+  // increment against those values less one, so the increment, which comes from the round
+  // request synchronizer, enters only the last LUT of each flag. a round starts from a clear total
+  // with k settled (the engine sets k a ref_clk cycle before its request), and the total stays
+  // below 2^k in a round, so the masked compares are exact there.
   logic [1:0][31:0] hist_count;
   logic [1:0][20:0] input_round_h;
   logic [1:0][19:0] input_round_a;
@@ -125,8 +130,8 @@ module ets_trigger
   for (genvar i = 0; i < 2; i++) begin : histogram_unit
     logic [15:0]       bump, at_top;
     logic              bump_any, clearing, request_seen, round_start, round_active;
-    logic [20:0]       total, low_mask, half_mask;
-    logic              total_full, total_half, counting, increment;
+    logic [20:0]       total, low_mask, half_mask, low_before, half_before;
+    logic              total_full, total_half, counting, increment, at_half, at_full;
     logic [15:0][31:0] histogram;
     logic [15:0][19:0] first_half;
 
@@ -135,8 +140,10 @@ module ets_trigger
     assign increment   = bump_any && counting;
 
     always_ff @(posedge clk) begin
-      low_mask  <= (21'd1 << round_k[i]) - 21'd1;
-      half_mask <= (21'd1 << (round_k[i] - 5'd1)) - 21'd1;
+      low_mask    <= (21'd1 << round_k[i]) - 21'd1;
+      half_mask   <= (21'd1 << (round_k[i] - 5'd1)) - 21'd1;
+      low_before  <= (21'd1 << round_k[i]) - 21'd2;
+      half_before <= (21'd1 << (round_k[i] - 5'd1)) - 21'd2;
     end
 
     always_ff @(posedge clk or posedge local_rst) begin
@@ -167,12 +174,27 @@ module ets_trigger
         total      <= '0;
         total_full <= 1'b0;
         total_half <= 1'b0;
+        at_full    <= low_mask == '0;
+        at_half    <= half_mask == '0;
       end else begin
         if (increment) total <= total + 1'b1;
-        total_full <= total_full || (increment && (total & low_mask) == low_mask);
-        total_half <= increment && (total & low_mask) == half_mask;
+        total_full <= total_full || (increment && at_full);
+        total_half <= increment && at_half;
+        if (increment) begin
+          at_full <= (total & low_mask) == low_before;
+          at_half <= (total & low_mask) == half_before;
+        end
       end
     end
+
+`ifndef SYNTHESIS
+    // the look-ahead flags against the compares they replace, in every cycle of a round
+    always @(posedge clk or posedge local_rst) begin
+      if (!local_rst && round_mode_cap && round_active && !clearing)
+        assert (at_half == ((total & low_mask) == half_mask) && at_full == ((total & low_mask) == low_mask))
+          else $error("round flags disagree with the histogram total");
+    end
+`endif
 
     always_ff @(posedge clk) begin
       for (int q = 0; q < 16; q++) begin

@@ -4,6 +4,9 @@
 # capture clocks, PLL A and PLL B
 CAPTURE = {f"cap_clk[{n}]": 160.0 for n in range(8)}
 
+# the self-calibration holds the PLL B group within this of its nominal phase against the PLL A group
+GROUP_BUDGET_PS = 40.0
+
 # PLL D reference for PLL B
 REFERENCE = {"ref_90": 160.0}
 

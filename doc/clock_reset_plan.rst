@@ -170,6 +170,21 @@ all 16 are registered on one rising edge. The tightest of these hops is half
 a period, so data delay plus setup, less the clock arrival difference, must
 stay below 3.125 ns.
 
+For cap_clk[4:7] the arrival difference is taken at the calibrated group
+offset. The routed reference chain from PLL A through PLL C and PLL D to
+PLL B sets where the PLL B edges fall before the trim, and the calibration
+engine steps the trim until the group sits within the 40 ps group budget of
+its nominal phase, whatever that chain delay is. ``flow/check_hold.py``
+therefore replaces the chain delay of these paths by the budget, taken
+against the path, and keeps the global network arrivals of both clocks. It
+also prints the figure with the untrimmed chain delay folded into one
+period. That figure describes a board before calibration, on which the codes
+of the PLL B cells are not yet valid, and it is not judged. The margin of the calibrated figure is also how far the group may
+sit from its calibrated offset before a retiming hop loses its half period.
+It is well above a bin in the release runs (``runs/flow/release_1_1.rst``),
+so the engine's last rounds, which run within a bin of the answer, see
+correctly retimed cells.
+
 The retimer keeps at least 5/16 of a capture cycle less one code (1.56 ns)
 of setup and of hold from the bit_clk edge as seen through the bit clock
 toggle that the phase measurement uses. The routed delay from each bit_word

@@ -370,6 +370,10 @@ def check(args):
             shared += 1
         return sum(step[2] for step in first[shared:]), sum(step[1] for step in second[shared:])
 
+    def chains_differ(launch, capture):
+        first, second = reference_chain(launch), reference_chain(capture)
+        return [step[0] for step in first] != [step[0] for step in second]
+
     # files of one run
     for net in report["detailed_net_timings"]:
         for cell in [net["driver"]] + [endpoint["cell"] for endpoint in net.get("endpoints", [])]:
@@ -483,12 +487,14 @@ def check(args):
                     if slack < entry["slack_ps"]:
                         entry.update(slack_ps=slack, **{"from": low_from, "to": f"{pin[0]}.{pin[1]}"})
                 else:
+                    launch_chain, capture_chain = relative_offsets(root, capture)
                     crossings.append({"from": clock_name(root), "to": clock_name(capture), "kind": kind,
                                       "cell": pin[0], "pin": pin[1], "source": high_from,
                                       "delay_ps": data_high + setup, "data_high_ps": data_high,
                                       "data_low_ps": data_low, "setup_ps": setup, "hold_ps": hold_time,
-                                      "skew_ps": capture_low + relative_offsets(root, capture)[1]
-                                      - clock_high - relative_offsets(root, capture)[0]})
+                                      "skew_ps": capture_low + capture_chain - clock_high - launch_chain,
+                                      "network_skew_ps": capture_low - clock_high,
+                                      "other_chain": chains_differ(root, capture)})
 
     # longest paths against nextpnr
     for path in report["critical_paths"]:
@@ -528,6 +534,13 @@ def check(args):
         worst = f"{row['worst_ps'] / 1000.0:.3f} ns" if row["worst_ps"] is not None else "-"
         limit = f"{row['bound_ps'] / 1000.0:.3f} ns" if row["bound_ps"] is not None else "-"
         print(f"{row['from']:16} {row['to']:16} {row['rule']:14} {row['paths']:6d} {worst:>10} {limit:>10}")
+    untrimmed = [row for row in results if "untrimmed_ps" in row]
+    if untrimmed:
+        print()
+        print(f"capture group paths under another reference chain, taken at the group budget of "
+              f"{clocks.GROUP_BUDGET_PS:.0f} ps; with the untrimmed chain delay folded into a period they take")
+        for row in untrimmed:
+            print(f"{row['from']:16} {row['to']:16} {row['untrimmed_ps'] / 1000.0:.3f} ns")
     if args.out:
         with open(args.out, "w") as handle:
             json.dump({"hold": hold, "crossings": results, "failures": failures}, handle, indent=1, sort_keys=True)
@@ -649,12 +662,21 @@ def judge_crossings(crossings, plan, cells, fanout, clock_root, period, failures
                 skew = path["skew_ps"]
                 if abs(source_period - target_period) < 1.0:
                     skew = (skew + target_period / 2) % target_period - target_period / 2
+                # the trim moves a capture group under another reference chain until its offset is within
+                # the group budget, so its chain delay is replaced by that budget, taken against the path.
+                # the untrimmed figure is kept for the report.
+                if path.get("other_chain"):
+                    untrimmed = delay - skew
+                    skew = path["network_skew_ps"] - clocks.GROUP_BUDGET_PS
+                    note = "calibrated"
                 delay -= skew
         key = (source, target, label or (f"{rule} {note}" if note else rule))
         group = groups.setdefault(key, {"from": source, "to": target, "rule": key[2], "paths": 0,
                                         "worst_ps": None, "bound_ps": bound, "note": note or "", "worst": ""})
         group["paths"] += 1
-        if note:
+        if note == "calibrated":
+            group["untrimmed_ps"] = max(group.get("untrimmed_ps", untrimmed), untrimmed)
+        elif note:
             continue
         if group["worst_ps"] is None or delay - bound > group["worst_ps"] - group["bound_ps"]:
             group.update(worst_ps=delay, worst=where, bound_ps=bound)

@@ -107,3 +107,44 @@ def test_missing_sdf_fails(tmp_path):
                              "--report", os.path.join(CASE, "tiny_report.json")], capture_output=True, text=True)
     assert result.returncode == 1
     assert "missing" in result.stdout
+
+
+# a capture group path between the two PLL groups is judged at the group budget, not at the
+# untrimmed reference chain
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+import check_hold  # noqa: E402
+
+GROUP_ROW = {"from": {"cap_clk[4]"}, "to": {"cap_clk[0]"}, "rule": "C", "bound": "3.125 ns",
+             "text": "cap_clk[4] capture cells", "reset": False, "data": True}
+
+
+def group_path(data_ps, chain_ps, other_chain=True):
+    return {"from": "cap_clk[4]", "to": "cap_clk[0]", "kind": "register", "cell": "late", "pin": "M",
+            "source": "cell", "delay_ps": data_ps, "data_high_ps": data_ps, "data_low_ps": data_ps,
+            "setup_ps": 0.0, "hold_ps": 0.0, "skew_ps": 20.0 - chain_ps, "network_skew_ps": 20.0,
+            "other_chain": other_chain}
+
+
+def judge(paths):
+    failures = []
+    rows = check_hold.judge_crossings(paths, [GROUP_ROW], {}, {}, lambda pin: (pin[0], 0.0, 0.0, None),
+                                      lambda name: 6.25, failures)
+    return rows, failures
+
+
+def test_group_crossing_taken_at_budget():
+    rows, failures = judge([group_path(1000.0, 14751.0)])
+    assert not failures
+    assert rows[0]["rule"] == "C calibrated"
+    assert round(rows[0]["worst_ps"]) == 1000 - 20 + 40
+    assert round(rows[0]["untrimmed_ps"]) == 1000 - 20 + 14751 - 12500
+
+
+def test_group_crossing_over_budget_fails():
+    rows, failures = judge([group_path(3200.0, 14751.0)])
+    assert failures and "rule C calibrated" in failures[0]
+
+
+def test_same_chain_keeps_folded_skew():
+    rows, failures = judge([group_path(1000.0, 14751.0, other_chain=False)])
+    assert rows[0]["rule"] == "C" and failures

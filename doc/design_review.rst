@@ -580,15 +580,21 @@ or a check in ``flow/``.
      - The designated run and ``make full`` of release 1.1
        (``runs/flow/release_1_1.rst``).
    * - AL
-     - In the release 1.1 run the capture cells of cap_clk[4] to cap_clk[7]
-       reach their retiming registers in 3.22 to 3.50 ns against the
-       3.125 ns of rule C, in all eight locked runs, because the retiming
-       registers were placed by the designated run further from their cells
-       than in release 1.0, beside the new round histograms. B 2 also misses
-       cap_clk[0] on the histogram's round compare.
+     - In the first release 1.1 run the capture cells of cap_clk[4] to
+       cap_clk[7] reached their retiming registers in 3.22 to 3.50 ns
+       against the 3.125 ns of rule C in all eight locked runs, and B 2
+       missed cap_clk[0] on the round histogram's compare. The data delays
+       were only 0.76 to 1.25 ns: the check added the untrimmed reference
+       chain offset of the PLL B group (-2.25 ns folded), which the trim
+       removes in operation.
      - serious
-     - Not yet fixed: the retiming registers are to be fixed beside their
-       cells in the floorplan and the round compare registered, then the
-       locks made again. Listed as open in the README.
-     - ``flow/check_hold.py`` in the release 1.1 run
+     - Rule C judges paths under another reference chain with the 40 ps
+       group budget in place of the untrimmed chain and prints the
+       untrimmed figure apart. The round compares are kept one count ahead
+       in registers, so the increment enters only the last LUT. The locks
+       were made again. Until the first trim after power-up the group B
+       retiming can still miss, listed in the README.
+     - Three tests in ``tests/test_check_hold.py``, the assertion in
+       ets_trigger, and the second release run: every clock, hold and
+       crossing met in all eight runs, 1.50 to 1.76 ns against 3.125 ns
        (``runs/flow/release_1_1.rst``).

@@ -246,14 +246,14 @@ calibration, training and health crossings included, except the capture
 group retiming of rule C, which fails identically in all eight runs because
 it lies inside the locked shell:
 
-=========== ========== ===================================== ======== ========
-From        To         Worst path                            Delay    Bound
-=========== ========== ===================================== ======== ========
-cap_clk[4]  cap_clk[0] tdc[0] cell 12 to its late register    3.221 ns 3.125 ns
-cap_clk[5]  cap_clk[0] bit clock converter cell 13 to late    3.225 ns 3.125 ns
-cap_clk[6]  cap_clk[0] tdc[0] cell 14 to its late register    3.503 ns 3.125 ns
-cap_clk[7]  cap_clk[0] tdc[1] cell 7 to its early register    3.422 ns 3.125 ns
-=========== ========== ===================================== ======== ========
+========== ========== =================================== ======== ========
+From       To         Worst path                          Delay    Bound
+========== ========== =================================== ======== ========
+cap_clk[4] cap_clk[0] tdc[0] cell 12 to its late register 3.221 ns 3.125 ns
+cap_clk[5] cap_clk[0] bit clock converter cell 13 to late 3.225 ns 3.125 ns
+cap_clk[6] cap_clk[0] tdc[0] cell 14 to its late register 3.503 ns 3.125 ns
+cap_clk[7] cap_clk[0] tdc[1] cell 7 to its early register 3.422 ns 3.125 ns
+========== ========== =================================== ======== ========
 
 In release 1.0 the worst of these was 2.735 ns. The retiming registers are
 placed by the designated run, not fixed, and the converters' new neighbours

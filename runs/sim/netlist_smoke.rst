@@ -36,18 +36,20 @@ TRELLIS_FF starts at its reset value.
 Results
 -------
 
-=========================================== ========== ========= ============
-Netlists                                    Case       Simulated Result
-=========================================== ========== ========= ============
-commit 021844c (no ADC_CONTROL[2])          smoke_a    516 us    pass, 119 s
-commit 021844c                              smoke_b    stopped   FAIL
-tree of 20:08, before d49707c               smoke_a    526 us    pass, 112 s
-tree of 20:08, before d49707c               smoke_b    506 us    pass, 103 s
-commit 75b7a8f (RTL of release 1.0)         smoke_a    1 frame   pass, 99 s
-commit 75b7a8f (RTL of release 1.0)         smoke_b    1 frame   pass, 94 s
-=========================================== ========== ========= ============
+============================================ ========== ========= ============
+Netlists                                     Case       Simulated Result
+============================================ ========== ========= ============
+commit 021844c (no ADC_CONTROL[2])           smoke_a    516 us    pass, 119 s
+commit 021844c                               smoke_b    stopped   FAIL
+tree of 20:08, before d49707c                smoke_a    526 us    pass, 112 s
+tree of 20:08, before d49707c                smoke_b    506 us    pass, 103 s
+commit 75b7a8f (RTL of release 1.0)          smoke_a    1 frame   pass, 99 s
+commit 75b7a8f (RTL of release 1.0)          smoke_b    1 frame   pass, 94 s
+commit 6ed15e0 (RTL of 0d498b5, release 1.1) smoke_a    1 frame   pass, 113 s
+commit 6ed15e0 (RTL of 0d498b5, release 1.1) smoke_b    1 frame   pass, 106 s
+============================================ ========== ========= ============
 
-The last pair ran on the netlists of ``make synth`` at commit 75b7a8f
+The pair of 75b7a8f ran on the netlists of ``make synth`` at commit 75b7a8f
 (``make -j2 sim-netlist``, 33 min 43 s in all): 512 and 256 columns were
 checked against the model, four triggers each.
 
@@ -74,5 +76,12 @@ builds the netlist testbenches. On an earlier tree (release 1.0 RTL with the
 new testbench) it synthesized and passed smoke_a and smoke_b in 51 min 18 s
 all told. On the RTL of commit fc69082 it was started and had built the
 image A netlist testbench and was building image B's after about 40 minutes,
-with other runs sharing the machine, when the work was landed; it has no
-result on the release 1.1 netlists.
+with other runs sharing the machine, when the work was landed, so it gave
+no result for that commit.
+
+On the release RTL (commit 6ed15e0, whose RTL is that of 0d498b5) ``make
+sim-netlist`` synthesized both images, built both netlist testbenches and
+passed smoke_a (512 columns) and smoke_b (256 columns), four triggers each,
+in 35 min 31 s all told, with the release place and route sharing the
+machine. ``make sim-4state`` on the same RTL passed: 500 samples of 21
+control outputs after reset, none unknown.

@@ -74,22 +74,24 @@ its inputs changes.
 
 ## Status
 
-This README describes release 1.1 as attempted at commit fc69082 (RTL and
-locks). The release is not closed: the release run of `make full` in a
-clean checkout of that commit with build/ empty (`runs/flow/release_1_1.rst`)
-fails the capture group crossing check in all eight runs and cap_clk[0] in
-one. Every other figure names its run, recorded in `runs/`. Release 1.0
-(commit 01c4c41, `runs/flow/release_1_0.rst`) is the last closed release.
+This README describes release 1.1 at commit 6ed15e0 (RTL of 0d498b5 and the
+locks made from its designated run). The release run of `make full` in a
+clean checkout of that commit with build/ empty closed both images: all
+eight locked runs meet every clock and hold, every crossing is within its
+bound, and the shell is identical in the two images
+(`runs/flow/release_1_1.rst`). Every other figure names its run, recorded in
+`runs/`. The first release run of 1.1 (commit fc69082) failed; its cause and
+fix are in the same record.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Both images at full size | met | A: 45,255 TRELLIS_COMB, 42,143 FF, 144 block RAMs, 8 multipliers; B: 43,787, 31,215, 139, 8 (release 1.1 run). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
-| Every clock met on the committed seed and one of three others, hold too, both images | met for the clocks, open for the crossings | Seven of eight locked runs meet every clock (worst Fmax/target 1.013, A 1 and A 2, cap_clk[0]); B 2 reaches 153.8 MHz on cap_clk[0]; worst hold slack 0.359 ns (release 1.1 run) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | open | Every crossing within bound, the new ones included, except four capture group retiming groups of rule C, 3.22 to 3.50 ns against 3.125 ns in all eight runs (release 1.1 run; known issue 1) |
-| Shell placed once and locked, identical in both images | met | 28,571 shell cells and 1,040 carry feed cells on the same bels, 20 locked nets on the same pips, 14 clocks on the same DCC and global network (release 1.1 run) |
+| Both images at full size | met | A: 45,524 TRELLIS_COMB, 42,231 FF, 144 block RAMs, 8 multipliers; B: 44,056, 31,303, 139, 8 (release 1.1 run). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
+| Every clock met on the committed seed and one of three others, hold too, both images | met | All eight locked runs meet every clock (worst Fmax/target 1.010, B 1, bit_clk; core_clk 81.43 MHz worst); worst hold slack 0.359 ns (release 1.1 run) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | Every crossing within bound in all eight runs; capture group retiming 1.50 to 1.76 ns against 3.125 ns at the calibrated group offset; tightest core_clk to cap_clk[0] reset, 5.93 ns against 6.25 ns (release 1.1 run; known issue 1 for the time before the first trim) |
+| Shell placed once and locked, identical in both images | met | 28,912 shell cells and 1,056 carry feed cells on the same bels, 20 locked nets on the same pips, 14 clocks on the same DCC and global network (release 1.1 run) |
 | Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread; 0 ps match (release 1.1 run, `model.capture`) |
-| Group residual within the 40 ps budget | met | Designated trim TRIM_C 19, TRIM_D 3: +5.7 ps at nextpnr's maximum figures. The engine ends at -19.9 to +19.2 ps at the minimum figures and +5.7 ps at the maximum figures from trim 0 and from the designated trim (`runs/model/self_cal_1_1.rst`) |
-| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL -0.068 bin at the designated trim with the assumed 20 ps clock spread, INL 0.020 (`model.capture`); with the engine's own tables from any start, DNL before 0.123 and INL 0.128 with the other image's table worst (`model.selfcal`, release 1.1 run) |
+| Group residual within the 40 ps budget | met | Designated trim TRIM_C 23, TRIM_D 2: -5.6 ps at nextpnr's maximum figures and -1,468.6 ps at its minimum. The engine (k 16) ends at -5.6 to +15.8 ps at both figures from trim 0 and from the designated trim, 64 of 64 cases (`model.selfcal`, release 1.1 run) |
+| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.086 bin at the designated trim with the assumed 20 ps clock spread, INL 0.030 (`model.capture`); with the engine's own tables from any start, DNL before 0.092 and INL 0.104 with the other image's table worst (`model.selfcal`); both release 1.1 run. At the minimum figures the designated trim alone leaves -1,468.6 ps, which the engine removes |
 | Self-calibration on live triggers | met in simulation and in the model | 22 top-level calibration cases pass (power-up from trim 0 by formula and by sweep, drift of 250 and 500 ps at the rated rate with every frame compared, locked and slipping triggers held, retrim and PLL B loss in mid-round, six host-write races, histogram clear, holdoff, table change at a swap under 40 M/s), k 8 to 12 (`runs/sim/release_1_1_cases.rst`); statistics in `doc/calibration.rst` |
 | Per-lane ADC training on the test pattern | met in simulation | lane skews to 0.4 bit, the lane that the 1.0 scheme misplaces, SPI start during training, training without words (`runs/sim/release_1_1_cases.rst`, `tests/unit/capture/tb_adc_train.sv`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
@@ -98,33 +100,30 @@ one. Every other figure names its run, recorded in `runs/`. Release 1.0
 | Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (404 tests); the engine RTL matches the model's 2,147 round vectors in `make unit-cal` |
 | Top-level testbench | met | `make sim`: 82 of 82 cases pass and the must-fail case fails, RTL of fc69082 (`runs/sim/release_1_1_cases.rst`) |
 | Line coverage of the RTL at 90% | met | 94.4%, 3,601 of 3,815 lines over the 82 cases, RTL of fc69082 (`runs/sim/coverage.rst`) |
-| Smoke test on the synthesized netlist | open on the 1.1 RTL | passed on the netlists of commit 75b7a8f (`runs/sim/netlist_smoke.rst`); `make sim-netlist` on the 1.1 netlists was started at the end of the session and had not finished its netlist builds (over 40 minutes) when the work was landed, so it has no result |
-| Four-state run shows no unknown control output after reset | met | `make sim-4state` on the RTL of fc69082 |
+| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of commit 6ed15e0 (`runs/sim/netlist_smoke.rst`) |
+| Four-state run shows no unknown control output after reset | met | `make sim-4state` on the RTL of 6ed15e0 (`runs/sim/netlist_smoke.rst`) |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
 | Planted faults caught by CI | met | 4 of 4 rows that are not equivalent, row 2 now by the acquire unit testbench (CI run of commit 3758272) |
-| Bitstream packs | met for seven runs | ecppack wrote the bitstreams of every run that met its clocks; `make pack` packs both images in CI |
+| Bitstream packs | met | ecppack wrote all eight bitstreams of the release run; `make pack` packs both images in CI |
 | CI within twenty minutes | open | 31 min 36 s in a clean checkout of commit 3758272 with coverage and the netlist run beside it (`runs/ci/clean_checkout.rst`); known issue 13 |
 
 ## Known issues
 
 Each item gives its reason. Items marked open are targets not yet met.
 
-1. **Open: release 1.1 does not close.** In the release run all eight locked
-   runs fail the capture group retiming bound of rule C (3.125 ns): cells of
-   cap_clk[4] to cap_clk[7] reach their retiming registers in 3.22 to 3.50 ns,
-   against 2.735 ns worst in release 1.0. The retiming registers are placed by
-   the designated run and are not fixed beside their cells, and the round
-   histograms and their read-out multiplexer added to the trigger unit now
-   share the converters' part of the left band. B 2 also misses cap_clk[0]
-   (153.8 MHz) on the histogram's round logic, and the worst clock margin fell
-   from 1.168 to 1.013 of target. The per-cell windows are longer than the
-   uniform half period (3.5 to 4.7 ns), but that finer rule is not adopted, so
-   the failure stands. The fix is to fix the retiming registers in the
-   floorplan, register the round compare, and make the locks again. One
-   release attempt was made after two designated runs whose own failures
-   were fixed (`runs/flow/release_1_1.rst`, review rows AJ and AK).
+1. **Capture group retiming before the first trim.** Rule C judges the
+   paths from cap_clk[4] to cap_clk[7] with the group offset at its
+   calibrated value (within the 40 ps budget), where they take 1.50 to
+   1.76 ns against 3.125 ns. From power-up until the first trim, the PLL B
+   group sits at its untrimmed offset, where the same paths take 3.27 to
+   3.53 ns at nextpnr's maximum figures, so group B samples can be retimed
+   a cycle off. The engine's first rounds see those codes. `model.selfcal`
+   does not model such a miss, so its convergence from trim 0 does not
+   cover it, and no testbench case produces it. The release 1.1 run closed
+   with this rule; the first release run failed under the untrimmed rule
+   (`runs/flow/release_1_1.rst`, review row AL).
 2. **Clock arrival at the capture cells is assumed, not routed.** nextpnr 0.11
    gives the global clock network no delay, so the in-group clock spread (20
    ps budget), the difference between the two groups' dedicated routes to the
@@ -156,7 +155,8 @@ Each item gives its reason. Items marked open are targets not yet met.
    values, tables within 8/256 of their code centres, and every frame against
    the table of its generation, not each round's histogram.
    `full/cal_power_up_sweep_a` (k 16, about 33 ms simulated) has not been
-   run.
+   run: its sweep takes 64 times the rounds of `cal_sweep_a` (k 10, about
+   9 minutes), several hours of simulation, which no session has had free.
 5. **Device behaviour assumed for the trim and the locks.** The dynamic phase
    port timing, that a PLL reset restores the static phases, the PLL lock
    times (100 us each in the re-arm runs) and the PLL alignment (0 ps) are

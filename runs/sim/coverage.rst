@@ -4,6 +4,13 @@ Line coverage
 Release 1.1
 -----------
 
+``make coverage TB_JOBS=6`` on the release RTL (commit 1153696, whose RTL is
+that of 0d498b5) ran all 82 cases with Verilator line coverage in 20 min
+25 s, with another testbench run sharing the machine. Every case passed.
+Lines of ``rtl/`` covered: 3,610 of 3,824, 94.4% against the 90% target.
+The nine new lines are the look-ahead round compares of ``trigger.sv``
+(220 of 232 lines, 94.8%). The other files are as in the run below.
+
 ``make coverage TB_JOBS=4`` on the RTL of commit fc69082 ran all 82 cases
 of ``tests/cases/`` with Verilator line coverage, with the CI run and the
 netlist smoke run going beside it. Every case passed. Lines of ``rtl/``

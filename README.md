@@ -98,8 +98,8 @@ fix are in the same record.
 | Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times | re-arm 204 to 525 us after the lock returns with pattern training and the engine enabled, each PLL and frame lock, both variants (`runs/sim/rearm.rst`) |
 | 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation (release 1.0) | `runs/sim/full_rate.rst`, not run again on the 1.1 RTL |
 | Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (404 tests); the engine RTL matches the model's 2,147 round vectors in `make unit-cal` |
-| Top-level testbench | met | `make sim`: 82 of 82 cases pass and the must-fail case fails, RTL of fc69082 (`runs/sim/release_1_1_cases.rst`) |
-| Line coverage of the RTL at 90% | met | 94.4%, 3,601 of 3,815 lines over the 82 cases, RTL of fc69082 (`runs/sim/coverage.rst`) |
+| Top-level testbench | met | 82 of 82 cases pass on the release RTL of 6ed15e0 in the coverage build (`runs/sim/coverage.rst`); `make sim` passed 82 of 82 and the must-fail case failed on the RTL of fc69082 (`runs/sim/release_1_1_cases.rst`) |
+| Line coverage of the RTL at 90% | met | 94.4%, 3,610 of 3,824 lines over the 82 cases, release RTL of 6ed15e0 (`runs/sim/coverage.rst`) |
 | Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of commit 6ed15e0 (`runs/sim/netlist_smoke.rst`) |
 | Four-state run shows no unknown control output after reset | met | `make sim-4state` on the RTL of 6ed15e0 (`runs/sim/netlist_smoke.rst`) |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |

@@ -4,7 +4,7 @@ Line coverage
 Release 1.1
 -----------
 
-``make coverage TB_JOBS=6`` on the release RTL (commit 1153696, whose RTL is
+``make coverage TB_JOBS=6`` on the release RTL (commit 6ed15e0, whose RTL is
 that of 0d498b5) ran all 82 cases with Verilator line coverage in 20 min
 25 s, with another testbench run sharing the machine. Every case passed.
 Lines of ``rtl/`` covered: 3,610 of 3,824, 94.4% against the 90% target.

@@ -17,14 +17,17 @@ def case_variant(path):
 
 
 def run_case(case, args):
-    result = judge_case(case, args)
+    stages = {}
+    result = judge_case(case, args, stages)
     name, verdict, elapsed, note = result
     (Path(args.out) / name / "verdict.txt").write_text(f"{verdict} {elapsed:.1f} s {note}\n")
+    (Path(args.out) / name / "stages.txt").write_text("".join(f"{stage} {seconds:.1f}\n"
+                                                              for stage, seconds in stages.items()))
     print(f"done {name} {verdict} {elapsed:.1f} s", flush=True)
     return result
 
 
-def judge_case(case, args):
+def judge_case(case, args, stages):
     name = case.stem
     out = Path(args.out) / name
     out.mkdir(parents=True, exist_ok=True)
@@ -40,6 +43,7 @@ def judge_case(case, args):
 
     expand = subprocess.run([sys.executable, "-m", "model.expand", str(case), "--out", str(out)],
                             capture_output=True, text=True)
+    stages["expand"] = time.monotonic() - started
     if expand.returncode != 0:
         return name, "FAIL", 0.0, "expander: " + (expand.stderr.strip() or "exit %d" % expand.returncode)
 
@@ -56,6 +60,7 @@ def judge_case(case, args):
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=args.wall_timeout)
         code = result.returncode
+        stages["sim"] = time.monotonic() - started - stages["expand"]
     except subprocess.TimeoutExpired:
         return name, "FAIL", time.monotonic() - started, f"wall-clock time-out after {args.wall_timeout} s"
     elapsed = time.monotonic() - started
@@ -66,6 +71,7 @@ def judge_case(case, args):
                                     str(out)], stdout=handle, stderr=subprocess.STDOUT)
         if check.returncode != 0 and check.returncode != 1:
             code = check.returncode
+        stages["check"] = time.monotonic() - started - elapsed
         elapsed = time.monotonic() - started
 
     text = log.read_text(errors="replace")

@@ -1,4 +1,5 @@
 import bisect
+import itertools
 import math
 from dataclasses import dataclass, field
 
@@ -152,19 +153,36 @@ class CaptureClocks:
         clock = cell % 8
         return self.skew[clock] + (self.group(time) if clock >= 4 else 0.0)
 
+    # the shifts of all eight clocks with one look-up of the group
+    def shifts(self, time):
+        group = self.group(time)
+        return [self.skew[clock] + (group if clock >= 4 else 0.0) for clock in range(8)]
+
     # the latest sample of a cell before the edge of cap_clk[0] that retimes it into window m;
     # cells 0 to 8 are taken at the next rising edge, cells 9 to 15 at the falling edge before it
     def sample_time(self, cell, window, time):
-        capture = (window + 1) * CAPTURE_PERIOD_PS + (HALF_PERIOD_PS if cell >= 9 else 0.0)
-        instant = cell * BIN_PS + self.shift(cell, time)
-        k = math.ceil((capture - instant) / CAPTURE_PERIOD_PS) - 1
-        return k * CAPTURE_PERIOD_PS + instant
+        return sample_at(cell, window, self.shift(cell, time))
+
+
+def sample_at(cell, window, shift):
+    capture = (window + 1) * CAPTURE_PERIOD_PS + (HALF_PERIOD_PS if cell >= 9 else 0.0)
+    instant = cell * BIN_PS + shift
+    k = math.ceil((capture - instant) / CAPTURE_PERIOD_PS) - 1
+    return k * CAPTURE_PERIOD_PS + instant
 
 
 class Pad:
     def __init__(self, pulses):
         self.pulses = sorted(pulses)
         self.starts = [start for start, _ in self.pulses]
+        # latest stop so far, so that a search can skip every pulse that ends before it
+        self.reach = list(itertools.accumulate((stop for _, stop in self.pulses), max))
+        self.changes = sorted(self.starts + [stop for _, stop in self.pulses])
+
+    # the level can change only at a start or a stop
+    def steady(self, low, high):
+        index = bisect.bisect_right(self.changes, low)
+        return index == len(self.changes) or self.changes[index] > high
 
     def level(self, time):
         index = bisect.bisect_right(self.starts, time) - 1
@@ -185,9 +203,15 @@ class Detection:
     clearance: float
 
 
+def window_samples(clocks, window, time):
+    shifts = clocks.shifts(time)
+    samples = [sample_at(15, window - 1, shifts[7])]
+    samples += [sample_at(cell, window, shifts[cell % 8]) for cell in range(16)]
+    return samples
+
+
 def window_levels(clocks, pad, window, falling, time):
-    samples = [clocks.sample_time(15, window - 1, time)]
-    samples += [clocks.sample_time(cell, window, time) for cell in range(16)]
+    samples = window_samples(clocks, window, time)
     bits = [pad.level(s) != falling for s in samples]
     return bits, samples
 
@@ -209,8 +233,14 @@ def detect(clocks, pulses, falling=False):
     result = []
     for window in sorted(windows):
         time = window * CAPTURE_PERIOD_PS
-        bits, samples = window_levels(clocks, pad, window, falling, time)
-        level = smooth(bits)
+        # every sample lies within a capture period before its retiming edge, and equal levels smooth
+        # to equal levels, which hold no edge
+        if pad.steady(time - HALF_PERIOD_PS - 1.0, time + 3 * HALF_PERIOD_PS + 1.0):
+            continue
+        samples = window_samples(clocks, window, time)
+        if pad.steady(min(samples), max(samples)):
+            continue
+        level = smooth([pad.level(s) != falling for s in samples])
         position = next((p for p in range(16) if not level[p] and level[p + 1]), None)
         if position is None:
             continue
@@ -224,9 +254,10 @@ def detect(clocks, pulses, falling=False):
 
 def _nearby(pad, samples):
     low, high = min(samples) - 1, max(samples) + 1
-    index = bisect.bisect_left(pad.starts, low - 1.0e6)
+    index = max(bisect.bisect_left(pad.starts, low - 1.0e6), bisect.bisect_left(pad.reach, low))
     found = []
-    for start, stop in pad.pulses[index:]:
+    for position in range(index, len(pad.pulses)):
+        start, stop = pad.pulses[position]
         if start > high:
             break
         for t in (start, stop):
@@ -237,7 +268,8 @@ def _nearby(pad, samples):
 
 def instants(clocks, time):
     """Sampling instants of one period, modulo the capture period, at a given time."""
-    return [(cell * BIN_PS + clocks.shift(cell, time)) % CAPTURE_PERIOD_PS for cell in range(16)]
+    shifts = clocks.shifts(time)
+    return [(cell * BIN_PS + shifts[cell % 8]) % CAPTURE_PERIOD_PS for cell in range(16)]
 
 
 def nearest_instant(clocks, time):

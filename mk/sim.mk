@@ -11,6 +11,7 @@ TB_MODELS = tests/tb/adc_model.sv tests/tb/sdram_model.sv tests/tb/usb_host_mode
 TB_INCLUDES = $(sort $(wildcard tests/tb/*.svh))
 TB_CASES = $(sort $(wildcard tests/cases/*.case))
 TB_FULL_CASES = $(sort $(wildcard tests/cases/full/*.case))
+TB_CASE_TIMES = tests/tb/case_times.txt
 
 # the testbench uses delays and forces, so only its own style warnings are waived here
 # a precision of 1 fs keeps the PLL model edges exact, so the trim steps of 39.0625 ps can be measured
@@ -26,7 +27,8 @@ $(TB_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(
 sim-build: $(TB_BUILD)/a/sim $(TB_BUILD)/b/sim
 
 sim: sim-build
-	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/runs --jobs $(TB_JOBS) $(TB_CASES)
+	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/runs --jobs $(TB_JOBS) \
+	  --times $(TB_CASE_TIMES) $(TB_CASES)
 	$(fail_cases)
 
 # cases that must fail, each naming the start of its FAIL message in a "# fails with:" line
@@ -64,7 +66,7 @@ coverage: $(TB_BUILD)/cov_a/sim $(TB_BUILD)/cov_b/sim
 	ln -s ../../cov_a/sim $(TB_BUILD)/cov_bin/a/sim
 	ln -s ../../cov_b/sim $(TB_BUILD)/cov_bin/b/sim
 	-$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD)/cov_bin --out $(TB_BUILD)/cov_runs --jobs $(TB_JOBS) \
-	  --coverage $(TB_CASES)
+	  --coverage --times $(TB_CASE_TIMES) $(TB_CASES)
 	$(PYTHON) tests/tb/coverage.py --target 90 --out $(TB_BUILD)/coverage.info $(TB_BUILD)/cov_runs/*/coverage.dat
 
 # smoke case on the synthesized netlist of each variant

@@ -16,6 +16,27 @@ def case_variant(path):
     return None
 
 
+def read_times(path):
+    times = {}
+    for raw in Path(path).read_text().splitlines():
+        body = raw.split("#", 1)[0].split()
+        if body:
+            times[body[0]] = float(body[1])
+    return times
+
+
+# the longest cases start first, so that none of them is left to run alone at the end; a case missing
+# from the table goes ahead of all, because its length is not known
+def longest_first(cases, times):
+    return sorted(cases, key=lambda case: -times.get(case.stem, float("inf")))
+
+
+def write_times(path, results):
+    lines = [f"{name} {elapsed:.0f}\n" for name, verdict, elapsed, _ in sorted(results, key=lambda r: -r[2])]
+    Path(path).write_text("# written by tests/tb/run_cases.py --record-times, wall seconds of each case\n"
+                          + "".join(lines))
+
+
 def run_case(case, args):
     stages = {}
     result = judge_case(case, args, stages)
@@ -95,6 +116,8 @@ def main():
     parser.add_argument("--wall-timeout", type=int, default=900)
     parser.add_argument("--sim-timeout-us", type=int, default=3000)
     parser.add_argument("--coverage", action="store_true")
+    parser.add_argument("--times", help="expected wall seconds per case, to start the longest first")
+    parser.add_argument("--record-times", help="write each case's wall seconds of this run to this file")
     args = parser.parse_args()
 
     cases = [Path(c) for c in args.cases]
@@ -102,6 +125,8 @@ def main():
     if missing:
         print("missing case files: " + ", ".join(missing))
         return 1
+    if args.times:
+        cases = longest_first(cases, read_times(args.times))
 
     # each verdict is written and printed as its case ends, so a stopped run still shows how far it got
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -112,6 +137,8 @@ def main():
     for name, verdict, elapsed, note in results:
         print(f"{name:<{width}}  {verdict:<4}  {elapsed:7.1f} s  {note}")
     failed = [name for name, verdict, *_ in results if verdict != "pass"]
+    if args.record_times:
+        write_times(args.record_times, results)
     print(f"{len(results) - len(failed)} of {len(results)} cases pass")
     if failed:
         print("failing: " + " ".join(failed))

@@ -1,4 +1,4 @@
-.PHONY: sim sim-build sim-fail sim-full sim-rearm coverage sim-netlist sim-4state sim-smoke
+.PHONY: sim sim-cases sim-build sim-fail sim-full sim-rearm coverage sim-netlist sim-4state sim-smoke
 
 TB_BUILD := $(BUILD)/tb
 TB_JOBS ?= 4
@@ -26,10 +26,12 @@ $(TB_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(
 
 sim-build: $(TB_BUILD)/a/sim $(TB_BUILD)/b/sim
 
-sim: sim-build
+# the must-fail case runs beside the others under make -j, because it is among the longest
+sim: sim-cases sim-fail
+
+sim-cases: sim-build
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/runs --jobs $(TB_JOBS) \
 	  --times $(TB_CASE_TIMES) $(TB_CASES)
-	$(fail_cases)
 
 # cases that must fail, each naming the start of its FAIL message in a "# fails with:" line
 TB_FAIL_CASES = $(sort $(wildcard tests/cases/fail/*.case))

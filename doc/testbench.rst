@@ -439,8 +439,9 @@ Commands
 Command                    Action
 ========================== ================================================================
 ``make sim``               builds both variants and runs every ``tests/cases/*.case``,
-                           four at a time (``TB_JOBS``), failing if any case fails,
-                           then the cases of ``make sim-fail``
+                           four at a time (``TB_JOBS``, twelve in CI), failing if any case
+                           fails, and the cases of ``make sim-fail``, beside them under
+                           ``make -j``
 ``make sim-fail``          runs ``tests/cases/fail/*.case``, each of which must fail with the
                            message that its ``# fails with:`` line gives
 ``make sim-full``          runs ``tests/cases/full/*.case``, the full-rate runs, outside CI
@@ -475,6 +476,29 @@ of the expected file (``run_cases.py`` puts it beside the log), and
 the ``FAIL`` line, and ``run_cases.py`` judges a case by its log. It prints
 each verdict as its case ends and writes it to ``verdict.txt`` beside the log,
 so a run that is stopped early still shows which cases ended.
+
+The split of each case's wall time into the expander, the simulator and
+``check_cal.py`` goes to ``stages.txt`` beside the verdict.
+
+``make sim`` and ``make coverage`` start the cases in the order of
+``tests/tb/case_times.txt``, longest first, and a case that the table does
+not list starts ahead of all. Started in name order, a run of twelve jobs
+could leave a case of two minutes to run alone at the end. The table holds
+the wall seconds of each case from a run of twelve jobs and is written by
+``run_cases.py --record-times FILE``. Only the order depends on it, so a stale
+table costs time and never a verdict. The simulator takes 98 % of the case
+time (``runs/ci/clean_checkout.rst``), so no case waits less or checks less
+for the sake of CI time.
+
+``tests/tb/compare_checks.py`` runs the expander and ``check_cal.py`` of
+another revision and of the tree on the outputs of a saved run and fails if
+any stimulus, expected file or check output differs. It is used before any
+change to the calibration model or the check that is meant to change speed
+only:
+
+.. code-block:: sh
+
+   python3 tests/tb/compare_checks.py build/tb/runs --reference a610780 tests/cases/*.case
 
 Cases
 -----

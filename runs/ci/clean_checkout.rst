@@ -1,6 +1,66 @@
 CI in a clean checkout
 ======================
 
+Release 1.1, CI time
+--------------------
+
+The top-level cases take 98 % of the case time in the simulator. A run of
+the 82 cases with twelve jobs on commit a610780 (``stages.txt`` per case,
+the unit suites running beside it, no place and route) gave 628.8 s of wall
+time and these sums: expander 33 s, simulator 6,686 s, ``check_cal.py``
+124 s. The other stages, each run alone, took: lint 3.1 s, pytest 24.4 s,
+unit suites 604 s (794 s of user time, serial), both testbench builds 99.6 s,
+the shell synthesis 54 s, the must-fail case 104.7 s. The full synthesis,
+pack and planted faults were not timed alone.
+
+Three causes were found. Under ``make -j4 test`` the testbench builds and the
+cases came after the unit suites in the job slots, so the cases started
+about four minutes after the builds ended, and the must-fail case ran alone
+after the 82. The cases started in name order. And the check of
+``cal_sweep_a``, the longest case, spent most of its 38.6 s in the converter
+model of ``model/expand_cal.py`` on windows without an edge. The fixes:
+``.ci/run`` builds the testbenches first and ``make test`` lists ``sim``
+first, with the must-fail case as its own target beside the cases; the cases
+start longest first from ``tests/tb/case_times.txt``; the converter model
+skips windows where the pad level is steady and looks up the group shift
+once per window. ``tests/tb/compare_checks.py --reference a610780`` on the
+saved outputs of all 82 cases gave equal stimulus, expected files and check
+output for every case, and it fails on a planted change (CLEARANCE_PS 3.5).
+No case was shortened, and no wait of a case was changed.
+
+=========================== ============== ==============
+Case (sim s / check s)      a610780        73f378b
+=========================== ============== ==============
+cal_sweep_a                 280.7 / 38.6   331.0 / 10.6
+cal_drift_500_b             294.6 / 0.9    338.7 / 0.6
+cal_drift_250_b             289.9 / 0.7    337.7 / 0.5
+cal_drift_250_a             285.9 / 0.9    344.6 / 0.7
+cal_drift_500_a             285.5 / 1.0    343.7 / 0.7
+cal_locked_a                164.0 / 1.1    219.4 / 0.6
+cal_slipping_a              163.9 / 0.6    228.7 / 0.6
+lock_timeout_b_a            163.7 / -      219.4 / -
+cal_stop_hist_retrim_a      152.6 / 8.0    208.3 / 3.4
+cal_stop_hist_shadow_a      149.1 / 8.2    190.6 / 3.5
+all 82, summed              6,686 / 124    7,074 / 51
+=========================== ============== ==============
+
+The after column is from the clean-checkout run below, on a more loaded
+machine, so its simulator times are longer.
+
+``bash .ci/run`` was run with ``time`` in a fresh clone of commit 73f378b in
+/var/cache/monmouth-ets/ci_clone with its own empty build folder, under
+``env -i`` with only PATH, CI=true and an empty HOME. No place and route ran,
+but a coverage run of six jobs from another checkout ran beside it for its
+first five minutes (load average 18 to 20, then 13 to 15). It exited 0
+after 11 min 44 s (wall), 129 min of user time, against 31 min 36 s for the
+run of release 1.1 below. The cases ran from 13:08:10
+to 13:18:23 and ended last. The stages gave the same results as in the table
+of release 1.1 below, with 407 pytest tests, 26,116 shell cells and 4 faults
+caught.
+
+The verilator options (-O3) were not measured, and the per-case waits were
+not reviewed for idle time.
+
 Release 1.1
 -----------
 

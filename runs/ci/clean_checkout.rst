@@ -58,6 +58,11 @@ to 13:18:23 and ended last. The stages gave the same results as in the table
 of release 1.1 below, with 407 pytest tests, 26,116 shell cells and 4 faults
 caught.
 
+A first clean-checkout run, of 5dd61de, was stopped after five minutes. Its
+testbenches were built at 13:02:57, but ``make -j4 test`` had given the freed
+slots to the unit suites, faults and synthesis, and the cases started only at
+about 13:06. 73f378b builds the testbenches before ``make test``.
+
 The verilator options (-O3) were not measured, and the per-case waits were
 not reviewed for idle time.
 

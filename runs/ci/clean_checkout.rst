@@ -1,6 +1,14 @@
 CI in a clean checkout
 ======================
 
+Release 1.1, merged tree
+------------------------
+
+``env -i PATH=$PATH HOME= CI=true bash .ci/run`` was run in a fresh clone of
+commit d7726d3 (release RTL, locks and the CI changes) with an empty build
+folder and nothing else running. It exited 0 after 725 s (12 min 5 s): 82 of
+82 cases pass and every other stage passed.
+
 Release 1.1, CI time
 --------------------
 

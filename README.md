@@ -107,7 +107,7 @@ fix are in the same record.
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
 | Planted faults caught by CI | met | 4 of 4 rows that are not equivalent, row 2 now by the acquire unit testbench (CI run of commit 3758272) |
 | Bitstream packs | met | ecppack wrote all eight bitstreams of the release run; `make pack` packs both images in CI |
-| CI within twenty minutes | met | 11 min 44 s in a clean checkout of commit 73f378b, with a coverage run beside it for five minutes (`runs/ci/clean_checkout.rst`) |
+| CI within twenty minutes | met | 12 min 5 s (exit 0, 82 of 82 cases) in a clean checkout of commit d7726d3 on an idle machine; 11 min 44 s for 73f378b (`runs/ci/clean_checkout.rst`) |
 
 ## Known issues
 

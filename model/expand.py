@@ -238,6 +238,7 @@ class Expander:
             active.declined += 1
             core.declined_total = min(core.declined_total + 1, 0xFFFFFFFF)
             return
+        expand_recovery.check_accepted(self, time, line)
         core.accepted_total = min(core.accepted_total + 1, 0xFFFFFFFF)
         buffer = active.buffer
         if buffer.accepted == 0:
@@ -464,6 +465,7 @@ class Expander:
             self.quiet(command.line, address)
         else:
             self.block(command.line, "register write")
+        expand_recovery.after_write(self, address, data, command.line)
         if address == reg.HEALTH_STICKY:
             self.sticky &= ~data
             return
@@ -585,6 +587,7 @@ class Expander:
             self.error(command.line, "adc_delay is 0 to 12,500 ps")
 
     def command_wait_ready(self, command):
+        expand_recovery.before_ready(self, command.line)
         for span in self.write_blocked:
             if span.lo <= self.now[1]:
                 self.now = (self.now[0], max(self.now[1], span.hi))
@@ -717,6 +720,7 @@ class Expander:
             self.forbidden.append(span)
             self.write_blocked.append(Interval(start, span.hi, span.what, command.line))
         self.push(start, "fault", (kind, name, length, command.line))
+        expand_recovery.note_fault(self, kind, name, command.line)
 
     def command_lock_loss(self, command):
         self.fault(command, "lock_loss")

@@ -1,3 +1,5 @@
+import heapq
+
 from model import registers as reg
 from model.mask import MASK_COUNT, MASK_LIMITS
 from model.stimulus import GRAMMAR, PLLS, Command
@@ -15,13 +17,23 @@ TRAIN_ON_FORMAT = 0x0031
 TRAIN_OFF_DATA = 0x0032
 TRAIN_OFF_FORMAT = 0x0033
 TRAIN_PATTERN = 0x0034
+ADC_RX_COMMAND = 0x0072
 TRAIN_STATUS = 0x0073
 SPI_CONTROL = 0x00A0
 PLL_FAULT_STICKY = 9
 FRAME_LOCK_STICKY = 0xA0
 
-# a bit is half the 6.25 ns sample period, and a lane skew of half a bit or more reaches the next bit
+# a bit is half the 6.25 ns sample period, and a lane skew of half a bit or more reaches the next bit,
+# which only a case that ends in the training fault may set up
 HALF_BIT_PS = 1562
+SKEW_LIMIT_PS = 1900
+QUIET = 20 * US
+FOREVER = 1 << 62
+
+# a training with the pattern words takes at most 115 us with the hardware times, and a case names the
+# retry interval of the build that it is written for
+TRAINING_TIME = 115 * US
+RETRY_INTERVALS = (100, 1000)
 DRIFT_LIMIT_PS = 400
 CLOCK_STEP_LIMIT_PS = 1400
 
@@ -30,6 +42,7 @@ reg.SHELL_STORED.update({TRAIN_ON_DATA: 0xFFFFFFFF, TRAIN_ON_FORMAT: 0x3F02, TRA
 reg.STORED.update({address: reg.SHELL_STORED[address] for address in range(TRAIN_ON_DATA, TRAIN_PATTERN + 1)})
 reg.NEUTRAL |= {LOCK_TIMEOUT, RETRY_LIMIT}
 reg.READ_ONLY |= {PLL_FAULT, TRAIN_STATUS}
+reg.UNMODELLED.pop(ADC_RX_COMMAND, None)
 
 GRAMMAR["adc_skew"] = (("lane", "n"), ("ps", "d"))
 GRAMMAR["adc_drift"] = (("ps", "n"),)
@@ -40,6 +53,13 @@ GRAMMAR["check_patterns"] = (("low", "n"), ("high", "n"))
 GRAMMAR["timeout_read"] = (("address", "h16"), ("unit", ("trig", "adc", "spi", "ring", "core")))
 GRAMMAR["pll_stuck"] = (("pll", PLLS), ("start", "n"), ("length", "n"))
 GRAMMAR["pll_second"] = (("pll", PLLS), ("start", "n"), ("length", "n"))
+GRAMMAR["adc_stuck"] = (("lane", "n"), ("level", ("0", "1")), ("start", "n"), ("trainings", "n"))
+GRAMMAR["adc_free"] = (("lane", "n"), ("start", "n"))
+GRAMMAR["train_interval"] = (("us", "n"),)
+GRAMMAR["train_fault"] = (("failed", "n"), ("us", "n"))
+GRAMMAR["train_retries"] = (("count", "n"),)
+GRAMMAR["train_retrain"] = (("fault", ("0", "1")), ("failed", "n"))
+GRAMMAR["check_train"] = (("fault", ("0", "1")), ("failed", "n"))
 
 
 def unit_of(address):
@@ -59,15 +79,67 @@ def unit_of(address):
 
 
 # every TRAIN_PATTERN write starts a training, which drops frame lock and is handled as a loss, so the
-# next frame is flagged recovered
+# next frame is flagged recovered. a retrain command before the epoch does the same
 def note_write(expander, address, data, line):
-    if address != TRAIN_PATTERN:
+    if address == ADC_RX_COMMAND and (expander.epoch_seen or not data & 1):
+        return
+    if address not in (TRAIN_PATTERN, ADC_RX_COMMAND):
         return
     if expander.epoch_seen:
         expander.error(line, "TRAIN_PATTERN is written before the first epoch, because its write is a loss of frame lock")
     expander.core.recovered_pending = True
     expander.sticky |= FRAME_LOCK_STICKY
     expander.sticky_mask |= FRAME_LOCK_STICKY
+
+
+# after the epoch a retrain is a loss of frame lock at some time within the write
+def after_write(expander, address, data, line):
+    if address != ADC_RX_COMMAND or not data & 1 or not expander.epoch_seen:
+        return
+    if training(expander).fault:
+        expander.error(line, "a retrain in the training fault is not modelled")
+    lo, hi = expander.now
+    expander.now = (lo // NS * NS, lo // NS * NS)
+    expander.fault(Command(line, "frame_loss", ("frame", lo // NS, 0), "retrain"), "frame_loss")
+    expander.now = (lo, hi)
+    expander.forbidden[-1].hi += hi - lo
+    expander.write_blocked[-1].hi += hi - lo
+    expander.fault_ends[-1] = hi
+
+
+class Training:
+    def __init__(self):
+        self.fault = False
+        self.stuck = {}
+        self.skew = {}
+        self.interval = None
+
+
+# a loss or a bit_clk reset resets the receiver, which ends the training fault and its count
+def note_fault(expander, kind, name, line):
+    state = training(expander)
+    if not state.fault:
+        return
+    if kind == "reset" and name != "bit":
+        expander.error(line, f"a {name} reset in the training fault is not modelled")
+    state.fault = False
+
+
+def training(expander):
+    if not hasattr(expander, "training"):
+        expander.training = Training()
+    return expander.training
+
+
+def check_accepted(expander, time, line):
+    state = training(expander)
+    for lane, skew in state.skew.items():
+        if abs(skew) > HALF_BIT_PS:
+            expander.error(line, f"the trigger at {time} ps takes samples of data lane {lane}, "
+                                 f"{skew} ps from its frame lane, which only the training fault may keep out")
+    for lane, (start, end) in state.stuck.items():
+        if start - QUIET <= time <= end + QUIET:
+            expander.error(line, f"the trigger at {time} ps takes samples near the time data lane {lane} is held")
 
 
 def before_epoch(expander, command):
@@ -78,8 +150,9 @@ def before_epoch(expander, command):
 def command_adc_skew(expander, command):
     lane, skew = command.args
     before_epoch(expander, command)
-    if lane > 23 or abs(skew) > HALF_BIT_PS:
-        expander.error(command.line, f"adc_skew takes a data lane 0 to 23 and at most {HALF_BIT_PS} ps either way")
+    if lane > 23 or abs(skew) > SKEW_LIMIT_PS:
+        expander.error(command.line, f"adc_skew takes a data lane 0 to 23 and at most {SKEW_LIMIT_PS} ps either way")
+    training(expander).skew[lane] = skew
 
 
 def command_adc_drift(expander, command):
@@ -147,6 +220,151 @@ def command_pll_second(expander, command):
     if command.args[0] == "A":
         expander.error(command.line, "PLL A is never reset, so it has no second attempt")
     stuck_fault(expander, command)
+
+
+# the lane is held from START, until adc_free or through TRAININGS trainings of a recovery, whose end
+# then moves by that many trainings
+def command_adc_stuck(expander, command):
+    lane, level, start_ns, trainings = command.args
+    state = training(expander)
+    if lane > 23:
+        expander.error(command.line, "adc_stuck takes a data lane 0 to 23")
+    if lane in state.stuck:
+        expander.error(command.line, f"data lane {lane} is already held")
+    start = start_ns * NS
+    expander.timed(command, start)
+    if not trainings:
+        state.stuck[lane] = (start, FOREVER)
+        return
+    spans = [span for span in expander.forbidden if "recovery" in span.what and span.lo + QUIET <= start <= span.hi]
+    if not spans:
+        expander.error(command.line, "adc_stuck through a count of trainings must start inside a recovery")
+    span = spans[-1]
+    extra = trainings * TRAINING_TIME
+    for blocked in expander.forbidden + expander.write_blocked:
+        if blocked.line == span.line and "recovery" in blocked.what:
+            blocked.hi += extra
+    state.stuck[lane] = (start, span.hi)
+
+
+def command_adc_free(expander, command):
+    lane, start_ns = command.args
+    state = training(expander)
+    if lane not in state.stuck or state.stuck[lane][1] != FOREVER:
+        expander.error(command.line, f"data lane {lane} is not held until adc_free")
+    start = start_ns * NS
+    expander.timed(command, start)
+    state.stuck[lane] = (state.stuck[lane][0], start)
+
+
+def interval(expander, line):
+    state = training(expander)
+    if state.interval is None:
+        expander.error(line, "the training fault needs a train_interval line before it")
+    return state.interval
+
+
+# the fault ends at the first training after the lanes are good, a retry or a retrain, which then
+# re-arms as a recovery
+def end_fault(expander, line, within):
+    from model.expand import Interval
+    lo, hi = expander.now
+    end = hi + within
+    expander.forbidden.append(Interval(lo, end + RECOVERY_TIME, "training fault recovery", line))
+    expander.write_blocked.append(Interval(lo, end + RECOVERY_TIME, "training fault recovery", line))
+    expander.fault_ends.append(end)
+    expander.push(end + RECOVERY_TIME, "release", ("frame_loss", "frame", line))
+    training(expander).fault = False
+
+
+def command_train_interval(expander, command):
+    if command.args[0] not in RETRY_INTERVALS:
+        expander.error(command.line, "train_interval is 100 us (ordinary build) or 1000 us (hardware times)")
+    training(expander).interval = command.args[0] * US
+
+
+# the trainings after a TRAIN_PATTERN write, a retrain or a loss fail, so acquisition stays halted;
+# edges after the fault is seen are declined, and the trigger counters are no longer predicted
+def command_train_fault(expander, command):
+    failed, limit_us = command.args
+    state = training(expander)
+    interval(expander, command.line)
+    if state.fault:
+        expander.error(command.line, "train_fault while the training fault is already seen")
+    if failed < 4 or failed > 15:
+        expander.error(command.line, "the fault is raised at 4 to 15 failed trainings")
+    lo, hi = expander.now
+    lo = max([lo] + expander.fault_ends)
+    hi = max([hi] + expander.fault_ends) + limit_us * US
+    expander.now = (lo, hi)
+    if expander.epoch_seen:
+        faults = [time for time, _, kind, _ in expander.heap if kind == "fault" and time <= hi]
+        if faults:
+            expander.process(max(faults) + 1)
+        pending = [payload for _, _, kind, payload in expander.heap if kind == "release"]
+        if not pending:
+            expander.error(command.line, "train_fault needs a TRAIN_PATTERN write, a retrain or a loss before it")
+        expander.heap = [entry for entry in expander.heap if entry[2] != "release"]
+        heapq.heapify(expander.heap)
+        for span in expander.forbidden + expander.write_blocked:
+            if "recovery" in span.what and span.hi > hi:
+                span.hi = hi
+        expander.fault_ends = [min(end, hi) for end in expander.fault_ends]
+    expander.core.halted = True
+    expander.core.totals_valid = False
+    expander.converter.valid = False
+    state.fault = True
+
+
+def command_train_retries(expander, command):
+    count = command.args[0]
+    if not training(expander).fault:
+        expander.error(command.line, "train_retries outside the training fault")
+    step = interval(expander, command.line)
+    lo, hi = expander.now
+    # the testbench fails a retry that starts more than 2 us off its interval
+    expander.now = (lo + count * (step - 2 * US), hi + count * (step + 2 * US) + TRAINING_TIME + REGISTER_TIME)
+
+
+# a host retrain in the fault starts a training at once, which keeps the fault when it fails. one that
+# is to pass frees every held lane first, and ends the fault
+def command_train_retrain(expander, command):
+    fault, failed = command.args
+    state = training(expander)
+    if not state.fault:
+        expander.error(command.line, "train_retrain outside the training fault")
+    lo, hi = expander.now
+    if fault == "0":
+        if failed:
+            expander.error(command.line, "a passing training clears the count")
+        state.stuck = {lane: (start, hi if end == FOREVER else end) for lane, (start, end) in state.stuck.items()}
+    expander.now = (lo, hi + REGISTER_TIME + TRAINING_TIME)
+    if fault == "0":
+        end_fault(expander, command.line, 0)
+    elif failed < 4:
+        expander.error(command.line, "a failed retrain in the fault leaves 4 to 15 failed trainings")
+
+
+def command_check_train(expander, command):
+    fault, failed = command.args
+    if failed > 15:
+        expander.error(command.line, "TRAIN_STATUS[29:26] saturates at 15")
+    if (fault == "1") != training(expander).fault:
+        expander.error(command.line, f"check_train expects the fault {'set' if fault == '1' else 'clear'}, "
+                                     f"the case gives the opposite")
+
+
+def before_ready(expander, line):
+    state = training(expander)
+    if any(end == FOREVER for _, end in state.stuck.values()):
+        expander.error(line, "wait_ready with a data lane held cannot return")
+    if state.fault:
+        end_fault(expander, line, state.interval + TRAINING_TIME)
+    words = expander.values.get(TRAIN_PATTERN, 0) >> 31
+    if words and any(abs(skew) > HALF_BIT_PS for skew in state.skew.values()):
+        expander.error(line, "wait_ready with a lane half a bit from its frame lane and the pattern words cannot return")
+    # a held lane is freed before the re-arm that readiness needs, and the next epoch moves the time origin
+    state.stuck = {}
 
 
 COMMANDS = {name[len("command_"):]: handler for name, handler in globals().items() if name.startswith("command_")}

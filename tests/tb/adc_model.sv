@@ -55,7 +55,6 @@ module adc_model #(
     data_raw = '0;
     frame_raw = '0;
     bit_clk_raw = '0;
-    adc_data = '0;
     adc_frame = '0;
     adc_bit_clk = '0;
   end
@@ -70,21 +69,39 @@ module adc_model #(
   // each lane's delay is taken in two halves, because Verilator's delayed assignment waits and then
   // assigns the present value, so a delay of a bit or more loses edges
   logic [23:0] data_half;
+  logic [23:0] data_delayed;
 
-  initial data_half = '0;
+  initial begin
+    data_half = '0;
+    data_delayed = '0;
+  end
 
   for (genvar lane = 0; lane < 24; lane++) begin : lane_skew
     always @(data_raw[lane]) data_half[lane] <= #((LEAD_PS + board_skew(lane) + lane_skew_ps[lane]) / 2.0) data_raw[lane];
-    always @(data_half[lane]) adc_data[lane] <= #((LEAD_PS + board_skew(lane) + lane_skew_ps[lane]) / 2.0) data_half[lane];
+    always @(data_half[lane]) data_delayed[lane] <= #((LEAD_PS + board_skew(lane) + lane_skew_ps[lane]) / 2.0) data_half[lane];
   end
+
+  // a stuck lane holds its level at the pad until the testbench frees it, or until a given number of
+  // trainings have run their whole sweep on it, in which case it is freed at the next pattern-on word
+  logic [23:0] stuck = '0;
+  logic [23:0] stuck_level = '0;
+  int          stuck_until [24];
+
+  initial for (int lane = 0; lane < 24; lane++) stuck_until[lane] = 0;
+
+  assign adc_data = (data_delayed & ~stuck) | (stuck_level & stuck);
+
   for (genvar a = 0; a < 4; a++) begin : frame_skew
     always @(frame_raw[a]) adc_frame[a] <= #(LEAD_PS + FRAME_SKEW_PS) frame_raw[a];
     always @(bit_clk_raw[a]) adc_bit_clk[a] <= #(LEAD_PS) bit_clk_raw[a];
   end
 
-  // a skew of half a bit or more would move the lane onto the neighbouring bit
+  // from half a bit on, a lane reaches the neighbouring bit, which only a case that expects the
+  // training fault may set up. the lead bounds an early skew
+  localparam real SKEW_LIMIT_PS = 1900.0;
+
   function automatic bit set_lane_skew(input int lane, input real skew);
-    if (lane < 0 || lane > 23 || skew <= -BIT_PS / 2.0 || skew >= BIT_PS / 2.0) return 1'b0;
+    if (lane < 0 || lane > 23 || skew < -SKEW_LIMIT_PS || skew > SKEW_LIMIT_PS) return 1'b0;
     lane_skew_ps[lane] = skew;
     return 1'b1;
   endfunction
@@ -98,6 +115,15 @@ module adc_model #(
   bit          pattern_on = 1'b0;
   int          pattern_switches = 0;
 
+  // every transfer of the ON and OFF words, switching or not, marks the start and end of a training.
+  // a training whose words lie a whole sweep apart ran to its check, where a restart cuts it short
+  int          pattern_on_words = 0;
+  int          pattern_off_words = 0;
+  real         pattern_on_time [$];
+  real         pattern_off_time [$];
+  real         sweep_ps = 0.0;
+  int          whole_trainings = 0;
+
   // every transfer on the ADC chip select, left-aligned as SPI_TX
   int          spi_transfers = 0;
   int          spi_other_transfers = 0;
@@ -106,6 +132,17 @@ module adc_model #(
   real         spi_last_time = -1.0;
   logic [31:0] spi_shift = '0;
   int          spi_count = 0;
+
+  function automatic void set_stuck(input int lane, input logic level, input int trainings);
+    stuck_level[lane] = level;
+    stuck[lane] = 1'b1;
+    stuck_until[lane] = (trainings == 0) ? 0 : whole_trainings + trainings;
+  endfunction
+
+  function automatic void free_lane(input int lane);
+    stuck[lane] = 1'b0;
+    stuck_until[lane] = 0;
+  endfunction
 
   function automatic bit spi_matches(input logic [31:0] data, input int bits, input logic [31:0] stored,
                                      input int stored_bits);
@@ -137,9 +174,19 @@ module adc_model #(
     if (spi_matches(data, spi_count, pattern_on_data, pattern_on_bits)) begin
       if (!pattern_on) pattern_switches++;
       pattern_on = 1'b1;
+      pattern_on_words++;
+      pattern_on_time.push_back($realtime);
+      for (int lane = 0; lane < 24; lane++)
+        if (stuck[lane] && stuck_until[lane] != 0 && whole_trainings >= stuck_until[lane]) begin
+          free_lane(lane);
+          $display("[%0t] data lane %0d freed at the pattern-on word of training %0d", $time, lane, pattern_on_words);
+        end
     end else if (spi_matches(data, spi_count, pattern_off_data, pattern_off_bits)) begin
       if (pattern_on) pattern_switches++;
       pattern_on = 1'b0;
+      pattern_off_words++;
+      pattern_off_time.push_back($realtime);
+      if (pattern_on_words != 0 && $realtime - pattern_on_time[pattern_on_words - 1] >= sweep_ps) whole_trainings++;
     end else begin
       spi_other_transfers++;
     end

@@ -34,6 +34,14 @@
         train_off_format = data[13:0];
         adc.pattern_off_bits = spi_bits(train_off_format);
       end
+      // a retrain while acquiring drops frame lock as a loss does, so the checks of a run without one lapse
+      'h0072: if (data[0]) begin
+        recoveries++;
+        lock_losses++;
+        faults_since_epoch++;
+        settings_pending = 1'b1;
+        coarse_known = 1'b0;
+      end
       // the training that the write starts drops frame lock, which the health unit takes as a loss
       'h0034: begin
         adc.pattern_word = data[11:0];
@@ -97,7 +105,7 @@
   logic [31:0] train_pattern_value = '0;
 
   task automatic check_lanes(input int tolerance);
-    logic [31:0] status, delay;
+    logic [31:0] status, rx_status, delay;
     int frame_tap [4];
     int reported, centred, at_edge;
     bit words;
@@ -107,7 +115,9 @@
       fail($sformatf("TRAIN_STATUS 0x%08h, bit 24 should be %0b %s stored pattern words", status, !words,
                      words ? "with" : "without"));
     if (status[25]) fail($sformatf("TRAIN_STATUS 0x%08h reports a failed pattern check", status));
-    if (status[31:26] != 0) fail($sformatf("TRAIN_STATUS 0x%08h has reserved bits set", status));
+    if (status[31:26] != 0) fail($sformatf("TRAIN_STATUS 0x%08h counts failed trainings or has reserved bits set", status));
+    read_register('h0071, rx_status);
+    if (rx_status[2]) fail($sformatf("ADC_RX_STATUS 0x%08h shows the training fault", rx_status));
     for (int a = 0; a < 4; a++) begin
       read_register('h0080 + 24 + a, delay);
       frame_tap[a] = int'(delay);
@@ -421,7 +431,7 @@
       "adc_skew": begin
         expect_fields(tokens, 2);
         if (!adc.set_lane_skew(int'(integer_field(tokens, 1)), real_field(tokens, 2)))
-          fail("adc_skew takes a data lane 0 to 23 and a skew below half a bit either way");
+          fail("adc_skew takes a data lane 0 to 23 and a skew of at most 1,900 ps either way");
       end
       "adc_drift": begin
         expect_fields(tokens, 1);

@@ -254,6 +254,7 @@ module tb;
       settings_pending = 1'b0;
     end
     check_latency();
+    training_ready_check();
 `ifdef TB_HARDWARE_TIMES
     recovery_report();
 `endif
@@ -311,11 +312,12 @@ module tb;
   task automatic schedule_lock_loss(input string pll, input real start, input real length);
     fork
       begin
-        bit was_running, halted;
+        bit was_running, halted, from_fault;
         real released;
         if (start < $realtime) fail("lock loss scheduled in the past");
         #(start - $realtime);
         was_running = led_acquire;
+        from_fault = train_fault_open;
         halted = 1'b0;
         $display("[%0t] lock loss of PLL %s for %0.0f ns", $time, pll, length / 1000.0);
 `ifdef TB_HARDWARE_TIMES
@@ -331,7 +333,14 @@ module tb;
         coarse_known = 1'b0;
         last_sequence = -1;
         settings_pending = 1'b1;
-        if (was_running) begin
+        // the loss resets the receiver, so with every lane good its training passes and acquisition
+        // re-arms within 1 ms, as after any loss
+        if (from_fault && adc.stuck == 0) begin
+          while (!led_acquire && $realtime <= released + REARM_LIMIT_PS) #(1000.0);
+          if (!led_acquire) fail($sformatf("no re-arm within 1 ms of the PLL %s relock that ended the training fault", pll));
+          $display("[%0t] re-armed %0.1f us after the PLL %s relock that ended the training fault", $time,
+                   ($realtime - released) / 1.0e6, pll);
+        end else if (was_running) begin
           while (!halted && $realtime < released + 20.0e6) begin
             halted |= !led_acquire;
             #(1000.0);
@@ -974,7 +983,10 @@ module tb;
                        expected_reg_addr[i], value, expected_reg_data[i], expected_reg_mask[i]));
     end
 
-    if (recoveries != 0 && recovered_frames == 0)
+    if (adc.stuck != 0) fail($sformatf("data lanes 0x%06h still held at the end", adc.stuck));
+    // a board left in the training fault has not recovered, so no frame can carry the flag
+    if (train_fault_open) check_held("at the end, in the training fault");
+    else if (recoveries != 0 && recovered_frames == 0)
       fail("no frame after the recovery is flagged recovered");
     if (lock_losses == 0 && domain_resets == 0) trigger_accounting();
 `ifndef TB_NETLIST
@@ -1499,6 +1511,7 @@ module tb;
         default: begin
           bit handled;
           cal_command(tokens, handled);
+          if (!handled) training_command(tokens, handled);
           if (!handled) recovery_command(tokens);
         end
       endcase
@@ -1510,5 +1523,6 @@ module tb;
 
 `include "tests/tb/cal_bench.svh"
 `include "tb_recovery.svh"
+`include "tb_training.svh"
 
 endmodule

@@ -54,8 +54,10 @@ Quad ADC            ``adc_model.sv``          Takes adc_encode and sends each sa
                                               The waveform is the formula of doc/verification.rst. In
                                               variant B the odd ADCs send half a cycle later. Data
                                               lanes have fixed skews of 1 to 61 ps and frame lanes
-                                              31 ps, and ``adc_skew`` adds a skew of less than half a
-                                              bit either way to a data lane. Every bit clock drifts
+                                              31 ps, and ``adc_skew`` adds a skew of up to 1,900 ps
+                                              either way to a data lane, beyond half a bit only in a
+                                              case that ends in the training fault. ``adc_stuck`` holds
+                                              a data lane at a level. Every bit clock drifts
                                               against its data by a triangle of 150 ps (``adc_drift``)
                                               with a 400 us period, and ``adc_clock`` moves it by a
                                               step. Until a case sets ``adc_delay``, d is 3,125 ps, so
@@ -254,6 +256,73 @@ the next 50 us.
 ``check_patterns LOW HIGH`` requires the pattern to be off and to have been
 switched on LOW to HIGH times since power-up. A range is given because a
 replayed TRAIN_PATTERN write that meets a training starts it again.
+
+``check_lanes`` also requires ADC_RX_STATUS[2] clear, and TRAIN_STATUS[29:26]
+clear with the reserved bits.
+
+Failed pattern checks
+~~~~~~~~~~~~~~~~~~~~~
+
+The ADC model can hold a data lane at a level at its pad (``adc_stuck``),
+and ``adc_skew`` reaches 1,900 ps, so that a lane can sit more than half a
+bit from its frame lane. The model logs the time of every transfer of the
+stored ON and OFF words, whether or not it switches the pattern. The
+testbench takes an ON word as the start of a training and an OFF word as its
+end. A training whose ON and OFF words lie at least one sweep apart (64
+steps of TRAIN_DWELL_CYCLES + 4 bit_clk cycles) has reached its check,
+whereas one that a replayed TRAIN_PATTERN write restarts is cut short and is
+not counted. The testbench bounds one training at its steps in the
+specification's training table plus 10 us (22 us in the ordinary build and
+122 us with the hardware times).
+
+The expander refuses a trigger accepted within 20 us of a held lane or with
+a lane more than half a bit off, a ``wait_ready`` while a lane is held until
+``adc_free`` or while such a lane has the pattern words, and a retrain
+command in the fault other than ``train_retrain``. A case in the fault
+declines every trigger and no longer predicts the trigger counters or the
+totals, because the capture domain restarts with every retry.
+
+=========================================== =================================================================
+Command                                     Action
+=========================================== =================================================================
+``train_interval US``                       the retry interval that the case is written for, 100 (ordinary
+                                            build) or 1000 (hardware times); the run fails in the other build
+``adc_stuck LANE LEVEL START TRAININGS``    holds data lane LANE at LEVEL from START ns after the epoch, until
+                                            ``adc_free`` when TRAININGS is 0, else freed at the ON word of the
+                                            training that follows TRAININGS trainings that reached their
+                                            check; acq_rearm while the lane is held fails the run, as does a
+                                            lane still held at ``end``
+``adc_free LANE START``                     frees the lane at START ns after the epoch
+``train_fault FAILED US``                   after the end of the last scheduled loss, polls ADC_RX_STATUS
+                                            every 2 us until bit 2 is set, failing after US; then
+                                            ADC_RX_STATUS[1:0] must be 0, TRAIN_STATUS[25] set and [29:26]
+                                            equal to FAILED, the last FAILED trainings must each have started
+                                            within one training time of the one before, led_acquire must be
+                                            low, and ID, CORE_ID, the health registers and every stored
+                                            setting are read back
+``train_retries COUNT``                     in the fault, COUNT more trainings, each starting
+                                            TRAIN_RETRY_INTERVAL after the start of the one before (1 us early
+                                            to 2 us late), each raising TRAIN_STATUS[29:26] by one up to 15
+                                            with ADC_RX_STATUS[2] and TRAIN_STATUS[25] kept, and no ring
+                                            commit, frame or acquisition throughout
+``train_retrain FAULT FAILED``              in the fault, writes ADC_RX_COMMAND[0]; a training must start
+                                            within 10 us, and when its OFF word has gone out ADC_RX_STATUS[2]
+                                            and TRAIN_STATUS[25] must equal FAULT and [29:26] FAILED. With
+                                            FAULT 0 every held lane is freed before the write
+``check_train FAULT FAILED``                ADC_RX_STATUS[2] equal to FAULT and TRAIN_STATUS[29:26] to FAILED
+=========================================== =================================================================
+
+A write of ADC_RX_COMMAND[0] through ``reg`` is a loss of frame lock, as a
+write of TRAIN_PATTERN is. After the epoch the expander places the loss
+anywhere in the time of the write, with its quiet time and recovery around
+it. A ``wait_ready`` ends a fault in the model once every lane is freed,
+at the latest one retry interval and one training after it. A lock loss in
+the fault resets the receiver, so the model ends the fault there. When the
+fault was open at the loss and no lane is held at its release, acquisition
+must re-arm within 1 ms of the release, as after a loss while running. The
+first ``wait_ready`` after a fault requires ADC_RX_STATUS[2],
+TRAIN_STATUS[25] and TRAIN_STATUS[29:26] clear. A run that ends in the fault
+requires no recovered frame, and no commit or frame since the fault.
 
 Lock time-out
 ~~~~~~~~~~~~~
@@ -575,6 +644,25 @@ train_spi_a              SPI starts in the training at the pattern words' write 
                          recovery after a loss of PLL B, refused with code 3
 train_nowords_a          words stored without TRAIN_PATTERN[31]: release 1.0 placement,
                          TRAIN_STATUS[24], no test pattern, at power-up and after a loss
+train_stuck_a            data lane 9 held high and a retrain command after a frame: four
+                         failed trainings in a row, the fault with frame lock down and the
+                         registers readable, twelve retries 100 us apart counted to the
+                         saturation at 15, six triggers in the fault and no frame; the
+                         lane freed, the next retry passes, the fault and the count clear,
+                         and two more frames match
+train_far_lane_a         data lane 14 0.6 bit (1,875 ps) late with the frame lanes near tap
+                         30, so its setting lies near tap 80 on the neighbouring bit: the
+                         pattern words' training fails four times, the fault holds, three
+                         retries follow, and eight triggers give no frame, ACCEPTED_TOTAL 0
+train_retry_once_a       data lane 20 held low through the first training after a loss of
+                         PLL B and freed as the repeat starts: no re-arm before the repeat,
+                         no fault, the count clear, and the next frame matches
+train_retrain_loss_a     data lane 3 held high: in the fault a retrain command fails at once
+                         (count 7, fault kept) and the next retry follows 100 us after it; a
+                         loss of PLL B clears the count, four failed trainings in a row
+                         raise the fault again at 4; a retrain with the lane freed passes and
+                         re-arms; a second fault ends with a PLL B loss during which the lane
+                         is freed, and acquisition re-arms within 1 ms of the release
 lock_timeout_{a,b,c}_a   PLL A, B or C held unlocked past its time-outs and fault flag,
                          then released; B with LOCK_TIMEOUT 20 us and RETRY_LIMIT 3, C with
                          5 and 0 (acting as 16 us and 1), A with 32 us
@@ -587,6 +675,11 @@ rearm/rearm_a, _b        the rated trigger rate, 200 (A) or 100 (B) triggers to 
                          128 columns, and a loss of PLL A, B, C, D and frame lock in turn
                          while the open buffer holds 120 (A) or 60 (B) triggers, each for
                          20 us and recovered before the next, with the hardware times
+rearm/rearm_retry_a      with the hardware times, a loss of PLL A while the buffer holds 120
+                         triggers, with data lane 17 held through one failed training after
+                         the relock, then through three (the TRAIN_RETRY_LIMIT repeats):
+                         re-arm within 1 ms of the lock's return, the count clear, every
+                         frame compared
 rearm/rearm_train_a, _b  rearm_a and _b with the pattern words stored, data lanes skewed
                          from 0.16 bit early to 0.37 bit late and the bit clocks 750 ps
                          ahead, so that every recovery trains with the test pattern; lane

@@ -46,7 +46,9 @@ frame_loss START LENGTH          hold the four ADC frame clocks low for LENGTH n
 host_stall START LENGTH          host takes no device data for LENGTH ns
 usb_drift PPM                    usb_clk frequency offset
 adc_skew LANE PS                 skew of data lane LANE (0 to 23) against its frame lane,
-                                 below half a bit (1,562 ps) either way, before epoch
+                                 at most 1,900 ps either way, before epoch; half a bit
+                                 (1,562 ps) or more only in a case that ends in the
+                                 training fault
 adc_drift PS                     amplitude of the bit clock drift triangle, 150 ps when not
                                  given, at most 400 ps, before epoch
 adc_clock PS                     step of the bit clocks against their centred position, at
@@ -55,6 +57,16 @@ check_lanes TAPS                 lane placement and TRAIN_STATUS after a trainin
                                  ``doc/testbench.rst``
 check_patterns LOW HIGH          the ADC test pattern has been switched on and off LOW to
                                  HIGH times and is off
+train_interval US                retry interval of the training fault that the case is
+                                 written for, 100 or 1000 us
+adc_stuck LANE LEVEL START N     data lane held at LEVEL from START, until adc_free (N 0)
+                                 or through N trainings that reach their check
+adc_free LANE START              frees a held lane at START
+train_fault FAILED US            training fault with FAILED failed trainings, see
+                                 ``doc/testbench.rst``
+train_retries COUNT              COUNT retries in the fault, each counted
+train_retrain FAULT FAILED       retrain command in the fault and its outcome
+check_train FAULT FAILED         ADC_RX_STATUS[2] and TRAIN_STATUS[29:26]
 spi_in_training CONTROL          SPI start while training holds the SPI master, answered
                                  with code 3, before the first epoch or in a recovery
 timeout_read ADDR UNIT           read with UNIT's acknowledge held low (trig, adc, spi,

@@ -310,6 +310,8 @@ Command                                     Action
                                             and TRAIN_STATUS[25] must equal FAULT and [29:26] FAILED. With
                                             FAULT 0 every held lane is freed before the write
 ``check_train FAULT FAILED``                ADC_RX_STATUS[2] equal to FAULT and TRAIN_STATUS[29:26] to FAILED
+``check_clamped LANES``                     TRAIN_STATUS[23:0] equal to the hexadecimal mask LANES, bits 24 to
+                                            29 clear, and ADC_RX_STATUS[2:0] 3 (trained, frame lock, no fault)
 =========================================== =================================================================
 
 A write of ADC_RX_COMMAND[0] through ``reg`` is a loss of frame lock, as a
@@ -631,7 +633,8 @@ reg_timeout_a, _b        a read with the acknowledge of each unit held low (A) o
 train_skew_a, _b         every data lane skewed, to 0.4 bit late (A) or early (B), trained
                          with the pattern words at their write and after a loss of PLL B (A)
                          or D (B); lanes placed on their own eyes, two late lanes of B
-                         reported outside the delay line
+                         (8 and 14) clamped at tap 0 and reported, yet passing their check,
+                         so both trainings pass and the frame matches
 train_edge_lane_a        one lane 0.4 bit late, trained with the pattern words, again after a
                          loss of PLL B, and the bit clocks stepped 500 ps earlier after the
                          first frame; every frame matches

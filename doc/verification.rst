@@ -67,6 +67,7 @@ train_fault FAILED US            training fault with FAILED failed trainings, se
 train_retries COUNT              COUNT retries in the fault, each counted
 train_retrain FAULT FAILED       retrain command in the fault and its outcome
 check_train FAULT FAILED         ADC_RX_STATUS[2] and TRAIN_STATUS[29:26]
+check_clamped LANES              exactly these lanes clamped, by a passing training
 spi_in_training CONTROL          SPI start while training holds the SPI master, answered
                                  with code 3, before the first epoch or in a recovery
 timeout_read ADDR UNIT           read with UNIT's acknowledge held low (trig, adc, spi,

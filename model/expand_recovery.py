@@ -60,6 +60,7 @@ GRAMMAR["train_fault"] = (("failed", "n"), ("us", "n"))
 GRAMMAR["train_retries"] = (("count", "n"),)
 GRAMMAR["train_retrain"] = (("fault", ("0", "1")), ("failed", "n"))
 GRAMMAR["check_train"] = (("fault", ("0", "1")), ("failed", "n"))
+GRAMMAR["check_clamped"] = (("lanes", "h"),)
 
 
 def unit_of(address):
@@ -352,6 +353,11 @@ def command_check_train(expander, command):
     if (fault == "1") != training(expander).fault:
         expander.error(command.line, f"check_train expects the fault {'set' if fault == '1' else 'clear'}, "
                                      f"the case gives the opposite")
+
+
+def command_check_clamped(expander, command):
+    if command.args[0] >> 24:
+        expander.error(command.line, "check_clamped takes a mask of the 24 data lanes")
 
 
 def before_ready(expander, line):

@@ -220,6 +220,16 @@
     $display("[%0t] ADC_RX_STATUS 0x%08h, TRAIN_STATUS 0x%08h", $time, rx_status, train_status);
   endtask
 
+  // exactly the lanes of MASK clamped and reported, and the training that clamped them passed
+  task automatic check_clamped(input logic [23:0] lanes);
+    logic [31:0] rx_status, train_status;
+    read_train(rx_status, train_status);
+    if (train_status[29:0] != {6'b0, lanes} || rx_status[2:0] != 3'b011)
+      fail($sformatf("ADC_RX_STATUS 0x%08h, TRAIN_STATUS 0x%08h, lanes 0x%06h reported by a passing training expected",
+                     rx_status, train_status, lanes));
+    $display("[%0t] lanes 0x%06h clamped and reported, training passed: ADC_RX_STATUS 0x%08h", $time, lanes, rx_status);
+  endtask
+
   // a passing training ends the fault, so the next wait_ready finds it cleared with its count
   task automatic training_ready_check();
     logic [31:0] rx_status, train_status;
@@ -301,6 +311,10 @@
       "train_retries": begin
         expect_fields(tokens, 1);
         train_retries(int'(integer_field(tokens, 1)));
+      end
+      "check_clamped": begin
+        expect_fields(tokens, 1);
+        check_clamped(24'(hex_field(tokens, 1)));
       end
       "check_train": begin
         expect_fields(tokens, 2);

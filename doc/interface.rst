@@ -443,6 +443,20 @@ of the second. TRAIN_PATTERN[2n+1] and TRAIN_PATTERN[2n] must differ for
 every lane n to be centred. A write of TRAIN_PATTERN or ADC_RX_COMMAND[0]
 while acquiring drops frame lock, which is handled as a loss.
 
+A training with TRAIN_PATTERN[31] set whose check fails on any lane declares
+neither ADC_RX_STATUS[0] nor [1], and acquisition stays halted. It sets
+TRAIN_STATUS[25], raises TRAIN_STATUS[29:26] by one and, after the
+TRAIN_OFF_DATA transfer, is repeated at once. The fourth failed training in
+a row sets the training fault ADC_RX_STATUS[2], and from then on a training
+starts 1 ms (TRAIN_RETRY_INTERVAL) after the start of the one before, with
+the SPI master free between trainings. A passing training clears
+TRAIN_STATUS[29:26] and ADC_RX_STATUS[2] at the end of its check. A lane
+reported in TRAIN_STATUS[23:0] fails a training only through its check.
+ADC_RX_COMMAND[0] and a TRAIN_PATTERN write start a new training at once and
+keep the count and the fault. A loss, a retrim and a bit_clk reset clear
+both. The order of events and the timing are given in
+``doc/specification.rst`` (Failed pattern check).
+
 Shell status and commands on core_clk (not stored):
 
 ====== ================ ==== ========================================================
@@ -459,11 +473,13 @@ Addr   Name             Acc  Content
 0x0060 HIST_1           R    16 registers, input 1
 0x0070 SAMPLE_LATENCY   R    [7:0] latency in capture cycles, [11:8] measured bit clock phase,
                              [23:12] unwrapped delay in 1/16 cycle, [31] valid
-0x0071 ADC_RX_STATUS    R    [0] trained, [1] frame lock, [7:4] trainings (wraps), [31:8] lane faults
+0x0071 ADC_RX_STATUS    R    [0] trained, [1] frame lock, [2] training fault, [7:4] trainings
+                             (wraps), [31:8] lane faults
 0x0072 ADC_RX_COMMAND   W    [0] retrain
 0x0073 TRAIN_STATUS     R    [23:0] data lanes whose setting fell outside the delay range,
                              [24] trained without pattern words, [25] pattern check failed on
-                             some lane, of the last training
+                             some lane, of the last training. [29:26] failed trainings in a
+                             row, saturating at 15
 0x0080 LANE_DELAY       R    32 registers, delay tap of lane n (0-23 data, 24-27 frame, 28-30 bit clocks)
 0x00A0 SPI_CONTROL      RW   [0] start (reads busy), [1] select front end, [13:8] bits (8 to 32),
                              [23:16] divider, SCLK = core_clk / (2 (divider + 1))

@@ -176,9 +176,11 @@ is set, every training runs as follows:
    tap 127 is clamped and reported in TRAIN_STATUS[23:0].
 4. The frame clock gives the word alignment, and during the 64 check cycles
    both bits of every data lane are compared with TRAIN_PATTERN. A mismatch
-   sets TRAIN_STATUS[25].
-5. The receiver sends TRAIN_OFF_DATA, releases the SPI master and declares
-   frame lock.
+   on any lane fails the training and sets TRAIN_STATUS[25].
+5. The receiver sends TRAIN_OFF_DATA and releases the SPI master. A training
+   that passed its check then declares frame lock. One that failed declares
+   neither training nor frame lock and is repeated, as given under Failed
+   pattern check.
 
 After the sweep the centres and settings are worked out one lane per cycle,
 the clock lanes first. A lane's offset is taken from eye centres found in the
@@ -188,12 +190,15 @@ would move the centre by half that edge's width and the error would enter
 every offset from that frame lane. The pattern must give each lane two different bits (for example 0xAAA
 or 0x555). A lane whose two bits are equal shows no edge, keeps its frame
 lane's centre, fails no check and is reported as a lane fault. A lane more
-than half a bit from its frame lane is set on the neighbouring bit, which
-the pattern check reports. The delay range is one bit, so a lane can move
+than half a bit from its frame lane is set on the neighbouring bit and fails
+the pattern check, which is why the pin plan keeps every data lane within
+0.4 bit of its frame lane. The delay range is one bit, so a lane can move
 only as far as its frame lane's centre leaves room. With the frame centre
 near tap 0, lanes later than their frame lane are clamped at tap 0, which
 lies between the frame centre and their own, so they sample no worse than in
-the scheme without pattern words.
+the scheme without pattern words. A clamped lane is reported in
+TRAIN_STATUS[23:0] and fails the training only if its pattern check fails,
+because it can still sit well inside its eye.
 
 Without pattern words (TRAIN_PATTERN[31] clear) the SPI master is not used,
 every data lane takes the centre of its own ADC's frame lane, and
@@ -227,6 +232,81 @@ on and one off transfer (3.4 us), so training ends at most 115 us after that
 write. tb_adc_train (``tests/unit/capture/run.sh``) measures 110.7 us from
 the write to frame lock with 24-bit transfers and 106.4 us without pattern
 words.
+
+Failed pattern check
+~~~~~~~~~~~~~~~~~~~~
+
+With pattern words a training passes only when the pattern check finds every
+data lane right. The receiver counts failed trainings in a row in
+TRAIN_STATUS[29:26] and repeats a failed training at once, TRAIN_RETRY_LIMIT
+(3) times. When the count exceeds TRAIN_RETRY_LIMIT, that is after four
+failed trainings in a row, it raises the training fault ADC_RX_STATUS[2] and
+from then on starts one training every TRAIN_RETRY_INTERVAL until one passes.
+TRAIN_RETRY_LIMIT is derived from the re-arm budget under Re-arm time.
+
+===================== ======================== ====================================
+Parameter             Value                    Use
+===================== ======================== ====================================
+TRAIN_RETRY_LIMIT     3                        immediate retries after a failed
+                                               training
+TRAIN_RETRY_CYCLES    160,000 bit_clk cycles   TRAIN_RETRY_INTERVAL, 1 ms, from the
+                                               start of a failed training to the
+                                               start of the next one in the fault
+===================== ======================== ====================================
+
+The start of a training is the cycle in which ADC_RX_STATUS[7:4] counts it,
+which is the return of the state machine to its first state. A training with
+pattern words ends in this order:
+
+1. At the end of the 64 check cycles TRAIN_STATUS[25] is written with the
+   result of the check. A passing training clears TRAIN_STATUS[29:26] and
+   ADC_RX_STATUS[2] and sets ADC_RX_STATUS[0] in the same cycle. A failing
+   one raises TRAIN_STATUS[29:26] by one, saturating at 15, and sets
+   ADC_RX_STATUS[2] in the same cycle when the new count is 4 or more.
+   ADC_RX_STATUS[0] stays 0 through a training with pattern words until its
+   check has passed.
+2. The receiver sends TRAIN_OFF_DATA and releases the SPI master.
+3. After a pass, frame lock is declared (ADC_RX_STATUS[1]).
+4. After a failure with a count of 3 or less, the next training starts at
+   once, pattern-on transfer and sweep included. With a count of 4 or more
+   the receiver waits until TRAIN_RETRY_CYCLES bit_clk cycles after the start
+   of the failed training and then starts the next one, at once if that time
+   has already passed. During the wait the pattern is off and the SPI master
+   is free for the host.
+
+A failed training takes as long as a passing one, up to 115 us from its start
+to the start of the next, and with TRAIN_RETRY_INTERVAL the trainings in the
+fault start 1 ms apart.
+
+A training that sees no frame after its taps are set, or misses a frame
+during its check, starts again at once, with or without pattern words, as in
+release 1.0. It leaves TRAIN_STATUS[29:26] and ADC_RX_STATUS[2] unchanged.
+Without pattern words there is no check, every training that sees its frames
+passes and clears the count and the fault, and ADC_RX_STATUS[0] is set when
+the frames are seen, before the 64 check cycles.
+
+A host command ADC_RX_COMMAND[0] = 1 or a write of TRAIN_PATTERN ends the
+training in progress, or the wait of the fault, and starts a new training at
+once. The training that it ends is not counted, and the count and the fault
+are kept, so that only a passing training clears them. A command or write
+that finds the count at 3 or more and whose training fails therefore sets or
+keeps the fault and is followed by the wait. A write of TRAIN_PATTERN with
+bit 31 clear starts a training without pattern words, which clears both when
+it sees its frames. While the receiver is locked and acquisition runs, such
+a command or write drops frame lock and is handled as a loss (below).
+
+bit_rst clears the count and the fault with the rest of the receiver. The
+health unit asserts bit_rst with cap_rst for every loss of PLL A, B, C or D,
+a loss of bit_clk, a frame lock lost while running and every retrim, so a PLL
+loss during the retries or in the fault ends them, and the recovery that
+follows trains with a count of 0 and again has TRAIN_RETRY_LIMIT immediate
+retries. Its re-arm is counted from the return of the lock, as for any loss.
+A core reset alone does not reset the receiver, so the count and the fault
+are kept, and the replayed TRAIN_PATTERN write starts a new training.
+
+While the receiver retries or is in the fault, ADC_RX_STATUS[1] stays 0, so
+the health unit stays in step 5 of its recovery and acquisition stays halted.
+Every domain reset has been released by then, so every register answers.
 
 Word assignment
 ~~~~~~~~~~~~~~~
@@ -477,6 +557,18 @@ candidate retrims to n0 and sets CAL_STATUS[3]. A grant is held once after
 power-up and once per host write of CAL_CONTROL[2] = 1. A sweep ends without
 a result if auto-retrim is cleared or a step is dropped. Sweep retrims are
 counted in CAL_RETRIMS like the others.
+
+A training fault during a sweep pauses the sweep at its step. The retrim of
+the step has been applied, and acq_up stays low while the receiver retries,
+so the engine waits for acq_up after the retrim without a time limit. It
+keeps its sweep state (n0, the step, the repeats of the step, the best
+candidate and the grant), runs no round and requests no retrim. When a
+training passes and the halt is released, the round of that step runs and
+the sweep goes on, so a sweep still takes at most 46 rounds, however long
+the fault lasted. A host write that stops the engine ends the paused sweep
+at once, and one that clears auto-retrim ends it at the round of the step,
+as at any other time. A loss or a host retrain command during the pause
+changes only the training.
 
 Retrim. With auto-retrim set, the engine raises cal_hold and waits for
 acq_held, which the core raises once it declines every event and the frame of
@@ -941,6 +1033,19 @@ domain reset from outside) or a host write of CLOCK_TRIM makes it a recovery
 again. A host write of CLOCK_TRIM in the same cycle as an engine retrim
 wins. An engine retrim outside the run state joins the bring-up under way.
 
+A retrim holds PLL B in reset (PLL D too when TRIM_C changes), and the fall
+of PLL B's lock makes the capture group bad, so the health unit asserts
+cap_rst and bit_rst through the request that it shares with a loss. Every
+retrim, formula and sweep steps included, therefore brings the capture group
+up again after PLL B locks: the settle time and the replay run, every lane is
+trained again from a new sweep with its pattern check and a count of failed
+trainings that starts at 0, the bit clock phase and the sample latency are
+measured again, and the trigger converters restart with cleared histograms,
+so the engine's next round starts afresh. The lane timing does not depend on
+the trim, so the new training normally places every lane as before. A
+retrim can still meet a training fault, with the same retries and interval
+as after a loss.
+
 Recovery
 ~~~~~~~~
 
@@ -970,7 +1075,10 @@ it and its time from the start of step 2 in microseconds.
 The 1 ms re-arm is counted from the lock that succeeds, which is the end of
 step 1, when the last lock of the chain has returned. Attempts that time out
 lie before that point, so they lengthen the outage but not the re-arm, and
-HEALTH_COUNT[31:16] does not include them.
+HEALTH_COUNT[31:16] does not include them. Failed trainings lie after it, in
+step 5, and are part of the re-arm. A receiver in the training fault keeps
+the recovery in step 5 until one of its trainings passes, and that re-arm is
+outside the specification's limit (see Re-arm time).
 
 Calibration engine ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1190,6 +1298,36 @@ TRIM_C takes the TRIM_C steps, t_D, at most 3 TRIM_D steps and t_B. A retrim
 of TRIM_D alone takes up to 31 steps (5 us, when TRIM_D is lowered and the
 count wraps forward) and t_B. Both are followed by the same settle, replay
 and training, without the core items.
+
+A training with pattern words that fails its check is repeated at once, and
+each failed training adds up to 115 us, its own time from its start to the
+start of the next. With the assumed lock times of 100 us each
+(``make sim-rearm``), t_C + t_D + t_B is 300 us and the recovery after a
+loss of PLL A re-arms 594 us after the lock returns when the first training
+passes. The remaining 406 us hold 406 / 115 = 3.5 failed trainings, so a
+loss whose recovery passes on a retry re-arms within the limit with at most
+three failed trainings, and TRAIN_RETRY_LIMIT is 3:
+
+================================ ===================== ===========
+Failed trainings before the pass Re-arm after the lock Within 1 ms
+================================ ===================== ===========
+0                                594 us                yes
+1                                709 us                yes
+2                                824 us                yes
+3 (TRAIN_RETRY_LIMIT)            939 us                yes
+4                                1,054 us              no
+================================ ===================== ===========
+
+With three failed trainings the budget holds while t_C + t_D + t_B is below
+361 us. A fourth failed training raises the training fault, and the next
+training starts TRAIN_RETRY_INTERVAL after the start of the fourth, so a
+recovery through the fault re-arms at the earliest about 1.94 ms after the
+lock returns. With these lock times the fourth failed training starts at
+804 us, the fifth 1 ms later, and it passes 115 us after that, 20 us before
+the re-arm. Such a re-arm is outside the specification's limit. It is
+counted from the lock's return like every other (HEALTH_COUNT[31:16]), and a
+run that meets it reports it as a miss with the training fault as its cause,
+never as a time from the passing training.
 
 Global clocks
 ~~~~~~~~~~~~~

@@ -21,6 +21,8 @@ Parameter           Value   Time
 LOCK_SETTLE_CYCLES  25      1 us of ref_clk
 SDRAM_INIT_CYCLES   400     3 us of sdram_clk
 TRAIN_DWELL_CYCLES  32      200 ns of bit_clk per delay step
+TRAIN_RETRY_CYCLES  16,000  100 us of bit_clk between trainings in the
+                            training fault
 CAL_K_MIN           8       rounds of 2^8 edges and more
 =================== ======= =====================================
 
@@ -38,7 +40,7 @@ had nothing to count. A case keeps the engine with ``calibration keep``
 (see Calibration cases).
 
 A build with ``TB_HARDWARE_TIMES`` (``make sim-rearm``) keeps the RTL's own
-values (2,500, 26,700 and 256 cycles) and sets the lock time of every PLL
+values (2,500, 26,700, 256 and 160,000 cycles) and sets the lock time of every PLL
 model (``lock_delay_ns``) to 100 us, an assumed figure, against 10 us in the
 other builds.
 
@@ -230,10 +232,13 @@ again. The model counts the transfers and the switches of the pattern.
 Each data lane's delay in the model is applied in two halves, each shorter
 than a bit. A Verilator delayed assignment waits its delay and then assigns
 the value of its right-hand side at that time, so a delay of a bit or more
-on a lane that toggles every bit loses edges. DELAYF in
-``sim/primitives/`` uses the same construct, so a lane set to tap 125 or
-more (3,125 ps) reads wrong bits in simulation, and the cases keep every
-lane's setting below that tap.
+on a lane that toggles every bit would lose edges. DELAYF in
+``sim/primitives/`` is therefore a transport model: it queues every input
+edge with its own level and the delay of the tap at that moment, and drives
+it out when it is due. Every tap from 0 to 127 passes every edge, so a case
+can place lane edges anywhere in the sweep, up to its ends. A tap change
+takes effect for the edges that follow it, and a reload to a shorter delay
+is held behind the edges already queued.
 
 ``check_lanes TAPS`` reads TRAIN_STATUS and the 28 LANE_DELAY registers of
 the data and frame lanes. With valid pattern words stored, TRAIN_STATUS[24]

@@ -166,6 +166,21 @@ the rest of bank 0. Bank 8 carries the SPI lines on pins that the
 configuration flash does not use. The flash pins (D0 to D3 and CSSPIN) stay
 free, so the device can always be configured in quad mode.
 
+Every data lane must reach its pad within 0.4 bit (1.25 ns) of the frame
+lane of its own ADC, with the ADC's output skew and the board traces taken
+together. Training sets a data lane at its frame lane's centre plus its own
+measured offset, wrapped into (-62, +62] taps of an assumed 25 ps, so a lane
+whose measured offset passes 62 taps is placed on the neighbouring bit and
+fails its pattern check. The sweep moves in steps of two taps, so each eye
+centre is found within one tap and an offset within two. The rule also has
+to cover a tap shorter than assumed. At half a bit there is no margin for
+either error: a lane at 0.49 bit can measure 63 taps, and with a 22 ps tap a
+lane at 0.45 bit measures 64. A lane at 0.4 bit measures at most
+1,250 / 22 + 2 = 58.8 taps with a 22 ps tap, 3.2 taps inside the wrap, and
+it stays inside for every tap of 1,250 / 60 = 20.8 ps or more.
+``flow/check_pins.py`` cannot check this rule, because the LPF holds no
+trace lengths and no ADC skew.
+
 {used} of the {total} package pins are used. The plan is checked against the
 package database by ``flow/check_pins.py``, which rejects a port without a pin,
 a standard that its bank supply cannot take, an LVDS port off a complete pair,

@@ -1,7 +1,9 @@
 module ets_adc_rx
   import ets_pkg::STAMP_BITS, ets_pkg::SAMPLE_BITS, ets_pkg::ADCS, ets_pkg::SMP_BITS;
 #(
-  parameter int TRAIN_DWELL_CYCLES = 256
+  parameter int TRAIN_DWELL_CYCLES = 256,
+  parameter int TRAIN_RETRY_LIMIT  = 3,
+  parameter int TRAIN_RETRY_CYCLES = 160000
 ) (
   input  logic [23:0]           adc_data,
   input  logic [3:0]            adc_frame,
@@ -117,7 +119,8 @@ module ets_adc_rx
 
   // training
   typedef enum logic [3:0] {
-    T_LOAD, T_PATTERN, T_DWELL, T_MOVE, T_RELOAD, T_SET, T_SETTLE, T_CHECK, T_RELEASE, T_LOCKED
+    T_LOAD, T_PATTERN, T_DWELL, T_MOVE, T_RELOAD, T_SET, T_SETTLE, T_CHECK, T_RELEASE, T_LOCKED,
+    T_WAIT
   } train_state_t;
 
   // the timer counts down to zero, and the few points inside a state are flagged a cycle ahead
@@ -132,6 +135,8 @@ module ets_adc_rx
   logic [1:0]        miss_count, check_wait, move_phase;
   logic [3:0]        trainings;
   logic              retrain, bit_trained, bit_lock, pattern_failed;
+  logic [3:0]        failures;
+  logic              training_fault, training_start, retry_due;
   logic              move_all, move_set;
   logic [ADCS-1:0]   offset;
 
@@ -551,7 +556,7 @@ module ets_adc_rx
           if (timer_zero) begin
             offset <= frame_high_second;
             if (frame_seen) begin
-              bit_trained <= 1'b1;
+              bit_trained <= !use_pattern;
               check_wait  <= '1;
               timer       <= 16'(CHECK_CYCLES);
               timer_zero  <= 1'b0;
@@ -574,6 +579,7 @@ module ets_adc_rx
             pattern_failed <= |pattern_miss;
             if (use_pattern) begin
               pattern_wanted <= 1'b0;
+              bit_trained    <= !(|pattern_miss);
               train_state    <= T_RELEASE;
             end else begin
               bit_lock    <= 1'b1;
@@ -582,11 +588,28 @@ module ets_adc_rx
           end
         end
 
-        // lock follows the pattern-off transfer
+        // lock follows the pattern-off transfer, and a failed check trains again
         T_RELEASE: begin
           if (!pattern_on_bit) begin
-            bit_lock    <= 1'b1;
-            train_state <= T_LOCKED;
+            if (!pattern_failed) begin
+              bit_lock    <= 1'b1;
+              train_state <= T_LOCKED;
+            end else if (training_fault) begin
+              train_state <= T_WAIT;
+            end else begin
+              timer       <= 16'd3;
+              timer_zero  <= 1'b0;
+              train_state <= T_LOAD;
+            end
+          end
+        end
+
+        // in the training fault a training starts TRAIN_RETRY_CYCLES after the one before
+        T_WAIT: begin
+          if (retry_due) begin
+            timer       <= 16'd3;
+            timer_zero  <= 1'b0;
+            train_state <= T_LOAD;
           end
         end
 
@@ -615,13 +638,41 @@ module ets_adc_rx
   // a training is counted when the state machine returns to its first state
   logic was_loading;
 
+  assign training_start = train_state == T_LOAD && !was_loading;
+
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
       was_loading <= 1'b1;
       trainings   <= 4'd1;
     end else begin
       was_loading <= train_state == T_LOAD;
-      if (train_state == T_LOAD && !was_loading) trainings <= trainings + 1'b1;
+      if (training_start) trainings <= trainings + 1'b1;
+    end
+  end
+
+  // failed pattern checks in a row, and the time since the last training started
+  localparam int SINCE_BITS = $clog2(TRAIN_RETRY_CYCLES + 1);
+
+  logic [SINCE_BITS-1:0] since_start;
+
+  assign training_fault = failures > 4'(TRAIN_RETRY_LIMIT);
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      failures    <= '0;
+      since_start <= '0;
+      retry_due   <= 1'b0;
+    end else begin
+      if (training_start)                             since_start <= '0;
+      else if (since_start != SINCE_BITS'(TRAIN_RETRY_CYCLES)) since_start <= since_start + 1'b1;
+      retry_due <= since_start >= SINCE_BITS'(TRAIN_RETRY_CYCLES - 3) && !training_start;
+
+      if (train_state == T_CHECK && timer_zero && !check_abort && use_pattern && !retrain) begin
+        if (!(|pattern_miss))     failures <= '0;
+        else if (failures != '1) failures <= failures + 1'b1;
+      end else if (train_state == T_CHECK && timer_zero && !check_abort && !retrain) begin
+        failures <= '0;
+      end
     end
   end
 
@@ -1374,8 +1425,8 @@ module ets_adc_rx
       else if (pick_behind[g]) tap_group[g] <= set_count[6:0];
       else                   tap_group[g] <= pick_target[g];
     end
-    status_word  <= {~active, trainings, 2'd0, bit_lock, bit_trained};
-    train_status <= {6'd0, pattern_failed, !use_pattern, outside};
+    status_word  <= {~active, trainings, 1'b0, training_fault, bit_lock, bit_trained};
+    train_status <= {2'd0, failures, pattern_failed, !use_pattern, outside};
   end
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin

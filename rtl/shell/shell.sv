@@ -2,6 +2,7 @@ module ets_shell #(
   parameter int LOCK_SETTLE_CYCLES = 2500,
   parameter int SDRAM_INIT_CYCLES  = 26700,
   parameter int TRAIN_DWELL_CYCLES = 256,
+  parameter int TRAIN_RETRY_CYCLES = 160000,
   parameter int CAL_K_MIN          = 14
 ) (
   input  logic        ref_clk,
@@ -173,7 +174,10 @@ module ets_shell #(
   logic [5:0]  train_spi_bits;
   logic [31:0] train_spi_data;
 
-  ets_adc_rx #(.TRAIN_DWELL_CYCLES(TRAIN_DWELL_CYCLES)) adc_rx (
+  ets_adc_rx #(
+    .TRAIN_DWELL_CYCLES(TRAIN_DWELL_CYCLES),
+    .TRAIN_RETRY_CYCLES(TRAIN_RETRY_CYCLES)
+  ) adc_rx (
     .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
     .bit_clk(bit_clk), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst), .cap_time(cap_time),
     .core_clk(core_clk), .core_rst(core_rst),

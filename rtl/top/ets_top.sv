@@ -2,6 +2,7 @@ module ets_top #(
   parameter int LOCK_SETTLE_CYCLES = 2500,
   parameter int SDRAM_INIT_CYCLES  = 26700,
   parameter int TRAIN_DWELL_CYCLES = 256,
+  parameter int TRAIN_RETRY_CYCLES = 160000,
   parameter int CAL_K_MIN          = 14
 ) (
   input  logic        ref_clk,
@@ -67,6 +68,7 @@ module ets_top #(
     .LOCK_SETTLE_CYCLES (LOCK_SETTLE_CYCLES),
     .SDRAM_INIT_CYCLES  (SDRAM_INIT_CYCLES),
     .TRAIN_DWELL_CYCLES (TRAIN_DWELL_CYCLES),
+    .TRAIN_RETRY_CYCLES (TRAIN_RETRY_CYCLES),
     .CAL_K_MIN          (CAL_K_MIN)
   ) shell (
     .ref_clk      (ref_clk),

@@ -32,7 +32,8 @@ module tb_4state;
   ets_top #(
     .LOCK_SETTLE_CYCLES(25),
     .SDRAM_INIT_CYCLES(400),
-    .TRAIN_DWELL_CYCLES(32)
+    .TRAIN_DWELL_CYCLES(32),
+    .TRAIN_RETRY_CYCLES(16000)
   ) dut (
     .ref_clk(ref_clk), .adc_data(adc_data), .adc_frame({4{frame_clock}}), .adc_bit_clk({4{bit_clock}}),
     .adc_encode(adc_encode), .trig_in(trig_in),

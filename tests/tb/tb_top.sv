@@ -6,6 +6,7 @@ module tb;
   localparam int LOCK_SETTLE = 25;
   localparam int SDRAM_INIT = 400;
   localparam int TRAIN_DWELL = 32;
+  localparam int TRAIN_RETRY = 16000;
   localparam real REF_PERIOD_PS = 40000.0;
   localparam real CAPTURE_PERIOD_PS = 6250.0;
   localparam real REARM_LIMIT_PS = 1.0e9;
@@ -60,7 +61,8 @@ module tb;
 `ifdef TB_CAL_K_MIN_PARAMETER
     .CAL_K_MIN(CAL_K_MIN),
 `endif
-    .TRAIN_DWELL_CYCLES(TRAIN_DWELL)
+    .TRAIN_DWELL_CYCLES(TRAIN_DWELL),
+    .TRAIN_RETRY_CYCLES(TRAIN_RETRY)
   ) dut (
 `endif
     .ref_clk, .adc_data, .adc_frame, .adc_bit_clk, .adc_encode, .trig_in,

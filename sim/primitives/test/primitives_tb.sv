@@ -182,6 +182,33 @@ module primitives_tb;
     #1000 move = 1'b0;
     check_delay(150.0);
 
+    // a delay of about a bit passes every edge of a lane that toggles faster than that
+    direction = 1'b0;
+    repeat (114) begin
+      #1000 move = 1'b1;
+      #1000 move = 1'b0;
+    end
+    check_delay(3000.0);
+    begin
+      int edges_out;
+      edges_out = 0;
+      fork
+        repeat (10) #1000 lane = ~lane;
+      join_none
+      fork
+        repeat (10) begin
+          @(delayed);
+          edges_out++;
+        end
+        #20000;
+      join_any
+      disable fork;
+      if (edges_out != 10) begin
+        $display("FAIL %0d of 10 edges 1 ns apart passed a delay of 3 ns", edges_out);
+        errors++;
+      end
+    end
+
     // double data rate capture, high in the first half only
     @(posedge cap_clk[0]) lane = 1'b1;
     @(negedge cap_clk[0]) lane = 1'b0;

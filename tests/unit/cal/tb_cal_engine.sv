@@ -365,7 +365,7 @@ module tb_cal_engine;
   counts_t h;
   counts_t a;
   logic  seen;
-  int    n0, count_before, generation_before, loads_before;
+  int    n0, count_before, generation_before, loads_before, held_before;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vector_path)) vector_path = "vectors.txt";
@@ -451,6 +451,21 @@ module tb_cal_engine;
       if (step == 2) begin
         wait_request(0);
         if (state_of() != 5) fail($sformatf("state %0d during the sweep, expected 5", state_of()));
+      end
+      if (step == 9) begin
+        // a training fault after the retrim of a step keeps acquisition down for longer than a
+        // retry interval: the sweep waits at its step and goes on afterwards
+        loss = 1'b1;
+        count_before = trims_seen;
+        held_before  = held_of();
+        for (int wait_step = 0; wait_step < 60; wait_step++) begin
+          cycles(1000);
+          if (round_request != '0 || cal_hold || trims_seen != count_before || held_of() != held_before ||
+              state_of() != 4 || cal_regs[1][4:3] != 2'b00)
+            fail($sformatf("sweep paused by a training fault: state %0d, request %b, hold %b, %0d trims",
+                           state_of(), round_request, cal_hold, trims_seen - count_before));
+        end
+        loss = 1'b0;
       end
       if (step == 4) begin
         // a slipping round is held and repeated at the same n

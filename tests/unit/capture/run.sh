@@ -56,17 +56,25 @@ for variant in A B; do
   result "tb_adc_rx_$variant" "$log"
 done
 
-# per-lane training with the ADC test pattern, against the SPI master. the lane edges of this
-# testbench come closer than the largest delay, so the delay model is the transport one beside it.
-log="$out/tb_adc_train.log"
-transport=()
-for file in "${primitives[@]}"; do [ "$(basename "$file")" = DELAYF.sv ] || transport+=("$file"); done
-transport+=("$root/tests/unit/capture/delayf_transport.sv")
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_adc_train \
-  -Mdir "$out/obj_adc_train" "${rtl[@]}" "${transport[@]}" \
-  "$root/rtl/shell/tdc.sv" "$root/rtl/shell/clocking.sv" "$root/rtl/shell/adc_rx.sv" "$root/rtl/shell/spi.sv" \
-  "$root/tests/unit/capture/tb_adc_train.sv" > "$log" 2>&1 &&
-  timeout 1800 "$out/obj_adc_train/Vtb_adc_train" >> "$log" 2>&1
-result tb_adc_train "$log"
+# per-lane training with the ADC test pattern, against the SPI master, with the hardware dwell and
+# interval, and in a build with short ones for the retries and the training fault
+train_build() {
+  local name=$1 log=$out/$1.log
+  shift
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_adc_train "$@" \
+    -Mdir "$out/obj_$name" "${rtl[@]}" "${primitives[@]}" \
+    "$root/rtl/shell/tdc.sv" "$root/rtl/shell/clocking.sv" "$root/rtl/shell/adc_rx.sv" "$root/rtl/shell/spi.sv" \
+    "$root/tests/unit/capture/tb_adc_train.sv" > "$log" 2>&1 &&
+    timeout 1800 "$out/obj_$name/Vtb_adc_train" >> "$log" 2>&1
+}
+
+train_build tb_adc_train &
+train_job=$!
+train_build tb_adc_retry -DRETRY_CASES &
+retry_job=$!
+wait $train_job
+wait $retry_job
+result tb_adc_train "$out/tb_adc_train.log"
+result tb_adc_retry "$out/tb_adc_retry.log"
 
 exit $failed

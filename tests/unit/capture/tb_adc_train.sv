@@ -8,12 +8,30 @@ module tb_adc_train;
   // every lane leaves the ADC after LAUNCH plus its own skew, and each transition moves by up to
   // SPREAD either way, which narrows the eye of every lane to BIT - 2 SPREAD
   localparam real LAUNCH = 2300.0;
+  // the short dwell of the retry build sees too few transitions per step to find a frame edge
+  // spread over 800 ps every time, and a frame check that fails would not be counted
+`ifdef RETRY_CASES
+  localparam real SPREAD = 100.0;
+`else
   localparam real SPREAD = 400.0;
+`endif
 
   localparam logic [31:0] ON_DATA    = 32'h000D_0900;
   localparam logic [31:0] OFF_DATA   = 32'h000D_0000;
   localparam logic [31:0] FORMAT_ADC = 32'h0000_1800;
   localparam logic [11:0] PATTERN    = 12'hAAA;
+
+  // the retry build trains with short dwells, so that many trainings fit in a run
+`ifdef RETRY_CASES
+  localparam string BENCH     = "tb_adc_retry";
+  localparam int DWELL_CYCLES = 32;
+  localparam int RETRY_CYCLES = 6400;
+`else
+  localparam string BENCH     = "tb_adc_train";
+  localparam int DWELL_CYCLES = 256;
+  localparam int RETRY_CYCLES = 160000;
+`endif
+  localparam real RETRY_INTERVAL = real'(RETRY_CYCLES) * PERIOD;
 
   // clocks from the PLL models
   logic       ref_clk = 1'b0;
@@ -45,6 +63,7 @@ module tb_adc_train;
   // adc model
   // lanes 0 to 23 are data, 24 to 27 the frame clocks. skews are taken against the frame lane.
   real lane_skew [28];
+  logic [27:0] stuck_low = '0;
   real clock_shift = 0.0;
   bit  pattern_mode = 1'b0;
 
@@ -107,15 +126,16 @@ module tb_adc_train;
     always @(first_half) driven <= #(half_delay) first_half;
 
     if (l < 24) begin : data
-      assign adc_data[l] = driven;
+      assign adc_data[l] = driven && !stuck_low[l];
     end else begin : frame
-      assign adc_frame[l - 24] = driven;
+      assign adc_frame[l - 24] = driven && !stuck_low[l];
     end
   end
 
   // adc spi port, which takes the two stored transfers and nothing else
   logic spi_sclk, spi_mosi, spi_cs_adc_n, spi_cs_afe_n;
   int   spi_count, transfers_on = 0, transfers_off = 0, transfers_afe = 0;
+  real  on_times [$];
   logic [31:0] spi_word;
   real  sclk_last = -1.0;
 
@@ -140,6 +160,7 @@ module tb_adc_train;
       if (spi_count == 24 && spi_word[23:0] == ON_DATA[31:8]) begin
         pattern_mode = 1'b1;
         transfers_on++;
+        on_times.push_back($realtime);
       end else if (spi_count == 24 && spi_word[23:0] == OFF_DATA[31:8]) begin
         pattern_mode = 1'b0;
         transfers_off++;
@@ -167,7 +188,7 @@ module tb_adc_train;
 
   assign to_spi = rb_addr[15:4] == 12'h00A;
 
-  ets_adc_rx dut (
+  ets_adc_rx #(.TRAIN_DWELL_CYCLES(DWELL_CYCLES), .TRAIN_RETRY_CYCLES(RETRY_CYCLES)) dut (
     .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
     .bit_clk(adc_bit_clk[0]), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst),
     .cap_time(cap_time), .core_clk(core_clk), .core_rst(core_rst),
@@ -261,6 +282,93 @@ module tb_adc_train;
       end
     end
     wait_lock(what);
+  endtask
+
+  // failed trainings
+  // frame lock and trained must stay low while every training fails
+  bit no_lock_expected = 1'b0;
+
+  always @(posedge cap_clk[0]) begin
+    if (no_lock_expected && (frame_lock || trained)) begin
+      fail("frame lock or trained raised while every training fails");
+      no_lock_expected = 1'b0;
+    end
+  end
+
+  task automatic wait_unlocked(input string what);
+    realtime start = $realtime;
+    while (frame_lock || trained) begin
+      @(posedge cap_clk[0]);
+      if ($realtime - start > 10.0e6) begin
+        fail($sformatf("%s: lock kept", what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_on_transfers(input int count, input real limit, input string what);
+    realtime start = $realtime;
+    while (transfers_on < count) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: pattern-on transfer %0d not seen within %0.1f us", what, count, limit / 1.0e6));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_off_transfers(input int count, input real limit, input string what);
+    realtime start = $realtime;
+    while (transfers_off < count) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: pattern-off transfer %0d not seen within %0.1f us", what, count, limit / 1.0e6));
+        break;
+      end
+    end
+    repeat (50) @(posedge core_clk);
+  endtask
+
+  // count of failed trainings and the fault, with neither trained nor frame lock
+  task automatic expect_failures(input string what, input int count, input bit fault);
+    logic [31:0] train_word, status_word;
+    reg_read(16'h0073, train_word);
+    reg_read(16'h0071, status_word);
+    if (int'(train_word[29:26]) != count || status_word[2] != fault || status_word[1:0] != 2'b00)
+      fail($sformatf("%s: TRAIN_STATUS %08h, ADC_RX_STATUS %08h, expected %0d failed, fault %0b, no lock",
+                     what, train_word, status_word, count, fault));
+  endtask
+
+  // time between the pattern-on transfers of two trainings, the same step of each
+  function automatic real start_distance(input int later);
+    return on_times[later - 1] - on_times[later - 2];
+  endfunction
+
+  task automatic expect_interval(input string what, input int later);
+    real distance = start_distance(later);
+    $display("%s: started %0.2f us after the training before", what, distance / 1.0e6);
+    if (distance < RETRY_INTERVAL - 100.0e3 || distance > RETRY_INTERVAL + 100.0e3)
+      fail($sformatf("%s: %0.2f us after the training before, expected the interval of %0.1f us", what,
+                     distance / 1.0e6, RETRY_INTERVAL / 1.0e6));
+  endtask
+
+  task automatic expect_at_once(input string what, input int later, input real limit);
+    real distance = start_distance(later);
+    $display("%s: started %0.2f us after the training before", what, distance / 1.0e6);
+    if (distance > limit)
+      fail($sformatf("%s: %0.2f us after the training before, expected at once (%0.1f us)", what,
+                     distance / 1.0e6, limit / 1.0e6));
+  endtask
+
+  // a host transfer is taken while the receiver waits in the fault
+  task automatic expect_spi_free(input string what);
+    int          afe_before = transfers_afe;
+    logic [31:0] answer;
+    logic        refused;
+    access(1'b1, 16'h00A0, 32'h0001_0803, answer, refused);
+    if (refused) fail($sformatf("%s: host SPI start refused", what));
+    repeat (400) @(posedge core_clk);
+    if (transfers_afe != afe_before + 1) fail($sformatf("%s: host SPI transfer did not run", what));
   endtask
 
   // taps of one ADC, frame lane first
@@ -361,9 +469,9 @@ module tb_adc_train;
     lane_skew[1] = -0.4 * BIT;
   endtask
 
-  logic [31:0] value;
+  logic [31:0] value, status;
   logic        error;
-  int          on_before, off_before, tap, frame_tap, wrapped;
+  int          on_before, off_before, first_on, tap, frame_tap, wrapped;
   real         expected_offset;
 
   initial begin
@@ -385,6 +493,7 @@ module tb_adc_train;
     reg_read(16'h0032, value);
     if (value != OFF_DATA) fail($sformatf("TRAIN_OFF_DATA reads %08h", value));
 
+`ifndef RETRY_CASES
     // release 1.0 scheme, one lane 0.4 bit early: the frame lane's centre falls inside the spread of
     // that lane's edge, so the lane must show wrong bits
     skews_one_early();
@@ -480,12 +589,41 @@ module tb_adc_train;
     repeat (400) @(posedge core_clk);
     if (transfers_afe != 1) fail("host transfer after training did not run");
 
-    // a lane beyond half a bit is placed a bit off and the pattern check reports it
+    // a lane beyond half a bit is placed a bit off and fails its check. the training is repeated at
+    // once three times, the fourth failure raises the fault, and no training follows before the
+    // interval. a retrain command then starts one at once, which passes with the lane moved back.
     lane_skew[SKEWED_LANE] = -0.6 * BIT;
-    write_pattern("lane 0.6 bit early", {1'b1, 19'd0, PATTERN});
+    first_on = transfers_on;
+    off_before = transfers_off;
+    started = $realtime;
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    wait_unlocked("lane 0.6 bit early");
+    no_lock_expected = 1'b1;
+    for (int k = 1; k <= 3; k++) begin
+      wait_on_transfers(first_on + k + 1, 200.0e6, "lane 0.6 bit early");
+      expect_failures($sformatf("lane 0.6 bit early, retry %0d", k), k, 1'b0);
+      expect_at_once($sformatf("lane 0.6 bit early, retry %0d", k), first_on + k + 1, 115.0e6);
+    end
+    wait_off_transfers(off_before + 4, 200.0e6, "lane 0.6 bit early");
     reg_read(16'h0073, value);
-    $display("lane 0.6 bit early: TRAIN_STATUS %08h", value);
-    if (value != 32'h0200_0000) fail($sformatf("lane 0.6 bit early: TRAIN_STATUS %08h, expected 02000000", value));
+    $display("lane 0.6 bit early: TRAIN_STATUS %08h after four trainings", value);
+    if (value != 32'h1200_0000) fail($sformatf("lane 0.6 bit early: TRAIN_STATUS %08h, expected 12000000", value));
+    expect_failures("lane 0.6 bit early, fault", 4, 1'b1);
+    expect_spi_free("lane 0.6 bit early, fault");
+    repeat (16000) @(posedge core_clk);
+    if (transfers_on != first_on + 4)
+      fail($sformatf("lane 0.6 bit early: %0d trainings, expected no fifth before the interval",
+                     transfers_on - first_on));
+    no_lock_expected = 1'b0;
+    skews_one_early();
+    started = $realtime;
+    reg_write(16'h0072, 32'd1);
+    wait_lock("retrain command in the fault");
+    if (on_times[first_on + 4] - started > 5.0e6) fail("retrain command in the fault: training not started at once");
+    reg_read(16'h0073, value);
+    reg_read(16'h0071, status);
+    if (value != 0 || status[2:0] != 3'b011)
+      fail($sformatf("retrain command in the fault: TRAIN_STATUS %08h, ADC_RX_STATUS %08h", value, status));
 
     // frame centre near tap 20, so a late lane's setting falls below the delay range
     skews_one_early();
@@ -524,15 +662,141 @@ module tb_adc_train;
     reg_read(16'h0034, value);
     if (value != 32'h0000_0AAA) fail($sformatf("TRAIN_PATTERN reads %08h", value));
 
+`else
+    skews_spread(4);
+    started = $realtime;
+    @(posedge adc_bit_clk[0]);
+    bit_rst = 1'b0;
+    wait_lock("retry build, no pattern words");
+
+    // a check that fails once passes on the retry, which starts at once
+    stuck_low[3] = 1'b1;
+    first_on = transfers_on;
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    wait_unlocked("fail once");
+    no_lock_expected = 1'b1;
+    wait_on_transfers(first_on + 2, 2.0 * RETRY_INTERVAL, "fail once");
+    stuck_low[3] = 1'b0;
+    expect_failures("fail once, retry", 1, 1'b0);
+    expect_at_once("fail once, retry", first_on + 2, 0.75 * RETRY_INTERVAL);
+    no_lock_expected = 1'b0;
+    started = on_times[first_on + 1];
+    wait_lock("fail once, retry");
+    reg_read(16'h0073, value);
+    reg_read(16'h0071, status);
+    if (value != 0 || status[2:0] != 3'b011)
+      fail($sformatf("fail once: TRAIN_STATUS %08h, ADC_RX_STATUS %08h after the retry", value, status));
+
+    // a stuck bit fails every check: three retries at once, the fault with the fourth failure, and
+    // then one training per interval
+    stuck_low[9] = 1'b1;
+    first_on = transfers_on;
+    off_before = transfers_off;
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    wait_unlocked("stuck bit");
+    no_lock_expected = 1'b1;
+    for (int k = 1; k <= 5; k++) begin
+      string what;
+      what = $sformatf("stuck bit, training %0d", k + 1);
+      wait_on_transfers(first_on + k + 1, 2.0 * RETRY_INTERVAL, what);
+      expect_failures(what, k, k >= 4);
+      if (k <= 3) expect_at_once(what, first_on + k + 1, 0.75 * RETRY_INTERVAL);
+      else        expect_interval(what, first_on + k + 1);
+    end
+
+    // in the wait the master is free, and a retrain command starts a training at once that keeps
+    // the count, so the next one waits for the interval again
+    wait_off_transfers(off_before + 6, 2.0 * RETRY_INTERVAL, "stuck bit");
+    expect_failures("stuck bit, sixth failure", 6, 1'b1);
+    expect_spi_free("stuck bit, fault");
+    started = $realtime;
+    reg_write(16'h0072, 32'd1);
+    wait_on_transfers(first_on + 7, 10.0e6, "retrain command in the fault");
+    if (on_times[first_on + 6] - started > 5.0e6) fail("retrain command in the fault: training not started at once");
+    expect_failures("retrain command in the fault", 6, 1'b1);
+    wait_on_transfers(first_on + 8, 2.0 * RETRY_INTERVAL, "after the retrain command");
+    expect_failures("after the retrain command", 7, 1'b1);
+    expect_interval("after the retrain command", first_on + 8);
+
+    // the count saturates at 15
+    for (int k = 8; k <= 16; k++) begin
+      string what;
+      what = $sformatf("stuck bit, training %0d", k + 1);
+      wait_on_transfers(first_on + k + 1, 2.0 * RETRY_INTERVAL, what);
+      expect_failures(what, k < 15 ? k : 15, 1'b1);
+      expect_interval(what, first_on + k + 1);
+    end
+
+    // a passing training in the fault clears the count and the fault
+    stuck_low[9] = 1'b0;
+    no_lock_expected = 1'b0;
+    started = on_times[first_on + 16];
+    wait_lock("pass in the fault");
+    reg_read(16'h0073, value);
+    reg_read(16'h0071, status);
+    if (value != 0 || status[2:0] != 3'b011)
+      fail($sformatf("pass in the fault: TRAIN_STATUS %08h, ADC_RX_STATUS %08h", value, status));
+
+    // a TRAIN_PATTERN write ends the training in progress uncounted and keeps the count
+    stuck_low[9] = 1'b1;
+    first_on = transfers_on;
+    off_before = transfers_off;
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    wait_unlocked("write in the retries");
+    no_lock_expected = 1'b1;
+    wait_on_transfers(first_on + 3, 2.0 * RETRY_INTERVAL, "write in the retries");
+    expect_failures("write in the retries, third training", 2, 1'b0);
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    wait_on_transfers(first_on + 4, 2.0 * RETRY_INTERVAL, "write in the retries");
+    expect_failures("write in the retries, training after the write", 2, 1'b0);
+
+    // a training that sees no frame starts again at once and leaves the count. the frames are held
+    // low through the sweep of the training after the write and back for the one after it.
+    stuck_low[27:24] = 4'hF;
+    wait_on_transfers(first_on + 5, 2.0 * RETRY_INTERVAL, "frames held low");
+    stuck_low[27:24] = 4'h0;
+    expect_failures("frames held low", 2, 1'b0);
+    expect_at_once("frames held low", first_on + 5, 0.75 * RETRY_INTERVAL);
+    wait_on_transfers(first_on + 6, 2.0 * RETRY_INTERVAL, "frames back");
+    expect_failures("frames back", 3, 1'b0);
+    expect_at_once("frames back", first_on + 6, 0.75 * RETRY_INTERVAL);
+    wait_off_transfers(off_before + 6, 2.0 * RETRY_INTERVAL, "fault after the write");
+    expect_failures("fault after the write", 4, 1'b1);
+
+    // a bit_clk reset clears the count and the fault
+    bit_rst = 1'b1;
+    repeat (4) @(posedge core_clk);
+    @(posedge adc_bit_clk[0]);
+    bit_rst = 1'b0;
+    repeat (20) @(posedge core_clk);
+    expect_failures("bit_clk reset in the fault", 0, 1'b0);
+    first_on = transfers_on;
+    wait_on_transfers(first_on + 2, 2.0 * RETRY_INTERVAL, "after the bit_clk reset");
+    expect_failures("after the bit_clk reset", 1, 1'b0);
+    expect_at_once("after the bit_clk reset", first_on + 2, 0.75 * RETRY_INTERVAL);
+
+    // without pattern words the stuck bit is not checked, and the training clears the count
+    no_lock_expected = 1'b0;
+    write_pattern("no pattern words after failures", 32'h0000_0AAA);
+    reg_read(16'h0073, value);
+    reg_read(16'h0071, status);
+    if (value != 32'h0100_0000 || status[2:0] != 3'b011)
+      fail($sformatf("no pattern words after failures: TRAIN_STATUS %08h, ADC_RX_STATUS %08h", value, status));
+    stuck_low[9] = 1'b0;
+    write_pattern("retry build, pattern words", {1'b1, 19'd0, PATTERN});
+    reg_read(16'h0073, value);
+    if (value != 0) fail($sformatf("retry build, pattern words: TRAIN_STATUS %08h", value));
+`endif
+
     $display("transfers: %0d on, %0d off", transfers_on, transfers_off);
-    if (errors == 0) $display("PASS tb_adc_train");
-    else $display("FAIL tb_adc_train, %0d errors", errors);
+    if (errors == 0) $display("PASS %s", BENCH);
+    else $display("FAIL %s, %0d errors", BENCH, errors);
     $finish;
   end
 
   initial begin
     #(3.0e9);
-    $display("FAIL tb_adc_train, time-out");
+    $display("FAIL %s, time-out", BENCH);
     $finish;
   end
 

@@ -255,8 +255,10 @@ TRAIN_RETRY_CYCLES    160,000 bit_clk cycles   TRAIN_RETRY_INTERVAL, 1 ms, from 
 ===================== ======================== ====================================
 
 The start of a training is the cycle in which ADC_RX_STATUS[7:4] counts it,
-which is the return of the state machine to its first state. A training with
-pattern words ends in this order:
+which is the return of the state machine to its first state. TRAIN_STATUS[23:0]
+and [25] describe one training: they clear when it starts and are written
+after its lane settings and at the end of its check. A training with pattern
+words ends in this order:
 
 1. At the end of the 64 check cycles TRAIN_STATUS[25] is written with the
    result of the check. A passing training clears TRAIN_STATUS[29:26] and
@@ -276,7 +278,12 @@ pattern words ends in this order:
 
 A failed training takes as long as a passing one, up to 115 us from its start
 to the start of the next, and with TRAIN_RETRY_INTERVAL the trainings in the
-fault start 1 ms apart.
+fault start 1 ms apart. tb_adc_train (``tests/unit/capture/run.sh``)
+measures 110.7 us between the starts of failed trainings with the hardware
+dwell. Its retry build (TRAIN_DWELL_CYCLES 32, TRAIN_RETRY_CYCLES 6,400)
+checks the count, the fault, the interval, the retrain command and the
+TRAIN_PATTERN write in the retries, a training that sees no frame, a bit_clk
+reset in the fault and the saturation at 15.
 
 A training that sees no frame after its taps are set, or misses a frame
 during its check, starts again at once, with or without pattern words, as in
@@ -1378,8 +1385,9 @@ count from the new time origin.
 bit_rst
 ~~~~~~~
 
-The IDDRX1F cells, the training state and the lane delays are reset and
-training starts again, so frame lock falls. The capture domain stops
+The IDDRX1F cells, the training state, the count of failed trainings, the
+training fault and the lane delays are reset and training starts again, so
+frame lock falls. The capture domain stops
 pairing and the core sees smp_valid fall. ets_health sees the lost frame
 lock and asserts both capture resets, so the rest follows as for cap_rst,
 including the restart of the capture time and the trigger counters.

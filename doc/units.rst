@@ -64,6 +64,9 @@ LOCK_SETTLE_CYCLES    2500      ref_clk cycles that every lock must hold before
                                 release (100 us)
 SDRAM_INIT_CYCLES     26700     sdram_clk cycles of SDRAM power-up wait (200 us)
 TRAIN_DWELL_CYCLES    256       bit_clk cycles per delay tap during training
+TRAIN_RETRY_CYCLES    160000    bit_clk cycles from the start of a training to
+                                the start of the next in the training fault
+                                (1 ms)
 CAL_K_MIN             14        least k of a calibration round, 8 to 20; the
                                 testbench builds with a lower one for short
                                 rounds

@@ -657,7 +657,7 @@ train_stuck_a            data lane 9 held high and a retrain command after a fra
                          registers readable, twelve retries 100 us apart counted to the
                          saturation at 15, six triggers in the fault and no frame; the
                          lane freed, the next retry passes, the fault and the count clear,
-                         and two more frames match
+                         and the next frame matches
 train_far_lane_a         data lane 14 0.6 bit (1,875 ps) late with the frame lanes near tap
                          30, so its setting lies near tap 80 on the neighbouring bit: the
                          pattern words' training fails four times, the fault holds, three
@@ -665,12 +665,14 @@ train_far_lane_a         data lane 14 0.6 bit (1,875 ps) late with the frame lan
 train_retry_once_a       data lane 20 held low through the first training after a loss of
                          PLL B and freed as the repeat starts: no re-arm before the repeat,
                          no fault, the count clear, and the next frame matches
-train_retrain_loss_a     data lane 3 held high: in the fault a retrain command fails at once
-                         (count 7, fault kept) and the next retry follows 100 us after it; a
-                         loss of PLL B clears the count, four failed trainings in a row
-                         raise the fault again at 4; a retrain with the lane freed passes and
-                         re-arms; a second fault ends with a PLL B loss during which the lane
-                         is freed, and acquisition re-arms within 1 ms of the release
+train_retrain_a          data lane 3 held high: in the fault a retrain command fails at once
+                         (count 7, fault kept) and the next retry follows 100 us after its
+                         start; a retrain with the lane freed then passes, clears the fault
+                         and the count, and the next frame matches
+train_loss_fault_a       data lane 5 held high: a loss of PLL B in the fault clears the count,
+                         and four failed trainings in a row raise the fault again at 4; a
+                         second loss, during which the lane is freed, ends the fault and
+                         acquisition re-arms within 1 ms of the release
 lock_timeout_{a,b,c}_a   PLL A, B or C held unlocked past its time-outs and fault flag,
                          then released; B with LOCK_TIMEOUT 20 us and RETRY_LIMIT 3, C with
                          5 and 0 (acting as 16 us and 1), A with 32 us

@@ -798,6 +798,7 @@ class Expander:
             self.error(command.line, "usb_drift is limited to 1,000 ppm")
 
     def command_end(self, command):
+        expand_recovery.at_end(self)
         self.process(FOREVER)
         while self.active.swap_hi:
             self.settle(self.active.swap_hi + 1)

@@ -355,6 +355,12 @@ def command_check_train(expander, command):
                                      f"the case gives the opposite")
 
 
+# a board left in the fault has not finished its recovery, so HEALTH_STICKY[7] is not judged
+def at_end(expander):
+    if training(expander).fault:
+        expander.sticky_mask &= ~0x80
+
+
 def command_check_clamped(expander, command):
     if command.args[0] >> 24:
         expander.error(command.line, "check_clamped takes a mask of the 24 data lanes")

@@ -12,9 +12,9 @@
 
   // the specification's retry interval, shortened in the ordinary build as the other hardware times
 `ifdef TB_HARDWARE_TIMES
-  localparam real TRAIN_RETRY_INTERVAL_PS = 1.0e9;
+  localparam real TRAIN_RETRY_INTERVAL_PS = BIT_PERIOD_PS * 160000.0;
 `else
-  localparam real TRAIN_RETRY_INTERVAL_PS = 100.0e6;
+  localparam real TRAIN_RETRY_INTERVAL_PS = BIT_PERIOD_PS * real'(TRAIN_RETRY);
 `endif
   localparam real RETRY_EARLY_PS = 1.0e6;
   localparam real RETRY_LATE_PS = 2.0e6;
@@ -122,41 +122,39 @@
   endtask
 
   // COUNT more trainings, each TRAIN_RETRY_INTERVAL after the start of the one before, each counted
+  // when its OFF word has gone out, since the check comes before it
   task automatic train_retries(input int count);
     logic [31:0] rx_status, train_status;
     if (!train_fault_open) fail("train_retries outside a training fault");
     for (int n = 0; n < count; n++) begin
-      int words;
+      int words, offs;
       real previous, gap, deadline;
       words = adc.pattern_on_words;
+      offs = adc.pattern_off_words;
       previous = adc.pattern_on_time[words - 1];
-      deadline = previous + TRAIN_RETRY_INTERVAL_PS + TRAINING_PS;
+      deadline = previous + TRAIN_RETRY_INTERVAL_PS + RETRY_LATE_PS;
       while (adc.pattern_on_words == words) begin
         if ($realtime > deadline)
           fail($sformatf("no training within %0.1f us of the one before in the training fault",
                          (deadline - previous) / 1.0e6));
         check_held("in the training fault");
-        #(1.0e6);
+        #(100.0);
       end
       gap = adc.pattern_on_time[words] - previous;
-      if (gap < TRAIN_RETRY_INTERVAL_PS - RETRY_EARLY_PS || gap > TRAIN_RETRY_INTERVAL_PS + RETRY_LATE_PS)
+      if (gap < TRAIN_RETRY_INTERVAL_PS - RETRY_EARLY_PS)
         fail($sformatf("training %0d started %0.1f us after the one before, TRAIN_RETRY_INTERVAL is %0.1f us",
                        words + 1, gap / 1.0e6, TRAIN_RETRY_INTERVAL_PS / 1.0e6));
 
-      // the count moves once the training has failed
-      train_failed = (train_failed < 15) ? train_failed + 1 : 15;
       deadline = $realtime + TRAINING_PS;
-      forever begin
-        read_train(rx_status, train_status);
-        if (int'(train_status[29:26]) == train_failed) break;
-        if ($realtime > deadline)
-          fail($sformatf("TRAIN_STATUS 0x%08h after training %0d, %0d failed trainings expected", train_status,
-                         words + 1, train_failed));
-        #(2.0e6);
+      while (adc.pattern_off_words == offs || adc.pattern_on) begin
+        if ($realtime > deadline) fail($sformatf("training %0d in the training fault did not end", words + 1));
+        #(100.0);
       end
-      if (!rx_status[2] || rx_status[1:0] != 2'b00 || !train_status[25])
-        fail($sformatf("ADC_RX_STATUS 0x%08h, TRAIN_STATUS 0x%08h after a failed retry, the fault and bit 25 expected",
-                       rx_status, train_status));
+      train_failed = (train_failed < 15) ? train_failed + 1 : 15;
+      read_train(rx_status, train_status);
+      if (!rx_status[2] || rx_status[1:0] != 2'b00 || !train_status[25] || int'(train_status[29:26]) != train_failed)
+        fail($sformatf("ADC_RX_STATUS 0x%08h, TRAIN_STATUS 0x%08h after a failed retry, the fault, bit 25 and %0d failed trainings expected",
+                       rx_status, train_status, train_failed));
       check_held("in the training fault");
       $display("[%0t] training %0d started %0.1f us after the one before and failed: TRAIN_STATUS 0x%08h", $time,
                words + 1, gap / 1.0e6, train_status);

@@ -276,9 +276,13 @@ testbench takes an ON word as the start of a training and an OFF word as its
 end. A training whose ON and OFF words lie at least one sweep apart (64
 steps of TRAIN_DWELL_CYCLES + 4 bit_clk cycles) has reached its check,
 whereas one that a replayed TRAIN_PATTERN write restarts is cut short and is
-not counted. The testbench bounds one training at its steps in the
-specification's training table plus 10 us (22 us in the ordinary build and
-122 us with the hardware times).
+not counted. The testbench bounds one training by the steps of the
+specification's training table plus 10 us, which gives 32 us in the ordinary
+build and 122 us with the hardware times.
+
+The read after ``retrain_at_count`` does not judge TRAIN_STATUS[25], because
+the next immediate retry starts as soon as the OFF word has gone out, which
+is before a host read can reach the receiver.
 
 The expander refuses a trigger accepted within 20 us of a held lane or with
 a lane more than half a bit off, a ``wait_ready`` while a lane is held until
@@ -315,6 +319,14 @@ Command                                     Action
                                             and TRAIN_STATUS[25] must equal FAULT and [29:26] FAILED. With
                                             FAULT 0 every held lane is freed before the write
 ``check_train FAULT FAILED``                ADC_RX_STATUS[2] equal to FAULT and TRAIN_STATUS[29:26] to FAILED
+``retrain_at_count FAILED``                 during the immediate retries, polls TRAIN_STATUS until it counts
+                                            FAILED (1 to 3), writes ADC_RX_COMMAND[0], requires a training
+                                            within 10 us and, when the last training started by then has sent
+                                            its OFF word, a count of FAILED + 1 and no fault
+``loss_at_count FAILED PLL LENGTH``         during the immediate retries, polls TRAIN_STATUS until it counts
+                                            FAILED, drops the lock of PLL B or D for LENGTH ns, and requires
+                                            the count to read 0 and then 1 at the first failed training of
+                                            the recovery
 ``check_clamped LANES``                     TRAIN_STATUS[23:0] equal to the hexadecimal mask LANES, bits 24 to
                                             29 clear, and ADC_RX_STATUS[2:0] 3 (trained, frame lock, no fault)
 =========================================== =================================================================
@@ -669,6 +681,12 @@ train_retrain_a          data lane 3 held high: in the fault a retrain command f
                          (count 7, fault kept) and the next retry follows 100 us after its
                          start; a retrain with the lane freed then passes, clears the fault
                          and the count, and the next frame matches
+train_count_kept_a       data lane 11 held high: a retrain command at a count of 2 during the
+                         immediate retries keeps the count, its training counts 3 and the
+                         fault follows at 4; in a second recovery a loss of PLL B at a count
+                         of 2 clears it, the first failed training after it counts 1 and the
+                         fault returns at 4; each fault ends with a passing retrain and a
+                         frame that matches
 train_loss_fault_a       data lane 5 held high: a loss of PLL B in the fault clears the count,
                          and four failed trainings in a row raise the fault again at 4; a
                          second loss, during which the lane is freed, ends the fault and

@@ -67,6 +67,8 @@ train_fault FAILED US            training fault with FAILED failed trainings, se
 train_retries COUNT              COUNT retries in the fault, each counted
 train_retrain FAULT FAILED       retrain command in the fault and its outcome
 check_train FAULT FAILED         ADC_RX_STATUS[2] and TRAIN_STATUS[29:26]
+retrain_at_count FAILED          retrain command at a count of FAILED, count kept
+loss_at_count FAILED PLL LENGTH  loss of PLL B or D at a count of FAILED, count cleared
 check_clamped LANES              exactly these lanes clamped, by a passing training
 spi_in_training CONTROL          SPI start while training holds the SPI master, answered
                                  with code 3, before the first epoch or in a recovery

@@ -61,6 +61,8 @@ GRAMMAR["train_retries"] = (("count", "n"),)
 GRAMMAR["train_retrain"] = (("fault", ("0", "1")), ("failed", "n"))
 GRAMMAR["check_train"] = (("fault", ("0", "1")), ("failed", "n"))
 GRAMMAR["check_clamped"] = (("lanes", "h"),)
+GRAMMAR["retrain_at_count"] = (("failed", "n"),)
+GRAMMAR["loss_at_count"] = (("failed", "n"), ("pll", PLLS), ("length", "n"))
 
 
 def unit_of(address):
@@ -359,6 +361,32 @@ def command_check_train(expander, command):
 def at_end(expander):
     if training(expander).fault:
         expander.sticky_mask &= ~0x80
+
+
+# both act during the immediate retries of a recovery under way, at a count that the testbench
+# waits for, so they move nothing that the model predicts but the time
+def during_retries(expander, command, failed, extra):
+    if failed < 1 or failed > 3:
+        expander.error(command.line, f"{command.op} acts at 1 to 3 failed trainings, during the immediate retries")
+    if training(expander).fault or expander.ready_since_fault or not expander.fault_ends:
+        expander.error(command.line, f"{command.op} needs a recovery under way that has not reached the fault")
+    lo, hi = expander.now
+    expander.now = (lo, hi + (failed + 2) * TRAINING_TIME + REGISTER_TIME + extra)
+    expander.fault_ends = [max(end, expander.now[1]) for end in expander.fault_ends]
+
+
+def command_retrain_at_count(expander, command):
+    during_retries(expander, command, command.args[0], 0)
+
+
+def command_loss_at_count(expander, command):
+    failed, pll, length_ns = command.args
+    if pll not in ("B", "D"):
+        expander.error(command.line, "loss_at_count drops PLL B or D, which leave the core running")
+    during_retries(expander, command, failed, length_ns * NS + 500 * US)
+    mask = 1 << "ABCD".index(pll)
+    expander.sticky_mask &= ~mask
+    expander.core.totals_valid = expander.core.totals_valid and pll in ("B", "D")
 
 
 def command_check_clamped(expander, command):

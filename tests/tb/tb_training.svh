@@ -26,15 +26,14 @@
   int  train_failed = 0;
   int  train_commits = 0;
   int  train_frames = 0;
-  int  stuck_lanes_open = 0;
 
   // while the receiver's domain is in reset its registers answer with code 3, which a poll waits out
   task automatic poll_register(input int addr, output logic [31:0] value, output bit answered);
     logic [7:0] kind;
     register_access(1'b0, addr, 32'h0, kind, value);
     answered = (kind == 8'h81);
-    if (kind == 8'h83 && value != 3)
-      fail($sformatf("read of 0x%04h answered with error code %0d", addr, value));
+    if (!answered && (kind != 8'h83 || value != 3))
+      fail($sformatf("read of 0x%04h answered with type 0x%02h, data 0x%08h", addr, kind, value));
   endtask
 
   task automatic read_train(output logic [31:0] rx_status, output logic [31:0] train_status);
@@ -202,6 +201,88 @@
     if (fault) check_held("in the training fault");
   endtask
 
+  // polls TRAIN_STATUS until it counts FAILED failed trainings with no fault, while the immediate
+  // retries run
+  task automatic await_count(input int failed);
+    logic [31:0] train_status;
+    real deadline;
+    bit answered;
+    deadline = $realtime + real'(failed + 1) * TRAINING_PS + 200.0e6;
+    forever begin
+      poll_register('h0073, train_status, answered);
+      if (answered && int'(train_status[29:26]) == failed) break;
+      if (answered && int'(train_status[29:26]) > failed)
+        fail($sformatf("TRAIN_STATUS 0x%08h passed %0d failed trainings unseen", train_status, failed));
+      if ($realtime > deadline) fail($sformatf("TRAIN_STATUS never counted %0d failed trainings", failed));
+      #(1.0e6);
+    end
+  endtask
+
+  // a retrain command during the immediate retries ends the training in progress uncounted and keeps
+  // the count, so the failure of its own training counts one more
+  task automatic retrain_at_count(input int failed);
+    logic [7:0] kind;
+    logic [31:0] value, rx_status, train_status;
+    int words, offs;
+    real written, deadline;
+    await_count(failed);
+    words = adc.pattern_on_words;
+    register_access(1'b1, 'h0072, 32'h1, kind, value);
+    if (kind != 8'h82) fail($sformatf("retrain command answered with error code %0d", value));
+    written = $realtime;
+    // the cut training's OFF word and the new ON word go out within a few microseconds of the command,
+    // so the retrain's own training is the last one started 10 us after it
+    #(10.0e6);
+    if (adc.pattern_on_words == words) fail("no training within 10 us of the retrain command");
+    offs = adc.pattern_off_words;
+    deadline = $realtime + TRAINING_PS;
+    while (adc.pattern_off_words == offs || adc.pattern_on) begin
+      if ($realtime > deadline) fail("the training of the retrain command did not end");
+      #(100.0);
+    end
+    // the next immediate retry starts at once, before the read can reach the receiver, so bit 25 may
+    // already belong to that training
+    read_train(rx_status, train_status);
+    if (int'(train_status[29:26]) != failed + 1 || rx_status[2:0] != 3'b000)
+      fail($sformatf("ADC_RX_STATUS 0x%08h, TRAIN_STATUS 0x%08h after a retrain at %0d failed trainings, %0d expected",
+                     rx_status, train_status, failed, failed + 1));
+    $display("[%0t] retrain command at %0d failed trainings: its training failed and counts %0d, TRAIN_STATUS 0x%08h",
+             $time, failed, failed + 1, train_status);
+  endtask
+
+  // a loss during the immediate retries resets the receiver, so the first failed training of its
+  // recovery counts 1
+  task automatic loss_at_count(input int failed, input string pll, input real length);
+    logic [31:0] train_status;
+    real deadline;
+    bit answered, cleared;
+    await_count(failed);
+    lock_losses++;
+    recoveries++;
+    faults_since_epoch++;
+    settings_pending = 1'b1;
+    coarse_known = 1'b0;
+    last_sequence = -1;
+    $display("[%0t] lock loss of PLL %s for %0.0f ns at %0d failed trainings", $time, pll, length / 1000.0, failed);
+    set_unlock(pll, 1'b1);
+    #(length);
+    set_unlock(pll, 1'b0);
+    note_disturbance($realtime);
+    cleared = 1'b0;
+    deadline = $realtime + 500.0e6;
+    forever begin
+      poll_register('h0073, train_status, answered);
+      if (answered && train_status[29:26] == 0) cleared = 1'b1;
+      if (answered && train_status[29:26] != 0) break;
+      if ($realtime > deadline) fail($sformatf("no failed training within 500 us of the PLL %s relock", pll));
+      #(1.0e6);
+    end
+    if (!cleared || train_status[29:26] != 1)
+      fail($sformatf("TRAIN_STATUS 0x%08h after the PLL %s loss at %0d failed trainings, the count cleared and then 1 expected",
+                     train_status, pll, failed));
+    $display("[%0t] the PLL %s loss cleared the count, the first failed training of its recovery counts 1", $time, pll);
+  endtask
+
   // the interval that a case is written for must be the one of the build
   task automatic train_interval(input int interval_us);
     if (1.0e6 * real'(interval_us) != TRAIN_RETRY_INTERVAL_PS)
@@ -243,7 +324,6 @@
   // a lane held at LEVEL from START until adc_free, or through TRAININGS trainings that reach their
   // check, freed at the pattern-on word of the next one. no re-arm may come before it is freed
   task automatic schedule_stuck(input int lane, input logic level, input real start, input int trainings);
-    stuck_lanes_open++;
     fork
       begin
         int rearms;
@@ -257,7 +337,6 @@
           if (rearms_seen != rearms) fail($sformatf("acq_rearm while data lane %0d is held", lane));
           #(100.0);
         end
-        stuck_lanes_open--;
       end
     join_none
   endtask
@@ -309,6 +388,15 @@
       "train_retries": begin
         expect_fields(tokens, 1);
         train_retries(int'(integer_field(tokens, 1)));
+      end
+      "retrain_at_count": begin
+        expect_fields(tokens, 1);
+        retrain_at_count(int'(integer_field(tokens, 1)));
+      end
+      "loss_at_count": begin
+        expect_fields(tokens, 3);
+        if (!(tokens[2] inside {"A", "B", "C", "D"})) fail($sformatf("unknown PLL %s", tokens[2]));
+        loss_at_count(int'(integer_field(tokens, 1)), tokens[2], 1000.0 * real_field(tokens, 3));
       end
       "check_clamped": begin
         expect_fields(tokens, 1);

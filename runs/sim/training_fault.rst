@@ -57,6 +57,20 @@ derivation of TRAIN_RETRY_LIMIT, and its re-arm came 82.5 us inside the
 counts from the release of the PLL model rather than from LOCK, saw 956.6 us
 against its 1 ms.
 
+The whole suite
+---------------
+
+``make sim-cases TB_JOBS=2`` on the same merge ran 87 cases, all of
+``tests/cases`` at its start (the 82 of release 1.1 and five of the cases
+above), and all 87 passed in about 71 minutes of wall time, two at a time.
+train_count_kept_a was added while it ran and passed on its own (242.1 s).
+The testbench binary was rebuilt once during that run, for the commands of
+train_count_kept_a and a stricter poll of code 3, so the cases started
+after about 17:50 ran on the newer build. ``make sim-fail`` passed
+(edge_lane_nowords_a failed as it must). rearm/rearm_train_a passed on the
+hardware build with this testbench (1,164.3 s). ``make pytest`` passed 421
+tests.
+
 Seen to fail
 ------------
 

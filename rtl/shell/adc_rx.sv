@@ -18,6 +18,8 @@ module ets_adc_rx
   input  logic                  cap_rst,
   // verilator lint_on SYNCASYNCNET
   input  logic [STAMP_BITS-1:0] cap_time,
+  input  logic [3:0]            group_phase,
+  input  logic                  group_phase_valid,
   input  logic                  core_clk,
   input  logic                  core_rst,
 
@@ -721,15 +723,17 @@ module ets_adc_rx
   logic [3:0] phase_code;
 
   // verilator lint_off PINCONNECTEMPTY
-  ets_tdc bit_phase (
-    .cap_clk     (cap_clk),
-    .cap_rst     (cap_rst),
-    .trig_pad    (bit_toggle),
-    .falling     (1'b0),
-    .cap_time    (cap_time),
-    .hit         (phase_hit),
-    .coarse      (),
-    .code        (phase_code)
+  ets_tdc #(.INDEX(2)) bit_phase (
+    .cap_clk           (cap_clk),
+    .cap_rst           (cap_rst),
+    .trig_pad          (bit_toggle),
+    .falling           (1'b0),
+    .cap_time          (cap_time),
+    .group_phase       (group_phase),
+    .group_phase_valid (group_phase_valid),
+    .hit               (phase_hit),
+    .coarse            (),
+    .code              (phase_code)
   );
   // verilator lint_on PINCONNECTEMPTY
 
@@ -1337,7 +1341,8 @@ module ets_adc_rx
                                   {reference_register[31], reference_register[11:0]};
           end
         end else begin
-          cap_response_in <= {measure_state == M_STREAM, 7'd0, unwrapped, measured, latency};
+          cap_response_in <= {measure_state == M_STREAM, 2'd0, group_phase_valid, group_phase, unwrapped,
+                              measured, latency};
         end
       end
     end

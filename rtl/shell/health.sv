@@ -25,6 +25,7 @@ module ets_health #(
 
   input  logic        frame_lock,
   input  logic        trained,
+  input  logic        group_phase_valid,
   input  logic        latency_changed,
   input  logic        sdram_ready,
 
@@ -84,15 +85,15 @@ module ets_health #(
 
   // input synchronizers
   logic [3:0] lock;
-  logic       frame_lock_ref, trained_ref, sdram_ready_ref;
+  logic       frame_lock_ref, trained_ref, sdram_ready_ref, group_phase_ref;
   logic       latency_pulse;
   logic       core_rst_held, cap_rst_held, core_rst_ref, cap_rst_ref;
 
   ets_sync #(.WIDTH(4)) sync_lock (.clk(ref_clk), .rst(ref_rst), .d(pll_lock), .q(lock));
-  ets_sync #(.WIDTH(3)) sync_status (
+  ets_sync #(.WIDTH(4)) sync_status (
     .clk(ref_clk), .rst(ref_rst),
-    .d({frame_lock, trained, sdram_ready}),
-    .q({frame_lock_ref, trained_ref, sdram_ready_ref})
+    .d({frame_lock, trained, sdram_ready, group_phase_valid}),
+    .q({frame_lock_ref, trained_ref, sdram_ready_ref, group_phase_ref})
   );
 
   // domain resets read back, stretched so that a short external reset is still seen
@@ -548,9 +549,10 @@ module ets_health #(
   assign bit_fall  = bit_present_before && !bit_present;
   assign usb_fall  = usb_present_before && !usb_present;
 
-  // the halt waits for the engine's table restore, which must be raised within the guard cycles
-  assign release_halt = state == S_TRAIN && trained_ref && frame_lock_ref && !cal_restore_busy &&
-                        restore_count == 3'(RESTORE_GUARD - 1);
+  // the halt waits for the engine's table restore, which must be raised within the guard cycles, and
+  // for the group phase of the present pll b lock
+  assign release_halt = state == S_TRAIN && trained_ref && frame_lock_ref && group_phase_ref &&
+                        !cal_restore_busy && restore_count == 3'(RESTORE_GUARD - 1);
 
   // an engine retrim re-arms like a CLOCK_TRIM write but is not reported as a recovery, unless a
   // real loss or a host trim write joins it before the halt is released

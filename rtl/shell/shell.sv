@@ -138,6 +138,15 @@ module ets_shell #(
     .creg_ack(creg_ack), .creg_error(creg_error), .creg_rdata(creg_rdata)
   );
 
+  // pll b group phase, for every converter
+  logic [3:0] group_phase;
+  logic       group_phase_valid;
+
+  ets_group_phase group_phase_unit (
+    .cap_clk(cap_clk), .cap_rst(cap_rst), .group_lock(pll_lock[1]),
+    .group_phase(group_phase), .group_phase_valid(group_phase_valid)
+  );
+
   // trigger inputs
   logic [39:0]       cap_time;
   logic              round_mode, round_input;
@@ -153,6 +162,7 @@ module ets_shell #(
 
   ets_trigger trigger (
     .cap_clk(cap_clk), .cap_rst(cap_rst), .trig_in(trig_in), .cap_time(cap_time),
+    .group_phase(group_phase), .group_phase_valid(group_phase_valid),
     .core_clk(core_clk), .core_rst(core_rst),
     .evt_valid(evt_valid), .evt_source(evt_source), .evt_coarse(evt_coarse), .evt_fine(evt_fine),
     .evt_code(evt_code), .evt_gen(evt_gen), .cal_id(cal_id), .cal_next_gen(cal_next_gen),
@@ -176,6 +186,7 @@ module ets_shell #(
   ets_adc_rx #(.TRAIN_DWELL_CYCLES(TRAIN_DWELL_CYCLES)) adc_rx (
     .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
     .bit_clk(bit_clk), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst), .cap_time(cap_time),
+    .group_phase(group_phase), .group_phase_valid(group_phase_valid),
     .core_clk(core_clk), .core_rst(core_rst),
     .smp_valid(smp_valid), .smp_stamp(smp_stamp), .smp_data(smp_data),
     .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
@@ -213,8 +224,8 @@ module ets_shell #(
     .phase_step_c(phase_step_c), .phase_select_c(phase_select_c),
     .phase_step_d(phase_step_d), .phase_select_d(phase_select_d), .phase_direction(phase_direction),
     .cap_rst(cap_rst), .bit_rst(bit_rst), .core_rst(core_rst), .sdram_rst(sdram_rst), .usb_rst(usb_rst),
-    .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
-    .sdram_ready(sdram_ready),
+    .frame_lock(frame_lock), .trained(trained), .group_phase_valid(group_phase_valid),
+    .latency_changed(latency_changed), .sdram_ready(sdram_ready),
     .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
     .health_status(health_status), .health_sticky(health_sticky), .health_count(health_count),
     .health_trim(health_trim), .health_lock_timeout(health_lock_timeout),

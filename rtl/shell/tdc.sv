@@ -1,11 +1,18 @@
 module ets_tdc
   import ets_pkg::STAMP_BITS, ets_pkg::CODE_BITS;
-(
+#(
+  // the testbench's index of this converter, for its cell delays
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int unsigned INDEX = 0
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  logic [7:0]             cap_clk,
   input  logic                   cap_rst,
   input  logic                   trig_pad,
   input  logic                   falling,
   input  logic [STAMP_BITS-1:0]  cap_time,
+  input  logic [3:0]             group_phase,
+  input  logic                   group_phase_valid,
 
   output logic                   hit,
   output logic [STAMP_BITS-1:0]  coarse,
@@ -29,22 +36,106 @@ module ets_tdc
     assign \cell [j + 8] = fall_sample;
   end
 
-  // retiming into cap_clk[0]
-  // cells 0 to 8 reach the next rising edge of cap_clk[0] with at least half a period. cells 9 to 15
-  // go through the falling edge of cap_clk[0] first, which leaves them 9/16 to 15/16 of a period.
-  logic [8:0]  early;
-  logic [15:9] late;
-  logic [15:0] aligned, meta_first, meta_second;
-  logic        last_sample;
+  // cell outputs as the retiming registers see them
+  logic [15:0] sampled;
 
-  always_ff @(posedge cap_clk[0]) early <= \cell [8:0];
-  always_ff @(negedge cap_clk[0]) late  <= \cell [15:9];
+`ifdef TB_CELL_DELAYS
+  // the testbench delays each cell by a routed figure of its own, which it may change at run time
+  for (genvar j = 0; j < 16; j++) begin : cell_delay
+    always @(\cell [j]) begin
+      automatic logic value = \cell [j];
+      automatic int   delay = tb.cell_delay_ps[INDEX][j];
+      fork
+        #(real'(delay) * 1ps) sampled[j] = value;
+      join_none
+    end
+  end
+`else
+  assign sampled = \cell ;
+`endif
+
+  // pll a cells into cap_clk[0]
+  // cells 0 to 3 reach the next rising edge of cap_clk[0] and cells 8 to 11 its next falling edge,
+  // which leaves each of them 13/16 to a whole period, then half a period to the rising edge
+  logic [3:0] a_early, a_late;
+  logic [7:0] a_aligned, a_first, a_second;
+
+  always_ff @(posedge cap_clk[0]) a_early <= sampled[3:0];
+  always_ff @(negedge cap_clk[0]) a_late  <= sampled[11:8];
 
   always_ff @(posedge cap_clk[0]) begin
-    aligned     <= {late, early};
-    meta_first  <= aligned;
-    meta_second <= meta_first;
-    last_sample <= meta_second[15];
+    a_aligned <= {a_late, a_early};
+    a_first   <= a_aligned;
+    a_second  <= a_first;
+  end
+
+  // pll b cells into cap_clk[4]
+  // the pll b group repeats the pll a instants from its own cap_clk[4] edge, so the same split gives
+  // the same hops, whatever the trim. the b word of the period that starts at a cap_clk[4] rising
+  // edge s leaves on the edge s + 2T.
+  logic [3:0] b_early, b_late;
+  (* keep *) logic [7:0] pll_b_word;
+
+  always_ff @(posedge cap_clk[4]) b_early    <= sampled[7:4];
+  always_ff @(negedge cap_clk[4]) b_late     <= sampled[15:12];
+  always_ff @(posedge cap_clk[4]) pll_b_word <= {b_late, b_early};
+
+  // tap hop into cap_clk[0]
+  // the b word is taken at 0, 3/16, 8/16 or 11/16 of a cycle, at the tap nearest half a period
+  // after its launch as the measured group phase m gives it, so setup and hold keep at least 5/16
+  // of a period with m off by 1/16 either way. these paths have no synchronizer and are bounded by
+  // the routed-delay check at every trim offset. unused taps on cap_clk[0] are held at zero by a
+  // synchronous clear, so the pick is an OR, as in the bit clock retimer.
+  logic [1:0] tap_select;
+  logic       pad;
+  logic [3:0] idle_tap;
+  logic [3:2] idle_late;
+  logic [7:0] tap_0, tap_3, tap_8, tap_11, tap_11_late, early_word, arrived, padding, b_aligned;
+
+  // tap and padding for each m, so that the b word of s = nT + (m/16)T meets pll a word n for
+  // m <= 11 and word n + 1 for m >= 12, four cycles after that word's aligned stage
+  function automatic logic [2:0] tap_for(input logic [3:0] measured);
+    case (measured)
+      4'd0, 4'd1:                         return {2'd2, 1'b1};
+      4'd2, 4'd3, 4'd4, 4'd5:             return {2'd3, 1'b0};
+      4'd6, 4'd7, 4'd8, 4'd9:             return {2'd0, 1'b0};
+      4'd10, 4'd11:                       return {2'd1, 1'b0};
+      4'd12, 4'd13:                       return {2'd1, 1'b1};
+      default:                            return {2'd2, 1'b1};
+    endcase
+  endfunction
+
+  always_ff @(posedge cap_clk[0]) begin
+    {tap_select, pad} <= tap_for(group_phase);
+    idle_tap          <= ~(4'(1) << tap_select);
+  end
+
+  always_ff @(negedge cap_clk[0]) idle_late <= idle_tap[3:2];
+
+  always_ff @(posedge cap_clk[0]) tap_0       <= idle_tap[0] ? '0 : pll_b_word;
+  always_ff @(posedge cap_clk[3]) tap_3       <= pll_b_word;
+  always_ff @(negedge cap_clk[0]) tap_8       <= idle_late[2] ? '0 : pll_b_word;
+  always_ff @(negedge cap_clk[3]) tap_11      <= pll_b_word;
+  always_ff @(negedge cap_clk[0]) tap_11_late <= idle_late[3] ? '0 : tap_11;
+
+  assign early_word = tap_0 | (idle_tap[1] ? '0 : tap_3);
+
+  always_ff @(posedge cap_clk[0]) begin
+    arrived <= early_word | tap_8 | tap_11_late;
+    padding <= arrived;
+  end
+
+  assign b_aligned = pad ? padding : arrived;
+
+  // word of the period
+  // the a cells wait out their two metastability stages while the b word crosses, and both join in
+  // one register. cell order is that of the thermometer: a cells at 0 to 3 and 8 to 11.
+  logic [15:0] joined;
+  logic        last_sample;
+
+  always_ff @(posedge cap_clk[0]) begin
+    joined      <= {b_aligned[7:4], a_second[7:4], b_aligned[3:0], a_second[3:0]};
+    last_sample <= joined[15];
   end
 
   // polarity and bubble smoothing
@@ -52,7 +143,7 @@ module ets_tdc
   // overruled by its two neighbours, so one swapped pair of cells moves the edge by at most a code.
   logic [16:0] window, level, smooth;
 
-  assign window = {meta_second, last_sample};
+  assign window = {joined, last_sample};
   assign level  = falling ? ~window : window;
 
   always_comb begin
@@ -113,9 +204,10 @@ module ets_tdc
   assign code_q = position_q - 4'd1;
 
   // event outputs
-  // the edge was sampled seven cycles before cap_time reaches the output stage, one more when it
-  // fell between the last instant of the previous period and instant 0
-  localparam int DECODE_LATENCY = 7;
+  // the edge was sampled eight cycles before cap_time reaches the output stage, one more when it
+  // fell between the last instant of the previous period and instant 0. that is one cycle more than
+  // with the cells retimed on cap_clk[0] alone, and the coarse time is taken back by it here.
+  localparam int DECODE_LATENCY = 8;
 
   logic                 found_r, previous_r;
   logic [CODE_BITS-1:0] code_r;
@@ -140,13 +232,15 @@ module ets_tdc
     time_before <= cap_time - STAMP_BITS'(DECODE_LATENCY);
   end
 
+  // no hit is reported until the group phase of the present pll b lock is in force, so no edge is
+  // timed through a stale tap
   always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
     if (cap_rst) begin
       hit    <= 1'b0;
       code   <= '0;
       coarse <= '0;
     end else begin
-      hit    <= found_r;
+      hit    <= found_r && group_phase_valid;
       code   <= code_r;
       coarse <= previous_r ? time_before : time_now;
     end

@@ -8,6 +8,8 @@ module ets_trigger
   // verilator lint_on SYNCASYNCNET
   input  logic [1:0]            trig_in,
   output logic [STAMP_BITS-1:0] cap_time,
+  input  logic [3:0]            group_phase,
+  input  logic                  group_phase_valid,
 
   input  logic                  core_clk,
   input  logic                  core_rst,
@@ -100,16 +102,20 @@ module ets_trigger
   logic [1:0][STAMP_BITS-1:0]  tdc_coarse;
   logic [1:0][CODE_BITS-1:0]   tdc_code;
 
-  ets_tdc tdc [1:0] (
-    .cap_clk  (cap_clk),
-    .cap_rst  (local_rst),
-    .trig_pad (trig_in),
-    .falling  (falling),
-    .cap_time (cap_time),
-    .hit      (tdc_hit),
-    .coarse   (tdc_coarse),
-    .code     (tdc_code)
-  );
+  for (genvar i = 0; i < 2; i++) begin : tdc
+    ets_tdc #(.INDEX(i)) unit (
+      .cap_clk           (cap_clk),
+      .cap_rst           (local_rst),
+      .trig_pad          (trig_in[i]),
+      .falling           (falling),
+      .cap_time          (cap_time),
+      .group_phase       (group_phase),
+      .group_phase_valid (group_phase_valid),
+      .hit               (tdc_hit[i]),
+      .coarse            (tdc_coarse[i]),
+      .code              (tdc_code[i])
+    );
+  end
 
   // code density histograms
   // a counter stops at its top value through a flag, which keeps the compare off the counter

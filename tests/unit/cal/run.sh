@@ -66,7 +66,7 @@ for vectors in "${vector_files[@]}"; do
 done
 
 # trigger unit: round histograms, core_clk tables and shadow loads
-trigger=("$root/rtl/pkg/ets_pkg.sv" "$root"/rtl/cdc/*.sv "$root/rtl/shell/tdc.sv" "$root/rtl/shell/trigger.sv")
+trigger=("$root/rtl/pkg/ets_pkg.sv" "$root"/rtl/cdc/*.sv "$root/rtl/shell/tdc.sv" "$root/rtl/shell/group_phase.sv" "$root/rtl/shell/trigger.sv")
 tb="$root/tests/unit/cal/tb_trigger_cal.sv"
 
 log="$out/tb_trigger_cal_icarus.log"
@@ -81,7 +81,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb
 result tb_trigger_cal_verilator "$log"
 
 # engine and trigger unit together: a k 8 round of real edges to a loaded table
-path=("$root/rtl/pkg/ets_pkg.sv" "$root"/rtl/cdc/*.sv "$root/rtl/shell/tdc.sv" "$root/rtl/shell/trigger.sv"
+path=("$root/rtl/pkg/ets_pkg.sv" "$root"/rtl/cdc/*.sv "$root/rtl/shell/tdc.sv" "$root/rtl/shell/group_phase.sv" "$root/rtl/shell/trigger.sv"
       "$root/rtl/shell/cal_engine.sv")
 tb="$root/tests/unit/cal/tb_cal_path.sv"
 

@@ -53,6 +53,15 @@ module tb_cal_path;
   logic [7:0]        shadow_generation;
   logic [1:0][127:0] shadow_tables;
 
+  // pll b group phase, measured as on the board
+  logic [3:0] group_phase;
+  logic       group_phase_valid;
+
+  ets_group_phase group_phase_unit (
+    .cap_clk(cap_clk), .cap_rst(cap_rst), .group_lock(1'b1),
+    .group_phase(group_phase), .group_phase_valid(group_phase_valid)
+  );
+
   ets_trigger trigger (.*);
 
   // engine, with the health unit reduced to its levels

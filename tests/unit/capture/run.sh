@@ -31,14 +31,14 @@ python3 "$root/tests/unit/capture/pll_phases.py" > "$out/pll_phases.log" 2>&1
 result pll_phases "$out/pll_phases.log"
 
 # trigger in icarus
-iverilog -g2012 -o "$out/tb_trigger.vvp" "${rtl[@]}" "$root/rtl/shell/tdc.sv" \
+iverilog -g2012 -o "$out/tb_trigger.vvp" "${rtl[@]}" "$root/rtl/shell/tdc.sv" "$root/rtl/shell/group_phase.sv" \
   "$root/rtl/shell/trigger.sv" "$root/tests/unit/capture/tb_trigger.sv" > "$out/tb_trigger_icarus.log" 2>&1 &&
   timeout 900 vvp -n "$out/tb_trigger.vvp" >> "$out/tb_trigger_icarus.log" 2>&1
 result tb_trigger_icarus "$out/tb_trigger_icarus.log"
 
 # trigger in verilator
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_trigger \
-  -Mdir "$out/obj_trigger" "${rtl[@]}" "$root/rtl/shell/tdc.sv" "$root/rtl/shell/trigger.sv" \
+  -Mdir "$out/obj_trigger" "${rtl[@]}" "$root/rtl/shell/tdc.sv" "$root/rtl/shell/group_phase.sv" "$root/rtl/shell/trigger.sv" \
   "$root/tests/unit/capture/tb_trigger.sv" > "$out/tb_trigger_verilator.log" 2>&1 &&
   timeout 900 "$out/obj_trigger/Vtb_trigger" >> "$out/tb_trigger_verilator.log" 2>&1
 result tb_trigger_verilator "$out/tb_trigger_verilator.log"
@@ -50,7 +50,7 @@ for variant in A B; do
   log="$out/tb_adc_rx_$variant.log"
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_adc_rx \
     "${define[@]}" -Mdir "$out/obj_adc_rx_$variant" "${rtl[@]}" "${primitives[@]}" \
-    "$root/rtl/shell/tdc.sv" "$root/rtl/shell/clocking.sv" "$root/rtl/shell/adc_rx.sv" \
+    "$root/rtl/shell/tdc.sv" "$root/rtl/shell/group_phase.sv" "$root/rtl/shell/clocking.sv" "$root/rtl/shell/adc_rx.sv" \
     "$root/tests/unit/capture/tb_adc_rx.sv" > "$log" 2>&1 &&
     timeout 900 "$out/obj_adc_rx_$variant/Vtb_adc_rx" >> "$log" 2>&1
   result "tb_adc_rx_$variant" "$log"
@@ -64,7 +64,7 @@ for file in "${primitives[@]}"; do [ "$(basename "$file")" = DELAYF.sv ] || tran
 transport+=("$root/tests/unit/capture/delayf_transport.sv")
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_adc_train \
   -Mdir "$out/obj_adc_train" "${rtl[@]}" "${transport[@]}" \
-  "$root/rtl/shell/tdc.sv" "$root/rtl/shell/clocking.sv" "$root/rtl/shell/adc_rx.sv" "$root/rtl/shell/spi.sv" \
+  "$root/rtl/shell/tdc.sv" "$root/rtl/shell/group_phase.sv" "$root/rtl/shell/clocking.sv" "$root/rtl/shell/adc_rx.sv" "$root/rtl/shell/spi.sv" \
   "$root/tests/unit/capture/tb_adc_train.sv" > "$log" 2>&1 &&
   timeout 1800 "$out/obj_adc_train/Vtb_adc_train" >> "$log" 2>&1
 result tb_adc_train "$log"

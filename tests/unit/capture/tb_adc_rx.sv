@@ -131,10 +131,20 @@ module tb_adc_rx;
     else         cap_time <= cap_time + 1'b1;
   end
 
+  // pll b group phase, measured as on the board
+  logic [3:0] group_phase;
+  logic       group_phase_valid;
+
+  ets_group_phase group_phase_unit (
+    .cap_clk(cap_clk), .cap_rst(cap_rst), .group_lock(pll_lock[1]),
+    .group_phase(group_phase), .group_phase_valid(group_phase_valid)
+  );
+
   ets_adc_rx dut (
     .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
     .bit_clk(adc_bit_clk[0]), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst),
-    .cap_time(cap_time), .core_clk(core_clk), .core_rst(core_rst),
+    .cap_time(cap_time), .group_phase(group_phase), .group_phase_valid(group_phase_valid),
+    .core_clk(core_clk), .core_rst(core_rst),
     .smp_valid(smp_valid), .smp_stamp(smp_stamp), .smp_data(smp_data),
     .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
     .adc_reset(adc_reset), .adc_pwdn(adc_pwdn),

@@ -173,7 +173,7 @@ module tb_health;
     .phase_step_c(phase_step_c), .phase_select_c(phase_select_c),
     .phase_step_d(phase_step_d), .phase_select_d(phase_select_d), .phase_direction(phase_direction),
     .cap_rst(cap_rst), .bit_rst(bit_rst), .core_rst(core_rst), .sdram_rst(sdram_rst), .usb_rst(usb_rst),
-    .frame_lock(frame_lock), .trained(trained), .latency_changed(1'b0), .sdram_ready(1'b1),
+    .frame_lock(frame_lock), .trained(trained), .group_phase_valid(1'b1), .latency_changed(1'b0), .sdram_ready(1'b1),
     .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
     .health_status(health_status), .health_sticky(health_sticky), .health_count(health_count),
     .health_trim(health_trim), .health_lock_timeout(health_lock_timeout),

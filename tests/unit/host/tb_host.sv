@@ -68,7 +68,7 @@ module tb_host;
     .sdram_clk(sdram_clk), .usb_clk(usb_clk),
     .pll_lock(pll_lock), .pll_rst(pll_rst),
     .cap_rst(cap_rst), .bit_rst(bit_rst), .core_rst(core_rst), .sdram_rst(sdram_rst), .usb_rst(usb_rst),
-    .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed), .sdram_ready(1'b1),
+    .frame_lock(frame_lock), .trained(trained), .group_phase_valid(1'b1), .latency_changed(latency_changed), .sdram_ready(1'b1),
     .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
     .health_status(health_status), .health_sticky(health_sticky), .health_count(health_count),
     .health_trim(health_trim), .health_lock_timeout(health_lock_timeout), .health_retry_limit(health_retry_limit),

@@ -1,0 +1,165 @@
+module ets_group_phase #(
+  parameter int SETTLE_CYCLES = 16,
+  parameter int FLUSH_CYCLES  = 32
+) (
+  input  logic [7:0] cap_clk,
+  input  logic       cap_rst,
+  input  logic       group_lock,
+
+  output logic [3:0] group_phase,
+  output logic       group_phase_valid
+);
+
+  // pll b toggles
+  // the toggles have no reset, because a reset from cap_clk[0] would cross into the pll b clocks.
+  // their polarities are therefore unrelated, and each toggle is judged by where it flips only.
+  logic [3:0] toggles;
+
+  for (genvar k = 0; k < 4; k++) begin : group_b
+    /* verilator lint_off PROCASSINIT */
+    (* keep *) logic pll_b_toggle = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge cap_clk[4 + k]) pll_b_toggle <= !pll_b_toggle;
+
+    assign toggles[k] = pll_b_toggle;
+  end
+
+  // samples at the eight pll a instants
+  // every register here is clocked by cap_clk[0] itself and not by an alias of it, which a simulator
+  // may update a step later than the cells of the same edge
+  // instant i is 0, 1, 2, 3, 8, 9, 10 or 11 sixteenths. the samples are retimed into cap_clk[0] like
+  // the capture cells of pll a, then held two more cycles for metastability.
+  logic [7:0][3:0] instant;
+
+  for (genvar j = 0; j < 4; j++) begin : group_a
+    (* keep *) logic [3:0] rise_sample, fall_sample;
+
+    always_ff @(posedge cap_clk[j]) rise_sample <= toggles;
+    always_ff @(negedge cap_clk[j]) fall_sample <= toggles;
+
+    assign instant[j]     = rise_sample;
+    assign instant[j + 4] = fall_sample;
+  end
+
+  logic [3:0][3:0] early, late;
+  logic [7:0][3:0] aligned, meta_first, meta_second, previous;
+
+  always_ff @(posedge cap_clk[0]) early <= instant[3:0];
+  always_ff @(negedge cap_clk[0]) late  <= instant[7:4];
+
+  always_ff @(posedge cap_clk[0]) begin
+    aligned     <= {late, early};
+    meta_first  <= aligned;
+    meta_second <= meta_first;
+    previous    <= meta_second;
+  end
+
+  // phase estimate
+  // toggle k flips once a period, at phi + k sixteenths. the first instant whose sample differs from
+  // instant 0 bounds the flip to the interval that ends there, or to 11..16 when none differs. the four
+  // intervals, moved back by k, meet in an arc of at most 2/16 (the instants 4 and 12 are the only
+  // gaps), and m is taken at its middle, or at its later end when it is 1/16 long.
+  localparam int INSTANTS [9] = '{0, 1, 2, 3, 8, 9, 10, 11, 16};
+
+  function automatic logic [15:0] flip_arc(input logic [7:0] samples, input int k);
+    int found;
+    logic [15:0] arc;
+    found = 8;
+    for (int i = 7; i >= 1; i--)
+      if (samples[i] != samples[0]) found = i;
+    arc = '0;
+    for (int p = 0; p < 16; p++) begin
+      int position;
+      position = (p + k) % 16;
+      if (position >= INSTANTS[found - 1] && position <= INSTANTS[found]) arc[p] = 1'b1;
+      if (position == 0 && INSTANTS[found] == 16) arc[p] = 1'b1;
+    end
+    return arc;
+  endfunction
+
+  logic [3:0][15:0] arcs;
+  logic [15:0]      common, middle, pair, pick;
+  logic [3:0]       running;
+  logic [3:0]       estimate;
+  logic             running_all, common_any;
+
+  always_ff @(posedge cap_clk[0]) begin
+    for (int k = 0; k < 4; k++) begin
+      logic [7:0] samples, earlier;
+      for (int i = 0; i < 8; i++) begin
+        samples[i] = meta_second[i][k];
+        earlier[i] = previous[i][k];
+      end
+      arcs[k]    <= flip_arc(samples, k);
+      running[k] <= samples != earlier;
+    end
+    common      <= arcs[0] & arcs[1] & arcs[2] & arcs[3];
+    running_all <= &running;
+  end
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      middle[p] = common[(p + 15) % 16] & common[p] & common[(p + 1) % 16];
+      pair[p]   = common[(p + 15) % 16] & common[p];
+    end
+    pick = middle != '0 ? middle : pair != '0 ? pair : common;
+    estimate = '0;
+    for (int p = 0; p < 16; p++)
+      if (pick[p]) estimate = estimate | 4'(p);
+    common_any = common != '0;
+  end
+
+  // measurement after each lock of pll b
+  // the estimate is taken once the toggles and the sample pipeline have settled, and is in force
+  // FLUSH_CYCLES later, after every converter has cleared the words retimed on the old tap
+  logic lock_cap;
+
+  ets_sync #(.WIDTH(1)) sync_lock (.clk(cap_clk[0]), .rst(cap_rst), .d(group_lock), .q(lock_cap));
+
+  typedef enum logic [1:0] {P_SETTLE, P_TAKE, P_FLUSH, P_VALID} phase_state_t;
+
+  phase_state_t phase_state;
+  logic [5:0]   wait_count;
+
+  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
+    if (cap_rst) begin
+      phase_state       <= P_SETTLE;
+      wait_count        <= '0;
+      group_phase       <= '0;
+      group_phase_valid <= 1'b0;
+    end else begin
+      case (phase_state)
+        P_SETTLE: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 6'(SETTLE_CYCLES - 1)) phase_state <= P_TAKE;
+        end
+
+        P_TAKE: begin
+          wait_count <= '0;
+          if (running_all && common_any) begin
+            group_phase <= estimate;
+            phase_state <= P_FLUSH;
+          end
+        end
+
+        P_FLUSH: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 6'(FLUSH_CYCLES - 1)) begin
+            group_phase_valid <= 1'b1;
+            phase_state       <= P_VALID;
+          end
+        end
+
+        default: ;
+      endcase
+
+      if (!lock_cap) begin
+        phase_state       <= P_SETTLE;
+        wait_count        <= '0;
+        group_phase_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule

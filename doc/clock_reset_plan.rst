@@ -150,10 +150,20 @@ Capture group
 ================== ============== ============================== ==== ==============
 From               To             Primitive                      Rule Bound
 ================== ============== ============================== ==== ==============
-cap_clk[0:7]       cap_clk[0]     register on the edge of        C    3.125 ns
-capture cells      rise and fall  cap_clk[0] that leaves at
-                                  least half a period, then two
-                                  flip-flops for metastability
+cap_clk[0:3]       cap_clk[0]     register on the next edge of   C    3.125 ns
+capture cells      rise and fall  cap_clk[0] of the cell's own
+                                  polarity, then two flip-flops
+                                  for metastability
+cap_clk[4:7]       cap_clk[4]     register on the next edge of   C    3.125 ns
+capture cells      rise and fall  cap_clk[4] of the cell's own
+                                  polarity, then the B word on
+                                  its rising edge
+cap_clk[4]         cap_clk[0],    taps at 0, 3/16, 8/16 and      C    tap window,
+pll_b_word         cap_clk[3]     11/16 cycle, tap chosen from                see below
+                                  the measured group phase
+cap_clk[4:7]       cap_clk[0:3]   group phase samples at the     C    none, the
+pll_b_toggle       rise and fall  eight PLL A instants                        arrival is
+                                                                              measured
 bit_clk bit_word   cap_clk[0],    retimer taps at 0, 3/16, 8/16  C    1.56 ns, see
                    cap_clk[3]     and 11/16 cycle, tap chosen                 below
                                   from the measured phase
@@ -164,26 +174,29 @@ bit_clk trained,   cap_clk[0]     ets_sync                       S    6.25 ns
 lock
 ================== ============== ============================== ==== ==============
 
-Cells 0 to 8 are registered on the next rising edge of cap_clk[0] and cells
-9 to 15 on its falling edge, which leaves 9/16 to 15/16 of a period, before
-all 16 are registered on one rising edge. The tightest of these hops is half
-a period, so data delay plus setup, less the clock arrival difference, must
-stay below 3.125 ns.
+Each capture cell is registered on the next edge of its group's first clock
+(cap_clk[0] or cap_clk[4]) of the same polarity as its own, which leaves
+13/16 to a whole period, and the falling-edge registers go on to the rising
+edge in half a period. These hops stay inside one PLL's group, so the trim
+does not move them, and data delay plus setup, less the clock arrival
+difference folded into half a period, must stay below 3.125 ns. The group
+phase samples of the PLL A clocks are retimed into cap_clk[0] in the same
+way and are judged by the same row.
 
-For cap_clk[4:7] the arrival difference is taken at the calibrated group
-offset. The routed reference chain from PLL A through PLL C and PLL D to
-PLL B sets where the PLL B edges fall before the trim, and the calibration
-engine steps the trim until the group sits within the 40 ps group budget of
-its nominal phase, whatever that chain delay is. ``flow/check_hold.py``
-therefore replaces the chain delay of these paths by the budget, taken
-against the path, and keeps the global network arrivals of both clocks. It
-also prints the figure with the untrimmed chain delay folded into one
-period. That figure describes a board before calibration, on which the codes
-of the PLL B cells are not yet valid, and it is not judged. The margin of the calibrated figure is also how far the group may
-sit from its calibrated offset before a retiming hop loses its half period.
-It is well above a bin in the release runs (``runs/flow/release_1_1.rst``),
-so the engine's last rounds, which run within a bin of the answer, see
-correctly retimed cells.
+The B word crosses from cap_clk[4] to the PLL A group at one of four taps,
+and the trim can set the PLL B group at any of 160 offsets of 39.0625 ps
+on top of the routed reference chain from PLL A through PLL C and PLL D.
+``flow/check_hold.py`` therefore judges this hop at every trim index, with
+the chain at nextpnr's minimum and at its maximum. At each offset it takes
+the phase of cap_clk[4] that the toggle routes show to the group phase
+samplers (launch clock, data and capture clock, early and late), lets the
+measurement return any m within 1/16 of that range, and for each such m
+checks setup and hold of every B word path into the register of m's tap
+against the tap edge that m gives, with the edge one period earlier for
+hold. A negative margin at any offset fails the run. No tap is more than
+2/16 from half a period after the launch, so setup and hold keep 6/16 of a
+period with m exact and 5/16 with m 1/16 off, less the difference between
+the toggle routes and the B word routes, which this check measures.
 
 The retimer keeps at least 5/16 of a capture cycle less one code (1.56 ns)
 of setup and of hold from the bit_clk edge as seen through the bit clock

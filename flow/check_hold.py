@@ -370,9 +370,13 @@ def check(args):
             shared += 1
         return sum(step[2] for step in first[shared:]), sum(step[1] for step in second[shared:])
 
-    def chains_differ(launch, capture):
+    def chain_range(launch, capture):
         first, second = reference_chain(launch), reference_chain(capture)
-        return [step[0] for step in first] != [step[0] for step in second]
+        shared = 0
+        while shared < min(len(first), len(second)) and first[shared][0] == second[shared][0]:
+            shared += 1
+        return (sum(step[1] for step in first[shared:]) - sum(step[2] for step in second[shared:]),
+                sum(step[2] for step in first[shared:]) - sum(step[1] for step in second[shared:]))
 
     # files of one run
     for net in report["detailed_net_timings"]:
@@ -488,13 +492,18 @@ def check(args):
                         entry.update(slack_ps=slack, **{"from": low_from, "to": f"{pin[0]}.{pin[1]}"})
                 else:
                     launch_chain, capture_chain = relative_offsets(root, capture)
+                    chain_low, chain_high = chain_range(root, capture)
                     crossings.append({"from": clock_name(root), "to": clock_name(capture), "kind": kind,
                                       "cell": pin[0], "pin": pin[1], "source": high_from,
                                       "delay_ps": data_high + setup, "data_high_ps": data_high,
                                       "data_low_ps": data_low, "setup_ps": setup, "hold_ps": hold_time,
                                       "skew_ps": capture_low + capture_chain - clock_high - launch_chain,
                                       "network_skew_ps": capture_low - clock_high,
-                                      "other_chain": chains_differ(root, capture)})
+                                      "launch_low_ps": with_clock - data_low + trunk(root)[0],
+                                      "launch_high_ps": clock_high, "capture_low_ps": capture_low,
+                                      "capture_high_ps": capture_high, "launch_edge": launch,
+                                      "capture_edge": edge, "chain_low_ps": chain_low,
+                                      "chain_high_ps": chain_high})
 
     # longest paths against nextpnr
     for path in report["critical_paths"]:
@@ -534,13 +543,16 @@ def check(args):
         worst = f"{row['worst_ps'] / 1000.0:.3f} ns" if row["worst_ps"] is not None else "-"
         limit = f"{row['bound_ps'] / 1000.0:.3f} ns" if row["bound_ps"] is not None else "-"
         print(f"{row['from']:16} {row['to']:16} {row['rule']:14} {row['paths']:6d} {worst:>10} {limit:>10}")
-    untrimmed = [row for row in results if "untrimmed_ps" in row]
-    if untrimmed:
+    windows = [row for row in results if "window" in row]
+    for row in windows:
+        window = row["window"]
         print()
-        print(f"capture group paths under another reference chain, taken at the group budget of "
-              f"{clocks.GROUP_BUDGET_PS:.0f} ps; with the untrimmed chain delay folded into a period they take")
-        for row in untrimmed:
-            print(f"{row['from']:16} {row['to']:16} {row['untrimmed_ps'] / 1000.0:.3f} ns")
+        print(f"tap window of {row['from']} to {row['to']} at {window['offsets']} trim offsets of each chain "
+              f"figure, tap from the measured phase and from it 1/16 off either way")
+        print(f"{'chain':8} {'chain ps':>9} {'worst setup':>12} {'at trim':>8} {'worst hold':>11} {'at trim':>8}")
+        for corner in window["corners"]:
+            print(f"{corner['chain']:8} {corner['chain_ps']:9.1f} {corner['setup_ps'] / 1000.0:9.3f} ns "
+                  f"{corner['setup_trim']:8d} {corner['hold_ps'] / 1000.0:8.3f} ns {corner['hold_trim']:8d}")
     if args.out:
         with open(args.out, "w") as handle:
             json.dump({"hold": hold, "crossings": results, "failures": failures}, handle, indent=1, sort_keys=True)
@@ -597,6 +609,7 @@ def judge_crossings(crossings, plan, cells, fanout, clock_root, period, failures
     unlisted = {}
     differential = defaultdict(list)
     measured = defaultdict(list)
+    windows = defaultdict(list)
     for path in crossings:
         source, target = domain_name(path["from"]), domain_name(path["to"])
         target_period = period(path["to"]) * 1000.0
@@ -644,7 +657,10 @@ def judge_crossings(crossings, plan, cells, fanout, clock_root, period, failures
         delay = path.get("delay_ps")
         note = "inside RAM" if path["kind"] == "block" else ""
         if rule == "C":
-            if "none" in row["bound"]:
+            if "tap window" in row["bound"]:
+                windows[row["text"]].append(path)
+                note = "tap window"
+            elif "none" in row["bound"]:
                 measured[row["text"]].append(path)
                 note = "measured"
             elif "see below" in row["bound"]:
@@ -662,21 +678,12 @@ def judge_crossings(crossings, plan, cells, fanout, clock_root, period, failures
                 skew = path["skew_ps"]
                 if abs(source_period - target_period) < 1.0:
                     skew = (skew + target_period / 2) % target_period - target_period / 2
-                # the trim moves a capture group under another reference chain until its offset is within
-                # the group budget, so its chain delay is replaced by that budget, taken against the path.
-                # the untrimmed figure is kept for the report.
-                if path.get("other_chain"):
-                    untrimmed = delay - skew
-                    skew = path["network_skew_ps"] - clocks.GROUP_BUDGET_PS
-                    note = "calibrated"
                 delay -= skew
         key = (source, target, label or (f"{rule} {note}" if note else rule))
         group = groups.setdefault(key, {"from": source, "to": target, "rule": key[2], "paths": 0,
                                         "worst_ps": None, "bound_ps": bound, "note": note or "", "worst": ""})
         group["paths"] += 1
-        if note == "calibrated":
-            group["untrimmed_ps"] = max(group.get("untrimmed_ps", untrimmed), untrimmed)
-        elif note:
+        if note:
             continue
         if group["worst_ps"] is None or delay - bound > group["worst_ps"] - group["bound_ps"]:
             group.update(worst_ps=delay, worst=where, bound_ps=bound)
@@ -692,9 +699,10 @@ def judge_crossings(crossings, plan, cells, fanout, clock_root, period, failures
                             f"(rule {group['rule']}), worst {group['worst']} takes {group['worst_ps'] / 1000.0:.3f} ns "
                             f"against {group['bound_ps'] / 1000.0:.3f} ns")
 
-    # retimer against the toggle
+    # retimer against the toggle of its own clock
     for text, paths in differential.items():
-        references = [path for group in measured.values() for path in group]
+        sources = {domain_name(path["from"]) for path in paths}
+        references = [path for group in measured.values() for path in group if domain_name(path["from"]) in sources]
         if not references:
             failures.append(f"no measured reference path for the capture group row {text!r}")
             continue
@@ -709,7 +717,95 @@ def judge_crossings(crossings, plan, cells, fanout, clock_root, period, failures
         if worst > bound:
             failures.append(f"{text}: routed delays differ from the measured reference by {worst / 1000.0:.3f} ns, "
                             f"bound {bound / 1000.0:.3f} ns")
+
+    # tap hop of the pll b word
+    for text, paths in windows.items():
+        toggles = [path for group in measured.values() for path in group if capture_index(path["from"]) in range(4, 8)]
+        if not toggles:
+            failures.append(f"no measured group phase path for the capture group row {text!r}")
+            continue
+        window = tap_window(paths, toggles)
+        source = domain_name(paths[0]["from"])
+        for group in groups.values():
+            if group["note"] == "tap window" and group["from"] == source:
+                group.update(window=window, worst_ps=-window["setup_ps"], bound_ps=0.0,
+                             worst=window["setup_where"])
+        for kind in ("setup", "hold"):
+            if window[f"{kind}_ps"] < 0:
+                failures.append(f"{text}: {kind} of the tap hop fails by {-window[kind + '_ps'] / 1000.0:.3f} ns at trim "
+                                f"{window[kind + '_trim']} ({window[kind + '_chain']} chain), {window[kind + '_where']}")
     return sorted(groups.values(), key=lambda group: (group["from"], group["to"], group["rule"]))
+
+
+# tap window
+# the trim sets the pll b group later by 39.0625 ps per index modulo a period, over 160 indices, on top of
+# the routed reference chain at its minimum or maximum. at each offset the group phase measurement sees the
+# toggles through their own routes, so its m lies within 1/16 of the phase that those routes show. the tap
+# of m, and of m 1/16 off either way, must take the b word with setup and hold met.
+CAPTURE_PERIOD_PS = 6250.0
+SIXTEENTH_PS = CAPTURE_PERIOD_PS / 16
+TRIM_INDICES = 160
+NOMINAL_B_PS = 4 * SIXTEENTH_PS
+TAPS = {0: (0, "posedge"), 3: (3, "posedge"), 8: (0, "negedge"), 11: (3, "negedge")}
+
+
+def capture_index(name):
+    match = re.search(r"cap_clk\[(\d)\]", name or "")
+    return int(match[1]) if match else None
+
+
+def tap_of(measured):
+    # tap nearest half a period after the launch at m, ties to the earlier tap
+    best = None
+    for instant in sorted(TAPS):
+        distance = (instant - measured) % 16
+        if best is None or abs(distance - 8) < abs(best[1] - 8):
+            best = (instant, distance)
+    return best
+
+
+def tap_window(paths, toggles):
+    result = {"offsets": TRIM_INDICES, "corners": [], "setup_ps": None, "hold_ps": None}
+    for chain in ("min", "max"):
+        chain_ps = min(path["chain_low_ps"] for path in paths) if chain == "min" else \
+            max(path["chain_high_ps"] for path in paths)
+        corner = {"chain": chain, "chain_ps": chain_ps, "setup_ps": None, "hold_ps": None}
+        for index in range(TRIM_INDICES):
+            offset = chain_ps + index * CAPTURE_PERIOD_PS / TRIM_INDICES
+            # phase of cap_clk[4] as the toggles show it, in sixteenths
+            seen = []
+            for path in toggles:
+                early = path["data_low_ps"] + path["launch_low_ps"] - path["capture_high_ps"] - path["hold_ps"]
+                late = path["data_high_ps"] + path["launch_high_ps"] - path["capture_low_ps"] + path["setup_ps"]
+                seen.extend(((NOMINAL_B_PS + offset + early) / SIXTEENTH_PS,
+                             (NOMINAL_B_PS + offset + late) / SIXTEENTH_PS))
+            low, high = min(seen), max(seen)
+            candidates = {m % 16 for m in range(int(low) - 2, int(high) + 3) if low - 1 <= m <= high + 1}
+            for measured in sorted(candidates):
+                instant, distance = tap_of(measured)
+                clock, edge = TAPS[instant]
+                launch = NOMINAL_B_PS + offset
+                launch += CAPTURE_PERIOD_PS * round((measured * SIXTEENTH_PS - launch) / CAPTURE_PERIOD_PS)
+                # the launch is the cap_clk[4] edge nearest m, and the capture the tap's edge that m gives
+                capture_time = (measured + distance) * SIXTEENTH_PS
+                for path in paths:
+                    if capture_index(path["to"]) != clock or path["capture_edge"] != edge:
+                        continue
+                    setup = capture_time + path["capture_low_ps"] - (launch + path["launch_high_ps"] +
+                                                                     path["data_high_ps"] + path["setup_ps"])
+                    hold = launch + path["launch_low_ps"] + path["data_low_ps"] - \
+                        (capture_time - CAPTURE_PERIOD_PS + path["capture_high_ps"]) - path["hold_ps"]
+                    where = f"{path['source']} to {path['cell']}.{path['pin']} with m {measured}"
+                    for kind, value in (("setup", setup), ("hold", hold)):
+                        if corner[f"{kind}_ps"] is None or value < corner[f"{kind}_ps"]:
+                            corner.update({f"{kind}_ps": value, f"{kind}_trim": index})
+                        if result[f"{kind}_ps"] is None or value < result[f"{kind}_ps"]:
+                            result.update({f"{kind}_ps": value, f"{kind}_trim": index, f"{kind}_chain": chain,
+                                           f"{kind}_where": where})
+        if corner["setup_ps"] is None:
+            raise Failure("no b word path reaches a tap register")
+        result["corners"].append(corner)
+    return result
 
 
 if __name__ == "__main__":

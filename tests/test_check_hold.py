@@ -109,42 +109,85 @@ def test_missing_sdf_fails(tmp_path):
     assert "missing" in result.stdout
 
 
-# a capture group path between the two PLL groups is judged at the group budget, not at the
-# untrimmed reference chain
+# capture group paths of rule C, judged without the netlist
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 import check_hold  # noqa: E402
 
 GROUP_ROW = {"from": {"cap_clk[4]"}, "to": {"cap_clk[0]"}, "rule": "C", "bound": "3.125 ns",
              "text": "cap_clk[4] capture cells", "reset": False, "data": True}
+TAP_ROW = {"from": {"cap_clk[4]"}, "to": {"cap_clk[0]", "cap_clk[3]"}, "rule": "C",
+           "bound": "tap window, see below", "text": "cap_clk[4] pll_b_word", "reset": False, "data": True}
+TOGGLE_ROW = {"from": {f"cap_clk[{k}]" for k in range(4, 8)}, "to": {f"cap_clk[{j}]" for j in range(4)},
+              "rule": "C", "bound": "none, the arrival is measured", "text": "cap_clk[4:7] pll_b_toggle",
+              "reset": False, "data": True}
 
 
-def group_path(data_ps, chain_ps, other_chain=True):
+def group_path(data_ps, chain_ps):
     return {"from": "cap_clk[4]", "to": "cap_clk[0]", "kind": "register", "cell": "late", "pin": "M",
             "source": "cell", "delay_ps": data_ps, "data_high_ps": data_ps, "data_low_ps": data_ps,
-            "setup_ps": 0.0, "hold_ps": 0.0, "skew_ps": 20.0 - chain_ps, "network_skew_ps": 20.0,
-            "other_chain": other_chain}
+            "setup_ps": 0.0, "hold_ps": 0.0, "skew_ps": 20.0 - chain_ps, "network_skew_ps": 20.0}
 
 
-def judge(paths):
+def timed_path(source, launch, capture, edge, data_ps, chain_ps=1234.0):
+    return {"from": f"cap_clk[{launch}]", "to": f"cap_clk[{capture}]", "kind": "register",
+            "cell": f"{source}_to_{capture}_{edge}", "pin": "DI", "source": source, "delay_ps": data_ps + 50.0,
+            "data_high_ps": data_ps, "data_low_ps": data_ps * 0.8, "setup_ps": 50.0, "hold_ps": 20.0,
+            "skew_ps": 0.0, "network_skew_ps": 0.0, "launch_low_ps": 900.0, "launch_high_ps": 950.0,
+            "capture_low_ps": 900.0, "capture_high_ps": 950.0, "launch_edge": "posedge", "capture_edge": edge,
+            "chain_low_ps": chain_ps - 100.0, "chain_high_ps": chain_ps + 100.0}
+
+
+def tap_paths(word_ps, toggle_ps):
+    paths = [timed_path("tdc.pll_b_word[3]", 4, clock, edge, word_ps)
+             for clock in (0, 3) for edge in ("posedge", "negedge")]
+    paths += [timed_path(f"group_b[{k}].pll_b_toggle", 4 + k, j, edge, toggle_ps)
+              for k in range(4) for j in range(4) for edge in ("posedge", "negedge")]
+    return paths
+
+
+def judge(paths, plan=(GROUP_ROW,)):
     failures = []
-    rows = check_hold.judge_crossings(paths, [GROUP_ROW], {}, {}, lambda pin: (pin[0], 0.0, 0.0, None),
+    rows = check_hold.judge_crossings(paths, list(plan), {}, {}, lambda pin: (pin[0], 0.0, 0.0, None),
                                       lambda name: 6.25, failures)
     return rows, failures
 
 
-def test_group_crossing_taken_at_budget():
+def test_group_crossing_under_another_chain_is_not_taken_at_a_budget():
+    # the calibrated rule is gone: the untrimmed chain delay stays in the folded skew
     rows, failures = judge([group_path(1000.0, 14751.0)])
-    assert not failures
-    assert rows[0]["rule"] == "C calibrated"
-    assert round(rows[0]["worst_ps"]) == 1000 - 20 + 40
-    assert round(rows[0]["untrimmed_ps"]) == 1000 - 20 + 14751 - 12500
-
-
-def test_group_crossing_over_budget_fails():
-    rows, failures = judge([group_path(3200.0, 14751.0)])
-    assert failures and "rule C calibrated" in failures[0]
+    assert rows[0]["rule"] == "C"
+    assert round(rows[0]["worst_ps"]) == 1000 - 20 + 14751 - 12500
+    assert failures and "rule C" in failures[0]
 
 
 def test_same_chain_keeps_folded_skew():
-    rows, failures = judge([group_path(1000.0, 14751.0, other_chain=False)])
-    assert rows[0]["rule"] == "C" and failures
+    rows, failures = judge([group_path(1000.0, 0.0)])
+    assert rows[0]["rule"] == "C" and not failures
+
+
+def test_tap_window_met_at_every_offset():
+    rows, failures = judge(tap_paths(1000.0, 1000.0), plan=(TAP_ROW, TOGGLE_ROW))
+    assert not failures, failures
+    row = next(row for row in rows if row["rule"] == "C tap window")
+    window = row["window"]
+    assert window["offsets"] == 160 and [corner["chain"] for corner in window["corners"]] == ["min", "max"]
+    # m within 1/16 leaves at least 5/16 of a period less one sixteenth of spread on either side
+    assert window["setup_ps"] > 1000.0 and window["hold_ps"] > 1000.0
+
+
+def test_tap_window_fails_when_the_word_is_slower_than_the_toggles_show():
+    rows, failures = judge(tap_paths(3300.0, 300.0), plan=(TAP_ROW, TOGGLE_ROW))
+    assert any("setup of the tap hop fails" in failure for failure in failures), failures
+
+
+def test_tap_window_needs_the_measured_toggles():
+    paths = [path for path in tap_paths(1000.0, 1000.0) if "toggle" not in path["source"]]
+    rows, failures = judge(paths, plan=(TAP_ROW, TOGGLE_ROW))
+    assert any("no measured group phase path" in failure for failure in failures), failures
+
+
+def test_tap_choice_matches_the_converter():
+    # tap instant for each m, as the tap_for table of ets_tdc selects it
+    taps = {0: 8, 1: 8, 2: 11, 3: 11, 4: 11, 5: 11, 6: 0, 7: 0, 8: 0, 9: 0, 10: 3, 11: 3, 12: 3, 13: 3, 14: 8, 15: 8}
+    assert {m: check_hold.tap_of(m)[0] for m in range(16)} == taps
+    assert all(6 <= check_hold.tap_of(m)[1] <= 10 for m in range(16))

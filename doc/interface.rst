@@ -458,7 +458,8 @@ Addr   Name             Acc  Content
                              the engine is enabled, the count of the round in progress
 0x0060 HIST_1           R    16 registers, input 1
 0x0070 SAMPLE_LATENCY   R    [7:0] latency in capture cycles, [11:8] measured bit clock phase,
-                             [23:12] unwrapped delay in 1/16 cycle, [31] valid
+                             [23:12] unwrapped delay in 1/16 cycle, [27:24] PLL B group
+                             phase m in 1/16 cycle, [28] m in force, [31] valid
 0x0071 ADC_RX_STATUS    R    [0] trained, [1] frame lock, [7:4] trainings (wraps), [31:8] lane faults
 0x0072 ADC_RX_COMMAND   W    [0] retrain
 0x0073 TRAIN_STATUS     R    [23:0] data lanes whose setting fell outside the delay range,

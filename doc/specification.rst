@@ -291,19 +291,110 @@ and the event FIFO in the capture domain, and the tables on core_clk. Each trigg
 and falling edges of the eight capture clocks. Cell j samples at 22.5 j deg
 of cap_clk[0], so the instants are 390.625 ps apart.
 
-Cells 0 to 8 are registered on the next rising edge of cap_clk[0] and cells 9
-to 15 on its falling edge first, so each hop keeps at least half a period.
-Two flip-flops on cap_clk[0] follow for metastability. The decoder takes the
-16 samples of a period and the last sample of the previous one, inverts them
-for a falling edge, overrules an isolated sample by its two neighbours so
-that one swapped pair of cells moves the edge by at most a code, and emits
-the first edge of the period as the raw code 0 to 15. The coarse time is
-cap_time less the decode latency of seven cycles, one more when the edge fell
-between the last instant of the previous period and instant 0. The
-partitioned retiming and the thermometer decode follow section 7.3 (16-bin
-TDC-Entwurf) of the first thesis, and the coarse counter with a fine
-interpolation follows section 3.2 (Tecniche di misura) of the thesis
+The eight cells of each PLL are first registered within their own group.
+Cells 0 to 3 go to the next rising edge of cap_clk[0] and cells 8 to 11 to
+its next falling edge, and cells 4 to 7 and 12 to 15 likewise to cap_clk[4],
+which leaves each cell 13/16 to a whole period. The falling-edge registers
+go on to the rising edge in half a period, so each group forms one word per
+period of its own first clock, and the B word leaves cap_clk[4] on the
+rising edge two periods after the one it was sampled in. The B word then
+crosses to the A group through the tap retimer below, while the A word waits
+in two flip-flops on cap_clk[0] for metastability, and both join in one
+register. The decoder takes the 16 samples of a period and the last sample
+of the previous one, inverts them for a falling edge, overrules an isolated
+sample by its two neighbours so that one swapped pair of cells moves the edge
+by at most a code, and emits the first edge of the period as the raw code 0
+to 15. The coarse time is cap_time less the decode latency of eight cycles,
+one more when the edge fell between the last instant of the previous period
+and instant 0. The joining register adds one cycle to the seven of release
+1.1, and the decode latency takes it back, so the coarse time and the code of
+an edge are those of release 1.1 whenever the B group sits at its calibrated
+offset. The partitioned retiming and the thermometer decode follow section
+7.3 (16-bin TDC-Entwurf) of the first thesis, and the coarse counter with a
+fine interpolation follows section 3.2 (Tecniche di misura) of the thesis
 "Elettronica integrata per la comunicazione quantistica".
+
+Group phase and tap retiming
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trim can put the PLL B group at any offset from the PLL A group, so the
+B word reaches cap_clk[0] through a tap chosen from a measured phase instead
+of through a fixed edge. ets_group_phase measures the phase phi of the
+cap_clk[4] rising edge after the cap_clk[0] rising edge, in sixteenths of a
+period, for every converter of the shell (both trigger inputs and the bit
+clock phase converter of the ADC receiver).
+
+Each of cap_clk[4:7] toggles a flip-flop of its own, and the four toggles are
+sampled at the eight PLL A instants (0, 1, 2, 3, 8, 9, 10 and 11 sixteenths),
+retimed into cap_clk[0] like the A cells and held two more cycles for
+metastability. Toggle k flips once a period, at phi + k. The first instant
+whose sample differs from instant 0 bounds that flip to the interval ending
+there, or to 11 to 16 when none differs. Moved back by k, the four intervals
+meet in an arc of at most 2/16, because together they leave only the instants
+4 and 12 unsampled. The code m is the middle of that arc, or its later end
+when the arc is 1/16 long, so m is within 1/16 of phi. A metastable sample
+resolves to a value that is right on one side of its instant, so it moves
+the arc but not out of reach of phi. The toggles have no reset, because a
+reset from cap_clk[0] would cross into the PLL B clocks, and each toggle is
+judged by where it flips, not by its level. A measurement is taken only when
+every toggle has changed between two consecutive periods and the arc is not
+empty, and is otherwise tried again.
+
+The B word is sampled into the A group on cap_clk[0] rising (tap 0),
+cap_clk[3] rising (3/16), cap_clk[0] falling (8/16) or cap_clk[3] falling
+(11/16), at the tap nearest half a period after the B word's launch edge as m
+gives it. No tap is more than 2/16 from that point, so with m within 1/16 the
+hop keeps at least 5/16 of a period of setup and of hold at every offset
+that the trim can set. Unused taps on cap_clk[0] are held at zero, so the
+taps are combined by an OR, and the taps on cap_clk[3] pass through
+cap_clk[0] registers as in the bit clock retimer. A padding register then
+puts the B word beside the A word that the alignment rule gives.
+
+The B word of the PLL B period that starts at s = nT + (m/16)T joins A word
+n when m <= 11 and A word n + 1 when m >= 12. At the nominal group phase
+(m = 4) the B cells therefore join the A cells of the same period, as in
+release 1.1. A group within 1/16 of the 12/16 boundary can be measured
+either way, and the choice holds until the next measurement.
+
+======= ======== =============== ==============
+m       Tap      Launch to tap   Padding
+======= ======== =============== ==============
+0, 1    8/16     8/16, 7/16      one cycle
+2 to 5  11/16    9/16 to 6/16    none
+6 to 9  0        10/16 to 7/16   none
+10, 11  3/16     9/16, 8/16      none
+12, 13  3/16     7/16, 6/16      one cycle
+14, 15  8/16     10/16, 9/16     one cycle
+======= ======== =============== ==============
+
+The phase is measured again after every lock of PLL B: at power-up, after a
+loss, and after every retrim and sweep step, each of which holds PLL B in
+reset. The measurement restarts when the capture reset is asserted or when
+PLL B's lock, synchronized to cap_clk[0], is low. It waits 16 cycles for the
+toggles and the sample pipeline, takes m, and is in force 32 cycles later,
+once every converter has cleared the words retimed on the previous tap. It
+therefore ends about 50 capture cycles (0.3 us) after the capture reset is
+released, long before the training that follows every bring-up, and adds
+nothing to the re-arm time below. Until it is in force:
+
+* the converters report no hit, so neither the histograms, the rounds of the
+  calibration engine nor the event FIFO count an edge timed through a stale
+  tap, and the bit clock phase converter gives the latency measurement no
+  sample;
+* the health unit does not release the acquisition halt, in the same way as
+  it waits for training, frame lock and the engine's table restore.
+
+The measured m and its valid bit can be read in SAMPLE_LATENCY[27:24] and
+SAMPLE_LATENCY[28].
+
+The hop from the B word register to the taps has no synchronizer, so its
+only timing proof is rule C of the clock and reset plan, which judges it at
+every trim offset with the tap that the measurement would choose. Under
+TB_CELL_DELAYS, a define of the testbench that synthesis never sets, each
+ets_tdc (parameter INDEX, 0 and 1 for the trigger inputs and 2 for the bit
+clock phase converter) passes each cell to its retiming registers through a
+transport delay of ``tb.cell_delay_ps[INDEX][j]`` picoseconds, which the
+testbench may change at run time.
 
 Capture clusters
 ~~~~~~~~~~~~~~~~

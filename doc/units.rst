@@ -21,8 +21,10 @@ ets_clocking                 clocking.sv    PLLs A, B, C, D and the forwarded en
 ets_trigger                  trigger.sv     two ets_tdc, qualification, holdoff, counters,
                                             capture time counter, histograms and rounds,
                                             event FIFO, tables and shadow load on core_clk
-ets_tdc                      tdc.sv         16 capture cells, retiming and thermometer decode
-                                            of one input
+ets_tdc                      tdc.sv         16 capture cells, retiming within each PLL's group,
+                                            tap retimer of the B word, thermometer decode of
+                                            one input
+ets_group_phase              group_phase.sv PLL B group phase measurement for every ets_tdc
 ets_cal_engine               cal_engine.sv  calibration engine on ref_clk: round judgement,
                                             sweep, retrim protocol, master tables, restore
 ets_adc_rx                   adc_rx.sv      IDDRX1F and DELAYF per lane, training, word alignment,
@@ -44,12 +46,15 @@ The testbench reaches into the design by these names, so they are fixed:
 keyword) with PLL instances ``pll_a``, ``pll_b``,
 ``pll_c`` and ``pll_d``; ``shell.trigger``, ``shell.adc_rx``,
 ``shell.health``, ``shell.regbus``, ``shell.usb``, ``shell.sdram``,
-``shell.ring``, ``shell.spi`` and ``shell.cal_engine``; and the domain reset nets of ets_shell
+``shell.ring``, ``shell.spi``, ``shell.cal_engine`` and ``shell.group_phase_unit``; and the domain reset nets of ets_shell
 ``cap_rst``, ``bit_rst``, ``core_rst``, ``sdram_rst`` and ``usb_rst`` (active
-high). The capture cells of input n sample the nets ``shell.trigger.tdc[n].\cell [j]``
-for sampling instant j = 0 to 15 (instant j at 22.5 j degrees of cap_clk[0]),
-and are the flip-flops ``tdc[n].phase[j].rise_sample`` (j < 8) and
-``tdc[n].phase[j-8].fall_sample``.
+high). The converter of trigger input n is ``shell.trigger.tdc[n].unit``
+(ets_tdc with INDEX n), and that of the bit clock phase is
+``shell.adc_rx.bit_phase`` (INDEX 2). The capture cells of input n sample the
+nets ``shell.trigger.tdc[n].unit.\cell [j]`` for sampling instant j = 0 to 15
+(instant j at 22.5 j degrees of cap_clk[0] at the nominal group phase), and
+are the flip-flops ``tdc[n].unit.phase[j].rise_sample`` (j < 8) and
+``tdc[n].unit.phase[j-8].fall_sample``.
 
 Parameters
 ~~~~~~~~~~
@@ -112,6 +117,28 @@ sdram_read_clk out    1     133.33 MHz, shifted for read capture
 pll_lock       out    4     lock of PLL A, B, C, D
 adc_encode     out    1     encode clock pad, ODDRX1F on cap_clk[0]
 ============== ====== ===== ==================================================
+
+ets_group_phase
+~~~~~~~~~~~~~~~
+
+Runs on cap_clk[0] with cap_rst, apart from one toggle flip-flop on each of
+cap_clk[4:7]. Its two outputs go to both ets_tdc of ets_trigger, to the bit
+clock phase converter of ets_adc_rx, and, through an ets_sync to ref_clk, to
+ets_health, which holds the acquisition halt until they show a measurement
+in force.
+
+================= ====== ===== ==================================================
+Signal            Dir    Width Function
+================= ====== ===== ==================================================
+cap_clk           in     8     capture clocks
+cap_rst           in     1     capture domain reset, restarts the measurement
+group_lock        in     1     lock of PLL B, asynchronous; low restarts the
+                               measurement
+group_phase       out    4     m, phase of cap_clk[4] after cap_clk[0] in 1/16
+                               cycle, changed only while group_phase_valid is low
+group_phase_valid out    1     m is in force; every converter reports hits only
+                               while it is high
+================= ====== ===== ==================================================
 
 ets_trigger
 ~~~~~~~~~~~

@@ -60,7 +60,9 @@ module ets_group_phase #(
   // instant 0 bounds the flip to the interval that ends there, or to 11..16 when none differs. the four
   // intervals, moved back by k, meet in an arc of at most 2/16 (the instants 4 and 12 are the only
   // gaps), and m is taken at its middle, or at its later end when it is 1/16 long.
-  localparam int INSTANTS [9] = '{0, 1, 2, 3, 8, 9, 10, 11, 16};
+  function automatic int instant_of(input int i);
+    return i < 4 ? i : i < 8 ? i + 4 : 16;
+  endfunction
 
   function automatic logic [15:0] flip_arc(input logic [7:0] samples, input int k);
     int found;
@@ -72,8 +74,8 @@ module ets_group_phase #(
     for (int p = 0; p < 16; p++) begin
       int position;
       position = (p + k) % 16;
-      if (position >= INSTANTS[found - 1] && position <= INSTANTS[found]) arc[p] = 1'b1;
-      if (position == 0 && INSTANTS[found] == 16) arc[p] = 1'b1;
+      if (position >= instant_of(found - 1) && position <= instant_of(found)) arc[p] = 1'b1;
+      if (position == 0 && found == 8) arc[p] = 1'b1;
     end
     return arc;
   endfunction
@@ -82,18 +84,32 @@ module ets_group_phase #(
   logic [15:0]      common, middle, pair, pick;
   logic [3:0]       running;
   logic [3:0]       estimate;
-  logic             running_all, common_any;
+  logic             running_all;
+
+  for (genvar k = 0; k < 4; k++) begin : toggle_arc
+    logic [7:0]  samples, earlier;
+    logic [15:0] arc;
+    logic        changed;
+
+    for (genvar i = 0; i < 8; i++) begin : sample
+      assign samples[i] = meta_second[i][k];
+      assign earlier[i] = previous[i][k];
+    end
+
+    always_ff @(posedge cap_clk[0]) begin
+      arc     <= flip_arc(samples, k);
+      changed <= samples != earlier;
+    end
+
+    assign arcs[k]    = arc;
+    assign running[k] = changed;
+  end
+
+  // the arc, its middle and the choice are registered in turn, so each stage has a few LUT levels
+  logic [15:0] middle_q, pair_q, common_q;
+  logic        usable_q, usable;
 
   always_ff @(posedge cap_clk[0]) begin
-    for (int k = 0; k < 4; k++) begin
-      logic [7:0] samples, earlier;
-      for (int i = 0; i < 8; i++) begin
-        samples[i] = meta_second[i][k];
-        earlier[i] = previous[i][k];
-      end
-      arcs[k]    <= flip_arc(samples, k);
-      running[k] <= samples != earlier;
-    end
     common      <= arcs[0] & arcs[1] & arcs[2] & arcs[3];
     running_all <= &running;
   end
@@ -103,11 +119,27 @@ module ets_group_phase #(
       middle[p] = common[(p + 15) % 16] & common[p] & common[(p + 1) % 16];
       pair[p]   = common[(p + 15) % 16] & common[p];
     end
-    pick = middle != '0 ? middle : pair != '0 ? pair : common;
+  end
+
+  always_ff @(posedge cap_clk[0]) begin
+    middle_q <= middle;
+    pair_q   <= pair;
+    common_q <= common;
+    usable_q <= running_all && common != '0;
+  end
+
+  always_comb begin
+    pick = middle_q != '0 ? middle_q : pair_q != '0 ? pair_q : common_q;
     estimate = '0;
     for (int p = 0; p < 16; p++)
       if (pick[p]) estimate = estimate | 4'(p);
-    common_any = common != '0;
+  end
+
+  logic [3:0] estimate_q;
+
+  always_ff @(posedge cap_clk[0]) begin
+    estimate_q <= estimate;
+    usable     <= usable_q;
   end
 
   // measurement after each lock of pll b
@@ -137,8 +169,8 @@ module ets_group_phase #(
 
         P_TAKE: begin
           wait_count <= '0;
-          if (running_all && common_any) begin
-            group_phase <= estimate;
+          if (usable) begin
+            group_phase <= estimate_q;
             phase_state <= P_FLUSH;
           end
         end

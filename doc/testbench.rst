@@ -665,3 +665,27 @@ it never holds a swap back.
 The expander refuses an edge within 20 us of a lock loss, a reset or a
 register write, so the resets in these cases meet register traffic, the
 sample stream and refresh, but no trigger.
+
+Tap retimer unit testbench
+--------------------------
+
+``tests/unit/retime/tb_retime.sv`` (``make unit-retime``, Verilator with
+``TB_CELL_DELAYS``) runs ets_group_phase and two ets_tdc on one pad, one
+decoding rising and one falling edges, with ideal PLL A clocks and a PLL B
+group whose phase it sets at every relock. It relocks PLL B 240 times: at the
+16 steps of 390.625 ps, at each of them again 0.5 ps later, at the 160 trim
+units of 39.0625 ps, and at 48 phases 3 ps either side of the instants and
+around the 12/16 boundary. Each relock draws new cell delays through
+``tb.cell_delay_ps``, either none, each cell 30 to 120 ps short of its
+retiming edge, or random up to that. Some relocks also assert the capture
+reset, and pad edges keep arriving while the group is unlocked and measured.
+
+After every relock the testbench checks that m is within 1/16 of the group
+phase. From the cycle in which the measurement is in force it compares every
+joined word with a model that samples the pad at each cell's instant and
+places the B cells by the alignment rule, and every hit, code and coarse time
+with the decoder's answer on those words. Before that cycle no hit may
+leave either converter. The run of commit 8c9feb0 checked 11,914 words and
+2,982 rising and 3,098 falling hits, with a worst measurement error of 1/16.
+With the padding of m = 12 and 13 removed from the tap table, or with the hit
+gating removed, the testbench fails.

@@ -57,33 +57,28 @@ module ets_group_phase #(
 
   // phase estimate
   // toggle k flips once a period, at phi + k sixteenths. the first instant whose sample differs from
-  // instant 0 bounds the flip to the interval that ends there, or to 11..16 when none differs. the four
-  // intervals, moved back by k, meet in an arc of at most 2/16 (the instants 4 and 12 are the only
-  // gaps), and m is taken at its middle, or at its later end when it is 1/16 long.
-  function automatic int instant_of(input int i);
-    return i < 4 ? i : i < 8 ? i + 4 : 16;
-  endfunction
-
+  // instant 0 bounds the flip to the interval that ends there, or to 11..16 when none differs. each
+  // interval is a constant span of sixteenths with 16 folded onto 0, moved back by k. the four spans
+  // meet in an arc of at most 2/16 (the instants 4 and 12 are the only gaps), and m is taken at its
+  // middle, or at its later end when it is 1/16 long.
   function automatic logic [15:0] flip_arc(input logic [7:0] samples, input int k);
-    int found;
-    logic [15:0] arc;
-    found = 8;
-    for (int i = 7; i >= 1; i--)
-      if (samples[i] != samples[0]) found = i;
-    arc = '0;
-    for (int p = 0; p < 16; p++) begin
-      int position;
-      position = (p + k) % 16;
-      if (position >= instant_of(found - 1) && position <= instant_of(found)) arc[p] = 1'b1;
-      if (position == 0 && found == 8) arc[p] = 1'b1;
-    end
-    return arc;
+    logic [7:1]  differs;
+    logic [15:0] span;
+    differs = samples[7:1] ^ {7{samples[0]}};
+    if (differs[1])      span = 16'h0003;
+    else if (differs[2]) span = 16'h0006;
+    else if (differs[3]) span = 16'h000C;
+    else if (differs[4]) span = 16'h01F8;
+    else if (differs[5]) span = 16'h0300;
+    else if (differs[6]) span = 16'h0600;
+    else if (differs[7]) span = 16'h0C00;
+    else                 span = 16'hF801;
+    return (span >> k) | (span << (16 - k));
   endfunction
 
   logic [3:0][15:0] arcs;
-  logic [15:0]      common, middle, pair, pick;
   logic [3:0]       running;
-  logic [3:0]       estimate;
+  logic [15:0]      common;
   logic             running_all;
 
   for (genvar k = 0; k < 4; k++) begin : toggle_arc
@@ -105,41 +100,41 @@ module ets_group_phase #(
     assign running[k] = changed;
   end
 
-  // the arc, its middle and the choice are registered in turn, so each stage has a few LUT levels
-  logic [15:0] middle_q, pair_q, common_q;
-  logic        usable_q, usable;
-
   always_ff @(posedge cap_clk[0]) begin
     common      <= arcs[0] & arcs[1] & arcs[2] & arcs[3];
     running_all <= &running;
   end
 
+  // m is the later end of the arc, less one when the arc is 3/16 long. the end, its index and the
+  // result are registered in turn, so each stage has a few LUT levels.
+  logic [15:0] ending, ending_q;
+  logic        three, three_q, three_r, usable_q, usable;
+  logic [3:0]  upper, upper_q;
+
   always_comb begin
+    three = 1'b0;
     for (int p = 0; p < 16; p++) begin
-      middle[p] = common[(p + 15) % 16] & common[p] & common[(p + 1) % 16];
-      pair[p]   = common[(p + 15) % 16] & common[p];
+      ending[p] = common[p] & !common[(p + 1) % 16];
+      three = three | (common[(p + 15) % 16] & common[p] & common[(p + 1) % 16]);
     end
   end
 
   always_ff @(posedge cap_clk[0]) begin
-    middle_q <= middle;
-    pair_q   <= pair;
-    common_q <= common;
-    usable_q <= running_all && common != '0;
+    ending_q <= ending;
+    three_q  <= three;
+    usable_q <= running_all && ending != '0;
   end
 
   always_comb begin
-    pick = middle_q != '0 ? middle_q : pair_q != '0 ? pair_q : common_q;
-    estimate = '0;
+    upper = '0;
     for (int p = 0; p < 16; p++)
-      if (pick[p]) estimate = estimate | 4'(p);
+      if (ending_q[p]) upper = upper | 4'(p);
   end
 
-  logic [3:0] estimate_q;
-
   always_ff @(posedge cap_clk[0]) begin
-    estimate_q <= estimate;
-    usable     <= usable_q;
+    upper_q <= upper;
+    three_r <= three_q;
+    usable  <= usable_q;
   end
 
   // measurement after each lock of pll b
@@ -170,7 +165,7 @@ module ets_group_phase #(
         P_TAKE: begin
           wait_count <= '0;
           if (usable) begin
-            group_phase <= estimate_q;
+            group_phase <= upper_q - 4'(three_r);
             phase_state <= P_FLUSH;
           end
         end

@@ -685,7 +685,7 @@ phase. From the cycle in which the measurement is in force it compares every
 joined word with a model that samples the pad at each cell's instant and
 places the B cells by the alignment rule, and every hit, code and coarse time
 with the decoder's answer on those words. Before that cycle no hit may
-leave either converter. The run of commit 8c9feb0 checked 11,914 words and
+leave either converter. The run of commit 51e209b checked 11,914 words and
 2,982 rising and 3,098 falling hits, with a worst measurement error of 1/16.
 With the padding of m = 12 and 13 removed from the tap table, or with the hit
 gating removed, the testbench fails.

@@ -687,5 +687,5 @@ places the B cells by the alignment rule, and every hit, code and coarse time
 with the decoder's answer on those words. Before that cycle no hit may
 leave either converter. The run of commit 51e209b checked 11,914 words and
 2,982 rising and 3,098 falling hits, with a worst measurement error of 1/16.
-With the padding of m = 12 and 13 removed from the tap table, or with the hit
-gating removed, the testbench fails.
+On commit f35694e, with the padding of m = 12 and 13 removed from the tap
+table, or with the hit gating removed, the testbench failed.

@@ -206,6 +206,9 @@ module tb_trigger_cal;
     repeat (8) @(posedge core_clk);
     take_origin();
 
+    // the converters report no hit before the group phase is in force
+    wait (group_phase_valid === 1'b1);
+
     // round on input 1 at k 8: exactly 256 edges counted, the first 128 as the first half
     for (int q = 0; q < 16; q++) begin
       h_expected[q] = 0;

@@ -37,7 +37,7 @@ SHELL_AREAS = {
     "right": (113, 2, 124, 93),
     "ring_memory": (78, 22, 84, 22),
     "capture": (2, 18, 14, 47),
-    "group_phase": (12, 23, 15, 29),
+    "group_phase": (10, 23, 15, 33),
 }
 SHELL_CLOCK_AREAS = {"adc_bit_clk": "right"}
 # the receiver's cells that take bit_clk data on capture phases sit with the bit_clk cells, because the

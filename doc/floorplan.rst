@@ -68,7 +68,7 @@ ring memory   78, 22, 84, 22    4 RAMs  the three block RAMs of the frame ring
 capture       2, 18, 14, 47     351     first retiming registers and taps of both
                                         trigger converters, around the capture
                                         clusters
-group phase   12, 23, 15, 29    28      group phase toggles, their samplers and
+group phase   10, 23, 15, 33    66      group phase toggles, their samplers and
                                         first retiming registers
 ============= ================= ======= ==============================================
 
@@ -97,7 +97,10 @@ word, the four taps with their idle clears, and the arrived and padding
 registers. The group phase area, inside it and beside the clusters, holds the
 four toggles, their 32 samplers and the samplers' first retiming registers.
 These need 16 tiles, because a tile takes one clock net and edge, and the
-area has 28, so every toggle reaches every sampler over a few tiles. Rule C
+area has 66, two of them taken by capture cells, so every toggle reaches
+every sampler over a few tiles. An area of 28 tiles (12, 23, 15, 29) was too
+tight for the static placer, whose strict legalisation failed in the
+unlocked run of image A seed 1 of commit 51e209b. Rule C
 takes the tap from the phase that the toggle routes show and judges the B
 word routes against it, so the spread of the toggle routes and the difference
 from the B word routes come straight off the tap window. Because these cells

@@ -1398,10 +1398,11 @@ the check that must catch it. The rows are drawn by ``faults/plant.py`` from
 a fixed list of operators and are only added to. Rows 1, 2 and 5 change a
 compare in the merger, the delay line pointer of the sequencer and the
 previous-period sample of the trigger decoder, and row 4 changes the I/O
-standard of an ADC data lane in the LPF. Row 3 moves the retiming of cells
-9 to 15 to another falling edge. It is equivalent in simulation, because
-those cells still reach the retiming register from the previous period, and
-only the routed retiming check can see the lost margin. It stays listed, and row 5 was drawn in its place. Row
+standard of an ADC data lane in the LPF. Row 3 was drawn on the retiming of
+cells 9 to 15 on the falling edge of cap_clk[0], where it was equivalent in
+simulation. Its line now retimes cells 8 to 11, and the planted fault moves
+that register to the falling edge of cap_clk[1], which takes cell 8 a
+period early, so the row is run again. Row
 2 is caught by the unit testbench of ets_acquire, which checks the decline
 rule with windows that start well ahead of the delayed stream and beyond the
 delay line.

@@ -198,6 +198,21 @@ hold. A negative margin at any offset fails the run. No tap is more than
 period with m exact and 5/16 with m 1/16 off, less the difference between
 the toggle routes and the B word routes, which this check measures.
 
+In the unlocked run of image A seed 1 of commit 8279688 (flow/pnr.sh as
+``make locks`` calls it, before the group phase area of the floorplan), the
+toggles spread over the capture area and the phase that they show ranged over
+1.5 ns. The hop still passed at every offset:
+
+===== ========== ============ ======== =========== ========
+Chain Chain (ps) Worst setup  At trim  Worst hold  At trim
+===== ========== ============ ======== =========== ========
+min   12,790     0.269 ns     82       0.590 ns    114
+max   14,261     0.283 ns     44       0.576 ns    76
+===== ========== ============ ======== =========== ========
+
+The worst setup is a path of trigger input 0 into tap_3 with m = 13, and the
+worst hold a path of the bit clock phase converter into tap_0 with m = 6.
+
 The retimer keeps at least 5/16 of a capture cycle less one code (1.56 ns)
 of setup and of hold from the bit_clk edge as seen through the bit clock
 toggle that the phase measurement uses. The routed delay from each bit_word

@@ -1402,7 +1402,11 @@ standard of an ADC data lane in the LPF. Row 3 was drawn on the retiming of
 cells 9 to 15 on the falling edge of cap_clk[0], where it was equivalent in
 simulation. Its line now retimes cells 8 to 11, and the planted fault moves
 that register to the falling edge of cap_clk[1], which takes cell 8 a
-period early, so the row is run again. Row
+period early. make sim-smoke did not catch it on commit d4a2772 (its two
+cases send 4 and 16 triggers, and only an edge between instants 7 and 9
+shows the fault), so row 3 stands as a listed miss and make faults fails on
+it. Row 6 plants the same fault against make unit-retime, which caught it.
+Row
 2 is caught by the unit testbench of ets_acquire, which checks the decline
 rule with windows that start well ahead of the delayed stream and beyond the
 delay line.

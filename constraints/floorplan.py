@@ -37,7 +37,6 @@ SHELL_AREAS = {
     "right": (113, 2, 124, 93),
     "ring_memory": (78, 22, 84, 22),
     "capture": (2, 18, 14, 47),
-    "group_phase": (10, 23, 15, 33),
 }
 SHELL_CLOCK_AREAS = {"adc_bit_clk": "right"}
 # the receiver's cells that take bit_clk data on capture phases sit with the bit_clk cells, because the
@@ -51,13 +50,11 @@ SHELL_NAME_AREAS = (
     ("shell.adc_rx.arrived", "right"),
     ("shell.adc_rx.padding", "right"),
 )
-# the first retiming registers and the taps of both trigger converters sit in the capture area around the
-# capture clusters, and the group phase toggles and their samplers in a small area beside it, so that the
-# toggles reach every sampler over routes of alike length and near the b word routes into the taps. a lock
-# of one run keeps them.
-CAPTURE_NAME = re.compile(r"^shell\.trigger\.tdc\[\d\]\.unit\.(a_early|a_late|b_early|b_late|pll_b_word|tap_|"
-                          r"early_word|arrived|padding|idle_)")
-GROUP_PHASE_NAME = re.compile(r"^shell\.group_phase_unit\.(group_a\[|group_b\[|early_|late_)")
+# the first retiming registers and the taps of both trigger converters, and the group phase toggles and
+# their samplers, sit in the capture area around the capture clusters, so the toggle routes that the
+# measurement sees are alike to the b word routes into the taps, and a lock of one run keeps them
+CAPTURE_NAME = re.compile(r"^shell\.(trigger\.tdc\[\d\]\.unit\.(a_early|a_late|b_early|b_late|pll_b_word|tap_|"
+                          r"early_word|arrived|padding|idle_)|group_phase_unit\.(group_a\[|group_b\[|early_|late_))")
 SHELL_UNIT_AREAS = {"trigger": "left", "spi": "left", "group_phase_unit": "left"}
 SHELL_DEFAULT_AREA = "top"
 SHELL_MEMORY_AREAS = {"ring": "ring_memory"}
@@ -110,8 +107,6 @@ def shell_area(name, cell_type, clock=""):
             return area
     if CAPTURE_NAME.search(name) and not RESET_NAME.search(name):
         return "capture"
-    if GROUP_PHASE_NAME.search(name):
-        return "group_phase"
     for key, area in SHELL_CLOCK_AREAS.items():
         if key in clock:
             return area

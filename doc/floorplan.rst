@@ -66,15 +66,13 @@ shell, right  113, 2, 124, 93   1,020   ADC receiver cells on adc_bit_clk, its b
                                         lanes on the right edge)
 ring memory   78, 22, 84, 22    4 RAMs  the three block RAMs of the frame ring
 capture       2, 18, 14, 47     351     first retiming registers and taps of both
-                                        trigger converters, around the capture
-                                        clusters
-group phase   10, 23, 15, 33    66      group phase toggles, their samplers and
-                                        first retiming registers
+                                        trigger converters, group phase toggles,
+                                        their samplers and first retiming
+                                        registers, around the capture clusters
 ============= ================= ======= ==============================================
 
 A shell cell takes the band of its name where ``SHELL_NAME_AREAS`` lists
-it, else the capture or group phase area where ``CAPTURE_NAME`` or
-``GROUP_PHASE_NAME`` matches it, else the band
+it, else the capture area where ``CAPTURE_NAME`` matches it, else the band
 named for its clock (adc_bit_clk), else the band of its unit
 (``shell.<unit>.``), else the top band. A LUT takes the clock of the
 first flip-flops that it drives within three LUT levels. The ADC receiver's
@@ -93,22 +91,22 @@ capture domain.
 The capture area lies within the left band and around both capture
 clusters. It holds each trigger converter's registers that take its capture
 cells (a_early, a_late on cap_clk[0], b_early, b_late on cap_clk[4]), the B
-word, the four taps with their idle clears, and the arrived and padding
-registers. The group phase area, inside it and beside the clusters, holds the
-four toggles, their 32 samplers and the samplers' first retiming registers.
-These need 16 tiles, because a tile takes one clock net and edge, and the
-area has 66, two of them taken by capture cells, so every toggle reaches
-every sampler over a few tiles. An area of 28 tiles (12, 23, 15, 29) was too
-tight for the static placer, whose strict legalisation failed in the
-unlocked run of image A seed 1 of commit 51e209b. Rule C
-takes the tap from the phase that the toggle routes show and judges the B
-word routes against it, so the spread of the toggle routes and the difference
-from the B word routes come straight off the tap window. Because these cells
-are placed by the floorplan and not anywhere in the left band, the designated
-run of the RTL puts them next to their capture cells, and the shell lock made
-from that run keeps their placement and routes in every locked run. The bit
-clock phase converter keeps its place in the right band, beside the bit_clk
-cells. The top band has no block RAM row, so
+word, the four taps with their idle clears, the arrived and padding
+registers, and the group phase unit's four toggles, 32 samplers and their
+first retiming registers. Rule C takes the tap from the phase that the toggle
+routes show and judges the B word routes against it, so the spread of the
+toggle routes and their difference from the B word routes come straight off
+the tap window. In the unlocked run of image A seed 1 of commit 8279688 the
+toggle routes spread over 1.5 ns, which left 0.27 ns of setup (clock and
+reset plan). A separate group phase area of 28 tiles (12, 23, 15, 29) and
+then of 66 tiles (10, 23, 15, 33), meant to shorten that spread, kept the
+static placer's strict legalisation from finishing in the unlocked runs of
+commits 51e209b (failed after about 6 minutes) and ae99d59 (stopped after 28
+minutes), so it was taken out again. Because these cells are placed by the
+floorplan and not anywhere in the left band, the designated run of the RTL
+puts them next to their capture cells, and the shell lock made from that run
+keeps their placement and routes in every locked run. The bit clock phase
+converter keeps its place in the right band, beside the bit_clk cells. The top band has no block RAM row, so
 the ring's three RAMs take four sites of row 22 below the ring, and these are
 cut out of the core area and of every core region.
 

@@ -199,7 +199,7 @@ period with m exact and 5/16 with m 1/16 off, less the difference between
 the toggle routes and the B word routes, which this check measures.
 
 In the unlocked run of image A seed 1 of commit 8279688 (flow/pnr.sh as
-``make locks`` calls it, before the group phase area of the floorplan), the
+``make locks`` calls it, with the capture area of the floorplan), the
 toggles spread over the capture area and the phase that they show ranged over
 1.5 ns. The hop still passed at every offset:
 

@@ -47,6 +47,15 @@ module tb_trigger_cal;
   logic [7:0]        shadow_generation = '0;
   logic [1:0][127:0] shadow_tables = '0;
 
+  // pll b group phase, measured as on the board
+  logic [3:0] group_phase;
+  logic       group_phase_valid;
+
+  ets_group_phase group_phase_unit (
+    .cap_clk(cap_clk), .cap_rst(cap_rst), .group_lock(1'b1),
+    .group_phase(group_phase), .group_phase_valid(group_phase_valid)
+  );
+
   ets_trigger dut (.*);
 
   int errors = 0;
@@ -196,6 +205,9 @@ module tb_trigger_cal;
     core_rst = 1'b0;
     repeat (8) @(posedge core_clk);
     take_origin();
+
+    // the converters report no hit before the group phase is in force
+    wait (group_phase_valid === 1'b1);
 
     // round on input 1 at k 8: exactly 256 edges counted, the first 128 as the first half
     for (int q = 0; q < 16; q++) begin

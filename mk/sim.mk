@@ -1,4 +1,4 @@
-.PHONY: sim sim-cases sim-build sim-fail sim-full sim-rearm coverage sim-netlist sim-4state sim-smoke
+.PHONY: sim sim-cases sim-build sim-fail sim-full sim-rearm sim-retime coverage sim-netlist sim-4state sim-smoke
 
 TB_BUILD := $(BUILD)/tb
 TB_JOBS ?= 4
@@ -134,6 +134,21 @@ TB_SMOKE_CASES = tests/cases/smoke_a.case tests/cases/basic_a.case
 
 sim-smoke: $(TB_BUILD)/a/sim
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/smoke --jobs 2 $(TB_SMOKE_CASES)
+
+# cases on the routed capture cell delays, built with the cell delay hook of ets_tdc. synthesis never
+# reads TB_CELL_DELAYS, and the other builds leave it out, so their RTL is the synthesized one
+SIM_RETIME_BUILD := $(BUILD)/tb_retime
+SIM_RETIME_CASES = $(sort $(wildcard tests/cases/retime/*.case))
+
+$(SIM_RETIME_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS) $(TB_INCLUDES)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) -DTB_CELL_DELAYS -Mdir $(@D)/obj -o ../sim rtl/pkg/ets_pkg.sv rtl/variant/variant_$*.sv \
+	  $(TB_PRIMITIVES) $(filter-out rtl/pkg/ets_pkg.sv,$(TB_RTL_COMMON)) $(TB_MODELS) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+sim-retime: $(SIM_RETIME_BUILD)/a/sim
+	$(PYTHON) tests/tb/run_cases.py --build $(SIM_RETIME_BUILD) --out $(SIM_RETIME_BUILD)/runs --jobs $(TB_JOBS) \
+	  --wall-timeout 1800 $(SIM_RETIME_CASES)
 
 # full-length recovery runs, built with the RTL's own settle, SDRAM start-up and training times
 SIM_REARM_BUILD := $(BUILD)/sim_rearm

@@ -2,6 +2,7 @@ import bisect
 import itertools
 import math
 from dataclasses import dataclass, field
+from pathlib import Path
 
 from model import registers as reg
 from model.stimulus import (CaseError, Command, SplitMix64, _choice, _decimal, _hex, parse_fields,
@@ -26,9 +27,15 @@ TRIM_D_PS = 195.3125
 AMBIGUOUS_PS = 2.0
 CLEARANCE_PS = 3.0
 
+ROOT = Path(__file__).resolve().parents[1]
+CONVERTERS = 3
+PLL_B_CELLS = (4, 5, 6, 7, 12, 13, 14, 15)
+
 # commands of the calibration cases, each field (name, kind) with kinds d, n, h, h16, a choice, or r (real)
 CAL_GRAMMAR = {
     "calibration": (("engine", ("keep", "off")),),
+    "cell_delays": (("file", "path"),),
+    "cell_window": (("converter", "n"), ("cell", "n"), ("minimum", "n")),
     "clock_offset": (("ps", "r"),),
     "clock_skew": (("clock", "n"), ("ps", "r")),
     "clock_drift": (("rate", "r"), ("start", "n"), ("stop", "n")),
@@ -90,6 +97,8 @@ def parse_cal(text):
             for token, (name, kind) in zip(tokens[1:], grammar):
                 if kind == "r":
                     values.append(_real(token, number, name))
+                elif kind == "path":
+                    values.append(token)
                 else:
                     values.append(_plain_field(name, kind, token, number))
             commands.append(Command(number, op, tuple(values), raw))
@@ -115,6 +124,39 @@ def _plain_field(name, kind, token, line):
     if kind in ("d", "n"):
         return _decimal(token, line, name, low=0 if kind == "n" else None)
     return _hex(token, line, name, 16 if kind == "h16" else 32)
+
+
+# routed capture cells: per converter and PLL B cell, the delay from the cell's clock edge to the D pin of its
+# retiming register and that register's setup and hold, all in ps
+def read_cell_delays(name, line):
+    path = ROOT / name
+    try:
+        text = path.read_text()
+    except OSError as problem:
+        raise CaseError(f"line {line}: {problem}") from None
+    figures = {}
+    for number, raw in enumerate(text.splitlines(), start=1):
+        fields = raw.split("#", 1)[0].split()
+        where = f"line {line}: {name}:{number}"
+        if not fields or fields[0] == "group_offset":
+            continue
+        if fields[0] != "cell":
+            raise CaseError(f"{where}: unknown line {fields[0]!r}")
+        if len(fields) != 6:
+            raise CaseError(f"{where}: a cell line has converter, cell, route, setup and hold")
+        try:
+            converter, cell = int(fields[1]), int(fields[2])
+            route, setup, hold = (float(value) for value in fields[3:])
+        except ValueError:
+            raise CaseError(f"{where}: malformed cell line") from None
+        if converter not in range(CONVERTERS) or cell not in PLL_B_CELLS or (converter, cell) in figures:
+            raise CaseError(f"{where}: converter {converter} cell {cell} is not a PLL B cell or appears twice")
+        if not 0.0 < route < CAPTURE_PERIOD_PS or setup < 0.0 or hold < 0.0:
+            raise CaseError(f"{where}: route, setup or hold out of range")
+        figures[(converter, cell)] = (route, setup, hold)
+    if not figures:
+        raise CaseError(f"line {line}: {name} gives no cell")
+    return figures
 
 
 # capture clocks
@@ -347,6 +389,7 @@ class CalCase:
     pulses: dict = field(default_factory=lambda: {0: [], 1: []})
     control: int = 0
     checks: list = field(default_factory=list)
+    cell_delays: dict = field(default_factory=dict)
 
 
 def expand(text):
@@ -383,6 +426,20 @@ def expand(text):
             if case.epoch_seen:
                 raise CaseError(f"line {command.line}: clock_skew comes before the epoch")
             case.clocks.skew[clock] = ps
+        elif op == "cell_delays":
+            if case.epoch_seen or case.cell_delays:
+                raise CaseError(f"line {command.line}: cell_delays comes once, before the epoch")
+            case.cell_delays = read_cell_delays(args[0], command.line)
+            out.append(Command(command.line, None, (), f"# {command.text.strip()}"))
+            for (converter, cell), (route, setup, hold) in sorted(case.cell_delays.items()):
+                out.append(Command(command.line, "cell_delay", (converter, cell, route, setup, hold),
+                                   f"cell_delay {converter} {cell} {route:.1f} {setup:.1f} {hold:.1f}",
+                                   generated=True))
+            continue
+        elif op == "cell_window":
+            converter, cell, _ = args
+            if (converter, cell) not in case.cell_delays:
+                raise CaseError(f"line {command.line}: cell_window names a cell without a cell_delays figure")
         elif op == "clock_drift":
             rate, start_ns, stop_ns = args
             if not case.epoch_seen or stop_ns <= start_ns:

@@ -721,7 +721,11 @@ module ets_adc_rx
   logic [3:0] phase_code;
 
   // verilator lint_off PINCONNECTEMPTY
-  ets_tdc bit_phase (
+  ets_tdc
+`ifdef TB_CELL_DELAYS
+    #(.INDEX(2))
+`endif
+  bit_phase (
     .cap_clk     (cap_clk),
     .cap_rst     (cap_rst),
     .trig_pad    (bit_toggle),

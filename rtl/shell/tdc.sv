@@ -1,5 +1,10 @@
 module ets_tdc
   import ets_pkg::STAMP_BITS, ets_pkg::CODE_BITS;
+`ifdef TB_CELL_DELAYS
+#(
+  parameter int unsigned INDEX = 0
+)
+`endif
 (
   input  logic [7:0]             cap_clk,
   input  logic                   cap_rst,
@@ -37,8 +42,25 @@ module ets_tdc
   logic [15:0] aligned, meta_first, meta_second;
   logic        last_sample;
 
+`ifdef TB_CELL_DELAYS
+  // testbench only: each cell reaches its retiming registers through a transport delay of
+  // tb.cell_delay_ps[INDEX][j] ps, which the testbench sets to the routed figure and may change per edge
+  logic [15:0] arrival;
+
+  for (genvar j = 0; j < 16; j++) begin : cell_route
+    logic delayed;
+
+    always @(\cell [j]) delayed <= #(tb.cell_delay_ps[INDEX][j]) \cell [j];
+
+    assign arrival[j] = delayed;
+  end
+
+  always_ff @(posedge cap_clk[0]) early <= arrival[8:0];
+  always_ff @(negedge cap_clk[0]) late  <= arrival[15:9];
+`else
   always_ff @(posedge cap_clk[0]) early <= \cell [8:0];
   always_ff @(negedge cap_clk[0]) late  <= \cell [15:9];
+`endif
 
   always_ff @(posedge cap_clk[0]) begin
     aligned     <= {late, early};

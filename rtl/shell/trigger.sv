@@ -100,6 +100,22 @@ module ets_trigger
   logic [1:0][STAMP_BITS-1:0]  tdc_coarse;
   logic [1:0][CODE_BITS-1:0]   tdc_code;
 
+`ifdef TB_CELL_DELAYS
+  // each converter of the testbench build takes its own row of the cell delays, which an instance array
+  // cannot give, so that build alone has a loop and other instance names
+  for (genvar i = 0; i < 2; i++) begin : converter
+    ets_tdc #(.INDEX(i)) tdc (
+      .cap_clk  (cap_clk),
+      .cap_rst  (local_rst),
+      .trig_pad (trig_in[i]),
+      .falling  (falling),
+      .cap_time (cap_time),
+      .hit      (tdc_hit[i]),
+      .coarse   (tdc_coarse[i]),
+      .code     (tdc_code[i])
+    );
+  end
+`else
   ets_tdc tdc [1:0] (
     .cap_clk  (cap_clk),
     .cap_rst  (local_rst),
@@ -110,6 +126,7 @@ module ets_trigger
     .coarse   (tdc_coarse),
     .code     (tdc_code)
   );
+`endif
 
   // code density histograms
   // a counter stops at its top value through a flag, which keeps the compare off the counter

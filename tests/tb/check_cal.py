@@ -1,5 +1,6 @@
 import argparse
 import bisect
+import math
 import sys
 from collections import Counter, defaultdict
 from dataclasses import dataclass, field
@@ -190,10 +191,20 @@ class Checker:
             time = self.epoch_relative(event[0])
             segments[bisect.bisect_right(rearms, time)].append(index)
 
+        # with routed cell delays, events timed by the host table (generation 0) come before the engine's first
+        # table and may hold misretimed cells, so their codes are taken as the converter gave them
+        routed = bool(self.case.cell_delays)
+        tabled = [self.epoch_relative(event[0]) for event in self.record.events if event[5] != 0]
+        self.first_table = tabled[0] if tabled else math.inf
+        if routed and not tabled:
+            raise CheckError("no event was timed by a table of the engine, so no frame follows a table")
+
         self.matches = {}
         self.bases = {}
         mismatched = 0
         ambiguous = 0
+        untabled = 0
+        misretimed = 0
         for segment, indices in segments.items():
             # the base is the coarse offset that pairs most events with an edge 100 to 400 ns before them
             votes = Counter()
@@ -206,6 +217,11 @@ class Checker:
                     if by_window[window].code == code:
                         votes[coarse - window] += 1
             if not votes:
+                if routed and all(self.record.events[index][5] == 0 for index in indices):
+                    self.note(f"segment {segment}: {len(indices)} events before the first table pair with no edge "
+                              f"of the model, left out of the replay")
+                    untabled += len(indices)
+                    continue
                 raise CheckError(f"no edge of the stimulus pairs with the events of segment {segment}")
             base, count = votes.most_common(1)[0]
             self.bases[segment] = base
@@ -214,6 +230,12 @@ class Checker:
                 if source != self.source:
                     raise CheckError(f"event at {time:.0f} ps on input {source}, not the selected one")
                 found = by_window.get(coarse - base)
+                if routed and gen == 0:
+                    untabled += 1
+                    misretimed += found is None or found.code != code
+                    self.matches[index] = expand_cal.Detection(coarse - base, coarse - base, code, math.nan,
+                                                               math.inf)
+                    continue
                 if found is None or found.code != code:
                     near = [by_window.get(coarse - base + d) for d in (-1, 1)]
                     if any(f is not None and f.clearance < expand_cal.AMBIGUOUS_PS for f in near + [found]):
@@ -242,6 +264,8 @@ class Checker:
         previous = None
         for found in detections:
             time = found.coarse * CAPTURE_PERIOD_PS
+            if routed and time < self.first_table:
+                continue
             if not quiet(time):
                 previous = None
                 continue
@@ -250,6 +274,9 @@ class Checker:
             previous = found.window
             if found.coarse not in paired and time < last - 2_000_000:
                 missing.append(found)
+        if routed:
+            self.note(f"codes before the first table ({self.first_table / 1e6:.1f} us after the epoch): {untabled} "
+                      f"events taken as the converter gave them, {misretimed} of them off the model's ideal retiming")
         self.note(f"codes: {len(self.record.events)} events, {len(self.matches)} paired with the model's edges, "
                   f"{ambiguous} within {expand_cal.AMBIGUOUS_PS} ps of an instant, {mismatched} mismatched, "
                   f"{len(missing)} edges without an event")
@@ -316,16 +343,20 @@ class Checker:
                 frame.candidates += alternative.candidates
         return frames
 
-    def match(self, frames):
+    def match(self, frames, from_table=False):
         # a buffer whose merge a loss aborted leaves no frame and no sequence number
         offsets = defaultdict(set)
         cursor = 0
         previous = None
+        if from_table:
+            frames = [frame for frame in frames if frame.generation != 0]
         for number, words in enumerate(self.received):
             sequence = words[2] | (words[3] << 16)
             if previous is not None and sequence != previous + 1:
                 raise CheckError(f"received frame {number} has sequence {sequence} after {previous}")
             previous = sequence
+            if from_table and words[14] == 0:
+                continue
             problem = "no buffer left in the replay"
             while cursor < len(frames):
                 frame = frames[cursor]
@@ -354,6 +385,16 @@ class Checker:
 
     def check_frames(self):
         frames = self.replays()
+        if self.case.cell_delays:
+            compared = sum(words[14] != 0 for words in self.received)
+            if not compared:
+                raise CheckError(f"none of {len(self.received)} received frames follows the first table")
+            problem = self.match(frames, from_table=True)
+            if problem is not None:
+                raise CheckError(problem)
+            self.note(f"frames: {len(self.received)} received, {compared} after the first table compared against "
+                      f"the replay, {len(frames)} buffers closed")
+            return
         problem = self.match(frames)
         if problem is not None:
             raise CheckError(problem)
@@ -402,6 +443,7 @@ class ClosedBuffer:
     candidates: list
     may_be_lost: bool = False
     closed_before_end: bool = True
+    generation: int = 0
 
 
 class Replay:
@@ -544,7 +586,7 @@ class Replay:
             words[14] = buffer["gen"]
             words[15] = sum(words[:15] + words[16:]) & 0xFFFF
             return words
-        return ClosedBuffer(time, segment, [Candidate(build, buffer["model_first"] or 0)])
+        return ClosedBuffer(time, segment, [Candidate(build, buffer["model_first"] or 0)], generation=buffer["gen"])
 
 
 def main():

@@ -13,6 +13,10 @@ module tb;
 
 `include "tests/tb/cal_params.svh"
 
+  // transport delay of each capture cell to its retiming registers, per converter (inputs 0 and 1, bit clock
+  // phase 2), read by ets_tdc in a TB_CELL_DELAYS build
+  int cell_delay_ps [3][16];
+
   // board nets
   logic        ref_clk;
   logic [23:0] adc_data;
@@ -983,6 +987,7 @@ module tb;
     if (lock_losses == 0 && domain_resets == 0) sample_stream_report();
 `endif
     link_report();
+    cell_report();
     $display("PASS %s: %0d frames, %0d columns checked, %0d triggers sent", case_name, frames_checked,
              columns_checked, rising_edges[0] + rising_edges[1]);
     $finish;
@@ -1498,7 +1503,8 @@ module tb;
         end
         default: begin
           bit handled;
-          cal_command(tokens, handled);
+          cell_command(tokens, handled);
+          if (!handled) cal_command(tokens, handled);
           if (!handled) recovery_command(tokens);
         end
       endcase
@@ -1509,6 +1515,7 @@ module tb;
   end
 
 `include "tests/tb/cal_bench.svh"
+`include "tests/tb/cell_bench.svh"
 `include "tb_recovery.svh"
 
 endmodule

@@ -432,6 +432,93 @@ by the engine fails the run. The histogram check of a HIST_CONTROL write
 lapses when the host enables the engine again, because the engine then drives
 the histogram.
 
+Routed capture cells
+~~~~~~~~~~~~~~~~~~~~
+
+The cases of ``tests/cases/retime`` run on a build of their own,
+``build/tb_retime``, made with ``TB_CELL_DELAYS`` (``make sim-retime``). Only
+that build has the delay hook of ets_tdc: each converter (parameter INDEX, 0
+and 1 for the trigger inputs and 2 for the bit clock phase) passes cell j to
+its retiming registers through a transport delay of
+``tb.cell_delay_ps[INDEX][j]`` ps, 0 unless a case sets it. Synthesis and
+the other builds never define it, so they see the RTL that is synthesized. In
+the release 1.1 RTL the hook also turns the trigger converters from an
+instance array into a loop, which renames them in that build only.
+
+A ``cell_delay`` line gives a PLL B cell its route, from its clock edge to
+the D pin of its retiming register (clock to Q plus wire), and that
+register's setup and hold. At every edge of the cell's clock the testbench
+places the arrival against the edges that may retime the cell: the
+cap_clk[0] edge of release 1.1 (rising for cells 4 to 7, falling for 12 to
+15) and both edges of cap_clk[4], on which release 1.2 retimes the PLL B
+cells within their group. An arrival inside a window from setup before such
+an edge to hold after it is moved 1 ps outside the window, before or after
+it with equal chance per edge, so the register takes the new sample or the
+previous one. Windows that overlap are taken as one. The draws come from a
+generator of their own with a fixed seed, so a run repeats exactly. Note that
+at the trims where a cap_clk[4] edge lies within setup and hold of a
+cap_clk[0] edge, an arrival that only the other register would see is drawn
+as well, so those trims are emulated more harshly than the routes give.
+
+The figures are in ``tests/cases/retime/routed_cells_A_1.txt``, which
+``tests/cases/retime/make_cell_delays.py`` writes from a routed run folder of
+``make full``, here run A_1 (image A, committed seed) of commit 1ad0784. The
+route is nextpnr's maximum figure in the run's SDF: clock to Q of the cell
+flip-flop (395 ps) and the wire to the retiming register, which must agree
+with the run's crossing list. Setup and hold are the SDF figures of the
+retiming register at the maximum, 0 and 231 ps. The untrimmed group offset is
+that of ``flow/group_offset.py`` for the run, 2,260 ps at the maximum
+figures and 797 ps at the minimum. The generator prints every cell's slack
+at trim 0 and the cells off their intended edge at every trim index.
+
+================= ============ ===========================================================
+Converter         Route, ps    Closest to its retiming edge at trim 0, maximum figures
+================= ============ ===========================================================
+input 0           775 to 1,138 cell 15, 272 ps before its falling edge; cell 7, 342 ps before
+                               its rising edge
+input 1           778 to 1,153 cell 15, 329 ps; cell 7, 478 ps
+bit clock phase   1,199 to     cell 15, 57 ps before its edge; cell 7 arrives 457 ps after its
+                  1,716        edge, past the hold, and is taken a cycle late
+================= ============ ===========================================================
+
+So in this emulation no trigger input cell sits at its retiming edge at trim
+0. A cell of a trigger input is inside its window or a cycle late at trim
+indices 7 to 62 (56 of 160), which a sweep from trim 0 visits at n = 10 to
+60, six of its 16 steps. The bit clock phase converter has a cell off its
+edge at 74 of the 160 indices, trim 0 among them.
+
+In a case with ``cell_delays``, ``check_cal.py`` takes the codes of events
+timed by the host table (generation 0), which come before the engine's first
+table and may hold misretimed cells, as the converter gave them. They place
+the events in the replay of the sequencer, and the log counts how many of
+them differ from the ideal retiming of the converter model. From the first
+event of an engine table on, every event must match the model, every
+qualified edge must reach the boundary, and every frame of a generation above
+0 is compared with the replay. The check fails when no event was timed by an
+engine table or no received frame follows the first table.
+
+``retime/power_up_routed_a`` runs at k = 8, the smallest k of the test
+build. Its sweep from trim 0 takes 17 retrims, each of which waits for a
+buffer swap, so the case simulates about 2.5 ms and takes about 7.5 minutes
+of wall time at k 8, where a round of both inputs lasts about 8 us against a
+frame interval of 64 us. Its pulses are 3 ns wide. At the untrimmed offset the
+falling edges of wider pulses fill codes 7 and 15, and the converter model of
+``model/expand_cal.py`` then gives 8 ns pulses a sweep condition in about one
+round in ten at k 8 only by chance (4 \|D\| about 0.94 N, so never at k 16),
+and pulses of 1.25 ns, the shortest that the specification allows, none at
+all. With 3 ns pulses every round at trim 0 opens the sweep.
+
+=========================== ================================================================
+Command                     Action
+=========================== ================================================================
+``cell_delays FILE``        before the epoch: every PLL B cell that FILE (named from the
+                            repository root) lists gets its route, setup and hold, sent to
+                            the testbench as ``cell_delay CONVERTER CELL ROUTE SETUP HOLD``
+``cell_window IN J MIN``    fails unless at least MIN level changes of cell J of converter
+                            IN have so far arrived inside a window of its release 1.1
+                            retiming edge, and both ways were taken
+=========================== ================================================================
+
 Commands
 --------
 
@@ -440,8 +527,8 @@ Command                    Action
 ========================== ================================================================
 ``make sim``               builds both variants and runs every ``tests/cases/*.case``,
                            four at a time (``TB_JOBS``, twelve in CI), failing if any case
-                           fails, and the cases of ``make sim-fail``, beside them under
-                           ``make -j``
+                           fails, and the cases of ``make sim-fail`` and
+                           ``make sim-retime``, beside them under ``make -j``
 ``make sim-fail``          runs ``tests/cases/fail/*.case``, each of which must fail with the
                            message that its ``# fails with:`` line gives
 ``make sim-full``          runs ``tests/cases/full/*.case``, the full-rate runs, outside CI
@@ -456,6 +543,8 @@ Command                    Action
                            installed ECP5 cell models
 ``make sim-4state``        runs ets_top in Icarus and fails if any control output is
                            unknown in 500 ref_clk samples taken from 60 us on
+``make sim-retime``        builds variant A with ``TB_CELL_DELAYS`` in
+                           ``build/tb_retime/`` and runs ``tests/cases/retime/*.case``
 ========================== ================================================================
 
 Builds and logs go to ``build/tb/``. A run of one case by hand:
@@ -644,6 +733,12 @@ cal_holdoff_a               10   a holdoff of 32 cycles under 32 M/s edges: roun
 cal_swap_burst_a, _b        10   a table armed while the first buffer waits out FRAME_INTERVAL
                                  and loaded at the next swap under a 40 M/s burst: no event of
                                  the old table in the new buffer
+retime/power_up_routed_a    8    trim 0 with the routed cell delays of run A_1 and group b at its
+                                 untrimmed offset (2,260 ps), 3 ns pulses at 20 M/s on both inputs
+                                 and acquisition running: the power-up sweep passes six steps with
+                                 trigger cells in their retiming window or a cycle late (cells 7
+                                 and 15 of input 0 taken either way at n = 10), ends within 40 ps
+                                 with a table, and the frames after it match the model
 =========================== ==== ================================================================
 
 The engine counts rounds on both inputs, each finishing on its own edges, so

@@ -26,8 +26,9 @@ $(TB_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(
 
 sim-build: $(TB_BUILD)/a/sim $(TB_BUILD)/b/sim
 
-# the must-fail case runs beside the others under make -j, because it is among the longest
-sim: sim-cases sim-fail
+# the must-fail case and the routed retiming cases run beside the others under make -j, because they are
+# among the longest
+sim: sim-cases sim-fail sim-retime
 
 sim-cases: sim-build
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/runs --jobs $(TB_JOBS) \

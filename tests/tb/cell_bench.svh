@@ -2,9 +2,10 @@
   // in a TB_CELL_DELAYS build, ets_tdc #(INDEX) passes cell j to its retiming registers through a transport
   // delay of cell_delay_ps[INDEX][j] ps. a cell_delay line gives a PLL B cell its routed figure and the setup
   // and hold of its retiming register. at every edge of the cell's clock its arrival is placed against the
-  // edges that retime PLL B cells in either release (cap_clk[0] and cap_clk[4], both edges), and an arrival
-  // in_window a setup and hold window is moved to just before or just after the window, drawn per edge, so
-  // the register takes the new sample or the old one.
+  // edges that may retime it: the cap_clk[0] edge of release 1.1 (rising for cells 4 to 7, falling for 12
+  // to 15) and both edges of cap_clk[4], which retime the PLL B cells in their own group from release 1.2.
+  // an arrival inside a setup and hold window is moved to just before or just after the window, drawn per
+  // edge, so the register takes the new sample or the old one. windows that overlap act as one.
   real    cell_route_ps [3][16];
   real    cell_setup_ps [3][16];
   real    cell_hold_ps  [3][16];
@@ -13,6 +14,7 @@
   longint cell_changes  [3][16];
   longint cell_early    [3][16];
   longint cell_late     [3][16];
+  longint cell_in_group [3][16];
   longint unsigned cell_random = 64'h9E37_79B9_7F4A_7C15;
   real    capture_rise = -1.0;
   real    capture_fall = -1.0;
@@ -45,10 +47,11 @@
   endfunction
 
   function automatic void place_arrival(input int converter, input int j);
-    real edges [3], spacing [3], low [$], high [$];
-    real arrival, window_low, window_high, setup, hold;
-    int delay, streams;
-    bit in_window, grown, changed;
+    real low [$], high [$];
+    bit from_capture [$];
+    real arrival, window_low, window_high, setup, hold, capture, group, nearest;
+    int delay;
+    bit in_window, in_capture, grown, changed;
     logic level;
 
     if (!cell_routed[converter][j]) return;
@@ -61,31 +64,24 @@
     delay = int'(cell_route_ps[converter][j]);
     arrival = $realtime + delay;
 
-    // retiming edges near the arrival, cap_clk[0] only while it runs
-    streams = 0;
-    if (capture_rise >= 0.0 && $realtime - capture_rise < 2.0 * CAPTURE_PERIOD_PS) begin
-      edges[streams] = capture_rise;
-      spacing[streams] = CAPTURE_PERIOD_PS;
-      streams++;
-    end
-    if (capture_fall >= 0.0 && $realtime - capture_fall < 2.0 * CAPTURE_PERIOD_PS) begin
-      edges[streams] = capture_fall;
-      spacing[streams] = CAPTURE_PERIOD_PS;
-      streams++;
-    end
-    edges[streams] = group_b_edge(j);
-    spacing[streams] = CAPTURE_PERIOD_PS / 2.0;
-    streams++;
-    for (int s = 0; s < streams; s++) begin
-      longint nearest;
-      nearest = longint'($floor((arrival - edges[s]) / spacing[s] + 0.5));
-      for (longint n = nearest - 1; n <= nearest + 1; n++) begin
-        low.push_back(edges[s] + real'(n) * spacing[s] - setup);
-        high.push_back(edges[s] + real'(n) * spacing[s] + hold);
+    // windows of the retiming edges near the arrival, cap_clk[0] only while it runs
+    capture = j < 8 ? capture_rise : capture_fall;
+    if (capture >= 0.0 && $realtime - capture < 2.0 * CAPTURE_PERIOD_PS) begin
+      nearest = capture + CAPTURE_PERIOD_PS * $floor((arrival - capture) / CAPTURE_PERIOD_PS + 0.5);
+      for (int n = -1; n <= 1; n++) begin
+        low.push_back(nearest + n * CAPTURE_PERIOD_PS - setup);
+        high.push_back(nearest + n * CAPTURE_PERIOD_PS + hold);
+        from_capture.push_back(1'b1);
       end
     end
+    group = group_b_edge(j);
+    nearest = group + CAPTURE_PERIOD_PS / 2.0 * $floor((arrival - group) / (CAPTURE_PERIOD_PS / 2.0) + 0.5);
+    for (int n = -1; n <= 1; n++) begin
+      low.push_back(nearest + n * CAPTURE_PERIOD_PS / 2.0 - setup);
+      high.push_back(nearest + n * CAPTURE_PERIOD_PS / 2.0 + hold);
+      from_capture.push_back(1'b0);
+    end
 
-    // windows that overlap each other act as one
     in_window = 1'b0;
     foreach (low[i]) begin
       if (arrival >= low[i] && arrival <= high[i]) begin
@@ -105,13 +101,16 @@
           end
         end
       end while (grown);
+      in_capture = 1'b0;
+      foreach (low[i]) in_capture |= from_capture[i] && low[i] >= window_low && high[i] <= window_high;
       if (cell_draw()) begin
         delay = int'($ceil(window_high - $realtime)) + 1;
-        if (changed) cell_late[converter][j]++;
+        if (changed && in_capture) cell_late[converter][j]++;
       end else begin
         delay = int'($floor(window_low - $realtime)) - 1;
-        if (changed) cell_early[converter][j]++;
+        if (changed && in_capture) cell_early[converter][j]++;
       end
+      if (changed && !in_capture) cell_in_group[converter][j]++;
       if (delay < 0) fail($sformatf("cell %0d of converter %0d would arrive before its own clock edge", j, converter));
     end
     if (changed) cell_changes[converter][j]++;
@@ -131,10 +130,10 @@
     for (int converter = 0; converter < 3; converter++)
       for (int j = 0; j < 16; j++)
         if (cell_routed[converter][j])
-          $display("cell %0d of converter %0d: %0.1f ps, %0d changes, %0d in a retiming window (%0d taken at that edge, %0d at the next)",
+          $display("cell %0d of converter %0d: %0.1f ps, %0d changes, %0d in a cap_clk[0] window (%0d taken at that edge, %0d at the next), %0d in a cap_clk[4] window only",
                    j, converter, cell_route_ps[converter][j], cell_changes[converter][j],
                    cell_early[converter][j] + cell_late[converter][j], cell_early[converter][j],
-                   cell_late[converter][j]);
+                   cell_late[converter][j], cell_in_group[converter][j]);
   endfunction
 
   task automatic cell_command(ref string tokens [$], output bit handled);
@@ -172,10 +171,12 @@
         minimum = integer_field(tokens, 3);
         if (converter < 0 || converter > 2 || j < 0 || j > 15) fail("cell_window takes a converter and a cell");
         if (!cell_routed[converter][j]) fail($sformatf("cell %0d of converter %0d has no routed figure", j, converter));
-        cell_report();
+        $display("[%0t] cell %0d of converter %0d: %0d changes in a cap_clk[0] window, %0d taken at that edge, %0d at the next",
+                 $time, j, converter, cell_early[converter][j] + cell_late[converter][j], cell_early[converter][j],
+                 cell_late[converter][j]);
         if (cell_early[converter][j] + cell_late[converter][j] < minimum ||
             cell_early[converter][j] == 0 || cell_late[converter][j] == 0)
-          fail($sformatf("cell %0d of converter %0d changed %0d times in a retiming window (%0d at that edge, %0d at the next), at least %0d either way awaited",
+          fail($sformatf("cell %0d of converter %0d changed %0d times in a cap_clk[0] window (%0d at that edge, %0d at the next), at least %0d and both ways awaited",
                          j, converter, cell_early[converter][j] + cell_late[converter][j],
                          cell_early[converter][j], cell_late[converter][j], minimum));
       end

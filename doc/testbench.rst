@@ -441,9 +441,7 @@ that build has the delay hook of ets_tdc: each converter (parameter INDEX, 0
 and 1 for the trigger inputs and 2 for the bit clock phase) passes cell j to
 its retiming registers through a transport delay of
 ``tb.cell_delay_ps[INDEX][j]`` ps, 0 unless a case sets it. Synthesis and
-the other builds never define it, so they see the RTL that is synthesized. In
-the release 1.1 RTL the hook also turns the trigger converters from an
-instance array into a loop, which renames them in that build only.
+the other builds never define it, so they see the RTL that is synthesized.
 
 A ``cell_delay`` line gives a PLL B cell its route, from its clock edge to
 the D pin of its retiming register (clock to Q plus wire), and that
@@ -507,6 +505,15 @@ falling edges of wider pulses fill codes 7 and 15, and the converter model of
 round in ten at k 8 only by chance (4 \|D\| about 0.94 N, so never at k 16),
 and pulses of 1.25 ns, the shortest that the specification allows, none at
 all. With 3 ns pulses every round at trim 0 opens the sweep.
+
+``retime/power_up_in_window_a`` starts nine trim units later, where the
+random windows of cells 7 and 15 keep every round of the release 1.1 RTL
+short of the sweep condition. Note that the converter model with ideal
+retiming meets the sweep condition there in only about one round in 20 at
+k 8, so the pass of a retimer that decodes ideally rests on the noise of
+k 8 rounds as well. At the k of the images the sweep may not open at this
+offset with any retiming, and the case then shows the sweep condition, not
+the retiming.
 
 =========================== ================================================================
 Command                     Action
@@ -739,6 +746,11 @@ retime/power_up_routed_a    8    trim 0 with the routed cell delays of run A_1 a
                                  trigger cells in their retiming window or a cycle late (cells 7
                                  and 15 of input 0 taken either way at n = 10), ends within 40 ps
                                  with a table, and the frames after it match the model
+retime/power_up_in_window_a 8    the same started with group b at 2,611.6 ps (trim index 9 of run
+                                 A_1), where cells 7 and 15 of input 0 and 15 of input 1 sit in
+                                 their release 1.1 window: a sweep, a table within 40 ps and the
+                                 frames after it. Fails on the release 1.1 RTL, where every round
+                                 is held short of the sweep condition and no table is loaded
 =========================== ==== ================================================================
 
 The engine counts rounds on both inputs, each finishing on its own edges, so

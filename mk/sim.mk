@@ -149,7 +149,7 @@ $(SIM_RETIME_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMIT
 
 sim-retime: $(SIM_RETIME_BUILD)/a/sim
 	$(PYTHON) tests/tb/run_cases.py --build $(SIM_RETIME_BUILD) --out $(SIM_RETIME_BUILD)/runs --jobs $(TB_JOBS) \
-	  --wall-timeout 1800 $(SIM_RETIME_CASES)
+	  --wall-timeout 1800 --sim-timeout-us 5000 $(SIM_RETIME_CASES)
 
 # full-length recovery runs, built with the RTL's own settle, SDRAM start-up and training times
 SIM_REARM_BUILD := $(BUILD)/sim_rearm

@@ -2,12 +2,14 @@ Routed retiming cases
 =====================
 
 The cases of ``tests/cases/retime`` were run on this machine with the build
-of ``make sim-retime`` (``TB_CELL_DELAYS``), one job each, beside other work.
-Their figures are those of run A_1 of the ``make full`` run of commit
-1ad0784, written by ``tests/cases/retime/make_cell_delays.py``
-(``doc/testbench.rst``, Routed capture cells). The release 1.1 runs used the
-RTL of commit 51e84f6 (release 1.1 with the cell delay hook), the release 1.2
-runs the tap retimer as merged in commit 3d79965.
+of ``make sim-retime`` (``TB_CELL_DELAYS``), beside other work. Their figures
+are those of run A_1 of the ``make full`` run of commit 1ad0784, written by
+``tests/cases/retime/make_cell_delays.py`` (``doc/testbench.rst``, Routed
+capture cells). The release 1.1 runs used the RTL of commit 51e84f6 (release
+1.1 with the cell delay hook), one job each. The release 1.2 runs used the
+tap retimer as merged in commit 375b4bf, with ``make sim-retime TB_JOBS=2``,
+which took 7 min 13 s in all. An earlier merge of the tap retimer (commit
+3d79965) gave the same retrims, codes and frames in 437.8 and 411.4 s.
 
 =========================== ========= ====== ======= ==================================================
 Case                        RTL       Result Wall s  Log
@@ -15,12 +17,12 @@ Case                        RTL       Result Wall s  Log
 power_up_routed_a           1.1       pass   445.5   sweep over n = 10 to 150, best n 100, formula to
                                                      n 102, group b -5.6 ps; 8,056 of 39,948 events
                                                      before the first table off ideal retiming
-power_up_routed_a           1.2       pass   437.8   the same retrims, group b -5.6 ps; 8,195 of
+power_up_routed_a           1.2       pass   414.0   the same retrims, group b -5.6 ps; 8,195 of
                                                      39,932 events before the first table off ideal
                                                      retiming
 power_up_in_window_a        1.1       FAIL   493.2   no retrim; "register 0x0006 [8 +: 8] is 0 after
                                                      2900 us, 1 awaited"
-power_up_in_window_a        1.2       pass   411.4   sweep from n 0 (group b 2,611.6 ps), best n 90,
+power_up_in_window_a        1.2       pass   432.9   sweep from n 0 (group b 2,611.6 ps), best n 90,
                                                      formula to n 93, group b -5.6 ps
 =========================== ========= ====== ======= ==================================================
 
@@ -41,6 +43,11 @@ log::
    codes: 46421 events, 46421 paired with the model's edges, 0 within 2.0 ps of an instant, 0 mismatched, 0 edges without an event
    frames: 21 received, 3 after the first table compared against the replay, 23 buffers closed
    PASS check_cal
+
+On release 1.2 the host received a status packet with HEALTH_STICKY[8]
+(sample latency changed) after the first sweep retrim of each case, 181 and
+302 us after the epoch, and on release 1.1 none. Neither case reads the
+latency, so this was not looked into further.
 
 An earlier form of the case, with 8 ns pulses at 40 M/s and a frame interval
 of 100 us, also passed on the release 1.1 RTL, in 615 s with the same

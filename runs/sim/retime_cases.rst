@@ -63,16 +63,19 @@ On release 1.2 the first sweep retrim came 243 us after the epoch.
 Probes at trim 0
 ----------------
 
-Two more probe runs on the release 1.1 RTL, not kept as cases, took
-``power_up_routed_a`` without acquisition, 12,000 pulses per input at 40 M/s
-and k 8, and read the engine 330 us after the epoch:
+More probe runs, not kept as cases, took ``power_up_routed_a`` without
+acquisition, 12,000 pulses per input at 40 M/s and k 8, and read the engine
+330 us after the epoch. The 8 ns probe used the figures of run A_2 of the
+same ``make full`` run, written the same way, whose trigger cells are also
+clean at trim 0.
 
-=============== ===================================================================
-Pulse width     Engine after 330 us
-=============== ===================================================================
-8 ns            two sweep retrims (to n 10 and 20), 24 rounds held in all
-1.25 ns         30 rounds held, no retrim (CAL_STATUS state 2, CAL_RETRIMS 0)
-=============== ===================================================================
+=============== =========== =======================================================
+Pulse width     RTL         Engine after 330 us
+=============== =========== =======================================================
+8 ns            1.1         two sweep retrims (to n 10 and 20), 24 rounds held in all
+1.25 ns         1.1, 1.2    30 rounds held, no retrim (CAL_STATUS state 2,
+                            CAL_RETRIMS 0), the same on both
+=============== =========== =======================================================
 
 At the untrimmed offset the falling edges of the pulses fill codes 7 and 15,
 so no edge code is empty, and in the converter model 4 \|D\| is about 0.94 N
@@ -80,9 +83,8 @@ with 8 ns pulses and 0.1 N with 1.25 ns pulses. An 8 ns round then meets the
 sweep condition only by chance at k 8, and a 1.25 ns round never, so a board
 at power-up with the maximum figures and pulses of the specification's
 shortest width holds every round at trim 0. The trigger input cells are clean
-at trim 0, so this does not come from the retiming, and the decode of the
-tap retimer at that offset equals the ideal one. It was not run on release
-1.2.
+at trim 0, so this does not come from the retiming, and the tap retimer holds
+in the same way.
 
 Search for a start that the routed retiming fails
 --------------------------------------------------

@@ -498,13 +498,15 @@ engine table or no received frame follows the first table.
 ``retime/power_up_routed_a`` runs at k = 8, the smallest k of the test
 build. Its sweep from trim 0 takes 17 retrims, each of which waits for a
 buffer swap, so the case simulates about 2.5 ms and takes about 7.5 minutes
-of wall time at k 8, where a round of both inputs lasts about 8 us against a
-frame interval of 64 us. Its pulses are 3 ns wide. At the untrimmed offset the
+of wall time at k 8 (``runs/sim/retime_cases.rst``), where a round of both
+inputs lasts about 8 us against a frame interval of 64 us. Its pulses are 3
+ns wide. At the untrimmed offset the
 falling edges of wider pulses fill codes 7 and 15, and the converter model of
 ``model/expand_cal.py`` then gives 8 ns pulses a sweep condition in about one
 round in ten at k 8 only by chance (4 \|D\| about 0.94 N, so never at k 16),
 and pulses of 1.25 ns, the shortest that the specification allows, none at
-all. With 3 ns pulses every round at trim 0 opens the sweep.
+all. With 3 ns pulses every round at trim 0 opens the sweep (round counts in
+``runs/sim/retime_cases.rst``).
 
 ``retime/power_up_in_window_a`` starts nine trim units later, where the
 random windows of cells 7 and 15 keep every round of the release 1.1 RTL

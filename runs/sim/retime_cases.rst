@@ -86,6 +86,23 @@ shortest width holds every round at trim 0. The trigger input cells are clean
 at trim 0, so this does not come from the retiming, and the tap retimer holds
 in the same way.
 
+The converter model of ``model/expand_cal.py`` (ideal retiming) was run on
+8,192 even pulses per input at 40 M/s with group b at 2,260 ps, and its
+detections were cut into rounds of k 8 for the engine arithmetic of
+``model/calibration.py``. Every round was consistent and none uniform.
+
+============ ========================= ============================
+Pulse width  Rounds with the sweep      Rounds held
+             condition (sweep start)
+============ ========================= ============================
+1.25 ns      0                         30
+2 ns         0                         39
+3 ns         47                        0
+5 ns         3                         49
+8 ns         5                         47
+12 ns        9                         43
+============ ========================= ============================
+
 Search for a start that the routed retiming fails
 --------------------------------------------------
 
@@ -107,7 +124,9 @@ maximum    3 ns    n = 9 to 23, 101                          n = 11 to 52, 101
 
 No round with a cell off its intended edge was accepted. Only n = 9 and 10
 with 3 ns pulses failed with the routed retiming and passed with ideal
-retiming, and n = 9 became ``power_up_in_window_a``. Every other start that
+retiming, and n = 9 became ``power_up_in_window_a``. At n = 9 the model
+opened a sweep in none of 20 rounds with the routed figures and in 1 of 20
+with ideal retiming, so the difference rests on the noise of k 8 rounds. Every other start that
 does not converge holds every round without a sweep, with group b 6 to 8
 bins late, under both retimings, or, at n = 101, ends on a table 44.7 ps
 off, which the delta of a k 8 round (6.1 ps a count) allows. These engine

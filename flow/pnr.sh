@@ -38,4 +38,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --textcfg "$out/ets.config" \
   --log "$out/pnr.log" --quiet
 
+# first retiming register of every capture cell, from the sdf that nextpnr has just written
+python3 "$ETS_ROOT/flow/retiming.py" "$out" > "$out/retiming.txt" || { cat "$out/retiming.txt"; exit 1; }
+
 ecppack --compress "$out/ets.config" "$out/ets.bit"

@@ -442,6 +442,18 @@ def global_networks(ctx):
     return found
 
 
+# the flip-flop whose data pin the capture cell drives, found by connection. its routed delays and checks are
+# added from the sdf by flow/retiming.py, because nextpnr writes the sdf after this hook.
+def retiming_register(cell):
+    output = port_net(cell, "Q")
+    registers = [user for user in (output.users if output is not None else [])
+                 if user.cell.type == "TRELLIS_FF" and user.port in ("DI", "M")]
+    if len(registers) != 1:
+        fail(f"capture cell {cell.name} drives {len(registers)} flip-flop data pins")
+    clock = port_net(registers[0].cell, "CLK")
+    return {"retiming_register": registers[0].cell.name, "retiming_clock_net": clock.name if clock else None}
+
+
 # post-route: dumps and routed capture delays
 def post_route(ctx):
     config = settings()
@@ -474,7 +486,8 @@ def post_route(ctx):
             clock = upstream + delay_ps(ctx, clock_net, user_of(clock_net, cell, "CLK")) + (chain or 0.0)
             entries.append({"instant": j, "data_ps": delay_ps(ctx, data_net, user_of(data_net, cell, data_port)),
                             "clock_ps": round(clock, 1), "bel": cell.bel, "data_net": data_net.name,
-                            "clock_net": clock_net.name})
+                            "clock_net": clock_net.name, "cell": cell.name})
+            entries[-1].update(retiming_register(cell))
             label = f"cap_clk[{j % 8}]"
             clock_report.setdefault(label, {"net": clock_net.name, "pll": pll.name if pll else None,
                                             "global": clock_net.driver.cell.type == "DCCA",

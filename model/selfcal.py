@@ -8,6 +8,7 @@ from pathlib import Path
 import numpy
 
 from model import calibration as cal
+from model import retiming
 from model.capture import (CLOCK_SPREAD_PS, DNL_LIMIT, GLOBAL_INSERTION_PS, INL_LIMIT, NOMINAL_GROUP_PS,
                            PLL_ALIGNMENT_PS, PLL_B_INSTANTS, TRIM_UNIT_PS, DelayFileError, fold, load,
                            load_trim)
@@ -35,6 +36,7 @@ class Run:
     inputs: dict
     reference_ps: dict
     in_clock_ps: float
+    retiming: dict = None
 
 
 def load_run(folder):
@@ -62,7 +64,11 @@ def load_run(folder):
     if abs(reference["max"] - values["reference_offset_ps"]) > 0.1:
         raise SelfcalError(f"{path}: reference_offset_ps {values['reference_offset_ps']} does not follow from "
                            f"chain_max_ps and the phases ({reference['max']:.1f})")
-    return Run(Path(folder), image, inputs, reference, values["in_clock_ps"])
+    try:
+        registers = retiming.load(document, path)
+    except DelayFileError as problem:
+        raise SelfcalError(str(problem)) from None
+    return Run(Path(folder), image, inputs, reference, values["in_clock_ps"], registers)
 
 
 # capture and decode
@@ -222,17 +228,29 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
         case.sweeps = case.retrims = 1
     cache = {}
 
-    def sources(n):
-        if n not in cache:
+    # with routed retiming the words are decoded as delivered, from pulses of the shortest width, and the tap
+    # retimer's word alignment is drawn again at every retrim
+    def sources(n, join=0):
+        if (n, join) not in cache:
             offset = group_offset(run, corner, n)
-            cache[n] = {number: Source(cell_times(cells, offset, run.in_clock_ps, spread_ps))
-                        for number, cells in run.inputs.items()}
-        return cache[n]
+            if run.retiming is None:
+                cache[n, join] = {number: Source(cell_times(cells, offset, run.in_clock_ps, spread_ps))
+                                  for number, cells in run.inputs.items()}
+            else:
+                cache[n, join] = {number: retiming.source(cells, run.retiming[number], offset, run.in_clock_ps,
+                                                          spread_ps, corner, join=join)
+                                  for number, cells in run.inputs.items()}
+        return cache[n, join]
+
+    def draw_join(n):
+        return int(random.choice(retiming.joins(run.retiming[0], group_offset(run, corner, n)))) \
+            if run.retiming is not None else 0
 
     accepted = {}
     number = 0
+    join = draw_join(engine.n)
     while case.rounds < round_limit:
-        source = sources(engine.n)[number]
+        source = sources(engine.n, join)[number]
         drawn = source.round(random, k)
         if drawn is None:
             case.note = f"input {number} gives no code at n {engine.n}"
@@ -249,6 +267,7 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
         if action.kind == "retrim":
             # both inputs restart after a retrim, and input 0 is taken to finish first
             case.retrims += 1
+            join = draw_join(engine.n)
             accepted = {}
             number = 0
             continue
@@ -261,7 +280,7 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
     case.final = engine.n
     case.sweep_failed = engine.sweep_failed
     case.tables = accepted
-    case.sources = sources(engine.n)
+    case.sources = sources(engine.n, join)
     case.origins = {number: cell_times(cells, group_offset(run, corner, engine.n), run.in_clock_ps, spread_ps)[0]
                     for number, cells in run.inputs.items()}
     case.residual_ps = group_offset(run, corner, engine.n)

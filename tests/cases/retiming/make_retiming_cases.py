@@ -55,6 +55,76 @@ def write(case, register_of, **options):
         (folder / "capture_delays.json").write_text(json.dumps(image(name, register_of, **options), indent=1) + "\n")
 
 
+# a routed run in the form nextpnr writes it, for flow/retiming.py: two PLLs with four outputs each through
+# dccs, two pads, the 32 capture cells and their release 1.1 retiming registers
+def sdf_name(text):
+    return text.replace("[", "\\[").replace("]", "\\]").replace("$", "\\$")
+
+
+def write_sdf_run(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    lines = ["(DELAYFILE", '  (SDFVERSION "3.0")', '  (DESIGN "top")', '  (VENDOR "nextpnr")', '  (PROGRAM "nextpnr")',
+             "  (DIVIDER /)", "  (TIMESCALE 1ps)"]
+    wires = []
+
+    def cell(kind, name, arcs=(), checks=()):
+        lines.extend(["  (CELL", f'    (CELLTYPE "{kind}")', f"    (INSTANCE {sdf_name(name)})"])
+        if arcs:
+            lines.extend(["    (DELAY", "      (ABSOLUTE"] + [f"        (IOPATH {a} {b} ({low}:{low}:{high}) ({low}:{low}:{high}))"
+                                                        for a, b, low, high in arcs] + ["      )", "    )"])
+        if checks:
+            lines.extend(["    (TIMINGCHECK"] + [f"      (SETUPHOLD ({edge} {pin}) ({clock} CLK) (0:0:{setup}) "
+                                                 f"({hold - 35}:{hold - 18}:{hold}))"
+                                                 for pin, clock, setup, hold in checks for edge in ("posedge", "negedge")]
+                         + ["    )"])
+        lines.append("    )")
+
+    def wire(source, target, low, high):
+        wires.append(f"        (INTERCONNECT {sdf_name(source)} {sdf_name(target)} ({low}:{low}:{high}) ({low}:{low}:{high}))")
+
+    outputs = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
+    for pll in ("pll_a", "pll_b"):
+        cell("EHXPLLL", f"shell.clocking.{pll}")
+    for k in range(8):
+        buffer = f"shell.clocking.capture_buffer[{k % 4}].group_{'ab'[k // 4]}"
+        cell("DCCA", buffer, arcs=[("CLKI", "CLKO", 0, 0)])
+        wire(f"shell.clocking.pll_{'ab'[k // 4]}/{outputs[k % 4]}", f"{buffer}/CLKI", 150, 150)
+    placement = {}
+    documents = []
+    for n in range(2):
+        pad = f"trig_in[{n}]$tr_io"
+        cell("TRELLIS_IO", pad)
+        cells = []
+        for j in range(16):
+            name = f"shell.trigger.tdc[{n}].phase[{j % 8}].{'rise' if j < 8 else 'fall'}_sample_TRELLIS_FF_Q"
+            register = f"shell.trigger.tdc[{n}].{'early' if j <= 8 else 'late'}_TRELLIS_FF_Q_{j}"
+            edge = "posedge" if j < 8 else "negedge"
+            cell("TRELLIS_FF", name, arcs=[(f"({edge} CLK)", "Q", 329, 395)], checks=[("M", edge, 0, 231)])
+            cell("TRELLIS_FF", register, arcs=[("CLK", "Q", 329, 395)],
+                 checks=[("M", "posedge" if j <= 8 else "negedge", 0, 231)])
+            buffer = f"shell.clocking.capture_buffer[{j % 4}].group_{'ab'[(j % 8) // 4]}"
+            wire(f"{buffer}/CLKO", f"{name}/CLK", 0, 0)
+            wire("shell.clocking.capture_buffer[0].group_a/CLKO", f"{register}/CLK", 0, 0)
+            wire(f"{pad}/O", f"{name}/M", 800 + 2 * j, 926 + 2 * j)
+            wire(f"{name}/Q", f"{register}/M", 600 + 10 * j, 700 + 12 * j)
+            bel = f"X{2 + j // 4}/Y{21 + 2 * n}/SLICE{'ABCD'[j % 4]}.FF{j % 2}"
+            placement[name] = bel
+            placement[f"{register}$other"] = bel if j % 3 == 0 else f"X40/Y40/SLICEA.FF{j % 2}"
+            entry = {"instant": j, "data_ps": 926.0 + 2 * j, "clock_ps": 150.0, "bel": bel}
+            if n == 0:
+                entry["cell"] = name
+                entry["retiming_register"] = register
+            cells.append(entry)
+        documents.append({"input": n, "cells": cells})
+    lines.extend(["  (CELL", '    (CELLTYPE "top")', "    (INSTANCE)", "    (DELAY", "      (ABSOLUTE"] + wires
+                 + ["      )", "    )", "  )", ")"])
+    (folder / "ets.sdf").write_text("\n".join(lines) + "\n")
+    (folder / "placement.json").write_text(json.dumps({"generated": GENERATED, "image": "A", "cells": placement},
+                                                      indent=1) + "\n")
+    (folder / "capture_delays.json").write_text(json.dumps({"generated": GENERATED, "image": "A",
+                                                            "inputs": documents}, indent=1) + "\n")
+
+
 def main():
     for old in OUT.iterdir():
         if old.is_dir():
@@ -63,6 +133,11 @@ def main():
     write("tap", tap)
     # a PLL B route longer than its hop: every PLL B cell misses its edge at the calibrated offset
     write("bad_route", direct, b_data_ps=5600.0)
+    write_sdf_run(OUT / "sdf_run")
+    (OUT / "trim_map_bad_route.json").write_text(json.dumps({
+        "generated": GENERATED, "expect": "starts do not converge within 40 ps",
+        "runs": ["bad_route/A", "bad_route/B"], "trim": "../cal/selfcal_trim.json",
+        "starts": [0, 40, 80, 120], "widths_ps": [12000.0], "rounds": 60}, indent=1) + "\n")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,216 @@
+import json
+import math
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy
+import pytest
+
+from model import calibration as cal
+from model import retiming, selfcal, trim_map
+from model.variant import BIN_PS, CAPTURE_PERIOD_PS
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "retiming"
+TRIM = ROOT / "tests" / "cases" / "cal" / "selfcal_trim.json"
+STEP = math.inf
+
+
+def run_of(case, image="A"):
+    return selfcal.load_run(CASES / case / image)
+
+
+def zero_delays(registers):
+    # a setup of a femtosecond keeps a cell clocked with its register out of the register's own edge
+    return [retiming.Register("ideal", r.instant, {"min": 0.0, "max": 0.0}, {"min": 0.0, "max": 0.0},
+                              {"min": 0.0, "max": 0.0}, 1e-3, 0.0) for r in registers]
+
+
+def source_at(run, offset, registers=None, width=STEP, join=0, figure="max", number=0):
+    return retiming.source(run.inputs[number], registers or run.retiming[number], offset, run.in_clock_ps, 20.0,
+                           figure, width_ps=width, join=join)
+
+
+# structures
+def test_structures_follow_the_registers():
+    assert retiming.structure(run_of("direct").retiming[0]) == "direct"
+    assert retiming.structure(run_of("tap").retiming[0]) == "tap"
+    assert run_of("direct").retiming[1][15].instant == 8
+
+
+@pytest.mark.parametrize("offset", (-2900.0, -1424.0, -380.0, 0.0, 250.0, 2047.0, 3000.0))
+def test_ideal_retiming_of_steps_gives_the_release_model(offset):
+    run = run_of("direct")
+    ideal = selfcal.Source(selfcal.cell_times(run.inputs[0], offset, run.in_clock_ps, 20.0))
+    routed = source_at(run, offset, zero_delays(run.retiming[0]))
+    assert not routed.misretimed
+    assert routed.widths == pytest.approx(ideal.widths, abs=1e-6)
+    assert routed.per_edge == pytest.approx(ideal.per_edge)
+
+
+def test_direct_retiming_misses_at_half_a_period():
+    run = run_of("direct")
+    assert not source_at(run, 0.0).misretimed
+    placement = retiming.place(run.inputs[0], run.retiming[0], -2950.0, run.in_clock_ps,
+                               retiming.spread_offsets(20.0), "max")
+    assert any(placement.misretimed[j] for j in (4, 5, 6, 7, 12, 13, 14, 15))
+    assert not any(placement.misretimed[j] for j in (0, 1, 2, 3, 8, 9, 10, 11))
+
+
+def test_long_route_misses_at_the_calibrated_offset():
+    run = run_of("bad_route")
+    placement = retiming.place(run.inputs[0], run.retiming[0], 0.0, run.in_clock_ps, retiming.spread_offsets(20.0),
+                               "max")
+    assert [j for j, flag in enumerate(placement.misretimed) if flag] == [4, 5, 6, 7, 12, 13, 14, 15]
+
+
+def test_arrival_inside_setup_and_hold_is_taken_either_way():
+    run = run_of("direct")
+    registers = list(run.retiming[0])
+    cell = run.inputs[0][4]
+    # cell 4 arrives exactly at its cap_clk[0] edge
+    edge = BIN_PS * 16 + 10.0
+    launch = BIN_PS * 4 + 10.0
+    register = registers[4]
+    registers[4] = retiming.Register("late", 0, {"min": edge - launch, "max": edge - launch},
+                                     {"min": 0.0, "max": 0.0}, {"min": 0.0, "max": 0.0}, 60.0, 60.0)
+    placement = retiming.place(run.inputs[0], registers, 0.0, run.in_clock_ps, retiming.spread_offsets(20.0), "max")
+    assert placement.ambiguous[4] and placement.misretimed[4]
+    assert placement.samples[4][1] - placement.samples[4][0] == pytest.approx(CAPTURE_PERIOD_PS)
+    source = source_at(run, 0.0, registers)
+    assert source.ambiguous
+    assert register.instant == 0 and cell.instant == 4
+    # either choice gives a code, so the widths still fill one period per trigger on average
+    assert source.widths.sum() == pytest.approx(CAPTURE_PERIOD_PS * source.per_edge)
+
+
+# pulses
+def test_trailing_edge_adds_hits_only_when_cells_are_out_of_order():
+    run = run_of("direct")
+    assert source_at(run, 0.0, width=2000.0).per_edge == pytest.approx(1.0)
+    step = source_at(run, 2300.0)
+    pulse = source_at(run, 2300.0, width=12000.0)
+    assert pulse.per_edge > step.per_edge
+    assert not pulse.single
+
+
+def test_a_pulse_shorter_than_the_smoothing_is_lost():
+    run = run_of("direct")
+    assert source_at(run, 0.0, width=BIN_PS).per_edge < 0.5
+
+
+def test_rounds_from_several_hits_per_trigger_keep_their_totals():
+    run = run_of("direct")
+    source = source_at(run, 2300.0, width=12000.0)
+    random = numpy.random.default_rng(4)
+    total = numpy.zeros(cal.CODES)
+    for _ in range(40):
+        counts, first = source.round(random, 14)
+        assert sum(counts) == 1 << 14 and sum(first) == 1 << 13
+        assert all(0 <= a <= b for a, b in zip(first, counts))
+        total += counts
+    assert total / total.sum() == pytest.approx(source.code_probabilities, abs=4e-3)
+
+
+# tap retimer
+def test_tap_retimer_keeps_every_cell_at_every_offset():
+    run = run_of("tap")
+    for offset in numpy.arange(-3125.0, 3125.0, 97.0):
+        for join in retiming.joins(run.retiming[0], offset):
+            for figure in retiming.FIGURES:
+                placement = retiming.place(run.inputs[0], run.retiming[0], offset, run.in_clock_ps,
+                                           retiming.spread_offsets(20.0), figure, join)
+                assert not any(placement.misretimed) and not any(placement.ambiguous)
+
+
+def test_tap_word_alignment_boundary():
+    assert retiming.join_choices(0.0) == (0, (0,))
+    assert retiming.join_choices(BIN_PS * 6.9) == (0, (0,))
+    assert retiming.join_choices(BIN_PS * 7.5) == (0, (0, 1))
+    assert retiming.join_choices(BIN_PS * 9.1) == (0, (1,))
+    assert retiming.join_choices(BIN_PS * 12.5) == (1, (0,))
+    assert retiming.join_choices(-BIN_PS * 4.5) == (-1, (1,))
+
+
+def test_tap_word_joins_the_next_word_past_twelve_sixteenths():
+    run = run_of("tap")
+    offset = BIN_PS * 10
+    early = retiming.place(run.inputs[0], run.retiming[0], offset, run.in_clock_ps, retiming.spread_offsets(0.0),
+                           "max", 0)
+    late = retiming.place(run.inputs[0], run.retiming[0], offset, run.in_clock_ps, retiming.spread_offsets(0.0),
+                          "max", 1)
+    for j in (4, 5, 6, 7, 12, 13, 14, 15):
+        assert early.samples[j][0] - late.samples[j][0] == pytest.approx(CAPTURE_PERIOD_PS)
+    for j in (0, 1, 2, 3, 8, 9, 10, 11):
+        assert early.samples[j] == late.samples[j]
+
+
+def test_engine_converges_on_the_tap_retimer_from_every_offset():
+    run = run_of("tap")
+    sources = trim_map.Sources(run, "max", STEP, 20.0)
+    random = numpy.random.default_rng(11)
+    for start in range(0, cal.TRIM_UNITS, 20):
+        case = trim_map.run_start(sources, start, 16, random, 200)
+        assert case.within and case.misretimed_rounds == 0, trim_map.start_line(case)
+
+
+def test_engine_holds_on_the_long_route():
+    run = run_of("bad_route")
+    case = trim_map.run_start(trim_map.Sources(run, "max", STEP, 20.0), 0, 16, numpy.random.default_rng(2), 60)
+    assert not case.converged and case.misretimed_rounds == 60
+
+
+# tools
+def test_retiming_fields_from_the_sdf(tmp_path):
+    result = subprocess.run([sys.executable, "flow/retiming.py", str(CASES / "sdf_run"), "--out", str(tmp_path)],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+    document = json.loads((tmp_path / "capture_delays.json").read_text())
+    for entry in document["inputs"]:
+        for cell in entry["cells"]:
+            j, fields = cell["instant"], cell["retiming"]
+            assert fields["clock"] == "cap_clk[0]"
+            assert fields["edge"] == ("rising" if j <= 8 else "falling")
+            assert fields["data_min_ps"] == 329 + 600 + 10 * j
+            assert fields["data_max_ps"] == 395 + 700 + 12 * j
+            assert (fields["setup_ps"], fields["hold_ps"]) == (0.0, 231.0)
+            assert fields["clock_max_ps"] == fields["launch_max_ps"] == 150.0
+            assert cell["cell"].startswith(f"shell.trigger.tdc[{entry['input']}]")
+
+
+def test_retiming_refuses_a_register_that_the_netlist_does_not_name(tmp_path):
+    folder = tmp_path / "run"
+    folder.mkdir()
+    for name in ("ets.sdf", "placement.json"):
+        (folder / name).write_text((CASES / "sdf_run" / name).read_text())
+    document = json.loads((CASES / "sdf_run" / "capture_delays.json").read_text())
+    document["inputs"][0]["cells"][3]["retiming_register"] = "somewhere.else"
+    (folder / "capture_delays.json").write_text(json.dumps(document))
+    result = subprocess.run([sys.executable, "flow/retiming.py", str(folder)], cwd=ROOT, capture_output=True,
+                            text=True, timeout=60)
+    assert result.returncode == 1 and "the netlist gives somewhere.else" in result.stdout
+
+
+def test_trim_map_refuses_runs_without_retiming():
+    folders = [str(ROOT / "tests" / "cases" / "cal" / "selfcal_good" / image) for image in "AB"]
+    result = subprocess.run([sys.executable, "-m", "model.trim_map", *folders, "--trim", str(TRIM)], cwd=ROOT,
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 2 and "no retiming entries" in result.stderr
+
+
+def test_trim_map_check_fails_on_the_bad_case():
+    result = subprocess.run([sys.executable, "flow/check_bad_cases.py", "model/trim_map.py",
+                             str(CASES / "trim_map_bad_route.json")], cwd=ROOT, capture_output=True, text=True,
+                            timeout=300, env={"PYTHONPATH": str(ROOT), "PATH": "/usr/bin:/bin"})
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS" in result.stdout
+
+
+def test_trim_map_passes_on_the_tap_case():
+    folders = [str(CASES / "tap" / image) for image in "AB"]
+    result = subprocess.run([sys.executable, "-m", "model.trim_map", *folders, "--trim", str(TRIM), "--widths-ps",
+                             "inf", "--starts", *[str(n) for n in range(0, 160, 8)]], cwd=ROOT, capture_output=True,
+                            text=True, timeout=300)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS every start converges" in result.stdout

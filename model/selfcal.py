@@ -437,6 +437,11 @@ def main(argv=None):
 
     print(f"k {args.k}, in-group clock spread {args.spread_ps:g} ps, seed {args.seed}, designated trim "
           f"TRIM_C {trim[0]} TRIM_D {trim[1]} (n {designated}) from {trim_run}")
+    routed = sorted({retiming.structure(run.retiming[0]) for pair in pairs for run in pair if run.retiming})
+    if routed:
+        print(f"retiming as routed ({', '.join(routed)}), trigger pulses of {retiming.SHORTEST_PULSE_PS / 1000:g} ns")
+    else:
+        print("ideal retiming and step edges, because the runs carry no retiming entries")
     if args.sweep_at_start:
         print("every case starts inside a sweep begun at its start index")
     random = numpy.random.default_rng(args.seed)

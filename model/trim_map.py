@@ -22,7 +22,7 @@ WORST_LINES = 12
 @dataclass
 class Start:
     image: str
-    seed: str
+    run: str
     figure: str
     width_ps: float
     start: int
@@ -122,17 +122,17 @@ def task(arguments):
 def summarize(results):
     groups = {}
     for case in results:
-        groups.setdefault((case.image, case.seed, case.figure, case.width_ps), []).append(case)
+        groups.setdefault((case.image, case.run, case.figure, case.width_ps), []).append(case)
     lines = [f"{'img':<3} {'run':<10} {'figure':<6} {'width':>6} {'starts':>6} {'within':>6} {'outside':>7} "
              f"{'held':>5} {'rounds':>9} {'retrims':>9} {'misret':>6} {'passed':>6} {'fewest':>6}"]
-    for (image, seed, figure, width), cases in sorted(groups.items()):
+    for (image, label, figure, width), cases in sorted(groups.items()):
         within = sum(case.within for case in cases)
         outside = sum(case.converged and not case.within for case in cases)
         held = sum(not case.converged for case in cases)
         rounds = [case.rounds for case in cases]
         retrims = [case.retrims for case in cases]
         fewest = [case.fewest for case in cases if case.fewest is not None]
-        lines.append(f"{image:<3} {seed:<10} {figure:<6} {width / 1000:>5.1f}n {len(cases):>6} {within:>6} {outside:>7} "
+        lines.append(f"{image:<3} {label:<10} {figure:<6} {width / 1000:>5.1f}n {len(cases):>6} {within:>6} {outside:>7} "
                      f"{held:>5} {min(rounds):>3}-{max(rounds):<5} {min(retrims):>3}-{max(retrims):<5} "
                      f"{sum(case.misretimed_rounds > 0 for case in cases):>6} "
                      f"{sum(case.misretimed_passed > 0 for case in cases):>6} "
@@ -143,7 +143,7 @@ def summarize(results):
 def start_line(case):
     trim = cal.trim_of_index(case.start)
     outcome = "within" if case.within else "outside" if case.converged else "held"
-    return (f"{case.image:<3} {case.seed:<10} {case.figure:<6} {case.width_ps / 1000:>5.1f}n {case.start:>4} "
+    return (f"{case.image:<3} {case.run:<10} {case.figure:<6} {case.width_ps / 1000:>5.1f}n {case.start:>4} "
             f"({trim[0]:>2},{trim[1]}) {outcome:<7} {case.final:>4} {case.residual_ps:>+7.1f} {case.rounds:>6} "
             f"{case.retrims:>7} {case.sweeps:>6} {case.misretimed_rounds:>6} {case.misretimed_passed:>6} "
             f"{case.fewest if case.fewest is not None else '-':>6}  {case.note}")

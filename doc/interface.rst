@@ -51,6 +51,9 @@ led_acquire         out    1     LVCMOS33     high while acquiring
 led_fault           out    1     LVCMOS33     high while any health sticky flag is set
 =================== ====== ===== ============ ===================================================
 
+A pulse on trig_in must stay at its active level for at least the
+specification's shortest trigger pulse of 12 ns (section Trigger pulse width).
+
 The ADC sends each 12-bit sample on six lanes at 320 Mb/s, two bits per lane
 per bit clock period, most significant pair first on the rising edge. The
 bridge follows the FT232H synchronous 245 FIFO protocol: data is read with

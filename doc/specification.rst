@@ -330,6 +330,35 @@ routes no delay, so the clock arrival spread within a cluster is not
 measured. Placing both clusters on one branch is the only measure taken
 against it.
 
+Trigger pulse width
+~~~~~~~~~~~~~~~~~~~
+
+A trigger pulse must stay at its active level for at least 12 ns. Shorter
+pulses are still decoded, but then a late cell of the word that holds the
+leading edge can see the trailing edge as well. The 16 samples of one word
+span:
+
+=================================================== ================= ==========
+Retiming                                            Span of a word    Time
+=================================================== ================= ==========
+cells 0 to 8 at the next rising edge of cap_clk[0], 24/16 of a period 9.38 ns
+cells 9 to 15 through its falling edge
+PLL B cells on cap_clk[4], then a tap into          29/16 of a period 11.33 ns
+cap_clk[0] with the word alignment at 12/16
+=================================================== ================= ==========
+
+With the first scheme, cells 0 to 8 sample within the period before the
+rising edge and cells 9 to 15 within the period before the falling edge, at
+any group offset that the trim can set. With the tap retimer a B word that
+starts up to 13/16 of a period after instant 0 of its A word (phase code 11
+with one sixteenth of measurement error) reaches 24/16, and a B word that
+joins the next A word can start 5/16 of a period before its instant 0. The
+data spread of a capture cluster and the in-group clock spread add less than
+0.1 ns, so 12 ns covers either scheme. Beyond about one bin of group offset
+the samples of a word are out of order, and the trailing edge of a pulse then
+gives codes of its own whatever the width, which the trim map of the
+calibration manual includes.
+
 Qualification and holdoff
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -34,6 +34,7 @@ class Start:
     sweeps: int = 0
     misretimed_rounds: int = 0
     misretimed_passed: int = 0
+    misretimed_inputs: tuple = ()
     fewest: int = None
     note: str = ""
 
@@ -87,6 +88,8 @@ def run_start(sources, start, k, random, round_limit):
         if source.misretimed:
             case.misretimed_rounds += 1
             case.misretimed_passed += result.verdict != cal.HELD
+            if result.verdict != cal.HELD and number not in case.misretimed_inputs:
+                case.misretimed_inputs = tuple(sorted(case.misretimed_inputs + (number,)))
         if engine.sweep is not None and not was_sweeping:
             case.sweeps += 1
         if action.kind == "retrim":
@@ -105,18 +108,32 @@ def run_start(sources, start, k, random, round_limit):
     case.final = engine.n
     case.residual_ps = selfcal.group_offset(run, sources.figure, engine.n)
     if not case.converged and not case.note:
-        case.note = f"no table on both inputs after {case.rounds} rounds"
+        missing = [str(number) for number in range(inputs) if number not in accepted]
+        case.note = f"no table on input {' and '.join(missing)} after {case.rounds} rounds"
+    if case.misretimed_inputs:
+        passed = " and ".join(str(number) for number in case.misretimed_inputs)
+        case.note = (case.note + ", " if case.note else "") + f"passed misretimed on input {passed}"
     return case
 
 
 def task(arguments):
-    folder, figure, width_ps, starts, k, spread_ps, seed, round_limit = arguments
+    folder, figure, width_ps, starts, k, spread_ps, seed, round_limit, ideal = arguments
     run = selfcal.load_run(folder)
     if run.retiming is None:
         raise selfcal.SelfcalError(f"{folder}: no retiming entries, run flow/retiming.py on the run first")
+    if ideal:
+        run.retiming = {number: ideal_registers(registers) for number, registers in run.retiming.items()}
     sources = Sources(run, figure, width_ps, spread_ps)
     random = numpy.random.default_rng(seed)
     return [run_start(sources, start, k, random, round_limit) for start in starts]
+
+
+# the same registers with no delay, for telling the retiming's share from the pulses'. a setup of a
+# femtosecond keeps a cell clocked with its register out of that register's own edge.
+def ideal_registers(registers):
+    zero = {figure: 0.0 for figure in retiming.FIGURES}
+    return [retiming.Register(register.name, register.instant, zero, zero, zero, 1e-3, 0.0)
+            for register in registers]
 
 
 def summarize(results):
@@ -171,6 +188,8 @@ def main(argv=None):
     parser.add_argument("--widths-ps", type=float, nargs="+", default=list(WIDTHS_PS))
     parser.add_argument("--starts", type=int, nargs="+", help="trim indices to start from (default every one)")
     parser.add_argument("--workers", type=int, default=WORKERS)
+    parser.add_argument("--ideal-retiming", action="store_true",
+                        help="take every retiming register with no delay, setup or hold (a diagnostic, not a check)")
     parser.add_argument("--report", help="write the summary here")
     parser.add_argument("--table", help="write one line per start here")
     args = parser.parse_args(argv)
@@ -200,13 +219,14 @@ def main(argv=None):
         for figure in selfcal.CORNERS:
             for width in widths:
                 tasks.append((folder, figure, float(width), starts, args.k, args.spread_ps,
-                              args.seed + 1000 * len(tasks), rounds))
+                              args.seed + 1000 * len(tasks), rounds, args.ideal_retiming))
     with multiprocessing.Pool(min(args.workers, len(tasks))) as pool:
         results = [case for found in pool.map(task, tasks, chunksize=1) for case in found]
     elapsed = time.monotonic() - begin
 
     structures = sorted({retiming.structure(run.retiming[number]) for run in runs for number in run.retiming})
-    lines = [f"trim map on the routed retiming ({', '.join(structures)}): k {args.k}, in-group clock spread "
+    kind = "ideal retiming of the routed structure" if args.ideal_retiming else "the routed retiming"
+    lines = [f"trim map on {kind} ({', '.join(structures)}): k {args.k}, in-group clock spread "
              f"{args.spread_ps:g} ps, seed {args.seed}, {len(starts)} starts, pulse widths "
              f"{', '.join(f'{w / 1000:g} ns' for w in widths)}, designated trim TRIM_C {trim[0]} TRIM_D {trim[1]} "
              f"from {trim_run}"]

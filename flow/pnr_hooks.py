@@ -442,16 +442,16 @@ def global_networks(ctx):
     return found
 
 
-# the flip-flop whose data pin the capture cell drives, found by connection. its routed delays and checks are
-# added from the sdf by flow/retiming.py, because nextpnr writes the sdf after this hook.
+# the flip-flops whose data pins the capture cell drives, found by connection. their routed delays and checks
+# are added from the sdf by flow/retiming.py, because nextpnr writes the sdf after this hook, and that script
+# fails unless there is exactly one, so the run is not lost here.
 def retiming_register(cell):
     output = port_net(cell, "Q")
-    registers = [user for user in (output.users if output is not None else [])
+    registers = [user.cell for user in (output.users if output is not None else [])
                  if user.cell.type == "TRELLIS_FF" and user.port in ("DI", "M")]
-    if len(registers) != 1:
-        fail(f"capture cell {cell.name} drives {len(registers)} flip-flop data pins")
-    clock = port_net(registers[0].cell, "CLK")
-    return {"retiming_register": registers[0].cell.name, "retiming_clock_net": clock.name if clock else None}
+    clocks = [port_net(register, "CLK") for register in registers]
+    return {"retiming_registers": [register.name for register in registers],
+            "retiming_clock_nets": [clock.name if clock is not None else None for clock in clocks]}
 
 
 # post-route: dumps and routed capture delays

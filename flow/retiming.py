@@ -128,9 +128,10 @@ def extract(run, out=None):
             if len(found) != 1:
                 raise Failure(f"input {key[0]} cell {key[1]} ({name}) drives {len(found)} flip-flop data pins")
             register, port, route_low, route_high = found[0]
-            expected = cell.get("retiming_register")
-            if expected and expected != register:
-                raise Failure(f"input {key[0]} cell {key[1]}: the netlist gives {expected}, the SDF {register}")
+            expected = cell.get("retiming_registers")
+            if expected is not None and expected != [register]:
+                raise Failure(f"input {key[0]} cell {key[1]}: the netlist gives {', '.join(expected) or 'none'}, "
+                              f"the SDF {register}")
             check = graph.checks.get((register, port))
             if check is None:
                 raise Failure(f"{register}.{port} has no setup and hold check")

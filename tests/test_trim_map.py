@@ -185,7 +185,7 @@ def test_retiming_refuses_a_register_that_the_netlist_does_not_name(tmp_path):
     for name in ("ets.sdf", "placement.json"):
         (folder / name).write_text((CASES / "sdf_run" / name).read_text())
     document = json.loads((CASES / "sdf_run" / "capture_delays.json").read_text())
-    document["inputs"][0]["cells"][3]["retiming_register"] = "somewhere.else"
+    document["inputs"][0]["cells"][3]["retiming_registers"] = ["somewhere.else"]
     (folder / "capture_delays.json").write_text(json.dumps(document))
     result = subprocess.run([sys.executable, "flow/retiming.py", str(folder)], cwd=ROOT, capture_output=True,
                             text=True, timeout=60)

@@ -113,7 +113,7 @@ def write_sdf_run(folder):
             entry = {"instant": j, "data_ps": 926.0 + 2 * j, "clock_ps": 150.0, "bel": bel}
             if n == 0:
                 entry["cell"] = name
-                entry["retiming_register"] = register
+                entry["retiming_registers"] = [register]
             cells.append(entry)
         documents.append({"input": n, "cells": cells})
     lines.extend(["  (CELL", '    (CELLTYPE "top")', "    (INSTANCE)", "    (DELAY", "      (ABSOLUTE"] + wires

@@ -21,8 +21,9 @@ not uniform still starts a sweep when at least SWEEP_CODES = 5 of its 16
 codes are non-zero and the sweep condition holds (an edge code is 0, or
 4 \|D\| >= N), because beyond about one bin of group offset the decoder
 deforms the non-edge codes and no round can pass. Every other round is held.
-SWEEP_CODES is one less than the fewest codes found at any trim of the
-release 1.0 routed cells (see Capture range).
+The trim map (see Capture range and trim map) checks SWEEP_CODES against
+the fewest non-zero codes of any consistent round with the sweep condition
+on the routed retiming of every release run.
 
 ======================= ======= ================================================
 Round                   Verdict Action
@@ -306,43 +307,59 @@ fractional remainder: at k = 14 and 15 it passes with table entries up to
 periods the excess fraction is spread thinly over many periods and the error
 falls below one table LSB.
 
-Capture range
--------------
+Capture range and trim map
+--------------------------
 
-``model/selfcal.py`` decodes the capture cells as the trigger converter does,
-including the retiming of cells 0 to 8 at the next rising edge of
-cap_clk[0] and of cells 9 to 15 through its falling edge, the bubble
-smoothing and the first-rise priority. While the B group offset stays within
-about one bin, every edge gives exactly one code and the code widths are the
-differences of the sampling instants. Beyond that, B cells overtake A cells,
-so non-edge codes shrink or grow (code 8 is 0.45 bin wide at +607 ps, codes 2
-to 4 and 10 to 12 are empty at -1,424 ps), and some edges are counted twice
-(1.04 codes per edge at -1,815 ps).
+``model/retiming.py`` decodes the words that the retiming of a routed run
+actually delivers. Each capture cell's first retiming register (the
+flip-flop whose data pin the cell drives) is found from the netlist, and
+``flow/retiming.py`` adds its clock, edge, setup and hold and the routed delay
+from the cell's clock through its Q to the register's data pin at nextpnr's
+minimum and maximum figures, from the run's SDF. At a group offset, a cell's
+arrival against its retiming edge decides whether the word holds the sample
+of the cell's own period, the one before or the one after. An arrival inside
+the setup and hold window is taken either way, at random per word, and a
+cell whose sample differs from ideal retiming is misretimed. For the tap
+retimer the B word joins A word n or n + 1 by the word alignment rule, and a
+phase within one sixteenth of 12/16 joins either way, drawn again at every
+retrim. The decode then follows the converter: the previous word's cell 15,
+bubble smoothing and the first rise.
 
-With the expected code widths of the release 1.0 routed cells (run A_1) and
-the 20 ps spread, the offsets fall into these ranges, in 5 ps steps
-(``python3 -m model.selfcal`` on runs A_1 and B_1 with ``--capture-map 5``):
+The trigger is a pulse, so the words around its trailing edge are decoded as
+well. Once the B group is more than about a bin from its calibrated phase,
+the samples of a word are out of order and the trailing edge gives codes of
+its own (up to about two codes per pulse), which fill the edge codes that the
+sweep condition looks for. Pulses are drawn at the specification's shortest
+trigger pulse (12 ns) and at the testbench's widths (1, 2, 3 and 8 ns). For
+each input, trim index and width the codes of one pulse have an exact
+distribution over its phase and the metastable cells, and a round is drawn
+from it, from the code probabilities when every pulse gives one code and
+otherwise as blocks of pulses, so that the two halves of the round are cut
+where the hardware cuts them.
 
-=================== ================================ ===========================
-B group offset      Rounds                           Non-zero codes
-=================== ================================ ===========================
--385 to +390 ps     pass, then retrim or table       16
--425 to -390 ps,    pass with the sweep condition    15 or 16
-+395 to +425 ps
--3,125 to -430 ps   sweep start                      6 to 16
-+430 to +3,120 ps   sweep start                      9 to 15
-=================== ================================ ===========================
+``python3 -m model.trim_map`` runs the engine from every one of the 160 trim
+indices, at both figures, for both inputs, both images, every seed of a run
+and every width, at k = 16 with the 20 ps in-group spread. A start converges
+when both inputs have a table within 400 rounds and the final group offset is
+within 40 ps. Each start reports its rounds, retrims, sweeps, the rounds drawn
+while a cell of the measured input was misretimed, those of them that passed
+(a delta, a retrim, a table or a sweep start), and the fewest non-zero codes
+of any consistent round with the sweep condition. make full runs it on the
+release run's own routed delays and fails when a start does not converge or
+when those fewest codes are not above SWEEP_CODES. The generated run
+``tests/cases/retiming/bad_route``, whose PLL B routes miss their edges at
+the calibrated offset, is rejected by the same check.
 
-Both inputs agree on the kind at every offset, and every offset outside the
-formula's range starts a sweep with SWEEP_CODES = 5.
-
-Rounds drawn at every trim index of both figures, both images and both
-inputs (``--trim-map 20`` at k = 14 and 16, ``--trim-map 8`` at k = 20, see
-``runs/model/self_cal_1_0.rst``) confirm the map. The fewest non-zero codes
-of a consistent round with the sweep condition is 6, at offsets from
--2,328 to -1,937 ps, and SWEEP_CODES is set one below that. The halves agreed
-in every drawn round at every trim. At k = 16 every round outside the
-formula's 20 trims started a sweep or passed with the sweep condition, so
-the engine reaches its result from all 160 trims. At k = 14 a trim at about
--720 ps, near the edge of the one-bin sweep rule, occasionally gives a round
-just short of 4 \|D\| >= N, which is held and repeated.
+The trim map of the release 1.1 runs (make full of 1ad0784, seeds 1 to 4,
+both images, see ``runs/model/trim_map_1_1.rst``) failed. 3,182 of 12,800
+starts held for 400 rounds, and 8,063 starts passed rounds while a PLL B cell
+was misretimed. With step edges the routed retiming alone held 27 of 2,560
+starts, from -3,052 to -2,680 ps of group offset, where PLL B cells are
+registered a cycle early, and a consistent round with the sweep condition had
+5 non-zero codes. With ideal retiming and step edges every start converged
+with 6 codes at the fewest, which is what the release 1.1 model showed. With
+pulses of 8 and 12 ns, starts from +2.2 to +2.7 ns held with no cell
+misretimed, trim 0 at the maximum figures among them, because the codes of
+the trailing edges filled the edge codes and no sweep started. The capture
+range and the fewest codes of the release 1.2 RTL will be given by the trim
+map of its release run in make full.

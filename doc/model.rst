@@ -26,6 +26,10 @@ Module                       Content
                              (``doc/calibration.rst``)
 ``model.selfcal``            the engine's procedure on routed capture delays
                              (``make selfcal``)
+``model.retiming``           words as the routed retiming delivers them, from
+                             trigger pulses
+``model.trim_map``           the engine from every trim index on the routed
+                             retiming (``make trim-map``, ``make full``)
 ``model.expand_cal``         calibration cases: clock knobs, trigger generators,
                              converter model
 ``model.expand_recovery``    training, lock time-out and register time-out cases

@@ -235,9 +235,14 @@ class Outcomes:
 class Source:
     """Rounds of one input at one trim, drawn from the exact distribution of codes per trigger."""
 
-    def __init__(self, outcomes):
+    def __init__(self, outcomes, first_only=False):
         self.outcomes = outcomes
         keys, probabilities = outcomes.keys, outcomes.probabilities
+        if first_only:
+            merged = {}
+            for key, probability in zip(keys, probabilities):
+                merged[key[:1]] = merged.get(key[:1], 0.0) + probability
+            keys, probabilities = list(merged), numpy.array(list(merged.values()))
         self.keys = keys
         self.probabilities = probabilities
         self.matrix = numpy.zeros((len(keys), CODES), dtype=numpy.int64)

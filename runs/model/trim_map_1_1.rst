@@ -104,7 +104,7 @@ codes so that neither an empty edge code nor 4 \|D\| >= N starts a sweep.
 That part does not depend on the retiming, so the tap retimer alone does not
 remove it. A histogram that counted only the first code of each pulse
 (``--first-hit-only``, a diagnostic of what a histogram of qualified events
-would see) held 95 starts at 12 ns, 2 at 3 ns and 1,361 at 1 ns, every one at
+would see, run from commit 3b359a5 with the same model otherwise) held 95 starts at 12 ns, 2 at 3 ns and 1,361 at 1 ns, every one at
 2 ns and above with a cell misretimed in every round.
 
 Notes

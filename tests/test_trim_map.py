@@ -241,3 +241,19 @@ def test_pulse_decode_agrees_with_the_testbench_decoder(offset, width):
     expected = source.widths / CAPTURE_PERIOD_PS * count
     assert numpy.all(numpy.abs(counts - expected) <= 5 * numpy.sqrt(expected) + 2)
     assert len(found) / count == pytest.approx(source.per_edge, abs=0.05)
+
+
+def test_trim_map_draws_the_testbench_widths():
+    # pulse widths of the uncorrelated, random and single trigger commands of the top-level cases; the
+    # cases under tests/cases/model are inputs of the model's own tests
+    fields = {"trig": 3, "trig_random": 7, "trig_uncorrelated": 6}
+    widths = set()
+    for path in (ROOT / "tests" / "cases").rglob("*.case"):
+        if "model" in path.relative_to(ROOT / "tests" / "cases").parts:
+            continue
+        for line in path.read_text().splitlines():
+            tokens = line.split()
+            if tokens and tokens[0] in fields and len(tokens) > fields[tokens[0]]:
+                widths.add(float(tokens[fields[tokens[0]]]))
+    assert widths == set(retiming.TESTBENCH_WIDTHS_PS)
+    assert retiming.SHORTEST_PULSE_PS == 12000.0

@@ -58,8 +58,8 @@ def index_of_trim(trim_c, trim_d):
 
 # round arithmetic
 HELD, PASSED, SWEEP_START = 0, 1, 2
-# fewest non-zero codes of a sweep start outside the 10 % rule: the release 1.0 capture map gives
-# 6 at its farthest trims (model.selfcal --trim-map), less one code of margin
+# fewest non-zero codes of a sweep start outside the 10 % rule. make full checks it against the fewest
+# codes of a consistent round with the sweep condition on each release run's routed retiming (model.trim_map)
 SWEEP_CODES = 5
 SWEEP_REPEATS = 2
 

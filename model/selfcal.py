@@ -417,10 +417,12 @@ def main(argv=None):
     parser.add_argument("--settle-rounds", type=int, default=0,
                         help="rounds per input at every final trim and its neighbours, for the retrim rate there")
     parser.add_argument("--capture-map", type=float, default=0.0, metavar="STEP_PS",
-                        help="print the round kinds of the expected code widths over one period of B group offset")
+                        help="print the round kinds of the expected code widths over one period of B group offset, "
+                             "with ideal retiming and step edges")
     parser.add_argument("--trim-map", type=int, default=0, metavar="DRAWS",
                         help="draw this many rounds per input at every trim index of both figures and images and "
-                             "print the codes, halves and sweep condition")
+                             "print the codes, halves and sweep condition, with ideal retiming and step edges "
+                             "(model.trim_map runs the engine on the routed retiming)")
     parser.add_argument("--sweep-at-start", action="store_true",
                         help="start every case inside a sweep begun at its start index")
     args = parser.parse_args(argv)

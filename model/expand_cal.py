@@ -201,6 +201,7 @@ class Detection:
     code: int
     edge: float
     clearance: float
+    counted: bool = True
 
 
 def window_samples(clocks, window, time):
@@ -216,6 +217,21 @@ def window_levels(clocks, pad, window, falling, time):
     return bits, samples
 
 
+# histogram qualification: the raw PLL A cells from cell 11 of the previous word to cell 0 of the next,
+# in the order of their instants
+A_CELLS = (0, 1, 2, 3, 8, 9, 10, 11)
+
+
+def a_sequence(clocks, window, time):
+    shifts = clocks.shifts(time)
+    return ([sample_at(11, window - 1, shifts[3])] + [sample_at(cell, window, shifts[cell % 8]) for cell in A_CELLS]
+            + [sample_at(0, window + 1, shifts[0])])
+
+
+def a_rise(levels):
+    return any(not before and after for before, after in zip(levels, levels[1:]))
+
+
 def smooth(bits):
     out = list(bits)
     for i in range(1, 16):
@@ -224,7 +240,8 @@ def smooth(bits):
 
 
 def detect(clocks, pulses, falling=False):
-    """Every window in which the converter finds an edge, with its raw code and coarse time."""
+    """Every window in which the converter finds an edge, with its raw code and coarse time, and whether the
+    histograms count it."""
     pad = Pad(pulses)
     windows = set()
     for time in pad.transitions():
@@ -248,7 +265,8 @@ def detect(clocks, pulses, falling=False):
         edge = edges[0] if edges else math.nan
         margin = min((abs(s - t) for s in samples for t in edges), default=math.inf)
         code = (position - 1) % 16
-        result.append(Detection(window, window - 1 if position == 0 else window, code, edge, margin))
+        counted = a_rise([pad.level(t) != falling for t in a_sequence(clocks, window, time)])
+        result.append(Detection(window, window - 1 if position == 0 else window, code, edge, margin, counted))
     return result
 
 
@@ -456,7 +474,7 @@ def histogram(case, source):
     counts = [0] * 16
     falling = bool(case.control & 2)
     for found in detect(case.clocks, case.pulses[source], falling):
-        counts[found.code] += 1
+        counts[found.code] += found.counted
     return counts
 
 
@@ -510,7 +528,8 @@ def round_result(half, full, k):
 
 
 def rounds(detections, k):
-    """Rounds over a list of detections taken back to back from the first."""
+    """Rounds over the counted detections, taken back to back from the first."""
+    detections = [found for found in detections if found.counted]
     n = 1 << k
     result = []
     for start in range(0, len(detections) - n + 1, n):

@@ -9,16 +9,21 @@ from model.variant import BIN_PS, CAPTURE_PERIOD_PS
 
 CODES = 16
 FIGURES = ("min", "max")
-# the specification's shortest trigger pulse, and the pulse widths of the testbench's trigger commands
-SHORTEST_PULSE_PS = 12000.0
-TESTBENCH_WIDTHS_PS = (1000.0, 2000.0, 3000.0, 8000.0)
-# the design keeps at least 5/16 of a period on every first hop at the nominal phases, so the edge that
-# takes a cell's sample of a word is the first one that far after the cell's nominal instant
+# the specification's shortest trigger pulse for the histograms and the engine: the largest gap between
+# PLL A instants (5/16 of a period), the 20 ps in-group clock spread and the slice flip-flop's setup and
+# hold (0 and 0.232 ns), 2,205 ps, rounded up
+SHORTEST_PULSE_PS = 2250.0
+# pulse widths of the top-level cases that run the engine (calibration keep)
+ENGINE_WIDTHS_PS = (3000.0, 8000.0)
+# every cell is first registered by its own group's first clock, on the edge that leaves it 13/16 to a whole
+# period, which is the first edge at least 5/16 after its instant
 HOP_SIXTEENTHS = 5
-# the tap retimer's word alignment: a B word launched at phase m (sixteenths after cap_clk[0] rising)
-# joins A word n for m <= 11 and n + 1 for m >= 12, and m is measured within one sixteenth
+# the group phase measurement samples the toggles of cap_clk[4..7] at the PLL A instants, and the B word
+# crosses to cap_clk[0] at one of four taps
+A_INSTANTS = (0, 1, 2, 3, 8, 9, 10, 11)
+TAPS = (0, 3, 8, 11)
+# a B word launched at phase code m joins A word n for m <= 11 and n + 1 for m >= 12
 JOIN_BOUNDARY = 12
-JOIN_ERROR = 1
 FIELDS = ("data_min_ps", "data_max_ps", "clock_min_ps", "clock_max_ps", "launch_min_ps", "launch_max_ps",
           "setup_ps", "hold_ps")
 
@@ -90,16 +95,85 @@ def nominal_edge(j, register):
     return CODES + register.instant
 
 
-def join_choices(offset_ps):
-    # B word of the period whose cap_clk[4] rising edge lies at phi joins word floor(phi / T) or the next
-    phase = 4 * BIN_PS + offset_ps
+@dataclass(frozen=True)
+class Measurement:
+    code: int
+    join: int
+    tap: int
+    margin: float          # sixteenths from the B word's launch to its tap, or from the tap to the next launch
+
+
+def _toggle_bounds(flip, instants, setup, hold):
+    # every interval (low, high] that the first instant differing from instant 0 can give, as units (u, u + 1]
+    flips = [flip + 16 * z for z in (-2, -1, 0, 1, 2)]
+    levels = []
+    for time in instants:
+        level = sum(f <= time for f in flips) % 2
+        near = any(time - setup <= f <= time + hold for f in flips)
+        levels.append((level, 1 - level) if near else (level,))
+    found = set()
+    for sample in itertools.product(*levels):
+        differing = next((position for position in range(1, len(A_INSTANTS)) if sample[position] != sample[0]), None)
+        low, high = (A_INSTANTS[differing - 1], A_INSTANTS[differing]) if differing else (A_INSTANTS[-1], CODES)
+        found.add(frozenset(range(low, high)))
+    return found
+
+
+def phase_codes(phase, spread, setup, hold):
+    """Codes m that the group phase measurement can give, with the arcs they come from, for the cap_clk[4]
+    rising edge at phase sixteenths after cap_clk[0] rising. Samples whose setup and hold window holds a
+    toggle's flip are taken either way."""
+    instants = [i + spread[i] / BIN_PS for i in A_INSTANTS]
+    bounds = []
+    for k in range(4):
+        flip = phase + k + spread[4 + k] / BIN_PS
+        bounds.append([frozenset((u - k) % CODES for u in units)
+                       for units in _toggle_bounds(flip, instants, setup / BIN_PS, hold / BIN_PS)])
+    codes = set()
+    for choice in itertools.product(*bounds):
+        arc = frozenset.intersection(*choice)
+        if not arc or len(arc) == CODES:
+            continue
+        first = next(u for u in arc if (u - 1) % CODES not in arc)
+        length = next(n for n in range(1, CODES + 1) if (first + n) % CODES not in arc)
+        if length != len(arc):
+            continue
+        # the middle of the arc, or its later end when it is one sixteenth long
+        codes.add((first + (length + 1) // 2) % CODES)
+    return sorted(codes)
+
+
+def tap_of(code):
+    aim = (code + CODES // 2) % CODES
+    return min(TAPS, key=lambda tap: min((tap - aim) % CODES, (aim - tap) % CODES))
+
+
+def measure(offset_ps, spread, setup_ps, hold_ps):
+    """Word alignment of the tap retimer at a group offset: the B period whose cap_clk[4] rising edge lies at
+    4/16 + offset starts in A period whole, and every code the measurement can give joins that period's B word
+    to A word whole + join."""
+    phase = 4 * BIN_PS + offset_ps + spread[4]
     whole = math.floor(phase / CAPTURE_PERIOD_PS)
-    sixteenths = (phase - whole * CAPTURE_PERIOD_PS) / BIN_PS
-    if sixteenths < JOIN_BOUNDARY - JOIN_ERROR:
-        return whole, (0,)
-    if sixteenths > JOIN_BOUNDARY + JOIN_ERROR:
-        return whole, (1,)
-    return whole, (0, 1)
+    fraction = (phase - whole * CAPTURE_PERIOD_PS) / BIN_PS
+    found = []
+    for code in phase_codes(fraction, spread, setup_ps, hold_ps):
+        # a code across the period boundary from the true phase counts the B period from the other A period
+        base = -1 if code - fraction > CODES / 2 else 1 if fraction - code > CODES / 2 else 0
+        tap = tap_of(code)
+        hop = (tap - fraction) % CODES
+        found.append(Measurement(code, base + (code >= JOIN_BOUNDARY), tap, min(hop, CODES - hop)))
+    return whole, found
+
+
+def aperture(registers):
+    group_a = [register for j, register in enumerate(registers) if j not in PLL_B_INSTANTS]
+    return max(register.setup_ps for register in group_a), max(register.hold_ps for register in group_a)
+
+
+def join_choices(offset_ps, spread=None, setup_ps=0.0, hold_ps=0.0):
+    spread = spread or [0.0] * CODES
+    whole, found = measure(offset_ps, spread, setup_ps, hold_ps)
+    return whole, tuple(sorted({measurement.join for measurement in found}))
 
 
 @dataclass
@@ -112,7 +186,7 @@ class Placement:
 def place(cells, registers, offset_ps, in_clock_ps, spread, figure, join=0):
     period = CAPTURE_PERIOD_PS
     samples, misretimed, ambiguous = [], [], []
-    whole, _ = join_choices(offset_ps)
+    whole = math.floor((4 * BIN_PS + offset_ps + spread[4]) / period)
     for j, (cell, register) in enumerate(zip(cells, registers)):
         cell_b = j in PLL_B_INSTANTS
         frame_cell = offset_ps if cell_b else 0.0
@@ -139,22 +213,34 @@ def spread_offsets(spread_ps):
     return [spread_ps / 2 if j % 2 == 0 else -spread_ps / 2 for j in range(CODES)]
 
 
-# decode of words, rows of 17 levels (the previous word's cell 15, then cells 0 to 15)
-def decode_rows(levels):
-    smooth = levels.copy()
-    smooth[:, 1:16] = (levels[:, 0:15].astype(int) + levels[:, 1:16] + levels[:, 2:17]) >= 2
+# decode of words, rows of 19 active levels: the previous word's cells 11 and 15, cells 0 to 15, and the next
+# word's cell 0
+ROW = CODES + 3
+A_SEQUENCE = [0] + [2 + j for j in A_INSTANTS] + [CODES + 2]
+
+
+def decode_rows(levels, qualify=True):
+    word = levels[:, 1:CODES + 2]
+    smooth = word.copy()
+    smooth[:, 1:16] = (word[:, 0:15].astype(int) + word[:, 1:16] + word[:, 2:17]) >= 2
     rise = ~smooth[:, 0:16] & smooth[:, 1:17]
     found = rise.any(axis=1)
     position = rise.argmax(axis=1)
+    if qualify:
+        # a histogram hit needs a rise of the raw PLL A cells around it
+        sequence = levels[:, A_SEQUENCE]
+        found &= (~sequence[:, :-1] & sequence[:, 1:]).any(axis=1)
     return numpy.where(found, (position - 1) % CODES, -1)
 
 
 class Outcomes:
-    """Codes that one trigger pulse gives, with their probabilities over phase and metastable cells."""
+    """Histogram hits that one trigger pulse gives, with their probabilities over phase and metastable cells.
+    Without qualification every decoded hit counts, as in release 1.1."""
 
-    def __init__(self, placement, width_ps):
+    def __init__(self, placement, width_ps, qualify=True):
         self.placement = placement
         self.width_ps = width_ps
+        self.qualify = qualify
         period = CAPTURE_PERIOD_PS
         flat = [t for candidates in placement.samples for t in candidates]
         low, high = min(flat), max(flat)
@@ -178,7 +264,7 @@ class Outcomes:
         uncertain = [j for j, flag in enumerate(placement.ambiguous) if flag]
         if not uncertain:
             firsts = numpy.array([candidates[0] for candidates in placement.samples])
-            codes = self._codes(middles, words, firsts, firsts[15])
+            codes = self._codes(middles, words, firsts)
             for length, row in zip(lengths, codes):
                 key = tuple(int(q) for q in row if q >= 0)
                 found[key] = found.get(key, 0.0) + length
@@ -192,23 +278,22 @@ class Outcomes:
     def _level(self, times, edge):
         return (times >= edge) & (times < edge + self.width_ps)
 
-    def _codes(self, edges, words, cells, last):
+    def _codes(self, edges, words, cells):
         period = CAPTURE_PERIOD_PS
-        times = numpy.concatenate([[last - period], cells])
+        times = numpy.concatenate([[cells[11] - period, cells[15] - period], cells, [cells[0] + period]])
         grid = times[None, None, :] + words[None, :, None] * period
         levels = self._level(grid, edges[:, None, None])
-        codes = decode_rows(levels.reshape(-1, CODES + 1)).reshape(len(edges), len(words))
-        return codes
+        return decode_rows(levels.reshape(-1, ROW), self.qualify).reshape(len(edges), len(words))
 
     # every combination of the metastable cells whose two candidates read differently, each taken at
-    # random per word, so cell 15 of one word and the last sample of the next always agree
+    # random per word, so a cell read again as a neighbour of another word always agrees
     def _enumerate(self, edge, length, words, uncertain, found):
         period = CAPTURE_PERIOD_PS
         samples = self.placement.samples
         variables = []
         for j in uncertain:
             early, late = samples[j]
-            for word in range(words[0] - 1, words[-1] + 1):
+            for word in range(words[0] - 1, words[-1] + 2):
                 if self._level(early + word * period, edge) != self._level(late + word * period, edge):
                     variables.append((j, word))
         index = {variable: number for number, variable in enumerate(variables)}
@@ -216,8 +301,9 @@ class Outcomes:
             2 ** len(variables), len(variables))
         rows = []
         for word in words:
-            row = numpy.empty((len(combinations), CODES + 1))
-            for position, (j, at) in enumerate([(15, word - 1)] + [(j, word) for j in range(CODES)]):
+            row = numpy.empty((len(combinations), ROW))
+            neighbours = [(11, word - 1), (15, word - 1)] + [(j, word) for j in range(CODES)] + [(0, word + 1)]
+            for position, (j, at) in enumerate(neighbours):
                 candidates = samples[j]
                 if (j, at) in index:
                     pick = combinations[:, index[(j, at)]]
@@ -225,7 +311,7 @@ class Outcomes:
                 else:
                     row[:, position] = candidates[0] + at * period
             rows.append(self._level(row, edge))
-        codes = decode_rows(numpy.concatenate(rows)).reshape(len(words), len(combinations)).T
+        codes = decode_rows(numpy.concatenate(rows), self.qualify).reshape(len(words), len(combinations)).T
         share = length / len(combinations)
         for row in codes:
             key = tuple(int(q) for q in row if q >= 0)
@@ -233,26 +319,21 @@ class Outcomes:
 
 
 class Source:
-    """Rounds of one input at one trim, drawn from the exact distribution of codes per trigger."""
+    """Rounds of one input at one trim, drawn from the exact distribution of hits per trigger."""
 
-    def __init__(self, outcomes, first_only=False):
+    def __init__(self, outcomes):
         self.outcomes = outcomes
-        keys, probabilities = outcomes.keys, outcomes.probabilities
-        if first_only:
-            merged = {}
-            for key, probability in zip(keys, probabilities):
-                merged[key[:1]] = merged.get(key[:1], 0.0) + probability
-            keys, probabilities = list(merged), numpy.array(list(merged.values()))
-        self.keys = keys
-        self.probabilities = probabilities
+        self.keys, self.probabilities = outcomes.keys, outcomes.probabilities
+        keys, probabilities = self.keys, self.probabilities
         self.matrix = numpy.zeros((len(keys), CODES), dtype=numpy.int64)
         for row, key in enumerate(keys):
             for q in key:
                 self.matrix[row, q] += 1
         self.hits = self.matrix.sum(axis=1)
-        self.longest = int(self.hits.max()) if len(keys) else 0
+        self.longest = max(int(self.hits.max()), 1) if len(keys) else 0
         self.widths = probabilities @ self.matrix * CAPTURE_PERIOD_PS
-        self.single = bool(numpy.all(self.hits == 1))
+        # pulses with no counted hit leave the order of the others, so at most one hit each is a plain draw
+        self.single = bool(numpy.all(self.hits <= 1))
         self.per_edge = float(probabilities @ self.hits)
         self.misretimed = any(outcomes.placement.misretimed)
         self.ambiguous = any(outcomes.placement.ambiguous)
@@ -295,10 +376,13 @@ class Source:
         return [int(x) for x in counts], [int(x) for x in first]
 
 
-def source(cells, registers, offset_ps, in_clock_ps, spread_ps, figure, width_ps=SHORTEST_PULSE_PS, join=0):
+def source(cells, registers, offset_ps, in_clock_ps, spread_ps, figure, width_ps=SHORTEST_PULSE_PS, join=0,
+           qualify=True):
     placement = place(cells, registers, offset_ps, in_clock_ps, spread_offsets(spread_ps), figure, join)
-    return Source(Outcomes(placement, width_ps))
+    return Source(Outcomes(placement, width_ps, qualify))
 
 
-def joins(registers, offset_ps):
-    return join_choices(offset_ps)[1] if structure(registers) == "tap" else (0,)
+def joins(registers, offset_ps, spread_ps=0.0):
+    if structure(registers) != "tap":
+        return (0,)
+    return join_choices(offset_ps, spread_offsets(spread_ps), *aperture(registers))[1]

@@ -228,7 +228,8 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
         case.sweeps = case.retrims = 1
     cache = {}
 
-    # with routed retiming the words are decoded as delivered, from pulses of the shortest width, and the tap
+    # with routed retiming the words are decoded as delivered, from pulses of the shortest width with qualified
+    # histogram hits, and the tap
     # retimer's word alignment is drawn again at every retrim
     def sources(n, join=0):
         if (n, join) not in cache:
@@ -243,7 +244,7 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
         return cache[n, join]
 
     def draw_join(n):
-        return int(random.choice(retiming.joins(run.retiming[0], group_offset(run, corner, n)))) \
+        return int(random.choice(retiming.joins(run.retiming[0], group_offset(run, corner, n), spread_ps))) \
             if run.retiming is not None else 0
 
     accepted = {}

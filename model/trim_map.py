@@ -13,7 +13,7 @@ from model import retiming
 from model import selfcal
 from model.capture import CLOCK_SPREAD_PS, DelayFileError, load_trim
 
-WIDTHS_PS = (retiming.SHORTEST_PULSE_PS,) + retiming.TESTBENCH_WIDTHS_PS
+WIDTHS_PS = (retiming.SHORTEST_PULSE_PS,) + retiming.ENGINE_WIDTHS_PS
 WORKERS = 3
 MAP_SEED = 20261222
 WORST_LINES = 12
@@ -44,13 +44,14 @@ class Start:
 
 
 class Sources:
-    def __init__(self, run, figure, width_ps, spread_ps, first_only=False):
-        self.run, self.figure, self.width_ps, self.first_only = run, figure, width_ps, first_only
+    def __init__(self, run, figure, width_ps, spread_ps):
+        self.run, self.figure, self.width_ps = run, figure, width_ps
+        self.spread_ps = spread_ps
         self.spread = retiming.spread_offsets(spread_ps)
         self.cache = {}
 
     def joins(self, n):
-        return retiming.joins(self.run.retiming[0], selfcal.group_offset(self.run, self.figure, n))
+        return retiming.joins(self.run.retiming[0], selfcal.group_offset(self.run, self.figure, n), self.spread_ps)
 
     def get(self, n, number, join):
         key = (n, number, join)
@@ -58,8 +59,14 @@ class Sources:
             offset = selfcal.group_offset(self.run, self.figure, n)
             placement = retiming.place(self.run.inputs[number], self.run.retiming[number], offset,
                                        self.run.in_clock_ps, self.spread, self.figure, join)
-            self.cache[key] = retiming.Source(retiming.Outcomes(placement, self.width_ps), self.first_only)
+            self.cache[key] = retiming.Source(retiming.Outcomes(placement, self.width_ps))
         return self.cache[key]
+
+
+# the phase is measured again after every retrim, and a measurement with no code is tried again for ever
+def draw_join(sources, n, random):
+    choices = sources.joins(n)
+    return int(random.choice(choices)) if choices else None
 
 
 def run_start(sources, start, k, random, round_limit):
@@ -67,11 +74,14 @@ def run_start(sources, start, k, random, round_limit):
     case = Start(run.image, run.path.parent.name if run.path.name in "AB" else run.path.name, sources.figure,
                  sources.width_ps, start)
     engine = cal.Engine(start, k=k)
-    join = random.choice(sources.joins(engine.n))
+    join = draw_join(sources, engine.n, random)
     accepted = set()
     number = 0
     inputs = len(run.inputs)
     while case.rounds < round_limit:
+        if join is None:
+            case.note = f"the group phase measurement gives no code at n {engine.n}"
+            break
         source = sources.get(engine.n, number, join)
         drawn = source.round(random, k)
         if drawn is None:
@@ -93,9 +103,8 @@ def run_start(sources, start, k, random, round_limit):
         if engine.sweep is not None and not was_sweeping:
             case.sweeps += 1
         if action.kind == "retrim":
-            # the phase is measured again after every retrim, so the join is drawn again
             case.retrims += 1
-            join = random.choice(sources.joins(engine.n))
+            join = draw_join(sources, engine.n, random)
             accepted = set()
             number = 0
             continue
@@ -117,13 +126,13 @@ def run_start(sources, start, k, random, round_limit):
 
 
 def task(arguments):
-    folder, figure, width_ps, starts, k, spread_ps, seed, round_limit, ideal, first_only = arguments
+    folder, figure, width_ps, starts, k, spread_ps, seed, round_limit, ideal = arguments
     run = selfcal.load_run(folder)
     if run.retiming is None:
         raise selfcal.SelfcalError(f"{folder}: no retiming entries, run flow/retiming.py on the run first")
     if ideal:
         run.retiming = {number: ideal_registers(registers) for number, registers in run.retiming.items()}
-    sources = Sources(run, figure, width_ps, spread_ps, first_only)
+    sources = Sources(run, figure, width_ps, spread_ps)
     random = numpy.random.default_rng(seed)
     return [run_start(sources, start, k, random, round_limit) for start in starts]
 
@@ -190,9 +199,8 @@ def main(argv=None):
     parser.add_argument("--workers", type=int, default=WORKERS)
     parser.add_argument("--ideal-retiming", action="store_true",
                         help="take every retiming register with no delay, setup or hold (a diagnostic, not a check)")
-    parser.add_argument("--first-hit-only", action="store_true",
-                        help="count only the first code of each trigger pulse, as a histogram of qualified events "
-                             "would (a diagnostic, not a check)")
+    parser.add_argument("--unpaired", action="store_true",
+                        help="take runs of one image only (a diagnostic, not a check)")
     parser.add_argument("--report", help="write the summary here")
     parser.add_argument("--table", help="write one line per start here")
     args = parser.parse_args(argv)
@@ -211,7 +219,8 @@ def main(argv=None):
         for run, folder in zip(runs, folders):
             if run.retiming is None:
                 raise selfcal.SelfcalError(f"{folder}: no retiming entries, run flow/retiming.py on the run first")
-        selfcal.pair_runs(runs)
+        if not args.unpaired:
+            selfcal.pair_runs(runs)
     except (selfcal.SelfcalError, DelayFileError, OSError, ValueError, KeyError) as problem:
         print(f"error: {problem}", file=sys.stderr)
         return 2
@@ -222,16 +231,14 @@ def main(argv=None):
         for figure in selfcal.CORNERS:
             for width in widths:
                 tasks.append((folder, figure, float(width), starts, args.k, args.spread_ps,
-                              args.seed + 1000 * len(tasks), rounds, args.ideal_retiming, args.first_hit_only))
+                              args.seed + 1000 * len(tasks), rounds, args.ideal_retiming))
     with multiprocessing.Pool(min(args.workers, len(tasks))) as pool:
         results = [case for found in pool.map(task, tasks, chunksize=1) for case in found]
     elapsed = time.monotonic() - begin
 
     structures = sorted({retiming.structure(run.retiming[number]) for run in runs for number in run.retiming})
     kind = "ideal retiming of the routed structure" if args.ideal_retiming else "the routed retiming"
-    if args.first_hit_only:
-        kind += ", first code of each pulse only"
-    lines = [f"trim map on {kind} ({', '.join(structures)}): k {args.k}, in-group clock spread "
+    lines = [f"trim map with qualified histogram hits on {kind} ({', '.join(structures)}): k {args.k}, in-group clock spread "
              f"{args.spread_ps:g} ps, seed {args.seed}, {len(starts)} starts, pulse widths "
              f"{', '.join(f'{w / 1000:g} ns' for w in widths)}, designated trim TRIM_C {trim[0]} TRIM_D {trim[1]} "
              f"from {trim_run}"]

@@ -43,10 +43,13 @@ def test_structures_follow_the_registers():
 def test_ideal_retiming_of_steps_gives_the_release_model(offset):
     run = run_of("direct")
     ideal = selfcal.Source(selfcal.cell_times(run.inputs[0], offset, run.in_clock_ps, 20.0))
-    routed = source_at(run, offset, zero_delays(run.retiming[0]))
+    routed = retiming.source(run.inputs[0], zero_delays(run.retiming[0]), offset, run.in_clock_ps, 20.0, "max",
+                             width_ps=STEP, qualify=False)
     assert not routed.misretimed
     assert routed.widths == pytest.approx(ideal.widths, abs=1e-6)
     assert routed.per_edge == pytest.approx(ideal.per_edge)
+    qualified = source_at(run, offset, zero_delays(run.retiming[0]))
+    assert qualified.per_edge <= routed.per_edge + 1e-9
 
 
 def test_direct_retiming_misses_at_half_a_period():
@@ -90,9 +93,40 @@ def test_trailing_edge_adds_hits_only_when_cells_are_out_of_order():
     run = run_of("direct")
     assert source_at(run, 0.0, width=2000.0).per_edge == pytest.approx(1.0)
     step = source_at(run, 2300.0)
-    pulse = source_at(run, 2300.0, width=12000.0)
+    pulse = retiming.source(run.inputs[0], run.retiming[0], 2300.0, run.in_clock_ps, 20.0, "max", width_ps=12000.0,
+                            qualify=False)
     assert pulse.per_edge > step.per_edge
     assert not pulse.single
+
+
+@pytest.mark.parametrize("offset", (-1400.0, -390.0, 0.0, 350.0))
+@pytest.mark.parametrize("width", (retiming.SHORTEST_PULSE_PS, 3000.0, 8000.0, 12000.0))
+def test_qualified_histogram_counts_one_hit_per_pulse_near_the_calibrated_offset(offset, width):
+    for case in ("direct", "tap"):
+        qualified = source_at(run_of(case), offset, width=width)
+        assert qualified.single and qualified.per_edge == pytest.approx(1.0)
+
+
+def test_qualified_histogram_far_from_the_calibrated_offset():
+    # with the words out of order a step can give no counted hit, because the word that decodes it holds no
+    # PLL A rise, and a short pulse can give two, because neighbouring words share the cells 11 and 0
+    run = run_of("tap")
+    step = source_at(run, -2900.0, join=retiming.joins(run.retiming[0], -2900.0, 20.0)[0])
+    assert step.per_edge < 0.95
+    short = max(source_at(run, offset, width=3000.0, join=join).longest
+                for offset in numpy.arange(-3100.0, 3100.0, 100.0)
+                for join in retiming.joins(run.retiming[0], offset, 20.0))
+    assert short == 2
+
+
+def test_a_pulse_between_a_instants_is_not_counted():
+    run = run_of("direct")
+    shorter = source_at(run, 0.0, width=1000.0)
+    longer = source_at(run, 0.0, width=retiming.SHORTEST_PULSE_PS)
+    assert shorter.per_edge < 1.0 and longer.per_edge == pytest.approx(1.0)
+    unqualified = retiming.source(run.inputs[0], run.retiming[0], 0.0, run.in_clock_ps, 20.0, "max",
+                                  width_ps=1000.0, qualify=False)
+    assert unqualified.per_edge > shorter.per_edge
 
 
 def test_a_pulse_shorter_than_the_smoothing_is_lost():
@@ -102,7 +136,8 @@ def test_a_pulse_shorter_than_the_smoothing_is_lost():
 
 def test_rounds_from_several_hits_per_trigger_keep_their_totals():
     run = run_of("direct")
-    source = source_at(run, 2300.0, width=12000.0)
+    source = retiming.source(run.inputs[0], run.retiming[0], 2300.0, run.in_clock_ps, 20.0, "max", width_ps=12000.0,
+                             qualify=False)
     random = numpy.random.default_rng(4)
     total = numpy.zeros(cal.CODES)
     for _ in range(40):
@@ -117,20 +152,51 @@ def test_rounds_from_several_hits_per_trigger_keep_their_totals():
 def test_tap_retimer_keeps_every_cell_at_every_offset():
     run = run_of("tap")
     for offset in numpy.arange(-3125.0, 3125.0, 97.0):
-        for join in retiming.joins(run.retiming[0], offset):
+        for join in retiming.joins(run.retiming[0], offset, 20.0):
             for figure in retiming.FIGURES:
                 placement = retiming.place(run.inputs[0], run.retiming[0], offset, run.in_clock_ps,
                                            retiming.spread_offsets(20.0), figure, join)
                 assert not any(placement.misretimed) and not any(placement.ambiguous)
 
 
+def test_group_phase_code_is_within_a_sixteenth_with_exact_samples():
+    spread = retiming.spread_offsets(0.0)
+    for phase in numpy.arange(0.0, 16.0, 1 / 32):
+        codes = retiming.phase_codes(phase, spread, 0.0, 0.0)
+        assert codes
+        assert all(min((m - phase) % 16, (phase - m) % 16) <= 1 for m in codes)
+
+
+def test_group_phase_arc_is_empty_near_an_instant_with_clock_spread():
+    # toggles 0 and 1 flip on either side of instant 2 while instant 1 lies before both, so their intervals
+    # do not meet and the measurement is tried again for as long as the clocks stay there
+    assert retiming.phase_codes(1.0, retiming.spread_offsets(20.0), 0.0, 0.0) == []
+    assert retiming.phase_codes(1.0, retiming.spread_offsets(20.0), 0.0, 231.0)
+
+
+def test_tap_choice_follows_the_table():
+    taps = {0: 8, 1: 8, 2: 11, 5: 11, 6: 0, 9: 0, 10: 3, 11: 3, 12: 3, 13: 3, 14: 8, 15: 8}
+    assert {m: retiming.tap_of(m) for m in taps} == taps
+
+
+def test_tap_hop_keeps_five_sixteenths_at_every_offset():
+    spread = retiming.spread_offsets(20.0)
+    for offset in numpy.arange(-3125.0, 3125.0, 13.0):
+        _, found = retiming.measure(offset, spread, 0.0, 231.0)
+        assert found and min(m.margin for m in found) >= 5.0
+
+
 def test_tap_word_alignment_boundary():
+    # phase 4/16 + offset of the cap_clk[4] rising edge; the codes of exact samples flip from 11 to 12 at 11/16
     assert retiming.join_choices(0.0) == (0, (0,))
-    assert retiming.join_choices(BIN_PS * 6.9) == (0, (0,))
-    assert retiming.join_choices(BIN_PS * 7.5) == (0, (0, 1))
-    assert retiming.join_choices(BIN_PS * 9.1) == (0, (1,))
+    assert retiming.join_choices(BIN_PS * 6.5) == (0, (0,))
+    assert retiming.join_choices(BIN_PS * 7.0) == (0, (0, 1))
+    assert retiming.join_choices(BIN_PS * 7.5) == (0, (1,))
     assert retiming.join_choices(BIN_PS * 12.5) == (1, (0,))
     assert retiming.join_choices(-BIN_PS * 4.5) == (-1, (1,))
+    # a sample taken either way inside its hold widens the window above 11/16
+    assert retiming.join_choices(BIN_PS * 7.5, None, 0.0, 231.0) == (0, (0, 1))
+    assert retiming.join_choices(BIN_PS * 6.9, None, 0.0, 231.0) == (0, (0,))
 
 
 def test_tap_word_joins_the_next_word_past_twelve_sixteenths():
@@ -236,24 +302,36 @@ def test_pulse_decode_agrees_with_the_testbench_decoder(offset, width):
     random = numpy.random.default_rng(1)
     count = 4000
     starts = numpy.arange(count) * 50000.0 + random.uniform(0, CAPTURE_PERIOD_PS, count) + 100000.0
-    found = expand_cal.detect(GroupShift(offset), [(start, start + width) for start in starts])
+    found = [detection for detection in expand_cal.detect(GroupShift(offset), [(start, start + width) for start in starts])
+             if detection.counted]
     counts = numpy.bincount([detection.code for detection in found], minlength=cal.CODES)
     expected = source.widths / CAPTURE_PERIOD_PS * count
     assert numpy.all(numpy.abs(counts - expected) <= 5 * numpy.sqrt(expected) + 2)
     assert len(found) / count == pytest.approx(source.per_edge, abs=0.05)
 
 
-def test_trim_map_draws_the_testbench_widths():
-    # pulse widths of the uncorrelated, random and single trigger commands of the top-level cases; the
-    # cases under tests/cases/model are inputs of the model's own tests
-    fields = {"trig": 3, "trig_random": 7, "trig_uncorrelated": 6}
+def test_trim_map_draws_the_widths_of_the_engine_cases():
+    # pulse widths of every trigger command of the top-level cases that run the engine; the cases under
+    # tests/cases/model are inputs of the model's own tests
+    fields = {"trig": 3, "trig_random": 7, "trig_uncorrelated": 6, "trig_locked": 5, "trig_slipping": 5}
     widths = set()
+    engine_cases = 0
     for path in (ROOT / "tests" / "cases").rglob("*.case"):
         if "model" in path.relative_to(ROOT / "tests" / "cases").parts:
             continue
-        for line in path.read_text().splitlines():
-            tokens = line.split()
+        lines = [line.split("#", 1)[0].split() for line in path.read_text().splitlines()]
+        if ["calibration", "keep"] not in lines:
+            continue
+        engine_cases += 1
+        for tokens in lines:
             if tokens and tokens[0] in fields and len(tokens) > fields[tokens[0]]:
                 widths.add(float(tokens[fields[tokens[0]]]))
-    assert widths == set(retiming.TESTBENCH_WIDTHS_PS)
-    assert retiming.SHORTEST_PULSE_PS == 12000.0
+    assert engine_cases >= 20
+    assert widths == set(retiming.ENGINE_WIDTHS_PS)
+    assert trim_map.WIDTHS_PS == (retiming.SHORTEST_PULSE_PS,) + retiming.ENGINE_WIDTHS_PS
+
+
+def test_shortest_pulse_covers_the_largest_gap_between_a_instants():
+    gap = 5 * BIN_PS
+    spread, setup, hold = 20.0, 0.0, 232.0
+    assert gap + spread + setup + hold <= retiming.SHORTEST_PULSE_PS < gap + spread + setup + hold + 50.0

@@ -15,11 +15,10 @@ def direct(j):
     return (0, "rising") if j <= 8 else (0, "falling")
 
 
-# tap retimer: PLL B cells first on cap_clk[4], 4 to 7 at its falling edge and 12 to 15 at its rising edge
+# tap retimer: each group's cells 0 to 3 on the next rising edge of its first clock, 8 to 11 on its next falling edge
 def tap(j):
-    if j in PLL_B:
-        return (4, "falling") if j < 8 else (4, "rising")
-    return direct(j)
+    clock = 4 if j in PLL_B else 0
+    return (clock, "rising") if j % 8 < 4 else (clock, "falling")
 
 
 def image(name, register_of, b_data_ps=1150.0):

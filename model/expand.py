@@ -119,6 +119,8 @@ class Expander:
         self.heap = []
         self.pushed = 0
         self.pulse_end = {0: NEVER, 1: NEVER}
+        self.pulses = {0: [], 1: []}
+        self.hist_enabled = None
         self.toggles = []
         self.forbidden = []
         self.write_blocked = []
@@ -467,6 +469,10 @@ class Expander:
         if address == reg.HEALTH_STICKY:
             self.sticky &= ~data
             return
+        if address == reg.HIST_CONTROL and data & 1:
+            if self.epoch_seen:
+                self.error(command.line, "the histogram totals are modelled only from an enable before the epoch")
+            self.hist_enabled = command.line
         if address == reg.ACQ_COMMAND:
             self.acq_command(data, command.line)
             return
@@ -668,6 +674,7 @@ class Expander:
             if other == source and start <= time + width and time <= stop:
                 self.error(command.line, "pulse overlaps a toggle on the same input")
         self.pulse_end[source] = time + width
+        self.pulses[source].append((time, time + width))
         self.push(time, "edge", (source, True, command.line))
         self.push(time + width, "edge", (source, False, command.line))
 
@@ -835,7 +842,19 @@ class Expander:
             out.append(f"reg {MASK_ADDRESS:04x} {self.mask.address():08x} ffffffff\n")
             for count in self.mask.final_reads(self.log2_columns()):
                 out.append(f"reg {MASK_COUNT:04x} {count:08x} ffffffff\n")
+        out += self.hist_lines()
         return "".join(out)
+
+    # histogram totals of both inputs at the nominal capture clocks
+    def hist_lines(self):
+        if self.hist_enabled is None:
+            return []
+        if self.toggles:
+            self.error(self.hist_enabled, "histogram totals with a toggle are not modelled")
+        falling = bool(self.values.get(reg.TRIG_CONTROL, 0) & 2)
+        clocks = expand_cal.CaptureClocks()
+        return [f"hist {source} {expand_cal.counted_hits(clocks, self.pulses[source], falling)}\n"
+                for source in (0, 1)]
 
 
 def expand(text):

@@ -470,6 +470,10 @@ def generate(case, command):
     return result
 
 
+def counted_hits(clocks, pulses, falling):
+    return sum(found.counted for found in detect(clocks, pulses, falling))
+
+
 def histogram(case, source):
     counts = [0] * 16
     falling = bool(case.control & 2)
@@ -480,6 +484,10 @@ def histogram(case, source):
 
 def expected_text(case):
     lines = ["deferred\n"]
+    # the host histogram totals, when the engine never drives the histogram
+    if case.hist_enabled_before_epoch and not case.keep:
+        falling = bool(case.control & 2)
+        lines += [f"hist {source} {counted_hits(case.clocks, case.pulses[source], falling)}\n" for source in (0, 1)]
     if case.hist_expect:
         if not case.hist_enabled_before_epoch:
             raise CaseError("hist_expect needs HIST_CONTROL enabled before the epoch")

@@ -158,7 +158,7 @@ def summarize(results):
         rounds = [case.rounds for case in cases]
         retrims = [case.retrims for case in cases]
         fewest = [case.fewest for case in cases if case.fewest is not None]
-        lines.append(f"{image:<3} {label:<10} {figure:<6} {width / 1000:>5.1f}n {len(cases):>6} {within:>6} {outside:>7} "
+        lines.append(f"{image:<3} {label:<10} {figure:<6} {width / 1000:>5.3g}n {len(cases):>6} {within:>6} {outside:>7} "
                      f"{held:>5} {min(rounds):>3}-{max(rounds):<5} {min(retrims):>3}-{max(retrims):<5} "
                      f"{sum(case.misretimed_rounds > 0 for case in cases):>6} "
                      f"{sum(case.misretimed_passed > 0 for case in cases):>6} "
@@ -169,7 +169,7 @@ def summarize(results):
 def start_line(case):
     trim = cal.trim_of_index(case.start)
     outcome = "within" if case.within else "outside" if case.converged else "held"
-    return (f"{case.image:<3} {case.run:<10} {case.figure:<6} {case.width_ps / 1000:>5.1f}n {case.start:>4} "
+    return (f"{case.image:<3} {case.run:<10} {case.figure:<6} {case.width_ps / 1000:>5.3g}n {case.start:>4} "
             f"({trim[0]:>2},{trim[1]}) {outcome:<7} {case.final:>4} {case.residual_ps:>+7.1f} {case.rounds:>6} "
             f"{case.retrims:>7} {case.sweeps:>6} {case.misretimed_rounds:>6} {case.misretimed_passed:>6} "
             f"{case.fewest if case.fewest is not None else '-':>6}  {case.note}")

@@ -1,4 +1,5 @@
 import math
+from pathlib import Path
 
 import pytest
 
@@ -6,6 +7,8 @@ from model import expand_cal as ec
 from model.expand import expand
 from model.stimulus import CaseError
 from model.variant import BIN_PS, CAPTURE_PERIOD_PS
+
+ROOT = Path(__file__).resolve().parent.parent
 
 CASE = """variant A
 calibration keep
@@ -105,4 +108,44 @@ def test_other_cases_switch_the_engine_off_before_the_epoch():
 ])
 def test_calibration_case_rejects(text):
     with pytest.raises(CaseError):
+        expand(text)
+
+
+# histogram qualification
+def test_a_pulse_between_a_instants_is_timed_but_not_counted():
+    clocks = ec.CaptureClocks()
+    start = 100 * CAPTURE_PERIOD_PS + 3.5 * BIN_PS
+    inside = ec.detect(clocks, [(start, start + 1000)])
+    assert len(inside) == 1 and inside[0].code == 3 and not inside[0].counted
+    covering = ec.detect(clocks, [(start, start + 2000)])
+    assert len(covering) == 1 and covering[0].counted
+    assert ec.counted_hits(clocks, [(start, start + 1000), (start + 40000, start + 42000)], False) == 1
+
+
+def test_a_falling_edge_is_qualified_on_the_inverted_levels():
+    clocks = ec.CaptureClocks()
+    start = 100 * CAPTURE_PERIOD_PS + 0.5 * BIN_PS
+    # instant 3 still sees the pulse and instant 8 does not, which is a rise of the inverted levels
+    short = ec.detect(clocks, [(start - 4000, start + 3.2 * BIN_PS)], falling=True)
+    assert [found.counted for found in short] == [True]
+
+
+def test_rounds_take_only_counted_hits():
+    found = [ec.Detection(w, w, w % 16, 0.0, 10.0, counted=w % 3 != 0) for w in range(3 * 256)]
+    assert len(ec.rounds(found, 8)) == 2
+
+
+def test_host_histogram_total_counts_qualified_hits_only():
+    text = (ROOT / "tests" / "cases" / "calibration_a.case").read_text()
+    _, expected, expander = expand(text)
+    totals = dict(line.split()[1:] for line in expected.splitlines() if line.startswith("hist "))
+    assert int(totals["1"]) == 0
+    assert 0 < int(totals["0"]) < len(expander.pulses[0])
+    assert int(totals["0"]) == ec.counted_hits(ec.CaptureClocks(), expander.pulses[0], False)
+
+
+def test_host_histogram_enabled_after_the_epoch_is_refused():
+    text = (ROOT / "tests" / "cases" / "calibration_a.case").read_text().replace("reg 0043 3\n", "")
+    text = text.replace("epoch\n", "epoch\nreg 0043 1\n", 1)
+    with pytest.raises(CaseError, match="histogram totals"):
         expand(text)

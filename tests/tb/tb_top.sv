@@ -187,6 +187,8 @@ module tb;
   logic [39:0] coarse_offset;
   longint hist_base [2] = '{0, 0};
   bit  hist_enabled = 1'b0;
+  // histogram totals from the model, which counts only the hits with a PLL A rise around them
+  longint hist_expected [2] = '{-1, -1};
   int  latency_seen = -1;
 
   bit trace_registers = 1'b0;
@@ -942,6 +944,12 @@ module tb;
         swap_lo.push_back(lo);
         swap_hi.push_back(hi);
         commit_hi.push_back(merge);
+      end else if (tokens[0] == "hist") begin
+        longint source, total;
+        if (tokens.size() != 3 || !parse_integer(tokens[1], source) || source < 0 || source > 1 ||
+            !parse_integer(tokens[2], total) || total < 0)
+          fail($sformatf("%s:%0d malformed hist line", path, count));
+        hist_expected[source] = total;
       end else if (tokens[0] == "deferred" && tokens.size() == 1) begin
         cal_deferred = 1'b1;
       end else begin
@@ -1017,10 +1025,13 @@ module tb;
           read_register('h0050 + 16 * input_index + q, value);
           total += longint'(value);
         end
-        if (total != selected_edges(input_index) - hist_base[input_index])
-          fail($sformatf("histogram of input %0d holds %0d events, %0d sent", input_index, total,
-                         selected_edges(input_index) - hist_base[input_index]));
-        $display("histogram of input %0d: %0d events", input_index, total);
+        if (hist_expected[input_index] < 0)
+          fail($sformatf("the histogram of input %0d is enabled but the model gives no total", input_index));
+        if (total != hist_expected[input_index])
+          fail($sformatf("histogram of input %0d holds %0d events, the model counts %0d of %0d sent", input_index,
+                         total, hist_expected[input_index], selected_edges(input_index) - hist_base[input_index]));
+        $display("histogram of input %0d: %0d events of %0d sent", input_index, total,
+                 selected_edges(input_index) - hist_base[input_index]);
       end
     end
   endtask

@@ -136,7 +136,7 @@ def main():
     (OUT / "trim_map_bad_route.json").write_text(json.dumps({
         "generated": GENERATED, "expect": "starts do not converge within 40 ps",
         "runs": ["bad_route/A", "bad_route/B"], "trim": "../cal/selfcal_trim.json",
-        "starts": [0, 40, 80, 120], "widths_ps": [12000.0], "rounds": 60}, indent=1) + "\n")
+        "starts": [0, 40, 80, 120], "widths_ps": [8000.0], "rounds": 60}, indent=1) + "\n")
 
 
 if __name__ == "__main__":

@@ -52,7 +52,9 @@ led_fault           out    1     LVCMOS33     high while any health sticky flag 
 =================== ====== ===== ============ ===================================================
 
 A pulse on trig_in must stay at its active level for at least the
-specification's shortest trigger pulse of 12 ns (section Trigger pulse width).
+specification's shortest trigger pulse of 2.25 ns (section Trigger pulse width)
+to be counted by the histograms and the calibration engine. Narrower pulses
+are timed for acquisition but may be missing from the histograms.
 
 The ADC sends each 12-bit sample on six lanes at 320 Mb/s, two bits per lane
 per bit clock period, most significant pair first on the rising edge. The
@@ -457,7 +459,8 @@ Addr   Name             Acc  Content
 0x0043 HIST_CONTROL     RW   [0] histogram enable, [1] clear (reads 0). While the engine is
                              enabled it runs the histograms itself
 0x0050 HIST_0           R    16 registers, count of raw code q of input 0, saturating. Every
-                             edge of the selected polarity counts, qualified or not. While
+                             hit of the selected polarity with a PLL A rise around it counts
+                             (specification, Trigger pulse width), armed or not. While
                              the engine is enabled, the count of the round in progress
 0x0060 HIST_1           R    16 registers, input 1
 0x0070 SAMPLE_LATENCY   R    [7:0] latency in capture cycles, [11:8] measured bit clock phase,

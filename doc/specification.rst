@@ -333,31 +333,35 @@ against it.
 Trigger pulse width
 ~~~~~~~~~~~~~~~~~~~
 
-A trigger pulse must stay at its active level for at least 12 ns. Shorter
-pulses are still decoded, but then a late cell of the word that holds the
-leading edge can see the trailing edge as well. The 16 samples of one word
-span:
+A hit is counted by the histograms (HIST_0, HIST_1 and the rounds of the
+calibration engine, including the round total) only when the PLL A cells saw
+a rise around it. The raw cell levels after the polarity is applied, without
+the smoothing of the decoder, are taken in the order of their instants: cell
+11 of word w - 1, cells 0, 1, 2, 3, 8, 9, 10 and 11 of word w and cell 0 of
+word w + 1, for a hit in word w. The hit is counted when a cell at the
+inactive level is directly followed by a cell at the active level. The PLL A
+cells are always in order, so the trailing edge of a pulse never shows such a
+rise, while the PLL B cells can be out of order at any group offset that the
+trim can set. Acquisition does not use this rule: TRIG_EDGES, holdoff, the
+event FIFO, the time stamps and the codes keep every hit.
 
-=================================================== ================= ==========
-Retiming                                            Span of a word    Time
-=================================================== ================= ==========
-cells 0 to 8 at the next rising edge of cap_clk[0], 24/16 of a period 9.38 ns
-cells 9 to 15 through its falling edge
-PLL B cells on cap_clk[4], then a tap into          29/16 of a period 11.33 ns
-cap_clk[0] with the word alignment at 12/16
-=================================================== ================= ==========
+A trigger pulse must stay at its active level for at least 2.25 ns to be
+counted by the histograms and the calibration engine. The pulse must cover
+one PLL A instant with its setup and hold whatever its phase:
 
-With the first scheme, cells 0 to 8 sample within the period before the
-rising edge and cells 9 to 15 within the period before the falling edge, at
-any group offset that the trim can set. With the tap retimer a B word that
-starts up to 13/16 of a period after instant 0 of its A word (phase code 11
-with one sixteenth of measurement error) reaches 24/16, and a B word that
-joins the next A word can start 5/16 of a period before its instant 0. The
-data spread of a capture cluster and the in-group clock spread add less than
-0.1 ns, so 12 ns covers either scheme. Beyond about one bin of group offset
-the samples of a word are out of order, and the trailing edge of a pulse then
-gives codes of its own whatever the width, which the trim map of the
-calibration manual includes.
+============================================================= ============
+Term                                                          Time
+============================================================= ============
+largest gap between PLL A instants (instants 3 to 8, 11 to 0) 1.953 ns
+in-group clock spread (the budget)                            0.020 ns
+slice flip-flop setup and hold (0 and 0.232 ns, Trellis)      0.232 ns
+sum, rounded up to a quarter nanosecond                       2.25 ns
+============================================================= ============
+
+Narrower pulses are still timed for acquisition, but a pulse that lies
+between two PLL A instants is not counted by the histograms. The trim map of
+the calibration manual draws this width and the widths of the top-level cases
+that run the engine (3 and 8 ns).
 
 Qualification and holdoff
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,8 +397,9 @@ table that timed it. Qualified events are at least four capture cycles
 apart, so the FIFO cannot fill while its read side runs.
 
 The histogram of each input is 16 saturating 32-bit counters in the capture
-domain. Every edge of the selected polarity on that input counts, qualified
-or not, and one edge per capture cycle is taken while the host or the engine
+domain. Every hit of the selected polarity on that input that passes the PLL A
+rise rule of section Trigger pulse width counts, whether holdoff and arming
+pass it or not, and one hit per capture cycle is taken while the host or the engine
 reads it. While the engine is off the host runs it through HIST_CONTROL.
 While the engine is on it runs rounds instead: a request clears the
 histogram, every count stops in the cycle that the histogram's own total

@@ -147,7 +147,7 @@ Trigger accounting         in a run without lock loss or reset, TRIG_EDGES equal
                            edges sent, and ACCEPTED_TOTAL + DECLINED_TOTAL + TRIG_SUPPRESSED +
                            TRIG_DECLINED equals them too
 Histogram                  after HIST_CONTROL enable, the 16 counts of each input sum to the
-                           selected edges sent on it since the enable
+                           ``hist`` total of the expected file (the qualified hits of the model)
 Swap points                every swap of the sequencer within the ``swap`` bounds of the model,
                            and no more swaps than the model gives
 Ring commits               every frame committed to the ring before its ``swap`` line's bound
@@ -425,6 +425,14 @@ Command                                    Action
 ``wait_change ADDR LSB WIDTH US``          polls every 5 us until the field differs from its first read
 ========================================== ===================================================================
 
+The expected file gives ``hist IN TOTAL`` for each input when HIST_CONTROL is
+enabled before the epoch and the engine stays off. The total counts the
+converter model's hits that the histogram qualification keeps, at the
+clock model's sampling instants, so a pulse that covers no PLL A instant
+is timed for acquisition but missing from the total. A case that enables the
+histogram after the epoch is refused by the expander, because the total is
+not modelled from a later point.
+
 A ``reg`` write of CLOCK_TRIM in a calibration case halts and re-arms like
 ``trim``, and so does every retrim by the engine (cal_trim_valid), which the
 testbench counts apart from losses. A frame flagged recovered after a retrim
@@ -527,7 +535,8 @@ toggle_a, toggle_b       a 100 MHz toggle on the unselected input, then on the s
                          add up to the edges sent
 calibration_a, _b        both calibration tables loaded with non-default entries, then 64
                          edges at one per capture cycle; the histogram total equals the
-                         edges sent and the frames use the new table
+                         model's qualified hits, which leave out the 1 ns pulses that cover
+                         no PLL A instant, and the frames use the new table
 lock_loss_{a,b,c,d}_a    lock loss of one PLL with non-default settings loaded and four
                          triggers in the buffer, which is discarded; settings and tables
                          read back, re-arm within 1 ms, then a new epoch and a frame

@@ -219,28 +219,44 @@ ROW = CODES + 3
 A_SEQUENCE = [0] + [2 + j for j in A_INSTANTS] + [CODES + 2]
 
 
-def decode_rows(levels, qualify=True):
+# histogram rules: the hardware's (a6), every decoded hit (none, release 1.1), and a diagnostic in which the
+# shared pair of cell 11 and the next word's cell 0 serves a word only when the word before was not counted
+RULES = ("a6", "none", "once")
+
+
+def decode_rows(levels, rule="a6", words=1):
     word = levels[:, 1:CODES + 2]
     smooth = word.copy()
     smooth[:, 1:16] = (word[:, 0:15].astype(int) + word[:, 1:16] + word[:, 2:17]) >= 2
     rise = ~smooth[:, 0:16] & smooth[:, 1:17]
     found = rise.any(axis=1)
     position = rise.argmax(axis=1)
-    if qualify:
+    if rule != "none":
         # a histogram hit needs a rise of the raw PLL A cells around it
         sequence = levels[:, A_SEQUENCE]
-        found &= (~sequence[:, :-1] & sequence[:, 1:]).any(axis=1)
+        rises = ~sequence[:, :-1] & sequence[:, 1:]
+        if rule == "a6":
+            found &= rises.any(axis=1)
+        else:
+            found = found.reshape(-1, words)
+            own = rises[:, 1:].any(axis=1).reshape(-1, words)
+            shared = rises[:, 0].reshape(-1, words)
+            counted = numpy.zeros_like(found)
+            for w in range(words):
+                before = counted[:, w - 1] if w else numpy.zeros(len(found), dtype=bool)
+                counted[:, w] = found[:, w] & (own[:, w] | (shared[:, w] & ~before))
+            found = counted.reshape(-1)
     return numpy.where(found, (position - 1) % CODES, -1)
 
 
 class Outcomes:
     """Histogram hits that one trigger pulse gives, with their probabilities over phase and metastable cells.
-    Without qualification every decoded hit counts, as in release 1.1."""
+    With the rule none every decoded hit counts, as in release 1.1."""
 
-    def __init__(self, placement, width_ps, qualify=True):
+    def __init__(self, placement, width_ps, rule="a6"):
         self.placement = placement
         self.width_ps = width_ps
-        self.qualify = qualify
+        self.rule = rule
         period = CAPTURE_PERIOD_PS
         flat = [t for candidates in placement.samples for t in candidates]
         low, high = min(flat), max(flat)
@@ -283,7 +299,7 @@ class Outcomes:
         times = numpy.concatenate([[cells[11] - period, cells[15] - period], cells, [cells[0] + period]])
         grid = times[None, None, :] + words[None, :, None] * period
         levels = self._level(grid, edges[:, None, None])
-        return decode_rows(levels.reshape(-1, ROW), self.qualify).reshape(len(edges), len(words))
+        return decode_rows(levels.reshape(-1, ROW), self.rule, len(words)).reshape(len(edges), len(words))
 
     # every combination of the metastable cells whose two candidates read differently, each taken at
     # random per word, so a cell read again as a neighbour of another word always agrees
@@ -311,7 +327,8 @@ class Outcomes:
                 else:
                     row[:, position] = candidates[0] + at * period
             rows.append(self._level(row, edge))
-        codes = decode_rows(numpy.concatenate(rows), self.qualify).reshape(len(words), len(combinations)).T
+        levels = numpy.stack(rows, axis=1).reshape(-1, ROW)
+        codes = decode_rows(levels, self.rule, len(words)).reshape(len(combinations), len(words))
         share = length / len(combinations)
         for row in codes:
             key = tuple(int(q) for q in row if q >= 0)
@@ -377,9 +394,9 @@ class Source:
 
 
 def source(cells, registers, offset_ps, in_clock_ps, spread_ps, figure, width_ps=SHORTEST_PULSE_PS, join=0,
-           qualify=True):
+           rule="a6"):
     placement = place(cells, registers, offset_ps, in_clock_ps, spread_offsets(spread_ps), figure, join)
-    return Source(Outcomes(placement, width_ps, qualify))
+    return Source(Outcomes(placement, width_ps, rule))
 
 
 def joins(registers, offset_ps, spread_ps=0.0):

@@ -44,8 +44,8 @@ class Start:
 
 
 class Sources:
-    def __init__(self, run, figure, width_ps, spread_ps):
-        self.run, self.figure, self.width_ps = run, figure, width_ps
+    def __init__(self, run, figure, width_ps, spread_ps, rule="a6"):
+        self.run, self.figure, self.width_ps, self.rule = run, figure, width_ps, rule
         self.spread_ps = spread_ps
         self.spread = retiming.spread_offsets(spread_ps)
         self.cache = {}
@@ -59,7 +59,7 @@ class Sources:
             offset = selfcal.group_offset(self.run, self.figure, n)
             placement = retiming.place(self.run.inputs[number], self.run.retiming[number], offset,
                                        self.run.in_clock_ps, self.spread, self.figure, join)
-            self.cache[key] = retiming.Source(retiming.Outcomes(placement, self.width_ps))
+            self.cache[key] = retiming.Source(retiming.Outcomes(placement, self.width_ps, self.rule))
         return self.cache[key]
 
 
@@ -126,13 +126,13 @@ def run_start(sources, start, k, random, round_limit):
 
 
 def task(arguments):
-    folder, figure, width_ps, starts, k, spread_ps, seed, round_limit, ideal = arguments
+    folder, figure, width_ps, starts, k, spread_ps, seed, round_limit, ideal, rule = arguments
     run = selfcal.load_run(folder)
     if run.retiming is None:
         raise selfcal.SelfcalError(f"{folder}: no retiming entries, run flow/retiming.py on the run first")
     if ideal:
         run.retiming = {number: ideal_registers(registers) for number, registers in run.retiming.items()}
-    sources = Sources(run, figure, width_ps, spread_ps)
+    sources = Sources(run, figure, width_ps, spread_ps, rule)
     random = numpy.random.default_rng(seed)
     return [run_start(sources, start, k, random, round_limit) for start in starts]
 
@@ -199,6 +199,9 @@ def main(argv=None):
     parser.add_argument("--workers", type=int, default=WORKERS)
     parser.add_argument("--ideal-retiming", action="store_true",
                         help="take every retiming register with no delay, setup or hold (a diagnostic, not a check)")
+    parser.add_argument("--rule", choices=retiming.RULES, default="a6",
+                        help="histogram rule: the hardware's (a6), every decoded hit (none), or the shared pair "
+                             "once (once); only a6 is a check")
     parser.add_argument("--unpaired", action="store_true",
                         help="take runs of one image only (a diagnostic, not a check)")
     parser.add_argument("--report", help="write the summary here")
@@ -231,14 +234,16 @@ def main(argv=None):
         for figure in selfcal.CORNERS:
             for width in widths:
                 tasks.append((folder, figure, float(width), starts, args.k, args.spread_ps,
-                              args.seed + 1000 * len(tasks), rounds, args.ideal_retiming))
+                              args.seed + 1000 * len(tasks), rounds, args.ideal_retiming, args.rule))
     with multiprocessing.Pool(min(args.workers, len(tasks))) as pool:
         results = [case for found in pool.map(task, tasks, chunksize=1) for case in found]
     elapsed = time.monotonic() - begin
 
     structures = sorted({retiming.structure(run.retiming[number]) for run in runs for number in run.retiming})
     kind = "ideal retiming of the routed structure" if args.ideal_retiming else "the routed retiming"
-    lines = [f"trim map with qualified histogram hits on {kind} ({', '.join(structures)}): k {args.k}, in-group clock spread "
+    rule = {"a6": "qualified histogram hits", "none": "every decoded hit (a diagnostic)",
+            "once": "the shared pair counted once (a diagnostic)"}[args.rule]
+    lines = [f"trim map with {rule} on {kind} ({', '.join(structures)}): k {args.k}, in-group clock spread "
              f"{args.spread_ps:g} ps, seed {args.seed}, {len(starts)} starts, pulse widths "
              f"{', '.join(f'{w / 1000:g} ns' for w in widths)}, designated trim TRIM_C {trim[0]} TRIM_D {trim[1]} "
              f"from {trim_run}"]

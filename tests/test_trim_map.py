@@ -44,7 +44,7 @@ def test_ideal_retiming_of_steps_gives_the_release_model(offset):
     run = run_of("direct")
     ideal = selfcal.Source(selfcal.cell_times(run.inputs[0], offset, run.in_clock_ps, 20.0))
     routed = retiming.source(run.inputs[0], zero_delays(run.retiming[0]), offset, run.in_clock_ps, 20.0, "max",
-                             width_ps=STEP, qualify=False)
+                             width_ps=STEP, rule="none")
     assert not routed.misretimed
     assert routed.widths == pytest.approx(ideal.widths, abs=1e-6)
     assert routed.per_edge == pytest.approx(ideal.per_edge)
@@ -94,7 +94,7 @@ def test_trailing_edge_adds_hits_only_when_cells_are_out_of_order():
     assert source_at(run, 0.0, width=2000.0).per_edge == pytest.approx(1.0)
     step = source_at(run, 2300.0)
     pulse = retiming.source(run.inputs[0], run.retiming[0], 2300.0, run.in_clock_ps, 20.0, "max", width_ps=12000.0,
-                            qualify=False)
+                            rule="none")
     assert pulse.per_edge > step.per_edge
     assert not pulse.single
 
@@ -125,7 +125,7 @@ def test_a_pulse_between_a_instants_is_not_counted():
     longer = source_at(run, 0.0, width=retiming.SHORTEST_PULSE_PS)
     assert shorter.per_edge < 1.0 and longer.per_edge == pytest.approx(1.0)
     unqualified = retiming.source(run.inputs[0], run.retiming[0], 0.0, run.in_clock_ps, 20.0, "max",
-                                  width_ps=1000.0, qualify=False)
+                                  width_ps=1000.0, rule="none")
     assert unqualified.per_edge > shorter.per_edge
 
 
@@ -137,7 +137,7 @@ def test_a_pulse_shorter_than_the_smoothing_is_lost():
 def test_rounds_from_several_hits_per_trigger_keep_their_totals():
     run = run_of("direct")
     source = retiming.source(run.inputs[0], run.retiming[0], 2300.0, run.in_clock_ps, 20.0, "max", width_ps=12000.0,
-                             qualify=False)
+                             rule="none")
     random = numpy.random.default_rng(4)
     total = numpy.zeros(cal.CODES)
     for _ in range(40):
@@ -335,3 +335,13 @@ def test_shortest_pulse_covers_the_largest_gap_between_a_instants():
     gap = 5 * BIN_PS
     spread, setup, hold = 20.0, 0.0, 232.0
     assert gap + spread + setup + hold <= retiming.SHORTEST_PULSE_PS < gap + spread + setup + hold + 50.0
+
+
+def test_shared_pair_once_leaves_at_most_one_hit_per_pulse():
+    run = run_of("tap")
+    for offset in numpy.arange(-3100.0, 3100.0, 200.0):
+        for join in retiming.joins(run.retiming[0], offset, 20.0):
+            for width in (retiming.SHORTEST_PULSE_PS, 3000.0):
+                once = retiming.source(run.inputs[0], run.retiming[0], offset, run.in_clock_ps, 20.0, "max",
+                                       width_ps=width, join=join, rule="once")
+                assert once.longest <= 1

@@ -319,23 +319,49 @@ minimum and maximum figures, from the run's SDF. At a group offset, a cell's
 arrival against its retiming edge decides whether the word holds the sample
 of the cell's own period, the one before or the one after. An arrival inside
 the setup and hold window is taken either way, at random per word, and a
-cell whose sample differs from ideal retiming is misretimed. For the tap
-retimer the B word joins A word n or n + 1 by the word alignment rule, and a
-phase within one sixteenth of 12/16 joins either way, drawn again at every
-retrim. The decode then follows the converter: the previous word's cell 15,
-bubble smoothing and the first rise.
+cell whose sample differs from ideal retiming is misretimed. The decode then
+follows the converter: the previous word's cell 15, bubble smoothing and the
+first rise.
 
-The trigger is a pulse, so the words around its trailing edge are decoded as
-well. Once the B group is more than about a bin from its calibrated phase,
-the samples of a word are out of order and the trailing edge gives codes of
-its own (up to about two codes per pulse), which fill the edge codes that the
-sweep condition looks for. Pulses are drawn at the specification's shortest
-trigger pulse (12 ns) and at the testbench's widths (1, 2, 3 and 8 ns). For
-each input, trim index and width the codes of one pulse have an exact
-distribution over its phase and the metastable cells, and a round is drawn
-from it, from the code probabilities when every pulse gives one code and
-otherwise as blocks of pulses, so that the two halves of the round are cut
-where the hardware cuts them.
+With the tap retimer each group's cells are registered first by its own
+first clock (cap_clk[0] or cap_clk[4], cells 0 to 3 on the next rising edge
+and 8 to 11 on the next falling edge). The group phase code m is found as the
+measurement finds it: the four toggles flip at the rising edges of
+cap_clk[4] to cap_clk[7], the first PLL A instant whose sample differs from
+instant 0 bounds each flip, the four intervals moved back by the toggle's
+index meet in an arc, and m is the middle of the arc or its later end. A
+sample whose setup and hold window (those of the run's PLL A retiming
+registers) holds a flip is taken either way, and an empty arc gives no code.
+The B word joins A word n for m <= 11 and n + 1 for m >= 12, every code that
+the measurement can give is a possible alignment, and one is drawn at every
+retrim. The tap is the one nearest half a period after the launch edge as m
+gives it, and the model keeps the hop from the true launch edge to that tap,
+which the tap hop test holds at 5/16 of a period or more. The hop itself is
+taken as ideal, because its routed delay is judged by rule C of the clock
+and reset plan.
+
+The histograms count a hit only when the raw PLL A cells around it hold a
+rise (specification, Trigger pulse width), and the model applies exactly that
+rule to every decoded word, with cell 11 of the previous word and cell 0 of
+the next. The trigger is a pulse, so the words around its trailing edge are
+decoded as well. Pulses are drawn at the specification's shortest trigger
+pulse (2.25 ns) and at the widths of the top-level cases that run the engine
+(3 and 8 ns). For each input, trim index and width the counted hits of one
+pulse have an exact distribution over its phase and the metastable cells,
+and a round is drawn from it, from the code probabilities when no pulse gives
+more than one counted hit and otherwise as blocks of pulses, so that the two
+halves of the round are cut where the hardware cuts them.
+
+The rule keeps one hit per pulse only while the words are in order. Once the
+PLL B group is more than about a bin from its calibrated phase, two effects
+remain. A pulse that rises between instant 11 and the next instant 0 can be
+counted in both words, because the pair of cell 11 and the next cell 0 belongs
+to the sequences of both, and the second word decodes a hit where a late PLL
+B cell of the first saw the trailing edge. A step or long pulse can also go
+uncounted, when the word that decodes its hit is not the one that holds its
+PLL A rise. ``--rule none`` draws every decoded hit as release 1.1 did, and
+``--rule once``, a diagnostic that is not the hardware's rule, lets the shared
+pair serve a word only when the word before was not counted.
 
 ``python3 -m model.trim_map`` runs the engine from every one of the 160 trim
 indices, at both figures, for both inputs, both images, every seed of a run
@@ -350,16 +376,8 @@ when those fewest codes are not above SWEEP_CODES. The generated run
 ``tests/cases/retiming/bad_route``, whose PLL B routes miss their edges at
 the calibrated offset, is rejected by the same check.
 
-The trim map of the release 1.1 runs (make full of 1ad0784, seeds 1 to 4,
-both images, see ``runs/model/trim_map_1_1.rst``) failed. 3,182 of 12,800
-starts held for 400 rounds, and 8,063 starts passed rounds while a PLL B cell
-was misretimed. With step edges the routed retiming alone held 27 of 2,560
-starts, from -3,052 to -2,680 ps of group offset, where PLL B cells are
-registered a cycle early, and a consistent round with the sweep condition had
-5 non-zero codes. With ideal retiming and step edges every start converged
-with 6 codes at the fewest, which is what the release 1.1 model showed. With
-pulses of 8 and 12 ns, starts from +2.2 to +2.7 ns held with no cell
-misretimed, trim 0 at the maximum figures among them, because the codes of
-the trailing edges filled the edge codes and no sweep started. The capture
-range and the fewest codes of the release 1.2 RTL will be given by the trim
-map of its release run in make full.
+The trim maps of the release 1.1 runs, of the generated tap case and of the
+designated run of the tap retimer, with and without the histogram rule, are
+recorded in ``runs/model/trim_map_1_1.rst``. The capture range and the fewest
+codes of the release 1.2 RTL will be given by the trim map of its release run
+in make full.

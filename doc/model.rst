@@ -27,11 +27,12 @@ Module                       Content
 ``model.selfcal``            the engine's procedure on routed capture delays
                              (``make selfcal``)
 ``model.retiming``           words as the routed retiming delivers them, from
-                             trigger pulses
+                             trigger pulses, the group phase code and the
+                             histogram hits that the PLL A rise rule keeps
 ``model.trim_map``           the engine from every trim index on the routed
                              retiming (``make trim-map``, ``make full``)
 ``model.expand_cal``         calibration cases: clock knobs, trigger generators,
-                             converter model
+                             converter model with its counted histogram hits
 ``model.expand_recovery``    training, lock time-out and register time-out cases
 ============================ =====================================================
 

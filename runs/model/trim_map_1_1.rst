@@ -119,3 +119,128 @@ came from the SDF connections. The tap retimer was exercised only on the
 generated runs of ``tests/cases/retiming``. The decode was compared with the
 testbench's reference decoder, not with an RTL simulation of the routed
 delays.
+
+With the histogram qualification
+--------------------------------
+
+The histograms now count a hit only when the raw PLL A cells around it hold
+a rise (cell 11 of the previous word, cells 0 to 3 and 8 to 11, cell 0 of
+the next word, an inactive cell directly followed by an active one), as the
+specification's section Trigger pulse width states. The model applies that
+rule to every decoded word, and the tap retimer's word alignment now comes
+from the group phase measurement as specified (toggle intervals, arc, m, the
+tap nearest half a period after the launch edge), with the setup and hold of
+the run's PLL A retiming registers as the window in which a toggle sample is
+taken either way. The trim map was run from commit 1d08501 with the same
+seed, k = 16, 20 ps spread and 160 starts, at the specification's shortest
+pulse (2.25 ns) and the widths of the cases that run the engine (3 and 8 ns),
+on three sets of delays:
+
+* the generated tap case ``tests/cases/retiming/tap`` (both images);
+* the eight release 1.1 runs above (release 1.1 retiming, cells 0 to 8 on
+  cap_clk[0] rising and 9 to 15 on its falling edge);
+* the designated run of the tap retimer RTL (image A only, routed from the
+  tap retimer branch), extended by ``flow/retiming.py`` and
+  ``flow/group_offset.py`` on a copy, which set its own trim (TRIM_C 22,
+  TRIM_D 3, residual -15.6 ps). Cells 4 to 7 reach cap_clk[4] rising and 12
+  to 15 its falling edge, every cell drives one register, setup 0 ps and hold
+  231 ps. Only one image exists, so it ran with ``--unpaired``.
+
+::
+
+   python3 -m model.trim_map tests/cases/retiming/tap/A tests/cases/retiming/tap/B --trim tests/cases/cal/selfcal_trim.json
+   python3 -m model.trim_map A_1 A_2 A_3 A_4 B_1 B_2 B_3 B_4 --trim constraints/locks/trim.json
+   python3 -m model.trim_map designated --unpaired --trim trim.json
+
+Every one of them failed:
+
+::
+
+   tap case:    starts: 1920, within 40 ps 1858, converged outside 0, held 62
+   release 1.1: starts: 7680, within 40 ps 6873, converged outside 0, held 807
+                starts with a round drawn while a cell is misretimed: 6497, with such a round passed: 5913 (67028 rounds)
+                fewest non-zero codes of a consistent round with the sweep condition: 5 (SWEEP_CODES 5)
+   tap RTL:     starts: 960, within 40 ps 915, converged outside 0, held 45
+
+Results per pulse width (starts over both figures, and over both images and
+all seeds where there are several):
+
+=========== ====== ====== ======= ==== ================= ================= ======
+Delays      Width  Starts Within  Held Starts, misretimed Rounds, misretimed Fewest
+                                       round passed       round passed       codes
+=========== ====== ====== ======= ==== ================= ================= ======
+tap case    8 ns   640    640     0    0                 0                 6
+tap case    3 ns   640    640     0    0                 0                 6
+tap case    2.25 ns 640   578     62   0                 0                 7
+release 1.1 8 ns   2,560  2,533   27   2,213             30,679            5
+release 1.1 3 ns   2,560  2,275   285  1,955             18,641            5
+release 1.1 2.25 ns 2,560 2,065   495  1,745             17,708            7
+tap RTL     8 ns   320    320     0    0                 0                 6
+tap RTL     3 ns   320    312     8    0                 0                 6
+tap RTL     2.25 ns 320   283     37   0                 0                 7
+=========== ====== ====== ======= ==== ================= ================= ======
+
+No start converged outside 40 ps in any set. With the tap retimer no round
+was drawn with a cell misretimed. The held starts of the tap retimer never
+leave their start (no retrim, no sweep): in the tap case they lie at +2,070
+to +2,678 ps (2.25 ns), in the tap RTL at +2,068 to +2,888 ps (2.25 ns) and
++2,719 to +2,928 ps (3 ns). On the release 1.1 retiming the 27 starts held at
+8 ns are the same -3,052 to -2,680 ps as with step edges, where PLL B cells
+are registered a cycle early in every round, and the 5 codes at the fewest
+come from there too.
+
+Causes
+------
+
+The rule removes the trailing-edge codes of long pulses: at 8 ns the tap
+retimer converges from every start, where the unqualified decode held 301 of
+2,560 release 1.1 starts. It does not give one hit per pulse once the PLL B
+group is more than about a bin from its calibrated phase:
+
+* The pair of cell 11 and the next cell 0 belongs to the sequences of two
+  words. A pulse that rises between instant 11 and the next instant 0 is
+  counted in the first word, and again in the second when a late PLL B cell
+  15 of the first word already reads the trailing edge, so that the second
+  word decodes code 15 at position 0. This happens only when the pulse ends
+  before that late cell samples, which at +2.1 to +2.9 ns takes pulses up to
+  about 3 ns, and the second hits fill edge codes 7 and 15, so that no sweep
+  starts.
+* A step or long pulse can go uncounted, when the word that decodes its hit
+  is not the one that holds its PLL A rise (about 6 % of phases at -2.9 ns
+  in the generated cases).
+
+The diagnostic ``--rule once``, in which the shared pair serves a word only
+when the word before was not counted (not the hardware's rule), leaves at
+most one hit per pulse and held fewer starts with the same seed:
+
+=========== ======= ======================= =========================
+Delays      Width   Held, rule of the       Held, shared pair once
+                    specification           (diagnostic)
+=========== ======= ======================= =========================
+tap case    2.25 ns 62                      12 (+2,578 to +2,695 ps)
+tap RTL     3 ns    8                       0
+tap RTL     2.25 ns 37                      14 (+2,563 to +2,914 ps)
+release 1.1 8 ns    27                      2
+release 1.1 3 ns    285                     68
+release 1.1 2.25 ns 495                     288
+=========== ======= ======================= =========================
+
+With ideal retiming of the release 1.1 structure (``--ideal-retiming``) the
+rule held none at 8 ns, 608 at 3 ns and 540 at 2.25 ns, over the whole range
+of offsets and with no cell misretimed, so the short-pulse holds come from
+the rule and the word order, not from the routes.
+
+Notes
+-----
+
+The group phase code of the model meets the one sixteenth of the interface
+only with exact samples. With the 231 ps hold taken as the window, a phase
+just above 5/16 can measure 4, an error of up to 1.6 sixteenths, and the tap
+hop still keeps 5.02/16 at the least. With exact samples and the 20 ps
+spread, the arc is empty near phases 1, 7, 9 and 14 sixteenths and no code
+is given, which in hardware means the measurement is tried again without end.
+The either-way window of the word alignment lies at 11/16 of true phase (to
+11.6/16 with the hold), where the interface speaks of 12/16 plus or minus
+one sixteenth. The routed toggle paths and the tap hop are not in the model
+(the hop is taken as ideal), the tap RTL was mapped on image A only, and
+nothing here was compared with an RTL simulation of the qualification.

@@ -192,18 +192,20 @@ come from there too.
 Causes
 ------
 
-The rule removes the trailing-edge codes of long pulses: at 8 ns the tap
-retimer converges from every start, where the unqualified decode held 301 of
-2,560 release 1.1 starts. It does not give one hit per pulse once the PLL B
-group is more than about a bin from its calibrated phase:
+The rule removes the trailing-edge codes of long pulses. On the release 1.1
+retiming, 8 ns pulses held 301 of 2,560 starts without it and 27 with it,
+which are those of the routed retiming alone, and the tap retimer converges
+from every start at 8 ns. The rule does not give one hit per pulse once the
+PLL B group is more than about a bin from its calibrated phase:
 
 * The pair of cell 11 and the next cell 0 belongs to the sequences of two
   words. A pulse that rises between instant 11 and the next instant 0 is
   counted in the first word, and again in the second when a late PLL B cell
   15 of the first word already reads the trailing edge, so that the second
   word decodes code 15 at position 0. This happens only when the pulse ends
-  before that late cell samples, which at +2.1 to +2.9 ns takes pulses up to
-  about 3 ns, and the second hits fill edge codes 7 and 15, so that no sweep
+  before that late cell samples. On input 0 of the tap RTL at the maximum
+  figures, pulses up to 7 ns give two hits at some offset and 7.5 and 8 ns
+  never do. The second hits fill edge codes 7 and 15, so that no sweep
   starts.
 * A step or long pulse can go uncounted, when the word that decodes its hit
   is not the one that holds its PLL A rise (about 6 % of phases at -2.9 ns
@@ -235,10 +237,11 @@ Notes
 
 The group phase code of the model meets the one sixteenth of the interface
 only with exact samples. With the 231 ps hold taken as the window, a phase
-just above 5/16 can measure 4, an error of up to 1.6 sixteenths, and the tap
-hop still keeps 5.02/16 at the least. With exact samples and the 20 ps
-spread, the arc is empty near phases 1, 7, 9 and 14 sixteenths and no code
-is given, which in hardware means the measurement is tried again without end.
+just above 5/16 can measure 4, an error of up to 1.64 sixteenths with the
+20 ps spread, and the tap hop still keeps 5.06/16 (offsets on a 5 ps grid). With exact
+samples and the 20 ps spread, the arc is empty within about 0.05/16 of
+phases 1, 7, 9 and 15 sixteenths and at 14 exactly, and no code is given,
+which in hardware means that the measurement is tried again without end.
 The either-way window of the word alignment lies at 11/16 of true phase (to
 11.6/16 with the hold), where the interface speaks of 12/16 plus or minus
 one sixteenth. The routed toggle paths and the tap hop are not in the model

@@ -470,8 +470,6 @@ class Expander:
             self.sticky &= ~data
             return
         if address == reg.HIST_CONTROL and data & 1:
-            if self.epoch_seen:
-                self.error(command.line, "the histogram totals are modelled only from an enable before the epoch")
             self.hist_enabled = command.line
         if address == reg.ACQ_COMMAND:
             self.acq_command(data, command.line)
@@ -845,16 +843,14 @@ class Expander:
         out += self.hist_lines()
         return "".join(out)
 
-    # histogram totals of both inputs at the nominal capture clocks
+    # edges that the histograms do not count exactly once, at the nominal capture clocks
     def hist_lines(self):
         if self.hist_enabled is None:
             return []
         if self.toggles:
-            self.error(self.hist_enabled, "histogram totals with a toggle are not modelled")
+            self.error(self.hist_enabled, "histogram counts with a toggle are not modelled")
         falling = bool(self.values.get(reg.TRIG_CONTROL, 0) & 2)
-        clocks = expand_cal.CaptureClocks()
-        return [f"hist {source} {expand_cal.counted_hits(clocks, self.pulses[source], falling)}\n"
-                for source in (0, 1)]
+        return expand_cal.hist_lines(expand_cal.CaptureClocks(), self.pulses, falling)
 
 
 def expand(text):

@@ -202,6 +202,7 @@ class Detection:
     edge: float
     clearance: float
     counted: bool = True
+    cause: float = math.nan
 
 
 def window_samples(clocks, window, time):
@@ -243,6 +244,8 @@ def detect(clocks, pulses, falling=False):
     """Every window in which the converter finds an edge, with its raw code and coarse time, and whether the
     histograms count it."""
     pad = Pad(pulses)
+    # the selected edge that a word decodes is the last one before its latest sample
+    selected = sorted(stop if falling else start for start, stop in pad.pulses)
     windows = set()
     for time in pad.transitions():
         base = math.floor(time / CAPTURE_PERIOD_PS)
@@ -266,7 +269,10 @@ def detect(clocks, pulses, falling=False):
         margin = min((abs(s - t) for s in samples for t in edges), default=math.inf)
         code = (position - 1) % 16
         counted = a_rise([pad.level(t) != falling for t in a_sequence(clocks, window, time)])
-        result.append(Detection(window, window - 1 if position == 0 else window, code, edge, margin, counted))
+        index = bisect.bisect_right(selected, max(samples)) - 1
+        cause = selected[index] if index >= 0 else math.nan
+        result.append(Detection(window, window - 1 if position == 0 else window, code, edge, margin, counted,
+                                cause))
     return result
 
 
@@ -362,6 +368,7 @@ class CalCase:
     epoch_seen: bool = False
     hist_expect: bool = False
     hist_enabled_before_epoch: bool = False
+    hist_written: bool = False
     pulses: dict = field(default_factory=lambda: {0: [], 1: []})
     control: int = 0
     checks: list = field(default_factory=list)
@@ -410,8 +417,9 @@ def expand(text):
             address, data = args
             if address == reg.TRIG_CONTROL:
                 case.control = data
-            if address == reg.HIST_CONTROL and data & 1 and not case.epoch_seen:
-                case.hist_enabled_before_epoch = True
+            if address == reg.HIST_CONTROL and data & 1:
+                case.hist_written = True
+                case.hist_enabled_before_epoch |= not case.epoch_seen
         elif op == "hist_expect":
             case.hist_expect = True
             continue
@@ -474,6 +482,20 @@ def counted_hits(clocks, pulses, falling):
     return sum(found.counted for found in detect(clocks, pulses, falling))
 
 
+def hist_edges(clocks, pulses, falling):
+    """Selected edges that the histogram does not count exactly once, with their counts."""
+    counts = {stop if falling else start: 0 for start, stop in pulses}
+    for found in detect(clocks, pulses, falling):
+        if found.counted and found.cause in counts:
+            counts[found.cause] += 1
+    return [(time, count) for time, count in sorted(counts.items()) if count != 1]
+
+
+def hist_lines(clocks, pulses, falling):
+    return [f"hist_edge {source} {time:.0f} {count}\n" for source in (0, 1)
+            for time, count in hist_edges(clocks, pulses[source], falling)]
+
+
 def histogram(case, source):
     counts = [0] * 16
     falling = bool(case.control & 2)
@@ -484,10 +506,9 @@ def histogram(case, source):
 
 def expected_text(case):
     lines = ["deferred\n"]
-    # the host histogram totals, when the engine never drives the histogram
-    if case.hist_enabled_before_epoch and not case.keep:
-        falling = bool(case.control & 2)
-        lines += [f"hist {source} {counted_hits(case.clocks, case.pulses[source], falling)}\n" for source in (0, 1)]
+    # the retrims of the engine are not known here, so the edges are judged at the clocks of the epoch
+    if case.hist_written:
+        lines += hist_lines(case.clocks, case.pulses, bool(case.control & 2))
     if case.hist_expect:
         if not case.hist_enabled_before_epoch:
             raise CaseError("hist_expect needs HIST_CONTROL enabled before the epoch")

@@ -135,17 +135,23 @@ def test_rounds_take_only_counted_hits():
     assert len(ec.rounds(found, 8)) == 2
 
 
-def test_host_histogram_total_counts_qualified_hits_only():
+def test_host_histogram_lists_the_edges_not_counted_once():
     text = (ROOT / "tests" / "cases" / "calibration_a.case").read_text()
     _, expected, expander = expand(text)
-    totals = dict(line.split()[1:] for line in expected.splitlines() if line.startswith("hist "))
-    assert int(totals["1"]) == 0
-    assert 0 < int(totals["0"]) < len(expander.pulses[0])
-    assert int(totals["0"]) == ec.counted_hits(ec.CaptureClocks(), expander.pulses[0], False)
+    listed = [line.split()[1:] for line in expected.splitlines() if line.startswith("hist_edge ")]
+    assert listed and all(source == "0" and count == "0" for source, _, count in listed)
+    pulses = expander.pulses[0]
+    assert len(pulses) - len(listed) == ec.counted_hits(ec.CaptureClocks(), pulses, False)
+    starts = {start for start, _ in pulses}
+    assert all(float(time) in starts for _, time, _ in listed)
 
 
-def test_host_histogram_enabled_after_the_epoch_is_refused():
-    text = (ROOT / "tests" / "cases" / "calibration_a.case").read_text().replace("reg 0043 3\n", "")
-    text = text.replace("epoch\n", "epoch\nreg 0043 1\n", 1)
-    with pytest.raises(CaseError, match="histogram totals"):
-        expand(text)
+def test_edges_counted_twice_or_not_at_all_far_from_the_calibrated_offset():
+    early = ec.CaptureClocks(offset=-2900.0)
+    start = 100 * CAPTURE_PERIOD_PS
+    assert [f.counted for f in ec.detect(early, [(start, start + 2250)])] == [True, True]
+    assert ec.hist_edges(early, [(start, start + 2250)], False) == [(start, 2)]
+    late = ec.CaptureClocks(offset=1500.0)
+    start += 0.25 * BIN_PS
+    assert [f.counted for f in ec.detect(late, [(start, start + 2250)])] == [False]
+    assert ec.hist_edges(late, [(start, start + 2250)], False) == [(start, 0)]

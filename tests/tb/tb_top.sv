@@ -187,8 +187,11 @@ module tb;
   logic [39:0] coarse_offset;
   longint hist_base [2] = '{0, 0};
   bit  hist_enabled = 1'b0;
-  // histogram totals from the model, which counts only the hits with a PLL A rise around them
-  longint hist_expected [2] = '{-1, -1};
+  real hist_enable_time = 0.0;
+  // edges that the model's histogram counts other than once, because it counts only hits with a PLL A rise
+  int  hist_edge_source [$];
+  real hist_edge_time [$];
+  int  hist_edge_count [$];
   int  latency_seen = -1;
 
   bit trace_registers = 1'b0;
@@ -215,6 +218,7 @@ module tb;
     end
     if (addr == 'h0043 && data[0]) begin
       hist_enabled = 1'b1;
+      hist_enable_time = $realtime;
       hist_base[0] = selected_edges(0);
       hist_base[1] = selected_edges(1);
     end
@@ -944,12 +948,15 @@ module tb;
         swap_lo.push_back(lo);
         swap_hi.push_back(hi);
         commit_hi.push_back(merge);
-      end else if (tokens[0] == "hist") begin
-        longint source, total;
-        if (tokens.size() != 3 || !parse_integer(tokens[1], source) || source < 0 || source > 1 ||
-            !parse_integer(tokens[2], total) || total < 0)
-          fail($sformatf("%s:%0d malformed hist line", path, count));
-        hist_expected[source] = total;
+      end else if (tokens[0] == "hist_edge") begin
+        longint source, hits;
+        real time_ps;
+        if (tokens.size() != 4 || !parse_integer(tokens[1], source) || source < 0 || source > 1 ||
+            !parse_real(tokens[2], time_ps) || !parse_integer(tokens[3], hits) || hits < 0)
+          fail($sformatf("%s:%0d malformed hist_edge line", path, count));
+        hist_edge_source.push_back(int'(source));
+        hist_edge_time.push_back(time_ps);
+        hist_edge_count.push_back(int'(hits));
       end else if (tokens[0] == "deferred" && tokens.size() == 1) begin
         cal_deferred = 1'b1;
       end else begin
@@ -1018,18 +1025,21 @@ module tb;
              sent, accepted, declined, suppressed, refused);
     if (hist_enabled) begin
       for (int input_index = 0; input_index < 2; input_index++) begin
-        longint total;
+        longint total, expected;
         total = 0;
+        expected = selected_edges(input_index) - hist_base[input_index];
+        foreach (hist_edge_source[i])
+          if (hist_edge_source[i] == input_index && epoch_time >= 0.0 &&
+              epoch_time + hist_edge_time[i] >= hist_enable_time)
+            expected += hist_edge_count[i] - 1;
         for (int q = 0; q < 16; q++) begin
           logic [31:0] value;
           read_register('h0050 + 16 * input_index + q, value);
           total += longint'(value);
         end
-        if (hist_expected[input_index] < 0)
-          fail($sformatf("the histogram of input %0d is enabled but the model gives no total", input_index));
-        if (total != hist_expected[input_index])
+        if (total != expected)
           fail($sformatf("histogram of input %0d holds %0d events, the model counts %0d of %0d sent", input_index,
-                         total, hist_expected[input_index], selected_edges(input_index) - hist_base[input_index]));
+                         total, expected, selected_edges(input_index) - hist_base[input_index]));
         $display("histogram of input %0d: %0d events of %0d sent", input_index, total,
                  selected_edges(input_index) - hist_base[input_index]);
       end

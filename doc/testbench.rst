@@ -147,7 +147,8 @@ Trigger accounting         in a run without lock loss or reset, TRIG_EDGES equal
                            edges sent, and ACCEPTED_TOTAL + DECLINED_TOTAL + TRIG_SUPPRESSED +
                            TRIG_DECLINED equals them too
 Histogram                  after HIST_CONTROL enable, the 16 counts of each input sum to the
-                           ``hist`` total of the expected file (the qualified hits of the model)
+                           selected edges sent on it since the enable, corrected by the
+                           ``hist_edge`` lines of the expected file
 Swap points                every swap of the sequencer within the ``swap`` bounds of the model,
                            and no more swaps than the model gives
 Ring commits               every frame committed to the ring before its ``swap`` line's bound
@@ -425,13 +426,16 @@ Command                                    Action
 ``wait_change ADDR LSB WIDTH US``          polls every 5 us until the field differs from its first read
 ========================================== ===================================================================
 
-The expected file gives ``hist IN TOTAL`` for each input when HIST_CONTROL is
-enabled before the epoch and the engine stays off. The total counts the
-converter model's hits that the histogram qualification keeps, at the
-clock model's sampling instants, so a pulse that covers no PLL A instant
-is timed for acquisition but missing from the total. A case that enables the
-histogram after the epoch is refused by the expander, because the total is
-not modelled from a later point.
+When a case enables the histogram through HIST_CONTROL, the expected file
+lists each selected edge that the histogram counts other than once as
+``hist_edge IN TIME COUNT`` (TIME in ps after the epoch). The converter model
+counts only the hits that the PLL A rise rule keeps, at the clock model's
+sampling instants, so a 1 ns pulse that covers no PLL A instant is listed
+with count 0, and far from the calibrated offset a short pulse can be listed
+with count 2. The histogram check adds COUNT - 1 for every listed edge after
+the enable to the edges sent. A calibration case judges the edges at the
+clocks of the epoch, because the engine's retrims are known only after the
+run.
 
 A ``reg`` write of CLOCK_TRIM in a calibration case halts and re-arms like
 ``trim``, and so does every retrim by the engine (cal_trim_valid), which the

@@ -342,8 +342,11 @@ word w + 1, for a hit in word w. The hit is counted when a cell at the
 inactive level is directly followed by a cell at the active level. The PLL A
 cells are always in order, so the trailing edge of a pulse never shows such a
 rise, while the PLL B cells can be out of order at any group offset that the
-trim can set. Acquisition does not use this rule: TRIG_EDGES, holdoff, the
-event FIFO, the time stamps and the codes keep every hit.
+trim can set. Once they are, a short pulse can still be counted in two
+neighbouring words, which share cell 11 and the next cell 0, and an edge can
+go uncounted (calibration manual, Capture range and trim map). Acquisition
+does not use this rule: TRIG_EDGES, holdoff, the event FIFO, the time stamps
+and the codes keep every hit.
 
 A trigger pulse must stay at its active level for at least 2.25 ns to be
 counted by the histograms and the calibration engine. The pulse must cover

@@ -245,5 +245,11 @@ which in hardware means that the measurement is tried again without end.
 The either-way window of the word alignment lies at 11/16 of true phase (to
 11.6/16 with the hold), where the interface speaks of 12/16 plus or minus
 one sixteenth. The routed toggle paths and the tap hop are not in the model
-(the hop is taken as ideal), the tap RTL was mapped on image A only, and
-nothing here was compared with an RTL simulation of the qualification.
+(the hop is taken as ideal), and the tap RTL was mapped on image A only.
+
+Nothing here was compared with an RTL simulation of the rule, which is not
+on this branch. The testbench's histogram check with the model of the rule
+was run on this branch's RTL, which counts every hit: calibration_a and
+calibration_b fail as they must until the rule is in the RTL (72 counted
+against 58 and 56 predicted), while cal_stop_hist_retrim_a, cal_offset_sign_a
+and basic_a pass.

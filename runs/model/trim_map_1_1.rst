@@ -165,20 +165,20 @@ Every one of them failed:
 Results per pulse width (starts over both figures, and over both images and
 all seeds where there are several):
 
-=========== ====== ====== ======= ==== ================= ================= ======
-Delays      Width  Starts Within  Held Starts, misretimed Rounds, misretimed Fewest
+=========== ======= ====== ====== ==== ================== ================== ======
+Delays      Width   Starts Within Held Starts, misretimed Rounds, misretimed Fewest
                                        round passed       round passed       codes
-=========== ====== ====== ======= ==== ================= ================= ======
-tap case    8 ns   640    640     0    0                 0                 6
-tap case    3 ns   640    640     0    0                 0                 6
-tap case    2.25 ns 640   578     62   0                 0                 7
-release 1.1 8 ns   2,560  2,533   27   2,213             30,679            5
-release 1.1 3 ns   2,560  2,275   285  1,955             18,641            5
-release 1.1 2.25 ns 2,560 2,065   495  1,745             17,708            7
-tap RTL     8 ns   320    320     0    0                 0                 6
-tap RTL     3 ns   320    312     8    0                 0                 6
-tap RTL     2.25 ns 320   283     37   0                 0                 7
-=========== ====== ====== ======= ==== ================= ================= ======
+=========== ======= ====== ====== ==== ================== ================== ======
+tap case    8 ns    640    640    0    0                  0                  6
+tap case    3 ns    640    640    0    0                  0                  6
+tap case    2.25 ns 640    578    62   0                  0                  7
+release 1.1 8 ns    2,560  2,533  27   2,213              30,679             5
+release 1.1 3 ns    2,560  2,275  285  1,955              18,641             5
+release 1.1 2.25 ns 2,560  2,065  495  1,745              17,708             7
+tap RTL     8 ns    320    320    0    0                  0                  6
+tap RTL     3 ns    320    312    8    0                  0                  6
+tap RTL     2.25 ns 320    283    37   0                  0                  7
+=========== ======= ====== ====== ==== ================== ================== ======
 
 No start converged outside 40 ps in any set. With the tap retimer no round
 was drawn with a cell misretimed. The held starts of the tap retimer never

@@ -9,10 +9,12 @@ from model.variant import BIN_PS, CAPTURE_PERIOD_PS
 
 CODES = 16
 FIGURES = ("min", "max")
-# the specification's shortest trigger pulse for the histograms and the engine: the largest gap between
-# PLL A instants (5/16 of a period), the 20 ps in-group clock spread and the slice flip-flop's setup and
-# hold (0 and 0.232 ns), 2,205 ps, rounded up
-SHORTEST_PULSE_PS = 2250.0
+# a pulse this wide covers a PLL A instant: the largest gap between PLL A instants (5/16 of a period), the
+# 20 ps in-group clock spread and the slice flip-flop's setup and hold (0 and 0.232 ns), 2,205 ps, rounded up
+A_COVER_PS = 2250.0
+# the specification's shortest trigger pulse for the histograms and the engine is longer than A_COVER_PS,
+# because the trim map still holds starts at A_COVER_PS
+SHORTEST_PULSE_PS = 3000.0
 # pulse widths of the top-level cases that run the engine (calibration keep)
 ENGINE_WIDTHS_PS = (3000.0, 8000.0)
 # every cell is first registered by its own group's first clock, on the edge that leaves it 13/16 to a whole
@@ -219,12 +221,13 @@ ROW = CODES + 3
 A_SEQUENCE = [0] + [2 + j for j in A_INSTANTS] + [CODES + 2]
 
 
-# histogram rules: the hardware's (a6), every decoded hit (none, release 1.1), and a diagnostic in which the
-# shared pair of cell 11 and the next word's cell 0 serves a word only when the word before was not counted
-RULES = ("a6", "none", "once")
+# histogram rules: the hardware's (once), in which the shared pair of cell 11 and the next word's cell 0
+# serves a word only when the word before was not counted, and two diagnostics, the shared pair serving
+# both words (twice) and every decoded hit (none, release 1.1)
+RULES = ("once", "twice", "none")
 
 
-def decode_rows(levels, rule="a6", words=1):
+def decode_rows(levels, rule="once", words=1):
     word = levels[:, 1:CODES + 2]
     smooth = word.copy()
     smooth[:, 1:16] = (word[:, 0:15].astype(int) + word[:, 1:16] + word[:, 2:17]) >= 2
@@ -235,7 +238,7 @@ def decode_rows(levels, rule="a6", words=1):
         # a histogram hit needs a rise of the raw PLL A cells around it
         sequence = levels[:, A_SEQUENCE]
         rises = ~sequence[:, :-1] & sequence[:, 1:]
-        if rule == "a6":
+        if rule == "twice":
             found &= rises.any(axis=1)
         else:
             found = found.reshape(-1, words)
@@ -253,7 +256,7 @@ class Outcomes:
     """Histogram hits that one trigger pulse gives, with their probabilities over phase and metastable cells.
     With the rule none every decoded hit counts, as in release 1.1."""
 
-    def __init__(self, placement, width_ps, rule="a6"):
+    def __init__(self, placement, width_ps, rule="once"):
         self.placement = placement
         self.width_ps = width_ps
         self.rule = rule
@@ -394,7 +397,7 @@ class Source:
 
 
 def source(cells, registers, offset_ps, in_clock_ps, spread_ps, figure, width_ps=SHORTEST_PULSE_PS, join=0,
-           rule="a6"):
+           rule="once"):
     placement = place(cells, registers, offset_ps, in_clock_ps, spread_offsets(spread_ps), figure, join)
     return Source(Outcomes(placement, width_ps, rule))
 

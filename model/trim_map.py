@@ -13,7 +13,7 @@ from model import retiming
 from model import selfcal
 from model.capture import CLOCK_SPREAD_PS, DelayFileError, load_trim
 
-WIDTHS_PS = (retiming.SHORTEST_PULSE_PS,) + retiming.ENGINE_WIDTHS_PS
+WIDTHS_PS = tuple(sorted({retiming.SHORTEST_PULSE_PS, *retiming.ENGINE_WIDTHS_PS}))
 WORKERS = 3
 MAP_SEED = 20261222
 WORST_LINES = 12
@@ -44,7 +44,7 @@ class Start:
 
 
 class Sources:
-    def __init__(self, run, figure, width_ps, spread_ps, rule="a6"):
+    def __init__(self, run, figure, width_ps, spread_ps, rule="once"):
         self.run, self.figure, self.width_ps, self.rule = run, figure, width_ps, rule
         self.spread_ps = spread_ps
         self.spread = retiming.spread_offsets(spread_ps)
@@ -199,9 +199,9 @@ def main(argv=None):
     parser.add_argument("--workers", type=int, default=WORKERS)
     parser.add_argument("--ideal-retiming", action="store_true",
                         help="take every retiming register with no delay, setup or hold (a diagnostic, not a check)")
-    parser.add_argument("--rule", choices=retiming.RULES, default="a6",
-                        help="histogram rule: the hardware's (a6), every decoded hit (none), or the shared pair "
-                             "once (once); only a6 is a check")
+    parser.add_argument("--rule", choices=retiming.RULES, default="once",
+                        help="histogram rule: the hardware's (once), the shared pair serving both words (twice) or "
+                             "every decoded hit (none); only once is a check")
     parser.add_argument("--unpaired", action="store_true",
                         help="take runs of one image only (a diagnostic, not a check)")
     parser.add_argument("--report", help="write the summary here")
@@ -241,8 +241,8 @@ def main(argv=None):
 
     structures = sorted({retiming.structure(run.retiming[number]) for run in runs for number in run.retiming})
     kind = "ideal retiming of the routed structure" if args.ideal_retiming else "the routed retiming"
-    rule = {"a6": "qualified histogram hits", "none": "every decoded hit (a diagnostic)",
-            "once": "the shared pair counted once (a diagnostic)"}[args.rule]
+    rule = {"once": "qualified histogram hits", "none": "every decoded hit (a diagnostic)",
+            "twice": "the shared pair serving both words (a diagnostic)"}[args.rule]
     lines = [f"trim map with {rule} on {kind} ({', '.join(structures)}): k {args.k}, in-group clock spread "
              f"{args.spread_ps:g} ps, seed {args.seed}, {len(starts)} starts, pulse widths "
              f"{', '.join(f'{w / 1000:g} ns' for w in widths)}, designated trim TRIM_C {trim[0]} TRIM_D {trim[1]} "

@@ -229,8 +229,9 @@ def a_sequence(clocks, window, time):
             + [sample_at(0, window + 1, shifts[0])])
 
 
-def a_rise(levels):
-    return any(not before and after for before, after in zip(levels, levels[1:]))
+def a_rise(levels, shared=True):
+    steps = list(zip(levels, levels[1:]))
+    return any(not before and after for before, after in (steps if shared else steps[1:]))
 
 
 def smooth(bits):
@@ -251,6 +252,7 @@ def detect(clocks, pulses, falling=False):
         base = math.floor(time / CAPTURE_PERIOD_PS)
         windows.update(range(base - 2, base + 2))
     result = []
+    counted_windows = set()
     for window in sorted(windows):
         time = window * CAPTURE_PERIOD_PS
         # every sample lies within a capture period before its retiming edge, and equal levels smooth
@@ -268,7 +270,12 @@ def detect(clocks, pulses, falling=False):
         edge = edges[0] if edges else math.nan
         margin = min((abs(s - t) for s in samples for t in edges), default=math.inf)
         code = (position - 1) % 16
-        counted = a_rise([pad.level(t) != falling for t in a_sequence(clocks, window, time)])
+        # the step from the previous word's cell 11 to cell 0 serves this word only when the previous word's
+        # hit was not counted, so a pulse is never counted in both words
+        counted = a_rise([pad.level(t) != falling for t in a_sequence(clocks, window, time)],
+                         shared=window - 1 not in counted_windows)
+        if counted:
+            counted_windows.add(window)
         index = bisect.bisect_right(selected, max(samples)) - 1
         cause = selected[index] if index >= 0 else math.nan
         result.append(Detection(window, window - 1 if position == 0 else window, code, edge, margin, counted,

@@ -146,11 +146,23 @@ def test_host_histogram_lists_the_edges_not_counted_once():
     assert all(float(time) in starts for _, time, _ in listed)
 
 
-def test_edges_counted_twice_or_not_at_all_far_from_the_calibrated_offset():
+def test_shared_pair_serves_one_word_far_from_the_calibrated_offset():
+    # up to 5 ns both words hold the rise of cell 11 to the next cell 0, and only the first is counted
     early = ec.CaptureClocks(offset=-2900.0)
     start = 100 * CAPTURE_PERIOD_PS
-    assert [f.counted for f in ec.detect(early, [(start, start + 2250)])] == [True, True]
-    assert ec.hist_edges(early, [(start, start + 2250)], False) == [(start, 2)]
+    for width in (2250, 3000, 5000, 7000):
+        found = ec.detect(early, [(start, start + width)])
+        assert [f.counted for f in found].count(True) == 1
+        assert ec.hist_edges(early, [(start, start + width)], False) == []
+    for width in (2250, 5000):
+        second = ec.detect(early, [(start, start + width)])[1]
+        time = second.window * CAPTURE_PERIOD_PS
+        levels = [start <= t < start + width for t in ec.a_sequence(early, second.window, time)]
+        assert not second.counted and ec.a_rise(levels) and not ec.a_rise(levels, shared=False)
+
+
+def test_edges_not_counted_far_from_the_calibrated_offset():
+    start = 100 * CAPTURE_PERIOD_PS
     late = ec.CaptureClocks(offset=1500.0)
     start += 0.25 * BIN_PS
     assert [f.counted for f in ec.detect(late, [(start, start + 2250)])] == [False]

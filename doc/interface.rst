@@ -52,7 +52,7 @@ led_fault           out    1     LVCMOS33     high while any health sticky flag 
 =================== ====== ===== ============ ===================================================
 
 A pulse on trig_in must stay at its active level for at least the
-specification's shortest trigger pulse of 2.25 ns (section Trigger pulse width)
+specification's shortest trigger pulse of 3 ns (section Trigger pulse width)
 to be counted by the histograms and the calibration engine. Narrower pulses
 are timed for acquisition but may be missing from the histograms.
 

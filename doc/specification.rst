@@ -339,18 +339,23 @@ a rise around it. The raw cell levels after the polarity is applied, without
 the smoothing of the decoder, are taken in the order of their instants: cell
 11 of word w - 1, cells 0, 1, 2, 3, 8, 9, 10 and 11 of word w and cell 0 of
 word w + 1, for a hit in word w. The hit is counted when a cell at the
-inactive level is directly followed by a cell at the active level. The PLL A
-cells are always in order, so the trailing edge of a pulse never shows such a
-rise, while the PLL B cells can be out of order at any group offset that the
-trim can set. Once they are, a short pulse can still be counted in two
-neighbouring words, which share cell 11 and the next cell 0, and an edge can
-go uncounted (calibration manual, Capture range and trim map). Acquisition
-does not use this rule: TRIG_EDGES, holdoff, the event FIFO, the time stamps
-and the codes keep every hit.
+inactive level is directly followed by a cell at the active level. The step
+from cell 11 of word w - 1 to cell 0 of word w is shared with the sequence of
+word w - 1, so it serves word w only when the hit of word w - 1, if there was
+one, was not counted. Without that condition a short pulse can be counted in
+both words once the PLL B cells are out of order.
 
-A trigger pulse must stay at its active level for at least 2.25 ns to be
-counted by the histograms and the calibration engine. The pulse must cover
-one PLL A instant with its setup and hold whatever its phase:
+The PLL A cells are always in order, so the trailing edge of a pulse never
+shows such a rise, while the PLL B cells can be out of order at any group
+offset that the trim can set. Far from the calibrated offset an edge can
+still go uncounted, when the word that decodes it holds no PLL A rise
+(calibration manual, Capture range and trim map). Acquisition does not use
+this rule: TRIG_EDGES, holdoff, the event FIFO, the time stamps and the codes
+keep every hit.
+
+A trigger pulse must stay at its active level for at least 3 ns to be
+counted by the histograms and the calibration engine. A pulse covers one PLL
+A instant with its setup and hold whatever its phase from 2.25 ns:
 
 ============================================================= ============
 Term                                                          Time
@@ -361,10 +366,13 @@ slice flip-flop setup and hold (0 and 0.232 ns, Trellis)      0.232 ns
 sum, rounded up to a quarter nanosecond                       2.25 ns
 ============================================================= ============
 
-Narrower pulses are still timed for acquisition, but a pulse that lies
-between two PLL A instants is not counted by the histograms. The trim map of
-the calibration manual draws this width and the widths of the top-level cases
-that run the engine (3 and 8 ns).
+At 2.25 ns the trim map still held 12 of 320 starts on the designated run of
+the tap retimer (the unlocked run of image A, seed 1, of commit 8279688,
+mapped from commit cbac9d5), at group offsets of +2.58 to +2.91 ns, and at
+3 ns it held none, so the limit is 3 ns. Narrower pulses are still timed for
+acquisition, but may be missing from the histograms. The trim map of the
+calibration manual draws 3 and 8 ns, the widths of the top-level cases that
+run the engine, of which 3 ns is also the shortest pulse.
 
 Qualification and holdoff
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -100,7 +100,7 @@ def test_trailing_edge_adds_hits_only_when_cells_are_out_of_order():
 
 
 @pytest.mark.parametrize("offset", (-1400.0, -390.0, 0.0, 350.0))
-@pytest.mark.parametrize("width", (retiming.SHORTEST_PULSE_PS, 3000.0, 8000.0, 12000.0))
+@pytest.mark.parametrize("width", (retiming.A_COVER_PS, retiming.SHORTEST_PULSE_PS, 8000.0, 12000.0))
 def test_qualified_histogram_counts_one_hit_per_pulse_near_the_calibrated_offset(offset, width):
     for case in ("direct", "tap"):
         qualified = source_at(run_of(case), offset, width=width)
@@ -109,20 +109,21 @@ def test_qualified_histogram_counts_one_hit_per_pulse_near_the_calibrated_offset
 
 def test_qualified_histogram_far_from_the_calibrated_offset():
     # with the words out of order a step can give no counted hit, because the word that decodes it holds no
-    # PLL A rise, and a short pulse can give two, because neighbouring words share the cells 11 and 0
+    # PLL A rise, and with the shared cells 11 and 0 serving both words a short pulse can give two
     run = run_of("tap")
     step = source_at(run, -2900.0, join=retiming.joins(run.retiming[0], -2900.0, 20.0)[0])
     assert step.per_edge < 0.95
-    short = max(source_at(run, offset, width=3000.0, join=join).longest
+    twice = max(retiming.source(run.inputs[0], run.retiming[0], offset, run.in_clock_ps, 20.0, "max",
+                                width_ps=3000.0, join=join, rule="twice").longest
                 for offset in numpy.arange(-3100.0, 3100.0, 100.0)
                 for join in retiming.joins(run.retiming[0], offset, 20.0))
-    assert short == 2
+    assert twice == 2
 
 
 def test_a_pulse_between_a_instants_is_not_counted():
     run = run_of("direct")
     shorter = source_at(run, 0.0, width=1000.0)
-    longer = source_at(run, 0.0, width=retiming.SHORTEST_PULSE_PS)
+    longer = source_at(run, 0.0, width=retiming.A_COVER_PS)
     assert shorter.per_edge < 1.0 and longer.per_edge == pytest.approx(1.0)
     unqualified = retiming.source(run.inputs[0], run.retiming[0], 0.0, run.in_clock_ps, 20.0, "max",
                                   width_ps=1000.0, rule="none")
@@ -328,20 +329,20 @@ def test_trim_map_draws_the_widths_of_the_engine_cases():
                 widths.add(float(tokens[fields[tokens[0]]]))
     assert engine_cases >= 20
     assert widths == set(retiming.ENGINE_WIDTHS_PS)
-    assert trim_map.WIDTHS_PS == (retiming.SHORTEST_PULSE_PS,) + retiming.ENGINE_WIDTHS_PS
+    assert retiming.SHORTEST_PULSE_PS in widths
+    assert trim_map.WIDTHS_PS == (3000.0, 8000.0)
 
 
 def test_shortest_pulse_covers_the_largest_gap_between_a_instants():
     gap = 5 * BIN_PS
     spread, setup, hold = 20.0, 0.0, 232.0
-    assert gap + spread + setup + hold <= retiming.SHORTEST_PULSE_PS < gap + spread + setup + hold + 50.0
+    assert gap + spread + setup + hold <= retiming.A_COVER_PS < gap + spread + setup + hold + 50.0
+    assert retiming.SHORTEST_PULSE_PS == 3000.0
 
 
-def test_shared_pair_once_leaves_at_most_one_hit_per_pulse():
+def test_hardware_rule_leaves_at_most_one_hit_per_pulse():
     run = run_of("tap")
     for offset in numpy.arange(-3100.0, 3100.0, 200.0):
         for join in retiming.joins(run.retiming[0], offset, 20.0):
-            for width in (retiming.SHORTEST_PULSE_PS, 3000.0):
-                once = retiming.source(run.inputs[0], run.retiming[0], offset, run.in_clock_ps, 20.0, "max",
-                                       width_ps=width, join=join, rule="once")
-                assert once.longest <= 1
+            for width in (retiming.A_COVER_PS, retiming.SHORTEST_PULSE_PS, 8000.0):
+                assert source_at(run, offset, width=width, join=join).longest <= 1

@@ -343,25 +343,25 @@ and reset plan.
 The histograms count a hit only when the raw PLL A cells around it hold a
 rise (specification, Trigger pulse width), and the model applies exactly that
 rule to every decoded word, with cell 11 of the previous word and cell 0 of
-the next. The trigger is a pulse, so the words around its trailing edge are
-decoded as well. Pulses are drawn at the specification's shortest trigger
-pulse (2.25 ns) and at the widths of the top-level cases that run the engine
-(3 and 8 ns). For each input, trim index and width the counted hits of one
+the next, the pair that serves a word only when the word before was not
+counted. The trigger is a pulse, so the words around its trailing edge are
+decoded as well. Pulses are drawn at 3 and 8 ns, the widths of the top-level
+cases that run the engine, of which 3 ns is also the specification's shortest
+trigger pulse. For each input, trim index and width the counted hits of one
 pulse have an exact distribution over its phase and the metastable cells,
 and a round is drawn from it, from the code probabilities when no pulse gives
 more than one counted hit and otherwise as blocks of pulses, so that the two
 halves of the round are cut where the hardware cuts them.
 
-The rule keeps one hit per pulse only while the words are in order. Once the
-PLL B group is more than about a bin from its calibrated phase, two effects
-remain. A pulse that rises between instant 11 and the next instant 0 can be
-counted in both words, because the pair of cell 11 and the next cell 0 belongs
-to the sequences of both, and the second word decodes a hit where a late PLL
-B cell of the first saw the trailing edge. A step or long pulse can also go
-uncounted, when the word that decodes its hit is not the one that holds its
-PLL A rise. ``--rule none`` draws every decoded hit as release 1.1 did, and
-``--rule once``, a diagnostic that is not the hardware's rule, lets the shared
-pair serve a word only when the word before was not counted.
+The pair of cell 11 and the next cell 0 belongs to the sequences of two
+words. Once the PLL B group is more than about a bin from its calibrated
+phase, a pulse that rises between instant 11 and the next instant 0 would be
+counted in both, because the second word decodes a hit where a late PLL B
+cell of the first saw the trailing edge, and the condition on the pair leaves
+one. A step or long pulse can still go uncounted, when the word that decodes
+its hit is not the one that holds its PLL A rise. ``--rule none`` draws every
+decoded hit as release 1.1 did, and ``--rule twice``, a diagnostic that is
+not the hardware's rule, lets the pair serve both words.
 
 ``python3 -m model.trim_map`` runs the engine from every one of the 160 trim
 indices, at both figures, for both inputs, both images, every seed of a run

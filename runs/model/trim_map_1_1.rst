@@ -253,3 +253,51 @@ was run on this branch's RTL, which counts every hit: calibration_a and
 calibration_b fail as they must until the rule is in the RTL (72 counted
 against 58 and 56 predicted), while cal_stop_hist_retrim_a, cal_offset_sign_a
 and basic_a pass.
+
+With the shared pair counted once
+---------------------------------
+
+The histogram rule was changed so that the pair of cell 11 and the next cell
+0 serves a word only when the word before was not counted, which is the
+diagnostic ``--rule once`` above made the model's default. The plain rule is
+kept as the diagnostic ``--rule twice``. The shortest pulse became 3 ns, so
+the map draws 3 and 8 ns. It was run from commit cbac9d5 with the same seed,
+k = 16 and 20 ps spread, on the generated tap case and on the extended copy
+of the designated run above (the unlocked run of image A, seed 1, of commit
+8279688), with 2 and 1 workers:
+
+::
+
+   python3 -m model.trim_map tests/cases/retiming/tap/A tests/cases/retiming/tap/B --trim tests/cases/cal/selfcal_trim.json
+   python3 -m model.trim_map designated --unpaired --trim trim.json
+
+Both passed:
+
+::
+
+   tap case:  starts: 1280, within 40 ps 1280, converged outside 0, held 0
+   tap RTL:   starts: 640, within 40 ps 640, converged outside 0, held 0
+              PASS every start converges within the budget and the fewest codes are above SWEEP_CODES
+
+The same runs with ``--widths-ps 2250`` failed, which is why the shortest
+pulse is 3 ns and not 2.25 ns:
+
+=========== ======= ====== ============ =========== ======================
+Delays      Width   Starts Held, plain  Held, once  Held offsets, once
+                           rule above
+=========== ======= ====== ============ =========== ======================
+tap case    8 ns    640    0            0
+tap case    3 ns    640    0            0
+tap case    2.25 ns 640    62           12          +2,578 to +2,695 ps
+tap RTL     8 ns    320    0            0
+tap RTL     3 ns    320    8            0
+tap RTL     2.25 ns 320    37           12          +2,576 to +2,914 ps
+=========== ======= ====== ============ =========== ======================
+
+No round was drawn with a cell misretimed, the rounds per start were 2 to 53
+at 3 and 8 ns, and the fewest codes were 6. The held starts at 2.25 ns never
+leave their start. The testbench's converter model applies the same
+condition, so the ``hist_edge`` lines no longer list a pulse with count 2.
+The release 1.1 runs were not mapped again, and the RTL still counts every
+hit, so calibration_a and calibration_b still fail the histogram check until
+the rule is in the RTL (not run again here).

@@ -151,7 +151,8 @@ Trigger accounting         in a run without lock loss or reset, TRIG_EDGES equal
                            edges sent, and ACCEPTED_TOTAL + DECLINED_TOTAL + TRIG_SUPPRESSED +
                            TRIG_DECLINED equals them too
 Histogram                  after HIST_CONTROL enable, the 16 counts of each input sum to the
-                           selected edges sent on it since the enable
+                           selected edges sent on it since the enable, corrected by the
+                           ``hist_edge`` lines of the expected file
 Swap points                every swap of the sequencer within the ``swap`` bounds of the model,
                            and no more swaps than the model gives
 Ring commits               every frame committed to the ring before its ``swap`` line's bound
@@ -513,6 +514,17 @@ Command                                    Action
 ``wait_change ADDR LSB WIDTH US``          polls every 5 us until the field differs from its first read
 ========================================== ===================================================================
 
+When a case enables the histogram through HIST_CONTROL, the expected file
+lists each selected edge that the histogram counts other than once as
+``hist_edge IN TIME COUNT`` (TIME in ps after the epoch). The converter model
+counts only the hits that the PLL A rise rule keeps, at the clock model's
+sampling instants, including the condition on the pair of cell 11 and the
+next cell 0, so a 1 ns pulse that covers no PLL A instant is listed with
+count 0 and no pulse is listed with count 2. The histogram check adds COUNT - 1 for every listed edge after
+the enable to the edges sent. A calibration case judges the edges at the
+clocks of the epoch, because the engine's retrims are known only after the
+run.
+
 A ``reg`` write of CLOCK_TRIM in a calibration case halts and re-arms like
 ``trim``, and so does every retrim by the engine (cal_trim_valid), which the
 testbench counts apart from losses. A frame flagged recovered after a retrim
@@ -713,7 +725,8 @@ toggle_a, toggle_b       a 100 MHz toggle on the unselected input, then on the s
                          add up to the edges sent
 calibration_a, _b        both calibration tables loaded with non-default entries, then 64
                          edges at one per capture cycle; the histogram total equals the
-                         edges sent and the frames use the new table
+                         model's qualified hits, which leave out the 1 ns pulses that cover
+                         no PLL A instant, and the frames use the new table
 lock_loss_{a,b,c,d}_a    lock loss of one PLL with non-default settings loaded and four
                          triggers in the buffer, which is discarded; settings and tables
                          read back, re-arm within 1 ms, then a new epoch and a frame

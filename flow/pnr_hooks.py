@@ -442,6 +442,18 @@ def global_networks(ctx):
     return found
 
 
+# the flip-flops whose data pins the capture cell drives, found by connection. their routed delays and checks
+# are added from the sdf by flow/retiming.py, because nextpnr writes the sdf after this hook, and that script
+# fails unless there is exactly one, so the run is not lost here.
+def retiming_register(cell):
+    output = port_net(cell, "Q")
+    registers = [user.cell for user in (output.users if output is not None else [])
+                 if user.cell.type == "TRELLIS_FF" and user.port in ("DI", "M")]
+    clocks = [port_net(register, "CLK") for register in registers]
+    return {"retiming_registers": [register.name for register in registers],
+            "retiming_clock_nets": [clock.name if clock is not None else None for clock in clocks]}
+
+
 # post-route: dumps and routed capture delays
 def post_route(ctx):
     config = settings()
@@ -474,7 +486,8 @@ def post_route(ctx):
             clock = upstream + delay_ps(ctx, clock_net, user_of(clock_net, cell, "CLK")) + (chain or 0.0)
             entries.append({"instant": j, "data_ps": delay_ps(ctx, data_net, user_of(data_net, cell, data_port)),
                             "clock_ps": round(clock, 1), "bel": cell.bel, "data_net": data_net.name,
-                            "clock_net": clock_net.name})
+                            "clock_net": clock_net.name, "cell": cell.name})
+            entries[-1].update(retiming_register(cell))
             label = f"cap_clk[{j % 8}]"
             clock_report.setdefault(label, {"net": clock_net.name, "pll": pll.name if pll else None,
                                             "global": clock_net.driver.cell.type == "DCCA",

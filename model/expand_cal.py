@@ -243,6 +243,8 @@ class Detection:
     code: int
     edge: float
     clearance: float
+    counted: bool = True
+    cause: float = math.nan
 
 
 def window_samples(clocks, window, time):
@@ -258,6 +260,22 @@ def window_levels(clocks, pad, window, falling, time):
     return bits, samples
 
 
+# histogram qualification: the raw PLL A cells from cell 11 of the previous word to cell 0 of the next,
+# in the order of their instants
+A_CELLS = (0, 1, 2, 3, 8, 9, 10, 11)
+
+
+def a_sequence(clocks, window, time):
+    shifts = clocks.shifts(time)
+    return ([sample_at(11, window - 1, shifts[3])] + [sample_at(cell, window, shifts[cell % 8]) for cell in A_CELLS]
+            + [sample_at(0, window + 1, shifts[0])])
+
+
+def a_rise(levels, shared=True):
+    steps = list(zip(levels, levels[1:]))
+    return any(not before and after for before, after in (steps if shared else steps[1:]))
+
+
 def smooth(bits):
     out = list(bits)
     for i in range(1, 16):
@@ -266,13 +284,17 @@ def smooth(bits):
 
 
 def detect(clocks, pulses, falling=False):
-    """Every window in which the converter finds an edge, with its raw code and coarse time."""
+    """Every window in which the converter finds an edge, with its raw code and coarse time, and whether the
+    histograms count it."""
     pad = Pad(pulses)
+    # the selected edge that a word decodes is the last one before its latest sample
+    selected = sorted(stop if falling else start for start, stop in pad.pulses)
     windows = set()
     for time in pad.transitions():
         base = math.floor(time / CAPTURE_PERIOD_PS)
         windows.update(range(base - 2, base + 2))
     result = []
+    counted_windows = set()
     for window in sorted(windows):
         time = window * CAPTURE_PERIOD_PS
         # every sample lies within a capture period before its retiming edge, and equal levels smooth
@@ -290,7 +312,16 @@ def detect(clocks, pulses, falling=False):
         edge = edges[0] if edges else math.nan
         margin = min((abs(s - t) for s in samples for t in edges), default=math.inf)
         code = (position - 1) % 16
-        result.append(Detection(window, window - 1 if position == 0 else window, code, edge, margin))
+        # the step from the previous word's cell 11 to cell 0 serves this word only when the previous word's
+        # hit was not counted, so a pulse is never counted in both words
+        counted = a_rise([pad.level(t) != falling for t in a_sequence(clocks, window, time)],
+                         shared=window - 1 not in counted_windows)
+        if counted:
+            counted_windows.add(window)
+        index = bisect.bisect_right(selected, max(samples)) - 1
+        cause = selected[index] if index >= 0 else math.nan
+        result.append(Detection(window, window - 1 if position == 0 else window, code, edge, margin, counted,
+                                cause))
     return result
 
 
@@ -386,6 +417,7 @@ class CalCase:
     epoch_seen: bool = False
     hist_expect: bool = False
     hist_enabled_before_epoch: bool = False
+    hist_written: bool = False
     pulses: dict = field(default_factory=lambda: {0: [], 1: []})
     control: int = 0
     checks: list = field(default_factory=list)
@@ -449,8 +481,9 @@ def expand(text):
             address, data = args
             if address == reg.TRIG_CONTROL:
                 case.control = data
-            if address == reg.HIST_CONTROL and data & 1 and not case.epoch_seen:
-                case.hist_enabled_before_epoch = True
+            if address == reg.HIST_CONTROL and data & 1:
+                case.hist_written = True
+                case.hist_enabled_before_epoch |= not case.epoch_seen
         elif op == "hist_expect":
             case.hist_expect = True
             continue
@@ -509,16 +542,37 @@ def generate(case, command):
     return result
 
 
+def counted_hits(clocks, pulses, falling):
+    return sum(found.counted for found in detect(clocks, pulses, falling))
+
+
+def hist_edges(clocks, pulses, falling):
+    """Selected edges that the histogram does not count exactly once, with their counts."""
+    counts = {stop if falling else start: 0 for start, stop in pulses}
+    for found in detect(clocks, pulses, falling):
+        if found.counted and found.cause in counts:
+            counts[found.cause] += 1
+    return [(time, count) for time, count in sorted(counts.items()) if count != 1]
+
+
+def hist_lines(clocks, pulses, falling):
+    return [f"hist_edge {source} {time:.0f} {count}\n" for source in (0, 1)
+            for time, count in hist_edges(clocks, pulses[source], falling)]
+
+
 def histogram(case, source):
     counts = [0] * 16
     falling = bool(case.control & 2)
     for found in detect(case.clocks, case.pulses[source], falling):
-        counts[found.code] += 1
+        counts[found.code] += found.counted
     return counts
 
 
 def expected_text(case):
     lines = ["deferred\n"]
+    # the retrims of the engine are not known here, so the edges are judged at the clocks of the epoch
+    if case.hist_written:
+        lines += hist_lines(case.clocks, case.pulses, bool(case.control & 2))
     if case.hist_expect:
         if not case.hist_enabled_before_epoch:
             raise CaseError("hist_expect needs HIST_CONTROL enabled before the epoch")
@@ -567,7 +621,8 @@ def round_result(half, full, k):
 
 
 def rounds(detections, k):
-    """Rounds over a list of detections taken back to back from the first."""
+    """Rounds over the counted detections, taken back to back from the first."""
+    detections = [found for found in detections if found.counted]
     n = 1 << k
     result = []
     for start in range(0, len(detections) - n + 1, n):

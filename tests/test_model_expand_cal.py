@@ -1,4 +1,5 @@
 import math
+from pathlib import Path
 
 import pytest
 
@@ -6,6 +7,8 @@ from model import expand_cal as ec
 from model.expand import expand
 from model.stimulus import CaseError
 from model.variant import BIN_PS, CAPTURE_PERIOD_PS
+
+ROOT = Path(__file__).resolve().parent.parent
 
 CASE = """variant A
 calibration keep
@@ -106,3 +109,61 @@ def test_other_cases_switch_the_engine_off_before_the_epoch():
 def test_calibration_case_rejects(text):
     with pytest.raises(CaseError):
         expand(text)
+
+
+# histogram qualification
+def test_a_pulse_between_a_instants_is_timed_but_not_counted():
+    clocks = ec.CaptureClocks()
+    start = 100 * CAPTURE_PERIOD_PS + 3.5 * BIN_PS
+    inside = ec.detect(clocks, [(start, start + 1000)])
+    assert len(inside) == 1 and inside[0].code == 3 and not inside[0].counted
+    covering = ec.detect(clocks, [(start, start + 2000)])
+    assert len(covering) == 1 and covering[0].counted
+    assert ec.counted_hits(clocks, [(start, start + 1000), (start + 40000, start + 42000)], False) == 1
+
+
+def test_a_falling_edge_is_qualified_on_the_inverted_levels():
+    clocks = ec.CaptureClocks()
+    start = 100 * CAPTURE_PERIOD_PS + 0.5 * BIN_PS
+    # instant 3 still sees the pulse and instant 8 does not, which is a rise of the inverted levels
+    short = ec.detect(clocks, [(start - 4000, start + 3.2 * BIN_PS)], falling=True)
+    assert [found.counted for found in short] == [True]
+
+
+def test_rounds_take_only_counted_hits():
+    found = [ec.Detection(w, w, w % 16, 0.0, 10.0, counted=w % 3 != 0) for w in range(3 * 256)]
+    assert len(ec.rounds(found, 8)) == 2
+
+
+def test_host_histogram_lists_the_edges_not_counted_once():
+    text = (ROOT / "tests" / "cases" / "calibration_a.case").read_text()
+    _, expected, expander = expand(text)
+    listed = [line.split()[1:] for line in expected.splitlines() if line.startswith("hist_edge ")]
+    assert listed and all(source == "0" and count == "0" for source, _, count in listed)
+    pulses = expander.pulses[0]
+    assert len(pulses) - len(listed) == ec.counted_hits(ec.CaptureClocks(), pulses, False)
+    starts = {start for start, _ in pulses}
+    assert all(float(time) in starts for _, time, _ in listed)
+
+
+def test_shared_pair_serves_one_word_far_from_the_calibrated_offset():
+    # up to 5 ns both words hold the rise of cell 11 to the next cell 0, and only the first is counted
+    early = ec.CaptureClocks(offset=-2900.0)
+    start = 100 * CAPTURE_PERIOD_PS
+    for width in (2250, 3000, 5000, 7000):
+        found = ec.detect(early, [(start, start + width)])
+        assert [f.counted for f in found].count(True) == 1
+        assert ec.hist_edges(early, [(start, start + width)], False) == []
+    for width in (2250, 5000):
+        second = ec.detect(early, [(start, start + width)])[1]
+        time = second.window * CAPTURE_PERIOD_PS
+        levels = [start <= t < start + width for t in ec.a_sequence(early, second.window, time)]
+        assert not second.counted and ec.a_rise(levels) and not ec.a_rise(levels, shared=False)
+
+
+def test_edges_not_counted_far_from_the_calibrated_offset():
+    start = 100 * CAPTURE_PERIOD_PS
+    late = ec.CaptureClocks(offset=1500.0)
+    start += 0.25 * BIN_PS
+    assert [f.counted for f in ec.detect(late, [(start, start + 2250)])] == [False]
+    assert ec.hist_edges(late, [(start, start + 2250)], False) == [(start, 0)]

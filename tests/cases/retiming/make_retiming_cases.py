@@ -1,0 +1,143 @@
+import json
+import shutil
+from pathlib import Path
+
+OUT = Path(__file__).resolve().parent
+GENERATED = "by tests/cases/retiming/make_retiming_cases.py"
+PLL_B = (4, 5, 6, 7, 12, 13, 14, 15)
+IN_CLOCK = 14000.0
+SETUP_PS = 60.0
+HOLD_PS = 10.0
+
+
+# release 1.1: cells 0 to 8 on the next rising edge of cap_clk[0], 9 to 15 on its falling edge
+def direct(j):
+    return (0, "rising") if j <= 8 else (0, "falling")
+
+
+# tap retimer: each group's cells 0 to 3 on the next rising edge of its first clock, 8 to 11 on its next falling edge
+def tap(j):
+    clock = 4 if j in PLL_B else 0
+    return (clock, "rising") if j % 8 < 4 else (clock, "falling")
+
+
+def image(name, register_of, b_data_ps=1150.0):
+    inputs = []
+    for n in range(2):
+        cells = []
+        for j in range(16):
+            clock, edge = register_of(j)
+            data_max = (b_data_ps if j in PLL_B else 950.0) + 17.0 * ((3 * j + n) % 7)
+            cells.append({
+                "instant": j, "data_ps": round(812.0 + 1.5 * ((5 * j + n) % 7), 1),
+                "clock_ps": 150.0 + 1.0 * ((3 * j + 2 * n) % 5) + (IN_CLOCK if j in PLL_B else 0.0),
+                "bel": f"X{4 + j // 4}/Y{60 + 2 * n}/SLICE{'ABCD'[j % 4]}",
+                "cell": f"input{n}.cell{j}",
+                "retiming": {"register": f"input{n}.retime{j}", "clock": f"cap_clk[{clock}]", "edge": edge,
+                             "instant": clock + (8 if edge == "falling" else 0), "port": "M",
+                             "data_min_ps": round(0.78 * data_max, 1), "data_max_ps": round(data_max, 1),
+                             "clock_min_ps": 0.0, "clock_max_ps": 0.0, "launch_min_ps": 0.0, "launch_max_ps": 0.0,
+                             "setup_ps": SETUP_PS, "hold_ps": HOLD_PS}})
+        inputs.append({"input": n, "cells": cells})
+    chain_min, chain_max = 12500.0, 12600.0
+    return {"generated": GENERATED, "image": name, "inputs": inputs,
+            "clocks": {f"cap_clk[{k}]": {"reference_ps": IN_CLOCK if k >= 4 else 0.0} for k in range(8)},
+            "group_offset_ps": {"chain_min_ps": chain_min, "chain_max_ps": chain_max, "phase_c_ps": 0.0,
+                                "phase_d_ps": 1562.5, "in_clock_ps": IN_CLOCK, "group_routes_ps": 0.0,
+                                "reference_offset_ps": (chain_max + 3125.0) % 6250.0 - 3125.0}}
+
+
+def write(case, register_of, **options):
+    for name in "AB":
+        folder = OUT / case / name
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "capture_delays.json").write_text(json.dumps(image(name, register_of, **options), indent=1) + "\n")
+
+
+# a routed run in the form nextpnr writes it, for flow/retiming.py: two PLLs with four outputs each through
+# dccs, two pads, the 32 capture cells and their release 1.1 retiming registers
+def sdf_name(text):
+    return text.replace("[", "\\[").replace("]", "\\]").replace("$", "\\$")
+
+
+def write_sdf_run(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    lines = ["(DELAYFILE", '  (SDFVERSION "3.0")', '  (DESIGN "top")', '  (VENDOR "nextpnr")', '  (PROGRAM "nextpnr")',
+             "  (DIVIDER /)", "  (TIMESCALE 1ps)"]
+    wires = []
+
+    def cell(kind, name, arcs=(), checks=()):
+        lines.extend(["  (CELL", f'    (CELLTYPE "{kind}")', f"    (INSTANCE {sdf_name(name)})"])
+        if arcs:
+            lines.extend(["    (DELAY", "      (ABSOLUTE"] + [f"        (IOPATH {a} {b} ({low}:{low}:{high}) ({low}:{low}:{high}))"
+                                                        for a, b, low, high in arcs] + ["      )", "    )"])
+        if checks:
+            lines.extend(["    (TIMINGCHECK"] + [f"      (SETUPHOLD ({edge} {pin}) ({clock} CLK) (0:0:{setup}) "
+                                                 f"({hold - 35}:{hold - 18}:{hold}))"
+                                                 for pin, clock, setup, hold in checks for edge in ("posedge", "negedge")]
+                         + ["    )"])
+        lines.append("    )")
+
+    def wire(source, target, low, high):
+        wires.append(f"        (INTERCONNECT {sdf_name(source)} {sdf_name(target)} ({low}:{low}:{high}) ({low}:{low}:{high}))")
+
+    outputs = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
+    for pll in ("pll_a", "pll_b"):
+        cell("EHXPLLL", f"shell.clocking.{pll}")
+    for k in range(8):
+        buffer = f"shell.clocking.capture_buffer[{k % 4}].group_{'ab'[k // 4]}"
+        cell("DCCA", buffer, arcs=[("CLKI", "CLKO", 0, 0)])
+        wire(f"shell.clocking.pll_{'ab'[k // 4]}/{outputs[k % 4]}", f"{buffer}/CLKI", 150, 150)
+    placement = {}
+    documents = []
+    for n in range(2):
+        pad = f"trig_in[{n}]$tr_io"
+        cell("TRELLIS_IO", pad)
+        cells = []
+        for j in range(16):
+            name = f"shell.trigger.tdc[{n}].phase[{j % 8}].{'rise' if j < 8 else 'fall'}_sample_TRELLIS_FF_Q"
+            register = f"shell.trigger.tdc[{n}].{'early' if j <= 8 else 'late'}_TRELLIS_FF_Q_{j}"
+            edge = "posedge" if j < 8 else "negedge"
+            cell("TRELLIS_FF", name, arcs=[(f"({edge} CLK)", "Q", 329, 395)], checks=[("M", edge, 0, 231)])
+            cell("TRELLIS_FF", register, arcs=[("CLK", "Q", 329, 395)],
+                 checks=[("M", "posedge" if j <= 8 else "negedge", 0, 231)])
+            buffer = f"shell.clocking.capture_buffer[{j % 4}].group_{'ab'[(j % 8) // 4]}"
+            wire(f"{buffer}/CLKO", f"{name}/CLK", 0, 0)
+            wire("shell.clocking.capture_buffer[0].group_a/CLKO", f"{register}/CLK", 0, 0)
+            wire(f"{pad}/O", f"{name}/M", 800 + 2 * j, 926 + 2 * j)
+            wire(f"{name}/Q", f"{register}/M", 600 + 10 * j, 700 + 12 * j)
+            bel = f"X{2 + j // 4}/Y{21 + 2 * n}/SLICE{'ABCD'[j % 4]}.FF{j % 2}"
+            placement[name] = bel
+            placement[f"{register}$other"] = bel if j % 3 == 0 else f"X40/Y40/SLICEA.FF{j % 2}"
+            entry = {"instant": j, "data_ps": 926.0 + 2 * j, "clock_ps": 150.0, "bel": bel}
+            if n == 0:
+                entry["cell"] = name
+                entry["retiming_registers"] = [register]
+            cells.append(entry)
+        documents.append({"input": n, "cells": cells})
+    lines.extend(["  (CELL", '    (CELLTYPE "top")', "    (INSTANCE)", "    (DELAY", "      (ABSOLUTE"] + wires
+                 + ["      )", "    )", "  )", ")"])
+    (folder / "ets.sdf").write_text("\n".join(lines) + "\n")
+    (folder / "placement.json").write_text(json.dumps({"generated": GENERATED, "image": "A", "cells": placement},
+                                                      indent=1) + "\n")
+    (folder / "capture_delays.json").write_text(json.dumps({"generated": GENERATED, "image": "A",
+                                                            "inputs": documents}, indent=1) + "\n")
+
+
+def main():
+    for old in OUT.iterdir():
+        if old.is_dir():
+            shutil.rmtree(old)
+    write("direct", direct)
+    write("tap", tap)
+    # a PLL B route longer than its hop: every PLL B cell misses its edge at the calibrated offset
+    write("bad_route", direct, b_data_ps=5600.0)
+    write_sdf_run(OUT / "sdf_run")
+    (OUT / "trim_map_bad_route.json").write_text(json.dumps({
+        "generated": GENERATED, "expect": "starts do not converge within 40 ps",
+        "runs": ["bad_route/A", "bad_route/B"], "trim": "../cal/selfcal_trim.json",
+        "starts": [0, 40, 80, 120], "widths_ps": [8000.0], "rounds": 60}, indent=1) + "\n")
+
+
+if __name__ == "__main__":
+    main()

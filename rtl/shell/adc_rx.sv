@@ -783,6 +783,7 @@ module ets_adc_rx
     .group_phase       (group_phase),
     .group_phase_valid (group_phase_valid),
     .hit               (phase_hit),
+    .counted           (),
     .coarse            (),
     .code              (phase_code)
   );

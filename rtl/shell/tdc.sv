@@ -15,6 +15,7 @@ module ets_tdc
   input  logic                   group_phase_valid,
 
   output logic                   hit,
+  output logic                   counted,
   output logic [STAMP_BITS-1:0]  coarse,
   output logic [CODE_BITS-1:0]   code
 );
@@ -199,6 +200,28 @@ module ets_tdc
     end
   end
 
+  // histogram qualification
+  // far from the calibrated offset the pll b cells are out of order against the pll a cells, and the
+  // trailing edge of a pulse can show a rise among them. a hit is counted by the histograms only when
+  // the pll a cells, always in order, step from the inactive to the active level between cell 11 of
+  // the word before and cell 0 of the word after. the step from cell 11 of the word before to cell 0
+  // serves this word only if the word before was not counted, so a short pulse counts at most once.
+  logic [7:0] a_level_q;
+  logic       a_last_q;
+  logic       step_q, pair_q, counted_r;
+
+  always_ff @(posedge cap_clk[0]) begin
+    a_level_q <= {joined[11:8], joined[3:0]} ^ {8{falling}};
+    a_last_q  <= a_level_q[7];
+    step_q    <= |(~a_level_q[6:0] & a_level_q[7:1]) || (!a_level_q[7] && (joined[0] ^ falling));
+    pair_q    <= !a_last_q && a_level_q[0];
+  end
+
+  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
+    if (cap_rst) counted_r <= 1'b0;
+    else         counted_r <= found_q && (step_q || (pair_q && !counted_r));
+  end
+
   logic [CODE_BITS-1:0] code_q;
 
   assign code_q = position_q - 4'd1;
@@ -236,13 +259,15 @@ module ets_tdc
   // timed through a stale tap
   always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
     if (cap_rst) begin
-      hit    <= 1'b0;
-      code   <= '0;
-      coarse <= '0;
+      hit     <= 1'b0;
+      counted <= 1'b0;
+      code    <= '0;
+      coarse  <= '0;
     end else begin
-      hit    <= found_r && group_phase_valid;
-      code   <= code_r;
-      coarse <= previous_r ? time_before : time_now;
+      hit     <= found_r && group_phase_valid;
+      counted <= counted_r;
+      code    <= code_r;
+      coarse  <= previous_r ? time_before : time_now;
     end
   end
 

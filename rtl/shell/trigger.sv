@@ -98,7 +98,7 @@ module ets_trigger
   );
 
   // converters
-  logic [1:0]                  tdc_hit;
+  logic [1:0]                  tdc_hit, tdc_counted;
   logic [1:0][STAMP_BITS-1:0]  tdc_coarse;
   logic [1:0][CODE_BITS-1:0]   tdc_code;
 
@@ -112,6 +112,7 @@ module ets_trigger
       .group_phase       (group_phase),
       .group_phase_valid (group_phase_valid),
       .hit               (tdc_hit[i]),
+      .counted           (tdc_counted[i]),
       .coarse            (tdc_coarse[i]),
       .code              (tdc_code[i])
     );
@@ -163,9 +164,10 @@ module ets_trigger
       end else begin
         clearing     <= hist_clear || round_start;
         request_seen <= round_mode_cap && round_request_cap[i];
-        bump_any     <= (round_mode_cap ? round_active : hist_enable) && tdc_hit[i];
+        bump_any     <= (round_mode_cap ? round_active : hist_enable) && tdc_hit[i] && tdc_counted[i];
         for (int q = 0; q < 16; q++)
-          bump[q] <= (round_mode_cap ? round_active : hist_enable) && tdc_hit[i] && tdc_code[i] == 4'(q);
+          bump[q] <= (round_mode_cap ? round_active : hist_enable) && tdc_hit[i] && tdc_counted[i] &&
+                     tdc_code[i] == 4'(q);
 
         if (round_start) round_active <= 1'b1;
         else if (!round_mode_cap || !round_request_cap[i] || round_spoil) round_active <= 1'b0;

@@ -130,8 +130,9 @@ sim-4state: tests/tb/tb_4state.sv
 	vvp -n $(TB_BUILD)/4state/sim | tee $(TB_BUILD)/4state/run.log
 	grep -q '^PASS 4state' $(TB_BUILD)/4state/run.log
 
-# two short variant A cases, the check of the planted-fault rows in the main path
-TB_SMOKE_CASES = tests/cases/smoke_a.case tests/cases/basic_a.case
+# short variant A cases, the check of the planted-fault rows in the main path. cal_offset_sign_a
+# compares both converters' histograms of 8,192 edges with the converter model, so every code counts
+TB_SMOKE_CASES = tests/cases/smoke_a.case tests/cases/basic_a.case tests/cases/cal_offset_sign_a.case
 
 sim-smoke: $(TB_BUILD)/a/sim
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/smoke --jobs 2 $(TB_SMOKE_CASES)

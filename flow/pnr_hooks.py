@@ -293,7 +293,7 @@ def clusters(ctx):
             net = port_net(cell, port)
             if net is None:
                 continue
-            for user in net.users:
+            for user in list(net.users):
                 linked = (port == "FCO" and user.port == "FCI") or (port in ("F", "OFX") and user.port == "DI") \
                     or (port.startswith("W") and user.cell.type == "TRELLIS_COMB")
                 if linked:
@@ -354,7 +354,7 @@ def delay_ps(ctx, net, user):
 
 
 def user_of(net, cell, port):
-    for user in net.users:
+    for user in list(net.users):
         if user.cell.name == cell.name and user.port == port:
             return user
     fail(f"{cell.name}.{port} is not a user of {net.name}")
@@ -417,7 +417,7 @@ def crossings(ctx):
             source = wck.name if wck is not None else None
         if source is None:
             continue
-        for user in net.users:
+        for user in list(net.users):
             if user.cell.type not in ("TRELLIS_FF", "DP16KD") or user.port in ("CLK", "CLKA", "CLKB"):
                 continue
             target = clock_domain(user.cell)
@@ -447,7 +447,7 @@ def global_networks(ctx):
 # fails unless there is exactly one, so the run is not lost here.
 def retiming_register(cell):
     output = port_net(cell, "Q")
-    registers = [user.cell for user in (output.users if output is not None else [])
+    registers = [user.cell for user in (list(output.users) if output is not None else [])
                  if user.cell.type == "TRELLIS_FF" and user.port in ("DI", "M")]
     clocks = [port_net(register, "CLK") for register in registers]
     return {"retiming_registers": [register.name for register in registers],

@@ -106,9 +106,16 @@ module ets_tdc
     endcase
   endfunction
 
-  always_ff @(posedge cap_clk[0]) begin
-    {tap_select, pad} <= tap_for(group_phase);
-    idle_tap          <= ~(4'(1) << tap_select);
+  // the tap registers take this converter's own reset, so synthesis cannot merge them with those of
+  // another converter across the die, where one copy would drive the tap clears of both
+  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
+    if (cap_rst) begin
+      {tap_select, pad} <= '0;
+      idle_tap          <= 4'b1110;
+    end else begin
+      {tap_select, pad} <= tap_for(group_phase);
+      idle_tap          <= ~(4'(1) << tap_select);
+    end
   end
 
   always_ff @(negedge cap_clk[0]) idle_late <= idle_tap[3:2];

@@ -12,7 +12,10 @@ in it, made before its RTL was written, and rows AF and AG from the first
 release attempt. Rows 10 to 22 come from a reading of the release 1.1 plan
 (self-calibration, per-lane training and the lock time-out) by a reader with
 no part in it, and rows AH to AL from the model-level proof and the first
-place and route of release 1.1. Every row has a fix in the design, and a row whose test or
+place and route of release 1.1. Rows 23 to 33 come from a reading of the
+release 1.2 plan (bring-up at any group offset, training that fails its
+pattern check) by a reader with no part in it, and rows AM to AP from the
+trim map on the routed retiming and the first routed runs of release 1.2. Every row has a fix in the design, and a row whose test or
 run has not been done says so. A test named here is a case in
 ``tests/cases/``, a pytest test in ``tests/``, a Murphi model in ``formal/``
 or a check in ``flow/``.
@@ -598,3 +601,144 @@ or a check in ``flow/``.
        ets_trigger, and the second release run: every clock, hold and
        crossing met in all eight runs, 1.50 to 1.76 ns against 3.125 ns
        (``runs/flow/release_1_1.rst``).
+   * - 23
+     - A lane clamped at an end of the delay line failed its training. In
+       ``train_skew_b`` lanes 8 and 14 clamp at tap 0 with correct data, so
+       every retry would clamp again and the board would never acquire.
+     - serious
+     - Only the pattern check fails a training. Clamps are reported in
+       TRAIN_STATUS[23:0] as before.
+     - ``train_skew_b`` checks that exactly lanes 8 and 14 are clamped, by
+       trainings that pass, with no fault and no failed training counted,
+       and acquires with every frame compared.
+   * - 24
+     - The re-arm was counted from the start of the passing training, so a
+       PLL A loss with four failed trainings (1,054 us after the lock
+       returns) measured about 124 us.
+     - serious
+     - The re-arm is counted from the lock's return. TRAIN_RETRY_LIMIT is 3,
+       derived in the specification (939 us with three failed trainings of
+       about 115 us). A re-arm through the training fault is outside the
+       target, and the specification says so.
+     - ``rearm/rearm_retry_a`` with the hardware times: 635.2 us after the
+       lock with one failed training and 856.5 us with three
+       (``runs/sim/training_fault.rst``). The re-arm through the fault
+       (about 1.94 ms) is calculated, not simulated.
+   * - 25
+     - ``full/cal_power_up_sweep_a`` gave 1.3 M edges per input and waited
+       32 ms, but the longest sweep needs 46 rounds of 2^16 edges before its
+       formula and table rounds.
+     - serious
+     - The case sends 3.4 M edges per input (85 ms) and waits 90 ms for the
+       table.
+     - The case passed on the release 1.1 RTL of 1ad0784 (table at
+       36.5 ms, 15 retrims, group b 19.4 ps off, 4,904 s of wall time);
+       its run on the release 1.2 RTL is in ``runs/sim/power_up_sweep.rst``.
+   * - 26
+     - A tap retimer phase from one cap_clk[4] toggle, sampled at the PLL A
+       instants, falls in a 5/16 gap at the calibrated offset, leaving the
+       tap 3/16 on one side.
+     - serious
+     - Toggles of all four PLL B clocks, sampled at the eight PLL A
+       instants, bound the phase to 2/16. Taps at 0, 3/16, 8/16 and 11/16.
+     - Rule C of ``flow/check_hold.py`` judges the tap hop at all 160 trim
+       offsets with the chain at both figures, with the tap for m and for
+       m off by 1/16 either way (``tests/test_check_hold.py``, and every run
+       of ``runs/flow/release_1_2.rst``). ``make unit-retime``.
+   * - 27
+     - The half-bit lane routing rule had no margin for the 2-tap sweep step
+       and the tap tolerance, and a lane on the neighbouring bit now halts
+       the board for good.
+     - moderate
+     - The pin plan states every data lane within 0.4 bit (1.25 ns) of its
+       frame lane, with the margin derived.
+     - ``train_far_lane_a``: a lane 0.6 bit off ends in the training fault
+       with no frame.
+   * - 28
+     - Every retrim holds PLL B in reset and retrains the lanes through the
+       shared request, so every drift retrim and sweep step can enter the
+       training fault.
+     - moderate
+     - The specification states what a retrim re-measures and retrains. A
+       training fault pauses a sweep at its step, and it resumes when a
+       training passes. A PLL loss clears the failed-training count, and a
+       retrain command keeps it.
+     - ``train_loss_fault_a``, ``train_count_kept_a``, ``train_retrain_a``;
+       the paused sweep in ``tests/unit/cal`` (``tb_cal_engine``).
+   * - 29
+     - After the last sweep retrim the first events after the re-arm could
+       use a stale tap, because the phase measurement gated only the next
+       round.
+     - moderate
+     - The measurement of the present PLL B lock gates the release of the
+       halt, and no converter reports a hit before it is in force.
+     - ``make unit-retime`` (seen to fail with the hit gating removed);
+       ``retime/power_up_routed_a``.
+   * - 30
+     - The model decoded step edges only. Far from the calibrated offset a
+       late cell can see the trailing edge of a pulse in the same word.
+     - moderate
+     - The trim map draws pulses at the specification's shortest width and
+       at the widths of the top-level cases in which the engine runs. See
+       row AM for what it found.
+     - ``tests/test_trim_map.py``; ``make full`` (``runs/model/trim_map_1_1.rst``,
+       ``runs/flow/release_1_2.rst``).
+   * - 31
+     - The fewest codes of a sweep-starting round is at least SWEEP_CODES by
+       definition, so the check could only catch equality.
+     - minor
+     - The check takes the fewest non-zero codes of any consistent round
+       with the sweep condition, and fails unless it is above SWEEP_CODES.
+     - ``make full``, with ``tests/cases/retiming/trim_map_bad_route.json``
+       rejected by ``flow/check_bad_cases.py``.
+   * - 32
+     - The plan said half the sweep indices misretime, and that at trim 0
+       cells 7 and 15 sit within about 7 ps of their edge.
+     - minor
+     - With the routed cells of run A 1, no trigger cell is within 272 ps of
+       its edge at trim 0. Trigger cells are misretimed at trim indices 7
+       to 62, and the bit clock phase converter's cell 15 is 57 ps clear.
+     - ``retime/power_up_routed_a`` (trim 0, passes on both releases) and
+       ``retime/power_up_in_window_a`` (trim index 9, fails on release 1.1,
+       passes with the tap retimer) (``runs/sim/retime_cases.rst``).
+   * - 33
+     - The hardware decision would rest on the 1.1 locks, while the 1.2
+       designated run places the retiming registers again.
+     - minor
+     - The retiming and tap registers and the group phase cells are placed
+       in the floorplan's capture area, and make full runs the trim map on
+       every release run.
+     - ``runs/flow/release_1_2.rst``.
+   * - AM
+     - The trim map on the release 1.1 runs held 3,182 of 12,800 starts.
+       Apart from the routed retiming, the trailing edge of a pulse far from
+       the calibrated offset shows a rise among the out-of-order PLL B
+       cells, so extra codes fill the edge codes and no sweep starts (4,418
+       starts held even with ideal retiming).
+     - serious
+     - A hit is counted by the histograms only when the PLL A cells step
+       from the inactive to the active level between cell 11 of the word
+       before and cell 0 of the word after, the shared pair serving a word
+       only when the word before was not counted. The shortest trigger pulse
+       for the histograms is 3 ns. Acquisition is unchanged.
+     - The trim map of ``make full``; ``calibration_a`` and ``_b`` compare
+       the host histograms with the converter model, which applies the same
+       rule (``hist_edge`` lines).
+   * - AN
+     - On the release 1.1 routes 8,063 starts of the trim map passed a round
+       while a PLL B cell was misretimed, and ``power_up_in_window_a``
+       holds every round short of the sweep condition.
+     - serious
+     - The tap retimer of rows 26 and 29 was built. The calibrated-offset
+       rule C is removed.
+     - ``runs/model/trim_map_1_1.rst``; ``retime/power_up_in_window_a``.
+   * - AO
+     - In the first designated run of release 1.2 synthesis merged the tap
+       clears of the three converters, and one register by the ADC pins
+       drove the trigger converters' tap registers across the die (6.0 ns of
+       route, cap_clk[0] 149.72 MHz).
+     - serious
+     - Each converter's tap registers take its own reset, so they are no
+       longer identical.
+     - The designated run and ``make full`` of release 1.2
+       (``runs/flow/release_1_2.rst``).

@@ -134,6 +134,21 @@ module ets_trigger
   logic [1:0][20:0] input_round_h;
   logic [1:0][19:0] input_round_a;
 
+  // the converters sit in the capture area and the histograms beside the register bus, so the counted
+  // hits and their codes cross over in a register stage of their own
+  logic [1:0]                hist_hit;
+  logic [1:0][CODE_BITS-1:0] hist_code;
+
+  always_ff @(posedge clk or posedge local_rst) begin
+    if (local_rst) begin
+      hist_hit  <= '0;
+      hist_code <= '0;
+    end else begin
+      hist_hit  <= tdc_hit & tdc_counted;
+      hist_code <= tdc_code;
+    end
+  end
+
   for (genvar i = 0; i < 2; i++) begin : histogram_unit
     logic [15:0]       bump, at_top;
     logic              bump_any, clearing, request_seen, round_start, round_active;
@@ -164,10 +179,9 @@ module ets_trigger
       end else begin
         clearing     <= hist_clear || round_start;
         request_seen <= round_mode_cap && round_request_cap[i];
-        bump_any     <= (round_mode_cap ? round_active : hist_enable) && tdc_hit[i] && tdc_counted[i];
+        bump_any     <= (round_mode_cap ? round_active : hist_enable) && hist_hit[i];
         for (int q = 0; q < 16; q++)
-          bump[q] <= (round_mode_cap ? round_active : hist_enable) && tdc_hit[i] && tdc_counted[i] &&
-                     tdc_code[i] == 4'(q);
+          bump[q] <= (round_mode_cap ? round_active : hist_enable) && hist_hit[i] && hist_code[i] == 4'(q);
 
         if (round_start) round_active <= 1'b1;
         else if (!round_mode_cap || !round_request_cap[i] || round_spoil) round_active <= 1'b0;

@@ -96,6 +96,15 @@ module ets_adc_rx
 
   assign lane_in = {adc_bit_clk[3:1], adc_frame, adc_data};
 
+`ifdef ETS_OUT_OF_CONTEXT
+  // without pads there are no delay or ddr cells, so the move strobes are folded into the data
+  always_ff @(posedge bit_clk) begin
+    rise <= lane_in ^ (delay_move & {LANES{delay_loadn}});
+    fall <= lane_in;
+  end
+
+  assign lane_delayed = lane_in;
+`else
   // verilator lint_off PINCONNECTEMPTY
   for (genvar n = 0; n < LANES; n++) begin : lane
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
@@ -118,6 +127,7 @@ module ets_adc_rx
     );
   end
   // verilator lint_on PINCONNECTEMPTY
+`endif
 
   // training
   typedef enum logic [3:0] {
@@ -129,7 +139,8 @@ module ets_adc_rx
   localparam int OBSERVE_FIRST = TRAIN_DWELL_CYCLES - 1 - SETTLE_CYCLES;
 
   train_state_t      train_state;
-  logic [15:0]       timer;
+  logic [15:0]       timer, timer_count, timer_value;
+  logic              timer_load, timer_ending;
   logic              timer_zero, observe_first, watching, evaluate, loading, sweeping;
   logic [5:0]        step;
   logic [7:0]        set_count;
@@ -420,11 +431,36 @@ module ets_adc_rx
     end
   end
 
+  // timer loads
+  // the state machine registers a load strobe, and the value comes from the state alone. the
+  // timer reads as the loaded value in the cycle after the strobe, as a direct load would, so
+  // the count register takes only a choice of two registers ahead of its decrement.
+  assign timer      = timer_load ? timer_value : timer_count;
+  assign timer_zero = timer_ending && !timer_load;
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      timer_value <= '0;
+    end else if (retrain) begin
+      timer_value <= 16'd3;
+    end else begin
+      case (train_state)
+        T_LOAD:    timer_value <= (use_pattern && pattern_on_bit) ? 16'd1 : 16'(TRAIN_DWELL_CYCLES - 1);
+        T_PATTERN: timer_value <= 16'(TRAIN_DWELL_CYCLES - 1);
+        T_MOVE:    timer_value <= last_step ? 16'(RELOAD_CYCLES) : 16'(TRAIN_DWELL_CYCLES - 1);
+        T_SET:     timer_value <= 16'(2 * SETTLE_CYCLES);
+        T_SETTLE:  timer_value <= frame_seen ? 16'(CHECK_CYCLES) : 16'd3;
+        default:   timer_value <= 16'd3;
+      endcase
+    end
+  end
+
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
       train_state   <= T_LOAD;
-      timer         <= 16'd3;
-      timer_zero    <= 1'b0;
+      timer_count   <= 16'd3;
+      timer_load    <= 1'b0;
+      timer_ending  <= 1'b0;
       observe_first <= 1'b0;
       watching      <= 1'b0;
       evaluate      <= 1'b0;
@@ -447,8 +483,9 @@ module ets_adc_rx
       pattern_failed   <= 1'b0;
       work_start       <= 1'b0;
     end else begin
-      timer         <= timer - 1'b1;
-      timer_zero    <= timer == 16'd1;
+      timer_count   <= timer - 1'b1;
+      timer_load    <= 1'b0;
+      timer_ending  <= timer == 16'd1;
       observe_first <= train_state == T_DWELL && timer == 16'(OBSERVE_FIRST + 1);
       evaluate      <= 1'b0;
       move_all      <= 1'b0;
@@ -470,17 +507,16 @@ module ets_adc_rx
           pattern_expected <= train_pattern[11:0];
           pattern_failed   <= 1'b0;
           if (timer_zero) begin
-            timer_zero <= 1'b0;
             if (!use_pattern) begin
               delay_loadn <= 1'b1;
-              timer       <= 16'(TRAIN_DWELL_CYCLES - 1);
+              timer_load  <= 1'b1;
               train_state <= T_DWELL;
             end else if (!pattern_on_bit) begin
               pattern_wanted <= 1'b1;
-              timer          <= 16'(TRAIN_DWELL_CYCLES - 1);
+              timer_load     <= 1'b1;
               train_state    <= T_PATTERN;
             end else begin
-              timer <= 16'd1;
+              timer_load <= 1'b1;
             end
           end
         end
@@ -488,12 +524,10 @@ module ets_adc_rx
         // the sweep starts a dwell after the pattern-on transfer has ended
         T_PATTERN: begin
           if (!pattern_on_bit) begin
-            timer      <= 16'(TRAIN_DWELL_CYCLES - 1);
-            timer_zero <= 1'b0;
+            timer_load <= 1'b1;
           end else if (timer_zero) begin
             delay_loadn <= 1'b1;
-            timer       <= 16'(TRAIN_DWELL_CYCLES - 1);
-            timer_zero  <= 1'b0;
+            timer_load  <= 1'b1;
             train_state <= T_DWELL;
           end
         end
@@ -513,15 +547,13 @@ module ets_adc_rx
           move_phase <= move_phase + 1'b1;
           if (last_step) begin
             work_start  <= 1'b1;
-            timer       <= 16'(RELOAD_CYCLES);
-            timer_zero  <= 1'b0;
+            timer_load  <= 1'b1;
             train_state <= T_RELOAD;
           end else begin
             if (!move_phase[0]) move_all <= 1'b1;
             if (move_phase == 2'd3) begin
               step        <= step + 1'b1;
-              timer       <= 16'(TRAIN_DWELL_CYCLES - 1);
-              timer_zero  <= 1'b0;
+              timer_load  <= 1'b1;
               train_state <= T_DWELL;
             end
           end
@@ -546,8 +578,7 @@ module ets_adc_rx
             move_set  <= 1'b1;
             set_count <= set_count + 1'b1;
             if (set_last) begin
-              timer       <= 16'(2 * SETTLE_CYCLES);
-              timer_zero  <= 1'b0;
+              timer_load  <= 1'b1;
               train_state <= T_SETTLE;
             end
           end
@@ -560,11 +591,10 @@ module ets_adc_rx
             if (frame_seen) begin
               bit_trained <= !use_pattern;
               check_wait  <= '1;
-              timer       <= 16'(CHECK_CYCLES);
-              timer_zero  <= 1'b0;
+              timer_load  <= 1'b1;
               train_state <= T_CHECK;
             end else begin
-              timer       <= 16'd3;
+              timer_load  <= 1'b1;
               train_state <= T_LOAD;
             end
           end
@@ -574,8 +604,7 @@ module ets_adc_rx
         T_CHECK: begin
           check_wait <= check_wait >> 1;
           if (check_abort) begin
-            timer       <= 16'd3;
-            timer_zero  <= 1'b0;
+            timer_load  <= 1'b1;
             train_state <= T_LOAD;
           end else if (timer_zero) begin
             pattern_failed <= |pattern_miss;
@@ -599,8 +628,7 @@ module ets_adc_rx
             end else if (training_fault) begin
               train_state <= T_WAIT;
             end else begin
-              timer       <= 16'd3;
-              timer_zero  <= 1'b0;
+              timer_load  <= 1'b1;
               train_state <= T_LOAD;
             end
           end
@@ -609,8 +637,7 @@ module ets_adc_rx
         // in the training fault a training starts TRAIN_RETRY_CYCLES after the one before
         T_WAIT: begin
           if (retry_due) begin
-            timer       <= 16'd3;
-            timer_zero  <= 1'b0;
+            timer_load  <= 1'b1;
             train_state <= T_LOAD;
           end
         end
@@ -620,8 +647,7 @@ module ets_adc_rx
           if (lock_lost) begin
             bit_lock    <= 1'b0;
             bit_trained <= 1'b0;
-            timer       <= 16'd3;
-            timer_zero  <= 1'b0;
+            timer_load  <= 1'b1;
             train_state <= T_LOAD;
           end
         end
@@ -630,8 +656,7 @@ module ets_adc_rx
       endcase
 
       if (retrain) begin
-        timer       <= 16'd3;
-        timer_zero  <= 1'b0;
+        timer_load  <= 1'b1;
         train_state <= T_LOAD;
       end
     end

@@ -211,22 +211,31 @@ module ets_tdc
   // far from the calibrated offset the pll b cells are out of order against the pll a cells, and the
   // trailing edge of a pulse can show a rise among them. a hit is counted by the histograms only when
   // the pll a cells, always in order, step from the inactive to the active level between cell 11 of
-  // the word before and cell 0 of the word after. the step from cell 11 of the word before to cell 0
-  // serves this word only if the word before was not counted, so a short pulse counts at most once.
+  // the word before and cell 0 of the word after. the pair of cell 11 and the next cell 0 is shared by
+  // two words, and a word counted through that pair alone uses it up, so a short pulse counts once
+  // while edges in every word still count.
   logic [7:0] a_level_q;
   logic       a_last_q;
-  logic       step_q, pair_q, counted_r;
+  logic       inner_q, tail_q, head_q, counted_r, consumed_r, head_free;
 
   always_ff @(posedge cap_clk[0]) begin
     a_level_q <= {joined[11:8], joined[3:0]} ^ {8{falling}};
     a_last_q  <= a_level_q[7];
-    step_q    <= |(~a_level_q[6:0] & a_level_q[7:1]) || (!a_level_q[7] && (joined[0] ^ falling));
-    pair_q    <= !a_last_q && a_level_q[0];
+    inner_q   <= |(~a_level_q[6:0] & a_level_q[7:1]);
+    tail_q    <= !a_level_q[7] && (joined[0] ^ falling);
+    head_q    <= !a_last_q && a_level_q[0];
   end
 
+  assign head_free = head_q && !consumed_r;
+
   always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
-    if (cap_rst) counted_r <= 1'b0;
-    else         counted_r <= found_q && (step_q || (pair_q && !counted_r));
+    if (cap_rst) begin
+      counted_r  <= 1'b0;
+      consumed_r <= 1'b0;
+    end else begin
+      counted_r  <= found_q && (inner_q || tail_q || head_free);
+      consumed_r <= found_q && tail_q && !inner_q && !head_free;
+    end
   end
 
   logic [CODE_BITS-1:0] code_q;

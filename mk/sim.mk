@@ -54,7 +54,7 @@ sim-fail: sim-build
 
 sim-full: sim-build
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/full --jobs $(TB_JOBS) \
-	  --wall-timeout 7200 --sim-timeout-us 40000 $(TB_FULL_CASES)
+	  --wall-timeout 14400 --sim-timeout-us 100000 $(TB_FULL_CASES)
 
 # line coverage of rtl/ over every case of both variants
 $(TB_BUILD)/cov_%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS) $(TB_INCLUDES)

@@ -343,8 +343,7 @@ and reset plan.
 The histograms count a hit only when the raw PLL A cells around it hold a
 rise (specification, Trigger pulse width), and the model applies exactly that
 rule to every decoded word, with cell 11 of the previous word and cell 0 of
-the next, the pair that serves a word only when the word before was not
-counted. The trigger is a pulse, so the words around its trailing edge are
+the next, a pair that a word counted through it alone uses up. The trigger is a pulse, so the words around its trailing edge are
 decoded as well. Pulses are drawn at 3 and 8 ns, the widths of the top-level
 cases that run the engine, of which 3 ns is also the specification's shortest
 trigger pulse. For each input, trim index and width the counted hits of one
@@ -360,8 +359,10 @@ counted in both, because the second word decodes a hit where a late PLL B
 cell of the first saw the trailing edge, and the condition on the pair leaves
 one. A step or long pulse can still go uncounted, when the word that decodes
 its hit is not the one that holds its PLL A rise. ``--rule none`` draws every
-decoded hit as release 1.1 did, and ``--rule twice``, a diagnostic that is
-not the hardware's rule, lets the pair serve both words.
+decoded hit as release 1.1 did. Two diagnostics are not the hardware's rule:
+``--rule twice`` lets the pair serve both words, and ``--rule once`` lets it
+serve a word only when the word before was not counted, which loses every
+second hit when an edge falls in every word.
 
 ``python3 -m model.trim_map`` runs the engine from every one of the 160 trim
 indices, at both figures, for both inputs, both images, every seed of a run

@@ -473,7 +473,8 @@ Addr   Name             Acc  Content
 0x0043 HIST_CONTROL     RW   [0] histogram enable, [1] clear (reads 0). While the engine is
                              enabled it runs the histograms itself
 0x0050 HIST_0           R    16 registers, count of raw code q of input 0, saturating. Every
-                             hit of the selected polarity with a PLL A rise around it counts
+                             hit of the selected polarity with a PLL A rise around it counts,
+                             a shared pair used up by the word before excepted
                              (specification, Trigger pulse width), armed or not. While
                              the engine is enabled, the count of the round in progress
 0x0060 HIST_1           R    16 registers, input 1

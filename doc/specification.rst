@@ -518,10 +518,14 @@ the smoothing of the decoder, are taken in the order of their instants: cell
 11 of word w - 1, cells 0, 1, 2, 3, 8, 9, 10 and 11 of word w and cell 0 of
 word w + 1, for a hit in word w. The hit is counted when a cell at the
 inactive level is directly followed by a cell at the active level. The step
-from cell 11 of word w - 1 to cell 0 of word w is shared with the sequence of
-word w - 1, so it serves word w only when the hit of word w - 1, if there was
-one, was not counted. Without that condition a short pulse can be counted in
-both words once the PLL B cells are out of order.
+from cell 11 of word w - 1 to cell 0 of word w (the shared pair) belongs to
+the sequences of both words. A word counted through the shared pair at its
+end alone, with no step among its own cells and without the pair at its
+start, uses the pair up, and word w - 1 then gives word w no pair. Otherwise
+word w may use the pair. Without that condition a short pulse can be counted
+in both words once the PLL B cells are out of order, and with the pair
+serving a word only after an uncounted word an edge in every capture word
+would lose every second code 15 hit.
 
 The PLL A cells are always in order, so the trailing edge of a pulse never
 shows such a rise, while the PLL B cells can be out of order at any group

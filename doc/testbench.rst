@@ -519,7 +519,7 @@ lists each selected edge that the histogram counts other than once as
 ``hist_edge IN TIME COUNT`` (TIME in ps after the epoch). The converter model
 counts only the hits that the PLL A rise rule keeps, at the clock model's
 sampling instants, including the condition on the pair of cell 11 and the
-next cell 0, so a 1 ns pulse that covers no PLL A instant is listed with
+next cell 0 (a word counted through the pair alone uses it up), so a 1 ns pulse that covers no PLL A instant is listed with
 count 0 and no pulse is listed with count 2. The histogram check adds COUNT - 1 for every listed edge after
 the enable to the edges sent. A calibration case judges the edges at the
 clocks of the epoch, because the engine's retrims are known only after the

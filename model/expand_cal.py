@@ -271,9 +271,11 @@ def a_sequence(clocks, window, time):
             + [sample_at(0, window + 1, shifts[0])])
 
 
-def a_rise(levels, shared=True):
-    steps = list(zip(levels, levels[1:]))
-    return any(not before and after for before, after in (steps if shared else steps[1:]))
+def a_steps(levels):
+    """Rises of the raw PLL A sequence: the head pair (cell 11 of the word before to cell 0), any step
+    inside the word, and the tail pair (cell 11 to cell 0 of the word after)."""
+    rises = [not before and after for before, after in zip(levels, levels[1:])]
+    return rises[0], any(rises[1:-1]), rises[-1]
 
 
 def smooth(bits):
@@ -294,7 +296,7 @@ def detect(clocks, pulses, falling=False):
         base = math.floor(time / CAPTURE_PERIOD_PS)
         windows.update(range(base - 2, base + 2))
     result = []
-    counted_windows = set()
+    consumed_windows = set()
     for window in sorted(windows):
         time = window * CAPTURE_PERIOD_PS
         # every sample lies within a capture period before its retiming edge, and equal levels smooth
@@ -312,12 +314,13 @@ def detect(clocks, pulses, falling=False):
         edge = edges[0] if edges else math.nan
         margin = min((abs(s - t) for s in samples for t in edges), default=math.inf)
         code = (position - 1) % 16
-        # the step from the previous word's cell 11 to cell 0 serves this word only when the previous word's
-        # hit was not counted, so a pulse is never counted in both words
-        counted = a_rise([pad.level(t) != falling for t in a_sequence(clocks, window, time)],
-                         shared=window - 1 not in counted_windows)
-        if counted:
-            counted_windows.add(window)
+        # a word counted through the shared pair of cell 11 and the next cell 0 alone uses the pair up, so a
+        # short pulse is counted once while an edge in every word still counts in each
+        head, inner, tail = a_steps([pad.level(t) != falling for t in a_sequence(clocks, window, time)])
+        head_free = head and window - 1 not in consumed_windows
+        counted = inner or tail or head_free
+        if tail and not inner and not head_free:
+            consumed_windows.add(window)
         index = bisect.bisect_right(selected, max(samples)) - 1
         cause = selected[index] if index >= 0 else math.nan
         result.append(Detection(window, window - 1 if position == 0 else window, code, edge, margin, counted,

@@ -221,13 +221,14 @@ ROW = CODES + 3
 A_SEQUENCE = [0] + [2 + j for j in A_INSTANTS] + [CODES + 2]
 
 
-# histogram rules: the hardware's (once), in which the shared pair of cell 11 and the next word's cell 0
-# serves a word only when the word before was not counted, and two diagnostics, the shared pair serving
-# both words (twice) and every decoded hit (none, release 1.1)
-RULES = ("once", "twice", "none")
+# histogram rules: the hardware's (final), in which a word counted through the shared pair of cell 11 and
+# the next word's cell 0 alone uses the pair up, and three diagnostics: the pair serving a word only when the
+# word before was not counted (once), the pair serving both words (twice) and every decoded hit (none,
+# release 1.1)
+RULES = ("final", "once", "twice", "none")
 
 
-def decode_rows(levels, rule="once", words=1):
+def decode_rows(levels, rule="final", words=1):
     word = levels[:, 1:CODES + 2]
     smooth = word.copy()
     smooth[:, 1:16] = (word[:, 0:15].astype(int) + word[:, 1:16] + word[:, 2:17]) >= 2
@@ -242,12 +243,19 @@ def decode_rows(levels, rule="once", words=1):
             found &= rises.any(axis=1)
         else:
             found = found.reshape(-1, words)
-            own = rises[:, 1:].any(axis=1).reshape(-1, words)
-            shared = rises[:, 0].reshape(-1, words)
+            head = rises[:, 0].reshape(-1, words)
+            inner = rises[:, 1:-1].any(axis=1).reshape(-1, words)
+            tail = rises[:, -1].reshape(-1, words)
             counted = numpy.zeros_like(found)
+            consumed = numpy.zeros(len(found), dtype=bool)
             for w in range(words):
-                before = counted[:, w - 1] if w else numpy.zeros(len(found), dtype=bool)
-                counted[:, w] = found[:, w] & (own[:, w] | (shared[:, w] & ~before))
+                if rule == "once":
+                    before = counted[:, w - 1] if w else numpy.zeros(len(found), dtype=bool)
+                    counted[:, w] = found[:, w] & (inner[:, w] | tail[:, w] | (head[:, w] & ~before))
+                    continue
+                head_free = head[:, w] & ~consumed
+                counted[:, w] = found[:, w] & (inner[:, w] | tail[:, w] | head_free)
+                consumed = found[:, w] & tail[:, w] & ~inner[:, w] & ~head_free
             found = counted.reshape(-1)
     return numpy.where(found, (position - 1) % CODES, -1)
 
@@ -256,7 +264,7 @@ class Outcomes:
     """Histogram hits that one trigger pulse gives, with their probabilities over phase and metastable cells.
     With the rule none every decoded hit counts, as in release 1.1."""
 
-    def __init__(self, placement, width_ps, rule="once"):
+    def __init__(self, placement, width_ps, rule="final"):
         self.placement = placement
         self.width_ps = width_ps
         self.rule = rule
@@ -397,7 +405,7 @@ class Source:
 
 
 def source(cells, registers, offset_ps, in_clock_ps, spread_ps, figure, width_ps=SHORTEST_PULSE_PS, join=0,
-           rule="once"):
+           rule="final"):
     placement = place(cells, registers, offset_ps, in_clock_ps, spread_offsets(spread_ps), figure, join)
     return Source(Outcomes(placement, width_ps, rule))
 

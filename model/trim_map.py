@@ -44,7 +44,7 @@ class Start:
 
 
 class Sources:
-    def __init__(self, run, figure, width_ps, spread_ps, rule="once"):
+    def __init__(self, run, figure, width_ps, spread_ps, rule="final"):
         self.run, self.figure, self.width_ps, self.rule = run, figure, width_ps, rule
         self.spread_ps = spread_ps
         self.spread = retiming.spread_offsets(spread_ps)
@@ -199,9 +199,10 @@ def main(argv=None):
     parser.add_argument("--workers", type=int, default=WORKERS)
     parser.add_argument("--ideal-retiming", action="store_true",
                         help="take every retiming register with no delay, setup or hold (a diagnostic, not a check)")
-    parser.add_argument("--rule", choices=retiming.RULES, default="once",
-                        help="histogram rule: the hardware's (once), the shared pair serving both words (twice) or "
-                             "every decoded hit (none); only once is a check")
+    parser.add_argument("--rule", choices=retiming.RULES, default="final",
+                        help="histogram rule: the hardware's (final), the shared pair serving a word only after an "
+                             "uncounted word (once) or both words (twice), or every decoded hit (none); only final "
+                             "is a check")
     parser.add_argument("--unpaired", action="store_true",
                         help="take runs of one image only (a diagnostic, not a check)")
     parser.add_argument("--report", help="write the summary here")
@@ -241,7 +242,9 @@ def main(argv=None):
 
     structures = sorted({retiming.structure(run.retiming[number]) for run in runs for number in run.retiming})
     kind = "ideal retiming of the routed structure" if args.ideal_retiming else "the routed retiming"
-    rule = {"once": "qualified histogram hits", "none": "every decoded hit (a diagnostic)",
+    rule = {"final": "qualified histogram hits",
+            "once": "the shared pair serving a word only after an uncounted word (a diagnostic)",
+            "none": "every decoded hit (a diagnostic)",
             "twice": "the shared pair serving both words (a diagnostic)"}[args.rule]
     lines = [f"trim map with {rule} on {kind} ({', '.join(structures)}): k {args.k}, in-group clock spread "
              f"{args.spread_ps:g} ps, seed {args.seed}, {len(starts)} starts, pulse widths "

@@ -158,7 +158,22 @@ def test_shared_pair_serves_one_word_far_from_the_calibrated_offset():
         second = ec.detect(early, [(start, start + width)])[1]
         time = second.window * CAPTURE_PERIOD_PS
         levels = [start <= t < start + width for t in ec.a_sequence(early, second.window, time)]
-        assert not second.counted and ec.a_rise(levels) and not ec.a_rise(levels, shared=False)
+        head, inner, tail = ec.a_steps(levels)
+        assert not second.counted and head and not inner and not tail
+
+
+def test_edge_in_every_word_is_counted_through_the_pair_left_free():
+    # the word of the code 5 edge is counted through its own cells, so the pair stays free for the code 15
+    # edge of the next word, whose PLL A cells hold no other rise
+    clocks = ec.CaptureClocks()
+    pulses = []
+    for n in range(20):
+        base = (100 + 2 * n) * CAPTURE_PERIOD_PS
+        pulses += [(base + 5.5 * BIN_PS, base + 10.5 * BIN_PS), (base + 15.5 * BIN_PS, base + 33.5 * BIN_PS)]
+    found = ec.detect(clocks, pulses)
+    assert [f.code for f in found[:2]] == [5, 15]
+    assert len(found) == 40 and all(f.counted for f in found)
+    assert ec.hist_edges(clocks, pulses, False) == []
 
 
 def test_edges_not_counted_far_from_the_calibrated_offset():

@@ -120,6 +120,41 @@ def test_qualified_histogram_far_from_the_calibrated_offset():
     assert twice == 2
 
 
+def pattern_rows(pulses, words):
+    # rows of decode_rows for words 0 to words - 1 at the nominal instants
+    def level(t):
+        return any(start <= t < stop for start, stop in pulses)
+    instants = [j * CAPTURE_PERIOD_PS / 16 for j in range(16)]
+    rows = []
+    for w in range(words):
+        base = w * CAPTURE_PERIOD_PS
+        times = [base - CAPTURE_PERIOD_PS + instants[11], base - CAPTURE_PERIOD_PS + instants[15]]
+        times += [base + t for t in instants] + [base + CAPTURE_PERIOD_PS]
+        rows.append([level(t) for t in times])
+    return numpy.array(rows, dtype=bool)
+
+
+@pytest.mark.parametrize("rule, codes", (("final", [5, 15] * 4 + [-1]), ("once", [5, -1] * 4 + [-1])))
+def test_edge_in_every_word_is_counted_by_the_hardware_rule(rule, codes):
+    # code 5 then code 15 edges, the second seen by the shared pair only; the rule once loses every second
+    # code 15 edge, which is why the hardware lets a word use the pair unless the word before used it up
+    period, bin_ps = CAPTURE_PERIOD_PS, CAPTURE_PERIOD_PS / 16
+    pulses = []
+    for n in range(1, 5):
+        base = 2 * n * period
+        pulses += [(base + 5.5 * bin_ps, base + 10.5 * bin_ps), (base + 15.5 * bin_ps, base + 33.5 * bin_ps)]
+    assert list(retiming.decode_rows(pattern_rows(pulses, 11)[2:], rule, 9)) == codes
+
+
+def test_short_pulse_on_the_shared_pair_is_counted_once_by_the_hardware_rule():
+    period, bin_ps = CAPTURE_PERIOD_PS, CAPTURE_PERIOD_PS / 16
+    pulses = [(3 * period + 11.5 * bin_ps, 3 * period + 11.5 * bin_ps + 3000.0)]
+    rows = pattern_rows(pulses, 6)
+    assert int((retiming.decode_rows(rows, "twice", 6) >= 0).sum()) >= 1
+    for rule in ("final", "once"):
+        assert int((retiming.decode_rows(rows, rule, 6) >= 0).sum()) == 1
+
+
 def test_a_pulse_between_a_instants_is_not_counted():
     run = run_of("direct")
     shorter = source_at(run, 0.0, width=1000.0)

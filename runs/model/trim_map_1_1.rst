@@ -301,3 +301,40 @@ condition, so the ``hist_edge`` lines no longer list a pulse with count 2.
 The release 1.1 runs were not mapped again, and the RTL still counts every
 hit, so calibration_a and calibration_b still fail the histogram check until
 the rule is in the RTL (not run again here).
+
+With the shared pair used up
+----------------------------
+
+The rule above lost hits when an edge falls in every capture word: a word
+counted through its own cells left the next word no pair, so a code 15 edge
+that the PLL A cells see only through the pair went uncounted. The hardware
+rule became the model's ``final``. A word counted through the pair of cell 11
+and the next cell 0 alone uses the pair up, and otherwise the next word may
+use it. The former rule is kept as the diagnostic ``--rule once``, and
+tests/test_trim_map.py shows it losing every second hit of such a pattern
+while ``final`` counts each. The map was run again with the same seed, k = 16
+and 20 ps spread, one worker each, on the generated tap case and on the
+extended copy of the designated run, at the default widths and with
+``--widths-ps 2250``:
+
+::
+
+   tap case:  starts: 1280, within 40 ps 1280, converged outside 0, held 0
+   tap RTL:   starts: 640, within 40 ps 640, converged outside 0, held 0
+              PASS every start converges within the budget and the fewest codes are above SWEEP_CODES
+
+=========== ======= ====== ====== ==== ========== ======== ======================
+Delays      Width   Starts Within Held Misretimed Fewest   Held offsets
+                                       rounds     codes
+=========== ======= ====== ====== ==== ========== ======== ======================
+tap case    8 ns    640    640    0    0          6
+tap case    3 ns    640    640    0    0          6
+tap case    2.25 ns 640    628    12   0          7        +2,578 to +2,695 ps
+tap RTL     8 ns    320    320    0    0          6
+tap RTL     3 ns    320    320    0    0          6
+tap RTL     2.25 ns 320    308    12   0          7        +2,576 to +2,914 ps
+=========== ======= ====== ====== ==== ========== ======== ======================
+
+The counts equal those with the pair counted once, so the 3 ns shortest pulse
+stands. Rounds per start were 2 to 53 at 3 and 8 ns. The release 1.1 runs
+were not mapped again, and no RTL simulation of the rule was run here.

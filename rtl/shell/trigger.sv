@@ -328,16 +328,6 @@ module ets_trigger
 
   always_ff @(posedge clk) event_in <= {edge_source, edge_coarse, edge_code};
 
-  // core reset for the crossing fifos, asserted at once and released a core cycle later. the
-  // copy sits beside the fifos, so the reset crossings into cap_clk[0] start here and not at the
-  // core reset register across the die
-  logic core_rst_near;
-
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) core_rst_near <= 1'b1;
-    else          core_rst_near <= 1'b0;
-  end
-
   ets_async_fifo #(.WIDTH(EVENT_BITS), .DEPTH_BITS(2)) event_fifo (
     .wr_clk   (clk),
     .wr_rst   (local_rst),
@@ -345,7 +335,7 @@ module ets_trigger
     .wr_data  (event_in),
     .wr_full  (event_full),
     .rd_clk   (core_clk),
-    .rd_rst   (core_rst_near),
+    .rd_rst   (core_rst),
     .rd_en    (!event_empty),
     .rd_data  (event_out),
     .rd_empty (event_empty)
@@ -380,7 +370,7 @@ module ets_trigger
 
   ets_async_fifo #(.WIDTH(REQUEST_BITS), .DEPTH_BITS(2)) request_fifo (
     .wr_clk   (core_clk),
-    .wr_rst   (core_rst_near),
+    .wr_rst   (core_rst),
     .wr_en    (request_push),
     .wr_data  ({request_write, request_replay, request_addr, request_data}),
     .wr_full  (request_full),
@@ -398,7 +388,7 @@ module ets_trigger
     .wr_data  (response_in),
     .wr_full  (response_full),
     .rd_clk   (core_clk),
-    .rd_rst   (core_rst_near),
+    .rd_rst   (core_rst),
     .rd_en    (!response_empty),
     .rd_data  (response_out),
     .rd_empty (response_empty)

@@ -24,6 +24,8 @@ if [ -n "${ETS_PACK_ONLY:-}" ]; then
   exit 0
 fi
 
+# a run that misses a clock still gets its retiming entries, so the trim map covers every run
+status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --lpf "$ETS_ROOT/constraints/ets.lpf" \
   --json "$netlist" \
@@ -36,9 +38,12 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --sdf "$out/ets.sdf" \
   --placed-svg "$out/placed.svg" \
   --textcfg "$out/ets.config" \
-  --log "$out/pnr.log" --quiet
+  --log "$out/pnr.log" --quiet || status=$?
 
 # first retiming register of every capture cell, from the sdf that nextpnr has just written
-python3 "$ETS_ROOT/flow/retiming.py" "$out" > "$out/retiming.txt" || { cat "$out/retiming.txt"; exit 1; }
+if [ -f "$out/ets.sdf" ]; then
+  python3 "$ETS_ROOT/flow/retiming.py" "$out" > "$out/retiming.txt" || { cat "$out/retiming.txt"; exit 1; }
+fi
+[ "$status" -eq 0 ] || exit "$status"
 
 ecppack --compress "$out/ets.config" "$out/ets.bit"

@@ -74,29 +74,32 @@ its inputs changes.
 
 ## Status
 
-This README describes release 1.1 at commit 6ed15e0 (RTL of 0d498b5 and the
-locks made from its designated run). The release run of `make full` in a
-clean checkout of that commit with build/ empty closed both images: all
-eight locked runs meet every clock and hold, every crossing is within its
-bound, and the shell is identical in the two images
-(`runs/flow/release_1_1.rst`). Every other figure names its run, recorded in
-`runs/`. The first release run of 1.1 (commit fc69082) failed; its cause and
-fix are in the same record.
+This README describes release 1.2, whose RTL is that of commit d21e277 and
+whose locks were made from its designated run (commit 043765f). Release 1.2
+retimes the PLL B capture cells through a tap chosen from a measured group
+phase, counts a hit in the histograms only when the PLL A cells saw its
+rise, and retries a training whose pattern check fails before raising a
+training fault. The release run of `make full` in a clean clone of 043765f
+with build/ empty did not close: A 1 and B 4 meet every clock, hold and
+crossing, but image A closes on its committed seed only and image B's
+committed seed misses cap_clk[0] (`runs/flow/release_1_2.rst`, known issue
+14). Every other figure names its run, recorded in `runs/`. Release 1.1
+(commit 6ed15e0) closed both images (`runs/flow/release_1_1.rst`).
 
 | Target | State | Figure and run |
 |---|---|---|
-| Both images at full size | met | A: 45,524 TRELLIS_COMB, 42,231 FF, 144 block RAMs, 8 multipliers; B: 44,056, 31,303, 139, 8 (release 1.1 run). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
-| Every clock met on the committed seed and one of three others, hold too, both images | met | All eight locked runs meet every clock (worst Fmax/target 1.010, B 1, bit_clk; core_clk 81.43 MHz worst); worst hold slack 0.359 ns (release 1.1 run) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | Every crossing within bound in all eight runs; capture group retiming 1.50 to 1.76 ns against 3.125 ns at the calibrated group offset; tightest core_clk to cap_clk[0] reset, 5.93 ns against 6.25 ns (release 1.1 run; known issue 1 for the time before the first trim) |
-| Shell placed once and locked, identical in both images | met | 28,912 shell cells and 1,056 carry feed cells on the same bels, 20 locked nets on the same pips, 14 clocks on the same DCC and global network (release 1.1 run) |
-| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread; 0 ps match (release 1.1 run, `model.capture`) |
-| Group residual within the 40 ps budget | met | Designated trim TRIM_C 23, TRIM_D 2: -5.6 ps at nextpnr's maximum figures and -1,468.6 ps at its minimum. The engine (k 16) ends at -5.6 to +15.8 ps at both figures from trim 0 and from the designated trim, 64 of 64 cases (`model.selfcal`, release 1.1 run) |
-| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.086 bin at the designated trim with the assumed 20 ps clock spread, INL 0.030 (`model.capture`); with the engine's own tables from any start, DNL before 0.092 and INL 0.104 with the other image's table worst (`model.selfcal`); both release 1.1 run. At the minimum figures the designated trim alone leaves -1,468.6 ps, which the engine removes |
-| Self-calibration on live triggers | met in simulation and in the model | 22 top-level calibration cases pass (power-up from trim 0 by formula and by sweep, drift of 250 and 500 ps at the rated rate with every frame compared, locked and slipping triggers held, retrim and PLL B loss in mid-round, six host-write races, histogram clear, holdoff, table change at a swap under 40 M/s), k 8 to 12 (`runs/sim/release_1_1_cases.rst`); statistics in `doc/calibration.rst` |
-| Per-lane ADC training on the test pattern | met in simulation | lane skews to 0.4 bit, the lane that the 1.0 scheme misplaces, SPI start during training, training without words (`runs/sim/release_1_1_cases.rst`, `tests/unit/capture/tb_adc_train.sv`) |
+| Both images at full size | met | A: 45,887 TRELLIS_COMB, 42,796 FF, 144 block RAMs, 8 multipliers; B: 44,419, 31,868, 139, 8 (release 1.2 run). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
+| Every clock met on the committed seed and one of three others, hold too, both images | open (known issue 14) | Release 1.2 run: A 1 and B 4 meet every clock; A 4, B 1, B 2 and B 3 miss cap_clk[0] (156.20 to 159.49 MHz) on the histogram's half-round compare; worst hold slack 0.359 ns. Release 1.1 met on all eight runs |
+| Every clock crossing listed, synchronized and bounded in the routed delays | open (known issue 14) | Every crossing listed and synchronized; the PLL B tap hop passes rule C at all 160 trim offsets (designated run: setup 0.441 ns, hold 0.663 ns); one reset crossing of rule S, core_clk into the trigger unit's fifo reset synchronizers, takes 6.381 to 6.385 ns against 6.250 ns in A 2, A 3, A 4, B 2 and B 3 (release 1.2 run) |
+| Shell placed once and locked, identical in both images | met | 29,824 shell cells and 1,072 carry feed cells on the same bels, the locked nets on the same pips, every clock on the same global network (release 1.2 run) |
+| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread; 0 ps match (release 1.2 run, `model.capture`) |
+| Group residual within the 40 ps budget | met | Designated trim TRIM_C 25, TRIM_D 0: -18.8 ps at nextpnr's maximum figures and -1,472.8 ps at its minimum. The engine model (k 16) on the routed retiming ends at -18.8 to +11.6 ps in 64 of 64 cases, and the trim map converges within 40 ps from all 160 trim indices in 5,120 of 5,120 starts (both figures, both inputs, both images, four seeds, 3 and 8 ns pulses), no round passed with a cell misretimed, fewest codes 6 against SWEEP_CODES 5 (release 1.2 run; the map was run by hand after `make full`, see the record) |
+| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.120 bin at the designated trim with the assumed 20 ps clock spread, INL 0.030 (`model.capture`); with the engine's own tables from any start, DNL 0.120 and INL 0.098 with the other image's table worst (`model.selfcal`); both release 1.2 run |
+| Self-calibration on live triggers | met in simulation and in the model | The calibration cases pass on the release 1.2 RTL (88 of 88 top-level cases of d21e277's tree without the final fifo change, `runs/sim/release_1_2_cases.rst`); `retime/power_up_in_window_a` fails on release 1.1 and passes with the tap retimer; `full/cal_power_up_sweep_a` (k 16) passed on release 1.1 and on the first tap retimer RTL (`runs/sim/power_up_sweep.rst`); trim map above; statistics in `doc/calibration.rst` |
+| Per-lane ADC training on the test pattern | met in simulation | lane skews to 0.4 bit, clamped lanes that pass, a stuck lane and a lane 0.6 bit off ending in the training fault with no frame, a check that fails once, retrain and PLL loss during the retries (`runs/sim/training_fault.rst`, `tests/unit/capture/tb_adc_train.sv`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
-| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times | re-arm 204 to 525 us after the lock returns with pattern training and the engine enabled, each PLL and frame lock, both variants (`runs/sim/rearm.rst`) |
-| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation (release 1.0) | `runs/sim/full_rate.rst`, not run again on the 1.1 RTL |
+| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times | `make sim-rearm` on the RTL of d21e277: re-arm 186 to 525 us after the lock returns, each PLL and frame lock, both variants, pattern training and the engine enabled; 635.2 and 856.5 us with one and three failed trainings (`runs/sim/release_1_2_cases.rst`). A re-arm through the training fault is outside the target (known issue 6) |
+| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on the RTL of d21e277: rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.39 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_2_cases.rst`) |
 | Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (404 tests); the engine RTL matches the model's 2,147 round vectors in `make unit-cal` |
 | Top-level testbench | met | 82 of 82 cases pass on the release RTL of 6ed15e0 in the coverage build (`runs/sim/coverage.rst`); `make sim` passed 82 of 82 and the must-fail case failed on the RTL of fc69082 (`runs/sim/release_1_1_cases.rst`) |
 | Line coverage of the RTL at 90% | met | 94.4%, 3,610 of 3,824 lines over the 82 cases, release RTL of 6ed15e0 (`runs/sim/coverage.rst`) |
@@ -113,17 +116,23 @@ fix are in the same record.
 
 Each item gives its reason. Items marked open are targets not yet met.
 
-1. **Capture group retiming before the first trim.** Rule C judges the
-   paths from cap_clk[4] to cap_clk[7] with the group offset at its
-   calibrated value (within the 40 ps budget), where they take 1.50 to
-   1.76 ns against 3.125 ns. From power-up until the first trim, the PLL B
-   group sits at its untrimmed offset, where the same paths take 3.27 to
-   3.53 ns at nextpnr's maximum figures, so group B samples can be retimed
-   a cycle off. The engine's first rounds see those codes. `model.selfcal`
-   does not model such a miss, so its convergence from trim 0 does not
-   cover it, and no testbench case produces it. The release 1.1 run closed
-   with this rule; the first release run failed under the untrimmed rule
-   (`runs/flow/release_1_1.rst`, review row AL).
+1. **Tap retimer of the PLL B cells, limits.** The PLL B cells are retimed
+   within their own group and carried to cap_clk[0] through a tap chosen
+   from the measured group phase m, so their retiming no longer depends on
+   the trim. Rule C judges the tap hop at all 160 trim offsets with m and
+   with m off by 1/16 either way. The routed margins (setup 0.441 ns and
+   hold 0.663 ns in the designated run of d21e277) are well below the
+   quarter period of the design, because the toggle routes spread over the
+   capture area. m is estimated from the toggles as routed, so the +/-1/16
+   bound holds against the clock edges only in simulation. The measurement
+   waits until the four toggle arcs meet: a model with exact samples and the
+   20 ps in-group spread finds phases (within about 0.05/16 of 1, 7, 9 and
+   15, and at 14) where they never meet, so without clock jitter the
+   measurement would repeat and the halt would never be released. This was
+   found by reasoning on the model and is not simulated or handled. Between
+   a PLL B lock loss and the fall of the phase's valid bit (about three
+   cycles) a converter can still report a hit; the health unit halts
+   acquisition on that loss.
 2. **Clock arrival at the capture cells is assumed, not routed.** nextpnr 0.11
    gives the global clock network no delay, so the in-group clock spread (20
    ps budget), the difference between the two groups' dedicated routes to the
@@ -144,22 +153,27 @@ Each item gives its reason. Items marked open are targets not yet met.
    in-group code-width spread 45 % of rounds are held and the engine moves
    between two adjacent trims once in 26 to 56 rounds, so k 16 (the default)
    or more is needed for continuous operation.
-4. **Self-calibration, other limits.** The capture map that sets SWEEP_CODES
-   (5) comes from the release 1.0 routed cells with an assumed alternating
-   20 ps clock spread; other routes can move the 6-code band. While a shadow
+4. **Self-calibration, other limits.** The trim map of `make full` runs the
+   engine model from all 160 trim indices on every release run's routed
+   retiming, with pulses of 3 and 8 ns and k 16, from one random seed; the
+   widths between the histogram rule's 2.25 ns and 3 ns were not mapped,
+   and at 2.25 ns 12 of 320 starts of the designated run are held. The
+   histograms count a hit only when the PLL A cells saw its rise
+   (`doc/specification.rst`, trigger pulse width), so pulses narrower than
+   3 ns can go uncounted, and far from the calibrated offset a step can be
+   missed (about 6 % of phases at -2.9 ns in the model). The rule was
+   compared with the RTL only through the histogram checks of the top-level
+   and unit cases, all at or near the calibrated offset. While a shadow
    table waits for a buffer swap, further rounds are not judged, so with a
    long FRAME_INTERVAL or few triggers per buffer the engine follows drift
    only at swaps. A new k written to CAL_CONTROL takes effect at the next
-   round. The engine's arithmetic is checked bit-exact against the model in
-   the unit testbench (`tests/unit/cal`); the top-level cases check register
-   values, tables within 8/256 of their code centres, and every frame against
-   the table of its generation, not each round's histogram. `cal_sweep_a`
-   does not arm an acquisition, so its calibration check sees no event and
-   no frame; it checks only the registers and the final group residual, and
-   the table that the sweep loads is not compared against any frame.
-   `full/cal_power_up_sweep_a` (k 16, about 33 ms simulated) has not been
-   run: its sweep takes 64 times the rounds of `cal_sweep_a` (k 10, about
-   9 minutes), several hours of simulation, which no session has had free.
+   round. The top-level cases check register values, tables within 8/256 of
+   their code centres, and every frame against the table of its generation,
+   not each round's histogram. `cal_sweep_a` does not arm an acquisition, so
+   its calibration check sees no event and no frame. The routed-cell cases
+   (`retime/power_up_routed_a`, `power_up_in_window_a`) compare only the
+   frames after the first table and use k 8; the second one passes on the
+   tap retimer partly by round-to-round noise at that k.
 5. **Device behaviour assumed for the trim and the locks.** The dynamic phase
    port timing, that a PLL reset restores the static phases, the PLL lock
    times (100 us each in the re-arm runs) and the PLL alignment (0 ps) are
@@ -169,14 +183,20 @@ Each item gives its reason. Items marked open are targets not yet met.
 6. **Per-lane training.** The DELAYF line spans about one bit (128 taps of an
    assumed 25 ps), so a data lane whose offset from its frame lane would take
    it past an end of the line is clamped and reported in TRAIN_STATUS[23:0]
-   (two lanes in `train_skew_b`). A lane more than half a bit from its frame
-   lane cannot be placed by the (-62, +62] wrap, and no case reaches one or
-   the pattern check flag TRAIN_STATUS[25]. A failed pattern check is only
-   reported: frame lock is still declared. Every write of TRAIN_PATTERN,
-   replayed ones included, starts a training and is handled as a loss of
-   frame lock. The simulation model of DELAYF loses edges at a delay of a bit
-   or more (a Verilator delayed assignment); the cases keep lane edges away
-   from the ends of the sweep and the unit testbench uses a transport model.
+   (two lanes in `train_skew_b`); the pin plan keeps every data lane within
+   0.4 bit of its frame lane, which assumes a tap of at least 20.8 ps. A
+   training whose pattern check fails is retried three times and then
+   raises the training fault, with acquisition halted. A training that sees
+   no frame clock restarts at once and is not counted, so a dead frame lane
+   retrains for ever without raising the fault. TRAIN_STATUS[25] and [23:0]
+   clear when a training starts, so during the retries the host mostly reads
+   bit 25 as 0. The fault interval is counted in bit_clk cycles and is 1 ms
+   only at 160 MHz. A re-arm through the fault (about 1.94 ms after the lock
+   returns, calculated) is outside the 1 ms target and was not simulated
+   with the hardware times. A core reset alone during the fault briefly
+   leaves TRAIN_PATTERN at 0, and a training started then runs without
+   pattern words (not tested). Every write of TRAIN_PATTERN, replayed ones
+   included, starts a training and is handled as a loss of frame lock.
 7. **Hold and crossings are checked by the project's own tool.** nextpnr 0.11
    reports no hold and times no path between clock nets; `flow/check_hold.py`
    does both from the SDF, with the flip-flop hold time and the RAM
@@ -187,8 +207,10 @@ Each item gives its reason. Items marked open are targets not yet met.
 9. **Answer code 6 is also given to a write refused by a shell unit during its
    reset grace period,** which had no effect, because the bus cannot tell the
    two apart.
-10. **Unit testbench weaknesses.** Planted fault 3 is equivalent in simulation
-   and only the routed retiming check can see it.
+10. **Planted faults.** Fault 3 follows its line to the cells 8 to 11
+   retiming register, where `make sim-smoke` with its first two cases did
+   not catch it; `cal_offset_sign_a` was added to `make sim-smoke`, which
+   then caught it. Fault 6 plants the same fault against `make unit-retime`.
 11. **Netlist runs.** The board wrapper of `make sim-netlist` repeats the
     SDRAM delay figures of ets_sdram. The DP16KD model's row layout and
     initial content order are assumed; every RAM of the design starts at zero.

@@ -1,6 +1,26 @@
 CI in a clean checkout
 ======================
 
+Release 1.2
+-----------
+
+``env -i PATH=$PATH HOME= CI=true bash .ci/run`` was run in a fresh clone of
+commit 0269e3a (release 1.2 RTL and locks) with an empty build folder. It
+exited 0 after 1,338 s (22 min 18 s), over the twenty-minute aim, while
+``make coverage``, the netlist runs and the power-up sweep of ``make
+sim-full`` ran on the same machine (load average about 20 on 15 cores). It
+ran 88 of 88 top-level cases, the two routed-cell cases of ``make
+sim-retime``, the must-fail case, 499 pytest tests and six planted faults,
+all caught::
+
+    88 of 88 cases pass
+    2 of 2 cases pass
+    edge_lane_nowords_a failed as it must: frame 1 word
+    6 passed, 0 failed
+
+The tree was not timed alone. ``train_stuck_a`` (about 7 minutes) is not yet
+in ``tests/tb/case_times.txt``, so it starts first as a case without a time.
+
 Release 1.1, merged tree
 ------------------------
 

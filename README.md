@@ -49,7 +49,7 @@ numpy, docutils and any missing build tools), checks that the machine's
 yosys, nextpnr-ecp5, ecppack, Verilator and Icarus are present, and runs it.
 `make test` lints both images, runs the pytest suite (model, schedule,
 capture model, hold check, documents), the unit testbenches, the top-level
-testbench on every case of both variants, synthesizes both images, packs
+testbench on every case of both variants and the routed-cell cases, synthesizes both images, packs
 them for the device, and plants the faults of `faults/table.tsv`.
 
 Outside CI:
@@ -66,6 +66,7 @@ Outside CI:
 | `make sim-4state` | a short Icarus run that fails on any unknown control output after reset |
 | `make sim-fail` | the cases that must fail (run by `make sim` too) |
 | `make selfcal` | the self-calibration procedure on the routed capture delays of the locked runs (also run by `make full`) |
+| `make trim-map` | the engine model from every trim index on the routed retiming of the locked runs, with pulses (also run by `make full`) |
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines and an empty folder in CI. Every stage is redone when the content of
@@ -80,7 +81,7 @@ retimes the PLL B capture cells through a tap chosen from a measured group
 phase, counts a hit in the histograms only when the PLL A cells saw its
 rise, and retries a training whose pattern check fails before raising a
 training fault. The release run of `make full` in a clean clone of 043765f
-with build/ empty did not close: A 1 and B 4 meet every clock, hold and
+with build/ empty did not close (release 1.2 is not declared): A 1 and B 4 meet every clock, hold and
 crossing, but image A closes on its committed seed only and image B's
 committed seed misses cap_clk[0] (`runs/flow/release_1_2.rst`, known issue
 14). Every other figure names its run, recorded in `runs/`. Release 1.1
@@ -95,22 +96,22 @@ committed seed misses cap_clk[0] (`runs/flow/release_1_2.rst`, known issue
 | Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread; 0 ps match (release 1.2 run, `model.capture`) |
 | Group residual within the 40 ps budget | met | Designated trim TRIM_C 25, TRIM_D 0: -18.8 ps at nextpnr's maximum figures and -1,472.8 ps at its minimum. The engine model (k 16) on the routed retiming ends at -18.8 to +11.6 ps in 64 of 64 cases, and the trim map converges within 40 ps from all 160 trim indices in 5,120 of 5,120 starts (both figures, both inputs, both images, four seeds, 3 and 8 ns pulses), no round passed with a cell misretimed, fewest codes 6 against SWEEP_CODES 5 (release 1.2 run; the map was run by hand after `make full`, see the record) |
 | DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.120 bin at the designated trim with the assumed 20 ps clock spread, INL 0.030 (`model.capture`); with the engine's own tables from any start, DNL 0.120 and INL 0.098 with the other image's table worst (`model.selfcal`); both release 1.2 run |
-| Self-calibration on live triggers | met in simulation and in the model | The calibration cases pass on the release 1.2 RTL (88 of 88 top-level cases of d21e277's tree without the final fifo change, `runs/sim/release_1_2_cases.rst`); `retime/power_up_in_window_a` fails on release 1.1 and passes with the tap retimer; `full/cal_power_up_sweep_a` (k 16) passed on release 1.1 and on the first tap retimer RTL (`runs/sim/power_up_sweep.rst`); trim map above; statistics in `doc/calibration.rst` |
+| Self-calibration on live triggers | met in simulation and in the model | The calibration cases pass on the release 1.2 RTL (in the 88 of 88 top-level cases of the CI run of 0269e3a); `retime/power_up_in_window_a` fails on release 1.1 and passes with the tap retimer; `full/cal_power_up_sweep_a` (k 16) passed on release 1.1 and on the first tap retimer RTL (`runs/sim/power_up_sweep.rst`); trim map above; statistics in `doc/calibration.rst` |
 | Per-lane ADC training on the test pattern | met in simulation | lane skews to 0.4 bit, clamped lanes that pass, a stuck lane and a lane 0.6 bit off ending in the training fault with no frame, a check that fails once, retrain and PLL loss during the retries (`runs/sim/training_fault.rst`, `tests/unit/capture/tb_adc_train.sv`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
 | Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times | `make sim-rearm` on the RTL of d21e277: re-arm 186 to 525 us after the lock returns, each PLL and frame lock, both variants, pattern training and the engine enabled; 635.2 and 856.5 us with one and three failed trainings (`runs/sim/release_1_2_cases.rst`). A re-arm through the training fault is outside the target (known issue 6) |
 | 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on the RTL of d21e277: rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.39 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_2_cases.rst`) |
-| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (404 tests); the engine RTL matches the model's 2,147 round vectors in `make unit-cal` |
-| Top-level testbench | met | 82 of 82 cases pass on the release RTL of 6ed15e0 in the coverage build (`runs/sim/coverage.rst`); `make sim` passed 82 of 82 and the must-fail case failed on the RTL of fc69082 (`runs/sim/release_1_1_cases.rst`) |
-| Line coverage of the RTL at 90% | met | 94.4%, 3,610 of 3,824 lines over the 82 cases, release RTL of 6ed15e0 (`runs/sim/coverage.rst`) |
-| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of commit 6ed15e0 (`runs/sim/netlist_smoke.rst`) |
-| Four-state run shows no unknown control output after reset | met | `make sim-4state` on the RTL of 6ed15e0 (`runs/sim/netlist_smoke.rst`) |
+| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (499 tests, CI run of 0269e3a); the engine RTL matches the model's round vectors in `make unit-cal` |
+| Top-level testbench | met | 88 of 88 cases, the two routed-cell cases and the must-fail case in the CI run of 0269e3a (release RTL); 88 of 88 in the coverage build (`runs/sim/release_1_2_cases.rst`) |
+| Line coverage of the RTL at 90% | met | 94.7%, 3,771 of 3,984 lines over the 88 cases, release RTL (`runs/sim/release_1_2_cases.rst`) |
+| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of the release RTL (`runs/sim/release_1_2_cases.rst`) |
+| Four-state run shows no unknown control output after reset | met | `make sim-4state` on the release RTL (`runs/sim/release_1_2_cases.rst`) |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
-| Planted faults caught by CI | met | 4 of 4 rows that are not equivalent, row 2 now by the acquire unit testbench (CI run of commit 3758272) |
-| Bitstream packs | met | ecppack wrote all eight bitstreams of the release run; `make pack` packs both images in CI |
-| CI within twenty minutes | met | 12 min 5 s (exit 0, 82 of 82 cases) in a clean checkout of commit d7726d3 on an idle machine; 11 min 44 s for 73f378b (`runs/ci/clean_checkout.rst`) |
+| Planted faults caught by CI | met | 6 of 6 rows caught in the CI run of 0269e3a; fault 3 by `make sim-smoke` after `cal_offset_sign_a` was added to it (known issue 10) |
+| Bitstream packs | met | ecppack wrote the bitstreams of A 1, A 2, A 3 and B 4 in the release 1.2 run (the other four runs stop at their timing failure); `make pack` packs both images in CI |
+| CI within twenty minutes | met on an idle machine | 22 min 18 s (exit 0) for a clean checkout of 0269e3a with coverage, the power-up sweep and the netlist runs beside it on the same machine; 12 min 5 s for d7726d3 on an idle machine (`runs/ci/clean_checkout.rst`). The release 1.2 tree was not timed alone |
 
 ## Known issues
 
@@ -222,3 +223,21 @@ Each item gives its reason. Items marked open are targets not yet met.
     cases started longest first and a faster converter model in the
     calibration check, a clean checkout of 73f378b took 11 min 44 s. The
     simulation itself is as long as before (about 115 min of CPU time).
+
+14. **Open: release 1.2 closure.** The release run of 043765f meets every
+    clock, hold and crossing in A 1 (the committed seed of A) and B 4 only.
+    A 4, B 1, B 2 and B 3 miss cap_clk[0] at 156.20 to 159.49 MHz on the
+    trigger unit's half-round flag, a 21-bit masked compare of the round
+    total that met in release 1.1 and now routes slower in the new locked
+    shell placement; no fix was tried. Five runs take 6.381 to 6.385 ns
+    against the 6.250 ns of rule S on the reset crossing from the core
+    reset register into the write-side reset synchronizer of the trigger
+    unit's response fifo. Three attempts were made on the way: the tap
+    clears given their own reset (a merged register had driven them across
+    the die), the counted hits registered before the histograms, and a core
+    reset copy beside the trigger unit's fifos, which moved the crossing
+    but cost bit_clk (146.74 MHz in its designated run) and was taken back
+    (`runs/flow/release_1_2.rst`). In `make full` the trim map stopped on the
+    four runs that missed a clock, which had no retiming entries; it was run
+    by hand on all eight and passed, and flow/pnr.sh now extracts the
+    entries from every run that wrote an SDF.

@@ -48,6 +48,7 @@ sweep ends at the same trim. The case does not record the rounds per step,
 so the cause of the later table (held rounds after the gated phase
 measurement of each step, or the histogram rule) was not established.
 
-The release RTL (d21e277 with the final histogram rule, locks of 043765f)
-runs the same case in ``make sim-full``; its result is in the release 1.2
-record (``runs/flow/release_1_2.rst``).
+On the release RTL (d21e277, final histogram rule) the case ran in ``make
+sim-full``: the table came at 50.44 ms after 15 retrims, CLOCK_TRIM 0x223,
+group b 19.4 ps off, calibration check passed, 7,035.9 s of wall time
+(``runs/sim/release_1_2_cases.rst``).

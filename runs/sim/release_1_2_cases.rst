@@ -12,14 +12,19 @@ Rated rates
 ``make sim-full`` ran the four cases of ``tests/cases/full`` with four jobs.
 Every frame was compared word for word with the reference model.
 
-====================== ====== ======== ======== ========== ===========
-Case                   Result Frames   Triggers Link       Wall time
-====================== ====== ======== ======== ========== ===========
-rate_a                 pass   12       7,500    39.39 MB/s 1,002.9 s
-rate_b                 pass   20       3,140    39.26 MB/s 871.2 s
-cal_power_up_formula_a pass   0        480,000  n/a        780.9 s
-cal_power_up_sweep_a   SWEEP_RESULT
-====================== ====== ======== ======== ========== ===========
+====================== ====== ====== ========= ========== =========
+Case                   Result Frames Triggers  Link       Wall time
+====================== ====== ====== ========= ========== =========
+rate_a                 pass   12     7,500     39.39 MB/s 1,002.9 s
+rate_b                 pass   20     3,140     39.26 MB/s 871.2 s
+cal_power_up_formula_a pass   0      480,000   n/a        780.9 s
+cal_power_up_sweep_a   pass   0      4,030,268 n/a        7,035.9 s
+====================== ====== ====== ========= ========== =========
+
+The power-up sweep case (k 16) loaded its table at 50.44 ms after 15 retrims,
+ending at CLOCK_TRIM 0x223 with group b 19.4 ps off, and its calibration
+check passed, as on the first tap retimer RTL (``runs/sim/power_up_sweep.rst``).
+``make sim-full`` exited 0 with 4 of 4 cases.
 
 From the logs::
 

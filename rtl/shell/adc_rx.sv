@@ -149,7 +149,7 @@ module ets_adc_rx
   logic [3:0]        trainings;
   logic              retrain, bit_trained, bit_lock, pattern_failed;
   logic [3:0]        failures;
-  logic              training_fault, training_start, retry_due;
+  logic              training_fault, training_start, retry_due, check_done, check_missed;
   logic              move_all, move_set;
   logic [ADCS-1:0]   offset;
 
@@ -619,9 +619,10 @@ module ets_adc_rx
           end
         end
 
-        // lock follows the pattern-off transfer, and a failed check trains again
+        // lock follows the pattern-off transfer, and a failed check trains again. the failure
+        // count of this check is written in the first cycle here, so that cycle waits
         T_RELEASE: begin
-          if (!pattern_on_bit) begin
+          if (!pattern_on_bit && !check_done) begin
             if (!pattern_failed) begin
               bit_lock    <= 1'b1;
               train_state <= T_LOCKED;
@@ -686,19 +687,23 @@ module ets_adc_rx
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
-      failures    <= '0;
-      since_start <= '0;
-      retry_due   <= 1'b0;
+      failures     <= '0;
+      since_start  <= '0;
+      retry_due    <= 1'b0;
+      check_done   <= 1'b0;
+      check_missed <= 1'b0;
     end else begin
       if (training_start)                             since_start <= '0;
       else if (since_start != SINCE_BITS'(TRAIN_RETRY_CYCLES)) since_start <= since_start + 1'b1;
       retry_due <= since_start >= SINCE_BITS'(TRAIN_RETRY_CYCLES - 3) && !training_start;
 
-      if (train_state == T_CHECK && timer_zero && !check_abort && use_pattern && !retrain) begin
-        if (!(|pattern_miss))     failures <= '0;
+      // the count follows the end of a check a cycle later, from registers, and T_RELEASE waits
+      // for it, so its enable holds one LUT
+      check_done   <= train_state == T_CHECK && timer_zero && !check_abort && !retrain;
+      check_missed <= use_pattern && (|pattern_miss);
+      if (check_done) begin
+        if (!check_missed)        failures <= '0;
         else if (failures != '1) failures <= failures + 1'b1;
-      end else if (train_state == T_CHECK && timer_zero && !check_abort && !retrain) begin
-        failures <= '0;
       end
     end
   end

@@ -124,12 +124,13 @@ module ets_trigger
   // in round mode the engine's request clears the histogram and starts a round, which stops when
   // the histogram's own total reaches 2^k, and the counts at 2^(k-1) are kept as the first half.
   // both points are flagged a cycle ahead from the total and the increment, so the counter enables
-  // see only registers. the compares are kept one count ahead too: at_half and at_full say that
-  // the present total is 2^(k-1) - 1 or 2^k - 1, and they are formed from the total before the
-  // increment against those values less one, so the increment, which comes from the round
-  // request synchronizer, enters only the last LUT of each flag. a round starts from a clear total
-  // with k settled (the engine sets k a ref_clk cycle before its request), and the total stays
-  // below 2^k in a round, so the masked compares are exact there.
+  // see only registers. at_half and at_full say that the present total is 2^(k-1) - 1 or 2^k - 1.
+  // each comes from a 22-bit down counter loaded at the clear with its point less two and stepped
+  // with every increment: its sign bit turns on at the carry chain's end when the total reaches the
+  // point less one, and a taken flag turns the point off after its increment, so no flag holds a
+  // wide compare. a round starts from a clear total with k settled (the engine sets k a ref_clk
+  // cycle before its request, and k is at least CAL_K_MIN), and the total stays at or below 2^k
+  // in a round. the simulation keeps the total and asserts both flags against it.
   logic [1:0][31:0] hist_count;
   logic [1:0][20:0] input_round_h;
   logic [1:0][19:0] input_round_a;
@@ -152,8 +153,8 @@ module ets_trigger
   for (genvar i = 0; i < 2; i++) begin : histogram_unit
     logic [15:0]       bump, at_top;
     logic              bump_any, clearing, request_seen, round_start, round_active;
-    logic [20:0]       total, low_mask, half_mask, low_before, half_before;
-    logic              total_full, total_half, counting, increment, at_half, at_full;
+    logic [21:0]       full_left, half_left, full_load, half_load;
+    logic              total_full, total_half, half_taken, counting, increment, at_half, at_full;
     logic [15:0][31:0] histogram;
     logic [15:0][19:0] first_half;
 
@@ -162,10 +163,8 @@ module ets_trigger
     assign increment   = bump_any && counting;
 
     always_ff @(posedge clk) begin
-      low_mask    <= (21'd1 << round_k[i]) - 21'd1;
-      half_mask   <= (21'd1 << (round_k[i] - 5'd1)) - 21'd1;
-      low_before  <= (21'd1 << round_k[i]) - 21'd2;
-      half_before <= (21'd1 << (round_k[i] - 5'd1)) - 21'd2;
+      full_load <= 22'((23'd1 << round_k[i]) - 23'd2);
+      half_load <= 22'((23'd1 << (round_k[i] - 5'd1)) - 23'd2);
     end
 
     always_ff @(posedge clk or posedge local_rst) begin
@@ -191,29 +190,41 @@ module ets_trigger
       end
     end
 
+    assign at_full = full_left[21] && !total_full;
+    assign at_half = half_left[21] && !half_taken;
+
     always_ff @(posedge clk) begin
       if (clearing) begin
-        total      <= '0;
+        full_left  <= full_load;
+        half_left  <= half_load;
+        half_taken <= 1'b0;
         total_full <= 1'b0;
         total_half <= 1'b0;
-        at_full    <= low_mask == '0;
-        at_half    <= half_mask == '0;
       end else begin
-        if (increment) total <= total + 1'b1;
+        if (increment) begin
+          full_left  <= full_left - 1'b1;
+          half_left  <= half_left - 1'b1;
+          half_taken <= half_taken || half_left[21];
+        end
         total_full <= total_full || (increment && at_full);
         total_half <= increment && at_half;
-        if (increment) begin
-          at_full <= (total & low_mask) == low_before;
-          at_half <= (total & low_mask) == half_before;
-        end
       end
     end
 
 `ifndef SYNTHESIS
-    // the look-ahead flags against the compares they replace, in every cycle of a round
+    // the down-counter flags against the total they stand for, in every cycle of a round
+    logic [20:0] total, low_mask, half_mask;
+
+    always @(posedge clk) begin
+      low_mask  <= (21'd1 << round_k[i]) - 21'd1;
+      half_mask <= (21'd1 << (round_k[i] - 5'd1)) - 21'd1;
+      if (clearing)       total <= '0;
+      else if (increment) total <= total + 1'b1;
+    end
+
     always @(posedge clk or posedge local_rst) begin
       if (!local_rst && round_mode_cap && round_active && !clearing)
-        assert (at_half == ((total & low_mask) == half_mask) && at_full == ((total & low_mask) == low_mask))
+        assert (at_half == (total == half_mask) && at_full == (total == low_mask))
           else $error("round flags disagree with the histogram total");
     end
 `endif
@@ -328,6 +339,16 @@ module ets_trigger
 
   always_ff @(posedge clk) event_in <= {edge_source, edge_coarse, edge_code};
 
+  // core reset for the crossing fifos, asserted at once and released a core cycle later. the
+  // copy sits beside the fifos, so their reset crossings into cap_clk[0] start here and not at
+  // the core reset register across the die
+  logic core_rst_near;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) core_rst_near <= 1'b1;
+    else          core_rst_near <= 1'b0;
+  end
+
   ets_async_fifo #(.WIDTH(EVENT_BITS), .DEPTH_BITS(2)) event_fifo (
     .wr_clk   (clk),
     .wr_rst   (local_rst),
@@ -335,7 +356,7 @@ module ets_trigger
     .wr_data  (event_in),
     .wr_full  (event_full),
     .rd_clk   (core_clk),
-    .rd_rst   (core_rst),
+    .rd_rst   (core_rst_near),
     .rd_en    (!event_empty),
     .rd_data  (event_out),
     .rd_empty (event_empty)
@@ -370,7 +391,7 @@ module ets_trigger
 
   ets_async_fifo #(.WIDTH(REQUEST_BITS), .DEPTH_BITS(2)) request_fifo (
     .wr_clk   (core_clk),
-    .wr_rst   (core_rst),
+    .wr_rst   (core_rst_near),
     .wr_en    (request_push),
     .wr_data  ({request_write, request_replay, request_addr, request_data}),
     .wr_full  (request_full),
@@ -388,7 +409,7 @@ module ets_trigger
     .wr_data  (response_in),
     .wr_full  (response_full),
     .rd_clk   (core_clk),
-    .rd_rst   (core_rst),
+    .rd_rst   (core_rst_near),
     .rd_en    (!response_empty),
     .rd_data  (response_out),
     .rd_empty (response_empty)

@@ -416,10 +416,14 @@ sampled at the eight PLL A instants (0, 1, 2, 3, 8, 9, 10 and 11 sixteenths),
 retimed into cap_clk[0] like the A cells and held two more cycles for
 metastability. Toggle k flips once a period, at phi + k. The first instant
 whose sample differs from instant 0 bounds that flip to the interval ending
-there, or to 11 to 16 when none differs. Moved back by k, the four intervals
-meet in an arc of at most 2/16, because together they leave only the instants
-4 and 12 unsampled. The code m is the middle of that arc, or its later end
-when the arc is 1/16 long, so m is within 1/16 of phi. A metastable sample
+there, or to 11 to 16 when none differs. Each interval is marked as the
+closed set of sixteenths from its start to its end. Moved back by k, the four
+intervals meet in an arc of at most 2/16, because together they leave only
+the instants 4 and 12 unsampled. The code m is the middle of that arc, or its
+later end when the arc is 1/16 long, so m is within 1/16 of phi. With an
+in-group clock spread two toggles can place phi on either side of a
+sixteenth. Their intervals then share only that end, which is taken as m,
+and m is within 1/16 of phi plus the spread. A metastable sample
 resolves to a value that is right on one side of its instant, so it moves
 the arc but not out of reach of phi. The toggles have no reset, because a
 reset from cap_clk[0] would cross into the PLL B clocks, and each toggle is

@@ -106,7 +106,8 @@ class Measurement:
 
 
 def _toggle_bounds(flip, instants, setup, hold):
-    # every interval (low, high] that the first instant differing from instant 0 can give, as units (u, u + 1]
+    # every interval (low, high] that the first instant differing from instant 0 can give, as the closed
+    # set of sixteenths low to high that the hardware marks for it
     flips = [flip + 16 * z for z in (-2, -1, 0, 1, 2)]
     levels = []
     for time in instants:
@@ -117,31 +118,38 @@ def _toggle_bounds(flip, instants, setup, hold):
     for sample in itertools.product(*levels):
         differing = next((position for position in range(1, len(A_INSTANTS)) if sample[position] != sample[0]), None)
         low, high = (A_INSTANTS[differing - 1], A_INSTANTS[differing]) if differing else (A_INSTANTS[-1], CODES)
-        found.add(frozenset(range(low, high)))
+        found.add(frozenset(u % CODES for u in range(low, high + 1)))
     return found
 
 
+def arc_code(arc):
+    """The code of an arc of sixteenths as ets_group_phase forms it, or None when it takes no measurement: the
+    later end of the arc, less one when the arc holds three sixteenths. Neighbouring intervals share their end,
+    so the arcs of a real group are never empty."""
+    ending = [p for p in range(CODES) if p in arc and (p + 1) % CODES not in arc]
+    if not ending:
+        return None
+    upper = 0
+    for p in ending:
+        upper |= p
+    three = any((p - 1) % CODES in arc and p in arc and (p + 1) % CODES in arc for p in range(CODES))
+    return (upper - three) % CODES
+
+
 def phase_codes(phase, spread, setup, hold):
-    """Codes m that the group phase measurement can give, with the arcs they come from, for the cap_clk[4]
-    rising edge at phase sixteenths after cap_clk[0] rising. Samples whose setup and hold window holds a
-    toggle's flip are taken either way."""
+    """Codes m that the group phase measurement can give for the cap_clk[4] rising edge at phase sixteenths
+    after cap_clk[0] rising. Samples whose setup and hold window holds a toggle's flip are taken either way."""
     instants = [i + spread[i] / BIN_PS for i in A_INSTANTS]
     bounds = []
     for k in range(4):
         flip = phase + k + spread[4 + k] / BIN_PS
-        bounds.append([frozenset((u - k) % CODES for u in units)
-                       for units in _toggle_bounds(flip, instants, setup / BIN_PS, hold / BIN_PS)])
+        bounds.append([frozenset((u - k) % CODES for u in points)
+                       for points in _toggle_bounds(flip, instants, setup / BIN_PS, hold / BIN_PS)])
     codes = set()
     for choice in itertools.product(*bounds):
-        arc = frozenset.intersection(*choice)
-        if not arc or len(arc) == CODES:
-            continue
-        first = next(u for u in arc if (u - 1) % CODES not in arc)
-        length = next(n for n in range(1, CODES + 1) if (first + n) % CODES not in arc)
-        if length != len(arc):
-            continue
-        # the middle of the arc, or its later end when it is one sixteenth long
-        codes.add((first + (length + 1) // 2) % CODES)
+        code = arc_code(frozenset.intersection(*choice))
+        if code is not None:
+            codes.add(code)
     return sorted(codes)
 
 

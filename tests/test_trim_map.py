@@ -203,11 +203,29 @@ def test_group_phase_code_is_within_a_sixteenth_with_exact_samples():
         assert all(min((m - phase) % 16, (phase - m) % 16) <= 1 for m in codes)
 
 
-def test_group_phase_arc_is_empty_near_an_instant_with_clock_spread():
+def test_group_phase_arcs_meet_at_a_shared_end_with_clock_spread():
     # toggles 0 and 1 flip on either side of instant 2 while instant 1 lies before both, so their intervals
-    # do not meet and the measurement is tried again for as long as the clocks stay there
-    assert retiming.phase_codes(1.0, retiming.spread_offsets(20.0), 0.0, 0.0) == []
-    assert retiming.phase_codes(1.0, retiming.spread_offsets(20.0), 0.0, 231.0)
+    # share only the sixteenth 1, which the hardware takes as m
+    assert retiming.phase_codes(1.0, retiming.spread_offsets(20.0), 0.0, 0.0) == [1]
+    assert retiming.phase_codes(1.0, retiming.spread_offsets(20.0), 0.0, 231.0) == [1]
+
+
+def test_group_phase_takes_a_code_at_every_phase_with_clock_spread():
+    for spread_ps in (20.0, 40.0):
+        spread = retiming.spread_offsets(spread_ps)
+        for phase in numpy.arange(0.0, 16.0, 1 / 64):
+            codes = retiming.phase_codes(phase, spread, 0.0, 0.0)
+            assert codes
+            assert all(min((m - phase) % 16, (phase - m) % 16) <= 1 + spread_ps / BIN_PS for m in codes)
+
+
+def test_group_phase_arc_code_follows_the_hardware():
+    assert retiming.arc_code(frozenset({1})) == 1
+    assert retiming.arc_code(frozenset({3, 4})) == 4
+    assert retiming.arc_code(frozenset({3, 4, 5})) == 4
+    assert retiming.arc_code(frozenset({15, 0})) == 0
+    assert retiming.arc_code(frozenset()) is None
+    assert retiming.arc_code(frozenset(range(16))) is None
 
 
 def test_tap_choice_follows_the_table():

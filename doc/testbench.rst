@@ -932,3 +932,14 @@ leave either converter. The run of commit 51e209b checked 11,914 words and
 2,982 rising and 3,098 falling hits, with a worst measurement error of 1/16.
 On commit f35694e, with the padding of m = 12 and 13 removed from the tap
 table, or with the hit gating removed, the testbench failed.
+
+``tests/unit/retime/tb_group_phase.sv`` (also run by ``make unit-retime``)
+drives ets_group_phase alone, with PLL B relocked at every 1/64 of a
+sixteenth and every 1 ps within 24 ps of each sixteenth, under five sets of
+per-clock offsets within 10 ps (none, the 20 ps in-group spread alternating
+by clock index, two ramps and a 20 ps A-to-B split). It checks that valid
+falls with the lock, rises within 52 cycles, and that m is within 1/16 of
+the group phase plus the widest A-to-B offset of the set. The run of commit
+f30b4e3 saw valid after 51 cycles at every phase and a worst error of 1/16
+plus 20 ps (1.0512 sixteenths) with the alternating and ramp sets, and
+failed with cap_clk[5] and cap_clk[6] swapped (``TB_SWAP_B_CLOCKS``).

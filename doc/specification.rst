@@ -436,7 +436,7 @@ cap_clk[3] rising (3/16), cap_clk[0] falling (8/16) or cap_clk[3] falling
 (11/16), at the tap nearest half a period after the B word's launch edge as m
 gives it. No tap is more than 2/16 from that point, so with m within 1/16 the
 hop keeps at least 5/16 of a period of setup and of hold at every offset
-that the trim can set. Unused taps on cap_clk[0] are held at zero, so the
+that the trim can set, less the in-group spread (20 ps budget). Unused taps on cap_clk[0] are held at zero, so the
 taps are combined by an OR, and the taps on cap_clk[3] pass through
 cap_clk[0] registers as in the bit clock retimer. A padding register then
 puts the B word beside the A word that the alignment rule gives.

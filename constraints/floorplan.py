@@ -37,6 +37,7 @@ SHELL_AREAS = {
     "right": (113, 2, 124, 93),
     "ring_memory": (78, 22, 84, 22),
     "capture": (2, 18, 14, 47),
+    "receiver": (64, 2, 124, 15),
 }
 SHELL_CLOCK_AREAS = {"adc_bit_clk": "right"}
 # the receiver's cells that take bit_clk data on capture phases sit with the bit_clk cells, because the
@@ -49,7 +50,10 @@ SHELL_NAME_AREAS = (
     ("shell.adc_rx.idle_", "right"),
     ("shell.adc_rx.arrived", "right"),
     ("shell.adc_rx.padding", "right"),
+    ("shell.adc_rx.sample_fifo", "receiver"),
 )
+# the four slices of the receiver's sample fifo share one write enable at 160 MHz, so they sit in the
+# receiver's half of the top band. placed anywhere in the band, one slice went 61 columns from the others
 # the first retiming registers and the taps of both trigger converters, and the group phase toggles and
 # their samplers, sit in the capture area around the capture clusters, so the toggle routes that the
 # measurement sees are alike to the b word routes into the taps, and a lock of one run keeps them

@@ -69,6 +69,8 @@ capture       2, 18, 14, 47     351     first retiming registers and taps of bot
                                         trigger converters, group phase toggles,
                                         their samplers and first retiming
                                         registers, around the capture clusters
+receiver      64, 2, 124, 15    793     the four slices of the ADC receiver's sample
+                                        FIFO, within the top band
 ============= ================= ======= ==============================================
 
 A shell cell takes the band of its name where ``SHELL_NAME_AREAS`` lists
@@ -86,7 +88,11 @@ and the converter's cells must reach their retiming register within half a
 capture period. With them in the top band, the first release attempt missed
 both checks (``runs/flow/release_1_0.rst``). A reset flip-flop that carries
 one of these names stays in the top band, because it drives the whole
-capture domain.
+capture domain. The four slices of the sample FIFO share one write enable
+at 160 MHz and sit in the receiver area, the half of the top band beside the
+receiver. Placed anywhere in the top band, one slice went 61 columns from the
+others in the designated run of 45376ac, and its write enable took 3.03 ns
+of route (cap_clk[0] 155.28 MHz).
 
 The capture area lies within the left band and around both capture
 clusters. It holds each trigger converter's registers that take its capture

@@ -125,12 +125,15 @@ Each item gives its reason. Items marked open are targets not yet met.
    hold 0.663 ns in the designated run of d21e277) are well below the
    quarter period of the design, because the toggle routes spread over the
    capture area. m is estimated from the toggles as routed, so the +/-1/16
-   bound holds against the clock edges only in simulation. The measurement
-   waits until the four toggle arcs meet: a model with exact samples and the
-   20 ps in-group spread finds phases (within about 0.05/16 of 1, 7, 9 and
-   15, and at 14) where they never meet, so without clock jitter the
-   measurement would repeat and the halt would never be released. This was
-   found by reasoning on the model and is not simulated or handled. Between
+   bound holds against the clock edges only in simulation. The model of the
+   measurement had marked the toggle intervals as half-open sets, so at 109
+   of 4,096 phases with the 20 ps in-group spread its arcs did not meet and
+   the halt release looked as if it could wait for ever. The hardware marks
+   closed sets, whose shared end is taken as m; the model now does the same,
+   and `tb_group_phase` (unit suite retime) relocks the RTL at 9,040 phases
+   with five spread patterns within 20 ps: every measurement is taken 51
+   cycles after the lock, with m within 1/16 plus the spread of phi (run of
+   f30b4e3). Metastable samples are not simulated. Between
    a PLL B lock loss and the fall of the phase's valid bit (about three
    cycles) a converter can still report a hit; the health unit halts
    acquisition on that loss.

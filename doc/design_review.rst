@@ -742,3 +742,48 @@ or a check in ``flow/``.
        longer identical.
      - The designated run and ``make full`` of release 1.2
        (``runs/flow/release_1_2.rst``).
+   * - AP
+     - In the first release run of release 1.2, A 4 and B 1 to B 3 missed
+       cap_clk[0] (156.20 to 159.49 MHz) on the histogram's half-round
+       flag, a 21-bit masked compare of the round total of about seven LUT
+       levels, in the new locked shell placement.
+     - serious
+     - Each round point comes from a 22-bit down counter loaded at the clear
+       and stepped with every increment, whose sign bit ends a carry chain.
+       The simulation keeps the total and asserts both flags against it in
+       every cycle of a round.
+     - The calibration cases and ``tb_trigger_cal``; the second release run
+       (``runs/flow/release_1_2.rst``).
+   * - AQ
+     - In five runs of the first release run the reset crossing from the
+       core reset register into the write-side reset synchronizer of the
+       trigger unit's response FIFO took 6.381 to 6.385 ns against the
+       6.25 ns of rule S. A core reset copy beside the FIFOs moved it, but
+       its designated run missed bit_clk (146.74 MHz) on the enable of the
+       training failure count, five LUT levels after the state register.
+     - serious
+     - The copy is kept. The failure count is written a cycle after the
+       check from registered flags, and T_RELEASE waits for that cycle.
+     - The training cases; the designated runs of 45376ac and 0cd187c
+       (``runs/flow/release_1_2.rst``).
+   * - AR
+     - In the designated run of 45376ac one of the four slices of the
+       receiver's sample FIFO was placed 61 columns from the others in the
+       top band, and the shared write enable took 3.03 ns of route
+       (cap_clk[0] 155.28 MHz).
+     - serious
+     - The slices are placed in a receiver area, the half of the top band
+       beside the receiver.
+     - The designated run of 0cd187c and the second release run.
+   * - AS
+     - The model of the group phase measurement marked the toggle intervals
+       as half-open sets, so at 109 of 4,096 phases with the 20 ps
+       in-group spread its arcs did not meet, and README known issue 1 said
+       that the halt release could wait for ever. The hardware marks closed
+       sets, whose shared end is taken as m.
+     - minor
+     - The model follows the hardware's closed sets and takes the same codes
+       as a transcription of its arc logic at 12,288 phase and spread
+       points. The specification states the bound of m with the spread.
+     - ``tb_group_phase`` in ``make unit-retime``: 9,040 relocks with five
+       spread patterns, every measurement taken after 51 cycles.

@@ -3,18 +3,21 @@ Release 1.2 run
 
 Release 1.2 retimes the PLL B capture cells through a tap chosen from a
 measured group phase, counts a hit in the histograms only when the PLL A
-cells saw its rise, and retries a training whose pattern check fails. The
-locks were made again from the designated run of the RTL of d21e277 (image
-A, seed 1, commit 043765f), and ``make full`` ran in a clean clone of
-043765f with build/ empty. It exited 2 after 1,258 s (20 min 58 s). Release
-1.2 is not closed: two of the eight runs meet every clock and crossing, but
-image A closes on its committed seed only, and image B's committed seed
-misses cap_clk[0].
+cells saw its rise, and retries a training whose pattern check fails. Its
+RTL is that of commit 45376ac. The locks were made from the designated run
+of 0cd187c (image A, seed 1, commit ebaf912), and ``make full FLOW_JOBS=8``
+ran in a clean clone of ebaf912 with build/ empty. It exited 0 after 1,394 s
+(23 min 14 s): all eight runs meet every clock, hold and crossing, the shell
+is identical in both images, and the capture model, the self-calibration
+model, the trim map and ecppack pass.
+
+A first release run, of 043765f (RTL of d21e277), exited 2. It is described
+below with the changes that followed it.
 
 Designated runs
 ---------------
 
-Four designated runs were made. Each ran ``make locks`` alone.
+Each designated run ran ``make locks`` alone.
 
 ======== ===================================== =========== ======== =========
 RTL      Change tried                          cap_clk[0]  bit_clk  core_clk
@@ -28,126 +31,139 @@ d21e277  counted hits registered before the    166.22 MHz  176.99   93.65
          final histogram rule
 01f34bf  core reset copy beside the trigger    162.58 MHz  146.74   89.94
          unit's fifos
+45376ac  round flags from down counters, the   155.28 MHz  179.50   97.37
+         reset copy again, failure count
+         written a cycle after the check
+0cd187c  sample fifo slices in a receiver      164.64 MHz  172.95   99.15
+         area
 ======== ===================================== =========== ======== =========
 
-The first run stopped in the post-route hook on a Python iteration that
-nextpnr 0.11's net user list does not allow, after reporting its clocks. Its
-cap_clk[0] path was one tap-clear register that synthesis had merged across
-the three converters, 6.0 ns of route from the ADC pins to a trigger
-converter. The second run's path ran from the round-mode synchronizer through
-the converters' new counted flag to the histogram's flags across the die, and
-its bit_clk path through the training timer's load logic. The locks were
-made from the run of d21e277, which met every clock; its one failure was a
-reset crossing of rule S, 6.385 ns against 6.250 ns, from the core reset
-register to the write-side reset synchronizer of the trigger unit's response
-fifo. A core_clk copy of the reset beside the fifos moved that crossing, but
-its designated run missed bit_clk (146.74 MHz) on the enable of the training
-failure count, so the change was taken back (6559a5c) and the locks of
-d21e277 kept.
+The first release run took its locks from d21e277. Its misses are in the
+section below. The runs of 45376ac and 0cd187c were made after it:
+
+* The round flags of the histograms come from two 22-bit down counters,
+  each loaded at the clear with its round point less two, whose sign bit
+  ends a carry chain. The 21-bit masked compare that they replace was the
+  cap_clk[0] path of every missed run.
+* The core reset copy beside the trigger unit's fifos was taken back after
+  01f34bf because that run missed bit_clk on the enable of the training
+  failure count, five LUT levels after the state register. The count is
+  now written a cycle after the check from registered flags, so the copy
+  came back.
+* In the run of 45376ac one of the four slices of the receiver's sample fifo
+  was placed 61 columns from the others in the top band::
+
+      Info:    routing  3.03  3.42 Net shell.adc_rx.streaming_..._TRELLIS_FF_DI_Q[0] (97,9) -> (33,12)
+      ERROR: Max frequency for clock 'shell.cap_clk[0]': 155.28 MHz (FAIL at 160.00 MHz)
+
+  The slices now sit in a receiver area, the half of the top band beside
+  the receiver (``doc/floorplan.rst``).
+
+The designated run of 0cd187c met every clock, and ``flow/check_hold.py``
+on it passed hold and every crossing. The trim was TRIM_C 21, TRIM_D 3 with
+a residual of -15.8 ps at nextpnr's maximum figures.
 
 Timing and crossings
 --------------------
 
-=============== =========== ====== ======================================
-Run             Worst ratio Result Failures
-=============== =========== ====== ======================================
-A 1 (committed) 1.004       met
-A 2             1.043       failed rule S reset crossing 6.381 ns
-A 3             1.043       failed rule S reset crossing 6.385 ns
-A 4             0.987       failed cap_clk[0] 157.88 MHz, rule S 6.385 ns
-B 1 (committed) 0.982       failed cap_clk[0] 157.11 MHz
-B 2             0.997       failed cap_clk[0] 159.49 MHz, rule S 6.381 ns
-B 3             0.976       failed cap_clk[0] 156.20 MHz, rule S 6.385 ns
-B 4             1.005       met
-=============== =========== ====== ======================================
+==== ========== ======= ======== ======= =========== ======
+Run  cap_clk[0] bit_clk core_clk Worst   Worst hold  Result
+                                 ratio   slack
+==== ========== ======= ======== ======= =========== ======
+A 1  169.38     166.44  98.60    1.040   0.359 ns    met
+A 2  168.83     173.19  95.39    1.055   0.359 ns    met
+A 3  169.43     174.83  99.03    1.059   0.359 ns    met
+A 4  164.93     168.32  97.42    1.031   0.359 ns    met
+B 1  164.47     173.19  99.18    1.028   0.359 ns    met
+B 2  164.50     173.19  97.29    1.028   0.359 ns    met
+B 3  164.93     167.70  100.25   1.031   0.359 ns    met
+B 4  166.92     169.84  97.21    1.043   0.359 ns    met
+==== ========== ======= ======== ======= =========== ======
 
-The ratio is the worst achieved Fmax over its target of any clock.
-
-Worst Fmax over the eight runs, against release 1.1:
-
-================ ========== ============ ============
-Clock            Target     Release 1.1  Release 1.2
-================ ========== ============ ============
-cap_clk[0]       160 MHz    met          156.20 (B 3)
-cap_clk[4]       160 MHz    met          298.51 (B 2)
-bit_clk          160 MHz    161.6 (B 1)  170.59 (B 2)
-core_clk         80 MHz     81.43 (B 1)  91.74 (B 2)
-sdram_clk        133.33 MHz met          166.44 (A 2)
-usb_clk          60 MHz     met          102.51 (A 4)
-================ ========== ============ ============
-
-Every cap_clk[0] miss is the same path: the histogram's half-round flag,
-``at_half``, formed from ``total``, ``low_mask`` and ``half_before`` in a
-21-bit masked compare of about seven LUT levels, in the shell's locked
-placement, with 5.0 to 5.2 ns up to its last LUT::
-
-    Info: Critical path report for clock 'shell.cap_clk[0]' (posedge -> posedge):
-    Info:   clk-to-q  0.40  0.40 Source shell.trigger.histogram_unit[0].total_TRELLIS_FF_Q_4.Q
-    ERROR: Max frequency for clock 'shell.cap_clk[0]': 157.11 MHz (FAIL at 160.00 MHz)
-
-The logic is that of release 1.1, where it met; the shell placement of the
-new locks leaves it at 156 to 160 MHz when routed. No fix was tried in this
-release. Hold is met in all eight runs (worst slack 0.359 ns). The rule S
-reset crossing is over its bound in five runs and within it in A 1, B 1 and
-B 4, with the same locked placement.
-
-The tap hop of the PLL B word passes rule C at all 160 trim offsets with the
-chain at both figures and the tap for m and for m off by 1/16 either way; in
-the designated run the worst setup margin is 0.441 ns (trim 41, maximum
-chain) and the worst hold margin 0.663 ns (trim 112, minimum chain).
+Frequencies in MHz. The ratio is the worst achieved Fmax over its target of
+any clock, as ``flow/check_runs.py`` reports it. The worst crossing of every
+run is the differential rule C of the bit clock retimer (1.437 to 1.494 ns
+against 1.560 ns). The core reset crossing into cap_clk[0] takes 3.223 to
+3.247 ns against 6.250 ns (first run: 6.381 to 6.385 ns in five runs). The
+tap hop of the PLL B word passes rule C at all 160 trim offsets in every
+run, with a worst setup margin of 0.369 ns and a worst hold margin of
+0.646 ns. The round length k (ref_clk) now reaches the loads of the round
+point counters through LUTs into their LSR pins, so the check judges that
+quasi-static crossing under the reset row of rule S (4.755 to 5.011 ns
+against 6.250 ns) and not under rule H (12.5 ns).
 
 Shell, capture and calibration
 ------------------------------
 
-The shell is identical in the two images: 29,824 shell cells and 1,072
-carry feed cells on the same bels, the locked nets on the same pips and every
-clock on the same global network (``flow/check_runs.py`` reported no
-difference). Utilization of the committed seed:
-
-====== ============ ========== ======= ============ ============ ======= ======
-Image  LUT4, 1.1    FF, 1.1    RAM 1.1 LUT4, 1.2    FF, 1.2      RAM 1.2 MULT
-====== ============ ========== ======= ============ ============ ======= ======
-A      45,524       42,231     144     45,887       42,796       144     8
-B      44,056       31,303     139     44,419       31,868       139     8
-====== ============ ========== ======= ============ ============ ======= ======
-
-Group offset and trim: +2,325 ps at nextpnr's maximum figures and +871 ps
-at its minimum (spread 1,454 ps, release 1.1: 1,463 ps); the designated trim
-TRIM_C 25, TRIM_D 0 leaves -18.8 ps at the maximum figures (release 1.1:
-TRIM_C 23, TRIM_D 2, -5.6 ps). ``model.capture`` passed 23 of 23 checks: DNL
-0.120 bin worst with the assumed 20 ps clock spread (release 1.1: 0.086), INL
-with the other image's table 0.030 (0.030). ``model.selfcal`` on the routed
-retiming with 3 ns pulses: 64 of 64 cases converge, residual -18.8 to +11.6
-ps, DNL 0.120 and INL with the other image's table 0.098 worst (release 1.1,
-ideal retiming and step edges: -5.6 to +15.8 ps, 0.092 and 0.104).
-
-Trim map
---------
-
-In ``make full`` the trim map stopped at once, because flow/pnr.sh left the
-four runs that missed a clock without their retiming entries::
-
-    error: build/flow/runs/A_4: no retiming entries, run flow/retiming.py on the run first
-
-``flow/retiming.py`` was then run on those four runs and the trim map on all
-eight, from the same clone by hand::
+The shell is identical in the two images: 29,674 shell cells and 1,064
+carry feed cells on the same bels, the 20 locked nets on the same pips and
+the 14 clocks on the same global networks (``flow/check_runs.py``). The
+group offset is +929 ps at nextpnr's minimum figures and +2,367 ps at its
+maximum (spread 1,438 ps). ``model.capture`` passed 23 of 23 checks and
+``model.selfcal`` 64 of 64 cases. The trim map ran in ``make full`` on all
+eight runs::
 
     starts: 5120, within 40 ps 5120, converged outside 0, held 0
     starts with a round drawn while a cell is misretimed: 0, with such a round passed: 0 (0 rounds)
-    rounds per start 2 to 48, retrims 0 to 18
     fewest non-zero codes of a consistent round with the sweep condition: 6 (SWEEP_CODES 5)
     PASS every start converges within the budget and the fewest codes are above SWEEP_CODES
+    PASS tests/cases/retiming/trim_map_bad_route.json: rejected with 'starts do not converge within 40 ps'
 
-Every start of the 160 trim indices converges within 40 ps at both figures,
-with 3 and 8 ns pulses, both inputs, both images and the four seeds, in 8 s
-on three workers; on the release 1.1 runs 3,182 of 12,800 starts were held
-(``runs/model/trim_map_1_1.rst``). flow/pnr.sh now runs the extraction
-whenever nextpnr has written the SDF, so the next ``make full`` maps every
-run. The bad-route case was rejected as it must be. ecppack wrote the
-bitstreams of A 1, A 2, A 3 and B 4.
+ecppack wrote the bitstreams of all eight runs. The placement pictures of
+the committed seed are ``placement_1_2_a.png`` and ``placement_1_2_b.png``.
 
-Not done
---------
+Against release 1.1
+-------------------
 
-No further closure attempt was made after this run. The known issues of the
-README list the two open targets with their figures and causes.
+==================================== ====================== ======================
+Figure                               Release 1.1 (6ed15e0)  Release 1.2 (ebaf912)
+==================================== ====================== ======================
+Image A, LUT4 / FF / block RAM       45,524 / 42,231 / 144  45,762 / 42,763 / 144
+Image B, LUT4 / FF / block RAM       44,056 / 31,303 / 139  44,294 / 31,835 / 139
+Worst cap_clk[0] (160 MHz)           met on all runs        164.47 (B 1)
+Worst cap_clk[4] (160 MHz)           met on all runs        309.79 (A 1)
+Worst bit_clk (160 MHz)              161.6 (B 1)            166.44 (A 1)
+Worst core_clk (80 MHz)              81.43 (B 1)            95.39 (A 2)
+Worst sdram_clk (133.33 MHz)         met on all runs        170.27 (A 3)
+Worst usb_clk (60 MHz)               met on all runs        105.60 (A 1)
+Worst hold slack                     0.359 ns               0.359 ns
+Group offset spread, min to max      1,463 ps               1,438 ps
+Designated trim, residual            23, 2, -5.6 ps         21, 3, -15.8 ps
+DNL, 20 ps clock spread              0.086 bin              0.112 bin
+INL with the other image's table     0.030 bin              0.031 bin
+Engine model, residual               -5.6 to +15.8 ps       -15.8 to +30.6 ps
+Engine model, DNL / INL other        0.092 / 0.104 bin      0.129 / 0.150 bin
+Trim map, starts held                3,182 of 12,800        0 of 5,120
+==================================== ====================== ======================
+
+LUT4 counts are nextpnr's TRELLIS_COMB of the committed seed. The release
+1.1 trim map ran the earlier histogram rule on those routes
+(``runs/model/trim_map_1_1.rst``). The release 1.1 engine model used ideal
+retiming and step edges; release 1.2 uses the routed retiming and 3 ns
+pulses.
+
+First release run (043765f)
+---------------------------
+
+The first run, in a clean clone of 043765f, exited 2 after 1,258 s. A 1 and
+B 4 met every clock and crossing. A 4 and B 1 to B 3 missed cap_clk[0]
+(156.20 to 159.49 MHz), all on the histogram's half-round flag::
+
+    Info:   clk-to-q  0.40  0.40 Source shell.trigger.histogram_unit[0].total_TRELLIS_FF_Q_4.Q
+    ERROR: Max frequency for clock 'shell.cap_clk[0]': 157.11 MHz (FAIL at 160.00 MHz)
+
+Five runs took 6.381 to 6.385 ns against the 6.250 ns of rule S on the
+reset crossing from the core reset register into the write-side reset
+synchronizer of the trigger unit's response fifo. The trim map of that
+``make full`` stopped on the four runs that had missed a clock, because
+flow/pnr.sh wrote no retiming entries for them; it was then run by hand on
+all eight and passed (5,120 of 5,120 starts within 40 ps). flow/pnr.sh now
+extracts the entries from every run that wrote an SDF, and the second run's
+map ran inside ``make full``.
+
+Not checked
+-----------
+
+The clock arrival at the capture cells is assumed, because nextpnr gives the
+global network no delay (README known issue 2). Hold and crossings are
+judged by the project's own tool from the SDF (known issue 7).

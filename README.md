@@ -75,27 +75,26 @@ its inputs changes.
 
 ## Status
 
-This README describes release 1.2, whose RTL is that of commit d21e277 and
-whose locks were made from its designated run (commit 043765f). Release 1.2
-retimes the PLL B capture cells through a tap chosen from a measured group
-phase, counts a hit in the histograms only when the PLL A cells saw its
-rise, and retries a training whose pattern check fails before raising a
-training fault. The release run of `make full` in a clean clone of 043765f
-with build/ empty did not close (release 1.2 is not declared): A 1 and B 4 meet every clock, hold and
-crossing, but image A closes on its committed seed only and image B's
-committed seed misses cap_clk[0] (`runs/flow/release_1_2.rst`, known issue
-14). Every other figure names its run, recorded in `runs/`. Release 1.1
-(commit 6ed15e0) closed both images (`runs/flow/release_1_1.rst`).
+This README describes release 1.2, whose RTL is that of commit 45376ac and
+whose locks were made from the designated run of 0cd187c (commit ebaf912).
+Release 1.2 retimes the PLL B capture cells through a tap chosen from a
+measured group phase, counts a hit in the histograms only when the PLL A
+cells saw its rise, and retries a training whose pattern check fails before
+raising a training fault. `make full` in a clean clone of ebaf912 with build/
+empty exited 0: both images close on all four seeds
+(`runs/flow/release_1_2.rst`). Every other figure names its run, recorded in
+`runs/`. The first release run of release 1.2 (commit 043765f) did not close;
+its misses and their fixes are in the same record.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Both images at full size | met | A: 45,887 TRELLIS_COMB, 42,796 FF, 144 block RAMs, 8 multipliers; B: 44,419, 31,868, 139, 8 (release 1.2 run). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
-| Every clock met on the committed seed and one of three others, hold too, both images | open (known issue 14) | Release 1.2 run: A 1 and B 4 meet every clock; A 4, B 1, B 2 and B 3 miss cap_clk[0] (156.20 to 159.49 MHz) on the histogram's half-round compare; worst hold slack 0.359 ns. Release 1.1 met on all eight runs |
-| Every clock crossing listed, synchronized and bounded in the routed delays | open (known issue 14) | Every crossing listed and synchronized; the PLL B tap hop passes rule C at all 160 trim offsets (designated run: setup 0.441 ns, hold 0.663 ns); one reset crossing of rule S, core_clk into the trigger unit's fifo reset synchronizers, takes 6.381 to 6.385 ns against 6.250 ns in A 2, A 3, A 4, B 2 and B 3 (release 1.2 run) |
-| Shell placed once and locked, identical in both images | met | 29,824 shell cells and 1,072 carry feed cells on the same bels, the locked nets on the same pips, every clock on the same global network (release 1.2 run) |
-| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread; 0 ps match (release 1.2 run, `model.capture`) |
-| Group residual within the 40 ps budget | met | Designated trim TRIM_C 25, TRIM_D 0: -18.8 ps at nextpnr's maximum figures and -1,472.8 ps at its minimum. The engine model (k 16) on the routed retiming ends at -18.8 to +11.6 ps in 64 of 64 cases, and the trim map converges within 40 ps from all 160 trim indices in 5,120 of 5,120 starts (both figures, both inputs, both images, four seeds, 3 and 8 ns pulses), no round passed with a cell misretimed, fewest codes 6 against SWEEP_CODES 5 (release 1.2 run; the map was run by hand after `make full`, see the record) |
-| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.120 bin at the designated trim with the assumed 20 ps clock spread, INL 0.030 (`model.capture`); with the engine's own tables from any start, DNL 0.120 and INL 0.098 with the other image's table worst (`model.selfcal`); both release 1.2 run |
+| Both images at full size | met | A: 45,762 TRELLIS_COMB, 42,763 FF, 144 block RAMs, 8 multipliers; B: 44,294, 31,835, 139, 8 (release 1.2 run of ebaf912). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
+| Every clock met on the committed seed and one of three others, hold too, both images | met | All eight runs meet every clock (worst Fmax over target 1.028, B 1 and B 2 cap_clk[0] 164.47 and 164.50 MHz; worst bit_clk 166.44 MHz, core_clk 95.39 MHz); worst hold slack 0.359 ns (release 1.2 run of ebaf912) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | Every crossing listed, synchronized and within its bound in all eight runs, worst the bit clock retimer's differential rule C (1.494 ns against 1.560 ns); the PLL B tap hop passes rule C at all 160 trim offsets (setup 0.369 ns, hold 0.646 ns worst) (release 1.2 run of ebaf912) |
+| Shell placed once and locked, identical in both images | met | 29,674 shell cells and 1,064 carry feed cells on the same bels, the 20 locked nets on the same pips, the 14 clocks on the same global networks (release 1.2 run of ebaf912) |
+| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread; 0 ps match (release 1.2 run of ebaf912, `model.capture`) |
+| Group residual within the 40 ps budget | met | Designated trim TRIM_C 21, TRIM_D 3: -15.8 ps at nextpnr's maximum figures and -1,453.8 ps at its minimum. The engine model (k 16) on the routed retiming ends at -15.8 to +30.6 ps in 64 of 64 cases, and the trim map converges within 40 ps from all 160 trim indices in 5,120 of 5,120 starts (both figures, both inputs, both images, four seeds, 3 and 8 ns pulses), no round passed with a cell misretimed, fewest codes 6 against SWEEP_CODES 5 (release 1.2 run of ebaf912) |
+| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.112 bin at the designated trim with the assumed 20 ps clock spread, INL 0.031 (`model.capture`); with the engine's own tables from any start, DNL 0.129 and INL 0.150 with the other image's table worst (`model.selfcal`); both release 1.2 run of ebaf912 |
 | Self-calibration on live triggers | met in simulation and in the model | The calibration cases pass on the release 1.2 RTL (in the 88 of 88 top-level cases of the CI run of 0269e3a); `retime/power_up_in_window_a` fails on release 1.1 and passes with the tap retimer; `full/cal_power_up_sweep_a` (k 16, 3.4 M edges per input) passed on release 1.1, on the first tap retimer RTL and on the release RTL, table at 50.44 ms after 15 retrims, 19.4 ps (`runs/sim/power_up_sweep.rst`); trim map above; statistics in `doc/calibration.rst` |
 | Per-lane ADC training on the test pattern | met in simulation | lane skews to 0.4 bit, clamped lanes that pass, a stuck lane and a lane 0.6 bit off ending in the training fault with no frame, a check that fails once, retrain and PLL loss during the retries (`runs/sim/training_fault.rst`, `tests/unit/capture/tb_adc_train.sv`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
@@ -110,7 +109,7 @@ committed seed misses cap_clk[0] (`runs/flow/release_1_2.rst`, known issue
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
 | Planted faults caught by CI | met | 6 of 6 rows caught in the CI run of 0269e3a; fault 3 by `make sim-smoke` after `cal_offset_sign_a` was added to it (known issue 10) |
-| Bitstream packs | met | ecppack wrote the bitstreams of A 1, A 2, A 3 and B 4 in the release 1.2 run (the other four runs stop at their timing failure); `make pack` packs both images in CI |
+| Bitstream packs | met | ecppack wrote the bitstreams of all eight runs (release 1.2 run of ebaf912); `make pack` packs both images in CI |
 | CI within twenty minutes | met on an idle machine | 22 min 18 s (exit 0) for a clean checkout of 0269e3a with coverage, the power-up sweep and the netlist runs beside it on the same machine; 12 min 5 s for d7726d3 on an idle machine (`runs/ci/clean_checkout.rst`). The release 1.2 tree was not timed alone |
 
 ## Known issues
@@ -121,8 +120,8 @@ Each item gives its reason. Items marked open are targets not yet met.
    within their own group and carried to cap_clk[0] through a tap chosen
    from the measured group phase m, so their retiming no longer depends on
    the trim. Rule C judges the tap hop at all 160 trim offsets with m and
-   with m off by 1/16 either way. The routed margins (setup 0.441 ns and
-   hold 0.663 ns in the designated run of d21e277) are well below the
+   with m off by 1/16 either way. The routed margins (setup 0.369 ns and
+   hold 0.646 ns worst in the release 1.2 run of ebaf912) are well below the
    quarter period of the design, because the toggle routes spread over the
    capture area. m is estimated from the toggles as routed, so the +/-1/16
    bound holds against the clock edges only in simulation. The model of the
@@ -161,7 +160,8 @@ Each item gives its reason. Items marked open are targets not yet met.
    engine model from all 160 trim indices on every release run's routed
    retiming, with pulses of 3 and 8 ns and k 16, from one random seed; the
    widths between the histogram rule's 2.25 ns and 3 ns were not mapped,
-   and at 2.25 ns 12 of 320 starts of the designated run are held. The
+   and at 2.25 ns 12 of 320 starts were held on a designated run of the
+   tap retimer RTL with the final histogram rule (commit fc16f81). The
    histograms count a hit only when the PLL A cells saw its rise
    (`doc/specification.rst`, trigger pulse width), so pulses narrower than
    3 ns can go uncounted, and far from the calibrated offset a step can be
@@ -227,20 +227,15 @@ Each item gives its reason. Items marked open are targets not yet met.
     calibration check, a clean checkout of 73f378b took 11 min 44 s. The
     simulation itself is as long as before (about 115 min of CPU time).
 
-14. **Open: release 1.2 closure.** The release run of 043765f meets every
-    clock, hold and crossing in A 1 (the committed seed of A) and B 4 only.
-    A 4, B 1, B 2 and B 3 miss cap_clk[0] at 156.20 to 159.49 MHz on the
-    trigger unit's half-round flag, a 21-bit masked compare of the round
-    total that met in release 1.1 and now routes slower in the new locked
-    shell placement; no fix was tried. Five runs take 6.381 to 6.385 ns
-    against the 6.250 ns of rule S on the reset crossing from the core
-    reset register into the write-side reset synchronizer of the trigger
-    unit's response fifo. Three attempts were made on the way: the tap
-    clears given their own reset (a merged register had driven them across
-    the die), the counted hits registered before the histograms, and a core
-    reset copy beside the trigger unit's fifos, which moved the crossing
-    but cost bit_clk (146.74 MHz in its designated run) and was taken back
-    (`runs/flow/release_1_2.rst`). In `make full` the trim map stopped on the
-    four runs that missed a clock, which had no retiming entries; it was run
-    by hand on all eight and passed, and flow/pnr.sh now extracts the
-    entries from every run that wrote an SDF.
+14. **Closed: release 1.2 closure.** The first release run (043765f) met
+    every clock, hold and crossing in A 1 and B 4 only. A 4 and B 1 to B 3
+    missed cap_clk[0] at 156.20 to 159.49 MHz on the histogram's half-round
+    flag, a 21-bit masked compare, and five runs took 6.381 to 6.385 ns
+    against the 6.250 ns of rule S on the core reset crossing into the
+    trigger unit's response fifo. The round flags now come from down
+    counters whose sign bit ends a carry chain, the fifos take a core reset
+    copy beside them, the training failure count is written a cycle after
+    the check (the copy had cost bit_clk on its enable), and the four slices
+    of the receiver's sample fifo sit in a receiver area (one had been placed
+    61 columns from the others). The release run of ebaf912 met everything
+    on all eight runs (`runs/flow/release_1_2.rst`, review rows AP to AR).

@@ -1,4 +1,4 @@
-.PHONY: sim sim-cases sim-build sim-fail sim-full sim-rearm sim-retime coverage sim-netlist sim-4state sim-smoke
+.PHONY: sim sim-cases sim-build sim-fail sim-full sim-rearm sim-retime sim-retime-build coverage sim-netlist sim-4state sim-smoke
 
 TB_BUILD := $(BUILD)/tb
 TB_JOBS ?= 4
@@ -148,7 +148,9 @@ $(SIM_RETIME_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMIT
 	  $(TB_PRIMITIVES) $(filter-out rtl/pkg/ets_pkg.sv,$(TB_RTL_COMMON)) $(TB_MODELS) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
-sim-retime: $(SIM_RETIME_BUILD)/a/sim
+sim-retime-build: $(SIM_RETIME_BUILD)/a/sim
+
+sim-retime: sim-retime-build
 	$(PYTHON) tests/tb/run_cases.py --build $(SIM_RETIME_BUILD) --out $(SIM_RETIME_BUILD)/runs --jobs $(TB_JOBS) \
 	  --wall-timeout 1800 --sim-timeout-us 5000 $(SIM_RETIME_CASES)
 

@@ -4,6 +4,28 @@ CI in a clean checkout
 Release 1.2
 -----------
 
+``env -i PATH=$PATH HOME=<empty folder> CI=true bash .ci/run`` was run in a
+fresh clone of commit 1deb435 (release 1.2 RTL and locks) with an empty build
+folder. It exited 0 after 968 s (16 min 8 s), with the power-up sweep of
+``make sim-full`` on one core beside it for the first 7 minutes. It ran 88
+of 88 top-level cases, the two routed-cell cases, the must-fail case, 501
+pytest tests, the unit suites and six planted faults, all caught::
+
+    88 of 88 cases pass
+    2 of 2 cases pass
+    edge_lane_nowords_a failed as it must: frame 1 word
+    6 passed, 0 failed
+
+The run of cba8175 before it exited 0 after 1,318 s (21 min 58 s) with the
+sweep and the netlist runs beside it. Its two routed-cell cases, the
+longest, waited for a make slot until about 815 s after their testbench was
+built at 288 s, and ended at 1,318 s, while the other cases had ended at
+1,073 s. ``.ci/run`` now builds that testbench with the others before
+``make test`` (1deb435).
+
+Release 1.2, first release run
+------------------------------
+
 ``env -i PATH=$PATH HOME= CI=true bash .ci/run`` was run in a fresh clone of
 commit 0269e3a (release 1.2 RTL and locks) with an empty build folder. It
 exited 0 after 1,338 s (22 min 18 s), over the twenty-minute aim, while
@@ -19,7 +41,8 @@ all caught::
     6 passed, 0 failed
 
 The tree was not timed alone. ``train_stuck_a`` (about 7 minutes) is not yet
-in ``tests/tb/case_times.txt``, so it starts first as a case without a time.
+in ``tests/tb/case_times.txt``, so it starts first as a case without a time,
+as do the other cases added in release 1.2.
 
 Release 1.1, merged tree
 ------------------------

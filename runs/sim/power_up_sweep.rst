@@ -52,3 +52,8 @@ On the release RTL (d21e277, final histogram rule) the case ran in ``make
 sim-full``: the table came at 50.44 ms after 15 retrims, CLOCK_TRIM 0x223,
 group b 19.4 ps off, calibration check passed, 7,035.9 s of wall time
 (``runs/sim/release_1_2_cases.rst``).
+
+On the RTL of 45376ac (round flags from down counters, release commit
+ebaf912) the case ran again in ``make sim-full``: the table came at 50.44 ms
+after 15 retrims, group b 19.4 ps off, calibration check passed, 6,951.9 s of
+wall time (``runs/sim/release_1_2_cases.rst``).

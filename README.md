@@ -95,22 +95,22 @@ its misses and their fixes are in the same record.
 | Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread; 0 ps match (release 1.2 run of ebaf912, `model.capture`) |
 | Group residual within the 40 ps budget | met | Designated trim TRIM_C 21, TRIM_D 3: -15.8 ps at nextpnr's maximum figures and -1,453.8 ps at its minimum. The engine model (k 16) on the routed retiming ends at -15.8 to +30.6 ps in 64 of 64 cases, and the trim map converges within 40 ps from all 160 trim indices in 5,120 of 5,120 starts (both figures, both inputs, both images, four seeds, 3 and 8 ns pulses), no round passed with a cell misretimed, fewest codes 6 against SWEEP_CODES 5 (release 1.2 run of ebaf912) |
 | DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.112 bin at the designated trim with the assumed 20 ps clock spread, INL 0.031 (`model.capture`); with the engine's own tables from any start, DNL 0.129 and INL 0.150 with the other image's table worst (`model.selfcal`); both release 1.2 run of ebaf912 |
-| Self-calibration on live triggers | met in simulation and in the model | The calibration cases pass on the release 1.2 RTL (in the 88 of 88 top-level cases of the CI run of 0269e3a); `retime/power_up_in_window_a` fails on release 1.1 and passes with the tap retimer; `full/cal_power_up_sweep_a` (k 16, 3.4 M edges per input) passed on release 1.1, on the first tap retimer RTL and on the release RTL, table at 50.44 ms after 15 retrims, 19.4 ps (`runs/sim/power_up_sweep.rst`); trim map above; statistics in `doc/calibration.rst` |
-| Per-lane ADC training on the test pattern | met in simulation | lane skews to 0.4 bit, clamped lanes that pass, a stuck lane and a lane 0.6 bit off ending in the training fault with no frame, a check that fails once, retrain and PLL loss during the retries (`runs/sim/training_fault.rst`, `tests/unit/capture/tb_adc_train.sv`) |
+| Self-calibration on live triggers | met in simulation and in the model | The calibration cases pass on the release RTL (88 of 88 top-level cases, CI run of 1deb435); `retime/power_up_in_window_a` fails on release 1.1 and passes with the tap retimer; `full/cal_power_up_sweep_a` (k 16, 3.4 M edges per input) passed on release 1.1, on the first tap retimer RTL, on d21e277 and on the release RTL 45376ac: table at 50.44 ms after 15 retrims, 19.4 ps (`runs/sim/power_up_sweep.rst`); trim map above; statistics in `doc/calibration.rst` |
+| Per-lane ADC training on the test pattern | met in simulation | lane skews to 0.4 bit, clamped lanes that pass, a stuck lane and a lane 0.6 bit off ending in the training fault with no frame, a check that fails once, retrain and PLL loss during the retries, all among the 88 cases of the CI run of 1deb435 (`runs/sim/training_fault.rst`, `tests/unit/capture/tb_adc_train.sv`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
-| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times | `make sim-rearm` on the RTL of d21e277: re-arm 186 to 525 us after the lock returns, each PLL and frame lock, both variants, pattern training and the engine enabled; 635.2 and 856.5 us with one and three failed trainings (`runs/sim/release_1_2_cases.rst`). A re-arm through the training fault is outside the target (known issue 6) |
-| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on the RTL of d21e277 (4 of 4 cases): rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.39 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_2_cases.rst`) |
-| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (499 tests, CI run of 0269e3a); the engine RTL matches the model's round vectors in `make unit-cal` |
-| Top-level testbench | met | 88 of 88 cases, the two routed-cell cases and the must-fail case in the CI run of 0269e3a (release RTL); 88 of 88 in the coverage build (`runs/sim/release_1_2_cases.rst`) |
-| Line coverage of the RTL at 90% | met | 94.7%, 3,771 of 3,984 lines over the 88 cases, release RTL (`runs/sim/release_1_2_cases.rst`) |
-| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of the release RTL (`runs/sim/release_1_2_cases.rst`) |
-| Four-state run shows no unknown control output after reset | met | `make sim-4state` on the release RTL (`runs/sim/release_1_2_cases.rst`) |
+| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times | `make sim-rearm` on the release RTL 45376ac: re-arm 186.8 to 524.7 us after the lock returns, each PLL and frame lock, both variants, pattern training and the engine enabled; 635.2 and 856.5 us with one and three failed trainings (`runs/sim/release_1_2_cases.rst`). A re-arm through the training fault is outside the target (known issue 6) |
+| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on the release RTL 45376ac (4 of 4 cases): rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.39 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_2_cases.rst`) |
+| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (501 tests, CI run of 1deb435); the engine RTL matches the model's round vectors in `make unit-cal` |
+| Top-level testbench | met | 88 of 88 cases, the two routed-cell cases and the must-fail case in the CI run of 1deb435 (release RTL); 88 of 88 in the coverage build (`runs/sim/release_1_2_cases.rst`) |
+| Line coverage of the RTL at 90% | met | 94.7%, 3,779 of 3,992 lines over the 88 cases, release RTL 45376ac (`runs/sim/release_1_2_cases.rst`) |
+| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of the release RTL 45376ac (`runs/sim/release_1_2_cases.rst`) |
+| Four-state run shows no unknown control output after reset | met | `make sim-4state` on the release RTL 45376ac (`runs/sim/release_1_2_cases.rst`) |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
-| Planted faults caught by CI | met | 6 of 6 rows caught in the CI run of 0269e3a; fault 3 by `make sim-smoke` after `cal_offset_sign_a` was added to it (known issue 10) |
+| Planted faults caught by CI | met | 6 of 6 rows caught in the CI run of 1deb435; fault 3 by `make sim-smoke` after `cal_offset_sign_a` was added to it (known issue 10) |
 | Bitstream packs | met | ecppack wrote the bitstreams of all eight runs (release 1.2 run of ebaf912); `make pack` packs both images in CI |
-| CI within twenty minutes | met on an idle machine | 22 min 18 s (exit 0) for a clean checkout of 0269e3a with coverage, the power-up sweep and the netlist runs beside it on the same machine; 12 min 5 s for d7726d3 on an idle machine (`runs/ci/clean_checkout.rst`). The release 1.2 tree was not timed alone |
+| CI within twenty minutes | met | 16 min 8 s (exit 0) for a clean checkout of 1deb435 with the power-up sweep beside it for its first 7 minutes (`runs/ci/clean_checkout.rst`) |
 
 ## Known issues
 
@@ -239,3 +239,4 @@ Each item gives its reason. Items marked open are targets not yet met.
     of the receiver's sample fifo sit in a receiver area (one had been placed
     61 columns from the others). The release run of ebaf912 met everything
     on all eight runs (`runs/flow/release_1_2.rst`, review rows AP to AR).
+

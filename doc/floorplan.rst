@@ -116,13 +116,13 @@ converter keeps its place in the right band, beside the bit_clk cells. The top b
 the ring's three RAMs take four sites of row 22 below the ring, and these are
 cut out of the core area and of every core region.
 
-The frame holds 3,903 logic tiles, 37% of the die, for 18,370 shell cells
-(LUTs, flip-flops and distributed RAM write ports), about 29% of its LUT and
-flip-flop bels. The low occupation leaves most of the local routing of the
-shell tiles free, which the locked image needs, because its shell routes are
-found again around a different core. The core of image A (57,850 cells,
-141 block RAMs) takes about 55% of the bels and 90% of the block RAMs of the
-core rectangle.
+The frame holds 3,903 logic tiles, 37% of the die, for 29,674 shell cells
+(LUTs, flip-flops and distributed RAM write ports), about 48% of its LUT and
+flip-flop bels, in the release 1.2 run of ebaf912. The occupation leaves much
+of the local routing of the shell tiles free, which the locked image needs,
+because its shell routes are found again around a different core. The core
+of image A in that run (57,992 cells, 141 block RAMs) takes about 55% of the
+bels and 90% of the block RAMs of the core rectangle.
 
 Each area is a region of the pre-place script, built as one rectangle
 (``createRectangularRegion``) or, where the ring memory is cut out, as several

@@ -158,10 +158,10 @@ Each item gives its reason. Items marked open are targets not yet met.
    or more is needed for continuous operation.
 4. **Self-calibration, other limits.** The trim map of `make full` runs the
    engine model from all 160 trim indices on every release run's routed
-   retiming, with pulses of 3 and 8 ns and k 16, from one random seed; the
-   widths between the histogram rule's 2.25 ns and 3 ns were not mapped,
-   and at 2.25 ns 12 of 320 starts were held on a designated run of the
-   tap retimer RTL with the final histogram rule (commit fc16f81). The
+   retiming, with pulses of 3 and 8 ns and k 16, from one random seed. On
+   the release runs of ebaf912, pulses of 2.75 ns converge from all 2,560
+   starts, while 7 starts at 2.5 ns and 98 at 2.25 ns are held, each about
+   2.6 ns off the calibrated offset (`runs/model/trim_map_narrow_pulses.rst`). The
    histograms count a hit only when the PLL A cells saw its rise
    (`doc/specification.rst`, trigger pulse width), so pulses narrower than
    3 ns can go uncounted, and far from the calibrated offset a step can be

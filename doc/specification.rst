@@ -555,7 +555,9 @@ sum, rounded up to a quarter nanosecond                       2.25 ns
 At 2.25 ns the trim map still held 12 of 320 starts on the designated run of
 the tap retimer (the unlocked run of image A, seed 1, of commit 8279688,
 mapped from commit cbac9d5), at group offsets of +2.58 to +2.91 ns, and at
-3 ns it held none, so the limit is 3 ns. Narrower pulses are still timed for
+3 ns it held none, so the limit is 3 ns. On the eight release runs of
+ebaf912 it held 98 of 2,560 starts at 2.25 ns, 7 at 2.5 ns and none at
+2.75 ns (``runs/model/trim_map_narrow_pulses.rst``). Narrower pulses are still timed for
 acquisition, but may be missing from the histograms. The trim map of the
 calibration manual draws 3 and 8 ns, the widths of the top-level cases that
 run the engine, of which 3 ns is also the shortest pulse.

@@ -371,9 +371,13 @@ Addr   Name            Acc  Content
                             acts as 1 and reads back as written. Reset 4
 0x000B PLL_FAULT       R    [3:0] fault flag of PLL A, B, C, D, [19:16] consecutive failures of
                             PLL A, [23:20] of B, [27:24] of C, [31:28] of D, saturating at 15
+0x000C CAL_SPOILED     R    [15:0] rounds spoiled by a word with two rises or by a change of
+                            the histogram hit rule, saturating; [16] hit rule of the last
+                            round that the engine judged or spoiled (1 full rule, 0 PLL A
+                            rule)
 ====== =============== ==== ===========================================================
 
-Addresses 0x000C to 0x000F are unmapped. CAL_CONTROL, LOCK_TIMEOUT and
+Addresses 0x000D to 0x000F are unmapped. CAL_CONTROL, LOCK_TIMEOUT and
 RETRY_LIMIT are kept like CLOCK_TRIM: no loss or domain reset clears them, and
 they are not in the settings store. The CAL registers are those of the
 calibration engine, whose fields are specified in ``doc/specification.rst``.
@@ -473,21 +477,29 @@ Addr   Name             Acc  Content
 0x0043 HIST_CONTROL     RW   [0] histogram enable, [1] clear (reads 0). While the engine is
                              enabled it runs the histograms itself
 0x0050 HIST_0           R    16 registers, count of raw code q of input 0, saturating. Every
-                             hit of the selected polarity with a PLL A rise around it counts,
-                             a shared pair used up by the word before excepted
-                             (specification, Trigger pulse width), armed or not. While
-                             the engine is enabled, the count of the round in progress
+                             hit of the selected polarity that the histogram hit rule counts
+                             (specification, Histogram hit rule), armed or not. While the
+                             engine is enabled, the count of the round in progress
 0x0060 HIST_1           R    16 registers, input 1
 0x0070 SAMPLE_LATENCY   R    [7:0] latency in capture cycles, [11:8] measured bit clock phase,
                              [23:12] unwrapped delay in 1/16 cycle, [27:24] PLL B group
-                             phase m in 1/16 cycle, [28] m in force, [31] valid
-0x0071 ADC_RX_STATUS    R    [0] trained, [1] frame lock, [2] training fault, [7:4] trainings
-                             (wraps), [31:8] lane faults
+                             phase m in 1/16 cycle, [28] m in force, [29] histogram hit
+                             rule in force (1 full rule: m in force and 4; 0 PLL A rule),
+                             [31] valid
+0x0071 ADC_RX_STATUS    R    [0] trained, [1] frame lock, [2] training fault, [3] training
+                             in progress, [7:4] trainings (wraps), [31:8] lane faults
 0x0072 ADC_RX_COMMAND   W    [0] retrain
 0x0073 TRAIN_STATUS     R    [23:0] data lanes whose setting fell outside the delay range,
                              [24] trained without pattern words, [25] pattern check failed on
                              some lane, of the last training. [29:26] failed trainings in a
                              row, saturating at 15
+0x0074 TRAIN_RESULT     R    result of the last completed training, kept until the next one
+                             completes: [23:0] data lanes that failed the pattern check,
+                             [27:24] frame lanes 0 to 3 that showed no frame (after the taps
+                             were set, or lost during the check), [29:28] cause (0 passed,
+                             1 pattern mismatch, 2 no frame after the taps were set, 3 frame
+                             lost during the check), [31] a training has completed since
+                             the receiver's reset. Cleared by bit_rst
 0x0080 LANE_DELAY       R    32 registers, delay tap of lane n (0-23 data, 24-27 frame, 28-30 bit clocks)
 0x00A0 SPI_CONTROL      RW   [0] start (reads busy), [1] select front end, [13:8] bits (8 to 32),
                              [23:16] divider, SCLK = core_clk / (2 (divider + 1))

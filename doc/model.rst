@@ -28,7 +28,8 @@ Module                       Content
                              (``make selfcal``)
 ``model.retiming``           words as the routed retiming delivers them, from
                              trigger pulses, the group phase code and the
-                             histogram hits that the PLL A rise rule keeps
+                             histogram hits and spoiled words of the hit rule
+                             in force
 ``model.trim_map``           the engine from every trim index on the routed
                              retiming (``make trim-map``, ``make full``)
 ``model.expand_cal``         calibration cases: clock knobs, trigger generators,
@@ -219,6 +220,33 @@ stays 0, because qualified events arrive at most every fourth capture cycle.
 A selected edge must lie at least 5 ps from every sampling instant, two
 selected edges must not share a capture cycle, and pulses must be at least
 1,000 ps wide and must not overlap on one input.
+
+Histogram hit rule
+~~~~~~~~~~~~~~~~~~
+
+``model.retiming.convert_words(levels, full, consumed=False)`` is the
+converter of the histograms, word by word, as given under Histogram hit rule
+in the specification. ``levels`` is a boolean array of shape (W + 2, 16): the
+raw levels of cells 0 to 15 after the polarity is applied, in cell order,
+of the word before the first (row 0), of words 0 to W - 1 and of the word
+after the last (row W + 1). ``full`` is one boolean or an array of W, the
+rule in force for each word (True for the full rule). ``consumed`` is the
+shared pair state left by the word before the first. The function returns a
+``Words`` record of arrays over the W words:
+
+============ ===========================================================
+Field        Content
+============ ===========================================================
+found        the decoder marked a rise (acquisition takes the word)
+code         raw code of the first rise, -1 where none
+counted      the histograms count the word, under its rule
+spoiled      the word holds two rises of its rule
+consumed     the shared pair state after the word
+============ ===========================================================
+
+The trim map, the top-level calibration check and the testbench that
+compares the RTL's histogram path with the model all decode through this
+function.
 
 Time of commands
 ~~~~~~~~~~~~~~~~

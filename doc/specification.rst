@@ -512,55 +512,105 @@ routes no delay, so the clock arrival spread within a cluster is not
 measured. Placing both clusters on one branch is the only measure taken
 against it.
 
+Histogram hit rule
+~~~~~~~~~~~~~~~~~~
+
+The histograms (HIST_0, HIST_1 and the rounds of the calibration engine,
+including the round total) do not take every hit that acquisition takes.
+Which hits they count depends on the group phase m of the PLL B group
+(section Group phase and tap retiming). Acquisition does not use this rule:
+TRIG_EDGES, holdoff, the event FIFO, the time stamps and the codes keep every
+hit.
+
+The terms below are those of the decoder. For word w, smooth[0] is the raw
+level of cell 15 of word w - 1, smooth[1] to smooth[15] are the smoothed
+levels of cells 0 to 14 of word w, and smooth[16] is the raw level of cell 15
+of word w, all after the polarity is applied. rise[p] = !smooth[p] &&
+smooth[p + 1] for p = 0 to 15 marks a rise between instant p - 1 and instant
+p of the word, and the first marked p less one (modulo 16) is the raw code.
+Every step of the smoothed level stream therefore belongs to exactly one
+word. The raw PLL A sequence of word w is cell 11 of word w - 1, cells 0, 1,
+2, 3, 8, 9, 10 and 11 of word w and cell 0 of word w + 1, without smoothing;
+its first step (cell 11 of w - 1 to cell 0 of w) is the head pair of w and
+its last step (cell 11 of w to cell 0 of w + 1) is the tail pair of w, which
+is also the head pair of w + 1. The two pairs are the shared pair of cell 11
+and the next cell 0.
+
+**Rule in force.** The full rule is in force while the group phase is valid
+and m = 4 (nominal), and the PLL A rule otherwise. Each converter registers
+the rule from m and its valid bit, so the rule changes only when m or the
+valid bit does, that is after a lock of PLL B. SAMPLE_LATENCY[29] reads 1
+while the full rule is in force. A round of the calibration engine latches
+the rule at its start; a round in which the rule changes is spoiled (below),
+so no round is counted under two rules. The rule of the last round that the
+engine judged or spoiled reads in CAL_SPOILED[16].
+
+**PLL A rule** (release 1.2). A word w that the decoder found is counted when
+its raw PLL A sequence holds a step from the inactive to the active level:
+inner(w) among the steps from cell 0 to cell 11 of w, tail(w) in its tail
+pair, or head(w) in its head pair. The head pair serves w only when it is
+free, that is when word w - 1 was not counted through its tail pair alone:
+consumed(w) = found(w) and tail(w) and not inner(w) and not (head(w) and
+not consumed(w - 1)), and counted(w) = found(w) and (inner(w) or tail(w) or
+(head(w) and not consumed(w - 1))).
+
+**Full rule.** A word w is counted when the decoder marks a rise at p = 1 to
+15, or at p = 0 through the shared pair: rise[0] counts only when the head
+pair of w steps from the inactive to the active level and word w - 1 did not
+use it up. Word w uses the shared pair up when its only marked rises lie at
+p = 12 to 15, between its cell 11 and the next cell 0, and it was not counted
+through rise[0]:
+
+   head_counted(w) = rise[0] and head(w) and not consumed(w - 1)
+   counted(w)      = rise[1] or ... or rise[15] or head_counted(w)
+   consumed(w)     = (rise[12] or ... or rise[15]) and not (rise[1] or ... or
+                     rise[11]) and not head_counted(w)
+
+consumed is one register shared by both rules; it is cleared by the capture
+reset. The code counted is the decoder's raw code of the word, so under the
+full rule the histograms see the same hits and codes as acquisition, except a
+rise at p = 0 that the shared pair does not carry. The smoothing puts right a
+PLL B cell that has passed one PLL A neighbour, but the raw cell 15 is the
+neighbour of both word ends; the shared pair keeps a pulse whose level at
+cell 15 reads wrong from being counted in both words.
+
+**Spoiled words.** Code density needs every rise of the selected polarity
+counted, and the histograms count at most one hit per word. A word w spoils
+the round in progress when it holds two rises of the rule in force: under
+the full rule two or more of rise[0] to rise[15]; under the PLL A rule two or
+more inactive-to-active steps among the eight steps that w owns in its raw
+PLL A sequence (its head pair and the seven steps from cell 0 to cell 11).
+The PLL A rule uses its own steps because far from the calibrated offset the
+smoothed word of one pulse can show two rises, while the PLL A cells are
+always in order. A spoiled word is still counted by the rule above. A spoiled
+round runs to its total like any other, is announced to the engine with its
+spoil flag, and neither passes, nor is held, nor opens or continues a sweep;
+the engine counts it in CAL_SPOILED[15:0]. A change of the rule in force
+during a round spoils it in the same way. HIST_0 and HIST_1 outside the
+engine's rounds are not spoiled.
+
+The engine therefore calibrates only on triggers whose period exceeds the
+capture period (6.25 ns, 160 MHz) by enough that no word holds two rises. A
+faster periodic trigger puts two rises in one word at least once every few
+hundred words and spoils every round; such a signal must reach the trigger
+input divided. Acquisition of fast triggers is unchanged, since holdoff keeps
+qualified events at least four capture cycles apart.
+
+Range of the full rule and double counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+(Derivation: the group offsets over which m reads 4, with the toggle sampler
+hold window; that a PLL B instant passes at most one PLL A neighbour inside
+that range; the trailing-edge and double counts that remain near its ends and
+their bound on delta. To be completed with the derivation and its table.)
+
 Trigger pulse width
 ~~~~~~~~~~~~~~~~~~~
 
-A hit is counted by the histograms (HIST_0, HIST_1 and the rounds of the
-calibration engine, including the round total) only when the PLL A cells saw
-a rise around it. The raw cell levels after the polarity is applied, without
-the smoothing of the decoder, are taken in the order of their instants: cell
-11 of word w - 1, cells 0, 1, 2, 3, 8, 9, 10 and 11 of word w and cell 0 of
-word w + 1, for a hit in word w. The hit is counted when a cell at the
-inactive level is directly followed by a cell at the active level. The step
-from cell 11 of word w - 1 to cell 0 of word w (the shared pair) belongs to
-the sequences of both words. A word counted through the shared pair at its
-end alone, with no step among its own cells and without the pair at its
-start, uses the pair up, and word w - 1 then gives word w no pair. Otherwise
-word w may use the pair. Without that condition a short pulse can be counted
-in both words once the PLL B cells are out of order, and with the pair
-serving a word only after an uncounted word an edge in every capture word
-would lose every second code 15 hit.
-
-The PLL A cells are always in order, so the trailing edge of a pulse never
-shows such a rise, while the PLL B cells can be out of order at any group
-offset that the trim can set. Far from the calibrated offset an edge can
-still go uncounted, when the word that decodes it holds no PLL A rise
-(calibration manual, Capture range and trim map). Acquisition does not use
-this rule: TRIG_EDGES, holdoff, the event FIFO, the time stamps and the codes
-keep every hit.
-
-A trigger pulse must stay at its active level for at least 3 ns to be
-counted by the histograms and the calibration engine. A pulse covers one PLL
-A instant with its setup and hold whatever its phase from 2.25 ns:
-
-============================================================= ============
-Term                                                          Time
-============================================================= ============
-largest gap between PLL A instants (instants 3 to 8, 11 to 0) 1.953 ns
-in-group clock spread (the budget)                            0.020 ns
-slice flip-flop setup and hold (0 and 0.232 ns, Trellis)      0.232 ns
-sum, rounded up to a quarter nanosecond                       2.25 ns
-============================================================= ============
-
-At 2.25 ns the trim map still held 12 of 320 starts on the designated run of
-the tap retimer (the unlocked run of image A, seed 1, of commit 8279688,
-mapped from commit cbac9d5), at group offsets of +2.58 to +2.91 ns, and at
-3 ns it held none, so the limit is 3 ns. On the eight release runs of
-ebaf912 it held 98 of 2,560 starts at 2.25 ns, 7 at 2.5 ns and none at
-2.75 ns (``runs/model/trim_map_narrow_pulses.rst``). Narrower pulses are still timed for
-acquisition, but may be missing from the histograms. The trim map of the
-calibration manual draws 3 and 8 ns, the widths of the top-level cases that
-run the engine, of which 3 ns is also the shortest pulse.
+(Derivation tables: shortest pulse that acquisition times, about 1.05 ns;
+shortest pulse for the histograms under the full rule, at the widest gap
+inside the m = 4 range, about 1.45 ns; 3 ns under the PLL A rule for the sweep
+from a far offset. To be completed.)
 
 Qualification and holdoff
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -596,8 +646,8 @@ table that timed it. Qualified events are at least four capture cycles
 apart, so the FIFO cannot fill while its read side runs.
 
 The histogram of each input is 16 saturating 32-bit counters in the capture
-domain. Every hit of the selected polarity on that input that passes the PLL A
-rise rule of section Trigger pulse width counts, whether holdoff and arming
+domain. Every hit of the selected polarity on that input that the histogram
+hit rule counts, whether holdoff and arming
 pass it or not, and one hit per capture cycle is taken while the host or the engine
 reads it. While the engine is off the host runs it through HIST_CONTROL.
 While the engine is on it runs rounds instead: a request clears the

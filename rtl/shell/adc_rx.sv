@@ -814,6 +814,8 @@ module ets_adc_rx
     .group_phase_valid (group_phase_valid),
     .hit               (phase_hit),
     .counted           (),
+    .spoiled           (),
+    .rule              (),
     .coarse            (),
     .code              (phase_code)
   );
@@ -1423,8 +1425,8 @@ module ets_adc_rx
                                   {reference_register[31], reference_register[11:0]};
           end
         end else begin
-          cap_response_in <= {measure_state == M_STREAM, 2'd0, group_phase_valid, group_phase, unwrapped,
-                              measured, latency};
+          cap_response_in <= {measure_state == M_STREAM, 1'b0, group_phase_valid && group_phase == 4'd4,
+                              group_phase_valid, group_phase, unwrapped, measured, latency};
         end
       end
     end

@@ -16,7 +16,7 @@ module ets_cal_engine #(
   output logic             cal_restore_busy,
   output logic             cal_trim_valid,
   output logic [7:0]       cal_trim_value,
-  output logic [3:0][31:0] cal_regs,
+  output logic [4:0][31:0] cal_regs,
 
   // capture side of ets_trigger
   output logic             round_mode,
@@ -25,6 +25,8 @@ module ets_cal_engine #(
   output logic             round_input,
   output logic [3:0]       round_index,
   input  logic [1:0]       round_done,
+  input  logic [1:0]       round_spoiled,
+  input  logic [1:0]       round_rule,
   input  logic [20:0]      round_h,
   input  logic [19:0]      round_a,
 
@@ -112,7 +114,8 @@ module ets_cal_engine #(
   logic        sweep_failed, sweep_done, accepted;
   logic [7:0]  generation;
   logic signed [15:0] last_delta;
-  logic [15:0] rounds_passed, rounds_held;
+  logic [15:0] rounds_passed, rounds_held, rounds_spoiled;
+  logic        last_rule;
   logic [7:0]  retrims_requested, retrims_applied, retrims_dropped, last_request;
   logic [2:0]  state_code;
 
@@ -156,6 +159,7 @@ module ets_cal_engine #(
   logic [20:0] h_value;
   logic [19:0] a_value;
   logic        inconsistent, nonuniform, edge_empty;
+  logic        taken_spoiled, taken_rule;
   logic [4:0]  populated;
   logic signed [22:0] group_sum, group_raw;
   logic [21:0] prefix;
@@ -229,6 +233,12 @@ module ets_cal_engine #(
   endfunction
 
   logic round_spoilt, retrim_queued, rounds_wanted, retrimming, computing;
+  logic [1:0] ready;
+  logic       next_input;
+
+  // input 0 first when both rounds are ready
+  assign ready      = round_request & done_seen;
+  assign next_input = !ready[0];
 
   // the master copy goes back once per restore window, and the health unit waits for it
   assign restore_wanted   = restore_window && enable && accepted_mask != '0 && !restore_served;
@@ -255,6 +265,10 @@ module ets_cal_engine #(
       last_delta           <= '0;
       rounds_passed        <= '0;
       rounds_held          <= '0;
+      rounds_spoiled       <= '0;
+      last_rule            <= 1'b0;
+      taken_spoiled        <= 1'b0;
+      taken_rule           <= 1'b0;
       retrims_requested    <= '0;
       retrims_applied      <= '0;
       retrims_dropped      <= '0;
@@ -361,29 +375,25 @@ module ets_cal_engine #(
         E_OFF: ;
 
         E_COUNT: begin
-          if (acq_up && sender == SH_IDLE && !restore_wanted) begin
-            for (int i = 1; i >= 0; i--) begin
-              if (round_request[i] && done_seen[i]) current <= 1'(i);
-            end
-            if (round_request[0] && done_seen[0]) begin
-              scale      <= 4'(5'd20 - round_k[0]);
-              half_limit <= half_bound(round_k[0]);
-            end else begin
-              scale      <= 4'(5'd20 - round_k[1]);
-              half_limit <= half_bound(round_k[1]);
-            end
-            if ((round_request[0] && done_seen[0]) || (round_request[1] && done_seen[1])) begin
-              code_index   <= '0;
-              loading      <= 1'b1;
-              inconsistent <= 1'b0;
-              nonuniform   <= 1'b0;
-              populated    <= '0;
-              edge_empty   <= 1'b0;
-              group_sum    <= '0;
-              group_raw    <= '0;
-              prefix       <= '0;
-              state        <= E_READ;
-            end
+          if (acq_up && sender == SH_IDLE && !restore_wanted && |ready) begin
+            current       <= next_input;
+            scale         <= 4'(5'd20 - round_k[next_input]);
+            half_limit    <= half_bound(round_k[next_input]);
+            taken_spoiled <= round_spoiled[next_input];
+            taken_rule    <= round_rule[next_input];
+            code_index    <= '0;
+            loading       <= 1'b1;
+            inconsistent  <= 1'b0;
+            nonuniform    <= 1'b0;
+            populated     <= '0;
+            edge_empty    <= 1'b0;
+            group_sum     <= '0;
+            group_raw     <= '0;
+            prefix        <= '0;
+            wait_count    <= '0;
+            // a spoiled round is not read, only confirmed
+            if (round_spoiled[next_input]) state <= E_CONFIRM;
+            else                           state <= E_READ;
           end
         end
 
@@ -428,6 +438,11 @@ module ets_cal_engine #(
           if (round_spoilt) begin
             round_request[current] <= 1'b0;
             state                  <= E_COUNT;
+          end else if (wait_count == 4'(CONFIRM_CYCLES - 1) && taken_spoiled) begin
+            rounds_spoiled         <= bump16(rounds_spoiled);
+            last_rule              <= taken_rule;
+            round_request[current] <= 1'b0;
+            state                  <= E_COUNT;
           end else if (wait_count == 4'(CONFIRM_CYCLES - 1)) begin
             product      <= '0;
             multiplicand <= 37'(group_sum);
@@ -447,6 +462,7 @@ module ets_cal_engine #(
         E_DECIDE: begin
           round_request[current] <= 1'b0;
           state                  <= E_COUNT;
+          last_rule              <= taken_rule;
           if (passed) rounds_passed <= bump16(rounds_passed);
           else        rounds_held   <= bump16(rounds_held);
           if (passed || sweep_opens) last_delta <= delta;
@@ -629,5 +645,6 @@ module ets_cal_engine #(
   assign cal_regs[1] = {last_delta, generation, stop_cause, accepted, sweep_done, sweep_failed, state_code};
   assign cal_regs[2] = {rounds_held, rounds_passed};
   assign cal_regs[3] = {last_request, retrims_dropped, retrims_applied, retrims_requested};
+  assign cal_regs[4] = {15'd0, last_rule, rounds_spoiled};
 
 endmodule

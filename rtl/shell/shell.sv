@@ -151,7 +151,7 @@ module ets_shell #(
   // trigger inputs
   logic [39:0]       cap_time;
   logic              round_mode, round_input;
-  logic [1:0]        round_request, round_done;
+  logic [1:0]        round_request, round_done, round_spoiled, round_rule;
   logic [1:0][4:0]   round_k;
   logic [3:0]        round_index;
   logic [20:0]       round_h;
@@ -172,7 +172,7 @@ module ets_shell #(
     .rb_wdata(rb_wdata), .rb_ack(trig_rb_ack), .rb_error(trig_rb_error), .rb_rdata(trig_rb_rdata),
     .round_mode(round_mode), .round_request(round_request), .round_k(round_k),
     .round_input(round_input), .round_index(round_index), .round_done(round_done),
-    .round_h(round_h), .round_a(round_a),
+    .round_spoiled(round_spoiled), .round_rule(round_rule), .round_h(round_h), .round_a(round_a),
     .shadow_request(shadow_request), .shadow_mask(shadow_mask), .shadow_generation(shadow_generation),
     .shadow_at_once(shadow_at_once), .shadow_tables(shadow_tables), .shadow_ack(shadow_ack),
     .shadow_loaded(shadow_loaded)
@@ -210,7 +210,7 @@ module ets_shell #(
   logic [9:0]  health_sticky;
   logic [31:0] health_count, health_trim;
   logic [31:0] health_lock_timeout, health_retry_limit, health_pll_fault;
-  logic [3:0][31:0] health_cal;
+  logic [4:0][31:0] health_cal;
   logic        sdram_ready;
 
   logic        host_write_valid, acq_up, restore_window;
@@ -219,7 +219,7 @@ module ets_shell #(
   logic [7:0]  trim_index;
   logic        cal_restore_busy, cal_trim_valid;
   logic [7:0]  cal_trim_value;
-  logic [3:0][31:0] cal_regs;
+  logic [4:0][31:0] cal_regs;
 
   ets_health #(.LOCK_SETTLE_CYCLES(LOCK_SETTLE_CYCLES)) health (
     .ref_clk(ref_clk), .cap_clk(cap_clk[0]), .bit_clk(bit_clk), .core_clk(core_clk),
@@ -267,7 +267,8 @@ module ets_shell #(
     .cal_restore_busy(cal_restore_busy), .cal_trim_valid(cal_trim_valid), .cal_trim_value(cal_trim_value),
     .cal_regs(cal_regs),
     .round_mode(round_mode), .round_request(round_request), .round_k(round_k), .round_input(round_input),
-    .round_index(round_index), .round_done(round_done), .round_h(round_h), .round_a(round_a),
+    .round_index(round_index), .round_done(round_done), .round_spoiled(round_spoiled),
+    .round_rule(round_rule), .round_h(round_h), .round_a(round_a),
     .shadow_request(shadow_request), .shadow_mask(shadow_mask), .shadow_generation(shadow_generation),
     .shadow_at_once(shadow_at_once), .shadow_tables(shadow_tables), .shadow_ack(shadow_ack),
     .shadow_loaded(shadow_loaded),

@@ -16,6 +16,8 @@ module ets_tdc
 
   output logic                   hit,
   output logic                   counted,
+  output logic                   spoiled,
+  output logic                   rule,
   output logic [STAMP_BITS-1:0]  coarse,
   output logic [CODE_BITS-1:0]   code
 );
@@ -208,12 +210,20 @@ module ets_tdc
   end
 
   // histogram qualification
-  // far from the calibrated offset the pll b cells are out of order against the pll a cells, and the
-  // trailing edge of a pulse can show a rise among them. a hit is counted by the histograms only when
-  // the pll a cells, always in order, step from the inactive to the active level between cell 11 of
-  // the word before and cell 0 of the word after. the pair of cell 11 and the next cell 0 is shared by
-  // two words, and a word counted through that pair alone uses it up, so a short pulse counts once
-  // while edges in every word still count.
+  // the full rule counts every rise of the smoothed word and is in force only at the nominal group
+  // phase, where a pll b cell passes at most one pll a neighbour. elsewhere the pll b cells can be
+  // out of order against the pll a cells, and the trailing edge of a pulse can show a rise among them,
+  // so a hit is counted only when the pll a cells, always in order, step from the inactive to the
+  // active level between cell 11 of the word before and cell 0 of the word after. under both rules
+  // the pair of cell 11 and the next cell 0 is shared by two words, and a word counted through that
+  // pair alone uses it up, so a short pulse counts once while edges in every word still count.
+  logic       full_rule;
+
+  always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
+    if (cap_rst) full_rule <= 1'b0;
+    else         full_rule <= group_phase_valid && group_phase == 4'd4;
+  end
+
   logic [7:0] a_level_q;
   logic       a_last_q;
   logic       inner_q, tail_q, head_q, counted_r, consumed_r, head_free;
@@ -226,16 +236,51 @@ module ets_tdc
     head_q    <= !a_last_q && a_level_q[0];
   end
 
+  // full rule terms
+  logic first_rise_q, later_rise_q, tail_rise_q;
+
+  always_ff @(posedge cap_clk[0]) begin
+    first_rise_q <= rise[0];
+    later_rise_q <= |group_found[3:1] || |rise[3:1];
+    tail_rise_q  <= group_found[3] && !group_found[2] && !group_found[1] && !(|rise[3:1]);
+  end
+
   assign head_free = head_q && !consumed_r;
 
   always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
     if (cap_rst) begin
       counted_r  <= 1'b0;
       consumed_r <= 1'b0;
+    end else if (full_rule) begin
+      counted_r  <= later_rise_q || (first_rise_q && head_free);
+      consumed_r <= tail_rise_q && !(first_rise_q && head_free);
     end else begin
       counted_r  <= found_q && (inner_q || tail_q || head_free);
       consumed_r <= found_q && tail_q && !inner_q && !head_free;
     end
+  end
+
+  // two rises in one word
+  // each rule judges its own rises: the smoothed word under the full rule, and under the pll a rule
+  // the eight raw steps that the word owns, because far from the calibrated offset the smoothed word
+  // of one pulse can show two rises while the pll a cells stay in order. both are reduced in groups
+  // of four over two stages to keep the logic depth of the decoder.
+  logic [3:0] rise_pairs_q, rise_groups_q;
+  logic [7:0] a_steps_q;
+  logic       full_twice_r, a_twice_r, rule_r;
+
+  function automatic logic two_of_four(input logic [3:0] bits);
+    return (bits[0] && |bits[3:1]) || (bits[1] && |bits[3:2]) || (bits[2] && bits[3]);
+  endfunction
+
+  always_ff @(posedge cap_clk[0]) begin
+    for (int g = 0; g < 4; g++) rise_pairs_q[g] <= two_of_four(rise[4*g +: 4]);
+    rise_groups_q <= group_found;
+    a_steps_q     <= {~a_level_q[6:0] & a_level_q[7:1], !a_last_q && a_level_q[0]};
+    full_twice_r  <= |rise_pairs_q || two_of_four(rise_groups_q);
+    a_twice_r     <= two_of_four(a_steps_q[7:4]) || two_of_four(a_steps_q[3:0]) ||
+                     (|a_steps_q[7:4] && |a_steps_q[3:0]);
+    rule_r        <= full_rule;
   end
 
   logic [CODE_BITS-1:0] code_q;
@@ -277,11 +322,15 @@ module ets_tdc
     if (cap_rst) begin
       hit     <= 1'b0;
       counted <= 1'b0;
+      spoiled <= 1'b0;
+      rule    <= 1'b0;
       code    <= '0;
       coarse  <= '0;
     end else begin
       hit     <= found_r && group_phase_valid;
       counted <= counted_r;
+      spoiled <= (rule_r ? full_twice_r : a_twice_r) && group_phase_valid;
+      rule    <= rule_r;
       code    <= code_r;
       coarse  <= previous_r ? time_before : time_now;
     end

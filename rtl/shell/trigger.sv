@@ -41,6 +41,8 @@ module ets_trigger
   input  logic                  round_input,
   input  logic [3:0]            round_index,
   output logic [1:0]            round_done,
+  output logic [1:0]            round_spoiled,
+  output logic [1:0]            round_rule,
   output logic [20:0]           round_h,
   output logic [19:0]           round_a,
   input  logic                  shadow_request,
@@ -98,7 +100,7 @@ module ets_trigger
   );
 
   // converters
-  logic [1:0]                  tdc_hit, tdc_counted;
+  logic [1:0]                  tdc_hit, tdc_counted, tdc_spoiled, tdc_rule;
   logic [1:0][STAMP_BITS-1:0]  tdc_coarse;
   logic [1:0][CODE_BITS-1:0]   tdc_code;
 
@@ -113,6 +115,8 @@ module ets_trigger
       .group_phase_valid (group_phase_valid),
       .hit               (tdc_hit[i]),
       .counted           (tdc_counted[i]),
+      .spoiled           (tdc_spoiled[i]),
+      .rule              (tdc_rule[i]),
       .coarse            (tdc_coarse[i]),
       .code              (tdc_code[i])
     );
@@ -137,22 +141,27 @@ module ets_trigger
 
   // the converters sit in the capture area and the histograms beside the register bus, so the counted
   // hits and their codes cross over in a register stage of their own
-  logic [1:0]                hist_hit;
+  logic [1:0]                hist_hit, hist_spoiled, hist_rule;
   logic [1:0][CODE_BITS-1:0] hist_code;
 
   always_ff @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
-      hist_hit  <= '0;
-      hist_code <= '0;
+      hist_hit     <= '0;
+      hist_spoiled <= '0;
+      hist_rule    <= '0;
+      hist_code    <= '0;
     end else begin
-      hist_hit  <= tdc_hit & tdc_counted;
-      hist_code <= tdc_code;
+      hist_hit     <= tdc_hit & tdc_counted;
+      hist_spoiled <= tdc_spoiled;
+      hist_rule    <= tdc_rule;
+      hist_code    <= tdc_code;
     end
   end
 
   for (genvar i = 0; i < 2; i++) begin : histogram_unit
     logic [15:0]       bump, at_top;
     logic              bump_any, clearing, request_seen, round_start, round_active;
+    logic              round_clear, active_bump, spoiled_bump, rule_bump;
     logic [21:0]       full_left, half_left, full_load, half_load;
     logic              total_full, total_half, half_taken, counting, increment, at_half, at_full;
     logic [15:0][31:0] histogram;
@@ -211,6 +220,34 @@ module ets_trigger
       end
     end
 
+    // spoiled rounds
+    // a round latches the rule of its first word, and a word with two rises or under another rule
+    // spoils it until the total is full. the flag and the rule are then final a cycle before round_done
+    // rises and are cleared only by the next request, so the engine takes them beside round_done
+    // without a synchronizer, as it takes round_h and round_a.
+    always_ff @(posedge clk or posedge local_rst) begin
+      if (local_rst) begin
+        round_clear      <= 1'b0;
+        active_bump      <= 1'b0;
+        spoiled_bump     <= 1'b0;
+        rule_bump        <= 1'b0;
+        round_spoiled[i] <= 1'b0;
+        round_rule[i]    <= 1'b0;
+      end else begin
+        round_clear  <= round_start;
+        active_bump  <= round_active;
+        spoiled_bump <= hist_spoiled[i];
+        rule_bump    <= hist_rule[i];
+
+        if (round_clear) begin
+          round_spoiled[i] <= 1'b0;
+          round_rule[i]    <= hist_rule[i];
+        end else if (active_bump && counting && (spoiled_bump || rule_bump != round_rule[i])) begin
+          round_spoiled[i] <= 1'b1;
+        end
+      end
+    end
+
 `ifndef SYNTHESIS
     // the down-counter flags against the total they stand for, in every cycle of a round
     logic [20:0] total, low_mask, half_mask;
@@ -226,6 +263,17 @@ module ets_trigger
       if (!local_rst && round_mode_cap && round_active && !clearing)
         assert (at_half == (total == half_mask) && at_full == (total == low_mask))
           else $error("round flags disagree with the histogram total");
+    end
+
+    // the spoil flag and the rule hold still from the cycle before round_done rises
+    logic spoiled_before, rule_before;
+
+    always @(posedge clk or posedge local_rst) begin
+      if (!local_rst && round_done[i])
+        assert (round_spoiled[i] == spoiled_before && round_rule[i] == rule_before)
+          else $error("round spoil flag or rule changed while the round was announced");
+      spoiled_before <= round_spoiled[i];
+      rule_before    <= round_rule[i];
     end
 `endif
 

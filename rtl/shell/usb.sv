@@ -17,7 +17,7 @@ module ets_usb (
   input  logic [31:0] health_lock_timeout,
   input  logic [31:0] health_retry_limit,
   input  logic [31:0] health_pll_fault,
-  input  logic [3:0][31:0] health_cal,
+  input  logic [4:0][31:0] health_cal,
 
   output logic        cfg_valid,
   output logic [15:0] cfg_addr,
@@ -263,6 +263,7 @@ module ets_usb (
       4'h8:    health_read = health_cal[3];
       4'h9:    health_read = health_lock_timeout;
       4'hA:    health_read = health_retry_limit;
+      4'hC:    health_read = health_cal[4];
       default: health_read = health_pll_fault;
     endcase
   end
@@ -324,7 +325,7 @@ module ets_usb (
           end else if (req_addr[15:4] == '0) begin
             resp_valid <= 1'b1;
             parse      <= P_COLLECT;
-            if (req_addr[3:0] > 4'hB)
+            if (req_addr[3:0] > 4'hC)
               resp_packet <= response(PK_ERROR, req_tag, req_addr, ERR_UNMAPPED);
             else if (req_opcode == OP_WRITE && !health_writable(req_addr[3:0]))
               resp_packet <= response(PK_ERROR, req_tag, req_addr, ERR_READ_ONLY);

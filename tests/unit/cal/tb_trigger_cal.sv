@@ -37,7 +37,7 @@ module tb_trigger_cal;
   logic        rb_ack, rb_error;
   logic [31:0] rb_rdata;
   logic              round_mode = 1'b0, round_input = 1'b0;
-  logic [1:0]        round_request = '0, round_done;
+  logic [1:0]        round_request = '0, round_done, round_spoiled, round_rule;
   logic [1:0][4:0]   round_k = '0;
   logic [3:0]        round_index = '0;
   logic [20:0]       round_h;

@@ -39,7 +39,7 @@ module tb_trigger;
   logic [7:0]        evt_gen, cal_next_gen;
   logic              acq_open = 1'b0, acq_running = 1'b0, rb_replay = 1'b0;
   logic              round_mode = 1'b0, round_input = 1'b0;
-  logic [1:0]        round_request = '0, round_done;
+  logic [1:0]        round_request = '0, round_done, round_spoiled, round_rule;
   logic [1:0][4:0]   round_k = '0;
   logic [3:0]        round_index = '0;
   logic [20:0]       round_h;

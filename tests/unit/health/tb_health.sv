@@ -116,7 +116,7 @@ module tb_health;
   // it raises cal_restore_busy two cycles after restore_window rises and holds it restore_cycles
   logic             cal_restore_busy = 1'b0, cal_trim_valid = 1'b0;
   logic [7:0]       cal_trim_value = '0;
-  logic [3:0][31:0] cal_regs = {32'h0B00_0201, 32'h0004_0009, 32'h0003_0005, 32'h0000_1003};
+  logic [4:0][31:0] cal_regs = {32'h0001_0C0D, 32'h0B00_0201, 32'h0004_0009, 32'h0003_0005, 32'h0000_1003};
   int               restore_cycles = 0;
   logic             window_before = 1'b0;
   int               restore_left = 0;
@@ -158,7 +158,7 @@ module tb_health;
   logic [12:0] health_status;
   logic [9:0]  health_sticky;
   logic [31:0] health_count, health_trim, health_lock_timeout, health_retry_limit, health_pll_fault;
-  logic [3:0][31:0] health_cal;
+  logic [4:0][31:0] health_cal;
   logic        acq_halt, acq_rearm, acq_recovery, fault;
   logic        rp_active, rp_req, rp_ack = 1'b0, rp_error = 1'b0;
   logic [15:0] rp_addr;
@@ -403,12 +403,17 @@ module tb_health;
     expect_register(16'h0006, 32'h0003_0005, "CAL_STATUS from the engine");
     expect_register(16'h0007, 32'h0004_0009, "CAL_ROUNDS from the engine");
     expect_register(16'h0008, 32'h0B00_0201, "CAL_RETRIMS from the engine");
+    expect_register(16'h000C, 32'h0001_0C0D, "CAL_SPOILED from the engine");
     begin
       logic [7:0] kind;
       transact(8'h02, 16'h000B, 32'h1, kind, value);
       check(kind == 8'h83 && value == 32'd2, "PLL_FAULT is read-only");
-      transact(8'h01, 16'h000C, 32'h0, kind, value);
-      check(kind == 8'h83 && value == 32'd1, "0x000C is unmapped");
+      transact(8'h02, 16'h000C, 32'h1, kind, value);
+      check(kind == 8'h83 && value == 32'd2, "CAL_SPOILED is read-only");
+      transact(8'h01, 16'h000D, 32'h0, kind, value);
+      check(kind == 8'h83 && value == 32'd1, "0x000D is unmapped");
+      transact(8'h01, 16'h000F, 32'h0, kind, value);
+      check(kind == 8'h83 && value == 32'd1, "0x000F is unmapped");
     end
 
     // host writes, the stored ones among them

@@ -54,7 +54,7 @@ Round vectors
 ``python3 -m model.calibration vectors DIR`` writes ``cal_k08.txt`` to
 ``cal_k20.txt``, one round per line, with seed 20261222 unless ``--seed`` is
 given. The files are not committed, because the engine testbench makes them
-in its own build folder. Each line holds 56 decimal fields separated by
+in its own build folder. Each line holds 58 decimal fields separated by
 spaces:
 
 =========== ======= ==================================================
@@ -64,13 +64,15 @@ k           1       log2 of the events per round, 8 to 20
 n           1       trim index the round was measured at
 h0 to h15   16      full counts, summing to 2^k
 a0 to a15   16      counts when the total reached 2^(k-1)
-verdict     1       0 held, 1 passed, 2 sweep start
-D           1       h3 + h11 - h7 - h15, 0 with verdict 0
-delta       1       reported delta in ps, 0 with verdict 0
+verdict     1       0 held, 1 passed, 2 sweep start, 3 spoiled
+D           1       h3 + h11 - h7 - h15, 0 with verdict 0 or 3
+delta       1       reported delta in ps, 0 with verdict 0 or 3
 steps       1       retrim steps, 0 without a retrim request
 new_n       1       requested n, equal to n without a retrim request
-sweep       1       1 when the sweep condition holds, 0 with verdict 0
+sweep       1       1 when the sweep condition holds, 0 with verdict 0 or 3
 table       16      table entries, all 0 when no table is computed
+rule        1       histogram hit rule of the round, 1 full, 0 PLL A
+spoiled     1       1 when the round is announced spoiled
 =========== ======= ==================================================
 
 Every file contains the uniform round, both sides of the 10 % rule on three
@@ -85,7 +87,11 @@ locked to the sample clock, triggers slipping by 1, 2, 2.3 and 3.7 periods
 per round, a round whose first half covers half of the codes, and 40 random
 rounds with group offsets up to 1.3 bins and code-width spreads up to 8 %.
 The first 24 rounds are repeated at n = 0, 159, 1 and 80, so that every
-retrim wraps modulo 160 in some line.
+retrim wraps modulo 160 in some line. Every third round is taken under the
+PLL A rule and the others under the full rule, and every seventh is written
+once more as a spoiled round under the other rule, so the engine testbench
+sees the rule of the last round change both ways and a spoiled round of
+every verdict.
 
 A round with the sweep condition requests no retrim and computes no table.
 The reported delta never reaches the 16-bit saturation, because \|D\| <= N

@@ -57,7 +57,10 @@ def index_of_trim(trim_c, trim_d):
 
 
 # round arithmetic
-HELD, PASSED, SWEEP_START = 0, 1, 2
+HELD, PASSED, SWEEP_START, SPOILED = 0, 1, 2, 3
+# histogram hit rule of a round, as CAL_SPOILED[16] reads it
+PLL_A_RULE, FULL_RULE = 0, 1
+COUNTER_MAX = (1 << 16) - 1
 # fewest non-zero codes of a sweep start outside the 10 % rule. make full checks it against the fewest
 # codes of a consistent round with the sweep condition on each release run's routed retiming (model.trim_map)
 SWEEP_CODES = 5
@@ -80,6 +83,7 @@ class Round:
     consistent: bool = True
     uniform: bool = True
     codes_populated: int = CODES
+    rule: int = FULL_RULE
 
     @property
     def passed(self):
@@ -146,14 +150,19 @@ def table_of(k, counts):
     return tuple(entries)
 
 
-def evaluate(k, n, counts, first_half):
+def evaluate(k, n, counts, first_half, rule=FULL_RULE, spoiled=False):
     check_round(k, n, counts, first_half)
+    if rule not in (PLL_A_RULE, FULL_RULE):
+        raise ValueError(f"hit rule {rule} is neither {PLL_A_RULE} nor {FULL_RULE}")
     counts = tuple(counts)
     consistent = halves_agree(k, counts, first_half)
     uniform = near_nominal(k, counts)
     populated = populated_codes(counts)
     flags = dict(consistent=consistent, uniform=uniform, codes_populated=populated, new_n=n,
-                 edges_populated=all(counts[q] for q in EDGE_CODES))
+                 edges_populated=all(counts[q] for q in EDGE_CODES), rule=rule)
+    # a spoiled round is counted and nothing is taken from its counts
+    if spoiled:
+        return Round(k, n, SPOILED, **flags)
     if not consistent:
         return Round(k, n, HELD, **flags)
     difference = edge_difference(counts)
@@ -172,10 +181,10 @@ def evaluate(k, n, counts, first_half):
     return Round(k, n, PASSED, difference, delta, table=table_of(k, counts), **flags)
 
 
-def vector_line(k, n, counts, first_half):
-    result = evaluate(k, n, counts, first_half)
+def vector_line(k, n, counts, first_half, rule=FULL_RULE, spoiled=False):
+    result = evaluate(k, n, counts, first_half, rule, spoiled)
     fields = [k, n, *counts, *first_half, result.verdict, result.difference, result.delta_ps, result.steps,
-              result.new_n, int(result.sweep), *result.table]
+              result.new_n, int(result.sweep), *result.table, result.rule, int(spoiled)]
     return " ".join(str(value) for value in fields)
 
 
@@ -232,6 +241,8 @@ class Engine:
     table: tuple = None
     rounds_passed: int = 0
     rounds_held: int = 0
+    rounds_spoiled: int = 0
+    last_rule: int = PLL_A_RULE
     retrims_requested: int = 0
     sweeps_started: int = 0
     tables_accepted: int = 0
@@ -252,7 +263,10 @@ def retrim(engine, n):
 def step(engine, result):
     if result.n != engine.n:
         raise ValueError(f"round measured at n {result.n}, engine at {engine.n}")
-    engine = replace(engine, history=engine.history + (result,))
+    engine = replace(engine, history=engine.history + (result,), last_rule=result.rule)
+    if result.verdict == SPOILED:
+        # neither passed nor held, and a sweep in progress stays at its step
+        return replace(engine, rounds_spoiled=min(engine.rounds_spoiled + 1, COUNTER_MAX)), Action("round")
     if result.passed:
         engine = replace(engine, rounds_passed=engine.rounds_passed + 1)
     else:
@@ -452,6 +466,10 @@ def random_rounds(random, k, count):
 
 VECTOR_SEED = 20261222
 FIXED_INDICES = (0, 159, 1, 80)
+# every third round is taken under the pll a rule, and every seventh is written again as spoiled under
+# the other rule, so the rule of the last round changes both ways
+RULE_STRIDE = 3
+SPOIL_STRIDE = 7
 
 
 def write_vectors(folder, seed=VECTOR_SEED, per_k=40):
@@ -464,7 +482,10 @@ def write_vectors(folder, seed=VECTOR_SEED, per_k=40):
         rounds = edge_rounds(k) + adversarial_rounds(k) + random_rounds(random, k, per_k)
         for number, (counts, first) in enumerate(rounds):
             indices = FIXED_INDICES if number < 24 else (int(random.integers(TRIM_UNITS)),)
-            lines += [vector_line(k, n, counts, first) for n in indices]
+            rule = PLL_A_RULE if number % RULE_STRIDE == 0 else FULL_RULE
+            lines += [vector_line(k, n, counts, first, rule) for n in indices]
+            if number % SPOIL_STRIDE == 0:
+                lines.append(vector_line(k, indices[-1], counts, first, FULL_RULE - rule, spoiled=True))
         (folder / f"cal_k{k:02d}.txt").write_text("\n".join(lines) + "\n")
         written[k] = len(lines)
     return written
@@ -475,7 +496,7 @@ def main(argv=None):
     commands = parser.add_subparsers(dest="command", required=True)
     verdicts = ("verdict field: 0 held, 1 passed, 2 halves agree, the 10 % rule fails, "
                 f"{SWEEP_CODES} or more codes are non-zero and the sweep condition holds (starts a sweep when "
-                "granted)")
+                "granted), 3 spoiled")
     vectors = commands.add_parser("vectors", help="write round vectors for the engine's unit testbench",
                                   description=f"Write round vectors for the engine's unit testbench, {verdicts}.")
     vectors.add_argument("folder")

@@ -327,6 +327,78 @@ def test_engine_retrim_table_and_hold():
     assert action.kind == "round" and manual.n == 12 and manual.retrims_requested == 1
 
 
+# spoiled rounds
+def spoiled(k, counts, n=0, rule=cal.FULL_RULE):
+    return cal.evaluate(k, n, counts, halves(counts), rule, spoiled=True)
+
+
+@pytest.mark.parametrize("k", (8, 16, 20))
+def test_spoiled_round_gives_no_decision(k):
+    total = 1 << k
+    for counts in (uniform(k), cal.with_difference(total, total // 16), cal.with_difference(total, total // 4),
+                   [total] + [0] * 15):
+        result = spoiled(k, counts, n=33, rule=cal.PLL_A_RULE)
+        assert result.verdict == cal.SPOILED and not result.passed and not result.candidate
+        assert not result.sweep and not result.retrim and result.new_n == 33
+        assert (result.difference, result.delta_ps, result.steps) == (0, 0, 0)
+        assert result.table == (0,) * 16 and result.rule == cal.PLL_A_RULE
+
+
+def test_spoiled_round_is_counted_alone():
+    k = 16
+    total = 1 << k
+    engine = cal.Engine(12)
+    for counts in (uniform(k), cal.with_difference(total, 4000), cal.with_difference(total, total // 4)):
+        engine, action = cal.step(engine, spoiled(k, counts, n=12, rule=cal.PLL_A_RULE))
+        assert action == cal.Action("round")
+    assert (engine.rounds_spoiled, engine.rounds_passed, engine.rounds_held) == (3, 0, 0)
+    assert (engine.n, engine.grants, engine.sweep, engine.table, engine.retrims_requested) == (12, 1, None, None, 0)
+    assert engine.last_rule == cal.PLL_A_RULE
+
+
+def test_last_rule_follows_judged_and_spoiled_rounds():
+    k = 16
+    engine = cal.Engine(12)
+    assert engine.last_rule == cal.PLL_A_RULE
+    engine, _ = cal.step(engine, run(k, [1 << k] + [0] * 15, n=12))
+    assert engine.last_rule == cal.FULL_RULE and engine.rounds_held == 1
+    engine, _ = cal.step(engine, spoiled(k, uniform(k), n=12, rule=cal.PLL_A_RULE))
+    assert engine.last_rule == cal.PLL_A_RULE
+    engine, _ = cal.step(engine, cal.evaluate(k, 12, uniform(k), halves(uniform(k)), cal.FULL_RULE))
+    assert engine.last_rule == cal.FULL_RULE and engine.tables_accepted == 1
+
+
+def test_spoiled_counter_saturates():
+    engine = cal.Engine(0, rounds_spoiled=cal.COUNTER_MAX - 1)
+    engine, _ = cal.step(engine, spoiled(16, uniform(16)))
+    assert engine.rounds_spoiled == cal.COUNTER_MAX == 0xFFFF
+    engine, _ = cal.step(engine, spoiled(16, uniform(16)))
+    assert engine.rounds_spoiled == 0xFFFF
+
+
+def test_spoiled_round_leaves_a_sweep_at_its_step():
+    k = 16
+    total = 1 << k
+    engine, action = cal.step(cal.Engine(30), run(k, cal.with_difference(total, total // 4), n=30))
+    assert action == cal.Action("retrim", 40)
+    held = [total] + [0] * 15
+    engine, action = cal.step(engine, run(k, held, n=40))
+    assert action.kind == "round" and engine.sweep.repeats == 1
+    for _ in range(4):
+        before = engine.sweep
+        engine, action = cal.step(engine, spoiled(k, uniform(k), n=40))
+        assert action == cal.Action("round") and engine.sweep == before and engine.n == 40
+    engine, action = cal.step(engine, run(k, held, n=40))
+    assert action.kind == "round" and engine.sweep.repeats == 2
+    engine, action = cal.step(engine, run(k, held, n=40))
+    assert action == cal.Action("retrim", 50) and engine.sweep.index == 2
+
+
+def test_rule_must_be_zero_or_one():
+    with pytest.raises(ValueError):
+        cal.evaluate(16, 0, uniform(16), halves(uniform(16)), rule=2)
+
+
 # vectors
 def test_vectors_are_deterministic_and_consistent(tmp_path):
     first = cal.write_vectors(tmp_path / "one")
@@ -338,19 +410,23 @@ def test_vectors_are_deterministic_and_consistent(tmp_path):
         kinds = set()
         for line in text.splitlines():
             fields = [int(x) for x in line.split()]
-            assert len(fields) == 56 and fields[0] == k
+            assert len(fields) == 58 and fields[0] == k
             counts, first_half = fields[2:18], fields[18:34]
             verdict, difference, delta, steps, new_n, sweep = fields[34:40]
-            result = cal.evaluate(k, fields[1], counts, first_half)
+            rule, spoiled = fields[56:58]
+            result = cal.evaluate(k, fields[1], counts, first_half, rule, bool(spoiled))
             assert verdict == result.verdict and sweep == result.sweep and new_n == result.new_n
             assert (difference, delta, steps) == (result.difference, result.delta_ps, result.steps)
-            assert tuple(fields[40:]) == result.table
-            if verdict == cal.HELD:
-                assert (difference, delta, sweep) == (0, 0, 0)
+            assert tuple(fields[40:56]) == result.table
+            assert rule in (cal.PLL_A_RULE, cal.FULL_RULE) and spoiled == (verdict == cal.SPOILED)
+            if verdict in (cal.HELD, cal.SPOILED):
+                assert (difference, delta, sweep, steps) == (0, 0, 0, 0) and not any(fields[40:56])
             if verdict == cal.SWEEP_START:
-                assert sweep and not steps and not any(fields[40:])
-            kinds.add({0: "held", 2: "start"}.get(verdict) or ("sweep" if sweep else "retrim" if steps else "table"))
-        assert kinds == {"held", "start", "sweep", "retrim", "table"}
+                assert sweep and not steps and not any(fields[40:56])
+            kinds.add({0: "held", 2: "start", 3: "spoiled"}.get(verdict)
+                      or ("sweep" if sweep else "retrim" if steps else "table"))
+            kinds.add(("rule", rule))
+        assert kinds == {"held", "start", "sweep", "retrim", "table", "spoiled", ("rule", 0), ("rule", 1)}
 
 
 def test_vector_command(tmp_path):

@@ -16,7 +16,8 @@ failed=0
 
 result() {
   local name=$1 log=$2
-  if grep -q "^PASS" "$log" && ! grep -q "^FAIL" "$log"; then
+  # an assertion that fails under icarus prints ERROR and lets the test run on
+  if grep -q "^PASS" "$log" && ! grep -q "^FAIL\|^ERROR\|^%Error" "$log"; then
     echo "PASS $name"
   else
     echo "FAIL $name, see $log"

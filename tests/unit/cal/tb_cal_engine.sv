@@ -64,6 +64,8 @@ module tb_cal_engine;
   function automatic int applied_of();    return int'(cal_regs[3][15:8]);  endfunction
   function automatic int dropped_of();    return int'(cal_regs[3][23:16]); endfunction
   function automatic int last_n_of();     return int'(cal_regs[3][31:24]); endfunction
+  function automatic int spoiled_of();    return int'(cal_regs[4][15:0]);  endfunction
+  function automatic int rule_of();       return int'(cal_regs[4][16]);    endfunction
 
   function automatic int n_of_trim(input logic [7:0] value);
     return (4 * int'(value[5:0]) + 5 * int'(value[7:6])) % 160;
@@ -110,11 +112,16 @@ module tb_cal_engine;
   always @(negedge round_request[0]) round_done[0] <= #7 1'b0;
   always @(negedge round_request[1]) round_done[1] <= #7 1'b0;
 
+  // the spoil flag and rule of the next round announced on each input
+  logic [1:0] next_spoiled = '0, next_rule = '0;
+
   task automatic finish_round(input int i, input counts_t h, input counts_t a);
     for (int q = 0; q < 16; q++) begin
       h_count[i][q] = h[q];
       a_count[i][q] = a[q];
     end
+    round_spoiled[i] = next_spoiled[i];
+    round_rule[i]    = next_rule[i];
     #3.1 round_done[i] = 1'b1;
   endtask
 
@@ -203,13 +210,14 @@ module tb_cal_engine;
     cycles(2);
   endtask
 
-  task automatic wait_verdict(input int passed_before, input int held_before, output logic seen);
+  task automatic wait_verdict(input int passed_before, input int held_before, input int spoiled_before,
+                              output logic seen);
     int limit;
     limit = 0;
     seen = 1'b0;
     while (limit < 400) begin
       @(posedge ref_clk);
-      if (passed_of() != passed_before || held_of() != held_before) begin
+      if (passed_of() != passed_before || held_of() != held_before || spoiled_of() != spoiled_before) begin
         seen = 1'b1;
         break;
       end
@@ -230,12 +238,13 @@ module tb_cal_engine;
 
   // one round through the engine, returns once the verdict is counted
   task automatic play_round(input int i, input counts_t h, input counts_t a, output logic seen);
-    int passed_before, held_before;
+    int passed_before, held_before, spoiled_before;
     wait_request(i);
-    passed_before = passed_of();
-    held_before   = held_of();
+    passed_before  = passed_of();
+    held_before    = held_of();
+    spoiled_before = spoiled_of();
     finish_round(i, h, a);
-    wait_verdict(passed_before, held_before, seen);
+    wait_verdict(passed_before, held_before, spoiled_before, seen);
     if (!seen) fail($sformatf("round on input %0d gave no verdict", i));
   endtask
 
@@ -271,7 +280,7 @@ module tb_cal_engine;
 
   // vectors, one round per line
   task automatic run_vectors(input string path);
-    int file, count, k, n, verdict, delta, steps, line, i, value;
+    int file, count, k, n, verdict, delta, steps, line, i, value, rule, spoiled_before;
     counts_t h;
     counts_t a;
     int table_expected [16];
@@ -298,8 +307,9 @@ module tb_cal_engine;
       end
       count += $fscanf(file, "%d %d %d", verdict, delta, steps);
       for (int q = 0; q < 16; q++) count += $fscanf(file, "%d", table_expected[q]);
-      if (count != 53) begin
-        fail($sformatf("%s line %0d has %0d fields, 53 expected", path, line + 1, count));
+      count += $fscanf(file, "%d", rule);
+      if (count != 54) begin
+        fail($sformatf("%s line %0d has %0d fields, 54 expected", path, line + 1, count));
         break;
       end
       line++;
@@ -315,21 +325,33 @@ module tb_cal_engine;
       passed_before     = passed_of();
       held_before       = held_of();
       delta_before      = delta_of();
+      spoiled_before    = spoiled_of();
+      next_spoiled[i]   = verdict == 5;
+      next_rule[i]      = 1'(rule);
       play_round(i, h, a, seen);
+      next_spoiled[i]   = 1'b0;
       if (!seen) continue;
       cycles(4);
 
-      // verdicts 0 and 4 count as held, 4 with its delta
-      if (verdict == 0 || verdict == 4) begin
+      // verdicts 0 and 4 count as held, 4 with its delta, and 5 as spoiled alone
+      if (rule_of() != rule)
+        fail($sformatf("vector %0d: CAL_SPOILED[16] %0d, expected rule %0d", line, rule_of(), rule));
+      if (spoiled_of() != spoiled_before + (verdict == 5 ? 1 : 0))
+        fail($sformatf("vector %0d: %0d rounds spoiled, %0d before, verdict %0d", line, spoiled_of(),
+                       spoiled_before, verdict));
+      if (verdict == 5) begin
+        if (held_of() != held_before || passed_of() != passed_before)
+          fail($sformatf("vector %0d: a spoiled round was counted as passed or held", line));
+      end else if (verdict == 0 || verdict == 4) begin
         if (held_of() != held_before + 1 || passed_of() != passed_before)
           fail($sformatf("vector %0d: not counted as held", line));
       end else if (passed_of() != passed_before + 1 || held_of() != held_before) begin
         fail($sformatf("vector %0d: not counted as passed", line));
       end
-      if (verdict != 0 && delta_of() != delta)
+      if (verdict != 0 && verdict != 5 && delta_of() != delta)
         fail($sformatf("vector %0d: delta %0d, expected %0d", line, delta_of(), delta));
-      if (verdict == 0 && delta_of() != delta_before)
-        fail($sformatf("vector %0d: a held round changed the delta to %0d", line, delta_of()));
+      if ((verdict == 0 || verdict == 5) && delta_of() != delta_before)
+        fail($sformatf("vector %0d: a held or spoiled round changed the delta to %0d", line, delta_of()));
       if (verdict == 2) begin
         // the count saturates at 255, the requested n still shows the request
         if (requested_of() != (requested_before == 255 ? 255 : requested_before + 1))
@@ -477,6 +499,22 @@ module tb_cal_engine;
         play_round(step % 2, h, a, seen);
         cycles(10);
         if (held_of() != count_before + 1 || cal_hold) fail("held sweep round moved on");
+
+        // spoiled rounds are not repeats of the step, so a second held round still does not move it on
+        count_before = trims_seen;
+        held_before  = held_of();
+        n0           = spoiled_of();
+        next_spoiled = 2'b11;
+        play_round(0, h, a, seen);
+        play_round(1, h, a, seen);
+        next_spoiled = 2'b00;
+        play_round(0, h, a, seen);
+        cycles(20);
+        if (spoiled_of() != n0 + 2 || held_of() != held_before + 1 || cal_hold || trims_seen != count_before ||
+            state_of() != 5)
+          fail($sformatf("spoiled sweep rounds: %0d spoiled, %0d held, hold %b, state %0d", spoiled_of() - n0,
+                         held_of() - held_before, cal_hold, state_of()));
+        n0 = 150;
       end
       make_round(12, step == 7 ? 2 : 10 + step, 5, h, a);
       play_round(step % 2, h, a, seen);
@@ -488,10 +526,26 @@ module tb_cal_engine;
     if (state_of() != 1) fail($sformatf("state %0d after the sweep, expected 1", state_of()));
     $display("case sweep done");
 
-    // sweep without a candidate goes back to its start
+    // a spoiled round that would open a sweep leaves the grant for the next one
     host_write(16'h0005, 32'h0000_0C07);
     trim_index = 8'd20;
     restart_rounds();
+    make_round(12, 0, 0, h, a);
+    h[15] += h[11];
+    a[15] += a[11];
+    h[11] = 0;
+    a[11] = 0;
+    count_before = requested_of();
+    next_spoiled = 2'b01;
+    next_rule    = 2'b01;
+    play_round(0, h, a, seen);
+    next_spoiled = 2'b00;
+    cycles(20);
+    if (cal_hold || requested_of() != count_before || rule_of() != 1)
+      fail("a spoiled round opened a sweep or kept the wrong rule");
+    $display("case spoiled round keeps the grant done");
+
+    // sweep without a candidate goes back to its start
     n0 = 20;
     for (int step = 0; step < 16; step++) begin
       make_round(12, 0, 0, h, a);

@@ -168,7 +168,7 @@ module tb_cal_path;
   endtask
 
   logic [31:0] value;
-  int          passed_before, limit;
+  int          passed_before, held_before, spoiled_before, limit;
 
   initial begin
     repeat (4) @(posedge cap_clk[0]);
@@ -222,6 +222,38 @@ module tb_cal_path;
     if (expected_table[127:0] == {8'd248, 8'd232, 8'd216, 8'd200, 8'd184, 8'd168, 8'd152, 8'd136,
                                   8'd120, 8'd104, 8'd88, 8'd72, 8'd56, 8'd40, 8'd24, 8'd8})
       fail("the round gave the nominal table, so the load is not seen");
+
+    // a trigger faster than the capture clock spoils the round, which gives no decision, and the
+    // next round starts and passes
+    passed_before  = int'(cal_regs[2][15:0]);
+    held_before    = int'(cal_regs[2][31:16]);
+    spoiled_before = int'(cal_regs[4][15:0]);
+    while (!round_done[0]) begin
+      trig_in[0] = 1'b1;
+      #(1000.0);
+      trig_in[0] = 1'b0;
+      #(2000.0);
+    end
+    limit = 0;
+    while (int'(cal_regs[4][15:0]) == spoiled_before && limit < 2000) begin
+      @(posedge ref_clk);
+      limit++;
+    end
+    repeat (200) @(posedge ref_clk);
+    if (int'(cal_regs[4][15:0]) != spoiled_before + 1 || !cal_regs[4][16])
+      fail($sformatf("CAL_SPOILED %h after a fast trigger, %0d spoiled before", cal_regs[4], spoiled_before));
+    if (int'(cal_regs[2][15:0]) != passed_before || int'(cal_regs[2][31:16]) != held_before)
+      fail("the spoiled round was counted as passed or held");
+    if (cal_next_gen != 8'd1) fail($sformatf("generation %0d after a spoiled round, expected 1", cal_next_gen));
+    edges(300);
+    limit = 0;
+    while (int'(cal_regs[2][15:0]) == passed_before && limit < 2000) begin
+      @(posedge ref_clk);
+      limit++;
+    end
+    if (int'(cal_regs[2][15:0]) != passed_before + 1 || int'(cal_regs[4][15:0]) != spoiled_before + 1)
+      fail($sformatf("round after the spoiled one: %0d passed, %0d spoiled", int'(cal_regs[2][15:0]) - passed_before,
+                     int'(cal_regs[4][15:0]) - spoiled_before));
 
     if (errors == 0) $display("PASS calibration path");
     else             $display("FAIL calibration path, %0d errors", errors);

@@ -47,14 +47,17 @@ module tb_trigger_cal;
   logic [7:0]        shadow_generation = '0;
   logic [1:0][127:0] shadow_tables = '0;
 
-  // pll b group phase, measured as on the board
-  logic [3:0] group_phase;
+  // pll b group phase, measured as on the board, which a case may replace
+  logic [3:0] group_phase, measured_phase;
   logic       group_phase_valid;
+  logic       phase_override = 1'b0;
 
   ets_group_phase group_phase_unit (
     .cap_clk(cap_clk), .cap_rst(cap_rst), .group_lock(1'b1),
-    .group_phase(group_phase), .group_phase_valid(group_phase_valid)
+    .group_phase(measured_phase), .group_phase_valid(group_phase_valid)
   );
+
+  assign group_phase = phase_override ? 4'd5 : measured_phase;
 
   ets_trigger dut (.*);
 
@@ -145,6 +148,34 @@ module tb_trigger_cal;
       #(3000.0);
       trig_in[source] = 1'b0;
     end
+  endtask
+
+  // pulses faster than the capture clock, two rises in most words
+  task automatic fast_train(input int source, input int count, input real high, input real low);
+    for (int i = 0; i < count; i++) begin
+      trig_in[source] = 1'b1;
+      #(high);
+      trig_in[source] = 1'b0;
+      #(low);
+    end
+  endtask
+
+  // one round on input 0 at k 8, requested and finished by the given stimulus
+  task automatic start_round_0();
+    round_k[0] = 5'd8;
+    round_mode = 1'b1;
+    #(20000.0);
+    round_request[0] = 1'b1;
+    #(20000.0);
+  endtask
+
+  task automatic end_round_0(input logic spoiled, input logic rule, input string what);
+    #(20000.0);
+    if (!round_done[0]) fail($sformatf("%s: round not done", what));
+    else if (round_spoiled[0] !== spoiled || round_rule[0] !== rule)
+      fail($sformatf("%s: spoiled %b rule %b, expected %b %b", what, round_spoiled[0], round_rule[0], spoiled, rule));
+    round_request[0] = 1'b0;
+    #(20000.0);
   endtask
 
   // one event on input 0 at a chosen code
@@ -259,6 +290,47 @@ module tb_trigger_cal;
     round_request[1] = 1'b0;
     round_mode = 1'b0;
     $display("case round spoil done");
+
+    // the full rule is in force at the nominal group phase, and two rises in a word spoil the round
+    if (group_phase !== 4'd4) fail($sformatf("group phase %0d with ideal clocks, expected 4", group_phase));
+    start_round_0();
+    fast_train(0, 700, 1000.0, 2000.0);
+    end_round_0(1'b1, 1'b1, "fast trigger, full rule");
+    start_round_0();
+    edges(0, 300, 0);
+    end_round_0(1'b0, 1'b1, "round after a spoiled one");
+    start_round_0();
+    edges(0, 300, 0);
+    fast_train(0, 300, 1000.0, 2000.0);
+    end_round_0(1'b0, 1'b1, "fast trigger after the total was full");
+
+    // a change of rule in the round spoils it. m = 5 keeps the tap of m = 4, so only the rule moves.
+    start_round_0();
+    edges(0, 100, 0);
+    phase_override = 1'b1;
+    edges(0, 200, 0);
+    end_round_0(1'b1, 1'b1, "rule changed in the round");
+
+    // the pll a rule judges its own steps
+    start_round_0();
+    edges(0, 300, 0);
+    end_round_0(1'b0, 1'b0, "pll a rule");
+    start_round_0();
+    fast_train(0, 700, 1500.0, 1600.0);
+    end_round_0(1'b1, 1'b0, "fast trigger, pll a rule");
+    phase_override = 1'b0;
+    #(20000.0);
+    start_round_0();
+    edges(0, 300, 0);
+    end_round_0(1'b0, 1'b1, "full rule again");
+
+    // host histograms are never spoiled
+    round_mode = 1'b0;
+    #(20000.0);
+    fast_train(0, 300, 1000.0, 2000.0);
+    #(20000.0);
+    if (round_spoiled[0] !== 1'b0) fail("a host histogram changed the spoil flag");
+    $display("case spoiled rounds done");
 
     // tables on core_clk, read and written by the host, looked up after the event fifo
     reg_write(16'h0010, 32'h4, 1'b0);

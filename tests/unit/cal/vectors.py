@@ -3,8 +3,9 @@
 
 Each line is one round: k n, the 16 full counts h, the 16 first-half counts a, then the expected
 verdict (0 held, 1 table, 2 retrim, 3 passing round with the sweep condition, 4 consistent round
-that is not uniform and opens a sweep), the delta in ps, the trim steps and the 16 table entries.
-Fields that a verdict does not define are 0.
+that is not uniform and opens a sweep, 5 spoiled), the delta in ps, the trim steps, the 16 table
+entries and the histogram hit rule of the round (1 full, 0 PLL A). Fields that a verdict does not
+define are 0.
 """
 import argparse
 import math
@@ -14,7 +15,7 @@ from pathlib import Path
 
 EDGE_CODES = (3, 7, 11, 15)
 NON_EDGE = [q for q in range(16) if q not in EDGE_CODES]
-HELD, TABLE, RETRIM, SWEEP, OPENS = 0, 1, 2, 3, 4
+HELD, TABLE, RETRIM, SWEEP, OPENS, SPOILED = 0, 1, 2, 3, 4, 5
 # fewest non-zero codes of a consistent round that is not uniform and opens a sweep
 SWEEP_CODES = 5
 
@@ -28,8 +29,10 @@ def half_bound(k):
     return -(-root // 16)
 
 
-def judge(k, n, h, a):
+def judge(k, n, h, a, spoiled=False):
     total = 2 ** k
+    if spoiled:
+        return SPOILED, 0, 0, [0] * 16
     if any(abs(2 * a[q] - h[q]) > half_bound(k) for q in NON_EDGE):
         return HELD, 0, 0, [0] * 16
     uniform = all(abs(160 * h[q] - 10 * total) <= total for q in NON_EDGE)
@@ -142,7 +145,9 @@ def build(seed, k_min):
             # SWEEP_CODES - 1 codes populated do not open a sweep and SWEEP_CODES do
             filled = [3, 0, 1, 2, 4, 5][:SWEEP_CODES - (index % 2)]
             h, a = round_for(k, n, 0.0, rng, empty=[q for q in range(16) if q not in filled])
-        rounds.append((k, n, h, a))
+        rounds.append((k, n, h, a, index % 3 == 0, False))
+        if index % 5 == 0:
+            rounds.append((k, n, h, a, index % 3 != 0, True))
     # bounds met exactly and just missed, with the parity of each bound
     for k in (max(k_min, 12), 16, 20):
         total = 2 ** k
@@ -154,14 +159,14 @@ def build(seed, k_min):
                 h[1] += share
                 h[2] += share
                 h[4] += total // 16 - edge_value - 2 * share
-                rounds.append((k, 5, h, even_half(h)))
+                rounds.append((k, 5, h, even_half(h), True, False))
         # retrim threshold, 625 |D| > 12 2^k
         for magnitude in (12 * total // 625, 12 * total // 625 + 1):
             h = [total // 16] * 16
             h[3] += magnitude // 2 + magnitude % 2
             h[7] -= magnitude // 2
             h[2] -= magnitude % 2
-            rounds.append((k, 9, h, even_half(h)))
+            rounds.append((k, 9, h, even_half(h), True, False))
         for excess in (0, 1):
             target = half_bound(k) + excess
             h = [total // 16] * 16
@@ -172,13 +177,13 @@ def build(seed, k_min):
             shift = (h[2] + target) // 2 - a[2]
             a[2] += shift
             a[3] -= shift
-            rounds.append((k, 6 + excess, h, a))
+            rounds.append((k, 6 + excess, h, a, True, False))
     return rounds
 
 
 def from_model(folder):
-    # lines of model.calibration: k n h[16] a[16] verdict D delta steps new_n sweep table[16], verdict 0 held,
-    # 1 passed, 2 a consistent round that opens a sweep
+    # lines of model.calibration: k n h[16] a[16] verdict D delta steps new_n sweep table[16] rule spoiled,
+    # verdict 0 held, 1 passed, 2 a consistent round that opens a sweep, 3 spoiled
     rounds = []
     files = sorted(Path(folder).glob("cal_k*.txt"))
     if not files:
@@ -186,12 +191,17 @@ def from_model(folder):
     for path in files:
         for number, line in enumerate(path.read_text().splitlines(), 1):
             fields = [int(v) for v in line.split()]
-            if len(fields) != 56:
-                raise SystemExit(f"FAIL {path}:{number} has {len(fields)} fields, 56 expected")
+            if len(fields) != 58:
+                raise SystemExit(f"FAIL {path}:{number} has {len(fields)} fields, 58 expected")
             k, n, h, a = fields[0], fields[1], fields[2:18], fields[18:34]
             model_verdict, _, delta, steps, _, sweep = fields[34:40]
             table = fields[40:56]
-            if model_verdict == 0:
+            rule, spoiled = fields[56:58]
+            if spoiled != (model_verdict == 3):
+                raise SystemExit(f"FAIL {path}:{number} has verdict {model_verdict} with spoiled {spoiled}")
+            if model_verdict == 3:
+                verdict = SPOILED
+            elif model_verdict == 0:
                 verdict = HELD
             elif model_verdict == 2:
                 verdict = OPENS
@@ -201,7 +211,8 @@ def from_model(folder):
                 verdict = RETRIM
             else:
                 verdict = TABLE
-            rounds.append((k, n, h, a, (verdict, delta, steps, table if verdict == TABLE else [0] * 16)))
+            rounds.append((k, n, h, a, rule, bool(spoiled),
+                           (verdict, delta, steps, table if verdict == TABLE else [0] * 16)))
     return rounds
 
 
@@ -215,22 +226,22 @@ def main(argv=None):
     if args.from_model:
         rounds = from_model(args.from_model)
     else:
-        rounds = [(k, n, h, a, None) for k, n, h, a in build(args.seed, args.k_min)]
-    verdicts = [0, 0, 0, 0, 0]
+        rounds = [(k, n, h, a, int(full), spoiled, None) for k, n, h, a, full, spoiled in build(args.seed, args.k_min)]
+    verdicts = [0] * 6
     disagree = 0
     with open(args.out, "w") as handle:
-        for k, n, h, a, given in rounds:
+        for k, n, h, a, rule, spoiled, given in rounds:
             assert sum(h) == 2 ** k and sum(a) == 2 ** (k - 1) and all(0 <= x <= y for x, y in zip(a, h))
-            own = judge(k, n, h, a)
+            own = judge(k, n, h, a, spoiled)
             verdict, delta, steps, table = given or own
             if given and tuple(given[:3]) + tuple(given[3]) != tuple(own[:3]) + tuple(own[3]):
                 disagree += 1
                 print(f"FAIL k {k} n {n}: model gives {given[:3]}, this script {own[:3]}")
             verdicts[verdict] += 1
-            fields = [k, n] + h + a + [verdict, delta, steps] + table
+            fields = [k, n] + h + a + [verdict, delta, steps] + table + [rule]
             handle.write(" ".join(str(v) for v in fields) + "\n")
     print(f"{len(rounds)} rounds: {verdicts[HELD]} held, {verdicts[TABLE]} table, {verdicts[RETRIM]} retrim, "
-          f"{verdicts[SWEEP]} sweep, {verdicts[OPENS]} opening a sweep")
+          f"{verdicts[SWEEP]} sweep, {verdicts[OPENS]} opening a sweep, {verdicts[SPOILED]} spoiled")
     if disagree:
         print(f"FAIL {disagree} rounds judged differently here")
         return 1

@@ -727,6 +727,16 @@ still announced and that acquisition stayed up for four more cycles, and
 only then acts on it, so a round cut by a capture reset, a loss or a host
 clear gives no result.
 
+A round that the trigger unit announces spoiled (section Histogram hit rule)
+is not read. The engine confirms it in the same way, counts it in
+CAL_SPOILED[15:0], saturating, and withdraws the request, so the next round
+starts at the same n and k. A spoiled round is neither passed nor held. It
+changes neither the reported delta nor a sweep in progress, which stays at
+its step without counting the round as a repeat, and it opens no sweep, so a
+grant stays held. CAL_SPOILED[16] keeps the hit rule of the last round that
+the engine judged or spoiled, taken from the trigger unit with the round.
+Like the other engine counters, both are cleared only by the power-on reset.
+
 The counts of a round are multinomial with p = 1/16 per code of nominal
 width. D then has a standard deviation of sqrt(N) / 2, so delta has
 781.25 / sqrt(N) ps, which is 6.1 ps at k = 14, 3.1 ps at k = 16 and 24 ps
@@ -1305,8 +1315,9 @@ restore_window    out  1     high from the end of the replay until the halt is
 cal_restore_busy  in   1     the halt is not released while it is high
 cal_trim_valid    in   1     one cycle, sets the targets from cal_trim_value
 cal_trim_value    in   8     {TRIM_D, TRIM_C}, TRIM_C 0 to 39
-cal_regs          in   128   CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS in
-                             words 0 to 3, sent in the health snapshot
+cal_regs          in   160   CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS,
+                             CAL_SPOILED in words 0 to 4, sent in the health
+                             snapshot
 ================= ==== ===== ===================================================
 
 Every copy that reaches ref_clk is passed on as a host write, also those of

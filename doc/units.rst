@@ -166,6 +166,13 @@ round_input         in     1       ref_clk      input read through round_h and r
 round_index         in     4       ref_clk      code read through round_h and round_a
 round_h, round_a    out    21, 20  cap_clk[0]   full and first-half count of the code,
                                                 stable while round_done is high
+round_spoiled       out    2       cap_clk[0]   level per input: the round held a word with
+                                                two rises or a change of the hit rule, set
+                                                before round_done rises, stable while it
+                                                is high
+round_rule          out    2       cap_clk[0]   level per input: hit rule latched at the
+                                                round start (1 full, 0 PLL A), stable like
+                                                round_spoiled
 shadow_request      in     1       ref_clk      level: a shadow is offered
 shadow_mask,        in     2, 8, 1 ref_clk      tables to load, their generation and the
 shadow_generation,                              at once flag, set before the request rises
@@ -181,12 +188,14 @@ ets_cal_engine
 Runs on ref_clk with the power-on reset ref_rst only, which ets_shell makes
 from flip-flop initial values like the health unit's own. It takes the host
 writes, trim index, acq_up and restore window from ets_health and gives it
-cal_restore_busy, the trim pulse and the four CAL registers (cal_regs[0] to
-[3] are CAL_CONTROL, CAL_STATUS, CAL_ROUNDS and CAL_RETRIMS). It drives
-cal_hold, which ets_shell passes to core_clk through an ets_sync, and
+cal_restore_busy, the trim pulse and the five CAL registers (cal_regs[0] to
+[4] are CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS and CAL_SPOILED). It
+drives cal_hold, which ets_shell passes to core_clk through an ets_sync, and
 synchronizes round_done, shadow_ack, acq_held and the ring's writer_idle
-(sdram_clk) itself. It reads a round a code at a time and judges it
-serially, in at most about 250 cycles.
+(sdram_clk) itself. round_spoiled and round_rule are taken with the round
+once its round_done is seen, without a synchronizer of their own. It reads a
+round a code at a time and judges it serially, in at most about 250 cycles,
+and confirms a spoiled round without reading it.
 
 ets_adc_rx
 ~~~~~~~~~~

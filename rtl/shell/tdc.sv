@@ -152,9 +152,14 @@ module ets_tdc
   // sample 0 of the window is the last instant of the previous period. an isolated sample is
   // overruled by its two neighbours, so one swapped pair of cells moves the edge by at most a code.
   logic [16:0] window, level, smooth;
+  logic        polarity;
+
+  // the polarity comes from the register bus across the die and is taken a cycle late, so its route
+  // is not part of the smoothing paths
+  always_ff @(posedge cap_clk[0]) polarity <= falling;
 
   assign window = {joined, last_sample};
-  assign level  = falling ? ~window : window;
+  assign level  = polarity ? ~window : window;
 
   always_comb begin
     smooth[0]  = level[0];
@@ -204,7 +209,7 @@ module ets_tdc
       position_q <= '0;
     end else begin
       found_q    <= edge_found;
-      previous_q <= edge_position == 4'd0;
+      previous_q <= rise[0];
       position_q <= edge_position;
     end
   end
@@ -229,10 +234,10 @@ module ets_tdc
   logic       inner_q, tail_q, head_q, counted_r, consumed_r, head_free;
 
   always_ff @(posedge cap_clk[0]) begin
-    a_level_q <= {joined[11:8], joined[3:0]} ^ {8{falling}};
+    a_level_q <= {joined[11:8], joined[3:0]} ^ {8{polarity}};
     a_last_q  <= a_level_q[7];
     inner_q   <= |(~a_level_q[6:0] & a_level_q[7:1]);
-    tail_q    <= !a_level_q[7] && (joined[0] ^ falling);
+    tail_q    <= !a_level_q[7] && (joined[0] ^ polarity);
     head_q    <= !a_last_q && a_level_q[0];
   end
 

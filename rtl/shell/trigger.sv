@@ -242,7 +242,7 @@ module ets_trigger
         if (round_clear) begin
           round_spoiled[i] <= 1'b0;
           round_rule[i]    <= hist_rule[i];
-        end else if (active_bump && counting && (spoiled_bump || rule_bump != round_rule[i])) begin
+        end else if (active_bump && !total_full && (spoiled_bump || rule_bump != round_rule[i])) begin
           round_spoiled[i] <= 1'b1;
         end
       end
@@ -626,9 +626,10 @@ module ets_trigger
   end
 
   // settings writes
-  // every write is decoded into a registered strobe, so a setting is loaded a cycle later from a
-  // single enable
-  logic set_control, set_holdoff, set_hist;
+  // every write is decoded into a registered strobe from the address picks of the read path, so a
+  // setting is loaded two cycles after the access from a single enable
+  logic       set_control, set_holdoff, set_hist;
+  logic [5:0] pick;
 
   always_ff @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
@@ -638,12 +639,11 @@ module ets_trigger
       set_holdoff <= 1'b0;
       set_hist    <= 1'b0;
     end else begin
-      hist_clear  <= access_valid && access_write && access_addr == ADDR_HIST_CTRL[6:0] &&
-                     access_data[1];
-      round_spoil <= access_valid && access_write && access_addr == ADDR_HIST_CTRL[6:0] && !access_replay;
-      set_control <= access_valid && access_write && access_addr == ADDR_CONTROL[6:0];
-      set_holdoff <= access_valid && access_write && access_addr == ADDR_HOLDOFF[6:0];
-      set_hist    <= access_valid && access_write && access_addr == ADDR_HIST_CTRL[6:0];
+      hist_clear  <= read_valid && access_write && pick[5] && access_data[1];
+      round_spoil <= read_valid && access_write && pick[5] && !access_replay;
+      set_control <= read_valid && access_write && pick[0];
+      set_holdoff <= read_valid && access_write && pick[1];
+      set_hist    <= read_valid && access_write && pick[5];
     end
   end
 
@@ -666,7 +666,6 @@ module ets_trigger
   // read data, selected in steps
   // the address is decoded into a one-hot pick first, so no step holds more than a 4:1 mux.
   logic [6:4] read_group;
-  logic [5:0] pick;
 
   always_ff @(posedge clk) begin
     read_group <= access_addr[6:4];

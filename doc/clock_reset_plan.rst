@@ -245,14 +245,19 @@ bit_clk             core_clk     ets_sync of the training request for    S    12
 core_clk            bit_clk      ets_sync of the pattern-on level, high  S    6.25 ns
                                  from the end of the on transfer to the
                                  end of the off transfer
+core_clk            bit_clk      ets_sync of the training hold, from a   S    6.25 ns
+                                 core reset to the end of its replay,
+                                 reset value 1
 core_clk            bit_clk      TRAIN_PATTERN, read while training      H    12.5 ns
                                  starts
 =================== ============ ======================================= ==== =================
 
 TRAIN_PATTERN changes only with a write or a core reset. A write passes on to
 bit_clk through the register request FIFO and restarts training, which reads
-the register again, and a core reset is followed by the replay, whose write
-does the same. The pattern request and the pattern-on level change once per
+the register again. A core reset raises the training hold in the same
+instant, and the bit_clk side, which sees the hold within four cycles, starts
+no training and ends the one in progress until the replay has ended, so the
+register is read again only after the replayed write. The pattern request and the pattern-on level change once per
 training each. A new request waits until the pattern-on level has fallen, so
 a level still high from the previous training is never taken for a new
 pattern-on.

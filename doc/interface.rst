@@ -452,19 +452,24 @@ of the second. TRAIN_PATTERN[2n+1] and TRAIN_PATTERN[2n] must differ for
 every lane n to be centred. A write of TRAIN_PATTERN or ADC_RX_COMMAND[0]
 while acquiring drops frame lock, which is handled as a loss.
 
-A training with TRAIN_PATTERN[31] set whose check fails on any lane declares
-neither ADC_RX_STATUS[0] nor [1], and acquisition stays halted. It sets
-TRAIN_STATUS[25], raises TRAIN_STATUS[29:26] by one and, after the
-TRAIN_OFF_DATA transfer, is repeated at once. The fourth failed training in
-a row sets the training fault ADC_RX_STATUS[2], and from then on a training
+A training fails when its check finds any lane wrong (TRAIN_PATTERN[31]
+set), or, with or without pattern words, when it sees no frame after its
+taps are set or loses a frame during its check. A failed training declares
+neither ADC_RX_STATUS[0] nor [1], and acquisition stays halted. It raises
+TRAIN_STATUS[29:26] by one, writes TRAIN_RESULT with its cause and, after
+the TRAIN_OFF_DATA transfer when it has pattern words, is repeated at once.
+A failed check also sets TRAIN_STATUS[25]. The fourth failed training in a
+row sets the training fault ADC_RX_STATUS[2], and from then on a training
 starts 1 ms (TRAIN_RETRY_INTERVAL) after the start of the one before, with
 the SPI master free between trainings. A passing training clears
 TRAIN_STATUS[29:26] and ADC_RX_STATUS[2] at the end of its check. A lane
 reported in TRAIN_STATUS[23:0] fails a training only through its check.
 ADC_RX_COMMAND[0] and a TRAIN_PATTERN write start a new training at once and
-keep the count and the fault. A loss, a retrim and a bit_clk reset clear
-both. The order of events and the timing are given in
-``doc/specification.rst`` (Failed pattern check).
+keep the count, the fault and TRAIN_RESULT. A loss, a retrim and a bit_clk
+reset clear all three. After a core reset the receiver starts no training
+until the settings have been replayed. The order of events, the timing and
+the effect of a core reset at each point of a training are given in
+``doc/specification.rst`` (Failed training, core_rst).
 
 Shell status and commands on core_clk (not stored):
 
@@ -743,6 +748,9 @@ SPI start in the cycle that training asks for   The host transfer runs first, an
 the master                                      master when it ends.
 TRAIN_PATTERN write during a training           Training restarts. A pattern that is on is switched
                                                 off before it is switched on again.
+Core reset during a training or the fault wait  The training ends uncounted, or the wait goes on. No
+                                                training starts until the replay has ended, and the
+                                                first one after it uses the replayed words.
 Lock loss during a merge or ring write          Merge aborted, frame discarded (frm_abort), slot left invalid.
 Column taken while the host needs a mask RAM    Column first. The register answer waits at most 2 cycles.
 MASK_LIMITS write while a frame is tested       Applied at once. Columns taken after the write use the new

@@ -156,9 +156,10 @@ away from it. After the taps are set, the frame clock gives the word
 alignment. A frame seen high on the rising sample marks the first bit pair in
 the first half of the period, and a frame seen high on the falling sample
 marks it in the second half, which is the case for the odd ADC of a pair in
-variant B. Training passes when all four frames are seen, and frame lock is
-declared after 64 cycles of matching frames. Four missed frames in a row drop
-the lock and start a new training. A lane that never toggles during the sweep
+variant B. Training passes when all four frames are seen after the taps are
+set and every frame matches through the 64 check cycles that follow, and frame
+lock is then declared. Four missed frames in a row drop the lock and start a
+new training. A lane that never toggles during the sweep
 is reported as a lane fault in ADC_RX_STATUS[31:8].
 
 With unknown data a data lane has no edge that the sweep can find, so each
@@ -180,7 +181,7 @@ is set, every training runs as follows:
 5. The receiver sends TRAIN_OFF_DATA and releases the SPI master. A training
    that passed its check then declares frame lock. One that failed declares
    neither training nor frame lock and is repeated, as given under Failed
-   pattern check.
+   training.
 
 After the sweep the centres and settings are worked out one lane per cycle,
 the clock lanes first. A lane's offset is taken from eye centres found in the
@@ -210,7 +211,10 @@ Every write of TRAIN_PATTERN, including the write replayed after a recovery,
 starts a new training, so a training that began before the replay uses the
 restored words. A training that restarts with the pattern on first waits for
 the pattern-off transfer. TRAIN_PATTERN is held on core_clk and read when a
-training starts, so a bit_clk reset alone keeps it. The training time with
+training starts, so a bit_clk reset alone keeps it. A core reset clears it
+with the transfer words, so after a core reset the receiver starts no
+training until the replay has ended, as given under core_rst. The training
+time with
 TRAIN_DWELL_CYCLES = 256 is given below, in bit_clk cycles of 6.25 ns and
 core_clk cycles of 12.5 ns.
 
@@ -233,16 +237,33 @@ write. tb_adc_train (``tests/unit/capture/run.sh``) measures 110.7 us from
 the write to frame lock with 24-bit transfers and 106.4 us without pattern
 words.
 
-Failed pattern check
-~~~~~~~~~~~~~~~~~~~~
+Failed training
+~~~~~~~~~~~~~~~
 
-With pattern words a training passes only when the pattern check finds every
-data lane right. The receiver counts failed trainings in a row in
-TRAIN_STATUS[29:26] and repeats a failed training at once, TRAIN_RETRY_LIMIT
-(3) times. When the count exceeds TRAIN_RETRY_LIMIT, that is after four
-failed trainings in a row, it raises the training fault ADC_RX_STATUS[2] and
-from then on starts one training every TRAIN_RETRY_INTERVAL until one passes.
-TRAIN_RETRY_LIMIT is derived from the re-arm budget under Re-arm time.
+A training fails in one of three ways, with or without pattern words:
+
+===== ================================ ====================================================
+Cause Failure                          Point at which the training is complete
+===== ================================ ====================================================
+0     none, the training passed        end of the 64 check cycles
+1     pattern mismatch, some data lane end of the 64 check cycles
+      differed from TRAIN_PATTERN in
+      a check cycle (pattern words
+      only)
+2     no frame after the taps were     end of the settle after the tap setting, when some
+      set                              ADC shows its frame on neither sample
+3     frame lost during the check      first check cycle in which some ADC's frame is not
+                                       where the word alignment put it
+===== ================================ ====================================================
+
+The receiver counts failed trainings in a row in TRAIN_STATUS[29:26] and
+repeats a failed training at once, TRAIN_RETRY_LIMIT (3) times. When the
+count exceeds TRAIN_RETRY_LIMIT, that is after four failed trainings in a
+row, it raises the training fault ADC_RX_STATUS[2] and from then on starts
+one training every TRAIN_RETRY_INTERVAL until one passes. A dead or missing
+frame lane therefore ends in the training fault like a data lane that fails
+its check. TRAIN_RETRY_LIMIT is derived from the re-arm budget under Re-arm
+time.
 
 ===================== ======================== ====================================
 Parameter             Value                    Use
@@ -255,19 +276,27 @@ TRAIN_RETRY_CYCLES    160,000 bit_clk cycles   TRAIN_RETRY_INTERVAL, 1 ms, from 
 ===================== ======================== ====================================
 
 The start of a training is the cycle in which ADC_RX_STATUS[7:4] counts it,
-which is the return of the state machine to its first state. TRAIN_STATUS[23:0]
-and [25] describe one training: they clear when it starts and are written
-after its lane settings and at the end of its check. A training with pattern
-words ends in this order:
+which is the return of the state machine to its first state. A training is
+in progress from its start until it declares frame lock, the receiver waits
+in the fault, or the receiver holds its training after a core reset (see
+core_rst), and ADC_RX_STATUS[3] is set for that time. Through the immediate
+retries it stays set from one training to the next. TRAIN_STATUS[23:0] and
+[25] describe one training: they clear when it starts and are written after
+its lane settings and at the end of its check. TRAIN_STATUS[25] is written
+only by a training that reaches the end of its check. A training ends in
+this order:
 
-1. At the end of the 64 check cycles TRAIN_STATUS[25] is written with the
-   result of the check. A passing training clears TRAIN_STATUS[29:26] and
-   ADC_RX_STATUS[2] and sets ADC_RX_STATUS[0] in the same cycle. A failing
-   one raises TRAIN_STATUS[29:26] by one, saturating at 15, and sets
-   ADC_RX_STATUS[2] in the same cycle when the new count is 4 or more.
-   ADC_RX_STATUS[0] stays 0 through a training with pattern words until its
-   check has passed.
-2. The receiver sends TRAIN_OFF_DATA and releases the SPI master.
+1. At the point of completion given in the table above, the training is
+   counted, one bit_clk cycle later. A passing training clears
+   TRAIN_STATUS[29:26] and ADC_RX_STATUS[2]. A failing one raises
+   TRAIN_STATUS[29:26] by one, saturating at 15, and sets ADC_RX_STATUS[2]
+   in the same cycle when the new count is 4 or more. TRAIN_RESULT is
+   written in the same cycle. With pattern words ADC_RX_STATUS[0] is set at
+   the end of a passing check and stays 0 until then. Without pattern words
+   it is set when the frames are seen after the settle, before the check,
+   and it falls again if the check then loses a frame.
+2. With pattern words the receiver sends TRAIN_OFF_DATA and releases the SPI
+   master, after a failure of any cause.
 3. After a pass, frame lock is declared (ADC_RX_STATUS[1]).
 4. After a failure with a count of 3 or less, the next training starts at
    once, pattern-on transfer and sweep included. With a count of 4 or more
@@ -276,40 +305,53 @@ words ends in this order:
    has already passed. During the wait the pattern is off and the SPI master
    is free for the host.
 
-A failed training takes as long as a passing one, up to 115 us from its start
-to the start of the next, and with TRAIN_RETRY_INTERVAL the trainings in the
-fault start 1 ms apart. tb_adc_train (``tests/unit/capture/run.sh``)
-measures 110.7 us between the starts of failed trainings with the hardware
-dwell. Its retry build (TRAIN_DWELL_CYCLES 32, TRAIN_RETRY_CYCLES 6,400)
-checks the count, the fault, the interval, the retrain command and the
-TRAIN_PATTERN write in the retries, a training that sees no frame, a bit_clk
-reset in the fault and the saturation at 15.
+TRAIN_RESULT (0x0074) keeps the result of the last completed training until
+the next one completes, so the host can read why a training failed while the
+retries and the wait go on. bit_rst clears it.
 
-A training that sees no frame after its taps are set, or misses a frame
-during its check, starts again at once, with or without pattern words, as in
-release 1.0. It leaves TRAIN_STATUS[29:26] and ADC_RX_STATUS[2] unchanged.
-Without pattern words there is no check, every training that sees its frames
-passes and clears the count and the fault, and ADC_RX_STATUS[0] is set when
-the frames are seen, before the 64 check cycles.
+========= ==============================================================================
+Bits      Content
+========= ==============================================================================
+[23:0]    data lanes that differed from the pattern in a check cycle before the training
+          was complete. 0 for cause 2 and without pattern words
+[27:24]   ADCs whose frame lane showed no frame, at the end of the settle (cause 2) or in
+          the check cycle that lost the frame (cause 3). 0 for causes 0 and 1
+[29:28]   cause, as in the table above
+[31]      a training has completed since bit_rst
+========= ==============================================================================
+
+A failed training of any cause takes at most as long as a passing one, up to
+115 us from its start to the start of the next, and with
+TRAIN_RETRY_INTERVAL the trainings in the fault start 1 ms apart. One that
+finds no frame skips the 64 check cycles, and one that loses a frame ends its
+check early. tb_adc_train (``tests/unit/capture/run.sh``) measures 110.7 us
+between the starts of failed trainings with the hardware dwell. Its retry
+build (TRAIN_DWELL_CYCLES 32, TRAIN_RETRY_CYCLES 6,400) checks the count,
+the fault, the interval, TRAIN_RESULT and ADC_RX_STATUS[3], the retrain
+command and the TRAIN_PATTERN write in the retries, trainings that see no
+frame and that lose a frame in the check, a bit_clk reset in the fault and
+the saturation at 15.
 
 A host command ADC_RX_COMMAND[0] = 1 or a write of TRAIN_PATTERN ends the
 training in progress, or the wait of the fault, and starts a new training at
-once. The training that it ends is not counted, and the count and the fault
-are kept, so that only a passing training clears them. A command or write
-that finds the count at 3 or more and whose training fails therefore sets or
-keeps the fault and is followed by the wait. A write of TRAIN_PATTERN with
-bit 31 clear starts a training without pattern words, which clears both when
-it sees its frames. While the receiver is locked and acquisition runs, such
-a command or write drops frame lock and is handled as a loss (below).
+once. The training that it ends is not complete, so it is not counted and
+leaves TRAIN_RESULT as it was, and the count and the fault are kept, so that
+only a passing training clears them. A command or write that finds the count
+at 3 or more and whose training fails therefore sets or keeps the fault and
+is followed by the wait. A write of TRAIN_PATTERN with bit 31 clear starts a
+training without pattern words, which clears both when it passes. While the
+receiver is locked and acquisition runs, such a command or write drops frame
+lock and is handled as a loss (below).
 
-bit_rst clears the count and the fault with the rest of the receiver. The
-health unit asserts bit_rst with cap_rst for every loss of PLL A, B, C or D,
-a loss of bit_clk, a frame lock lost while running and every retrim, so a PLL
-loss during the retries or in the fault ends them, and the recovery that
-follows trains with a count of 0 and again has TRAIN_RETRY_LIMIT immediate
-retries. Its re-arm is counted from the return of the lock, as for any loss.
-A core reset alone does not reset the receiver, so the count and the fault
-are kept, and the replayed TRAIN_PATTERN write starts a new training.
+bit_rst clears the count, the fault and TRAIN_RESULT with the rest of the
+receiver. The health unit asserts bit_rst with cap_rst for every loss of
+PLL A, B, C or D, a loss of bit_clk, a frame lock lost while running and
+every retrim, so a PLL loss during the retries or in the fault ends them,
+and the recovery that follows trains with a count of 0 and again has
+TRAIN_RETRY_LIMIT immediate retries. Its re-arm is counted from the return
+of the lock, as for any loss. A core reset alone does not reset the bit_clk
+side of the receiver, so the count, the fault and TRAIN_RESULT are kept. What
+it does to a training is given under core_rst.
 
 While the receiver retries or is in the fault, ADC_RX_STATUS[1] stays 0, so
 the health unit stays in step 5 of its recovery and acquisition stays halted.
@@ -1532,6 +1574,54 @@ counted from the lock's return like every other (HEALTH_COUNT[31:16]), and a
 run that meets it reports it as a miss with the training fault as its cause,
 never as a time from the passing training.
 
+A training that sees no frame after its taps are set, or loses a frame in
+its check, fails and is counted like one that fails its pattern check
+(Failed training), and it takes no longer. A frame that returns late after a
+relock therefore uses up the same retries. Only a loss of PLL A stops the
+encode clock, and with it the bit and frame clocks of the ADCs, so only then
+can a frame return late. The frame of ADC 0 comes with bit_clk, which the
+health unit waits for, and the frames of ADCs 1 to 3 return after their own
+ADC's lock time, which the design does not set. A training is sure to pass
+on its frames when every frame is present and steady from the start of its
+sweep to the end of its check. A frame that appears during a sweep may still
+let that training pass, but the budget does not count on it.
+
+A loss of PLL A also resets the core, so the first training starts when the
+replay ends (core_rst). Its sweep starts no earlier than 110 us after bit_clk
+is seen present (the settle time, the release wait and a replay of 64 empty
+entries), and later sweeps start at least 106 us apart (a training without
+pattern words that finds no frame, sweep and tap setting without the check).
+The sweep of the fourth training, the last immediate retry, therefore starts
+no earlier than 110 + 3 x 106 = 428 us after bit_clk is seen present. With
+the figures of the table above (replay 17 us, 3.4 us from the start of a
+training with pattern words to its sweep, 115 us per training) the sweeps
+start at these times:
+
+================================ ====================== ===================== ===========
+Every frame present and steady   Training that passes   Re-arm after the lock Within 1 ms
+after bit_clk is seen present
+================================ ====================== ===================== ===========
+by 123 us                        first                  594 us                yes
+by 238 us                        second, 1 failed       709 us                yes
+by 353 us                        third, 2 failed        824 us                yes
+by 468 us (428 us at the         fourth, 3 failed       939 us                yes
+earliest)
+later                            none of the immediate  1.94 ms or later      no
+                                 retries, the fault
+================================ ====================== ===================== ===========
+
+A lock loss after which every ADC's frame is back and steady within 428 us
+of bit_clk being seen present, and whose pattern checks pass, therefore
+never enters the training fault, whatever the length of the failed trainings
+before. Its re-arm is within the limit while t_C + t_D + t_B is below 361 us,
+as above. The ADCs share one encode clock, and their lock times are assumed
+to differ by much less than the settle time of 100 us, so normally every
+frame is present at the first training. A frame that returns later than the
+table allows ends in the training fault, and its re-arm is outside the
+specification's limit. A loss of PLL B, C or D, a loss of frame lock and a
+retrim leave the encode clock running, so their frames are present at the
+first training.
+
 Global clocks
 ~~~~~~~~~~~~~
 
@@ -1604,6 +1694,81 @@ reset back and handles it as a loss, so after the settle time the store
 replays all stored settings, including the core settings, and the core
 re-arms with the next frame flagged recovered. The sequence number restarts
 at 0.
+
+The core_clk side of ets_adc_rx holds TRAIN_PATTERN, the four transfer
+registers and the pattern handshake, and ets_spi runs on core_clk, so a core
+reset alone clears the training words and cuts any SPI transfer at once
+(chip select rises in the reset). The bit_clk side keeps its state, its
+count of failed trainings, the fault and TRAIN_RESULT. To keep a training from
+running on cleared words, the receiver holds its training from the
+assertion of core_rst until the replay that follows it has ended, that is
+until rp_active has risen and fallen again on core_clk. Every core reset is
+followed by a replay, because ets_health handles the reset as a loss, or
+asserted it itself.
+
+In the hold the receiver starts no training, and a training in progress is
+ended at once and not counted, as by a retrain command. The hold crosses to
+bit_clk through a synchronizer and takes effect within four bit_clk cycles of
+the assertion of core_rst. A training that starts within those cycles is
+ended in its first state, before it asks for the SPI master or moves a tap,
+and it shows only in ADC_RX_STATUS[7:4]. The SPI master is claimed for
+training only while TRAIN_PATTERN[31] is set on core_clk, and a core reset
+clears that bit until a write restores it, so no transfer leaves with the
+cleared words, even from a request that was raised before the hold took
+effect. A receiver that is locked stays locked through the hold, and one that
+waits in the fault goes on waiting, but a retry that falls due in the hold
+waits for its end. ADC_RX_STATUS[3] is 0 in the hold.
+
+The replay writes the five training registers in address order, TRAIN_PATTERN
+last, and waits for each answer, so the replayed TRAIN_PATTERN write always
+reaches bit_clk before the hold ends. Like every write of TRAIN_PATTERN it
+ends a lock or the fault wait and starts a training, which begins when the
+hold ends, with the restored words.
+With pattern words stored this training sends TRAIN_ON_DATA, sweeps, checks
+against the restored pattern and sends TRAIN_OFF_DATA, so its own off
+transfer ends the pattern whatever state the reset left the ADC in. With no
+TRAIN_PATTERN stored there is no such write, TRAIN_PATTERN reads 0, and the
+hold ends with a training without pattern words if one was in progress or
+due. The table gives what a core reset alone does at each point of a
+training with pattern words and of the fault wait.
+
+============================ ======================================== ==============================================
+core_rst asserted during     Training, count, fault and TRAIN_RESULT  After the hold
+============================ ======================================== ==============================================
+first state, pattern         ended, not counted, the rest kept. The   training from the start, with the restored
+request and SPI claim        pattern request is withdrawn             words
+pattern-on transfer          ended as above. The transfer is cut, and as above. Its on transfer switches the
+                             the ADC is assumed to ignore a transfer  pattern on again, or for the first time
+                             cut before its last bit
+dwell after the on transfer, ended as above, the pattern stays on     as above, with a second on transfer
+sweep
+lane settings, tap setting,  ended as above, the taps stay where they as above
+settle                       were, the pattern stays on
+check                        ended before it is complete, not         as above
+                             counted, TRAIN_RESULT unchanged
+pattern-off transfer, after  complete at the end of its check, so its as above. The pattern may still be on, and the
+the check                    count and TRAIN_RESULT stand. No frame   next training's off transfer ends it
+                             lock is declared, ADC_RX_STATUS[0]
+                             falls, the transfer is cut
+fault wait, retry not due    the wait and the fault go on             the replayed TRAIN_PATTERN write ends the
+                                                                      wait, and the training starts when the hold
+                                                                      ends, with count and fault kept
+fault wait, retry falls due  the wait and the fault go on, the retry  as above
+while core_rst is asserted   waits
+fault wait, retry falls due  as above, because the hold lasts until   as above
+in the first core_clk cycle  the release wait of 64 ref_clk cycles
+after core_rst falls         and the replay have followed
+frame lock                   kept                                     the replayed TRAIN_PATTERN write ends the lock
+                                                                      and a training starts when the hold ends.
+                                                                      Without TRAIN_PATTERN stored the lock is kept
+============================ ======================================== ==============================================
+
+A retry that falls due within the four bit_clk cycles before the hold takes
+effect starts a training that is ended in its first state, and the retry
+then waits for the end of the hold with the others. After a core reset alone
+the recovery takes the steps of the table under Re-arm time without the PLL
+steps, about 275 us from the reset to the re-arm when the training passes,
+within the specification's limit.
 
 sdram_rst
 ~~~~~~~~~

@@ -24,6 +24,7 @@ module ets_adc_rx
   input  logic                  group_phase_valid,
   input  logic                  core_clk,
   input  logic                  core_rst,
+  input  logic                  rp_active,
 
   output logic                  smp_valid,
   output logic [STAMP_BITS-1:0] smp_stamp,
@@ -83,6 +84,7 @@ module ets_adc_rx
   localparam logic [15:0] ADDR_OFF_FORMAT = 16'h0033;
   localparam logic [15:0] ADDR_PATTERN    = 16'h0034;
   localparam logic [15:0] ADDR_TRAIN      = 16'h0073;
+  localparam logic [15:0] ADDR_RESULT     = 16'h0074;
 
   localparam int REQUEST_BITS = 1 + 8 + 32;
 
@@ -132,7 +134,7 @@ module ets_adc_rx
   // training
   typedef enum logic [3:0] {
     T_LOAD, T_PATTERN, T_DWELL, T_MOVE, T_RELOAD, T_SET, T_SETTLE, T_CHECK, T_RELEASE, T_LOCKED,
-    T_WAIT
+    T_WAIT, T_HOLD
   } train_state_t;
 
   // the timer counts down to zero, and the few points inside a state are flagged a cycle ahead
@@ -147,9 +149,12 @@ module ets_adc_rx
   logic              set_move;
   logic [1:0]        miss_count, check_wait, move_phase;
   logic [3:0]        trainings;
-  logic              retrain, bit_trained, bit_lock, pattern_failed;
+  logic              retrain, bit_trained, bit_lock, pattern_failed, training_failed;
   logic [3:0]        failures;
-  logic              training_fault, training_start, retry_due, check_done, check_missed;
+  logic              training_fault, training_start, retry_due, train_done, in_training, in_progress;
+  logic [1:0]        train_cause;
+  logic [ADCS-1:0]   missing_frames;
+  logic              hold;
   logic              move_all, move_set;
   logic [ADCS-1:0]   offset;
 
@@ -404,7 +409,7 @@ module ets_adc_rx
     end
   end
 
-  logic [ADCS-1:0] frame_high_first, frame_high_second;
+  logic [ADCS-1:0] frame_high_first, frame_high_second, frame_lane_good, frame_lane_seen;
   logic            frame_good, frame_seen;
 
   always_ff @(posedge bit_clk) begin
@@ -412,8 +417,10 @@ module ets_adc_rx
       frame_high_first[a]  <= rise[FRAME_LANE + a] && !fall[FRAME_LANE + a];
       frame_high_second[a] <= !rise[FRAME_LANE + a] && fall[FRAME_LANE + a];
     end
-    frame_good <= ((offset & frame_high_second) | (~offset & frame_high_first)) == '1;
-    frame_seen <= (frame_high_first | frame_high_second) == '1;
+    frame_lane_good <= (offset & frame_high_second) | (~offset & frame_high_first);
+    frame_lane_seen <= frame_high_first | frame_high_second;
+    frame_good      <= ((offset & frame_high_second) | (~offset & frame_high_first)) == '1;
+    frame_seen      <= (frame_high_first | frame_high_second) == '1;
   end
 
   // the frame checks reach the state machine through a register of their own
@@ -421,13 +428,22 @@ module ets_adc_rx
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
-      check_abort <= 1'b0;
-      lock_lost   <= 1'b0;
-      miss_count  <= '0;
+      check_abort    <= 1'b0;
+      lock_lost      <= 1'b0;
+      miss_count     <= '0;
+      missing_frames <= '0;
     end else begin
       miss_count  <= (train_state == T_LOCKED && !frame_good) ? miss_count + 1'b1 : 2'd0;
       check_abort <= train_state == T_CHECK && !frame_good && check_wait == '0 && !check_abort;
       lock_lost   <= train_state == T_LOCKED && miss_count == 2'd3 && !frame_good && !lock_lost;
+
+      // frame lanes without a frame, for TRAIN_RESULT
+      if (loading)
+        missing_frames <= '0;
+      else if (train_state == T_SETTLE && timer_zero)
+        missing_frames <= ~frame_lane_seen;
+      else if (train_state == T_CHECK && !frame_good && check_wait == '0 && !check_abort && !timer_zero)
+        missing_frames <= ~frame_lane_good;
     end
   end
 
@@ -455,9 +471,12 @@ module ets_adc_rx
     end
   end
 
+  // every training starts from T_HOLD, which holds it while a core reset or its replay is pending
+  assign in_training = train_state != T_LOCKED && train_state != T_WAIT && train_state != T_HOLD;
+
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
-      train_state   <= T_LOAD;
+      train_state   <= T_HOLD;
       timer_count   <= 16'd3;
       timer_load    <= 1'b0;
       timer_ending  <= 1'b0;
@@ -481,6 +500,7 @@ module ets_adc_rx
       pattern_wanted   <= 1'b0;
       pattern_expected <= '0;
       pattern_failed   <= 1'b0;
+      training_failed  <= 1'b0;
       work_start       <= 1'b0;
     end else begin
       timer_count   <= timer - 1'b1;
@@ -493,8 +513,20 @@ module ets_adc_rx
       work_start    <= 1'b0;
 
       case (train_state)
-        // train_pattern is a core_clk register that changes only with a write, and every write
-        // restarts training, so it is read here without a synchronizer
+        T_HOLD: begin
+          watching       <= 1'b0;
+          bit_trained    <= 1'b0;
+          bit_lock       <= 1'b0;
+          pattern_wanted <= 1'b0;
+          if (!hold) begin
+            timer_load  <= 1'b1;
+            train_state <= T_LOAD;
+          end
+        end
+
+        // train_pattern is a core_clk register that changes only with a write or a core reset. every
+        // write restarts training, and a core reset holds it until the replayed write has come, so
+        // it is read here without a synchronizer
         T_LOAD: begin
           delay_loadn      <= 1'b0;
           step             <= '0;
@@ -506,6 +538,7 @@ module ets_adc_rx
           use_pattern      <= train_pattern[31];
           pattern_expected <= train_pattern[11:0];
           pattern_failed   <= 1'b0;
+          training_failed  <= 1'b0;
           if (timer_zero) begin
             if (!use_pattern) begin
               delay_loadn <= 1'b1;
@@ -584,7 +617,7 @@ module ets_adc_rx
           end
         end
 
-        // word alignment from the frame clock
+        // word alignment from the frame clock. a training that sees no frame here has failed.
         T_SETTLE: begin
           if (timer_zero) begin
             offset <= frame_high_second;
@@ -594,8 +627,9 @@ module ets_adc_rx
               timer_load  <= 1'b1;
               train_state <= T_CHECK;
             end else begin
-              timer_load  <= 1'b1;
-              train_state <= T_LOAD;
+              pattern_wanted  <= 1'b0;
+              training_failed <= 1'b1;
+              train_state     <= T_RELEASE;
             end
           end
         end
@@ -604,10 +638,13 @@ module ets_adc_rx
         T_CHECK: begin
           check_wait <= check_wait >> 1;
           if (check_abort) begin
-            timer_load  <= 1'b1;
-            train_state <= T_LOAD;
+            bit_trained     <= 1'b0;
+            pattern_wanted  <= 1'b0;
+            training_failed <= 1'b1;
+            train_state     <= T_RELEASE;
           end else if (timer_zero) begin
-            pattern_failed <= |pattern_miss;
+            pattern_failed  <= |pattern_miss;
+            training_failed <= |pattern_miss;
             if (use_pattern) begin
               pattern_wanted <= 1'b0;
               bit_trained    <= !(|pattern_miss);
@@ -619,28 +656,24 @@ module ets_adc_rx
           end
         end
 
-        // lock follows the pattern-off transfer, and a failed check trains again. the failure
-        // count of this check is written in the first cycle here, so that cycle waits
+        // lock follows the pattern-off transfer, and a failed training trains again. the failure
+        // count of this training is written in the first cycle here, so that cycle waits
         T_RELEASE: begin
-          if (!pattern_on_bit && !check_done) begin
-            if (!pattern_failed) begin
+          if (!pattern_on_bit && !train_done) begin
+            if (!training_failed) begin
               bit_lock    <= 1'b1;
               train_state <= T_LOCKED;
             end else if (training_fault) begin
               train_state <= T_WAIT;
             end else begin
-              timer_load  <= 1'b1;
-              train_state <= T_LOAD;
+              train_state <= T_HOLD;
             end
           end
         end
 
         // in the training fault a training starts TRAIN_RETRY_CYCLES after the one before
         T_WAIT: begin
-          if (retry_due) begin
-            timer_load  <= 1'b1;
-            train_state <= T_LOAD;
-          end
+          if (retry_due) train_state <= T_HOLD;
         end
 
         // four missed frames in a row lose the lock and start a new training
@@ -648,17 +681,20 @@ module ets_adc_rx
           if (lock_lost) begin
             bit_lock    <= 1'b0;
             bit_trained <= 1'b0;
-            timer_load  <= 1'b1;
-            train_state <= T_LOAD;
+            train_state <= T_HOLD;
           end
         end
 
-        default: train_state <= T_LOAD;
+        default: train_state <= T_HOLD;
       endcase
 
-      if (retrain) begin
-        timer_load  <= 1'b1;
-        train_state <= T_LOAD;
+      // a retrain, or a core reset during a training, ends the training uncounted
+      if (retrain || (hold && in_training)) begin
+        bit_trained    <= 1'b0;
+        bit_lock       <= 1'b0;
+        pattern_wanted <= 1'b0;
+        timer_load     <= 1'b0;
+        train_state    <= T_HOLD;
       end
     end
   end
@@ -670,18 +706,22 @@ module ets_adc_rx
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
-      was_loading <= 1'b1;
-      trainings   <= 4'd1;
+      was_loading <= 1'b0;
+      trainings   <= 4'd0;
+      in_progress <= 1'b0;
     end else begin
       was_loading <= train_state == T_LOAD;
+      in_progress <= in_training || (train_state == T_HOLD && !hold);
       if (training_start) trainings <= trainings + 1'b1;
     end
   end
 
-  // failed pattern checks in a row, and the time since the last training started
+  // failed trainings in a row, the time since the last training started, and the last result
   localparam int SINCE_BITS = $clog2(TRAIN_RETRY_CYCLES + 1);
 
-  logic [SINCE_BITS-1:0] since_start;
+  logic [SINCE_BITS-1:0]       since_start;
+  logic [DATA_LANES-1:0]       result_lanes;
+  logic [31:0]                 train_result;
 
   assign training_fault = failures > 4'(TRAIN_RETRY_LIMIT);
 
@@ -690,20 +730,29 @@ module ets_adc_rx
       failures     <= '0;
       since_start  <= '0;
       retry_due    <= 1'b0;
-      check_done   <= 1'b0;
-      check_missed <= 1'b0;
+      train_done   <= 1'b0;
+      train_cause  <= '0;
+      result_lanes <= '0;
+      train_result <= '0;
     end else begin
       if (training_start)                             since_start <= '0;
       else if (since_start != SINCE_BITS'(TRAIN_RETRY_CYCLES)) since_start <= since_start + 1'b1;
       retry_due <= since_start >= SINCE_BITS'(TRAIN_RETRY_CYCLES - 3) && !training_start;
 
-      // the count follows the end of a check a cycle later, from registers, and T_RELEASE waits
-      // for it, so its enable holds one LUT
-      check_done   <= train_state == T_CHECK && timer_zero && !check_abort && !retrain;
-      check_missed <= use_pattern && (|pattern_miss);
-      if (check_done) begin
-        if (!check_missed)        failures <= '0;
+      // the count follows the completion of a training a cycle later, from registers, and
+      // T_RELEASE waits for it, so its enable holds one LUT
+      train_done   <= ((train_state == T_CHECK && (timer_zero || check_abort)) ||
+                       (train_state == T_SETTLE && timer_zero && !frame_seen)) && !retrain && !hold;
+      result_lanes <= pattern_miss;
+      if (train_state == T_SETTLE)                  train_cause <= 2'd2;
+      else if (check_abort)                         train_cause <= 2'd3;
+      else if (use_pattern && (|pattern_miss))      train_cause <= 2'd1;
+      else                                          train_cause <= 2'd0;
+
+      if (train_done) begin
+        if (train_cause == 2'd0)  failures <= '0;
         else if (failures != '1) failures <= failures + 1'b1;
+        train_result <= {1'b1, 1'b0, train_cause, missing_frames, result_lanes};
       end
     end
   end
@@ -1199,7 +1248,7 @@ module ets_adc_rx
 
   assign to_cap = rb_addr == ADDR_REFERENCE || rb_addr == ADDR_LATENCY;
   assign to_bit = rb_addr == ADDR_STATUS || rb_addr == ADDR_COMMAND || rb_addr[15:5] == ADDR_LANE[15:5] ||
-                  rb_addr == ADDR_TRAIN || (rb_addr == ADDR_PATTERN && rb_write);
+                  rb_addr == ADDR_TRAIN || rb_addr == ADDR_RESULT || (rb_addr == ADDR_PATTERN && rb_write);
 
   assign cap_request_push = pending_cap && !cap_down && !cap_request_full;
   assign bit_request_push = pending_bit && !bit_down && !bit_request_full;
@@ -1313,6 +1362,25 @@ module ets_adc_rx
   pattern_state_t pattern_state;
   logic           pattern_wanted_core, pattern_on, spi_seen_busy;
 
+  // training hold
+  // a core reset clears the training words, so training waits from the reset until the replay that
+  // follows it has ended. rp_active is high through the release wait and the replay.
+  logic settings_pending, replay_seen;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      settings_pending <= 1'b1;
+      replay_seen      <= 1'b0;
+    end else begin
+      if (rp_active)                   replay_seen      <= 1'b1;
+      if (replay_seen && !rp_active)   settings_pending <= 1'b0;
+    end
+  end
+
+  ets_sync #(.RESET_VALUE(1'b1)) sync_hold (
+    .clk(bit_clk), .rst(bit_rst), .d(settings_pending), .q(hold)
+  );
+
   ets_sync sync_wanted (
     .clk(core_clk), .rst(core_rst), .d(pattern_wanted), .q(pattern_wanted_core)
   );
@@ -1336,8 +1404,10 @@ module ets_adc_rx
       if (train_spi_busy) spi_seen_busy <= 1'b1;
 
       case (pattern_state)
+        // a request still crossing from before a core reset finds TRAIN_PATTERN[31] cleared, so no
+        // transfer goes out with the cleared words
         A_OFF: begin
-          if (pattern_wanted_core) begin
+          if (pattern_wanted_core && train_pattern[31]) begin
             train_spi_request <= 1'b1;
             pattern_state     <= A_CLAIM;
           end
@@ -1461,7 +1531,7 @@ module ets_adc_rx
       else if (pick_behind[g]) tap_group[g] <= set_count[6:0];
       else                   tap_group[g] <= pick_target[g];
     end
-    status_word  <= {~active, trainings, 1'b0, training_fault, bit_lock, bit_trained};
+    status_word  <= {~active, trainings, in_progress, training_fault, bit_lock, bit_trained};
     train_status <= {2'd0, failures, pattern_failed, !use_pattern, outside};
   end
 
@@ -1485,6 +1555,8 @@ module ets_adc_rx
           bit_response_in <= status_word;
         else if (bit_held[39:32] == ADDR_TRAIN[7:0])
           bit_response_in <= train_status;
+        else if (bit_held[39:32] == ADDR_RESULT[7:0])
+          bit_response_in <= train_result;
         else if (bit_held[39:37] == ADDR_LANE[7:5])
           bit_response_in <= {25'd0, tap_group[bit_held[36:35]]};
         else

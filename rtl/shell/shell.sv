@@ -191,7 +191,7 @@ module ets_shell #(
     .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
     .bit_clk(bit_clk), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst), .cap_time(cap_time),
     .group_phase(group_phase), .group_phase_valid(group_phase_valid),
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_rst(core_rst), .rp_active(rp_active),
     .smp_valid(smp_valid), .smp_stamp(smp_stamp), .smp_data(smp_data),
     .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
     .adc_reset(adc_reset), .adc_pwdn(adc_pwdn),

@@ -116,6 +116,15 @@ module tb_adc_rx;
 
   // design
   logic        bit_rst = 1'b1, cap_rst = 1'b1, core_rst = 1'b1;
+  logic        rp_active = 1'b0;
+
+  // the replay window of the health unit, which follows every core reset
+  always @(negedge core_rst) begin
+    repeat (8) @(posedge core_clk);
+    rp_active <= 1'b1;
+    repeat (16) @(posedge core_clk);
+    rp_active <= 1'b0;
+  end
   logic        smp_valid;
   logic [39:0] smp_stamp;
   logic [95:0] smp_data;
@@ -144,7 +153,7 @@ module tb_adc_rx;
     .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
     .bit_clk(adc_bit_clk[0]), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst),
     .cap_time(cap_time), .group_phase(group_phase), .group_phase_valid(group_phase_valid),
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_rst(core_rst), .rp_active(rp_active),
     .smp_valid(smp_valid), .smp_stamp(smp_stamp), .smp_data(smp_data),
     .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
     .adc_reset(adc_reset), .adc_pwdn(adc_pwdn),

@@ -53,7 +53,7 @@ module tb_adc_train;
   );
 
   logic [39:0] cap_time;
-  logic        bit_rst = 1'b1, cap_rst = 1'b1, core_rst = 1'b1;
+  logic        bit_rst = 1'b1, cap_rst = 1'b1, core_rst = 1'b1, rp_active = 1'b0;
 
   always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
     if (cap_rst) cap_time <= '0;
@@ -201,7 +201,7 @@ module tb_adc_train;
     .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
     .bit_clk(adc_bit_clk[0]), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst),
     .cap_time(cap_time), .group_phase(group_phase), .group_phase_valid(group_phase_valid),
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_rst(core_rst), .rp_active(rp_active),
     .smp_valid(smp_valid), .smp_stamp(smp_stamp), .smp_data(smp_data),
     .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
     .adc_reset(adc_reset), .adc_pwdn(adc_pwdn),
@@ -349,6 +349,76 @@ module tb_adc_train;
                      what, train_word, status_word, count, fault));
   endtask
 
+  task automatic expect_result(input string what, input logic [31:0] expected);
+    logic [31:0] result_word;
+    reg_read(16'h0074, result_word);
+    $display("%s: TRAIN_RESULT %08h", what, result_word);
+    if (result_word != expected)
+      fail($sformatf("%s: TRAIN_RESULT %08h, expected %08h", what, result_word, expected));
+  endtask
+
+  task automatic expect_progress(input string what, input bit expected);
+    logic [31:0] status_word;
+    reg_read(16'h0071, status_word);
+    if (status_word[3] != expected)
+      fail($sformatf("%s: ADC_RX_STATUS %08h, training in progress %0b expected", what, status_word, expected));
+  endtask
+
+  // training states, peeked to place a frame loss or a core reset
+  localparam int STATE_DWELL = 2, STATE_CHECK = 7, STATE_RELEASE = 8, STATE_WAIT = 10, STATE_HOLD = 11;
+
+  task automatic wait_state(input int state, input string what);
+    realtime start = $realtime;
+    while (int'(dut.train_state) != state) begin
+      @(posedge adc_bit_clk[0]);
+      if ($realtime - start > 400.0e6) begin
+        fail($sformatf("%s: state %0d not reached", what, state));
+        break;
+      end
+    end
+  endtask
+
+  // the health unit's replay after a core reset, which writes the stored training registers,
+  // TRAIN_PATTERN last
+  task automatic replay(input logic [31:0] pattern_word);
+    @(negedge core_clk);
+    rp_active = 1'b1;
+    repeat (8) @(posedge core_clk);
+    reg_write(16'h0030, ON_DATA);
+    reg_write(16'h0031, FORMAT_ADC);
+    reg_write(16'h0032, OFF_DATA);
+    reg_write(16'h0033, FORMAT_ADC);
+    if (pattern_word != '0) reg_write(16'h0034, pattern_word);
+    repeat (8) @(posedge core_clk);
+    rp_active = 1'b0;
+  endtask
+
+  // a core reset alone, and the hold that follows it until the replay
+  int trainings_held;
+
+  task automatic core_reset(input int cycles);
+    @(negedge core_clk);
+    core_rst = 1'b1;
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst = 1'b0;
+  endtask
+
+  task automatic expect_held(input string what, input int on_count, input int cycles);
+    logic [31:0] status_word;
+    trainings_held = int'(dut.trainings);
+    repeat (cycles) begin
+      @(posedge adc_bit_clk[0]);
+      if (int'(dut.trainings) != trainings_held) fail($sformatf("%s: a training started in the hold", what));
+      if (int'(dut.train_state) != STATE_HOLD && int'(dut.train_state) != STATE_WAIT)
+        fail($sformatf("%s: state %0d in the hold", what, int'(dut.train_state)));
+    end
+    if (transfers_on != on_count) fail($sformatf("%s: pattern switched on in the hold", what));
+    reg_read(16'h0071, status_word);
+    if (status_word[3] || status_word[1:0] != 2'b00)
+      fail($sformatf("%s: ADC_RX_STATUS %08h in the hold", what, status_word));
+  endtask
+
   // time between the pattern-on transfers of two trainings, the same step of each
   function automatic real start_distance(input int later);
     return on_times[later - 1] - on_times[later - 2];
@@ -493,11 +563,8 @@ module tb_adc_train;
     repeat (2) @(posedge core_clk);
     core_rst = 1'b0;
 
-    // stored transfers, written before the receiver leaves reset
-    reg_write(16'h0030, ON_DATA);
-    reg_write(16'h0031, FORMAT_ADC);
-    reg_write(16'h0032, OFF_DATA);
-    reg_write(16'h0033, FORMAT_ADC);
+    // stored transfers, written before the receiver leaves reset, in the replay after power-up
+    replay('0);
     reg_read(16'h0031, value);
     if (value != FORMAT_ADC) fail($sformatf("TRAIN_ON_FORMAT reads %08h", value));
     reg_read(16'h0032, value);
@@ -760,18 +827,22 @@ module tb_adc_train;
     wait_on_transfers(first_on + 4, 2.0 * RETRY_INTERVAL, "write in the retries");
     expect_failures("write in the retries, training after the write", 2, 1'b0);
 
-    // a training that sees no frame starts again at once and leaves the count. the frames are held
-    // low through the sweep of the training after the write and back for the one after it.
+    // a training that sees no frame fails with cause 2 and is counted. the frames are held low
+    // through the sweep of the training after the write and back for the one after it, whose
+    // stuck bit then raises the fault.
+    expect_progress("write in the retries", 1'b1);
+    expect_result("write in the retries", {1'b1, 1'b0, 2'd1, 4'h0, 24'h00_0200});
     stuck_low[27:24] = 4'hF;
     wait_on_transfers(first_on + 5, 2.0 * RETRY_INTERVAL, "frames held low");
     stuck_low[27:24] = 4'h0;
-    expect_failures("frames held low", 2, 1'b0);
+    expect_failures("frames held low", 3, 1'b0);
     expect_at_once("frames held low", first_on + 5, 0.75 * RETRY_INTERVAL);
-    wait_on_transfers(first_on + 6, 2.0 * RETRY_INTERVAL, "frames back");
-    expect_failures("frames back", 3, 1'b0);
-    expect_at_once("frames back", first_on + 6, 0.75 * RETRY_INTERVAL);
-    wait_off_transfers(off_before + 6, 2.0 * RETRY_INTERVAL, "fault after the write");
+    expect_result("frames held low", {1'b1, 1'b0, 2'd2, 4'hF, 24'd0});
+    expect_progress("frames held low", 1'b1);
+    wait_off_transfers(off_before + 5, 2.0 * RETRY_INTERVAL, "fault after the write");
     expect_failures("fault after the write", 4, 1'b1);
+    expect_result("fault after the write", {1'b1, 1'b0, 2'd1, 4'h0, 24'h00_0200});
+    expect_progress("fault after the write", 1'b0);
 
     // a bit_clk reset clears the count and the fault
     bit_rst = 1'b1;
@@ -780,6 +851,7 @@ module tb_adc_train;
     bit_rst = 1'b0;
     repeat (20) @(posedge core_clk);
     expect_failures("bit_clk reset in the fault", 0, 1'b0);
+    expect_result("bit_clk reset in the fault", 32'd0);
     first_on = transfers_on;
     wait_on_transfers(first_on + 2, 2.0 * RETRY_INTERVAL, "after the bit_clk reset");
     expect_failures("after the bit_clk reset", 1, 1'b0);
@@ -796,6 +868,166 @@ module tb_adc_train;
     write_pattern("retry build, pattern words", {1'b1, 19'd0, PATTERN});
     reg_read(16'h0073, value);
     if (value != 0) fail($sformatf("retry build, pattern words: TRAIN_STATUS %08h", value));
+    expect_result("retry build, pattern words", 32'h8000_0000);
+    expect_progress("retry build, pattern words", 1'b0);
+
+    // a frame lost during the check fails the training with cause 3, and the retry passes
+    first_on = transfers_on;
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    wait_unlocked("frame lost in the check");
+    wait_on_transfers(first_on + 1, 2.0 * RETRY_INTERVAL, "frame lost in the check");
+    wait_state(STATE_CHECK, "frame lost in the check");
+    repeat (12) @(posedge adc_bit_clk[0]);
+    stuck_low[26] = 1'b1;
+    repeat (6) @(posedge adc_bit_clk[0]);
+    stuck_low[26] = 1'b0;
+    wait_on_transfers(first_on + 2, 2.0 * RETRY_INTERVAL, "frame lost in the check");
+    expect_failures("frame lost in the check", 1, 1'b0);
+    expect_at_once("frame lost in the check", first_on + 2, 0.75 * RETRY_INTERVAL);
+    expect_result("frame lost in the check", {1'b1, 1'b0, 2'd3, 4'h4, 24'd0});
+    started = on_times[first_on + 1];
+    wait_lock("frame lost in the check, retry");
+    reg_read(16'h0073, value);
+    reg_read(16'h0071, status);
+    if (value != 0 || status[3:0] != 4'b0011)
+      fail($sformatf("frame lost in the check: TRAIN_STATUS %08h, ADC_RX_STATUS %08h after the retry", value, status));
+    expect_result("frame lost in the check, retry", 32'h8000_0000);
+
+    // without pattern words a dead frame lane fails every training with cause 2 and raises the fault
+    stuck_low[25] = 1'b1;
+    reg_write(16'h0034, 32'h0000_0AAA);
+    wait_unlocked("dead frame lane");
+    no_lock_expected = 1'b1;
+    started = $realtime;
+    status = '0;
+    while (!status[2]) begin
+      repeat (200) @(posedge core_clk);
+      reg_read(16'h0071, status);
+      if ($realtime - started > 4.0 * RETRY_INTERVAL) begin
+        fail("dead frame lane: no training fault");
+        break;
+      end
+    end
+    $display("dead frame lane: fault %0.1f us after the write", ($realtime - started) / 1.0e6);
+    expect_failures("dead frame lane", 4, 1'b1);
+    expect_result("dead frame lane", {1'b1, 1'b0, 2'd2, 4'h2, 24'd0});
+    expect_progress("dead frame lane, fault wait", 1'b0);
+    on_before = int'(dut.trainings);
+    repeat (int'(0.3 * RETRY_INTERVAL / 12500.0)) @(posedge core_clk);
+    if (int'(dut.trainings) != on_before) fail("dead frame lane: a training started before the interval");
+    stuck_low[25] = 1'b0;
+    no_lock_expected = 1'b0;
+    started = $realtime;
+    wait_lock("dead frame lane released");
+    reg_read(16'h0071, status);
+    if (status[3:0] != 4'b0011) fail($sformatf("dead frame lane released: ADC_RX_STATUS %08h", status));
+    expect_result("dead frame lane released", 32'h8000_0000);
+
+    // a core reset alone holds training until its replay has ended, at every point of a training.
+    // in the sweep: the training ends uncounted, and the one after the replay switches the pattern
+    // on and off again.
+    write_pattern("pattern words before the core resets", {1'b1, 19'd0, PATTERN});
+    first_on = transfers_on;
+    off_before = transfers_off;
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    wait_on_transfers(first_on + 1, 2.0 * RETRY_INTERVAL, "core reset in the sweep");
+    wait_state(STATE_DWELL, "core reset in the sweep");
+    repeat (1200) @(posedge adc_bit_clk[0]);
+    core_reset(6);
+    expect_held("core reset in the sweep", first_on + 1, 400);
+    expect_failures("core reset in the sweep, hold", 0, 1'b0);
+    if (!pattern_mode) fail("core reset in the sweep: the pattern went off without its training");
+    started = $realtime;
+    replay({1'b1, 19'd0, PATTERN});
+    wait_lock("core reset in the sweep");
+    if (transfers_on != first_on + 2 || transfers_off != off_before + 1 || pattern_mode)
+      fail($sformatf("core reset in the sweep: %0d on and %0d off transfers, pattern %0b", transfers_on - first_on,
+                     transfers_off - off_before, pattern_mode));
+    if (on_times[first_on + 1] - started < 0.0) fail("core reset in the sweep: training before the replay");
+    expect_result("core reset in the sweep", 32'h8000_0000);
+
+    // in the check of a failing training: not counted, and TRAIN_RESULT keeps the failure before
+    stuck_low[9] = 1'b1;
+    first_on = transfers_on;
+    off_before = transfers_off;
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    wait_on_transfers(first_on + 2, 2.0 * RETRY_INTERVAL, "core reset in the check");
+    expect_failures("core reset in the check, before", 1, 1'b0);
+    wait_state(STATE_CHECK, "core reset in the check");
+    repeat (8) @(posedge adc_bit_clk[0]);
+    core_reset(6);
+    expect_held("core reset in the check", first_on + 2, 400);
+    expect_failures("core reset in the check, hold", 1, 1'b0);
+    expect_result("core reset in the check, hold", {1'b1, 1'b0, 2'd1, 4'h0, 24'h00_0200});
+    stuck_low[9] = 1'b0;
+    started = $realtime;
+    replay({1'b1, 19'd0, PATTERN});
+    wait_lock("core reset in the check");
+    if (transfers_on != first_on + 3 || pattern_mode)
+      fail($sformatf("core reset in the check: %0d on transfers, pattern %0b", transfers_on - first_on, pattern_mode));
+    reg_read(16'h0071, status);
+    if (status[3:0] != 4'b0011) fail($sformatf("core reset in the check: ADC_RX_STATUS %08h", status));
+
+    // in the pattern-off transfer after a passing check: the check stands, no lock is declared until
+    // the training after the replay, whose off transfer ends the pattern
+    first_on = transfers_on;
+    off_before = transfers_off;
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    wait_unlocked("core reset in the off transfer");
+    wait_state(STATE_RELEASE, "core reset in the off transfer");
+    while (spi_cs_adc_n) @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
+    if (spi_cs_adc_n) fail("core reset in the off transfer: no transfer under way");
+    core_reset(6);
+    expect_held("core reset in the off transfer", first_on + 1, 400);
+    if (!pattern_mode || transfers_off != off_before) fail("core reset in the off transfer: the off transfer was not cut");
+    expect_result("core reset in the off transfer, hold", 32'h8000_0000);
+    started = $realtime;
+    replay({1'b1, 19'd0, PATTERN});
+    wait_lock("core reset in the off transfer");
+    if (transfers_on != first_on + 2 || transfers_off != off_before + 1 || pattern_mode)
+      fail($sformatf("core reset in the off transfer: %0d on and %0d off transfers, pattern %0b",
+                     transfers_on - first_on, transfers_off - off_before, pattern_mode));
+
+    // in the fault wait, the retry falling due inside the reset and in the first core_clk cycle
+    // after it: no training in the hold, and the one after the replay keeps the count and the fault
+    stuck_low[9] = 1'b1;
+    first_on = transfers_on;
+    reg_write(16'h0034, {1'b1, 19'd0, PATTERN});
+    wait_on_transfers(first_on + 4, 6.0 * RETRY_INTERVAL, "core reset in the fault wait");
+    wait_state(STATE_WAIT, "core reset in the fault wait");
+    expect_failures("core reset in the fault wait", 4, 1'b1);
+    for (int point = 0; point < 2; point++) begin
+      string what;
+      what = point == 0 ? "retry due inside the core reset" : "retry due after the core reset";
+      wait_state(STATE_WAIT, what);
+      while (int'(dut.since_start) < RETRY_CYCLES - 400) @(posedge adc_bit_clk[0]);
+      on_before = transfers_on;
+      @(negedge core_clk);
+      core_rst = 1'b1;
+      if (point == 0) begin
+        repeat (400) @(posedge core_clk);
+      end else begin
+        while (int'(dut.since_start) < RETRY_CYCLES - 4) @(posedge adc_bit_clk[0]);
+        @(posedge core_clk);
+      end
+      @(negedge core_clk);
+      core_rst = 1'b0;
+      expect_held(what, on_before, 600);
+      if (!dut.retry_due) fail($sformatf("%s: the retry is not due", what));
+      expect_failures(what, 4 + point, 1'b1);
+      replay({1'b1, 19'd0, PATTERN});
+      started = $realtime;
+      wait_on_transfers(on_before + 1, 10.0e6, what);
+      $display("%s: pattern on %0.2f us after the replay", what, (on_times[on_before] - started) / 1.0e6);
+      if (on_times[on_before] - started > 5.0e6) fail($sformatf("%s: training not started after the replay", what));
+      wait_off_transfers(transfers_off + 1, 2.0 * RETRY_INTERVAL, what);
+      expect_failures(what, 5 + point, 1'b1);
+    end
+    stuck_low[9] = 1'b0;
+    started = $realtime;
+    reg_write(16'h0072, 32'd1);
+    wait_lock("after the core resets");
 `endif
 
     $display("transfers: %0d on, %0d off", transfers_on, transfers_off);

@@ -559,7 +559,7 @@ not consumed(w - 1)), and counted(w) = found(w) and (inner(w) or tail(w) or
 pair of w steps from the inactive to the active level and word w - 1 did not
 use it up. Word w uses the shared pair up when its only marked rises lie at
 p = 12 to 15, between its cell 11 and the next cell 0, and it was not counted
-through rise[0]:
+through rise[0]::
 
    head_counted(w) = rise[0] and head(w) and not consumed(w - 1)
    counted(w)      = rise[1] or ... or rise[15] or head_counted(w)

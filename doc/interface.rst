@@ -372,12 +372,16 @@ Addr   Name            Acc  Content
 0x000B PLL_FAULT       R    [3:0] fault flag of PLL A, B, C, D, [19:16] consecutive failures of
                             PLL A, [23:20] of B, [27:24] of C, [31:28] of D, saturating at 15
 0x000C CAL_SPOILED     R    [15:0] rounds spoiled by a word with two rises or by a change of
-                            the histogram hit rule, saturating; [16] hit rule of the last
-                            round that the engine judged or spoiled (1 full rule, 0 PLL A
-                            rule)
+                            the histogram hit rule or of m, saturating, [16] hit rule of the
+                            last round that the engine judged or spoiled (1 full rule, 0 PLL
+                            A rule), [23:20] m of that round
+0x000D CAL_REFERENCE   RW   [3:0] reference group phase code, the m read at the calibrated
+                            offset, [4] valid. Written by the engine at every table load and
+                            after a formula retrim of at most two trim indices, and by the
+                            host. Reset 0 (invalid) at power-up only
 ====== =============== ==== ===========================================================
 
-Addresses 0x000D to 0x000F are unmapped. CAL_CONTROL, LOCK_TIMEOUT and
+Addresses 0x000E and 0x000F are unmapped. CAL_CONTROL, CAL_REFERENCE, LOCK_TIMEOUT and
 RETRY_LIMIT are kept like CLOCK_TRIM: no loss or domain reset clears them, and
 they are not in the settings store. The CAL registers are those of the
 calibration engine, whose fields are specified in ``doc/specification.rst``.
@@ -484,7 +488,8 @@ Addr   Name             Acc  Content
 0x0070 SAMPLE_LATENCY   R    [7:0] latency in capture cycles, [11:8] measured bit clock phase,
                              [23:12] unwrapped delay in 1/16 cycle, [27:24] PLL B group
                              phase m in 1/16 cycle, [28] m in force, [29] histogram hit
-                             rule in force (1 full rule: m in force and 4; 0 PLL A rule),
+                             rule in force on input 0 (1 full rule: m in force and equal to
+                             CAL_REFERENCE; 0 PLL A rule),
                              [31] valid
 0x0071 ADC_RX_STATUS    R    [0] trained, [1] frame lock, [2] training fault, [3] training
                              in progress, [7:4] trainings (wraps), [31:8] lane faults

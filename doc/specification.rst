@@ -537,13 +537,39 @@ is also the head pair of w + 1. The two pairs are the shared pair of cell 11
 and the next cell 0.
 
 **Rule in force.** The full rule is in force while the group phase is valid
-and m = 4 (nominal), and the PLL A rule otherwise. Each converter registers
-the rule from m and its valid bit, so the rule changes only when m or the
-valid bit does, that is after a lock of PLL B. SAMPLE_LATENCY[29] reads 1
-while the full rule is in force. A round of the calibration engine latches
-the rule at its start; a round in which the rule changes is spoiled (below),
-so no round is counted under two rules. The rule of the last round that the
-engine judged or spoiled reads in CAL_SPOILED[16].
+and m equals the reference code, and the PLL A rule otherwise. The reference
+code is the m that the measurement reads at the calibrated offset. It is not
+4: each toggle reaches its samplers through its own clock-to-output and
+route, 0.64 to 1.69 ns in the release 1.2 runs of ebaf912, so the routed
+shell reads m = 7 at the calibrated offset and m = 4 from -1.94 to -0.33 ns
+(section Range of the full rule and double counts), and these delays move
+with the silicon and its temperature. The engine therefore keeps the
+reference (CAL_REFERENCE):
+
+* at every table load it takes the m of the round that gave the table, which
+  lies within 30 ps of the calibrated offset;
+* after a formula retrim of at most two trim indices from a passed round, it
+  takes the m of the next round judged or spoiled, because the group stays
+  within about 80 ps of the calibrated offset while the relock may read the
+  neighbouring code;
+* a host write of CAL_REFERENCE sets it, so that the factory can store the
+  code read at its calibration with the trim and the tables and load it at
+  start-up.
+
+The reference is invalid after power-up until one of these sets it. Sweep
+steps, larger retrims, host writes of CLOCK_TRIM and losses leave it
+unchanged, so far from the calibrated offset m differs from it and the PLL A
+rule is in force. The reference reaches the converters through a
+synchronizer, and a change is seen by the two inputs within a few capture
+cycles of each other.
+
+Each converter registers the rule from m, its valid bit and the reference,
+so the rule changes only when one of them does. SAMPLE_LATENCY[29] reads 1
+while the full rule is in force on input 0. A round of the calibration
+engine latches the rule and m at its start; a round in which either changes
+is spoiled (below), so no round is counted under two rules. The rule and m
+of the last round that the engine judged or spoiled read in
+CAL_SPOILED[16] and CAL_SPOILED[23:20].
 
 **PLL A rule** (release 1.2). A word w that the decoder found is counted when
 its raw PLL A sequence holds a step from the inactive to the active level:

@@ -607,10 +607,77 @@ their bound on delta. To be completed with the derivation and its table.)
 Trigger pulse width
 ~~~~~~~~~~~~~~~~~~~
 
-(Derivation tables: shortest pulse that acquisition times, about 1.05 ns;
-shortest pulse for the histograms under the full rule, at the widest gap
-inside the m = 4 range, about 1.45 ns; 3 ns under the PLL A rule for the sweep
-from a far offset. To be completed.)
+The decoder overrules an isolated sample by its two neighbours, so a pulse
+is decoded only when it holds two adjacent instants with their setup and
+hold. At a group offset t the widest span of two adjacent instants, counted
+from the instant before them, is two spacings plus abs(t), between instants 2
+and 4 for a late group and between instants 6 and 8 for an early one. A pulse
+at least that long, plus the aperture, gives a rise whatever its phase.
+
+Acquisition runs at the calibrated offset, within the 40 ps budget of the
+calibration engine, and times every pulse from 1.1 ns:
+
+=============================================================== ============
+Term                                                            Time
+=============================================================== ============
+two instant spacings                                            0.781 ns
+group offset within the calibration budget                      0.040 ns
+in-group clock spread (the budget)                              0.020 ns
+slice flip-flop setup and hold (0 and 0.232 ns, Trellis)        0.232 ns
+sum 1.073 ns, rounded up to 50 ps                               1.1 ns
+=============================================================== ============
+
+The histograms under the full rule must count a pulse at every offset at
+which m = 4 can be read. That range ends at +0.643 ns, where the toggle of
+cap_clk[7] flips inside the hold window of the instant 8 sampler (section
+Range of the full rule and double counts), so the histograms count every
+pulse from 1.7 ns:
+
+=============================================================== ============
+Term                                                            Time
+=============================================================== ============
+two instant spacings                                            0.781 ns
+late end of the m = 4 range (1/16 period, toggle sampler hold   0.643 ns
+0.232 ns, spread 0.020 ns)
+in-group clock spread (the budget)                              0.020 ns
+slice flip-flop setup and hold (0 and 0.232 ns, Trellis)        0.232 ns
+sum 1.676 ns, rounded up to 50 ps                               1.7 ns
+=============================================================== ============
+
+This width is SHORTEST_HISTOGRAM_PULSE_PS (1,700 ps) of the trim map and of
+the top-level cases that run the engine on short pulses. At the early end of
+the range (-0.411 ns) the same sum is 1.444 ns, and 1.45 ns covers offsets
+up to +0.417 ns only. Between +0.417 and +0.643 ns, which m = 4 reaches only
+through the hold window, a 1.45 ns pulse can be missed. The model confirms
+the first row and the offset term: with ideal cells and registers
+(``python3 -m pytest tests/test_pulse_width.py``), the shortest pulse that
+every phase decodes is two spacings plus abs(t) within 0.5 ps at every
+offset tested from -0.411 to +0.643 ns, and at +0.643 ns 14 % of the pulses
+of 1.45 ns less the aperture give no hit, against none at 1.7 ns.
+
+Under the PLL A rule, far from the calibrated offset, a hit is counted only
+when the raw PLL A cells hold a rise, and a pulse covers one PLL A instant
+with its setup and hold whatever its phase from 2.25 ns:
+
+============================================================= ============
+Term                                                          Time
+============================================================= ============
+largest gap between PLL A instants (instants 3 to 8, 11 to 0) 1.953 ns
+in-group clock spread (the budget)                            0.020 ns
+slice flip-flop setup and hold (0 and 0.232 ns, Trellis)      0.232 ns
+sum, rounded up to a quarter nanosecond                       2.25 ns
+============================================================= ============
+
+At 2.25 ns the trim map still held 12 of 320 starts on the designated run of
+the tap retimer (the unlocked run of image A, seed 1, of commit 8279688,
+mapped from commit cbac9d5), at group offsets of +2.58 to +2.91 ns, and at
+3 ns it held none. On the eight release runs of ebaf912 it held 98 of 2,560
+starts at 2.25 ns, 7 at 2.5 ns and none at 2.75 ns
+(``runs/model/trim_map_narrow_pulses.rst``). A sweep from a far offset
+therefore needs pulses of 3 ns. Once the sweep has brought the group within
+the m = 4 range, drift following and the formula and table rounds work with
+pulses down to 1.7 ns. Narrower pulses are still timed for acquisition from
+1.1 ns, but may be missing from the histograms.
 
 Qualification and holdoff
 ~~~~~~~~~~~~~~~~~~~~~~~~~

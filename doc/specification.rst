@@ -599,10 +599,96 @@ qualified events at least four capture cycles apart.
 Range of the full rule and double counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-(Derivation: the group offsets over which m reads 4, with the toggle sampler
-hold window; that a PLL B instant passes at most one PLL A neighbour inside
-that range; the trailing-edge and double counts that remain near its ends and
-their bound on delta. To be completed with the derivation and its table.)
+At a group offset t the toggle of cap_clk[4 + k] flips (4 + k)/16 of a
+period plus t after the cap_clk[0] rising edge. All four intervals meet in
+the arc of sixteenths 3 to 5, which gives m = 4, while toggle 0 flips after
+instant 3 and toggle 3 flips no later than instant 8, that is for t from
+-T/16 to +T/16 (T the capture period). The samplers have a setup of 0 and a
+hold of 0.232 ns (Trellis), so a flip up to 0.232 ns after an instant may
+still be read as not yet flipped. At the late end toggle 3 can then flip up
+to 0.232 ns after instant 8 and still give m = 4. At the early end a flip of
+toggle 0 within 0.232 ns after instant 3 can give m = 3 as well as 4. With
+the 20 ps in-group spread on either end, m = 4 can be read for t from
+-0.411 to +0.643 ns, and is read for certain from -0.139 to +0.371 ns.
+``python3 -m pytest tests/test_pulse_width.py`` finds the same ends with the
+model's measurement (``model.retiming.measure``): m = 4 possible from
+-0.391 to +0.623 ns without spread and from -0.421 to +0.633 ns with the
+spread alternating +10 and -10 ps by clock, and certain from -0.159 to
++0.391 ns without spread.
+
+A PLL B instant passes its PLL A neighbour once abs(t) exceeds T/16 (late,
+cell 7 passes cell 8 and cell 15 passes the next cell 0; early, cell 4
+passes cell 3 and cell 12 passes cell 11), and passes a second one only
+beyond 2T/16 (0.781 ns). Inside the range abs(t) stays below 0.643 ns, so no
+instant passes more than one neighbour, and the smoothing, which overrules
+one swapped sample by its two neighbours, leaves one rise per pulse. With
+every sample taken as a point, the model of the full rule gives exactly one
+counted hit per pulse from 1.7 ns at every offset of the range.
+
+Two samples escape the smoothing. The raw cell 15 is the left neighbour of
+cell 0 in the next word and is not smoothed, and a sample inside its hold
+window can read the new level. A late cell 15 of word w - 1 samples t - T/16
+after instant 0 of word w. A rise that lands after instant 1 of word w but
+inside the hold window of that cell 15 can be read by cell 15 and missed by
+cell 1, so word w - 1 counts code 14 and word w counts code 1. The rise must
+land in a window of t + 0.232 ns - 2T/16 = t - 0.549 ns, which opens at
++0.549 ns and is 0.093 ns wide at the late end. A pulse there is counted
+twice with a probability of at most that window over T, 1.5 % at the late
+end, and 0.37 % when the two metastable samples resolve either way at even
+odds. The same window on the fall could count a trailing edge only through
+rise[0] of word w, which the shared pair refuses unless the pulse rose after
+cell 14 of word w - 1, that is for pulses below 0.6 ns. The extra hit is
+code 14, a non-edge code, so D keeps its value and delta shrinks by the
+share of extra hits, at most 1.5 % of about 0.45 ns (7 ps).
+
+=================== ============ ====================== ================== ===================
+Group offset t (ns) m read       B instants past an A   Extra counts per   Round at this
+                                 neighbour              pulse              offset
+=================== ============ ====================== ================== ===================
+-0.411 to -0.391    3 or 4       cells 4 and 12, by the none               sweep or retrim
+                                 spread only                               (4 abs(D) near N)
+-0.391 to -0.139    3 or 4       none                   none               retrim
+-0.139 to +0.371    4            none                   none               table within
+                                                                           +/-0.030, retrim
+                                                                           outside
++0.371 to +0.391    4 or 6       none                   none               retrim
++0.391 to +0.549    4 or 6       cells 7 and 15         none               sweep, code 15
+                                                                           empty
++0.549 to +0.643    4 or 6       cells 7 and 15         at most (t - 0.549 sweep
+                                                        ns) / T, 1.5 % at
+                                                        the end
+=================== ============ ====================== ================== ===================
+
+Within abs(t) <= T/16 the code widths give delta = t when samples are
+points, so a passing round asks for a retrim once abs(delta) exceeds 30 ps,
+and a table is loaded only within about 30 ps of the calibrated offset. Late by
+more than T/16, code 15 is empty and every consistent round meets the sweep
+condition, so no table and no formula retrim can follow a round that holds a
+double count. Early by more than T/16, 4 abs(D) is about N and a passing
+round opens a sweep or asks for a retrim. Taking the whole hold window as a
+band in which a sample resolves at random shortens the codes beside the
+passed neighbours instead (codes 0, 6 and 8 by 12 % at +0.35 ns), and such
+rounds would be held without the sweep condition from about 0.32 to 0.49 ns
+late and from about 0.32 ns early to the end of the range. The trim map
+samples the capture cells as points, so it does not show that case. The counts above
+come from a transcription of the full rule on ideal instants
+(``python3 -m pytest tests/test_full_rule_range.py``), exact over the phase
+of pulses of 1.7, 3 and 8 ns with every metastable sample taken both ways, at
+ten offsets from -0.42 to +0.643 ns. The same figures, missed pulses, double
+counts and spoiled words, came out of a first version of it in 0.5 ps phase
+steps at 20 offsets from -0.43 to +0.66 ns with and without the spread.
+
+The derivation takes each toggle's flip to reach its samplers at its clock
+edge, as the measurement is specified. The routed toggle paths (clock to Q
+and route) delay it. In the release runs of ebaf912 they take 0.64 to
+1.69 ns from the SDF (A 1, A 2 and B 1, which share the locked shell), so
+the measurement reads m = 7 at the calibrated offset, and m = 4 can be read
+from -1.94 to -0.33 ns, where a PLL B instant passes up to four PLL A
+neighbours. Keyed to m = 4, the full rule would then be in force only where
+the smoothing cannot put the order right, and never at the calibrated
+offset. The rule in force needs the code that the routed shell reads at the
+calibrated offset, and its range from the routed toggle paths, before the
+RTL takes it.
 
 Trigger pulse width
 ~~~~~~~~~~~~~~~~~~~
@@ -653,7 +739,10 @@ the first row and the offset term: with ideal cells and registers
 (``python3 -m pytest tests/test_pulse_width.py``), the shortest pulse that
 every phase decodes is two spacings plus abs(t) within 0.5 ps at every
 offset tested from -0.411 to +0.643 ns, and at +0.643 ns 14 % of the pulses
-of 1.45 ns less the aperture give no hit, against none at 1.7 ns.
+of 1.45 ns less the aperture give no hit, against none at 1.7 ns. The width
+holds for the range as the measurement is specified. On the routed shell
+the m = 4 range moves with the toggle paths (section Range of the full rule
+and double counts), and the width must be taken again at its widest gap.
 
 Under the PLL A rule, far from the calibrated offset, a hit is counted only
 when the raw PLL A cells hold a rise, and a pulse covers one PLL A instant

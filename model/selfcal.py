@@ -10,7 +10,7 @@ import numpy
 from model import calibration as cal
 from model import retiming
 from model.capture import (CLOCK_SPREAD_PS, DNL_LIMIT, GLOBAL_INSERTION_PS, INL_LIMIT, NOMINAL_GROUP_PS,
-                           PLL_ALIGNMENT_PS, PLL_B_INSTANTS, TRIM_UNIT_PS, DelayFileError, fold, load,
+                           PLL_ALIGNMENT_PS, PLL_B_INSTANTS, TRIM_UNIT_PS, Cell, DelayFileError, fold, load,
                            load_trim)
 from model.variant import BIN_PS, CAPTURE_PERIOD_PS
 
@@ -218,8 +218,9 @@ def group_offset(run, corner, n):
 
 
 def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=ROUND_LIMIT,
-             sweep_at_start=False):
+             sweep_at_start=False, width_ps=retiming.SHORTEST_PULSE_PS, phases="random"):
     case = Case(run.image, corner, start_label, start, tables={}, delta_ps={})
+    streams = {number: EvenStream(random) for number in run.inputs} if phases == "even" else None
     engine = cal.Engine(start, k=k)
     if sweep_at_start:
         # as if a false sweep condition at the start had used the grant
@@ -239,7 +240,7 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
                                   for number, cells in run.inputs.items()}
             else:
                 cache[n, join] = {number: retiming.source(cells, run.retiming[number], offset, run.in_clock_ps,
-                                                          spread_ps, corner, join=join)
+                                                          spread_ps, corner, width_ps, join=join)
                                   for number, cells in run.inputs.items()}
         return cache[n, join]
 
@@ -252,7 +253,7 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
     join = draw_join(engine.n)
     while case.rounds < round_limit:
         source = sources(engine.n, join)[number]
-        drawn = source.round(random, k)
+        drawn = streams[number].round(source, k) if streams else source.round(random, k)
         if drawn is None:
             case.note = f"input {number} gives no code at n {engine.n}"
             break
@@ -268,6 +269,9 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
         if action.kind == "retrim":
             # both inputs restart after a retrim, and input 0 is taken to finish first
             case.retrims += 1
+            if streams:
+                for stream in streams.values():
+                    stream.skip(RETRIM_SKIP)
             join = draw_join(engine.n)
             accepted = {}
             number = 0
@@ -288,6 +292,84 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
     if not case.converged and not case.note:
         case.note = f"no table on both inputs after {case.rounds} rounds ({case.held} held)"
     return case
+
+
+# evenly spread trigger phases, as the top-level cases draw them with "even": a random start plus the van der
+# corput sequence, so any run of consecutive pulses fills the period almost exactly
+PHASE_BITS = 24
+# pulses that pass uncounted while the engine judges a round, and while a retrim holds the capture
+ROUND_SKIP = 64
+RETRIM_SKIP = 2000
+REVERSED_BYTES = numpy.array([int(f"{value:08b}"[::-1], 2) for value in range(256)], dtype=numpy.int64)
+
+
+def van_der_corput(indices):
+    reversed_bits = REVERSED_BYTES[indices & 255] << 16
+    reversed_bits |= REVERSED_BYTES[(indices >> 8) & 255] << 8
+    reversed_bits |= REVERSED_BYTES[(indices >> 16) & 255]
+    return reversed_bits / float(1 << PHASE_BITS)
+
+
+def phase_table(source):
+    """phase breakpoints of one pulse's hits and the counted codes between them"""
+    outcomes = source.outcomes
+    placement = outcomes.placement
+    if any(placement.ambiguous):
+        raise SelfcalError("even phases need cells that are retimed one way only")
+    period = CAPTURE_PERIOD_PS
+    firsts = numpy.array([candidates[0] for candidates in placement.samples])
+    points = {0.0, float(period)}
+    for t in firsts:
+        for edge in (t, t - outcomes.width_ps):
+            value = edge % period
+            if 0.0 < value < period:
+                points.add(value)
+    points = numpy.array(sorted(points))
+    middles = (points[:-1] + points[1:]) / 2
+    flat = list(firsts)
+    words = numpy.arange(math.floor(-max(flat) / period) - 1,
+                         math.ceil((period + outcomes.width_ps - min(flat)) / period) + 2)
+    codes = outcomes._codes(middles, words, firsts)
+    # each segment's hits first, in word order, and no wider than the most hits of a segment
+    order = numpy.argsort(codes < 0, axis=1, kind="stable")
+    codes = numpy.take_along_axis(codes, order, axis=1)
+    return points, codes[:, :max(int((codes >= 0).sum(axis=1).max()), 1)]
+
+
+class EvenStream:
+    def __init__(self, random):
+        self.random = random
+        self.start = random.random()
+        self.index = int(random.integers(0, 1 << 16))
+        self.tables = {}
+
+    def skip(self, most):
+        self.index += int(self.random.integers(0, most))
+
+    def round(self, source, k):
+        if id(source) not in self.tables:
+            self.tables[id(source)] = (source, *phase_table(source))
+        _, points, codes = self.tables[id(source)]
+        total = 1 << k
+        counted = (codes >= 0).sum(axis=1)
+        if not counted.any():
+            return None
+        pulses = int(1.2 * total / max(counted.mean(), 1e-3)) + 64
+        while True:
+            indices = numpy.arange(self.index, self.index + pulses, dtype=numpy.int64)
+            phase = ((self.start + van_der_corput(indices)) % 1.0) * CAPTURE_PERIOD_PS
+            rows = codes[numpy.searchsorted(points, phase, side="right") - 1]
+            hits = rows.ravel()
+            keep = numpy.flatnonzero(hits >= 0)
+            hits, owner = hits[keep], keep // rows.shape[1]
+            if hits.size >= total:
+                break
+            pulses *= 2
+        self.index += int(owner[total - 1]) + 1
+        self.skip(ROUND_SKIP)
+        counts = numpy.bincount(hits[:total], minlength=cal.CODES)
+        first = numpy.bincount(hits[:total // 2], minlength=cal.CODES)
+        return [int(x) for x in counts], [int(x) for x in first]
 
 
 def settle(run, corner, n, k, spread_ps, random, rounds):
@@ -397,6 +479,169 @@ def trim_map_report(pair, k, spread_ps, random, draws):
     print(f"fewest non-zero codes of a round that starts a sweep outside the 10 % rule: {fewest}")
 
 
+# many-seed check of a top-level case that runs the engine on routed cell delays
+CASE_SEEDS = 200
+
+
+@dataclass
+class CaseFigures:
+    path: Path
+    offset_ps: float
+    k: int
+    width_ps: float
+    delays: dict
+
+
+def read_case(path):
+    from model.expand_cal import CONVERTERS, parse_cal, read_cell_delays
+    from model.stimulus import CaseError
+
+    path = Path(path)
+    try:
+        commands = [command for command in parse_cal(path.read_text()) if command.op]
+    except (OSError, CaseError) as problem:
+        raise SelfcalError(f"{path}: {problem}") from None
+    found = {op: [command for command in commands if command.op == op]
+             for op in ("clock_offset", "cell_delays", "reg", "trig_uncorrelated")}
+    control = [command.args[1] for command in found["reg"] if command.args[0] == 0x0005]
+    widths = {float(command.args[5]) for command in found["trig_uncorrelated"]}
+    if len(found["clock_offset"]) != 1 or len(found["cell_delays"]) != 1:
+        raise SelfcalError(f"{path}: needs one clock_offset and one cell_delays line")
+    if not control or len(widths) != 1:
+        raise SelfcalError(f"{path}: needs a CAL_CONTROL write and uncorrelated triggers of one width")
+    try:
+        delays = read_cell_delays(found["cell_delays"][0].args[0], found["cell_delays"][0].line)
+    except CaseError as problem:
+        raise SelfcalError(f"{path}: {problem}") from None
+    missing = [(converter, cell) for converter in range(CONVERTERS - 1) for cell in sorted(PLL_B_INSTANTS)
+               if (converter, cell) not in delays]
+    if missing:
+        raise SelfcalError(f"{path}: the cell delays give no figure for converter and cell {missing[:4]}")
+    return CaseFigures(path, float(found["clock_offset"][0].args[0]), (control[-1] >> 8) & 0x1F, widths.pop(),
+                       delays)
+
+
+def case_run(figures):
+    """the testbench's capture: ideal instants, the group offset of the case at trim index 0, each PLL B cell
+    reaching its cap_clk[4] register through its routed delay and each PLL A cell with none"""
+    zero = {figure: 0.0 for figure in retiming.FIGURES}
+    inputs, registers = {}, {}
+    for number in range(2):
+        inputs[number] = [Cell(j, 0.0, 0.0, "") for j in range(cal.CODES)]
+        registers[number] = []
+        for j in range(cal.CODES):
+            if j in PLL_B_INSTANTS:
+                route, setup, hold = figures.delays[(number, j)]
+                data = {figure: route for figure in retiming.FIGURES}
+                registers[number].append(retiming.Register(f"cell {j}", 4 if j < 8 else 12, data, zero, zero,
+                                                           setup, hold))
+            else:
+                # a femtosecond of setup keeps a cell off its own register's edge
+                registers[number].append(retiming.Register(f"cell {j}", 0 if j < 8 else 8, zero, zero, zero,
+                                                           1e-3, 0.0))
+    reference = {corner: fold(figures.offset_ps) for corner in CORNERS}
+    return Run(figures.path, "A", inputs, reference, 0.0, registers)
+
+
+@dataclass
+class SeedFigures:
+    k: int
+    seeds: int
+    within: int
+    rounds: list
+    held: list
+    sweeps: int
+    notes: dict
+
+
+def seed_check(run, k, seeds, width_ps, phases, spread_ps=0.0, round_limit=ROUND_LIMIT, first=0):
+    within, rounds, held, sweeps, notes = 0, [], [], 0, {}
+    for seed in range(first, first + seeds):
+        case = simulate(run, "max", "case", 0, k, spread_ps, numpy.random.default_rng(seed), round_limit,
+                        width_ps=width_ps, phases=phases)
+        if case.converged and abs(case.residual_ps) <= RESIDUAL_LIMIT_PS:
+            within += 1
+            rounds.append(case.rounds)
+        else:
+            held.append(seed)
+            note = case.note or f"ends {case.residual_ps:+.1f} ps off"
+            notes[note] = notes.get(note, 0) + 1
+        sweeps += case.sweeps > 0
+    return SeedFigures(k, seeds, within, rounds, held, sweeps, notes)
+
+
+def start_figures(run, figure, n, width_ps, spread_ps, rule="final"):
+    """expected code shares of one start for every word alignment that the measurement allows: the codes
+    that hold the round and the sweep condition that would open a sweep"""
+    offset = group_offset(run, figure, n)
+    rows = []
+    for join in retiming.joins(run.retiming[0], offset, spread_ps):
+        for number in sorted(run.inputs):
+            source = retiming.source(run.inputs[number], run.retiming[number], offset, run.in_clock_ps, spread_ps,
+                                     figure, width_ps, join=join, rule=rule)
+            share = source.widths / source.widths.sum() * cal.CODES
+            difference = (share[3] + share[11] - share[7] - share[15]) / cal.CODES
+            rows.append({"offset": offset, "join": join, "input": number, "share": share,
+                         "outside": [q for q in cal.NON_EDGE_CODES if abs(share[q] - 1) > 0.1],
+                         "least_edge": min(share[q] for q in cal.EDGE_CODES), "edge_ratio": 4 * abs(difference),
+                         "uncounted": 1 - source.per_edge,
+                         "sweep": min(share[q] for q in cal.EDGE_CODES) <= 1e-9 or 4 * abs(difference) >= 1})
+    return rows
+
+
+# the case's start must open the sweep without help from round noise, so every seed converges at k 8 as at
+# k 16; with even phases the rounds differ from their expected counts by about one count per code
+CASE_CHECKS = (("even", 8), ("even", 16), ("random", 16))
+
+
+def _seed_task(arguments):
+    path, phases, k, first, seeds = arguments
+    figures = read_case(path)
+    return seed_check(case_run(figures), k, seeds, figures.width_ps, phases, first=first)
+
+
+def case_check(path, seeds, workers):
+    import multiprocessing
+
+    figures = read_case(path)
+    run = case_run(figures)
+    lines = [f"seed check of {figures.path}: start group offset {figures.offset_ps:g} ps, case k {figures.k}, "
+             f"pulses of {figures.width_ps / 1000:g} ns, {seeds} seeds per row, capture and clocks of the "
+             f"testbench (no in-group spread)"]
+    failures = []
+    for row in start_figures(run, "max", 0, figures.width_ps, 0.0):
+        lines.append(f"start, word alignment {row['join']}, input {row['input']}: least edge code share "
+                     f"{row['least_edge']:.3f}, 4 abs(D) / N {row['edge_ratio']:.3f}, sweep condition "
+                     f"{'in every round' if row['sweep'] else 'only by round noise'}")
+        if not row["sweep"]:
+            failures.append(f"the start opens a sweep only by round noise (input {row['input']}, word alignment "
+                            f"{row['join']})")
+    chunk = max(seeds // max(workers, 1), 1)
+    tasks = [(str(path), phases, k, first, min(chunk, seeds - first))
+             for phases, k in CASE_CHECKS for first in range(0, seeds, chunk)]
+    with multiprocessing.Pool(max(min(workers, len(tasks)), 1)) as pool:
+        parts = pool.map(_seed_task, tasks, chunksize=1)
+    lines.append(f"{'phases':<7} {'k':>2} {'seeds':>5} {'within 40 ps':>12} {'rounds':>13} {'sweeps':>6}  held")
+    for phases, k in CASE_CHECKS:
+        found = [part for task, part in zip(tasks, parts) if task[1:3] == (phases, k)]
+        within = sum(part.within for part in found)
+        rounds = [value for part in found for value in part.rounds]
+        notes = {}
+        for part in found:
+            for note, count in part.notes.items():
+                notes[note] = notes.get(note, 0) + count
+        spread = f"{min(rounds)}-{int(numpy.median(rounds))}-{max(rounds)}" if rounds else "-"
+        held = "; ".join(f"{count} x {note}" for note, count in notes.items()) or "none"
+        lines.append(f"{phases:<7} {k:>2} {seeds:>5} {within:>12} {spread:>13} "
+                     f"{sum(part.sweeps for part in found):>6}  {held}")
+        if within < seeds:
+            failures.append(f"{seeds - within} of {seeds} seeds with {phases} phases at k {k} do not converge "
+                            f"within {RESIDUAL_LIMIT_PS:g} ps")
+    lines += [f"FAIL {failure}" for failure in failures] or ["PASS the start opens a sweep in every round and every "
+                                                             "seed converges within the budget"]
+    return lines, failures
+
+
 def pair_runs(runs):
     by_image = {"A": [], "B": []}
     for run in runs:
@@ -407,10 +652,43 @@ def pair_runs(runs):
     return list(zip(by_image["A"], by_image["B"]))
 
 
+def print_start_figures(args):
+    figure, n, width = args.start_figures
+    try:
+        if figure not in CORNERS:
+            raise SelfcalError(f"figure {figure} is not min or max")
+        runs = [load_run(folder) for folder in args.runs]
+        for run in runs:
+            if run.retiming is None:
+                raise SelfcalError(f"{run.path}: no retiming entries")
+        n, width = int(n) % cal.TRIM_UNITS, float(width)
+    except (SelfcalError, ValueError) as problem:
+        print(f"error: {problem}", file=sys.stderr)
+        return 2
+    print(f"start n {n} at the {figure} figures, pulses of {width / 1000:g} ns, in-group clock spread "
+          f"{args.spread_ps:g} ps, shares of N / 16 per code")
+    for run in runs:
+        for row in start_figures(run, figure, n, width, args.spread_ps):
+            codes = " ".join(f"{value:.2f}" for value in row["share"])
+            print(f"{run.path.name} offset {row['offset']:+.1f} ps word alignment {row['join']} input {row['input']}: "
+                  f"{len(row['outside'])} non-edge codes outside 10 %, least edge share {row['least_edge']:.3f}, "
+                  f"4 abs(D) / N {row['edge_ratio']:.3f}, sweep condition {'yes' if row['sweep'] else 'no'}, "
+                  f"uncounted pulses {row['uncounted']:.3f}")
+            print(f"  {codes}")
+    return 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.selfcal")
-    parser.add_argument("runs", nargs="+", help="routed run folders, image A and image B runs paired in order")
-    parser.add_argument("--trim", required=True, help="trim of the designated run (constraints/locks/trim.json)")
+    parser.add_argument("runs", nargs="*", help="routed run folders, image A and image B runs paired in order")
+    parser.add_argument("--trim", help="trim of the designated run (constraints/locks/trim.json)")
+    parser.add_argument("--case", help="run the many-seed check of a top-level case with routed cell delays "
+                                       "instead (retime/power_up_in_window_a.case)")
+    parser.add_argument("--seeds", type=int, default=CASE_SEEDS, help="seeds per row of the case check")
+    parser.add_argument("--workers", type=int, default=3)
+    parser.add_argument("--start-figures", nargs=3, metavar=("FIGURE", "N", "WIDTH_PS"),
+                        help="print the expected code shares and the sweep condition of one start on the routed "
+                             "retiming of each run, and nothing else")
     parser.add_argument("--k", type=int, default=cal.K_DEFAULT)
     parser.add_argument("--spread-ps", type=float, default=CLOCK_SPREAD_PS, help="in-group clock spread")
     parser.add_argument("--seed", type=int, default=SELFCAL_SEED)
@@ -427,6 +705,20 @@ def main(argv=None):
     parser.add_argument("--sweep-at-start", action="store_true",
                         help="start every case inside a sweep begun at its start index")
     args = parser.parse_args(argv)
+
+    if args.case:
+        try:
+            lines, failures = case_check(args.case, args.seeds, args.workers)
+        except SelfcalError as problem:
+            print(f"error: {problem}", file=sys.stderr)
+            return 2
+        print("\n".join(lines))
+        return 1 if failures else 0
+    if not args.runs or not args.trim:
+        print("error: give routed runs and --trim, or --case", file=sys.stderr)
+        return 2
+    if args.start_figures:
+        return print_start_figures(args)
 
     try:
         if not cal.K_MIN_IMAGE <= args.k <= cal.K_MAX:

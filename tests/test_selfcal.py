@@ -159,3 +159,53 @@ def test_trim_map_covers_every_trim_of_both_figures_and_images():
     assert all(row[15] in ("formula", "sweep, every round", "sweep, some rounds", "no sweep, halves disagree",
                            "no sweep, no sweep condition") for row in rows)
     assert lines[-1].startswith("fewest non-zero codes of a round that starts a sweep outside the 10 % rule: ")
+
+
+# many-seed check of the routed-cell case
+IN_WINDOW = ROOT / "tests" / "cases" / "retime" / "power_up_in_window_a.case"
+LATE_CELLS = "tests/cases/cal/seed_check/routed_cells_late.txt"
+
+
+def case_tool(path, seeds):
+    return subprocess.run([sys.executable, "-m", "model.selfcal", "--case", str(path), "--seeds", str(seeds),
+                           "--workers", "3"], cwd=ROOT, capture_output=True, text=True, timeout=300)
+
+
+def seed_rows(output):
+    return {(fields[0], int(fields[1])): fields for fields in (line.split() for line in output.splitlines())
+            if len(fields) >= 6 and fields[0] in ("even", "random")}
+
+
+def test_power_up_in_window_converges_from_every_seed():
+    done = case_tool(IN_WINDOW, selfcal.CASE_SEEDS)
+    assert done.returncode == 0, done.stdout + done.stderr
+    rows = seed_rows(done.stdout)
+    assert set(rows) == set(selfcal.CASE_CHECKS)
+    assert all(int(row[2]) == int(row[3]) == selfcal.CASE_SEEDS for row in rows.values())
+    assert "sweep condition in every round" in done.stdout and done.stdout.rstrip().splitlines()[-1].startswith("PASS")
+
+
+def test_seed_check_fails_with_cells_a_period_late(tmp_path):
+    case = tmp_path / "late.case"
+    case.write_text(IN_WINDOW.read_text().replace("tests/cases/retime/routed_cells_A_1.txt", LATE_CELLS))
+    done = case_tool(case, 6)
+    assert done.returncode == 1, done.stdout + done.stderr
+    assert all(int(row[3]) == 0 for row in seed_rows(done.stdout).values())
+    assert sum(line.startswith("FAIL") for line in done.stdout.splitlines()) == len(selfcal.CASE_CHECKS)
+
+
+def test_seed_check_refuses_a_case_without_cell_delays(tmp_path):
+    case = tmp_path / "plain.case"
+    case.write_text("\n".join(line for line in IN_WINDOW.read_text().splitlines()
+                              if not line.startswith(("cell_delays", "cell_window"))) + "\n")
+    done = case_tool(case, 1)
+    assert done.returncode == 2 and "cell_delays" in done.stderr
+
+
+def test_start_needs_noise_under_every_decoded_hit():
+    figures = selfcal.read_case(IN_WINDOW)
+    run = selfcal.case_run(figures)
+    assert all(row["sweep"] for row in selfcal.start_figures(run, "max", 0, figures.width_ps, 0.0))
+    plain = selfcal.start_figures(run, "max", 0, figures.width_ps, 0.0, rule="none")
+    assert not any(row["sweep"] for row in plain)
+    assert all(0.9 < row["edge_ratio"] < 1.0 for row in plain)

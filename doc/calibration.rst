@@ -382,3 +382,56 @@ designated run of the tap retimer, with and without the histogram rule, are
 recorded in ``runs/model/trim_map_1_1.rst``. The capture range and the fewest
 codes of the release 1.2 RTL will be given by the trim map of its release run
 in make full.
+
+Held starts with narrow pulses
+------------------------------
+
+On the release runs of ebaf912 the trim map held 98 of 2,560 starts with
+2.25 ns pulses and 7 with 2.5 ns (``runs/model/trim_map_narrow_pulses.rst``),
+and the map of commit 3144d39 gives the same starts. Every held start lies
++2.56 to +2.92 ns from the calibrated offset (trim indices 5 to 14 at the
+maximum figures and 42 to 51 at the minimum), draws 400 rounds and never
+retrims. Its rounds are consistent and not uniform, as at any start this
+far out, and they lack the sweep condition. That is what the narrow pulse
+changes. A round at these offsets is judged on codes moved by the pulse's
+fall. The PLL B cells sample 6.6 bins late there, inside the PLL A gaps, so
+a pulse that rises in a gap is decoded from PLL B cells that it may already
+have left.
+
+======= ======== =================== ================== ========== ==========
+Width   Starts   Non-edge codes      Least edge code    4 abs(D)   Uncounted
+                 outside 10 %        share (N / 16)     / N        pulses
+======= ======== =================== ================== ========== ==========
+2.25 ns 98       11 or 12            1.31 or more       0.41-0.96  9.2-13.4 %
+2.5 ns  7        11                  0.60               0.94-0.95  9.2-9.4 %
+3 ns    the same 11                  0                  1.73-2.24  5.9 %
+======= ======== =================== ================== ========== ==========
+
+The figures are the expected code shares of each held start for both
+inputs under the word alignment that its run drew. Where the measurement
+allows the other alignment (+2.72 ns and later) that alignment empties an
+edge code and opens the sweep, so those starts held only when alignment 0
+was drawn. At n 42 of run A 1 (minimum figures, +2.57 ns), in the frame of
+the model's samples, 3 ns pulses that rise 0.9 to 2.8 bins after instant 3
+count code 3, and those that rise 1.6 to 2.8 bins after instant 11 count
+code 11. With 2.25 ns the same pulses count codes 7 and 15 (12.0 % and
+7.4 % of the phases), because they end before the late PLL B cells see
+them. Pulses rising from instant 2 to 0.24 bin after instant 3 (7.4 %) are
+counted at 3 ns, nearly all as code 7, and not at all at 2.25 ns, because
+the word that decodes them holds no PLL A rise. 4 abs(D) falls from 2.23 N
+to 0.95 N and code 15 keeps 1.37 of its N / 16, so no round opens a
+sweep. The suspected cause,
+pulses lost in a PLL A gap leaving the non-edge codes short, is not what
+holds these starts. The pulses that rise in the gaps are counted, with
+another edge code, and the non-edge codes fail the 10 % rule at 3 ns as
+well. The map was run at commit 3144d39 and the start figures at c1cc3f4,
+on the routes of the release run of ebaf912::
+
+    python3 -m model.trim_map build/flow/runs/{A,B}_{1,2,3,4} --trim constraints/locks/trim.json \
+      --widths-ps 2250 2500 2750 --table held.txt
+    python3 -m model.selfcal build/flow/runs/A_1 --trim constraints/locks/trim.json --start-figures min 42 2250
+
+and the per-phase codes with ``model.retiming.Outcomes`` at 0.5 ps steps,
+which is not kept as a command. Under the full hit rule of release 1.3 such
+offsets stay under the PLL A rule, so a sweep from there still needs 3 ns
+pulses.

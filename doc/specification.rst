@@ -680,11 +680,14 @@ steps at 20 offsets from -0.43 to +0.66 ns with and without the spread.
 
 The derivation takes each toggle's flip to reach its samplers at its clock
 edge, as the measurement is specified. The routed toggle paths (clock to Q
-and route) delay it. In the release runs of ebaf912 they take 0.64 to
-1.69 ns from the SDF (A 1, A 2 and B 1, which share the locked shell), so
-the measurement reads m = 7 at the calibrated offset, and m = 4 can be read
-from -1.94 to -0.33 ns, where a PLL B instant passes up to four PLL A
-neighbours. Keyed to m = 4, the full rule would then be in force only where
+and route) delay it. In the release runs of ebaf912 (A 1, A 2 and B 1,
+which share the locked shell) the 32 group phase paths that
+``flow/check_hold.py`` takes from the SDF for rule C run 0.64 to 1.69 ns.
+With each sampler's flip moved by its own path, the arc rule of
+``model.retiming`` gives m = 7 at the calibrated offset (m = 7 alone from
+-0.025 to +0.245 ns), and m = 4 from -1.94 to -0.33 ns, where a PLL B
+instant passes up to four PLL A neighbours. The script that applied the
+paths to the measurement is not kept. Keyed to m = 4, the full rule would then be in force only where
 the smoothing cannot put the order right, and never at the calibrated
 offset. The rule in force needs the code that the routed shell reads at the
 calibrated offset, and its range from the routed toggle paths, before the

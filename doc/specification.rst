@@ -765,8 +765,9 @@ the tap retimer (the unlocked run of image A, seed 1, of commit 8279688,
 mapped from commit cbac9d5), at group offsets of +2.58 to +2.91 ns, and at
 3 ns it held none. On the eight release runs of ebaf912 it held 98 of 2,560
 starts at 2.25 ns, 7 at 2.5 ns and none at 2.75 ns
-(``runs/model/trim_map_narrow_pulses.rst``). A sweep from a far offset
-therefore needs pulses of 3 ns. Once the sweep has brought the group within
+(``runs/model/trim_map_narrow_pulses.rst``), for the cause given in the
+calibration manual (Held starts with narrow pulses). A sweep from a far
+offset therefore needs pulses of 3 ns. Once the sweep has brought the group within
 the m = 4 range, drift following and the formula and table rounds work with
 pulses down to 1.7 ns. Narrower pulses are still timed for acquisition from
 1.1 ns, but may be missing from the histograms.

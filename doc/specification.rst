@@ -713,11 +713,17 @@ With each sampler's flip moved by its own path, the arc rule of
 ``model.retiming`` gives m = 7 at the calibrated offset (m = 7 alone from
 -0.025 to +0.245 ns), and m = 4 from -1.94 to -0.33 ns, where a PLL B
 instant passes up to four PLL A neighbours. The script that applied the
-paths to the measurement is not kept. Keyed to m = 4, the full rule would then be in force only where
-the smoothing cannot put the order right, and never at the calibrated
-offset. The rule in force needs the code that the routed shell reads at the
-calibrated offset, and its range from the routed toggle paths, before the
-RTL takes it.
+paths to the measurement is not kept. Keyed to m = 4, the full rule would
+then be in force only where the smoothing cannot put the order right, and
+never at the calibrated offset, so it is keyed to the reference code that
+the engine learns at the calibrated offset (section Histogram hit rule). The
+derivation above holds for the range of that code when the toggles reach
+their samplers together. With the routed paths, which differ by up to
+1.05 ns between samplers, the range in which m = 7 is read for certain is
+-0.025 to +0.245 ns; the range in which it can be read, and so the offsets
+at which the full rule can be in force, was not computed, and a PLL B
+instant passes a second PLL A neighbour only beyond 0.781 ns from the
+calibrated offset.
 
 Trigger pulse width
 ~~~~~~~~~~~~~~~~~~~

@@ -1770,6 +1770,18 @@ the recovery takes the steps of the table under Re-arm time without the PLL
 steps, about 275 us from the reset to the re-arm when the training passes,
 within the specification's limit.
 
+The retry build of tb_adc_train (``tests/unit/capture/run.sh``) asserts a
+core reset alone in the sweep, in the check of a failing training, in the
+pattern-off transfer after a passing check, and in the fault wait with the
+retry falling due inside the reset and in the first core_clk cycle after it.
+It checks that no training starts, no state but the hold or the wait is
+taken and no transfer leaves in the hold, that the count and TRAIN_RESULT
+are kept, and that the training after the replay switches the pattern on and
+off again and locks. In the run of commit 2f33215 that training sent its
+pattern-on transfer 1.36 us after the replay ended. With the hold tied off
+the same build fails, among others with frame lock declared in the hold
+after a core reset in the pattern-off transfer.
+
 sdram_rst
 ~~~~~~~~~
 

@@ -192,7 +192,8 @@ ets_adc_rx
 ~~~~~~~~~~
 
 Pads adc_data, adc_frame, adc_bit_clk in; bit_clk (global from adc_bit_clk[0]),
-bit_rst, cap_clk, cap_rst, cap_time, core_clk, core_rst in; smp_* out on
+bit_rst, cap_clk, cap_rst, cap_time, core_clk, core_rst in; rp_active in from
+ets_health, which ends the training hold after a core reset; smp_* out on
 core_clk; frame_lock and trained out (cap_clk[0]); latency_changed, a pulse on
 cap_clk[0] when a training gives a latency other than the one before;
 adc_reset and adc_pwdn pin outputs; register port. The bit clock phase is

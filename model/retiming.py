@@ -223,6 +223,64 @@ def spread_offsets(spread_ps):
     return [spread_ps / 2 if j % 2 == 0 else -spread_ps / 2 for j in range(CODES)]
 
 
+@dataclass
+class Words:
+    found: numpy.ndarray
+    code: numpy.ndarray
+    counted: numpy.ndarray
+    spoiled: numpy.ndarray
+    consumed: numpy.ndarray
+
+
+def _pair_state(base, head, consumed):
+    # consumed(w) = base(w) and not (head(w) and not consumed(w - 1)) is 0, 1 or the state before, so each
+    # word's state is that of the last word at or before it whose state does not pass through
+    fixed = ~(base & head)
+    latest = numpy.maximum.accumulate(numpy.where(fixed, numpy.arange(len(base)), -1))
+    return numpy.where(latest >= 0, base[numpy.maximum(latest, 0)], bool(consumed))
+
+
+def convert_words(levels, full, consumed=False):
+    levels = numpy.asarray(levels, dtype=bool)
+    if levels.ndim != 2 or levels.shape[1] != CODES or len(levels) < 2:
+        raise ValueError(f"levels of shape {levels.shape}, expected (words + 2, {CODES})")
+    count = len(levels) - 2
+    full = numpy.broadcast_to(numpy.asarray(full, dtype=bool), (count,))
+    before, word, after = levels[:-2], levels[1:-1], levels[2:]
+
+    # decoder
+    window = numpy.concatenate([before[:, 15:], word], axis=1)
+    smooth = window.copy()
+    smooth[:, 1:16] = (window[:, 0:15].astype(int) + window[:, 1:16] + window[:, 2:17]) >= 2
+    rise = ~smooth[:, 0:16] & smooth[:, 1:17]
+    found = rise.any(axis=1)
+    code = numpy.where(found, (rise.argmax(axis=1) - 1) % CODES, -1)
+
+    # raw pll a steps: head pair, the seven inner steps, tail pair
+    sequence = numpy.concatenate([before[:, 11:12], word[:, list(A_INSTANTS)], after[:, 0:1]], axis=1)
+    steps = ~sequence[:, :-1] & sequence[:, 1:]
+    head, inner, tail = steps[:, 0], steps[:, 1:8].any(axis=1), steps[:, 8]
+
+    # full rule
+    late = rise[:, 12:16].any(axis=1)
+    early = rise[:, 1:12].any(axis=1)
+    full_base = late & ~early
+    full_head = rise[:, 0] & head
+
+    # pll a rule
+    a_base = found & tail & ~inner
+    a_head = head
+
+    base = numpy.where(full, full_base, a_base)
+    pair = numpy.where(full, full_head, a_head)
+    after_word = _pair_state(base, pair, consumed)
+    before_word = numpy.concatenate([[bool(consumed)], after_word])[:-1]
+    head_free = pair & ~before_word
+    counted = numpy.where(full, early | late | head_free, found & (inner | tail | head_free))
+    spoiled = numpy.where(full, rise.sum(axis=1) >= 2, steps[:, 0:8].sum(axis=1) >= 2)
+    return Words(found, code, counted, spoiled, after_word)
+
+
 # decode of words, rows of 19 active levels: the previous word's cells 11 and 15, cells 0 to 15, and the next
 # word's cell 0
 ROW = CODES + 3

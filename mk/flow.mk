@@ -61,7 +61,7 @@ full: synth pins
 	$(PYTHON) -m model.capture $(FLOW)/A/capture_delays.json $(FLOW)/B/capture_delays.json \
 	  --trim $(FLOW_LOCKS)/trim.json || status=1; \
 	$(PYTHON) -m model.selfcal $(SELFCAL_RUNS) --trim $(FLOW_LOCKS)/trim.json || status=1; \
-	$(PYTHON) -m model.trim_map $(SELFCAL_RUNS) --trim $(FLOW_LOCKS)/trim.json --report $(FLOW)/trim_map.txt \
-	  --table $(FLOW)/trim_map_starts.txt || status=1; \
+	$(PYTHON) -m model.trim_map $(SELFCAL_RUNS) --trim $(FLOW_LOCKS)/trim.json --workers $(FLOW_JOBS) \
+	  --report $(FLOW)/trim_map.txt --table $(FLOW)/trim_map_starts.txt || status=1; \
 	$(PYTHON) flow/check_bad_cases.py model/trim_map.py $(TRIM_MAP_BAD_CASES) || status=1; \
 	exit $$status

@@ -232,12 +232,41 @@ class Words:
     consumed: numpy.ndarray
 
 
-def _pair_state(base, head, consumed):
-    # consumed(w) = base(w) and not (head(w) and not consumed(w - 1)) is 0, 1 or the state before, so each
-    # word's state is that of the last word at or before it whose state does not pass through
-    fixed = ~(base & head)
-    latest = numpy.maximum.accumulate(numpy.where(fixed, numpy.arange(len(base)), -1))
-    return numpy.where(latest >= 0, base[numpy.maximum(latest, 0)], bool(consumed))
+def _words(levels, full, consumed):
+    # levels of shape (batch, words + 2, 16), full (batch, words), consumed (batch,)
+    before, word, after = levels[:, :-2], levels[:, 1:-1], levels[:, 2:]
+    count = word.shape[1]
+
+    # decoder
+    window = numpy.concatenate([before[..., 15:], word], axis=-1)
+    smooth = window.copy()
+    smooth[..., 1:16] = (window[..., 0:15].astype(numpy.int8) + window[..., 1:16] + window[..., 2:17]) >= 2
+    rise = ~smooth[..., 0:16] & smooth[..., 1:17]
+    found = rise.any(axis=-1)
+    code = numpy.where(found, (rise.argmax(axis=-1) - 1) % CODES, -1)
+
+    # raw pll a steps: head pair, the seven inner steps, tail pair
+    sequence = numpy.concatenate([before[..., 11:12], word[..., list(A_INSTANTS)], after[..., 0:1]], axis=-1)
+    steps = ~sequence[..., :-1] & sequence[..., 1:]
+    head, inner, tail = steps[..., 0], steps[..., 1:8].any(axis=-1), steps[..., 8]
+
+    late = rise[..., 12:16].any(axis=-1)
+    early = rise[..., 1:12].any(axis=-1)
+    base = numpy.where(full, late & ~early, found & tail & ~inner)
+    pair = numpy.where(full, rise[..., 0] & head, head)
+
+    # consumed(w) = base(w) and not (pair(w) and not consumed(w - 1)) is 0, 1 or the state before, so each
+    # word takes the state of the last word at or before it whose state does not pass through
+    fixed = ~(base & pair)
+    latest = numpy.maximum.accumulate(numpy.where(fixed, numpy.arange(count), -1), axis=-1)
+    state = numpy.where(latest >= 0, numpy.take_along_axis(base, numpy.maximum(latest, 0), axis=-1),
+                        consumed[:, None])
+    previous = numpy.concatenate([consumed[:, None], state], axis=-1)[:, :-1]
+
+    head_free = pair & ~previous
+    counted = numpy.where(full, early | late | head_free, found & (inner | tail | head_free))
+    spoiled = numpy.where(full, rise.sum(axis=-1) >= 2, steps[..., 0:8].sum(axis=-1) >= 2)
+    return Words(found, code, counted, spoiled, state)
 
 
 def convert_words(levels, full, consumed=False):
@@ -246,100 +275,94 @@ def convert_words(levels, full, consumed=False):
         raise ValueError(f"levels of shape {levels.shape}, expected (words + 2, {CODES})")
     count = len(levels) - 2
     full = numpy.broadcast_to(numpy.asarray(full, dtype=bool), (count,))
-    before, word, after = levels[:-2], levels[1:-1], levels[2:]
-
-    # decoder
-    window = numpy.concatenate([before[:, 15:], word], axis=1)
-    smooth = window.copy()
-    smooth[:, 1:16] = (window[:, 0:15].astype(int) + window[:, 1:16] + window[:, 2:17]) >= 2
-    rise = ~smooth[:, 0:16] & smooth[:, 1:17]
-    found = rise.any(axis=1)
-    code = numpy.where(found, (rise.argmax(axis=1) - 1) % CODES, -1)
-
-    # raw pll a steps: head pair, the seven inner steps, tail pair
-    sequence = numpy.concatenate([before[:, 11:12], word[:, list(A_INSTANTS)], after[:, 0:1]], axis=1)
-    steps = ~sequence[:, :-1] & sequence[:, 1:]
-    head, inner, tail = steps[:, 0], steps[:, 1:8].any(axis=1), steps[:, 8]
-
-    # full rule
-    late = rise[:, 12:16].any(axis=1)
-    early = rise[:, 1:12].any(axis=1)
-    full_base = late & ~early
-    full_head = rise[:, 0] & head
-
-    # pll a rule
-    a_base = found & tail & ~inner
-    a_head = head
-
-    base = numpy.where(full, full_base, a_base)
-    pair = numpy.where(full, full_head, a_head)
-    after_word = _pair_state(base, pair, consumed)
-    before_word = numpy.concatenate([[bool(consumed)], after_word])[:-1]
-    head_free = pair & ~before_word
-    counted = numpy.where(full, early | late | head_free, found & (inner | tail | head_free))
-    spoiled = numpy.where(full, rise.sum(axis=1) >= 2, steps[:, 0:8].sum(axis=1) >= 2)
-    return Words(found, code, counted, spoiled, after_word)
+    words = _words(levels[None], full[None], numpy.array([bool(consumed)]))
+    return Words(*(getattr(words, name)[0] for name in ("found", "code", "counted", "spoiled", "consumed")))
 
 
-# decode of words, rows of 19 active levels: the previous word's cells 11 and 15, cells 0 to 15, and the next
-# word's cell 0
+# histogram rules of the converter: the full rule, the pll a rule of release 1.2, and every decoded hit (none,
+# release 1.1, a diagnostic)
+RULES = ("full", "pll_a", "none")
+# the group phase code at which the full rule is in force
+NOMINAL_CODE = 4
+
+
+def decode(levels, rule, consumed=None):
+    """Words of a batch of word sequences (batch, words + 2, 16) under one rule."""
+    if rule not in RULES:
+        raise ValueError(f"unknown rule {rule}")
+    consumed = numpy.zeros(len(levels), dtype=bool) if consumed is None else consumed
+    words = _words(levels, numpy.full(levels.shape[:1] + (levels.shape[1] - 2,), rule == "full"), consumed)
+    if rule == "none":
+        words.counted = words.found.copy()
+        words.spoiled = numpy.zeros_like(words.found)
+    return words
+
+
+def decode_rows(levels, rule="pll_a", words=1):
+    """Codes counted in rows of 19 levels (the previous word's cells 11 and 15, cells 0 to 15 and the next word's
+    cell 0), taken as sequences of consecutive words, -1 where none."""
+    levels = numpy.asarray(levels, dtype=bool).reshape(-1, words, ROW)
+    sequences = numpy.zeros((len(levels), words + 2, CODES), dtype=bool)
+    sequences[:, 1:-1] = levels[:, :, 2:CODES + 2]
+    sequences[:, 0, 11] = levels[:, 0, 0]
+    sequences[:, 0, 15] = levels[:, 0, 1]
+    sequences[:, -1, 0] = levels[:, -1, CODES + 2]
+    found = decode(sequences, rule)
+    return numpy.where(found.counted, found.code, -1).reshape(-1)
+
+
 ROW = CODES + 3
-A_SEQUENCE = [0] + [2 + j for j in A_INSTANTS] + [CODES + 2]
 
 
-# histogram rules: the hardware's (final), in which a word counted through the shared pair of cell 11 and
-# the next word's cell 0 alone uses the pair up, and three diagnostics: the pair serving a word only when the
-# word before was not counted (once), the pair serving both words (twice) and every decoded hit (none,
-# release 1.1)
-RULES = ("final", "once", "twice", "none")
+def true_rise(words, step):
+    """A counted word whose first rise is that of the pulse: the same word, with the pulse replaced by a step at
+    its rise, marks its first rise at the same place."""
+    return step.found & (step.code == words.code)
 
 
-def decode_rows(levels, rule="final", words=1):
-    word = levels[:, 1:CODES + 2]
-    smooth = word.copy()
-    smooth[:, 1:16] = (word[:, 0:15].astype(int) + word[:, 1:16] + word[:, 2:17]) >= 2
-    rise = ~smooth[:, 0:16] & smooth[:, 1:17]
-    found = rise.any(axis=1)
-    position = rise.argmax(axis=1)
-    if rule != "none":
-        # a histogram hit needs a rise of the raw PLL A cells around it
-        sequence = levels[:, A_SEQUENCE]
-        rises = ~sequence[:, :-1] & sequence[:, 1:]
-        if rule == "twice":
-            found &= rises.any(axis=1)
-        else:
-            found = found.reshape(-1, words)
-            head = rises[:, 0].reshape(-1, words)
-            inner = rises[:, 1:-1].any(axis=1).reshape(-1, words)
-            tail = rises[:, -1].reshape(-1, words)
-            counted = numpy.zeros_like(found)
-            consumed = numpy.zeros(len(found), dtype=bool)
-            for w in range(words):
-                if rule == "once":
-                    before = counted[:, w - 1] if w else numpy.zeros(len(found), dtype=bool)
-                    counted[:, w] = found[:, w] & (inner[:, w] | tail[:, w] | (head[:, w] & ~before))
-                    continue
-                head_free = head[:, w] & ~consumed
-                counted[:, w] = found[:, w] & (inner[:, w] | tail[:, w] | head_free)
-                consumed = found[:, w] & tail[:, w] & ~inner[:, w] & ~head_free
-            found = counted.reshape(-1)
-    return numpy.where(found, (position - 1) % CODES, -1)
+# a capture cell whose setup and hold window holds an edge can read it either way. the codes and spoiled words
+# are those of the cells' own instants, and a trailing-edge or double count is taken wherever the windows allow
+# one, as a bound on the rounds that can hold one
+def with_aperture(placement, aperture_ps):
+    if aperture_ps is None:
+        return [list(candidates) for candidates in placement.samples]
+    setup, hold = aperture_ps
+    return [[t + shift for t in candidates for shift in (-setup, hold)] for candidates in placement.samples]
+
+
+def candidate_table(candidates):
+    # every cell gets the same number of equally likely candidates, its own repeated
+    size = max(len(times) for times in candidates)
+    if any(size % len(times) for times in candidates):
+        raise ValueError("candidate counts do not divide each other")
+    return numpy.array([times * (size // len(times)) for times in candidates])
+
+
+@dataclass(frozen=True)
+class Outcome:
+    codes: tuple
+    spoiled: bool = False
+    trailing: int = 0
+    double: bool = False
 
 
 class Outcomes:
-    """Histogram hits that one trigger pulse gives, with their probabilities over phase and metastable cells.
-    With the rule none every decoded hit counts, as in release 1.1."""
+    """Histogram hits that one trigger pulse gives under one rule, with their spoiled words, trailing-edge counts
+    and double counts, and their probabilities over phase and metastable cells."""
 
-    def __init__(self, placement, width_ps, rule="final"):
+    def __init__(self, placement, width_ps, rule="pll_a", aperture_ps=None):
         self.placement = placement
         self.width_ps = width_ps
         self.rule = rule
         period = CAPTURE_PERIOD_PS
-        flat = [t for candidates in placement.samples for t in candidates]
+        exact = [list(times) for times in placement.samples]
+        windows = with_aperture(placement, aperture_ps)
+        flat = [t for times in exact + windows for t in times]
         low, high = min(flat), max(flat)
         # an infinite width is a step, whose words after the edge all read high
         reach = period + (width_ps if math.isfinite(width_ps) else 0.0)
         words = numpy.arange(math.floor((0 - high) / period) - 1, math.ceil((reach - low) / period) + 2)
+        rows = numpy.arange(words[0] - 1, words[-1] + 2)
 
         points = {0.0, float(period)}
         for t in flat:
@@ -353,63 +376,63 @@ class Outcomes:
         middles = ((points[:-1] + points[1:]) / 2)[keep]
         lengths = lengths[keep] / period
 
-        found = {}
-        uncertain = [j for j, flag in enumerate(placement.ambiguous) if flag]
-        if not uncertain:
-            firsts = numpy.array([candidates[0] for candidates in placement.samples])
-            codes = self._codes(middles, words, firsts)
-            for length, row in zip(lengths, codes):
-                key = tuple(int(q) for q in row if q >= 0)
-                found[key] = found.get(key, 0.0) + length
-        else:
-            for middle, length in zip(middles, lengths):
-                self._enumerate(middle, length, words, uncertain, found)
-        self.keys = list(found)
-        self.probabilities = numpy.array([found[key] for key in self.keys])
+        exact_grid = candidate_table(exact)[None, :, :] + rows[:, None, None] * period
+        window_grid = candidate_table(windows)[None, :, :] + rows[:, None, None] * period
+        drawn, bounds = [], []
+        for segment, (middle, length) in enumerate(zip(middles, lengths)):
+            for levels, weight in self._choices(exact_grid, middle):
+                drawn.append((segment, levels, length * weight))
+            bounds += [(segment, levels) for levels, _ in self._choices(window_grid, middle)]
+
+        found, trailing = self._decode(numpy.stack([levels for _, levels, _ in drawn]))
+        window_found, window_trailing = self._decode(numpy.stack([levels for _, levels in bounds]))
+        possible_trailing = numpy.zeros(len(middles), dtype=int)
+        possible_double = numpy.zeros(len(middles), dtype=bool)
+        for number, (segment, _) in enumerate(bounds):
+            possible_trailing[segment] = max(possible_trailing[segment], int(window_trailing[number].sum()))
+            possible_double[segment] |= int(window_found.counted[number].sum()) >= 2
+
+        outcomes = {}
+        for number, (segment, _, weight) in enumerate(drawn):
+            counted = found.counted[number]
+            key = Outcome(tuple(int(q) for q in found.code[number][counted]), bool(found.spoiled[number].any()),
+                          max(int(trailing[number].sum()), int(possible_trailing[segment])),
+                          int(counted.sum()) >= 2 or bool(possible_double[segment]))
+            outcomes[key] = outcomes.get(key, 0.0) + weight
+        self.keys = list(outcomes)
+        self.probabilities = numpy.array([outcomes[key] for key in self.keys])
         self.probabilities /= self.probabilities.sum()
+
+    # every reading of the cells at one edge position: each cell of each word reads one of up to four (pulse,
+    # step) level pairs, with the share of its candidates that give it
+    def _choices(self, grid, edge):
+        pair = 2 * self._level(grid, edge) + (grid >= edge)
+        shares = numpy.stack([(pair == value).sum(axis=-1) for value in range(4)], axis=-1) / grid.shape[-1]
+        uncertain = (shares > 0).sum(axis=-1) > 1
+        positions = numpy.nonzero(uncertain)
+        options = [[(value, share) for value, share in enumerate(shares[row, j]) if share > 0]
+                   for row, j in zip(*positions)]
+        for picked in itertools.product(*options):
+            values = pair[..., 0].copy()
+            values[positions] = [value for value, _ in picked]
+            yield values, math.prod(share for _, share in picked)
+
+    def _decode(self, values):
+        found = decode(values >= 2, self.rule)
+        reference = decode(values % 2 == 1, "full")
+        return found, found.counted & ~true_rise(found, reference)
 
     def _level(self, times, edge):
         return (times >= edge) & (times < edge + self.width_ps)
 
-    def _codes(self, edges, words, cells):
-        period = CAPTURE_PERIOD_PS
-        times = numpy.concatenate([[cells[11] - period, cells[15] - period], cells, [cells[0] + period]])
-        grid = times[None, None, :] + words[None, :, None] * period
-        levels = self._level(grid, edges[:, None, None])
-        return decode_rows(levels.reshape(-1, ROW), self.rule, len(words)).reshape(len(edges), len(words))
 
-    # every combination of the metastable cells whose two candidates read differently, each taken at
-    # random per word, so a cell read again as a neighbour of another word always agrees
-    def _enumerate(self, edge, length, words, uncertain, found):
-        period = CAPTURE_PERIOD_PS
-        samples = self.placement.samples
-        variables = []
-        for j in uncertain:
-            early, late = samples[j]
-            for word in range(words[0] - 1, words[-1] + 2):
-                if self._level(early + word * period, edge) != self._level(late + word * period, edge):
-                    variables.append((j, word))
-        index = {variable: number for number, variable in enumerate(variables)}
-        combinations = numpy.array(list(itertools.product((0, 1), repeat=len(variables))), dtype=int).reshape(
-            2 ** len(variables), len(variables))
-        rows = []
-        for word in words:
-            row = numpy.empty((len(combinations), ROW))
-            neighbours = [(11, word - 1), (15, word - 1)] + [(j, word) for j in range(CODES)] + [(0, word + 1)]
-            for position, (j, at) in enumerate(neighbours):
-                candidates = samples[j]
-                if (j, at) in index:
-                    pick = combinations[:, index[(j, at)]]
-                    row[:, position] = numpy.where(pick == 1, candidates[1], candidates[0]) + at * period
-                else:
-                    row[:, position] = candidates[0] + at * period
-            rows.append(self._level(row, edge))
-        levels = numpy.stack(rows, axis=1).reshape(-1, ROW)
-        codes = decode_rows(levels, self.rule, len(words)).reshape(len(combinations), len(words))
-        share = length / len(combinations)
-        for row in codes:
-            key = tuple(int(q) for q in row if q >= 0)
-            found[key] = found.get(key, 0.0) + share
+@dataclass
+class Draw:
+    counts: list
+    first: list
+    spoiled: bool = False
+    trailing: int = 0
+    double: int = 0
 
 
 class Source:
@@ -421,14 +444,17 @@ class Source:
         keys, probabilities = self.keys, self.probabilities
         self.matrix = numpy.zeros((len(keys), CODES), dtype=numpy.int64)
         for row, key in enumerate(keys):
-            for q in key:
+            for q in key.codes:
                 self.matrix[row, q] += 1
+        self.flags = numpy.array([[key.spoiled, key.trailing, key.double] for key in keys],
+                                 dtype=numpy.int64).reshape(-1, 3)
         self.hits = self.matrix.sum(axis=1)
         self.longest = max(int(self.hits.max()), 1) if len(keys) else 0
         self.widths = probabilities @ self.matrix * CAPTURE_PERIOD_PS
         # pulses with no counted hit leave the order of the others, so at most one hit each is a plain draw
         self.single = bool(numpy.all(self.hits <= 1))
         self.per_edge = float(probabilities @ self.hits)
+        self.spoil_rate, self.trailing_rate, self.double_rate = (float(x) for x in probabilities @ self.flags)
         self.misretimed = any(outcomes.placement.misretimed)
         self.ambiguous = any(outcomes.placement.ambiguous)
         total = self.widths.sum()
@@ -436,44 +462,180 @@ class Source:
         self.cumulative = numpy.cumsum(probabilities)
 
     def round(self, random, k):
+        drawn = self.draw(random, k)
+        return None if drawn is None else (drawn.counts, drawn.first)
+
+    def _flags(self, counts, drawn):
+        spoiled, trailing, double = (int(x) for x in drawn @ self.flags)
+        return Draw([int(x) for x in counts[1]], [int(x) for x in counts[0]], spoiled > 0, trailing, double)
+
+    def draw(self, random, k):
         total = 1 << k
         if self.code_probabilities is None:
             return None
         if self.single:
-            first = random.multinomial(total // 2, self.code_probabilities)
-            second = random.multinomial(total // 2, self.code_probabilities)
-            return [int(x) for x in first + second], [int(x) for x in first]
+            hit = self.hits == 1
+            share = float(self.probabilities[hit].sum())
+            drawn = numpy.zeros(len(self.keys), dtype=numpy.int64)
+            first = random.multinomial(total // 2, self.probabilities[hit] / share)
+            drawn[hit] = first + random.multinomial(total // 2, self.probabilities[hit] / share)
+            rest = self.probabilities[~hit]
+            if rest.sum() > 1e-12:
+                # the pulses with no counted hit between them
+                missed = random.negative_binomial(total, min(share, 1.0))
+                drawn[~hit] = random.multinomial(missed, rest / rest.sum())
+            return self._flags((first @ self.matrix[hit], drawn @ self.matrix), drawn)
 
         # triggers with no hit or several: blocks of triggers that surely end before the next cut are drawn
         # as counts, which is exact because triggers are independent, and the last few one by one, so the
         # hits of a trigger that crosses a cut are split in their order
         counts = numpy.zeros(CODES, dtype=numpy.int64)
+        drawn = numpy.zeros(len(self.keys), dtype=numpy.int64)
         filled = 0
         first = None
         for cut in (total // 2, total):
             while filled < cut:
                 room = cut - filled
                 if room > 8 * self.longest:
-                    drawn = random.multinomial(room // self.longest, self.probabilities)
-                    counts += drawn @ self.matrix
-                    filled += int(drawn @ self.hits)
+                    block = random.multinomial(room // self.longest, self.probabilities)
+                    drawn += block
+                    counts += block @ self.matrix
+                    filled += int(block @ self.hits)
                     continue
                 row = min(int(numpy.searchsorted(self.cumulative, random.random() * self.cumulative[-1],
                                                  side="right")), len(self.keys) - 1)
-                for q in self.keys[row]:
+                drawn[row] += 1
+                for q in self.keys[row].codes:
                     if filled == cut:
                         break
                     counts[q] += 1
                     filled += 1
             if first is None:
                 first = counts.copy()
-        return [int(x) for x in counts], [int(x) for x in first]
+        return self._flags((first, counts), drawn)
+
+
+# fast periodic triggers are decoded word by word in blocks, and a round ends at its first spoiled word, which
+# decides it
+TRAIN_BLOCK = 256
+TRAIN_DUTY = 0.5
+
+
+class TrainSource:
+    """Rounds of one input at one trim from a periodic pulse train with a random start phase."""
+
+    def __init__(self, placement, frequency_mhz, rule="pll_a", jitter_ps=0.0):
+        self.placement = placement
+        self.frequency_mhz = frequency_mhz
+        self.rule = rule
+        self.jitter_ps = jitter_ps
+        self.period_ps = 1e6 / frequency_mhz
+        self.width_ps = TRAIN_DUTY * self.period_ps
+        self.table = candidate_table([list(times) for times in placement.samples])
+        self.misretimed = any(placement.misretimed)
+        self.ambiguous = any(placement.ambiguous)
+
+    def _times(self, random, words):
+        # one sampling instant of every cell of every word, each metastable cell taken either way at random
+        picks = random.integers(self.table.shape[1], size=(len(words), CODES))
+        return numpy.take_along_axis(self.table[None], picks[..., None], axis=-1)[..., 0] + \
+            words[:, None] * CAPTURE_PERIOD_PS
+
+    def _rises(self, pulses):
+        return self.phase + pulses * self.period_ps + self.jitter(pulses)
+
+    def jitter(self, pulses):
+        if not self.jitter_ps:
+            return numpy.zeros(numpy.shape(pulses))
+        low = int(numpy.min(pulses))
+        high = int(numpy.max(pulses))
+        while low < self.known[0]:
+            self.known = (self.known[0] - TRAIN_BLOCK, self.known[1])
+            self.offsets = numpy.concatenate([self.random.normal(0.0, self.jitter_ps, TRAIN_BLOCK), self.offsets])
+        while high >= self.known[1]:
+            self.known = (self.known[0], self.known[1] + TRAIN_BLOCK)
+            self.offsets = numpy.concatenate([self.offsets, self.random.normal(0.0, self.jitter_ps, TRAIN_BLOCK)])
+        return self.offsets[numpy.asarray(pulses) - self.known[0]]
+
+    def _pulse(self, times):
+        # level at each instant and the index of the pulse that holds it
+        nearest = numpy.floor((times - self.phase) / self.period_ps).astype(numpy.int64)
+        index = nearest.copy()
+        level = numpy.zeros(times.shape, dtype=bool)
+        for pulses in (nearest - 1, nearest, nearest + 1):
+            offset = times - self._rises(pulses)
+            inside = (offset >= 0) & (offset < self.width_ps)
+            index = numpy.where(inside, pulses, index)
+            level |= inside
+        return level, index
+
+    def draw(self, random, k):
+        self.random = random
+        self.phase = random.uniform(0.0, self.period_ps)
+        self.known, self.offsets = (0, 0), numpy.zeros(0)
+        total = 1 << k
+        counts = numpy.zeros(CODES, dtype=numpy.int64)
+        first = None
+        filled = trailing = 0
+        owners = []
+        consumed = numpy.zeros(1, dtype=bool)
+        carry = self._times(random, numpy.arange(-1, 1))
+        start = 0
+        while True:
+            times = numpy.concatenate([carry, self._times(random, numpy.arange(start + 1, start + TRAIN_BLOCK + 1))])
+            levels, pulse = self._pulse(times)
+            found = decode(levels[None], self.rule, consumed)
+            counted = found.counted[0]
+            order = numpy.cumsum(counted) + filled
+            end = TRAIN_BLOCK
+            if order[-1] >= total:
+                end = int(numpy.argmax(order >= total)) + 1
+            spoiled = found.spoiled[0][:end]
+            if spoiled.any():
+                end = int(numpy.argmax(spoiled)) + 1
+            words = numpy.nonzero(counted[:end])[0]
+            codes = found.code[0][words]
+
+            # the pulse that the active side of each counted word's rise sampled, and that word decoded with
+            # the train replaced by a step at the pulse's rise
+            active = (codes + 1) % CODES
+            row = words + 1
+            take = numpy.where(levels[row, active], active, numpy.minimum(active + 1, CODES - 1))
+            owner = pulse[row, take]
+            rise = self._rises(owner)
+            around = times[row[:, None] + numpy.arange(-1, 2)[None, :]]
+            step = decode(around >= rise[:, None, None], "full")
+            trailing += int((~(step.found[:, 0] & (step.code[:, 0] == codes))).sum())
+            owners.append(owner)
+
+            if first is None and filled + len(codes) >= total // 2:
+                first = counts + numpy.bincount(codes[:total // 2 - filled], minlength=CODES)
+            counts += numpy.bincount(codes, minlength=CODES)
+            filled += len(codes)
+            if spoiled.any() or filled >= total:
+                break
+            consumed = found.consumed[:, -1]
+            carry = times[-2:]
+            start += TRAIN_BLOCK
+        owners = numpy.concatenate(owners)
+        double = int((numpy.unique(owners, return_counts=True)[1] >= 2).sum()) if len(owners) else 0
+        if spoiled.any():
+            return Draw(None, None, True, trailing, double)
+        return Draw([int(x) for x in counts], [int(x) for x in first], False, trailing, double)
 
 
 def source(cells, registers, offset_ps, in_clock_ps, spread_ps, figure, width_ps=SHORTEST_PULSE_PS, join=0,
-           rule="final"):
+           rule="pll_a", aperture_ps=None):
     placement = place(cells, registers, offset_ps, in_clock_ps, spread_offsets(spread_ps), figure, join)
-    return Source(Outcomes(placement, width_ps, rule))
+    return Source(Outcomes(placement, width_ps, rule, aperture_ps))
+
+
+def alignments(registers, offset_ps, spread_ps=0.0):
+    """Every (join, full rule) that the group phase measurement can give at a group offset."""
+    _, found = measure(offset_ps, spread_offsets(spread_ps), *aperture(registers))
+    tap = structure(registers) == "tap"
+    return tuple(sorted({(measurement.join if tap else 0, measurement.code == NOMINAL_CODE)
+                         for measurement in found}))
 
 
 def joins(registers, offset_ps, spread_ps=0.0):

@@ -13,10 +13,19 @@ from model import retiming
 from model import selfcal
 from model.capture import CLOCK_SPREAD_PS, DelayFileError, load_trim
 
-WIDTHS_PS = tuple(sorted({retiming.SHORTEST_PULSE_PS, *retiming.ENGINE_WIDTHS_PS}))
+# the specification's shortest pulse for the histograms under the full rule (Trigger pulse width). starts
+# inside the m = 4 range must converge with it, and every start with the pulses of SHORTEST_PULSE_PS and more
+SHORTEST_HISTOGRAM_PULSE_PS = 1450.0
+WIDTHS_PS = tuple(sorted({SHORTEST_HISTOGRAM_PULSE_PS, retiming.SHORTEST_PULSE_PS, *retiming.ENGINE_WIDTHS_PS}))
+# periodic triggers at 50 % duty, faster than the capture clock. the engine stays at its start while every
+# round is spoiled, so a few rounds per start draw enough start phases at every trim index
+FAST_TRIGGERS_MHZ = (165.0, 170.0, 200.0)
+FAST_ROUNDS = 8
+RULES = ("final", "full", "pll_a", "none")
 WORKERS = 3
 MAP_SEED = 20261222
 WORST_LINES = 12
+FAILURE_LINES = 40
 
 
 @dataclass
@@ -26,15 +35,25 @@ class Start:
     figure: str
     width_ps: float
     start: int
+    frequency_mhz: float = None
+    inside: bool = False
     final: int = 0
     converged: bool = False
     residual_ps: float = 0.0
     rounds: int = 0
     retrims: int = 0
     sweeps: int = 0
+    tables: int = 0
+    spoiled: int = 0
+    trailing: int = 0
+    double: int = 0
+    either: int = 0
     misretimed_rounds: int = 0
     misretimed_passed: int = 0
     misretimed_inputs: tuple = ()
+    misretimed_tables: int = 0
+    trailing_tables: int = 0
+    double_tables: int = 0
     fewest: int = None
     note: str = ""
 
@@ -42,61 +61,137 @@ class Start:
     def within(self):
         return self.converged and abs(self.residual_ps) <= selfcal.RESIDUAL_LIMIT_PS
 
+    @property
+    def trigger(self):
+        if self.frequency_mhz is not None:
+            return f"{self.frequency_mhz:g}MHz"
+        return f"{self.width_ps / 1000:.3g}n"
+
+    @property
+    def outcome(self):
+        if self.frequency_mhz is not None:
+            return "acted" if self.retrims or self.tables else "kept"
+        if self.converged:
+            return "within" if self.within else "outside"
+        return "tabled" if self.tables else "held"
+
+
+def failures(case):
+    """Every reason for which one start fails the trim map."""
+    found = []
+    if case.frequency_mhz is not None:
+        if case.retrims or case.tables:
+            found.append(f"a {case.frequency_mhz:g} MHz trigger leads to {case.retrims} retrims and "
+                         f"{case.tables} tables")
+        return found
+    if case.converged and not case.within:
+        found.append(f"converges outside the budget at {case.residual_ps:+.1f} ps")
+    elif case.width_ps >= retiming.SHORTEST_PULSE_PS:
+        if not case.within:
+            found.append(f"does not converge within {selfcal.RESIDUAL_LIMIT_PS:g} ps")
+    elif case.inside:
+        if not case.within:
+            found.append(f"inside the m = 4 range, does not converge within {selfcal.RESIDUAL_LIMIT_PS:g} ps")
+    elif not case.within and case.tables:
+        found.append(f"neither converges within {selfcal.RESIDUAL_LIMIT_PS:g} ps nor holds with no table loaded "
+                     f"({case.tables} tables)")
+    if case.misretimed_tables:
+        found.append(f"loads {case.misretimed_tables} tables from a round that held a misretimed cell")
+    if case.trailing_tables:
+        found.append(f"loads {case.trailing_tables} tables from a round that held a trailing-edge count")
+    return found
+
 
 class Sources:
-    def __init__(self, run, figure, width_ps, spread_ps, rule="final"):
-        self.run, self.figure, self.width_ps, self.rule = run, figure, width_ps, rule
+    def __init__(self, run, figure, width_ps, spread_ps, rule="final", frequency_mhz=None, aperture=True,
+                 jitter_ps=0.0):
+        self.run, self.figure, self.width_ps, self.frequency_mhz = run, figure, width_ps, frequency_mhz
+        self.rule, self.aperture, self.jitter_ps = rule, aperture, jitter_ps
         self.spread_ps = spread_ps
         self.spread = retiming.spread_offsets(spread_ps)
         self.cache = {}
+        self.measured = {}
 
-    def joins(self, n):
-        return retiming.joins(self.run.retiming[0], selfcal.group_offset(self.run, self.figure, n), self.spread_ps)
+    def offset(self, n):
+        return selfcal.group_offset(self.run, self.figure, n)
 
-    def get(self, n, number, join):
-        key = (n, number, join)
+    def alignments(self, n):
+        if n not in self.measured:
+            self.measured[n] = retiming.alignments(self.run.retiming[0], self.offset(n), self.spread_ps)
+        return self.measured[n]
+
+    def inside(self, n):
+        found = self.alignments(n)
+        return bool(found) and all(full for _, full in found)
+
+    def either(self, n):
+        return len({full for _, full in self.alignments(n)}) > 1
+
+    # the join and the rule in force that each code of the measurement gives, or a rule forced for a diagnostic
+    def choices(self, n):
+        if self.rule == "final":
+            return sorted({(join, "full" if full else "pll_a") for join, full in self.alignments(n)})
+        return sorted({(join, self.rule) for join, _ in self.alignments(n)})
+
+    def get(self, n, number, join, rule):
+        key = (n, number, join, rule)
         if key not in self.cache:
-            offset = selfcal.group_offset(self.run, self.figure, n)
-            placement = retiming.place(self.run.inputs[number], self.run.retiming[number], offset,
-                                       self.run.in_clock_ps, self.spread, self.figure, join)
-            self.cache[key] = retiming.Source(retiming.Outcomes(placement, self.width_ps, self.rule))
+            registers = self.run.retiming[number]
+            placement = retiming.place(self.run.inputs[number], registers, self.offset(n), self.run.in_clock_ps,
+                                       self.spread, self.figure, join)
+            aperture = retiming.aperture(registers) if self.aperture else None
+            if self.frequency_mhz is not None:
+                self.cache[key] = retiming.TrainSource(placement, self.frequency_mhz, rule, self.jitter_ps)
+            else:
+                self.cache[key] = retiming.Source(retiming.Outcomes(placement, self.width_ps, rule, aperture))
         return self.cache[key]
 
 
 # the phase is measured again after every retrim, and a measurement with no code is tried again for ever
-def draw_join(sources, n, random):
-    choices = sources.joins(n)
-    return int(random.choice(choices)) if choices else None
+def draw_choice(sources, n, random):
+    choices = sources.choices(n)
+    return choices[int(random.integers(len(choices)))] if choices else None
 
 
 def run_start(sources, start, k, random, round_limit):
     run = sources.run
     case = Start(run.image, run.path.parent.name if run.path.name in "AB" else run.path.name, sources.figure,
-                 sources.width_ps, start)
+                 sources.width_ps, start, sources.frequency_mhz, sources.inside(start))
     engine = cal.Engine(start, k=k)
-    join = draw_join(sources, engine.n, random)
+    choice = draw_choice(sources, engine.n, random)
     accepted = set()
     number = 0
     inputs = len(run.inputs)
     while case.rounds < round_limit:
-        if join is None:
+        if choice is None:
             case.note = f"the group phase measurement gives no code at n {engine.n}"
             break
-        source = sources.get(engine.n, number, join)
-        drawn = source.round(random, k)
+        source = sources.get(engine.n, number, *choice)
+        drawn = source.draw(random, k)
         if drawn is None:
             case.note = f"input {number} gives no code at n {engine.n}"
             break
-        result = cal.evaluate(k, engine.n, *drawn)
-        counts = drawn[0]
+        case.rounds += 1
+        case.trailing += drawn.trailing
+        case.double += drawn.double
+        case.either += sources.either(engine.n)
+        if source.misretimed:
+            case.misretimed_rounds += 1
+
+        # a spoiled round is neither passed nor held and leaves the engine and its sweep as they were
+        if drawn.spoiled:
+            case.spoiled += 1
+            number = (number + 1) % inputs
+            continue
+
+        result = cal.evaluate(k, engine.n, drawn.counts, drawn.first)
+        counts = drawn.counts
         if result.consistent and cal.sweep_needed(k, counts, cal.edge_difference(counts)):
             populated = cal.populated_codes(counts)
             case.fewest = populated if case.fewest is None else min(case.fewest, populated)
         was_sweeping = engine.sweep is not None
         engine, action = cal.step(engine, result)
-        case.rounds += 1
         if source.misretimed:
-            case.misretimed_rounds += 1
             case.misretimed_passed += result.verdict != cal.HELD
             if result.verdict != cal.HELD and number not in case.misretimed_inputs:
                 case.misretimed_inputs = tuple(sorted(case.misretimed_inputs + (number,)))
@@ -104,18 +199,22 @@ def run_start(sources, start, k, random, round_limit):
             case.sweeps += 1
         if action.kind == "retrim":
             case.retrims += 1
-            join = draw_join(sources, engine.n, random)
+            choice = draw_choice(sources, engine.n, random)
             accepted = set()
             number = 0
             continue
         if action.kind == "table":
             accepted.add(number)
+            case.tables += 1
+            case.misretimed_tables += source.misretimed
+            case.trailing_tables += drawn.trailing > 0
+            case.double_tables += drawn.double > 0
         if engine.sweep is None and len(accepted) == inputs:
             case.converged = True
             break
         number = (number + 1) % inputs
     case.final = engine.n
-    case.residual_ps = selfcal.group_offset(run, sources.figure, engine.n)
+    case.residual_ps = sources.offset(engine.n)
     if not case.converged and not case.note:
         missing = [str(number) for number in range(inputs) if number not in accepted]
         case.note = f"no table on input {' and '.join(missing)} after {case.rounds} rounds"
@@ -125,16 +224,51 @@ def run_start(sources, start, k, random, round_limit):
     return case
 
 
+@dataclass
+class Rates:
+    """Per-pulse rates under each rule at the trim indices that the starts visited where the measurement can give
+    either rule."""
+    indices: int = 0
+    per_edge: tuple = (None, None)
+    spoil: tuple = (0.0, 0.0)
+    trailing: tuple = (0.0, 0.0)
+    double: tuple = (0.0, 0.0)
+
+
+def either_rule_rates(sources):
+    rates = Rates()
+    values = {rule: {"per_edge": [], "spoil": [], "trailing": [], "double": []} for rule in ("full", "pll_a")}
+    for n in sorted(sources.measured):
+        if not sources.either(n):
+            continue
+        rates.indices += 1
+        for join in sorted({join for join, _ in sources.alignments(n)}):
+            for number in sources.run.inputs:
+                for rule in ("full", "pll_a"):
+                    source = sources.get(n, number, join, rule)
+                    for name, value in (("per_edge", source.per_edge), ("spoil", source.spoil_rate),
+                                        ("trailing", source.trailing_rate), ("double", source.double_rate)):
+                        values[rule][name].append(value)
+    if rates.indices:
+        rates.per_edge = tuple(min(values[rule]["per_edge"]) for rule in ("full", "pll_a"))
+        for name in ("spoil", "trailing", "double"):
+            setattr(rates, name, tuple(max(values[rule][name]) for rule in ("full", "pll_a")))
+    return rates
+
+
 def task(arguments):
-    folder, figure, width_ps, starts, k, spread_ps, seed, round_limit, ideal, rule = arguments
+    (folder, figure, width_ps, frequency_mhz, starts, k, spread_ps, seed, round_limit, ideal, rule, aperture,
+     jitter_ps) = arguments
     run = selfcal.load_run(folder)
     if run.retiming is None:
         raise selfcal.SelfcalError(f"{folder}: no retiming entries, run flow/retiming.py on the run first")
     if ideal:
         run.retiming = {number: ideal_registers(registers) for number, registers in run.retiming.items()}
-    sources = Sources(run, figure, width_ps, spread_ps, rule)
+    sources = Sources(run, figure, width_ps, spread_ps, rule, frequency_mhz, aperture, jitter_ps)
     random = numpy.random.default_rng(seed)
-    return [run_start(sources, start, k, random, round_limit) for start in starts]
+    cases = [run_start(sources, start, k, random, round_limit) for start in starts]
+    rates = either_rule_rates(sources) if frequency_mhz is None else None
+    return cases, rates
 
 
 # the same registers with no delay, for telling the retiming's share from the pulses'. a setup of a
@@ -145,45 +279,99 @@ def ideal_registers(registers):
             for register in registers]
 
 
+def trigger_order(label):
+    return (label.endswith("MHz"), float(label.rstrip("nMHz")))
+
+
 def summarize(results):
     groups = {}
     for case in results:
-        groups.setdefault((case.image, case.run, case.figure, case.width_ps), []).append(case)
-    lines = [f"{'img':<3} {'run':<10} {'figure':<6} {'width':>6} {'starts':>6} {'within':>6} {'outside':>7} "
-             f"{'held':>5} {'rounds':>9} {'retrims':>9} {'misret':>6} {'passed':>6} {'fewest':>6}"]
-    for (image, label, figure, width), cases in sorted(groups.items()):
-        within = sum(case.within for case in cases)
-        outside = sum(case.converged and not case.within for case in cases)
-        held = sum(not case.converged for case in cases)
+        groups.setdefault((case.image, case.run, case.figure, case.trigger), []).append(case)
+    lines = [f"{'img':<3} {'run':<10} {'figure':<6} {'trigger':>7} {'starts':>6} {'inside':>6} {'within':>6} "
+             f"{'outside':>7} {'held':>5} {'tabled':>6} {'acted':>5} {'rounds':>9} {'spoiled':>8} {'trail':>6} "
+             f"{'double':>6} {'badtab':>6} {'misret':>6} {'fewest':>6}"]
+    for (image, label, figure, trigger), cases in sorted(groups.items(),
+                                                         key=lambda item: item[0][:3] + trigger_order(item[0][3])):
         rounds = [case.rounds for case in cases]
-        retrims = [case.retrims for case in cases]
         fewest = [case.fewest for case in cases if case.fewest is not None]
-        lines.append(f"{image:<3} {label:<10} {figure:<6} {width / 1000:>5.3g}n {len(cases):>6} {within:>6} {outside:>7} "
-                     f"{held:>5} {min(rounds):>3}-{max(rounds):<5} {min(retrims):>3}-{max(retrims):<5} "
-                     f"{sum(case.misretimed_rounds > 0 for case in cases):>6} "
-                     f"{sum(case.misretimed_passed > 0 for case in cases):>6} "
-                     f"{min(fewest) if fewest else '-':>6}")
+        count = {outcome: sum(case.outcome == outcome for case in cases)
+                 for outcome in ("within", "outside", "held", "tabled", "acted")}
+        lines.append(f"{image:<3} {label:<10} {figure:<6} {trigger:>7} {len(cases):>6} "
+                     f"{sum(case.inside for case in cases):>6} {count['within']:>6} {count['outside']:>7} "
+                     f"{count['held']:>5} {count['tabled']:>6} {count['acted']:>5} "
+                     f"{min(rounds):>3}-{max(rounds):<5} {sum(case.spoiled for case in cases):>8} "
+                     f"{sum(case.trailing for case in cases):>6} {sum(case.double for case in cases):>6} "
+                     f"{sum(case.misretimed_tables + case.trailing_tables for case in cases):>6} "
+                     f"{sum(case.misretimed_rounds > 0 for case in cases):>6} {min(fewest) if fewest else '-':>6}")
+    return lines
+
+
+def totals(results):
+    groups = {}
+    for case in results:
+        groups.setdefault(case.trigger, []).append(case)
+    lines = [f"{'trigger':>7} {'starts':>6} {'inside':>6} {'within':>6} {'outside':>7} {'held':>5} {'tabled':>6} "
+             f"{'acted':>5} {'failed':>6} {'retrims':>7} {'tables':>6} {'rounds':>8} {'spoiled':>8} {'trail':>6} "
+             f"{'double':>6} {'misret':>6} {'badtab':>6} {'dbltab':>6}"]
+    for trigger in sorted(groups, key=trigger_order):
+        cases = groups[trigger]
+        count = {outcome: sum(case.outcome == outcome for case in cases)
+                 for outcome in ("within", "outside", "held", "tabled", "acted")}
+        lines.append(f"{trigger:>7} {len(cases):>6} {sum(case.inside for case in cases):>6} {count['within']:>6} "
+                     f"{count['outside']:>7} {count['held']:>5} {count['tabled']:>6} {count['acted']:>5} "
+                     f"{sum(bool(failures(case)) for case in cases):>6} {sum(case.retrims for case in cases):>7} "
+                     f"{sum(case.tables for case in cases):>6} {sum(case.rounds for case in cases):>8} "
+                     f"{sum(case.spoiled for case in cases):>8} {sum(case.trailing for case in cases):>6} "
+                     f"{sum(case.double for case in cases):>6} {sum(case.misretimed_tables for case in cases):>6} "
+                     f"{sum(case.trailing_tables for case in cases):>6} {sum(case.double_tables for case in cases):>6}")
+    return lines
+
+
+def rate_lines(rates):
+    groups = {}
+    for (width, figure), found in rates.items():
+        groups.setdefault(width, []).append(found)
+    lines = [f"{'width':>6} {'indices':>7} {'hits full':>9} {'hits a':>7} {'spoil full':>10} {'spoil a':>8} "
+             f"{'trail full':>10} {'trail a':>8} {'dbl full':>9} {'dbl a':>8}"]
+    for width in sorted(groups):
+        found = [rate for rate in groups[width] if rate.indices]
+        indices = sum(rate.indices for rate in groups[width])
+        if not found:
+            lines.append(f"{width / 1000:>5.3g}n {indices:>7}")
+            continue
+
+        def low(name, position):
+            return min(getattr(rate, name)[position] for rate in found)
+
+        def high(name, position):
+            return max(getattr(rate, name)[position] for rate in found)
+
+        lines.append(f"{width / 1000:>5.3g}n {indices:>7} {low('per_edge', 0):>9.4f} {low('per_edge', 1):>7.4f} "
+                     f"{high('spoil', 0):>10.2e} {high('spoil', 1):>8.2e} {high('trailing', 0):>10.2e} "
+                     f"{high('trailing', 1):>8.2e} {high('double', 0):>9.2e} {high('double', 1):>8.2e}")
     return lines
 
 
 def start_line(case):
     trim = cal.trim_of_index(case.start)
-    outcome = "within" if case.within else "outside" if case.converged else "held"
-    return (f"{case.image:<3} {case.run:<10} {case.figure:<6} {case.width_ps / 1000:>5.3g}n {case.start:>4} "
-            f"({trim[0]:>2},{trim[1]}) {outcome:<7} {case.final:>4} {case.residual_ps:>+7.1f} {case.rounds:>6} "
-            f"{case.retrims:>7} {case.sweeps:>6} {case.misretimed_rounds:>6} {case.misretimed_passed:>6} "
-            f"{case.fewest if case.fewest is not None else '-':>6}  {case.note}")
+    return (f"{case.image:<3} {case.run:<10} {case.figure:<6} {case.trigger:>7} {case.start:>4} "
+            f"({trim[0]:>2},{trim[1]}) {'in' if case.inside else '-':>2} {case.outcome:<7} {case.final:>4} "
+            f"{case.residual_ps:>+7.1f} {case.rounds:>6} {case.retrims:>7} {case.sweeps:>6} {case.tables:>6} "
+            f"{case.spoiled:>7} {case.trailing:>5} {case.double:>6} {case.misretimed_rounds:>6} "
+            f"{case.misretimed_passed:>6} {case.fewest if case.fewest is not None else '-':>6}  {case.note}")
 
 
-START_HEADER = (f"{'img':<3} {'run':<10} {'figure':<6} {'width':>6} {'n':>4} {'trim':>7} {'outcome':<7} {'final':>4} "
-                f"{'resid':>7} {'rounds':>6} {'retrims':>7} {'sweeps':>6} {'misret':>6} {'passed':>6} {'fewest':>6}")
+START_HEADER = (f"{'img':<3} {'run':<10} {'figure':<6} {'trigger':>7} {'n':>4} {'trim':>7} {'m4':>2} {'outcome':<7} "
+                f"{'final':>4} {'resid':>7} {'rounds':>6} {'retrims':>7} {'sweeps':>6} {'tables':>6} {'spoiled':>7} "
+                f"{'trail':>5} {'double':>6} {'misret':>6} {'passed':>6} {'fewest':>6}")
 
 
 def read_case(path):
     document = json.loads(Path(path).read_text())
     base = Path(path).parent
-    return ([str(base / folder) for folder in document["runs"]], str(base / document["trim"]),
-            document.get("starts"), document.get("widths_ps"), document.get("rounds"))
+    document["runs"] = [str(base / folder) for folder in document["runs"]]
+    document["trim"] = str(base / document["trim"])
+    return document
 
 
 def main(argv=None):
@@ -194,15 +382,21 @@ def main(argv=None):
     parser.add_argument("--spread-ps", type=float, default=CLOCK_SPREAD_PS)
     parser.add_argument("--seed", type=int, default=MAP_SEED)
     parser.add_argument("--rounds", type=int, default=selfcal.ROUND_LIMIT, help="round limit per start")
-    parser.add_argument("--widths-ps", type=float, nargs="+", default=list(WIDTHS_PS))
+    parser.add_argument("--widths-ps", type=float, nargs="*", default=list(WIDTHS_PS))
+    parser.add_argument("--triggers-mhz", type=float, nargs="*", default=list(FAST_TRIGGERS_MHZ),
+                        help="periodic triggers at 50 %% duty")
+    parser.add_argument("--fast-rounds", type=int, default=FAST_ROUNDS, help="round limit per start of a periodic "
+                                                                              "trigger")
+    parser.add_argument("--jitter-ps", type=float, default=0.0, help="rms jitter of the periodic triggers")
     parser.add_argument("--starts", type=int, nargs="+", help="trim indices to start from (default every one)")
     parser.add_argument("--workers", type=int, default=WORKERS)
     parser.add_argument("--ideal-retiming", action="store_true",
                         help="take every retiming register with no delay, setup or hold (a diagnostic, not a check)")
-    parser.add_argument("--rule", choices=retiming.RULES, default="final",
-                        help="histogram rule: the hardware's (final), the shared pair serving a word only after an "
-                             "uncounted word (once) or both words (twice), or every decoded hit (none); only final "
-                             "is a check")
+    parser.add_argument("--rule", choices=RULES, default="final",
+                        help="histogram rule: the one that the measured group phase puts in force (final), the full "
+                             "or the pll a rule at every offset, or every decoded hit (none); only final is a check")
+    parser.add_argument("--no-aperture", action="store_true",
+                        help="take every capture cell at its instant, with no setup and hold window (a diagnostic)")
     parser.add_argument("--unpaired", action="store_true",
                         help="take runs of one image only (a diagnostic, not a check)")
     parser.add_argument("--report", help="write the summary here")
@@ -211,13 +405,22 @@ def main(argv=None):
 
     begin = time.monotonic()
     folders, trim_path = args.runs, args.trim
-    starts, widths, rounds = args.starts, args.widths_ps, args.rounds
+    starts, widths, triggers, rounds = args.starts, args.widths_ps, args.triggers_mhz, args.rounds
+    fast_rounds, k = args.fast_rounds, args.k
     try:
         if len(folders) == 1 and folders[0].endswith(".json"):
-            folders, trim_path, case_starts, case_widths, case_rounds = read_case(folders[0])
-            starts, widths, rounds = case_starts or starts, case_widths or widths, case_rounds or rounds
+            case = read_case(folders[0])
+            folders, trim_path = case["runs"], case["trim"]
+            starts = case.get("starts", starts)
+            widths = case.get("widths_ps", widths)
+            triggers = case.get("triggers_mhz", triggers)
+            rounds = case.get("rounds", rounds)
+            fast_rounds = case.get("fast_rounds", fast_rounds)
+            k = case.get("k", k)
         if trim_path is None:
             raise selfcal.SelfcalError("give --trim")
+        if not widths and not triggers:
+            raise selfcal.SelfcalError("give at least one pulse width or periodic trigger")
         trim, trim_run = load_trim(trim_path)
         runs = [selfcal.load_run(folder) for folder in folders]
         for run, folder in zip(runs, folders):
@@ -231,64 +434,89 @@ def main(argv=None):
     starts = starts if starts is not None else list(range(cal.TRIM_UNITS))
 
     tasks = []
-    for number, folder in enumerate(folders):
+    for folder in folders:
         for figure in selfcal.CORNERS:
-            for width in widths:
-                tasks.append((folder, figure, float(width), starts, args.k, args.spread_ps,
-                              args.seed + 1000 * len(tasks), rounds, args.ideal_retiming, args.rule))
-    with multiprocessing.Pool(min(args.workers, len(tasks))) as pool:
-        results = [case for found in pool.map(task, tasks, chunksize=1) for case in found]
+            for width, frequency, limit in ([(float(w), None, rounds) for w in widths]
+                                            + [(None, float(f), fast_rounds) for f in triggers]):
+                tasks.append((folder, figure, width, frequency, starts, k, args.spread_ps,
+                              args.seed + 1000 * len(tasks), limit, args.ideal_retiming, args.rule,
+                              not args.no_aperture, args.jitter_ps))
+    workers = min(args.workers, len(tasks))
+    with multiprocessing.Pool(workers) as pool:
+        found = pool.map(task, tasks, chunksize=1)
+    results = [case for cases, _ in found for case in cases]
+    rates = {(arguments[2], arguments[1]): rate for arguments, (_, rate) in zip(tasks, found) if rate is not None}
     elapsed = time.monotonic() - begin
 
     structures = sorted({retiming.structure(run.retiming[number]) for run in runs for number in run.retiming})
     kind = "ideal retiming of the routed structure" if args.ideal_retiming else "the routed retiming"
-    rule = {"final": "qualified histogram hits",
-            "once": "the shared pair serving a word only after an uncounted word (a diagnostic)",
-            "none": "every decoded hit (a diagnostic)",
-            "twice": "the shared pair serving both words (a diagnostic)"}[args.rule]
-    lines = [f"trim map with {rule} on {kind} ({', '.join(structures)}): k {args.k}, in-group clock spread "
-             f"{args.spread_ps:g} ps, seed {args.seed}, {len(starts)} starts, pulse widths "
-             f"{', '.join(f'{w / 1000:g} ns' for w in widths)}, designated trim TRIM_C {trim[0]} TRIM_D {trim[1]} "
-             f"from {trim_run}"]
+    rule = {"final": "the hit rule that the measured group phase puts in force",
+            "full": "the full rule at every offset (a diagnostic)",
+            "pll_a": "the pll a rule at every offset (a diagnostic)",
+            "none": "every decoded hit (a diagnostic)"}[args.rule]
+    aperture = "no capture aperture (a diagnostic)" if args.no_aperture else "capture cells taken either way " \
+                                                                             "inside their setup and hold"
+    lines = [f"trim map with {rule} on {kind} ({', '.join(structures)}), {aperture}: k {k}, in-group clock "
+             f"spread {args.spread_ps:g} ps, seed {args.seed}, {len(starts)} starts, pulse widths "
+             f"{', '.join(f'{w / 1000:g} ns' for w in widths) or 'none'}, periodic triggers "
+             f"{', '.join(f'{f:g} MHz' for f in triggers) or 'none'} at 50 % duty with {args.jitter_ps:g} ps rms "
+             f"jitter ({fast_rounds} rounds per start), designated trim TRIM_C {trim[0]} TRIM_D {trim[1]} from "
+             f"{trim_run}"]
     lines.append("runs: " + ", ".join(folders))
     lines += summarize(results)
+    lines.append("by trigger")
+    lines += totals(results)
+    if rates:
+        lines.append("trim indices where the measurement can give either rule, with the per-pulse rates under "
+                     "each rule there (fewest hits, most spoiled words, trailing-edge and double counts)")
+        lines += rate_lines(rates)
 
-    held = [case for case in results if not case.converged]
-    outside = [case for case in results if case.converged and not case.within]
-    misretimed = [case for case in results if case.misretimed_passed]
-    fewest = [case.fewest for case in results if case.fewest is not None]
-    lines.append(f"starts: {len(results)}, within {selfcal.RESIDUAL_LIMIT_PS:g} ps {len(results) - len(held) - len(outside)}, "
-                 f"converged outside {len(outside)}, held {len(held)}")
-    lines.append(f"starts with a round drawn while a cell is misretimed: "
-                 f"{sum(case.misretimed_rounds > 0 for case in results)}, with such a round passed: {len(misretimed)} "
-                 f"({sum(case.misretimed_passed for case in results)} rounds)")
-    lines.append(f"rounds per start {min(c.rounds for c in results)} to {max(c.rounds for c in results)}, "
-                 f"retrims {min(c.retrims for c in results)} to {max(c.retrims for c in results)}")
-    lines.append(f"fewest non-zero codes of a consistent round with the sweep condition: "
-                 f"{min(fewest) if fewest else 'none drawn'} (SWEEP_CODES {cal.SWEEP_CODES})")
-    worst = sorted(results, key=lambda case: (case.within, -case.misretimed_passed, -case.rounds))[:WORST_LINES]
+    pulses = [case for case in results if case.frequency_mhz is None]
+    fewest = [case.fewest for case in pulses if case.fewest is not None]
+    if pulses:
+        lines.append(f"rounds per start {min(c.rounds for c in pulses)} to {max(c.rounds for c in pulses)}, "
+                     f"retrims {min(c.retrims for c in pulses)} to {max(c.retrims for c in pulses)}")
+        lines.append(f"fewest non-zero codes of a consistent round with the sweep condition: "
+                     f"{min(fewest) if fewest else 'none drawn'} (SWEEP_CODES {cal.SWEEP_CODES})")
+    worst = sorted(results, key=lambda case: (not failures(case), case.frequency_mhz is not None, case.within,
+                                              -case.trailing, -case.rounds))[:WORST_LINES]
     lines.append("worst starts")
     lines.append(START_HEADER)
     lines += [start_line(case) for case in worst]
-    lines.append(f"run time {elapsed:.0f} s with {min(args.workers, len(tasks))} workers")
+    lines.append(f"run time {elapsed:.0f} s with {workers} workers")
 
-    failures = []
-    if held or outside:
-        failures.append(f"{len(held) + len(outside)} starts do not converge within {selfcal.RESIDUAL_LIMIT_PS:g} ps")
-    if not fewest:
-        failures.append("no consistent round with the sweep condition was drawn, so SWEEP_CODES is not checked")
-    elif min(fewest) <= cal.SWEEP_CODES:
-        failures.append(f"a consistent round with the sweep condition has {min(fewest)} non-zero codes, "
-                        f"not above SWEEP_CODES {cal.SWEEP_CODES}")
-    lines += [f"FAIL {failure}" for failure in failures] or ["PASS every start converges within the budget and "
-                                                             "the fewest codes are above SWEEP_CODES"]
+    failed = [(case, reason) for case in results for reason in failures(case)]
+    for case, reason in failed[:FAILURE_LINES]:
+        trim_c, trim_d = cal.trim_of_index(case.start)
+        lines.append(f"FAIL start {case.image} {case.run} {case.figure} {case.trigger} n {case.start} "
+                     f"({trim_c},{trim_d}): {reason}")
+    if len(failed) > FAILURE_LINES:
+        lines.append(f"FAIL and {len(failed) - FAILURE_LINES} more")
+    summary = []
+    held = [case for case in pulses if not case.within]
+    if held:
+        summary.append(f"{len(held)} starts do not converge within {selfcal.RESIDUAL_LIMIT_PS:g} ps, "
+                       f"{sum(bool(failures(case)) for case in held)} of them outside what the trim map allows")
+    if failed:
+        summary.append(f"{len({id(case) for case, _ in failed})} starts fail")
+    if pulses and not fewest:
+        summary.append("no consistent round with the sweep condition was drawn, so SWEEP_CODES is not checked")
+    elif pulses and min(fewest) <= cal.SWEEP_CODES:
+        summary.append(f"a consistent round with the sweep condition has {min(fewest)} non-zero codes, "
+                       f"not above SWEEP_CODES {cal.SWEEP_CODES}")
+    failing = bool(failed) or (bool(pulses) and (not fewest or min(fewest) <= cal.SWEEP_CODES))
+    lines += [f"{'FAIL' if failing else 'NOTE'} {line}" for line in summary]
+    if not failing:
+        lines.append("PASS every start converges or holds as the trim map requires, no table comes from a round "
+                     "with a misretimed cell or a trailing-edge count, no periodic trigger leads to a retrim or "
+                     "table, and the fewest codes are above SWEEP_CODES")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.report:
         Path(args.report).write_text(text)
     if args.table:
         Path(args.table).write_text("\n".join([START_HEADER] + [start_line(case) for case in results]) + "\n")
-    return 1 if failures else 0
+    return 1 if failing else 0
 
 
 if __name__ == "__main__":

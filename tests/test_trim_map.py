@@ -9,6 +9,7 @@ import pytest
 
 from model import calibration as cal
 from model import retiming, selfcal, trim_map
+from model.retiming import Outcome
 from model.variant import BIN_PS, CAPTURE_PERIOD_PS
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -27,9 +28,9 @@ def zero_delays(registers):
                               {"min": 0.0, "max": 0.0}, 1e-3, 0.0) for r in registers]
 
 
-def source_at(run, offset, registers=None, width=STEP, join=0, figure="max", number=0):
+def source_at(run, offset, registers=None, width=STEP, join=0, figure="max", number=0, rule="pll_a"):
     return retiming.source(run.inputs[number], registers or run.retiming[number], offset, run.in_clock_ps, 20.0,
-                           figure, width_ps=width, join=join)
+                           figure, width_ps=width, join=join, rule=rule)
 
 
 # structures
@@ -108,13 +109,13 @@ def test_qualified_histogram_counts_one_hit_per_pulse_near_the_calibrated_offset
 
 
 def test_qualified_histogram_far_from_the_calibrated_offset():
-    # with the words out of order a step can give no counted hit, because the word that decodes it holds no
-    # PLL A rise, and with the shared cells 11 and 0 serving both words a short pulse can give two
+    # with the words out of order a step can give no counted hit under the pll a rule, because the word that
+    # decodes it holds no PLL A rise, and the full rule, which is not in force there, counts some pulses twice
     run = run_of("tap")
     step = source_at(run, -2900.0, join=retiming.joins(run.retiming[0], -2900.0, 20.0)[0])
     assert step.per_edge < 0.95
     twice = max(retiming.source(run.inputs[0], run.retiming[0], offset, run.in_clock_ps, 20.0, "max",
-                                width_ps=3000.0, join=join, rule="twice").longest
+                                width_ps=3000.0, join=join, rule="full").longest
                 for offset in numpy.arange(-3100.0, 3100.0, 100.0)
                 for join in retiming.joins(run.retiming[0], offset, 20.0))
     assert twice == 2
@@ -134,10 +135,11 @@ def pattern_rows(pulses, words):
     return numpy.array(rows, dtype=bool)
 
 
-@pytest.mark.parametrize("rule, codes", (("final", [5, 15] * 4 + [-1]), ("once", [5, -1] * 4 + [-1])))
-def test_edge_in_every_word_is_counted_by_the_hardware_rule(rule, codes):
-    # code 5 then code 15 edges, the second seen by the shared pair only; the rule once loses every second
-    # code 15 edge, which is why the hardware lets a word use the pair unless the word before used it up
+@pytest.mark.parametrize("rule", ("pll_a", "full"))
+def test_edge_in_every_word_is_counted_by_the_hardware_rule(rule):
+    # code 5 then code 15 edges, the second seen by the shared pair only, which the word of a code 5 edge leaves
+    # free
+    codes = [5, 15] * 4 + [-1]
     period, bin_ps = CAPTURE_PERIOD_PS, CAPTURE_PERIOD_PS / 16
     pulses = []
     for n in range(1, 5):
@@ -150,8 +152,7 @@ def test_short_pulse_on_the_shared_pair_is_counted_once_by_the_hardware_rule():
     period, bin_ps = CAPTURE_PERIOD_PS, CAPTURE_PERIOD_PS / 16
     pulses = [(3 * period + 11.5 * bin_ps, 3 * period + 11.5 * bin_ps + 3000.0)]
     rows = pattern_rows(pulses, 6)
-    assert int((retiming.decode_rows(rows, "twice", 6) >= 0).sum()) >= 1
-    for rule in ("final", "once"):
+    for rule in ("pll_a", "full"):
         assert int((retiming.decode_rows(rows, rule, 6) >= 0).sum()) == 1
 
 
@@ -319,10 +320,22 @@ def test_trim_map_refuses_runs_without_retiming():
     assert result.returncode == 2 and "no retiming entries" in result.stderr
 
 
-def test_trim_map_check_fails_on_the_bad_case():
-    result = subprocess.run([sys.executable, "flow/check_bad_cases.py", "model/trim_map.py",
-                             str(CASES / "trim_map_bad_route.json")], cwd=ROOT, capture_output=True, text=True,
-                            timeout=300, env={"PYTHONPATH": str(ROOT), "PATH": "/usr/bin:/bin"})
+BAD_CASES = sorted(CASES.glob("trim_map_bad_*.json"))
+
+
+def test_trim_map_bad_cases_cover_every_condition():
+    expected = {json.loads(path.read_text())["expect"] for path in BAD_CASES}
+    assert expected == {"starts do not converge within 40 ps", "inside the m = 4 range, does not converge",
+                        "neither converges within 40 ps nor holds with no table loaded",
+                        "converges outside the budget", "tables from a round that held a misretimed cell",
+                        "tables from a round that held a trailing-edge count", "MHz trigger leads to"}
+
+
+@pytest.mark.parametrize("case", BAD_CASES, ids=lambda path: path.stem)
+def test_trim_map_check_fails_on_the_bad_case(case):
+    result = subprocess.run([sys.executable, "flow/check_bad_cases.py", "model/trim_map.py", str(case)], cwd=ROOT,
+                            capture_output=True, text=True, timeout=300,
+                            env={"PYTHONPATH": str(ROOT), "PATH": "/usr/bin:/bin"})
     assert result.returncode == 0, result.stdout + result.stderr
     assert "PASS" in result.stdout
 
@@ -383,7 +396,7 @@ def test_trim_map_draws_the_widths_of_the_engine_cases():
     assert engine_cases >= 20
     assert widths == set(retiming.ENGINE_WIDTHS_PS)
     assert retiming.SHORTEST_PULSE_PS in widths
-    assert trim_map.WIDTHS_PS == (3000.0, 8000.0)
+    assert trim_map.WIDTHS_PS == (trim_map.SHORTEST_HISTOGRAM_PULSE_PS, 3000.0, 8000.0)
 
 
 def test_shortest_pulse_covers_the_largest_gap_between_a_instants():
@@ -399,3 +412,132 @@ def test_hardware_rule_leaves_at_most_one_hit_per_pulse():
         for join in retiming.joins(run.retiming[0], offset, 20.0):
             for width in (retiming.A_COVER_PS, retiming.SHORTEST_PULSE_PS, 8000.0):
                 assert source_at(run, offset, width=width, join=join).longest <= 1
+
+
+# hit rule in force
+def test_rule_follows_the_group_phase_code():
+    run = run_of("tap")
+    assert retiming.alignments(run.retiming[0], 0.0, 20.0) == ((0, True),)
+    assert all(not full for _, full in retiming.alignments(run.retiming[0], 1500.0, 20.0))
+    both = [offset for offset in numpy.arange(0.0, 1000.0, 5.0)
+            if {full for _, full in retiming.alignments(run.retiming[0], offset, 20.0)} == {True, False}]
+    assert both and max(both) - min(both) < 300.0
+    sources = trim_map.Sources(run_of("tap"), "max", STEP, 20.0)
+    inside = [n for n in range(cal.TRIM_UNITS) if sources.inside(n)]
+    either = [n for n in range(cal.TRIM_UNITS) if sources.either(n)]
+    assert inside and either and not set(inside) & set(either)
+    assert all(sources.choices(n) == [(0, "full")] for n in inside)
+
+
+def test_full_rule_counts_the_shortest_histogram_pulse_inside_the_range():
+    run = run_of("tap")
+    width = trim_map.SHORTEST_HISTOGRAM_PULSE_PS
+    for offset in (-350.0, 0.0, 350.0):
+        full = source_at(run, offset, width=width, rule="full")
+        assert full.single and full.per_edge == pytest.approx(1.0)
+        assert full.spoil_rate == full.trailing_rate == full.double_rate == 0.0
+        # the pll a rule loses the pulses that fall between two pll a instants
+        assert source_at(run, offset, width=width, rule="pll_a").per_edge < 0.9
+
+
+def nominal_placement(late_ps=None):
+    # pad sampling instants at the nominal spacing, cell 15 moved later by late_ps
+    samples = [[j * BIN_PS + 100.0] for j in range(16)]
+    if late_ps is not None:
+        samples[15] = [samples[15][0] + late_ps]
+    return retiming.Placement(samples, [False] * 16, [False] * 16)
+
+
+def test_trailing_edge_is_told_from_the_true_rise():
+    in_order = retiming.Source(retiming.Outcomes(nominal_placement(), 1450.0, "full"))
+    assert in_order.trailing_rate == in_order.double_rate == 0.0 and in_order.per_edge == pytest.approx(1.0)
+    # cell 15 past the next word's cells 0 and 1: a pulse that has fallen at cell 15 but covers cells 0 and 1
+    # reads as a rise at the start of the next word, and a pulse that rises between them is counted in both
+    passed = retiming.Outcomes(nominal_placement(2.5 * BIN_PS), 1450.0, "full")
+    assert Outcome((15,), trailing=1) in passed.keys
+    assert Outcome((14, 1), double=True) in passed.keys
+    assert not any(key.trailing for key in passed.keys if key != Outcome((15,), trailing=1))
+    assert retiming.Source(passed).trailing_rate > 0.0
+
+
+def test_setup_and_hold_window_bounds_the_trailing_edge_counts():
+    run = run_of("tap")
+    placement = retiming.place(run.inputs[0], run.retiming[0], 0.0, run.in_clock_ps, retiming.spread_offsets(20.0),
+                               "max")
+    exact = retiming.Source(retiming.Outcomes(placement, 8000.0, "full"))
+    narrow = retiming.Source(retiming.Outcomes(placement, 8000.0, "full", (0.0, 231.0)))
+    wide = retiming.Source(retiming.Outcomes(placement, 8000.0, "full", (0.0, 800.0)))
+    assert exact.trailing_rate == narrow.trailing_rate == 0.0 < wide.trailing_rate
+    # the window bounds the flags only, the codes are those of the instants
+    assert wide.widths == pytest.approx(exact.widths)
+
+
+def test_round_reports_its_flags():
+    placement = nominal_placement(2.5 * BIN_PS)
+    source = retiming.Source(retiming.Outcomes(placement, 1450.0, "full"))
+    drawn = source.draw(numpy.random.default_rng(3), 14)
+    assert sum(drawn.counts) == 1 << 14 and sum(drawn.first) == 1 << 13
+    assert drawn.trailing > 0 and drawn.double > 0
+    assert source.round(numpy.random.default_rng(3), 14) == (drawn.counts, drawn.first)
+
+
+# periodic triggers
+@pytest.mark.parametrize("frequency", trim_map.FAST_TRIGGERS_MHZ)
+@pytest.mark.parametrize("rule", ("full", "pll_a"))
+def test_fast_trigger_spoils_every_round(frequency, rule):
+    run = run_of("tap")
+    random = numpy.random.default_rng(5)
+    for offset in (-300.0, 0.0, 300.0):
+        placement = retiming.place(run.inputs[0], run.retiming[0], offset, run.in_clock_ps,
+                                   retiming.spread_offsets(20.0), "max")
+        for jitter in (0.0, 5.0):
+            source = retiming.TrainSource(placement, frequency, rule, jitter)
+            for _ in range(4):
+                drawn = source.draw(random, 16)
+                assert drawn.spoiled and drawn.counts is None
+
+
+def test_slow_periodic_trigger_fills_a_round():
+    run = run_of("tap")
+    placement = retiming.place(run.inputs[0], run.retiming[0], 0.0, run.in_clock_ps, retiming.spread_offsets(20.0),
+                               "max")
+    drawn = retiming.TrainSource(placement, 155.0, "full").draw(numpy.random.default_rng(2), 12)
+    assert not drawn.spoiled and drawn.trailing == drawn.double == 0
+    assert sum(drawn.counts) == 1 << 12 and sum(drawn.first) == 1 << 11
+    assert all(count > 0 for count in drawn.counts)
+
+
+def test_two_rises_in_a_word_spoil_it():
+    # a 200 MHz train at the nominal instants: a word of 6.25 ns holds two 5 ns periods every few words
+    source = retiming.TrainSource(nominal_placement(), 200.0, "full")
+    assert source.draw(numpy.random.default_rng(1), 10).spoiled
+
+
+def test_engine_keeps_its_trim_on_a_fast_trigger():
+    sources = trim_map.Sources(run_of("tap"), "max", None, 20.0, frequency_mhz=170.0)
+    case = trim_map.run_start(sources, 0, 16, numpy.random.default_rng(4), 6)
+    assert case.rounds == case.spoiled == 6 and case.retrims == case.tables == 0 and case.final == 0
+    assert trim_map.failures(case) == []
+
+
+# conditions of the check
+def start(**fields):
+    case = trim_map.Start("A", "run", "max", fields.pop("width_ps", 1450.0), 0)
+    for name, value in fields.items():
+        setattr(case, name, value)
+    return case
+
+
+def test_conditions_of_the_trim_map():
+    assert trim_map.failures(start(converged=True, residual_ps=10.0)) == []
+    assert trim_map.failures(start(rounds=400)) == []
+    assert "inside the m = 4 range" in trim_map.failures(start(inside=True))[0]
+    assert "nor holds with no table" in trim_map.failures(start(tables=1))[0]
+    assert "outside the budget" in trim_map.failures(start(converged=True, residual_ps=45.0))[0]
+    assert "does not converge" in trim_map.failures(start(width_ps=3000.0))[0]
+    assert "misretimed" in trim_map.failures(start(converged=True, misretimed_tables=1))[0]
+    assert "trailing-edge" in trim_map.failures(start(converged=True, trailing_tables=1))[0]
+    assert trim_map.failures(start(converged=True, double_tables=1)) == []
+    assert trim_map.failures(start(width_ps=None, frequency_mhz=170.0, spoiled=8)) == []
+    assert "170 MHz trigger" in trim_map.failures(start(width_ps=None, frequency_mhz=170.0, retrims=1))[0]
+    assert "170 MHz trigger" in trim_map.failures(start(width_ps=None, frequency_mhz=170.0, tables=1))[0]

@@ -21,15 +21,15 @@ def tap(j):
     return (clock, "rising") if j % 8 < 4 else (clock, "falling")
 
 
-def image(name, register_of, b_data_ps=1150.0):
+def image(name, register_of, b_data_ps=1150.0, data_shift=lambda n, j: 0.0, route_extra_ps=0.0, hold_ps=HOLD_PS):
     inputs = []
     for n in range(2):
         cells = []
         for j in range(16):
             clock, edge = register_of(j)
-            data_max = (b_data_ps if j in PLL_B else 950.0) + 17.0 * ((3 * j + n) % 7)
+            data_max = (b_data_ps if j in PLL_B else 950.0) + 17.0 * ((3 * j + n) % 7) + route_extra_ps
             cells.append({
-                "instant": j, "data_ps": round(812.0 + 1.5 * ((5 * j + n) % 7), 1),
+                "instant": j, "data_ps": round(812.0 + 1.5 * ((5 * j + n) % 7) + data_shift(n, j), 1),
                 "clock_ps": 150.0 + 1.0 * ((3 * j + 2 * n) % 5) + (IN_CLOCK if j in PLL_B else 0.0),
                 "bel": f"X{4 + j // 4}/Y{60 + 2 * n}/SLICE{'ABCD'[j % 4]}",
                 "cell": f"input{n}.cell{j}",
@@ -37,7 +37,7 @@ def image(name, register_of, b_data_ps=1150.0):
                              "instant": clock + (8 if edge == "falling" else 0), "port": "M",
                              "data_min_ps": round(0.78 * data_max, 1), "data_max_ps": round(data_max, 1),
                              "clock_min_ps": 0.0, "clock_max_ps": 0.0, "launch_min_ps": 0.0, "launch_max_ps": 0.0,
-                             "setup_ps": SETUP_PS, "hold_ps": HOLD_PS}})
+                             "setup_ps": SETUP_PS, "hold_ps": hold_ps}})
         inputs.append({"input": n, "cells": cells})
     chain_min, chain_max = 12500.0, 12600.0
     return {"generated": GENERATED, "image": name, "inputs": inputs,
@@ -133,10 +133,40 @@ def main():
     # a PLL B route longer than its hop: every PLL B cell misses its edge at the calibrated offset
     write("bad_route", direct, b_data_ps=5600.0)
     write_sdf_run(OUT / "sdf_run")
-    (OUT / "trim_map_bad_route.json").write_text(json.dumps({
-        "generated": GENERATED, "expect": "starts do not converge within 40 ps",
-        "runs": ["bad_route/A", "bad_route/B"], "trim": "../cal/selfcal_trim.json",
-        "starts": [0, 40, 80, 120], "widths_ps": [8000.0], "rounds": 60}, indent=1) + "\n")
+    case("trim_map_bad_route.json", "starts do not converge within 40 ps", "bad_route", [8000.0], 60,
+         starts=[0, 40, 80, 120])
+
+    # cell 6 arrives 200 ps late on both inputs, so codes 5 and 6 are half a bin off and every round is held
+    write("late_cell", tap, data_shift=lambda n, j: 200.0 if j == 6 else 0.0)
+    case("trim_map_bad_inside.json", "inside the m = 4 range, does not converge", "late_cell", [1450.0], 20)
+    # only input 1 has the late cell, so input 0 loads tables that input 1 never joins
+    write("late_cell_input_1", tap, data_shift=lambda n, j: 200.0 if j == 6 and n == 1 else 0.0)
+    case("trim_map_bad_table_held.json", "neither converges within 40 ps nor holds with no table loaded",
+         "late_cell_input_1", [1450.0], 60)
+    # the PLL B cells arrive 100 ps late, so the histograms balance with the clock 100 ps off
+    write("late_group_b", tap, data_shift=lambda n, j: 100.0 if j in PLL_B else 0.0)
+    case("trim_map_bad_outside.json", "converges outside the budget", "late_group_b", [8000.0], 100,
+         starts=list(range(0, 160, 20)))
+    # every retiming route a period long: each cell takes the sample of the period before, so the words are
+    # whole but every cell is misretimed
+    write("late_words", tap, route_extra_ps=6250.0)
+    case("trim_map_bad_misretimed_table.json", "tables from a round that held a misretimed cell", "late_words",
+         [8000.0], 100, starts=list(range(0, 160, 20)))
+    # flip-flops with a hold of 800 ps: the windows of neighbouring cells overlap by two instants, so a falling
+    # edge can read as a rise at the calibrated offset
+    write("wide_window", tap, hold_ps=800.0)
+    case("trim_map_bad_trailing_table.json", "tables from a round that held a trailing-edge count", "wide_window",
+         [8000.0], 60, starts=[0, 80])
+    # a periodic trigger slower than the capture clock puts one rise in each word, so its rounds are not spoiled
+    # and the engine acts on them
+    case("trim_map_bad_slow_train.json", "MHz trigger leads to", "tap", [], 4, starts=[0, 80], triggers=[155.0], k=12)
+
+
+def case(name, expect, run, widths, rounds, starts=None, triggers=(), k=16):
+    document = {"generated": GENERATED, "expect": expect, "runs": [f"{run}/A", f"{run}/B"],
+                "trim": "../cal/selfcal_trim.json", "starts": starts or list(range(0, 160, 4)), "widths_ps": widths,
+                "triggers_mhz": list(triggers), "rounds": rounds, "fast_rounds": rounds, "k": k}
+    (OUT / name).write_text(json.dumps(document, indent=1) + "\n")
 
 
 if __name__ == "__main__":

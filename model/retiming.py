@@ -282,8 +282,6 @@ def convert_words(levels, full, consumed=False):
 # histogram rules of the converter: the full rule, the pll a rule of release 1.2, and every decoded hit (none,
 # release 1.1, a diagnostic)
 RULES = ("full", "pll_a", "none")
-# the group phase code at which the full rule is in force
-NOMINAL_CODE = 4
 
 
 def decode(levels, rule, consumed=None):
@@ -338,17 +336,10 @@ def candidate_table(candidates):
     return numpy.array([times * (size // len(times)) for times in candidates])
 
 
-@dataclass(frozen=True)
-class Outcome:
-    codes: tuple
-    spoiled: bool = False
-    trailing: int = 0
-    double: bool = False
-
-
 class Outcomes:
-    """Histogram hits that one trigger pulse gives under one rule, with their spoiled words, trailing-edge counts
-    and double counts, and their probabilities over phase and metastable cells."""
+    """Histogram hits that one trigger pulse gives under one rule, and their probabilities over phase and
+    metastable cells. Each key is the codes counted, in word order, and its flags are whether a word spoiled, the
+    trailing-edge counts and whether the pulse was counted twice."""
 
     def __init__(self, placement, width_ps, rule="pll_a", aperture_ps=None):
         self.placement = placement
@@ -395,13 +386,22 @@ class Outcomes:
         outcomes = {}
         for number, (segment, _, weight) in enumerate(drawn):
             counted = found.counted[number]
-            key = Outcome(tuple(int(q) for q in found.code[number][counted]), bool(found.spoiled[number].any()),
-                          max(int(trailing[number].sum()), int(possible_trailing[segment])),
-                          int(counted.sum()) >= 2 or bool(possible_double[segment]))
+            key = (tuple(int(q) for q in found.code[number][counted]),
+                   (bool(found.spoiled[number].any()), max(int(trailing[number].sum()), int(possible_trailing[segment])),
+                    int(counted.sum()) >= 2 or bool(possible_double[segment])))
             outcomes[key] = outcomes.get(key, 0.0) + weight
-        self.keys = list(outcomes)
-        self.probabilities = numpy.array([outcomes[key] for key in self.keys])
+        self.keys = [codes for codes, _ in outcomes]
+        self.flags = [flags for _, flags in outcomes]
+        self.probabilities = numpy.array(list(outcomes.values()))
         self.probabilities /= self.probabilities.sum()
+
+    def _codes(self, edges, words, cells):
+        """Codes counted in each word at each edge position, -1 where none, with every cell at the given instant."""
+        period = CAPTURE_PERIOD_PS
+        rows = numpy.arange(words[0] - 1, words[-1] + 2)
+        grid = numpy.asarray(cells)[None, :] + rows[:, None] * period
+        found = decode(numpy.stack([self._level(grid, edge) for edge in edges]), self.rule)
+        return numpy.where(found.counted, found.code, -1)
 
     # every reading of the cells at one edge position: each cell of each word reads one of up to four (pulse,
     # step) level pairs, with the share of its candidates that give it
@@ -444,10 +444,9 @@ class Source:
         keys, probabilities = self.keys, self.probabilities
         self.matrix = numpy.zeros((len(keys), CODES), dtype=numpy.int64)
         for row, key in enumerate(keys):
-            for q in key.codes:
+            for q in key:
                 self.matrix[row, q] += 1
-        self.flags = numpy.array([[key.spoiled, key.trailing, key.double] for key in keys],
-                                 dtype=numpy.int64).reshape(-1, 3)
+        self.flags = numpy.array(outcomes.flags, dtype=numpy.int64).reshape(-1, 3)
         self.hits = self.matrix.sum(axis=1)
         self.longest = max(int(self.hits.max()), 1) if len(keys) else 0
         self.widths = probabilities @ self.matrix * CAPTURE_PERIOD_PS
@@ -505,7 +504,7 @@ class Source:
                 row = min(int(numpy.searchsorted(self.cumulative, random.random() * self.cumulative[-1],
                                                  side="right")), len(self.keys) - 1)
                 drawn[row] += 1
-                for q in self.keys[row].codes:
+                for q in self.keys[row]:
                     if filled == cut:
                         break
                     counts[q] += 1
@@ -631,11 +630,10 @@ def source(cells, registers, offset_ps, in_clock_ps, spread_ps, figure, width_ps
 
 
 def alignments(registers, offset_ps, spread_ps=0.0):
-    """Every (join, full rule) that the group phase measurement can give at a group offset."""
+    """Every (join, code m) that the group phase measurement can give at a group offset."""
     _, found = measure(offset_ps, spread_offsets(spread_ps), *aperture(registers))
     tap = structure(registers) == "tap"
-    return tuple(sorted({(measurement.join if tap else 0, measurement.code == NOMINAL_CODE)
-                         for measurement in found}))
+    return tuple(sorted({(measurement.join if tap else 0, measurement.code) for measurement in found}))
 
 
 def joins(registers, offset_ps, spread_ps=0.0):

@@ -570,7 +570,7 @@ def seed_check(run, k, seeds, width_ps, phases, spread_ps=0.0, round_limit=ROUND
     return SeedFigures(k, seeds, within, rounds, held, sweeps, notes)
 
 
-def start_figures(run, figure, n, width_ps, spread_ps, rule="final"):
+def start_figures(run, figure, n, width_ps, spread_ps, rule="pll_a"):
     """expected code shares of one start for every word alignment that the measurement allows: the codes
     that hold the round and the sweep condition that would open a sweep"""
     offset = group_offset(run, figure, n)

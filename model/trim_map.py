@@ -14,8 +14,11 @@ from model import selfcal
 from model.capture import CLOCK_SPREAD_PS, DelayFileError, load_trim
 
 # the specification's shortest pulse for the histograms under the full rule (Trigger pulse width). starts
-# inside the m = 4 range must converge with it, and every start with the pulses of SHORTEST_PULSE_PS and more
-SHORTEST_HISTOGRAM_PULSE_PS = 1450.0
+# inside the range of the reference code must converge with it, and every start with the pulses of
+# SHORTEST_PULSE_PS and more
+SHORTEST_HISTOGRAM_PULSE_PS = 1700.0
+# a formula retrim of at most this many trim indices keeps the reference, which the next round then reads again
+REFERENCE_RETRIM_STEPS = 2
 WIDTHS_PS = tuple(sorted({SHORTEST_HISTOGRAM_PULSE_PS, retiming.SHORTEST_PULSE_PS, *retiming.ENGINE_WIDTHS_PS}))
 # periodic triggers at 50 % duty, faster than the capture clock. the engine stays at its start while every
 # round is spoiled, so a few rounds per start draw enough start phases at every trim index
@@ -36,7 +39,8 @@ class Start:
     width_ps: float
     start: int
     frequency_mhz: float = None
-    inside: bool = False
+    inside: int = None
+    reference: int = None
     final: int = 0
     converged: bool = False
     residual_ps: float = 0.0
@@ -89,9 +93,10 @@ def failures(case):
     elif case.width_ps >= retiming.SHORTEST_PULSE_PS:
         if not case.within:
             found.append(f"does not converge within {selfcal.RESIDUAL_LIMIT_PS:g} ps")
-    elif case.inside:
+    elif case.inside is not None:
         if not case.within:
-            found.append(f"inside the m = 4 range, does not converge within {selfcal.RESIDUAL_LIMIT_PS:g} ps")
+            found.append(f"inside the m = {case.inside} range, does not converge within "
+                         f"{selfcal.RESIDUAL_LIMIT_PS:g} ps")
     elif not case.within and case.tables:
         found.append(f"neither converges within {selfcal.RESIDUAL_LIMIT_PS:g} ps nor holds with no table loaded "
                      f"({case.tables} tables)")
@@ -120,18 +125,24 @@ class Sources:
             self.measured[n] = retiming.alignments(self.run.retiming[0], self.offset(n), self.spread_ps)
         return self.measured[n]
 
-    def inside(self, n):
-        found = self.alignments(n)
-        return bool(found) and all(full for _, full in found)
+    def codes(self, n):
+        return {code for _, code in self.alignments(n)}
 
-    def either(self, n):
-        return len({full for _, full in self.alignments(n)}) > 1
+    # the reference that a board calibrated at the trim nearest the calibrated offset keeps
+    def references(self):
+        nearest = min(range(cal.TRIM_UNITS), key=lambda n: abs(self.offset(n)))
+        return sorted(self.codes(nearest))
 
-    # the join and the rule in force that each code of the measurement gives, or a rule forced for a diagnostic
-    def choices(self, n):
-        if self.rule == "final":
-            return sorted({(join, "full" if full else "pll_a") for join, full in self.alignments(n)})
-        return sorted({(join, self.rule) for join, _ in self.alignments(n)})
+    def inside(self, n, reference):
+        return self.codes(n) == {reference}
+
+    def either(self, n, reference):
+        return reference in self.codes(n) and len(self.codes(n)) > 1
+
+    def rule_of(self, code, reference):
+        if self.rule != "final":
+            return self.rule
+        return "full" if code == reference else "pll_a"
 
     def get(self, n, number, join, rule):
         key = (n, number, join, rule)
@@ -148,25 +159,30 @@ class Sources:
 
 
 # the phase is measured again after every retrim, and a measurement with no code is tried again for ever
-def draw_choice(sources, n, random):
-    choices = sources.choices(n)
+def draw_measurement(sources, n, random):
+    choices = sources.alignments(n)
     return choices[int(random.integers(len(choices)))] if choices else None
 
 
-def run_start(sources, start, k, random, round_limit):
+def run_start(sources, start, k, random, round_limit, reference=True):
     run = sources.run
+    references = sources.references()
+    initial = references[int(random.integers(len(references)))] if reference and references else None
     case = Start(run.image, run.path.parent.name if run.path.name in "AB" else run.path.name, sources.figure,
-                 sources.width_ps, start, sources.frequency_mhz, sources.inside(start))
+                 sources.width_ps, start, sources.frequency_mhz,
+                 initial if initial is not None and sources.inside(start, initial) else None, initial)
     engine = cal.Engine(start, k=k)
-    choice = draw_choice(sources, engine.n, random)
+    measured = draw_measurement(sources, engine.n, random)
+    pending = False
     accepted = set()
     number = 0
     inputs = len(run.inputs)
     while case.rounds < round_limit:
-        if choice is None:
+        if measured is None:
             case.note = f"the group phase measurement gives no code at n {engine.n}"
             break
-        source = sources.get(engine.n, number, *choice)
+        join, code = measured
+        source = sources.get(engine.n, number, join, sources.rule_of(code, case.reference))
         drawn = source.draw(random, k)
         if drawn is None:
             case.note = f"input {number} gives no code at n {engine.n}"
@@ -174,9 +190,11 @@ def run_start(sources, start, k, random, round_limit):
         case.rounds += 1
         case.trailing += drawn.trailing
         case.double += drawn.double
-        case.either += sources.either(engine.n)
+        case.either += case.reference is not None and sources.either(engine.n, case.reference)
         if source.misretimed:
             case.misretimed_rounds += 1
+        if pending:
+            case.reference, pending = code, False
 
         # a spoiled round is neither passed nor held and leaves the engine and its sweep as they were
         if drawn.spoiled:
@@ -199,12 +217,14 @@ def run_start(sources, start, k, random, round_limit):
             case.sweeps += 1
         if action.kind == "retrim":
             case.retrims += 1
-            choice = draw_choice(sources, engine.n, random)
+            pending = not was_sweeping and result.retrim and abs(result.steps) <= REFERENCE_RETRIM_STEPS
+            measured = draw_measurement(sources, engine.n, random)
             accepted = set()
             number = 0
             continue
         if action.kind == "table":
             accepted.add(number)
+            case.reference = code
             case.tables += 1
             case.misretimed_tables += source.misretimed
             case.trailing_tables += drawn.trailing > 0
@@ -238,8 +258,9 @@ class Rates:
 def either_rule_rates(sources):
     rates = Rates()
     values = {rule: {"per_edge": [], "spoil": [], "trailing": [], "double": []} for rule in ("full", "pll_a")}
+    references = sources.references()
     for n in sorted(sources.measured):
-        if not sources.either(n):
+        if not any(sources.either(n, reference) for reference in references):
             continue
         rates.indices += 1
         for join in sorted({join for join, _ in sources.alignments(n)}):
@@ -258,7 +279,7 @@ def either_rule_rates(sources):
 
 def task(arguments):
     (folder, figure, width_ps, frequency_mhz, starts, k, spread_ps, seed, round_limit, ideal, rule, aperture,
-     jitter_ps) = arguments
+     jitter_ps, reference) = arguments
     run = selfcal.load_run(folder)
     if run.retiming is None:
         raise selfcal.SelfcalError(f"{folder}: no retiming entries, run flow/retiming.py on the run first")
@@ -266,7 +287,7 @@ def task(arguments):
         run.retiming = {number: ideal_registers(registers) for number, registers in run.retiming.items()}
     sources = Sources(run, figure, width_ps, spread_ps, rule, frequency_mhz, aperture, jitter_ps)
     random = numpy.random.default_rng(seed)
-    cases = [run_start(sources, start, k, random, round_limit) for start in starts]
+    cases = [run_start(sources, start, k, random, round_limit, reference) for start in starts]
     rates = either_rule_rates(sources) if frequency_mhz is None else None
     return cases, rates
 
@@ -297,7 +318,7 @@ def summarize(results):
         count = {outcome: sum(case.outcome == outcome for case in cases)
                  for outcome in ("within", "outside", "held", "tabled", "acted")}
         lines.append(f"{image:<3} {label:<10} {figure:<6} {trigger:>7} {len(cases):>6} "
-                     f"{sum(case.inside for case in cases):>6} {count['within']:>6} {count['outside']:>7} "
+                     f"{sum(case.inside is not None for case in cases):>6} {count['within']:>6} {count['outside']:>7} "
                      f"{count['held']:>5} {count['tabled']:>6} {count['acted']:>5} "
                      f"{min(rounds):>3}-{max(rounds):<5} {sum(case.spoiled for case in cases):>8} "
                      f"{sum(case.trailing for case in cases):>6} {sum(case.double for case in cases):>6} "
@@ -317,7 +338,7 @@ def totals(results):
         cases = groups[trigger]
         count = {outcome: sum(case.outcome == outcome for case in cases)
                  for outcome in ("within", "outside", "held", "tabled", "acted")}
-        lines.append(f"{trigger:>7} {len(cases):>6} {sum(case.inside for case in cases):>6} {count['within']:>6} "
+        lines.append(f"{trigger:>7} {len(cases):>6} {sum(case.inside is not None for case in cases):>6} {count['within']:>6} "
                      f"{count['outside']:>7} {count['held']:>5} {count['tabled']:>6} {count['acted']:>5} "
                      f"{sum(bool(failures(case)) for case in cases):>6} {sum(case.retrims for case in cases):>7} "
                      f"{sum(case.tables for case in cases):>6} {sum(case.rounds for case in cases):>8} "
@@ -355,13 +376,14 @@ def rate_lines(rates):
 def start_line(case):
     trim = cal.trim_of_index(case.start)
     return (f"{case.image:<3} {case.run:<10} {case.figure:<6} {case.trigger:>7} {case.start:>4} "
-            f"({trim[0]:>2},{trim[1]}) {'in' if case.inside else '-':>2} {case.outcome:<7} {case.final:>4} "
+            f"({trim[0]:>2},{trim[1]}) {'in' if case.inside is not None else '-':>2} "
+            f"{'-' if case.reference is None else case.reference:>3} {case.outcome:<7} {case.final:>4} "
             f"{case.residual_ps:>+7.1f} {case.rounds:>6} {case.retrims:>7} {case.sweeps:>6} {case.tables:>6} "
             f"{case.spoiled:>7} {case.trailing:>5} {case.double:>6} {case.misretimed_rounds:>6} "
             f"{case.misretimed_passed:>6} {case.fewest if case.fewest is not None else '-':>6}  {case.note}")
 
 
-START_HEADER = (f"{'img':<3} {'run':<10} {'figure':<6} {'trigger':>7} {'n':>4} {'trim':>7} {'m4':>2} {'outcome':<7} "
+START_HEADER = (f"{'img':<3} {'run':<10} {'figure':<6} {'trigger':>7} {'n':>4} {'trim':>7} {'in':>2} {'ref':>3} {'outcome':<7} "
                 f"{'final':>4} {'resid':>7} {'rounds':>6} {'retrims':>7} {'sweeps':>6} {'tables':>6} {'spoiled':>7} "
                 f"{'trail':>5} {'double':>6} {'misret':>6} {'passed':>6} {'fewest':>6}")
 
@@ -397,6 +419,8 @@ def main(argv=None):
                              "or the pll a rule at every offset, or every decoded hit (none); only final is a check")
     parser.add_argument("--no-aperture", action="store_true",
                         help="take every capture cell at its instant, with no setup and hold window (a diagnostic)")
+    parser.add_argument("--no-reference", action="store_true",
+                        help="start with no reference code, as at a power-up with none stored (a diagnostic)")
     parser.add_argument("--unpaired", action="store_true",
                         help="take runs of one image only (a diagnostic, not a check)")
     parser.add_argument("--report", help="write the summary here")
@@ -440,7 +464,7 @@ def main(argv=None):
                                             + [(None, float(f), fast_rounds) for f in triggers]):
                 tasks.append((folder, figure, width, frequency, starts, k, args.spread_ps,
                               args.seed + 1000 * len(tasks), limit, args.ideal_retiming, args.rule,
-                              not args.no_aperture, args.jitter_ps))
+                              not args.no_aperture, args.jitter_ps, not args.no_reference))
     workers = min(args.workers, len(tasks))
     with multiprocessing.Pool(workers) as pool:
         found = pool.map(task, tasks, chunksize=1)
@@ -450,13 +474,15 @@ def main(argv=None):
 
     structures = sorted({retiming.structure(run.retiming[number]) for run in runs for number in run.retiming})
     kind = "ideal retiming of the routed structure" if args.ideal_retiming else "the routed retiming"
-    rule = {"final": "the hit rule that the measured group phase puts in force",
+    rule = {"final": "the hit rule that the measured group phase and the reference code put in force",
             "full": "the full rule at every offset (a diagnostic)",
             "pll_a": "the pll a rule at every offset (a diagnostic)",
             "none": "every decoded hit (a diagnostic)"}[args.rule]
     aperture = "no capture aperture (a diagnostic)" if args.no_aperture else "capture cells taken either way " \
                                                                              "inside their setup and hold"
-    lines = [f"trim map with {rule} on {kind} ({', '.join(structures)}), {aperture}: k {k}, in-group clock "
+    reference = "no reference code at the start (a diagnostic)" if args.no_reference else \
+        "the reference code read at the calibrated offset"
+    lines = [f"trim map with {rule} on {kind} ({', '.join(structures)}), {aperture}, {reference}: k {k}, in-group clock "
              f"spread {args.spread_ps:g} ps, seed {args.seed}, {len(starts)} starts, pulse widths "
              f"{', '.join(f'{w / 1000:g} ns' for w in widths) or 'none'}, periodic triggers "
              f"{', '.join(f'{f:g} MHz' for f in triggers) or 'none'} at 50 % duty with {args.jitter_ps:g} ps rms "

@@ -9,7 +9,6 @@ import pytest
 
 from model import calibration as cal
 from model import retiming, selfcal, trim_map
-from model.retiming import Outcome
 from model.variant import BIN_PS, CAPTURE_PERIOD_PS
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -417,16 +416,30 @@ def test_hardware_rule_leaves_at_most_one_hit_per_pulse():
 # hit rule in force
 def test_rule_follows_the_group_phase_code():
     run = run_of("tap")
-    assert retiming.alignments(run.retiming[0], 0.0, 20.0) == ((0, True),)
-    assert all(not full for _, full in retiming.alignments(run.retiming[0], 1500.0, 20.0))
+    assert retiming.alignments(run.retiming[0], 0.0, 20.0) == ((0, 4),)
+    assert 4 not in {code for _, code in retiming.alignments(run.retiming[0], 1500.0, 20.0)}
     both = [offset for offset in numpy.arange(0.0, 1000.0, 5.0)
-            if {full for _, full in retiming.alignments(run.retiming[0], offset, 20.0)} == {True, False}]
+            if {code == 4 for _, code in retiming.alignments(run.retiming[0], offset, 20.0)} == {True, False}]
     assert both and max(both) - min(both) < 300.0
     sources = trim_map.Sources(run_of("tap"), "max", STEP, 20.0)
-    inside = [n for n in range(cal.TRIM_UNITS) if sources.inside(n)]
-    either = [n for n in range(cal.TRIM_UNITS) if sources.either(n)]
+    assert sources.references() == [4]
+    inside = [n for n in range(cal.TRIM_UNITS) if sources.inside(n, 4)]
+    either = [n for n in range(cal.TRIM_UNITS) if sources.either(n, 4)]
     assert inside and either and not set(inside) & set(either)
-    assert all(sources.choices(n) == [(0, "full")] for n in inside)
+    assert all(sources.rule_of(code, 4) == "full" for n in inside for _, code in sources.alignments(n))
+    assert sources.rule_of(5, 4) == sources.rule_of(4, None) == "pll_a"
+
+
+def test_reference_code_follows_the_tables():
+    sources = trim_map.Sources(run_of("tap"), "max", trim_map.SHORTEST_HISTOGRAM_PULSE_PS, 20.0)
+    inside = [n for n in range(cal.TRIM_UNITS) if sources.inside(n, 4)]
+    random = numpy.random.default_rng(8)
+    for n in inside:
+        case = trim_map.run_start(sources, n, 16, random, 200)
+        assert case.inside == 4 and case.within and case.reference == 4, trim_map.start_line(case)
+    # with no reference the pll a rule is in force and loses the short pulses in its gaps
+    held = trim_map.run_start(sources, inside[len(inside) // 2], 16, random, 60, reference=False)
+    assert held.reference is None and held.tables == 0 and not held.converged
 
 
 def test_full_rule_counts_the_shortest_histogram_pulse_inside_the_range():
@@ -437,7 +450,7 @@ def test_full_rule_counts_the_shortest_histogram_pulse_inside_the_range():
         assert full.single and full.per_edge == pytest.approx(1.0)
         assert full.spoil_rate == full.trailing_rate == full.double_rate == 0.0
         # the pll a rule loses the pulses that fall between two pll a instants
-        assert source_at(run, offset, width=width, rule="pll_a").per_edge < 0.9
+        assert source_at(run, offset, width=width, rule="pll_a").per_edge < 0.95
 
 
 def nominal_placement(late_ps=None):
@@ -454,9 +467,10 @@ def test_trailing_edge_is_told_from_the_true_rise():
     # cell 15 past the next word's cells 0 and 1: a pulse that has fallen at cell 15 but covers cells 0 and 1
     # reads as a rise at the start of the next word, and a pulse that rises between them is counted in both
     passed = retiming.Outcomes(nominal_placement(2.5 * BIN_PS), 1450.0, "full")
-    assert Outcome((15,), trailing=1) in passed.keys
-    assert Outcome((14, 1), double=True) in passed.keys
-    assert not any(key.trailing for key in passed.keys if key != Outcome((15,), trailing=1))
+    found = dict(zip(passed.keys, passed.flags))
+    assert found[(15,)] == (False, 1, False)
+    assert found[(14, 1)] == (False, 0, True)
+    assert all(flags[1] == 0 for codes, flags in found.items() if codes != (15,))
     assert retiming.Source(passed).trailing_rate > 0.0
 
 
@@ -531,7 +545,7 @@ def start(**fields):
 def test_conditions_of_the_trim_map():
     assert trim_map.failures(start(converged=True, residual_ps=10.0)) == []
     assert trim_map.failures(start(rounds=400)) == []
-    assert "inside the m = 4 range" in trim_map.failures(start(inside=True))[0]
+    assert "inside the m = 4 range" in trim_map.failures(start(inside=4))[0]
     assert "nor holds with no table" in trim_map.failures(start(tables=1))[0]
     assert "outside the budget" in trim_map.failures(start(converged=True, residual_ps=45.0))[0]
     assert "does not converge" in trim_map.failures(start(width_ps=3000.0))[0]

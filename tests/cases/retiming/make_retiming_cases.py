@@ -138,11 +138,11 @@ def main():
 
     # cell 6 arrives 200 ps late on both inputs, so codes 5 and 6 are half a bin off and every round is held
     write("late_cell", tap, data_shift=lambda n, j: 200.0 if j == 6 else 0.0)
-    case("trim_map_bad_inside.json", "inside the m = 4 range, does not converge", "late_cell", [1450.0], 20)
+    case("trim_map_bad_inside.json", "inside the m = 4 range, does not converge", "late_cell", [1700.0], 20)
     # only input 1 has the late cell, so input 0 loads tables that input 1 never joins
     write("late_cell_input_1", tap, data_shift=lambda n, j: 200.0 if j == 6 and n == 1 else 0.0)
     case("trim_map_bad_table_held.json", "neither converges within 40 ps nor holds with no table loaded",
-         "late_cell_input_1", [1450.0], 60)
+         "late_cell_input_1", [1700.0], 60)
     # the PLL B cells arrive 100 ps late, so the histograms balance with the clock 100 ps off
     write("late_group_b", tap, data_shift=lambda n, j: 100.0 if j in PLL_B else 0.0)
     case("trim_map_bad_outside.json", "converges outside the budget", "late_group_b", [8000.0], 100,

@@ -319,9 +319,7 @@ minimum and maximum figures, from the run's SDF. At a group offset, a cell's
 arrival against its retiming edge decides whether the word holds the sample
 of the cell's own period, the one before or the one after. An arrival inside
 the setup and hold window is taken either way, at random per word, and a
-cell whose sample differs from ideal retiming is misretimed. The decode then
-follows the converter: the previous word's cell 15, bubble smoothing and the
-first rise.
+cell whose sample differs from ideal retiming is misretimed.
 
 With the tap retimer each group's cells are registered first by its own
 first clock (cap_clk[0] or cap_clk[4], cells 0 to 3 on the next rising edge
@@ -340,48 +338,148 @@ which the tap hop test holds at 5/16 of a period or more. The hop itself is
 taken as ideal, because its routed delay is judged by rule C of the clock
 and reset plan.
 
-The histograms count a hit only when the raw PLL A cells around it hold a
-rise (specification, Trigger pulse width), and the model applies exactly that
-rule to every decoded word, with cell 11 of the previous word and cell 0 of
-the next, a pair that a word counted through it alone uses up. The trigger is a pulse, so the words around its trailing edge are
-decoded as well. Pulses are drawn at 3 and 8 ns, the widths of the top-level
-cases that run the engine, of which 3 ns is also the specification's shortest
-trigger pulse. For each input, trim index and width the counted hits of one
-pulse have an exact distribution over its phase and the metastable cells,
-and a round is drawn from it, from the code probabilities when no pulse gives
-more than one counted hit and otherwise as blocks of pulses, so that the two
-halves of the round are cut where the hardware cuts them.
+The decode then follows ``model.retiming.convert_words``, the converter of
+the histograms word by word (specification, Histogram hit rule). Each retrim
+draws one of the codes m that the measurement can give, which fixes both the
+word alignment and the rule: the full rule where m equals the reference code
+and the PLL A rule otherwise. Every start keeps the reference as a board that
+was calibrated keeps it. It begins with the code read at the trim index
+nearest the calibrated offset, takes the m of every round that loads a table,
+and the m of the round that follows a formula retrim of at most two indices.
+The model's measurement takes every toggle flip at its clock edge, so its
+reference code is 4 on every release run. The routed toggle paths, which make
+the shell read m = 7 there, are not in the model.
 
-The pair of cell 11 and the next cell 0 belongs to the sequences of two
-words. Once the PLL B group is more than about a bin from its calibrated
-phase, a pulse that rises between instant 11 and the next instant 0 would be
-counted in both, because the second word decodes a hit where a late PLL B
-cell of the first saw the trailing edge, and the condition on the pair leaves
-one. A step or long pulse can still go uncounted, when the word that decodes
-its hit is not the one that holds its PLL A rise. ``--rule none`` draws every
-decoded hit as release 1.1 did. Two diagnostics are not the hardware's rule:
-``--rule twice`` lets the pair serve both words, and ``--rule once`` lets it
-serve a word only when the word before was not counted, which loses every
-second hit when an edge falls in every word.
+For each input, trim index, rule and width the counted hits of one pulse
+have an exact distribution over its phase and the metastable retiming
+registers. A round is drawn from it, from the code probabilities when no pulse
+gives more than one counted hit and otherwise as blocks of pulses, so that
+the two halves of the round are cut where the hardware cuts them. Each pulse
+also carries three flags, and a round adds them up:
+
+================= ===========================================================
+Flag              Meaning
+================= ===========================================================
+spoiled word      a word of the pulse holds two rises of the rule in force
+trailing-edge     a counted word whose first rise is not at the place where
+count             the same word, with the pulse replaced by a step at its
+                  rise, marks it
+double count      the pulse is counted in two words
+================= ===========================================================
+
+The codes and spoiled words are those of the capture cells sampled at their
+instants. A trailing-edge or double count is also flagged wherever the setup
+and hold window of the capture cells (those of the run's PLL A retiming
+registers, 0 and 0.231 ns) lets a sample read either level, so the flags
+bound the rounds that can hold such a count. The window is kept out of the
+codes, because a band in which every sample resolves at random shortens the
+codes beside a passed neighbour and holds rounds that the hardware need not
+hold (specification, Range of the full rule and double counts).
+
+Periodic triggers at 165, 170 and 200 MHz and 50 % duty are decoded word by
+word over a whole round, from a random start phase and with an optional rms
+jitter (``--jitter-ps``, 0 in make full), with the cells at their instants. A
+round ends at its first spoiled word, which decides it, so the trailing-edge
+and double counts of a fast trigger are those of the words decoded up to
+there. The engine does not move while every round is spoiled, so each start
+runs 8 rounds (``--fast-rounds``). A spoiled round is neither passed nor held,
+and leaves the engine and its sweep as they were. The driver does this itself,
+ahead of the engine model's own spoiled-round path.
 
 ``python3 -m model.trim_map`` runs the engine from every one of the 160 trim
-indices, at both figures, for both inputs, both images, every seed of a run
-and every width, at k = 16 with the 20 ps in-group spread. A start converges
-when both inputs have a table within 400 rounds and the final group offset is
-within 40 ps. Each start reports its rounds, retrims, sweeps, the rounds drawn
-while a cell of the measured input was misretimed, those of them that passed
-(a delta, a retrim, a table or a sweep start), and the fewest non-zero codes
-of any consistent round with the sweep condition. make full runs it on the
-release run's own routed delays and fails when a start does not converge or
-when those fewest codes are not above SWEEP_CODES. The generated run
-``tests/cases/retiming/bad_route``, whose PLL B routes miss their edges at
-the calibrated offset, is rejected by the same check.
+indices, at both figures, for both inputs, both images, every seed of a run,
+each width and each periodic trigger, at k = 16 with the 20 ps in-group
+spread. A start converges when both inputs have a table within 400 rounds and
+the final group offset is within 40 ps. A start lies inside the range of the
+reference code when every code that the measurement can give there is that
+code. make full runs the map on the release runs with FLOW_JOBS workers and
+fails, with a line naming each failing start, when:
 
-The trim maps of the release 1.1 runs, of the generated tap case and of the
-designated run of the tap retimer, with and without the histogram rule, are
-recorded in ``runs/model/trim_map_1_1.rst``. The capture range and the fewest
-codes of the release 1.2 RTL will be given by the trim map of its release run
-in make full.
+* a start inside the range does not converge with pulses of 1.7 ns
+  (SHORTEST_HISTOGRAM_PULSE_PS, which must stay equal to the specification's
+  shortest pulse for the histograms);
+* any other start with 1.7 ns neither converges nor holds with no table
+  loaded;
+* a start with pulses of 3 or 8 ns does not converge, as in release 1.2;
+* a start converges outside the budget;
+* a table is loaded from a round with a misretimed cell or a trailing-edge
+  count;
+* a periodic trigger leads to any retrim or table;
+* the fewest non-zero codes of a consistent round with the sweep condition are
+  not above SWEEP_CODES.
+
+Tables loaded from rounds with a double count are reported, not failed. The
+generated bad cases ``tests/cases/retiming/trim_map_bad_*.json`` are
+rejected by the same check, one for each condition:
+
+=============================== ===================================================
+Case                            Input and failure
+=============================== ===================================================
+trim_map_bad_route              PLL B routes longer than their hop, no start
+                                converges at 8 ns
+trim_map_bad_inside             cell 6 arrives 200 ps late, every round is held
+                                and the starts inside the range do not converge
+trim_map_bad_table_held         the same cell on input 1 only, input 0 loads tables
+                                and the starts do not converge
+trim_map_bad_outside            the PLL B cells arrive 100 ps late, the starts
+                                converge 78 to 117 ps off
+trim_map_bad_misretimed_table   every retiming route a period long, the words are
+                                whole and every cell is misretimed
+trim_map_bad_trailing_table     flip-flops with a hold of 0.8 ns, whose windows
+                                reach past two instants at the calibrated offset
+trim_map_bad_slow_train         a 155 MHz periodic trigger, whose rounds are not
+                                spoiled and make the engine retrim
+=============================== ===================================================
+
+``--rule`` takes the full or the PLL A rule at every offset, or every decoded
+hit, and ``--no-aperture`` and ``--no-reference`` leave out the window and the
+starting reference. They are diagnostics and not checks. The trim maps of
+earlier releases are recorded in ``runs/model/trim_map_1_1.rst`` and
+``runs/model/trim_map_narrow_pulses.rst``.
+
+Trim map of the release 1.2 routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trim map of the release 1.2 routes on branch commit 3f85107 ran on the
+eight routed runs of ebaf912 with three workers in 96 s (4 min 35 s of
+processor time), and passed::
+
+    python3 -m model.trim_map build/flow/runs/{A,B}_{1,2,3,4} --trim constraints/locks/trim.json --workers 3
+
+Each width and trigger has 2,560 starts, 240 of them inside the range of the
+reference code (15 trim indices per run and figure). The trailing-edge and
+double counts are the sums over every round drawn, with the double counts as
+bounded by the window.
+
+======= ====== ====== ===== ======= ======== ========== ========== ========= ==========
+Trigger Inside Within Held  Failed  Spoiled  Trailing-  Double     Tables    Tables
+        within                      rounds   edge       counts     (bad      (double
+                                             counts                rounds)   counts)
+======= ====== ====== ===== ======= ======== ========== ========== ========= ==========
+1.7 ns  240    2,280  280   0       0        5.2e9      223,567    0         0
+3 ns    240    2,560  0     0       0        1.4e8      233,266    0         0
+8 ns    240    2,560  0     0       0        0          255,037    0         0
+165 MHz        0      0     0       20,480   35,430     3,755      0         0
+170 MHz        0      0     0       20,480   20,490     3,584      0         0
+200 MHz        0      0     0       20,480   10,086     2,091      0         0
+======= ====== ====== ===== ======= ======== ========== ========== ========= ==========
+
+Every start inside the range converged within 5 rounds, and no round drawn
+there held a trailing-edge or double count. The 280 held starts at 1.7 ns lie
++0.41 to +2.88 ns off the calibrated offset, where the measurement never reads
+the reference and the PLL A rule misses the short pulses in its gaps. They
+drew 400 rounds each with no table, which the check allows, and they calibrate
+with 3 ns. The trailing-edge counts come from the PLL A rule far from the
+calibrated offset, where the codes of counted words are moved by the pulse's
+fall (Held starts with narrow pulses). At the trim indices where the
+measurement can read the reference or another code (24 over the 16 runs and
+figures), the full rule counts every pulse once at the cells' instants and
+the window bounds the double counts to 1.0 % of the pulses, while the PLL A
+rule counts as few as 0.88 hits per pulse there at 1.7 ns. No table came from a round with a misretimed cell, a
+trailing-edge count or a double count. Every round of a fast trigger was
+spoiled, and no fast trigger retrimmed or loaded a table. The fewest codes of
+a consistent round with the sweep condition were 6, above SWEEP_CODES 5. The
+release 1.3 routes will replace these figures.
 
 Held starts with narrow pulses
 ------------------------------

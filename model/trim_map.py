@@ -51,7 +51,6 @@ class Start:
     spoiled: int = 0
     trailing: int = 0
     double: int = 0
-    either: int = 0
     misretimed_rounds: int = 0
     misretimed_passed: int = 0
     misretimed_inputs: tuple = ()
@@ -190,7 +189,6 @@ def run_start(sources, start, k, random, round_limit, reference=True):
         case.rounds += 1
         case.trailing += drawn.trailing
         case.double += drawn.double
-        case.either += case.reference is not None and sources.either(engine.n, case.reference)
         if source.misretimed:
             case.misretimed_rounds += 1
         if pending:
@@ -478,8 +476,8 @@ def main(argv=None):
             "full": "the full rule at every offset (a diagnostic)",
             "pll_a": "the pll a rule at every offset (a diagnostic)",
             "none": "every decoded hit (a diagnostic)"}[args.rule]
-    aperture = "no capture aperture (a diagnostic)" if args.no_aperture else "capture cells taken either way " \
-                                                                             "inside their setup and hold"
+    aperture = "no capture aperture (a diagnostic)" if args.no_aperture else \
+        "trailing-edge and double counts bounded by the capture cells' setup and hold"
     reference = "no reference code at the start (a diagnostic)" if args.no_reference else \
         "the reference code read at the calibrated offset"
     lines = [f"trim map with {rule} on {kind} ({', '.join(structures)}), {aperture}, {reference}: k {k}, in-group clock "

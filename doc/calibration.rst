@@ -440,8 +440,8 @@ earlier releases are recorded in ``runs/model/trim_map_1_1.rst`` and
 Trim map of the release 1.2 routes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The trim map of the release 1.2 routes on branch commit 3f85107 ran on the
-eight routed runs of ebaf912 with three workers in 96 s (4 min 35 s of
+The trim map of the release 1.2 routes on branch commit 077277a ran on the
+eight routed runs of ebaf912 with three workers in 94 s (4 min 36 s of
 processor time), and passed::
 
     python3 -m model.trim_map build/flow/runs/{A,B}_{1,2,3,4} --trim constraints/locks/trim.json --workers 3

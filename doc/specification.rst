@@ -579,13 +579,39 @@ is also the head pair of w + 1. The two pairs are the shared pair of cell 11
 and the next cell 0.
 
 **Rule in force.** The full rule is in force while the group phase is valid
-and m = 4 (nominal), and the PLL A rule otherwise. Each converter registers
-the rule from m and its valid bit, so the rule changes only when m or the
-valid bit does, that is after a lock of PLL B. SAMPLE_LATENCY[29] reads 1
-while the full rule is in force. A round of the calibration engine latches
-the rule at its start; a round in which the rule changes is spoiled (below),
-so no round is counted under two rules. The rule of the last round that the
-engine judged or spoiled reads in CAL_SPOILED[16].
+and m equals the reference code, and the PLL A rule otherwise. The reference
+code is the m that the measurement reads at the calibrated offset. It is not
+4: each toggle reaches its samplers through its own clock-to-output and
+route, 0.64 to 1.69 ns in the release 1.2 runs of ebaf912, so the routed
+shell reads m = 7 at the calibrated offset and m = 4 from -1.94 to -0.33 ns
+(section Range of the full rule and double counts), and these delays move
+with the silicon and its temperature. The engine therefore keeps the
+reference (CAL_REFERENCE):
+
+* at every table load it takes the m of the round that gave the table, which
+  lies within 30 ps of the calibrated offset;
+* after a formula retrim of at most two trim indices from a passed round, it
+  takes the m of the next round judged or spoiled, because the group stays
+  within about 80 ps of the calibrated offset while the relock may read the
+  neighbouring code;
+* a host write of CAL_REFERENCE sets it, so that the factory can store the
+  code read at its calibration with the trim and the tables and load it at
+  start-up.
+
+The reference is invalid after power-up until one of these sets it. Sweep
+steps, larger retrims, host writes of CLOCK_TRIM and losses leave it
+unchanged, so far from the calibrated offset m differs from it and the PLL A
+rule is in force. The reference reaches the converters through a
+synchronizer, and a change is seen by the two inputs within a few capture
+cycles of each other.
+
+Each converter registers the rule from m, its valid bit and the reference,
+so the rule changes only when one of them does. SAMPLE_LATENCY[29] reads 1
+while the full rule is in force on input 0. A round of the calibration
+engine latches the rule and m at its start; a round in which either changes
+is spoiled (below), so no round is counted under two rules. The rule and m
+of the last round that the engine judged or spoiled read in
+CAL_SPOILED[16] and CAL_SPOILED[23:20].
 
 **PLL A rule** (release 1.2). A word w that the decoder found is counted when
 its raw PLL A sequence holds a step from the inactive to the active level:
@@ -601,7 +627,7 @@ not consumed(w - 1)), and counted(w) = found(w) and (inner(w) or tail(w) or
 pair of w steps from the inactive to the active level and word w - 1 did not
 use it up. Word w uses the shared pair up when its only marked rises lie at
 p = 12 to 15, between its cell 11 and the next cell 0, and it was not counted
-through rise[0]:
+through rise[0]::
 
    head_counted(w) = rise[0] and head(w) and not consumed(w - 1)
    counted(w)      = rise[1] or ... or rise[15] or head_counted(w)
@@ -641,18 +667,184 @@ qualified events at least four capture cycles apart.
 Range of the full rule and double counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-(Derivation: the group offsets over which m reads 4, with the toggle sampler
-hold window; that a PLL B instant passes at most one PLL A neighbour inside
-that range; the trailing-edge and double counts that remain near its ends and
-their bound on delta. To be completed with the derivation and its table.)
+At a group offset t the toggle of cap_clk[4 + k] flips (4 + k)/16 of a
+period plus t after the cap_clk[0] rising edge. All four intervals meet in
+the arc of sixteenths 3 to 5, which gives m = 4, while toggle 0 flips after
+instant 3 and toggle 3 flips no later than instant 8, that is for t from
+-T/16 to +T/16 (T the capture period). The samplers have a setup of 0 and a
+hold of 0.232 ns (Trellis), so a flip up to 0.232 ns after an instant may
+still be read as not yet flipped. At the late end toggle 3 can then flip up
+to 0.232 ns after instant 8 and still give m = 4. At the early end a flip of
+toggle 0 within 0.232 ns after instant 3 can give m = 3 as well as 4. With
+the 20 ps in-group spread on either end, m = 4 can be read for t from
+-0.411 to +0.643 ns, and is read for certain from -0.139 to +0.371 ns.
+``python3 -m pytest tests/test_pulse_width.py`` finds the same ends with the
+model's measurement (``model.retiming.measure``): m = 4 possible from
+-0.391 to +0.623 ns without spread and from -0.421 to +0.633 ns with the
+spread alternating +10 and -10 ps by clock, and certain from -0.159 to
++0.391 ns without spread.
+
+A PLL B instant passes its PLL A neighbour once abs(t) exceeds T/16 (late,
+cell 7 passes cell 8 and cell 15 passes the next cell 0; early, cell 4
+passes cell 3 and cell 12 passes cell 11), and passes a second one only
+beyond 2T/16 (0.781 ns). Inside the range abs(t) stays below 0.643 ns, so no
+instant passes more than one neighbour, and the smoothing, which overrules
+one swapped sample by its two neighbours, leaves one rise per pulse. With
+every sample taken as a point, the model of the full rule gives exactly one
+counted hit per pulse from 1.7 ns at every offset of the range.
+
+Two samples escape the smoothing. The raw cell 15 is the left neighbour of
+cell 0 in the next word and is not smoothed, and a sample inside its hold
+window can read the new level. A late cell 15 of word w - 1 samples t - T/16
+after instant 0 of word w. A rise that lands after instant 1 of word w but
+inside the hold window of that cell 15 can be read by cell 15 and missed by
+cell 1, so word w - 1 counts code 14 and word w counts code 1. The rise must
+land in a window of t + 0.232 ns - 2T/16 = t - 0.549 ns, which opens at
++0.549 ns and is 0.093 ns wide at the late end. A pulse there is counted
+twice with a probability of at most that window over T, 1.5 % at the late
+end, and 0.37 % when the two metastable samples resolve either way at even
+odds. The same window on the fall could count a trailing edge only through
+rise[0] of word w, which the shared pair refuses unless the pulse rose after
+cell 14 of word w - 1, that is for pulses below 0.6 ns. The extra hit is
+code 14, a non-edge code, so D keeps its value and delta shrinks by the
+share of extra hits, at most 1.5 % of about 0.45 ns (7 ps).
+
+=================== ============ ====================== ================== ===================
+Group offset t (ns) m read       B instants past an A   Extra counts per   Round at this
+                                 neighbour              pulse              offset
+=================== ============ ====================== ================== ===================
+-0.411 to -0.391    3 or 4       cells 4 and 12, by the none               sweep or retrim
+                                 spread only                               (4 abs(D) near N)
+-0.391 to -0.139    3 or 4       none                   none               retrim
+-0.139 to +0.371    4            none                   none               table within
+                                                                           +/-0.030, retrim
+                                                                           outside
++0.371 to +0.391    4 or 6       none                   none               retrim
++0.391 to +0.549    4 or 6       cells 7 and 15         none               sweep, code 15
+                                                                           empty
++0.549 to +0.643    4 or 6       cells 7 and 15         at most (t - 0.549 sweep
+                                                        ns) / T, 1.5 % at
+                                                        the end
+=================== ============ ====================== ================== ===================
+
+Within abs(t) <= T/16 the code widths give delta = t when samples are
+points, so a passing round asks for a retrim once abs(delta) exceeds 30 ps,
+and a table is loaded only within about 30 ps of the calibrated offset. Late by
+more than T/16, code 15 is empty and every consistent round meets the sweep
+condition, so no table and no formula retrim can follow a round that holds a
+double count. Early by more than T/16, 4 abs(D) is about N and a passing
+round opens a sweep or asks for a retrim. Taking the whole hold window as a
+band in which a sample resolves at random shortens the codes beside the
+passed neighbours instead (codes 0, 6 and 8 by 12 % at +0.35 ns), and such
+rounds would be held without the sweep condition from about 0.32 to 0.49 ns
+late and from about 0.32 ns early to the end of the range. The trim map
+samples the capture cells as points, so it does not show that case. The counts above
+come from a transcription of the full rule on ideal instants
+(``python3 -m pytest tests/test_full_rule_range.py``), exact over the phase
+of pulses of 1.7, 3 and 8 ns with every metastable sample taken both ways, at
+ten offsets from -0.42 to +0.643 ns. The same figures, missed pulses, double
+counts and spoiled words, came out of a first version of it in 0.5 ps phase
+steps at 20 offsets from -0.43 to +0.66 ns with and without the spread.
+
+The derivation takes each toggle's flip to reach its samplers at its clock
+edge, as the measurement is specified. The routed toggle paths (clock to Q
+and route) delay it. In the release runs of ebaf912 (A 1, A 2 and B 1,
+which share the locked shell) the 32 group phase paths that
+``flow/check_hold.py`` takes from the SDF for rule C run 0.64 to 1.69 ns.
+With each sampler's flip moved by its own path, the arc rule of
+``model.retiming`` gives m = 7 at the calibrated offset (m = 7 alone from
+-0.025 to +0.245 ns), and m = 4 from -1.94 to -0.33 ns, where a PLL B
+instant passes up to four PLL A neighbours. The script that applied the
+paths to the measurement is not kept. Keyed to m = 4, the full rule would
+then be in force only where the smoothing cannot put the order right, and
+never at the calibrated offset, so it is keyed to the reference code that
+the engine learns at the calibrated offset (section Histogram hit rule). The
+derivation above holds for the range of that code when the toggles reach
+their samplers together. With the routed paths, which differ by up to
+1.05 ns between samplers, the range in which m = 7 is read for certain is
+-0.025 to +0.245 ns; the range in which it can be read, and so the offsets
+at which the full rule can be in force, was not computed, and a PLL B
+instant passes a second PLL A neighbour only beyond 0.781 ns from the
+calibrated offset.
 
 Trigger pulse width
 ~~~~~~~~~~~~~~~~~~~
 
-(Derivation tables: shortest pulse that acquisition times, about 1.05 ns;
-shortest pulse for the histograms under the full rule, at the widest gap
-inside the m = 4 range, about 1.45 ns; 3 ns under the PLL A rule for the sweep
-from a far offset. To be completed.)
+The decoder overrules an isolated sample by its two neighbours, so a pulse
+is decoded only when it holds two adjacent instants with their setup and
+hold. At a group offset t the widest span of two adjacent instants, counted
+from the instant before them, is two spacings plus abs(t), between instants 2
+and 4 for a late group and between instants 6 and 8 for an early one. A pulse
+at least that long, plus the aperture, gives a rise whatever its phase.
+
+Acquisition runs at the calibrated offset, within the 40 ps budget of the
+calibration engine, and times every pulse from 1.1 ns:
+
+=============================================================== ============
+Term                                                            Time
+=============================================================== ============
+two instant spacings                                            0.781 ns
+group offset within the calibration budget                      0.040 ns
+in-group clock spread (the budget)                              0.020 ns
+slice flip-flop setup and hold (0 and 0.232 ns, Trellis)        0.232 ns
+sum 1.073 ns, rounded up to 50 ps                               1.1 ns
+=============================================================== ============
+
+The histograms under the full rule must count a pulse at every offset at
+which m = 4 can be read. That range ends at +0.643 ns, where the toggle of
+cap_clk[7] flips inside the hold window of the instant 8 sampler (section
+Range of the full rule and double counts), so the histograms count every
+pulse from 1.7 ns:
+
+=============================================================== ============
+Term                                                            Time
+=============================================================== ============
+two instant spacings                                            0.781 ns
+late end of the m = 4 range (1/16 period, toggle sampler hold   0.643 ns
+0.232 ns, spread 0.020 ns)
+in-group clock spread (the budget)                              0.020 ns
+slice flip-flop setup and hold (0 and 0.232 ns, Trellis)        0.232 ns
+sum 1.676 ns, rounded up to 50 ps                               1.7 ns
+=============================================================== ============
+
+This width is SHORTEST_HISTOGRAM_PULSE_PS (1,700 ps) of the trim map and of
+the top-level cases that run the engine on short pulses. At the early end of
+the range (-0.411 ns) the same sum is 1.444 ns, and 1.45 ns covers offsets
+up to +0.417 ns only. Between +0.417 and +0.643 ns, which m = 4 reaches only
+through the hold window, a 1.45 ns pulse can be missed. The model confirms
+the first row and the offset term: with ideal cells and registers
+(``python3 -m pytest tests/test_pulse_width.py``), the shortest pulse that
+every phase decodes is two spacings plus abs(t) within 0.5 ps at every
+offset tested from -0.411 to +0.643 ns, and at +0.643 ns 14 % of the pulses
+of 1.45 ns less the aperture give no hit, against none at 1.7 ns. The width
+holds for the range as the measurement is specified. On the routed shell
+the m = 4 range moves with the toggle paths (section Range of the full rule
+and double counts), and the width must be taken again at its widest gap.
+
+Under the PLL A rule, far from the calibrated offset, a hit is counted only
+when the raw PLL A cells hold a rise, and a pulse covers one PLL A instant
+with its setup and hold whatever its phase from 2.25 ns:
+
+============================================================= ============
+Term                                                          Time
+============================================================= ============
+largest gap between PLL A instants (instants 3 to 8, 11 to 0) 1.953 ns
+in-group clock spread (the budget)                            0.020 ns
+slice flip-flop setup and hold (0 and 0.232 ns, Trellis)      0.232 ns
+sum, rounded up to a quarter nanosecond                       2.25 ns
+============================================================= ============
+
+At 2.25 ns the trim map still held 12 of 320 starts on the designated run of
+the tap retimer (the unlocked run of image A, seed 1, of commit 8279688,
+mapped from commit cbac9d5), at group offsets of +2.58 to +2.91 ns, and at
+3 ns it held none. On the eight release runs of ebaf912 it held 98 of 2,560
+starts at 2.25 ns, 7 at 2.5 ns and none at 2.75 ns
+(``runs/model/trim_map_narrow_pulses.rst``), for the cause given in the
+calibration manual (Held starts with narrow pulses). A sweep from a far
+offset therefore needs pulses of 3 ns. Once the sweep has brought the group within
+the m = 4 range, drift following and the formula and table rounds work with
+pulses down to 1.7 ns. Narrower pulses are still timed for acquisition from
+1.1 ns, but may be missing from the histograms.
 
 Qualification and holdoff
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1780,6 +1972,18 @@ then waits for the end of the hold with the others. After a core reset alone
 the recovery takes the steps of the table under Re-arm time without the PLL
 steps, about 275 us from the reset to the re-arm when the training passes,
 within the specification's limit.
+
+The retry build of tb_adc_train (``tests/unit/capture/run.sh``) asserts a
+core reset alone in the sweep, in the check of a failing training, in the
+pattern-off transfer after a passing check, and in the fault wait with the
+retry falling due inside the reset and in the first core_clk cycle after it.
+It checks that no training starts, no state but the hold or the wait is
+taken and no transfer leaves in the hold, that the count and TRAIN_RESULT
+are kept, and that the training after the replay switches the pattern on and
+off again and locks. In the run of commit 2f33215 that training sent its
+pattern-on transfer 1.36 us after the replay ended. With the hold tied off
+the same build fails, among others with frame lock declared in the hold
+after a core reset in the pattern-off transfer.
 
 sdram_rst
 ~~~~~~~~~

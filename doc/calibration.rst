@@ -29,6 +29,8 @@ on the routed retiming of every release run.
 Round                   Verdict Action
 ======================= ======= ================================================
 held                    0       none, the next round starts
+spoiled                 3       none, counted in CAL_SPOILED, the next round
+                                starts
 sweep start             2       sweep, when a grant is available and auto-retrim
                                 is set, otherwise none
 passed, sweep condition 1       as a sweep start
@@ -37,7 +39,13 @@ passed                  1       table
 ======================= ======= ================================================
 
 CAL_ROUNDS counts verdict 1 as passed and verdicts 0 and 2 as held, also when
-a verdict 2 round starts a sweep. The 30 ps threshold leaves 10 ps of the
+a verdict 2 round starts a sweep. A round that the trigger unit announces
+spoiled (a word with two rises, or a change of the histogram hit rule) gets
+verdict 3 whatever its counts, is counted in CAL_SPOILED[15:0] alone and
+leaves a sweep at its step without being one of its repeats.
+``model.calibration.evaluate`` takes the rule of the round and its spoil flag,
+and the engine model keeps the rule of the last round as CAL_SPOILED[16]
+does. The 30 ps threshold leaves 10 ps of the
 40 ps budget for the edge cells' own skew, because a retrim lands within half
 a step (19.5 ps) of the measured zero.
 

@@ -65,6 +65,9 @@ COUNTER_MAX = (1 << 16) - 1
 # codes of a consistent round with the sweep condition on each release run's routed retiming (model.trim_map)
 SWEEP_CODES = 5
 SWEEP_REPEATS = 2
+# a formula retrim of at most this many trim indices has the next round's m taken as the reference
+ADOPT_STEPS = 2
+PHASE_CODES = 16
 
 
 @dataclass(frozen=True)
@@ -84,6 +87,8 @@ class Round:
     uniform: bool = True
     codes_populated: int = CODES
     rule: int = FULL_RULE
+    phase: int = 0
+    phase_valid: bool = False
 
     @property
     def passed(self):
@@ -150,16 +155,19 @@ def table_of(k, counts):
     return tuple(entries)
 
 
-def evaluate(k, n, counts, first_half, rule=FULL_RULE, spoiled=False):
+def evaluate(k, n, counts, first_half, rule=FULL_RULE, spoiled=False, phase=0, phase_valid=False):
     check_round(k, n, counts, first_half)
     if rule not in (PLL_A_RULE, FULL_RULE):
         raise ValueError(f"hit rule {rule} is neither {PLL_A_RULE} nor {FULL_RULE}")
+    if not 0 <= phase < PHASE_CODES:
+        raise ValueError(f"group phase {phase} is outside 0 to {PHASE_CODES - 1}")
     counts = tuple(counts)
     consistent = halves_agree(k, counts, first_half)
     uniform = near_nominal(k, counts)
     populated = populated_codes(counts)
     flags = dict(consistent=consistent, uniform=uniform, codes_populated=populated, new_n=n,
-                 edges_populated=all(counts[q] for q in EDGE_CODES), rule=rule)
+                 edges_populated=all(counts[q] for q in EDGE_CODES), rule=rule, phase=phase,
+                 phase_valid=bool(phase_valid))
     # a spoiled round is counted and nothing is taken from its counts
     if spoiled:
         return Round(k, n, SPOILED, **flags)
@@ -181,10 +189,10 @@ def evaluate(k, n, counts, first_half, rule=FULL_RULE, spoiled=False):
     return Round(k, n, PASSED, difference, delta, table=table_of(k, counts), **flags)
 
 
-def vector_line(k, n, counts, first_half, rule=FULL_RULE, spoiled=False):
-    result = evaluate(k, n, counts, first_half, rule, spoiled)
-    fields = [k, n, *counts, *first_half, result.verdict, result.difference, result.delta_ps, result.steps,
-              result.new_n, int(result.sweep), *result.table, result.rule, int(spoiled)]
+def vector_line(result, spoiled, counts, first_half, engine):
+    fields = [result.k, result.n, *counts, *first_half, result.verdict, result.difference, result.delta_ps,
+              result.steps, result.new_n, int(result.sweep), *result.table, result.rule, int(spoiled),
+              result.phase, int(result.phase_valid), engine.reference_code, int(engine.reference_valid)]
     return " ".join(str(value) for value in fields)
 
 
@@ -243,6 +251,11 @@ class Engine:
     rounds_held: int = 0
     rounds_spoiled: int = 0
     last_rule: int = PLL_A_RULE
+    last_phase: int = 0
+    reference_code: int = 0
+    reference_valid: bool = False
+    adopt: bool = False
+    enabled: bool = True
     retrims_requested: int = 0
     sweeps_started: int = 0
     tables_accepted: int = 0
@@ -260,10 +273,23 @@ def retrim(engine, n):
     return replace(engine, n=n, retrims_requested=engine.retrims_requested + 1), Action("retrim", n)
 
 
+def take_reference(engine, result):
+    if result.phase_valid:
+        return replace(engine, reference_code=result.phase, reference_valid=True)
+    return engine
+
+
 def step(engine, result):
+    if not engine.enabled:
+        raise ValueError("the engine is stopped and runs no round")
     if result.n != engine.n:
         raise ValueError(f"round measured at n {result.n}, engine at {engine.n}")
-    engine = replace(engine, history=engine.history + (result,), last_rule=result.rule)
+    # a pending adoption takes the m of the next round judged or spoiled, whatever its verdict
+    adopting = engine.adopt
+    engine = replace(engine, history=engine.history + (result,), last_rule=result.rule, last_phase=result.phase,
+                     adopt=False)
+    if adopting:
+        engine = take_reference(engine, result)
     if result.verdict == SPOILED:
         # neither passed nor held, and a sweep in progress stays at its step
         return replace(engine, rounds_spoiled=min(engine.rounds_spoiled + 1, COUNTER_MAX)), Action("round")
@@ -294,9 +320,46 @@ def step(engine, result):
     if result.retrim:
         if not engine.auto_retrim:
             return replace(engine, retrims_requested=engine.retrims_requested + 1), Action("round")
+        engine = replace(engine, adopt=abs(result.steps) <= ADOPT_STEPS)
         return retrim(engine, result.new_n)
-    engine = replace(engine, table=result.table, tables_accepted=engine.tables_accepted + 1)
+    engine = take_reference(replace(engine, table=result.table, tables_accepted=engine.tables_accepted + 1), result)
     return engine, Action("table", table=result.table)
+
+
+# host writes that reach the engine
+ADDR_CLOCK_TRIM = 0x0004
+ADDR_CAL_CONTROL = 0x0005
+ADDR_CAL_REFERENCE = 0x000D
+ADDR_HIST_CONTROL = 0x0043
+
+
+def reference_register(engine):
+    return int(engine.reference_valid) << 4 | engine.reference_code
+
+
+def stop(engine):
+    return replace(engine, enabled=False, sweep=None, adopt=False)
+
+
+def host_write(engine, addr, data):
+    if addr == ADDR_CAL_REFERENCE:
+        return replace(engine, reference_code=data & 0xF, reference_valid=bool(data >> 4 & 1))
+    if addr == ADDR_CLOCK_TRIM:
+        # the trim moves and the engine stops
+        engine = replace(engine, n=index_of_trim(data & 0x3F, data >> 8 & 0x3), adopt=False)
+        return stop(engine) if engine.enabled else engine
+    if 0x0018 <= addr <= 0x001F or addr == ADDR_HIST_CONTROL:
+        return stop(engine) if engine.enabled else engine
+    if addr != ADDR_CAL_CONTROL:
+        return engine
+    engine = replace(engine, auto_retrim=bool(data >> 1 & 1), k=data >> 8 & 0x1F)
+    if data >> 2 & 1:
+        engine = replace(engine, grants=1)
+    if data & 1 and not engine.enabled:
+        return replace(engine, enabled=True, sweep_done=False, sweep_failed=False, table=None)
+    if not data & 1 and engine.enabled:
+        return stop(engine)
+    return engine
 
 
 # test vectors
@@ -470,6 +533,16 @@ FIXED_INDICES = (0, 159, 1, 80)
 # the other rule, so the rule of the last round changes both ways
 RULE_STRIDE = 3
 SPOIL_STRIDE = 7
+# the m of a round steps through every code, and every eleventh round has none
+PHASE_STRIDE = 5
+INVALID_PHASE_STRIDE = 11
+
+
+def vector_round(engine, k, n, counts, first, rule, spoiled, phase, phase_valid):
+    # the testbench plays the lines in order with auto-retrim off, so only table loads move the reference
+    result = evaluate(k, n, counts, first, rule, spoiled, phase, phase_valid)
+    engine, _ = step(replace(engine, n=n, history=()), result)
+    return engine, vector_line(result, spoiled, counts, first, engine)
 
 
 def write_vectors(folder, seed=VECTOR_SEED, per_k=40):
@@ -477,18 +550,100 @@ def write_vectors(folder, seed=VECTOR_SEED, per_k=40):
     folder.mkdir(parents=True, exist_ok=True)
     random = numpy.random.default_rng(seed)
     written = {}
+    engine = Engine(0, auto_retrim=False)
     for k in range(K_MIN, K_MAX + 1):
         lines = []
         rounds = edge_rounds(k) + adversarial_rounds(k) + random_rounds(random, k, per_k)
         for number, (counts, first) in enumerate(rounds):
             indices = FIXED_INDICES if number < 24 else (int(random.integers(TRIM_UNITS)),)
             rule = PLL_A_RULE if number % RULE_STRIDE == 0 else FULL_RULE
-            lines += [vector_line(k, n, counts, first, rule) for n in indices]
+            phase = (PHASE_STRIDE * number + k) % PHASE_CODES
+            phase_valid = number % INVALID_PHASE_STRIDE != INVALID_PHASE_STRIDE // 2
+            for n in indices:
+                engine, line = vector_round(engine, k, n, counts, first, rule, False, phase, phase_valid)
+                lines.append(line)
             if number % SPOIL_STRIDE == 0:
-                lines.append(vector_line(k, indices[-1], counts, first, FULL_RULE - rule, spoiled=True))
+                engine, line = vector_round(engine, k, indices[-1], counts, first, FULL_RULE - rule, True,
+                                            (phase + 1) % PHASE_CODES, phase_valid)
+                lines.append(line)
         (folder / f"cal_k{k:02d}.txt").write_text("\n".join(lines) + "\n")
         written[k] = len(lines)
     return written
+
+
+# a sequence from power-up with auto-retrim on, for the engine's reference: rounds and host writes,
+# each line with the trim index, CAL_REFERENCE, the m of the last round and the enable after it
+SEQUENCE_K = 12
+SEQUENCE_FIELDS = 8 + 2 * CODES + 4
+ROUND_EVENT, HOST_EVENT = 0, 1
+
+
+def reference_events(k=SEQUENCE_K):
+    total = 1 << k
+    held = [total] + [0] * (CODES - 1)
+    flat = [total // CODES] * CODES
+    # 40 D / 2^k rounds to 2 and to 3 trim indices at k 12
+    small, large = 160, 300
+    control = 0x0003 | k << 8
+    return [
+        (HOST_EVENT, ADDR_CAL_CONTROL, control),
+        (ROUND_EVENT, held, 3, True, False),
+        (ROUND_EVENT, flat, 4, True, False),
+        (ROUND_EVENT, with_difference(total, small), 4, True, False),
+        (ROUND_EVENT, flat, 5, True, True),
+        (ROUND_EVENT, flat, 6, True, False),
+        (ROUND_EVENT, with_difference(total, large), 6, True, False),
+        (ROUND_EVENT, held, 7, True, False),
+        (ROUND_EVENT, with_difference(total, -small), 7, True, False),
+        (ROUND_EVENT, flat, 9, False, True),
+        (ROUND_EVENT, held, 8, True, False),
+        (ROUND_EVENT, with_difference(total, small), 8, True, False),
+        (HOST_EVENT, ADDR_CLOCK_TRIM, 0x010A),
+        (HOST_EVENT, ADDR_CAL_CONTROL, control),
+        (ROUND_EVENT, held, 9, True, False),
+        (HOST_EVENT, ADDR_CAL_REFERENCE, 0x13),
+        (HOST_EVENT, ADDR_CAL_REFERENCE, 0x05),
+        (ROUND_EVENT, with_difference(total, small), 10, True, False),
+        (HOST_EVENT, ADDR_CAL_CONTROL, control & ~1),
+        (HOST_EVENT, ADDR_CAL_CONTROL, control),
+        (ROUND_EVENT, held, 11, True, False),
+        (ROUND_EVENT, with_difference(total, small), 11, True, False),
+        (ROUND_EVENT, flat, 12, True, False),
+        (ROUND_EVENT, with_difference(total, small), 12, True, False),
+        (HOST_EVENT, 0x0019, 0),
+        (HOST_EVENT, ADDR_CAL_CONTROL, control),
+        (ROUND_EVENT, held, 13, True, False),
+        (ROUND_EVENT, with_difference(total, -large), 13, True, False),
+        (ROUND_EVENT, held, 14, True, False),
+        (ROUND_EVENT, with_difference(total, small), 14, True, False),
+        (HOST_EVENT, ADDR_HIST_CONTROL, 0x2),
+        (HOST_EVENT, ADDR_CAL_CONTROL, control),
+        (ROUND_EVENT, flat, 15, True, True),
+    ]
+
+
+def write_reference_sequence(path, k=SEQUENCE_K):
+    engine = Engine(0)
+    lines = []
+    rounds = 0
+    for event in reference_events(k):
+        if event[0] == HOST_EVENT:
+            _, addr, data = event
+            engine = host_write(engine, addr, data)
+            head = [HOST_EVENT, 0, addr, data] + [0] * (4 + 2 * CODES)
+        else:
+            _, counts, phase, phase_valid, spoiled = event
+            rule = FULL_RULE if rounds % 2 else PLL_A_RULE
+            first = even_split(counts)
+            result = evaluate(k, engine.n, counts, first, rule, spoiled, phase, phase_valid)
+            head = [ROUND_EVENT, rounds % 2, k, engine.n, phase, int(phase_valid), int(spoiled), rule, *counts,
+                    *first]
+            engine, _ = step(engine, result)
+            rounds += 1
+        fields = head + [engine.n, reference_register(engine), engine.last_phase, int(engine.enabled)]
+        lines.append(" ".join(str(value) for value in fields))
+    Path(path).write_text("\n".join(lines) + "\n")
+    return len(lines)
 
 
 def main(argv=None):
@@ -511,7 +666,9 @@ def main(argv=None):
         return calibration_stats.report(args.seed or calibration_stats.STATS_SEED,
                                         args.rounds or calibration_stats.STATS_ROUNDS)
     written = write_vectors(args.folder, args.seed, args.per_k)
-    print(f"{sum(written.values())} rounds for k {min(written)} to {max(written)} written to {args.folder}")
+    events = write_reference_sequence(Path(args.folder) / "reference.txt")
+    print(f"{sum(written.values())} rounds for k {min(written)} to {max(written)} and a reference sequence of "
+          f"{events} events written to {args.folder}")
     return 0
 
 

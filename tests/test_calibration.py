@@ -410,11 +410,11 @@ def test_vectors_are_deterministic_and_consistent(tmp_path):
         kinds = set()
         for line in text.splitlines():
             fields = [int(x) for x in line.split()]
-            assert len(fields) == 58 and fields[0] == k
+            assert len(fields) == 62 and fields[0] == k
             counts, first_half = fields[2:18], fields[18:34]
             verdict, difference, delta, steps, new_n, sweep = fields[34:40]
-            rule, spoiled = fields[56:58]
-            result = cal.evaluate(k, fields[1], counts, first_half, rule, bool(spoiled))
+            rule, spoiled, phase, phase_valid, reference, reference_valid = fields[56:62]
+            result = cal.evaluate(k, fields[1], counts, first_half, rule, bool(spoiled), phase, bool(phase_valid))
             assert verdict == result.verdict and sweep == result.sweep and new_n == result.new_n
             assert (difference, delta, steps) == (result.difference, result.delta_ps, result.steps)
             assert tuple(fields[40:56]) == result.table
@@ -426,14 +426,19 @@ def test_vectors_are_deterministic_and_consistent(tmp_path):
             kinds.add({0: "held", 2: "start", 3: "spoiled"}.get(verdict)
                       or ("sweep" if sweep else "retrim" if steps else "table"))
             kinds.add(("rule", rule))
-        assert kinds == {"held", "start", "sweep", "retrim", "table", "spoiled", ("rule", 0), ("rule", 1)}
+            if verdict == cal.PASSED and not sweep and not steps and phase_valid:
+                assert (reference, reference_valid) == (phase, 1)
+            kinds.add(("reference", reference_valid))
+        assert kinds >= {"held", "start", "sweep", "retrim", "table", "spoiled", ("rule", 0), ("rule", 1)}
+        assert kinds <= {"held", "start", "sweep", "retrim", "table", "spoiled", ("rule", 0), ("rule", 1),
+                         ("reference", 0), ("reference", 1)}
 
 
 def test_vector_command(tmp_path):
     done = subprocess.run([sys.executable, "-m", "model.calibration", "vectors", str(tmp_path)], cwd=ROOT,
                           capture_output=True, text=True, timeout=120)
     assert done.returncode == 0, done.stderr
-    assert sorted(path.name for path in tmp_path.iterdir()) == [f"cal_k{k:02d}.txt" for k in KS]
+    assert sorted(path.name for path in tmp_path.iterdir()) == [f"cal_k{k:02d}.txt" for k in KS] + ["reference.txt"]
 
 
 # sweep start outside the 10 % rule
@@ -599,3 +604,99 @@ def test_false_retrim_rate_uses_30_ps():
     k = 12
     limit = (12 << k) // 625
     assert stats.false_retrim_rate(k) == pytest.approx(2 * stats.normal_tail((limit + 0.5) / 32))
+
+
+# reference group phase
+def at(k, n, counts, phase, phase_valid=True, spoiled=False):
+    return cal.evaluate(k, n, counts, halves(counts), cal.FULL_RULE, spoiled, phase, phase_valid)
+
+
+def test_reference_is_invalid_until_a_table_load():
+    k = 16
+    engine = cal.Engine(12)
+    assert (engine.reference_code, engine.reference_valid, cal.reference_register(engine)) == (0, False, 0)
+    engine, _ = cal.step(engine, at(k, 12, [1 << k] + [0] * 15, 7))
+    assert not engine.reference_valid and engine.last_phase == 7
+    engine, action = cal.step(engine, at(k, 12, uniform(k), 7))
+    assert action.kind == "table" and cal.reference_register(engine) == 0x17
+    engine, action = cal.step(engine, at(k, 12, uniform(k), 9, phase_valid=False))
+    assert action.kind == "table" and cal.reference_register(engine) == 0x17 and engine.last_phase == 9
+
+
+def test_small_formula_retrim_adopts_the_next_m():
+    k = 16
+    total = 1 << k
+    engine = cal.Engine(12)
+    engine, action = cal.step(engine, at(k, 12, cal.with_difference(total, 4000), 6))
+    assert action == cal.Action("retrim", 10) and engine.adopt and not engine.reference_valid
+    engine, action = cal.step(engine, at(k, 10, [total] + [0] * 15, 7))
+    assert action.kind == "round" and not engine.adopt and cal.reference_register(engine) == 0x17
+    engine, _ = cal.step(engine, at(k, 10, [total] + [0] * 15, 8))
+    assert cal.reference_register(engine) == 0x17
+
+
+def test_spoiled_round_after_a_small_retrim_gives_its_m_when_valid():
+    k = 16
+    total = 1 << k
+    engine, _ = cal.step(cal.Engine(12), at(k, 12, cal.with_difference(total, -4000), 6))
+    assert engine.n == 14 and engine.adopt
+    engine, _ = cal.step(engine, at(k, 14, uniform(k), 3, phase_valid=False, spoiled=True))
+    assert not engine.adopt and not engine.reference_valid and engine.last_phase == 3
+    engine, _ = cal.step(engine, at(k, 14, cal.with_difference(total, -4000), 6))
+    engine, _ = cal.step(engine, at(k, 16, uniform(k), 5, spoiled=True))
+    assert not engine.adopt and cal.reference_register(engine) == 0x15
+
+
+def test_larger_retrim_and_auto_retrim_off_adopt_nothing():
+    k = 16
+    total = 1 << k
+    # 40 D / 2^k rounds to 3 trim indices
+    engine, action = cal.step(cal.Engine(12), at(k, 12, cal.with_difference(total, 4500), 6))
+    assert action == cal.Action("retrim", 9) and not engine.adopt
+    manual, action = cal.step(cal.Engine(12, auto_retrim=False), at(k, 12, cal.with_difference(total, 4000), 6))
+    assert action.kind == "round" and not manual.adopt
+
+
+def test_sweep_retrims_adopt_nothing():
+    k = 16
+    total = 1 << k
+    engine, action = cal.step(cal.Engine(30), at(k, 30, cal.with_difference(total, total // 4), 4))
+    assert action == cal.Action("retrim", 40) and not engine.adopt
+    engine, action = cal.step(engine, at(k, 40, uniform(k), 5))
+    assert action == cal.Action("retrim", 50) and not engine.adopt and not engine.reference_valid
+
+
+def test_host_writes_of_the_reference_trim_and_control():
+    k = 16
+    total = 1 << k
+    engine = cal.host_write(cal.Engine(12), cal.ADDR_CAL_REFERENCE, 0x13)
+    assert cal.reference_register(engine) == 0x13
+    engine = cal.host_write(engine, cal.ADDR_CAL_REFERENCE, 0xFFFF_FFE5)
+    assert cal.reference_register(engine) == 0x05 and not engine.reference_valid
+    engine, _ = cal.step(engine, at(k, 12, cal.with_difference(total, 4000), 6))
+    assert engine.adopt
+    stopped = cal.host_write(engine, cal.ADDR_CLOCK_TRIM, 0x010A)
+    assert (stopped.n, stopped.enabled, stopped.adopt) == (45, False, False)
+    with pytest.raises(ValueError):
+        cal.step(stopped, at(k, 45, uniform(k), 6))
+    engine = cal.host_write(stopped, cal.ADDR_CAL_CONTROL, 0x0C03)
+    assert engine.enabled and engine.k == 12 and engine.auto_retrim
+    engine, _ = cal.step(engine, at(k, 45, [total] + [0] * 15, 9))
+    assert cal.reference_register(engine) == 0x05
+    for addr, data in ((cal.ADDR_CAL_CONTROL, 0x0C02), (0x0019, 0), (cal.ADDR_HIST_CONTROL, 2)):
+        pending, _ = cal.step(engine, at(k, 45, cal.with_difference(total, 4000), 6))
+        assert pending.adopt and not cal.host_write(pending, addr, data).adopt
+    kept = cal.host_write(pending, 0x0010, 5)
+    assert kept.adopt and kept.enabled
+
+
+def test_reference_sequence_matches_its_steps(tmp_path):
+    lines = cal.write_reference_sequence(tmp_path / "reference.txt")
+    text = (tmp_path / "reference.txt").read_text().splitlines()
+    assert len(text) == lines and lines > 20
+    seen = set()
+    for line in text:
+        fields = [int(x) for x in line.split()]
+        assert len(fields) == cal.SEQUENCE_FIELDS
+        seen.add(fields[0])
+    assert seen == {0, 1}

@@ -22,6 +22,7 @@ module ets_adc_rx
   input  logic [STAMP_BITS-1:0] cap_time,
   input  logic [3:0]            group_phase,
   input  logic                  group_phase_valid,
+  input  logic                  histogram_rule,
   input  logic                  core_clk,
   input  logic                  core_rst,
 
@@ -812,6 +813,8 @@ module ets_adc_rx
     .cap_time          (cap_time),
     .group_phase       (group_phase),
     .group_phase_valid (group_phase_valid),
+    .reference_code    ('0),
+    .reference_valid   (1'b0),
     .hit               (phase_hit),
     .counted           (),
     .spoiled           (),
@@ -1425,7 +1428,7 @@ module ets_adc_rx
                                   {reference_register[31], reference_register[11:0]};
           end
         end else begin
-          cap_response_in <= {measure_state == M_STREAM, 1'b0, group_phase_valid && group_phase == 4'd4,
+          cap_response_in <= {measure_state == M_STREAM, 1'b0, histogram_rule,
                               group_phase_valid, group_phase, unwrapped, measured, latency};
         end
       end

@@ -6,7 +6,7 @@ module ets_cal_engine #(
 
   input  logic             host_write_valid,
   input  logic [15:0]      host_write_addr,
-  // only CAL_CONTROL is decoded from the data
+  // only CAL_CONTROL and CAL_REFERENCE are decoded from the data
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]      host_write_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -16,7 +16,7 @@ module ets_cal_engine #(
   output logic             cal_restore_busy,
   output logic             cal_trim_valid,
   output logic [7:0]       cal_trim_value,
-  output logic [4:0][31:0] cal_regs,
+  output logic [5:0][31:0] cal_regs,
 
   // capture side of ets_trigger
   output logic             round_mode,
@@ -24,9 +24,13 @@ module ets_cal_engine #(
   output logic [1:0][4:0]  round_k,
   output logic             round_input,
   output logic [3:0]       round_index,
+  output logic [3:0]       reference_code,
+  output logic             reference_valid,
   input  logic [1:0]       round_done,
   input  logic [1:0]       round_spoiled,
   input  logic [1:0]       round_rule,
+  input  logic [1:0][3:0]  round_phase,
+  input  logic [1:0]       round_phase_valid,
   input  logic [20:0]      round_h,
   input  logic [19:0]      round_a,
 
@@ -47,6 +51,7 @@ module ets_cal_engine #(
 
   localparam logic [15:0] ADDR_CLOCK_TRIM   = 16'h0004;
   localparam logic [15:0] ADDR_CAL_CONTROL  = 16'h0005;
+  localparam logic [15:0] ADDR_REFERENCE    = 16'h000D;
   localparam logic [15:0] ADDR_HIST_CONTROL = 16'h0043;
 
   localparam int HOLD_SETTLE_CYCLES  = 16;
@@ -59,6 +64,7 @@ module ets_cal_engine #(
   localparam int WIDTH_HIGH       = 72089;  // 160 h <= 11 N
   localparam int RETRIM_MAGNITUDE = 20133;  // 625 |D| > 12 2^20, above 30 ps
   localparam int SWEEP_CODES      = 5;
+  localparam int ADOPT_STEPS      = 2;
   localparam logic [11:0] DELTA_SCALE = 12'd3125;
 
   // HALF_BOUND[k] = ceil(5 sqrt(15 2^k) / 16) from the counting statistics, times 2^(20 - k)
@@ -116,16 +122,20 @@ module ets_cal_engine #(
   logic signed [15:0] last_delta;
   logic [15:0] rounds_passed, rounds_held, rounds_spoiled;
   logic        last_rule;
+  logic [3:0]  last_phase;
+  logic        reference_adopt;
   logic [7:0]  retrims_requested, retrims_applied, retrims_dropped, last_request;
   logic [2:0]  state_code;
 
   assign k_clamped = k_field < 5'(CAL_K_MIN) ? 5'(CAL_K_MIN) : k_field > 5'd20 ? 5'd20 : k_field;
 
   // host writes
-  logic       control_write, stop_write;
+  logic       control_write, reference_write, trim_write, stop_write;
   logic [1:0] stop_code;
 
-  assign control_write = host_write_valid && host_write_addr == ADDR_CAL_CONTROL;
+  assign control_write   = host_write_valid && host_write_addr == ADDR_CAL_CONTROL;
+  assign reference_write = host_write_valid && host_write_addr == ADDR_REFERENCE;
+  assign trim_write      = host_write_valid && host_write_addr == ADDR_CLOCK_TRIM;
 
   always_comb begin
     stop_code = 2'd0;
@@ -160,6 +170,8 @@ module ets_cal_engine #(
   logic [19:0] a_value;
   logic        inconsistent, nonuniform, edge_empty;
   logic        taken_spoiled, taken_rule;
+  logic [3:0]  taken_phase;
+  logic        taken_phase_valid;
   logic [4:0]  populated;
   logic signed [22:0] group_sum, group_raw;
   logic [21:0] prefix;
@@ -195,7 +207,7 @@ module ets_cal_engine #(
   logic signed [20:0] delta_wide;
   logic signed [15:0] delta;
   logic [21:0]        group_magnitude, raw_magnitude;
-  logic               passed, sweep_opens, sweep_case, retrim_case, candidate;
+  logic               passed, sweep_opens, sweep_case, retrim_case, small_retrim, candidate;
   logic signed [29:0] steps_wide;
   logic signed [8:0]  steps;
   logic [7:0]         request_n, sweep_next, sweep_final;
@@ -218,6 +230,7 @@ module ets_cal_engine #(
 
     steps_wide = (30'(group_sum) <<< 5) + (30'(group_sum) <<< 3) + 30'sd524288;
     steps      = 9'(steps_wide >>> 20);
+    small_retrim = steps >= -9'(ADOPT_STEPS) && steps <= 9'(ADOPT_STEPS);
     request_n  = add_mod_160(round_n[current], -steps);
     sweep_next = add_mod_160(sweep_start_n, {1'b0, sweep_step + 4'd1, 3'd0} + {3'd0, sweep_step + 4'd1, 1'b0});
     sweep_final = candidate ? round_n[current] : sweep_found ? sweep_best : sweep_start_n;
@@ -267,8 +280,14 @@ module ets_cal_engine #(
       rounds_held          <= '0;
       rounds_spoiled       <= '0;
       last_rule            <= 1'b0;
+      last_phase           <= '0;
+      reference_code       <= '0;
+      reference_valid      <= 1'b0;
+      reference_adopt      <= 1'b0;
       taken_spoiled        <= 1'b0;
       taken_rule           <= 1'b0;
+      taken_phase          <= '0;
+      taken_phase_valid    <= 1'b0;
       retrims_requested    <= '0;
       retrims_applied      <= '0;
       retrims_dropped      <= '0;
@@ -376,21 +395,23 @@ module ets_cal_engine #(
 
         E_COUNT: begin
           if (acq_up && sender == SH_IDLE && !restore_wanted && |ready) begin
-            current       <= next_input;
-            scale         <= 4'(5'd20 - round_k[next_input]);
-            half_limit    <= half_bound(round_k[next_input]);
-            taken_spoiled <= round_spoiled[next_input];
-            taken_rule    <= round_rule[next_input];
-            code_index    <= '0;
-            loading       <= 1'b1;
-            inconsistent  <= 1'b0;
-            nonuniform    <= 1'b0;
-            populated     <= '0;
-            edge_empty    <= 1'b0;
-            group_sum     <= '0;
-            group_raw     <= '0;
-            prefix        <= '0;
-            wait_count    <= '0;
+            current           <= next_input;
+            scale             <= 4'(5'd20 - round_k[next_input]);
+            half_limit        <= half_bound(round_k[next_input]);
+            taken_spoiled     <= round_spoiled[next_input];
+            taken_rule        <= round_rule[next_input];
+            taken_phase       <= round_phase[next_input];
+            taken_phase_valid <= round_phase_valid[next_input];
+            code_index        <= '0;
+            loading           <= 1'b1;
+            inconsistent      <= 1'b0;
+            nonuniform        <= 1'b0;
+            populated         <= '0;
+            edge_empty        <= 1'b0;
+            group_sum         <= '0;
+            group_raw         <= '0;
+            prefix            <= '0;
+            wait_count        <= '0;
             // a spoiled round is not read, only confirmed
             if (round_spoiled[next_input]) state <= E_CONFIRM;
             else                           state <= E_READ;
@@ -441,6 +462,12 @@ module ets_cal_engine #(
           end else if (wait_count == 4'(CONFIRM_CYCLES - 1) && taken_spoiled) begin
             rounds_spoiled         <= bump16(rounds_spoiled);
             last_rule              <= taken_rule;
+            last_phase             <= taken_phase;
+            reference_adopt        <= 1'b0;
+            if (reference_adopt && taken_phase_valid) begin
+              reference_code  <= taken_phase;
+              reference_valid <= 1'b1;
+            end
             round_request[current] <= 1'b0;
             state                  <= E_COUNT;
           end else if (wait_count == 4'(CONFIRM_CYCLES - 1)) begin
@@ -459,10 +486,18 @@ module ets_cal_engine #(
           if (wait_count == 4'd11) state <= E_DECIDE;
         end
 
+        // a pending adoption takes the m of this round whatever its verdict, and only a small formula
+        // retrim asks for the next one
         E_DECIDE: begin
           round_request[current] <= 1'b0;
           state                  <= E_COUNT;
           last_rule              <= taken_rule;
+          last_phase             <= taken_phase;
+          reference_adopt        <= 1'b0;
+          if (reference_adopt && taken_phase_valid) begin
+            reference_code  <= taken_phase;
+            reference_valid <= 1'b1;
+          end
           if (passed) rounds_passed <= bump16(rounds_passed);
           else        rounds_held   <= bump16(rounds_held);
           if (passed || sweep_opens) last_delta <= delta;
@@ -523,8 +558,9 @@ module ets_cal_engine #(
             last_request      <= request_n;
             retrim_target     <= request_n;
             if (auto_retrim) begin
-              cal_hold <= 1'b1;
-              state    <= E_HOLD;
+              reference_adopt <= small_retrim;
+              cal_hold        <= 1'b1;
+              state           <= E_HOLD;
             end
           end else if (passed) begin
             state <= E_TABLE;
@@ -541,6 +577,10 @@ module ets_cal_engine #(
             shadow_at_once           <= 1'b0;
             sender                   <= SH_SETUP;
             state                    <= E_COUNT;
+            if (taken_phase_valid) begin
+              reference_code  <= taken_phase;
+              reference_valid <= 1'b1;
+            end
           end
         end
 
@@ -568,6 +608,7 @@ module ets_cal_engine #(
           if (trim_index != round_n[current]) begin
             retrims_dropped <= bump8(retrims_dropped);
             sweep_active    <= 1'b0;
+            reference_adopt <= 1'b0;
             state           <= E_COUNT;
           end else begin
             cal_trim_valid  <= 1'b1;
@@ -607,8 +648,16 @@ module ets_cal_engine #(
         end
       end
 
+      if (reference_write) begin
+        reference_code  <= host_write_data[3:0];
+        reference_valid <= host_write_data[4];
+      end
+
+      if (trim_write) reference_adopt <= 1'b0;
+
       if (enable && (stop_write || (control_write && !host_write_data[0]))) begin
         enable          <= 1'b0;
+        reference_adopt <= 1'b0;
         if (stop_write) stop_cause <= stop_code;
         if (retrim_queued) retrims_dropped <= bump8(retrims_dropped);
         state           <= E_OFF;
@@ -645,6 +694,7 @@ module ets_cal_engine #(
   assign cal_regs[1] = {last_delta, generation, stop_cause, accepted, sweep_done, sweep_failed, state_code};
   assign cal_regs[2] = {rounds_held, rounds_passed};
   assign cal_regs[3] = {last_request, retrims_dropped, retrims_applied, retrims_requested};
-  assign cal_regs[4] = {15'd0, last_rule, rounds_spoiled};
+  assign cal_regs[4] = {8'd0, last_phase, 3'd0, last_rule, rounds_spoiled};
+  assign cal_regs[5] = {27'd0, reference_valid, reference_code};
 
 endmodule

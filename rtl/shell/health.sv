@@ -40,7 +40,7 @@ module ets_health #(
   output logic [31:0] health_lock_timeout,
   output logic [31:0] health_retry_limit,
   output logic [31:0] health_pll_fault,
-  output logic [4:0][31:0] health_cal,
+  output logic [5:0][31:0] health_cal,
 
   output logic        host_write_valid,
   output logic [15:0] host_write_addr,
@@ -51,7 +51,7 @@ module ets_health #(
   input  logic        cal_restore_busy,
   input  logic        cal_trim_valid,
   input  logic [7:0]  cal_trim_value,
-  input  logic [4:0][31:0] cal_regs,
+  input  logic [5:0][31:0] cal_regs,
 
   output logic        acq_halt,
   output logic        acq_rearm,
@@ -813,7 +813,7 @@ module ets_health #(
   assign acq_halt = halt_core;
 
   // health registers to usb_clk as one coherent snapshot
-  localparam int SNAPSHOT_BITS = 160 + 20 + 4 + 16 + 16 + 32 + 10 + 13;
+  localparam int SNAPSHOT_BITS = 192 + 20 + 4 + 16 + 16 + 32 + 10 + 13;
 
   logic [SNAPSHOT_BITS-1:0] snapshot;
   logic        snapshot_toggle, snapshot_seen_ref, snapshot_toggle_usb, snapshot_seen;

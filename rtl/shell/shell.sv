@@ -151,8 +151,11 @@ module ets_shell #(
   // trigger inputs
   logic [39:0]       cap_time;
   logic              round_mode, round_input;
-  logic [1:0]        round_request, round_done, round_spoiled, round_rule;
+  logic [1:0]        round_request, round_done, round_spoiled, round_rule, round_phase_valid;
+  logic [1:0][3:0]   round_phase;
   logic [1:0][4:0]   round_k;
+  logic [3:0]        reference_code;
+  logic              reference_valid, histogram_rule;
   logic [3:0]        round_index;
   logic [20:0]       round_h;
   logic [19:0]       round_a;
@@ -163,7 +166,7 @@ module ets_shell #(
 
   ets_trigger trigger (
     .cap_clk(cap_clk), .cap_rst(cap_rst), .trig_in(trig_in), .cap_time(cap_time),
-    .group_phase(group_phase), .group_phase_valid(group_phase_valid),
+    .group_phase(group_phase), .group_phase_valid(group_phase_valid), .histogram_rule(histogram_rule),
     .core_clk(core_clk), .core_rst(core_rst),
     .evt_valid(evt_valid), .evt_source(evt_source), .evt_coarse(evt_coarse), .evt_fine(evt_fine),
     .evt_code(evt_code), .evt_gen(evt_gen), .cal_id(cal_id), .cal_next_gen(cal_next_gen),
@@ -172,7 +175,9 @@ module ets_shell #(
     .rb_wdata(rb_wdata), .rb_ack(trig_rb_ack), .rb_error(trig_rb_error), .rb_rdata(trig_rb_rdata),
     .round_mode(round_mode), .round_request(round_request), .round_k(round_k),
     .round_input(round_input), .round_index(round_index), .round_done(round_done),
-    .round_spoiled(round_spoiled), .round_rule(round_rule), .round_h(round_h), .round_a(round_a),
+    .round_spoiled(round_spoiled), .round_rule(round_rule), .round_phase(round_phase),
+    .round_phase_valid(round_phase_valid), .round_h(round_h), .round_a(round_a),
+    .reference_code(reference_code), .reference_valid(reference_valid),
     .shadow_request(shadow_request), .shadow_mask(shadow_mask), .shadow_generation(shadow_generation),
     .shadow_at_once(shadow_at_once), .shadow_tables(shadow_tables), .shadow_ack(shadow_ack),
     .shadow_loaded(shadow_loaded)
@@ -190,7 +195,7 @@ module ets_shell #(
   ) adc_rx (
     .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
     .bit_clk(bit_clk), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst), .cap_time(cap_time),
-    .group_phase(group_phase), .group_phase_valid(group_phase_valid),
+    .group_phase(group_phase), .group_phase_valid(group_phase_valid), .histogram_rule(histogram_rule),
     .core_clk(core_clk), .core_rst(core_rst),
     .smp_valid(smp_valid), .smp_stamp(smp_stamp), .smp_data(smp_data),
     .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
@@ -210,7 +215,7 @@ module ets_shell #(
   logic [9:0]  health_sticky;
   logic [31:0] health_count, health_trim;
   logic [31:0] health_lock_timeout, health_retry_limit, health_pll_fault;
-  logic [4:0][31:0] health_cal;
+  logic [5:0][31:0] health_cal;
   logic        sdram_ready;
 
   logic        host_write_valid, acq_up, restore_window;
@@ -219,7 +224,7 @@ module ets_shell #(
   logic [7:0]  trim_index;
   logic        cal_restore_busy, cal_trim_valid;
   logic [7:0]  cal_trim_value;
-  logic [4:0][31:0] cal_regs;
+  logic [5:0][31:0] cal_regs;
 
   ets_health #(.LOCK_SETTLE_CYCLES(LOCK_SETTLE_CYCLES)) health (
     .ref_clk(ref_clk), .cap_clk(cap_clk[0]), .bit_clk(bit_clk), .core_clk(core_clk),
@@ -268,7 +273,9 @@ module ets_shell #(
     .cal_regs(cal_regs),
     .round_mode(round_mode), .round_request(round_request), .round_k(round_k), .round_input(round_input),
     .round_index(round_index), .round_done(round_done), .round_spoiled(round_spoiled),
-    .round_rule(round_rule), .round_h(round_h), .round_a(round_a),
+    .round_rule(round_rule), .round_phase(round_phase), .round_phase_valid(round_phase_valid),
+    .round_h(round_h), .round_a(round_a),
+    .reference_code(reference_code), .reference_valid(reference_valid),
     .shadow_request(shadow_request), .shadow_mask(shadow_mask), .shadow_generation(shadow_generation),
     .shadow_at_once(shadow_at_once), .shadow_tables(shadow_tables), .shadow_ack(shadow_ack),
     .shadow_loaded(shadow_loaded),

@@ -13,6 +13,8 @@ module ets_tdc
   input  logic [STAMP_BITS-1:0]  cap_time,
   input  logic [3:0]             group_phase,
   input  logic                   group_phase_valid,
+  input  logic [3:0]             reference_code,
+  input  logic                   reference_valid,
 
   output logic                   hit,
   output logic                   counted,
@@ -215,8 +217,8 @@ module ets_tdc
   end
 
   // histogram qualification
-  // the full rule counts every rise of the smoothed word and is in force only at the nominal group
-  // phase, where a pll b cell passes at most one pll a neighbour. elsewhere the pll b cells can be
+  // the full rule counts every rise of the smoothed word and is in force only at the reference group
+  // phase, the m read at the calibrated offset, where a pll b cell passes at most one pll a neighbour. elsewhere the pll b cells can be
   // out of order against the pll a cells, and the trailing edge of a pulse can show a rise among them,
   // so a hit is counted only when the pll a cells, always in order, step from the inactive to the
   // active level between cell 11 of the word before and cell 0 of the word after. under both rules
@@ -226,7 +228,7 @@ module ets_tdc
 
   always_ff @(posedge cap_clk[0] or posedge cap_rst) begin
     if (cap_rst) full_rule <= 1'b0;
-    else         full_rule <= group_phase_valid && group_phase == 4'd4;
+    else         full_rule <= group_phase_valid && reference_valid && group_phase == reference_code;
   end
 
   logic [7:0] a_level_q;

@@ -10,6 +10,7 @@ module ets_trigger
   output logic [STAMP_BITS-1:0] cap_time,
   input  logic [3:0]            group_phase,
   input  logic                  group_phase_valid,
+  output logic                  histogram_rule,
 
   input  logic                  core_clk,
   input  logic                  core_rst,
@@ -40,9 +41,13 @@ module ets_trigger
   input  logic [1:0][4:0]       round_k,
   input  logic                  round_input,
   input  logic [3:0]            round_index,
+  input  logic [3:0]            reference_code,
+  input  logic                  reference_valid,
   output logic [1:0]            round_done,
   output logic [1:0]            round_spoiled,
   output logic [1:0]            round_rule,
+  output logic [1:0][3:0]       round_phase,
+  output logic [1:0]            round_phase_valid,
   output logic [20:0]           round_h,
   output logic [19:0]           round_a,
   input  logic                  shadow_request,
@@ -99,6 +104,16 @@ module ets_trigger
     .clk(clk), .rst(local_rst), .d({round_mode, round_request}), .q({round_mode_cap, round_request_cap})
   );
 
+  // each bit of the reference is synchronized alone. a code seen skewed by a cycle can only spoil the
+  // round in progress, as any change of the rule does.
+  logic [3:0] reference_code_cap;
+  logic       reference_valid_cap;
+
+  ets_sync #(.WIDTH(5)) sync_reference (
+    .clk(clk), .rst(local_rst), .d({reference_valid, reference_code}),
+    .q({reference_valid_cap, reference_code_cap})
+  );
+
   // converters
   logic [1:0]                  tdc_hit, tdc_counted, tdc_spoiled, tdc_rule;
   logic [1:0][STAMP_BITS-1:0]  tdc_coarse;
@@ -113,6 +128,8 @@ module ets_trigger
       .cap_time          (cap_time),
       .group_phase       (group_phase),
       .group_phase_valid (group_phase_valid),
+      .reference_code    (reference_code_cap),
+      .reference_valid   (reference_valid_cap),
       .hit               (tdc_hit[i]),
       .counted           (tdc_counted[i]),
       .spoiled           (tdc_spoiled[i]),
@@ -144,6 +161,14 @@ module ets_trigger
   logic [1:0]                hist_hit, hist_spoiled, hist_rule;
   logic [1:0][CODE_BITS-1:0] hist_code;
 
+  // m and its valid bit reach the histograms as late as the rule that the converters register from
+  // them, so a round latches the two from the same cycle
+  logic [3:0][4:0] phase_stage;
+
+  always_ff @(posedge clk) phase_stage <= {phase_stage[2:0], group_phase_valid, group_phase};
+
+  assign histogram_rule = hist_rule[0];
+
   always_ff @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
       hist_hit     <= '0;
@@ -162,6 +187,7 @@ module ets_trigger
     logic [15:0]       bump, at_top;
     logic              bump_any, clearing, request_seen, round_start, round_active;
     logic              round_clear, active_bump, spoiled_bump, rule_bump;
+    logic [4:0]        phase_bump;
     logic [21:0]       full_left, half_left, full_load, half_load;
     logic              total_full, total_half, half_taken, counting, increment, at_half, at_full;
     logic [15:0][31:0] histogram;
@@ -221,28 +247,35 @@ module ets_trigger
     end
 
     // spoiled rounds
-    // a round latches the rule of its first word, and a word with two rises or under another rule
-    // spoils it until the total is full. the flag and the rule are then final a cycle before round_done
-    // rises and are cleared only by the next request, so the engine takes them beside round_done
-    // without a synchronizer, as it takes round_h and round_a.
+    // a round latches the rule and m of its first word, and a word with two rises, under another rule
+    // or at another m spoils it until the total is full. the flag, the rule and m are then final a cycle
+    // before round_done rises and are cleared only by the next request, so the engine takes them beside
+    // round_done without a synchronizer, as it takes round_h and round_a.
     always_ff @(posedge clk or posedge local_rst) begin
       if (local_rst) begin
-        round_clear      <= 1'b0;
-        active_bump      <= 1'b0;
-        spoiled_bump     <= 1'b0;
-        rule_bump        <= 1'b0;
-        round_spoiled[i] <= 1'b0;
-        round_rule[i]    <= 1'b0;
+        round_clear          <= 1'b0;
+        active_bump          <= 1'b0;
+        spoiled_bump         <= 1'b0;
+        rule_bump            <= 1'b0;
+        phase_bump           <= '0;
+        round_spoiled[i]     <= 1'b0;
+        round_rule[i]        <= 1'b0;
+        round_phase[i]       <= '0;
+        round_phase_valid[i] <= 1'b0;
       end else begin
         round_clear  <= round_start;
         active_bump  <= round_active;
         spoiled_bump <= hist_spoiled[i];
         rule_bump    <= hist_rule[i];
+        phase_bump   <= phase_stage[3];
 
         if (round_clear) begin
           round_spoiled[i] <= 1'b0;
           round_rule[i]    <= hist_rule[i];
-        end else if (active_bump && !total_full && (spoiled_bump || rule_bump != round_rule[i])) begin
+          {round_phase_valid[i], round_phase[i]} <= phase_stage[3];
+        end else if (active_bump && !total_full &&
+                     (spoiled_bump || rule_bump != round_rule[i] ||
+                      phase_bump != {round_phase_valid[i], round_phase[i]})) begin
           round_spoiled[i] <= 1'b1;
         end
       end
@@ -265,15 +298,18 @@ module ets_trigger
           else $error("round flags disagree with the histogram total");
     end
 
-    // the spoil flag and the rule hold still from the cycle before round_done rises
-    logic spoiled_before, rule_before;
+    // the spoil flag, the rule and m hold still from the cycle before round_done rises
+    logic       spoiled_before, rule_before;
+    logic [4:0] phase_before;
 
     always @(posedge clk or posedge local_rst) begin
       if (!local_rst && round_done[i])
-        assert (round_spoiled[i] == spoiled_before && round_rule[i] == rule_before)
-          else $error("round spoil flag or rule changed while the round was announced");
+        assert (round_spoiled[i] == spoiled_before && round_rule[i] == rule_before &&
+                {round_phase_valid[i], round_phase[i]} == phase_before)
+          else $error("round spoil flag, rule or m changed while the round was announced");
       spoiled_before <= round_spoiled[i];
       rule_before    <= round_rule[i];
+      phase_before   <= {round_phase_valid[i], round_phase[i]};
     end
 `endif
 

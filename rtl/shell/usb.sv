@@ -17,7 +17,7 @@ module ets_usb (
   input  logic [31:0] health_lock_timeout,
   input  logic [31:0] health_retry_limit,
   input  logic [31:0] health_pll_fault,
-  input  logic [4:0][31:0] health_cal,
+  input  logic [5:0][31:0] health_cal,
 
   output logic        cfg_valid,
   output logic [15:0] cfg_addr,
@@ -77,7 +77,8 @@ module ets_usb (
   endfunction
 
   function automatic logic health_writable(input logic [3:0] addr);
-    return addr == 4'h2 || addr == 4'h4 || addr == 4'h5 || addr == 4'h9 || addr == 4'hA;
+    return addr == 4'h2 || addr == 4'h4 || addr == 4'h5 || addr == 4'h9 || addr == 4'hA ||
+           addr == 4'hD;
   endfunction
 
   assign usb_siwu_n = 1'b1;
@@ -264,6 +265,7 @@ module ets_usb (
       4'h9:    health_read = health_lock_timeout;
       4'hA:    health_read = health_retry_limit;
       4'hC:    health_read = health_cal[4];
+      4'hD:    health_read = health_cal[5];
       default: health_read = health_pll_fault;
     endcase
   end
@@ -325,7 +327,7 @@ module ets_usb (
           end else if (req_addr[15:4] == '0) begin
             resp_valid <= 1'b1;
             parse      <= P_COLLECT;
-            if (req_addr[3:0] > 4'hC)
+            if (req_addr[3:0] > 4'hD)
               resp_packet <= response(PK_ERROR, req_tag, req_addr, ERR_UNMAPPED);
             else if (req_opcode == OP_WRITE && !health_writable(req_addr[3:0]))
               resp_packet <= response(PK_ERROR, req_tag, req_addr, ERR_READ_ONLY);

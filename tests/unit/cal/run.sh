@@ -51,18 +51,24 @@ tb="$root/tests/unit/cal/tb_cal_engine.sv"
 
 for vectors in "${vector_files[@]}"; do
   name=$(basename "$vectors" .txt)
+  # the model's reference sequence runs with the model's vectors
+  sequence=()
+  if [ "$name" = model_vectors ]; then
+    [ -f "$out/model_vectors/reference.txt" ] || { echo "FAIL no reference sequence in $out/model_vectors"; exit 1; }
+    sequence=(+sequence="$out/model_vectors/reference.txt")
+  fi
 
   # engine in icarus, the testbench first so that its timescale reaches the design
   log="$out/tb_cal_engine_icarus_$name.log"
   iverilog -g2012 -o "$out/tb_cal_engine.vvp" "$tb" "${rtl[@]}" > "$log" 2>&1 &&
-    timeout 900 vvp -n "$out/tb_cal_engine.vvp" +vectors="$vectors" >> "$log" 2>&1
+    timeout 900 vvp -n "$out/tb_cal_engine.vvp" +vectors="$vectors" "${sequence[@]}" >> "$log" 2>&1
   result "tb_cal_engine_icarus $name" "$log"
 
   # engine in verilator
   log="$out/tb_cal_engine_verilator_$name.log"
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cal_engine \
     -Mdir "$out/obj_cal_engine" "$tb" "${rtl[@]}" > "$log" 2>&1 &&
-    timeout 900 "$out/obj_cal_engine/Vtb_cal_engine" +vectors="$vectors" >> "$log" 2>&1
+    timeout 900 "$out/obj_cal_engine/Vtb_cal_engine" +vectors="$vectors" "${sequence[@]}" >> "$log" 2>&1
   result "tb_cal_engine_verilator $name" "$log"
 done
 

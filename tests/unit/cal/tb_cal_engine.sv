@@ -25,13 +25,17 @@ module tb_cal_engine;
   logic             restore_window = 1'b0;
   logic             cal_restore_busy, cal_trim_valid;
   logic [7:0]       cal_trim_value;
-  logic [4:0][31:0] cal_regs;
+  logic [5:0][31:0] cal_regs;
   logic             round_mode, round_input;
   logic [1:0]       round_request;
   logic [1:0][4:0]  round_k;
   logic [3:0]       round_index;
   logic [1:0]       round_done = '0;
   logic [1:0]       round_spoiled = '0, round_rule = '0;
+  logic [1:0][3:0]  round_phase = '0;
+  logic [1:0]       round_phase_valid = '0;
+  logic [3:0]       reference_code;
+  logic             reference_valid;
   logic [20:0]      round_h;
   logic [19:0]      round_a;
   logic             shadow_request, shadow_at_once;
@@ -66,6 +70,8 @@ module tb_cal_engine;
   function automatic int last_n_of();     return int'(cal_regs[3][31:24]); endfunction
   function automatic int spoiled_of();    return int'(cal_regs[4][15:0]);  endfunction
   function automatic int rule_of();       return int'(cal_regs[4][16]);    endfunction
+  function automatic int phase_of();      return int'(cal_regs[4][23:20]); endfunction
+  function automatic int reference_of();  return int'(cal_regs[5]);        endfunction
 
   function automatic int n_of_trim(input logic [7:0] value);
     return (4 * int'(value[5:0]) + 5 * int'(value[7:6])) % 160;
@@ -112,16 +118,19 @@ module tb_cal_engine;
   always @(negedge round_request[0]) round_done[0] <= #7 1'b0;
   always @(negedge round_request[1]) round_done[1] <= #7 1'b0;
 
-  // the spoil flag and rule of the next round announced on each input
-  logic [1:0] next_spoiled = '0, next_rule = '0;
+  // the spoil flag, rule and m of the next round announced on each input
+  logic [1:0]      next_spoiled = '0, next_rule = '0, next_phase_valid = '0;
+  logic [1:0][3:0] next_phase = '0;
 
   task automatic finish_round(input int i, input counts_t h, input counts_t a);
     for (int q = 0; q < 16; q++) begin
       h_count[i][q] = h[q];
       a_count[i][q] = a[q];
     end
-    round_spoiled[i] = next_spoiled[i];
-    round_rule[i]    = next_rule[i];
+    round_spoiled[i]     = next_spoiled[i];
+    round_rule[i]        = next_rule[i];
+    round_phase[i]       = next_phase[i];
+    round_phase_valid[i] = next_phase_valid[i];
     #3.1 round_done[i] = 1'b1;
   endtask
 
@@ -281,6 +290,7 @@ module tb_cal_engine;
   // vectors, one round per line
   task automatic run_vectors(input string path);
     int file, count, k, n, verdict, delta, steps, line, i, value, rule, spoiled_before;
+    int phase, phase_valid, reference, reference_valid;
     counts_t h;
     counts_t a;
     int table_expected [16];
@@ -307,9 +317,9 @@ module tb_cal_engine;
       end
       count += $fscanf(file, "%d %d %d", verdict, delta, steps);
       for (int q = 0; q < 16; q++) count += $fscanf(file, "%d", table_expected[q]);
-      count += $fscanf(file, "%d", rule);
-      if (count != 54) begin
-        fail($sformatf("%s line %0d has %0d fields, 54 expected", path, line + 1, count));
+      count += $fscanf(file, "%d %d %d %d %d", rule, phase, phase_valid, reference, reference_valid);
+      if (count != 58) begin
+        fail($sformatf("%s line %0d has %0d fields, 58 expected", path, line + 1, count));
         break;
       end
       line++;
@@ -319,15 +329,17 @@ module tb_cal_engine;
       trim_index = 8'(n);
       restart_rounds();
       wait_idle_sender();
-      requested_before  = requested_of();
-      generation_before = generation_of();
-      loads_before      = loads;
-      passed_before     = passed_of();
-      held_before       = held_of();
-      delta_before      = delta_of();
-      spoiled_before    = spoiled_of();
-      next_spoiled[i]   = verdict == 5;
-      next_rule[i]      = 1'(rule);
+      requested_before    = requested_of();
+      generation_before   = generation_of();
+      loads_before        = loads;
+      passed_before       = passed_of();
+      held_before         = held_of();
+      delta_before        = delta_of();
+      spoiled_before      = spoiled_of();
+      next_spoiled[i]     = verdict == 5;
+      next_rule[i]        = 1'(rule);
+      next_phase[i]       = 4'(phase);
+      next_phase_valid[i] = 1'(phase_valid);
       play_round(i, h, a, seen);
       next_spoiled[i]   = 1'b0;
       if (!seen) continue;
@@ -336,6 +348,8 @@ module tb_cal_engine;
       // verdicts 0 and 4 count as held, 4 with its delta, and 5 as spoiled alone
       if (rule_of() != rule)
         fail($sformatf("vector %0d: CAL_SPOILED[16] %0d, expected rule %0d", line, rule_of(), rule));
+      if (phase_of() != phase)
+        fail($sformatf("vector %0d: CAL_SPOILED[23:20] %0d, expected m %0d", line, phase_of(), phase));
       if (spoiled_of() != spoiled_before + (verdict == 5 ? 1 : 0))
         fail($sformatf("vector %0d: %0d rounds spoiled, %0d before, verdict %0d", line, spoiled_of(),
                        spoiled_before, verdict));
@@ -377,14 +391,87 @@ module tb_cal_engine;
       end else if (loads != loads_before) begin
         fail($sformatf("vector %0d: table loaded for verdict %0d", line, verdict));
       end
+      if (reference_of() != 16 * reference_valid + reference)
+        fail($sformatf("vector %0d: CAL_REFERENCE %h, expected code %0d valid %0d", line, cal_regs[5], reference,
+                       reference_valid));
     end
     $fclose(file);
     $display("vectors: %0d rounds from %s", line, path);
     if (line == 0) fail("no vectors read");
   endtask
 
+  // reference sequence from power-up with auto-retrim on, one round or host write per line, each checked
+  // against the trim index, CAL_REFERENCE, the m of the last round and the enable that model.calibration
+  // gives after it
+  task automatic run_sequence(input string path);
+    int file, count, kind, i, k, n, phase, phase_valid, spoiled, rule, value, line;
+    int n_after, reference, last_phase, enabled, limit;
+    counts_t h;
+    counts_t a;
+    logic seen;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    line = 0;
+    while (!$feof(file)) begin
+      count = $fscanf(file, "%d %d %d %d %d %d %d %d", kind, i, k, n, phase, phase_valid, spoiled, rule);
+      if (count != 8) break;
+      for (int q = 0; q < 16; q++) begin
+        count += $fscanf(file, "%d", value);
+        h[q] = value;
+      end
+      for (int q = 0; q < 16; q++) begin
+        count += $fscanf(file, "%d", value);
+        a[q] = value;
+      end
+      count += $fscanf(file, "%d %d %d %d", n_after, reference, last_phase, enabled);
+      line++;
+      if (count != 44) begin
+        fail($sformatf("%s line %0d has %0d fields, 44 expected", path, line, count));
+        break;
+      end
+
+      if (kind == 1) begin
+        // host write, with the trim target set as the health unit would
+        host_write(16'(k), 32'(n));
+        if (k == 4) trim_index = 8'(n_of_trim({n[9:8], n[5:0]}));
+        restart_rounds();
+      end else begin
+        wait_request(i);
+        if (dut.round_n[i] != 8'(n) || dut.round_k[i] != 5'(k))
+          fail($sformatf("sequence %0d: round at n %0d k %0d, expected %0d %0d", line, dut.round_n[i],
+                         dut.round_k[i], n, k));
+        next_spoiled[i]     = 1'(spoiled);
+        next_rule[i]        = 1'(rule);
+        next_phase[i]       = 4'(phase);
+        next_phase_valid[i] = 1'(phase_valid);
+        play_round(i, h, a, seen);
+        next_spoiled[i]     = 1'b0;
+        // a retrim runs to its end and the rounds start again
+        limit = 0;
+        while ((trim_index != 8'(n_after) || cal_hold || state_of() != 1) && limit < 4000) begin
+          @(posedge ref_clk);
+          limit++;
+        end
+        wait_idle_sender();
+      end
+      cycles(4);
+      if (int'(trim_index) != n_after || reference_of() != reference || phase_of() != last_phase ||
+          int'(cal_regs[0][0]) != enabled)
+        fail($sformatf("sequence %0d: n %0d CAL_REFERENCE %h m %0d enable %b, expected %0d %h %0d %0d", line,
+                       trim_index, cal_regs[5], phase_of(), cal_regs[0][0], n_after, reference, last_phase,
+                       enabled));
+    end
+    $fclose(file);
+    $display("sequence: %0d events from %s", line, path);
+    if (line == 0) fail("no sequence read");
+  endtask
+
   // cases
-  string vector_path;
+  string vector_path, sequence_path;
   counts_t h;
   counts_t a;
   logic  seen;
@@ -392,6 +479,7 @@ module tb_cal_engine;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vector_path)) vector_path = "vectors.txt";
+    if (!$value$plusargs("sequence=%s", sequence_path)) sequence_path = "";
     cycles(5);
     @(negedge ref_clk);
     ref_rst = 1'b0;
@@ -399,6 +487,14 @@ module tb_cal_engine;
 
     if (cal_regs[0] != 32'h0000_1003) fail($sformatf("CAL_CONTROL resets to %h", cal_regs[0]));
     if (state_of() != 1) fail($sformatf("state %0d after power-on, expected 1", state_of()));
+    if (reference_of() != 0) fail($sformatf("CAL_REFERENCE %h after power-on", cal_regs[5]));
+
+    // the sequence runs first, since it starts from the state at power-up, and the reference is then
+    // written back to its reset value, which the vectors start from
+    if (sequence_path != "") begin
+      run_sequence(sequence_path);
+      host_write(16'h000D, 32'h0);
+    end
 
     // vectors with auto-retrim off, so a sweep or retrim condition is only counted
     run_vectors(vector_path);

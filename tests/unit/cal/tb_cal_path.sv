@@ -43,7 +43,10 @@ module tb_cal_path;
   logic        rb_ack, rb_error;
   logic [31:0] rb_rdata;
   logic              round_mode, round_input;
-  logic [1:0]        round_request, round_done, round_spoiled, round_rule;
+  logic [1:0]        round_request, round_done, round_spoiled, round_rule, round_phase_valid;
+  logic [1:0][3:0]   round_phase;
+  logic [3:0]        reference_code;
+  logic              reference_valid, histogram_rule;
   logic [1:0][4:0]   round_k;
   logic [3:0]        round_index;
   logic [20:0]       round_h;
@@ -73,7 +76,7 @@ module tb_cal_path;
   logic             restore_window = 1'b0;
   logic             cal_restore_busy, cal_trim_valid;
   logic [7:0]       cal_trim_value;
-  logic [4:0][31:0] cal_regs;
+  logic [5:0][31:0] cal_regs;
   logic             cal_hold;
   logic             acq_held = 1'b0;
   logic             writer_idle = 1'b1;
@@ -202,6 +205,11 @@ module tb_cal_path;
     // the engine's table is loaded at once, since acquisition is not running
     if (cal_next_gen != 8'd1) fail($sformatf("generation %0d after the load, expected 1", cal_next_gen));
     if (cal_regs[1][15:8] != 8'd1) fail($sformatf("engine generation %0d, expected 1", cal_regs[1][15:8]));
+
+    // with no reference the round ran under the pll a rule, and its m of 4 became the reference
+    if (cal_regs[5] != 32'h0000_0014 || cal_regs[4][16] || cal_regs[4][23:20] != 4'd4 || !histogram_rule)
+      fail($sformatf("CAL_REFERENCE %h CAL_SPOILED %h rule %b after the first table", cal_regs[5], cal_regs[4],
+                     histogram_rule));
     for (int w = 0; w < 4; w++) begin
       access(1'b0, 16'h0018 + 16'(w), '0, value);
       if (value !== expected_table[32*w +: 32])

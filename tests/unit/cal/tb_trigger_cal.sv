@@ -37,7 +37,10 @@ module tb_trigger_cal;
   logic        rb_ack, rb_error;
   logic [31:0] rb_rdata;
   logic              round_mode = 1'b0, round_input = 1'b0;
-  logic [1:0]        round_request = '0, round_done, round_spoiled, round_rule;
+  logic [1:0]        round_request = '0, round_done, round_spoiled, round_rule, round_phase_valid;
+  logic [1:0][3:0]   round_phase;
+  logic [3:0]        reference_code = 4'd4;
+  logic              reference_valid = 1'b1, histogram_rule;
   logic [1:0][4:0]   round_k = '0;
   logic [3:0]        round_index = '0;
   logic [20:0]       round_h;
@@ -178,6 +181,12 @@ module tb_trigger_cal;
     #(20000.0);
   endtask
 
+  task automatic check_phase(input logic [3:0] phase, input logic valid, input string what);
+    if (round_phase[0] !== phase || round_phase_valid[0] !== valid)
+      fail($sformatf("%s: round m %0d valid %b, expected %0d %b", what, round_phase[0], round_phase_valid[0],
+                     phase, valid));
+  endtask
+
   // one event on input 0 at a chosen code
   logic [7:0] seen_fine, seen_gen;
   logic [3:0] seen_code;
@@ -304,7 +313,7 @@ module tb_trigger_cal;
     fast_train(0, 300, 1000.0, 2000.0);
     end_round_0(1'b0, 1'b1, "fast trigger after the total was full");
 
-    // a change of rule in the round spoils it. m = 5 keeps the tap of m = 4, so only the rule moves.
+    // a change of rule and m in the round spoils it. m = 5 keeps the tap of m = 4, so only those move.
     start_round_0();
     edges(0, 100, 0);
     phase_override = 1'b1;
@@ -331,6 +340,51 @@ module tb_trigger_cal;
     #(20000.0);
     if (round_spoiled[0] !== 1'b0) fail("a host histogram changed the spoil flag");
     $display("case spoiled rounds done");
+
+    // the full rule needs a valid reference equal to m, and a round latches m beside the rule
+    reference_valid = 1'b0;
+    #(100000.0);
+    if (histogram_rule !== 1'b0) fail("full rule in force without a reference");
+    start_round_0();
+    edges(0, 300, 0);
+    end_round_0(1'b0, 1'b0, "no reference");
+    check_phase(4'd4, 1'b1, "no reference");
+
+    start_round_0();
+    edges(0, 100, 0);
+    reference_valid = 1'b1;
+    edges(0, 200, 0);
+    end_round_0(1'b1, 1'b0, "reference set in the round");
+    if (histogram_rule !== 1'b1) fail("full rule not in force at the reference");
+
+    // m moves in a round under the pll a rule, which alone spoils it
+    reference_code = 4'd9;
+    #(100000.0);
+    if (histogram_rule !== 1'b0) fail("full rule in force at m 4 with the reference 9");
+    start_round_0();
+    edges(0, 100, 0);
+    phase_override = 1'b1;
+    edges(0, 200, 0);
+    end_round_0(1'b1, 1'b0, "m changed under the pll a rule");
+    check_phase(4'd4, 1'b1, "m changed under the pll a rule");
+
+    reference_code = 4'd5;
+    #(100000.0);
+    if (histogram_rule !== 1'b1) fail("full rule not in force at m 5 with the reference 5");
+    start_round_0();
+    edges(0, 300, 0);
+    end_round_0(1'b0, 1'b1, "reference 5");
+    check_phase(4'd5, 1'b1, "reference 5");
+
+    start_round_0();
+    edges(0, 100, 0);
+    reference_code = 4'd4;
+    edges(0, 200, 0);
+    end_round_0(1'b1, 1'b1, "reference moved in the round");
+    phase_override = 1'b0;
+    #(100000.0);
+    if (histogram_rule !== 1'b1) fail("full rule not in force at m 4 with the reference 4");
+    $display("case reference done");
 
     // tables on core_clk, read and written by the host, looked up after the event fifo
     reg_write(16'h0010, 32'h4, 1'b0);

@@ -4,8 +4,9 @@
 Each line is one round: k n, the 16 full counts h, the 16 first-half counts a, then the expected
 verdict (0 held, 1 table, 2 retrim, 3 passing round with the sweep condition, 4 consistent round
 that is not uniform and opens a sweep, 5 spoiled), the delta in ps, the trim steps, the 16 table
-entries and the histogram hit rule of the round (1 full, 0 PLL A). Fields that a verdict does not
-define are 0.
+entries, the histogram hit rule of the round (1 full, 0 PLL A), its group phase m and valid bit, and
+the reference code and valid bit that CAL_REFERENCE holds after the round when the lines are played
+in order from power-up with auto-retrim off. Fields that a verdict does not define are 0.
 """
 import argparse
 import math
@@ -145,9 +146,10 @@ def build(seed, k_min):
             # SWEEP_CODES - 1 codes populated do not open a sweep and SWEEP_CODES do
             filled = [3, 0, 1, 2, 4, 5][:SWEEP_CODES - (index % 2)]
             h, a = round_for(k, n, 0.0, rng, empty=[q for q in range(16) if q not in filled])
-        rounds.append((k, n, h, a, index % 3 == 0, False))
+        phase, phase_valid = (3 * index + k) % 16, index % 13 != 6
+        rounds.append((k, n, h, a, index % 3 == 0, False, phase, phase_valid))
         if index % 5 == 0:
-            rounds.append((k, n, h, a, index % 3 != 0, True))
+            rounds.append((k, n, h, a, index % 3 != 0, True, (phase + 7) % 16, phase_valid))
     # bounds met exactly and just missed, with the parity of each bound
     for k in (max(k_min, 12), 16, 20):
         total = 2 ** k
@@ -159,14 +161,14 @@ def build(seed, k_min):
                 h[1] += share
                 h[2] += share
                 h[4] += total // 16 - edge_value - 2 * share
-                rounds.append((k, 5, h, even_half(h), True, False))
+                rounds.append((k, 5, h, even_half(h), True, False, excess, True))
         # retrim threshold, 625 |D| > 12 2^k
         for magnitude in (12 * total // 625, 12 * total // 625 + 1):
             h = [total // 16] * 16
             h[3] += magnitude // 2 + magnitude % 2
             h[7] -= magnitude // 2
             h[2] -= magnitude % 2
-            rounds.append((k, 9, h, even_half(h), True, False))
+            rounds.append((k, 9, h, even_half(h), True, False, 9, True))
         for excess in (0, 1):
             target = half_bound(k) + excess
             h = [total // 16] * 16
@@ -177,13 +179,14 @@ def build(seed, k_min):
             shift = (h[2] + target) // 2 - a[2]
             a[2] += shift
             a[3] -= shift
-            rounds.append((k, 6 + excess, h, a, True, False))
+            rounds.append((k, 6 + excess, h, a, True, False, 15 - excess, True))
     return rounds
 
 
 def from_model(folder):
-    # lines of model.calibration: k n h[16] a[16] verdict D delta steps new_n sweep table[16] rule spoiled,
-    # verdict 0 held, 1 passed, 2 a consistent round that opens a sweep, 3 spoiled
+    # lines of model.calibration: k n h[16] a[16] verdict D delta steps new_n sweep table[16] rule spoiled
+    # m m_valid reference reference_valid, verdict 0 held, 1 passed, 2 a consistent round that opens a
+    # sweep, 3 spoiled
     rounds = []
     files = sorted(Path(folder).glob("cal_k*.txt"))
     if not files:
@@ -191,12 +194,12 @@ def from_model(folder):
     for path in files:
         for number, line in enumerate(path.read_text().splitlines(), 1):
             fields = [int(v) for v in line.split()]
-            if len(fields) != 58:
-                raise SystemExit(f"FAIL {path}:{number} has {len(fields)} fields, 58 expected")
+            if len(fields) != 62:
+                raise SystemExit(f"FAIL {path}:{number} has {len(fields)} fields, 62 expected")
             k, n, h, a = fields[0], fields[1], fields[2:18], fields[18:34]
             model_verdict, _, delta, steps, _, sweep = fields[34:40]
             table = fields[40:56]
-            rule, spoiled = fields[56:58]
+            rule, spoiled, phase, phase_valid, reference, reference_valid = fields[56:62]
             if spoiled != (model_verdict == 3):
                 raise SystemExit(f"FAIL {path}:{number} has verdict {model_verdict} with spoiled {spoiled}")
             if model_verdict == 3:
@@ -211,8 +214,9 @@ def from_model(folder):
                 verdict = RETRIM
             else:
                 verdict = TABLE
-            rounds.append((k, n, h, a, rule, bool(spoiled),
-                           (verdict, delta, steps, table if verdict == TABLE else [0] * 16)))
+            rounds.append((k, n, h, a, rule, bool(spoiled), phase, bool(phase_valid),
+                           (verdict, delta, steps, table if verdict == TABLE else [0] * 16,
+                            reference, bool(reference_valid))))
     return rounds
 
 
@@ -226,19 +230,28 @@ def main(argv=None):
     if args.from_model:
         rounds = from_model(args.from_model)
     else:
-        rounds = [(k, n, h, a, int(full), spoiled, None) for k, n, h, a, full, spoiled in build(args.seed, args.k_min)]
+        rounds = [(k, n, h, a, int(full), spoiled, phase, phase_valid, None)
+                  for k, n, h, a, full, spoiled, phase, phase_valid in build(args.seed, args.k_min)]
     verdicts = [0] * 6
     disagree = 0
+    # the reference follows the m of every round that loads a table, and is invalid at power-up
+    reference, reference_valid = 0, False
     with open(args.out, "w") as handle:
-        for k, n, h, a, rule, spoiled, given in rounds:
+        for k, n, h, a, rule, spoiled, phase, phase_valid, given in rounds:
             assert sum(h) == 2 ** k and sum(a) == 2 ** (k - 1) and all(0 <= x <= y for x, y in zip(a, h))
             own = judge(k, n, h, a, spoiled)
-            verdict, delta, steps, table = given or own
-            if given and tuple(given[:3]) + tuple(given[3]) != tuple(own[:3]) + tuple(own[3]):
+            if own[0] == TABLE and phase_valid:
+                reference, reference_valid = phase, True
+            own = own + (reference, reference_valid)
+            verdict, delta, steps, table, line_reference, line_valid = given or own
+            if given and tuple(given[:3]) + tuple(given[3]) + tuple(given[4:]) != \
+                    tuple(own[:3]) + tuple(own[3]) + tuple(own[4:]):
                 disagree += 1
-                print(f"FAIL k {k} n {n}: model gives {given[:3]}, this script {own[:3]}")
+                print(f"FAIL k {k} n {n}: model gives {given[:3]} and reference {given[4:]}, "
+                      f"this script {own[:3]} and {own[4:]}")
             verdicts[verdict] += 1
-            fields = [k, n] + h + a + [verdict, delta, steps] + table + [rule]
+            fields = [k, n] + h + a + [verdict, delta, steps] + table + [rule, phase, int(phase_valid),
+                                                                         line_reference, int(line_valid)]
             handle.write(" ".join(str(v) for v in fields) + "\n")
     print(f"{len(rounds)} rounds: {verdicts[HELD]} held, {verdicts[TABLE]} table, {verdicts[RETRIM]} retrim, "
           f"{verdicts[SWEEP]} sweep, {verdicts[OPENS]} opening a sweep, {verdicts[SPOILED]} spoiled")

@@ -143,7 +143,7 @@ module tb_adc_rx;
   ets_adc_rx dut (
     .adc_data(adc_data), .adc_frame(adc_frame), .adc_bit_clk(adc_bit_clk),
     .bit_clk(adc_bit_clk[0]), .bit_rst(bit_rst), .cap_clk(cap_clk), .cap_rst(cap_rst),
-    .cap_time(cap_time), .group_phase(group_phase), .group_phase_valid(group_phase_valid),
+    .cap_time(cap_time), .group_phase(group_phase), .group_phase_valid(group_phase_valid), .histogram_rule(1'b0),
     .core_clk(core_clk), .core_rst(core_rst),
     .smp_valid(smp_valid), .smp_stamp(smp_stamp), .smp_data(smp_data),
     .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),

@@ -116,7 +116,8 @@ module tb_health;
   // it raises cal_restore_busy two cycles after restore_window rises and holds it restore_cycles
   logic             cal_restore_busy = 1'b0, cal_trim_valid = 1'b0;
   logic [7:0]       cal_trim_value = '0;
-  logic [4:0][31:0] cal_regs = {32'h0001_0C0D, 32'h0B00_0201, 32'h0004_0009, 32'h0003_0005, 32'h0000_1003};
+  logic [5:0][31:0] cal_regs = {32'h0000_0017, 32'h0071_0C0D, 32'h0B00_0201, 32'h0004_0009, 32'h0003_0005,
+                                32'h0000_1003};
   int               restore_cycles = 0;
   logic             window_before = 1'b0;
   int               restore_left = 0;
@@ -158,7 +159,7 @@ module tb_health;
   logic [12:0] health_status;
   logic [9:0]  health_sticky;
   logic [31:0] health_count, health_trim, health_lock_timeout, health_retry_limit, health_pll_fault;
-  logic [4:0][31:0] health_cal;
+  logic [5:0][31:0] health_cal;
   logic        acq_halt, acq_rearm, acq_recovery, fault;
   logic        rp_active, rp_req, rp_ack = 1'b0, rp_error = 1'b0;
   logic [15:0] rp_addr;
@@ -403,15 +404,18 @@ module tb_health;
     expect_register(16'h0006, 32'h0003_0005, "CAL_STATUS from the engine");
     expect_register(16'h0007, 32'h0004_0009, "CAL_ROUNDS from the engine");
     expect_register(16'h0008, 32'h0B00_0201, "CAL_RETRIMS from the engine");
-    expect_register(16'h000C, 32'h0001_0C0D, "CAL_SPOILED from the engine");
+    expect_register(16'h000C, 32'h0071_0C0D, "CAL_SPOILED from the engine");
+    expect_register(16'h000D, 32'h0000_0017, "CAL_REFERENCE from the engine");
     begin
       logic [7:0] kind;
       transact(8'h02, 16'h000B, 32'h1, kind, value);
       check(kind == 8'h83 && value == 32'd2, "PLL_FAULT is read-only");
       transact(8'h02, 16'h000C, 32'h1, kind, value);
       check(kind == 8'h83 && value == 32'd2, "CAL_SPOILED is read-only");
-      transact(8'h01, 16'h000D, 32'h0, kind, value);
-      check(kind == 8'h83 && value == 32'd1, "0x000D is unmapped");
+      transact(8'h01, 16'h000E, 32'h0, kind, value);
+      check(kind == 8'h83 && value == 32'd1, "0x000E is unmapped");
+      transact(8'h02, 16'h000E, 32'h0, kind, value);
+      check(kind == 8'h83 && value == 32'd1, "a write of 0x000E is refused as unmapped");
       transact(8'h01, 16'h000F, 32'h0, kind, value);
       check(kind == 8'h83 && value == 32'd1, "0x000F is unmapped");
     end
@@ -423,13 +427,14 @@ module tb_health;
     for (int i = 0; i < 8; i++) write_register(stored[i][47:32], stored[i][31:0]);
     write_register(16'h0005, 32'h0000_1007);
     write_register(16'h0043, 32'h0000_0003);
+    write_register(16'h000D, 32'h0000_0014);
     #1000;
     expect_register(16'h0009, TIMEOUT_TICKS, "LOCK_TIMEOUT written");
     begin
       logic same;
-      same = host_writes.size() == 12 && host_writes[0] == {16'h0009, 32'(TIMEOUT_TICKS)} &&
+      same = host_writes.size() == 13 && host_writes[0] == {16'h0009, 32'(TIMEOUT_TICKS)} &&
              host_writes[1] == {16'h000A, 32'd4} && host_writes[10] == {16'h0005, 32'h0000_1007} &&
-             host_writes[11] == {16'h0043, 32'h0000_0003};
+             host_writes[11] == {16'h0043, 32'h0000_0003} && host_writes[12] == {16'h000D, 32'h0000_0014};
       for (int i = 0; i < 8 && same; i++) same = host_writes[i + 2] === stored[i];
       check(same, $sformatf("every host write reaches the engine once, in order (%0d seen)", host_writes.size()));
     end

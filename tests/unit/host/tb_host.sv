@@ -53,7 +53,7 @@ module tb_host;
   logic [12:0] health_status;
   logic [9:0]  health_sticky;
   logic [31:0] health_count, health_trim, health_lock_timeout, health_retry_limit, health_pll_fault;
-  logic [4:0][31:0] health_cal;
+  logic [5:0][31:0] health_cal;
   logic        host_write_valid, acq_up, restore_window;
   logic [15:0] host_write_addr;
   logic [31:0] host_write_data;
@@ -76,7 +76,7 @@ module tb_host;
     .host_write_valid(host_write_valid), .host_write_addr(host_write_addr), .host_write_data(host_write_data),
     .trim_index(trim_index), .acq_up(acq_up), .restore_window(restore_window),
     .cal_restore_busy(1'b0), .cal_trim_valid(1'b0), .cal_trim_value(8'h00),
-    .cal_regs({32'h0001_0500, 32'h0000_0400, 32'h0000_0300, 32'h0000_0200, 32'h0000_1003}),
+    .cal_regs({32'h0000_0014, 32'h0041_0500, 32'h0000_0400, 32'h0000_0300, 32'h0000_0200, 32'h0000_1003}),
     .acq_halt(acq_halt), .acq_rearm(acq_rearm),
     .rp_active(rp_active), .rp_req(rp_req), .rp_addr(rp_addr), .rp_wdata(rp_wdata), .rp_ack(rp_ack),
     .rp_error(rp_error),
@@ -344,8 +344,10 @@ module tb_host;
     transact(8'h01, 16'h0010, 0, 8'h81, 32'h5, "TRIG_CONTROL read");
     transact(8'h02, 16'h0040, 32'h1, 8'h83, 32'd2, "read-only write");
     transact(8'h01, 16'h0016, 0, 8'h83, 32'd1, "unmapped read");
-    transact(8'h01, 16'h000D, 0, 8'h83, 32'd1, "unmapped health read");
-    transact(8'h01, 16'h000C, 0, 8'h81, 32'h0001_0500, "CAL_SPOILED read from the engine");
+    transact(8'h01, 16'h000E, 0, 8'h83, 32'd1, "unmapped health read");
+    transact(8'h01, 16'h000C, 0, 8'h81, 32'h0041_0500, "CAL_SPOILED read from the engine");
+    transact(8'h01, 16'h000D, 0, 8'h81, 32'h0000_0014, "CAL_REFERENCE read from the engine");
+    transact(8'h02, 16'h000D, 32'h0000_0017, 8'h82, 0, "CAL_REFERENCE write");
     transact(8'h01, 16'h0005, 0, 8'h81, 32'h0000_1003, "CAL_CONTROL read from the engine");
     transact(8'h01, 16'h0008, 0, 8'h81, 32'h0000_0400, "CAL_RETRIMS read from the engine");
     transact(8'h02, 16'h0006, 0, 8'h83, 32'd2, "CAL_STATUS write");

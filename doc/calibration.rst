@@ -43,11 +43,16 @@ a verdict 2 round starts a sweep. A round that the trigger unit announces
 spoiled (a word with two rises, or a change of the histogram hit rule) gets
 verdict 3 whatever its counts, is counted in CAL_SPOILED[15:0] alone and
 leaves a sweep at its step without being one of its repeats.
-``model.calibration.evaluate`` takes the rule of the round and its spoil flag,
-and the engine model keeps the rule of the last round as CAL_SPOILED[16]
-does. The 30 ps threshold leaves 10 ps of the
-40 ps budget for the edge cells' own skew, because a retrim lands within half
-a step (19.5 ps) of the measured zero.
+``model.calibration.evaluate`` takes the rule of the round, its spoil flag and
+its m with the valid bit, and the engine model keeps the rule and m of the
+last round as CAL_SPOILED[16] and [23:20] do. The engine model also keeps
+CAL_REFERENCE (``reference_code``, ``reference_valid`` and the adoption mark
+``adopt``) by the rules of the specification, and
+``model.calibration.host_write`` applies the host writes that reach the
+engine: CAL_REFERENCE, CLOCK_TRIM, CAL_CONTROL and the writes that stop it.
+The 30 ps threshold leaves 10 ps of the 40 ps budget for the edge cells' own
+skew, because a retrim lands within half a step (19.5 ps) of the measured
+zero.
 
 A sweep visits n0 + 10 i (mod 160) for i = 1 to 15. A round at a sweep index
 that does not pass (verdict 0 or 2) repeats at the same n at most twice, so
@@ -61,9 +66,9 @@ Round vectors
 
 ``python3 -m model.calibration vectors DIR`` writes ``cal_k08.txt`` to
 ``cal_k20.txt``, one round per line, with seed 20261222 unless ``--seed`` is
-given. The files are not committed, because the engine testbench makes them
-in its own build folder. Each line holds 58 decimal fields separated by
-spaces:
+given, and the reference sequence ``reference.txt`` (below). The files are not
+committed, because the engine testbench makes them in its own build folder.
+Each line of a round file holds 62 decimal fields separated by spaces:
 
 =========== ======= ==================================================
 Field       Count   Content
@@ -81,6 +86,9 @@ sweep       1       1 when the sweep condition holds, 0 with verdict 0 or 3
 table       16      table entries, all 0 when no table is computed
 rule        1       histogram hit rule of the round, 1 full, 0 PLL A
 spoiled     1       1 when the round is announced spoiled
+m           1       group phase latched by the round, 0 to 15
+m valid     1       1 when m was valid at the round start
+reference   2       CAL_REFERENCE code and valid bit after the round
 =========== ======= ==================================================
 
 Every file contains the uniform round, both sides of the 10 % rule on three
@@ -99,7 +107,23 @@ retrim wraps modulo 160 in some line. Every third round is taken under the
 PLL A rule and the others under the full rule, and every seventh is written
 once more as a spoiled round under the other rule, so the engine testbench
 sees the rule of the last round change both ways and a spoiled round of
-every verdict.
+every verdict. Round i of a file has m = (5 i + k) mod 16, invalid when i mod
+11 is 5, and a spoiled copy takes the next code. The reference fields follow
+the lines in file order from power-up with auto-retrim off, as the testbench
+plays them, so only table loads move the reference there.
+
+``reference.txt`` is a sequence from power-up with auto-retrim on at k = 12,
+one event per line: the kind (0 round, 1 host write), the input, k and n of a
+round or the address and data of a write, m, its valid bit, the spoil flag,
+the rule, h0 to h15 and a0 to a15 (0 for a write), then the trim index,
+CAL_REFERENCE, CAL_SPOILED[23:20] and CAL_CONTROL[0] that the engine model
+gives after the event, 44 fields in all. It holds table loads, formula retrims
+of 2, -2, 3 and -3 indices, adoptions by a judged round and by a spoiled round
+with and without a valid m, and a pending adoption cleared by a CLOCK_TRIM
+write, a stop through CAL_CONTROL, a table write and a HIST_CONTROL write, and
+host writes of CAL_REFERENCE with the valid bit set and clear. The engine
+testbench plays it first and then writes CAL_REFERENCE back to 0 before the
+round files.
 
 A round with the sweep condition requests no retrim and computes no table.
 The reported delta never reaches the 16-bit saturation, because \|D\| <= N

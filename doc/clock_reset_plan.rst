@@ -279,7 +279,7 @@ ref_clk             core_clk     ets_sync of the replay request, the     S    12
 ref_clk             core_clk     replay address and data                 H    25 ns
 core_clk            ref_clk      ets_sync of replay done and error       S    40 ns
 ref_clk             usb_clk      snapshot toggle, and its answer back    S    16.7 ns, 40 ns
-ref_clk             usb_clk      health snapshot, 271 bits               H    33.3 ns
+ref_clk             usb_clk      health snapshot, 303 bits               H    33.3 ns
 ref_clk             every domain ets_reset_sync, three stages            S    T of the domain
 every domain        every domain ets_reset_sync of the far side of an    S    T of the domain
                                  ets_async_fifo or ets_pulse_sync
@@ -287,7 +287,7 @@ every domain        every domain ets_reset_sync of the far side of an    S    T 
 
 The health snapshot holds HEALTH_STATUS (13 bits), HEALTH_STICKY (10),
 HEALTH_COUNT (32), CLOCK_TRIM (16), LOCK_TIMEOUT (16), RETRY_LIMIT (4),
-PLL_FAULT (20) and the five registers of the calibration engine (160). It is
+PLL_FAULT (20) and the six registers of the calibration engine (192). It is
 loaded on ref_clk only when the previous one has been taken on usb_clk, and
 stays still until usb_clk has taken it, so every bit is sampled at least one
 synchronizer delay after its last change. The calibration engine runs on
@@ -301,21 +301,31 @@ level announces it. The engine sets k, the shadow tables, mask, generation
 and at once flag a ref_clk cycle before it raises the level, and changes
 none of them until the answer has fallen. A frozen round is read through
 the engine's code multiplexer, whose select is a ref_clk register, while
-round_done is high. The spoil flag and hit rule of a round are final a
+round_done is high. The spoil flag, hit rule and m of a round are final a
 capture cycle before round_done rises and stay still while it is high, so
 the engine takes them with the round like its counts.
+
+The reference code and its valid bit cross bit by bit in one ets_sync,
+without a hand-shake. A change whose bits arrive a capture cycle apart can
+show an intermediate code for that cycle. That code can change the rule in
+force for a cycle only, which spoils the round in progress as any change of
+the rule does. Outside the engine's rounds it can count at most the word of
+that cycle in HIST_0 or HIST_1 under the other rule, and the reference
+changes only at a table load, after a small formula retrim and by a host
+write.
 
 =================== ============ ======================================= ==== =================
 From                To           Primitive                               Rule Bound
 =================== ============ ======================================= ==== =================
 ref_clk             cap_clk[0]   ets_sync of round_mode and the two      S    6.25 ns
-                                 round requests
+                                 round requests, and of the reference
+                                 code and its valid bit
 ref_clk             cap_clk[0]   round k of each input, into the count   H    12.5 ns
                                  masks
 cap_clk[0]          ref_clk      ets_sync of the two round_done levels   S    40 ns
 cap_clk[0]          ref_clk      frozen round counts through the code    H    80 ns
-                                 multiplexer, round spoil flags and
-                                 rules
+                                 multiplexer, round spoil flags, rules
+                                 and m
 ref_clk             core_clk     ets_sync of the shadow request and of   S    12.5 ns
                                  cal_hold
 ref_clk             core_clk     shadow tables, mask, generation and at  H    25 ns

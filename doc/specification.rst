@@ -919,9 +919,33 @@ CAL_SPOILED[15:0], saturating, and withdraws the request, so the next round
 starts at the same n and k. A spoiled round is neither passed nor held. It
 changes neither the reported delta nor a sweep in progress, which stays at
 its step without counting the round as a repeat, and it opens no sweep, so a
-grant stays held. CAL_SPOILED[16] keeps the hit rule of the last round that
-the engine judged or spoiled, taken from the trigger unit with the round.
-Like the other engine counters, both are cleared only by the power-on reset.
+grant stays held. CAL_SPOILED[16] and [23:20] keep the hit rule and m of the
+last round that the engine judged or spoiled, taken from the trigger unit
+with the round. Like the other engine counters, they are cleared only by the
+power-on reset.
+
+Reference. The engine keeps the reference code of the full hit rule (section
+Histogram hit rule) in CAL_REFERENCE, a 4-bit code and a valid bit that only
+the power-on reset clears. It drives both to the trigger unit as ref_clk
+levels. Each round comes with the m and valid bit that the trigger unit
+latched at its start, and the reference is set from them as follows.
+
+* A table load sets the code to the m of the round that gave the table and
+  sets the valid bit.
+* A passing round that queues a formula retrim (step 4 above, with
+  auto-retrim set) of at most two trim indices either way marks the reference
+  for adoption. The next round that the engine judges or confirms spoiled
+  clears the mark, and if its m is valid it sets the code to that m and sets
+  the valid bit.
+* A host write of CAL_REFERENCE sets the code from bits [3:0] and the valid
+  bit from bit [4], whether the engine is on or off. It is applied after the
+  engine's own update in the same cycle.
+
+A stop of the engine, a host write of CLOCK_TRIM and a retrim dropped at the
+apply step clear the mark. Sweep retrims, a retrim of three or more indices
+and a request without auto-retrim never set it. A round whose m is not valid
+leaves the reference as it is, and so do a stop, a restart by CAL_CONTROL and
+every loss.
 
 The counts of a round are multinomial with p = 1/16 per code of nominal
 width. D then has a standard deviation of sqrt(N) / 2, so delta has
@@ -1501,16 +1525,16 @@ restore_window    out  1     high from the end of the replay until the halt is
 cal_restore_busy  in   1     the halt is not released while it is high
 cal_trim_valid    in   1     one cycle, sets the targets from cal_trim_value
 cal_trim_value    in   8     {TRIM_D, TRIM_C}, TRIM_C 0 to 39
-cal_regs          in   160   CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS,
-                             CAL_SPOILED in words 0 to 4, sent in the health
-                             snapshot
+cal_regs          in   192   CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS,
+                             CAL_SPOILED and CAL_REFERENCE in words 0 to 5,
+                             sent in the health snapshot
 ================= ==== ===== ===================================================
 
 Every copy that reaches ref_clk is passed on as a host write, also those of
-HEALTH_STICKY, LOCK_TIMEOUT and RETRY_LIMIT. Writes replayed from the store
-never are. The halt is released no earlier than the eighth cycle of
-restore_window, and cal_restore_busy is sampled there, so the engine must
-raise it by then.
+HEALTH_STICKY, LOCK_TIMEOUT, RETRY_LIMIT and CAL_REFERENCE. Writes replayed
+from the store never are. The halt is released no earlier than the eighth
+cycle of restore_window, and cal_restore_busy is sampled there, so the engine
+must raise it by then.
 
 Settings store
 ~~~~~~~~~~~~~~

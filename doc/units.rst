@@ -152,7 +152,8 @@ load. It owns the capture time counter ``cap_time`` (40 bits, +1 per capture
 cycle) and exports it to ets_adc_rx. Its event outputs are the evt_* signals
 of the boundary, and it drives cal_next_gen and takes acq_open and
 acq_running. CAL_ID and the tables are served on core_clk, every other
-register in the capture domain. Towards ets_cal_engine:
+register in the capture domain. It gives ets_adc_rx histogram_rule, the hit
+rule in force on input 0 (cap_clk[0]). Towards ets_cal_engine:
 
 =================== ====== ======= ============ ===========================================
 Signal              Dir    Width   Domain       Function
@@ -167,12 +168,18 @@ round_index         in     4       ref_clk      code read through round_h and ro
 round_h, round_a    out    21, 20  cap_clk[0]   full and first-half count of the code,
                                                 stable while round_done is high
 round_spoiled       out    2       cap_clk[0]   level per input: the round held a word with
-                                                two rises or a change of the hit rule, set
+                                                two rises or a change of the hit rule or of
+                                                m, set
                                                 before round_done rises, stable while it
                                                 is high
 round_rule          out    2       cap_clk[0]   level per input: hit rule latched at the
                                                 round start (1 full, 0 PLL A), stable like
                                                 round_spoiled
+round_phase,        out    2 x 4,  cap_clk[0]   m and its valid bit latched at the round
+round_phase_valid          2                    start, stable like round_spoiled
+reference_code,     in     4, 1    ref_clk      reference code of the full rule and its
+reference_valid                                 valid bit (CAL_REFERENCE), each bit
+                                                synchronized alone
 shadow_request      in     1       ref_clk      level: a shadow is offered
 shadow_mask,        in     2, 8, 1 ref_clk      tables to load, their generation and the
 shadow_generation,                              at once flag, set before the request rises
@@ -188,25 +195,28 @@ ets_cal_engine
 Runs on ref_clk with the power-on reset ref_rst only, which ets_shell makes
 from flip-flop initial values like the health unit's own. It takes the host
 writes, trim index, acq_up and restore window from ets_health and gives it
-cal_restore_busy, the trim pulse and the five CAL registers (cal_regs[0] to
-[4] are CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS and CAL_SPOILED). It
+cal_restore_busy, the trim pulse and the six CAL registers (cal_regs[0] to
+[5] are CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS, CAL_SPOILED and
+CAL_REFERENCE). It
 drives cal_hold, which ets_shell passes to core_clk through an ets_sync, and
 synchronizes round_done, shadow_ack, acq_held and the ring's writer_idle
-(sdram_clk) itself. round_spoiled and round_rule are taken with the round
-once its round_done is seen, without a synchronizer of their own. It reads a
+(sdram_clk) itself. round_spoiled, round_rule and round_phase are taken with
+the round once its round_done is seen, without a synchronizer of their own. It reads a
 round a code at a time and judges it serially, in at most about 250 cycles,
 and confirms a spoiled round without reading it.
 
 ets_adc_rx
 ~~~~~~~~~~
 
-Pads adc_data, adc_frame, adc_bit_clk in; bit_clk (global from adc_bit_clk[0]),
-bit_rst, cap_clk, cap_rst, cap_time, core_clk, core_rst in; smp_* out on
-core_clk; frame_lock and trained out (cap_clk[0]); latency_changed, a pulse on
-cap_clk[0] when a training gives a latency other than the one before;
-adc_reset and adc_pwdn pin outputs; register port. The bit clock phase is
-measured by sampling a flip-flop that toggles on bit_clk with 16 capture-phase
-cells, because the spare bit clock pads feed their own IDDRX1F.
+Pads adc_data, adc_frame, adc_bit_clk in; bit_clk (global from
+adc_bit_clk[0]), bit_rst, cap_clk, cap_rst, cap_time, core_clk, core_rst in;
+group_phase, group_phase_valid and histogram_rule in (cap_clk[0], the last
+from ets_trigger for SAMPLE_LATENCY[29]); smp_* out on core_clk; frame_lock
+and trained out (cap_clk[0]); latency_changed, a pulse on cap_clk[0] when a
+training gives a latency other than the one before; adc_reset and adc_pwdn pin
+outputs; register port. The bit clock phase is measured by sampling a
+flip-flop that toggles on bit_clk with 16 capture-phase cells, because the
+spare bit clock pads feed their own IDDRX1F.
 
 ets_health
 ~~~~~~~~~~

@@ -95,7 +95,11 @@ module ets_tdc
   logic       pad;
   logic [3:0] idle_tap;
   logic [3:2] idle_late;
-  logic [7:0] tap_0, tap_3, tap_8, tap_11, tap_11_late, early_word, arrived, padding, b_aligned;
+  logic [7:0] tap_0, tap_3, tap_8, tap_11, tap_11_late, arrived, padding, b_aligned;
+
+  // the early taps are merged in a LUT of their own, so the taps of the falling edge, which have half a
+  // cycle, reach arrived through one LUT
+  (* keep *) logic [7:0] early_word;
 
   // tap and padding for each m, so that the b word of s = nT + (m/16)T meets pll a word n for
   // m <= 11 and word n + 1 for m >= 12, four cycles after that word's aligned stage

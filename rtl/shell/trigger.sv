@@ -392,17 +392,32 @@ module ets_trigger
   end
 
   // trigger counters
+  // like the histogram counters, each stops at its top value through a flag, which keeps the compare
+  // off the counter enable
   logic [31:0] edges, suppressed, declined;
+  logic        edges_top, suppressed_top, declined_top;
 
   always_ff @(posedge clk or posedge local_rst) begin
     if (local_rst) begin
-      edges      <= '0;
-      suppressed <= '0;
-      declined   <= '0;
+      edges          <= '0;
+      suppressed     <= '0;
+      declined       <= '0;
+      edges_top      <= 1'b0;
+      suppressed_top <= 1'b0;
+      declined_top   <= 1'b0;
     end else begin
-      if (edge_seen && edges != '1) edges <= edges + 1'b1;
-      if (edge_seen && !qualified && suppressed != '1) suppressed <= suppressed + 1'b1;
-      if (qualified && event_full && declined != '1) declined <= declined + 1'b1;
+      if (edge_seen && !edges_top) begin
+        edges     <= edges + 1'b1;
+        edges_top <= edges == 32'hFFFF_FFFE;
+      end
+      if (edge_seen && !qualified && !suppressed_top) begin
+        suppressed     <= suppressed + 1'b1;
+        suppressed_top <= suppressed == 32'hFFFF_FFFE;
+      end
+      if (qualified && event_full && !declined_top) begin
+        declined     <= declined + 1'b1;
+        declined_top <= declined == 32'hFFFF_FFFE;
+      end
     end
   end
 

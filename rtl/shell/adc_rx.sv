@@ -261,11 +261,12 @@ module ets_adc_rx
 
   logic             work_start, working;
   logic [4:0]       work_lane, frame_lane;
-  logic [7:1][4:0]  stage_lane;
-  logic [7:1]       stage_valid;
+  logic [8:1][4:0]  stage_lane;
+  logic [8:1]       stage_valid;
+  logic [15:0][1:0] pair_phase;
+  logic [15:0][5:0] pair_start, pair_end, pair_first;
   logic [3:0][1:0]  pick_phase;
   logic [3:0][5:0]  pick_start, pick_end, pick_first;
-  logic [1:0]       pick_group;
   logic [1:0]       work_phase;
   logic [5:0]       work_start_step, work_end_step, work_first;
   logic [6:0]       edge_position, eye_middle, lane_centre, offset_frame, sum_frame, setting_frame;
@@ -273,7 +274,6 @@ module ets_adc_rx
   logic [7:0]       eye_difference, eye_offset;
   logic [8:0]       lane_sum;
 
-  // the lane pick is split into eight-to-one and four-to-one stages, to keep bit_clk
   // frame lane of a data lane, as compares rather than a division by six
   function automatic logic [4:0] frame_of(input logic [4:0] data_lane);
     if (data_lane < 5'd6)       return 5'(FRAME_LANE);
@@ -282,26 +282,35 @@ module ets_adc_rx
     else                   return 5'(FRAME_LANE + 3);
   endfunction
 
+  // the lane registers sit by their pads along the edge of the die, so the lane pick is registered
+  // at two to one beside them before the four-to-one levels. a registered eight-to-one level
+  // crossed about 35 rows out and back between two registers and missed bit_clk.
   always_ff @(posedge bit_clk) begin
-    for (int g = 0; g < 4; g++) begin
-      if (8 * g + int'(work_lane[2:0]) < LANES) begin
-        pick_phase[g] <= phase[8 * g + int'(work_lane[2:0])];
-        pick_start[g] <= edge_start[8 * g + int'(work_lane[2:0])];
-        pick_end[g]   <= edge_end[8 * g + int'(work_lane[2:0])];
-        pick_first[g] <= eye_first[8 * g + int'(work_lane[2:0])];
+    for (int p = 0; p < 16; p++) begin
+      if (2 * p + int'(work_lane[0]) < LANES) begin
+        pair_phase[p] <= phase[2 * p + int'(work_lane[0])];
+        pair_start[p] <= edge_start[2 * p + int'(work_lane[0])];
+        pair_end[p]   <= edge_end[2 * p + int'(work_lane[0])];
+        pair_first[p] <= eye_first[2 * p + int'(work_lane[0])];
       end else begin
-        pick_phase[g] <= '0;
-        pick_start[g] <= '0;
-        pick_end[g]   <= '0;
-        pick_first[g] <= '0;
+        pair_phase[p] <= '0;
+        pair_start[p] <= '0;
+        pair_end[p]   <= '0;
+        pair_first[p] <= '0;
       end
     end
-    pick_group <= work_lane[4:3];
 
-    work_phase      <= pick_phase[pick_group];
-    work_start_step <= pick_start[pick_group];
-    work_end_step   <= pick_end[pick_group];
-    work_first      <= pick_first[pick_group];
+    for (int g = 0; g < 4; g++) begin
+      pick_phase[g] <= pair_phase[4 * g + int'(stage_lane[1][2:1])];
+      pick_start[g] <= pair_start[4 * g + int'(stage_lane[1][2:1])];
+      pick_end[g]   <= pair_end[4 * g + int'(stage_lane[1][2:1])];
+      pick_first[g] <= pair_first[4 * g + int'(stage_lane[1][2:1])];
+    end
+
+    work_phase      <= pick_phase[stage_lane[2][4:3]];
+    work_start_step <= pick_start[stage_lane[2][4:3]];
+    work_end_step   <= pick_end[stage_lane[2][4:3]];
+    work_first      <= pick_first[stage_lane[2][4:3]];
 
     edge_position <= (work_phase == 2'd3) ? 7'(work_start_step) + 7'(work_end_step) :
                                             {work_start_step, 1'b0};
@@ -314,7 +323,7 @@ module ets_adc_rx
     else if (edge_position >= 7'(HALF_BIT_TAPS)) lane_centre <= edge_position - 7'(HALF_BIT_TAPS);
     else                                          lane_centre <= edge_position + 7'(HALF_BIT_TAPS);
     centre_found <= edge_seen;
-    frame_lane   <= frame_of(stage_lane[3]);
+    frame_lane   <= frame_of(stage_lane[4]);
 
     eye_difference <= 8'(lane_centre) - 8'(centre[frame_lane]);
     offset_frame   <= centre[frame_lane];
@@ -341,8 +350,8 @@ module ets_adc_rx
       lane_setting <= '0;
       outside      <= '0;
     end else begin
-      stage_lane  <= {stage_lane[6:1], work_lane};
-      stage_valid <= {stage_valid[6:1], working};
+      stage_lane  <= {stage_lane[7:1], work_lane};
+      stage_valid <= {stage_valid[7:1], working};
 
       if (work_start) begin
         working   <= 1'b1;
@@ -352,18 +361,28 @@ module ets_adc_rx
         if (work_lane == 5'(DATA_LANES - 1)) working <= 1'b0;
       end
 
-      if (stage_valid[4] && stage_lane[4] >= 5'(DATA_LANES)) centre[stage_lane[4]] <= lane_centre;
+      if (stage_valid[5] && stage_lane[5] >= 5'(DATA_LANES)) centre[stage_lane[5]] <= lane_centre;
 
       if (loading) outside <= '0;
-      if (stage_valid[7] && stage_lane[7] < 5'(DATA_LANES)) begin
-        outside[stage_lane[7]] <= setting_own && lane_sum[8:7] != 2'b00;
-        if (!setting_own)     lane_setting[stage_lane[7]] <= setting_frame;
-        else if (lane_sum[8]) lane_setting[stage_lane[7]] <= 7'd0;
-        else if (lane_sum[7]) lane_setting[stage_lane[7]] <= 7'd127;
-        else                  lane_setting[stage_lane[7]] <= lane_sum[6:0];
+      if (stage_valid[8] && stage_lane[8] < 5'(DATA_LANES)) begin
+        outside[stage_lane[8]] <= setting_own && lane_sum[8:7] != 2'b00;
+        if (!setting_own)     lane_setting[stage_lane[8]] <= setting_frame;
+        else if (lane_sum[8]) lane_setting[stage_lane[8]] <= 7'd0;
+        else if (lane_sum[7]) lane_setting[stage_lane[8]] <= 7'd127;
+        else                  lane_setting[stage_lane[8]] <= lane_sum[6:0];
       end
     end
   end
+
+  // RELOAD_CYCLES covers the lane pipeline with a few cycles to spare, and the tap setting reads
+  // every target from its second cycle on
+`ifndef SYNTHESIS
+  always @(posedge bit_clk) begin
+    if (!bit_rst)
+      assert (!(train_state == T_SET && (working || stage_valid != '0)))
+        else $error("lane settings still in the pipeline when the taps are set");
+  end
+`endif
 
   // pattern check, every data lane against its two bits of the pattern word
   logic [DATA_LANES-1:0] lane_wrong, pattern_miss;

@@ -186,8 +186,7 @@ module ets_trigger
   for (genvar i = 0; i < 2; i++) begin : histogram_unit
     logic [15:0]       bump, at_top;
     logic              bump_any, clearing, request_seen, round_start, round_active;
-    logic              round_clear, active_bump, spoiled_bump, rule_bump;
-    logic [4:0]        phase_bump;
+    logic              round_clear, clear_bump, active_bump, spoiled_bump, rule_bump, phase_differs;
     logic [21:0]       full_left, half_left, full_load, half_load;
     logic              total_full, total_half, half_taken, counting, increment, at_half, at_full;
     logic [15:0][31:0] histogram;
@@ -254,28 +253,31 @@ module ets_trigger
     always_ff @(posedge clk or posedge local_rst) begin
       if (local_rst) begin
         round_clear          <= 1'b0;
+        clear_bump           <= 1'b0;
         active_bump          <= 1'b0;
         spoiled_bump         <= 1'b0;
         rule_bump            <= 1'b0;
-        phase_bump           <= '0;
+        phase_differs        <= 1'b0;
         round_spoiled[i]     <= 1'b0;
         round_rule[i]        <= 1'b0;
         round_phase[i]       <= '0;
         round_phase_valid[i] <= 1'b0;
       end else begin
-        round_clear  <= round_start;
-        active_bump  <= round_active;
-        spoiled_bump <= hist_spoiled[i];
-        rule_bump    <= hist_rule[i];
-        phase_bump   <= phase_stage[3];
+        round_clear   <= round_start;
+        clear_bump    <= round_clear;
+        active_bump   <= round_active;
+        spoiled_bump  <= hist_spoiled[i];
+        rule_bump     <= hist_rule[i];
+        phase_differs <= phase_stage[3] != {round_phase_valid[i], round_phase[i]};
 
+        // m is compared with the latched m a cycle ahead, so the compare is off the flag's enable. in
+        // the cycle after the latch that compare still saw the previous round's m and is ignored.
         if (round_clear) begin
           round_spoiled[i] <= 1'b0;
           round_rule[i]    <= hist_rule[i];
           {round_phase_valid[i], round_phase[i]} <= phase_stage[3];
         end else if (active_bump && !total_full &&
-                     (spoiled_bump || rule_bump != round_rule[i] ||
-                      phase_bump != {round_phase_valid[i], round_phase[i]})) begin
+                     (spoiled_bump || rule_bump != round_rule[i] || (phase_differs && !clear_bump))) begin
           round_spoiled[i] <= 1'b1;
         end
       end

@@ -1520,31 +1520,41 @@ module ets_adc_rx
   end
 
   // bit_clk domain registers
-  // a lane tap is rebuilt from its target and the shared sweep and set counts. the lane is picked
-  // in eight-to-one groups that are registered before the tap is formed and the group chosen.
-  logic                    bit_access, bit_pick, bit_form, bit_answer;
+  // a lane tap is rebuilt from its target and the shared sweep and set counts. the targets sit by the
+  // pads, so the lane is picked two to one beside them and then four to one, each level registered,
+  // before the tap is formed and the group chosen.
+  logic                    bit_access, bit_pair, bit_pick, bit_form, bit_answer;
   // verilator lint_off UNUSEDSIGNAL
   logic [REQUEST_BITS-1:0] bit_held;
   // verilator lint_on UNUSEDSIGNAL
+  logic [15:0][6:0]        pair_target;
+  logic [15:0]             pair_behind, pair_present;
   logic [3:0][6:0]         pick_target, tap_group;
   logic [3:0]              pick_behind, pick_present;
   logic [31:0]             status_word, train_status;
 
-  assign bit_request_pop   = !bit_request_empty && !bit_access && !bit_pick && !bit_form && !bit_answer;
+  assign bit_request_pop   = !bit_request_empty && !bit_access && !bit_pair && !bit_pick && !bit_form &&
+                             !bit_answer;
   assign bit_response_push = bit_answer;
 
   always_ff @(posedge bit_clk) begin
     if (bit_request_pop) bit_held <= bit_request;
-    for (int g = 0; g < 4; g++) begin
-      if (8 * g + int'(bit_held[34:32]) < LANES) begin
-        pick_target[g]  <= target[8 * g + int'(bit_held[34:32])];
-        pick_behind[g]  <= behind[8 * g + int'(bit_held[34:32])];
-        pick_present[g] <= 1'b1;
+    for (int p = 0; p < 16; p++) begin
+      if (2 * p + int'(bit_held[32]) < LANES) begin
+        pair_target[p]  <= target[2 * p + int'(bit_held[32])];
+        pair_behind[p]  <= behind[2 * p + int'(bit_held[32])];
+        pair_present[p] <= 1'b1;
       end else begin
-        pick_target[g]  <= '0;
-        pick_behind[g]  <= 1'b0;
-        pick_present[g] <= 1'b0;
+        pair_target[p]  <= '0;
+        pair_behind[p]  <= 1'b0;
+        pair_present[p] <= 1'b0;
       end
+    end
+
+    for (int g = 0; g < 4; g++) begin
+      pick_target[g]  <= pair_target[4 * g + int'(bit_held[34:33])];
+      pick_behind[g]  <= pair_behind[4 * g + int'(bit_held[34:33])];
+      pick_present[g] <= pair_present[4 * g + int'(bit_held[34:33])];
       if (!pick_present[g])  tap_group[g] <= '0;
       else if (sweeping)     tap_group[g] <= {step, 1'b0};
       else if (pick_behind[g]) tap_group[g] <= set_count[6:0];
@@ -1557,6 +1567,7 @@ module ets_adc_rx
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
       bit_access      <= 1'b0;
+      bit_pair        <= 1'b0;
       bit_pick        <= 1'b0;
       bit_form        <= 1'b0;
       bit_answer      <= 1'b0;
@@ -1564,7 +1575,8 @@ module ets_adc_rx
       bit_response_in <= '0;
     end else begin
       bit_access <= bit_request_pop;
-      bit_pick   <= bit_access;
+      bit_pair   <= bit_access;
+      bit_pick   <= bit_pair;
       bit_form   <= bit_pick;
       bit_answer <= bit_form;
       retrain    <= bit_access && bit_held[40] && ((bit_held[39:32] == ADDR_COMMAND[7:0] && bit_held[0]) ||

@@ -12,6 +12,9 @@ from check_hold import Failure, read_sdf  # noqa: E402
 
 FIGURES = ("min", "max")
 DATA_PINS = ("DI", "M")
+# the group phase toggles of cap_clk[4..7], found by their rtl name, and their samplers at the pll a instants
+TOGGLE_NAME = ".pll_b_toggle"
+A_INSTANTS = (0, 1, 2, 3, 8, 9, 10, 11)
 
 
 def read_json(path):
@@ -101,6 +104,49 @@ def capture_names(delays, placement, graph):
     return names
 
 
+def toggle_paths(graph, sources):
+    toggles = sorted(name for name, kind in graph.cells.items() if kind == "TRELLIS_FF" and TOGGLE_NAME in name)
+    if len(toggles) != 4:
+        raise Failure(f"{len(toggles)} group phase toggles ({TOGGLE_NAME}) in the SDF, expected 4")
+    paths = []
+    for toggle in toggles:
+        root, launch_low, launch_high = graph.clock(toggle)
+        if sources.get(root) not in range(4, 8):
+            raise Failure(f"group phase toggle {toggle} is clocked from {root[0]}.{root[1]}, not from cap_clk[4:7]")
+        k = sources[root] - 4
+        if (toggle, "Q") not in graph.launch:
+            raise Failure(f"{toggle} has no clock to Q delay")
+        q_low, q_high = graph.launch[(toggle, "Q")]
+        found = []
+        for sampler, port, route_low, route_high in graph.registers(toggle):
+            if sampler == toggle:
+                continue
+            check = graph.checks.get((sampler, port))
+            if check is None:
+                raise Failure(f"{sampler}.{port} has no setup and hold check")
+            edge, setup, hold = check
+            sampler_root, capture_low, capture_high = graph.clock(sampler)
+            if sources.get(sampler_root) not in range(4):
+                raise Failure(f"group phase sampler {sampler} is clocked from {sampler_root[0]}.{sampler_root[1]}, "
+                              f"not from cap_clk[0:3]")
+            found.append({
+                "toggle": k, "instant": sources[sampler_root] + (8 if edge == "negedge" else 0),
+                "toggle_register": toggle, "sampler": sampler, "port": port,
+                "data_min_ps": round(q_low + route_low, 1), "data_max_ps": round(q_high + route_high, 1),
+                "launch_min_ps": round(launch_low, 1), "launch_max_ps": round(launch_high, 1),
+                "capture_min_ps": round(capture_low, 1), "capture_max_ps": round(capture_high, 1),
+                "setup_ps": round(setup, 1), "hold_ps": round(hold, 1),
+            })
+        instants = sorted(path["instant"] for path in found)
+        if instants != list(A_INSTANTS):
+            raise Failure(f"group phase toggle {toggle} reaches samplers at instants {instants}, expected one at each "
+                          f"of {', '.join(map(str, A_INSTANTS))}")
+        paths += found
+    if sorted(path["toggle"] for path in paths) != sorted(list(range(4)) * len(A_INSTANTS)):
+        raise Failure("the group phase toggles are not one on each of cap_clk[4:7]")
+    return sorted(paths, key=lambda path: (path["toggle"], path["instant"]))
+
+
 def extract(run, out=None):
     delays_path = os.path.join(run, "capture_delays.json")
     delays = read_json(delays_path)
@@ -156,6 +202,7 @@ def extract(run, out=None):
             }
             rows.append((key, cell["retiming"]))
     delays["retiming_source"] = "ets.sdf"
+    delays["group_phase_paths"] = toggle_paths(graph, sources)
 
     target = out or run
     if out:
@@ -166,7 +213,7 @@ def extract(run, out=None):
     with open(os.path.join(target, "capture_delays.json"), "w") as handle:
         json.dump(delays, handle, indent=1, sort_keys=True)
         handle.write("\n")
-    return rows
+    return rows, delays["group_phase_paths"]
 
 
 def main(argv=None):
@@ -175,7 +222,7 @@ def main(argv=None):
     parser.add_argument("--out", help="write the extended capture_delays.json into this folder instead")
     args = parser.parse_args(argv)
     try:
-        rows = extract(args.run, args.out)
+        rows, toggles = extract(args.run, args.out)
     except (Failure, KeyError, TypeError) as problem:
         print(f"FAIL {problem}")
         return 1
@@ -183,7 +230,15 @@ def main(argv=None):
     for (number, instant), fields in rows:
         print(f"{number:>2} {instant:>4} {fields['clock'] + ' ' + fields['edge']:>16} {fields['data_min_ps']:>9.1f} "
               f"{fields['data_max_ps']:>9.1f} {fields['setup_ps']:>6.1f} {fields['hold_ps']:>6.1f}")
-    print(f"retiming of {len(rows)} capture cells written to {os.path.join(args.out or args.run, 'capture_delays.json')}")
+    print()
+    print(f"{'toggle':>6} {'instant':>7} {'data min':>9} {'data max':>9} {'launch':>13} {'capture':>13} {'setup':>6} "
+          f"{'hold':>6}")
+    for path in toggles:
+        print(f"{path['toggle']:>6} {path['instant']:>7} {path['data_min_ps']:>9.1f} {path['data_max_ps']:>9.1f} "
+              f"{path['launch_min_ps']:>6.1f}-{path['launch_max_ps']:<6.1f} "
+              f"{path['capture_min_ps']:>6.1f}-{path['capture_max_ps']:<6.1f} {path['setup_ps']:>6.1f} "
+              f"{path['hold_ps']:>6.1f}")
+    print(f"retiming of {len(rows)} capture cells and {len(toggles)} group phase paths written to {os.path.join(args.out or args.run, 'capture_delays.json')}")
     return 0
 
 

@@ -84,6 +84,57 @@ def load(document, path):
     return found
 
 
+@dataclass(frozen=True)
+class TogglePath:
+    toggle: int
+    instant: int
+    data_ps: dict
+    launch_ps: dict
+    capture_ps: dict
+    setup_ps: float
+    hold_ps: float
+
+    # flip of the toggle as its sampler sees it, after the toggle's own clock edge
+    def delay(self, figure):
+        return self.launch_ps[figure] + self.data_ps[figure] - self.capture_ps[figure]
+
+
+TOGGLE_FIELDS = ("data_min_ps", "data_max_ps", "launch_min_ps", "launch_max_ps", "capture_min_ps", "capture_max_ps",
+                 "setup_ps", "hold_ps")
+
+
+def load_toggles(document, path):
+    """The routed path of each group phase toggle k to its sampler at each PLL A instant, keyed (k, instant), or
+    None for a delay file without them, whose measurement takes every flip at its clock edge."""
+    entries = document.get("group_phase_paths")
+    if entries is None:
+        return None
+    if not isinstance(entries, list):
+        raise DelayFileError(f"{path}: group_phase_paths is not a list")
+    found = {}
+    for number, fields in enumerate(entries):
+        where = f"{path}: group phase path {number}"
+        if not isinstance(fields, dict):
+            raise DelayFileError(f"{where} is not an object")
+        key = (fields.get("toggle"), fields.get("instant"))
+        if any(isinstance(value, bool) for value in key) or key[0] not in range(4) or key[1] not in A_INSTANTS:
+            raise DelayFileError(f"{where}: toggle {key[0]} instant {key[1]} is not a toggle 0 to 3 at a PLL A "
+                                 f"instant")
+        if key in found:
+            raise DelayFileError(f"{where}: toggle {key[0]} instant {key[1]} is given twice")
+        values = {name: _number(fields.get(name), f"{where} {name}") for name in TOGGLE_FIELDS}
+        for kind in ("data", "launch", "capture"):
+            if values[f"{kind}_min_ps"] > values[f"{kind}_max_ps"]:
+                raise DelayFileError(f"{where}: {kind}_min_ps is above {kind}_max_ps")
+        found[key] = TogglePath(key[0], key[1], *({figure: values[f"{kind}_{figure}_ps"] for figure in FIGURES}
+                                                  for kind in ("data", "launch", "capture")),
+                                values["setup_ps"], values["hold_ps"])
+    if len(found) != 4 * len(A_INSTANTS):
+        raise DelayFileError(f"{path}: {len(found)} group phase paths, expected one for each of the 4 toggles at "
+                             f"each of the {len(A_INSTANTS)} PLL A instants")
+    return found
+
+
 def structure(registers):
     kinds = {register.group_b for j, register in enumerate(registers) if j in PLL_B_INSTANTS}
     return "tap" if kinds == {True} else "direct" if kinds == {False} else "mixed"
@@ -105,14 +156,14 @@ class Measurement:
     margin: float          # sixteenths from the B word's launch to its tap, or from the tap to the next launch
 
 
-def _toggle_bounds(flip, instants, setup, hold):
+def _toggle_bounds(flips, instants, setups, holds):
     # every interval (low, high] that the first instant differing from instant 0 can give, as the closed
-    # set of sixteenths low to high that the hardware marks for it
-    flips = [flip + 16 * z for z in (-2, -1, 0, 1, 2)]
+    # set of sixteenths low to high that the hardware marks for it. each sampler sees the flip at its own time
     levels = []
-    for time in instants:
-        level = sum(f <= time for f in flips) % 2
-        near = any(time - setup <= f <= time + hold for f in flips)
+    for flip, time, setup, hold in zip(flips, instants, setups, holds):
+        times = [flip + 16 * z for z in (-2, -1, 0, 1, 2)]
+        level = sum(f <= time for f in times) % 2
+        near = any(time - setup <= f <= time + hold for f in times)
         levels.append((level, 1 - level) if near else (level,))
     found = set()
     for sample in itertools.product(*levels):
@@ -136,15 +187,26 @@ def arc_code(arc):
     return (upper - three) % CODES
 
 
-def phase_codes(phase, spread, setup, hold):
+def phase_codes(phase, spread, setup, hold, paths=None, figure="max"):
     """Codes m that the group phase measurement can give for the cap_clk[4] rising edge at phase sixteenths
-    after cap_clk[0] rising. Samples whose setup and hold window holds a toggle's flip are taken either way."""
+    after cap_clk[0] rising. Samples whose setup and hold window holds a toggle's flip are taken either way.
+    With routed paths each sampler sees the flip through its own path at the figure, with its own setup and
+    hold, and without them at the clock edge with the given setup and hold."""
     instants = [i + spread[i] / BIN_PS for i in A_INSTANTS]
     bounds = []
     for k in range(4):
         flip = phase + k + spread[4 + k] / BIN_PS
+        if paths is None:
+            flips = [flip] * len(A_INSTANTS)
+            setups = [setup / BIN_PS] * len(A_INSTANTS)
+            holds = [hold / BIN_PS] * len(A_INSTANTS)
+        else:
+            own = [paths[k, i] for i in A_INSTANTS]
+            flips = [flip + path.delay(figure) / BIN_PS for path in own]
+            setups = [path.setup_ps / BIN_PS for path in own]
+            holds = [path.hold_ps / BIN_PS for path in own]
         bounds.append([frozenset((u - k) % CODES for u in points)
-                       for points in _toggle_bounds(flip, instants, setup / BIN_PS, hold / BIN_PS)])
+                       for points in _toggle_bounds(flips, instants, setups, holds)])
     codes = set()
     for choice in itertools.product(*bounds):
         code = arc_code(frozenset.intersection(*choice))
@@ -158,7 +220,7 @@ def tap_of(code):
     return min(TAPS, key=lambda tap: min((tap - aim) % CODES, (aim - tap) % CODES))
 
 
-def measure(offset_ps, spread, setup_ps, hold_ps):
+def measure(offset_ps, spread, setup_ps, hold_ps, paths=None, figure="max"):
     """Word alignment of the tap retimer at a group offset: the B period whose cap_clk[4] rising edge lies at
     4/16 + offset starts in A period whole, and every code the measurement can give joins that period's B word
     to A word whole + join."""
@@ -166,7 +228,7 @@ def measure(offset_ps, spread, setup_ps, hold_ps):
     whole = math.floor(phase / CAPTURE_PERIOD_PS)
     fraction = (phase - whole * CAPTURE_PERIOD_PS) / BIN_PS
     found = []
-    for code in phase_codes(fraction, spread, setup_ps, hold_ps):
+    for code in phase_codes(fraction, spread, setup_ps, hold_ps, paths, figure):
         # a code across the period boundary from the true phase counts the B period from the other A period
         base = -1 if code - fraction > CODES / 2 else 1 if fraction - code > CODES / 2 else 0
         tap = tap_of(code)
@@ -180,9 +242,9 @@ def aperture(registers):
     return max(register.setup_ps for register in group_a), max(register.hold_ps for register in group_a)
 
 
-def join_choices(offset_ps, spread=None, setup_ps=0.0, hold_ps=0.0):
+def join_choices(offset_ps, spread=None, setup_ps=0.0, hold_ps=0.0, paths=None, figure="max"):
     spread = spread or [0.0] * CODES
-    whole, found = measure(offset_ps, spread, setup_ps, hold_ps)
+    whole, found = measure(offset_ps, spread, setup_ps, hold_ps, paths, figure)
     return whole, tuple(sorted({measurement.join for measurement in found}))
 
 
@@ -629,14 +691,15 @@ def source(cells, registers, offset_ps, in_clock_ps, spread_ps, figure, width_ps
     return Source(Outcomes(placement, width_ps, rule, aperture_ps))
 
 
-def alignments(registers, offset_ps, spread_ps=0.0):
-    """Every (join, code m) that the group phase measurement can give at a group offset."""
-    _, found = measure(offset_ps, spread_offsets(spread_ps), *aperture(registers))
+def alignments(registers, offset_ps, spread_ps=0.0, toggles=None, figure="max"):
+    """Every (join, code m) that the group phase measurement can give at a group offset, through the routed
+    toggle paths when a run has them."""
+    _, found = measure(offset_ps, spread_offsets(spread_ps), *aperture(registers), toggles, figure)
     tap = structure(registers) == "tap"
     return tuple(sorted({(measurement.join if tap else 0, measurement.code) for measurement in found}))
 
 
-def joins(registers, offset_ps, spread_ps=0.0):
+def joins(registers, offset_ps, spread_ps=0.0, toggles=None, figure="max"):
     if structure(registers) != "tap":
         return (0,)
-    return join_choices(offset_ps, spread_offsets(spread_ps), *aperture(registers))[1]
+    return join_choices(offset_ps, spread_offsets(spread_ps), *aperture(registers), toggles, figure)[1]

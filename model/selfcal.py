@@ -37,6 +37,7 @@ class Run:
     reference_ps: dict
     in_clock_ps: float
     retiming: dict = None
+    toggles: dict = None
 
 
 def load_run(folder):
@@ -66,9 +67,10 @@ def load_run(folder):
                            f"chain_max_ps and the phases ({reference['max']:.1f})")
     try:
         registers = retiming.load(document, path)
+        toggles = retiming.load_toggles(document, path)
     except DelayFileError as problem:
         raise SelfcalError(str(problem)) from None
-    return Run(Path(folder), image, inputs, reference, values["in_clock_ps"], registers)
+    return Run(Path(folder), image, inputs, reference, values["in_clock_ps"], registers, toggles)
 
 
 # capture and decode
@@ -245,7 +247,8 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
         return cache[n, join]
 
     def draw_join(n):
-        return int(random.choice(retiming.joins(run.retiming[0], group_offset(run, corner, n), spread_ps))) \
+        return int(random.choice(retiming.joins(run.retiming[0], group_offset(run, corner, n), spread_ps,
+                                                 run.toggles, corner))) \
             if run.retiming is not None else 0
 
     accepted = {}
@@ -575,7 +578,7 @@ def start_figures(run, figure, n, width_ps, spread_ps, rule="pll_a"):
     that hold the round and the sweep condition that would open a sweep"""
     offset = group_offset(run, figure, n)
     rows = []
-    for join in retiming.joins(run.retiming[0], offset, spread_ps):
+    for join in retiming.joins(run.retiming[0], offset, spread_ps, run.toggles, figure):
         for number in sorted(run.inputs):
             source = retiming.source(run.inputs[number], run.retiming[number], offset, run.in_clock_ps, spread_ps,
                                      figure, width_ps, join=join, rule=rule)

@@ -121,7 +121,8 @@ class Sources:
 
     def alignments(self, n):
         if n not in self.measured:
-            self.measured[n] = retiming.alignments(self.run.retiming[0], self.offset(n), self.spread_ps)
+            self.measured[n] = retiming.alignments(self.run.retiming[0], self.offset(n), self.spread_ps,
+                                                   self.run.toggles, self.figure)
         return self.measured[n]
 
     def codes(self, n):
@@ -288,6 +289,94 @@ def task(arguments):
     cases = [run_start(sources, start, k, random, round_limit, reference) for start in starts]
     rates = either_rule_rates(sources) if frequency_mhz is None else None
     return cases, rates
+
+
+# range of the reference code: the offsets around the calibrated offset at which the measurement can read it
+# and those at which it reads nothing else, in steps of RANGE_STEP_PS over one period
+RANGE_STEP_PS = 1.0
+
+
+@dataclass
+class ReferenceRange:
+    image: str
+    run: str
+    figure: str
+    references: list
+    possible: tuple = None
+    certain: tuple = None
+    elsewhere: int = 0
+    passed: int = 0
+
+
+def _span(flags, offsets, centre):
+    # the run of flagged offsets that holds the offset nearest the calibrated one
+    if not flags[centre]:
+        return None
+    low = high = centre
+    while low > 0 and flags[low - 1]:
+        low -= 1
+    while high < len(flags) - 1 and flags[high + 1]:
+        high += 1
+    return (float(offsets[low]), float(offsets[high])), (low, high)
+
+
+def passed_neighbours(cells, offset_ps, in_clock_ps, spread):
+    """The most PLL A instants that one PLL B capture cell has passed, at a group offset, in either direction."""
+    times = [retiming.BIN_PS * j + cell.clock_ps + spread[j] - cell.data_ps
+             + (offset_ps - in_clock_ps if j in retiming.PLL_B_INSTANTS else 0.0) for j, cell in enumerate(cells)]
+    most = 0
+    for j in retiming.PLL_B_INSTANTS:
+        count = 0
+        for i in retiming.A_INSTANTS:
+            for z in (-1, 0, 1):
+                position = i + retiming.CODES * z
+                time = times[i] + z * retiming.CAPTURE_PERIOD_PS
+                count += (position < j and time > times[j]) or (position > j and time < times[j])
+        most = max(most, count)
+    return most
+
+
+def reference_range(arguments):
+    folder, figure, spread_ps = arguments
+    run = selfcal.load_run(folder)
+    sources = Sources(run, figure, retiming.SHORTEST_PULSE_PS, spread_ps)
+    references = sources.references()
+    found = ReferenceRange(run.image, run.path.name, figure, references)
+    if len(references) != 1:
+        return found
+    reference = references[0]
+    period = retiming.CAPTURE_PERIOD_PS
+    offsets = numpy.arange(-period / 2, period / 2, RANGE_STEP_PS)
+    codes = [{code for _, code in retiming.alignments(run.retiming[0], float(offset), spread_ps, run.toggles, figure)}
+             for offset in offsets]
+    possible = numpy.array([reference in found_codes for found_codes in codes])
+    certain = numpy.array([found_codes == {reference} for found_codes in codes])
+    centre = int(numpy.argmin(numpy.abs(offsets)))
+    span = _span(possible, offsets, centre)
+    if span is None:
+        return found
+    found.possible, (low, high) = span
+    inner = _span(certain, offsets, centre)
+    found.certain = inner[0] if inner else None
+    found.elsewhere = int(possible.sum()) - (high - low + 1)
+    spread = retiming.spread_offsets(spread_ps)
+    found.passed = max(passed_neighbours(cells, float(offset), run.in_clock_ps, spread)
+                       for cells in run.inputs.values() for offset in offsets[low:high + 1])
+    return found
+
+
+def range_lines(ranges):
+    lines = [f"{'img':<3} {'run':<10} {'figure':<6} {'ref':>3} {'possible from':>13} {'to':>8} {'certain from':>12} "
+             f"{'to':>8} {'elsewhere':>9} {'passed':>6}"]
+    for found in ranges:
+        reference = "/".join(str(code) for code in found.references) or "-"
+
+        def ends(pair):
+            return f"{pair[0]:>+8.0f} {pair[1]:>+8.0f}" if pair else f"{'-':>8} {'-':>8}"
+
+        lines.append(f"{found.image:<3} {found.run:<10} {found.figure:<6} {reference:>3} {'':>4}{ends(found.possible)} "
+                     f"{'':>3} {ends(found.certain)} {found.elsewhere:>9} {found.passed:>6}")
+    return lines
 
 
 # the same registers with no delay, for telling the retiming's share from the pulses'. a setup of a
@@ -466,6 +555,8 @@ def main(argv=None):
     workers = min(args.workers, len(tasks))
     with multiprocessing.Pool(workers) as pool:
         found = pool.map(task, tasks, chunksize=1)
+        ranges = pool.map(reference_range, [(folder, figure, args.spread_ps) for folder in folders
+                                            for figure in selfcal.CORNERS], chunksize=1)
     results = [case for cases, _ in found for case in cases]
     rates = {(arguments[2], arguments[1]): rate for arguments, (_, rate) in zip(tasks, found) if rate is not None}
     elapsed = time.monotonic() - begin
@@ -486,10 +577,21 @@ def main(argv=None):
              f"{', '.join(f'{f:g} MHz' for f in triggers) or 'none'} at 50 % duty with {args.jitter_ps:g} ps rms "
              f"jitter ({fast_rounds} rounds per start), designated trim TRIM_C {trim[0]} TRIM_D {trim[1]} from "
              f"{trim_run}"]
+    routed = sum(run.toggles is not None for run in runs)
     lines.append("runs: " + ", ".join(folders))
+    lines.append("group phase measured through the routed toggle paths of every run" if routed == len(runs) else
+                 "group phase measured with every toggle flip at its clock edge, because no run carries its toggle "
+                 "paths" if not routed else
+                 f"group phase measured through the routed toggle paths of {routed} of {len(runs)} runs and at the "
+                 f"clock edges on the others")
     lines += summarize(results)
     lines.append("by trigger")
     lines += totals(results)
+    lines.append(f"reference code read at the trim nearest the calibrated offset, and the group offsets in ps around "
+                 f"it at which the measurement can read it and reads nothing else ({RANGE_STEP_PS:g} ps steps, "
+                 f"'elsewhere' counts the steps outside that range that can read it, 'passed' is the most PLL A "
+                 f"instants that a PLL B capture cell has passed within it)")
+    lines += range_lines(ranges)
     if rates:
         lines.append("trim indices where the measurement can give either rule, with the per-pulse rates under "
                      "each rule there (fewest hits, most spoiled words, trailing-edge and double counts)")

@@ -55,7 +55,7 @@ def write(case, register_of, **options):
 
 
 # a routed run in the form nextpnr writes it, for flow/retiming.py: two PLLs with four outputs each through
-# dccs, two pads, the 32 capture cells and their release 1.1 retiming registers
+# dccs, two pads, the 32 capture cells and their release 1.1 retiming registers, and the group phase toggles
 def sdf_name(text):
     return text.replace("[", "\\[").replace("]", "\\]").replace("$", "\\$")
 
@@ -115,6 +115,17 @@ def write_sdf_run(folder):
                 entry["retiming_registers"] = [register]
             cells.append(entry)
         documents.append({"input": n, "cells": cells})
+    # group phase toggles of cap_clk[4..7], each sampled at the eight pll a instants through a route of its own
+    for k in range(4):
+        toggle = f"shell.group_phase_unit.group_b[{k}].pll_b_toggle_TRELLIS_FF_Q"
+        cell("TRELLIS_FF", toggle, arcs=[("CLK", "Q", 329, 395)], checks=[("DI", "posedge", 0, 231)])
+        wire(f"shell.clocking.capture_buffer[{k}].group_b/CLKO", f"{toggle}/CLK", 0, 0)
+        for i in (0, 1, 2, 3, 8, 9, 10, 11):
+            edge = "posedge" if i < 8 else "negedge"
+            sampler = f"shell.group_phase_unit.group_a[{i % 8}].{'rise' if i < 8 else 'fall'}_sample_TRELLIS_FF_Q_{k}"
+            cell("TRELLIS_FF", sampler, arcs=[(f"({edge} CLK)", "Q", 329, 395)], checks=[("M", edge, 0, 231)])
+            wire(f"shell.clocking.capture_buffer[{i % 8}].group_a/CLKO", f"{sampler}/CLK", 0, 0)
+            wire(f"{toggle}/Q", f"{sampler}/M", 500 + 40 * k + 10 * i, 600 + 48 * k + 12 * i)
     lines.extend(["  (CELL", '    (CELLTYPE "top")', "    (INSTANCE)", "    (DELAY", "      (ABSOLUTE"] + wires
                  + ["      )", "    )", "  )", ")"])
     (folder / "ets.sdf").write_text("\n".join(lines) + "\n")

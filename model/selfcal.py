@@ -15,6 +15,8 @@ from model.capture import (CLOCK_SPREAD_PS, DNL_LIMIT, GLOBAL_INSERTION_PS, INL_
 from model.variant import BIN_PS, CAPTURE_PERIOD_PS
 
 RESIDUAL_LIMIT_PS = 40.0
+# a formula retrim of at most this many trim indices keeps the reference, which the next round then reads again
+REFERENCE_RETRIM_STEPS = 2
 CORNERS = ("min", "max")
 ROUND_LIMIT = 400
 SELFCAL_SEED = 20261222
@@ -212,6 +214,8 @@ class Case:
     origins: dict = None
     residual_ps: float = None
     delta_ps: dict = None
+    spoiled: int = 0
+    reference: int = None
     note: str = ""
 
 
@@ -220,7 +224,7 @@ def group_offset(run, corner, n):
 
 
 def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=ROUND_LIMIT,
-             sweep_at_start=False, width_ps=retiming.SHORTEST_PULSE_PS, phases="random"):
+             sweep_at_start=False, width_ps=retiming.SHORTEST_PULSE_PS, phases="random", reference=True):
     case = Case(run.image, corner, start_label, start, tables={}, delta_ps={})
     streams = {number: EvenStream(random) for number in run.inputs} if phases == "even" else None
     engine = cal.Engine(start, k=k)
@@ -231,39 +235,72 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
         case.sweeps = case.retrims = 1
     cache = {}
 
-    # with routed retiming the words are decoded as delivered, from pulses of the shortest width with qualified
-    # histogram hits, and the tap
-    # retimer's word alignment is drawn again at every retrim
-    def sources(n, join=0):
-        if (n, join) not in cache:
+    # with routed retiming the words are decoded as delivered, from pulses of the shortest width, under the hit
+    # rule that the measured group phase and the reference code put in force, and the tap retimer's word
+    # alignment and code are drawn again at every retrim
+    def sources(n, join=0, rule="pll_a"):
+        if (n, join, rule) not in cache:
             offset = group_offset(run, corner, n)
             if run.retiming is None:
-                cache[n, join] = {number: Source(cell_times(cells, offset, run.in_clock_ps, spread_ps))
-                                  for number, cells in run.inputs.items()}
+                cache[n, join, rule] = {number: Source(cell_times(cells, offset, run.in_clock_ps, spread_ps))
+                                        for number, cells in run.inputs.items()}
             else:
-                cache[n, join] = {number: retiming.source(cells, run.retiming[number], offset, run.in_clock_ps,
-                                                          spread_ps, corner, width_ps, join=join)
-                                  for number, cells in run.inputs.items()}
-        return cache[n, join]
+                cache[n, join, rule] = {number: retiming.source(cells, run.retiming[number], offset, run.in_clock_ps,
+                                                                spread_ps, corner, width_ps, join=join, rule=rule)
+                                        for number, cells in run.inputs.items()}
+        return cache[n, join, rule]
 
-    def draw_join(n):
-        return int(random.choice(retiming.joins(run.retiming[0], group_offset(run, corner, n), spread_ps,
-                                                 run.toggles, corner))) \
-            if run.retiming is not None else 0
+    def draw_measurement(n):
+        if run.retiming is None:
+            return 0, None
+        choices = retiming.alignments(run.retiming[0], group_offset(run, corner, n), spread_ps, run.toggles, corner)
+        return choices[int(random.integers(len(choices)))] if choices else None
+
+    # the reference a calibrated board keeps: the code read at the trim nearest the calibrated offset
+    case.reference = None
+    if reference and run.retiming is not None:
+        nearest = min(range(cal.TRIM_UNITS), key=lambda n: abs(group_offset(run, corner, n)))
+        codes = sorted({code for _, code in retiming.alignments(run.retiming[0], group_offset(run, corner, nearest),
+                                                                spread_ps, run.toggles, corner)})
+        case.reference = codes[int(random.integers(len(codes)))] if codes else None
+
+    def rule_of(code):
+        return "full" if code is not None and code == case.reference else "pll_a"
 
     accepted = {}
     number = 0
-    join = draw_join(engine.n)
+    pending = False
+    measured = draw_measurement(engine.n)
     while case.rounds < round_limit:
-        source = sources(engine.n, join)[number]
-        drawn = streams[number].round(source, k) if streams else source.round(random, k)
+        if measured is None:
+            case.note = f"the group phase measurement gives no code at n {engine.n}"
+            break
+        join, code = measured
+        source = sources(engine.n, join, rule_of(code))[number]
+        spoiled = False
+        if streams:
+            drawn = streams[number].round(source, k)
+        elif run.retiming is None:
+            drawn = source.round(random, k)
+        else:
+            found = source.draw(random, k)
+            drawn = None if found is None else (found.counts, found.first)
+            spoiled = found is not None and found.spoiled
         if drawn is None:
             case.note = f"input {number} gives no code at n {engine.n}"
             break
+        case.rounds += 1
+        if pending:
+            case.reference, pending = code, False
+
+        # a spoiled round is neither passed nor held and leaves the engine as it was
+        if spoiled:
+            case.spoiled += 1
+            number = (number + 1) % len(run.inputs)
+            continue
         result = cal.evaluate(k, engine.n, *drawn)
         was_sweeping = engine.sweep is not None
         engine, action = cal.step(engine, result)
-        case.rounds += 1
         case.held += not result.passed
         if result.passed:
             case.delta_ps[number] = result.delta_ps
@@ -272,15 +309,17 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
         if action.kind == "retrim":
             # both inputs restart after a retrim, and input 0 is taken to finish first
             case.retrims += 1
+            pending = not was_sweeping and result.retrim and abs(result.steps) <= REFERENCE_RETRIM_STEPS
             if streams:
                 for stream in streams.values():
                     stream.skip(RETRIM_SKIP)
-            join = draw_join(engine.n)
+            measured = draw_measurement(engine.n)
             accepted = {}
             number = 0
             continue
         if action.kind == "table":
             accepted[number] = action.table
+            case.reference = code
         if engine.sweep is None and len(accepted) == len(run.inputs):
             case.converged = True
             break
@@ -288,7 +327,8 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
     case.final = engine.n
     case.sweep_failed = engine.sweep_failed
     case.tables = accepted
-    case.sources = sources(engine.n, join)
+    join, code = measured if measured is not None else (0, None)
+    case.sources = sources(engine.n, join, rule_of(code))
     case.origins = {number: cell_times(cells, group_offset(run, corner, engine.n), run.in_clock_ps, spread_ps)[0]
                     for number, cells in run.inputs.items()}
     case.residual_ps = group_offset(run, corner, engine.n)
@@ -560,8 +600,9 @@ class SeedFigures:
 def seed_check(run, k, seeds, width_ps, phases, spread_ps=0.0, round_limit=ROUND_LIMIT, first=0):
     within, rounds, held, sweeps, notes = 0, [], [], 0, {}
     for seed in range(first, first + seeds):
+        # the case powers up with no reference stored, so the pll a rule is in force until its first table
         case = simulate(run, "max", "case", 0, k, spread_ps, numpy.random.default_rng(seed), round_limit,
-                        width_ps=width_ps, phases=phases)
+                        width_ps=width_ps, phases=phases, reference=False)
         if case.converged and abs(case.residual_ps) <= RESIDUAL_LIMIT_PS:
             within += 1
             rounds.append(case.rounds)
@@ -737,14 +778,23 @@ def main(argv=None):
           f"TRIM_C {trim[0]} TRIM_D {trim[1]} (n {designated}) from {trim_run}")
     routed = sorted({retiming.structure(run.retiming[0]) for pair in pairs for run in pair if run.retiming})
     if routed:
-        print(f"retiming as routed ({', '.join(routed)}), trigger pulses of {retiming.SHORTEST_PULSE_PS / 1000:g} ns")
+        print(f"retiming as routed ({', '.join(routed)}), trigger pulses of {retiming.SHORTEST_PULSE_PS / 1000:g} ns, "
+              f"histogram hits under the rule in force: the full rule where the measured group phase equals the "
+              f"reference code read at the calibrated offset, the pll a rule elsewhere")
+        toggles = [run.toggles is not None for pair in pairs for run in pair]
+        print("group phase measured through the routed toggle paths of every run" if all(toggles) else
+              "group phase measured with every toggle flip at its clock edge, because no run carries its toggle "
+              "paths" if not any(toggles) else
+              f"group phase measured through the routed toggle paths of {sum(toggles)} of {len(toggles)} runs and at "
+              f"the clock edges on the others")
     else:
         print("ideal retiming and step edges, because the runs carry no retiming entries")
     if args.sweep_at_start:
         print("every case starts inside a sweep begun at its start index")
     random = numpy.random.default_rng(args.seed)
     header = (f"{'runs':<10} {'img':<3} {'corner':<6} {'start':>5} {'final':>9} {'rounds':>6} {'held':>5} "
-              f"{'retrims':>7} {'sweeps':>6} {'residual':>9} {'in':>2} {'delta':>6} {'DNL':>7} {'INL own':>8} {'INL other':>9}  result")
+              f"{'retrims':>7} {'sweeps':>6} {'spoil':>5} {'ref':>3} {'residual':>9} {'in':>2} {'delta':>6} {'DNL':>7} "
+              f"{'INL own':>8} {'INL other':>9}  result")
     print(header)
     failures = 0
     finals = {corner: set() for corner in CORNERS}
@@ -779,7 +829,8 @@ def main(argv=None):
                         final = f"{case.final} ({cal.trim_of_index(case.final)[0]},{cal.trim_of_index(case.final)[1]})"
                         text = [f"{value:+7.3f}" if value is not None else f"{'-':>7}" for value in values]
                         print(f"{label:<10} {image:<3} {corner:<6} {start:>5} {final:>9} {case.rounds:>6} "
-                              f"{case.held:>5} {case.retrims:>7} {case.sweeps:>6} {case.residual_ps:>+9.1f} {number:>2} "
+                              f"{case.held:>5} {case.retrims:>7} {case.sweeps:>6} {case.spoiled:>5} "
+                              f"{'-' if case.reference is None else case.reference:>3} {case.residual_ps:>+9.1f} {number:>2} "
                               f"{case.delta_ps.get(number, '-'):>6} {text[0]} "
                               f"{text[1]:>8} {text[2]:>9}  {'FAIL ' + ', '.join(problems) if problems else 'pass'}")
                     if case.note:

@@ -17,8 +17,7 @@ from model.capture import CLOCK_SPREAD_PS, DelayFileError, load_trim
 # inside the range of the reference code must converge with it, and every start with the pulses of
 # SHORTEST_PULSE_PS and more
 SHORTEST_HISTOGRAM_PULSE_PS = 1700.0
-# a formula retrim of at most this many trim indices keeps the reference, which the next round then reads again
-REFERENCE_RETRIM_STEPS = 2
+REFERENCE_RETRIM_STEPS = selfcal.REFERENCE_RETRIM_STEPS
 WIDTHS_PS = tuple(sorted({SHORTEST_HISTOGRAM_PULSE_PS, retiming.SHORTEST_PULSE_PS, *retiming.ENGINE_WIDTHS_PS}))
 # periodic triggers at 50 % duty, faster than the capture clock. the engine stays at its start while every
 # round is spoiled, so a few rounds per start draw enough start phases at every trim index
@@ -294,6 +293,7 @@ def task(arguments):
 # range of the reference code: the offsets around the calibrated offset at which the measurement can read it
 # and those at which it reads nothing else, in steps of RANGE_STEP_PS over one period
 RANGE_STEP_PS = 1.0
+NOMINAL_CODE = 4
 
 
 @dataclass
@@ -306,6 +306,8 @@ class ReferenceRange:
     certain: tuple = None
     elsewhere: int = 0
     passed: int = 0
+    nominal: tuple = None
+    nominal_passed: int = 0
 
 
 def _span(flags, offsets, centre):
@@ -362,20 +364,29 @@ def reference_range(arguments):
     spread = retiming.spread_offsets(spread_ps)
     found.passed = max(passed_neighbours(cells, float(offset), run.in_clock_ps, spread)
                        for cells in run.inputs.values() for offset in offsets[low:high + 1])
+
+    # where the nominal code can be read, nearest the calibrated offset
+    nominal = numpy.array([NOMINAL_CODE in found_codes for found_codes in codes])
+    if reference != NOMINAL_CODE and nominal.any():
+        nearest = int(numpy.flatnonzero(nominal)[numpy.argmin(numpy.abs(offsets[nominal]))])
+        found.nominal, (low, high) = _span(nominal, offsets, nearest)
+        found.nominal_passed = max(passed_neighbours(cells, float(offset), run.in_clock_ps, spread)
+                                   for cells in run.inputs.values() for offset in offsets[low:high + 1])
     return found
 
 
 def range_lines(ranges):
     lines = [f"{'img':<3} {'run':<10} {'figure':<6} {'ref':>3} {'possible from':>13} {'to':>8} {'certain from':>12} "
-             f"{'to':>8} {'elsewhere':>9} {'passed':>6}"]
+             f"{'to':>8} {'elsewhere':>9} {'passed':>6} {'m 4 from':>8} {'to':>8} {'passed':>6}"]
     for found in ranges:
         reference = "/".join(str(code) for code in found.references) or "-"
 
         def ends(pair):
             return f"{pair[0]:>+8.0f} {pair[1]:>+8.0f}" if pair else f"{'-':>8} {'-':>8}"
 
+        nominal = f"{ends(found.nominal)} {found.nominal_passed:>6}" if found.nominal else f"{'-':>8} {'-':>8} {'-':>6}"
         lines.append(f"{found.image:<3} {found.run:<10} {found.figure:<6} {reference:>3} {'':>4}{ends(found.possible)} "
-                     f"{'':>3} {ends(found.certain)} {found.elsewhere:>9} {found.passed:>6}")
+                     f"{'':>3} {ends(found.certain)} {found.elsewhere:>9} {found.passed:>6} {nominal}")
     return lines
 
 
@@ -590,7 +601,8 @@ def main(argv=None):
     lines.append(f"reference code read at the trim nearest the calibrated offset, and the group offsets in ps around "
                  f"it at which the measurement can read it and reads nothing else ({RANGE_STEP_PS:g} ps steps, "
                  f"'elsewhere' counts the steps outside that range that can read it, 'passed' is the most PLL A "
-                 f"instants that a PLL B capture cell has passed within it)")
+                 f"instants that a PLL B capture cell has passed within it, and where the reference is not 4, the range "
+                 f"nearest the calibrated offset at which m = 4 can be read)")
     lines += range_lines(ranges)
     if rates:
         lines.append("trim indices where the measurement can give either rule, with the per-pulse rates under "

@@ -176,3 +176,19 @@ def test_runs_without_toggle_paths_keep_the_clock_edge_measurement():
     run = selfcal.load_run(CASES / "tap" / "A")
     assert run.toggles is None
     assert retiming.alignments(run.retiming[0], 0.0, 20.0, run.toggles, "max") == ((0, 4),)
+
+
+# selfcal under the rule in force
+def test_selfcal_keeps_the_routed_reference_and_counts_short_pulses_under_the_full_rule():
+    registers = selfcal.load_run(CASES / "tap" / "A").retiming[0]
+    run = tap_run(paths_of(SHIFT_PS, *retiming.aperture(registers)))
+    sources = trim_map.Sources(run, "max", trim_map.SHORTEST_HISTOGRAM_PULSE_PS, 20.0)
+    start = [n for n in range(cal.TRIM_UNITS) if sources.inside(n, 7)][2]
+    case = selfcal.simulate(run, "max", "test", start, 16, 20.0, numpy.random.default_rng(4), 60,
+                            width_ps=trim_map.SHORTEST_HISTOGRAM_PULSE_PS)
+    assert case.reference == 7 and case.converged and set(case.tables) == {0, 1}
+    assert abs(case.residual_ps) <= selfcal.RESIDUAL_LIMIT_PS
+    # with no reference stored the pll a rule is in force there and loses the short pulses in its gaps
+    held = selfcal.simulate(run, "max", "test", start, 16, 20.0, numpy.random.default_rng(4), 60,
+                            width_ps=trim_map.SHORTEST_HISTOGRAM_PULSE_PS, reference=False)
+    assert held.reference is None and not held.converged and not held.tables

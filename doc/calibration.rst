@@ -346,9 +346,19 @@ and the PLL A rule otherwise. Every start keeps the reference as a board that
 was calibrated keeps it. It begins with the code read at the trim index
 nearest the calibrated offset, takes the m of every round that loads a table,
 and the m of the round that follows a formula retrim of at most two indices.
-The model's measurement takes every toggle flip at its clock edge, so its
-reference code is 4 on every release run. The routed toggle paths, which make
-the shell read m = 7 there, are not in the model.
+Each sampler of the measurement sees its toggle's flip through its own routed
+path (``group_phase_paths`` of the delay file, which ``flow/retiming.py``
+takes from the SDF with the other retiming figures), at the figure of the
+rest of the run, with the sampler's own setup and hold. The reference code is
+therefore 7 on every release run. A delay file without the paths, such as the
+generated test cases, takes every flip at its clock edge, and the report of
+the trim map says which measurement it used. The report also gives, per run
+and figure, the group offsets at which the reference can be read and those
+at which nothing else is read, in 1 ps steps, the most PLL A instants that a
+PLL B capture cell has passed there, and the offsets at which m = 4 can be
+read. ``model.selfcal`` decodes its rounds under the same rule in force and
+keeps the reference in the same way. Its many-seed check of a top-level case
+starts with no reference, as the case does.
 
 For each input, trim index, rule and width the counted hits of one pulse
 have an exact distribution over its phase and the metastable retiming
@@ -440,46 +450,71 @@ earlier releases are recorded in ``runs/model/trim_map_1_1.rst`` and
 Trim map of the release 1.2 routes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The trim map of the release 1.2 routes on branch commit 077277a ran on the
-eight routed runs of ebaf912 with three workers in 94 s (4 min 36 s of
-processor time), and passed::
+The trim map of the release 1.2 routes ran on branch commit f248b80 on the
+eight routed runs of ebaf912, whose delay files ``flow/retiming.py`` of that
+commit wrote again with the toggle paths, with three workers in 117 s, and
+passed::
 
     python3 -m model.trim_map build/flow/runs/{A,B}_{1,2,3,4} --trim constraints/locks/trim.json --workers 3
 
-Each width and trigger has 2,560 starts, 240 of them inside the range of the
-reference code (15 trim indices per run and figure). The trailing-edge and
-double counts are the sums over every round drawn, with the double counts as
-bounded by the window.
+The reference code is 7 on every run at both figures. Each width and trigger
+has 2,560 starts, 187 of them inside the range of the reference code (11 to
+13 trim indices per run and figure). The trailing-edge and double counts are
+the sums over every round drawn, with the double counts as bounded by the
+window.
 
 ======= ====== ====== ===== ======= ======== ========== ========== ========= ==========
 Trigger Inside Within Held  Failed  Spoiled  Trailing-  Double     Tables    Tables
         within                      rounds   edge       counts     (bad      (double
                                              counts                rounds)   counts)
 ======= ====== ====== ===== ======= ======== ========== ========== ========= ==========
-1.7 ns  240    2,280  280   0       0        5.2e9      223,567    0         0
-3 ns    240    2,560  0     0       0        1.4e8      233,266    0         0
-8 ns    240    2,560  0     0       0        0          255,037    0         0
-165 MHz        0      0     0       20,480   35,430     3,755      0         0
-170 MHz        0      0     0       20,480   20,490     3,584      0         0
-200 MHz        0      0     0       20,480   10,086     2,091      0         0
+1.7 ns  187    2,419  141   0       0        9.9e8      63,774     0         0
+3 ns    187    2,560  0     0       0        1.2e7      57,727     0         0
+8 ns    187    2,560  0     0       0        0          58,694     0         0
+165 MHz        0      0     0       20,480   64,769     407        0         0
+170 MHz        0      0     0       20,480   35,893     317        0         0
+200 MHz        0      0     0       20,480   12,259     443        0         0
 ======= ====== ====== ===== ======= ======== ========== ========== ========= ==========
 
 Every start inside the range converged within 5 rounds, and no round drawn
-there held a trailing-edge or double count. The 280 held starts at 1.7 ns lie
-+0.41 to +2.88 ns off the calibrated offset, where the measurement never reads
-the reference and the PLL A rule misses the short pulses in its gaps. They
-drew 400 rounds each with no table, which the check allows, and they calibrate
-with 3 ns. The trailing-edge counts come from the PLL A rule far from the
-calibrated offset, where the codes of counted words are moved by the pulse's
-fall (Held starts with narrow pulses). At the trim indices where the
-measurement can read the reference or another code (24 over the 16 runs and
-figures), the full rule counts every pulse once at the cells' instants and
-the window bounds the double counts to 1.0 % of the pulses, while the PLL A
-rule counts as few as 0.88 hits per pulse there at 1.7 ns. No table came from a round with a misretimed cell, a
-trailing-edge count or a double count. Every round of a fast trigger was
-spoiled, and no fast trigger retrimmed or loaded a table. The fewest codes of
-a consistent round with the sweep condition were 6, above SWEEP_CODES 5. The
-release 1.3 routes will replace these figures.
+there held a trailing-edge or double count. The 141 held starts at 1.7 ns
+end next to the calibrated offset, outside the 40 ps budget, where the
+measurement can read the neighbouring code: 119 at the minimum figures, 48
+to 165 ps early, where m = 6 can be read, and 22 at the maximum figures, 258
+to 414 ps late, where m = 8 can be read. A sweep or a retrim of more than two
+indices brought them there and kept the reference, so the PLL A rule is in
+force and misses the short pulses in its gaps. They drew 400 rounds each with
+no table, which the check allows, and they calibrate with 3 ns. The double
+counts of the pulses all come from the minimum figures, where the range of
+the reference reaches +0.61 ns. At the trim indices where the measurement can read the
+reference or another code (21 over the 16 runs and figures), the full rule
+counts every pulse once at the cells' instants and the window bounds the
+double counts to 0.37 % of the pulses, while the PLL A rule counts as few as
+0.89 hits per pulse there at 1.7 ns. No table came from a round with a
+misretimed cell, a trailing-edge count or a double count. Every round of a
+fast trigger was spoiled, and no fast trigger retrimmed or loaded a table.
+The fewest codes of a consistent round with the sweep condition were 6,
+above SWEEP_CODES 5.
+
+The same map with every toggle flip at its clock edge (the measurement of
+main at commit 91fc02c, on the delay files of ebaf912 without the toggle
+paths) reads m = 4 at the calibrated offset and differs as follows:
+
+=========================== ===================== ======================
+Figure                      Clock edge (91fc02c)  Routed paths (f248b80)
+=========================== ===================== ======================
+Reference code              4                     7
+Starts inside the range     240                   187
+Held at 1.7 ns              280                   141
+Held at 1.7 ns, final       +0.41 to +2.88 ns     -0.165 to -0.048 ns,
+offset                                            +0.258 to +0.414 ns
+Double counts at 1.7 ns     223,567               63,774
+Trailing-edge counts at     5.2e9                 9.9e8
+1.7 ns
+Run time, three workers     115 s                 117 s
+=========================== ===================== ======================
+
+The release 1.3 routes will replace these figures.
 
 Held starts with narrow pulses
 ------------------------------

@@ -582,9 +582,9 @@ and the next cell 0.
 and m equals the reference code, and the PLL A rule otherwise. The reference
 code is the m that the measurement reads at the calibrated offset. It is not
 4: each toggle reaches its samplers through its own clock-to-output and
-route, 0.64 to 1.69 ns in the release 1.2 runs of ebaf912, so the routed
-shell reads m = 7 at the calibrated offset and m = 4 from -1.94 to -0.33 ns
-(section Range of the full rule and double counts), and these delays move
+route, 0.64 to 1.72 ns in the release 1.2 runs of ebaf912, so the routed
+shell reads m = 7 at the calibrated offset and m = 4 only from -1.96 to
+-0.31 ns (section Range of the full rule and double counts), and these delays move
 with the silicon and its temperature. The engine therefore keeps the
 reference (CAL_REFERENCE):
 
@@ -748,24 +748,56 @@ steps at 20 offsets from -0.43 to +0.66 ns with and without the spread.
 
 The derivation takes each toggle's flip to reach its samplers at its clock
 edge, as the measurement is specified. The routed toggle paths (clock to Q
-and route) delay it. In the release runs of ebaf912 (A 1, A 2 and B 1,
-which share the locked shell) the 32 group phase paths that
-``flow/check_hold.py`` takes from the SDF for rule C run 0.64 to 1.69 ns.
-With each sampler's flip moved by its own path, the arc rule of
-``model.retiming`` gives m = 7 at the calibrated offset (m = 7 alone from
--0.025 to +0.245 ns), and m = 4 from -1.94 to -0.33 ns, where a PLL B
-instant passes up to four PLL A neighbours. The script that applied the
-paths to the measurement is not kept. Keyed to m = 4, the full rule would
-then be in force only where the smoothing cannot put the order right, and
-never at the calibrated offset, so it is keyed to the reference code that
-the engine learns at the calibrated offset (section Histogram hit rule). The
-derivation above holds for the range of that code when the toggles reach
-their samplers together. With the routed paths, which differ by up to
-1.05 ns between samplers, the range in which m = 7 is read for certain is
--0.025 to +0.245 ns; the range in which it can be read, and so the offsets
-at which the full rule can be in force, was not computed, and a PLL B
-instant passes a second PLL A neighbour only beyond 0.781 ns from the
-calibrated offset.
+and route) delay it. ``flow/retiming.py`` writes the path of each toggle to
+each of its eight samplers into the run's delay file (``group_phase_paths``,
+with the launch and capture clock arrivals and the sampler's setup and hold,
+at nextpnr's minimum and maximum figures). The measurement of
+``model.retiming`` moves each sampler's flip by its own path at the figure
+that the trim map takes for the rest of the run. In the eight release runs
+of ebaf912 the 32 paths run 0.64 to 1.72 ns and differ by up to 1.08 ns
+between the samplers of one run. Every run then reads m = 7 at the
+calibrated offset at both figures, and m = 4 only from -1.96 to -0.31 ns,
+where a PLL B capture cell has passed up to four PLL A neighbours. Keyed to
+m = 4, the full rule would be in force only where the smoothing cannot put
+the order right, and never at the calibrated offset, so it is keyed to the
+reference code that the engine learns at the calibrated offset (section
+Histogram hit rule).
+
+The derivation above holds for the range of that code when the toggles reach
+their samplers together. With the routed paths the range of m = 7 differs by
+at most 21 ps between the eight runs:
+
+======== ============================= ===========================
+Figure   m = 7 can be read (ns)        Only m = 7 is read (ns)
+======== ============================= ===========================
+minimum  -0.267 to +0.612 (+0.622 on   -0.036 to +0.409 (+0.411 on
+         A 2 and A 4)                  A 3, A 4 and B 1)
+maximum  -0.471 to +0.379 (+0.400 on   -0.240 to +0.252 (+0.259 on
+         A 2 and A 4)                  A 3, A 4 and B 1)
+======== ============================= ===========================
+
+Within that range no PLL B capture cell has passed more than one PLL A
+neighbour, on any run at either figure, so the smoothing leaves one rise per
+pulse as derived above. The range lies off centre. Its late end at the
+minimum figures (+0.622 ns) lies beyond +0.549 ns, so the double counts of
+the last row of the table above can occur there, and its widest gap (two
+spacings, 0.622 ns, the spread and the aperture, 1.655 ns) is still covered
+by the 1.7 ns of section Trigger pulse width. At the minimum figures m = 6
+can be read from 36 ps before the calibrated offset, and at the maximum
+figures m = 8 from 0.25 ns after it. A group that a sweep or a retrim of more
+than two indices leaves there can read the neighbouring code and then stays
+under the PLL A rule, which holds every round of 1.7 ns pulses. The trim map
+of the calibration manual (Trim map of the release 1.2 routes) holds 141
+starts in this way, 48 to 165 ps early at the minimum figures and 258 to
+414 ps late at the maximum figures, all outside the 40 ps budget, and none
+with 3 ns. The figures were taken at commit f248b80 from the range report of
+``python3 -m model.trim_map build/flow/runs/{A,B}_{1,2,3,4} --trim
+constraints/locks/trim.json --workers 3``, on the routed runs of ebaf912
+with their delay files written again by ``flow/retiming.py`` (1 ps steps of
+group offset, with the 20 ps in-group spread). A formula retrim of at most
+two indices takes the code read after it as the reference, so the range
+moves with a group that drifts. No drift case was run in the model with the
+routed paths.
 
 Trigger pulse width
 ~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-UNIT_SUITES := cdc merge capture retime memory acquire host mask clocking health cal
+UNIT_SUITES := cdc merge capture retime hist memory acquire host mask clocking health cal
 
 .PHONY: unit $(addprefix unit-,$(UNIT_SUITES))
 

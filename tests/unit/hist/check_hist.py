@@ -23,8 +23,13 @@ FALLING = (False, True, True, False)
 IDLE = (False, True)
 # a pad edge closer than this to a sampling instant is a race in the simulator
 CLEARANCE_PS = 5.0
-# window of the toggle samplers for the codes that the model allows, in ps either side of an instant
-TOGGLE_WINDOW_PS = 1.0
+# codes that the simulation can measure: flip-flops without setup and hold, 1 ps either side of an instant
+# for the ties of clock edges that coincide
+SIMULATION_WINDOW_PS = 1.0
+# codes that the hardware can measure: the slice flip-flop of a toggle sampler has a hold of 232 ps and
+# no setup (Trellis)
+TOGGLE_SETUP_PS, TOGGLE_HOLD_PS = 0.0, 232.0
+TRIM_UNITS = 160
 # words left out at the end of a window, before PLL B loses its lock
 TAIL_WORDS = 20
 # words with a rise that each window must give every converter
@@ -102,7 +107,7 @@ def delays(args):
 
 
 # log
-Window = collections.namedtuple("Window", "index phase m valid start end end_m end_valid")
+Window = collections.namedtuple("Window", "index phase m valid start measured forced end end_m end_valid")
 
 
 def parse(path):
@@ -144,7 +149,8 @@ def parse(path):
                 elif kind == "W":
                     if opened is not None:
                         raise LogError("window opened twice")
-                    opened = (int(fields[1]), float(fields[2]), int(fields[3]), fields[4], int(fields[5]))
+                    opened = (int(fields[1]), float(fields[2]), int(fields[3]), fields[4], int(fields[5]),
+                              int(fields[6]), fields[7] == "1")
                 elif kind == "X":
                     if opened is None:
                         raise LogError("window closed before it opened")
@@ -208,10 +214,11 @@ def instants(log, window, first, last):
     # word n + 1 for m >= 12
     rises = log["b_rise"]
     rises = rises[(rises > starts[0] - 2 * period) & (rises < starts[-1] + 2 * period)]
+    # m is within 1/16 of the group phase, and a code given through the hold window within 1/16 more
     base = (rises - window.m * step - starts[0]) / period
     n = numpy.rint(base).astype(int)
-    if numpy.any(numpy.abs(base - n) > 1.5 / CODES):
-        raise LogError(f"window {window.index}: a cap_clk[4] edge lies more than 1.5/16 from m {window.m}")
+    if numpy.any(numpy.abs(base - n) > 2.5 / CODES):
+        raise LogError(f"window {window.index}: a cap_clk[4] edge lies more than 2.5/16 from m {window.m}")
     joined = n + first + (1 if window.m >= 12 else 0)
     b_falls = next_after(log["b_fall"], rises)
     for w_index in range(len(words)):
@@ -244,12 +251,39 @@ def rule_at(rules, cycle):
     return values[index] if index >= 0 else "x"
 
 
-def compare(args):
-    sys.path.insert(0, str(Path(args.model_root).resolve()))
+def hardware_codes(retiming, phase):
+    return retiming.phase_codes(phase, [0.0] * CODES, TOGGLE_SETUP_PS, TOGGLE_HOLD_PS)
+
+
+def load_model(root):
+    sys.path.insert(0, str(Path(root).resolve()))
     try:
-        retiming = importlib.import_module("model.retiming")
+        return importlib.import_module("model.retiming")
     except ImportError as problem:
-        print(f"FAIL cannot import model.retiming from {args.model_root}: {problem}")
+        raise LogError(f"cannot import model.retiming from {root}: {problem}")
+
+
+def codes(args):
+    try:
+        retiming = load_model(args.model_root)
+    except LogError as problem:
+        print(f"FAIL {problem}")
+        return 1
+    lines = []
+    for index in range(TRIM_UNITS):
+        # the trim offset from the nominal 4/16, in sixteenths
+        phase = ((4 * TRIM_UNITS // CODES + index) / (TRIM_UNITS / CODES)) % CODES
+        lines.extend(f"code {index} {code}\n" for code in hardware_codes(retiming, phase))
+    Path(args.out).write_text("".join(lines))
+    print(f"{len(lines)} codes at {TRIM_UNITS} trim offsets")
+    return 0
+
+
+def compare(args):
+    try:
+        retiming = load_model(args.model_root)
+    except LogError as problem:
+        print(f"FAIL {problem}")
         return 1
     convert_words = getattr(retiming, "convert_words", None)
     if convert_words is None:
@@ -276,13 +310,15 @@ def compare(args):
                                    f"{converter} word {word}: {field} RTL {rtl}, model {model}"))
 
     for window in log["windows"]:
-        measured[window.m] += 1
+        measured[window.m, window.forced] += 1
         phase = (window.phase / step) % CODES
-        allowed = retiming.phase_codes(phase, [0.0] * CODES, TOGGLE_WINDOW_PS, TOGGLE_WINDOW_PS)
-        if len(allowed) > 1:
-            counts["two codes"] += 1
-        if window.m not in allowed:
-            differ(window, "-", "-", "group phase m", window.m, f"one of {allowed}")
+        simulated = retiming.phase_codes(phase, [0.0] * CODES, SIMULATION_WINDOW_PS, SIMULATION_WINDOW_PS)
+        if window.measured not in simulated:
+            differ(window, "-", "-", "group phase m", window.measured, f"one of {simulated}")
+        allowed = hardware_codes(retiming, phase)
+        if window.forced and (window.m not in allowed or window.m == window.measured):
+            print(f"FAIL window {window.index}: m {window.m} given beside {window.measured}, the model allows {allowed}")
+            return 1
         if window.valid != "1" or window.end_valid != "1" or window.end_m != window.m:
             differ(window, "-", "-", "group phase during the window", f"{window.end_m} valid {window.end_valid}",
                    f"{window.m} valid 1")
@@ -338,10 +374,11 @@ def compare(args):
                 flagged += 1
 
     windows = log["windows"]
-    print(f"{len(windows)} group offsets, trim units {min(w.index for w in windows)} to "
-          f"{max(w.index for w in windows)}, shortest pulse {log['shortest']:.0f} ps")
-    print("m measured: " + ", ".join(f"{m} at {measured[m]}" for m in sorted(measured)) +
-          f"; {counts['two codes']} offsets where the model allows two codes")
+    print(f"{len(windows)} windows at {len({w.index for w in windows})} trim offsets, shortest pulse "
+          f"{log['shortest']:.0f} ps")
+    print("m measured: " + ", ".join(f"{m} at {measured[m, False]}" for m, forced in sorted(measured) if not forced))
+    print("m given through the hold window: " +
+          ", ".join(f"{m} at {measured[m, True]}" for m, forced in sorted(measured) if forced))
     for rule_name in ("full", "pll_a"):
         print(f"{rule_name} rule: {counts[rule_name, 'words']} words, {counts[rule_name, 'found']} found, "
               f"{counts[rule_name, 'counted']} counted, {counts[rule_name, 'spoiled']} spoiled (model)")
@@ -396,12 +433,15 @@ def main(argv=None):
     compare_parser.add_argument("log")
     compare_parser.add_argument("--model-root", default=str(ROOT))
     compare_parser.add_argument("--differences", help="file for every difference")
+    codes_parser = commands.add_parser("codes")
+    codes_parser.add_argument("out")
+    codes_parser.add_argument("--model-root", default=str(ROOT))
     plant_parser = commands.add_parser("plant")
     plant_parser.add_argument("fault", choices=sorted(FAULTS))
     plant_parser.add_argument("source")
     plant_parser.add_argument("out")
     args = parser.parse_args(argv)
-    return {"delays": delays, "compare": compare, "plant": plant}[args.command](args)
+    return {"delays": delays, "codes": codes, "compare": compare, "plant": plant}[args.command](args)
 
 
 if __name__ == "__main__":

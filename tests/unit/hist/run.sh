@@ -17,8 +17,10 @@ done
 check="$root/tests/unit/hist/check_hist.py"
 status=0
 
-python3 "$check" delays "$out/cell_delays.txt" > "$out/cell_delays.log" 2>&1 || {
-  cat "$out/cell_delays.log"; echo "FAIL tb_hist, no cell delays"; exit 1; }
+python3 "$check" delays "$out/cell_delays.txt" > "$out/inputs.log" 2>&1 &&
+  python3 "$check" codes "$out/codes.txt" --model-root "$model_root" >> "$out/inputs.log" 2>&1 || {
+  cat "$out/inputs.log"; echo "FAIL tb_hist, no cell delays or no group phase codes"; exit 1; }
+inputs=(+delays="$out/cell_delays.txt" +codes="$out/codes.txt")
 
 build() {
   local name=$1 tdc=$2
@@ -31,7 +33,7 @@ build() {
 log="$out/tb_hist.log"
 echo "rtl $rtl_root, model $model_root" > "$log"
 build hist "$rtl_root/rtl/shell/tdc.sv" >> "$log" 2>&1 &&
-  timeout 900 "$out/obj_hist/Vtb" +log="$out/tb_hist.txt" +delays="$out/cell_delays.txt" >> "$log" 2>&1 &&
+  timeout 900 "$out/obj_hist/Vtb" +log="$out/tb_hist.txt" "${inputs[@]}" >> "$log" 2>&1 &&
   python3 "$check" compare "$out/tb_hist.txt" --model-root "$model_root" \
     --differences "$out/tb_hist_differences.txt" >> "$log" 2>&1
 if grep -q "^PASS tb_hist$" "$log" && ! grep -q "^FAIL" "$log"; then
@@ -41,15 +43,15 @@ else
   status=1
 fi
 
-# planted faults in the hit rule, each of which must be caught at the offsets that read m = 4
-# (trim units 150 to 159 and 0 to 9)
+# planted faults in the hit rule, each of which must be caught at the offsets that can read m = 4
+# (trim units 150 to 159 and 0 to 15)
 for fault in head_pair spoil_groups; do
   log="$out/tb_hist_$fault.log"
   mkdir -p "$out/$fault"
   python3 "$check" plant "$fault" "$rtl_root/rtl/shell/tdc.sv" "$out/$fault/tdc.sv" > "$log" 2>&1 &&
     build "$fault" "$out/$fault/tdc.sv" >> "$log" 2>&1 &&
-    timeout 900 "$out/obj_$fault/Vtb" +log="$out/tb_hist_$fault.txt" +delays="$out/cell_delays.txt" \
-      +first=150 +offsets=20 >> "$log" 2>&1 &&
+    timeout 900 "$out/obj_$fault/Vtb" +log="$out/tb_hist_$fault.txt" "${inputs[@]}" +first=150 +offsets=26 \
+      >> "$log" 2>&1 &&
     python3 "$check" compare "$out/tb_hist_$fault.txt" --model-root "$model_root" >> "$log" 2>&1
   caught=$(grep "^FAIL tb_hist, [0-9]* differences" "$log")
   if grep -q "^PASS tb_hist simulation" "$log" && [ -n "$caught" ]; then

@@ -60,10 +60,17 @@ module tb;
     .group_phase(group_phase), .group_phase_valid(group_phase_valid)
   );
 
+  // the converters take the measured m, or another code that the hold window of the toggle samplers
+  // can give at the same offset, which a simulation with ideal flip-flops never reads
+  logic       forcing = 1'b0;
+  logic [3:0] forced_phase = '0, converter_phase;
+
+  assign converter_phase = forcing ? forced_phase : group_phase;
+
   for (genvar i = 0; i < 4; i++) begin : converter
     ets_tdc #(.INDEX(i)) unit (
       .cap_clk(cap_clk), .cap_rst(cap_rst), .trig_pad(pad[i % 2]), .falling(1'(i == 1 || i == 2)),
-      .cap_time(cap_time), .group_phase(group_phase), .group_phase_valid(group_phase_valid),
+      .cap_time(cap_time), .group_phase(converter_phase), .group_phase_valid(group_phase_valid),
       .hit(hit[i]), .counted(counted[i]), .spoiled(spoiled[i]), .rule(rule[i]), .coarse(coarse[i]),
       .code(code[i])
     );
@@ -159,10 +166,12 @@ module tb;
   // pll b relock at a new group phase, the pads idle
   int relocks = 0;
 
-  task automatic relock(input real phase);
+  task automatic relock(input real phase, input logic force_code, input logic [3:0] code_given);
     b_lock = 1'b0;
     repeat (6) @(posedge cap_clk[0]);
     group_ps = phase;
+    forcing = force_code;
+    forced_phase = code_given;
     repeat (4) @(posedge cap_clk[0]);
     b_lock = 1'b1;
     fork
@@ -195,13 +204,82 @@ module tb;
     if (count != 64) fail($sformatf("%s gives %0d cell delays, not 64", path, count));
   endtask
 
+  // codes that the model allows at each trim offset, from the file that the check script writes
+  int allowed_count [160];
+  int allowed [160][4];
+
+  task automatic read_codes(input string path);
+    int    file, index, code_read;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file)) begin
+      if ($sscanf(line, "code %d %d", index, code_read) != 2 || index < 0 || index >= 160 ||
+          allowed_count[index] == 4) begin
+        fail($sformatf("%s: bad line %s", path, line));
+        break;
+      end
+      allowed[index][allowed_count[index]] = code_read;
+      allowed_count[index]++;
+    end
+    $fclose(file);
+    foreach (allowed_count[index])
+      if (allowed_count[index] == 0) fail($sformatf("%s gives no code at trim offset %0d", path, index));
+  endtask
+
+  int pulse_count, narrow_count, train_words;
+  real frequencies [4] = '{161.0, 165.0, 170.0, 200.0};
+
+  task automatic window(input int index, input logic force_code, input logic [3:0] code_given);
+    real phase;
+    phase = 4.0 * STEP + TRIM * real'(index);
+    if (phase >= PERIOD) phase -= PERIOD;
+    logging = 1'b0;
+    relock(phase, force_code, code_given);
+    logging = 1'b1;
+    repeat (6) @(posedge cap_clk[0]);
+    $fdisplay(log_file, "W %0d %.4f %0d %b %0d %0d %b", index, phase, converter_phase, group_phase_valid, cap_time,
+              group_phase, force_code);
+    repeat (4) @(posedge cap_clk[0]);
+
+    // single pulses from the shortest width to 8 ns, low for at least the shortest width
+    fork
+      pulses(0, pulse_count, shortest_ps, 8000.0, shortest_ps, 2.0 * PERIOD + shortest_ps);
+      pulses(1, pulse_count, shortest_ps, 8000.0, shortest_ps, 2.0 * PERIOD + shortest_ps);
+    join
+
+    // pulses and gaps below the shortest width, as a glitch or a much faster trigger gives them.
+    // only these can put two rises within four instants, because the smoothing needs two
+    // instants of each level.
+    repeat (2) @(posedge cap_clk[0]);
+    fork
+      pulses(0, narrow_count, 150.0, shortest_ps, 150.0, shortest_ps);
+      pulses(1, narrow_count, 150.0, shortest_ps, 150.0, shortest_ps);
+    join
+
+    foreach (frequencies[f]) begin
+      repeat (2) @(posedge cap_clk[0]);
+      fork
+        train(0, frequencies[f], train_words);
+        train(1, frequencies[f], train_words);
+      join
+    end
+
+    repeat (24) @(posedge cap_clk[0]);
+    $fdisplay(log_file, "X %0d %0d %b", cap_time, converter_phase, group_phase_valid);
+    repeat (2) @(posedge cap_clk[0]);
+  endtask
+
   initial begin
-    string log_path, delay_path;
-    int    offsets, first, pulse_count, narrow_count, train_words;
-    real   frequencies [4] = '{161.0, 165.0, 170.0, 200.0};
+    string log_path, delay_path, code_path;
+    int    offsets, first;
 
     if (!$value$plusargs("log=%s", log_path)) log_path = "tb_hist.txt";
     if (!$value$plusargs("delays=%s", delay_path)) delay_path = "cell_delays.txt";
+    if (!$value$plusargs("codes=%s", code_path)) code_path = "codes.txt";
     if (!$value$plusargs("offsets=%d", offsets)) offsets = 160;
     if (!$value$plusargs("first=%d", first)) first = 0;
     if (!$value$plusargs("pulses=%d", pulse_count)) pulse_count = 60;
@@ -215,48 +293,22 @@ module tb;
       $finish;
     end
     read_delays(delay_path);
+    read_codes(code_path);
     $fdisplay(log_file, "T %.4f %.4f", PERIOD, shortest_ps);
 
     repeat (8) @(posedge cap_clk[0]);
     cap_rst = 1'b0;
 
-    // the group offsets in trim units of 39.0625 ps from the nominal 4/16
-    for (int index = first; index < first + offsets; index++) begin
-      real phase;
-      phase = 4.0 * STEP + TRIM * real'(index % 160);
-      if (phase >= PERIOD) phase -= PERIOD;
-      logging = 1'b0;
-      relock(phase);
-      logging = 1'b1;
-      repeat (6) @(posedge cap_clk[0]);
-      $fdisplay(log_file, "W %0d %.4f %0d %b %0d", index % 160, phase, group_phase, group_phase_valid, cap_time);
-      repeat (4) @(posedge cap_clk[0]);
-
-      // single pulses from the shortest width to 8 ns, low for at least the shortest width
-      fork
-        pulses(0, pulse_count, shortest_ps, 8000.0, shortest_ps, 2.0 * PERIOD + shortest_ps);
-        pulses(1, pulse_count, shortest_ps, 8000.0, shortest_ps, 2.0 * PERIOD + shortest_ps);
-      join
-
-      // pulses and gaps below the shortest width, as a glitch or a much faster trigger gives them.
-      // only these can put two rises within four instants, because the smoothing needs two
-      // instants of each level.
-      repeat (2) @(posedge cap_clk[0]);
-      fork
-        pulses(0, narrow_count, 150.0, shortest_ps, 150.0, shortest_ps);
-        pulses(1, narrow_count, 150.0, shortest_ps, 150.0, shortest_ps);
-      join
-      foreach (frequencies[f]) begin
-        repeat (2) @(posedge cap_clk[0]);
-        fork
-          train(0, frequencies[f], train_words);
-          train(1, frequencies[f], train_words);
-        join
-      end
-
-      repeat (24) @(posedge cap_clk[0]);
-      $fdisplay(log_file, "X %0d %0d %b", cap_time, group_phase, group_phase_valid);
-      repeat (2) @(posedge cap_clk[0]);
+    // the group offsets in trim units of 39.0625 ps from the nominal 4/16, each with the measured m and
+    // then with every other code allowed there
+    for (int offset = first; offset < first + offsets; offset++) begin
+      int index;
+      logic [3:0] measured;
+      index = offset % 160;
+      window(index, 1'b0, 4'd0);
+      measured = group_phase;
+      for (int k = 0; k < allowed_count[index]; k++)
+        if (allowed[index][k] != int'(measured)) window(index, 1'b1, 4'(allowed[index][k]));
     end
     logging = 1'b0;
 

@@ -107,7 +107,8 @@ def delays(args):
 
 
 # log
-Window = collections.namedtuple("Window", "index phase m valid start measured forced end end_m end_valid")
+Window = collections.namedtuple("Window", "index phase m valid start measured forced reference reference_valid "
+                                           "end end_m end_valid")
 
 
 def parse(path):
@@ -150,7 +151,7 @@ def parse(path):
                     if opened is not None:
                         raise LogError("window opened twice")
                     opened = (int(fields[1]), float(fields[2]), int(fields[3]), fields[4], int(fields[5]),
-                              int(fields[6]), fields[7] == "1")
+                              int(fields[6]), fields[7] == "1", int(fields[8]), fields[9] == "1")
                 elif kind == "X":
                     if opened is None:
                         raise LogError("window closed before it opened")
@@ -306,7 +307,8 @@ def compare(args):
     compared = set()
 
     def differ(window, converter, word, field, rtl, model):
-        differences.append((field, f"offset {window.index} ({window.phase:.4f} ps, m {window.m}) converter "
+        differences.append((field, f"trim {window.index} (group phase {window.phase:.4f} ps, m {window.m}, reference "
+                                   f"{window.reference if window.reference_valid else 'invalid'}) converter "
                                    f"{converter} word {word}: {field} RTL {rtl}, model {model}"))
 
     for window in log["windows"]:
@@ -322,7 +324,7 @@ def compare(args):
         if window.valid != "1" or window.end_valid != "1" or window.end_m != window.m:
             differ(window, "-", "-", "group phase during the window", f"{window.end_m} valid {window.end_valid}",
                    f"{window.m} valid 1")
-        full = window.valid == "1" and window.m == 4
+        full = window.valid == "1" and window.reference_valid and window.m == window.reference
         first, last = window.start, window.end - TAIL_WORDS
         try:
             times = instants(log, window, first - 1, last + 1)
@@ -340,25 +342,25 @@ def compare(args):
                 print(f"FAIL window {window.index}: converter {converter} has {words.found.sum()} words with a rise, "
                       f"fewer than {FEWEST_FOUND}")
                 return 1
-            for offset, word in enumerate(range(first, last + 1)):
+            for position, word in enumerate(range(first, last + 1)):
                 cycle = word + delay
                 compared.add((converter, cycle))
                 hit, counted, spoiled, rule, code, _ = log["outputs"][converter].get(cycle, ("0", "0", "0", "", 0, 0))
                 rule = rule_at(log["rules"][converter], cycle)
-                found = bool(words.found[offset])
-                expected = {"hit": found, "counted": bool(words.counted[offset]),
-                            "spoiled": bool(words.spoiled[offset]), "rule": full}
+                found = bool(words.found[position])
+                expected = {"hit": found, "counted": bool(words.counted[position]),
+                            "spoiled": bool(words.spoiled[position]), "rule": full}
                 seen = {"hit": hit, "counted": counted, "spoiled": spoiled, "rule": rule}
                 for field, value in expected.items():
                     if seen[field] != ("1" if value else "0"):
                         differ(window, converter, word, field, seen[field], int(value))
-                if found and hit == "1" and code != int(words.code[offset]):
-                    differ(window, converter, word, "code", code, int(words.code[offset]))
+                if found and hit == "1" and code != int(words.code[position]):
+                    differ(window, converter, word, "code", code, int(words.code[position]))
                 rule_name = "full" if full else "pll_a"
                 counts[rule_name, "words"] += 1
                 counts[rule_name, "found"] += found
-                counts[rule_name, "counted"] += bool(words.counted[offset])
-                counts[rule_name, "spoiled"] += bool(words.spoiled[offset])
+                counts[rule_name, "counted"] += bool(words.counted[position])
+                counts[rule_name, "spoiled"] += bool(words.spoiled[position])
 
     # no hit outside the compared words, where the pads idle or the group phase is not in force
     flagged = 0

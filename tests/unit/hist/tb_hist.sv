@@ -65,6 +65,11 @@ module tb;
   logic       forcing = 1'b0;
   logic [3:0] forced_phase = '0, converter_phase;
 
+  // reference group phase of the full rule, the m read at the calibrated offset, which is 4 with
+  // toggles that reach their samplers at their clock edges
+  logic [3:0] reference = 4'd4;
+  logic       reference_valid = 1'b1;
+
   assign converter_phase = forcing ? forced_phase : group_phase;
 
   for (genvar i = 0; i < 4; i++) begin : converter
@@ -241,8 +246,8 @@ module tb;
     relock(phase, force_code, code_given);
     logging = 1'b1;
     repeat (6) @(posedge cap_clk[0]);
-    $fdisplay(log_file, "W %0d %.4f %0d %b %0d %0d %b", index, phase, converter_phase, group_phase_valid, cap_time,
-              group_phase, force_code);
+    $fdisplay(log_file, "W %0d %.4f %0d %b %0d %0d %b %0d %b", index, phase, converter_phase, group_phase_valid,
+              cap_time, group_phase, force_code, reference, reference_valid);
     repeat (4) @(posedge cap_clk[0]);
 
     // single pulses from the shortest width to 8 ns, low for at least the shortest width

@@ -943,3 +943,100 @@ the group phase plus the widest A-to-B offset of the set. The run of commit
 f30b4e3 saw valid after 51 cycles at every phase and a worst error of 1/16
 plus 20 ps (1.0512 sixteenths) with the alternating and ramp sets, and
 failed with cap_clk[5] and cap_clk[6] swapped (``TB_SWAP_B_CLOCKS``).
+
+Histogram hit rule unit testbench
+---------------------------------
+
+``tests/unit/hist/tb_hist.sv`` (``make unit-hist``, Verilator with
+``TB_CELL_DELAYS``) runs ets_group_phase and four ets_tdc with the clocks of
+tb_retime. Pad 0 idles low and pad 1 high, and each pad feeds one converter
+that decodes rising edges and one that decodes falling edges, so every
+stimulus is seen in both polarities. ``tests/unit/hist/run.sh [BUILD_DIR]
+[RTL_ROOT] [MODEL_ROOT]`` takes the RTL and the model from any two trees,
+this checkout by default.
+
+Each cell reaches its retiming register through a routed figure. The PLL B
+cells of inputs 0 and 1 take their routes from
+``tests/cases/retime/routed_cells_A_1.txt`` (775 to 1,153 ps), and the PLL A
+cells, which that file does not list, the ``data_max_ps`` of
+``tests/cases/retiming/tap/A`` (950 to 1,052 ps). Every route lies between
+the hold of its cell's own edge and the setup of its retiming edge, at least
+13/16 of a period later, so no cell is misretimed at any group offset, and
+``check_hist.py delays`` refuses a figure outside that window.
+
+PLL B is relocked at each of the 160 trim offsets (39.0625 ps steps from the
+nominal 4/16). The testbench waits until the measurement is in force and 64
+more cycles, and then runs a window of stimulus with the measured m. The
+toggle samplers have a hold of 232 ps in the hardware, which lets it read a
+second code near each sixteenth, while ideal flip-flops never do. At every
+offset where ``model.retiming.phase_codes`` allows such a code, a further
+window gives it to the converters' group_phase input in place of the
+measured m, so m = 4 also runs at trim units 10 to 15, where a PLL B instant
+has passed its PLL A neighbour. The reference code is 4, the m read at the
+calibrated offset when the toggles reach their samplers at their clock
+edges.
+
+Each window drives both pads at once, at independent random phases. Every
+pad edge is kept at least 10 ps from every sampling instant of both groups.
+
+=========================== ================================ =================== ===============
+Stimulus                    Width                            Low time            Count
+=========================== ================================ =================== ===============
+single pulses               1.7 to 8 ns, half of them within 1.7 to 14.2 ns      60 per pad
+                            600 ps of 1.7 ns
+narrow pulses               150 ps to 1.7 ns                 150 ps to 1.7 ns    150 per pad
+trains at 161, 165, 170     50 % duty                                            about 200
+and 200 MHz                                                                      capture periods
+                                                                                 each
+=========================== ================================ =================== ===============
+
+1.7 ns is SHORTEST_HISTOGRAM_PULSE_PS of the specification, and
+``+shortest=`` sets another width. The narrow pulses are below every width
+that the specification supports and stand for glitches and much faster
+triggers. Only they can put two rises within four instants, because the
+smoothing needs two instants of each level.
+
+The log holds every cap_clk[0] and PLL B edge of a window, every pad edge,
+the outputs of each cycle in which hit, counted or spoiled is set, and each
+change of rule. ``check_hist.py compare`` takes each cell's level at its
+sampling instant, joins each PLL B period to a word by the alignment rule
+with the m that the converters were given, applies the polarity and decodes
+the words of every window with ``model.retiming.convert_words``, the full
+rule being in force when m is valid and equal to the reference. Hits leave a
+fixed number of cycles after their word, found from their coarse times and
+codes (9 with the RTL below). Word by word, hit must equal found, and
+counted, spoiled and rule must equal the model's, and every hit must carry
+the model's code. No hit may leave outside the compared words, while the
+pads idle or the group is relocked. A measured m must be a code that the
+model gives with 1 ps windows, which covers the ties of coinciding clock
+edges. Any difference fails the run, printed with the trim index, m, the
+converter, the word and both values.
+
+Run of commit d0b909c (``tests/unit/hist/run.sh`` on the RTL of 368fc7a and
+the model of 74ba16d, each exported with ``git archive``), 244 windows at
+the 160 offsets, all four converters summed:
+
+=========== ======= ======== ======= ======= ======= ===========
+Rule        Windows Words    Found   Counted Spoiled Differences
+=========== ======= ======== ======= ======= ======= ===========
+full        26      100,640  93,101  93,052  9,958   0
+PLL A       218     843,484  783,749 773,167 82,510  0
+=========== ======= ======== ======= ======= ======= ===========
+
+The whole suite took 60 s of wall time on two cores (``taskset -c 4,5``),
+three Verilator builds included.
+
+``run.sh`` then plants two faults in a copy of the RTL's ets_tdc and runs
+trim units 150 to 159 and 0 to 15 (38 windows), and it fails unless the comparison finds
+a difference for each. In the same run, dropping the head pair from the
+full rule, so that a rise at p = 0 counts even when the word before used the
+shared pair up, gave 18 differences in counted. Letting two rises within one
+group of four cells no longer spoil a word gave 13 differences in spoiled.
+The second fault is not seen with pulses and gaps of 1.7 ns and more.
+
+The testbench does not drive ets_trigger, so the spoiled rounds, the rule
+and m latched per round, CAL_SPOILED and SAMPLE_LATENCY[29] are not
+compared here. Every sample is a point in time, so neither metastable nor
+misretimed cells, nor clock spread, occur. The reference stays 4 and valid,
+no capture reset comes during stimulus, and the group is relocked only
+while the pads idle.

@@ -1027,8 +1027,8 @@ The whole suite took 60 s of wall time on two cores (``taskset -c 4,5``),
 three Verilator builds included.
 
 ``run.sh`` then plants two faults in a copy of the RTL's ets_tdc and runs
-trim units 150 to 159 and 0 to 15 (38 windows), and it fails unless the comparison finds
-a difference for each. In the same run, dropping the head pair from the
+trim units 150 to 159 and 0 to 15 (38 windows), and it fails unless the
+comparison finds a difference for each. In the same run, dropping the head pair from the
 full rule, so that a rise at p = 0 counts even when the word before used the
 shared pair up, gave 18 differences in counted. Letting two rises within one
 group of four cells no longer spoil a word gave 13 differences in spoiled.

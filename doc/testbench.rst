@@ -990,8 +990,9 @@ and 200 MHz                                                                     
                                                                                  each
 =========================== ================================ =================== ===============
 
-1.7 ns is SHORTEST_HISTOGRAM_PULSE_PS of the specification, and
-``+shortest=`` sets another width. The narrow pulses are below every width
+The shortest width is SHORTEST_HISTOGRAM_PULSE_PS of ``model.trim_map``
+(1.7 ns), which ``run.sh`` reads from the model and passes to the
+testbench. The narrow pulses are below every width
 that the specification supports and stand for glitches and much faster
 triggers. Only they can put two rises within four instants, because the
 smoothing needs two instants of each level.

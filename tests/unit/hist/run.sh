@@ -20,7 +20,10 @@ status=0
 python3 "$check" delays "$out/cell_delays.txt" > "$out/inputs.log" 2>&1 &&
   python3 "$check" codes "$out/codes.txt" --model-root "$model_root" >> "$out/inputs.log" 2>&1 || {
   cat "$out/inputs.log"; echo "FAIL tb_hist, no cell delays or no group phase codes"; exit 1; }
-inputs=(+delays="$out/cell_delays.txt" +codes="$out/codes.txt")
+shortest=$(cd "$model_root" && python3 -c \
+  "from model.trim_map import SHORTEST_HISTOGRAM_PULSE_PS as width; print(width)" 2>> "$out/inputs.log") || {
+  cat "$out/inputs.log"; echo "FAIL tb_hist, no SHORTEST_HISTOGRAM_PULSE_PS in the model"; exit 1; }
+inputs=(+delays="$out/cell_delays.txt" +codes="$out/codes.txt" +shortest="$shortest")
 
 build() {
   local name=$1 tdc=$2

@@ -7,8 +7,8 @@ module tb;
   localparam real STEP   = PERIOD / 16.0;
   localparam real TRIM   = PERIOD / 160.0;
 
-  // shortest pulse for the histograms under the full rule (SHORTEST_HISTOGRAM_PULSE_PS)
-  real shortest_ps = 1700.0;
+  // shortest pulse for the histograms under the full rule, SHORTEST_HISTOGRAM_PULSE_PS of the model
+  real shortest_ps;
 
   int cell_delay_ps [4][16];
 
@@ -290,7 +290,10 @@ module tb;
     if (!$value$plusargs("pulses=%d", pulse_count)) pulse_count = 60;
     if (!$value$plusargs("narrow=%d", narrow_count)) narrow_count = 150;
     if (!$value$plusargs("train_words=%d", train_words)) train_words = 200;
-    void'($value$plusargs("shortest=%f", shortest_ps));
+    if (!$value$plusargs("shortest=%f", shortest_ps)) begin
+      $display("FAIL tb_hist, no +shortest= width");
+      $finish;
+    end
 
     log_file = $fopen(log_path, "w");
     if (log_file == 0) begin

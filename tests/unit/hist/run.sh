@@ -8,6 +8,7 @@ out=${1:-$root/build/unit-hist}
 rtl_root=$(cd "${2:-$root}" && pwd)
 model_root=$(cd "${3:-$root}" && pwd)
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 export TMPDIR=/tmp
 
 for tool in verilator python3; do

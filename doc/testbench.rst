@@ -1013,8 +1013,8 @@ model gives with 1 ps windows, which covers the ties of coinciding clock
 edges. Any difference fails the run, printed with the trim index, m, the
 converter, the word and both values.
 
-Run of commit d0b909c (``tests/unit/hist/run.sh`` on the RTL of 368fc7a and
-the model of 74ba16d, each exported with ``git archive``), 244 windows at
+Run of commit 637668c (``tests/unit/hist/run.sh`` on the RTL of 368fc7a and
+the model of 91fc02c, each exported with ``git archive``), 244 windows at
 the 160 offsets, all four converters summed:
 
 =========== ======= ======== ======= ======= ======= ===========
@@ -1024,7 +1024,7 @@ full        26      100,640  93,101  93,052  9,958   0
 PLL A       218     843,484  783,749 773,167 82,510  0
 =========== ======= ======== ======= ======= ======= ===========
 
-The whole suite took 60 s of wall time on two cores (``taskset -c 4,5``),
+The whole suite took 59.6 s of wall time on two cores (``taskset -c 4,5``),
 three Verilator builds included.
 
 ``run.sh`` then plants two faults in a copy of the RTL's ets_tdc and runs

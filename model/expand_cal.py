@@ -1,10 +1,12 @@
 import bisect
-import itertools
 import math
 from dataclasses import dataclass, field
 from pathlib import Path
 
+import numpy
+
 from model import registers as reg
+from model.retiming import CODES, JOIN_BOUNDARY, convert_words, phase_codes
 from model.stimulus import (CaseError, Command, SplitMix64, _choice, _decimal, _hex, parse_fields,
                             random_triggers)
 from model.variant import BIN_PS, CAPTURE_PERIOD_PS
@@ -30,6 +32,8 @@ CLEARANCE_PS = 3.0
 ROOT = Path(__file__).resolve().parents[1]
 CONVERTERS = 3
 PLL_B_CELLS = (4, 5, 6, 7, 12, 13, 14, 15)
+# the histograms count under the full rule at the nominal group phase, and under the PLL A rule elsewhere
+FULL_RULE_PHASE = 4
 
 # commands of the calibration cases, each field (name, kind) with kinds d, n, h, h16, a choice, or r (real)
 CAL_GRAMMAR = {
@@ -191,49 +195,20 @@ class CaptureClocks:
         self.step_times.append(time)
         self.step_shifts.append(TRIM_C_PS * steps_c + TRIM_D_PS * steps_d)
 
-    def shift(self, cell, time):
-        clock = cell % 8
-        return self.skew[clock] + (self.group(time) if clock >= 4 else 0.0)
-
     # the shifts of all eight clocks with one look-up of the group
     def shifts(self, time):
         group = self.group(time)
         return [self.skew[clock] + (group if clock >= 4 else 0.0) for clock in range(8)]
 
-    # the latest sample of a cell before the edge of cap_clk[0] that retimes it into window m;
-    # cells 0 to 8 are taken at the next rising edge, cells 9 to 15 at the falling edge before it
-    def sample_time(self, cell, window, time):
-        return sample_at(cell, window, self.shift(cell, time))
-
-
-def sample_at(cell, window, shift):
-    capture = (window + 1) * CAPTURE_PERIOD_PS + (HALF_PERIOD_PS if cell >= 9 else 0.0)
-    instant = cell * BIN_PS + shift
-    k = math.ceil((capture - instant) / CAPTURE_PERIOD_PS) - 1
-    return k * CAPTURE_PERIOD_PS + instant
-
-
-class Pad:
-    def __init__(self, pulses):
-        self.pulses = sorted(pulses)
-        self.starts = [start for start, _ in self.pulses]
-        # latest stop so far, so that a search can skip every pulse that ends before it
-        self.reach = list(itertools.accumulate((stop for _, stop in self.pulses), max))
-        self.changes = sorted(self.starts + [stop for _, stop in self.pulses])
-
-    # the level can change only at a start or a stop
-    def steady(self, low, high):
-        index = bisect.bisect_right(self.changes, low)
-        return index == len(self.changes) or self.changes[index] > high
-
-    def level(self, time):
-        index = bisect.bisect_right(self.starts, time) - 1
-        return index >= 0 and self.pulses[index][0] <= time < self.pulses[index][1]
-
-    def transitions(self):
-        for start, stop in self.pulses:
-            yield start
-            yield stop
+    def shifts_at(self, times):
+        times = numpy.asarray(times, dtype=float)
+        group = numpy.full(times.shape, float(self.offset))
+        for ramp in self.ramps:
+            if ramp.rate != 0.0:
+                group += ramp.rate * (numpy.clip(times, ramp.start, ramp.stop) - ramp.start) / 1.0e6
+        index = numpy.searchsorted(self.step_times, times, side="right") - 1
+        group += numpy.asarray(self.step_shifts)[index]
+        return numpy.array(self.skew, dtype=float) + numpy.where(numpy.arange(8) >= 4, group[:, None], 0.0)
 
 
 @dataclass
@@ -245,101 +220,172 @@ class Detection:
     clearance: float
     counted: bool = True
     cause: float = math.nan
+    spoiled: bool = False
+    full: bool = False
 
 
-def window_samples(clocks, window, time):
+# group phase
+
+# the toggles of the group phase measurement are sampled exactly at the PLL A instants in simulation, so only a
+# flip this close to an instant is taken as readable either way
+PHASE_GUARD_PS = 1.0
+
+
+@dataclass
+class Phases:
+    """The group phase m in force from each time on (None while no measurement is in force), and the B period
+    that A word 0 takes under it."""
+    times: list
+    codes: list
+    periods: list
+    ambiguous: bool = False
+
+
+def b_period(clocks, time, code):
+    """The B period that A word 0 takes when the measurement reads code at this time: the B period that starts
+    at cap_clk[4] rising joins the A word whose period holds that edge, or the next one from m = 12 on, and a
+    code across the period boundary from the true phase counts from the other A period."""
+    phase = 4 * BIN_PS + clocks.shifts(time)[4]
+    whole = math.floor(phase / CAPTURE_PERIOD_PS)
+    fraction = (phase - whole * CAPTURE_PERIOD_PS) / BIN_PS
+    base = -1 if code - fraction > CODES / 2 else 1 if fraction - code > CODES / 2 else 0
+    return whole + base + (code >= JOIN_BOUNDARY)
+
+
+def predicted_phases(clocks, time=0.0):
+    """The measurement at the clocks of one time. A set of codes that differ in hit rule or word alignment is
+    marked ambiguous."""
     shifts = clocks.shifts(time)
-    samples = [sample_at(15, window - 1, shifts[7])]
-    samples += [sample_at(cell, window, shifts[cell % 8]) for cell in range(16)]
-    return samples
+    fraction = ((4 * BIN_PS + shifts[4]) % CAPTURE_PERIOD_PS) / BIN_PS
+    spread = [shifts[j % 8] if j % 8 < 4 else shifts[j % 8] - shifts[4] for j in range(CODES)]
+    codes = phase_codes(fraction, spread, PHASE_GUARD_PS, PHASE_GUARD_PS)
+    outcomes = {(code == FULL_RULE_PHASE, b_period(clocks, time, code)) for code in codes}
+    return Phases([-math.inf], [codes[0]], [b_period(clocks, time, codes[0])], ambiguous=len(outcomes) > 1)
 
 
-def window_levels(clocks, pad, window, falling, time):
-    samples = window_samples(clocks, window, time)
-    bits = [pad.level(s) != falling for s in samples]
-    return bits, samples
+def recorded_phases(clocks, changes):
+    """Phases from the measurements that the run recorded, each (time, m, valid)."""
+    phases = Phases([-math.inf], [None], [0])
+    for time, code, valid in sorted(changes):
+        phases.times.append(time)
+        phases.codes.append(code if valid else None)
+        phases.periods.append(b_period(clocks, time, code) if valid else 0)
+    return phases
 
 
-# histogram qualification: the raw PLL A cells from cell 11 of the previous word to cell 0 of the next,
-# in the order of their instants
-A_CELLS = (0, 1, 2, 3, 8, 9, 10, 11)
+# converter
+
+# words this far either side of a pad transition are decoded; B cells can sample up to two periods from their
+# A word, and the word on each side of those is decoded as context
+REACH = 5
+# transitions are decoded in chunks split at a quiet stretch, where every word is steady
+CHUNK_TRANSITIONS = 50_000
+CHUNK_GAP = (2 * REACH + 4) * CAPTURE_PERIOD_PS
 
 
-def a_sequence(clocks, window, time):
-    shifts = clocks.shifts(time)
-    return ([sample_at(11, window - 1, shifts[3])] + [sample_at(cell, window, shifts[cell % 8]) for cell in A_CELLS]
-            + [sample_at(0, window + 1, shifts[0])])
+@dataclass
+class Words:
+    window: numpy.ndarray
+    found: numpy.ndarray
+    code: numpy.ndarray
+    counted: numpy.ndarray
+    spoiled: numpy.ndarray
+    full: numpy.ndarray
+    clearance: numpy.ndarray
+    edge: numpy.ndarray
+    cause: numpy.ndarray
 
 
-def a_steps(levels):
-    """Rises of the raw PLL A sequence: the head pair (cell 11 of the word before to cell 0), any step
-    inside the word, and the tail pair (cell 11 to cell 0 of the word after)."""
-    rises = [not before and after for before, after in zip(levels, levels[1:])]
-    return rises[0], any(rises[1:-1]), rises[-1]
+def _chunks(transitions):
+    start = 0
+    while start < len(transitions):
+        stop = min(start + CHUNK_TRANSITIONS, len(transitions))
+        while stop < len(transitions) and transitions[stop] - transitions[stop - 1] <= CHUNK_GAP:
+            stop += 1
+        yield transitions[start:stop]
+        start = stop
 
 
-def smooth(bits):
-    out = list(bits)
-    for i in range(1, 16):
-        out[i] = (bits[i - 1] and bits[i]) or (bits[i] and bits[i + 1]) or (bits[i - 1] and bits[i + 1])
-    return out
+def convert(clocks, pulses, falling=False, phases=None):
+    """Every word that holds a hit, a histogram count or a spoil, decoded as ets_tdc decodes it: the A cells
+    sample their own period, the B cells the B period that the group phase in force joins to the word, and
+    model.retiming.convert_words applies the decoder and the hit rule in force. Words while no measurement is
+    in force give nothing."""
+    phases = phases or predicted_phases(clocks)
+    pulses = sorted(pulses)
+    starts = numpy.array([start for start, _ in pulses], dtype=float)
+    stops = numpy.array([stop for _, stop in pulses], dtype=float)
+    transitions = numpy.sort(numpy.concatenate([starts, stops]))
+    selected = numpy.sort(stops if falling else starts)
+    phase_times = numpy.array(phases.times, dtype=float)
+    phase_codes_in_force = numpy.array([-1 if code is None else code for code in phases.codes])
+    phase_periods = numpy.array(phases.periods, dtype=numpy.int64)
+    cells = numpy.arange(CODES)
+    group_b = numpy.array([j in PLL_B_CELLS for j in range(CODES)])
+    parts = []
+    for chunk in _chunks(transitions):
+        windows = numpy.unique(numpy.floor(chunk / CAPTURE_PERIOD_PS).astype(numpy.int64)[:, None]
+                               + numpy.arange(-REACH, REACH + 1))
+        rows = numpy.unique(numpy.concatenate([windows - 1, windows, windows + 1]))
+        real = numpy.isin(rows, windows)
+
+        # sampling instants of every cell of every row
+        times = rows * CAPTURE_PERIOD_PS
+        shifts = clocks.shifts_at(times)[:, cells % 8]
+        index = numpy.searchsorted(phase_times, times, side="right") - 1
+        code_in_force = phase_codes_in_force[index]
+        valid = code_in_force >= 0
+        period = numpy.where(valid, phase_periods[index], 0)
+        samples = (rows[:, None] - numpy.where(group_b, period[:, None], 0)) * CAPTURE_PERIOD_PS \
+            + cells * BIN_PS + shifts
+
+        position = numpy.searchsorted(starts, samples, side="right") - 1
+        levels = (position >= 0) & (samples < stops[numpy.maximum(position, 0)])
+        levels ^= bool(falling)
+
+        full = valid & (code_in_force == FULL_RULE_PHASE)
+        words = convert_words(levels, full[1:-1])
+        inner = slice(1, len(rows) - 1)
+        steady = levels.all(axis=1) | ~levels.any(axis=1)
+        context = ~real[inner]
+        if numpy.any(context & ~steady[inner]) or numpy.any(context & (words.found | words.spoiled)):
+            raise RuntimeError("a context word of the converter model sees a transition; REACH is too small")
+
+        keep = real[inner] & valid[inner] & (words.found | words.counted | words.spoiled)
+        word_samples = numpy.concatenate([samples[:-2, 15:16], samples[inner]], axis=1)[keep]
+        after = numpy.searchsorted(transitions, word_samples)
+        later = transitions[numpy.minimum(after, len(transitions) - 1)]
+        earlier = transitions[numpy.maximum(after - 1, 0)]
+        nearest = numpy.where(numpy.abs(later - word_samples) < numpy.abs(word_samples - earlier), later, earlier)
+        distance = numpy.abs(nearest - word_samples)
+        closest = distance.argmin(axis=1)
+        cause_index = numpy.searchsorted(selected, word_samples.max(axis=1), side="right") - 1
+        parts.append(Words(rows[inner][keep], words.found[keep], words.code[keep], words.counted[keep],
+                           words.spoiled[keep], full[inner][keep], distance.min(axis=1),
+                           nearest[numpy.arange(len(closest)), closest],
+                           numpy.where(cause_index >= 0, selected[numpy.maximum(cause_index, 0)], math.nan)))
+    if not parts:
+        empty = numpy.zeros(0)
+        return Words(*(empty.astype(int), empty.astype(bool), empty.astype(int), empty.astype(bool),
+                       empty.astype(bool), empty.astype(bool), empty, empty, empty))
+    return Words(*(numpy.concatenate([getattr(part, name) for part in parts])
+                   for name in Words.__dataclass_fields__))
 
 
-def detect(clocks, pulses, falling=False):
+def detect(clocks, pulses, falling=False, phases=None):
     """Every window in which the converter finds an edge, with its raw code and coarse time, and whether the
-    histograms count it."""
-    pad = Pad(pulses)
-    # the selected edge that a word decodes is the last one before its latest sample
-    selected = sorted(stop if falling else start for start, stop in pad.pulses)
-    windows = set()
-    for time in pad.transitions():
-        base = math.floor(time / CAPTURE_PERIOD_PS)
-        windows.update(range(base - 2, base + 2))
+    histograms count it under the hit rule in force."""
+    words = convert(clocks, pulses, falling, phases)
     result = []
-    consumed_windows = set()
-    for window in sorted(windows):
-        time = window * CAPTURE_PERIOD_PS
-        # every sample lies within a capture period before its retiming edge, and equal levels smooth
-        # to equal levels, which hold no edge
-        if pad.steady(time - HALF_PERIOD_PS - 1.0, time + 3 * HALF_PERIOD_PS + 1.0):
-            continue
-        samples = window_samples(clocks, window, time)
-        if pad.steady(min(samples), max(samples)):
-            continue
-        level = smooth([pad.level(s) != falling for s in samples])
-        position = next((p for p in range(16) if not level[p] and level[p + 1]), None)
-        if position is None:
-            continue
-        edges = _nearby(pad, samples)
-        edge = edges[0] if edges else math.nan
-        margin = min((abs(s - t) for s in samples for t in edges), default=math.inf)
-        code = (position - 1) % 16
-        # a word counted through the shared pair of cell 11 and the next cell 0 alone uses the pair up, so a
-        # short pulse is counted once while an edge in every word still counts in each
-        head, inner, tail = a_steps([pad.level(t) != falling for t in a_sequence(clocks, window, time)])
-        head_free = head and window - 1 not in consumed_windows
-        counted = inner or tail or head_free
-        if tail and not inner and not head_free:
-            consumed_windows.add(window)
-        index = bisect.bisect_right(selected, max(samples)) - 1
-        cause = selected[index] if index >= 0 else math.nan
-        result.append(Detection(window, window - 1 if position == 0 else window, code, edge, margin, counted,
-                                cause))
+    for window, code, counted, spoiled, full, clearance, edge, cause in zip(
+            words.window[words.found].tolist(), words.code[words.found].tolist(),
+            words.counted[words.found].tolist(), words.spoiled[words.found].tolist(),
+            words.full[words.found].tolist(), words.clearance[words.found].tolist(),
+            words.edge[words.found].tolist(), words.cause[words.found].tolist()):
+        # a rise between cell 15 of the word before and cell 0 is code 15 of the word before
+        result.append(Detection(window, window - 1 if code == 15 else window, code, edge, clearance, counted,
+                                cause, spoiled, full))
     return result
-
-
-def _nearby(pad, samples):
-    low, high = min(samples) - 1, max(samples) + 1
-    index = max(bisect.bisect_left(pad.starts, low - 1.0e6), bisect.bisect_left(pad.reach, low))
-    found = []
-    for position in range(index, len(pad.pulses)):
-        start, stop = pad.pulses[position]
-        if start > high:
-            break
-        for t in (start, stop):
-            if low <= t <= high:
-                found.append(t)
-    return found
 
 
 def instants(clocks, time):

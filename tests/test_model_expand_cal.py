@@ -1,11 +1,12 @@
 import math
 from pathlib import Path
 
+import numpy
 import pytest
 
 from model import expand_cal as ec
 from model.expand import expand
-from model.stimulus import CaseError
+from model.stimulus import CaseError, SplitMix64
 from model.variant import BIN_PS, CAPTURE_PERIOD_PS
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -111,23 +112,32 @@ def test_calibration_case_rejects(text):
         expand(text)
 
 
-# histogram qualification
-def test_a_pulse_between_a_instants_is_timed_but_not_counted():
+# histogram hit rule
+def test_full_rule_counts_a_pulse_between_a_instants_at_the_nominal_group_phase():
     clocks = ec.CaptureClocks()
     start = 100 * CAPTURE_PERIOD_PS + 3.5 * BIN_PS
-    inside = ec.detect(clocks, [(start, start + 1000)])
-    assert len(inside) == 1 and inside[0].code == 3 and not inside[0].counted
+    found = ec.detect(clocks, [(start, start + 1000)])
+    assert [(f.code, f.counted, f.full) for f in found] == [(3, True, True)]
+
+
+def test_pll_a_rule_needs_a_pll_a_step_away_from_the_nominal_group_phase():
+    clocks = ec.CaptureClocks(offset=500.0)
+    assert ec.predicted_phases(clocks).codes == [6]
+    start = 100 * CAPTURE_PERIOD_PS + 3.5 * BIN_PS
+    inside = ec.detect(clocks, [(start, start + 1400)])
+    assert [(f.code, f.counted, f.full) for f in inside] == [(3, False, False)]
     covering = ec.detect(clocks, [(start, start + 2000)])
-    assert len(covering) == 1 and covering[0].counted
-    assert ec.counted_hits(clocks, [(start, start + 1000), (start + 40000, start + 42000)], False) == 1
+    assert [(f.code, f.counted) for f in covering] == [(3, True)]
+    assert ec.counted_hits(clocks, [(start, start + 1400), (start + 40000, start + 42000)], False) == 1
 
 
-def test_a_falling_edge_is_qualified_on_the_inverted_levels():
-    clocks = ec.CaptureClocks()
+@pytest.mark.parametrize("offset", (0.0, 500.0))
+def test_a_falling_edge_is_counted_on_the_inverted_levels(offset):
+    clocks = ec.CaptureClocks(offset=offset)
     start = 100 * CAPTURE_PERIOD_PS + 0.5 * BIN_PS
-    # instant 3 still sees the pulse and instant 8 does not, which is a rise of the inverted levels
+    # instant 3 still sees the pulse and instant 4 does not, which is a rise of the inverted levels
     short = ec.detect(clocks, [(start - 4000, start + 3.2 * BIN_PS)], falling=True)
-    assert [found.counted for found in short] == [True]
+    assert [(found.code, found.counted) for found in short] == [(3, True)]
 
 
 def test_rounds_take_only_counted_hits():
@@ -136,44 +146,37 @@ def test_rounds_take_only_counted_hits():
 
 
 def test_host_histogram_lists_the_edges_not_counted_once():
+    # at the nominal group phase the full rule counts every 1 ns pulse of the case, while the PLL A rule leaves
+    # out those that cover no PLL A instant
     text = (ROOT / "tests" / "cases" / "calibration_a.case").read_text()
     _, expected, expander = expand(text)
-    listed = [line.split()[1:] for line in expected.splitlines() if line.startswith("hist_edge ")]
-    assert listed and all(source == "0" and count == "0" for source, _, count in listed)
     pulses = expander.pulses[0]
-    assert len(pulses) - len(listed) == ec.counted_hits(ec.CaptureClocks(), pulses, False)
-    starts = {start for start, _ in pulses}
-    assert all(float(time) in starts for _, time, _ in listed)
+    assert not [line for line in expected.splitlines() if line.startswith("hist_edge ")]
+    assert ec.counted_hits(ec.CaptureClocks(), pulses, False) == len(pulses)
+    listed = ec.hist_lines(ec.CaptureClocks(offset=500.0), {0: pulses, 1: []}, False)
+    assert listed and all(line.split()[1] == "0" and line.split()[3] == "0" for line in listed)
+    assert len(pulses) - len(listed) == ec.counted_hits(ec.CaptureClocks(offset=500.0), pulses, False)
 
 
-def test_shared_pair_serves_one_word_far_from_the_calibrated_offset():
-    # up to 5 ns both words hold the rise of cell 11 to the next cell 0, and only the first is counted
-    early = ec.CaptureClocks(offset=-2900.0)
-    start = 100 * CAPTURE_PERIOD_PS
-    for width in (2250, 3000, 5000, 7000):
-        found = ec.detect(early, [(start, start + width)])
-        assert [f.counted for f in found].count(True) == 1
-        assert ec.hist_edges(early, [(start, start + width)], False) == []
-    for width in (2250, 5000):
-        second = ec.detect(early, [(start, start + width)])[1]
-        time = second.window * CAPTURE_PERIOD_PS
-        levels = [start <= t < start + width for t in ec.a_sequence(early, second.window, time)]
-        head, inner, tail = ec.a_steps(levels)
-        assert not second.counted and head and not inner and not tail
+def test_no_pulse_is_counted_twice_at_any_group_offset():
+    generator = SplitMix64(7)
+    for step in range(32):
+        clocks = ec.CaptureClocks(offset=step * CAPTURE_PERIOD_PS / 32 - CAPTURE_PERIOD_PS / 2 + 13.0)
+        for width in (1450, 3000, 8000):
+            pulses = [(start, start + width) for start in
+                      (1_000_000 + 40_000 * k + generator.next() % CAPTURE_PERIOD_PS for k in range(400))]
+            assert all(count == 0 for _, count in ec.hist_edges(clocks, pulses, False))
+            assert not any(found.spoiled for found in ec.detect(clocks, pulses))
 
 
-def test_edge_in_every_word_is_counted_through_the_pair_left_free():
-    # the word of the code 5 edge is counted through its own cells, so the pair stays free for the code 15
-    # edge of the next word, whose PLL A cells hold no other rise
-    clocks = ec.CaptureClocks()
-    pulses = []
-    for n in range(20):
-        base = (100 + 2 * n) * CAPTURE_PERIOD_PS
-        pulses += [(base + 5.5 * BIN_PS, base + 10.5 * BIN_PS), (base + 15.5 * BIN_PS, base + 33.5 * BIN_PS)]
-    found = ec.detect(clocks, pulses)
-    assert [f.code for f in found[:2]] == [5, 15]
-    assert len(found) == 40 and all(f.counted for f in found)
-    assert ec.hist_edges(clocks, pulses, False) == []
+def test_full_rule_keeps_the_pulses_of_the_shortest_histogram_width_near_the_calibrated_offset():
+    generator = SplitMix64(8)
+    for offset in (-350.0, -100.0, 0.0, 150.0, 350.0):
+        clocks = ec.CaptureClocks(offset=offset)
+        assert ec.predicted_phases(clocks).codes == [ec.FULL_RULE_PHASE]
+        pulses = [(start, start + 1450) for start in
+                  (1_000_000 + 40_000 * k + generator.next() % CAPTURE_PERIOD_PS for k in range(1000))]
+        assert ec.hist_edges(clocks, pulses, False) == []
 
 
 def test_edges_not_counted_far_from_the_calibrated_offset():
@@ -182,3 +185,37 @@ def test_edges_not_counted_far_from_the_calibrated_offset():
     start += 0.25 * BIN_PS
     assert [f.counted for f in ec.detect(late, [(start, start + 2250)])] == [False]
     assert ec.hist_edges(late, [(start, start + 2250)], False) == [(start, 0)]
+
+
+# word alignment of the tap retimer
+def test_b_cells_join_the_a_word_that_the_group_phase_gives():
+    # at -2,950 ps the B period that starts at 12.45 sixteenths of A period -1 reads m = 12 and joins A word 0,
+    # so B cell 4 of word 0 samples 1,387.5 ps before its cell 0
+    clocks = ec.CaptureClocks(offset=-2950.0)
+    phases = ec.predicted_phases(clocks)
+    assert phases.codes == [12] and phases.periods == [0] and not phases.ambiguous
+    # a pulse over the instants of B cells 4 and 5 of word 100 and no other
+    start = 100 * CAPTURE_PERIOD_PS - 1500.0
+    found = ec.detect(clocks, [(start, start + 600.0)])
+    assert [(f.window, f.code) for f in found] == [(100, 3)]
+
+
+def test_recorded_phases_give_no_hit_while_no_measurement_is_in_force():
+    clocks = ec.CaptureClocks()
+    start = 100 * CAPTURE_PERIOD_PS + 2.5 * BIN_PS
+    pulses = [(start, start + 3000), (start + 1_000_000, start + 1_003_000)]
+    phases = ec.recorded_phases(clocks, [(start - 10_000, 4, True), (start + 500_000, 4, False)])
+    assert [f.code for f in ec.detect(clocks, pulses, phases=phases)] == [2]
+    phases = ec.recorded_phases(clocks, [(start - 10_000, 5, True)])
+    assert [f.full for f in ec.detect(clocks, pulses, phases=phases)] == [False, False]
+
+
+def test_a_train_faster_than_the_capture_clock_spoils_words():
+    clocks = ec.CaptureClocks()
+    period = 1e6 / 170.0
+    pulses = [(1_000_000 + round(k * period), 1_000_000 + round(k * period) + round(period / 2)) for k in range(512)]
+    words = ec.convert(clocks, pulses)
+    spoiled = numpy.flatnonzero(words.spoiled)
+    assert 20 <= len(spoiled) <= 40 and numpy.diff(spoiled).max() <= 20
+    slow = [(1_000_000 + 6500 * k, 1_000_000 + 6500 * k + 3250) for k in range(512)]
+    assert not ec.convert(clocks, slow).spoiled.any()

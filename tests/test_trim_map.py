@@ -336,27 +336,25 @@ def test_trim_map_passes_on_the_tap_case():
     assert "PASS every start converges" in result.stdout
 
 
-class GroupShift:
-    def __init__(self, offset):
-        self.offset = offset
-
-    def shifts(self, time):
-        return [0.0] * 4 + [self.offset] * 4
-
-
 @pytest.mark.parametrize("offset", (0.0, 2300.0, -2950.0))
 @pytest.mark.parametrize("width", (12000.0, 1000.0))
 def test_pulse_decode_agrees_with_the_testbench_decoder(offset, width):
     from model import expand_cal
     from model.capture import Cell
     cells = [Cell(j, 0.0, 0.0, "x") for j in range(16)]
-    registers = [retiming.Register("ideal", 0 if j <= 8 else 8, {"max": 0.0}, {"max": 0.0}, {"max": 0.0}, 1e-3, 0.0)
-                 for j in range(16)]
-    source = retiming.source(cells, registers, offset, 0.0, 0.0, "max", width_ps=width)
+    # every cell registered by its own group's clock, as the tap retimer does
+    registers = [retiming.Register("ideal", 8 * (j // 8) + 4 * (j % 8 >= 4), {"max": 0.0}, {"max": 0.0},
+                                   {"max": 0.0}, 1e-3, 0.0) for j in range(16)]
+    clocks = expand_cal.CaptureClocks(offset=offset)
+    # a single pulse near the nominal group phase is counted wherever the decoder finds it under the full rule,
+    # which the diagnostic rule none gives
+    rule = "none" if expand_cal.predicted_phases(clocks).codes == [expand_cal.FULL_RULE_PHASE] else "final"
+    join, = retiming.joins(registers, offset)
+    source = retiming.source(cells, registers, offset, 0.0, 0.0, "max", width_ps=width, join=join, rule=rule)
     random = numpy.random.default_rng(1)
     count = 4000
     starts = numpy.arange(count) * 50000.0 + random.uniform(0, CAPTURE_PERIOD_PS, count) + 100000.0
-    found = [detection for detection in expand_cal.detect(GroupShift(offset), [(start, start + width) for start in starts])
+    found = [detection for detection in expand_cal.detect(clocks, [(start, start + width) for start in starts])
              if detection.counted]
     counts = numpy.bincount([detection.code for detection in found], minlength=cal.CODES)
     expected = source.widths / CAPTURE_PERIOD_PS * count

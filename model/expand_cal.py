@@ -492,8 +492,14 @@ def expand(text):
             case.epoch_seen = True
             if not case.keep:
                 out.append(Command(command.line, "calibration_off", (), "calibration_off", generated=True))
+            # the check after the run takes the engine registers and the hit rule before the epoch and at the end
+            out.append(Command(command.line, "cal_registers", (), "cal_registers", generated=True))
             out.append(command)
             continue
+        if op == "end":
+            if not case.epoch_seen:
+                raise CaseError(f"line {command.line}: a calibration case has an epoch")
+            out.append(Command(command.line, "cal_registers", (), "cal_registers", generated=True))
         if op == "variant":
             case.var = args[0]
         elif op == "clock_offset":

@@ -96,12 +96,16 @@
   initial begin
     real epoch_seen;
     bit halt_before, running_before, line_before;
+    bit phase_seen;
+    logic [4:0] phase_before;
 `ifdef TB_CAL_ENGINE
     bit hold_before, held_before;
     hold_before = 1'b0;
     held_before = 1'b0;
 `endif
     epoch_seen = -1.0;
+    phase_seen = 1'b0;
+    phase_before = '0;
     halt_before = 1'b1;
     running_before = 1'b0;
     line_before = 1'b0;
@@ -126,6 +130,12 @@
                              dut.evt_code, dut.evt_fine));
 `endif
         if (dut.acq_halt != halt_before) cal_note($sformatf("halt %0.0f %0d", $realtime, dut.acq_halt));
+        // group phase m and its valid bit, which choose the word alignment and the hit rule of the converters
+        if (!phase_seen || {dut.shell.group_phase_valid, dut.shell.group_phase} != phase_before) begin
+          phase_seen = 1'b1;
+          phase_before = {dut.shell.group_phase_valid, dut.shell.group_phase};
+          cal_note($sformatf("phase %0.0f %0d %0d", $realtime, dut.shell.group_phase, dut.shell.group_phase_valid));
+        end
         if (dut.acq_rearm) cal_note($sformatf("rearm %0.0f %0d", $realtime, dut.acq_recovery));
         if (!dut.core_rst && dut.core.acquire.sequencer.swap) cal_note($sformatf("swap %0.0f", $realtime));
         if (dut.core.acquire.sequencer.running != running_before)
@@ -195,6 +205,26 @@
     $display("[%0t] register 0x%04h [%0d +: %0d] reached %0d", $time, addr, lsb, width, field);
   endtask
 
+  // engine registers and the hit rule for the check after the run, taken again while their target is in reset
+  task automatic cal_snapshot();
+    int addresses [7];
+    addresses = '{'h0004, 'h0005, 'h0006, 'h0007, 'h0008, 'h000C, 'h0070};
+    foreach (addresses[i]) begin
+      logic [7:0] kind;
+      logic [31:0] value;
+      real deadline;
+      deadline = $realtime + 1.5e9;
+      forever begin
+        register_access(1'b0, addresses[i], 32'h0, kind, value);
+        if (kind == 8'h81) break;
+        if (kind != 8'h83 || value != 3 || $realtime > deadline)
+          fail($sformatf("read of 0x%04h answered with error code %0d", addresses[i], value));
+        #(2.0e6);
+      end
+      cal_note($sformatf("register %0.0f %04h %08h", $realtime, addresses[i], value));
+    end
+  endtask
+
   // stimulus commands of the calibration cases
   task automatic cal_command(ref string tokens [$], output bit handled);
     handled = 1'b1;
@@ -215,6 +245,10 @@
       "deferred": begin
         expect_fields(tokens, 0);
         cal_deferred = 1'b1;
+      end
+      "cal_registers": begin
+        expect_fields(tokens, 0);
+        cal_snapshot();
       end
       "clock_offset": begin
         expect_fields(tokens, 1);

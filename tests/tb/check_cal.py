@@ -6,6 +6,8 @@ from collections import Counter, defaultdict
 from dataclasses import dataclass, field
 from pathlib import Path
 
+import numpy
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
 from model import expand_cal  # noqa: E402
@@ -27,6 +29,15 @@ ARRIVAL_PS = 400_000_000
 LOST_WINDOW_PS = 100_000_000
 # table entries against the code centres of the clock model, in 1/256 of the capture period
 TABLE_TOLERANCE = 8
+# engine registers that the testbench reads before the epoch and at the end
+CLOCK_TRIM, CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS, CAL_SPOILED, SAMPLE_LATENCY = \
+    0x0004, 0x0005, 0x0006, 0x0007, 0x0008, 0x000C, 0x0070
+SNAPSHOT = (CLOCK_TRIM, CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS, CAL_SPOILED, SAMPLE_LATENCY)
+# CAL_K_MIN of the test build, and the k at which the engine sets up its rounds after reset
+K_MIN = 8
+K_RESET = 16
+# host writes that stop the engine or drive the histogram themselves
+STOPPING = (CLOCK_TRIM, CAL_CONTROL, 0x0043)
 
 
 class CheckError(Exception):
@@ -43,6 +54,8 @@ class Record:
     writes: list = field(default_factory=list)
     retrims: list = field(default_factory=list)
     halts: list = field(default_factory=list)
+    phases: list = field(default_factory=list)
+    registers: list = field(default_factory=list)
     end: float = 0.0
 
 
@@ -75,6 +88,10 @@ def read_record(path):
                 record.writes.append((float(values[0]), int(values[1], 16), int(values[2], 16)))
             elif kind == "retrim":
                 record.retrims.append((float(values[0]), int(values[1], 16)))
+            elif kind == "phase":
+                record.phases.append((float(values[0]), int(values[1]), bool(int(values[2]))))
+            elif kind == "register":
+                record.registers.append((float(values[0]), int(values[1], 16), int(values[2], 16)))
             elif kind == "end":
                 record.end = float(values[0])
             elif kind in ("offset", "skew", "drift", "group"):
@@ -171,9 +188,16 @@ class Checker:
         return spans
 
     # every event against the converter model: raw code, and the coarse time base of its segment
+    # group phases as the run measured them, which place the B cells of each word and choose the hit rule
+    def phases(self, clocks):
+        if not self.record.phases:
+            raise CheckError("the record holds no group phase")
+        return expand_cal.recorded_phases(clocks, [(self.epoch_relative(time), code, valid)
+                                                   for time, code, valid in self.record.phases])
+
     def check_codes(self):
         clocks = self.clocks()
-        detections = expand_cal.detect(clocks, self.case.pulses[self.source], self.falling)
+        detections = expand_cal.detect(clocks, self.case.pulses[self.source], self.falling, self.phases(clocks))
         self.detections = detections
         spans = self.disturbed()
         by_window = {}
@@ -329,6 +353,80 @@ class Checker:
         self.note(f"table shape: worst entry {worst}/256 of a period from the code centres of the clock model")
         if worst > TABLE_TOLERANCE:
             raise CheckError(f"a table entry lies {worst}/256 of a period from its code centre")
+
+    # the hit rule in force and the spoiled rounds, from the registers read before the epoch and at the end
+    def check_spoils(self):
+        before, after = {}, {}
+        for time, address, value in self.record.registers:
+            (before if time < self.record.epoch else after)[address] = value
+        missing = [f"{address:04x}" for address in SNAPSHOT if address not in before or address not in after]
+        if missing:
+            raise CheckError(f"register {', '.join(missing)} not read both before the epoch and at the end")
+
+        # SAMPLE_LATENCY[29] against m and its valid bit, and both against the recorded measurement
+        phases = sorted(self.record.phases)
+        for time, address, value in self.record.registers:
+            if address != SAMPLE_LATENCY:
+                continue
+            code, valid, rule = value >> 24 & 0xF, bool(value >> 28 & 1), bool(value >> 29 & 1)
+            if rule != (valid and code == expand_cal.FULL_RULE_PHASE):
+                raise CheckError(f"SAMPLE_LATENCY reads 0x{value:08x}: hit rule {int(rule)} with m {code} and "
+                                 f"valid {int(valid)}")
+            index = bisect.bisect_right(phases, (time, math.inf, True)) - 1
+            if index < 0 or phases[index][2] != valid or (valid and phases[index][1] != code):
+                raise CheckError(f"SAMPLE_LATENCY reads m {code} valid {int(valid)} at {time:.0f} ps, the group "
+                                 f"phase unit gives {phases[index][1:] if index >= 0 else 'nothing'}")
+
+        # rules in force from the epoch on
+        rules = set()
+        for time, code, valid in phases:
+            if valid:
+                if time < self.record.epoch:
+                    rules.clear()
+                rules.add(code == expand_cal.FULL_RULE_PHASE)
+        spoiled = (after[CAL_SPOILED] - before[CAL_SPOILED]) & 0xFFFF
+        passed = (after[CAL_ROUNDS] - before[CAL_ROUNDS]) & 0xFFFF
+        held = ((after[CAL_ROUNDS] >> 16) - (before[CAL_ROUNDS] >> 16)) & 0xFFFF
+        last_rule = bool(after[CAL_SPOILED] >> 16 & 1)
+        if passed + held + spoiled and last_rule not in rules:
+            raise CheckError(f"CAL_SPOILED[16] reads {int(last_rule)}, while the rule in force was "
+                             f"{' or '.join(str(int(rule)) for rule in sorted(rules))} from the epoch on")
+
+        # words of two rises in the converter model against the rounds that the engine counted
+        enabled = bool(before[CAL_CONTROL] & 1) or any(
+            address == CAL_CONTROL and data & 1 for time, address, data in self.record.writes
+            if time >= self.record.epoch)
+        stopped = any(address in STOPPING or reg.CAL_TABLE[0] <= address < reg.CAL_TABLE[1] + 4
+                      for time, address, _ in self.record.writes if time >= self.record.epoch)
+        k = min(max(K_MIN, before[CAL_CONTROL] >> 8 & 0x1F), 20, K_RESET)
+        size = 1 << k
+        clocks = self.clocks()
+        recorded = self.phases(clocks)
+        counts, dense, complete = [], [], []
+        for source in (0, 1):
+            words = expand_cal.convert(clocks, self.case.pulses[source], self.falling, recorded)
+            ahead = numpy.cumsum(words.counted) - words.counted
+            positions = ahead[words.spoiled]
+            total = int(words.counted.sum())
+            # a round of 2^k counted words misses every spoiled word only where such a stretch lies between them
+            edges = numpy.concatenate([[-1], positions, [total]])
+            counts.append(len(positions))
+            complete.append(total >= size)
+            dense.append(total >= size and bool(numpy.all(numpy.diff(edges) - 1 < size)))
+        self.note(f"spoiled rounds: {counts[0]} and {counts[1]} words of two rises on inputs 0 and 1 in the converter "
+                  f"model, every round of 2^{k} spoiled on {'both' if all(dense) else 'input 0' if dense[0] else 'input 1' if dense[1] else 'neither'}; "
+                  f"CAL_SPOILED +{spoiled}, CAL_ROUNDS passed +{passed} held +{held}, rule {int(last_rule)} of "
+                  f"{sorted(int(rule) for rule in rules)}")
+        if not sum(counts) or not enabled:
+            if spoiled:
+                raise CheckError(f"{spoiled} rounds spoiled, while the converter model gives no word of two rises"
+                                 if enabled else f"{spoiled} rounds spoiled with the engine off")
+        elif all(d for d, c in zip(dense, complete) if c) and any(complete) and not stopped:
+            if passed or held or not spoiled:
+                raise CheckError(f"every round of 2^{k} edges holds a word of two rises, while the engine passed "
+                                 f"{passed}, held {held} and spoiled {spoiled}")
+        else:
+            self.note("spoiled rounds: words of two rises in some rounds only, so their count is not judged")
 
     # frames: the sequencer replayed over the recorded events and buffer boundaries
     def replays(self):
@@ -599,6 +697,7 @@ def main():
         checker.check_codes()
         checker.check_tables()
         checker.check_table_shape()
+        checker.check_spoils()
         checker.check_frames()
     except (CheckError, CaseError, OSError) as problem:
         print(f"FAIL check_cal: {problem}")

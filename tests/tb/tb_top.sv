@@ -194,7 +194,7 @@ module tb;
   longint hist_base [2] = '{0, 0};
   bit  hist_enabled = 1'b0;
   real hist_enable_time = 0.0;
-  // edges that the model's histogram counts other than once, because it counts only hits with a PLL A rise
+  // edges that the model's histogram counts other than once under the hit rule in force
   int  hist_edge_source [$];
   real hist_edge_time [$];
   int  hist_edge_count [$];

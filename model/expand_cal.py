@@ -49,6 +49,7 @@ CAL_GRAMMAR = {
                     ("phase", "n")),
     "trig_slipping": (("source", "n"), ("first", "n"), ("count", "n"), ("period", "n"), ("width", "n"),
                       ("periods", "r"), ("k", "n")),
+    "trig_periodic": (("source", "n"), ("first", "n"), ("count", "n"), ("period", "r"), ("width", "n")),
     "hist_expect": (),
     "check_group": (("ps", "r"),),
     "check_field": (("address", "h16"), ("lsb", "n"), ("width", "n"), ("low", "d"), ("high", "d")),
@@ -58,7 +59,7 @@ CAL_GRAMMAR = {
     "wait_edges": (),
 }
 
-CAL_GENERATORS = ("trig_uncorrelated", "trig_locked", "trig_slipping", "trig_random")
+CAL_GENERATORS = ("trig_uncorrelated", "trig_locked", "trig_slipping", "trig_periodic", "trig_random")
 
 # commands of other cases that a calibration case may use as they are
 PLAIN = ("variant", "adc", "adc_delay", "wait_ready", "reg", "check_reg", "epoch", "trig", "toggle", "wait_us",
@@ -456,6 +457,14 @@ def slipping(clocks, first, count, period, width, periods, k, line):
             for k_edge in range(count)]
 
 
+# a pulse train of any period, which may be shorter than the capture period; each pulse starts at the
+# nearest picosecond
+def periodic(first, count, period, width, line):
+    if width < 1000 or period - width < 1000:
+        raise CaseError(f"line {line}: trig_periodic needs a width and a gap of at least 1,000 ps")
+    return [first + round(k * period) for k in range(count)]
+
+
 # expansion
 
 @dataclass
@@ -583,6 +592,9 @@ def generate(case, command):
     elif op == "trig_slipping":
         source, first_ns, count, period, width, periods, k = args
         times = slipping(case.clocks, first_ns * NS, count, period, width, periods, k, command.line)
+    elif op == "trig_periodic":
+        source, first_ns, count, period, width = args
+        times = periodic(first_ns * NS, count, period, width, command.line)
     else:
         triggers = random_triggers(*args, command.line)
         source, width = args[1], args[6]
@@ -625,6 +637,15 @@ def histogram(case, source):
 
 def expected_text(case):
     lines = ["deferred\n"]
+    # two selected edges in one capture period give one hit, so a train faster than the capture clock is found
+    # fewer times than it is sent
+    falling = bool(case.control & 2)
+    for source in (0, 1):
+        edges = sorted(stop if falling else start for start, stop in case.pulses[source])
+        if any(after - before < 2 * CAPTURE_PERIOD_PS for before, after in zip(edges, edges[1:])):
+            found = len(detect(case.clocks, case.pulses[source], falling))
+            if found != len(edges):
+                lines.append(f"found_edges {source} {found}\n")
     # the retrims of the engine are not known here, so the edges are judged at the clocks of the epoch
     if case.hist_written:
         lines += hist_lines(case.clocks, case.pulses, bool(case.control & 2))

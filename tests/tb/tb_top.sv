@@ -198,6 +198,8 @@ module tb;
   int  hist_edge_source [$];
   real hist_edge_time [$];
   int  hist_edge_count [$];
+  // edges that the converters find, where a train faster than the capture clock puts two in one period
+  longint found_edges [int];
   int  latency_seen = -1;
 
   bit trace_registers = 1'b0;
@@ -972,6 +974,12 @@ module tb;
         hist_edge_source.push_back(int'(source));
         hist_edge_time.push_back(time_ps);
         hist_edge_count.push_back(int'(hits));
+      end else if (tokens[0] == "found_edges") begin
+        longint source, edges;
+        if (tokens.size() != 3 || !parse_integer(tokens[1], source) || source < 0 || source > 1 ||
+            !parse_integer(tokens[2], edges) || edges < 0)
+          fail($sformatf("%s:%0d malformed found_edges line", path, count));
+        found_edges[int'(source)] = edges;
       end else if (tokens[0] == "deferred" && tokens.size() == 1) begin
         cal_deferred = 1'b1;
       end else begin
@@ -1030,6 +1038,11 @@ module tb;
     control = stored_value.exists('h0010) ? stored_value['h0010] : 32'h0;
     source = int'(control[0]);
     sent = selected_edges(source);
+    if (found_edges.exists(source)) begin
+      $display("trigger accounting: the converter finds %0d of the %0d edges sent on input %0d", found_edges[source],
+               sent, source);
+      sent = found_edges[source];
+    end
     read_register('h0040, edges);
     read_register('h0041, suppressed);
     read_register('h0042, refused);

@@ -1,4 +1,5 @@
-.PHONY: sim sim-cases sim-build sim-fail sim-full sim-rearm sim-retime sim-retime-build coverage sim-netlist sim-4state sim-smoke
+.PHONY: sim sim-cases sim-build sim-fail sim-full sim-full-cases sim-full-retime sim-rearm sim-retime sim-retime-build \
+  coverage sim-netlist sim-4state sim-smoke
 
 TB_BUILD := $(BUILD)/tb
 TB_JOBS ?= 4
@@ -52,9 +53,19 @@ endef
 sim-fail: sim-build
 	$(fail_cases)
 
-sim-full: sim-build
+# the full-length routed-cell cases need the cell delay hook, so they run on the build of make sim-retime,
+# beside the others under make -j
+SIM_FULL_RETIME_CASES = $(sort $(wildcard tests/cases/full/retime/*.case))
+
+sim-full: sim-full-cases sim-full-retime
+
+sim-full-cases: sim-build
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/full --jobs $(TB_JOBS) \
 	  --wall-timeout 14400 --sim-timeout-us 100000 $(TB_FULL_CASES)
+
+sim-full-retime: sim-retime-build
+	$(PYTHON) tests/tb/run_cases.py --build $(SIM_RETIME_BUILD) --out $(SIM_RETIME_BUILD)/full --jobs $(TB_JOBS) \
+	  --wall-timeout 14400 --sim-timeout-us 100000 $(SIM_FULL_RETIME_CASES)
 
 # line coverage of rtl/ over every case of both variants
 $(TB_BUILD)/cov_%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS) $(TB_INCLUDES)

@@ -173,11 +173,11 @@ Each item gives its reason. Items marked open are targets not yet met.
    only at swaps. A new k written to CAL_CONTROL takes effect at the next
    round. The top-level cases check register values, tables within 8/256 of
    their code centres, and every frame against the table of its generation,
-   not each round's histogram. `cal_sweep_a` does not arm an acquisition, so
-   its calibration check sees no event and no frame. The routed-cell cases
+   not each round's histogram. The routed-cell cases
    (`retime/power_up_routed_a`, `power_up_in_window_a`) compare only the
    frames after the first table and use k 8; the second one passes on the
-   tap retimer partly by round-to-round noise at that k.
+   tap retimer partly by round-to-round noise at that k, and `make sim-full`
+   runs it at k 16 (`full/retime/power_up_in_window_k16_a`).
 5. **Device behaviour assumed for the trim and the locks.** The dynamic phase
    port timing, that a PLL reset restores the static phases, the PLL lock
    times (100 us each in the re-arm runs) and the PLL alignment (0 ps) are

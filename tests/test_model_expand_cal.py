@@ -219,3 +219,29 @@ def test_a_train_faster_than_the_capture_clock_spoils_words():
     assert 20 <= len(spoiled) <= 40 and numpy.diff(spoiled).max() <= 20
     slow = [(1_000_000 + 6500 * k, 1_000_000 + 6500 * k + 3250) for k in range(512)]
     assert not ec.convert(clocks, slow).spoiled.any()
+
+
+def test_periodic_train_expands_to_pulses_and_counts_the_edges_the_converter_finds():
+    text = """variant A
+calibration keep
+wait_ready
+reg 0010 4
+epoch
+trig_periodic 0 30000 340 5882.352941 2941
+trig_periodic 1 30000 100 7000 3500
+end
+"""
+    stimulus, expected, case = expand(text)
+    starts = [int(line.split()[1]) for line in stimulus.splitlines() if line.startswith("trig ") and
+              line.split()[2] == "0"]
+    assert len(starts) == 340 and starts[:3] == [30_000_000, 30_005_882, 30_011_765]
+    assert stimulus.splitlines().count("cal_registers") == 2
+    found = [line.split() for line in expected.splitlines() if line.startswith("found_edges ")]
+    assert found == [["found_edges", "0", str(len(ec.detect(case.clocks, case.pulses[0])))]]
+    assert 300 <= int(found[0][2]) <= 330
+
+
+@pytest.mark.parametrize("fields", ["0 30000 10 1800 900", "0 30000 10 6000 5200"])
+def test_periodic_train_needs_a_pulse_and_a_gap_of_a_nanosecond(fields):
+    with pytest.raises(CaseError):
+        expand(f"variant A\ncalibration keep\nepoch\ntrig_periodic {fields}\nend\n")

@@ -31,9 +31,12 @@ sim-build: $(TB_BUILD)/a/sim $(TB_BUILD)/b/sim
 # among the longest
 sim: sim-cases sim-fail sim-retime
 
+# cal_sweep_a, whose retrims wait for buffer swaps, runs for 3.2 ms of simulated time
+TB_SIM_TIMEOUT_US = 4000
+
 sim-cases: sim-build
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/runs --jobs $(TB_JOBS) \
-	  --times $(TB_CASE_TIMES) $(TB_CASES)
+	  --sim-timeout-us $(TB_SIM_TIMEOUT_US) --times $(TB_CASE_TIMES) $(TB_CASES)
 
 # cases that must fail, each naming the start of its FAIL message in a "# fails with:" line
 TB_FAIL_CASES = $(sort $(wildcard tests/cases/fail/*.case))
@@ -80,7 +83,7 @@ coverage: $(TB_BUILD)/cov_a/sim $(TB_BUILD)/cov_b/sim
 	ln -s ../../cov_a/sim $(TB_BUILD)/cov_bin/a/sim
 	ln -s ../../cov_b/sim $(TB_BUILD)/cov_bin/b/sim
 	-$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD)/cov_bin --out $(TB_BUILD)/cov_runs --jobs $(TB_JOBS) \
-	  --coverage --times $(TB_CASE_TIMES) $(TB_CASES)
+	  --coverage --sim-timeout-us $(TB_SIM_TIMEOUT_US) --times $(TB_CASE_TIMES) $(TB_CASES)
 	$(PYTHON) tests/tb/coverage.py --target 90 --out $(TB_BUILD)/coverage.info $(TB_BUILD)/cov_runs/*/coverage.dat
 
 # smoke case on the synthesized netlist of each variant

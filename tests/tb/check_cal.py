@@ -283,19 +283,44 @@ class Checker:
         paired = {found.coarse for found in self.matches.values()}
         first, last = self.epoch_relative(self.record.events[0][0]) if self.record.events else 0, \
             self.epoch_relative(self.record.events[-1][0]) if self.record.events else 0
-        # edges within the holdoff of the last qualified one are suppressed before the boundary
+        # every event is a qualified edge, which starts a holdoff, so the events of a segment lie at least the
+        # holdoff apart, and an edge of the model within the holdoff of the event before it is suppressed before
+        # the boundary. an event between the capture reset of a halt and its re-arm counts from the coarse time
+        # base of the next segment, so the events from the halt to the re-arm are left out
+        halted = []
+        start = None
+        for time, kind, value in sorted(self.record.markers):
+            if kind == "halt" and value == 1 and start is None:
+                start = self.epoch_relative(time)
+            elif kind == "rearm" and start is not None:
+                halted.append((start, self.epoch_relative(time)))
+                start = None
+        if start is not None:
+            halted.append((start, math.inf))
+
+        def settled(time):
+            return not any(low <= time < high for low, high in halted)
+
+        qualified = []
+        for segment, indices in segments.items():
+            windows = [self.matches[index].window for index in indices
+                       if index in self.matches and settled(self.epoch_relative(self.record.events[index][0]))]
+            close = [(a, b) for a, b in zip(windows, windows[1:]) if b - a < self.holdoff]
+            if close:
+                raise CheckError(f"events {close[0][1] - close[0][0]} capture cycles apart in segment {segment}, "
+                                 f"inside the holdoff of {self.holdoff}")
+            qualified += windows
+        qualified.sort()
         missing = []
-        previous = None
         for found in detections:
             time = found.coarse * CAPTURE_PERIOD_PS
             if routed and time < self.first_table:
                 continue
             if not quiet(time):
-                previous = None
                 continue
-            if previous is not None and found.window - previous < self.holdoff:
+            before = bisect.bisect_left(qualified, found.window) - 1
+            if before >= 0 and found.window - qualified[before] < self.holdoff:
                 continue
-            previous = found.window
             if found.coarse not in paired and time < last - 2_000_000:
                 missing.append(found)
         if routed:

@@ -417,14 +417,19 @@ comparison with the model and the count of frames and swaps, and writes a
 boundary record (``+cal_record=FILE``): every event at the shell and core
 boundary with its coarse time, raw code, fine time and generation, every
 acq_open with cal_next_gen, every change of cal_hold, acq_held and acq_halt,
-every acq_rearm and swap, the trim steps of PLL C and D, every engine retrim
-and every acknowledged host write. ``run_cases.py`` passes the record to
+every acq_rearm and swap, the trim steps of PLL C and D, every engine retrim,
+every change of the group phase m and its valid bit (``phase`` lines) and
+every acknowledged host write. The expander puts a ``cal_registers`` line
+before the epoch and before ``end``, at which the testbench reads CLOCK_TRIM,
+CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS, CAL_SPOILED and
+SAMPLE_LATENCY into the record, again every 2 us while a read is refused
+with code 3. ``run_cases.py`` passes the record to
 ``tests/tb/check_cal.py`` after the run, and the case passes only when both
 the testbench and the check pass.
 
 The check reads the edges from the stimulus that was run and the clock knobs
-from the case, and the trim steps from the record. It then makes these
-checks.
+from the case, and the trim steps and group phases from the record. It then
+makes these checks.
 
 ========================== ========================================================================
 Check                      Rule
@@ -450,6 +455,14 @@ Frames                     the sequencer replayed over the recorded events, for 
 Complete                   received sequence numbers follow each other; every buffer swapped more
                            than 400 us before the end reaches the host, unless a halt follows its
                            swap within 100 us and aborts its merge
+Hit rule                   SAMPLE_LATENCY[29] set exactly when [28] is set and [27:24] reads 4,
+                           and [28:24] equal to the recorded measurement; CAL_SPOILED[16] one of
+                           the rules in force from the epoch on, once a round was judged or spoiled
+Spoiled rounds             with the engine enabled, CAL_SPOILED[15:0] unchanged from the epoch to
+                           the end when the converter model holds no word of two rises on either
+                           input; when every stretch of 2^k counted hits holds one on each input
+                           that completes a round (k as written, at most 16) and no host write
+                           stops the engine, CAL_SPOILED raised and CAL_ROUNDS unchanged
 ========================== ========================================================================
 
 An event reaches the sequencer's decision two core cycles after the boundary
@@ -466,18 +479,28 @@ those written before the epoch, and a case has one epoch.
 
 The check was seen to fail on a flipped payload bit of a received frame, on a
 clock offset of 40 ps that the run did not have (raw codes) and on a CAL_ID
-that the run did not write (header word 7).
+that the run did not write (header word 7). On the records of
+``cal_fast_170_a`` and ``cal_drift_short_a`` run on the RTL of commit 9c00b53,
+it failed on CAL_SPOILED left at its value from before the epoch, on one
+spoiled round added, on SAMPLE_LATENCY[29] cleared and on CAL_SPOILED[16]
+cleared, each written into a copy of the record.
 
-The converter model follows the capture cells of ets_tdc. Each cell samples at
-its phase plus the skew of its clock, and group b's cells add the group offset,
-its ramp and the trim steps. Cells 0 to 8 are taken into a window at the next
-rising edge of cap_clk[0] and cells 9 to 15 at the falling edge before it, so
-a large offset moves a sample into the neighbouring window as the RTL does.
-The window is smoothed by the majority of three neighbours and the first rise
-gives the code. With group b more than about 400 ps off, the thermometer is
+The converter model follows the capture cells of ets_tdc
+(``model.expand_cal.convert``). Each cell samples at its phase plus the skew
+of its clock, and group b's cells add the group offset, its ramp and the trim
+steps. The A cells of a word sample its own capture period, and the B cells
+sample the PLL B period that the alignment rule of the tap retimer joins to
+it under the group phase m in force. The check takes m from the record, the
+expander from the clocks of the epoch with ``model.retiming.phase_codes``,
+and the expander refuses a histogram expectation where the codes that m may
+read differ in hit rule or alignment. While no measurement is in force the
+model gives no hit. The words are decoded by ``model.retiming.convert_words``
+under the rule in force (the full rule at m = 4, the PLL A rule otherwise),
+which gives each word's raw code, whether the histograms count it and
+whether it is spoiled. Far from the calibrated offset the thermometer is
 scrambled and the model gives the RTL's codes, not the nominal ones.
-``cal_offset_sign_a`` shows the model and the knob against the release 1.0 RTL,
-with the engine off: all 32 histogram counts read by the host equal the model's.
+``cal_offset_sign_a`` shows the model and the knob with the engine off: all
+32 histogram counts read by the host equal the model's.
 
 Random phases make the code counts of a round binomial, so a round of 2^k
 edges passes the 10 % test of the engine reliably only from k = 14. The
@@ -504,6 +527,9 @@ Command                                    Action
 ``WIDTH PHASE``
 ``trig_slipping IN FIRST COUNT PERIOD``    pulses that slip P capture periods per 2^K pulses
 ``WIDTH P K``
+``trig_periodic IN FIRST COUNT PERIOD``    COUNT pulses of WIDTH ps on input IN, pulse k at FIRST ns + k
+``WIDTH``                                  PERIOD ps to the nearest ps; PERIOD may be shorter than the
+                                           capture period, and pulse and gap are at least 1,000 ps
 ``hist_expect``                            expects HIST_0 and HIST_1 at ``end`` as the converter model counts
                                            them, with HIST_CONTROL enabled before the epoch
 ``check_group PS``                         group b within PS of its nominal phase, measured at cap_clk[0]
@@ -517,13 +543,19 @@ Command                                    Action
 When a case enables the histogram through HIST_CONTROL, the expected file
 lists each selected edge that the histogram counts other than once as
 ``hist_edge IN TIME COUNT`` (TIME in ps after the epoch). The converter model
-counts only the hits that the PLL A rise rule keeps, at the clock model's
-sampling instants, including the condition on the pair of cell 11 and the
-next cell 0 (a word counted through the pair alone uses it up), so a 1 ns pulse that covers no PLL A instant is listed with
-count 0 and no pulse is listed with count 2. The histogram check adds COUNT - 1 for every listed edge after
-the enable to the edges sent. A calibration case judges the edges at the
-clocks of the epoch, because the engine's retrims are known only after the
-run.
+counts the hits that the hit rule in force keeps. Under the full rule at the
+nominal group phase every pulse of 1 ns and more is counted once. Under the
+PLL A rule a 1 ns pulse that covers no PLL A instant is listed with count 0.
+No pulse is listed with count 2. The histogram check adds COUNT - 1 for every
+listed edge after the enable to the edges sent. A calibration case judges the
+edges at the clocks of the epoch, because the engine's retrims are known only
+after the run.
+
+Two selected edges in one capture period give the converter one hit, so
+TRIG_EDGES counts a train faster than the capture clock fewer times than it
+is sent. For an input whose edges come closer than two capture periods, the
+expander gives the model's count as ``found_edges IN COUNT`` when it differs
+from the edges sent, and the trigger accounting takes it in their place.
 
 A ``reg`` write of CLOCK_TRIM in a calibration case halts and re-arms like
 ``trim``, and so does every retrim by the engine (cal_trim_valid), which the
@@ -640,7 +672,9 @@ Command                    Action
                            ``make sim-retime``, beside them under ``make -j``
 ``make sim-fail``          runs ``tests/cases/fail/*.case``, each of which must fail with the
                            message that its ``# fails with:`` line gives
-``make sim-full``          runs ``tests/cases/full/*.case``, the full-rate runs, outside CI
+``make sim-full``          runs ``tests/cases/full/*.case``, the full-rate runs, and
+                           ``tests/cases/full/retime/*.case`` on the build of
+                           ``make sim-retime``, outside CI
 ``make sim-rearm``         builds both variants with ``TB_HARDWARE_TIMES`` in
                            ``build/sim_rearm/`` and runs ``tests/cases/rearm/*.case``,
                            outside CI
@@ -665,7 +699,7 @@ Builds and logs go to ``build/tb/``. A run of one case by hand:
      +expected=build/tb/runs/basic_a/expected.txt +case=basic_a
 
 ``+timeout_us=N`` sets the time-out in simulated microseconds (3,000 by
-default). For diagnosis, ``+trace_registers`` prints every register access,
+default, 4,000 in ``make sim`` and ``make coverage``). For diagnosis, ``+trace_registers`` prints every register access,
 ``+trace_events`` prints every boundary event with its coarse time counted
 from the epoch, ``+trace_link`` prints every ring commit and stream start, ``+received=FILE`` writes every received frame in the format
 of the expected file (``run_cases.py`` puts it beside the log), and
@@ -725,8 +759,8 @@ toggle_a, toggle_b       a 100 MHz toggle on the unselected input, then on the s
                          add up to the edges sent
 calibration_a, _b        both calibration tables loaded with non-default entries, then 64
                          edges at one per capture cycle; the histogram total equals the
-                         model's qualified hits, which leave out the 1 ns pulses that cover
-                         no PLL A instant, and the frames use the new table
+                         model's counted hits, which under the full rule take every pulse
+                         including those of 1 ns, and the frames use the new table
 lock_loss_{a,b,c,d}_a    lock loss of one PLL with non-default settings loaded and four
                          triggers in the buffer, which is discarded; settings and tables
                          read back, re-arm within 1 ms, then a new epoch and a frame
@@ -845,7 +879,10 @@ cal_threshold_retrim_a      12   group b 34 ps late: a round measures 34 to 35 p
                                  threshold, so one retrim to n = 159 and then a table at -5 ps
 cal_sweep_a                 10   group b 410 ps late from trim 0 empties codes 7 and 15: the
                                  power-up grant starts a sweep, which ends at n = 150 (0x223)
-                                 with a table
+                                 with a table, while acquisition takes one trigger a
+                                 microsecond on input 0, so the check pairs the events of every
+                                 sweep step with the model at the m that the step measured and
+                                 compares every frame
 full/cal_power_up_formula_a 16   the formula case with the engine at its reset values and no host
                                  write at all, edges on both inputs
 full/cal_power_up_sweep_a   16   the sweep case with the engine at its reset values and no host
@@ -855,6 +892,15 @@ cal_drift_250_a, _b         8    group b drifts 250 ps late over 1.25 ms of acqu
                                  every frame compared with its generation's table
 cal_drift_500_a, _b         8    the same with 500 ps, and in B 4 M/s of uncorrelated edges on
                                  input 1, so that a round follows the last retrim
+cal_drift_short_a, _b       8    cal_drift_250_a and cal_drift_500_b with pulses of 1.7 ns, the
+                                 shortest that the histograms take under the full rule: the full
+                                 rule in force throughout, no round spoiled, retrims at swaps,
+                                 within 40 ps at the end, every frame compared. Fail under the
+                                 PLL A rule of release 1.2
+cal_fast_170_a              8    170 MHz at 50 % duty on both inputs, group b 60 ps late: every
+                                 round spoiled under the full rule, none passed or held, no
+                                 retrim, trim, host table and generation 0 kept, and the frames
+                                 of the edges that a holdoff of 64 cycles qualifies compared
 cal_locked_a                8    a trigger locked to the sample clock at the rated rate: every
                                  round held, no retrim, generation 0 and the host table kept
 cal_slipping_a              8    a trigger slipping 2.3 periods per round: the same
@@ -887,6 +933,9 @@ retime/power_up_in_window_a 8    the same started with group b at 2,611.6 ps (tr
                                  their release 1.1 window: a sweep, a table within 40 ps and the
                                  frames after it. Fails on the release 1.1 RTL, where every round
                                  is held short of the sweep condition and no table is loaded
+full/retime/                16   power_up_in_window_a at the reset value of k, with 3.4 M edges
+power_up_in_window_k16_a         per input 25 ns apart, the table awaited for 90 ms
+                                 (``make sim-full``)
 =========================== ==== ================================================================
 
 The engine counts rounds on both inputs, each finishing on its own edges, so

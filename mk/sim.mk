@@ -1,4 +1,5 @@
-.PHONY: sim sim-cases sim-build sim-fail sim-full sim-rearm sim-retime sim-retime-build coverage sim-netlist sim-4state sim-smoke
+.PHONY: sim sim-cases sim-build sim-fail sim-full sim-full-cases sim-full-retime sim-rearm sim-retime sim-retime-build \
+  coverage sim-netlist sim-4state sim-smoke
 
 TB_BUILD := $(BUILD)/tb
 TB_JOBS ?= 4
@@ -30,9 +31,12 @@ sim-build: $(TB_BUILD)/a/sim $(TB_BUILD)/b/sim
 # among the longest
 sim: sim-cases sim-fail sim-retime
 
+# cal_sweep_a, whose retrims wait for buffer swaps, runs for 3.2 ms of simulated time
+TB_SIM_TIMEOUT_US = 4000
+
 sim-cases: sim-build
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/runs --jobs $(TB_JOBS) \
-	  --times $(TB_CASE_TIMES) $(TB_CASES)
+	  --sim-timeout-us $(TB_SIM_TIMEOUT_US) --times $(TB_CASE_TIMES) $(TB_CASES)
 
 # cases that must fail, each naming the start of its FAIL message in a "# fails with:" line
 TB_FAIL_CASES = $(sort $(wildcard tests/cases/fail/*.case))
@@ -52,9 +56,19 @@ endef
 sim-fail: sim-build
 	$(fail_cases)
 
-sim-full: sim-build
+# the full-length routed-cell cases need the cell delay hook, so they run on the build of make sim-retime,
+# beside the others under make -j
+SIM_FULL_RETIME_CASES = $(sort $(wildcard tests/cases/full/retime/*.case))
+
+sim-full: sim-full-cases sim-full-retime
+
+sim-full-cases: sim-build
 	$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD) --out $(TB_BUILD)/full --jobs $(TB_JOBS) \
 	  --wall-timeout 14400 --sim-timeout-us 100000 $(TB_FULL_CASES)
+
+sim-full-retime: sim-retime-build
+	$(PYTHON) tests/tb/run_cases.py --build $(SIM_RETIME_BUILD) --out $(SIM_RETIME_BUILD)/full --jobs $(TB_JOBS) \
+	  --wall-timeout 14400 --sim-timeout-us 100000 $(SIM_FULL_RETIME_CASES)
 
 # line coverage of rtl/ over every case of both variants
 $(TB_BUILD)/cov_%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS) $(TB_INCLUDES)
@@ -69,7 +83,7 @@ coverage: $(TB_BUILD)/cov_a/sim $(TB_BUILD)/cov_b/sim
 	ln -s ../../cov_a/sim $(TB_BUILD)/cov_bin/a/sim
 	ln -s ../../cov_b/sim $(TB_BUILD)/cov_bin/b/sim
 	-$(PYTHON) tests/tb/run_cases.py --build $(TB_BUILD)/cov_bin --out $(TB_BUILD)/cov_runs --jobs $(TB_JOBS) \
-	  --coverage --times $(TB_CASE_TIMES) $(TB_CASES)
+	  --coverage --sim-timeout-us $(TB_SIM_TIMEOUT_US) --times $(TB_CASE_TIMES) $(TB_CASES)
 	$(PYTHON) tests/tb/coverage.py --target 90 --out $(TB_BUILD)/coverage.info $(TB_BUILD)/cov_runs/*/coverage.dat
 
 # smoke case on the synthesized netlist of each variant

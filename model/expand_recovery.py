@@ -395,6 +395,7 @@ def command_check_clamped(expander, command):
 
 
 def before_ready(expander, line):
+    frames_ready(expander, line)
     state = training(expander)
     if any(end == FOREVER for _, end in state.stuck.values()):
         expander.error(line, "wait_ready with a data lane held cannot return")
@@ -406,5 +407,198 @@ def before_ready(expander, line):
     # a held lane is freed before the re-arm that readiness needs, and the next epoch moves the time origin
     state.stuck = {}
 
+
+
+# frame lanes held at the pad, the training result that the host reads, and a core reset placed at a
+# step of a training. a frame lane held while the board runs drops frame lock, which is a loss
+TRAIN_RESULT = 0x0074
+TRAIN_RETRY_LIMIT = 3
+CHECK_TIME = 400 * NS
+CAUSES = ("0", "1", "2", "3")
+
+reg.READ_ONLY |= {TRAIN_RESULT}
+
+GRAMMAR["frame_stuck"] = (("adc", "n"), ("level", ("0", "1")), ("start", "n"), ("trainings", "n"))
+GRAMMAR["frame_free"] = (("adc", "n"), ("start", "n"))
+GRAMMAR["frame_free_wait"] = (("adc", "n"), ("us", "n"))
+GRAMMAR["adc_free_wait"] = (("lane", "n"), ("us", "n"))
+GRAMMAR["frame_lost"] = (("adc", "n"), ("level", ("0", "1")), ("offset", "n"))
+GRAMMAR["result_fault"] = (("cause", CAUSES[1:]), ("failed", "n"), ("us", "n"))
+GRAMMAR["result_retries"] = (("cause", CAUSES[1:]), ("count", "n"))
+GRAMMAR["check_result"] = (("cause", CAUSES), ("frames", "h"), ("lanes", "h"))
+GRAMMAR["result_reads"] = (("us", "n"),)
+GRAMMAR["watch_training"] = ()
+GRAMMAR["core_reset_at"] = (("step", ("sweep", "check", "wait_inside", "wait_after")), ("offset", "n"),
+                            ("length", "n"))
+
+
+def frame_holds(expander):
+    if not hasattr(expander, "frame_holds"):
+        expander.frame_holds = {}
+    return expander.frame_holds
+
+
+def recovery_at(expander, time):
+    spans = [span for span in expander.forbidden if "recovery" in span.what and span.lo + QUIET <= time <= span.hi]
+    return spans[-1] if spans else None
+
+
+# a recovery whose first trainings fail takes one training for each of the immediate retries and a
+# whole retry interval for each failed training after them
+def failed_training_time(expander, failed, line):
+    return sum(TRAINING_TIME if k < TRAIN_RETRY_LIMIT else interval(expander, line) for k in range(failed))
+
+
+def command_frame_stuck(expander, command):
+    adc, level, start_ns, trainings = command.args
+    holds = frame_holds(expander)
+    if adc > 3:
+        expander.error(command.line, "frame_stuck takes an ADC 0 to 3")
+    if adc in holds:
+        expander.error(command.line, f"the frame lane of ADC {adc} is already held")
+    start = start_ns * NS
+    recovery = recovery_at(expander, start) if expander.epoch_seen else None
+    if not trainings:
+        if recovery is None:
+            expander.fault(Command(command.line, "frame_loss", ("frame", start_ns, 0), command.text), "frame_loss")
+        else:
+            expander.timed(command, start)
+        holds[adc] = (start, FOREVER)
+        return
+    if recovery is None:
+        expander.error(command.line, "frame_stuck through a count of trainings must start inside a recovery")
+    expander.timed(command, start)
+    extra = failed_training_time(expander, trainings, command.line)
+    for blocked in expander.forbidden + expander.write_blocked:
+        if blocked.line == recovery.line and "recovery" in blocked.what:
+            blocked.hi += extra
+    holds[adc] = (start, recovery.hi)
+
+
+def command_frame_free(expander, command):
+    adc, start_ns = command.args
+    holds = frame_holds(expander)
+    if adc not in holds or holds[adc][1] != FOREVER:
+        expander.error(command.line, f"the frame lane of ADC {adc} is not held until frame_free")
+    start = start_ns * NS
+    expander.timed(command, start)
+    holds[adc] = (holds[adc][0], start)
+
+
+# freed in the wait after the next failed retry, which comes at most a retry interval and a training on
+def free_in_wait(expander, command, holds, key, name):
+    if key not in holds or holds[key][1] != FOREVER:
+        expander.error(command.line, f"the {name} is not held until it is freed")
+    if not training(expander).fault:
+        expander.error(command.line, f"{command.op} acts in the training fault")
+    lo, hi = expander.now
+    end = hi + interval(expander, command.line) + TRAINING_TIME + command.args[1] * US
+    expander.now = (lo, end)
+    holds[key] = (holds[key][0], end)
+
+
+def command_frame_free_wait(expander, command):
+    free_in_wait(expander, command, frame_holds(expander), command.args[0], f"frame lane of ADC {command.args[0]}")
+
+
+def command_adc_free_wait(expander, command):
+    free_in_wait(expander, command, training(expander).stuck, command.args[0], f"data lane {command.args[0]}")
+
+
+# held from the check of the training under way, which then fails with cause 3
+def command_frame_lost(expander, command):
+    adc, level, offset = command.args
+    holds = frame_holds(expander)
+    state = training(expander)
+    if adc > 3:
+        expander.error(command.line, "frame_lost takes an ADC 0 to 3")
+    if adc in holds:
+        expander.error(command.line, f"the frame lane of ADC {adc} is already held")
+    if offset * NS >= CHECK_TIME:
+        expander.error(command.line, "the check lasts 64 bit_clk cycles, 400 ns")
+    if not state.fault and (expander.ready_since_fault or not expander.fault_ends):
+        expander.error(command.line, "frame_lost needs a training under way, in a recovery or in the fault")
+    lo, hi = expander.now
+    expander.now = (lo, hi + (state.interval if state.fault else 0) + TRAINING_TIME)
+    holds[adc] = (lo, FOREVER)
+
+
+def frames_ready(expander, line):
+    holds = frame_holds(expander)
+    if any(end == FOREVER for _, end in holds.values()):
+        expander.error(line, "wait_ready with a frame lane held cannot return")
+    holds.clear()
+
+
+# the fault and the retries of a cause other than a failed check move the model as train_fault and
+# train_retries do
+def command_result_fault(expander, command):
+    cause, failed, limit_us = command.args
+    command_train_fault(expander, Command(command.line, "train_fault", (failed, limit_us), command.text))
+
+
+def command_result_retries(expander, command):
+    cause, count = command.args
+    command_train_retries(expander, Command(command.line, "train_retries", (count,), command.text))
+
+
+def command_check_result(expander, command):
+    cause, frames, lanes = command.args
+    if frames >> 4 or lanes >> 24:
+        expander.error(command.line, "check_result takes a mask of the four frame lanes and one of the 24 data lanes")
+    if cause in ("0", "1") and frames:
+        expander.error(command.line, f"a training with cause {cause} reports no frame lane")
+    if cause in ("0", "2") and lanes:
+        expander.error(command.line, f"a training with cause {cause} reports no data lane")
+    if cause in ("2", "3") and not frames:
+        expander.error(command.line, f"a training with cause {cause} reports at least one frame lane")
+    if cause == "1" and not lanes:
+        expander.error(command.line, "a training with cause 1 reports at least one data lane")
+
+
+# the reads start at the next pattern-off word and run for US, in the retries of a recovery or the fault
+def command_result_reads(expander, command):
+    state = training(expander)
+    if not state.fault and (expander.ready_since_fault or not expander.fault_ends):
+        expander.error(command.line, "result_reads needs the retries of a recovery or the fault")
+    lo, hi = expander.now
+    length = command.args[0] * US
+    hi += (state.interval if state.fault else 0) + TRAINING_TIME + length + REGISTER_TIME
+    expander.now = (lo + length, hi)
+    if not state.fault:
+        expander.fault_ends = [max(end, hi) for end in expander.fault_ends]
+
+
+def command_watch_training(expander, command):
+    pass
+
+
+# in the sweep or the check of the training that the replay of a recovery under way started, the core
+# reset stands in for that recovery, at the latest time it can come. around the end of the fault wait
+# the fault goes on, and the core restarts as after any core reset
+def command_core_reset_at(expander, command):
+    step, offset, length_ns = command.args
+    state = training(expander)
+    if step in ("sweep", "check"):
+        if state.fault or expander.ready_since_fault or not expander.fault_ends:
+            expander.error(command.line, f"core_reset_at {step} needs a recovery under way that has not reached the fault")
+        if step == "check" and offset * NS >= CHECK_TIME:
+            expander.error(command.line, "the check lasts 64 bit_clk cycles, 400 ns")
+        start_ns = -(-expander.now[1] // NS)
+        bound_ns = (RECOVERY_TIME + TRAINING_TIME) // NS + length_ns
+        expander.fault(Command(command.line, "reset", ("core", start_ns, bound_ns), command.text), "reset")
+        return
+    if not state.fault:
+        expander.error(command.line, f"core_reset_at {step} needs the training fault")
+    if step == "wait_inside" and not 0 < offset < length_ns:
+        expander.error(command.line, "core_reset_at wait_inside needs 0 < OFFSET < LENGTH, so that the wait ends inside")
+    if step == "wait_after" and offset > 15:
+        expander.error(command.line, "core_reset_at wait_after takes at most 15 core cycles before the end of the wait")
+    lo, hi = expander.now
+    expander.now = (lo, hi + 2 * state.interval + length_ns * NS + RECOVERY_TIME)
+    expander.core_reset()
+    expander.recovery_since_epoch = True
+    expander.sticky |= 0x80
+    expander.sticky_mask |= 0x80
 
 COMMANDS = {name[len("command_"):]: handler for name, handler in globals().items() if name.startswith("command_")}

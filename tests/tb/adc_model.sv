@@ -55,7 +55,7 @@ module adc_model #(
     data_raw = '0;
     frame_raw = '0;
     bit_clk_raw = '0;
-    adc_frame = '0;
+    frame_delayed = '0;
     adc_bit_clk = '0;
   end
 
@@ -91,8 +91,18 @@ module adc_model #(
 
   assign adc_data = (data_delayed & ~stuck) | (stuck_level & stuck);
 
+  // a frame lane is held in the same way, per ADC
+  logic [3:0] frame_delayed;
+  logic [3:0] frame_stuck = '0;
+  logic [3:0] frame_stuck_level = '0;
+  int         frame_stuck_until [4];
+
+  initial for (int a = 0; a < 4; a++) frame_stuck_until[a] = 0;
+
+  assign adc_frame = (frame_delayed & ~frame_stuck) | (frame_stuck_level & frame_stuck);
+
   for (genvar a = 0; a < 4; a++) begin : frame_skew
-    always @(frame_raw[a]) adc_frame[a] <= #(LEAD_PS + FRAME_SKEW_PS) frame_raw[a];
+    always @(frame_raw[a]) frame_delayed[a] <= #(LEAD_PS + FRAME_SKEW_PS) frame_raw[a];
     always @(bit_clk_raw[a]) adc_bit_clk[a] <= #(LEAD_PS) bit_clk_raw[a];
   end
 
@@ -144,6 +154,23 @@ module adc_model #(
     stuck_until[lane] = 0;
   endfunction
 
+  function automatic void set_frame_stuck(input int a, input logic level, input int trainings);
+    frame_stuck_level[a] = level;
+    frame_stuck[a] = 1'b1;
+    frame_stuck_until[a] = (trainings == 0) ? 0 : whole_trainings + trainings;
+  endfunction
+
+  function automatic void free_frame(input int a);
+    frame_stuck[a] = 1'b0;
+    frame_stuck_until[a] = 0;
+  endfunction
+
+  // the lanes held at each pattern-on word, after the lanes due then are freed
+  logic [23:0] on_stuck [$];
+  logic [23:0] on_stuck_level [$];
+  logic [3:0]  on_frame_stuck [$];
+  logic [11:0] on_pattern_word [$];
+
   function automatic bit spi_matches(input logic [31:0] data, input int bits, input logic [31:0] stored,
                                      input int stored_bits);
     logic [31:0] used;
@@ -181,6 +208,16 @@ module adc_model #(
           free_lane(lane);
           $display("[%0t] data lane %0d freed at the pattern-on word of training %0d", $time, lane, pattern_on_words);
         end
+      for (int a = 0; a < 4; a++)
+        if (frame_stuck[a] && frame_stuck_until[a] != 0 && whole_trainings >= frame_stuck_until[a]) begin
+          free_frame(a);
+          $display("[%0t] frame lane of ADC %0d freed at the pattern-on word of training %0d", $time, a,
+                   pattern_on_words);
+        end
+      on_stuck.push_back(stuck);
+      on_stuck_level.push_back(stuck_level);
+      on_frame_stuck.push_back(frame_stuck);
+      on_pattern_word.push_back(pattern_word);
     end else if (spi_matches(data, spi_count, pattern_off_data, pattern_off_bits)) begin
       if (pattern_on) pattern_switches++;
       pattern_on = 1'b0;

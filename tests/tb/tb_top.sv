@@ -476,8 +476,7 @@ module tb;
         if (commits_seen != commits)
           fail($sformatf("%0d ring commits between the %s loss and the re-arm", commits_seen - commits, name));
         if (rearmed_after >= rearm_limit_ps)
-          fail($sformatf("acq_rearm %0.1f us after the %s lock returned, the limit is %0.0f us", rearmed_after / 1.0e6,
-                         name, rearm_limit_ps / 1.0e6));
+          rearm_beyond(name, rearmed_after, lock_back, $sformatf("the %s lock returned", name));
         $display("[%0t] recovery %s: acq_halt %0.0f ns after the loss, %0d triggers of the open buffer dropped, %0s back %0.1f us after the loss, acq_rearm %0.3f us after that",
                  $time, name, halted_after / 1000.0, buffered, name == "frame" ? "frame clocks" : "LOCK",
                  (lock_back - loss_time) / 1.0e6, rearmed_after / 1.0e6);
@@ -1017,6 +1016,8 @@ module tb;
 `endif
     link_report();
     cell_report();
+    train_watch_report();
+    rearm_miss_report();
     $display("PASS %s: %0d frames, %0d columns checked, %0d triggers sent", case_name, frames_checked,
              columns_checked, rising_edges[0] + rising_edges[1]);
     $finish;
@@ -1541,6 +1542,7 @@ module tb;
           cell_command(tokens, handled);
           if (!handled) cal_command(tokens, handled);
           if (!handled) training_command(tokens, handled);
+          if (!handled) train_fault_command(tokens, handled);
           if (!handled) recovery_command(tokens);
         end
       endcase
@@ -1554,5 +1556,6 @@ module tb;
 `include "tests/tb/cell_bench.svh"
 `include "tb_recovery.svh"
 `include "tb_training.svh"
+`include "tb_train_faults.svh"
 
 endmodule

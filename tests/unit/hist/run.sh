@@ -28,7 +28,7 @@ inputs=(+delays="$out/cell_delays.txt" +codes="$out/codes.txt" +shortest="$short
 
 build() {
   local name=$1 tdc=$2
-  verilator --binary --timing --timescale 1ps/1fs -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb \
+  verilator --binary --timing --timescale 1ps/1fs -j 2 -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING --top-module tb \
     -DTB_CELL_DELAYS -Mdir "$out/obj_$name" "$rtl_root/rtl/pkg/ets_pkg.sv" "$rtl_root"/rtl/cdc/*.sv \
     "$rtl_root/rtl/shell/group_phase.sv" "$tdc" "$root/tests/unit/hist/tb_hist.sv"
 }

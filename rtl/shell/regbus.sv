@@ -82,7 +82,7 @@ module ets_regbus (
       16'h0043:                                return {T_TRIG, 1'b1};
       16'b0000_0000_0101_????,
       16'b0000_0000_0110_????:                 return {T_TRIG, 1'b0};
-      16'h0070, 16'h0071, 16'h0073:            return {T_ADC,  1'b0};
+      16'h0070, 16'h0071, 16'h0073, 16'h0074:  return {T_ADC,  1'b0};
       16'h0072:                                return {T_ADC,  1'b1};
       16'b0000_0000_100?_????:                 return {T_ADC,  1'b0};
       16'h00A0, 16'h00A1:                      return {T_SPI,  1'b1};

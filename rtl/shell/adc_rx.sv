@@ -397,16 +397,37 @@ module ets_adc_rx
     end
   end
 
+  // miss_group[a] follows the OR of the misses of ADC a in the same cycle, so the end of the check takes
+  // any miss through one LUT and not through the 24-input OR of pattern_miss
+  logic [ADCS-1:0] miss_group;
+  logic            miss_any;
+
+  assign miss_any = |miss_group;
+
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
       pattern_checking <= 1'b0;
       pattern_miss     <= '0;
+      miss_group       <= '0;
     end else begin
       pattern_checking <= use_pattern && train_state == T_CHECK && check_wait == '0;
-      if (loading)               pattern_miss <= '0;
-      else if (pattern_checking) pattern_miss <= pattern_miss | lane_wrong;
+      if (loading) begin
+        pattern_miss <= '0;
+        miss_group   <= '0;
+      end else if (pattern_checking) begin
+        pattern_miss <= pattern_miss | lane_wrong;
+        for (int a = 0; a < ADCS; a++) miss_group[a] <= miss_group[a] || (|lane_wrong[6*a +: 6]);
+      end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge bit_clk) begin
+    if (!bit_rst)
+      for (int a = 0; a < ADCS; a++)
+        assert (miss_group[a] == |pattern_miss[6*a +: 6]) else $error("miss_group differs from pattern_miss");
+  end
+`endif
 
   // delay taps
   // the state machine only issues registered move strobes. every lane sits at 2 step taps during
@@ -663,11 +684,11 @@ module ets_adc_rx
             training_failed <= 1'b1;
             train_state     <= T_RELEASE;
           end else if (timer_zero) begin
-            pattern_failed  <= |pattern_miss;
-            training_failed <= |pattern_miss;
+            pattern_failed  <= miss_any;
+            training_failed <= miss_any;
             if (use_pattern) begin
               pattern_wanted <= 1'b0;
-              bit_trained    <= !(|pattern_miss);
+              bit_trained    <= !miss_any;
               train_state    <= T_RELEASE;
             end else begin
               bit_lock    <= 1'b1;
@@ -766,7 +787,7 @@ module ets_adc_rx
       result_lanes <= pattern_miss;
       if (train_state == T_SETTLE)                  train_cause <= 2'd2;
       else if (check_abort)                         train_cause <= 2'd3;
-      else if (use_pattern && (|pattern_miss))      train_cause <= 2'd1;
+      else if (use_pattern && miss_any)             train_cause <= 2'd1;
       else                                          train_cause <= 2'd0;
 
       if (train_done) begin

@@ -192,6 +192,13 @@ module ets_trigger
     logic [15:0][31:0] histogram;
     logic [15:0][19:0] first_half;
 
+    // a copy of the host histogram enable beside each histogram, so that the bump enable does not reach
+    // back to the register access logic (the designated run of ec3f0de put that LUT 40 rows away, cap_clk[0]
+    // 146.48 MHz)
+    logic hist_enable_local;
+
+    always_ff @(posedge clk) hist_enable_local <= hist_enable;
+
     assign round_start = round_mode_cap && round_request_cap[i] && !request_seen;
     assign counting    = !(round_mode_cap && total_full);
     assign increment   = bump_any && counting;
@@ -212,9 +219,9 @@ module ets_trigger
       end else begin
         clearing     <= hist_clear || round_start;
         request_seen <= round_mode_cap && round_request_cap[i];
-        bump_any     <= (round_mode_cap ? round_active : hist_enable) && hist_hit[i];
+        bump_any     <= (round_mode_cap ? round_active : hist_enable_local) && hist_hit[i];
         for (int q = 0; q < 16; q++)
-          bump[q] <= (round_mode_cap ? round_active : hist_enable) && hist_hit[i] && hist_code[i] == 4'(q);
+          bump[q] <= (round_mode_cap ? round_active : hist_enable_local) && hist_hit[i] && hist_code[i] == 4'(q);
 
         if (round_start) round_active <= 1'b1;
         else if (!round_mode_cap || !round_request_cap[i] || round_spoil) round_active <= 1'b0;

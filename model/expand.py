@@ -473,6 +473,8 @@ class Expander:
             return
         if address == reg.HIST_CONTROL and data & 1:
             self.hist_enabled = command.line
+        if address == reg.CAL_REFERENCE:
+            self.values[address] = data & 0x1F
         if address == reg.ACQ_COMMAND:
             self.acq_command(data, command.line)
             return
@@ -855,7 +857,8 @@ class Expander:
         if self.toggles:
             self.error(self.hist_enabled, "histogram counts with a toggle are not modelled")
         falling = bool(self.values.get(reg.TRIG_CONTROL, 0) & 2)
-        return expand_cal.hist_lines(expand_cal.CaptureClocks(), self.pulses, falling)
+        reference = expand_cal.reference_code(self.values.get(reg.CAL_REFERENCE))
+        return expand_cal.hist_lines(expand_cal.CaptureClocks(), self.pulses, falling, reference)
 
 
 def expand(text):

@@ -32,8 +32,12 @@ CLEARANCE_PS = 3.0
 ROOT = Path(__file__).resolve().parents[1]
 CONVERTERS = 3
 PLL_B_CELLS = (4, 5, 6, 7, 12, 13, 14, 15)
-# the histograms count under the full rule at the nominal group phase, and under the PLL A rule elsewhere
+# the group phase m read at the nominal offset with toggles that reach their samplers at their clock edges.
+# the histograms count under the full rule where a valid m equals the valid reference code (CAL_REFERENCE),
+# and under the PLL A rule elsewhere; the reference is invalid from power-up until the engine or the host
+# sets it
 FULL_RULE_PHASE = 4
+CAL_REFERENCE = 0x000D
 
 # commands of the calibration cases, each field (name, kind) with kinds d, n, h, h16, a choice, or r (real)
 CAL_GRAMMAR = {
@@ -234,12 +238,14 @@ PHASE_GUARD_PS = 1.0
 
 @dataclass
 class Phases:
-    """The group phase m in force from each time on (None while no measurement is in force), and the B period
-    that A word 0 takes under it."""
+    """The group phase m in force from each time on (None while no measurement is in force), the B period
+    that A word 0 takes under it, and whether the full hit rule is in force (m valid and equal to a valid
+    reference code)."""
     times: list
     codes: list
     periods: list
     ambiguous: bool = False
+    full: list = None
 
 
 def b_period(clocks, time, code):
@@ -253,24 +259,52 @@ def b_period(clocks, time, code):
     return whole + base + (code >= JOIN_BOUNDARY)
 
 
-def predicted_phases(clocks, time=0.0):
-    """The measurement at the clocks of one time. A set of codes that differ in hit rule or word alignment is
-    marked ambiguous."""
+def predicted_phases(clocks, time=0.0, reference=None):
+    """The measurement at the clocks of one time, with the full rule in force where it equals the reference
+    code (None: no valid reference, so the PLL A rule). A set of codes that differ in hit rule or word alignment
+    is marked ambiguous."""
     shifts = clocks.shifts(time)
     fraction = ((4 * BIN_PS + shifts[4]) % CAPTURE_PERIOD_PS) / BIN_PS
     spread = [shifts[j % 8] if j % 8 < 4 else shifts[j % 8] - shifts[4] for j in range(CODES)]
     codes = phase_codes(fraction, spread, PHASE_GUARD_PS, PHASE_GUARD_PS)
-    outcomes = {(code == FULL_RULE_PHASE, b_period(clocks, time, code)) for code in codes}
-    return Phases([-math.inf], [codes[0]], [b_period(clocks, time, codes[0])], ambiguous=len(outcomes) > 1)
+    outcomes = {(code == reference, b_period(clocks, time, code)) for code in codes}
+    return Phases([-math.inf], [codes[0]], [b_period(clocks, time, codes[0])], ambiguous=len(outcomes) > 1,
+                  full=[codes[0] == reference])
 
 
-def recorded_phases(clocks, changes):
-    """Phases from the measurements that the run recorded, each (time, m, valid)."""
-    phases = Phases([-math.inf], [None], [0])
-    for time, code, valid in sorted(changes):
+def rule_changes(phases, references):
+    """The hit rule from each change of m or of the reference on, as (time, full), full None while no m is
+    valid; phases and references are sorted (time, code, valid)."""
+    events = sorted([(time, 0, code, valid) for time, code, valid in phases] +
+                    [(time, 1, code, valid) for time, code, valid in references])
+    m = reference = None
+    result = []
+    for time, kind, code, valid in events:
+        if kind == 0:
+            m = code if valid else None
+        else:
+            reference = code if valid else None
+        result.append((time, None if m is None else m == reference))
+    return result
+
+
+def recorded_phases(clocks, changes, references=()):
+    """Phases from the measurements that the run recorded, each (time, m, valid), and from the reference code
+    that the converters took, each (time, code, valid)."""
+    phases = Phases([-math.inf], [None], [0], full=[False])
+    m = None
+    reference = None
+    events = sorted([(time, 0, code, valid) for time, code, valid in changes] +
+                    [(time, 1, code, valid) for time, code, valid in references])
+    for time, kind, code, valid in events:
+        if kind == 0:
+            m = code if valid else None
+        else:
+            reference = code if valid else None
         phases.times.append(time)
-        phases.codes.append(code if valid else None)
-        phases.periods.append(b_period(clocks, time, code) if valid else 0)
+        phases.codes.append(m)
+        phases.periods.append(b_period(clocks, time, m) if m is not None else 0)
+        phases.full.append(m is not None and m == reference)
     return phases
 
 
@@ -320,6 +354,7 @@ def convert(clocks, pulses, falling=False, phases=None):
     selected = numpy.sort(stops if falling else starts)
     phase_times = numpy.array(phases.times, dtype=float)
     phase_codes_in_force = numpy.array([-1 if code is None else code for code in phases.codes])
+    phase_full = numpy.array(phases.full, dtype=bool)
     phase_periods = numpy.array(phases.periods, dtype=numpy.int64)
     cells = numpy.arange(CODES)
     group_b = numpy.array([j in PLL_B_CELLS for j in range(CODES)])
@@ -344,7 +379,7 @@ def convert(clocks, pulses, falling=False, phases=None):
         levels = (position >= 0) & (samples < stops[numpy.maximum(position, 0)])
         levels ^= bool(falling)
 
-        full = valid & (code_in_force == FULL_RULE_PHASE)
+        full = valid & phase_full[index]
         words = convert_words(levels, full[1:-1])
         inner = slice(1, len(rows) - 1)
         steady = levels.all(axis=1) | ~levels.any(axis=1)
@@ -478,6 +513,7 @@ class CalCase:
     hist_written: bool = False
     pulses: dict = field(default_factory=lambda: {0: [], 1: []})
     control: int = 0
+    reference: int = None
     checks: list = field(default_factory=list)
     cell_delays: dict = field(default_factory=dict)
 
@@ -545,6 +581,10 @@ def expand(text):
             address, data = args
             if address == reg.TRIG_CONTROL:
                 case.control = data
+            if address == CAL_REFERENCE:
+                if case.epoch_seen:
+                    raise CaseError(f"line {command.line}: CAL_REFERENCE is written before the epoch")
+                case.reference = reference_code(data)
             if address == reg.HIST_CONTROL and data & 1:
                 case.hist_written = True
                 case.hist_enabled_before_epoch |= not case.epoch_seen
@@ -609,28 +649,35 @@ def generate(case, command):
     return result
 
 
-def counted_hits(clocks, pulses, falling):
-    return sum(found.counted for found in detect(clocks, pulses, falling))
+def reference_code(value):
+    """The reference code of a CAL_REFERENCE value, None while its valid bit is clear."""
+    return value & 0xF if value is not None and value >> 4 & 1 else None
 
 
-def hist_edges(clocks, pulses, falling):
+def counted_hits(clocks, pulses, falling, reference=None):
+    return sum(found.counted for found in detect(clocks, pulses, falling, predicted_phases(clocks,
+                                                                                             reference=reference)))
+
+
+def hist_edges(clocks, pulses, falling, reference=None):
     """Selected edges that the histogram does not count exactly once, with their counts."""
     counts = {stop if falling else start: 0 for start, stop in pulses}
-    for found in detect(clocks, pulses, falling):
+    for found in detect(clocks, pulses, falling, predicted_phases(clocks, reference=reference)):
         if found.counted and found.cause in counts:
             counts[found.cause] += 1
     return [(time, count) for time, count in sorted(counts.items()) if count != 1]
 
 
-def hist_lines(clocks, pulses, falling):
+def hist_lines(clocks, pulses, falling, reference=None):
     return [f"hist_edge {source} {time:.0f} {count}\n" for source in (0, 1)
-            for time, count in hist_edges(clocks, pulses[source], falling)]
+            for time, count in hist_edges(clocks, pulses[source], falling, reference)]
 
 
 def histogram(case, source):
     counts = [0] * 16
     falling = bool(case.control & 2)
-    for found in detect(case.clocks, case.pulses[source], falling):
+    for found in detect(case.clocks, case.pulses[source], falling,
+                        predicted_phases(case.clocks, reference=case.reference)):
         counts[found.code] += found.counted
     return counts
 
@@ -648,7 +695,7 @@ def expected_text(case):
                 lines.append(f"found_edges {source} {found}\n")
     # the retrims of the engine are not known here, so the edges are judged at the clocks of the epoch
     if case.hist_written:
-        lines += hist_lines(case.clocks, case.pulses, bool(case.control & 2))
+        lines += hist_lines(case.clocks, case.pulses, bool(case.control & 2), case.reference)
     if case.hist_expect:
         if not case.hist_enabled_before_epoch:
             raise CaseError("hist_expect needs HIST_CONTROL enabled before the epoch")

@@ -23,6 +23,7 @@ TRIG_EDGES = 0x0040
 TRIG_SUPPRESSED = 0x0041
 TRIG_DECLINED = 0x0042
 HIST_CONTROL = 0x0043
+CAL_REFERENCE = 0x000D
 CORE_ID = 0x0120
 ACCEPTED_TOTAL = 0x0123
 DECLINED_TOTAL = 0x0124
@@ -50,6 +51,10 @@ NEUTRAL = {HEALTH_STICKY, HIST_CONTROL, BITCLK_REFERENCE, 0x00A0, 0x00A1}
 # CAL_CONTROL leaves frames alone only while no round ends, and a table loaded by the engine shows in
 # header word 14, so the frame compare fails on a case that breaks this
 NEUTRAL |= {0x0005}
+
+# CAL_REFERENCE chooses the histogram hit rule only; the expander keeps the value the host wrote for the
+# histogram lines, and no loss or domain reset clears it
+NEUTRAL |= {CAL_REFERENCE}
 
 # accepted by the design but not modelled, so a case must not write them
 UNMODELLED = {0x0072: "ADC_RX_COMMAND", 0x00B2: "RING_READ"}

@@ -15,8 +15,9 @@ A_COVER_PS = 2250.0
 # the specification's shortest trigger pulse for the histograms and the engine is longer than A_COVER_PS,
 # because the trim map still holds starts at A_COVER_PS
 SHORTEST_PULSE_PS = 3000.0
-# pulse widths of the top-level cases that run the engine (calibration keep)
-ENGINE_WIDTHS_PS = (3000.0, 8000.0)
+# pulse widths of the top-level cases that run the engine (calibration keep); 1.7 ns is the shortest histogram
+# pulse under the full rule (model.trim_map.SHORTEST_HISTOGRAM_PULSE_PS), of the cal_drift_short cases
+ENGINE_WIDTHS_PS = (1700.0, 3000.0, 8000.0)
 # every cell is first registered by its own group's first clock, on the edge that leaves it 13/16 to a whole
 # period, which is the first edge at least 5/16 after its instant
 HOP_SIXTEENTHS = 5

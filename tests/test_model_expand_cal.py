@@ -113,11 +113,29 @@ def test_calibration_case_rejects(text):
 
 
 # histogram hit rule
-def test_full_rule_counts_a_pulse_between_a_instants_at_the_nominal_group_phase():
+def test_full_rule_counts_a_pulse_between_a_instants_where_m_equals_the_reference():
     clocks = ec.CaptureClocks()
     start = 100 * CAPTURE_PERIOD_PS + 3.5 * BIN_PS
-    found = ec.detect(clocks, [(start, start + 1000)])
+    found = ec.detect(clocks, [(start, start + 1000)], phases=ec.predicted_phases(clocks, reference=4))
     assert [(f.code, f.counted, f.full) for f in found] == [(3, True, True)]
+
+
+def test_without_a_valid_reference_the_pll_a_rule_is_in_force_at_the_nominal_group_phase():
+    clocks = ec.CaptureClocks()
+    start = 100 * CAPTURE_PERIOD_PS + 3.5 * BIN_PS
+    assert [(f.code, f.counted, f.full) for f in ec.detect(clocks, [(start, start + 1000)])] == [(3, False, False)]
+    assert ec.counted_hits(clocks, [(start, start + 1000)], False, reference=7) == 0
+    assert ec.counted_hits(clocks, [(start, start + 1000)], False, reference=4) == 1
+
+
+def test_recorded_reference_changes_choose_the_rule():
+    clocks = ec.CaptureClocks()
+    start = 100 * CAPTURE_PERIOD_PS + 3.5 * BIN_PS
+    pulses = [(start, start + 1000), (start + 1_000_000, start + 1_001_000)]
+    phases = ec.recorded_phases(clocks, [(0.0, 4, True)], [(0.0, 0, False), (start + 500_000, 4, True)])
+    assert [f.counted for f in ec.detect(clocks, pulses, phases=phases)] == [False, True]
+    assert ec.rule_changes([(0.0, 4, True)], [(0.0, 0, False), (5.0, 4, True)]) == [(0.0, False), (0.0, False),
+                                                                                     (5.0, True)]
 
 
 def test_pll_a_rule_needs_a_pll_a_step_away_from_the_nominal_group_phase():
@@ -146,16 +164,18 @@ def test_rounds_take_only_counted_hits():
 
 
 def test_host_histogram_lists_the_edges_not_counted_once():
-    # at the nominal group phase the full rule counts every 1 ns pulse of the case, while the PLL A rule leaves
-    # out those that cover no PLL A instant
+    # at the nominal group phase with the reference written as 4 the full rule counts every 1 ns pulse of the
+    # case, while the PLL A rule (no valid reference, or another m) leaves out those that cover no PLL A instant
     text = (ROOT / "tests" / "cases" / "calibration_a.case").read_text()
     _, expected, expander = expand(text)
     pulses = expander.pulses[0]
     assert not [line for line in expected.splitlines() if line.startswith("hist_edge ")]
-    assert ec.counted_hits(ec.CaptureClocks(), pulses, False) == len(pulses)
-    listed = ec.hist_lines(ec.CaptureClocks(offset=500.0), {0: pulses, 1: []}, False)
+    assert ec.counted_hits(ec.CaptureClocks(), pulses, False, reference=4) == len(pulses)
+    listed = ec.hist_lines(ec.CaptureClocks(offset=500.0), {0: pulses, 1: []}, False, reference=4)
     assert listed and all(line.split()[1] == "0" and line.split()[3] == "0" for line in listed)
-    assert len(pulses) - len(listed) == ec.counted_hits(ec.CaptureClocks(offset=500.0), pulses, False)
+    assert len(pulses) - len(listed) == ec.counted_hits(ec.CaptureClocks(offset=500.0), pulses, False, reference=4)
+    _, unset, _ = expand(text.replace("reg 000d 14\n", ""))
+    assert [line for line in unset.splitlines() if line.startswith("hist_edge ")]
 
 
 def test_no_pulse_is_counted_twice_at_any_group_offset():
@@ -176,7 +196,7 @@ def test_full_rule_keeps_the_pulses_of_the_shortest_histogram_width_near_the_cal
         assert ec.predicted_phases(clocks).codes == [ec.FULL_RULE_PHASE]
         pulses = [(start, start + 1450) for start in
                   (1_000_000 + 40_000 * k + generator.next() % CAPTURE_PERIOD_PS for k in range(1000))]
-        assert ec.hist_edges(clocks, pulses, False) == []
+        assert ec.hist_edges(clocks, pulses, False, reference=ec.FULL_RULE_PHASE) == []
 
 
 def test_edges_not_counted_far_from_the_calibrated_offset():

@@ -360,14 +360,16 @@ def test_pulse_decode_agrees_with_the_testbench_decoder(offset, width):
     clocks = expand_cal.CaptureClocks(offset=offset)
     # a single pulse near the nominal group phase is counted wherever the decoder finds it under the full rule,
     # which the diagnostic rule none gives
-    rule = "none" if expand_cal.predicted_phases(clocks).codes == [expand_cal.FULL_RULE_PHASE] else "final"
+    reference = expand_cal.FULL_RULE_PHASE
+    phases = expand_cal.predicted_phases(clocks, reference=reference)
+    rule = "none" if phases.codes == [reference] else "pll_a"
     join, = retiming.joins(registers, offset)
     source = retiming.source(cells, registers, offset, 0.0, 0.0, "max", width_ps=width, join=join, rule=rule)
     random = numpy.random.default_rng(1)
     count = 4000
     starts = numpy.arange(count) * 50000.0 + random.uniform(0, CAPTURE_PERIOD_PS, count) + 100000.0
-    found = [detection for detection in expand_cal.detect(clocks, [(start, start + width) for start in starts])
-             if detection.counted]
+    found = [detection for detection in expand_cal.detect(clocks, [(start, start + width) for start in starts],
+                                                          phases=phases) if detection.counted]
     counts = numpy.bincount([detection.code for detection in found], minlength=cal.CODES)
     expected = source.widths / CAPTURE_PERIOD_PS * count
     assert numpy.all(numpy.abs(counts - expected) <= 5 * numpy.sqrt(expected) + 2)

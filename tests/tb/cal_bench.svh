@@ -98,6 +98,8 @@
     bit halt_before, running_before, line_before;
     bit phase_seen;
     logic [4:0] phase_before;
+    bit reference_seen;
+    logic [4:0] reference_before;
 `ifdef TB_CAL_ENGINE
     bit hold_before, held_before;
     hold_before = 1'b0;
@@ -106,6 +108,8 @@
     epoch_seen = -1.0;
     phase_seen = 1'b0;
     phase_before = '0;
+    reference_seen = 1'b0;
+    reference_before = '0;
     halt_before = 1'b1;
     running_before = 1'b0;
     line_before = 1'b0;
@@ -135,6 +139,15 @@
           phase_seen = 1'b1;
           phase_before = {dut.shell.group_phase_valid, dut.shell.group_phase};
           cal_note($sformatf("phase %0.0f %0d %0d", $realtime, dut.shell.group_phase, dut.shell.group_phase_valid));
+        end
+        // reference code and its valid bit as the converters take them, after their synchronizer: the full
+        // hit rule is in force where m is valid and equals a valid reference
+        if (!reference_seen ||
+            {dut.shell.trigger.reference_valid_cap, dut.shell.trigger.reference_code_cap} != reference_before) begin
+          reference_seen = 1'b1;
+          reference_before = {dut.shell.trigger.reference_valid_cap, dut.shell.trigger.reference_code_cap};
+          cal_note($sformatf("reference %0.0f %0d %0d", $realtime, dut.shell.trigger.reference_code_cap,
+                             dut.shell.trigger.reference_valid_cap));
         end
         if (dut.acq_rearm) cal_note($sformatf("rearm %0.0f %0d", $realtime, dut.acq_recovery));
         if (!dut.core_rst && dut.core.acquire.sequencer.swap) cal_note($sformatf("swap %0.0f", $realtime));
@@ -207,8 +220,8 @@
 
   // engine registers and the hit rule for the check after the run, taken again while their target is in reset
   task automatic cal_snapshot();
-    int addresses [7];
-    addresses = '{'h0004, 'h0005, 'h0006, 'h0007, 'h0008, 'h000C, 'h0070};
+    int addresses [8];
+    addresses = '{'h0004, 'h0005, 'h0006, 'h0007, 'h0008, 'h000C, 'h000D, 'h0070};
     foreach (addresses[i]) begin
       logic [7:0] kind;
       logic [31:0] value;

@@ -30,9 +30,10 @@ LOST_WINDOW_PS = 100_000_000
 # table entries against the code centres of the clock model, in 1/256 of the capture period
 TABLE_TOLERANCE = 8
 # engine registers that the testbench reads before the epoch and at the end
-CLOCK_TRIM, CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS, CAL_SPOILED, SAMPLE_LATENCY = \
-    0x0004, 0x0005, 0x0006, 0x0007, 0x0008, 0x000C, 0x0070
-SNAPSHOT = (CLOCK_TRIM, CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS, CAL_SPOILED, SAMPLE_LATENCY)
+CLOCK_TRIM, CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS, CAL_SPOILED, CAL_REFERENCE, SAMPLE_LATENCY = \
+    0x0004, 0x0005, 0x0006, 0x0007, 0x0008, 0x000C, 0x000D, 0x0070
+SNAPSHOT = (CLOCK_TRIM, CAL_CONTROL, CAL_STATUS, CAL_ROUNDS, CAL_RETRIMS, CAL_SPOILED, CAL_REFERENCE,
+            SAMPLE_LATENCY)
 # CAL_K_MIN of the test build, and the k at which the engine sets up its rounds after reset
 K_MIN = 8
 K_RESET = 16
@@ -55,6 +56,7 @@ class Record:
     retrims: list = field(default_factory=list)
     halts: list = field(default_factory=list)
     phases: list = field(default_factory=list)
+    references: list = field(default_factory=list)
     registers: list = field(default_factory=list)
     end: float = 0.0
 
@@ -90,6 +92,8 @@ def read_record(path):
                 record.retrims.append((float(values[0]), int(values[1], 16)))
             elif kind == "phase":
                 record.phases.append((float(values[0]), int(values[1]), bool(int(values[2]))))
+            elif kind == "reference":
+                record.references.append((float(values[0]), int(values[1]), bool(int(values[2]))))
             elif kind == "register":
                 record.registers.append((float(values[0]), int(values[1], 16), int(values[2], 16)))
             elif kind == "end":
@@ -192,8 +196,12 @@ class Checker:
     def phases(self, clocks):
         if not self.record.phases:
             raise CheckError("the record holds no group phase")
+        if not self.record.references:
+            raise CheckError("the record holds no reference code")
         return expand_cal.recorded_phases(clocks, [(self.epoch_relative(time), code, valid)
-                                                   for time, code, valid in self.record.phases])
+                                                   for time, code, valid in self.record.phases],
+                                          [(self.epoch_relative(time), code, valid)
+                                           for time, code, valid in self.record.references])
 
     def check_codes(self):
         clocks = self.clocks()
@@ -201,8 +209,10 @@ class Checker:
         self.detections = detections
         spans = self.disturbed()
         by_window = {}
-        for found in detections:
-            by_window[found.coarse] = found
+        # far from the calibrated offset the converter can find one pulse in two words, the second as code 15
+        # of the first word's coarse time; an event is the first, since the holdoff suppresses the second
+        for found in sorted(detections, key=lambda found: found.window):
+            by_window.setdefault(found.coarse, found)
         windows = sorted(by_window)
 
         def quiet(time):
@@ -388,27 +398,45 @@ class Checker:
         if missing:
             raise CheckError(f"register {', '.join(missing)} not read both before the epoch and at the end")
 
-        # SAMPLE_LATENCY[29] against m and its valid bit, and both against the recorded measurement
+        # SAMPLE_LATENCY[29] against m, its valid bit and CAL_REFERENCE read just before it, and m against the
+        # recorded measurement
         phases = sorted(self.record.phases)
+        reference = None
         for time, address, value in self.record.registers:
+            if address == CAL_REFERENCE:
+                reference = value
+                continue
             if address != SAMPLE_LATENCY:
                 continue
             code, valid, rule = value >> 24 & 0xF, bool(value >> 28 & 1), bool(value >> 29 & 1)
-            if rule != (valid and code == expand_cal.FULL_RULE_PHASE):
-                raise CheckError(f"SAMPLE_LATENCY reads 0x{value:08x}: hit rule {int(rule)} with m {code} and "
-                                 f"valid {int(valid)}")
+            if reference is None:
+                raise CheckError(f"SAMPLE_LATENCY read at {time:.0f} ps without CAL_REFERENCE before it")
+            in_force = valid and bool(reference >> 4 & 1) and code == reference & 0xF
+            if rule != in_force:
+                raise CheckError(f"SAMPLE_LATENCY reads 0x{value:08x}: hit rule {int(rule)} with m {code}, "
+                                 f"valid {int(valid)} and CAL_REFERENCE 0x{reference:02x}")
             index = bisect.bisect_right(phases, (time, math.inf, True)) - 1
             if index < 0 or phases[index][2] != valid or (valid and phases[index][1] != code):
                 raise CheckError(f"SAMPLE_LATENCY reads m {code} valid {int(valid)} at {time:.0f} ps, the group "
                                  f"phase unit gives {phases[index][1:] if index >= 0 else 'nothing'}")
 
-        # rules in force from the epoch on
+        # rules in force from the epoch on: the full rule where a valid m equals a valid reference. a change of
+        # m or of the rule ends the round in progress as spoiled, so each change after the epoch may spoil one
         rules = set()
-        for time, code, valid in phases:
-            if valid:
-                if time < self.record.epoch:
-                    rules.clear()
-                rules.add(code == expand_cal.FULL_RULE_PHASE)
+        changes = 0
+        state = None
+        for time, full in expand_cal.rule_changes(
+                [(time, code, valid) for time, code, valid in phases],
+                sorted(self.record.references)):
+            if time < self.record.epoch:
+                rules.clear()
+            if full is not None:
+                rules.add(full)
+            index = bisect.bisect_right(phases, (time, math.inf, True)) - 1
+            now = (full, phases[index][1] if index >= 0 and phases[index][2] else None)
+            if time >= self.record.epoch and now != state:
+                changes += 1
+            state = now
         spoiled = (after[CAL_SPOILED] - before[CAL_SPOILED]) & 0xFFFF
         passed = (after[CAL_ROUNDS] - before[CAL_ROUNDS]) & 0xFFFF
         held = ((after[CAL_ROUNDS] >> 16) - (before[CAL_ROUNDS] >> 16)) & 0xFFFF
@@ -440,12 +468,15 @@ class Checker:
             dense.append(total >= size and bool(numpy.all(numpy.diff(edges) - 1 < size)))
         self.note(f"spoiled rounds: {counts[0]} and {counts[1]} words of two rises on inputs 0 and 1 in the converter "
                   f"model, every round of 2^{k} spoiled on {'both' if all(dense) else 'input 0' if dense[0] else 'input 1' if dense[1] else 'neither'}; "
+                  f"{changes} changes of m or rule, "
                   f"CAL_SPOILED +{spoiled}, CAL_ROUNDS passed +{passed} held +{held}, rule {int(last_rule)} of "
                   f"{sorted(int(rule) for rule in rules)}")
         if not sum(counts) or not enabled:
-            if spoiled:
-                raise CheckError(f"{spoiled} rounds spoiled, while the converter model gives no word of two rises"
-                                 if enabled else f"{spoiled} rounds spoiled with the engine off")
+            if not enabled and spoiled:
+                raise CheckError(f"{spoiled} rounds spoiled with the engine off")
+            if spoiled > changes:
+                raise CheckError(f"{spoiled} rounds spoiled, while the converter model gives no word of two rises "
+                                 f"and the group phase or the hit rule changed {changes} times after the epoch")
         elif all(d for d, c in zip(dense, complete) if c) and any(complete) and not stopped:
             if passed or held or not spoiled:
                 raise CheckError(f"every round of 2^{k} edges holds a word of two rises, while the engine passed "

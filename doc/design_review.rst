@@ -15,8 +15,13 @@ no part in it, and rows AH to AL from the model-level proof and the first
 place and route of release 1.1. Rows 23 to 33 come from a reading of the
 release 1.2 plan (bring-up at any group offset, training that fails its
 pattern check) by a reader with no part in it, and rows AM to AP from the
-trim map on the routed retiming and the first routed runs of release 1.2. Every row has a fix in the design, and a row whose test or
-run has not been done says so. A test named here is a case in
+trim map on the routed retiming and the first routed runs of release 1.2.
+Rows 34 to 38 come from a reading of the release 1.3 plan (histograms on
+short and fast trigger pulses, training faults that the host can see) by a
+reader with no part in it, and rows AT to AW from the routed toggle paths,
+the derivations and the integration and designated runs of release 1.3.
+Every row has a fix in the design, and a row whose test or run has not been
+done says so. A test named here is a case in
 ``tests/cases/``, a pytest test in ``tests/``, a Murphi model in ``formal/``
 or a check in ``flow/``.
 
@@ -787,3 +792,128 @@ or a check in ``flow/``.
        points. The specification states the bound of m with the spread.
      - ``tb_group_phase`` in ``make unit-retime``: 9,040 relocks with five
        spread patterns, every measurement taken after 51 cycles.
+   * - 34
+     - The full hit rule was to apply only where every PLL B instant is
+       proved to lie between its PLL A neighbours. m = 4 is read from about
+       -1 to +1 bin while that proof holds for about +/-140 ps, so the rule
+       would never be in force. Taken at m = 4 alone, at +600 ps cell 15
+       can read a falling pulse as 0 and cells 0 and 1 of the next word as
+       1, so a code 15 hit is counted twice.
+     - serious
+     - The full rule is in force where m is valid and equals the reference
+       code (row AT), a range in which no PLL B instant passes more than
+       one PLL A neighbour, which the smoothing overrules. The trailing-edge
+       and double counts near the ends of the range are bounded in the
+       specification, and the trim map fails on a table loaded from a round
+       that holds one. The shortest histogram pulse is 1.7 ns (row AU).
+     - The trim map of ``make full`` at 1.7 ns; ``tests/test_full_rule_range.py``
+       and ``tests/test_pulse_width.py``; ``tb_hist`` in ``make unit-hist``
+       (RTL against ``model.retiming.convert_words`` at all 160 trim
+       offsets).
+   * - 35
+     - The histograms take the first rise of each word, so a trigger faster
+       than 160 MHz is counted over the first part of the word only. At 170
+       MHz and 50 % duty the engine reads +98 ps, retrims and loads a table
+       78 to 117 ps off (INL 0.9 bin). Above 170.7 MHz code 15 is empty and
+       a futile sweep runs. At 163 MHz, with pulses of 3.07 ns, the table is
+       0.27 bin off.
+     - serious
+     - A word that holds two smoothed rises of the selected polarity spoils
+       the round in progress, which neither passes nor starts a sweep and is
+       counted in CAL_SPOILED (0x000C). The specification requires a trigger
+       period longer than the capture period for calibration.
+     - ``cal_fast_170_a``; the periodic triggers of 165, 170 and 200 MHz in
+       the trim map; the 161 to 200 MHz trains of ``tb_hist``.
+   * - 36
+     - A core reset alone in the last 100 us or so of a training's
+       pattern-on period resets the SPI side without the pattern-off
+       transfer. The check still passes on the test pattern and frame lock
+       is declared, so a replayed TRAIN_PATTERN write that did nothing would
+       let the board acquire 0xAAA on every channel unflagged.
+     - serious
+     - A replayed TRAIN_PATTERN write with pattern words stored always
+       starts a training, no training starts without pattern words while
+       they are stored, and the receiver holds training from a core reset
+       until the replay ends. The specification states what a core reset
+       alone does at every point of a training and of the fault wait.
+     - ``train_core_sweep_a``, ``train_core_check_a`` and
+       ``train_core_wait_a`` (the wait ending inside the reset and in the
+       first core cycle after it); the core reset checks of
+       ``tb_adc_train`` in ``make unit-capture``.
+   * - 37
+     - ADC_RX_STATUS[31:8] covers the 24 data lanes only and TRAIN_STATUS
+       has two free bits, so a dead frame lane could not be named and the
+       result fields (about 56 bits) did not fit.
+     - moderate
+     - TRAIN_RESULT (0x0074) keeps the cause, the failing data lanes and the
+       frame lanes without frame of the last completed training until the
+       next one completes, and ADC_RX_STATUS[3] flags a training in
+       progress. A training that sees no frame, or loses it during the
+       check, counts as a failed training.
+     - ``train_frame_lane_a``, ``train_frame_lane_b``,
+       ``train_result_reads_a``; ``rearm/rearm_frame_lane_a`` in ``make
+       sim-rearm``.
+   * - 38
+     - Running ``retime/power_up_in_window_a`` over several seeds in CI adds
+       433 s per seed against about four minutes of headroom, and at k 14 or
+       16 the case runs about an hour.
+     - moderate
+     - CI keeps one seed at k 8, and ``model.selfcal`` checks the case's
+       routed figures over many seeds. ``make sim-full`` runs the case at
+       k 16.
+     - ``tests/test_selfcal.py`` (200 seeds each with even phases at k 8
+       and k 16 and random phases at k 16);
+       ``full/retime/power_up_in_window_k16_a``.
+   * - AT
+     - On the routed toggle paths of the release 1.2 runs (0.64 to 1.72 ns)
+       the shell reads m = 7 at the calibrated offset, not 4, so a full rule
+       tied to m = 4 would never be in force on the board.
+     - serious
+     - The full rule is keyed to a reference code, CAL_REFERENCE (0x000D):
+       the m read at the calibrated offset, taken by the engine at every
+       table load and after a formula retrim of at most two indices, and
+       writable by the host. It is invalid from power-up only.
+       ``flow/retiming.py`` writes the routed toggle paths and the model
+       measures m through them.
+     - ``make unit-cal`` (the reference sequence against the model);
+       ``tb_hist``; the trim map on the routed toggle paths; the hit rule
+       check of ``check_cal.py``.
+   * - AU
+     - The plan took the shortest histogram pulse (1.45 ns) at the early end
+       of the m = 4 range. At the late end, which m = 4 reaches through the
+       hold window of the toggle samplers (+0.643 ns), 14 % of such pulses
+       give no hit in the model.
+     - moderate
+     - The shortest histogram pulse is 1.7 ns, derived at the late end
+       (SHORTEST_HISTOGRAM_PULSE_PS).
+     - ``tests/test_pulse_width.py``; the trim map at 1.7 ns;
+       ``cal_drift_short_a`` and ``_b``.
+   * - AV
+     - The designated run of the first release 1.3 RTL (2f33215) missed
+       bit_clk at 159.64 MHz on the registered eight-to-one lane pick, with
+       5.15 ns of route out to the pads and back over about 35 rows.
+     - serious
+     - The lane pick is registered two to one beside the lane registers and
+       then four to one twice. The lane pipeline takes eight stages inside
+       the unchanged RELOAD_CYCLES, with an assertion that no lane setting
+       is still in it when the taps are set.
+     - ``make unit-capture``; the designated run of release 1.3.
+   * - AW
+     - Integration of the release 1.3 branches found two faults that the
+       unit suites of each branch could not. The register bus did not
+       decode TRAIN_RESULT (code 1 answered), and ``tb_hist`` left the
+       converters' reference inputs unconnected, so the RTL never took the
+       full rule and both planted faults were caught through that alone.
+       The designated run of ec3f0de then missed cap_clk[0] at 146.48 MHz
+       (the host histogram enable reached the histogram through a LUT placed
+       by the register access logic, 40 rows away) and met bit_clk with
+       2.28 MHz to spare (a 24-input OR of the pattern misses, seven LUT
+       levels).
+     - serious
+     - TRAIN_RESULT is decoded. The ``tb_hist`` build fails on a missing
+       pin. Each histogram takes a local copy of the enable, and the end of
+       the check takes four per-ADC miss flags kept beside the miss vector,
+       with an assertion that they equal its OR.
+     - ``train_result_reads_a`` and the other training cases;
+       ``make unit-hist`` (0 differences, 18 and 13 for the planted faults);
+       the designated run of c56aaf5.

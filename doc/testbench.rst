@@ -465,6 +465,17 @@ Spoiled rounds             with the engine enabled, CAL_SPOILED[15:0] unchanged 
                            stops the engine, CAL_SPOILED raised and CAL_ROUNDS unchanged
 ========================== ========================================================================
 
+The coarse base of a segment is the offset that pairs the most of its first
+200 events with an edge of the same code 50 to 400 ns before them. The replay
+takes each window's samples at the model's coarse time of the paired edge, so
+a base one edge off moves every window of the segment. Where the codes repeat,
+several offsets can pair equally many events. In ``cal_sweep_a`` every event
+of some sweep steps shows one code, and the ``even`` phases give that code to
+every eighth pulse, so offsets 32 capture cycles apart tie. The check then
+takes the offset whose events trail their edges by the event path latency of
+the segments with a single best offset, within one core cycle, and fails when
+not exactly one offset does.
+
 An event reaches the sequencer's decision two core cycles after the boundary
 shows it, and the replay places it against the buffer boundaries with that
 delay. The replay reads the sequencer's running and delayed_valid signals from

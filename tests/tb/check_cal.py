@@ -27,6 +27,8 @@ RESET_MARGIN_PS = 2_000_000
 # long before a halt may have been aborted by it
 ARRIVAL_PS = 400_000_000
 LOST_WINDOW_PS = 100_000_000
+# the events of one segment trail their edges by the event path latency of the other segments within a core cycle
+LATENCY_TOLERANCE_PS = CORE_PERIOD_PS
 # table entries against the code centres of the clock model, in 1/256 of the capture period
 TABLE_TOLERANCE = 8
 # engine registers that the testbench reads before the epoch and at the end
@@ -239,25 +241,16 @@ class Checker:
         ambiguous = 0
         untabled = 0
         misretimed = 0
+        bases = self.segment_bases(segments, by_window, windows)
         for segment, indices in segments.items():
-            # the base is the coarse offset that pairs most events with an edge 100 to 400 ns before them
-            votes = Counter()
-            for index in indices[:200]:
-                time, source, coarse, code, fine, gen = self.record.events[index]
-                at = self.epoch_relative(time)
-                low = bisect.bisect_left(windows, int((at - 400_000) // CAPTURE_PERIOD_PS))
-                high = bisect.bisect_right(windows, int((at - 50_000) // CAPTURE_PERIOD_PS))
-                for window in windows[low:high]:
-                    if by_window[window].code == code:
-                        votes[coarse - window] += 1
-            if not votes:
+            if segment not in bases:
                 if routed and all(self.record.events[index][5] == 0 for index in indices):
                     self.note(f"segment {segment}: {len(indices)} events before the first table pair with no edge "
                               f"of the model, left out of the replay")
                     untabled += len(indices)
                     continue
                 raise CheckError(f"no edge of the stimulus pairs with the events of segment {segment}")
-            base, count = votes.most_common(1)[0]
+            base = bases[segment]
             self.bases[segment] = base
             for index in indices:
                 time, source, coarse, code, fine, gen = self.record.events[index]
@@ -343,6 +336,51 @@ class Checker:
             if missing:
                 self.note(f"first edge without an event: coarse {missing[0].coarse}, code {missing[0].code}")
             raise CheckError("raw codes or events differ from the converter model")
+
+    # the coarse base of each segment: the offset that pairs most events with an edge 50 to 400 ns before them
+    def segment_bases(self, segments, by_window, windows):
+        tallies = {}
+        for segment, indices in segments.items():
+            votes = Counter()
+            delays = defaultdict(list)
+            for index in indices[:200]:
+                time, source, coarse, code, fine, gen = self.record.events[index]
+                at = self.epoch_relative(time)
+                low = bisect.bisect_left(windows, int((at - 400_000) // CAPTURE_PERIOD_PS))
+                high = bisect.bisect_right(windows, int((at - 50_000) // CAPTURE_PERIOD_PS))
+                for window in windows[low:high]:
+                    if by_window[window].code == code:
+                        votes[coarse - window] += 1
+                        delays[coarse - window].append(at - by_window[window].edge)
+            if votes:
+                best = max(votes.values())
+                tallies[segment] = {offset: float(numpy.median(delays[offset]))
+                                    for offset, count in votes.items() if count == best}
+
+        # where the codes repeat, as when every event of a segment has one code, several offsets pair equally
+        # many events, some cycles apart. the one whose events trail their edges by the event path latency of the
+        # segments with a single best offset is taken
+        bases = {segment: next(iter(tied)) for segment, tied in tallies.items() if len(tied) == 1}
+        tied_segments = sorted(segment for segment, tied in tallies.items() if len(tied) > 1)
+        if not tied_segments:
+            return bases
+        if not bases:
+            raise CheckError("the events of every segment pair equally well at several coarse offsets, so no "
+                             "segment gives the event path latency")
+        latency = float(numpy.median([tallies[segment][base] for segment, base in bases.items()]))
+        for segment in tied_segments:
+            near = [offset for offset, delay in tallies[segment].items()
+                    if abs(delay - latency) <= LATENCY_TOLERANCE_PS]
+            if len(near) != 1:
+                delays = ", ".join(f"{delay / 1000:.1f}" for delay in sorted(tallies[segment].values()))
+                raise CheckError(f"segment {segment}: {len(tallies[segment])} coarse offsets pair equally many events, "
+                                 f"{delays} ns behind their edges, and {len(near)} of them lie within "
+                                 f"{LATENCY_TOLERANCE_PS / 1000} ns of the latency {latency / 1000:.1f} ns of the "
+                                 f"other segments")
+            bases[segment] = near[0]
+        self.note(f"coarse bases: {len(tied_segments)} segments with tied offsets taken at the event path latency "
+                  f"{latency / 1000:.1f} ns of {len(bases) - len(tied_segments)} segments with a single best offset")
+        return bases
 
     # fine times per table generation, split at each host table write
     def check_tables(self):

@@ -453,8 +453,8 @@ Frames                     the sequencer replayed over the recorded events, for 
                            buffer in every word but 8 to 10 and 15, and words 8 to 10 sit at one
                            offset per re-arm
 Complete                   received sequence numbers follow each other; every buffer swapped more
-                           than 400 us before the end reaches the host, unless a halt follows its
-                           swap within 100 us and aborts its merge
+                           than 400 us before the end reaches the host, unless a halt other than
+                           an engine retrim follows its swap within 100 us and aborts its merge
 Hit rule                   SAMPLE_LATENCY[29] set exactly when [28] is set and [27:24] reads 4,
                            and [28:24] equal to the recorded measurement; CAL_SPOILED[16] one of
                            the rules in force from the epoch on, once a round was judged or spoiled
@@ -494,7 +494,11 @@ that the run did not write (header word 7). On the records of
 ``cal_fast_170_a`` and ``cal_drift_short_a`` run on the RTL of commit 9c00b53,
 it failed on CAL_SPOILED left at its value from before the epoch, on one
 spoiled round added, on SAMPLE_LATENCY[29] cleared and on CAL_SPOILED[16]
-cleared, each written into a copy of the record.
+cleared, each written into a copy of the record. On the record of
+``cal_sweep_a`` run on the RTL of commit 995c60a, it failed on a flipped
+payload bit of frames 4 and 12, on the events of one sweep step moved 60 ns
+later (no offset at the event path latency) and on frame 4 left out with the
+later sequence numbers closed up.
 
 The converter model follows the capture cells of ets_tdc
 (``model.expand_cal.convert``). Each cell samples at its phase plus the skew

@@ -550,6 +550,8 @@ class Checker:
             if from_table and words[14] == 0:
                 continue
             problem = "no buffer left in the replay"
+            first = None
+            tried = 0
             while cursor < len(frames):
                 frame = frames[cursor]
                 cursor += 1
@@ -562,10 +564,13 @@ class Checker:
                 # a candidate whose payload matched tells more than one that failed in it
                 header = [p for p in problems if p is not None and int(p.split()[1]) < 16]
                 problem = problems[-1] and (header[0] if header else problems[0])
+                first = first or problem
+                tried += 1
                 if problem is None or not frame.may_be_lost:
                     break
             if problem is not None:
-                return f"received frame {number} (sequence {sequence}): {problem}"
+                skipped = f", nor any of the {tried - 1} buffers after it" if tried > 1 else ""
+                return f"received frame {number} (sequence {sequence}): {first or problem}{skipped}"
         for frame in frames[cursor:]:
             if not frame.may_be_lost and frame.closed_before_end:
                 raise CheckError(f"a buffer swapped {frame.time / 1e6:.1f} us after the epoch never reached "
@@ -687,6 +692,7 @@ class Replay:
                      for t, kind, value in record.markers]
         timeline.sort()
         halts = sorted(t for t, kind, value in record.markers if kind == "halt" and value == 1)
+        retrims = sorted(t for t, _ in record.retrims)
 
         generation_based = any(kind == "open" for _, kind, _ in record.markers)
         slots = SlotState()
@@ -732,9 +738,12 @@ class Replay:
                 if buffer is not None and buffer["buffer"].accepted:
                     frame = self.close(buffer, time - record.epoch, segment, recovered)
                     recovered = False
-                    # a loss soon after the swap may abort the merge or the ring write
+                    # a loss soon after the swap may abort the merge or the ring write. a retrim is no loss, and the
+                    # engine retrims only once the frame closed at the last swap is committed to the ring
                     later = bisect.bisect_right(halts, time)
-                    frame.may_be_lost = later < len(halts) and halts[later] - time < LOST_WINDOW_PS
+                    committed = later < len(halts) and bisect.bisect_left(retrims, halts[later]) > \
+                        bisect.bisect_right(retrims, time)
+                    frame.may_be_lost = later < len(halts) and halts[later] - time < LOST_WINDOW_PS and not committed
                     frame.closed_before_end = record.end - time > ARRIVAL_PS
                     closed.append(frame)
                 buffer = open_buffer(None if generation_based else 0)

@@ -453,8 +453,8 @@ Frames                     the sequencer replayed over the recorded events, for 
                            buffer in every word but 8 to 10 and 15, and words 8 to 10 sit at one
                            offset per re-arm
 Complete                   received sequence numbers follow each other; every buffer swapped more
-                           than 400 us before the end reaches the host, unless a halt follows its
-                           swap within 100 us and aborts its merge
+                           than 400 us before the end reaches the host, unless a halt other than
+                           an engine retrim follows its swap within 100 us and aborts its merge
 Hit rule                   SAMPLE_LATENCY[29] set exactly when [28] is set and [27:24] reads 4,
                            and [28:24] equal to the recorded measurement; CAL_SPOILED[16] one of
                            the rules in force from the epoch on, once a round was judged or spoiled
@@ -464,6 +464,17 @@ Spoiled rounds             with the engine enabled, CAL_SPOILED[15:0] unchanged 
                            that completes a round (k as written, at most 16) and no host write
                            stops the engine, CAL_SPOILED raised and CAL_ROUNDS unchanged
 ========================== ========================================================================
+
+The coarse base of a segment is the offset that pairs the most of its first
+200 events with an edge of the same code 50 to 400 ns before them. The replay
+takes each window's samples at the model's coarse time of the paired edge, so
+a base one edge off moves every window of the segment. Where the codes repeat,
+several offsets can pair equally many events. In ``cal_sweep_a`` every event
+of some sweep steps shows one code, and the ``even`` phases give that code to
+every eighth pulse, so offsets 32 capture cycles apart tie. The check then
+takes the offset whose events trail their edges by the event path latency of
+the segments with a single best offset, within one core cycle, and fails when
+not exactly one offset does.
 
 An event reaches the sequencer's decision two core cycles after the boundary
 shows it, and the replay places it against the buffer boundaries with that
@@ -483,7 +494,11 @@ that the run did not write (header word 7). On the records of
 ``cal_fast_170_a`` and ``cal_drift_short_a`` run on the RTL of commit 9c00b53,
 it failed on CAL_SPOILED left at its value from before the epoch, on one
 spoiled round added, on SAMPLE_LATENCY[29] cleared and on CAL_SPOILED[16]
-cleared, each written into a copy of the record.
+cleared, each written into a copy of the record. On the record of
+``cal_sweep_a`` run on the RTL of commit 995c60a, it failed on a flipped
+payload bit of frames 4 and 12, on the events of one sweep step moved 60 ns
+later (no offset at the event path latency) and on frame 4 left out with the
+later sequence numbers closed up.
 
 The converter model follows the capture cells of ets_tdc
 (``model.expand_cal.convert``). Each cell samples at its phase plus the skew

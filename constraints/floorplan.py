@@ -38,18 +38,23 @@ SHELL_AREAS = {
     "ring_memory": (78, 22, 84, 22),
     "capture": (2, 18, 14, 47),
     "receiver": (64, 2, 124, 15),
+    "retimer": (113, 24, 124, 40),
 }
 SHELL_CLOCK_AREAS = {"adc_bit_clk": "right"}
-# the receiver's cells that take bit_clk data on capture phases sit with the bit_clk cells, because the
-# retimer taps and the bit clock phase converter must see the bit_clk edge over routes of alike length
+# the receiver's cells that take bit_clk data on capture phases, the bit clock toggle and the bit_word
+# registers sit in a retimer box of the right band, because the retimer taps and the bit clock phase
+# converter must see the bit_clk edge over routes of alike length. spread over the band, the phase cells
+# went 31 rows from the toggle and the differential reached 2.11 ns against 1.56 ns
 RESET_NAME = re.compile(r"(^|[._])(cap_|bit_|core_)?rst([._]|$)")
 SHELL_NAME_AREAS = (
-    ("shell.adc_rx.bit_phase.", "right"),
-    ("shell.adc_rx.tap_", "right"),
-    ("shell.adc_rx.early_word", "right"),
-    ("shell.adc_rx.idle_", "right"),
-    ("shell.adc_rx.arrived", "right"),
-    ("shell.adc_rx.padding", "right"),
+    ("shell.adc_rx.bit_phase.", "retimer"),
+    ("shell.adc_rx.bit_toggle", "retimer"),
+    ("shell.adc_rx.bit_word", "retimer"),
+    ("shell.adc_rx.tap_", "retimer"),
+    ("shell.adc_rx.early_word", "retimer"),
+    ("shell.adc_rx.idle_", "retimer"),
+    ("shell.adc_rx.arrived", "retimer"),
+    ("shell.adc_rx.padding", "retimer"),
     ("shell.adc_rx.sample_fifo", "receiver"),
 )
 # the four slices of the receiver's sample fifo share one write enable at 160 MHz, so they sit in the

@@ -325,8 +325,8 @@ From                To           Primitive                               Rule Bo
 ref_clk             cap_clk[0]   ets_sync of round_mode and the two      S    6.25 ns
                                  round requests, and of the reference
                                  code and its valid bit
-ref_clk             cap_clk[0]   round k of each input, into the count   H    12.5 ns
-                                 masks
+ref_clk             cap_clk[0]   round k of each input, into its copy    H    12.5 ns
+                                 in the capture domain
 cap_clk[0]          ref_clk      ets_sync of the two round_done levels   S    40 ns
 cap_clk[0]          ref_clk      frozen round counts through the code    H    80 ns
                                  multiplexer, round spoil flags, rules

@@ -71,6 +71,9 @@ capture       2, 18, 14, 47     351     first retiming registers and taps of bot
                                         registers, around the capture clusters
 receiver      64, 2, 124, 15    793     the four slices of the ADC receiver's sample
                                         FIFO, within the top band
+retimer       113, 24, 124, 40  192     the bit clock toggle, bit_word, the bit clock
+                                        phase converter and the retimer taps up to
+                                        the padding chain, within the right band
 ============= ================= ======= ==============================================
 
 A shell cell takes the band of its name where ``SHELL_NAME_AREAS`` lists
@@ -80,13 +83,15 @@ named for its clock (adc_bit_clk), else the band of its unit
 first flip-flops that it drives within three LUT levels. The ADC receiver's
 capture and core clock logic sits in the top band and not beside the lanes,
 because it exchanges single-cycle paths at 160 MHz with the trigger
-converters on the far side of the die. Its bit clock phase converter, the
+converters on the far side of the die. Its bit clock toggle, bit_word, the bit clock phase converter, the
 retimer taps and the registers up to the padding chain are the exception:
-they sit with the bit_clk cells, because the retimer's routed delays must
+they sit in the retimer area, 17 rows of the right band, because the retimer's routed delays must
 match the delay of the toggle that the converter measures within 1.56 ns,
 and the converter's cells must reach their retiming register within half a
 capture period. With them in the top band, the first release attempt missed
-both checks (``runs/flow/release_1_0.rst``). A reset flip-flop that carries
+both checks (``runs/flow/release_1_0.rst``), and spread over the whole right
+band the phase cells went 31 rows from the toggle in the release run of
+5586388, where the retimer's differential reached 2.11 ns. A reset flip-flop that carries
 one of these names stays in the top band, because it drives the whole
 capture domain. The four slices of the sample FIFO share one write enable
 at 160 MHz and sit in the receiver area, the half of the top band beside the

@@ -65,8 +65,6 @@ COUNTER_MAX = (1 << 16) - 1
 # codes of a consistent round with the sweep condition on each release run's routed retiming (model.trim_map)
 SWEEP_CODES = 5
 SWEEP_REPEATS = 2
-# a formula retrim of at most this many trim indices has the next round's m taken as the reference
-ADOPT_STEPS = 2
 PHASE_CODES = 16
 
 
@@ -320,7 +318,7 @@ def step(engine, result):
     if result.retrim:
         if not engine.auto_retrim:
             return replace(engine, retrims_requested=engine.retrims_requested + 1), Action("round")
-        engine = replace(engine, adopt=abs(result.steps) <= ADOPT_STEPS)
+        engine = replace(engine, adopt=True)
         return retrim(engine, result.new_n)
     engine = take_reference(replace(engine, table=result.table, tables_accepted=engine.tables_accepted + 1), result)
     return engine, Action("table", table=result.table)

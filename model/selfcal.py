@@ -15,8 +15,6 @@ from model.capture import (CLOCK_SPREAD_PS, DNL_LIMIT, GLOBAL_INSERTION_PS, INL_
 from model.variant import BIN_PS, CAPTURE_PERIOD_PS
 
 RESIDUAL_LIMIT_PS = 40.0
-# a formula retrim of at most this many trim indices keeps the reference, which the next round then reads again
-REFERENCE_RETRIM_STEPS = 2
 CORNERS = ("min", "max")
 ROUND_LIMIT = 400
 SELFCAL_SEED = 20261222
@@ -309,7 +307,7 @@ def simulate(run, corner, start_label, start, k, spread_ps, random, round_limit=
         if action.kind == "retrim":
             # both inputs restart after a retrim, and input 0 is taken to finish first
             case.retrims += 1
-            pending = not was_sweeping and result.retrim and abs(result.steps) <= REFERENCE_RETRIM_STEPS
+            pending = not was_sweeping and result.retrim
             if streams:
                 for stream in streams.values():
                     stream.skip(RETRIM_SKIP)

@@ -17,7 +17,6 @@ from model.capture import CLOCK_SPREAD_PS, DelayFileError, load_trim
 # inside the range of the reference code must converge with it, and every start with the pulses of
 # SHORTEST_PULSE_PS and more
 SHORTEST_HISTOGRAM_PULSE_PS = 1700.0
-REFERENCE_RETRIM_STEPS = selfcal.REFERENCE_RETRIM_STEPS
 WIDTHS_PS = tuple(sorted({SHORTEST_HISTOGRAM_PULSE_PS, retiming.SHORTEST_PULSE_PS, *retiming.ENGINE_WIDTHS_PS}))
 # periodic triggers at 50 % duty, faster than the capture clock. the engine stays at its start while every
 # round is spoiled, so a few rounds per start draw enough start phases at every trim index
@@ -215,7 +214,7 @@ def run_start(sources, start, k, random, round_limit, reference=True):
             case.sweeps += 1
         if action.kind == "retrim":
             case.retrims += 1
-            pending = not was_sweeping and result.retrim and abs(result.steps) <= REFERENCE_RETRIM_STEPS
+            pending = not was_sweeping and result.retrim
             measured = draw_measurement(sources, engine.n, random)
             accepted = set()
             number = 0

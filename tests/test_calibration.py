@@ -623,7 +623,7 @@ def test_reference_is_invalid_until_a_table_load():
     assert action.kind == "table" and cal.reference_register(engine) == 0x17 and engine.last_phase == 9
 
 
-def test_small_formula_retrim_adopts_the_next_m():
+def test_formula_retrim_adopts_the_next_m():
     k = 16
     total = 1 << k
     engine = cal.Engine(12)
@@ -647,12 +647,12 @@ def test_spoiled_round_after_a_small_retrim_gives_its_m_when_valid():
     assert not engine.adopt and cal.reference_register(engine) == 0x15
 
 
-def test_larger_retrim_and_auto_retrim_off_adopt_nothing():
+def test_larger_retrim_adopts_and_auto_retrim_off_adopts_nothing():
     k = 16
     total = 1 << k
-    # 40 D / 2^k rounds to 3 trim indices
+    # 40 D / 2^k rounds to 3 trim indices, and any formula retrim lands near the calibrated offset
     engine, action = cal.step(cal.Engine(12), at(k, 12, cal.with_difference(total, 4500), 6))
-    assert action == cal.Action("retrim", 9) and not engine.adopt
+    assert action == cal.Action("retrim", 9) and engine.adopt
     manual, action = cal.step(cal.Engine(12, auto_retrim=False), at(k, 12, cal.with_difference(total, 4000), 6))
     assert action.kind == "round" and not manual.adopt
 

@@ -64,7 +64,6 @@ module ets_cal_engine #(
   localparam int WIDTH_HIGH       = 72089;  // 160 h <= 11 N
   localparam int RETRIM_MAGNITUDE = 20133;  // 625 |D| > 12 2^20, above 30 ps
   localparam int SWEEP_CODES      = 5;
-  localparam int ADOPT_STEPS      = 2;
   localparam logic [11:0] DELTA_SCALE = 12'd3125;
 
   // HALF_BOUND[k] = ceil(5 sqrt(15 2^k) / 16) from the counting statistics, times 2^(20 - k)
@@ -207,7 +206,7 @@ module ets_cal_engine #(
   logic signed [20:0] delta_wide;
   logic signed [15:0] delta;
   logic [21:0]        group_magnitude, raw_magnitude;
-  logic               passed, sweep_opens, sweep_case, retrim_case, small_retrim, candidate;
+  logic               passed, sweep_opens, sweep_case, retrim_case, candidate;
   logic signed [29:0] steps_wide;
   logic signed [8:0]  steps;
   logic [7:0]         request_n, sweep_next, sweep_final;
@@ -230,7 +229,6 @@ module ets_cal_engine #(
 
     steps_wide = (30'(group_sum) <<< 5) + (30'(group_sum) <<< 3) + 30'sd524288;
     steps      = 9'(steps_wide >>> 20);
-    small_retrim = steps >= -9'(ADOPT_STEPS) && steps <= 9'(ADOPT_STEPS);
     request_n  = add_mod_160(round_n[current], -steps);
     sweep_next = add_mod_160(sweep_start_n, {1'b0, sweep_step + 4'd1, 3'd0} + {3'd0, sweep_step + 4'd1, 1'b0});
     sweep_final = candidate ? round_n[current] : sweep_found ? sweep_best : sweep_start_n;
@@ -558,7 +556,7 @@ module ets_cal_engine #(
             last_request      <= request_n;
             retrim_target     <= request_n;
             if (auto_retrim) begin
-              reference_adopt <= small_retrim;
+              reference_adopt <= 1'b1;
               cal_hold        <= 1'b1;
               state           <= E_HOLD;
             end

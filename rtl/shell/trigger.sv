@@ -203,9 +203,14 @@ module ets_trigger
     assign counting    = !(round_mode_cap && total_full);
     assign increment   = bump_any && counting;
 
+    // k is copied into the capture domain through a plain register, because the loads reach the round
+    // counters through their LSR pins and a path from ref_clk there is judged as a reset
+    logic [4:0] round_k_local;
+
     always_ff @(posedge clk) begin
-      full_load <= 22'((23'd1 << round_k[i]) - 23'd2);
-      half_load <= 22'((23'd1 << (round_k[i] - 5'd1)) - 23'd2);
+      round_k_local <= round_k[i];
+      full_load     <= 22'((23'd1 << round_k_local) - 23'd2);
+      half_load     <= 22'((23'd1 << (round_k_local - 5'd1)) - 23'd2);
     end
 
     always_ff @(posedge clk or posedge local_rst) begin
@@ -295,8 +300,8 @@ module ets_trigger
     logic [20:0] total, low_mask, half_mask;
 
     always @(posedge clk) begin
-      low_mask  <= (21'd1 << round_k[i]) - 21'd1;
-      half_mask <= (21'd1 << (round_k[i] - 5'd1)) - 21'd1;
+      low_mask  <= (21'd1 << round_k_local) - 21'd1;
+      half_mask <= (21'd1 << (round_k_local - 5'd1)) - 21'd1;
       if (clearing)       total <= '0;
       else if (increment) total <= total + 1'b1;
     end

@@ -383,7 +383,7 @@ word alignment and the rule: the full rule where m equals the reference code
 and the PLL A rule otherwise. Every start keeps the reference as a board that
 was calibrated keeps it. It begins with the code read at the trim index
 nearest the calibrated offset, takes the m of every round that loads a table,
-and the m of the round that follows a formula retrim of at most two indices.
+and the m of the round that follows a formula retrim.
 Each sampler of the measurement sees its toggle's flip through its own routed
 path (``group_phase_paths`` of the delay file, which ``flow/retiming.py``
 takes from the SDF with the other retiming figures), at the figure of the
@@ -520,7 +520,8 @@ end next to the calibrated offset, outside the 40 ps budget, where the
 measurement can read the neighbouring code: 119 at the minimum figures, 48
 to 165 ps early, where m = 6 can be read, and 22 at the maximum figures, 258
 to 414 ps late, where m = 8 can be read. A sweep or a retrim of more than two
-indices brought them there and kept the reference, so the PLL A rule is in
+indices brought them there and kept the reference (the rule of that run,
+since changed to take the reference after every formula retrim), so the PLL A rule is in
 force and misses the short pulses in its gaps. They drew 400 rounds each with
 no table, which the check allows, and they calibrate with 3 ns. The double
 counts of the pulses all come from the minimum figures, where the range of

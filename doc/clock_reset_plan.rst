@@ -316,7 +316,7 @@ show an intermediate code for that cycle. That code can change the rule in
 force for a cycle only, which spoils the round in progress as any change of
 the rule does. Outside the engine's rounds it can count at most the word of
 that cycle in HIST_0 or HIST_1 under the other rule, and the reference
-changes only at a table load, after a small formula retrim and by a host
+changes only at a table load, after a formula retrim and by a host
 write.
 
 =================== ============ ======================================= ==== =================

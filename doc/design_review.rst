@@ -871,7 +871,7 @@ or a check in ``flow/``.
      - serious
      - The full rule is keyed to a reference code, CAL_REFERENCE (0x000D):
        the m read at the calibrated offset, taken by the engine at every
-       table load and after a formula retrim of at most two indices, and
+       table load and after every formula retrim, and
        writable by the host. It is invalid from power-up only.
        ``flow/retiming.py`` writes the routed toggle paths and the model
        measures m through them.

@@ -377,8 +377,8 @@ Addr   Name            Acc  Content
                             A rule), [23:20] m of that round
 0x000D CAL_REFERENCE   RW   [3:0] reference group phase code, the m read at the calibrated
                             offset, [4] valid. Written by the engine at every table load and
-                            after a formula retrim of at most two trim indices, and by the
-                            host. Reset 0 (invalid) at power-up only
+                            after every formula retrim, and by the host. Reset 0 (invalid)
+                            at power-up only
 ====== =============== ==== ===========================================================
 
 Addresses 0x000E and 0x000F are unmapped. CAL_CONTROL, CAL_REFERENCE, LOCK_TIMEOUT and

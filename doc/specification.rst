@@ -590,10 +590,9 @@ reference (CAL_REFERENCE):
 
 * at every table load it takes the m of the round that gave the table, which
   lies within 30 ps of the calibrated offset;
-* after a formula retrim of at most two trim indices from a passed round, it
-  takes the m of the next round judged or spoiled, because the group stays
-  within about 80 ps of the calibrated offset while the relock may read the
-  neighbouring code;
+* after a formula retrim from a passed round, it takes the m of the next
+  round judged or spoiled, because a formula retrim lands next to the
+  calibrated offset while the relock may read the neighbouring code;
 * a host write of CAL_REFERENCE sets it, so that the factory can store the
   code read at its calibration with the trim and the tables and load it at
   start-up.
@@ -784,19 +783,22 @@ the last row of the table above can occur there, and its widest gap (two
 spacings, 0.622 ns, the spread and the aperture, 1.655 ns) is still covered
 by the 1.7 ns of section Trigger pulse width. At the minimum figures m = 6
 can be read from 36 ps before the calibrated offset, and at the maximum
-figures m = 8 from 0.25 ns after it. A group that a sweep or a retrim of more
-than two indices leaves there can read the neighbouring code and then stays
-under the PLL A rule, which holds every round of 1.7 ns pulses. The trim map
-of the calibration manual (Trim map of the release 1.2 routes) holds 141
-starts in this way, 48 to 165 ps early at the minimum figures and 258 to
-414 ps late at the maximum figures, all outside the 40 ps budget, and none
-with 3 ns. The figures were taken at commit f248b80 from the range report of
+figures m = 8 from 0.25 ns after it. A group that a sweep leaves there can
+read the neighbouring code and then stays under the PLL A rule, which holds
+every round of 1.7 ns pulses. With the reference taken only after formula
+retrims of at most two indices, the trim map of the calibration manual (Trim
+map of the release 1.2 routes) held 141 starts in this way, 48 to 165 ps
+early at the minimum figures and 258 to 414 ps late at the maximum figures,
+all outside the 40 ps budget, and none with 3 ns. On the routes of the
+release run of 5586388 it held two starts inside the range at 1.7 ns, which
+a retrim of three indices had left at -12.4 ps where m = 6 is read, so the
+reference is now taken after every formula retrim. The figures were taken at commit f248b80 from the range report of
 ``python3 -m model.trim_map build/flow/runs/{A,B}_{1,2,3,4} --trim
 constraints/locks/trim.json --workers 3``, on the routed runs of ebaf912
 with their delay files written again by ``flow/retiming.py`` (1 ps steps of
-group offset, with the 20 ps in-group spread). A formula retrim of at most
-two indices takes the code read after it as the reference, so the range
-moves with a group that drifts. No drift case was run in the model with the
+group offset, with the 20 ps in-group spread). A formula retrim takes the
+code read after it as the reference, so the range moves with a group that
+drifts. No drift case was run in the model with the
 routed paths.
 
 Trigger pulse width
@@ -1013,7 +1015,7 @@ latched at its start, and the reference is set from them as follows.
 * A table load sets the code to the m of the round that gave the table and
   sets the valid bit.
 * A passing round that queues a formula retrim (step 4 above, with
-  auto-retrim set) of at most two trim indices either way marks the reference
+  auto-retrim set) marks the reference
   for adoption. The next round that the engine judges or confirms spoiled
   clears the mark, and if its m is valid it sets the code to that m and sets
   the valid bit.

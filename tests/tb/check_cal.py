@@ -210,11 +210,12 @@ class Checker:
         detections = expand_cal.detect(clocks, self.case.pulses[self.source], self.falling, self.phases(clocks))
         self.detections = detections
         spans = self.disturbed()
-        by_window = {}
-        # far from the calibrated offset the converter can find one pulse in two words, the second as code 15
-        # of the first word's coarse time; an event is the first, since the holdoff suppresses the second
+        # two words can give one coarse time: far from the calibrated offset the converter can find one pulse
+        # in two words, the second as code 15 of the first word's coarse time, and a train faster than the
+        # capture clock has a hit in every word. the event takes the one of its own code, else the first
+        by_window = defaultdict(list)
         for found in sorted(detections, key=lambda found: found.window):
-            by_window.setdefault(found.coarse, found)
+            by_window[found.coarse].append(found)
         windows = sorted(by_window)
 
         def quiet(time):
@@ -242,6 +243,7 @@ class Checker:
         untabled = 0
         misretimed = 0
         bases = self.segment_bases(segments, by_window, windows)
+        pick = self.pick
         for segment, indices in segments.items():
             if segment not in bases:
                 if routed and all(self.record.events[index][5] == 0 for index in indices):
@@ -256,7 +258,7 @@ class Checker:
                 time, source, coarse, code, fine, gen = self.record.events[index]
                 if source != self.source:
                     raise CheckError(f"event at {time:.0f} ps on input {source}, not the selected one")
-                found = by_window.get(coarse - base)
+                found = pick(by_window, coarse - base, code)
                 if routed and gen == 0:
                     untabled += 1
                     misretimed += found is None or found.code != code
@@ -264,7 +266,7 @@ class Checker:
                                                                math.inf)
                     continue
                 if found is None or found.code != code:
-                    near = [by_window.get(coarse - base + d) for d in (-1, 1)]
+                    near = [pick(by_window, coarse - base + d, code) for d in (-1, 1)]
                     if any(f is not None and f.clearance < expand_cal.AMBIGUOUS_PS for f in near + [found]):
                         ambiguous += 1
                         found = next(f for f in near + [found] if f is not None)
@@ -338,6 +340,13 @@ class Checker:
             raise CheckError("raw codes or events differ from the converter model")
 
     # the coarse base of each segment: the offset that pairs most events with an edge 50 to 400 ns before them
+    @staticmethod
+    def pick(by_window, coarse, code):
+        found = by_window.get(coarse)
+        if not found:
+            return None
+        return next((candidate for candidate in found if candidate.code == code), found[0])
+
     def segment_bases(self, segments, by_window, windows):
         tallies = {}
         for segment, indices in segments.items():
@@ -349,9 +358,10 @@ class Checker:
                 low = bisect.bisect_left(windows, int((at - 400_000) // CAPTURE_PERIOD_PS))
                 high = bisect.bisect_right(windows, int((at - 50_000) // CAPTURE_PERIOD_PS))
                 for window in windows[low:high]:
-                    if by_window[window].code == code:
+                    found = self.pick(by_window, window, code)
+                    if found.code == code:
                         votes[coarse - window] += 1
-                        delays[coarse - window].append(at - by_window[window].edge)
+                        delays[coarse - window].append(at - found.edge)
             if votes:
                 best = max(votes.values())
                 tallies[segment] = {offset: float(numpy.median(delays[offset]))

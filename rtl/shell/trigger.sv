@@ -204,13 +204,17 @@ module ets_trigger
     assign increment   = bump_any && counting;
 
     // k is copied into the capture domain through a plain register, because the loads reach the round
-    // counters through their LSR pins and a path from ref_clk there is judged as a reset
+    // counters through their LSR pins and a path from ref_clk there is judged as a reset. each load is
+    // 2^k - 2 (half 2^(k-1) - 2), bits 1 to k-1 set, taken bit by bit without a carry for the engine's k
+    // of 8 to 20
     logic [4:0] round_k_local;
 
     always_ff @(posedge clk) begin
       round_k_local <= round_k[i];
-      full_load     <= 22'((23'd1 << round_k_local) - 23'd2);
-      half_load     <= 22'((23'd1 << (round_k_local - 5'd1)) - 23'd2);
+      for (int j = 0; j < 22; j++) begin
+        full_load[j] <= j >= 1 && 5'(j) < round_k_local;
+        half_load[j] <= j >= 1 && 5'(j + 1) < round_k_local;
+      end
     end
 
     always_ff @(posedge clk or posedge local_rst) begin

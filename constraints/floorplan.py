@@ -38,13 +38,14 @@ SHELL_AREAS = {
     "ring_memory": (78, 22, 84, 22),
     "capture": (2, 18, 14, 47),
     "receiver": (64, 2, 124, 15),
-    "retimer": (113, 24, 124, 40),
+    "retimer": (113, 52, 124, 84),
 }
 SHELL_CLOCK_AREAS = {"adc_bit_clk": "right"}
 # the receiver's cells that take bit_clk data on capture phases, the bit clock toggle and the bit_word
 # registers sit in a retimer box of the right band, because the retimer taps and the bit clock phase
 # converter must see the bit_clk edge over routes of alike length. spread over the band, the phase cells
-# went 31 rows from the toggle and the differential reached 2.11 ns against 1.56 ns
+# went 31 rows from the toggle and the differential reached 2.11 ns against 1.56 ns. boxes of rows 16 to
+# 48 and 60 to 78 left the strict legaliser running without end
 RESET_NAME = re.compile(r"(^|[._])(cap_|bit_|core_)?rst([._]|$)")
 SHELL_NAME_AREAS = (
     ("shell.adc_rx.bit_phase.", "retimer"),

@@ -71,7 +71,7 @@ capture       2, 18, 14, 47     351     first retiming registers and taps of bot
                                         registers, around the capture clusters
 receiver      64, 2, 124, 15    793     the four slices of the ADC receiver's sample
                                         FIFO, within the top band
-retimer       113, 24, 124, 40  192     the bit clock toggle, bit_word, the bit clock
+retimer       113, 52, 124, 84  360     the bit clock toggle, bit_word, the bit clock
                                         phase converter and the retimer taps up to
                                         the padding chain, within the right band
 ============= ================= ======= ==============================================
@@ -85,13 +85,19 @@ capture and core clock logic sits in the top band and not beside the lanes,
 because it exchanges single-cycle paths at 160 MHz with the trigger
 converters on the far side of the die. Its bit clock toggle, bit_word, the bit clock phase converter, the
 retimer taps and the registers up to the padding chain are the exception:
-they sit in the retimer area, 17 rows of the right band, because the retimer's routed delays must
+they sit in the retimer area, 33 rows of the right band, because the retimer's routed delays must
 match the delay of the toggle that the converter measures within 1.56 ns,
 and the converter's cells must reach their retiming register within half a
 capture period. With them in the top band, the first release attempt missed
 both checks (``runs/flow/release_1_0.rst``), and spread over the whole right
 band the phase cells went 31 rows from the toggle in the release run of
-5586388, where the retimer's differential reached 2.11 ns. A reset flip-flop that carries
+5586388, where the retimer's differential reached 2.11 ns. In the designated
+run of 2bf74a0 with the retimer area the differential was 1.316 ns and
+every crossing passed. Retimer areas of rows 24 to 40, 16 to 48, 8 to 56
+and 60 to 78 left nextpnr's strict legaliser running for more than ten
+minutes without an end, and so did an area of rows 26 to 38 that held only
+the toggle and the phase cells. The cause was not found. In every run the
+placer put the phase cells of cap_clk[4] to cap_clk[7] at rows 66 to 75. A reset flip-flop that carries
 one of these names stays in the top band, because it drives the whole
 capture domain. The four slices of the sample FIFO share one write enable
 at 160 MHz and sit in the receiver area, the half of the top band beside the

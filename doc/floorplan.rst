@@ -94,7 +94,7 @@ band the phase cells went 31 rows from the toggle in the release run of
 5586388, where the retimer's differential reached 2.11 ns. In the designated
 run of 2bf74a0 with the retimer area the differential was 1.316 ns and
 every crossing passed. Retimer areas of rows 24 to 40, 16 to 48, 8 to 56
-and 60 to 78 left nextpnr's strict legaliser running for more than ten
+and 60 to 78 left nextpnr's strict legaliser running for ten or more
 minutes without an end, and so did an area of rows 26 to 38 that held only
 the toggle and the phase cells. The cause was not found. In every run the
 placer put the phase cells of cap_clk[4] to cap_clk[7] at rows 66 to 75. A reset flip-flop that carries

@@ -18,8 +18,9 @@ pattern check) by a reader with no part in it, and rows AM to AP from the
 trim map on the routed retiming and the first routed runs of release 1.2.
 Rows 34 to 38 come from a reading of the release 1.3 plan (histograms on
 short and fast trigger pulses, training faults that the host can see) by a
-reader with no part in it, and rows AT to AW from the routed toggle paths,
-the derivations and the integration and designated runs of release 1.3.
+reader with no part in it, and rows AT to AX from the routed toggle paths,
+the derivations and the integration, designated and release runs of release
+1.3.
 Every row has a fix in the design, and a row whose test or run has not been
 done says so. A test named here is a case in
 ``tests/cases/``, a pytest test in ``tests/``, a Murphi model in ``formal/``
@@ -917,3 +918,21 @@ or a check in ``flow/``.
      - ``train_result_reads_a`` and the other training cases;
        ``make unit-hist`` (0 differences, 18 and 13 for the planted faults);
        the designated run of c56aaf5.
+   * - AX
+     - The release run of 5586388 met every clock, but in every run the round
+       length k reached the round counters' loads through LUTs into their
+       LSR pins (7.001 ns against the 6.250 ns of a reset crossing), and the
+       bit clock phase converter's cells spread over 66 rows of the right
+       band, so the retimer's differential reached 2.11 ns against 1.56 ns.
+       Its trim map held two starts inside the reference code's range at
+       1.7 ns, left by a formula retrim of three indices at -12.4 ps where
+       m = 6 is read against the reference 7.
+     - serious
+     - k is copied into the capture domain and the loads are set bit by bit
+       from the copy. The toggle, bit_word, the phase converter and the taps
+       sit in a retimer area of rows 52 to 84. The engine takes the
+       reference after every formula retrim. The designated run of the
+       fixes still misses bit_clk (157.21 MHz) on the training state
+       machine, for which no fix was tried.
+     - ``runs/flow/release_1_3.rst`` (designated runs, the trim map of the
+       5586388 routes with the new adoption rule); ``make unit-cal``.

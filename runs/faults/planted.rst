@@ -39,3 +39,23 @@ place (seed 15)::
 With rows 2 and 5 on the smoke run, every row that is not equivalent is
 caught. The weakness that row 2 showed in the acquire unit testbench is listed
 in the known issues.
+
+Later rows and runs
+-------------------
+
+Row 6 plants the fault of row 3 against ``make unit-retime``, and
+``cal_offset_sign_a``, which compares both converters' histograms of 8,192
+edges with the converter model, joined ``make sim-smoke``, after which row 3
+is caught there too. In the clean-checkout CI run of 4eba2ef (release 1.3
+RTL) every row was caught::
+
+    fault 1: caught by 'make unit-merge' (exit 2)
+    fault 2: caught by 'make unit-acquire' (exit 2)
+    fault 3: caught by 'make sim-smoke' (exit 2)
+    fault 4: caught by 'make pins' (exit 2)
+    fault 5: caught by 'make sim-smoke' (exit 2)
+    fault 6: caught by 'make unit-retime' (exit 2)
+    6 passed, 0 failed
+
+The CI run of 1deb435 (release 1.2) gave the same six lines.
+

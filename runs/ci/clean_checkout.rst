@@ -1,6 +1,37 @@
 CI in a clean checkout
 ======================
 
+Release 1.3
+-----------
+
+``env -i PATH=$PATH HOME=<empty folder> CI=true bash .ci/run`` was run in a
+fresh clone of commit bc99957 (RTL of 2bf74a0) with an empty build folder,
+with the power-up sweep and the routed-cell case of ``make sim-full`` on one
+core each beside it. It exited 0 after 1,368 s (22 min 48 s), over the
+twenty-minute aim (README known issue 14). It ran 97 of 97 top-level cases,
+the two routed-cell cases, the must-fail case, 661 pytest tests, the unit
+suites and the six planted faults, all caught::
+
+    97 of 97 cases pass
+    2 of 2 cases pass
+    edge_lane_nowords_a failed as it must: frame 1 word
+    661 passed in 155.95s (0:02:35)
+    6 passed, 0 failed
+
+The first clean-checkout run of release 1.3, of commit 4eba2ef (RTL of
+2bf74a0), ran ``env -i PATH=$PATH HOME=<empty folder> CI=true bash .ci/run``
+with an empty build folder while ``make coverage`` (six jobs), ``make
+sim-rearm`` (three) and ``make sim-full`` (two) ran beside it. It exited 0
+after 1,677 s (27 min 57 s), over the twenty-minute aim. It ran 97 of 97
+top-level cases, the two routed-cell cases, the must-fail case (failed as it
+must), 661 pytest tests, the unit suites with ``tb_hist`` and its planted
+faults, and the six planted faults of the table, all caught::
+
+    97 of 97 cases pass
+    2 of 2 cases pass
+    edge_lane_nowords_a failed as it must: frame 1 word
+    6 passed, 0 failed
+
 Release 1.2
 -----------
 

@@ -12,8 +12,8 @@ trim map held two starts that it must converge. The fixes for both are in
 the RTL of 2bf74a0 and the floorplan of d19fcc0, whose designated run met
 hold and every crossing but missed bit_clk at 157.21 MHz. No locks were
 made from it, so ``constraints/locks`` still holds those of 5586388, which
-do not match the shell netlist of the current RTL, and ``make full`` on the
-current commit stops at the shell lock.
+do not match the shell netlist of the current RTL, and ``make full`` was not
+run on the current commit.
 
 Designated runs
 ---------------

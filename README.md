@@ -57,11 +57,11 @@ Outside CI:
 | Target | Runs |
 |---|---|
 | `make model` | both Murphi models with rumur (Debian package), each with its planted faults |
-| `make locks` | the designated run (image A, committed seed) and the shell locks and group trim made from it |
+| `make locks` | the designated run (image A, committed seed), its hold and crossing check, and the shell locks and group trim made from it |
 | `make full` | both images placed and routed at full size with the locks, on the committed seed and three others, with every flow check, the capture model and ecppack |
 | `make coverage` | Verilator line coverage of `rtl/` over every case, against 90% |
-| `make sim-full` | full-length runs at the rated trigger rates and the bridge limit |
-| `make sim-rearm` | full-length runs with the hardware settle and training times that drop each PLL lock and frame lock |
+| `make sim-full` | full-length runs at the rated trigger rates and the bridge limit, the power-up sweep at k 16 and the routed-cell power-up case at k 16 |
+| `make sim-rearm` | full-length runs with the hardware settle and training times that drop each PLL lock and frame lock, and hold a frame lane |
 | `make sim-netlist` | the smoke case on the synthesized netlist of each image |
 | `make sim-4state` | a short Icarus run that fails on any unknown control output after reset |
 | `make sim-fail` | the cases that must fail (run by `make sim` too) |
@@ -75,168 +75,144 @@ its inputs changes.
 
 ## Status
 
-This README describes release 1.2, whose RTL is that of commit 45376ac and
-whose locks were made from the designated run of 0cd187c (commit ebaf912).
-Release 1.2 retimes the PLL B capture cells through a tap chosen from a
-measured group phase, counts a hit in the histograms only when the PLL A
-cells saw its rise, and retries a training whose pattern check fails before
-raising a training fault. `make full` in a clean clone of ebaf912 with build/
-empty exited 0: both images close on all four seeds
-(`runs/flow/release_1_2.rst`). Every other figure names its run, recorded in
-`runs/`. The first release run of release 1.2 (commit 043765f) did not close;
-its misses and their fixes are in the same record.
+This README describes release 1.3. Its RTL is that of commit 2bf74a0,
+which every later commit keeps, and each figure names the run that made it.
+Release 1.3 counts every rise of the smoothed word in the
+histograms while the group phase equals a reference code (CAL_REFERENCE),
+spoils a calibration round whose words hold two rises, and counts a
+training without frame as a failed training with its result kept in
+TRAIN_RESULT. It is not closed on the device: the designated run of this
+RTL misses bit_clk (157.21 MHz), so no locks were made from it, and
+`constraints/locks` still holds the locks of commit 5586388, made from the
+designated run of c56aaf5, whose release run met every clock but missed two
+crossing bounds in every run (`runs/flow/release_1_3.rst`, known issue 1).
+Release 1.2 (commit ebaf912) is the last release that closed
+(`runs/flow/release_1_2.rst`).
 
 | Target | State | Figure and run |
 |---|---|---|
-| Both images at full size | met | A: 45,762 TRELLIS_COMB, 42,763 FF, 144 block RAMs, 8 multipliers; B: 44,294, 31,835, 139, 8 (release 1.2 run of ebaf912). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
-| Every clock met on the committed seed and one of three others, hold too, both images | met | All eight runs meet every clock (worst Fmax over target 1.028, B 1 and B 2 cap_clk[0] 164.47 and 164.50 MHz; worst bit_clk 166.44 MHz, core_clk 95.39 MHz); worst hold slack 0.359 ns (release 1.2 run of ebaf912) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | Every crossing listed, synchronized and within its bound in all eight runs, worst the bit clock retimer's differential rule C (1.494 ns against 1.560 ns); the PLL B tap hop passes rule C at all 160 trim offsets (setup 0.369 ns, hold 0.646 ns worst) (release 1.2 run of ebaf912) |
-| Shell placed once and locked, identical in both images | met | 29,674 shell cells and 1,064 carry feed cells on the same bels, the 20 locked nets on the same pips, the 14 clocks on the same global networks (release 1.2 run of ebaf912) |
-| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread; 0 ps match (release 1.2 run of ebaf912, `model.capture`) |
-| Group residual within the 40 ps budget | met | Designated trim TRIM_C 21, TRIM_D 3: -15.8 ps at nextpnr's maximum figures and -1,453.8 ps at its minimum. The engine model (k 16) on the routed retiming ends at -15.8 to +30.6 ps in 64 of 64 cases, and the trim map converges within 40 ps from all 160 trim indices in 5,120 of 5,120 starts (both figures, both inputs, both images, four seeds, 3 and 8 ns pulses), no round passed with a cell misretimed, fewest codes 6 against SWEEP_CODES 5 (release 1.2 run of ebaf912) |
-| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.112 bin at the designated trim with the assumed 20 ps clock spread, INL 0.031 (`model.capture`); with the engine's own tables from any start, DNL 0.129 and INL 0.150 with the other image's table worst (`model.selfcal`); both release 1.2 run of ebaf912 |
-| Self-calibration on live triggers | met in simulation and in the model | The calibration cases pass on the release RTL (88 of 88 top-level cases, CI run of 1deb435); `retime/power_up_in_window_a` fails on release 1.1 and passes with the tap retimer; `full/cal_power_up_sweep_a` (k 16, 3.4 M edges per input) passed on release 1.1, on the first tap retimer RTL, on d21e277 and on the release RTL 45376ac: table at 50.44 ms after 15 retrims, 19.4 ps (`runs/sim/power_up_sweep.rst`); trim map above; statistics in `doc/calibration.rst` |
-| Per-lane ADC training on the test pattern | met in simulation | lane skews to 0.4 bit, clamped lanes that pass, a stuck lane and a lane 0.6 bit off ending in the training fault with no frame, a check that fails once, retrain and PLL loss during the retries, all among the 88 cases of the CI run of 1deb435 (`runs/sim/training_fault.rst`, `tests/unit/capture/tb_adc_train.sv`) |
+| Both images at full size | met | A: 45,940 TRELLIS_COMB, 43,502 FF, 144 block RAMs, 8 multipliers; B: 44,472, 32,574, 139, 8 (release run of 5586388). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
+| Every clock met on the committed seed and one of three others, hold too, both images | open | Release run of 5586388: every clock and hold met in all eight runs (worst cap_clk[0] 175.32, bit_clk 181.65, core_clk 88.23 MHz). Designated run of the current RTL 2bf74a0: bit_clk 157.21 MHz against 160 (known issue 1) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | open | Release run of 5586388: two bounds missed in every run (round length into the loads 7.001 ns against 6.250 ns, retimer differential 2.11 ns against 1.56 ns). Designated run of 2bf74a0 with the retimer area: hold and every crossing pass, differential 1.316 ns (`runs/flow/release_1_3.rst`) |
+| Shell placed once and locked, identical in both images | met for release 1.2 | Release 1.2 run of ebaf912; not shown for the current RTL, which has no locks of its own |
+| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread (release run of 5586388, `model.capture`) |
+| Group residual within the 40 ps budget | met in the model on the routes of 5586388 | Designated trim of c56aaf5 TRIM_C 24, TRIM_D 1: +19.3 ps at nextpnr's maximum figures. The trim map of the 5586388 routes with the current engine rule passes: every start inside the reference code's range within 40 ps with 1.7 ns pulses, every start within 40 ps with 3 and 8 ns, 164 of 2,560 starts at 1.7 ns held with no table outside the range, every round of 165, 170 and 200 MHz triggers spoiled (model run of 19fcb76, `runs/flow/release_1_3.rst`) |
+| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.103 bin with the assumed 20 ps clock spread (release run of 5586388, `model.capture`); `model.selfcal` 64 of 64 cases on the same runs |
+| Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model | 97 of 97 top-level cases pass on the RTL of 2bf74a0, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed (34 frames compared); `full/cal_power_up_sweep_a` and `full/retime/power_up_in_window_k16_a`: `cal_power_up_sweep_a` (k 16, 4.03 M edges) passed with its table at 50.46 ms after 15 retrims, group 19.4 ps off (7,141 s); the routed-cell case at k 16 had not ended at landing (40.5 ms simulated, 12 retrims, no table yet, the case waits up to 90 ms) (`runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` (200 seeds at each of three settings) runs in CI; trim map above; statistics in `doc/calibration.rst` |
+| Per-lane ADC training on the test pattern, training faults visible to the host | met in simulation | `train_frame_lane_a` and `_b` (a stuck frame lane to the fault and back, named in TRAIN_RESULT), `train_result_reads_a`, and `train_core_sweep_a`, `_check_a` and `_wait_a` (a core reset alone at each step, never acquiring on the test pattern), with the earlier training cases among the 97 of 97 cases of 2bf74a0 (`runs/sim/release_1_3_cases.rst`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
-| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times | `make sim-rearm` on the release RTL 45376ac: re-arm 186.8 to 524.7 us after the lock returns, each PLL and frame lock, both variants, pattern training and the engine enabled; 635.2 and 856.5 us with one and three failed trainings (`runs/sim/release_1_2_cases.rst`). A re-arm through the training fault is outside the target (known issue 6) |
-| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on the release RTL 45376ac (4 of 4 cases): rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.39 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_2_cases.rst`) |
-| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (501 tests, CI run of 1deb435); the engine RTL matches the model's round vectors in `make unit-cal` |
-| Top-level testbench | met | 88 of 88 cases, the two routed-cell cases and the must-fail case in the CI run of 1deb435 (release RTL); 88 of 88 in the coverage build (`runs/sim/release_1_2_cases.rst`) |
-| Line coverage of the RTL at 90% | met | 94.7%, 3,779 of 3,992 lines over the 88 cases, release RTL 45376ac (`runs/sim/release_1_2_cases.rst`) |
-| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of the release RTL 45376ac (`runs/sim/release_1_2_cases.rst`) |
-| Four-state run shows no unknown control output after reset | met | `make sim-4state` on the release RTL 45376ac (`runs/sim/release_1_2_cases.rst`) |
+| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on 2bf74a0: re-arm 186.8 to 528.3 us after the lock returns, each PLL and frame lock, both variants, with pattern training and the engine enabled in `rearm_train_a` and `_b`; 638.8 and 860.1 us with one and three failed trainings; 748.6 us after a frame lane that returns after two failed trainings; 1,858.9 us through the training fault, a listed miss (known issue 6, `runs/sim/release_1_3_cases.rst`) |
+| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on 2bf74a0: rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.38 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_3_cases.rst`) |
+| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (661 passed, CI run of 4eba2ef); the engine RTL matches the model's round vectors and reference sequence in `make unit-cal` |
+| Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist`: `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught (18 and 13 differences) (run of 2bf74a0) |
+| Top-level testbench | met | 97 of 97 cases, the two routed-cell cases and the must-fail case in the CI run of 4eba2ef; 97 of 97 in the run of 2bf74a0 with seven jobs (`runs/sim/release_1_3_cases.rst`) |
+| Line coverage of the RTL at 90% | met | 95.0%, 3,955 of 4,163 lines over the 97 cases, RTL 2bf74a0 (`runs/sim/release_1_3_cases.rst`) |
+| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of 2bf74a0 (`runs/sim/release_1_3_cases.rst`) |
+| Four-state run shows no unknown control output after reset | met | `make sim-4state` on 2bf74a0 (`runs/sim/release_1_3_cases.rst`) |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
-| Planted faults caught by CI | met | 6 of 6 rows caught in the CI run of 1deb435; fault 3 by `make sim-smoke` after `cal_offset_sign_a` was added to it (known issue 10) |
-| Bitstream packs | met | ecppack wrote the bitstreams of all eight runs (release 1.2 run of ebaf912); `make pack` packs both images in CI |
-| CI within twenty minutes | met | 16 min 8 s (exit 0) for a clean checkout of 1deb435 with the power-up sweep beside it for its first 7 minutes (`runs/ci/clean_checkout.rst`) |
+| Planted faults caught by CI | met | 6 of 6 rows caught in the CI run of 4eba2ef (`runs/faults/planted.rst`) |
+| Bitstream packs | met | ecppack wrote the bitstreams of all eight runs of the release run of 5586388; `make pack` packs both images in CI |
+| CI within twenty minutes | open | 22 min 48 s (exit 0) for a clean checkout of bc99957 with two sign-off runs beside it; 27 min 57 s for 4eba2ef with six more jobs beside it (`runs/ci/clean_checkout.rst`, known issue 14) |
 
 ## Known issues
 
-Each item gives its reason. Items marked open are targets not yet met.
+Each item is open and gives its reason. Closed items are in the run records
+of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
+`runs/faults/planted.rst`).
 
-1. **Tap retimer of the PLL B cells, limits.** The PLL B cells are retimed
-   within their own group and carried to cap_clk[0] through a tap chosen
-   from the measured group phase m, so their retiming no longer depends on
-   the trim. Rule C judges the tap hop at all 160 trim offsets with m and
-   with m off by 1/16 either way. The routed margins (setup 0.369 ns and
-   hold 0.646 ns worst in the release 1.2 run of ebaf912) are well below the
-   quarter period of the design, because the toggle routes spread over the
-   capture area. m is estimated from the toggles as routed, so the +/-1/16
-   bound holds against the clock edges only in simulation. The model of the
-   measurement had marked the toggle intervals as half-open sets, so at 109
-   of 4,096 phases with the 20 ps in-group spread its arcs did not meet and
-   the halt release looked as if it could wait for ever. The hardware marks
-   closed sets, whose shared end is taken as m; the model now does the same,
-   and `tb_group_phase` (unit suite retime) relocks the RTL at 9,040 phases
-   with five spread patterns within 20 ps: every measurement is taken 51
-   cycles after the lock, with m within 1/16 plus the spread of phi (run of
-   f30b4e3). Metastable samples are not simulated. Between
-   a PLL B lock loss and the fall of the phase's valid bit (about three
-   cycles) a converter can still report a hit; the health unit halts
-   acquisition on that loss.
-2. **Clock arrival at the capture cells is assumed, not routed.** nextpnr 0.11
-   gives the global clock network no delay, so the in-group clock spread (20
-   ps budget), the difference between the two groups' dedicated routes to the
-   top DCC row and the global spines are assumed figures in `model.capture`
-   and `model.selfcal`. The locked routes of the capture clocks and their
-   global networks are identical in both images; the spread between them on
-   silicon is not bounded by any routed figure. The calibration engine
-   measures and removes the group offset whatever its cause, but not an
-   in-group spread.
-3. **Self-calibration rests on uncorrelated triggers.** A round is used only
-   when its halves agree and its non-edge codes are within 10 % of nominal.
-   Triggers locked to the sample clock hold every round, so such a board keeps
-   its last trim and table, and drift is not followed. A locked trigger with
-   about 115 to 800 ps rms of jitter can start one sweep per grant, which
-   fails and returns to its starting trim after 46 rounds and 16 retrims
-   (`doc/calibration.rst`). A slip of about 10.4 periods per round passes at
-   k 15 and below with table entries up to 0.375 bin off. At k 14 with a 5 %
-   in-group code-width spread 45 % of rounds are held and the engine moves
-   between two adjacent trims once in 26 to 56 rounds, so k 16 (the default)
-   or more is needed for continuous operation.
-4. **Self-calibration, other limits.** The trim map of `make full` runs the
-   engine model from all 160 trim indices on every release run's routed
-   retiming, with pulses of 3 and 8 ns and k 16, from one random seed. On
-   the release runs of ebaf912, pulses of 2.75 ns converge from all 2,560
-   starts, while 7 starts at 2.5 ns and 98 at 2.25 ns are held, each about
-   2.6 ns off the calibrated offset (`runs/model/trim_map_narrow_pulses.rst`). The
-   histograms count a hit only when the PLL A cells saw its rise
-   (`doc/specification.rst`, trigger pulse width), so pulses narrower than
-   3 ns can go uncounted, and far from the calibrated offset a step can be
-   missed (about 6 % of phases at -2.9 ns in the model). The rule was
-   compared with the RTL only through the histogram checks of the top-level
-   and unit cases, all at or near the calibrated offset. While a shadow
-   table waits for a buffer swap, further rounds are not judged, so with a
-   long FRAME_INTERVAL or few triggers per buffer the engine follows drift
-   only at swaps. A new k written to CAL_CONTROL takes effect at the next
-   round. The top-level cases check register values, tables within 8/256 of
-   their code centres, and every frame against the table of its generation,
-   not each round's histogram. The routed-cell cases
-   (`retime/power_up_routed_a`, `power_up_in_window_a`) compare only the
-   frames after the first table and use k 8; the second one passes on the
-   tap retimer partly by round-to-round noise at that k, and `make sim-full`
-   runs it at k 16 (`full/retime/power_up_in_window_k16_a`).
-5. **Device behaviour assumed for the trim and the locks.** The dynamic phase
-   port timing, that a PLL reset restores the static phases, the PLL lock
-   times (100 us each in the re-arm runs) and the PLL alignment (0 ps) are
-   taken from public example designs or assumed, not measured. LOCK_TIMEOUT
-   defaults to 1,000 us, ten times the assumed lock time; no ECP5 lock-time
-   figure was found in the sources read.
-6. **Per-lane training.** The DELAYF line spans about one bit (128 taps of an
-   assumed 25 ps), so a data lane whose offset from its frame lane would take
-   it past an end of the line is clamped and reported in TRAIN_STATUS[23:0]
-   (two lanes in `train_skew_b`); the pin plan keeps every data lane within
-   0.4 bit of its frame lane, which assumes a tap of at least 20.8 ps. A
-   training whose pattern check fails is retried three times and then
-   raises the training fault, with acquisition halted. A training that sees
-   no frame clock restarts at once and is not counted, so a dead frame lane
-   retrains for ever without raising the fault. TRAIN_STATUS[25] and [23:0]
-   clear when a training starts, so during the retries the host mostly reads
-   bit 25 as 0. The fault interval is counted in bit_clk cycles and is 1 ms
-   only at 160 MHz. A re-arm through the fault (about 1.94 ms after the lock
-   returns, calculated) is outside the 1 ms target and was not simulated
-   with the hardware times. A core reset alone during the fault briefly
-   leaves TRAIN_PATTERN at 0, and a training started then runs without
-   pattern words (not tested). Every write of TRAIN_PATTERN, replayed ones
-   included, starts a training and is handled as a loss of frame lock.
-7. **Hold and crossings are checked by the project's own tool.** nextpnr 0.11
-   reports no hold and times no path between clock nets; `flow/check_hold.py`
-   does both from the SDF, with the flip-flop hold time and the RAM
-   clock-to-output arc taken from the Trellis database as assumed figures.
-8. **Fabric references.** ref_160 and ref_90 drive only PLL pins and stay on
+1. **Release 1.3 is not closed.** The designated run of 2bf74a0 with the
+   retimer area (d19fcc0) misses bit_clk at 157.21 MHz on the training
+   state machine, seven LUT levels from a state register back to the state
+   with 4.71 ns of route. bit_clk reached 187.37 and 179.82 MHz in the
+   designated runs of c56aaf5 and 1acb492, so the path depends on the
+   placement. No fix was tried. Each earlier run of this release missed a
+   different target, which was fixed before the next: the histogram enable
+   (ec3f0de), two crossing bounds and two trim map starts in the release
+   run of 5586388, and the carry path of the round loads (1acb492).
+   Retimer areas other than rows 52 to 84 never left nextpnr's strict
+   legaliser, for a reason not found. The committed locks are those of
+   c56aaf5, which do not match the shell netlist of the current RTL, so
+   `make full` was not run on it.
+2. **Tap retimer margins and the group phase.** The tap hop passes rule C
+   at all 160 trim offsets in the routed runs, but its margins are well
+   below the design's quarter period, and m is read through the routed
+   toggle paths, so the bound of m against the clock edges holds only in
+   simulation. Metastable samples are not simulated. For about three cycles
+   after a PLL B lock loss a converter can still report a hit; the health
+   unit halts acquisition on that loss.
+3. **Clock arrival at the capture cells is assumed.** nextpnr gives the
+   global clock network no delay, so the in-group spread (20 ps budget),
+   the two groups' routes to the top DCC row and the spines are assumed in
+   `model.capture`, `model.selfcal` and the trim map. The engine removes the
+   group offset whatever its cause, but not an in-group spread.
+4. **Self-calibration needs uncorrelated triggers.** Triggers locked to the
+   sample clock hold every round, so the board keeps its last trim and table
+   and does not follow drift. A locked trigger with about 115 to 800 ps rms
+   of jitter can spend a grant on a sweep that returns to its start. k 16
+   (the default) or more is needed for continuous operation
+   (`doc/calibration.rst`).
+5. **Short and fast trigger pulses.** The full hit rule needs a valid
+   reference code, which the engine takes at a table load or after a formula
+   retrim, or the host writes. From power-up without one the PLL A rule is
+   in force, and pulses shorter than 3 ns can hold every round, so a board
+   triggered only on such pulses never calibrates until the host writes the
+   reference. A sweep can leave the group where m reads a neighbouring code,
+   where the PLL A rule holds every round of 1.7 ns pulses (164 held starts
+   in the trim map of the 5586388 routes, none inside the range). The range
+   of the reference code lies off centre on the routed toggle paths, and up
+   to 1.5 % of pulses can be counted twice near its late end; the trim map
+   fails on a table from such a round. The spoil rule was checked for
+   periodic triggers of 165, 170 and 200 MHz in the trim map and 161 to 200
+   MHz trains in `tb_hist`, not for every faster trigger. The trim map takes
+   each sample as a point and draws no random resolution inside the hold
+   window. While a shadow table waits for a buffer swap, further rounds are
+   not judged, and a new k takes effect at the next round.
+6. **Training.** A re-arm through the training fault is outside the 1 ms
+   target (1,858.9 us after the lock returned in `rearm/rearm_frame_lane_a`), and `make sim-rearm` lists it as a miss. A frame
+   that returns more than about 428 us after the bit clock ends in the
+   fault. The fault interval is counted in bit clock cycles and is 1 ms only
+   at 160 MHz. A data lane whose offset from its frame lane would take it
+   past an end of the DELAYF line is clamped and reported; the pin plan
+   keeps every data lane within 0.4 bit of its frame lane. The ADC is
+   assumed to ignore an SPI transfer cut by a core reset.
+7. **Device behaviour assumed for the trim and the locks.** The dynamic
+   phase port timing, the static phases after a PLL reset, the PLL lock
+   times (100 us each in the re-arm runs) and the PLL alignment are taken
+   from public example designs or assumed, not measured.
+8. **Hold and crossings are judged by the project's own tool.** nextpnr
+   0.11 reports no hold and times no path between clock nets;
+   `flow/check_hold.py` does both from the SDF, with the flip-flop hold time
+   and the RAM clock-to-output arc taken from the Trellis database as
+   assumed figures.
+9. **Fabric references.** ref_160 and ref_90 drive only PLL pins and stay on
    the fabric, with PLL A's CLKOP to PLL C; the design uses 14 of the 16
    globals. The three routes are locked and compared between the images.
-9. **Answer code 6 is also given to a write refused by a shell unit during its
-   reset grace period,** which had no effect, because the bus cannot tell the
-   two apart.
-10. **Planted faults.** Fault 3 follows its line to the cells 8 to 11
-   retiming register, where `make sim-smoke` with its first two cases did
-   not catch it; `cal_offset_sign_a` was added to `make sim-smoke`, which
-   then caught it. Fault 6 plants the same fault against `make unit-retime`.
+10. **Answer code 6 is also given to a write refused by a shell unit during
+    its reset grace period,** because the bus cannot tell the two apart.
 11. **Netlist runs.** The board wrapper of `make sim-netlist` repeats the
     SDRAM delay figures of ets_sdram. The DP16KD model's row layout and
-    initial content order are assumed; every RAM of the design starts at zero.
+    initial content order are assumed; every RAM of the design starts at
+    zero.
 12. **Assumed figures.** ADC pipeline latency of 16 cycles, DELAYF step of
     25 ps, SDRAM part timings, USB and SPI pad timing and the PLL figures of
-    item 4 are assumed and marked so in the documents.
-13. **Closed: CI took longer than twenty minutes.** The clean-checkout run
-    of release 1.1 took 31 min 36 s. With the testbenches built first, the
-    cases started longest first and a faster converter model in the
-    calibration check, a clean checkout of 73f378b took 11 min 44 s. The
-    simulation itself is as long as before (about 115 min of CPU time).
-
-14. **Closed: release 1.2 closure.** The first release run (043765f) met
-    every clock, hold and crossing in A 1 and B 4 only. A 4 and B 1 to B 3
-    missed cap_clk[0] at 156.20 to 159.49 MHz on the histogram's half-round
-    flag, a 21-bit masked compare, and five runs took 6.381 to 6.385 ns
-    against the 6.250 ns of rule S on the core reset crossing into the
-    trigger unit's response fifo. The round flags now come from down
-    counters whose sign bit ends a carry chain, the fifos take a core reset
-    copy beside them, the training failure count is written a cycle after
-    the check (the copy had cost bit_clk on its enable), and the four slices
-    of the receiver's sample fifo sit in a receiver area (one had been placed
-    61 columns from the others). The release run of ebaf912 met everything
-    on all eight runs (`runs/flow/release_1_2.rst`, review rows AP to AR).
-
+    item 7 are assumed and marked so in the documents.
+13. **Test limits.** The top-level calibration cases check registers, tables
+    within 8/256 of their code centres and every frame against the table of
+    its generation, not each round's histogram. The routed-cell cases
+    compare the frames after the first table only and run at k 8 in CI. The
+    calibration check allows one spoiled round per change of m or of the
+    rule after the epoch, not only the rounds in progress at each. The
+    expander takes the last CAL_REFERENCE that a case writes for the host
+    histogram lines.
+14. **CI takes longer than twenty minutes.** The clean-checkout run of
+    bc99957 took 22 min 48 s with two single-core simulations beside it. The
+    97 top-level cases take about 185 minutes of CPU time, about nine cases
+    and 50 minutes more than in release 1.2 (the training fault and short
+    pulse cases run 190 to 530 s each), and the last of them end about 22
+    minutes in with twelve jobs. No change was tried.
+15. **One sign-off run had not ended.** `full/retime/power_up_in_window_k16_a`
+    (`make sim-full`, routed cells, k 16) was at 40.5 ms of simulated time
+    with 12 retrims and no table after two hours of wall time when this
+    release was written; its result is not known.

@@ -141,7 +141,12 @@ module ets_adc_rx
   // the timer counts down to zero, and the few points inside a state are flagged a cycle ahead
   localparam int OBSERVE_FIRST = TRAIN_DWELL_CYCLES - 1 - SETTLE_CYCLES;
 
+  // the state is kept one-hot in st, whose next value is written per state below, so that every
+  // decision of the state machine takes a single state bit. train_state keeps the encoded state from
+  // the transitions of the case statement; simulation checks on every cycle that the two agree, and
+  // synthesis, which reads st alone, removes it
   train_state_t      train_state;
+  logic [11:0]       st;
   logic [15:0]       timer, timer_count, timer_value;
   logic              timer_load, timer_ending;
   logic              timer_zero, observe_first, watching, evaluate, loading, sweeping;
@@ -181,7 +186,7 @@ module ets_adc_rx
   always_ff @(posedge bit_clk) begin
     last_step <= step == 6'(SWEEP_STEPS - 1);
     set_last  <= set_count == 8'd127;
-    loading   <= train_state == T_LOAD;
+    loading   <= st[T_LOAD];
   end
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin
@@ -380,7 +385,7 @@ module ets_adc_rx
 `ifndef SYNTHESIS
   always @(posedge bit_clk) begin
     if (!bit_rst)
-      assert (!(train_state == T_SET && (working || stage_valid != '0)))
+      assert (!(st[T_SET] && (working || stage_valid != '0)))
         else $error("lane settings still in the pipeline when the taps are set");
   end
 `endif
@@ -410,7 +415,7 @@ module ets_adc_rx
       pattern_miss     <= '0;
       miss_group       <= '0;
     end else begin
-      pattern_checking <= use_pattern && train_state == T_CHECK && check_wait == '0;
+      pattern_checking <= use_pattern && st[T_CHECK] && check_wait == '0;
       if (loading) begin
         pattern_miss <= '0;
         miss_group   <= '0;
@@ -474,16 +479,16 @@ module ets_adc_rx
       miss_count     <= '0;
       missing_frames <= '0;
     end else begin
-      miss_count  <= (train_state == T_LOCKED && !frame_good) ? miss_count + 1'b1 : 2'd0;
-      check_abort <= train_state == T_CHECK && !frame_good && check_wait == '0 && !check_abort;
-      lock_lost   <= train_state == T_LOCKED && miss_count == 2'd3 && !frame_good && !lock_lost;
+      miss_count  <= (st[T_LOCKED] && !frame_good) ? miss_count + 1'b1 : 2'd0;
+      check_abort <= st[T_CHECK] && !frame_good && check_wait == '0 && !check_abort;
+      lock_lost   <= st[T_LOCKED] && miss_count == 2'd3 && !frame_good && !lock_lost;
 
       // frame lanes without a frame, for TRAIN_RESULT
       if (loading)
         missing_frames <= '0;
-      else if (train_state == T_SETTLE && timer_zero)
+      else if (st[T_SETTLE] && timer_zero)
         missing_frames <= ~frame_lane_seen;
-      else if (train_state == T_CHECK && !frame_good && check_wait == '0 && !check_abort && !timer_zero)
+      else if (st[T_CHECK] && !frame_good && check_wait == '0 && !check_abort && !timer_zero)
         missing_frames <= ~frame_lane_good;
     end
   end
@@ -495,30 +500,43 @@ module ets_adc_rx
   assign timer      = timer_load ? timer_value : timer_count;
   assign timer_zero = timer_ending && !timer_load;
 
+  // the first observation point of a dwell is compared ahead on both sources of the timer, so
+  // observe_first takes a choice of two flags instead of a 16-bit compare behind the choice
+  localparam logic [15:0] OBSERVE_AT = 16'(OBSERVE_FIRST + 1);
+
+  logic [15:0] timer_next_value;
+  logic        value_at_observe, count_at_observe;
+
+  always_comb begin
+    unique case (1'b1)
+      st[T_LOAD]:    timer_next_value = (use_pattern && pattern_on_bit) ? 16'd1 : 16'(TRAIN_DWELL_CYCLES - 1);
+      st[T_PATTERN]: timer_next_value = 16'(TRAIN_DWELL_CYCLES - 1);
+      st[T_MOVE]:    timer_next_value = last_step ? 16'(RELOAD_CYCLES) : 16'(TRAIN_DWELL_CYCLES - 1);
+      st[T_SET]:     timer_next_value = 16'(2 * SETTLE_CYCLES);
+      st[T_SETTLE]:  timer_next_value = frame_seen ? 16'(CHECK_CYCLES) : 16'd3;
+      default:       timer_next_value = 16'd3;
+    endcase
+    if (retrain) timer_next_value = 16'd3;
+  end
+
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
-      timer_value <= '0;
-    end else if (retrain) begin
-      timer_value <= 16'd3;
+      timer_value      <= '0;
+      value_at_observe <= OBSERVE_AT == 16'd0;
     end else begin
-      case (train_state)
-        T_LOAD:    timer_value <= (use_pattern && pattern_on_bit) ? 16'd1 : 16'(TRAIN_DWELL_CYCLES - 1);
-        T_PATTERN: timer_value <= 16'(TRAIN_DWELL_CYCLES - 1);
-        T_MOVE:    timer_value <= last_step ? 16'(RELOAD_CYCLES) : 16'(TRAIN_DWELL_CYCLES - 1);
-        T_SET:     timer_value <= 16'(2 * SETTLE_CYCLES);
-        T_SETTLE:  timer_value <= frame_seen ? 16'(CHECK_CYCLES) : 16'd3;
-        default:   timer_value <= 16'd3;
-      endcase
+      timer_value      <= timer_next_value;
+      value_at_observe <= timer_next_value == OBSERVE_AT;
     end
   end
 
   // every training starts from T_HOLD, which holds it while a core reset or its replay is pending
-  assign in_training = train_state != T_LOCKED && train_state != T_WAIT && train_state != T_HOLD;
+  assign in_training = !st[T_LOCKED] && !st[T_WAIT] && !st[T_HOLD];
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
       train_state   <= T_HOLD;
       timer_count   <= 16'd3;
+      count_at_observe <= OBSERVE_AT == 16'd3;
       timer_load    <= 1'b0;
       timer_ending  <= 1'b0;
       observe_first <= 1'b0;
@@ -545,16 +563,17 @@ module ets_adc_rx
       work_start       <= 1'b0;
     end else begin
       timer_count   <= timer - 1'b1;
+      count_at_observe <= timer == OBSERVE_AT + 16'd1;
       timer_load    <= 1'b0;
       timer_ending  <= timer == 16'd1;
-      observe_first <= train_state == T_DWELL && timer == 16'(OBSERVE_FIRST + 1);
+      observe_first <= st[T_DWELL] && (timer_load ? value_at_observe : count_at_observe);
       evaluate      <= 1'b0;
       move_all      <= 1'b0;
       move_set      <= 1'b0;
       work_start    <= 1'b0;
 
-      case (train_state)
-        T_HOLD: begin
+      unique case (1'b1)
+        st[T_HOLD]: begin
           watching       <= 1'b0;
           bit_trained    <= 1'b0;
           bit_lock       <= 1'b0;
@@ -568,7 +587,7 @@ module ets_adc_rx
         // train_pattern is a core_clk register that changes only with a write or a core reset. every
         // write restarts training, and a core reset holds it until the replayed write has come, so
         // it is read here without a synchronizer
-        T_LOAD: begin
+        st[T_LOAD]: begin
           delay_loadn      <= 1'b0;
           step             <= '0;
           sweeping         <= 1'b1;
@@ -596,7 +615,7 @@ module ets_adc_rx
         end
 
         // the sweep starts a dwell after the pattern-on transfer has ended
-        T_PATTERN: begin
+        st[T_PATTERN]: begin
           if (!pattern_on_bit) begin
             timer_load <= 1'b1;
           end else if (timer_zero) begin
@@ -607,7 +626,7 @@ module ets_adc_rx
         end
 
         // sweep every lane together in steps of two taps
-        T_DWELL: begin
+        st[T_DWELL]: begin
           if (observe_first) watching <= 1'b1;
           if (timer_zero) begin
             watching    <= 1'b0;
@@ -617,7 +636,7 @@ module ets_adc_rx
           end
         end
 
-        T_MOVE: begin
+        st[T_MOVE]: begin
           move_phase <= move_phase + 1'b1;
           if (last_step) begin
             work_start  <= 1'b1;
@@ -634,7 +653,7 @@ module ets_adc_rx
         end
 
         // the lane settings are worked out before the taps are set
-        T_RELOAD: begin
+        st[T_RELOAD]: begin
           delay_loadn <= 1'b0;
           sweeping    <= 1'b0;
           set_count   <= '0;
@@ -646,7 +665,7 @@ module ets_adc_rx
         end
 
         // a lane behind its target gets one move pulse every other cycle
-        T_SET: begin
+        st[T_SET]: begin
           set_move <= !set_move;
           if (!set_move) begin
             move_set  <= 1'b1;
@@ -659,7 +678,7 @@ module ets_adc_rx
         end
 
         // word alignment from the frame clock. a training that sees no frame here has failed.
-        T_SETTLE: begin
+        st[T_SETTLE]: begin
           if (timer_zero) begin
             offset <= frame_high_second;
             if (frame_seen) begin
@@ -676,7 +695,7 @@ module ets_adc_rx
         end
 
         // the first cycles of the check still see the frame flags of the old offset
-        T_CHECK: begin
+        st[T_CHECK]: begin
           check_wait <= check_wait >> 1;
           if (check_abort) begin
             bit_trained     <= 1'b0;
@@ -699,7 +718,7 @@ module ets_adc_rx
 
         // lock follows the pattern-off transfer, and a failed training trains again. the failure
         // count of this training is written in the first cycle here, so that cycle waits
-        T_RELEASE: begin
+        st[T_RELEASE]: begin
           if (!pattern_on_bit && !train_done) begin
             if (!training_failed) begin
               bit_lock    <= 1'b1;
@@ -713,12 +732,12 @@ module ets_adc_rx
         end
 
         // in the training fault a training starts TRAIN_RETRY_CYCLES after the one before
-        T_WAIT: begin
+        st[T_WAIT]: begin
           if (retry_due) train_state <= T_HOLD;
         end
 
         // four missed frames in a row lose the lock and start a new training
-        T_LOCKED: begin
+        st[T_LOCKED]: begin
           if (lock_lost) begin
             bit_lock    <= 1'b0;
             bit_trained <= 1'b0;
@@ -740,19 +759,84 @@ module ets_adc_rx
     end
   end
 
-  // a training is counted when the state machine returns to its first state
-  logic was_loading;
+  // next state, one term per transition of the case statement above. a retrain ends any state in
+  // T_HOLD, and a core reset (hold) ends every state of a training, so those terms stand apart
+  logic rel_go, tz, kill_train;
 
-  assign training_start = train_state == T_LOAD && !was_loading;
+  assign tz         = timer_ending && !timer_load;
+  assign rel_go     = !pattern_on_bit && !train_done;
+  assign kill_train = retrain || hold;
 
   always_ff @(posedge bit_clk or posedge bit_rst) begin
     if (bit_rst) begin
-      was_loading <= 1'b0;
+      st <= 12'(1) << T_HOLD;
+    end else begin
+      st[T_HOLD]    <= retrain || (hold && !st[T_LOCKED] && !st[T_WAIT]) ||
+                       (st[T_RELEASE] && rel_go && training_failed && !training_fault) ||
+                       (st[T_WAIT] && retry_due) || (st[T_LOCKED] && lock_lost);
+      st[T_LOAD]    <= !kill_train &&
+                       (st[T_HOLD] || (st[T_LOAD] && !(tz && (!use_pattern || !pattern_on_bit))));
+      st[T_PATTERN] <= !kill_train && ((st[T_LOAD] && tz && use_pattern && !pattern_on_bit) ||
+                                       (st[T_PATTERN] && !(pattern_on_bit && tz)));
+      st[T_DWELL]   <= !kill_train && ((st[T_LOAD] && tz && !use_pattern) ||
+                                       (st[T_PATTERN] && pattern_on_bit && tz) ||
+                                       (st[T_MOVE] && !last_step && move_phase == 2'd3) ||
+                                       (st[T_DWELL] && !tz));
+      st[T_MOVE]    <= !kill_train && ((st[T_DWELL] && tz) ||
+                                       (st[T_MOVE] && !last_step && move_phase != 2'd3));
+      st[T_RELOAD]  <= !kill_train && ((st[T_MOVE] && last_step) || (st[T_RELOAD] && !tz));
+      st[T_SET]     <= !kill_train && ((st[T_RELOAD] && tz) || (st[T_SET] && (set_move || !set_last)));
+      st[T_SETTLE]  <= !kill_train && ((st[T_SET] && !set_move && set_last) || (st[T_SETTLE] && !tz));
+      st[T_CHECK]   <= !kill_train && ((st[T_SETTLE] && tz && frame_seen) ||
+                                       (st[T_CHECK] && !check_abort && !tz));
+      st[T_RELEASE] <= !kill_train && ((st[T_SETTLE] && tz && !frame_seen) ||
+                                       (st[T_CHECK] && (check_abort || (tz && use_pattern))) ||
+                                       (st[T_RELEASE] && !rel_go));
+      st[T_WAIT]    <= !retrain && ((st[T_RELEASE] && !hold && rel_go && training_failed && training_fault) ||
+                                    (st[T_WAIT] && !retry_due));
+      st[T_LOCKED]  <= !retrain && ((!hold && st[T_CHECK] && !check_abort && tz && !use_pattern) ||
+                                    (!hold && st[T_RELEASE] && rel_go && !training_failed) ||
+                                    (st[T_LOCKED] && !lock_lost));
+    end
+  end
+
+`ifndef SYNTHESIS
+  // the flags taken ahead of their use are checked on every cycle against their direct forms
+  logic observe_direct;
+
+  always @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) observe_direct <= 1'b0;
+    else         observe_direct <= st[T_DWELL] && timer == OBSERVE_AT;
+  end
+
+  always @(posedge bit_clk) begin
+    if (!bit_rst) begin
+      assert (st == 12'(1) << train_state)
+        else $error("adc_rx: one-hot state %b differs from the encoded state %0d", st, train_state);
+      assert (observe_first == observe_direct)
+        else $error("adc_rx: observe_first %b differs from its direct form", observe_first);
+      assert (training_start == (st[T_LOAD] && !was_loading))
+        else $error("adc_rx: training_start %b differs from the entry into T_LOAD", training_start);
+    end
+  end
+`endif
+
+  // a training is counted when the state machine returns to its first state
+  logic was_loading;
+
+  // a training starts in the cycle after T_HOLD is left for T_LOAD, the only way into T_LOAD, so
+  // its strobe is registered from that transition; simulation checks it against the state change
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) begin
+      was_loading    <= 1'b0;
+      training_start <= 1'b0;
       trainings   <= 4'd0;
       in_progress <= 1'b0;
     end else begin
-      was_loading <= train_state == T_LOAD;
-      in_progress <= in_training || (train_state == T_HOLD && !hold);
+      was_loading    <= st[T_LOAD];
+      training_start <= st[T_HOLD] && !hold && !retrain;
+      in_progress <= in_training || (st[T_HOLD] && !hold);
       if (training_start) trainings <= trainings + 1'b1;
     end
   end
@@ -782,10 +866,10 @@ module ets_adc_rx
 
       // the count follows the completion of a training a cycle later, from registers, and
       // T_RELEASE waits for it, so its enable holds one LUT
-      train_done   <= ((train_state == T_CHECK && (timer_zero || check_abort)) ||
-                       (train_state == T_SETTLE && timer_zero && !frame_seen)) && !retrain && !hold;
+      train_done   <= ((st[T_CHECK] && (timer_zero || check_abort)) ||
+                       (st[T_SETTLE] && timer_zero && !frame_seen)) && !retrain && !hold;
       result_lanes <= pattern_miss;
-      if (train_state == T_SETTLE)                  train_cause <= 2'd2;
+      if (st[T_SETTLE])                  train_cause <= 2'd2;
       else if (check_abort)                         train_cause <= 2'd3;
       else if (use_pattern && miss_any)             train_cause <= 2'd1;
       else                                          train_cause <= 2'd0;
@@ -1563,8 +1647,16 @@ module ets_adc_rx
                              !bit_answer;
   assign bit_response_push = bit_answer;
 
+  // the address of a held request is decoded while the lane is picked, since bit_held stands from
+  // the pop until the answer
+  logic read_status, read_train, read_result, read_lane;
+
   always_ff @(posedge bit_clk) begin
     if (bit_request_pop) bit_held <= bit_request;
+    read_status <= bit_held[39:32] == ADDR_STATUS[7:0];
+    read_train  <= bit_held[39:32] == ADDR_TRAIN[7:0];
+    read_result <= bit_held[39:32] == ADDR_RESULT[7:0];
+    read_lane   <= bit_held[39:37] == ADDR_LANE[7:5];
     for (int p = 0; p < 16; p++) begin
       if (2 * p + int'(bit_held[32]) < LANES) begin
         pair_target[p]  <= target[2 * p + int'(bit_held[32])];
@@ -1608,13 +1700,13 @@ module ets_adc_rx
       retrain    <= bit_access && bit_held[40] && ((bit_held[39:32] == ADDR_COMMAND[7:0] && bit_held[0]) ||
                                                    bit_held[39:32] == ADDR_PATTERN[7:0]);
       if (bit_form) begin
-        if (bit_held[39:32] == ADDR_STATUS[7:0])
+        if (read_status)
           bit_response_in <= status_word;
-        else if (bit_held[39:32] == ADDR_TRAIN[7:0])
+        else if (read_train)
           bit_response_in <= train_status;
-        else if (bit_held[39:32] == ADDR_RESULT[7:0])
+        else if (read_result)
           bit_response_in <= train_result;
-        else if (bit_held[39:37] == ADDR_LANE[7:5])
+        else if (read_lane)
           bit_response_in <= {25'd0, tap_group[bit_held[36:35]]};
         else
           bit_response_in <= '0;

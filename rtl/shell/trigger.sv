@@ -184,8 +184,8 @@ module ets_trigger
   end
 
   for (genvar i = 0; i < 2; i++) begin : histogram_unit
-    logic [15:0]       bump, at_top;
-    logic              bump_any, clearing, request_seen, round_start, round_active;
+    logic [15:0]       bump, hit_bump, at_top;
+    logic              bump_any, gate_bump, clearing, request_seen, round_start, round_active;
     logic              round_clear, clear_bump, active_bump, spoiled_bump, rule_bump, phase_differs;
     logic [21:0]       full_left, half_left, full_load, half_load;
     logic              total_full, total_half, half_taken, counting, increment, at_half, at_full;
@@ -202,6 +202,14 @@ module ets_trigger
     assign round_start = round_mode_cap && round_request_cap[i] && !request_seen;
     assign counting    = !(round_mode_cap && total_full);
     assign increment   = bump_any && counting;
+
+    // the enable of a code's bump is registered apart from its hit and code and applied behind both
+    // registers, so the choice between the round and the host enable sits by its three source registers
+    // and reaches the sixteen counters spread along the band as one register. the designated run of the
+    // one-hot receiver state put that choice 35 rows from its sources and from the bump registers
+    // (cap_clk[0] 153.44 MHz). bump_any, a single register beside the round counters, keeps the choice
+    // ahead of it
+    assign bump = hit_bump & {16{gate_bump}};
 
     // k is copied into the capture domain through a plain register, because the loads reach the round
     // counters through their LSR pins and a path from ref_clk there is judged as a reset. each load is
@@ -220,17 +228,19 @@ module ets_trigger
     always_ff @(posedge clk or posedge local_rst) begin
       if (local_rst) begin
         clearing     <= 1'b1;
-        bump         <= '0;
+        hit_bump     <= '0;
         bump_any     <= 1'b0;
+        gate_bump    <= 1'b0;
         request_seen <= 1'b0;
         round_active <= 1'b0;
         round_done[i] <= 1'b0;
       end else begin
         clearing     <= hist_clear || round_start;
         request_seen <= round_mode_cap && round_request_cap[i];
+        gate_bump    <= round_mode_cap ? round_active : hist_enable_local;
         bump_any     <= (round_mode_cap ? round_active : hist_enable_local) && hist_hit[i];
         for (int q = 0; q < 16; q++)
-          bump[q] <= (round_mode_cap ? round_active : hist_enable_local) && hist_hit[i] && hist_code[i] == 4'(q);
+          hit_bump[q] <= hist_hit[i] && hist_code[i] == 4'(q);
 
         if (round_start) round_active <= 1'b1;
         else if (!round_mode_cap || !round_request_cap[i] || round_spoil) round_active <= 1'b0;

@@ -387,10 +387,14 @@ Resets
 ------
 
 The power-on reset of ref_clk comes from flip-flop initial values and lasts
-15 ref_clk cycles. Every other reset is requested by ets_health, asserted at
-once and released through an ets_reset_sync of three stages in its own
-clock. The capture and bit resets share one request, and so do the core and
-SDRAM resets.
+15 ref_clk cycles. Every other reset is requested by ets_health and
+released through an ets_reset_sync of three stages in its own clock. The
+capture and bit resets share one request, and so do the core and SDRAM
+resets. These two requests are registered in ref_clk, with initial values
+that hold them asserted from power-up, so each of those resets is asserted
+one ref_clk cycle (40 ns) after its cause, and the request reaches the
+synchronizers across the die from a register alone. The USB request is
+asserted at once.
 
 =========== ========================== ================================ ==================================
 Reset       Asserted when              Released                         Clears

@@ -741,11 +741,21 @@ module ets_health #(
     end
   end
 
-  // domain resets, asserted at once and released in their own clock
-  logic cap_request, core_request, usb_request;
+  // domain resets, asserted a ref_clk cycle after their request and released in their own clock. the
+  // capture and core requests are registered, because their synchronizers sit across the die in the
+  // capture, receiver and core bands, and behind the power-on compare and the OR their reset paths
+  // took 6.388 ns against the bit_clk period (designated run of the one-hot receiver state). the
+  // initial values hold them asserted from power-up, as the power-on reset does
+  /* verilator lint_off PROCASSINIT */
+  logic cap_request = 1'b1, core_request = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+  logic usb_request;
 
-  assign cap_request  = ref_rst || capture_group_rst;
-  assign core_request = ref_rst || core_group_rst;
+  always_ff @(posedge ref_clk) begin
+    cap_request  <= ref_rst || capture_group_rst;
+    core_request <= ref_rst || core_group_rst;
+  end
+
   assign usb_request  = ref_rst || !usb_present || !usb_present_before;
 
   ets_reset_sync reset_cap   (.clk(cap_clk),   .rst_in(cap_request),  .rst_out(cap_rst));

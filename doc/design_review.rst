@@ -936,3 +936,56 @@ or a check in ``flow/``.
        machine, for which no fix was tried.
      - ``runs/flow/release_1_3.rst`` (designated runs, the trim map of the
        5586388 routes with the new adoption rule); ``make unit-cal``.
+   * - AY
+     - The designated run of 2bf74a0 missed bit_clk at 157.21 MHz on the
+       training state machine: seven LUT levels from a state register
+       through the hold, frame and set-count conditions back to the state,
+       each decision decoding the four-bit state. The receiver alone routed
+       bit_clk at 185.4 to 198.5 MHz (seeds 1 to 3), under the 213 MHz that
+       leaves a third for the full device.
+     - serious
+     - The state is kept one-hot with its next value written per state,
+       beside the encoded state of the case statement, which synthesis
+       removes; the first observation point is compared ahead on both timer
+       sources, the training start is registered from the T_HOLD to T_LOAD
+       transition and the read address is decoded while the lane is picked.
+       Simulation asserts in every cycle that the one-hot state equals the
+       encoded one and that each flag equals its direct form. The unit
+       alone routes bit_clk at 195.7 to 221.9 MHz (seeds 1 to 4); seed 3 is
+       limited by the lane setting fan-out of the work pipeline, not the
+       state machine.
+     - ``make unit-capture``; the 97 top-level cases; the designated run of
+       c97e288 (bit_clk 180.25 MHz) and the release run
+       (``runs/flow/release_1_3.rst``).
+   * - AZ
+     - With the one-hot state, the designated run missed cap_clk[0] at
+       153.44 MHz: the choice between the round and the host enable ahead
+       of each histogram's bump registers was placed 35 rows from its
+       sources and from the bump registers, which lie along the left band
+       with the sixteen counters.
+     - serious
+     - Each histogram registers the choice apart from each bump's hit and
+       code and applies it behind both registers, which gives the same
+       counts in every cycle; bump_any keeps the choice ahead of it. A first
+       form that gated bump_any the same way put the choice into the round
+       counters' increment and routed the unit alone at 183.2 MHz on one
+       seed, so it was not kept.
+     - ``make unit-hist`` (0 differences, both planted faults caught); the
+       designated run of c97e288 (cap_clk[0] 169.20 MHz).
+   * - BA
+     - The next designated run met every clock but took 6.388 ns against the
+       6.250 ns of rule S on the reset path from the power-on counter,
+       through the power-on compare and the OR of the capture request, to
+       the bit_clk reset synchronizer across the die (the crossing of row
+       AQ).
+     - serious
+     - The capture and core reset requests are registered in ref_clk with
+       initial values that hold them asserted from power-up, so those
+       resets are asserted 40 ns after their cause. Without an edge on the
+       request no domain was reset in simulation, and every top-level case
+       stopped on the one-hot state check; the reset synchronizer's stages
+       now start asserted, the value that the configuration gives a
+       flip-flop with an asynchronous set. The synthesized shell keeps the
+       same cells, parameters and connections.
+     - The designated run of c97e288 (every crossing within its bound); the
+       97 top-level cases on c97e288.

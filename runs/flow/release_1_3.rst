@@ -4,16 +4,19 @@ Release 1.3 runs
 Release 1.3 counts every rise of the smoothed word in the histograms while
 the group phase equals a reference code, spoils a calibration round whose
 words hold two rises, and counts a training without frame as a failed
-training with its result kept in TRAIN_RESULT. It is not closed. One
-release run was made, from a clean clone of 5586388 (locks from the
-designated run of c56aaf5) with build/ empty, and it exited 2: every clock
-was met in all eight runs, but every run missed two crossing bounds and the
-trim map held two starts that it must converge. The fixes for both are in
-the RTL of 2bf74a0 and the floorplan of d19fcc0, whose designated run met
-hold and every crossing but missed bit_clk at 157.21 MHz. No locks were
-made from it, so ``constraints/locks`` still holds those of 5586388, which
-do not match the shell netlist of the current RTL, and ``make full`` was not
-run on the current commit.
+training with its result kept in TRAIN_RESULT. It is not closed. Two
+release runs were made, each from a clean clone with build/ empty. The first,
+of 5586388, met every clock but missed two crossing bounds in every run, and
+its trim map held two starts. The second, of cceb794 (RTL of c97e288, locks
+of b9b2056 from the designated run of c97e288), met every clock, hold and
+every crossing bound in all eight runs, with the shell identical in both
+images, the capture model's bars, the tap hop at every trim offset and
+eight bitstreams, but ``model.selfcal`` failed 16 of 64 cases and the trim
+map failed 560 starts each at 3 and 8 ns: on its routed toggle paths the
+group phase measurement gives no code at trim indices 38 to 41 at nextpnr's
+maximum figures and 81 at its minimum figures, and the engine stops there.
+A phase box for the toggles and samplers was tried once; its designated
+run did not leave nextpnr's strict legaliser.
 
 Designated runs
 ---------------
@@ -29,17 +32,26 @@ RTL      Floorplan of the retimer     cap_clk[0] bit_clk  core_clk Hold and cros
 ec3f0de  right band                   146.48     162.28   89.88    not run
 c56aaf5  right band                   175.32     187.37   91.17    not run (release
                                                                    run below)
-1acb492  area rows 24-40, 16-48,      legaliser did not end (10 to 15 min)
+1acb492  area rows 24-40, 16-48,      -          -        -        legaliser did not end
          8-56, FF only 16-48, phase
-         cells only 26-38
+         cells only 26-38                                          (10 to 15 min)
 1acb492  right band                   125.68     179.82   89.83    differential 1.698
                                                                    ns (bound 1.56)
-2bf74a0  area rows 60-78              legaliser did not end (10 min)
+2bf74a0  area rows 60-78              -          -        -        legaliser did not end
+                                                                   (10 min)
 2bf74a0  area rows 52-84              163.27     157.21   92.68    pass (differential
                                                                    1.316 ns)
 2bf74a0  right band                   158.30     144.32   93.72    differential 2.313
                                                                    ns, tap_3 crossing
                                                                    3.287 ns (3.125)
+40f0ea8  area rows 52-84              153.44     181.65   93.07    not judged (clock
+                                                                   missed)
+40f0ea8  area rows 52-84, first form  175.10     182.88   90.40    reset crossing
+         of the bump fix                                           6.388 ns (6.250)
+c5d3679  area rows 52-84              169.20     180.25   92.00    pass (differential
+                                                                   1.436 ns)
+c97e288  area rows 52-84              169.20     180.25   92.00    pass (differential
+                                                                   1.436 ns)
 ======== ============================ ========== ======== ======== ===================
 
 * ec3f0de missed cap_clk[0] on the histogram's bump enable, a LUT placed by
@@ -66,13 +78,123 @@ c56aaf5  right band                   175.32     187.37   91.17    not run (rele
       ERROR: Max frequency for clock '$glbnet$adc_bit_clk[0]$TRELLIS_IO_IN': 157.21 MHz (FAIL at 160.00 MHz)
 
   The same path gave 179.82 and 187.37 MHz in the runs of 1acb492 and
-  c56aaf5. No fix was tried.
+  c56aaf5.
+* 40f0ea8 keeps the training state one-hot with its next value written per
+  state (review row AY). The receiver alone, placed and routed out of
+  context with the pads' delay and DDR cells taken out of its netlist,
+  routed bit_clk at 195.7 to 221.9 MHz on seeds 1 to 4, against 185.4 to
+  198.5 MHz on seeds 1 to 3 before. In the designated run bit_clk met at
+  181.65 MHz, but cap_clk[0] missed at 153.44 MHz: the choice between the
+  round and the host enable ahead of a histogram's bump registers sat at row
+  44, 35 rows from its sources and from the bump registers::
+
+      Info:   clk-to-q  0.40  0.40 Source shell.trigger.sync_round.stage_TRELLIS_FF_DI.Q
+      Info:    routing  2.58  2.97 Net ... (20,9) -> (9,44)
+      Info:    routing  2.29  5.44 Net ... (9,44) -> (10,9)
+      Info: 0.94 ns logic, 5.58 ns routing
+
+* The first form of the fix (not committed), on the RTL of 40f0ea8,
+  registered the choice and applied it behind the bump registers and
+  bump_any. Its designated run met every clock, but the trigger unit alone
+  routed cap_clk[0] at 183.18 to 245.52 MHz on seeds 1 to 4, with the choice
+  in the round counters' increment, and the run missed a reset crossing::
+
+      FAIL 1 crossings from ref_clk to bit_clk exceed their bound (rule S reset), worst
+        shell.health.por_count_TRELLIS_FF_Q_1 to shell.adc_rx.bit_request_fifo.rd_rst_TRELLIS_FF_Q.LSR
+        (ref_clk to bit_clk) takes 6.388 ns against 6.250 ns
+
+  21970bc keeps the choice ahead of bump_any (the unit alone: 217.20 to
+  223.26 MHz, against 224.16 to 239.01 MHz before the change), and c5d3679
+  registers the capture and core reset requests in ref_clk (review rows AZ
+  and BA). The designated run of c5d3679 met every clock, hold and every
+  crossing, and its locks were committed.
+* c97e288 starts the reset synchronizers asserted, which the simulation
+  needed (row BA). Its shell netlist has the same cells, parameters and
+  connections, but the locks are keyed to the netlist file, so the release
+  run refused them; the designated run of c97e288 gave the same figures to
+  the last digit and its locks (b9b2056) are the committed ones: TRIM_C 25,
+  TRIM_D 1, residual +10.6 ps, hold 0.359 ns worst, retimer differential
+  1.436 ns against 1.560 ns.
 
 The retimer areas that never left nextpnr's strict legaliser are described
 in ``doc/floorplan.rst``. The cause was not found.
 
-Release run of 5586388
+Release run of cceb794
 ----------------------
+
+``make full FLOW_JOBS=8`` in a clean clone of cceb794 with build/ empty
+exited 2 after 1,480 s (24 min 40 s), with the sign-off simulations on
+about six cores beside it. Figures in MHz, routed:
+
+==== ========== ========== ======= ======== ========= =======
+Run  cap_clk[0] cap_clk[4] bit_clk core_clk sdram_clk usb_clk
+==== ========== ========== ======= ======== ========= =======
+A 1  169.98     309.21     176.24  91.17    165.98    101.18
+A 2  169.69     309.21     173.61  94.01    168.66    101.18
+A 3  165.56     309.21     178.44  94.68    168.66    101.20
+A 4  169.20     309.21     179.28  92.43    168.66    100.86
+B 1  170.01     309.21     178.48  94.02    165.98    100.63
+B 2  166.97     309.21     180.25  92.63    168.66    101.18
+B 3  165.92     309.21     172.12  93.92    165.98    100.94
+B 4  165.86     308.07     180.25  90.61    168.66    101.02
+==== ========== ========== ======= ======== ========= =======
+
+``flow/check_runs.py`` passed every check of the full runs: every clock met
+(worst ratio 1.035, A 3), hold met (worst slack 0.358 ns), every crossing
+within its bound (the closest the retimer differential, 1.463 ns against
+1.560 ns in B 4, 1.308 ns at best), the tap hop within its window at every
+trim offset, the shell placement identical in both images and eight
+bitstreams. Utilization of A 1: 46,057 TRELLIS_COMB, 43,477 FF, 144 block
+RAMs, 8 multipliers; B 1: 44,589, 32,549, 139, 8. The group offset is
++722 to +2,159 ps at nextpnr's minimum and maximum figures, and the
+designated trim TRIM_C 25, TRIM_D 1 leaves +10.6 ps at the maximum figures.
+``model.capture`` passed 23 of 23 checks (DNL -0.081 bin worst with the
+20 ps clock spread, INL with the other image's table 0.020 bin).
+
+``model.selfcal`` failed 16 of 64 cases, all the starts from trim index 0
+at the maximum figures, in both images and on both inputs::
+
+    A_1/B_1    A   max        0 40 (10,0)     10    10       4      1     0   7   -2528.5  0      -  +5.726 ...  FAIL no convergence, residual, DNL, INL other
+      A max from 0: the group phase measurement gives no code at n 40
+
+The trim map failed 560 starts at 3 ns and 560 at 8 ns; every one ended
+held at an index where the measurement gives no code, 224 each at indices
+38, 39, 40 and 41 at the maximum figures and 224 at index 81 at the minimum
+figures (1.7 ns starts ending there count as held outside the reference
+code's range, which the map allows)::
+
+    trigger starts inside within outside  held tabled acted failed retrims tables   rounds  spoiled
+         3n   2560    256   2000       0   560      0     0    560   32590   4040    86045        0
+         8n   2560    256   2000       0   560      0     0    560   32588   4037    86075        0
+     170MHz   2560    256      0       0     0      0     0      0       0      0    20160    20160
+    B   B_4        min         3n    1 (39,1)  -   7 held      81 -2363.9     22       8 ...
+      the group phase measurement gives no code at n 81
+
+Every fast-trigger round was spoiled with no retrim or table, no table came
+from a round with a misretimed cell or a trailing-edge count, and the seven
+bad cases of the map were rejected. The measurement forms an arc of
+sixteenths for each of the four PLL B toggles from the first PLL A sampler
+that differs from the first, and takes the code of their common part. In
+this placement the samplers of one toggle lie up to 13 rows apart (the
+eight sampler tiles between rows 31 and 44 of the capture area), and the
+routed paths from one toggle to its samplers differ by 710 to 1,132 ps
+(704 to 929 ps in the designated run of 2bf74a0), so near those offsets the
+four arcs have no sixteenth in common. The engine measures again after
+every retrim and holds every round while no code is given, so a board whose
+group comes to such an offset stops calibrating. The models of release 1.2
+and of the run of 5586388 found no such index on their routes.
+
+A box of rows 36 to 45, columns 4 to 13, for the toggles and samplers
+(``constraints/floorplan.py``) was tried in a designated run; nextpnr's
+strict legaliser had not ended after 15 minutes and the run was stopped, as
+with the retimer boxes above. A second box, rows 28 to 47 and columns 2 to
+14, is described below if its run ended before this record.
+
+The placement pictures ``placement_1_3_a.png`` and ``placement_1_3_b.png``
+are of the committed seed of this run.
+
+First release run, of 5586388
+-----------------------------
 
 ``make full FLOW_JOBS=8`` in a clean clone of 5586388 with build/ empty
 exited 2 after 2,001 s (33 min 21 s).
@@ -140,29 +262,31 @@ misretimed cell or a trailing-edge count (50 s with ten workers)::
 
 The seven bad cases of the map were rejected as they must be.
 
-The placement pictures ``placement_1_3_a.png`` and ``placement_1_3_b.png``
-are of the committed seed of this run.
+The placement pictures of this run were replaced by those of the run of
+cceb794.
 
 Against release 1.2
 -------------------
 
-==================================== ====================== ======================
-Figure                               Release 1.2 (ebaf912)  Release run of 5586388
-==================================== ====================== ======================
-Image A, LUT4 / FF / block RAM       45,762 / 42,763 / 144  45,940 / 43,502 / 144
-Image B, LUT4 / FF / block RAM       44,294 / 31,835 / 139  44,472 / 32,574 / 139
-Worst cap_clk[0] (160 MHz)           164.47 (B 1)           175.32 (B 3)
-Worst bit_clk (160 MHz)              166.44 (A 1)           181.65 (B 1)
-Worst core_clk (80 MHz)              95.39 (A 2)            88.23 (A 4)
-Worst sdram_clk (133.33 MHz)         170.27 (A 3)           170.01 (B 1)
-Worst usb_clk (60 MHz)               105.60 (A 1)           97.36 (A 1)
-Crossings                            all within bound       two over in every run
-Group offset, min to max             +929 to +2,367 ps      +847 to +2,324 ps
-Designated trim, residual            21, 3, -15.8 ps        24, 1, +19.3 ps
-DNL, 20 ps clock spread              0.112 bin              0.103 bin
-Trim map                             0 of 5,120 held (3     failed, 2 inside
-                                     and 8 ns)              starts held at 1.7 ns
-==================================== ====================== ======================
+========================== ====================== ====================== ======================
+Figure                     Release 1.2 (ebaf912)  Run of 5586388         Run of cceb794
+========================== ====================== ====================== ======================
+Image A, LUT4 / FF / RAM   45,762 / 42,763 / 144  45,940 / 43,502 / 144  46,057 / 43,477 / 144
+Image B, LUT4 / FF / RAM   44,294 / 31,835 / 139  44,472 / 32,574 / 139  44,589 / 32,549 / 139
+Worst cap_clk[0] (160)     164.47 (B 1)           175.32 (B 3)           165.56 (A 3)
+Worst bit_clk (160)        166.44 (A 1)           181.65 (B 1)           172.12 (B 3)
+Worst core_clk (80)        95.39 (A 2)            88.23 (A 4)            90.61 (B 4)
+Worst sdram_clk (133.33)   170.27 (A 3)           170.01 (B 1)           165.98 (A 1)
+Worst usb_clk (60)         105.60 (A 1)           97.36 (A 1)            100.63 (B 1)
+Crossings                  all within bound       two over in every run  all within bound
+Group offset, min to max   +929 to +2,367 ps      +847 to +2,324 ps      +722 to +2,159 ps
+Designated trim, residual  21, 3, -15.8 ps        24, 1, +19.3 ps        25, 1, +10.6 ps
+DNL, 20 ps clock spread    0.112 bin              0.103 bin              0.081 bin
+model.selfcal              64 of 64               64 of 64               48 of 64
+Trim map                   0 of 5,120 held (3     failed, 2 inside       failed, 560 starts each
+                           and 8 ns)              starts held at 1.7 ns  at 3 and 8 ns held where
+                                                                         m has no code
+========================== ====================== ====================== ======================
 
 The release 1.2 trim map had the earlier histogram rule and no short pulses
 or fast triggers.
@@ -170,7 +294,7 @@ or fast triggers.
 Not checked
 -----------
 
-No release run was made of the current RTL, so its clocks, crossings and
-trim map over eight runs are not known. The clock arrival at the capture
-cells is assumed, and hold and crossings are judged by the project's own
-tool from the SDF.
+The clock arrival at the capture cells is assumed, and hold and crossings
+are judged by the project's own tool from the SDF. The group phase
+measurement's dead indices are found by the models on the routed delays;
+no simulation of the RTL was run at those offsets.

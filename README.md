@@ -75,45 +75,45 @@ its inputs changes.
 
 ## Status
 
-This README describes release 1.3. Its RTL is that of commit 2bf74a0,
-which every later commit keeps, and each figure names the run that made it.
-Release 1.3 counts every rise of the smoothed word in the
-histograms while the group phase equals a reference code (CAL_REFERENCE),
-spoils a calibration round whose words hold two rises, and counts a
-training without frame as a failed training with its result kept in
-TRAIN_RESULT. It is not closed on the device: the designated run of this
-RTL misses bit_clk (157.21 MHz), so no locks were made from it, and
-`constraints/locks` still holds the locks of commit 5586388, made from the
-designated run of c56aaf5, whose release run met every clock but missed two
-crossing bounds in every run (`runs/flow/release_1_3.rst`, known issue 1).
-Release 1.2 (commit ebaf912) is the last release that closed
+This README describes release 1.3. Its RTL is that of commit c97e288 and its
+locks those of b9b2056, made from the designated run of c97e288; each figure
+names the run that made it. Release 1.3 counts every rise of the smoothed
+word in the histograms while the group phase equals a reference code
+(CAL_REFERENCE), spoils a calibration round whose words hold two rises, and
+counts a training without frame as a failed training with its result kept
+in TRAIN_RESULT. It is not closed on the device: the release run of cceb794
+met every clock, hold and crossing bound in all eight runs with the shell
+identical in both images, but on its routes the group phase measurement
+gives no code at a few trim offsets, where the engine stops, so
+`model.selfcal` and the trim map failed (`runs/flow/release_1_3.rst`, known
+issue 1). Release 1.2 (commit ebaf912) is the last release that closed
 (`runs/flow/release_1_2.rst`).
 
 | Target | State | Figure and run |
 |---|---|---|
-| Both images at full size | met | A: 45,940 TRELLIS_COMB, 43,502 FF, 144 block RAMs, 8 multipliers; B: 44,472, 32,574, 139, 8 (release run of 5586388). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
-| Every clock met on the committed seed and one of three others, hold too, both images | open | Release run of 5586388: every clock and hold met in all eight runs (worst cap_clk[0] 175.32, bit_clk 181.65, core_clk 88.23 MHz). Designated run of the current RTL 2bf74a0: bit_clk 157.21 MHz against 160 (known issue 1) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | open | Release run of 5586388: two bounds missed in every run (round length into the loads 7.001 ns against 6.250 ns, retimer differential 2.11 ns against 1.56 ns). Designated run of 2bf74a0 with the retimer area: hold and every crossing pass, differential 1.316 ns (`runs/flow/release_1_3.rst`) |
-| Shell placed once and locked, identical in both images | met for release 1.2 | Release 1.2 run of ebaf912; not shown for the current RTL, which has no locks of its own |
-| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread (release run of 5586388, `model.capture`) |
-| Group residual within the 40 ps budget | met in the model on the routes of 5586388 | Designated trim of c56aaf5 TRIM_C 24, TRIM_D 1: +19.3 ps at nextpnr's maximum figures. The trim map of the 5586388 routes with the current engine rule passes: every start inside the reference code's range within 40 ps with 1.7 ns pulses, every start within 40 ps with 3 and 8 ns, 164 of 2,560 starts at 1.7 ns held with no table outside the range, every round of 165, 170 and 200 MHz triggers spoiled (model run of 19fcb76, `runs/flow/release_1_3.rst`) |
-| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.103 bin with the assumed 20 ps clock spread (release run of 5586388, `model.capture`); `model.selfcal` 64 of 64 cases on the same runs |
-| Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model | 97 of 97 top-level cases pass on the RTL of 2bf74a0, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed (34 frames compared); `full/cal_power_up_sweep_a` and `full/retime/power_up_in_window_k16_a`: `cal_power_up_sweep_a` (k 16, 4.03 M edges) passed with its table at 50.46 ms after 15 retrims, group 19.4 ps off (7,141 s); the routed-cell case at k 16 had not ended at landing (40.5 ms simulated, 12 retrims, no table yet, the case waits up to 90 ms) (`runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` (200 seeds at each of three settings) runs in CI; trim map above; statistics in `doc/calibration.rst` |
-| Per-lane ADC training on the test pattern, training faults visible to the host | met in simulation | `train_frame_lane_a` and `_b` (a stuck frame lane to the fault and back, named in TRAIN_RESULT), `train_result_reads_a`, and `train_core_sweep_a`, `_check_a` and `_wait_a` (a core reset alone at each step, never acquiring on the test pattern), with the earlier training cases among the 97 of 97 cases of 2bf74a0 (`runs/sim/release_1_3_cases.rst`) |
+| Both images at full size | met | A: 46,057 TRELLIS_COMB, 43,477 FF, 144 block RAMs, 8 multipliers; B: 44,589, 32,549, 139, 8 (release run of cceb794). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
+| Every clock met on the committed seed and one of three others, hold too, both images | met | Release run of cceb794: every clock and hold met in all eight runs (worst cap_clk[0] 165.56, bit_clk 172.12, core_clk 90.61, sdram_clk 165.98 MHz; hold slack 0.358 ns) (`runs/flow/release_1_3.rst`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | Release run of cceb794: every crossing within its bound in all eight runs, the closest the bit clock retimer's differential, 1.463 ns against 1.560 ns (B 4) |
+| Shell placed once and locked, identical in both images | met | Release run of cceb794 with the locks of b9b2056: shell placement identical in both images (`flow/check_runs.py`) |
+| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread, 0 ps between images (release run of cceb794, `model.capture`) |
+| Group residual within the 40 ps budget, calibration from every start on the routed delays | open | Designated trim of c97e288 TRIM_C 25, TRIM_D 1: +10.6 ps at nextpnr's maximum figures. On the routes of cceb794 the group phase measurement gives no code at trim indices 38 to 41 (maximum figures) and 81 (minimum), where the engine stops: `model.selfcal` 48 of 64 cases, and the trim map failed 560 starts each at 3 and 8 ns; every other start converged or held as allowed, and every fast-trigger round was spoiled (known issue 1) |
+| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.081 bin with the assumed 20 ps clock spread, INL with the other image's table 0.020 bin (release run of cceb794, `model.capture`) |
+| Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model, except at the dead trim indices of known issue 1 | 97 of 97 top-level cases pass on the RTL of c97e288, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed; `make sim-full` on c97e288: `cal_power_up_sweep_a` (k 16) table at 50.46 ms after 15 retrims, group 19.4 ps off (4,272.7 s), and the routed-cell case `power_up_in_window_k16_a` table at 54.7 ms after 17 retrims, group -5.6 ps off, 840 frames (`runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` runs in CI; statistics in `doc/calibration.rst` |
+| Per-lane ADC training on the test pattern, training faults visible to the host | met in simulation | `train_frame_lane_a` and `_b`, `train_result_reads_a`, and `train_core_sweep_a`, `_check_a` and `_wait_a`, with the earlier training cases among the 97 of 97 cases of c97e288; `make unit-capture` (`runs/sim/release_1_3_cases.rst`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
-| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on 2bf74a0: re-arm 186.8 to 528.3 us after the lock returns, each PLL and frame lock, both variants, with pattern training and the engine enabled in `rearm_train_a` and `_b`; 638.8 and 860.1 us with one and three failed trainings; 748.6 us after a frame lane that returns after two failed trainings; 1,858.9 us through the training fault, a listed miss (known issue 6, `runs/sim/release_1_3_cases.rst`) |
-| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on 2bf74a0: rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.38 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_3_cases.rst`) |
+| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on c97e288: re-arm 186.8 to 528.5 us after the lock returns, each PLL and frame lock, both variants, with pattern training and the engine enabled in `rearm_train_a` and `_b`; 638.8 and 860.1 us with one and three failed trainings; 748.6 us after a frame lane that returns after two failed trainings; 1,858.9 us through the training fault, a listed miss (known issue 6, `runs/sim/release_1_3_cases.rst`) |
+| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on c97e288: rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.38 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_3_cases.rst`) |
 | Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (661 passed, CI run of 4eba2ef); the engine RTL matches the model's round vectors and reference sequence in `make unit-cal` |
-| Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist`: `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught (18 and 13 differences) (run of 2bf74a0) |
-| Top-level testbench | met | 97 of 97 cases, the two routed-cell cases and the must-fail case in the CI run of 4eba2ef; 97 of 97 in the run of 2bf74a0 with seven jobs (`runs/sim/release_1_3_cases.rst`) |
-| Line coverage of the RTL at 90% | met | 95.0%, 3,955 of 4,163 lines over the 97 cases, RTL 2bf74a0 (`runs/sim/release_1_3_cases.rst`) |
-| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of 2bf74a0 (`runs/sim/release_1_3_cases.rst`) |
-| Four-state run shows no unknown control output after reset | met | `make sim-4state` on 2bf74a0 (`runs/sim/release_1_3_cases.rst`) |
+| Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist` on the RTL of c97e288: `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught (18 and 13 differences) |
+| Top-level testbench | met | 97 of 97 cases, the two routed-cell cases and the must-fail case on the RTL of c97e288 with ten jobs (16 min 53 s, `runs/sim/release_1_3_cases.rst`) |
+| Line coverage of the RTL at 90% | met | 95.1%, 3,995 of 4,203 lines over the 97 cases, RTL c97e288 (`runs/sim/release_1_3_cases.rst`) |
+| Smoke test on the synthesized netlist | open | running on c97e288 when this README was written; smoke_a and smoke_b passed on the netlists of 2bf74a0 (`runs/sim/release_1_3_cases.rst`) |
+| Four-state run shows no unknown control output after reset | open | running on c97e288 when this README was written; passed on 2bf74a0 |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
 | Planted faults caught by CI | met | 6 of 6 rows caught in the CI run of 4eba2ef (`runs/faults/planted.rst`) |
-| Bitstream packs | met | ecppack wrote the bitstreams of all eight runs of the release run of 5586388; `make pack` packs both images in CI |
+| Bitstream packs | met | ecppack wrote the bitstreams of all eight runs of the release run of cceb794; `make pack` packs both images in CI |
 | CI within twenty minutes | open | 22 min 48 s (exit 0) for a clean checkout of bc99957 with two sign-off runs beside it; 27 min 57 s for 4eba2ef with six more jobs beside it (`runs/ci/clean_checkout.rst`, known issue 14) |
 
 ## Known issues
@@ -122,19 +122,24 @@ Each item is open and gives its reason. Closed items are in the run records
 of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
 `runs/faults/planted.rst`).
 
-1. **Release 1.3 is not closed.** The designated run of 2bf74a0 with the
-   retimer area (d19fcc0) misses bit_clk at 157.21 MHz on the training
-   state machine, seven LUT levels from a state register back to the state
-   with 4.71 ns of route. bit_clk reached 187.37 and 179.82 MHz in the
-   designated runs of c56aaf5 and 1acb492, so the path depends on the
-   placement. No fix was tried. Each earlier run of this release missed a
-   different target, which was fixed before the next: the histogram enable
-   (ec3f0de), two crossing bounds and two trim map starts in the release
-   run of 5586388, and the carry path of the round loads (1acb492).
-   Retimer areas other than rows 52 to 84 never left nextpnr's strict
-   legaliser, for a reason not found. The committed locks are those of
-   c56aaf5, which do not match the shell netlist of the current RTL, so
-   `make full` was not run on it.
+1. **Release 1.3 is not closed: the group phase measurement has dead trim
+   indices on the routes of cceb794.** The measurement takes, for each of
+   the four PLL B toggles, the arc of sixteenths between the PLL A samplers
+   that see its flip, and gives the code of the arcs' common part. In the
+   locked placement of b9b2056 the samplers of one toggle lie up to 13 rows
+   apart and its routed paths differ by up to 1.13 ns, so at trim indices 38
+   to 41 (nextpnr's maximum figures) and 81 (minimum) the arcs have nothing
+   in common and no code is given. The engine measures again after every
+   retrim and holds every round while it has no code, so a group that
+   reaches such an index stops calibrating: `model.selfcal` 48 of 64 cases
+   and 560 of 2,560 trim map starts each at 3 and 8 ns end there (release
+   run of cceb794, `runs/flow/release_1_3.rst`). The same run meets every
+   clock, hold and crossing bound. A phase box of rows 36 to 45 for the
+   toggles and samplers did not leave nextpnr's strict legaliser in 15
+   minutes. Neither an engine that steps past an index without a code nor
+   a measurement that tolerates the spread has been tried. Earlier runs of
+   this release each missed a different target, fixed before the next
+   (review rows AW to BA).
 2. **Tap retimer margins and the group phase.** The tap hop passes rule C
    at all 160 trim offsets in the routed runs, but its margins are well
    below the design's quarter period, and m is read through the routed
@@ -212,7 +217,3 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     and 50 minutes more than in release 1.2 (the training fault and short
     pulse cases run 190 to 530 s each), and the last of them end about 22
     minutes in with twelve jobs. No change was tried.
-15. **One sign-off run had not ended.** `full/retime/power_up_in_window_k16_a`
-    (`make sim-full`, routed cells, k 16) was at 40.5 ms of simulated time
-    with 12 retrims and no table after two hours of wall time when this
-    release was written; its result is not known.

@@ -15,8 +15,9 @@ eight bitstreams, but ``model.selfcal`` failed 16 of 64 cases and the trim
 map failed 560 starts each at 3 and 8 ns: on its routed toggle paths the
 group phase measurement gives no code at trim indices 38 to 41 at nextpnr's
 maximum figures and 81 at its minimum figures, and the engine stops there.
-A phase box for the toggles and samplers was tried once; its designated
-run did not leave nextpnr's strict legaliser.
+Two boxes for the toggles and samplers were tried in designated runs: one
+did not leave nextpnr's strict legaliser, and the other left the toggle path
+spread and the dead indices as they were.
 
 Designated runs
 ---------------
@@ -184,11 +185,18 @@ every retrim and holds every round while no code is given, so a board whose
 group comes to such an offset stops calibrating. The models of release 1.2
 and of the run of 5586388 found no such index on their routes.
 
-A box of rows 36 to 45, columns 4 to 13, for the toggles and samplers
-(``constraints/floorplan.py``) was tried in a designated run; nextpnr's
+Two boxes for the toggles and samplers were tried in designated runs of
+c97e288, neither committed. With rows 36 to 45, columns 4 to 13, nextpnr's
 strict legaliser had not ended after 15 minutes and the run was stopped, as
-with the retimer boxes above. A second box, rows 28 to 47 and columns 2 to
-14, is described below if its run ended before this record.
+with the retimer boxes above. With rows 28 to 47, columns 2 to 14, the
+designated run met every clock (cap_clk[0] 170.39, bit_clk 181.98, core_clk
+89.01 MHz), hold and every crossing (residual -1.1 ps), but the paths from a
+toggle to its samplers still differed by 743 to 1,140 ps, and the trim map
+on its routes (the designated run taken for both images, a probe and not a
+release check) held 280 of 640 starts each at 3 and 8 ns at indices 49 to 54
+(maximum figures) and 91 to 94 (minimum) where no code is given. The spread
+comes from the routes between sampler tiles that each take one clock and
+edge, not from the box, so the locks of b9b2056 were kept.
 
 The placement pictures ``placement_1_3_a.png`` and ``placement_1_3_b.png``
 are of the committed seed of this run.

@@ -60,7 +60,7 @@ rate_a                         pass   12     7,500      39.38 MB/s 623.5 s
 rate_b                         pass   20     3,140      39.26 MB/s 531.6 s
 cal_power_up_formula_a         pass   0      480,000    n/a        483.2 s
 cal_power_up_sweep_a           pass   0      4,030,620  n/a        4,272.7 s
-retime/power_up_in_window_k16  pass   840    4,405,342  n/a        5,676 s (sim)
+retime/power_up_in_window_k16  pass   840    4,405,342  n/a        6,225.2 s
 ============================== ====== ====== ========== ========== ===========
 
 No sample beat was missing in either rate case (672,629 and 550,208 beats
@@ -68,7 +68,7 @@ since the epoch). The formula case retrimmed once and ended 6.2 ps off. The
 power-up sweep (k 16) loaded its table at 50.46 ms after 15 retrims with
 group b 19.4 ps off, as on 2bf74a0, and its calibration check passed. The
 routed-cell case at k 16 (``power_up_in_window_k16_a``) simulated 55 ms in
-5,676 s: 17 retrims, group b -5.6 ps off, 840 frames compared; its calibration check was still running when this record was written. On
+5,676 s: 17 retrims, group b -5.6 ps off, 840 frames compared, and its calibration check passed (first table 54,665.7 us after the epoch, 6,225.2 s with the check). On
 the RTL of 2bf74a0 the same case passed in 8,692 s (table at 54.67 ms after
 the epoch, 17 retrims, -5.6 ps, 840 frames, calibration check passed).
 

@@ -134,10 +134,13 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
    reaches such an index stops calibrating: `model.selfcal` 48 of 64 cases
    and 560 of 2,560 trim map starts each at 3 and 8 ns end there (release
    run of cceb794, `runs/flow/release_1_3.rst`). The same run meets every
-   clock, hold and crossing bound. A phase box of rows 36 to 45 for the
-   toggles and samplers did not leave nextpnr's strict legaliser in 15
-   minutes. Neither an engine that steps past an index without a code nor
-   a measurement that tolerates the spread has been tried. Earlier runs of
+   clock, hold and crossing bound. Two boxes for the toggles and samplers
+   were tried: rows 36 to 45 did not leave nextpnr's strict legaliser in 15
+   minutes, and rows 28 to 47 met every clock and crossing but left the
+   path spread at 1.14 ns and dead indices at 49 to 54 and 91 to 94 (a
+   probe on its designated routes). Neither an engine that steps past an
+   index without a code nor a measurement that tolerates the spread has
+   been tried. Earlier runs of
    this release each missed a different target, fixed before the next
    (review rows AW to BA).
 2. **Tap retimer margins and the group phase.** The tap hop passes rule C

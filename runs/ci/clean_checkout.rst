@@ -5,6 +5,24 @@ Release 1.3
 -----------
 
 ``env -i PATH=$PATH HOME=<empty folder> CI=true bash .ci/run`` was run in a
+fresh clone of commit 2b4a8d4 (RTL of c97e288, testbench at -O2) with an
+empty build folder, with the two netlist builds of ``make sim-netlist`` (two
+cores) beside it. It exited 0 after 1,293 s (21 min 33 s), over the
+twenty-minute aim (README known issue 14)::
+
+    97 of 97 cases pass
+    2 of 2 cases pass
+    edge_lane_nowords_a failed as it must: frame 1 word
+    661 passed in 163.34s (0:02:43)
+    6 passed, 0 failed
+
+The testbench builds ended 5 min 25 s in, the last top-level case 16 min
+42 s in, and the planted faults, whose two smoke rows build the testbench
+again, 21 min 33 s in. An earlier run of the same commit, with a designated
+run, the trim map probe and the netlist synthesis beside it, exited 0 after
+1,711 s.
+
+``env -i PATH=$PATH HOME=<empty folder> CI=true bash .ci/run`` was run in a
 fresh clone of commit bc99957 (RTL of 2bf74a0) with an empty build folder,
 with the power-up sweep and the routed-cell case of ``make sim-full`` on one
 core each beside it. It exited 0 after 1,368 s (22 min 48 s), over the

@@ -57,5 +57,6 @@ RTL) every row was caught::
     fault 6: caught by 'make unit-retime' (exit 2)
     6 passed, 0 failed
 
-The CI run of 1deb435 (release 1.2) gave the same six lines.
+The CI runs of 1deb435 (release 1.2) and 2b4a8d4 (RTL of c97e288) gave the
+same six lines.
 

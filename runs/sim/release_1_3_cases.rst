@@ -115,4 +115,12 @@ target 90 %; 95.0 % on 2bf74a0)::
     rtl/shell/trigger.sv          281 /    295    95.3 %
     total                        3995 /   4203    95.1 %  (target 90 %, 97 runs)
 
-``make sim-netlist`` and ``make sim-4state`` on c97e288 were still running when this record was written.
+``make sim-netlist`` synthesized c97e288 and ran smoke_a and smoke_b on the
+netlists of both images: both pass (95.9 s and 97.8 s; 3,292 s with the
+builds, which now compile at -O2). ``make sim-4state`` failed in Icarus
+elaboration::
+
+    rtl/shell/adc_rx.sv:818: error: Unable to bind wire/reg/memory `was_loading' in `tb_4state.dut.shell.adc_rx'
+
+The one-hot state check reads ``was_loading`` above its declaration, which
+Verilator accepts. It passed on 2bf74a0 (README known issue 15).

@@ -103,18 +103,18 @@ issue 1). Release 1.2 (commit ebaf912) is the last release that closed
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
 | Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on c97e288: re-arm 186.8 to 528.5 us after the lock returns, each PLL and frame lock, both variants, with pattern training and the engine enabled in `rearm_train_a` and `_b`; 638.8 and 860.1 us with one and three failed trainings; 748.6 us after a frame lane that returns after two failed trainings; 1,858.9 us through the training fault, a listed miss (known issue 6, `runs/sim/release_1_3_cases.rst`) |
 | 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on c97e288: rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.38 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_3_cases.rst`) |
-| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (661 passed, CI run of 4eba2ef); the engine RTL matches the model's round vectors and reference sequence in `make unit-cal` |
+| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (661 passed, CI run of 2b4a8d4); the engine RTL matches the model's round vectors and reference sequence in `make unit-cal` |
 | Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist` on the RTL of c97e288: `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught (18 and 13 differences) |
 | Top-level testbench | met | 97 of 97 cases, the two routed-cell cases and the must-fail case on the RTL of c97e288 with ten jobs (16 min 53 s, `runs/sim/release_1_3_cases.rst`) |
 | Line coverage of the RTL at 90% | met | 95.1%, 3,995 of 4,203 lines over the 97 cases, RTL c97e288 (`runs/sim/release_1_3_cases.rst`) |
-| Smoke test on the synthesized netlist | open | running on c97e288 when this README was written; smoke_a and smoke_b passed on the netlists of 2bf74a0 (`runs/sim/release_1_3_cases.rst`) |
-| Four-state run shows no unknown control output after reset | open | running on c97e288 when this README was written; passed on 2bf74a0 |
+| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of c97e288 (`make sim-netlist`, 3,292 s, `runs/sim/release_1_3_cases.rst`) |
+| Four-state run shows no unknown control output after reset | open | `make sim-4state` on c97e288 fails in Icarus elaboration: a simulation-only check in `rtl/shell/adc_rx.sv` uses `was_loading` before its declaration (known issue 15); passed on 2bf74a0 |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
-| Planted faults caught by CI | met | 6 of 6 rows caught in the CI run of 4eba2ef (`runs/faults/planted.rst`) |
+| Planted faults caught by CI | met | 6 of 6 rows caught in the clean-checkout CI run of 2b4a8d4 (`runs/faults/planted.rst`) |
 | Bitstream packs | met | ecppack wrote the bitstreams of all eight runs of the release run of cceb794; `make pack` packs both images in CI |
-| CI within twenty minutes | open | 22 min 48 s (exit 0) for a clean checkout of bc99957 with two sign-off runs beside it; 27 min 57 s for 4eba2ef with six more jobs beside it (`runs/ci/clean_checkout.rst`, known issue 14) |
+| CI within twenty minutes | open | 21 min 33 s (exit 0) for a clean checkout of 2b4a8d4 with two netlist builds beside it, against 22 min 48 s for bc99957 (`runs/ci/clean_checkout.rst`, known issue 14) |
 
 ## Known issues
 
@@ -215,8 +215,15 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     expander takes the last CAL_REFERENCE that a case writes for the host
     histogram lines.
 14. **CI takes longer than twenty minutes.** The clean-checkout run of
-    bc99957 took 22 min 48 s with two single-core simulations beside it. The
-    97 top-level cases take about 185 minutes of CPU time, about nine cases
-    and 50 minutes more than in release 1.2 (the training fault and short
-    pulse cases run 190 to 530 s each), and the last of them end about 22
-    minutes in with twelve jobs. No change was tried.
+    2b4a8d4 took 21 min 33 s with two netlist builds beside it. The cases
+    now run at -O2 (7,091 s of case time against 11,943 s) and end 16 min
+    42 s in, but the testbench builds take 5 min 25 s at -O2 and the planted
+    faults, whose two smoke rows each build the testbench again, end 4 min
+    51 s after the cases. Building the fault rows' testbenches at -Os or
+    starting the faults with the cases has not been tried.
+15. **The four-state run fails to elaborate on c97e288.** A simulation-only
+    check added to `rtl/shell/adc_rx.sv` reads `was_loading` above its
+    declaration; Verilator accepts it and Icarus does not. Moving the
+    declaration changes the shell netlist file that the locks are keyed to,
+    so it was left for the next designated run. `make sim-4state` passed on
+    2bf74a0.

@@ -188,6 +188,13 @@ def arc_code(arc):
     return (upper - three) % CODES
 
 
+def widen(arc):
+    """An arc with one sixteenth added at each end, as ets_group_phase widens each toggle's arc when the four
+    arcs have nothing in common: the routed paths of one toggle to its eight samplers differ, so a sampler can
+    see a flip up to about 3/16 later than another, and the widened arcs still meet near the phase."""
+    return frozenset((p + step) % CODES for p in arc for step in (-1, 0, 1))
+
+
 def phase_codes(phase, spread, setup, hold, paths=None, figure="max"):
     """Codes m that the group phase measurement can give for the cap_clk[4] rising edge at phase sixteenths
     after cap_clk[0] rising. Samples whose setup and hold window holds a toggle's flip are taken either way.
@@ -211,6 +218,8 @@ def phase_codes(phase, spread, setup, hold, paths=None, figure="max"):
     codes = set()
     for choice in itertools.product(*bounds):
         code = arc_code(frozenset.intersection(*choice))
+        if code is None:
+            code = arc_code(frozenset.intersection(*(widen(arc) for arc in choice)))
         if code is not None:
             codes.add(code)
     return sorted(codes)

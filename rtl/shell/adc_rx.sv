@@ -158,6 +158,7 @@ module ets_adc_rx
   logic              retrain, bit_trained, bit_lock, pattern_failed, training_failed;
   logic [3:0]        failures;
   logic              training_fault, training_start, retry_due, train_done, in_training, in_progress;
+  logic              was_loading;
   logic [1:0]        train_cause;
   logic [ADCS-1:0]   missing_frames;
   logic              hold;
@@ -822,8 +823,6 @@ module ets_adc_rx
 `endif
 
   // a training is counted when the state machine returns to its first state
-  logic was_loading;
-
   // a training starts in the cycle after T_HOLD is left for T_LOAD, the only way into T_LOAD, so
   // its strobe is registered from that transition; simulation checks it against the state change
 

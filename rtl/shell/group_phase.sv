@@ -58,9 +58,9 @@ module ets_group_phase #(
   // phase estimate
   // toggle k flips once a period, at phi + k sixteenths. the first instant whose sample differs from
   // instant 0 bounds the flip to the interval that ends there, or to 11..16 when none differs. each
-  // interval is a constant span of sixteenths with 16 folded onto 0, moved back by k. the four spans
-  // meet in an arc of at most 2/16 (the instants 4 and 12 are the only gaps), and m is taken at its
-  // middle, or at its later end when it is 1/16 long.
+  // interval is a constant span of sixteenths with 16 folded onto 0, moved back by k. with every flip
+  // seen at its clock edge the four spans meet in an arc of at most 2/16 (the instants 4 and 12 are
+  // the only gaps), and m is taken at its middle, or at its later end when it is 1/16 long.
   function automatic logic [15:0] flip_arc(input logic [7:0] samples, input int k);
     logic [7:1]  differs;
     logic [15:0] span;
@@ -76,14 +76,24 @@ module ets_group_phase #(
     return (span >> k) | (span << (16 - k));
   endfunction
 
-  logic [3:0][15:0] arcs;
+  // widened arcs
+  // the routed paths of one toggle to its eight samplers differ, so one sampler can see a flip up to
+  // about 3/16 later than another and the four arcs can have nothing in common. each arc is then
+  // widened by 1/16 at both ends and m is taken from the common part of the widened arcs, which lies
+  // next to the phase that the toggles' routes show. the timing check of the tap hop judges every m
+  // within 1/16 of that phase either way.
+  function automatic logic [15:0] widen(input logic [15:0] arc);
+    return arc | {arc[14:0], arc[15]} | {arc[0], arc[15:1]};
+  endfunction
+
+  logic [3:0][15:0] arcs, wide_arcs;
   logic [3:0]       running;
-  logic [15:0]      common;
+  logic [15:0]      common, wide_common;
   logic             running_all;
 
   for (genvar k = 0; k < 4; k++) begin : toggle_arc
     logic [7:0]  samples, earlier;
-    logic [15:0] arc;
+    logic [15:0] arc, wide_arc;
     logic        changed;
 
     for (genvar i = 0; i < 8; i++) begin : sample
@@ -92,49 +102,67 @@ module ets_group_phase #(
     end
 
     always_ff @(posedge cap_clk[0]) begin
-      arc     <= flip_arc(samples, k);
-      changed <= samples != earlier;
+      arc      <= flip_arc(samples, k);
+      wide_arc <= widen(flip_arc(samples, k));
+      changed  <= samples != earlier;
     end
 
-    assign arcs[k]    = arc;
-    assign running[k] = changed;
+    assign arcs[k]      = arc;
+    assign wide_arcs[k] = wide_arc;
+    assign running[k]   = changed;
   end
 
   always_ff @(posedge cap_clk[0]) begin
     common      <= arcs[0] & arcs[1] & arcs[2] & arcs[3];
+    wide_common <= wide_arcs[0] & wide_arcs[1] & wide_arcs[2] & wide_arcs[3];
     running_all <= &running;
   end
 
-  // m is the later end of the arc, less one when the arc is 3/16 long. the end, its index and the
-  // result are registered in turn, so each stage has a few LUT levels.
-  logic [15:0] ending, ending_q;
-  logic        three, three_q, three_r, usable_q, usable;
+  // m is the later end of the arc, less one when the arc is 3/16 or more long. the arc is the common
+  // part of the four arcs, or of the widened arcs when that has no end. the ends, the choice, the
+  // index and the result are registered in turn, so each stage has a few LUT levels.
+  logic [15:0] ending, wide_ending, ending_q, wide_ending_q, ending_r;
+  logic        three, wide_three, three_q, wide_three_q, three_r, three_s;
+  logic        running_q, narrow_q, wide_q, usable_r, usable;
   logic [3:0]  upper, upper_q;
 
   always_comb begin
-    three = 1'b0;
+    three      = 1'b0;
+    wide_three = 1'b0;
     for (int p = 0; p < 16; p++) begin
-      ending[p] = common[p] & !common[(p + 1) % 16];
-      three = three | (common[(p + 15) % 16] & common[p] & common[(p + 1) % 16]);
+      ending[p]      = common[p] & !common[(p + 1) % 16];
+      wide_ending[p] = wide_common[p] & !wide_common[(p + 1) % 16];
+      three      = three | (common[(p + 15) % 16] & common[p] & common[(p + 1) % 16]);
+      wide_three = wide_three | (wide_common[(p + 15) % 16] & wide_common[p] & wide_common[(p + 1) % 16]);
     end
   end
 
   always_ff @(posedge cap_clk[0]) begin
-    ending_q <= ending;
-    three_q  <= three;
-    usable_q <= running_all && ending != '0;
+    ending_q      <= ending;
+    wide_ending_q <= wide_ending;
+    three_q       <= three;
+    wide_three_q  <= wide_three;
+    narrow_q      <= ending != '0;
+    wide_q        <= wide_ending != '0;
+    running_q     <= running_all;
+  end
+
+  always_ff @(posedge cap_clk[0]) begin
+    ending_r <= narrow_q ? ending_q : wide_ending_q;
+    three_r  <= narrow_q ? three_q : wide_three_q;
+    usable_r <= running_q && (narrow_q || wide_q);
   end
 
   always_comb begin
     upper = '0;
     for (int p = 0; p < 16; p++)
-      if (ending_q[p]) upper = upper | 4'(p);
+      if (ending_r[p]) upper = upper | 4'(p);
   end
 
   always_ff @(posedge cap_clk[0]) begin
     upper_q <= upper;
-    three_r <= three_q;
-    usable  <= usable_q;
+    three_s <= three_r;
+    usable  <= usable_r;
   end
 
   // measurement after each lock of pll b
@@ -165,7 +193,7 @@ module ets_group_phase #(
         P_TAKE: begin
           wait_count <= '0;
           if (usable) begin
-            group_phase <= upper_q - 4'(three_r);
+            group_phase <= upper_q - 4'(three_s);
             phase_state <= P_FLUSH;
           end
         end

@@ -68,15 +68,21 @@ module tb_group_phase;
 
   // offset sets
   // index 0 to 3 are a_0 to a_3 and 4 to 7 are b_0 to b_3, in ps
-  localparam int SETS = 5;
+  localparam int SETS = 7;
 
-  string set_name [SETS] = '{"zero", "alternating", "ramp", "opposed ramps", "split"};
+  // the last two sets move the toggles against each other by up to 600 ps, as routed toggle paths of
+  // different lengths do, so that at some phases the four arcs have nothing in common and m must come
+  // from the widened arcs. without them the measurement is never valid there.
+  string set_name [SETS] = '{"zero", "alternating", "ramp", "opposed ramps", "split", "skewed toggles",
+                             "reversed skew"};
   real   set_spread [SETS][8] = '{
     '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0},
     '{10.0, -10.0, 10.0, -10.0, 10.0, -10.0, 10.0, -10.0},
     '{-10.0, -7.0, -4.0, -1.0, 1.0, 4.0, 7.0, 10.0},
     '{-10.0, -3.0, 3.0, 10.0, 10.0, 3.0, -3.0, -10.0},
-    '{10.0, 10.0, 10.0, 10.0, -10.0, -10.0, -10.0, -10.0}
+    '{10.0, 10.0, 10.0, 10.0, -10.0, -10.0, -10.0, -10.0},
+    '{0.0, 0.0, 0.0, 0.0, 300.0, 100.0, -100.0, -300.0},
+    '{0.0, 0.0, 0.0, 0.0, -300.0, -100.0, 100.0, 300.0}
   };
 
   // the specification's 1/16 holds for ideal clocks. each a_j moves a sampling instant and each b_k a
@@ -154,7 +160,8 @@ module tb_group_phase;
   // sweep
   // the whole period in steps of 1/64 of a sixteenth, then steps of 1 ps within 24 ps of every
   // sixteenth. the toggles can disagree on which side of an instant they flip wherever phi is
-  // within the largest spread (20 ps) of a sixteenth, so the fine steps go past it.
+  // within the largest spread of a sixteenth (20 ps in the first five sets), so the fine steps go
+  // past it.
   initial begin
     repeat (4) @(posedge clocks[0]);
     #100;

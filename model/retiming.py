@@ -247,6 +247,25 @@ def measure(offset_ps, spread, setup_ps, hold_ps, paths=None, figure="max"):
     return whole, found
 
 
+def judged_codes(offset_ps, spread, paths, setup_ps=0.0, hold_ps=0.0):
+    """Codes m that the tap hop check of flow/check_hold.py judges at a group offset: every m within 1/16 of
+    the phases that the toggles' routes show at either figure, their setup and hold included, or of the phase
+    itself with the given setup and hold for a run without toggle paths. The check takes its clocks at their
+    nominal edges, so the window here is widened by the in-group clock spread that the measurement is given.
+    Every code that the measurement gives must lie among them, or the tap that it chooses has had no timing
+    check."""
+    phase = 4 * BIN_PS + offset_ps + spread[4]
+    fraction = (phase - math.floor(phase / CAPTURE_PERIOD_PS) * CAPTURE_PERIOD_PS) / BIN_PS
+    allowance = (max(spread) - min(spread)) / BIN_PS
+    seen = [fraction - hold_ps / BIN_PS, fraction + setup_ps / BIN_PS] if paths is None else []
+    for path in (paths or {}).values():
+        early = path.data_ps["min"] + path.launch_ps["min"] - path.capture_ps["max"] - path.hold_ps
+        late = path.data_ps["max"] + path.launch_ps["max"] - path.capture_ps["min"] + path.setup_ps
+        seen += [fraction + early / BIN_PS, fraction + late / BIN_PS]
+    low, high = min(seen) - allowance, max(seen) + allowance
+    return {m % CODES for m in range(math.floor(low) - 2, math.ceil(high) + 3) if low - 1 <= m <= high + 1}
+
+
 def aperture(registers):
     group_a = [register for j, register in enumerate(registers) if j not in PLL_B_INSTANTS]
     return max(register.setup_ps for register in group_a), max(register.hold_ps for register in group_a)

@@ -374,6 +374,24 @@ def reference_range(arguments):
     return found
 
 
+# every code that the measurement can give, at every group offset in RANGE_STEP_PS steps over the period, must
+# lie in the window that the tap hop check judges, or its tap has had no timing check. a run without toggle
+# paths is judged at the clock edges, as its measurement is
+def tap_window(arguments):
+    folder, figure, spread_ps = arguments
+    run = selfcal.load_run(folder)
+    spread = retiming.spread_offsets(spread_ps)
+    aperture = retiming.aperture(run.retiming[0])
+    outside = []
+    period = retiming.CAPTURE_PERIOD_PS
+    for offset in numpy.arange(-period / 2, period / 2, RANGE_STEP_PS):
+        judged = retiming.judged_codes(float(offset), spread, run.toggles, *aperture)
+        codes = {code for _, code in retiming.alignments(run.retiming[0], float(offset), spread_ps, run.toggles,
+                                                          figure)}
+        outside += [(float(offset), code, sorted(judged)) for code in sorted(codes - judged)]
+    return run.image, run.path.name, figure, outside
+
+
 def range_lines(ranges):
     lines = [f"{'img':<3} {'run':<10} {'figure':<6} {'ref':>3} {'possible from':>13} {'to':>8} {'certain from':>12} "
              f"{'to':>8} {'elsewhere':>9} {'passed':>6} {'m 4 from':>8} {'to':>8} {'passed':>6}"]
@@ -567,6 +585,8 @@ def main(argv=None):
         found = pool.map(task, tasks, chunksize=1)
         ranges = pool.map(reference_range, [(folder, figure, args.spread_ps) for folder in folders
                                             for figure in selfcal.CORNERS], chunksize=1)
+        windows = pool.map(tap_window, [(folder, figure, args.spread_ps) for folder in folders
+                                        for figure in selfcal.CORNERS], chunksize=1)
     results = [case for cases, _ in found for case in cases]
     rates = {(arguments[2], arguments[1]): rate for arguments, (_, rate) in zip(tasks, found) if rate is not None}
     elapsed = time.monotonic() - begin
@@ -608,6 +628,10 @@ def main(argv=None):
                      "each rule there (fewest hits, most spoiled words, trailing-edge and double counts)")
         lines += rate_lines(rates)
 
+    beyond = [(image, name, figure, entry) for image, name, figure, outside in windows for entry in outside]
+    lines.append(f"codes of the measurement outside the window that the tap hop check judges, at every group "
+                 f"offset in {RANGE_STEP_PS:g} ps steps: {len(beyond)} on {len(windows)} run figures")
+
     pulses = [case for case in results if case.frequency_mhz is None]
     fewest = [case.fewest for case in pulses if case.fewest is not None]
     if pulses:
@@ -629,6 +653,9 @@ def main(argv=None):
                      f"({trim_c},{trim_d}): {reason}")
     if len(failed) > FAILURE_LINES:
         lines.append(f"FAIL and {len(failed) - FAILURE_LINES} more")
+    for image, name, figure, (offset, code, judged) in beyond[:FAILURE_LINES]:
+        lines.append(f"FAIL window {image} {name} {figure} offset {offset:+.0f} ps: m {code} lies outside the codes "
+                     f"{judged} that the tap hop check judges")
     summary = []
     held = [case for case in pulses if not case.within]
     if held:
@@ -641,12 +668,16 @@ def main(argv=None):
     elif pulses and min(fewest) <= cal.SWEEP_CODES:
         summary.append(f"a consistent round with the sweep condition has {min(fewest)} non-zero codes, "
                        f"not above SWEEP_CODES {cal.SWEEP_CODES}")
-    failing = bool(failed) or (bool(pulses) and (not fewest or min(fewest) <= cal.SWEEP_CODES))
+    if beyond:
+        summary.append(f"{len(beyond)} codes of the measurement lie outside the window that the tap hop check "
+                       f"judges")
+    failing = bool(failed) or bool(beyond) or (bool(pulses) and (not fewest or min(fewest) <= cal.SWEEP_CODES))
     lines += [f"{'FAIL' if failing else 'NOTE'} {line}" for line in summary]
     if not failing:
         lines.append("PASS every start converges or holds as the trim map requires, no table comes from a round "
                      "with a misretimed cell or a trailing-edge count, no periodic trigger leads to a retrim or "
-                     "table, and the fewest codes are above SWEEP_CODES")
+                     "table, every code of the measurement lies in the tap hop check's window, and the fewest codes "
+                     "are above SWEEP_CODES")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.report:

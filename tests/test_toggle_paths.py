@@ -192,3 +192,37 @@ def test_selfcal_keeps_the_routed_reference_and_counts_short_pulses_under_the_fu
     held = selfcal.simulate(run, "max", "test", start, 16, 20.0, numpy.random.default_rng(4), 60,
                             width_ps=trim_map.SHORTEST_HISTOGRAM_PULSE_PS, reference=False)
     assert held.reference is None and not held.converged and not held.tables
+
+
+# widened arcs
+# toggle 0 reaches the samplers of instants 8 to 11 1.1 ns later than those of 0 to 3, about the spread of the
+# routed paths of cceb794. the four arcs then have nothing in common at many offsets; the widened arcs give a
+# code there, inside the window that the tap hop check judges
+SKEWED = {(0, i): 1100.0 for i in (8, 9, 10, 11)}
+
+
+def test_widened_arcs_give_a_code_at_every_offset_of_a_skewed_toggle(monkeypatch):
+    paths = paths_of(0.0, own=SKEWED)
+    spread = retiming.spread_offsets(0.0)
+    offsets = numpy.arange(-3125.0, 3125.0, 5.0)
+    for offset in offsets:
+        found = codes(offset, paths)
+        assert found and found <= retiming.judged_codes(offset, spread, paths)
+    monkeypatch.setattr(retiming, "widen", lambda arc: frozenset())
+    assert sum(not codes(offset, paths) for offset in offsets) > 300
+
+
+def test_widen_adds_one_sixteenth_at_each_end():
+    assert retiming.widen(frozenset({3, 4})) == frozenset({2, 3, 4, 5})
+    assert retiming.widen(frozenset({15})) == frozenset({14, 15, 0})
+
+
+def test_window_check_fails_on_a_measurement_three_sixteenths_late(monkeypatch):
+    run = str(ROOT / "tests" / "cases" / "retiming" / "tap" / "A")
+    image, _, figure, outside = trim_map.tap_window((run, "max", 0.0))
+    assert (image, figure, outside) == ("A", "max", [])
+    measured = retiming.arc_code
+    monkeypatch.setattr(retiming, "arc_code",
+                        lambda arc: None if measured(arc) is None else (measured(arc) + 3) % retiming.CODES)
+    _, _, _, outside = trim_map.tap_window((run, "max", 0.0))
+    assert outside

@@ -81,19 +81,20 @@ module ets_group_phase #(
   // about 3/16 later than another and the four arcs can have nothing in common. each arc is then
   // widened by 1/16 at both ends and m is taken from the common part of the widened arcs, which lies
   // next to the phase that the toggles' routes show. the timing check of the tap hop judges every m
-  // within 1/16 of that phase either way.
+  // within 1/16 of that phase either way. the widening is formed from the registered arcs, so each
+  // bit of the widened common part is an OR of three bits per toggle and an AND of the four
   function automatic logic [15:0] widen(input logic [15:0] arc);
     return arc | {arc[14:0], arc[15]} | {arc[0], arc[15:1]};
   endfunction
 
-  logic [3:0][15:0] arcs, wide_arcs;
+  logic [3:0][15:0] arcs;
   logic [3:0]       running;
   logic [15:0]      common, wide_common;
   logic             running_all;
 
   for (genvar k = 0; k < 4; k++) begin : toggle_arc
     logic [7:0]  samples, earlier;
-    logic [15:0] arc, wide_arc;
+    logic [15:0] arc;
     logic        changed;
 
     for (genvar i = 0; i < 8; i++) begin : sample
@@ -102,19 +103,17 @@ module ets_group_phase #(
     end
 
     always_ff @(posedge cap_clk[0]) begin
-      arc      <= flip_arc(samples, k);
-      wide_arc <= widen(flip_arc(samples, k));
-      changed  <= samples != earlier;
+      arc     <= flip_arc(samples, k);
+      changed <= samples != earlier;
     end
 
-    assign arcs[k]      = arc;
-    assign wide_arcs[k] = wide_arc;
-    assign running[k]   = changed;
+    assign arcs[k]    = arc;
+    assign running[k] = changed;
   end
 
   always_ff @(posedge cap_clk[0]) begin
     common      <= arcs[0] & arcs[1] & arcs[2] & arcs[3];
-    wide_common <= wide_arcs[0] & wide_arcs[1] & wide_arcs[2] & wide_arcs[3];
+    wide_common <= widen(arcs[0]) & widen(arcs[1]) & widen(arcs[2]) & widen(arcs[3]);
     running_all <= &running;
   end
 

@@ -18,10 +18,12 @@ TB_CASE_TIMES = tests/tb/case_times.txt
 # a precision of 1 fs keeps the PLL model edges exact, so the trim steps of 39.0625 ps can be measured
 # the model is compiled at -O2 instead of verilator's default -Os: on the RTL of 2bf74a0 train_retrain_a
 # took 102.2 s against 168.4 s and cal_drift_250_a 194.8 s against 315.3 s, run side by side, for a build
-# of 240 s against 204 s (tests/tb/case_times.txt gives the case times)
+# of 240 s against 204 s (tests/tb/case_times.txt gives the case times). TB_CXX_OPT sets it for a build
+# that runs only short cases, such as those of the planted faults
+TB_CXX_OPT ?= -O2
 TB_VERILATOR = verilator --binary --timing --timescale 1ps/1fs --top-module tb -Wno-fatal \
   -Wno-ZERODLY -Wno-lint -Wno-style -O2 --x-assign unique --x-initial unique -j $(TB_BUILD_JOBS) +incdir+tests/tb \
-  -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2
+  -MAKEFLAGS OPT_FAST=$(TB_CXX_OPT) -MAKEFLAGS OPT_GLOBAL=$(TB_CXX_OPT)
 
 $(TB_BUILD)/%/sim: $(TB_RTL_COMMON) rtl/variant/variant_%.sv $(TB_PRIMITIVES) $(TB_MODELS) $(TB_INCLUDES)
 	@mkdir -p $(@D)

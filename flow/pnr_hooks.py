@@ -260,8 +260,41 @@ def pre_place(ctx):
             fail(f"{target} holds {wanted} {cell_type} cells and has {sites} sites")
 
 
-# the clock of a flip-flop, or of the first flip-flops that a lut drives within three levels
+# the clock of a flip-flop, or of the first flip-flops that a lut drives within three levels, or else of
+# the nearest flip-flop that it drives within DEEP_LEVELS levels. without the deeper search the first luts
+# of a long cone had no clock and took the band of their unit: in the designated run of f212f59 a bit_clk
+# path of the receiver went from the right band 20 rows up into the top band and back (158.08 MHz)
+DEEP_LEVELS = 8
+DEEP_CELLS = 2000
+
+
 def cell_clock(cell, depth=3):
+    clock = near_clock(cell, depth)
+    if clock or cell.type != "TRELLIS_COMB" or depth != 3:
+        return clock
+    frontier, seen = [cell], {str(cell.name)}
+    for _ in range(DEEP_LEVELS):
+        if len(seen) > DEEP_CELLS:
+            break
+        following = []
+        for driver in frontier:
+            for port in ("F", "OFX"):
+                net = port_net(driver, port)
+                if net is None:
+                    continue
+                for user in net.users:
+                    if user.cell.type == "TRELLIS_FF":
+                        clock_net = port_net(user.cell, "CLK")
+                        if clock_net is not None:
+                            return clock_net.name
+                    elif user.cell.type == "TRELLIS_COMB" and str(user.cell.name) not in seen:
+                        seen.add(str(user.cell.name))
+                        following.append(user.cell)
+        frontier = following
+    return ""
+
+
+def near_clock(cell, depth):
     if cell.type == "TRELLIS_FF":
         net = port_net(cell, "CLK")
         return net.name if net is not None else ""
@@ -272,7 +305,7 @@ def cell_clock(cell, depth=3):
         if net is None:
             continue
         for user in list(net.users)[:8]:
-            clock = cell_clock(user.cell, depth - 1)
+            clock = near_clock(user.cell, depth - 1)
             if clock:
                 return clock
     return ""

@@ -19,8 +19,13 @@ module ets_regbus (
 
   output logic        rb_write,
   output logic        rb_replay,
-  output logic [15:0] rb_addr,
   output logic [31:0] rb_wdata,
+
+  // each shell unit takes the address from a copy of its own
+  output logic [15:0] trig_rb_addr,
+  output logic [15:0] adc_rb_addr,
+  output logic [15:0] spi_rb_addr,
+  output logic [15:0] ring_rb_addr,
 
   output logic        trig_rb_req,
   input  logic        trig_rb_ack,
@@ -154,6 +159,10 @@ module ets_regbus (
       spi_rb_req     <= 1'b0;
       ring_rb_req    <= 1'b0;
       creg_req       <= 1'b0;
+      trig_rb_addr   <= '0;
+      adc_rb_addr    <= '0;
+      spi_rb_addr    <= '0;
+      ring_rb_addr   <= '0;
       hr_ack         <= 1'b0;
       hr_error       <= 1'b0;
       hr_rdata       <= '0;
@@ -213,6 +222,15 @@ module ets_regbus (
             spi_rb_req  <= route.target == T_SPI;
             ring_rb_req <= route.target == T_RING;
             creg_req    <= route.target == T_CORE;
+            // the copy of the unit addressed is loaded with its request and holds until the next
+            // request to that unit. each copy has its own enable, so synthesis keeps the copies apart
+            // and each unit's address decode is formed from its own copy beside it: with one shared
+            // address, the decodes of the trigger, receiver and ring shared luts, which the floorplan
+            // put in the unit areas of their names, and a core_clk path crossed the die three times
+            if (route.target == T_TRIG) trig_rb_addr <= addr;
+            if (route.target == T_ADC)  adc_rb_addr  <= addr;
+            if (route.target == T_SPI)  spi_rb_addr  <= addr;
+            if (route.target == T_RING) ring_rb_addr <= addr;
             state       <= S_WAIT;
           end
         end
@@ -261,7 +279,6 @@ module ets_regbus (
 
   assign rb_write   = write;
   assign rb_replay  = from_replay;
-  assign rb_addr    = addr;
   assign rb_wdata   = wdata;
   assign creg_write = write;
   assign creg_addr  = addr[7:0];

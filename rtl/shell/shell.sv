@@ -102,7 +102,7 @@ module ets_shell #(
 
   // register bus
   logic        rb_write, rb_replay;
-  logic [15:0] rb_addr;
+  logic [15:0] trig_rb_addr, adc_rb_addr, spi_rb_addr, ring_rb_addr;
   logic [31:0] rb_wdata;
   logic        trig_rb_req, trig_rb_ack, trig_rb_error;
   logic [31:0] trig_rb_rdata;
@@ -126,7 +126,9 @@ module ets_shell #(
     .hr_ack(hr_ack), .hr_error(hr_error), .hr_rdata(hr_rdata),
     .rp_active(rp_active), .rp_req(rp_req), .rp_addr(rp_addr), .rp_wdata(rp_wdata), .rp_ack(rp_ack),
     .rp_error(rp_error),
-    .rb_write(rb_write), .rb_replay(rb_replay), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_write(rb_write), .rb_replay(rb_replay), .rb_wdata(rb_wdata),
+    .trig_rb_addr(trig_rb_addr), .adc_rb_addr(adc_rb_addr), .spi_rb_addr(spi_rb_addr),
+    .ring_rb_addr(ring_rb_addr),
     .trig_rb_req(trig_rb_req), .trig_rb_ack(trig_rb_ack), .trig_rb_error(trig_rb_error),
     .trig_rb_rdata(trig_rb_rdata),
     .adc_rb_req(adc_rb_req), .adc_rb_ack(adc_rb_ack), .adc_rb_error(adc_rb_error),
@@ -171,7 +173,7 @@ module ets_shell #(
     .evt_valid(evt_valid), .evt_source(evt_source), .evt_coarse(evt_coarse), .evt_fine(evt_fine),
     .evt_code(evt_code), .evt_gen(evt_gen), .cal_id(cal_id), .cal_next_gen(cal_next_gen),
     .acq_open(acq_open), .acq_running(acq_running),
-    .rb_req(trig_rb_req), .rb_write(rb_write), .rb_replay(rb_replay), .rb_addr(rb_addr),
+    .rb_req(trig_rb_req), .rb_write(rb_write), .rb_replay(rb_replay), .rb_addr(trig_rb_addr),
     .rb_wdata(rb_wdata), .rb_ack(trig_rb_ack), .rb_error(trig_rb_error), .rb_rdata(trig_rb_rdata),
     .round_mode(round_mode), .round_request(round_request), .round_k(round_k),
     .round_input(round_input), .round_index(round_index), .round_done(round_done),
@@ -200,7 +202,7 @@ module ets_shell #(
     .smp_valid(smp_valid), .smp_stamp(smp_stamp), .smp_data(smp_data),
     .frame_lock(frame_lock), .trained(trained), .latency_changed(latency_changed),
     .adc_reset(adc_reset), .adc_pwdn(adc_pwdn),
-    .rb_req(adc_rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_req(adc_rb_req), .rb_write(rb_write), .rb_addr(adc_rb_addr), .rb_wdata(rb_wdata),
     .rb_ack(adc_rb_ack), .rb_error(adc_rb_error), .rb_rdata(adc_rb_rdata),
     .train_spi_request(train_spi_request), .train_spi_granted(train_spi_granted),
     .train_spi_start(train_spi_start), .train_spi_select(train_spi_select),
@@ -335,7 +337,7 @@ module ets_shell #(
     .usb_clk(usb_clk), .usb_rst(usb_rst),
     .fr_valid(fr_valid), .fr_ready(fr_ready), .fr_data(fr_data), .fr_last(fr_last),
     .fr_slot(fr_slot), .fr_bytes(fr_bytes),
-    .rb_req(ring_rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_req(ring_rb_req), .rb_write(rb_write), .rb_addr(ring_rb_addr), .rb_wdata(rb_wdata),
     .rb_ack(ring_rb_ack), .rb_error(ring_rb_error), .rb_rdata(ring_rb_rdata),
     .writer_idle(writer_idle)
   );
@@ -343,7 +345,7 @@ module ets_shell #(
   // spi master
   ets_spi spi (
     .clk(core_clk), .rst(core_rst),
-    .rb_req(spi_rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_req(spi_rb_req), .rb_write(rb_write), .rb_addr(spi_rb_addr), .rb_wdata(rb_wdata),
     .rb_ack(spi_rb_ack), .rb_error(spi_rb_error), .rb_rdata(spi_rb_rdata),
     .train_request(train_spi_request), .train_granted(train_spi_granted), .train_start(train_spi_start),
     .train_select(train_spi_select), .train_bits(train_spi_bits), .train_data(train_spi_data),

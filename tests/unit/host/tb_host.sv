@@ -108,7 +108,7 @@ module tb_host;
   );
 
   logic        rb_write;
-  logic [15:0] rb_addr;
+  logic [15:0] trig_rb_addr, spi_rb_addr;
   logic [31:0] rb_wdata;
   logic        trig_req, trig_ack, trig_error, adc_req, spi_req, spi_ack, spi_error, ring_req;
   logic [31:0] trig_rdata, spi_rdata;
@@ -122,7 +122,8 @@ module tb_host;
     .hr_ack(hr_ack), .hr_error(hr_error), .hr_rdata(hr_rdata),
     .rp_active(rp_active), .rp_req(rp_req), .rp_addr(rp_addr), .rp_wdata(rp_wdata), .rp_ack(rp_ack),
     .rp_error(rp_error),
-    .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_write(rb_write), .rb_wdata(rb_wdata),
+    .trig_rb_addr(trig_rb_addr), .adc_rb_addr(), .spi_rb_addr(spi_rb_addr), .ring_rb_addr(),
     .trig_rb_req(trig_req), .trig_rb_ack(trig_ack), .trig_rb_error(trig_error), .trig_rb_rdata(trig_rdata),
     .adc_rb_req(adc_req), .adc_rb_ack(1'b0), .adc_rb_error(1'b0), .adc_rb_rdata('0),
     .spi_rb_req(spi_req), .spi_rb_ack(spi_ack), .spi_rb_error(spi_error), .spi_rb_rdata(spi_rdata),
@@ -135,7 +136,7 @@ module tb_host;
 
   ets_spi spi (
     .clk(core_clk), .rst(core_rst),
-    .rb_req(spi_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+    .rb_req(spi_req), .rb_write(rb_write), .rb_addr(spi_rb_addr), .rb_wdata(rb_wdata),
     .rb_ack(spi_ack), .rb_error(spi_error), .rb_rdata(spi_rdata),
     .train_request(1'b0), .train_granted(), .train_start(1'b0), .train_select(1'b0),
     .train_bits(6'd0), .train_data(32'd0), .train_busy(),
@@ -156,7 +157,7 @@ module tb_host;
       trig_settling <= 1000;
     end else begin
       if (trig_settling != 0) trig_settling <= trig_settling - 1;
-      if (trig_req && rb_write && rb_addr == 16'h0010 && trig_settling == 0) begin
+      if (trig_req && rb_write && trig_rb_addr == 16'h0010 && trig_settling == 0) begin
         trig_control <= rb_wdata;
         trig_writes  <= trig_writes + 1;
       end

@@ -989,3 +989,53 @@ or a check in ``flow/``.
        same cells, parameters and connections.
      - The designated run of c97e288 (every crossing within its bound); the
        97 top-level cases on c97e288.
+   * - BB
+     - The release run of cceb794 met every clock, hold and crossing bound,
+       but on its routes the group phase measurement gave no code at trim
+       indices 38 to 41 (nextpnr's maximum figures) and 81 (minimum): the
+       routed paths from one toggle to its eight samplers differ by up to
+       1.13 ns, and the four arcs had nothing in common. The engine measures
+       again after every retrim and holds every round without a code, so
+       ``model.selfcal`` passed 48 of 64 cases and the trim map failed 560
+       starts each at 3 and 8 ns. Two boxes for the toggles and samplers
+       were tried: one hung the legaliser and the other kept the spread.
+     - serious
+     - When the four arcs have nothing in common, ets_group_phase widens each
+       arc by 1/16 at both ends and takes m from the common part of the
+       widened arcs, one register stage later, with valid still 51 cycles
+       after the lock. With flips at their clock edges the widened arcs are
+       never used. The trim map now fails when a code of the measurement lies
+       outside the window that the tap hop check judges, at any group offset
+       in 1 ps steps. The engine was left as it is.
+     - ``tb_group_phase`` (two sets with toggles skewed by up to 600 ps; the
+       previous RTL has no valid result at 148 and 8 phases); the trim map
+       and ``model.selfcal`` on the routes of cceb794 with the new model
+       (pass, 64 of 64, no code outside the window); pytest
+       ``test_window_check_fails_on_a_measurement_three_sixteenths_late``;
+       the release run of 2867457 (a code at every trim index, none outside
+       the window, ``model.selfcal`` 64 of 64; ``runs/flow/release_1_3.rst``).
+   * - BC
+     - With the widened arcs formed beside the arcs (17a86b9), synthesis made
+       a chain of eight LUTs of each widened arc, and the designated run met
+       cap_clk[0] by 1 % only (161.60 MHz). With that formed from the
+       registered arcs (f212f59), the designated run missed core_clk at
+       68.16 MHz: the path went from the register bus address through
+       address decode LUTs that the trigger, receiver and ring shared, each
+       placed in the unit area of its name, across the die three times
+       (12.8 ns of route).
+     - serious
+     - The register bus gives each shell unit a copy of the address of its
+       own, loaded with its request, so no decode LUT is shared between
+       units. The units already read the address only in their request
+       cycle.
+     - ``make unit-host``; the 97 top-level cases on 38af29e; the designated
+       run of 38af29e (core_clk 91.97 MHz).
+   * - BD
+     - The same run missed bit_clk at 158.08 MHz on a receiver path that went
+       from the right band 20 rows up into the top band and back: the first
+       LUTs of a long cone had no flip-flop within three levels, so the
+       floorplan gave them the band of their unit.
+     - moderate
+     - A LUT with no flip-flop within three levels takes the clock of the
+       nearest flip-flop that it drives within eight (``flow/pnr_hooks.py``).
+     - The designated run of 38af29e (bit_clk 190.11 MHz).

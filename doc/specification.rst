@@ -473,6 +473,29 @@ judged by where it flips, not by its level. A measurement is taken only when
 every toggle has changed between two consecutive periods and the arc is not
 empty, and is otherwise tried again.
 
+**Widened arcs.** The routed path from one toggle to its eight samplers is
+not the same for every sampler. In the locked placement of release 1.3 the
+paths of one toggle differ by up to 1.13 ns (nextpnr's figures), almost 3/16,
+so one sampler can see a flip after a later instant has already seen it, and
+at some group offsets the four intervals have no sixteenth in common. The
+first measurement of release 1.3 gave no code there, and the engine, which
+measures again after every retrim and holds every round without a code,
+stopped at those trim indices (38 to 41 at nextpnr's maximum figures and 81
+at its minimum on the routes of cceb794). When the four arcs have nothing in
+common, each arc is widened by 1/16 at both ends, and m is taken by the same
+rule from the common part of the widened arcs. With every flip seen at its
+clock edge the arcs always meet, so the widened arcs are never used and m
+stays within 1/16 of phi. Otherwise the common part of the widened arcs lies
+within 1/16 of every toggle's own interval. The tap hop check of the flow
+(rule C) judges every m within 1/16 of the phases that the toggles' routed
+paths show at both figures, and the trim map fails when the measurement can
+give a code outside that window at any group offset, in 1 ps steps, on the
+routed paths of every locked run. On the routes of cceb794 and of the
+release run of 2867457 no code lies outside the window and every trim index
+has a code. ``tb_group_phase`` moves
+the four toggles against each other by up to 600 ps, where the measurement
+without widening has no valid result at 148 and 8 of 1,808 phases.
+
 The B word is sampled into the A group on cap_clk[0] rising (tap 0),
 cap_clk[3] rising (3/16), cap_clk[0] falling (8/16) or cap_clk[3] falling
 (11/16), at the tap nearest half a period after the B word's launch edge as m

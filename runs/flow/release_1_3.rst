@@ -4,20 +4,20 @@ Release 1.3 runs
 Release 1.3 counts every rise of the smoothed word in the histograms while
 the group phase equals a reference code, spoils a calibration round whose
 words hold two rises, and counts a training without frame as a failed
-training with its result kept in TRAIN_RESULT. It is not closed. Two
+training with its result kept in TRAIN_RESULT. It is not closed. Three
 release runs were made, each from a clean clone with build/ empty. The first,
 of 5586388, met every clock but missed two crossing bounds in every run, and
-its trim map held two starts. The second, of cceb794 (RTL of c97e288, locks
-of b9b2056 from the designated run of c97e288), met every clock, hold and
-every crossing bound in all eight runs, with the shell identical in both
-images, the capture model's bars, the tap hop at every trim offset and
-eight bitstreams, but ``model.selfcal`` failed 16 of 64 cases and the trim
-map failed 560 starts each at 3 and 8 ns: on its routed toggle paths the
-group phase measurement gives no code at trim indices 38 to 41 at nextpnr's
-maximum figures and 81 at its minimum figures, and the engine stops there.
-Two boxes for the toggles and samplers were tried in designated runs: one
-did not leave nextpnr's strict legaliser, and the other left the toggle path
-spread and the dead indices as they were.
+its trim map held two starts. The second, of cceb794, met every clock, hold
+and crossing bound, but on its routed toggle paths the group phase
+measurement gave no code at a few trim indices, where the engine stops. The
+third, of 2867457 (RTL of 38af29e, whose measurement widens the toggles'
+arcs when they have nothing in common, and locks from its designated run),
+met every clock, hold and crossing bound in all eight runs, with the shell
+identical in both images, the capture model's bars, 64 of 64
+``model.selfcal`` cases, the tap hop at every trim offset and eight
+bitstreams. Its trim map failed 11 of 2,560 starts at 1.7 ns, each at
+nextpnr's minimum figures inside the range of reference code 6, which the
+trim nearest the calibrated offset reads as 6 or 7.
 
 Designated runs
 ---------------
@@ -53,6 +53,12 @@ c5d3679  area rows 52-84              169.20     180.25   92.00    pass (differe
                                                                    1.436 ns)
 c97e288  area rows 52-84              169.20     180.25   92.00    pass (differential
                                                                    1.436 ns)
+17a86b9  area rows 52-84              161.60     165.56   94.03    pass (not kept)
+f212f59  area rows 52-84              170.94     158.08   68.16    not judged (clock
+                                                                   missed)
+38af29e  area rows 52-84, luts take   175.75     190.11   91.97    pass (differential
+         the nearest clock within                                  1.493 ns)
+         eight levels
 ======== ============================ ========== ======== ======== ===================
 
 * ec3f0de missed cap_clk[0] on the histogram's bump enable, a LUT placed by
@@ -117,8 +123,118 @@ c97e288  area rows 52-84              169.20     180.25   92.00    pass (differe
   TRIM_D 1, residual +10.6 ps, hold 0.359 ns worst, retimer differential
   1.436 ns against 1.560 ns.
 
+* 17a86b9 widens the group phase arcs when they have nothing in common
+  (review row BB). Its designated run met every clock, hold and crossing,
+  but cap_clk[0] only by 1 %, on a chain of eight LUTs that synthesis made of
+  each widened arc beside the arc::
+
+      Info:   clk-to-q  0.40  0.40 Source shell.group_phase_unit.meta_second_TRELLIS_FF_Q_15.Q
+      Info:      setup  0.00  6.19 Source shell.group_phase_unit.toggle_arc[1].wide_arc_TRELLIS_FF_Q.DI
+      Info: 1.84 ns logic, 4.35 ns routing
+
+  f212f59 forms the widened common part from the registered arcs (the unit
+  alone: 3 LUT levels at most, against 4 before the change). Its designated
+  run met cap_clk[0] at 170.94 MHz but missed core_clk at 68.16 MHz and
+  bit_clk at 158.08 MHz::
+
+      Info:   clk-to-q  0.40  0.40 Source shell.regbus.addr_TRELLIS_FF_Q_1.Q
+      Info:    routing  2.61  3.00 Net creg_addr[0] (62,14) -> (21,23)
+      Info:    routing  2.66  6.87 Net ... (21,14) -> (77,13)
+      Info:    routing  2.35 10.63 Net ... (77,11) -> (21,11)
+      Info:    routing  3.00 13.81 Net ... -> (86,9)
+      Info: 1.84 ns logic, 12.84 ns routing
+
+  The core_clk path runs from the register bus address through decode LUTs
+  that the trigger, receiver and ring units shared; the bit_clk path went
+  from the receiver's flip-flops at row 35 to LUTs at row 15 and back, LUTs
+  that had no flip-flop within three levels and took the top band of their
+  unit. 38af29e gives each unit an address copy of its own and gives such
+  LUTs the clock of the nearest flip-flop within eight levels (review rows
+  BC and BD). Its designated run met every clock, hold and crossing, and its
+  locks (2867457) are the committed ones: TRIM_C 24, TRIM_D 1, residual
+  +11.3 ps, hold 0.359 ns worst, retimer differential 1.493 ns against
+  1.560 ns, tap hop setup 0.520 ns worst. On its toggle paths the
+  measurement without widening would give no code at trim indices 110, 134
+  and 135 (maximum figures); with widening every index has a code (probe of
+  the designated run with ``model.retiming``).
+
 The retimer areas that never left nextpnr's strict legaliser are described
 in ``doc/floorplan.rst``. The cause was not found.
+
+Release run of 2867457
+----------------------
+
+``make full FLOW_JOBS=8`` in a clean clone of 2867457 (RTL of 38af29e, locks
+of 2867457) with build/ empty exited 2 after 1,936 s (32 min 16 s), with the
+sign-off simulations of 38af29e on about eight cores beside it. Figures in
+MHz, routed:
+
+==== ========== ========== ======= ======== ========= =======
+Run  cap_clk[0] cap_clk[4] bit_clk core_clk sdram_clk usb_clk
+==== ========== ========== ======= ======== ========= =======
+A 1  171.17     274.57     189.04  93.57    172.21    101.16
+A 2  175.75     275.48     187.65  92.34    164.53    102.07
+A 3  176.93     273.67     190.59  92.83    168.24    101.05
+A 4  176.71     274.57     184.23  93.48    168.27    101.16
+B 1  176.71     274.57     186.22  94.52    168.27    100.13
+B 2  175.75     274.57     190.69  92.23    167.93    100.04
+B 3  176.71     274.57     181.72  92.86    167.93    100.13
+B 4  175.75     276.24     184.37  92.63    172.21    100.70
+==== ========== ========== ======= ======== ========= =======
+
+``flow/check_runs.py`` passed every check of the full runs: every clock met
+(worst ratio 1.070, A 1), hold met (worst slack 0.359 ns in every run),
+every crossing within its bound (the closest the retimer differential,
+1.516 ns against 1.560 ns in B 1, 1.458 ns at best; the largest share of a
+bound 0.972), the tap hop within its window at every trim offset (setup
+0.520 ns, hold 0.465 ns worst), the shell placement identical in both
+images and eight bitstreams. Utilization of A 1: 46,126 TRELLIS_COMB,
+43,592 FF, 144 block RAMs, 8 multipliers; B 1: 44,658, 32,664, 139, 8. The
+designated trim TRIM_C 24, TRIM_D 1 leaves +11.3 ps at the maximum
+figures. ``model.capture`` passed 23 of 23 checks (DNL -0.083 bin worst with
+the 20 ps clock spread, INL with the other image's table 0.020 bin).
+``model.selfcal`` passed 64 of 64 cases (residual -27.8 to +11.3 ps, INL
+with the other image's table 0.119 bin worst).
+
+The trim map gave a code at every trim index, and no code of the
+measurement lay outside the window that the tap hop check judges, at any
+group offset in 1 ps steps on the 16 run figures. It failed 11 starts::
+
+    trigger starts inside within outside  held tabled acted failed retrims tables   rounds  spoiled
+       1.7n   2560     87   1592       0   968      0     0     11   37917   3217   455171        0
+         3n   2560     89   2560       0     0      0     0      0   37962   5189   100813        0
+         8n   2560     87   2560       0     0      0     0      0   37970   5177   100794        0
+     165MHz   2560     91      0       0     0      0     0      0       0      0    20480    20480
+     170MHz   2560     75      0       0     0      0     0      0       0      0    20480    20480
+     200MHz   2560     77      0       0     0      0     0      0       0      0    20480    20480
+    FAIL start A A_2 min 1.7n n 125 (30,1): inside the m = 6 range, does not converge within 40 ps
+    ...
+    FAIL start B B_4 min 1.7n n 127 (28,3): inside the m = 6 range, does not converge within 40 ps
+    FAIL 968 starts do not converge within 40 ps, 11 of them outside what the trim map allows
+
+Every 3 and 8 ns start converged within 40 ps, every fast-trigger round was
+spoiled with no retrim or table, no table came from a round with a
+misretimed cell or a trailing-edge count, the fewest codes of a round with
+the sweep condition were 6 (SWEEP_CODES 5), and the seven bad cases of the
+map were rejected. The 957 other held starts at 1.7 ns lie outside the
+reference code's range, which the map allows.
+
+At the minimum figures the trim nearest the calibrated offset (index 137,
+-10.4 ps) reads m = 6 or 7, and m = 6 alone is read at indices 126 to 131
+(-440 to -245 ps); with 6 as the reference the range of the full rule
+therefore reaches about a bin early of the calibrated offset. A start there
+gets a passing round under the full rule whose edge difference (-402 ps at
+index 127) meets the sweep condition; the granted sweep steps to indices 137
+and 147, where m can read 7 and the PLL A rule holds the 1.7 ns rounds, so
+the sweep finds no better index and returns to the start, and with no grant
+left every later round is held (a trace of start 127 of the designated run
+with ``model.trim_map``). A probe of the model, not of the RTL, that retrims
+by the edge difference where such a round meets the sweep condition with no
+grant left still failed 6 starts (at index 137 after the retrim, or at 125).
+No fix is in the RTL.
+
+The placement pictures ``placement_1_3_a.png`` and ``placement_1_3_b.png``
+are of the committed seed of this run.
 
 Release run of cceb794
 ----------------------
@@ -198,8 +314,8 @@ release check) held 280 of 640 starts each at 3 and 8 ns at indices 49 to 54
 comes from the routes between sampler tiles that each take one clock and
 edge, not from the box, so the locks of b9b2056 were kept.
 
-The placement pictures ``placement_1_3_a.png`` and ``placement_1_3_b.png``
-are of the committed seed of this run.
+The placement pictures of this run were replaced by those of the run of
+2867457.
 
 First release run, of 5586388
 -----------------------------
@@ -270,31 +386,31 @@ misretimed cell or a trailing-edge count (50 s with ten workers)::
 
 The seven bad cases of the map were rejected as they must be.
 
-The placement pictures of this run were replaced by those of the run of
-cceb794.
+The placement pictures of this run were replaced by those of a later run.
 
 Against release 1.2
 -------------------
 
-========================== ====================== ====================== ======================
-Figure                     Release 1.2 (ebaf912)  Run of 5586388         Run of cceb794
-========================== ====================== ====================== ======================
-Image A, LUT4 / FF / RAM   45,762 / 42,763 / 144  45,940 / 43,502 / 144  46,057 / 43,477 / 144
-Image B, LUT4 / FF / RAM   44,294 / 31,835 / 139  44,472 / 32,574 / 139  44,589 / 32,549 / 139
-Worst cap_clk[0] (160)     164.47 (B 1)           175.32 (B 3)           165.56 (A 3)
-Worst bit_clk (160)        166.44 (A 1)           181.65 (B 1)           172.12 (B 3)
-Worst core_clk (80)        95.39 (A 2)            88.23 (A 4)            90.61 (B 4)
-Worst sdram_clk (133.33)   170.27 (A 3)           170.01 (B 1)           165.98 (A 1)
-Worst usb_clk (60)         105.60 (A 1)           97.36 (A 1)            100.63 (B 1)
-Crossings                  all within bound       two over in every run  all within bound
-Group offset, min to max   +929 to +2,367 ps      +847 to +2,324 ps      +722 to +2,159 ps
-Designated trim, residual  21, 3, -15.8 ps        24, 1, +19.3 ps        25, 1, +10.6 ps
-DNL, 20 ps clock spread    0.112 bin              0.103 bin              0.081 bin
-model.selfcal              64 of 64               64 of 64               48 of 64
-Trim map                   0 of 5,120 held (3     failed, 2 inside       failed, 560 starts each
-                           and 8 ns)              starts held at 1.7 ns  at 3 and 8 ns held where
-                                                                         m has no code
-========================== ====================== ====================== ======================
+========================== ====================== ====================== ======================= =======================
+Figure                     Release 1.2 (ebaf912)  Run of 5586388         Run of cceb794          Run of 2867457
+========================== ====================== ====================== ======================= =======================
+Image A, LUT4 / FF / RAM   45,762 / 42,763 / 144  45,940 / 43,502 / 144  46,057 / 43,477 / 144   46,126 / 43,592 / 144
+Image B, LUT4 / FF / RAM   44,294 / 31,835 / 139  44,472 / 32,574 / 139  44,589 / 32,549 / 139   44,658 / 32,664 / 139
+Worst cap_clk[0] (160)     164.47 (B 1)           175.32 (B 3)           165.56 (A 3)            171.17 (A 1)
+Worst bit_clk (160)        166.44 (A 1)           181.65 (B 1)           172.12 (B 3)            181.72 (B 3)
+Worst core_clk (80)        95.39 (A 2)            88.23 (A 4)            90.61 (B 4)             92.23 (B 2)
+Worst sdram_clk (133.33)   170.27 (A 3)           170.01 (B 1)           165.98 (A 1)            164.53 (A 2)
+Worst usb_clk (60)         105.60 (A 1)           97.36 (A 1)            100.63 (B 1)            100.04 (B 2)
+Crossings                  all within bound       two over in every run  all within bound        all within bound
+Group offset, min to max   +929 to +2,367 ps      +847 to +2,324 ps      +722 to +2,159 ps       +888 to +2,316 ps
+Designated trim, residual  21, 3, -15.8 ps        24, 1, +19.3 ps        25, 1, +10.6 ps         24, 1, +11.3 ps
+DNL, 20 ps clock spread    0.112 bin              0.103 bin              0.081 bin               0.083 bin
+INL, other image's table   0.031 bin              not recorded           0.020 bin               0.020 bin
+model.selfcal              64 of 64               64 of 64               48 of 64                64 of 64
+Trim map                   0 of 5,120 held (3     failed, 2 inside       failed, 560 starts each failed, 11 starts
+                           and 8 ns)              starts held at 1.7 ns  at 3 and 8 ns held      inside the m = 6 range
+                                                                         where m has no code     held at 1.7 ns
+========================== ====================== ====================== ======================= =======================
 
 The release 1.2 trim map had the earlier histogram rule and no short pulses
 or fast triggers.
@@ -304,5 +420,7 @@ Not checked
 
 The clock arrival at the capture cells is assumed, and hold and crossings
 are judged by the project's own tool from the SDF. The group phase
-measurement's dead indices are found by the models on the routed delays;
-no simulation of the RTL was run at those offsets.
+measurement's dead indices of cceb794 and the codes of the widened arcs on
+the routes of 2867457 are found by the models on the routed delays; the RTL
+was simulated with skewed toggles in ``tb_group_phase``, not with the routed
+toggle paths.

@@ -5,6 +5,36 @@ Release 1.3
 -----------
 
 ``env -i PATH=$PATH HOME=<empty folder> CI=true bash .ci/run`` was run in a
+fresh clone of commit 1856c34 (RTL of 38af29e) with an empty build folder,
+with the routed-cell case of ``make sim-full`` on one core beside it. There
+``make test`` started the planted faults right after the cases, with their
+testbenches built at -O1, in five make slots. It exited 0 after 1,305 s
+(21 min 45 s), over the twenty-minute aim::
+
+    97 of 97 cases pass
+    2 of 2 cases pass
+    edge_lane_nowords_a failed as it must: frame 1 word
+    664 passed in 235.41s (0:03:55)
+    PASS tb_hist with fault head_pair fails as it must: 18 differences (18 counted)
+    PASS tb_hist with fault spoil_groups fails as it must: 13 differences (13 spoiled)
+    6 passed, 0 failed
+
+The faults now ended before the last case, and the log ended on synthesis
+and the two pack runs, which had waited for a free slot. Synthesis alone
+takes 3 min 39 s (a run of ``make synth`` in an empty build folder on an
+idle machine).
+
+The same command on a fresh clone of 0f23103, which started synthesis
+beside the cases with six slots, on an otherwise idle machine, exited 0
+after 1,342 s (22 min 22 s), with the same results (664 pytest tests passed
+in 260.54 s). Its log ended on the last top-level case and the receiver's
+unit suite: with synthesis beside them the cases themselves ended last. The
+ordering of 1856c34 was put back (b77502c). Where the remaining time goes,
+stage by stage in CPU seconds, has not been measured; the cases take 7,096 s
+of case time over twelve jobs on fifteen cores, beside three testbench
+builds, the unit suites' builds and the faults' two builds.
+
+``env -i PATH=$PATH HOME=<empty folder> CI=true bash .ci/run`` was run in a
 fresh clone of commit 2b4a8d4 (RTL of c97e288, testbench at -O2) with an
 empty build folder, with the two netlist builds of ``make sim-netlist`` (two
 cores) beside it. It exited 0 after 1,293 s (21 min 33 s), over the

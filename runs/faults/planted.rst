@@ -57,6 +57,7 @@ RTL) every row was caught::
     fault 6: caught by 'make unit-retime' (exit 2)
     6 passed, 0 failed
 
-The CI runs of 1deb435 (release 1.2) and 2b4a8d4 (RTL of c97e288) gave the
+The CI runs of 1deb435 (release 1.2), 2b4a8d4 (RTL of c97e288), 1856c34 and
+0f23103 (RTL of 38af29e, the smoke rows' testbench built at -O1) gave the
 same six lines.
 

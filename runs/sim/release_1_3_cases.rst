@@ -1,12 +1,50 @@
 Release 1.3 simulation runs
 ===========================
 
-These runs were made on the RTL of c97e288, which is the RTL of every later
-commit of this release, each in a clone of its own with an empty build
-folder (the top-level cases in the development tree), while the designated
-and release runs went on beside them. The top-level testbench is compiled at
--O2 since 8a10573. Runs of the earlier RTL of 2bf74a0 are given where they
-differ.
+The final RTL of release 1.3 is that of 38af29e; its sign-off runs are in
+the first section. The later sections give the runs made on the RTL of
+c97e288, whose group phase measurement and register bus differ, and of the
+earlier RTL of 2bf74a0 where they differ. Each run was made in a clone of its
+own with an empty build folder, while the designated and release runs went
+on beside them. The top-level testbench is compiled at -O2 since 8a10573.
+
+Sign-off of 38af29e
+-------------------
+
+Each run below was made on a clean clone of 38af29e, with the designated
+run, the release run of 2867457 or the other sign-off runs on the other
+cores.
+
+* ``make sim TB_JOBS=8``: 97 of 97 top-level cases, both routed-cell cases
+  and the must-fail case (failed as it must, ``frame 1 word``), 39 min 54 s.
+  The same run on 17a86b9, whose group phase differs only in where the
+  widened arcs are registered, also passed 97 of 97 (36 min 23 s).
+* ``make -j2 sim-full TB_JOBS=5``: rate_a pass (12 frames, 7,500 triggers,
+  39.38 MB/s, 682.9 s), rate_b pass (20 frames, 3,140 triggers, 39.26 MB/s,
+  597.6 s), cal_power_up_formula_a pass (539.3 s), cal_power_up_sweep_a
+  (k 16) pass, table at 50.46 ms after 15 retrims with group b 19.4 ps off
+  (4,723.7 s); the routed-cell case ``power_up_in_window_k16_a``:
+  pass, first table 54,665.7 us after the epoch after 17
+  retrims, group b -5.6 ps off, 840 frames, calibration check passed
+  (7,000.1 s); the whole run took 128 min 44 s.
+* ``make -j2 sim-rearm SIM_REARM_JOBS=3``: 5 of 6 in 45 min 23 s, the same
+  re-arm times as on c97e288: 186.8 to 522.7 us in ``rearm_a`` and ``_b``,
+  203.7 to 528.5 us with training and the engine in ``rearm_train_a`` and
+  ``_b``, 638.8 and 860.1 us in ``rearm_retry_a``, 748.6 us and then
+  1,858.9 us through the training fault in ``rearm_frame_lane_a``, the
+  listed miss (``1 re-arm outside the target ... cause: the training
+  fault, 1 retry interval waited``).
+* ``make coverage TB_JOBS=8``: 95.1 %, 4,017 of 4,225 lines over the 97
+  cases (target 90 %), 28 min 41 s.
+* ``make sim-netlist``: smoke_a and smoke_b pass on the synthesized
+  netlists (138.2 and 143.4 s), 51 min 13 s with synthesis.
+* ``make sim-4state``: 500 samples of 21 control outputs after reset, none
+  unknown (25 s). On c97e288 it had failed to elaborate in Icarus, on a
+  declaration after its use in a simulation-only check, moved in 17a86b9.
+* ``tests/unit/retime/run.sh``: ``tb_retime`` and ``tb_group_phase`` pass;
+  ``tb_group_phase``'s two skewed-toggle sets give no valid measurement at
+  148 and 8 phases on the RTL of c97e288. ``tests/unit/host/run.sh`` passes
+  with the per-unit address copies.
 
 Top-level cases and unit suites
 -------------------------------

@@ -75,46 +75,45 @@ its inputs changes.
 
 ## Status
 
-This README describes release 1.3. Its RTL is that of commit c97e288 and its
-locks those of b9b2056, made from the designated run of c97e288; each figure
+This README describes release 1.3. Its RTL is that of commit 38af29e and its
+locks those of 2867457, made from the designated run of 38af29e; each figure
 names the run that made it. Release 1.3 counts every rise of the smoothed
 word in the histograms while the group phase equals a reference code
 (CAL_REFERENCE), spoils a calibration round whose words hold two rises, and
 counts a training without frame as a failed training with its result kept
-in TRAIN_RESULT. It is not closed on the device: the release run of cceb794
+in TRAIN_RESULT. It is not closed on the device: the release run of 2867457
 met every clock, hold and crossing bound in all eight runs with the shell
-identical in both images, but on its routes the group phase measurement
-gives no code at a few trim offsets, where the engine stops, so
-`model.selfcal` and the trim map failed (`runs/flow/release_1_3.rst`, known
-issue 1). Release 1.2 (commit ebaf912) is the last release that closed
-(`runs/flow/release_1_2.rst`).
+identical in both images, and `model.selfcal` passed 64 of 64 cases, but
+the trim map failed 11 of 2,560 starts at 1.7 ns at nextpnr's minimum
+figures (`runs/flow/release_1_3.rst`, known issue 1). Release 1.2 (commit
+ebaf912) is the last release that closed (`runs/flow/release_1_2.rst`).
 
 | Target | State | Figure and run |
 |---|---|---|
-| Both images at full size | met | A: 46,057 TRELLIS_COMB, 43,477 FF, 144 block RAMs, 8 multipliers; B: 44,589, 32,549, 139, 8 (release run of cceb794). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
-| Every clock met on the committed seed and one of three others, hold too, both images | met | Release run of cceb794: every clock and hold met in all eight runs (worst cap_clk[0] 165.56, bit_clk 172.12, core_clk 90.61, sdram_clk 165.98 MHz; hold slack 0.358 ns) (`runs/flow/release_1_3.rst`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | Release run of cceb794: every crossing within its bound in all eight runs, the closest the bit clock retimer's differential, 1.463 ns against 1.560 ns (B 4) |
-| Shell placed once and locked, identical in both images | met | Release run of cceb794 with the locks of b9b2056: shell placement identical in both images (`flow/check_runs.py`) |
-| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread, 0 ps between images (release run of cceb794, `model.capture`) |
-| Group residual within the 40 ps budget, calibration from every start on the routed delays | open | Designated trim of c97e288 TRIM_C 25, TRIM_D 1: +10.6 ps at nextpnr's maximum figures. On the routes of cceb794 the group phase measurement gives no code at trim indices 38 to 41 (maximum figures) and 81 (minimum), where the engine stops: `model.selfcal` 48 of 64 cases, and the trim map failed 560 starts each at 3 and 8 ns; every other start converged or held as allowed, and every fast-trigger round was spoiled (known issue 1) |
-| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.081 bin with the assumed 20 ps clock spread, INL with the other image's table 0.020 bin (release run of cceb794, `model.capture`) |
-| Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model, except at the dead trim indices of known issue 1 | 97 of 97 top-level cases pass on the RTL of c97e288, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed; `make sim-full` on c97e288: `cal_power_up_sweep_a` (k 16) table at 50.46 ms after 15 retrims, group 19.4 ps off (4,272.7 s), and the routed-cell case `power_up_in_window_k16_a` table at 54.7 ms after 17 retrims, group -5.6 ps off, 840 frames (`runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` runs in CI; statistics in `doc/calibration.rst` |
-| Per-lane ADC training on the test pattern, training faults visible to the host | met in simulation | `train_frame_lane_a` and `_b`, `train_result_reads_a`, and `train_core_sweep_a`, `_check_a` and `_wait_a`, with the earlier training cases among the 97 of 97 cases of c97e288; `make unit-capture` (`runs/sim/release_1_3_cases.rst`) |
+| Both images at full size | met | A: 46,126 TRELLIS_COMB, 43,592 FF, 144 block RAMs, 8 multipliers; B: 44,658, 32,664, 139, 8 (release run of 2867457). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
+| Every clock met on the committed seed and one of three others, hold too, both images | met | Release run of 2867457: every clock and hold met in all eight runs (worst cap_clk[0] 171.17, bit_clk 181.72, core_clk 92.23, sdram_clk 164.53 MHz; hold slack 0.359 ns) (`runs/flow/release_1_3.rst`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | Release run of 2867457: every crossing within its bound in all eight runs, the closest the bit clock retimer's differential, 1.516 ns against 1.560 ns (B 1) |
+| Shell placed once and locked, identical in both images | met | Release run of 2867457 with its locks: shell placement identical in both images (`flow/check_runs.py`) |
+| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread, 0 ps between images (release run of 2867457, `model.capture`) |
+| Group residual within the 40 ps budget, calibration from every start on the routed delays | open | Designated trim of 38af29e TRIM_C 24, TRIM_D 1: +11.3 ps at nextpnr's maximum figures; `model.selfcal` 64 of 64 cases (residual -27.8 to +11.3 ps) and a group phase code at every trim index on the routes of 2867457. The trim map failed 11 of 2,560 starts at 1.7 ns, inside the range of reference code 6 at the minimum figures; every 3 and 8 ns start converged, every fast-trigger round was spoiled (known issue 1) |
+| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.083 bin with the assumed 20 ps clock spread, INL with the other image's table 0.020 bin (release run of 2867457, `model.capture`) |
+| Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model, except for the trim map starts of known issue 1 | 97 of 97 top-level cases pass on the RTL of 38af29e, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed; `make sim-full` on 38af29e: `cal_power_up_sweep_a` (k 16) table at 50.46 ms after 15 retrims, group 19.4 ps off (4,723.7 s), and the routed-cell case `power_up_in_window_k16_a` table at 54.7 ms after 17 retrims, group -5.6 ps off, 840 frames (7,000.1 s) (`runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` runs in CI; statistics in `doc/calibration.rst` |
+| Per-lane ADC training on the test pattern, training faults visible to the host | met in simulation | `train_frame_lane_a` and `_b`, `train_result_reads_a`, and `train_core_sweep_a`, `_check_a` and `_wait_a`, with the earlier training cases among the 97 of 97 cases of 38af29e; `make unit-capture` (`runs/sim/release_1_3_cases.rst`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
-| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on c97e288: re-arm 186.8 to 528.5 us after the lock returns, each PLL and frame lock, both variants, with pattern training and the engine enabled in `rearm_train_a` and `_b`; 638.8 and 860.1 us with one and three failed trainings; 748.6 us after a frame lane that returns after two failed trainings; 1,858.9 us through the training fault, a listed miss (known issue 6, `runs/sim/release_1_3_cases.rst`) |
-| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on c97e288: rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.38 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_3_cases.rst`) |
-| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (661 passed, CI run of 2b4a8d4); the engine RTL matches the model's round vectors and reference sequence in `make unit-cal` |
-| Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist` on the RTL of c97e288: `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught (18 and 13 differences) |
-| Top-level testbench | met | 97 of 97 cases, the two routed-cell cases and the must-fail case on the RTL of c97e288 with ten jobs (16 min 53 s, `runs/sim/release_1_3_cases.rst`) |
-| Line coverage of the RTL at 90% | met | 95.1%, 3,995 of 4,203 lines over the 97 cases, RTL c97e288 (`runs/sim/release_1_3_cases.rst`) |
-| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of c97e288 (`make sim-netlist`, 3,292 s, `runs/sim/release_1_3_cases.rst`) |
-| Four-state run shows no unknown control output after reset | open | `make sim-4state` on c97e288 fails in Icarus elaboration: a simulation-only check in `rtl/shell/adc_rx.sv` uses `was_loading` before its declaration (known issue 15); passed on 2bf74a0 |
+| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on 38af29e: re-arm 186.8 to 528.5 us after the lock returns, each PLL and frame lock, both variants, with pattern training and the engine enabled in `rearm_train_a` and `_b`; 638.8 and 860.1 us with one and three failed trainings; 748.6 us after a frame lane that returns after two failed trainings; 1,858.9 us through the training fault, a listed miss (known issue 6, `runs/sim/release_1_3_cases.rst`) |
+| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on 38af29e: rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.38 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_3_cases.rst`) |
+| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (664 passed, CI runs of 1856c34 and 0f23103); the engine RTL matches the model's round vectors and reference sequence in `make unit-cal` |
+| Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist` in the CI run of 0f23103 (RTL of 38af29e): `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught |
+| Top-level testbench | met | 97 of 97 cases, the two routed-cell cases and the must-fail case on the RTL of 38af29e with eight jobs beside the designated and release runs (39 min 54 s, `runs/sim/release_1_3_cases.rst`) |
+| Line coverage of the RTL at 90% | met | 95.1%, 4,017 of 4,225 lines over the 97 cases, RTL 38af29e (`runs/sim/release_1_3_cases.rst`) |
+| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of 38af29e (`make sim-netlist`, 51 min 13 s with synthesis, `runs/sim/release_1_3_cases.rst`) |
+| Four-state run shows no unknown control output after reset | met | `make sim-4state` on 38af29e: 500 samples of 21 control outputs after reset, none unknown (`runs/sim/release_1_3_cases.rst`) |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
-| Planted faults caught by CI | met | 6 of 6 rows caught in the clean-checkout CI run of 2b4a8d4 (`runs/faults/planted.rst`) |
-| Bitstream packs | met | ecppack wrote the bitstreams of all eight runs of the release run of cceb794; `make pack` packs both images in CI |
-| CI within twenty minutes | open | 21 min 33 s (exit 0) for a clean checkout of 2b4a8d4 with two netlist builds beside it, against 22 min 48 s for bc99957 (`runs/ci/clean_checkout.rst`, known issue 14) |
+| Planted faults caught by CI | met | 6 of 6 rows caught in the clean-checkout CI runs of 1856c34 and 0f23103 (`runs/faults/planted.rst`) |
+| Bitstream packs | met | ecppack wrote the bitstreams of all eight runs of the release run of 2867457; `make pack` packs both images in CI |
+| CI within twenty minutes | open | 21 min 45 s (exit 0) for a clean checkout of 1856c34 with one simulation beside it, 22 min 22 s for 0f23103 on an idle machine (`runs/ci/clean_checkout.rst`, known issue 14) |
 
 ## Known issues
 
@@ -122,32 +121,31 @@ Each item is open and gives its reason. Closed items are in the run records
 of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
 `runs/faults/planted.rst`).
 
-1. **Release 1.3 is not closed: the group phase measurement has dead trim
-   indices on the routes of cceb794.** The measurement takes, for each of
-   the four PLL B toggles, the arc of sixteenths between the PLL A samplers
-   that see its flip, and gives the code of the arcs' common part. In the
-   locked placement of b9b2056 the samplers of one toggle lie up to 13 rows
-   apart and its routed paths differ by up to 1.13 ns, so at trim indices 38
-   to 41 (nextpnr's maximum figures) and 81 (minimum) the arcs have nothing
-   in common and no code is given. The engine measures again after every
-   retrim and holds every round while it has no code, so a group that
-   reaches such an index stops calibrating: `model.selfcal` 48 of 64 cases
-   and 560 of 2,560 trim map starts each at 3 and 8 ns end there (release
-   run of cceb794, `runs/flow/release_1_3.rst`). The same run meets every
-   clock, hold and crossing bound. Two boxes for the toggles and samplers
-   were tried: rows 36 to 45 did not leave nextpnr's strict legaliser in 15
-   minutes, and rows 28 to 47 met every clock and crossing but left the
-   path spread at 1.14 ns and dead indices at 49 to 54 and 91 to 94 (a
-   probe on its designated routes). Neither an engine that steps past an
-   index without a code nor a measurement that tolerates the spread has
-   been tried. Earlier runs of
-   this release each missed a different target, fixed before the next
-   (review rows AW to BA).
+1. **Release 1.3 is not closed: the trim map holds 1.7 ns starts inside
+   the range of a reference code read at a code boundary.** In the release
+   run of 2867457 every clock, hold and crossing bound is met, the group
+   phase measurement gives a code at every trim index and `model.selfcal`
+   passes 64 of 64, but the trim map fails 11 of 2,560 starts at 1.7 ns,
+   all at nextpnr's minimum figures (`runs/flow/release_1_3.rst`). There
+   the trim nearest the calibrated offset reads m = 6 or 7, and m = 6 alone
+   is read about a bin early of it, so with 6 as the reference the full rule
+   is in force at starts 250 to 550 ps early. Their first round passes with
+   the sweep condition; the granted sweep steps to trims where m can read 7
+   and the PLL A rule holds the 1.7 ns rounds, returns to the start, and
+   with no grant left every later round is held. A model probe that retrims
+   by the edge difference in that case still failed 6 starts; no fix is in
+   the RTL. Three earlier closing attempts of this release were each missed
+   on another target and fixed: dead trim indices of the group phase
+   measurement on the routes of cceb794 (fixed by widening the toggles'
+   arcs, review row BB, after two boxes for the toggles and samplers failed),
+   and the designated-run misses of review rows AW to BA and BC to BD.
 2. **Tap retimer margins and the group phase.** The tap hop passes rule C
    at all 160 trim offsets in the routed runs, but its margins are well
    below the design's quarter period, and m is read through the routed
    toggle paths, so the bound of m against the clock edges holds only in
-   simulation. Metastable samples are not simulated. For about three cycles
+   simulation. That every code of the widened arcs lies in the window that
+   rule C judges is checked by the trim map on the routed paths, not
+   proven. Metastable samples are not simulated. For about three cycles
    after a PLL B lock loss a converter can still report a hit; the health
    unit halts acquisition on that loss.
 3. **Clock arrival at the capture cells is assumed.** nextpnr gives the
@@ -215,15 +213,10 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     expander takes the last CAL_REFERENCE that a case writes for the host
     histogram lines.
 14. **CI takes longer than twenty minutes.** The clean-checkout run of
-    2b4a8d4 took 21 min 33 s with two netlist builds beside it. The cases
-    now run at -O2 (7,091 s of case time against 11,943 s) and end 16 min
-    42 s in, but the testbench builds take 5 min 25 s at -O2 and the planted
-    faults, whose two smoke rows each build the testbench again, end 4 min
-    51 s after the cases. Building the fault rows' testbenches at -Os or
-    starting the faults with the cases has not been tried.
-15. **The four-state run fails to elaborate on c97e288.** A simulation-only
-    check added to `rtl/shell/adc_rx.sv` reads `was_loading` above its
-    declaration; Verilator accepts it and Icarus does not. Moving the
-    declaration changes the shell netlist file that the locks are keyed to,
-    so it was left for the next designated run. `make sim-4state` passed on
-    2bf74a0.
+    1856c34 took 21 min 45 s with one simulation beside it, and that of
+    0f23103 22 min 22 s on an idle machine. The planted faults now start
+    with the cases and build their testbench at -O1, so they no longer end
+    after the cases; starting synthesis beside the cases too made the cases
+    end later, and that ordering was taken back. The cases (7,096 s of case
+    time over twelve jobs) share fifteen cores with the testbench, unit and
+    fault builds; the CPU time of each stage has not been measured.

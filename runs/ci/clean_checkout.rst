@@ -29,10 +29,12 @@ beside the cases with six slots, on an otherwise idle machine, exited 0
 after 1,342 s (22 min 22 s), with the same results (664 pytest tests passed
 in 260.54 s). Its log ended on the last top-level case and the receiver's
 unit suite: with synthesis beside them the cases themselves ended last. The
-ordering of 1856c34 was put back (b77502c). Where the remaining time goes,
-stage by stage in CPU seconds, has not been measured; the cases take 7,096 s
-of case time over twelve jobs on fifteen cores, beside three testbench
-builds, the unit suites' builds and the faults' two builds.
+ordering of 1856c34 was put back (b77502c). In a clone of dabd0f0 with
+empty build folders, run side by side on an otherwise idle machine, ``make
+-j6 unit`` took 8 min 43 s and 1,743 CPU seconds, and the three testbench
+builds of ``.ci/run`` 6 min 45 s and 1,236 CPU seconds; the cases take
+7,096 s of case time. Synthesis, pytest, lint, packing and the faults were
+not measured this way.
 
 ``env -i PATH=$PATH HOME=<empty folder> CI=true bash .ci/run`` was run in a
 fresh clone of commit 2b4a8d4 (RTL of c97e288, testbench at -O2) with an

@@ -218,5 +218,6 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     with the cases and build their testbench at -O1, so they no longer end
     after the cases; starting synthesis beside the cases too made the cases
     end later, and that ordering was taken back. The cases (7,096 s of case
-    time over twelve jobs) share fifteen cores with the testbench, unit and
-    fault builds; the CPU time of each stage has not been measured.
+    time over twelve jobs) share fifteen cores with the unit suites (1,743
+    CPU seconds), the three testbench builds (1,236) and the fault builds,
+    synthesis and pytest, which were not measured (`runs/ci/clean_checkout.rst`).

@@ -453,8 +453,9 @@ data lane on its own eye in the test pattern, checks every lane against
 TRAIN_PATTERN[11:0] and sends TRAIN_OFF_DATA, all at SCLK = core_clk / 4. The
 SPI master is held by the receiver from before the first transfer to the end
 of the second. TRAIN_PATTERN[2n+1] and TRAIN_PATTERN[2n] must differ for
-every lane n to be centred. A write of TRAIN_PATTERN or ADC_RX_COMMAND[0]
-while acquiring drops frame lock, which is handled as a loss.
+every lane n to be centred. While the receiver is locked and the health unit
+is in its run state, whatever ACQ_CONTROL[0] holds, a write of TRAIN_PATTERN
+or ADC_RX_COMMAND[0] drops frame lock, which is handled as a loss.
 
 A training fails when its check finds any lane wrong (TRAIN_PATTERN[31]
 set), or, with or without pattern words, when it sees no frame after its

@@ -340,8 +340,9 @@ only a passing training clears them. A command or write that finds the count
 at 3 or more and whose training fails therefore sets or keeps the fault and
 is followed by the wait. A write of TRAIN_PATTERN with bit 31 clear starts a
 training without pattern words, which clears both when it passes. While the
-receiver is locked and acquisition runs, such a command or write drops frame
-lock and is handled as a loss (below).
+receiver is locked and the health unit is in its run state, whatever
+ACQ_CONTROL[0] holds, such a command or write drops frame lock and is handled
+as a loss (below).
 
 bit_rst clears the count, the fault and TRAIN_RESULT with the rest of the
 receiver. The health unit asserts bit_rst with cap_rst for every loss of

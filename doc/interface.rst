@@ -233,7 +233,8 @@ packet the header comes first.
 Word Header content
 ==== ===================================================================
 0    0x4554
-1    [15:12] version 1, [11:8] variant (0xA or 0xB), [7:4] channels, [3:0] COLUMNS
+1    [15:12] version 1, [11:8] variant (0xA or 0xB), [7:4] channels,
+     [3:0] COLUMNS as applied (7 to 10)
 2    sequence number [15:0]
 3    sequence number [31:16]
 4    accepted triggers in the frame, 1 to 65,535
@@ -243,7 +244,7 @@ Word Header content
 8    coarse time of the first accepted trigger [15:0]
 9    coarse time of the first accepted trigger [31:16]
 10   [7:0] coarse time of the first accepted trigger [39:32]
-11   PRETRIGGER
+11   PRETRIGGER as applied (at most WINDOW)
 12   number of columns C
 13   columns that failed the mask test, all channels (0 when the frame is not tested)
 14   [7:0] table generation of the buffer, [15:8] 0
@@ -347,7 +348,7 @@ Addr   Name            Acc  Content
                             [12] a PLL fault flag is set
 0x0002 HEALTH_STICKY   RW1C [3:0] lock lost on PLL A, B, C, D, [4] bit_clk lost, [5] frame lock lost,
                             [6] usb_clk lost, [7] recovered, [8] sample latency changed,
-                            [9] PLL fault
+                            [9] PLL fault. A loss of bit_clk or of a PLL may also set [5]
 0x0003 HEALTH_COUNT    R    [15:0] recoveries, [31:16] last recovery time in microseconds
 0x0004 CLOCK_TRIM      RW   [5:0] TRIM_C, steps of 156.25 ps on ref_160, [9:8] TRIM_D, steps of
                             195.3125 ps on ref_90, [21:16] steps applied at PLL C, [25:24]
@@ -364,7 +365,8 @@ Addr   Name            Acc  Content
                             saturating
 0x0007 CAL_ROUNDS      R    [15:0] rounds passed, [31:16] rounds held, both saturating
 0x0008 CAL_RETRIMS     R    [7:0] retrims requested, [15:8] applied, [23:16] dropped or
-                            cancelled, all saturating, [31:24] trim index n of the last request
+                            cancelled, all saturating, [31:24] target trim index of the last
+                            request
 0x0009 LOCK_TIMEOUT    RW   [15:0] first lock time-out in microseconds, values below 16 act as
                             16 and read back as written. Reset 1000
 0x000A RETRY_LIMIT     RW   [3:0] consecutive failures of one PLL that set its fault flag, 0
@@ -498,7 +500,8 @@ Addr   Name             Acc  Content
                              CAL_REFERENCE; 0 PLL A rule),
                              [31] valid
 0x0071 ADC_RX_STATUS    R    [0] trained, [1] frame lock, [2] training fault, [3] training
-                             in progress, [7:4] trainings (wraps), [31:8] lane faults
+                             in progress, [7:4] trainings (wraps), [31:8] lane faults of data
+                             lanes 0 to 23, lane n at bit 8 + n
 0x0072 ADC_RX_COMMAND   W    [0] retrain
 0x0073 TRAIN_STATUS     R    [23:0] data lanes whose setting fell outside the delay range,
                              [24] trained without pattern words, [25] pattern check failed on
@@ -513,7 +516,8 @@ Addr   Name             Acc  Content
                              the receiver's reset. Cleared by bit_rst
 0x0080 LANE_DELAY       R    32 registers, delay tap of lane n (0-23 data, 24-27 frame, 28-30 bit clocks)
 0x00A0 SPI_CONTROL      RW   [0] start (reads busy), [1] select front end, [13:8] bits (8 to 32),
-                             [23:16] divider, SCLK = core_clk / (2 (divider + 1))
+                             [23:16] divider, SCLK = core_clk / (2 (divider + 1)),
+                             reset 0x0000_0800
 0x00A1 SPI_TX           RW   data, sent most significant bit first, left-aligned to the length
 0x00A2 SPI_RX           R    data received, right-aligned
 0x00B0 RING_NEWEST      R    [9:0] newest committed slot, [31] a frame is committed
@@ -536,7 +540,8 @@ Addr   Name             Acc  Content
 0x0104 COLUMNS          RW   stored. [3:0] log2 of the column count, 7 to 10, reset 10
 0x0108 GAIN             RW   stored. 4 registers, [15:0] gain of ADC a, reset 0x4000
 0x010C OFFSET           RW   stored. 4 registers, [15:0] signed offset of ADC a, reset 0
-0x0120 CORE_ID          R    [31:24] 0x45, [23:16] variant, [15:8] channels, [7:0] log2 bins
+0x0120 CORE_ID          R    [31:24] 0x45, [23:16] variant (0x0A or 0x0B), [15:8] channels,
+                             [7:0] log2 bins
 0x0121 ACQ_COMMAND      W    [0] close the buffer now if it holds a trigger, [1] discard both buffers
 0x0122 ACQ_STATUS       R    [0] running, [1] halted, [2] active buffer, [3] merging,
                              [4] clearing, [5] slot 0 busy, [6] slot 1 busy

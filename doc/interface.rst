@@ -298,7 +298,9 @@ code 4 or 6 may have taken effect, and it is not kept in the settings store.
 A read is never answered with code 6. A
 frame packet of a slot that holds no frame has byte count 0. Packets never
 interleave, so a register response waits for a frame packet that has started.
-A status packet is sent once each time a HEALTH_STICKY bit rises.
+A status packet is sent for each cycle in which HEALTH_STICKY bits rise, and
+rises while one waits for the link share it. It carries HEALTH_STICKY as it is
+when the packet starts, so two packets can carry the same value.
 
 Table generations and shadow loads
 ----------------------------------
@@ -565,10 +567,12 @@ Reset values and commands
 -------------------------
 
 Settings reset to zero except TRIG_HOLDOFF (4), COLUMNS (10) and GAIN
-(0x4000). TRIGGER_COUNT 0 acts as 1. The trigger counters and
-ACCEPTED_TOTAL and DECLINED_TOTAL clear when ACQ_CONTROL[0] changes from 0 to
-1; a replayed write of a value already held changes nothing. A buffer closed
-by ACQ_COMMAND[0] swaps under the same conditions as one closed by its trigger
+(0x4000). TRIGGER_COUNT 0 acts as 1. The trigger counters and ACCEPTED_TOTAL
+and DECLINED_TOTAL clear when ACQ_CONTROL[0] changes from 0 to 1; a replayed
+write of a value already held changes nothing. A write of PRETRIGGER, COLUMNS
+or TRIGGER_COUNT while run is set leaves the content of the frames of both
+buffers free, and later frames use the new value. A buffer closed by
+ACQ_COMMAND[0] swaps under the same conditions as one closed by its trigger
 count, after FRAME_INTERVAL and once the other buffer is cleared. After a core
 reset both buffers are cleared before acquisition runs (about 1,050 core
 cycles). Discard and re-arm clear only the buffers that hold data. An event

@@ -1333,6 +1333,8 @@ taken. The header carries the sequence number, accepted and declined
 triggers, status (recovered, forced, declined saturated), CAL_ID, the coarse
 time of the first accepted trigger, PRETRIGGER, the column count and the
 number of columns that failed the mask test.
+The sequence number advances when the last word of a frame is handed to the
+ring, so a frame dropped by a halt or a discard takes none.
 
 SDRAM controller and frame ring
 -------------------------------
@@ -1600,6 +1602,8 @@ acq_rearm follows every bring-up, and acq_recovery is asserted with it only
 when the bring-up follows a loss, so that only a real recovery flags the
 next frame. For a recovery, HEALTH_STICKY[7] is set and HEALTH_COUNT records
 it and its time from the start of step 2 in microseconds.
+HEALTH_COUNT[15:0] counts the releases of the halt after a loss, so losses
+within one recovery count once.
 
 The 1 ms re-arm is counted from the lock that succeeds, which is the end of
 step 1, when the last lock of the chain has returned. Attempts that time out

@@ -212,14 +212,16 @@ later, for every k whose falling edge is no later than STOP. Only edges of the
 selected polarity on the selected input (TRIG_CONTROL) are counted in
 TRIG_EDGES. Such an edge at time T has coarse time floor(T / 6,250), raw code
 floor(16 (T mod 6,250) / 6,250) and fine time from the calibration table of
-its input. It is suppressed, and counted in TRIG_SUPPRESSED, while the
-converter is not armed or when its coarse time is less than H capture cycles
-after the last qualified edge, with H = max(4, TRIG_HOLDOFF). TRIG_DECLINED
-stays 0, because qualified events arrive at most every fourth capture cycle.
+its input. The decoder finds the edge in capture cycle floor(T / 6,250),
+or in the cycle after it for raw code 15. The edge is suppressed, and counted
+in TRIG_SUPPRESSED, while the converter is not armed or when it is found less
+than H capture cycles after the last qualified edge was found, with
+H = max(4, TRIG_HOLDOFF). TRIG_DECLINED stays 0, because qualified events
+arrive at most every fourth capture cycle.
 
 A selected edge must lie at least 5 ps from every sampling instant, two
-selected edges must not share a capture cycle, and pulses must be at least
-1,000 ps wide and must not overlap on one input.
+selected edges must not be found in one capture cycle, and pulses must be at
+least 1,000 ps wide and must not overlap on one input.
 
 Histogram hit rule
 ~~~~~~~~~~~~~~~~~~

@@ -911,7 +911,9 @@ Source and polarity selection, arming and holdoff act in cap_clk[0] before
 any crossing. A qualified edge starts a holdoff of max(TRIG_HOLDOFF, 4)
 capture cycles, so qualified events are at least four capture cycles apart
 and reach the event FIFO at most at 40 M/s, half the rate at which core_clk
-drains it. Each edge of the selected polarity on the selected input is
+drains it. The holdoff is counted in the capture cycles in which the decoder
+finds the edges. An edge of raw code 15 is found in the cycle after its
+coarse time. Each edge of the selected polarity on the selected input is
 counted in TRIG_EDGES, those suppressed by holdoff or while not armed in
 TRIG_SUPPRESSED, and qualified events refused by a full event FIFO in
 TRIG_DECLINED. All three saturate, and TRIG_EDGES = accepted into the FIFO +

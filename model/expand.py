@@ -86,9 +86,9 @@ class Converter:
     edges: int = 0
     suppressed: int = 0
     declined: int = 0
-    last_coarse: object = None
+    last_found: object = None
     last_spread: int = 0
-    last_selected_coarse: object = None
+    last_selected_found: object = None
     valid: bool = True
 
 
@@ -176,24 +176,28 @@ class Expander:
             self.error(line, f"edge at {time} ps is within 5 ps of a sampling instant")
         coarse = time // CAPTURE_PERIOD_PS
         code = 16 * (time % CAPTURE_PERIOD_PS) // CAPTURE_PERIOD_PS
+
+        # code 15 lies between the last instant of its period and the first of the next, so the decoder
+        # finds it in the next cycle, and the holdoff counts in the cycles of the decoder
+        found = coarse + (code == 15)
         converter = self.converter
-        if converter.last_selected_coarse == coarse:
-            self.error(line, f"two selected edges in capture cycle {coarse}")
-        converter.last_selected_coarse = coarse
+        if converter.last_selected_found == found:
+            self.error(line, f"two selected edges found in capture cycle {found}")
+        converter.last_selected_found = found
         self.selected_edges.append(time)
         converter.edges += 1
         holdoff = max(4, self.value(reg.TRIG_HOLDOFF, "holdoff", line) & 0xFFFFFF)
         if not control & 4:
             converter.suppressed += 1
             return
-        if converter.last_coarse is not None:
-            near = coarse - converter.last_coarse < holdoff
-            if near != (coarse - converter.last_coarse + converter.last_spread < holdoff):
+        if converter.last_found is not None:
+            near = found - converter.last_found < holdoff
+            if near != (found - converter.last_found + converter.last_spread < holdoff):
                 self.error(line, f"holdoff of the edge at {time} ps depends on where the epoch fell")
             if near:
                 converter.suppressed += 1
                 return
-        converter.last_coarse = coarse
+        converter.last_found = found
         converter.last_spread = 0
         self.core_event(time, source, coarse, self.table_entry(source, code), line)
 
@@ -658,9 +662,9 @@ class Expander:
                              for span in self.link_blocked]
 
         converter = self.converter
-        converter.last_selected_coarse = None
-        if converter.last_coarse is not None:
-            converter.last_coarse -= lo // CAPTURE_PERIOD_PS
+        converter.last_selected_found = None
+        if converter.last_found is not None:
+            converter.last_found -= lo // CAPTURE_PERIOD_PS
             converter.last_spread += -(-hi // CAPTURE_PERIOD_PS) - lo // CAPTURE_PERIOD_PS + 1
         self.restart_interval(0)
 

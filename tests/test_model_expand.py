@@ -209,6 +209,52 @@ def test_holdoff_boundary_and_selection():
     assert (values[0x0040], values[0x0041], values[0x0123]) == (3, 1, 2)
 
 
+FOUND_CYCLE_CASE = """variant A
+adc 0 0 100 0
+adc 1 0 200 0
+adc 2 0 300 0
+adc 3 0 400 0
+reg 0010 4
+reg 0011 4
+reg 0012 1
+reg 0015 1
+reg 0100 1
+reg 0101 2
+reg 0102 0
+reg 0103 0
+reg 0104 7
+epoch
+trig {first} 0 1000
+trig {second} 0 1000
+end
+"""
+
+
+def test_holdoff_counts_cycles_in_which_the_decoder_finds_edges():
+    # code 14 of capture cycle 4800, then code 2 of cycle 4804
+    _, expected, _ = expand(FOUND_CYCLE_CASE.format(first=30005500, second=30026000))
+    values = registers(expected)
+    assert (values[0x0040], values[0x0041], values[0x0123]) == (2, 0, 2)
+    assert len(frames(expected)) == 1
+
+    # code 15 of cycle 4800 is found in cycle 4801, so cycle 4804 is inside the holdoff
+    _, expected, _ = expand(FOUND_CYCLE_CASE.format(first=30006000, second=30026000))
+    values = registers(expected)
+    assert (values[0x0040], values[0x0041], values[0x0123]) == (2, 1, 1)
+    assert frames(expected) == []
+
+    # and cycle 4805 is not
+    _, expected, _ = expand(FOUND_CYCLE_CASE.format(first=30006000, second=30032000))
+    values = registers(expected)
+    assert (values[0x0040], values[0x0041], values[0x0123]) == (2, 0, 2)
+
+
+def test_two_edges_found_in_one_cycle_are_refused():
+    # code 15 of cycle 4800 and code 4 of cycle 4801 meet in the decoder word of cycle 4801
+    with pytest.raises(CaseError, match="found in capture cycle 4801"):
+        expand(FOUND_CYCLE_CASE.format(first=30006000, second=30008000))
+
+
 RECOVERY_CASE = """variant A
 adc 0 1 100 f
 adc 1 0 200 0

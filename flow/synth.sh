@@ -6,7 +6,7 @@ stage=$1
 out=$2
 shift 2
 mkdir -p "$out"
-cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v $(dirname "$0")/io_cells.sv"
 
 case $stage in
   shell|core)

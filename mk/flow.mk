@@ -16,10 +16,10 @@ variant_file = rtl/variant/variant_$(shell echo $(1) | tr AB ab).sv
 .PHONY: pins locks primitives
 
 define image_synth
-	$(STAGE) $(FLOW)/core_$(1)/stamp --inputs flow/synth.sh rtl/pkg/ets_pkg.sv $(call variant_file,$(1)) $(CORE_SOURCES) \
+	$(STAGE) $(FLOW)/core_$(1)/stamp --inputs flow/synth.sh flow/io_cells.sv rtl/pkg/ets_pkg.sv $(call variant_file,$(1)) $(CORE_SOURCES) \
 	  --outputs $(FLOW)/core_$(1)/ets_core.json -- \
 	  flow/synth.sh core $(FLOW)/core_$(1) rtl/pkg/ets_pkg.sv $(call variant_file,$(1)) $(CORE_SOURCES)
-	$(STAGE) $(FLOW)/$(1)/stamp --inputs flow/synth.sh flow/bind_netlists.py doc/units.rst \
+	$(STAGE) $(FLOW)/$(1)/stamp --inputs flow/synth.sh flow/io_cells.sv flow/bind_netlists.py doc/units.rst \
 	  $(FLOW)/shell/ets_shell.json $(FLOW)/core_$(1)/ets_core.json $(SHELL_SOURCES) $(call variant_file,$(1)) \
 	  $(CORE_SOURCES) $(TOP_SOURCES) --outputs $(FLOW)/$(1)/ets_top.json -- \
 	  flow/synth.sh top $(FLOW)/$(1) $(FLOW)/shell/ets_shell.json $(FLOW)/core_$(1)/ets_core.json \
@@ -27,7 +27,7 @@ define image_synth
 endef
 
 synth:
-	$(STAGE) $(FLOW)/shell/stamp --inputs flow/synth.sh $(SHELL_SOURCES) --outputs $(FLOW)/shell/ets_shell.json -- \
+	$(STAGE) $(FLOW)/shell/stamp --inputs flow/synth.sh flow/io_cells.sv $(SHELL_SOURCES) --outputs $(FLOW)/shell/ets_shell.json -- \
 	  flow/synth.sh shell $(FLOW)/shell $(SHELL_SOURCES)
 	$(call image_synth,A)
 	$(call image_synth,B)

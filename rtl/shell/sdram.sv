@@ -314,11 +314,23 @@ module ets_sdram #(
   // without pads there is no tristate buffer, so the enable is folded into the data
   assign sdram_dq = dq_enable_q & dq_out_q;
 `else
+  // the tristate control is a register of its own at each pad, holding the inverted enable, so that
+  // it is packed into the i/o cell as its tristate register. an inferred register would be merged
+  // into one and reach the pads through inverters in the fabric
   for (genvar i = 0; i < 16; i++) begin : dq_pad
-    assign sdram_dq[i] = dq_enable_q[i] ? dq_out_q[i] : 1'bz;
+    logic tristate;
+
+    (* syn_useioff *)
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("SET"),
+                 .SRMODE("ASYNC"))
+      tristate_q (.CLK(clk), .LSR(rst), .DI(!write_stage), .Q(tristate));
+
+    BB buffer (.I(dq_out_q[i]), .T(tristate), .O(dq_in[i]), .B(sdram_dq[i]));
   end
 `endif
+`ifdef ETS_OUT_OF_CONTEXT
   assign dq_in = sdram_dq;
+`endif
 
   // the clock leaves inverted, so the part samples commands in the middle of their valid window
 `ifdef ETS_OUT_OF_CONTEXT

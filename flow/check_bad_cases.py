@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
+import json
+import os
 import subprocess
 import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def expectation(path):
@@ -12,6 +16,16 @@ def expectation(path):
     return None
 
 
+# a json case may give the checker's arguments, relative to the repository, instead of being its input
+def arguments(path):
+    if path.endswith(".json"):
+        with open(path) as handle:
+            case = json.load(handle)
+        if isinstance(case, dict) and "arguments" in case:
+            return case["arguments"]
+    return [os.path.abspath(path)]
+
+
 def main(argv):
     if len(argv) < 2:
         print("usage: check_bad_cases.py CHECKER CASE...")
@@ -20,7 +34,8 @@ def main(argv):
     failures = 0
     for case in cases:
         expected = expectation(case)
-        result = subprocess.run([sys.executable, checker, case], capture_output=True, text=True)
+        result = subprocess.run([sys.executable, os.path.abspath(checker)] + arguments(case), capture_output=True,
+                                text=True, cwd=ROOT)
         output = result.stdout + result.stderr
         if expected is None:
             print(f"FAIL {case}: no expected message in the case")

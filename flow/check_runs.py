@@ -27,6 +27,16 @@ def check_hold(run, failures):
         failures.append(f"{run}: check_hold.py stopped: {result.stderr.strip()[-300:]}")
 
 
+def check_io(run, netlist, failures):
+    result = subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_io.py"),
+                             "--sdf", os.path.join(run, "ets.sdf"), "--netlist", netlist,
+                             "--out", os.path.join(run, "io.json")], capture_output=True, text=True)
+    found = [line[5:] for line in result.stdout.splitlines() if line.startswith("FAIL ")]
+    failures.extend(f"{run}: {line}" for line in found)
+    if result.returncode != 0 and not found:
+        failures.append(f"{run}: check_io.py stopped: {result.stderr.strip()[-300:]}")
+
+
 def load(path, failures):
     if not os.path.exists(path):
         failures.append(f"{path}: missing")
@@ -43,7 +53,7 @@ def clock_of(name):
     return None
 
 
-def check_timing(run, report, failures):
+def check_timing(run, report, netlist, failures):
     fmax = report.get("fmax")
     if not fmax:
         failures.append(f"{run}: report has no fmax section")
@@ -65,6 +75,7 @@ def check_timing(run, report, failures):
             if delay > HALF_PERIOD_NS:
                 failures.append(f"{run}: {source} to {target} takes {delay:.3f} ns, more than half a period")
     check_hold(run, failures)
+    check_io(run, netlist, failures)
 
 
 def check_capture(image, delays, failures):
@@ -88,6 +99,7 @@ def main():
     parser.add_argument("--seeds", nargs="+", required=True)
     parser.add_argument("--committed", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--netlist", required=True, help="shell netlist, for the PLL phases of the SDRAM clocks")
     args = parser.parse_args()
 
     failures = []
@@ -99,7 +111,7 @@ def main():
             before = len(failures)
             report = load(os.path.join(run, "report.json"), failures)
             if report is not None:
-                check_timing(run, report, failures)
+                check_timing(run, report, args.netlist, failures)
             if not os.path.exists(os.path.join(run, "ets.bit")):
                 failures.append(f"{run}: no bitstream")
             met[(image, seed)] = len(failures) == before

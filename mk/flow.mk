@@ -60,7 +60,9 @@ full: synth pins
 	  for seed in $(FLOW_SEEDS); do \
 	  $(PYTHON) flow/group_offset.py $(FLOW)/runs/$${image}_$${seed} --trim $(FLOW_LOCKS)/trim.json || status=1; \
 	done; done; \
-	$(PYTHON) flow/check_runs.py --runs $(FLOW)/runs --seeds $(FLOW_SEEDS) --committed $(FLOW_SEED) --out $(FLOW) || status=1; \
+	$(PYTHON) flow/check_runs.py --runs $(FLOW)/runs --seeds $(FLOW_SEEDS) --committed $(FLOW_SEED) --out $(FLOW) \
+	  --netlist $(FLOW)/shell/ets_shell.json || status=1; \
+	$(PYTHON) flow/check_bad_cases.py flow/check_io.py tests/cases/io/io_*.json || status=1; \
 	$(PYTHON) -m model.capture $(FLOW)/A/capture_delays.json $(FLOW)/B/capture_delays.json \
 	  --trim $(FLOW_LOCKS)/trim.json || status=1; \
 	$(PYTHON) -m model.selfcal $(SELFCAL_RUNS) --trim $(FLOW_LOCKS)/trim.json || status=1; \

@@ -51,18 +51,30 @@ Retimer into the capture clock
 
 The assembled word crosses from bit_clk to cap_clk[0] without a synchronizer.
 The tap chosen from the measured bit clock phase keeps at least 5/16 of a
-capture cycle less one code on each side.
+capture cycle less one code of the phase measurement on each side.
 
 ================================================= ==========
 Term                                              Time
 ================================================= ==========
 5/16 of 6.25 ns less one code of 390.6 ps         1.56 ns
 bit clock drift between two measurements          0.15 ns (a)
-setup or hold of the tap register                 0.20 ns (a)
-routed delay of the word path against the toggle  checked on the routed
-path                                              image
-margin before the routed difference               1.21 ns
+bound of the routed difference, with the setup    1.41 ns
+or hold of the tap register
 ================================================= ==========
+
+``flow/check_hold.py`` takes the latest word path less the earliest toggle
+path plus the setup time of the tap register, and the latest toggle path less
+the earliest word path plus its hold time, both from the SDF, and fails if
+either exceeds the bound of the retimer row in ``doc/clock_reset_plan.rst``.
+That row holds the only copy of the figure that the check reads. A larger
+error of the phase measurement than one code lowers the 1.56 ns and the bound
+with it.
+
+The phase is measured only when frame lock is gained. Nothing in the design
+keeps the drift of the bit clock between two measurements within 0.15 ns,
+and the drift of 1 ns over temperature assumed below is larger, so the bound
+holds only while the board and ADC delay stay within 0.15 ns of their value
+at the last frame lock.
 
 The receiver unwraps the measured phase into (R - 8, R + 8] sixteenths of a
 cycle around BITCLK_REFERENCE, so the encode to bit clock delay may move by
@@ -120,44 +132,90 @@ duty-cycle stabilizer, if it has one, is assumed off (a).
 SDRAM
 -----
 
-The SDRAM budget is kept with its run record in
-``runs/memory/sdram_budget.rst``, which takes the I/O cell delays of speed
-grade 8 from the Trellis timing data and assumes the part figures and the
-board. In short, commands, addresses and write data leave from I/O registers
-on sdram_clk, the clock leaves inverted through an ODDRX1F so the part
-samples half a period after launch, and read data is captured in the input
-I/O registers on sdram_read_clk, the fourth edge after the command
-(READ_CAPTURE_CYCLES = 4).
+Commands, addresses and write data leave from output registers in the I/O
+cells on sdram_clk, and the clock leaves inverted through an ODDRX1F, so the
+part samples half a period after launch. The output enables and the read
+capture registers are fabric flip-flops. An ECP5 I/O cell has one clock for
+its input, output and tristate registers, so dq_capture on sdram_read_clk
+cannot share the cell with dq_out_q on sdram_clk. Synthesis merges the 16
+copies of dq_enable_q into one flip-flop, and nextpnr places an inverter LUT
+in front of the tristate pin of each pad. Read data is captured on
+sdram_read_clk at the fourth edge after the command (READ_CAPTURE_CYCLES = 4)
+and crosses back to sdram_clk through an asynchronous FIFO. The part timing,
+the refresh and the bandwidth are in ``runs/memory/sdram_budget.rst``.
 
-================================================= ==================
-Check                                             Margin
-================================================= ==================
-command and write data setup at the part          1.40 ns
-command and write data hold at the part           2.75 ns
-read setup at the input register, read clock at   2.10 ns
-1.875 ns (12 steps of 156.25 ps)
-read hold at the input register                   0.90 ns
-read clock phase that meets both                  -0.23 ns to 2.77 ns
-read tag from sdram_clk to sdram_read_clk         routed delay below
-                                                  5.2 ns
-================================================= ==================
+``flow/check_io.py`` checks every pad path of the interface on the routed
+image, in each run of ``make full``. It takes the routed delays and the setup
+and hold times from the SDF, the pad buffer and I/O register delays of speed
+grade 8 from the Trellis timing data (``cells.json``), and the phase of
+sdram_read_clk after sdram_clk from the PLL C parameters of the shell
+netlist. The forwarded clock rises at the part half a period after the
+ODDRX1F launch, plus the board trace.
+
+================================================= ===============================
+Check                                             Rule
+================================================= ===============================
+command, address, write data and enable setup at  forwarded clock at the pad less
+the part                                          the latest output, mismatch and
+                                                  tIS
+the same, hold at the part                        next launch at the pad less the
+                                                  forwarded clock, mismatch and
+                                                  tIH
+read setup at dq_capture                          read clock edge less the skew
+                                                  of the clock networks and
+                                                  setup, against E + 2T + tAC
+                                                  through the traces, the pad
+                                                  and the route
+read hold at dq_capture                           E + 3T + tOH through the same
+                                                  path, against the read clock
+                                                  edge plus the skew and hold
+================================================= ===============================
+
+E is the edge of the part's clock after the READ. The designated run of
+image A seed 1 at fd08792 gives these margins.
+
+================================ ========== ==========
+Paths                            Setup      Hold
+================================ ========== ==========
+commands and addresses (18)      1.497 ns   2.751 ns
+write data (16)                  1.497 ns   2.751 ns
+output enables (16)              -2.064 ns  4.802 ns
+read data into dq_capture (16)   0.051 ns   2.059 ns
+================================ ========== ==========
+
+The routes from the sdram_dq pads to dq_capture take 1.036 ns to 2.268 ns,
+and read phases from 1.824 ns to 3.934 ns meet both read checks. The default
+of SDRAM_READ_PHASE_STEPS, 12 steps of 156.25 ps (1.875 ns), lies 51 ps
+inside the setup end of that range. The enable of the first word of a write
+reaches the pads 2.064 ns too late for tIS, because its path runs from one
+fabric flip-flop through the inverter LUT to each pad (6.0 ns to 6.9 ns after
+the clock edge, against 3.4 ns from a tristate register in the I/O cell).
+This is a miss. Taking the enables into the I/O cells needs one tristate
+register per pad that drives the tristate pin without the inverter, which
+the RTL does not have.
 
 The part figures (tAC 5.4 ns, tOH 2.7 ns, tIS 1.5 ns, tIH 0.8 ns), the board
-traces of 0.5 ns with 0.1 ns of mismatch and the skew of 0.3 ns between
-sdram_clk and sdram_read_clk at the I/O cells are assumed (a). The controller
-refreshes every 1,000 cycles (7.5 us, at most 1,013 cycles between two
-refreshes). A unit run of the controller alone on requests of 16,384 words
-reached 96.8 % efficiency for writes and 97.1 % for reads. The bandwidth
-budget (80 MB/s of 186.7 MB/s, 160 MB/s at worst in variant A) is derived in
-``doc/specification.rst``.
+traces of 0.5 ns with 0.1 ns of mismatch, and the skew of 0.3 ns between the
+sdram_clk and sdram_read_clk networks are assumed (a). nextpnr gives a global
+clock network no delay from its DCC to the loads, so the skew term stands for
+the difference that the routed image does not show. The outputs of PLL C
+are taken at their programmed phases (a). The read tag crosses from sdram_clk
+to sdram_read_clk as a timed path, bounded in ``doc/clock_reset_plan.rst``.
+The controller refreshes every 1,000 cycles (7.5 us, at most 1,013 cycles
+between two refreshes). A unit run of the controller alone on requests of
+16,384 words reached 96.8 % efficiency for writes and 97.1 % for reads. The
+bandwidth budget (80 MB/s of 186.7 MB/s, 160 MB/s at worst in variant A) is
+derived in ``doc/specification.rst``.
 
 USB FIFO bridge
 ---------------
 
 The bridge drives usb_clk at 60 MHz (16.67 ns) into a PCLK pin of bank 0,
 and both sides change their outputs on its rising edge. usb_rxf_n and
-usb_txe_n feed the bus state logic without an input register, so their path
-through the fabric is part of this budget.
+usb_txe_n feed the bus state logic without an input register, and usb_data
+is taken into rx_byte, so the input paths run through the fabric. The
+outputs leave from fabric registers, and the drive enable of usb_data passes
+the inverter LUT that nextpnr places in front of each tristate pin.
 
 =================================== ==========
 Figure                              Value
@@ -167,28 +225,43 @@ bridge clock to output, min         1.0 ns (a)
 bridge input setup                  8.0 ns (a)
 bridge input hold                   0 ns (a)
 usb_clk pin to register, insertion  2.5 ns (a)
-input pin to register, min          1.5 ns (a)
-input pin through logic to register 4.0 ns (a)
-register to output pin              4.0 ns (a)
-register setup                      0.2 ns (a)
 =================================== ==========
 
-================================================= ==========
-Path                                              Margin
-================================================= ==========
-usb_rxf_n, usb_txe_n and usb_data into the        7.8 ns
-device, 16.67 + 2.5 - 7.15 - 4.0 - 0.2
-hold of the same inputs, 1.0 + 1.5 - 2.5          0 ns
-usb_rd_n, usb_wr_n, usb_oe_n and usb_data out,    2.2 ns
-16.67 - 2.5 - 4.0 - 8.0
-================================================= ==========
+``flow/check_io.py`` checks the pad paths on the routed image in each run of
+``make full``, with the pad buffer delays of the Trellis timing data and the
+routed delays and register setup and hold times of the SDF. nextpnr gives the
+global network no delay from its DCC to the loads, so the routed insertion
+delay of usb_clk stops at the DCC. Setup takes that routed figure, which is
+the earlier clock. Hold, and the launch of the outputs, take the assumed 2.5
+ns wherever it is larger.
 
-The input hold margin is zero with these figures, because the clock insertion
-delay equals the shortest input path. The routed input delays of usb_data,
-usb_rxf_n and usb_txe_n against the insertion delay of usb_clk must be
-checked on the routed image. The output path counts the insertion delay
-against the bridge setup, and the output hold is met by the 6.5 ns from the
-clock pin to the output pin.
+================================================= ==============================
+Path                                              Rule
+================================================= ==============================
+usb_rxf_n, usb_txe_n and usb_data, setup          16.67 + routed insertion - 7.15
+                                                  - pad to register - setup
+the same inputs, hold                             1.0 + pad to register -
+                                                  insertion - hold
+usb_rd_n, usb_wr_n, usb_oe_n, usb_data and its    16.67 - insertion - register
+enable, setup at the bridge                       to pad - 8.0
+the same outputs, hold at the bridge              routed insertion + register to
+                                                  pad - 0
+================================================= ==============================
+
+The designated run of image A seed 1 at fd08792 gives these margins. The
+routed insertion of usb_clk is 1.171 ns to 1.220 ns, so hold is taken at
+2.5 ns.
+
+===================================== ========== ==========
+Paths                                 Setup      Hold
+===================================== ========== ==========
+inputs into registers (84)            1.893 ns   0.640 ns
+outputs and usb_data enables (19)     -1.107 ns  4.539 ns
+===================================== ========== ==========
+
+The usb_data enables miss the bridge setup by up to 1.107 ns (usb_data[6]),
+because the drive flip-flop reaches the eight pads through the inverter
+LUTs. The strobes and the output data meet it. This is a miss.
 
 SPI
 ---

@@ -1,5 +1,6 @@
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -191,3 +192,39 @@ def test_tap_choice_matches_the_converter():
     taps = {0: 8, 1: 8, 2: 11, 3: 11, 4: 11, 5: 11, 6: 0, 7: 0, 8: 0, 9: 0, 10: 3, 11: 3, 12: 3, 13: 3, 14: 8, 15: 8}
     assert {m: check_hold.tap_of(m)[0] for m in range(16)} == taps
     assert all(6 <= check_hold.tap_of(m)[1] <= 10 for m in range(16))
+
+
+def test_retimer_bound_is_the_budget_figure():
+    plan = check_hold.read_plan(os.path.join(ROOT, "doc", "clock_reset_plan.rst"))
+    rows = [row for row in plan if "bit_word" in row["text"]]
+    assert len(rows) == 1
+    with open(os.path.join(ROOT, "doc", "timing_budgets.rst")) as handle:
+        budget = handle.read()
+    tap = re.search(r"5/16 of 6\.25 ns less one code of 390\.6 ps +(\d\.\d+) ns", budget)
+    drift = re.search(r"bit clock drift between two measurements +(\d\.\d+) ns \(a\)", budget)
+    bound = re.search(r"bound of the routed difference, with the setup +(\d\.\d+) ns", budget)
+    assert tap and drift and bound
+    assert round(6.25 * 5 / 16 - 6.25 / 16, 2) == float(tap[1])
+    assert round(float(tap[1]) - float(drift[1]), 2) == float(bound[1]) == check_hold.bound_ns(rows[0]["bound"])
+
+
+WORD_ROW = {"from": {"bit_clk"}, "to": {"cap_clk[0]"}, "rule": "C", "bound": "1.41 ns, see below",
+            "text": "bit_clk bit_word", "reset": False, "data": True}
+BIT_TOGGLE_ROW = {"from": {"bit_clk"}, "to": {"cap_clk[0]"}, "rule": "C", "bound": "none, the arrival is measured",
+                  "text": "bit_clk toggle", "reset": False, "data": True}
+
+
+def retimer_paths(word_ps):
+    word = timed_path("rx.bit_word[3]", 0, 0, "posedge", word_ps)
+    toggle = timed_path("rx.toggle", 0, 0, "posedge", 500.0)
+    for path in (word, toggle):
+        path["from"] = "adc_bit_clk[0]"
+    toggle["data_low_ps"] = toggle["data_high_ps"] = 500.0
+    return [word, toggle]
+
+
+@pytest.mark.parametrize("word_ps, fails", [(1850.0, False), (1870.0, True)])
+def test_retimer_differential_at_its_bound(word_ps, fails):
+    # latest word less earliest toggle plus the 50 ps setup: 1.40 ns passes and 1.42 ns fails against 1.41 ns
+    rows, failures = judge(retimer_paths(word_ps), plan=(WORD_ROW, BIT_TOGGLE_ROW))
+    assert any("bound 1.410 ns" in failure for failure in failures) == fails, failures

@@ -4,11 +4,14 @@ SDRAM interface timing budget
 The SDRAM is a 16-bit SDR part on sdram_clk (133.33 MHz, T = 7.5 ns) with CAS
 latency 3 and burst length 1. ets_sdram issues one column command per cycle
 within an open row, so a long request runs at one word per cycle apart from the
-row changes and refresh. Commands, addresses, write data and the data output
-enables leave from registers in the I/O cells. The clock leaves inverted
-through an ODDRX1F, so the part samples each command half a period after it is
-launched. Read data is captured in the input I/O registers on sdram_read_clk
-and crosses back to sdram_clk through an asynchronous FIFO.
+row changes and refresh. Commands, addresses and write data leave from
+registers in the I/O cells, and the data output enables from a fabric
+register. The clock leaves inverted through an ODDRX1F, so the part samples
+each command half a period after it is launched. Read data is captured in
+fabric registers on sdram_read_clk and crosses back to sdram_clk through an
+asynchronous FIFO. The figures below stop at the I/O cells. The routed paths
+to and from the fabric registers, and the margins that the routed image
+gives, are in the SDRAM section of ``doc/timing_budgets.rst``.
 
 Part timing
 -----------
@@ -49,12 +52,10 @@ given.
 Path                      Delay        Source
 ========================= ============ =========================================
 OREG clock to output      1.018 ns     IOLOGIC MODE=OREG, CLK to IOLDO
-TSREG clock to enable     0.763 ns     IOLOGIC MODE=TSREG, CLK to IOLTO
 ODDRX1F clock to output   0.743 ns     IOLOGIC MODE=ODDRX1F, CLK to IOLDO
 Output buffer             1.819 to 2.193 ns  PIO LVCMOS33, PADDO to PAD
 Enable buffer             2.113 to 2.542 ns  PIO LVCMOS33, PADDT to PAD
 Input buffer              0.921 to 0.970 ns  PIO LVCMOS33, PAD to PADDI
-IREG setup, hold          0.317, 0.258 ns    IOLOGIC MODE=IREG, DI
 ========================= ============ =========================================
 
 Board and clock figures are assumed: 0.5 ns of trace each way with 0.1 ns of
@@ -66,8 +67,7 @@ Output paths
 ------------
 
 Times are from the sdram_clk edge n at the I/O cells. A command, address or
-write data word is at the pad from 2.84 ns to 10.34 ns (the next launch), and
-an output enable from 2.88 ns. The forwarded clock rises at the pad between
+write data word is at the pad from 2.84 ns to 10.34 ns (the next launch). The forwarded clock rises at the pad between
 6.31 ns and 6.69 ns. The board delay is common to both, apart from the
 mismatch.
 
@@ -84,22 +84,18 @@ Input path
 The part samples a READ launched at edge n on its clock edge
 E = n + 7.5/2 + 2.56 to 2.94 + 0.5 ns, that is 6.81 ns to 7.19 ns. The word is
 valid at the part from E + 2T + tAC to E + 3T + tOH. With the return trace and
-the input buffer it is valid at the input register from 29.16 ns to 33.33 ns.
+the input buffer it is valid at the input buffer output from 29.16 ns to
+33.33 ns, and the route to dq_capture comes on top.
 The register is clocked by sdram_read_clk on the edge that follows edge n + 4,
 at 4T + phi with phi the lag of sdram_read_clk (READ_CAPTURE_CYCLES = 4).
 
-============================== ========= ========= ========
-Check, phi = 1.875 ns (90 deg) Available Required  Margin
-============================== ========= ========= ========
-Setup (31.875 - 0.3 - 29.16)   2.42 ns   0.317 ns  2.10 ns
-Hold (33.33 - 31.875 - 0.3)    1.15 ns   0.258 ns  0.90 ns
-============================== ========= ========= ========
-
-Both checks hold for phi from -0.23 ns to 2.77 ns. PLL C steps its outputs by
-156.25 ps (an eighth of its 1.25 ns VCO period). The default of
-SDRAM_READ_PHASE_STEPS, 12 steps (1.875 ns), lies inside the window. Eight
-steps (1.25 ns) would centre it, with 1.48 ns of setup and 1.52 ns of hold
-margin.
+The read clock edge less 0.3 ns of network skew must come after the latest
+arrival at dq_capture plus its setup time, and the earliest end of the word
+at dq_capture must come after the edge plus the skew and the hold time. The
+route from each pad to dq_capture is known only on the routed image, so the
+margins and the read phases that meet both are given there. PLL C steps its
+outputs by 156.25 ps (an eighth of its 1.25 ns VCO period), and the default
+of SDRAM_READ_PHASE_STEPS is 12 steps (1.875 ns).
 
 Simulation applies the same delays in the pad branch of ets_sdram (3.7 ns to
 the pads, 3.4 ns on the forwarded clock, 1.5 ns back to the input register),

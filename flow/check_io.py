@@ -285,7 +285,8 @@ def check_sdram(design, database, failures):
                 continue
             for launch in launches:
                 if launch["root"] != clock["root"]:
-                    failures.append(f"{port}: {launch['from']} is clocked from {launch['root'][0]}.{launch['root'][1]}, "
+                    source = f"{launch['root'][0]}.{launch['root'][1]}"
+                    failures.append(f"{port}: {launch['from']} is clocked from {source}, "
                                     f"not from the sdram_clk root {clock['root'][0]}.{clock['root'][1]}")
                     continue
                 if launch.get("edge", "posedge") != "posedge":
@@ -359,7 +360,8 @@ def check_usb(design, database, failures):
                 low, high, routed = insertion((cell, capture_clock))
                 offset = period / 2 if edge == "negedge" else 0.0
                 inputs.append({"port": port, "to": cell, "pin": pin,
-                               "setup_ps": period + offset + low - BRIDGE_OUTPUT_MAX_PS - buffer[1] - route_high - setup,
+                               "setup_ps": period + offset + low - BRIDGE_OUTPUT_MAX_PS - buffer[1] - route_high
+                               - setup,
                                "hold_ps": BRIDGE_OUTPUT_MIN_PS + buffer[0] + route_low - offset - high - hold,
                                "route_ps": (buffer[0] + route_low, buffer[1] + route_high),
                                "clock_ps": (low, high), "routed_clock_ps": routed})

@@ -51,7 +51,8 @@ def test_planted_faults_fail(tmp_path):
 
 
 def test_missing_pad_fails(tmp_path):
-    code, output, _ = run(tmp_path, edit=lambda text: text.replace("sdram_dq\\[5\\]\\$tr_io)", "sdram_dq\\[5\\]\\$pad)"))
+    code, output, _ = run(tmp_path, edit=lambda text: text.replace("sdram_dq\\[5\\]\\$tr_io)",
+                                                                    "sdram_dq\\[5\\]\\$pad)"))
     assert code == 1
     assert "port sdram_dq[5] has no pad cell" in output
 

@@ -44,7 +44,8 @@ class Sdf:
 
     def text(self):
         lines = ["(DELAYFILE", '  (SDFVERSION "3.0")', '  (DESIGN "ets_top")', '  (VENDOR "make_io_cases.py")',
-                 '  (PROGRAM "make_io_cases.py")', "  (DIVIDER /)", "  (TIMESCALE 1ps)", "  (CELL", '    (CELLTYPE "top")',
+                 '  (PROGRAM "make_io_cases.py")', "  (DIVIDER /)", "  (TIMESCALE 1ps)", "  (CELL",
+                 '    (CELLTYPE "top")',
                  "    (INSTANCE )", "    (DELAY", "      (ABSOLUTE"]
         lines += [f"        {wire}" for wire in self.wires]
         lines += ["      )", "    )", "  )"]
@@ -141,9 +142,9 @@ def design(read_route=(1000, 1200), enable="register", usb_route=(1500, 1700), l
     return text
 
 
-NETLIST = {"generator": "make_io_cases.py", "modules": {"ets_shell": {"cells": {"clocking.pll_c": {"type": "EHXPLLL", "parameters": {
-    "CLKOS_DIV": 6, "CLKOS_CPHASE": 5, "CLKOS_FPHASE": 0, "CLKOS2_DIV": 6, "CLKOS2_CPHASE": 6,
-    "CLKOS2_FPHASE": 4}}}}}}
+PLL_C = {"type": "EHXPLLL", "parameters": {"CLKOS_DIV": 6, "CLKOS_CPHASE": 5, "CLKOS_FPHASE": 0, "CLKOS2_DIV": 6,
+                                           "CLKOS2_CPHASE": 6, "CLKOS2_FPHASE": 4}}
+NETLIST = {"generator": "make_io_cases.py", "modules": {"ets_shell": {"cells": {"clocking.pll_c": PLL_C}}}}
 
 CASES = {
     "late_read": (design(read_route=(2900, 3300)), "FAIL sdram setup fails by 0.981 ns: sdram_dq[0] into"),
@@ -163,12 +164,13 @@ def main():
         with open(os.path.join(HERE, f"{name}.sdf"), "w") as handle:
             handle.write(text)
         with open(os.path.join(HERE, f"io_{name}.json"), "w") as handle:
-            json.dump({"generator": "make_io_cases.py", "expect": expect, "arguments": ["--sdf", f"{RELATIVE}/{name}.sdf",
-                                                       "--netlist", f"{RELATIVE}/netlist.json"]}, handle, indent=1)
+            arguments = ["--sdf", f"{RELATIVE}/{name}.sdf", "--netlist", f"{RELATIVE}/netlist.json"]
+            json.dump({"generator": "make_io_cases.py", "expect": expect, "arguments": arguments}, handle, indent=1)
             handle.write("\n")
     with open(os.path.join(HERE, "io_missing_sdf.json"), "w") as handle:
-        json.dump({"generator": "make_io_cases.py", "expect": "none.sdf: missing", "arguments": ["--sdf", f"{RELATIVE}/none.sdf", "--netlist",
-                                                                f"{RELATIVE}/netlist.json"]}, handle, indent=1)
+        arguments = ["--sdf", f"{RELATIVE}/none.sdf", "--netlist", f"{RELATIVE}/netlist.json"]
+        json.dump({"generator": "make_io_cases.py", "expect": "none.sdf: missing", "arguments": arguments}, handle,
+                  indent=1)
         handle.write("\n")
 
 

@@ -88,6 +88,25 @@ def pll_cells(path):
     return found
 
 
+def shell_buffers(path):
+    # pad cells that the shell instantiates (BB) carry the instance name, not the port name
+    with open(path) as handle:
+        netlist = json.load(handle)
+    found = {}
+    module = netlist.get("modules", {}).get("ets_shell", {})
+    bits = {}
+    for port, entry in module.get("ports", {}).items():
+        width = len(entry.get("bits", []))
+        for index, bit in enumerate(entry.get("bits", [])):
+            bits[bit] = f"{port}[{index}]" if width > 1 else port
+    for name, cell in module.get("cells", {}).items():
+        if cell.get("type") == "TRELLIS_IO":
+            for bit in cell.get("connections", {}).get("B", []):
+                if bit in bits:
+                    found[bits[bit]] = f"shell.{name}"
+    return found
+
+
 def number(value):
     if isinstance(value, int):
         return value
@@ -103,6 +122,7 @@ class Design:
         self.database = trellis(speed)
         self.types = io_types(lpf)
         self.plls = pll_cells(netlist)
+        self.buffers = shell_buffers(netlist)
         self.fanin = defaultdict(list)
         self.fanout = defaultdict(list)
         self.launches = defaultdict(list)
@@ -125,6 +145,8 @@ class Design:
 
     def pad(self, port):
         name = f"{port}$tr_io"
+        if self.cells.get(name) != "TRELLIS_IO":
+            name = self.buffers.get(port, name)
         if self.cells.get(name) != "TRELLIS_IO":
             raise Failure(f"port {port} has no pad cell {name} in the SDF")
         return name

@@ -148,8 +148,9 @@ Against the model          every word except 8 to 10 and 15 equal; words 8 to 10
                            later epoch
 Registers at ``end``       every ``reg`` line of the expected file
 Trigger accounting         in a run without lock loss or reset, TRIG_EDGES equals the selected
-                           edges sent, and ACCEPTED_TOTAL + DECLINED_TOTAL + TRIG_SUPPRESSED +
-                           TRIG_DECLINED equals them too
+                           edges sent since the host last set ACQ_CONTROL[0] from 0, and
+                           ACCEPTED_TOTAL + DECLINED_TOTAL + TRIG_SUPPRESSED + TRIG_DECLINED
+                           equals them too
 Histogram                  after HIST_CONTROL enable, the 16 counts of each input sum to the
                            selected edges sent on it since the enable, corrected by the
                            ``hist_edge`` lines of the expected file
@@ -789,6 +790,11 @@ reset_core_a, _b         reset of the core domain alone between frames; the sett
                          and the recovered flag
 reset_{sdram,usb}_x      reset of one domain alone between frames, in both variants
 host_stall_a, _b         the host takes no data for 60 us while a frame is sent
+run_counters_a, _b       a first run that counts five edges, one suppressed by the holdoff and
+                         one declined in the core, then ACQ_CONTROL set to 0 and back to 1:
+                         TRIG_EDGES, TRIG_SUPPRESSED, TRIG_DECLINED, ACCEPTED_TOTAL and
+                         DECLINED_TOTAL read 0, and a trigger of the second run closes the
+                         buffer that the first one left into a frame that matches
 relock_a, relock_b       BITCLK_REFERENCE set for an ADC delay of 6,000 ps, the delay moved
                          to 6,400 ps across the cycle boundary and PLL A relocked; the
                          latency must not step, and HEALTH_STICKY[8], cleared once the

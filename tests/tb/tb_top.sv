@@ -202,6 +202,10 @@ module tb;
   longint found_edges [int];
   int  latency_seen = -1;
 
+  // the trigger counters clear when run rises
+  longint run_rising_base [2] = '{0, 0};
+  longint run_falling_base [2] = '{0, 0};
+
   bit trace_registers = 1'b0;
   initial trace_registers = $test$plusargs("trace_registers");
 
@@ -220,6 +224,10 @@ module tb;
       fail($sformatf("write of 0x%08h to 0x%04h answered with error code %0d", data, addr, value));
     cal_note_write(addr, data);
     recovery_note_write(addr, data);
+    if (addr == 'h0100 && data[0] && !(stored_value.exists('h0100) && stored_value['h0100][0])) begin
+      run_rising_base = rising_edges;
+      run_falling_base = falling_edges;
+    end
     if (setting_mask(addr) != 0) begin
       stored_value[addr] = data & setting_mask(addr);
       stored_mask[addr] = setting_mask(addr);
@@ -242,6 +250,12 @@ module tb;
     bit falling;
     falling = stored_value.exists('h0010) ? stored_value['h0010][1] : 1'b0;
     return falling ? falling_edges[source] : rising_edges[source];
+  endfunction
+
+  function automatic longint edges_since_run(input int source);
+    bit falling;
+    falling = stored_value.exists('h0010) ? stored_value['h0010][1] : 1'b0;
+    return selected_edges(source) - (falling ? run_falling_base[source] : run_rising_base[source]);
   endfunction
 
   // readiness and replay check
@@ -1043,7 +1057,7 @@ module tb;
     longint sent;
     control = stored_value.exists('h0010) ? stored_value['h0010] : 32'h0;
     source = int'(control[0]);
-    sent = selected_edges(source);
+    sent = edges_since_run(source);
     if (found_edges.exists(source)) begin
       $display("trigger accounting: the converter finds %0d of the %0d edges sent on input %0d", found_edges[source],
                sent, source);
@@ -1055,7 +1069,7 @@ module tb;
     read_register('h0123, accepted);
     read_register('h0124, declined);
     if (longint'(edges) != sent)
-      fail($sformatf("TRIG_EDGES %0d, %0d edges sent on input %0d", edges, sent, source));
+      fail($sformatf("TRIG_EDGES %0d, %0d edges sent on input %0d since run rose", edges, sent, source));
     if (longint'(accepted) + longint'(declined) + longint'(suppressed) + longint'(refused) != sent)
       fail($sformatf("accepted %0d + declined %0d + suppressed %0d + refused %0d != %0d edges sent",
                      accepted, declined, suppressed, refused, sent));

@@ -181,6 +181,11 @@ differs from the last value read.
 ``host_rate R`` (1 to 53) makes the host pause for ceil(512 x 60 / R) - 512
 usb_clk cycles after every 512 bytes, so that it drains at most R MB/s.
 
+The ``trig`` lines of one input may come in any order, so that several
+generators can share an input, and each pulse is queued in time order. A
+pulse that meets another, or starts before the end of one already due, fails
+the run.
+
 Requests around a halt
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -943,6 +948,11 @@ cal_holdoff_a               10   a holdoff of 32 cycles under 32 M/s edges: roun
 cal_swap_burst_a, _b        10   a table armed while the first buffer waits out FRAME_INTERVAL
                                  and loaded at the next swap under a 40 M/s burst: no event of
                                  the old table in the new buffer
+cal_sweep_stop_a            8    five locked phases on input 0 fill codes 0, 1, 2, 4 and 5, so the
+                                 first round opens a sweep and step 1 retrims to n = 10. Clearing
+                                 auto-retrim during the step's round ends the sweep at that round
+                                 with CAL_STATUS[3] and [4] clear, and no step follows once
+                                 auto-retrim is set again
 retime/power_up_routed_a    8    trim 0 with the routed cell delays of run A_1 and group b at its
                                  untrimmed offset (2,260 ps), 3 ns pulses at 20 M/s on both inputs
                                  and acquisition running: the power-up sweep passes six steps with

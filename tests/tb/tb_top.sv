@@ -115,7 +115,7 @@ module tb;
   logic [1:0] toggle_level = '0;
   real        pulse_time  [2][$];
   real        pulse_width [2][$];
-  real        last_pulse  [2] = '{-1.0, -1.0};
+  real        pulse_due_end [2] = '{-1.0, -1.0};
   longint     rising_edges [2] = '{0, 0};
   longint     falling_edges [2] = '{0, 0};
   event       pulse_added;
@@ -134,6 +134,7 @@ module tb;
         while (pulse_time[source].size() == 0) @(pulse_added);
         start = pulse_time[source].pop_front();
         width = pulse_width[source].pop_front();
+        pulse_due_end[source] = start + width;
         if (start < $realtime) fail($sformatf("trigger on input %0d at %0.0f ps is in the past", source, start));
         #(start - $realtime);
         pulse_level[source] = 1'b1;
@@ -1473,11 +1474,19 @@ module tb;
           width = real_field(tokens, 3);
           if (source < 0 || source > 1) fail("trigger input outside 0 and 1");
           if (width <= 0.0) fail("trigger width must be positive");
-          if (start < last_pulse[source] + width)
-            fail("trigger times not increasing within the input");
-          last_pulse[source] = start;
-          pulse_time[source].push_back(start);
-          pulse_width[source].push_back(width);
+          // the lines of several generators on one input interleave, so each pulse is queued in time order
+          begin
+            int place;
+            place = pulse_time[source].size();
+            while (place > 0 && pulse_time[source][place - 1] > start) place--;
+            if (start <= pulse_due_end[source] ||
+                (place > 0 && start <= pulse_time[source][place - 1] + pulse_width[source][place - 1]) ||
+                (place < pulse_time[source].size() && start + width >= pulse_time[source][place]))
+              fail($sformatf("trigger at %0.0f ps on input %0d meets another pulse or one already due", start,
+                             source));
+            pulse_time[source].insert(place, start);
+            pulse_width[source].insert(place, width);
+          end
           ->pulse_added;
         end
         "toggle": begin

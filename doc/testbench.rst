@@ -186,6 +186,25 @@ generators can share an input, and each pulse is queued in time order. A
 pulse that meets another, or starts before the end of one already due, fails
 the run.
 
+Clock stop in a frame packet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``usb_clock_stop BYTES LENGTH`` holds usb_clk low once byte BYTES of the next
+frame packet has crossed the bus, counted from its type byte, and runs it
+again after LENGTH ns. BYTES must lie in the payload (9 or more). The host
+model follows the packet boundaries as the bytes are taken, so the stop falls
+after exactly that byte. A stop of 30 us lasts long enough for usb_rst.
+
+From the restart every byte of the cut packet must be zero, up to the length
+that its header announced, and the next device packet must be the status
+packet with HEALTH_STICKY[6] set. The words that crossed the bus before the
+stop are compared with the expected frame, except words 8 to 10 and 15, and
+the frame counts as received. The command returns once that status packet
+has arrived. It fails when no frame packet reaches byte BYTES within 2 ms,
+or when the cut packet and its status packet are not complete 500 us after
+the restart. The expander expects HEALTH_STICKY[6] at ``end`` and refuses a
+later frame whose swap or link time meets the stop.
+
 Requests around a halt
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -795,6 +814,10 @@ reset_core_a, _b         reset of the core domain alone between frames; the sett
                          and the recovered flag
 reset_{sdram,usb}_x      reset of one domain alone between frames, in both variants
 host_stall_a, _b         the host takes no data for 60 us while a frame is sent
+usb_clock_cut_a, _b      usb_clk stopped for 30 us after byte 101 of the first frame packet
+                         (3,112 bytes in A, 1,576 in B): the rest of that packet as zero
+                         bytes, the status packet of HEALTH_STICKY[6], then the next frame on
+                         a packet boundary, compared with the model
 run_counters_a, _b       a first run that counts five edges, one suppressed by the holdoff and
                          one declined in the core, then ACQ_CONTROL set to 0 and back to 1:
                          TRIG_EDGES, TRIG_SUPPRESSED, TRIG_DECLINED, ACCEPTED_TOTAL and

@@ -47,6 +47,10 @@ RECOVERY_FAULTS = ("cap", "bit", "core")
 GRAMMAR["frame_loss"] = (("start", "n"), ("length", "n"))
 FRAME_LOCK_FLAG = 5
 
+# usb_clk stops inside the next frame packet to the host, long enough for usb_rst
+GRAMMAR["usb_clock_stop"] = (("bytes", "n"), ("length", "n"))
+USB_CLOCK_FLAG = 6
+
 
 @dataclass
 class FrameRecord:
@@ -793,6 +797,29 @@ class Expander:
         start_ns, length_ns = command.args
         self.timed(command, start_ns * NS)
         self.stalls.append((start_ns * NS, length_ns * NS))
+
+    # the packet in flight is finished with zero bytes after the restart, and the frames behind it wait
+    def command_usb_clock_stop(self, command):
+        length = command.args[1] * NS
+        if not self.epoch_seen:
+            self.error(command.line, "usb_clock_stop before epoch")
+        waiting = [record for record in self.host_frames if not record.arrived]
+        while not waiting:
+            if self.active.swap_hi:
+                self.process(self.active.swap_hi + 1)
+                self.settle(self.active.swap_hi + 1)
+            elif self.heap:
+                self.process(self.heap[0][0] + 1)
+            else:
+                self.error(command.line, "usb_clock_stop has no frame to cut")
+            waiting = [record for record in self.host_frames if not record.arrived]
+        record = waiting[0]
+        record.arrival_hi += length + QUIET
+        record.arrived = True
+        self.link_blocked.append(Interval(record.swap_lo, record.arrival_hi, "usb_clk stop", command.line))
+        self.now = (max(self.now[0], record.swap_lo + length), max(self.now[1], record.arrival_hi))
+        self.sticky |= 1 << USB_CLOCK_FLAG
+        self.sticky_mask |= 1 << USB_CLOCK_FLAG
 
     # the host model pauses after every 512 bytes, so the rate is rounded down to whole cycles
     def command_host_rate(self, command):

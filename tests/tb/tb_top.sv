@@ -830,18 +830,43 @@ module tb;
     frames_checked++;
   endtask
 
+  // a frame packet cut by a usb_clk stop: the words that crossed the bus before it against the model, the
+  // zero fill after it already checked by the host
+  task automatic check_cut_frame(input logic [15:0] words [$], input int cut);
+    int base;
+    string name;
+    name = $sformatf("frame %0d", frames_checked);
+    if (frames_checked >= expected_lengths.size()) fail($sformatf("%s, cut by the usb_clk stop, is not expected", name));
+    base = 0;
+    for (int k = 0; k < frames_checked; k++) base += expected_lengths[k];
+    if (expected_lengths[frames_checked] != words.size())
+      fail($sformatf("%s, cut by the usb_clk stop, announced %0d words, expected frame %0d has %0d", name,
+                     words.size(), expected_labels[frames_checked], expected_lengths[frames_checked]));
+    for (int i = 0; i < cut; i++) begin
+      if (i inside {8, 9, 10, 15}) continue;
+      if (words[i] != expected_words[base+i])
+        fail($sformatf("%s word %0d is 0x%04h before the usb_clk stop, expected frame %0d has 0x%04h", name, i,
+                       words[i], expected_labels[frames_checked], expected_words[base+i]));
+    end
+    $display("[%0t] %s: cut by the usb_clk stop, %0d words before it match, %0d zero words after it", $time, name,
+             cut, words.size() - cut);
+    frames_checked++;
+  endtask
+
   initial begin
     int taken;
     taken = 0;
     forever begin
       logic [15:0] words [$];
-      int length;
+      int length, cut;
       while (host.frames_received == frames_checked) @(posedge usb_clk);
       length = host.frame_lengths.pop_front();
       void'(host.frame_slots.pop_front());
+      cut = host.frame_cuts.pop_front();
       words.delete();
       for (int i = 0; i < length; i++) words.push_back(host.frame_words.pop_front());
-      check_frame(words);
+      if (cut >= 0) check_cut_frame(words, cut);
+      else check_frame(words);
     end
   end
 
@@ -1569,6 +1594,32 @@ module tb;
           host.gap_cycles = int'($ceil(512.0 * 60.0 / rate)) - 512;
           $display("[%0t] host drains %0.1f MB/s, %0d cycles after every 512 bytes", $time, rate,
                    host.gap_cycles);
+        end
+        "usb_clock_stop": begin
+          longint bytes;
+          real length, deadline;
+          int cuts, stops;
+          expect_fields(tokens, 2);
+          bytes = integer_field(tokens, 1);
+          length = 1000.0 * real_field(tokens, 2);
+          if (bytes <= 8) fail("usb_clock_stop takes a payload byte of the frame packet, after byte 8");
+          cuts = host.cut_packets;
+          stops = host.clock_stops;
+          host.stop_length = length;
+          host.stop_bytes = int'(bytes);
+          deadline = $realtime + 2.0e9;
+          while (host.clock_stops == stops) begin
+            if ($realtime > deadline) fail($sformatf("no frame packet reached byte %0d within 2 ms", bytes));
+            #(1.0e6);
+          end
+          deadline = $realtime + 500.0e6;
+          while (host.cut_packets == cuts || host.status_wanted) begin
+            if ($realtime > deadline)
+              fail($sformatf("%s 500 us after usb_clk ran again",
+                             host.cut_packets == cuts ? "the cut frame packet is not finished"
+                                                      : "no status packet after the cut frame packet"));
+            #(1.0e6);
+          end
         end
         "usb_drift": begin
           expect_fields(tokens, 1);

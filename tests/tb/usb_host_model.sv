@@ -16,8 +16,9 @@ module usb_host_model #(
   input  logic       usb_oe_n
 );
 
-  // clock with a settable frequency offset
+  // clock with a settable frequency offset; while clock_held is set it stays low
   real drift_ppm = 0.0;
+  bit  clock_held = 1'b0;
 
   initial begin
     real edge_time;
@@ -26,6 +27,10 @@ module usb_host_model #(
     forever begin
       edge_time += PERIOD_PS / (2.0 * (1.0 + drift_ppm * 1.0e-6));
       #(edge_time - $realtime);
+      if (clock_held && !usb_clk) begin
+        wait (!clock_held);
+        edge_time = $realtime;
+      end
       usb_clk = ~usb_clk;
     end
   end
@@ -87,6 +92,7 @@ module usb_host_model #(
         bytes_in_packet = 0;
         gap_left = gap_cycles;
       end
+      track_packet(usb_data);
     end else if (gap_left > 0) begin
       gap_left--;
     end
@@ -96,6 +102,40 @@ module usb_host_model #(
     data_out = (to_device.size() != 0) ? to_device[0] : 8'h00;
     usb_txe_n = stall || (gap_left > 0);
   end
+
+  // packet boundaries as the bytes cross the bus, so that a clock stop falls after an exact byte of a
+  // frame packet and not a cycle later, when the parser has taken the byte
+  int          bus_position = 0;
+  logic [7:0]  bus_type;
+  logic [31:0] bus_count;
+  int          stop_bytes = 0;
+  real         stop_length;
+  int          cut_at = 0;
+  int          clock_stops = 0;
+
+  task automatic track_packet(input logic [7:0] value);
+    bus_position++;
+    if (bus_position == 1) bus_type = value;
+    if (bus_position >= 5 && bus_position <= 8) bus_count[8 * (bus_position - 5) +: 8] = value;
+    if (stop_bytes != 0 && bus_type == 8'h90 && bus_position == stop_bytes) begin
+      cut_at = stop_bytes;
+      stop_bytes = 0;
+      clock_held = 1'b1;
+      $display("[%0t] usb host: usb_clk stopped for %0.0f ns after byte %0d of a frame packet", $time,
+               stop_length / 1000.0, cut_at);
+      fork
+        begin
+          #(stop_length);
+          clock_held = 1'b0;
+          clock_stops++;
+          $display("[%0t] usb host: usb_clk runs again", $time);
+        end
+      join_none
+    end
+    if (bus_position == 8 && (bus_type != 8'h90 || bus_count == 0)) bus_position = 0;
+    else if (bus_type == 8'h90 && bus_position > 8 && longint'(bus_position) == 8 + longint'(bus_count))
+      bus_position = 0;
+  endtask
 
   // device packet parser
   typedef enum int {WAIT_TYPE, HEAD, PAYLOAD} parse_state_t;
@@ -123,6 +163,13 @@ module usb_host_model #(
   int          status_packets = 0;
   logic [15:0] last_status;
 
+  // a frame packet cut by a clock stop is finished with zero bytes, and the status packet of
+  // HEALTH_STICKY[6] follows it
+  int          frame_cuts [$];
+  int          packet_position;
+  bit          status_wanted = 1'b0;
+  int          cut_packets = 0;
+
   // a usb_clk reset loses the packet in progress, so the parser starts over
   task automatic flush();
     if (parse_state != WAIT_TYPE)
@@ -140,6 +187,9 @@ module usb_host_model #(
         WAIT_TYPE: begin
           if (!(value inside {8'h81, 8'h82, 8'h83, 8'h90, 8'hA0}))
             fail($sformatf("unknown device packet type 0x%02h", value));
+          if (status_wanted && value != 8'hA0)
+            fail($sformatf("device packet of type 0x%02h after the cut frame packet, the status packet expected",
+                           value));
           head[0] = value;
           head_count = 1;
           parse_state = HEAD;
@@ -163,6 +213,10 @@ module usb_host_model #(
                 last_status = {head[3], head[2]};
                 status_packets++;
                 $display("[%0t] usb host: status packet, HEALTH_STICKY 0x%04h", $time, last_status);
+                if (status_wanted && !last_status[6])
+                  fail($sformatf("status packet 0x%04h after the cut frame packet, HEALTH_STICKY[6] clear",
+                                 last_status));
+                status_wanted = 1'b0;
                 parse_state = WAIT_TYPE;
               end
               default: begin
@@ -176,6 +230,7 @@ module usb_host_model #(
                 end else begin
                   frame_buffer.delete();
                   odd_byte = 1'b0;
+                  packet_position = 8;
                   parse_state = PAYLOAD;
                 end
               end
@@ -183,6 +238,10 @@ module usb_host_model #(
           end
         end
         PAYLOAD: begin
+          packet_position++;
+          if (cut_at != 0 && packet_position > cut_at && value != 8'h00)
+            fail($sformatf("byte %0d of the cut frame packet is 0x%02h, zero bytes expected after byte %0d",
+                           packet_position, value, cut_at));
           if (!odd_byte) low_byte = value;
           else frame_buffer.push_back({value, low_byte});
           odd_byte = !odd_byte;
@@ -191,6 +250,16 @@ module usb_host_model #(
             foreach (frame_buffer[i]) frame_words.push_back(frame_buffer[i]);
             frame_lengths.push_back(frame_buffer.size());
             frame_slots.push_back(frame_slot);
+            if (cut_at != 0) begin
+              $display("[%0t] usb host: cut frame packet finished, %0d zero bytes after byte %0d", $time,
+                       packet_position - cut_at, cut_at);
+              frame_cuts.push_back((cut_at - 8) / 2);
+              cut_at = 0;
+              status_wanted = 1'b1;
+              cut_packets++;
+            end else begin
+              frame_cuts.push_back(-1);
+            end
             frames_received++;
             parse_state = WAIT_TYPE;
           end

@@ -976,6 +976,11 @@ cal_sweep_stop_a            8    five locked phases on input 0 fill codes 0, 1, 
                                  auto-retrim during the step's round ends the sweep at that round
                                  with CAL_STATUS[3] and [4] clear, and no step follows once
                                  auto-retrim is set again
+cal_far_trim_latency_a, _b  off  the bit clock 263.7 sixteenths after its encode edge, no valid
+                                 BITCLK_REFERENCE, a frame at trim 0, then a host CLOCK_TRIM of
+                                 n = 50 (group b 1.95 ns late): SAMPLE_LATENCY reads a delay of
+                                 263 or 264 and latency 25 at both trims, HEALTH_STICKY[8] stays
+                                 clear, and the frames after the re-arm match the replay
 retime/power_up_routed_a    8    trim 0 with the routed cell delays of run A_1 and group b at its
                                  untrimmed offset (2,260 ps), 3 ns pulses at 20 M/s on both inputs
                                  and acquisition running: the power-up sweep passes six steps with

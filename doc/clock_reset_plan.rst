@@ -441,9 +441,9 @@ read_rst    sdram_rst                  three sdram_read_clk cycles      read tag
 A reset of either side of an ets_async_fifo resets both sides, through a
 reset synchronizer in each clock, so no stale entry survives. The write side
 reports full while it is in reset, and the read side reports empty. The link
-framing counters of ets_usb have no reset, so a packet cut by a usb_clk reset
-is still finished on the wire (zero-filled towards the host, discarded from
-the host).
+framing counters of ets_usb have no reset and count the bytes that have
+crossed usb_data, so a packet cut by a usb_clk reset is still finished on the
+wire (zero-filled towards the host, discarded from the host).
 
 The presence window of bit_clk and usb_clk is 128 ref_clk cycles (5.12 us).
 A clock is present when bit 3 of its free-running divider toggles between

@@ -607,10 +607,12 @@ core        Register bus, core and register ports reset. An outstanding
 sdram       SDRAM controller and ring restart, HEALTH_STATUS[10] drops.
             Acquisition is not halted; a frame that reaches the ring before
             it is ready waits in the core.
-usb         Bridge state clears. A partly received request is dropped and a
-            device packet cut by the reset is not completed. Acquisition
-            continues. A lost usb_clk sets HEALTH_STICKY[6] and resets only
-            this domain.
+usb         Bridge state clears. A partly received request is dropped. A
+            device packet cut by the reset is finished with zero bytes up to
+            the byte count that its bytes already sent announce, a header
+            byte not yet sent counting as zero, and the next packet starts on
+            its boundary. Acquisition continues. A lost usb_clk sets
+            HEALTH_STICKY[6] and resets only this domain.
 =========== ==================================================================
 
 COLUMNS below 7 or above 10 acts as 7 or 10 and reads back as written.

@@ -2080,10 +2080,11 @@ usb_rst
 ~~~~~~~
 
 The bridge FIFOs, bus state and parser are reset. The link framing counters
-have no reset, so a packet cut by the reset is still finished (zero-filled
-towards the host, discarded from the host) and the next one starts on a
-packet boundary. A request in flight to ets_regbus is withdrawn and its
-answer dropped, and a settings copy still in the FIFO to the store is lost.
+have no reset and count the bytes that have crossed usb_data, so a packet
+cut by the reset is still finished (zero-filled towards the host, discarded
+from the host) and the next one starts on a packet boundary. A request in
+flight to ets_regbus is withdrawn and its answer dropped, and a settings copy
+still in the FIFO to the store is lost.
 The health registers cannot be read while the reset is held. Acquisition
 and the ring go on, and frames committed meanwhile can be read afterwards.
 

@@ -888,6 +888,9 @@ module ets_ring (
     end
   end
 
+  // usb_rst drops the packet in flight here, and its words still to come are discarded until the
+  // next descriptor. ets_usb finishes the packet on the wire from its own count of the bytes taken,
+  // because the bytes handed over here run up to 17 ahead of the wire.
   always_ff @(posedge usb_clk or posedge usb_rst) begin
     if (usb_rst) begin
       packet_open <= 1'b0;

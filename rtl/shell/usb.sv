@@ -126,7 +126,7 @@ module ets_usb (
   logic       drive, out_valid, out_valid_next, prefer_read;
   logic [7:0] data_out;
   logic [6:0] burst;
-  logic       rx_take, tx_taken, rx_room, tx_pending, load_out;
+  logic       rx_take, tx_taken, rx_room, tx_pending, load_out, load_fill, load_fifo;
 
   assign usb_data = drive ? data_out : 8'hzz;
 
@@ -135,7 +135,47 @@ module ets_usb (
   assign rx_take    = bus == B_READ && !usb_rd_n && !usb_rxf_n;
   assign tx_taken   = bus == B_WRITE && !usb_wr_n && !usb_txe_n;
   assign rx_room    = 32'(rx_count) + 32'(rx_push) + 32'(rx_take) <= FIFO_DEPTH - 2;
-  assign tx_pending = out_valid || !tx_empty;
+
+  // device packet framing on the wire
+  // counted in bytes that the bridge has taken and kept through usb_rst, because up to 17 bytes in
+  // the transmit fifo and data_out are lost at the reset. wire_header counts the header bytes
+  // taken and is 0 in the payload, where wire_left counts down.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0]  wire_header = '0;
+  logic        wire_frame  = 1'b0;
+  logic [31:0] wire_left   = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic        wire_open, wire_more, wire_open_next, filling;
+  logic [31:0] wire_length;
+
+  assign wire_open      = wire_header != '0 || wire_left != '0;
+  assign wire_length    = {data_out, wire_left[31:8]};
+  assign wire_more      = !wire_open ||
+                          (wire_header != '0 ? wire_header != 3'd7 || (wire_frame && wire_length != '0)
+                                             : wire_left != 32'd1);
+  assign wire_open_next = tx_taken ? wire_more : wire_open;
+
+  always_ff @(posedge usb_clk) begin
+    if (tx_taken) begin
+      if (!wire_open) begin
+        wire_header <= 3'd1;
+        wire_frame  <= data_out == PK_FRAME;
+      end else if (wire_header != '0) begin
+        wire_header <= wire_header + 1'b1;
+        if (wire_frame && wire_header >= 3'd4) wire_left <= wire_length;
+      end else begin
+        wire_left <= wire_left - 1'b1;
+      end
+    end
+  end
+
+  // a packet cut by usb_rst is finished with zero bytes before the fifo is read again
+  always_ff @(posedge usb_clk or posedge usb_rst) begin
+    if (usb_rst) filling <= 1'b1;
+    else if (!wire_open_next) filling <= 1'b0;
+  end
+
+  assign tx_pending = out_valid || (filling ? wire_open : !tx_empty);
 
   always_comb begin
     bus_next = bus;
@@ -146,7 +186,7 @@ module ets_usb (
         else if (!usb_rxf_n && rx_room)
           bus_next = B_READ_OE;
       B_WRITE:
-        if (!(out_valid && !tx_taken) && tx_empty)
+        if (!(out_valid && !tx_taken) && (filling ? !wire_open_next : tx_empty))
           bus_next = B_IDLE;
         else if (!usb_rxf_n && rx_room && (32'(burst) >= WRITE_BURST - 1 || usb_txe_n))
           bus_next = B_IDLE;
@@ -159,9 +199,11 @@ module ets_usb (
     endcase
   end
 
-  assign load_out       = bus_next == B_WRITE && !(out_valid && !tx_taken) && !tx_empty;
+  assign load_fill      = bus_next == B_WRITE && !(out_valid && !tx_taken) && filling && wire_open_next;
+  assign load_fifo      = bus_next == B_WRITE && !(out_valid && !tx_taken) && !filling && !tx_empty;
+  assign load_out       = load_fill || load_fifo;
   assign out_valid_next = load_out || (out_valid && !tx_taken);
-  assign tx_pop         = load_out;
+  assign tx_pop         = load_fifo;
 
   always_ff @(posedge usb_clk or posedge usb_rst) begin
     if (usb_rst) begin
@@ -183,7 +225,7 @@ module ets_usb (
       usb_rd_n  <= bus_next != B_READ;
       usb_wr_n  <= !(bus_next == B_WRITE && out_valid_next);
       out_valid <= out_valid_next;
-      if (load_out) data_out <= tx_head;
+      if (load_out) data_out <= load_fill ? 8'h00 : tx_head;
 
       if (bus_next != bus) burst <= '0;
       else if ((tx_taken || rx_take) && burst != '1) burst <= burst + 1'b1;

@@ -198,7 +198,8 @@ module tb_host;
 
   int failures = 0;
 
-  // ring stand-in, one frame packet per request, byte k of the payload is k ^ 0x5A
+  // ring stand-in, one frame packet per request, byte k of the payload is k ^ 0x5A. Like the ring,
+  // it drops the packet in flight at usb_rst.
   logic frame_go = 0;
   int   frame_sent = 0;
 
@@ -206,8 +207,11 @@ module tb_host;
   assign fr_data  = 8'(frame_sent) ^ 8'h5A;
   assign fr_last  = frame_sent == frame_length - 1;
 
-  always @(posedge usb_clk) begin
-    if (fr_valid && fr_ready) begin
+  always @(posedge usb_clk or posedge usb_rst) begin
+    if (usb_rst) begin
+      frame_go   <= 1'b0;
+      frame_sent <= 0;
+    end else if (fr_valid && fr_ready) begin
       if (fr_last) begin
         frame_go   <= 1'b0;
         frame_sent <= 0;
@@ -225,6 +229,18 @@ module tb_host;
     if ((usb.drive && (!usb_oe_n || !oe_before)) || (!usb_oe_n && drive_before)) begin
       $display("FAIL usb_data driven against the bridge at %t", $realtime);
       failures++;
+    end
+  end
+
+  // no unknown bridge control after the first reset, which under Icarus also covers the registers
+  // without reset
+  logic usb_started = 1'b0;
+  int   unknown_controls = 0;
+  always @(posedge usb_clk) begin
+    if (!usb_rst) usb_started <= 1'b1;
+    if (usb_started && (^{usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, usb.drive}) === 1'bx) begin
+      if (unknown_controls == 0) $display("FAIL unknown bridge control at %t: %b", $realtime, {usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, usb.drive});
+      unknown_controls++;
     end
   end
 
@@ -319,6 +335,53 @@ module tb_host;
     end else begin
       $display("pass %s", what);
     end
+  endtask
+
+  // the packet that the first bytes of device_to_host start, cut after taken bytes, must be
+  // finished with zero bytes up to the length that its bytes on the wire announce, and the next
+  // packet must start right after it
+  task automatic check_cut(input int taken, input string what);
+    logic [7:0]  head [8];
+    logic [31:0] length;
+    logic [7:0]  next_kind;
+    int          total, waited, nonzero;
+    waited = 0;
+    while (device_to_host.size() < 8 && waited < 100000) begin
+      @(posedge usb_clk);
+      waited++;
+    end
+    for (int i = 0; i < 8; i++) head[i] = i < device_to_host.size() ? 8'(device_to_host[i]) : 8'hxx;
+    length = head[0] == 8'h90 ? {head[7], head[6], head[5], head[4]} : 0;
+    total  = 8 + int'(length);
+    while (device_to_host.size() < total + 8 && waited < 100000) begin
+      @(posedge usb_clk);
+      waited++;
+    end
+    nonzero = 0;
+    for (int i = taken; i < total && i < device_to_host.size(); i++)
+      if (device_to_host[i] != 8'h00) nonzero++;
+    $display("%s: %0d bytes before the cut, %0d in the packet, %0d held", what, taken, total,
+             device_to_host.size());
+    next_kind = device_to_host.size() > total ? 8'(device_to_host[total]) : 8'h00;
+    check(device_to_host.size() >= total + 8 && nonzero == 0 &&
+          (next_kind == 8'h81 || next_kind == 8'h82 || next_kind == 8'h83 || next_kind == 8'h90 ||
+           next_kind == 8'hA0),
+          $sformatf("%s: finished with zero bytes, next packet on its boundary", what));
+    for (int i = 0; i < total && device_to_host.size() != 0; i++) void'(device_to_host.pop_front());
+  endtask
+
+  // after a cut, status packets and then the answer to the read of ID that was sent last, and
+  // nothing else
+  task automatic check_next(input string what);
+    receive();
+    while (packet[0] == 8'hA0) receive();
+    check(packet[0] == 8'h81 && packet[1] == 8'(tag) && {packet[7], packet[6], packet[5], packet[4]} == 32'h4554_0001,
+          $sformatf("%s: the next request answered on a packet boundary", what));
+    #3000;
+    while (device_to_host.size() >= 8 && device_to_host[0] == 8'hA0)
+      for (int i = 0; i < 8; i++) void'(device_to_host.pop_front());
+    check(device_to_host.size() == 0, $sformatf("%s: %0d stray bytes", what, device_to_host.size()));
+    device_to_host.delete();
   endtask
 
   function automatic void check(input logic condition, input string what);
@@ -443,21 +506,50 @@ module tb_host;
     transact(8'h01, 16'h0000, 0, 8'h81, 32'h4554_0001, "request after a usb reset cut the previous one");
     check(device_to_host.size() == 0, "no answer to the cut request");
 
-    // usb reset with a response half sent, the host drops the cut packet and starts over
-    send(8'h01, 16'h0000, 0);
-    while (device_to_host.size() < 3) @(posedge usb_clk);
-    host_stall = 1'b1;
-    #200;
-    force usb_rst = 1'b1;
-    device_to_host.delete();
-    #300;
-    release usb_rst;
-    #500;
-    host_stall = 1'b0;
-    #2000;
-    check(device_to_host.size() % 8 == 0 && (device_to_host.size() == 0 || device_to_host[0] == 8'hA0),
-          "cut response not continued after the usb reset");
+    // usb reset with a response half sent, the rest of it follows as zero bytes
+    begin
+      int taken;
+      device_to_host.delete();
+      send(8'h01, 16'h0000, 0);
+      while (device_to_host.size() < 3) @(posedge usb_clk);
+      host_stall = 1'b1;
+      #200;
+      taken = device_to_host.size();
+      force usb_rst = 1'b1;
+      #300;
+      release usb_rst;
+      #500;
+      send(8'h01, 16'h0000, 0);
+      host_stall = 1'b0;
+      check(taken < 8 && device_to_host[0] == 8'h81, $sformatf("response cut after %0d bytes", taken));
+      check_cut(taken, "response cut by a usb reset");
+      check_next("after the cut response");
+    end
     transact(8'h01, 16'h0010, 0, 8'h81, 32'h7, "request after a usb reset cut a response");
+
+    // usb reset inside the byte count of a frame header, the count on the wire takes zeros
+    begin
+      int taken;
+      device_to_host.delete();
+      frame_length = 3000;
+      frame_go     = 1;
+      while (device_to_host.size() < 4) @(negedge usb_clk);
+      host_stall = 1'b1;
+      #200;
+      taken = device_to_host.size();
+      force usb_rst = 1'b1;
+      #300;
+      release usb_rst;
+      #500;
+      send(8'h01, 16'h0000, 0);
+      host_stall = 1'b0;
+      check(taken > 4 && taken < 8 && device_to_host[0] == 8'h90,
+            $sformatf("frame header cut after %0d bytes", taken));
+      check_cut(taken, "frame header cut by a usb reset");
+      check_next("after the cut frame header");
+      check(!frame_go, "ring stand-in dropped its packet");
+    end
+    transact(8'h01, 16'h0010, 0, 8'h81, 32'h7, "request after a usb reset cut a frame header");
 
     // usb clock loss, health registers back after it returns
     usb_clock_on = 0;
@@ -478,6 +570,30 @@ module tb_host;
     #1000;
     check(device_to_host.size() == 3 && device_to_host[0] == 8'h5A && device_to_host[2] == 8'h58,
           "frame packet payload");
+
+    // usb_clk lost for 30 us in the middle of a frame packet, the host keeps its framing
+    begin
+      int taken, pattern_errors;
+      device_to_host.delete();
+      frame_length = 3000;
+      frame_go     = 1;
+      while (device_to_host.size() < 101) @(negedge usb_clk);
+      usb_clock_on = 0;
+      taken = device_to_host.size();
+      #30000;
+      usb_clock_on = 1;
+      pattern_errors = 0;
+      for (int i = 8; i < taken; i++) if (device_to_host[i] != (8'(i - 8) ^ 8'h5A)) pattern_errors++;
+      check(taken > 8 && taken < 3008 && device_to_host[0] == 8'h90 && device_to_host[4] == 8'hB8 &&
+            device_to_host[5] == 8'h0B && pattern_errors == 0,
+            $sformatf("frame packet cut by the usb_clk loss after %0d bytes", taken));
+      check_cut(taken, "frame packet cut by a usb_clk loss");
+      check(device_to_host.size() >= 8 && device_to_host[0] == 8'hA0 && device_to_host[2] & 8'h40,
+            "status packet of the usb_clk loss right after the cut packet");
+      send(8'h01, 16'h0000, 0);
+      check_next("after the cut frame packet");
+    end
+    transact(8'h01, 16'h0010, 0, 8'h81, 32'h7, "register access after the cut frame packet");
 
     // requests during a long frame with host stalls, packets must arrive whole and in order
     begin
@@ -532,6 +648,7 @@ module tb_host;
                       responses, frame_bytes, frame_errors));
     end
 
+    check(unknown_controls == 0, $sformatf("bridge controls known after reset, %0d unknown", unknown_controls));
     if (failures != 0) begin
       $display("FAILED %0d checks", failures);
       $fatal(1);

@@ -4,7 +4,7 @@ set -euo pipefail
 out=$1; top=$2; clocks=$3; shift 3
 mkdir -p "$out"
 export TMPDIR=/tmp
-cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v $(dirname "$0")/io_cells.sv"
 
 # the library cells are read as empty black boxes, so units that instantiate primitives elaborate
 yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS --empty-blackboxes $cells $* ; hierarchy -top $top ; synth_ecp5 -nowidelut -top $top -json $out/$top.json" >/dev/null

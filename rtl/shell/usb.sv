@@ -128,7 +128,31 @@ module ets_usb (
   logic [6:0] burst;
   logic       rx_take, tx_taken, rx_room, tx_pending, load_out, load_fill, load_fifo;
 
+  logic [7:0] data_in;
+
+  // each usb_data pad has its own tristate register, holding the inverted drive, so that nextpnr
+  // packs it into the i/o cell. the drive register alone reaches the pads through fabric inverters
+`ifdef SYNTHESIS
+`ifndef ETS_OUT_OF_CONTEXT
+  `define ETS_USB_PADS
+`endif
+`endif
+`ifdef ETS_USB_PADS
+  for (genvar i = 0; i < 8; i++) begin : data_pad
+    logic tristate;
+
+    (* syn_useioff *)
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("SET"),
+                 .SRMODE("ASYNC"))
+      tristate_q (.CLK(usb_clk), .LSR(usb_rst), .DI(bus_next != B_WRITE), .Q(tristate));
+
+    BB buffer (.I(data_out[i]), .T(tristate), .O(data_in[i]), .B(usb_data[i]));
+  end
+`undef ETS_USB_PADS
+`else
   assign usb_data = drive ? data_out : 8'hzz;
+  assign data_in  = usb_data;
+`endif
 
   // a byte moves on every edge that finds the strobe and the bridge flag both low. usb_rxf_n and
   // usb_txe_n feed the next-state logic unregistered, so their input delay is part of the usb_clk budget.
@@ -233,7 +257,7 @@ module ets_usb (
       if (bus == B_READ && bus_next == B_IDLE)  prefer_read <= 1'b0;
 
       rx_push <= rx_take;
-      rx_byte <= {rx_position, usb_data};
+      rx_byte <= {rx_position, data_in};
     end
   end
 

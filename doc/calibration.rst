@@ -116,14 +116,18 @@ plays them, so only table loads move the reference there.
 one event per line: the kind (0 round, 1 host write), the input, k and n of a
 round or the address and data of a write, m, its valid bit, the spoil flag,
 the rule, h0 to h15 and a0 to a15 (0 for a write), then the trim index,
-CAL_REFERENCE, CAL_SPOILED[23:20] and CAL_CONTROL[0] that the engine model
-gives after the event, 44 fields in all. It holds table loads, formula retrims
-of 2, -2, 3 and -3 indices, adoptions by a judged round and by a spoiled round
-with and without a valid m, and a pending adoption cleared by a CLOCK_TRIM
-write, a stop through CAL_CONTROL, a table write and a HIST_CONTROL write, and
-host writes of CAL_REFERENCE with the valid bit set and clear. The engine
-testbench plays it first and then writes CAL_REFERENCE back to 0 before the
-round files.
+CAL_REFERENCE, CAL_SPOILED[23:20], CAL_CONTROL[0], a 1 while a sweep is in
+progress and CAL_STATUS[4:3] that the engine model gives after the event, 46
+fields in all. It holds table loads, formula retrims of 2, -2, 3 and -3
+indices, adoptions by a judged round and by a spoiled round with and without a
+valid m, and a pending adoption cleared by a CLOCK_TRIM write, a stop through
+CAL_CONTROL, a table write and a HIST_CONTROL write, and host writes of
+CAL_REFERENCE with the valid bit set and clear. Three sweeps are ended by
+clearing auto-retrim, at a held round of step 1 with both repeats left, at a
+passing round and at a held round with the repeats used up, and a passing
+round after auto-retrim is set again loads a table. The engine testbench
+plays the sequence first, then writes CAL_REFERENCE back to 0 and grants a
+sweep again before the round files.
 
 A round with the sweep condition requests no retrim and computes no table.
 The reported delta never reaches the 16-bit saturation, because \|D\| <= N

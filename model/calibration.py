@@ -297,6 +297,10 @@ def step(engine, result):
         engine = replace(engine, rounds_held=engine.rounds_held + 1)
 
     if engine.sweep is not None:
+        # cleared auto-retrim ends the sweep without a result at any judged round, a held one with
+        # repeats left included
+        if not engine.auto_retrim:
+            return replace(engine, sweep=None), Action("round")
         outcome = sweep_record(engine.sweep, result)
         if not outcome.done:
             engine = replace(engine, sweep=outcome.sweep)
@@ -570,9 +574,10 @@ def write_vectors(folder, seed=VECTOR_SEED, per_k=40):
 
 
 # a sequence from power-up with auto-retrim on, for the engine's reference: rounds and host writes,
-# each line with the trim index, CAL_REFERENCE, the m of the last round and the enable after it
+# each line with the trim index, CAL_REFERENCE, the m of the last round, the enable, whether a sweep is
+# in progress and CAL_STATUS[4:3] after it
 SEQUENCE_K = 12
-SEQUENCE_FIELDS = 8 + 2 * CODES + 4
+SEQUENCE_FIELDS = 8 + 2 * CODES + 6
 ROUND_EVENT, HOST_EVENT = 0, 1
 
 
@@ -583,6 +588,10 @@ def reference_events(k=SEQUENCE_K):
     # 40 D / 2^k rounds to 2 and to 3 trim indices at k 12
     small, large = 160, 300
     control = 0x0003 | k << 8
+    # a passing round with edge code 3 empty opens a sweep
+    open_sweep = list(flat)
+    open_sweep[7] += open_sweep[3]
+    open_sweep[3] = 0
     return [
         (HOST_EVENT, ADDR_CAL_CONTROL, control),
         (ROUND_EVENT, held, 3, True, False),
@@ -617,6 +626,27 @@ def reference_events(k=SEQUENCE_K):
         (HOST_EVENT, ADDR_HIST_CONTROL, 0x2),
         (HOST_EVENT, ADDR_CAL_CONTROL, control),
         (ROUND_EVENT, flat, 15, True, True),
+        # auto-retrim cleared during a sweep, then a held round at step 1 with its repeats left: the
+        # sweep ends there, and the passing round after auto-retrim is set again loads a table
+        (HOST_EVENT, ADDR_CAL_CONTROL, control | 0x4),
+        (ROUND_EVENT, open_sweep, 0, True, False),
+        (HOST_EVENT, ADDR_CAL_CONTROL, control & ~0x2),
+        (ROUND_EVENT, held, 1, True, False),
+        (HOST_EVENT, ADDR_CAL_CONTROL, control),
+        (ROUND_EVENT, flat, 2, True, False),
+        # the same with a passing round, and with a held round whose repeats are used up
+        (HOST_EVENT, ADDR_CAL_CONTROL, control | 0x4),
+        (ROUND_EVENT, open_sweep, 3, True, False),
+        (HOST_EVENT, ADDR_CAL_CONTROL, control & ~0x2),
+        (ROUND_EVENT, flat, 4, True, False),
+        (HOST_EVENT, ADDR_CAL_CONTROL, control | 0x4),
+        (ROUND_EVENT, open_sweep, 5, True, False),
+        (ROUND_EVENT, held, 6, True, False),
+        (ROUND_EVENT, held, 7, True, False),
+        (HOST_EVENT, ADDR_CAL_CONTROL, control & ~0x2),
+        (ROUND_EVENT, held, 8, True, False),
+        (HOST_EVENT, ADDR_CAL_CONTROL, control),
+        (ROUND_EVENT, flat, 9, True, False),
     ]
 
 
@@ -638,7 +668,8 @@ def write_reference_sequence(path, k=SEQUENCE_K):
                     *first]
             engine, _ = step(engine, result)
             rounds += 1
-        fields = head + [engine.n, reference_register(engine), engine.last_phase, int(engine.enabled)]
+        fields = head + [engine.n, reference_register(engine), engine.last_phase, int(engine.enabled),
+                         int(engine.sweep is not None), int(engine.sweep_done) << 1 | int(engine.sweep_failed)]
         lines.append(" ".join(str(value) for value in fields))
     Path(path).write_text("\n".join(lines) + "\n")
     return len(lines)

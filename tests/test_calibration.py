@@ -529,6 +529,44 @@ def test_held_sweep_round_repeats_at_most_twice():
     assert outcome.next_n == 70 and outcome.sweep.best_n == 60 and outcome.sweep.repeats == 0
 
 
+@pytest.mark.parametrize("repeats", (0, 1, 2))
+def test_auto_retrim_cleared_ends_a_sweep_at_a_held_round(repeats):
+    # the board: codes 0, 1, 2, 4 and 5 only, so consistent, not uniform and edge code 3 empty
+    k = 14
+    held = sparse(k, [q for q in range(16) if q not in (0, 1, 2, 4, 5)])
+    opening = run(k, *held, n=0)
+    assert opening.verdict == cal.SWEEP_START
+    engine, action = cal.step(cal.Engine(0, k=k), opening)
+    assert action == cal.Action("retrim", 10) and engine.sweep.index == 1
+    for _ in range(repeats):
+        engine, action = cal.step(engine, run(k, *held, n=10))
+        assert action.kind == "round"
+    assert engine.sweep.repeats == repeats
+    engine = cal.host_write(engine, cal.ADDR_CAL_CONTROL, 0x0E01)
+    assert engine.sweep is not None
+    engine, action = cal.step(engine, run(k, *held, n=10))
+    assert action.kind == "round" and engine.sweep is None and engine.n == 10
+    assert not engine.sweep_done and not engine.sweep_failed and engine.retrims_requested == 1
+    assert engine.rounds_held == 2 + repeats
+
+    # with auto-retrim set again and no grant, nothing resumes the sweep
+    engine = cal.host_write(engine, cal.ADDR_CAL_CONTROL, 0x0E03)
+    engine, action = cal.step(engine, run(k, *held, n=10))
+    assert action.kind == "round" and engine.sweep is None and engine.retrims_requested == 1
+    engine, action = cal.step(engine, run(k, uniform(k), n=10))
+    assert action.kind == "table" and engine.sweep is None and engine.n == 10
+
+
+def test_auto_retrim_cleared_ends_a_sweep_at_a_passing_round():
+    k = 16
+    total = 1 << k
+    engine, _ = cal.step(cal.Engine(10), run(k, *sparse(k, (3, 4, 5, 6)), n=10))
+    engine = cal.host_write(engine, cal.ADDR_CAL_CONTROL, 0x1001)
+    engine, action = cal.step(engine, run(k, cal.with_difference(total, 3000), n=20))
+    assert action.kind == "round" and engine.sweep is None and engine.n == 20 and engine.table is None
+    assert not engine.sweep_done and not engine.sweep_failed
+
+
 def test_sweep_of_held_rounds_ends_after_48_rounds():
     k = 16
     held = sparse(k, (3, 4, 5, 6, 8))

@@ -501,8 +501,12 @@ module ets_cal_engine #(
           if (passed || sweep_opens) last_delta <= delta;
 
           if (sweep_active) begin
-            // a round that does not pass is taken again at the same n, twice at most
-            if (!passed && sweep_repeats != 2'd2) begin
+            // auto-retrim cleared ends the sweep at any judged round, held or not. a round that does
+            // not pass is otherwise taken again at the same n, twice at most
+            if (!auto_retrim) begin
+              sweep_active  <= 1'b0;
+              sweep_repeats <= '0;
+            end else if (!passed && sweep_repeats != 2'd2) begin
               sweep_repeats <= sweep_repeats + 1'b1;
             end else begin
               sweep_repeats <= '0;
@@ -511,9 +515,7 @@ module ets_cal_engine #(
                 sweep_best           <= round_n[current];
                 sweep_best_magnitude <= raw_magnitude;
               end
-              if (!auto_retrim) begin
-                sweep_active <= 1'b0;
-              end else if (sweep_step == 4'd15) begin
+              if (sweep_step == 4'd15) begin
                 sweep_active  <= 1'b0;
                 sweep_done    <= sweep_found || candidate;
                 sweep_failed  <= !(sweep_found || candidate);

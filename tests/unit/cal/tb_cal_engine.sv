@@ -401,11 +401,11 @@ module tb_cal_engine;
   endtask
 
   // reference sequence from power-up with auto-retrim on, one round or host write per line, each checked
-  // against the trim index, CAL_REFERENCE, the m of the last round and the enable that model.calibration
-  // gives after it
+  // against the trim index, CAL_REFERENCE, the m of the last round, the enable, the sweep in progress
+  // and CAL_STATUS[4:3] that model.calibration gives after it
   task automatic run_sequence(input string path);
     int file, count, kind, i, k, n, phase, phase_valid, spoiled, rule, value, line;
-    int n_after, reference, last_phase, enabled, limit;
+    int n_after, reference, last_phase, enabled, sweeping, sweep_flags, limit;
     counts_t h;
     counts_t a;
     logic seen;
@@ -427,10 +427,11 @@ module tb_cal_engine;
         count += $fscanf(file, "%d", value);
         a[q] = value;
       end
-      count += $fscanf(file, "%d %d %d %d", n_after, reference, last_phase, enabled);
+      count += $fscanf(file, "%d %d %d %d %d %d", n_after, reference, last_phase, enabled, sweeping,
+                       sweep_flags);
       line++;
-      if (count != 44) begin
-        fail($sformatf("%s line %0d has %0d fields, 44 expected", path, line, count));
+      if (count != 46) begin
+        fail($sformatf("%s line %0d has %0d fields, 46 expected", path, line, count));
         break;
       end
 
@@ -450,9 +451,10 @@ module tb_cal_engine;
         next_phase_valid[i] = 1'(phase_valid);
         play_round(i, h, a, seen);
         next_spoiled[i]     = 1'b0;
-        // a retrim runs to its end and the rounds start again
+        // a retrim runs to its end and the rounds start again, idle or in a sweep
         limit = 0;
-        while ((trim_index != 8'(n_after) || cal_hold || state_of() != 1) && limit < 4000) begin
+        while ((trim_index != 8'(n_after) || cal_hold || (state_of() != 1 && state_of() != 5)) &&
+               limit < 4000) begin
           @(posedge ref_clk);
           limit++;
         end
@@ -460,10 +462,12 @@ module tb_cal_engine;
       end
       cycles(4);
       if (int'(trim_index) != n_after || reference_of() != reference || phase_of() != last_phase ||
-          int'(cal_regs[0][0]) != enabled)
-        fail($sformatf("sequence %0d: n %0d CAL_REFERENCE %h m %0d enable %b, expected %0d %h %0d %0d", line,
-                       trim_index, cal_regs[5], phase_of(), cal_regs[0][0], n_after, reference, last_phase,
-                       enabled));
+          int'(cal_regs[0][0]) != enabled || int'(state_of() == 5) != sweeping ||
+          int'(cal_regs[1][4:3]) != sweep_flags)
+        fail($sformatf({"sequence %0d: n %0d CAL_REFERENCE %h m %0d enable %b state %0d sweep flags %b, ",
+                        "expected %0d %h %0d %0d, sweep %0d, flags %0d"}, line, trim_index, cal_regs[5], phase_of(),
+                       cal_regs[0][0], state_of(), cal_regs[1][4:3], n_after, reference, last_phase, enabled,
+                       sweeping, sweep_flags));
     end
     $fclose(file);
     $display("sequence: %0d events from %s", line, path);
@@ -489,11 +493,13 @@ module tb_cal_engine;
     if (state_of() != 1) fail($sformatf("state %0d after power-on, expected 1", state_of()));
     if (reference_of() != 0) fail($sformatf("CAL_REFERENCE %h after power-on", cal_regs[5]));
 
-    // the sequence runs first, since it starts from the state at power-up, and the reference is then
-    // written back to its reset value, which the vectors start from
+    // the sequence runs first, since it starts from the state at power-up. the reference is then
+    // written back to its reset value, which the vectors start from, and the sweep grant of power-up
+    // that the sweep case below takes is given again
     if (sequence_path != "") begin
       run_sequence(sequence_path);
       host_write(16'h000D, 32'h0);
+      host_write(16'h0005, 32'h0000_1007);
     end
 
     // vectors with auto-retrim off, so a sweep or retrim condition is only counted

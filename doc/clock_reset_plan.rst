@@ -230,6 +230,8 @@ From                To           Primitive                               Rule Bo
 cap_clk[0]          core_clk     sample FIFO, 136 bits by 16             F    12.5 ns, 25 ns
 cap_clk[0]          core_clk     event FIFO, 45 bits by 4                F    12.5 ns, 25 ns
 core_clk            cap_clk[0]   ets_pulse_sync of the latency request   S    6.25 ns
+core_clk            cap_clk[0]   ets_pulse_sync of the rise of acq_run,  S    6.25 ns
+                                 which clears the trigger counters
 cap_clk[0]          core_clk     latency report FIFO of ets_adc_rx,      F    6.25 ns, 25 ns
                                  20 bits by 4
 core_clk            cap_clk[0]   register requests of ets_trigger and    F    6.25 ns, 12.5 ns

@@ -131,6 +131,7 @@ acq_rearm           s->c   1     one cycle after every bring-up: clear both buff
 acq_recovery        s->c   1     the bring-up is a recovery from a loss; the next frame is flagged
 cal_id              s->c   16    CAL_ID, copied into every frame header
 acq_running         c->s   1     drives led_acquire
+acq_run             c->s   1     ACQ_CONTROL[0] as stored, whose rise clears the trigger counters
 cal_next_gen        s->c   8     generation that a buffer opened in this cycle takes
 cal_hold            s->c   1     level: the calibration engine asks the core to hold for a retrim
 acq_open            c->s   1     one cycle: a buffer opens (every swap, every re-arm and run rising)

@@ -216,6 +216,8 @@ its input. It is suppressed, and counted in TRIG_SUPPRESSED, while the
 converter is not armed or when its coarse time is less than H capture cycles
 after the last qualified edge, with H = max(4, TRIG_HOLDOFF). TRIG_DECLINED
 stays 0, because qualified events arrive at most every fourth capture cycle.
+The three counters clear with ACCEPTED_TOTAL and DECLINED_TOTAL when a write
+sets ACQ_CONTROL[0] from 0, and after a core reset whose replay sets it again.
 
 A selected edge must lie at least 5 ps from every sampling instant, two
 selected edges must not share a capture cycle, and pulses must be at least

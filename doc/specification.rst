@@ -916,6 +916,15 @@ TRIG_SUPPRESSED, and qualified events refused by a full event FIFO in
 TRIG_DECLINED. All three saturate, and TRIG_EDGES = accepted into the FIFO +
 TRIG_SUPPRESSED + TRIG_DECLINED.
 
+The three counters also clear when ACQ_CONTROL[0] rises. The rise crosses
+from core_clk in an ets_pulse_sync and clears all three in one capture cycle,
+within one core cycle and four capture cycles of the write, so a read that
+the host sends after the write's answer sees the cleared counts. The
+converter takes about ten capture cycles from the pad to the counters, so an
+edge up to 70 ns before the write can be counted after the clear. Set against
+ACCEPTED_TOTAL and DECLINED_TOTAL, the sum above therefore holds for a run
+whose edges keep 200 ns from the write that set run.
+
 Calibration
 ~~~~~~~~~~~
 

@@ -150,8 +150,9 @@ Runs on cap_clk[0] with cap_rst, and on core_clk with core_rst for its
 register port, the read side of the event FIFO, the tables and the shadow
 load. It owns the capture time counter ``cap_time`` (40 bits, +1 per capture
 cycle) and exports it to ets_adc_rx. Its event outputs are the evt_* signals
-of the boundary, and it drives cal_next_gen and takes acq_open and
-acq_running. CAL_ID and the tables are served on core_clk, every other
+of the boundary, and it drives cal_next_gen and takes acq_open,
+acq_running and acq_run, whose rise crosses into cap_clk[0] through an
+ets_pulse_sync and clears the trigger counters. CAL_ID and the tables are served on core_clk, every other
 register in the capture domain. It gives ets_adc_rx histogram_rule, the hit
 rule in force on input 0 (cap_clk[0]). Towards ets_cal_engine:
 

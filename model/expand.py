@@ -373,6 +373,9 @@ class Expander:
             # PLL C runs from PLL A, so a loss of either stops core_clk
             if name in ("A", "C", "core"):
                 self.core_reset()
+                # the replayed ACQ_CONTROL write sets run again inside the recovery, where no edge comes
+                if self.values.get(reg.ACQ_CONTROL, 0) & 1:
+                    self.clear_trigger_counters()
             if kind == "lock_loss":
                 downstream = {"A": "ABCD", "B": "B", "C": "BCD", "D": "BD"}[name]
                 for pll in downstream:
@@ -389,6 +392,10 @@ class Expander:
             self.push(time + length + RECOVERY_TIME, "release", (kind, name, line))
         elif self.active.swap_hi:
             self.error(line, f"{what} while a closed buffer waits for its swap is not settled")
+
+    def clear_trigger_counters(self):
+        converter = self.converter
+        converter.edges = converter.suppressed = converter.declined = 0
 
     def core_reset(self):
         core = self.core
@@ -485,6 +492,7 @@ class Expander:
             if address == reg.ACQ_CONTROL and data & 1 and not self.values.get(address, 0) & 1:
                 self.core.accepted_total = 0
                 self.core.declined_total = 0
+                self.clear_trigger_counters()
                 self.core.totals_valid = True
                 self.core.last_swap = (NEVER, max(self.core.last_swap[1], hi))
                 self.core.clear = (NEVER, max(self.core.clear[1], hi))

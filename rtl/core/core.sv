@@ -37,6 +37,7 @@ module ets_core
   input  logic                    acq_recovery,
   input  logic [15:0]             cal_id,
   output logic                    acq_running,
+  output logic                    acq_run,
 
   input  logic [GEN_BITS-1:0]     cal_next_gen,
   input  logic                    cal_hold,
@@ -291,5 +292,6 @@ module ets_core
   );
 
   assign acq_running = running;
+  assign acq_run     = run;
 
 endmodule

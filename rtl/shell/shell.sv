@@ -76,7 +76,8 @@ module ets_shell #(
   output logic        acq_rearm,
   output logic        acq_recovery,
   output logic [15:0] cal_id,
-  input  logic        acq_running
+  input  logic        acq_running,
+  input  logic        acq_run
 );
 
   // clocks and domain resets
@@ -172,7 +173,7 @@ module ets_shell #(
     .core_clk(core_clk), .core_rst(core_rst),
     .evt_valid(evt_valid), .evt_source(evt_source), .evt_coarse(evt_coarse), .evt_fine(evt_fine),
     .evt_code(evt_code), .evt_gen(evt_gen), .cal_id(cal_id), .cal_next_gen(cal_next_gen),
-    .acq_open(acq_open), .acq_running(acq_running),
+    .acq_open(acq_open), .acq_running(acq_running), .acq_run(acq_run),
     .rb_req(trig_rb_req), .rb_write(rb_write), .rb_replay(rb_replay), .rb_addr(trig_rb_addr),
     .rb_wdata(rb_wdata), .rb_ack(trig_rb_ack), .rb_error(trig_rb_error), .rb_rdata(trig_rb_rdata),
     .round_mode(round_mode), .round_request(round_request), .round_k(round_k),

@@ -25,6 +25,7 @@ module ets_trigger
   output logic [7:0]            cal_next_gen,
   input  logic                  acq_open,
   input  logic                  acq_running,
+  input  logic                  acq_run,
 
   input  logic                  rb_req,
   input  logic                  rb_write,
@@ -419,14 +420,46 @@ module ets_trigger
     end
   end
 
+  // core reset for the crossing fifos and the run crossing, asserted at once and released a core
+  // cycle later. the copy sits beside the fifos, so their reset crossings into cap_clk[0] start here
+  // and not at the core reset register across the die
+  logic core_rst_near;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) core_rst_near <= 1'b1;
+    else          core_rst_near <= 1'b0;
+  end
+
   // trigger counters
   // like the histogram counters, each stops at its top value through a flag, which keeps the compare
-  // off the counter enable
+  // off the counter enable. all three clear from one register, held through the capture reset and set
+  // for a cycle at each rise of run, so the clear uses the flip-flops' reset pins and puts no logic
+  // behind the carry chains
   logic [31:0] edges, suppressed, declined;
   logic        edges_top, suppressed_top, declined_top;
+  logic        run_seen, run_rise, counter_clear;
+
+  always_ff @(posedge core_clk or posedge core_rst_near) begin
+    if (core_rst_near) run_seen <= 1'b0;
+    else               run_seen <= acq_run;
+  end
+
+  ets_pulse_sync run_rise_sync (
+    .src_clk   (core_clk),
+    .src_rst   (core_rst_near),
+    .src_pulse (acq_run && !run_seen),
+    .dst_clk   (clk),
+    .dst_rst   (local_rst),
+    .dst_pulse (run_rise)
+  );
 
   always_ff @(posedge clk or posedge local_rst) begin
-    if (local_rst) begin
+    if (local_rst) counter_clear <= 1'b1;
+    else           counter_clear <= run_rise;
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_clear) begin
       edges          <= '0;
       suppressed     <= '0;
       declined       <= '0;
@@ -465,16 +498,6 @@ module ets_trigger
   end
 
   always_ff @(posedge clk) event_in <= {edge_source, edge_coarse, edge_code};
-
-  // core reset for the crossing fifos, asserted at once and released a core cycle later. the
-  // copy sits beside the fifos, so their reset crossings into cap_clk[0] start here and not at
-  // the core reset register across the die
-  logic core_rst_near;
-
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) core_rst_near <= 1'b1;
-    else          core_rst_near <= 1'b0;
-  end
 
   ets_async_fifo #(.WIDTH(EVENT_BITS), .DEPTH_BITS(2)) event_fifo (
     .wr_clk   (clk),

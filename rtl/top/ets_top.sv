@@ -59,7 +59,7 @@ module ets_top #(
   logic [31:0] creg_wdata, creg_rdata;
   logic        frm_valid, frm_ready, frm_last, frm_abort;
   logic [15:0] frm_data;
-  logic        acq_halt, acq_rearm, acq_recovery, acq_running;
+  logic        acq_halt, acq_rearm, acq_recovery, acq_running, acq_run;
   logic [15:0] cal_id;
   logic [7:0]  evt_gen, cal_next_gen;
   logic        cal_hold, acq_open, acq_held;
@@ -131,6 +131,7 @@ module ets_top #(
     .acq_recovery (acq_recovery),
     .cal_id       (cal_id),
     .acq_running  (acq_running),
+    .acq_run      (acq_run),
     .evt_gen      (evt_gen),
     .cal_next_gen (cal_next_gen),
     .cal_hold     (cal_hold),
@@ -167,6 +168,7 @@ module ets_top #(
     .acq_recovery(acq_recovery),
     .cal_id      (cal_id),
     .acq_running (acq_running),
+    .acq_run     (acq_run),
     .cal_next_gen(cal_next_gen),
     .cal_hold    (cal_hold),
     .acq_open    (acq_open),

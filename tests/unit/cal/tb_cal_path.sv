@@ -36,7 +36,7 @@ module tb_cal_path;
   logic [7:0]  evt_fine, evt_gen, cal_next_gen;
   logic [3:0]  evt_code;
   logic [15:0] cal_id;
-  logic        acq_open = 1'b0, acq_running = 1'b0;
+  logic        acq_open = 1'b0, acq_running = 1'b0, acq_run = 1'b0;
   logic        rb_req = 1'b0, rb_write = 1'b0, rb_replay = 1'b0;
   logic [15:0] rb_addr = '0;
   logic [31:0] rb_wdata = '0;

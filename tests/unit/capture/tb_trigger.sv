@@ -37,7 +37,7 @@ module tb_trigger;
   logic [31:0] rb_rdata;
 
   logic [7:0]        evt_gen, cal_next_gen;
-  logic              acq_open = 1'b0, acq_running = 1'b0, rb_replay = 1'b0;
+  logic              acq_open = 1'b0, acq_running = 1'b0, acq_run = 1'b0, rb_replay = 1'b0;
   logic              round_mode = 1'b0, round_input = 1'b0;
   logic [1:0]        round_request = '0, round_done, round_spoiled, round_rule, round_phase_valid;
   logic [1:0][3:0]   round_phase;
@@ -271,6 +271,63 @@ module tb_trigger;
     end
     checking = 1'b1;
 
+    // rise of run: the counters clear, and a read requested in the same core cycle sees the clear
+    reg_read(16'h0041, suppressed_before);
+    if (suppressed_before == 0) fail("no suppressed edges before the rise of run");
+    fork
+      begin
+        @(negedge core_clk);
+        acq_run = 1'b1;
+      end
+      reg_read(16'h0040, value);
+    join
+    if (value != 0) fail($sformatf("TRIG_EDGES reads %0d right after the rise of run", value));
+    reg_check(16'h0041, 32'h0);
+    reg_check(16'h0042, 32'h0);
+
+    // a fall of run leaves them, and a rise while edges arrive clears them once
+    reg_write(16'h0011, 32'd4);
+    for (int i = 0; i < 10; i++) pulse(0, 30000.0, 2000.0, 1'b1, 1'b0);
+    drain();
+    @(negedge core_clk);
+    acq_run = 1'b0;
+    repeat (20) @(posedge core_clk);
+    reg_check(16'h0040, 32'd10);
+    checking = 1'b0;
+    fork
+      repeat (400) begin
+        #5000.0 trig_in[0] = 1'b1;
+        #5000.0 trig_in[0] = 1'b0;
+      end
+      begin
+        real rise_time;
+        logic [31:0] later;
+        #(1.0e6);
+        fork
+          begin
+            @(negedge core_clk);
+            acq_run = 1'b1;
+            rise_time = $realtime;
+          end
+          reg_read(16'h0040, value);
+        join
+        if (value > 32'(int'(($realtime - rise_time) / 10000.0)) + 6)
+          fail($sformatf("TRIG_EDGES reads %0d, %0.0f ns after the rise of run", value,
+                         ($realtime - rise_time) / 1000.0));
+        reg_read(16'h0040, later);
+        if (later < value) fail($sformatf("TRIG_EDGES went from %0d back to %0d", value, later));
+      end
+    join
+    repeat (40) @(posedge core_clk);
+    expected.delete();
+    checking = 1'b1;
+    // the rise comes 100 edges into the train and the clear follows within a core cycle and four
+    // capture cycles. the converter takes about ten capture cycles from the pad to the counter, so up
+    // to six edges from before the rise are counted after the clear
+    reg_read(16'h0040, value);
+    if (value > 306 || value < 294)
+      fail($sformatf("TRIG_EDGES %0d after a rise of run 300 edges before the end", value));
+
     // code density histogram at one edge per capture cycle
     reg_write(16'h0010, 32'h0);
     reg_write(16'h0043, 32'h3);
@@ -325,6 +382,7 @@ module tb_trigger;
     if (error) fail("CAL_ID refused during the capture reset");
     @(posedge cap_clk[0]);
     cap_rst = 1'b0;
+    reg_check(16'h0040, 32'h0);
     reg_check(16'h0010, 32'h0);
     reg_check(16'h0011, 32'h4);
     reg_check(16'h001D, 32'h11223344);

@@ -24,7 +24,7 @@ module core_tb;
   logic [31:0]           creg_wdata, creg_rdata;
   logic                  frm_valid, frm_ready, frm_last, frm_abort;
   logic [15:0]           frm_data;
-  logic                  acq_halt, acq_rearm, acq_running;
+  logic                  acq_halt, acq_rearm, acq_running, acq_run;
   logic                  acq_recovery = 1'b1;
   logic [15:0]           cal_id;
   logic [GEN_BITS-1:0]   evt_gen, cal_next_gen;

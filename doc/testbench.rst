@@ -148,8 +148,9 @@ Against the model          every word except 8 to 10 and 15 equal; words 8 to 10
                            later epoch
 Registers at ``end``       every ``reg`` line of the expected file
 Trigger accounting         in a run without lock loss or reset, TRIG_EDGES equals the selected
-                           edges sent, and ACCEPTED_TOTAL + DECLINED_TOTAL + TRIG_SUPPRESSED +
-                           TRIG_DECLINED equals them too
+                           edges sent since the host last set ACQ_CONTROL[0] from 0, and
+                           ACCEPTED_TOTAL + DECLINED_TOTAL + TRIG_SUPPRESSED + TRIG_DECLINED
+                           equals them too
 Histogram                  after HIST_CONTROL enable, the 16 counts of each input sum to the
                            selected edges sent on it since the enable, corrected by the
                            ``hist_edge`` lines of the expected file
@@ -179,6 +180,11 @@ differs from the last value read.
 
 ``host_rate R`` (1 to 53) makes the host pause for ceil(512 x 60 / R) - 512
 usb_clk cycles after every 512 bytes, so that it drains at most R MB/s.
+
+The ``trig`` lines of one input may come in any order, so that several
+generators can share an input, and each pulse is queued in time order. A
+pulse that meets another, or starts before the end of one already due, fails
+the run.
 
 Requests around a halt
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -789,6 +795,11 @@ reset_core_a, _b         reset of the core domain alone between frames; the sett
                          and the recovered flag
 reset_{sdram,usb}_x      reset of one domain alone between frames, in both variants
 host_stall_a, _b         the host takes no data for 60 us while a frame is sent
+run_counters_a, _b       a first run that counts five edges, one suppressed by the holdoff and
+                         one declined in the core, then ACQ_CONTROL set to 0 and back to 1:
+                         TRIG_EDGES, TRIG_SUPPRESSED, TRIG_DECLINED, ACCEPTED_TOTAL and
+                         DECLINED_TOTAL read 0, and a trigger of the second run closes the
+                         buffer that the first one left into a frame that matches
 relock_a, relock_b       BITCLK_REFERENCE set for an ADC delay of 6,000 ps, the delay moved
                          to 6,400 ps across the cycle boundary and PLL A relocked; the
                          latency must not step, and HEALTH_STICKY[8], cleared once the
@@ -937,6 +948,11 @@ cal_holdoff_a               10   a holdoff of 32 cycles under 32 M/s edges: roun
 cal_swap_burst_a, _b        10   a table armed while the first buffer waits out FRAME_INTERVAL
                                  and loaded at the next swap under a 40 M/s burst: no event of
                                  the old table in the new buffer
+cal_sweep_stop_a            8    five locked phases on input 0 fill codes 0, 1, 2, 4 and 5, so the
+                                 first round opens a sweep and step 1 retrims to n = 10. Clearing
+                                 auto-retrim during the step's round ends the sweep at that round
+                                 with CAL_STATUS[3] and [4] clear, and no step follows once
+                                 auto-retrim is set again
 retime/power_up_routed_a    8    trim 0 with the routed cell delays of run A_1 and group b at its
                                  untrimmed offset (2,260 ps), 3 ns pulses at 20 M/s on both inputs
                                  and acquisition running: the power-up sweep passes six steps with

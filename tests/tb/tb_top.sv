@@ -115,7 +115,7 @@ module tb;
   logic [1:0] toggle_level = '0;
   real        pulse_time  [2][$];
   real        pulse_width [2][$];
-  real        last_pulse  [2] = '{-1.0, -1.0};
+  real        pulse_due_end [2] = '{-1.0, -1.0};
   longint     rising_edges [2] = '{0, 0};
   longint     falling_edges [2] = '{0, 0};
   event       pulse_added;
@@ -134,6 +134,7 @@ module tb;
         while (pulse_time[source].size() == 0) @(pulse_added);
         start = pulse_time[source].pop_front();
         width = pulse_width[source].pop_front();
+        pulse_due_end[source] = start + width;
         if (start < $realtime) fail($sformatf("trigger on input %0d at %0.0f ps is in the past", source, start));
         #(start - $realtime);
         pulse_level[source] = 1'b1;
@@ -202,6 +203,10 @@ module tb;
   longint found_edges [int];
   int  latency_seen = -1;
 
+  // the trigger counters clear when run rises
+  longint run_rising_base [2] = '{0, 0};
+  longint run_falling_base [2] = '{0, 0};
+
   bit trace_registers = 1'b0;
   initial trace_registers = $test$plusargs("trace_registers");
 
@@ -220,6 +225,10 @@ module tb;
       fail($sformatf("write of 0x%08h to 0x%04h answered with error code %0d", data, addr, value));
     cal_note_write(addr, data);
     recovery_note_write(addr, data);
+    if (addr == 'h0100 && data[0] && !(stored_value.exists('h0100) && stored_value['h0100][0])) begin
+      run_rising_base = rising_edges;
+      run_falling_base = falling_edges;
+    end
     if (setting_mask(addr) != 0) begin
       stored_value[addr] = data & setting_mask(addr);
       stored_mask[addr] = setting_mask(addr);
@@ -242,6 +251,12 @@ module tb;
     bit falling;
     falling = stored_value.exists('h0010) ? stored_value['h0010][1] : 1'b0;
     return falling ? falling_edges[source] : rising_edges[source];
+  endfunction
+
+  function automatic longint edges_since_run(input int source);
+    bit falling;
+    falling = stored_value.exists('h0010) ? stored_value['h0010][1] : 1'b0;
+    return selected_edges(source) - (falling ? run_falling_base[source] : run_rising_base[source]);
   endfunction
 
   // readiness and replay check
@@ -1043,7 +1058,7 @@ module tb;
     longint sent;
     control = stored_value.exists('h0010) ? stored_value['h0010] : 32'h0;
     source = int'(control[0]);
-    sent = selected_edges(source);
+    sent = edges_since_run(source);
     if (found_edges.exists(source)) begin
       $display("trigger accounting: the converter finds %0d of the %0d edges sent on input %0d", found_edges[source],
                sent, source);
@@ -1055,7 +1070,7 @@ module tb;
     read_register('h0123, accepted);
     read_register('h0124, declined);
     if (longint'(edges) != sent)
-      fail($sformatf("TRIG_EDGES %0d, %0d edges sent on input %0d", edges, sent, source));
+      fail($sformatf("TRIG_EDGES %0d, %0d edges sent on input %0d since run rose", edges, sent, source));
     if (longint'(accepted) + longint'(declined) + longint'(suppressed) + longint'(refused) != sent)
       fail($sformatf("accepted %0d + declined %0d + suppressed %0d + refused %0d != %0d edges sent",
                      accepted, declined, suppressed, refused, sent));
@@ -1459,11 +1474,19 @@ module tb;
           width = real_field(tokens, 3);
           if (source < 0 || source > 1) fail("trigger input outside 0 and 1");
           if (width <= 0.0) fail("trigger width must be positive");
-          if (start < last_pulse[source] + width)
-            fail("trigger times not increasing within the input");
-          last_pulse[source] = start;
-          pulse_time[source].push_back(start);
-          pulse_width[source].push_back(width);
+          // the lines of several generators on one input interleave, so each pulse is queued in time order
+          begin
+            int place;
+            place = pulse_time[source].size();
+            while (place > 0 && pulse_time[source][place - 1] > start) place--;
+            if (start <= pulse_due_end[source] ||
+                (place > 0 && start <= pulse_time[source][place - 1] + pulse_width[source][place - 1]) ||
+                (place < pulse_time[source].size() && start + width >= pulse_time[source][place]))
+              fail($sformatf("trigger at %0.0f ps on input %0d meets another pulse or one already due", start,
+                             source));
+            pulse_time[source].insert(place, start);
+            pulse_width[source].insert(place, width);
+          end
           ->pulse_added;
         end
         "toggle": begin

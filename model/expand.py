@@ -494,9 +494,6 @@ class Expander:
                 self.core.declined_total = 0
                 self.clear_trigger_counters()
                 self.core.totals_valid = True
-                self.converter.edges = 0
-                self.converter.suppressed = 0
-                self.converter.declined = 0
                 self.core.last_swap = (NEVER, max(self.core.last_swap[1], hi))
                 self.core.clear = (NEVER, max(self.core.clear[1], hi))
             if address == reg.PRETRIGGER and (data & 0x7FF) > self.var.window:

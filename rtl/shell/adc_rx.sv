@@ -973,8 +973,7 @@ module ets_adc_rx
     else         bit_toggle <= !bit_toggle;
   end
 
-  logic       phase_hit;
-  logic [3:0] phase_code;
+  logic [15:0] phase_word;
 
   // verilator lint_off PINCONNECTEMPTY
   ets_tdc #(.INDEX(2)) bit_phase (
@@ -987,12 +986,13 @@ module ets_adc_rx
     .group_phase_valid (group_phase_valid),
     .reference_code    ('0),
     .reference_valid   (1'b0),
-    .hit               (phase_hit),
+    .hit               (),
     .counted           (),
     .spoiled           (),
     .rule              (),
     .coarse            (),
-    .code              (phase_code)
+    .code              (),
+    .word              (phase_word)
   );
   // verilator lint_on PINCONNECTEMPTY
 
@@ -1062,6 +1062,76 @@ module ets_adc_rx
     endcase
   endfunction
 
+  // bit clock edge from the converter's cells
+  // the pll a cells of two successive words are always in order and bound the edge between two of
+  // their instants, which are 1/16 apart except across the gaps at 4/16 and 12/16. inside a gap the
+  // pll b cells narrow the bounds at the instants that m gives them, true to within 1/16, so the
+  // bounds stay 5/16 apart where the trim puts the pll b instants on the pll a ones.
+  logic [15:0]       word_now, held_now, b_samples;
+  logic [8:0]        word_before;
+  logic [7:0]        held_before;
+  logic              held_last;
+  logic [8:0]        a_samples;
+  logic [8:1]        a_steps;
+  logic [3:0]        a_first, b_index;
+  logic signed [5:0] a_low, a_high, edge_low, edge_high, b_instant, b_start;
+  logic signed [6:0] edge_sum;
+  logic [3:0]        middle, keep_low, keep_span;
+  logic              edge_level, b_done, low_from_b, high_from_b, edge_fine;
+
+  always_ff @(posedge clk) begin
+    word_now    <= phase_word;
+    word_before <= {word_now[15:11], word_now[7:4]};
+  end
+
+  assign a_samples = {held_now[11:8], held_now[3:0], held_last};
+  assign b_start   = {{2{group_phase[3] & group_phase[2]}}, group_phase} - 6'sd16;
+
+  always_comb begin
+    a_steps = a_samples[8:1] ^ a_samples[7:0];
+    a_first = 4'd0;
+    for (int k = 8; k >= 1; k--)
+      if (a_steps[k]) a_first = 4'(k);
+  end
+
+  // instants of the pll a cells around each step, from the last cell of the word before. every cell
+  // ahead of the first step holds the level of that last cell.
+  function automatic logic [11:0] a_bounds(input logic [3:0] position);
+    case (position)
+      4'd1:    return {-6'sd5, 6'sd0};
+      4'd2:    return {6'sd0, 6'sd1};
+      4'd3:    return {6'sd1, 6'sd2};
+      4'd4:    return {6'sd2, 6'sd3};
+      4'd5:    return {6'sd3, 6'sd8};
+      4'd6:    return {6'sd8, 6'sd9};
+      4'd7:    return {6'sd9, 6'sd10};
+      default: return {6'sd10, 6'sd11};
+    endcase
+  endfunction
+
+  // a previous reading is kept
+  // the phase against pll a does not depend on the trim, so a reading is kept through a retrim and
+  // its capture reset while a coarse measurement agrees with it. the pll b bounds are taken a sixteenth
+  // wider for that test, since m can be a sixteenth off. these two registers have no reset for that
+  // reason, and start cleared.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] kept_phase = '0;
+  logic       kept_valid = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  logic       take_phase, keep_phase;
+  logic [3:0] phase_choice;
+
+  assign keep_phase   = kept_valid && !edge_fine && 4'(kept_phase - keep_low) < keep_span;
+  assign phase_choice = keep_phase ? kept_phase : middle;
+
+  always_ff @(posedge clk) begin
+    if (take_phase) begin
+      kept_phase <= phase_choice;
+      kept_valid <= 1'b1;
+    end
+  end
+
   // latency measurement
   // the delay is measured modulo a cycle and unwrapped into (R - 8, R + 8] in 1/16 cycle, R being
   // BITCLK_REFERENCE or its default. the latency is fixed from R alone, for the latest word that
@@ -1069,7 +1139,7 @@ module ets_adc_rx
   typedef enum logic [1:0] {M_IDLE, M_MEASURE, M_COMPUTE, M_STREAM} measure_state_t;
 
   measure_state_t measure_state;
-  logic [4:0]  hits;
+  logic [5:0]  scan;
   logic [2:0]  compute_step;
   logic [3:0]  measured;
   logic [11:0] reference_value, centre_delay, unwrapped;
@@ -1094,7 +1164,7 @@ module ets_adc_rx
   always_ff @(posedge clk or posedge cap_rst) begin
     if (cap_rst) begin
       measure_state <= M_IDLE;
-      hits          <= '0;
+      scan          <= '0;
       compute_step  <= '0;
       measured      <= '0;
       unwrapped     <= '0;
@@ -1114,16 +1184,18 @@ module ets_adc_rx
 
       case (measure_state)
         M_IDLE: begin
-          hits <= '0;
-          if (cap_lock) measure_state <= M_MEASURE;
+          scan <= '0;
+          if (cap_lock && group_phase_valid) measure_state <= M_MEASURE;
         end
 
+        // 16 cycles for the words of the present tap, a pair of words held, the pll a step found,
+        // the 16 pll b cells scanned in time order, and the reading formed. a word pair without a
+        // pll a step is taken again.
         M_MEASURE: begin
-          if (phase_hit) begin
-            hits     <= hits + 1'b1;
-            measured <= phase_code;
-          end
-          if (hits == 5'd16) begin
+          scan <= scan + 1'b1;
+          if (scan == 6'd17 && a_steps == '0) scan <= 6'd16;
+          if (take_phase) begin
+            measured      <= phase_choice;
             compute_step  <= '0;
             measure_state <= M_COMPUTE;
           end
@@ -1162,7 +1234,53 @@ module ets_adc_rx
         default: ;
       endcase
 
-      if (!cap_lock || reference_changed) measure_state <= M_IDLE;
+      if (!cap_lock || !group_phase_valid || reference_changed) measure_state <= M_IDLE;
+    end
+  end
+
+  assign take_phase = measure_state == M_MEASURE && scan == 6'd35;
+  assign edge_sum   = 7'(edge_low) + 7'(edge_high);
+
+  always_ff @(posedge clk) begin
+    if (scan == 6'd16) begin
+      held_now    <= word_now;
+      held_before <= {word_before[8:5], word_before[3:0]};
+      held_last   <= word_before[4];
+    end
+
+    if (scan == 6'd17) begin
+      {a_low, a_high}       <= a_bounds(a_first);
+      {edge_low, edge_high} <= a_bounds(a_first);
+      edge_level            <= held_last;
+      b_samples             <= {held_now[15:12], held_now[7:4], held_before};
+      b_instant             <= b_start;
+      b_index               <= '0;
+      b_done                <= 1'b0;
+      low_from_b            <= 1'b0;
+      high_from_b           <= 1'b0;
+    end
+
+    if (scan >= 6'd18 && scan <= 6'd33) begin
+      if (!b_done && b_instant > a_low && b_instant < a_high) begin
+        if (b_samples[0] == edge_level) begin
+          edge_low   <= b_instant;
+          low_from_b <= 1'b1;
+        end else begin
+          edge_high   <= b_instant;
+          high_from_b <= 1'b1;
+          b_done      <= 1'b1;
+        end
+      end
+      b_samples <= b_samples >> 1;
+      b_instant <= b_instant + ((b_index[1:0] == 2'd3) ? 6'sd5 : 6'sd1);
+      b_index   <= b_index + 1'b1;
+    end
+
+    if (scan == 6'd34) begin
+      middle    <= 4'((edge_sum - 7'sd1) >>> 1);
+      keep_low  <= 4'(edge_low - 6'(low_from_b));
+      keep_span <= 4'(edge_high - edge_low) + 4'(low_from_b) + 4'(high_from_b);
+      edge_fine <= edge_high - edge_low == 6'sd1;
     end
   end
 

@@ -21,7 +21,8 @@ module ets_tdc
   output logic                   spoiled,
   output logic                   rule,
   output logic [STAMP_BITS-1:0]  coarse,
-  output logic [CODE_BITS-1:0]   code
+  output logic [CODE_BITS-1:0]   code,
+  output logic [15:0]            word
 );
 
   // capture cells
@@ -153,6 +154,8 @@ module ets_tdc
     joined      <= {b_aligned[7:4], a_second[7:4], b_aligned[3:0], a_second[3:0]};
     last_sample <= joined[15];
   end
+
+  assign word = joined;
 
   // polarity and bubble smoothing
   // sample 0 of the window is the last instant of the previous period. an isolated sample is

@@ -119,6 +119,7 @@ module ets_trigger
   logic [1:0][STAMP_BITS-1:0]  tdc_coarse;
   logic [1:0][CODE_BITS-1:0]   tdc_code;
 
+  // verilator lint_off PINCONNECTEMPTY
   for (genvar i = 0; i < 2; i++) begin : tdc
     ets_tdc #(.INDEX(i)) unit (
       .cap_clk           (cap_clk),
@@ -135,9 +136,11 @@ module ets_trigger
       .spoiled           (tdc_spoiled[i]),
       .rule              (tdc_rule[i]),
       .coarse            (tdc_coarse[i]),
-      .code              (tdc_code[i])
+      .code              (tdc_code[i]),
+      .word              ()
     );
   end
+  // verilator lint_on PINCONNECTEMPTY
 
   // code density histograms
   // a counter stops at its top value through a flag, which keeps the compare off the counter

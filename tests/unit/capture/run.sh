@@ -43,18 +43,25 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb
   timeout 900 "$out/obj_trigger/Vtb_trigger" >> "$out/tb_trigger_verilator.log" 2>&1
 result tb_trigger_verilator "$out/tb_trigger_verilator.log"
 
-# adc receiver in verilator, plain and interleaved
-for variant in A B; do
-  define=()
-  [ "$variant" = B ] && define=(-DINTERLEAVED)
-  log="$out/tb_adc_rx_$variant.log"
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_adc_rx \
-    "${define[@]}" -Mdir "$out/obj_adc_rx_$variant" "${rtl[@]}" "${primitives[@]}" \
+# adc receiver in verilator, plain and interleaved, and the group offset sweep beside them
+adc_rx_build() {
+  local name=$1 log=$out/$1.log
+  shift
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_adc_rx "$@" \
+    -Mdir "$out/obj_$name" "${rtl[@]}" "${primitives[@]}" \
     "$root/rtl/shell/tdc.sv" "$root/rtl/shell/group_phase.sv" "$root/rtl/shell/clocking.sv" "$root/rtl/shell/adc_rx.sv" \
     "$root/tests/unit/capture/tb_adc_rx.sv" > "$log" 2>&1 &&
-    timeout 900 "$out/obj_adc_rx_$variant/Vtb_adc_rx" >> "$log" 2>&1
-  result "tb_adc_rx_$variant" "$log"
-done
+    timeout 900 "$out/obj_$name/Vtb_adc_rx" >> "$log" 2>&1
+}
+
+adc_rx_build tb_adc_rx_sweep -DGROUP_SWEEP &
+sweep_job=$!
+adc_rx_build tb_adc_rx_A
+result tb_adc_rx_A "$out/tb_adc_rx_A.log"
+adc_rx_build tb_adc_rx_B -DINTERLEAVED
+result tb_adc_rx_B "$out/tb_adc_rx_B.log"
+wait $sweep_job
+result tb_adc_rx_sweep "$out/tb_adc_rx_sweep.log"
 
 # per-lane training with the ADC test pattern, against the SPI master, with the hardware dwell and
 # interval, and in a build with short ones for the retries and the training fault

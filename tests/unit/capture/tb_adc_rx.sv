@@ -17,7 +17,7 @@ module tb_adc_rx;
   logic       ref_clk = 1'b0;
   logic       core_clk = 1'b0, pll_core_clk, sdram_clk, sdram_read_clk, adc_encode;
   logic [3:0] pll_lock;
-  logic [7:0] cap_clk;
+  logic [7:0] pll_clk, cap_clk;
 
   always #20000 ref_clk = !ref_clk;
 
@@ -29,10 +29,25 @@ module tb_adc_rx;
   end
 
   ets_clocking clocks (
-    .ref_clk(ref_clk), .pll_rst(4'b0000), .cap_clk(cap_clk), .core_clk(pll_core_clk),
+    .ref_clk(ref_clk), .pll_rst(4'b0000), .cap_clk(pll_clk), .core_clk(pll_core_clk),
     .sdram_clk(sdram_clk), .sdram_read_clk(sdram_read_clk), .pll_lock(pll_lock),
     .adc_encode(adc_encode)
   );
+
+  // pll b group offset
+  // the trim moves cap_clk[7:4] later by group_offset_ps, here in three steps below half a period. the
+  // group lock is held low while the offset changes, as the trim sequencer holds PLL B in reset.
+  real  group_offset_ps = 0.0;
+  logic group_hold = 1'b0;
+  logic [7:4] b_first, b_second, b_clock;
+
+  assign cap_clk = {b_clock, pll_clk[3:0]};
+
+  for (genvar k = 4; k < 8; k++) begin : group_b
+    always @(pll_clk[k]) b_first[k] <= #(group_offset_ps / 3.0) pll_clk[k];
+    always @(b_first[k]) b_second[k] <= #(group_offset_ps / 3.0) b_first[k];
+    always @(b_second[k]) b_clock[k] <= #(group_offset_ps / 3.0) b_second[k];
+  end
 
   // adc, with the timing of the interface manual
   localparam real PERIOD = 6250.0;
@@ -145,7 +160,7 @@ module tb_adc_rx;
   logic       group_phase_valid;
 
   ets_group_phase group_phase_unit (
-    .cap_clk(cap_clk), .cap_rst(cap_rst), .group_lock(pll_lock[1]),
+    .cap_clk(cap_clk), .cap_rst(cap_rst), .group_lock(pll_lock[1] && !group_hold),
     .group_phase(group_phase), .group_phase_valid(group_phase_valid)
   );
 
@@ -293,6 +308,111 @@ module tb_adc_rx;
     $display("%s: %0d beats checked", what, beats);
   endtask
 
+  // group offset sweep
+  // the truth is taken from the clocks themselves: the bit clock edge and the cap_clk[4] edge in
+  // sixteenths after the cap_clk[0] rising edge before them
+  localparam real BIN = PERIOD / 16.0;
+  localparam int  TAP_INSTANT [4] = '{0, 3, 8, 11};
+
+  real bit_edge = 0.0, group_edge = 0.0;
+
+  always @(posedge adc_bit_clk[0]) bit_edge = ($realtime - last_rise) / BIN;
+  always @(posedge cap_clk[4]) group_edge = ($realtime - last_rise) / BIN;
+
+  int sweep_points = 0, worst_error = 0;
+  bit reference_form = 1'b0;
+  real least_margin = 16.0;
+
+  function automatic real wrapped(input real value);
+    return value - 16.0 * $floor(value / 16.0);
+  endfunction
+
+  // a fresh measurement reads within one code where the pll b instants lie within 2/16 of their
+  // calibrated place modulo 8/16, and within two codes elsewhere, with at least 3/16 of tap margin.
+  // a reading kept from the calibrated offset stays within one code with at least 4/16.
+  task automatic group_point(input int n, input bit fresh, input string what);
+    logic [31:0] latency;
+    int          truth, reading, delay_error, allowed, tries;
+    real         clock_edge, phase, setup, margin, margin_allowed, from_nominal;
+
+    group_hold = 1'b1;
+    repeat (8) @(posedge cap_clk[0]);
+    group_offset_ps = real'(n) * PERIOD / 160.0 + 7.0;
+    repeat (8) @(posedge cap_clk[0]);
+    if (fresh) dut.kept_valid = 1'b0;
+    group_hold = 1'b0;
+
+    // a retrim resets the capture domain and trains again, which is too slow to repeat here, so the
+    // measurement is restarted by a change of BITCLK_REFERENCE between two forms of R = 267
+    tries = 0;
+    while (!group_phase_valid && tries < 400) begin
+      @(posedge cap_clk[0]);
+      tries++;
+    end
+    reference_form = !reference_form;
+    reg_write(16'h0013, reference_form ? 32'h8000_010B : 32'h0);
+
+    tries = 0;
+    do begin
+      repeat (20) @(posedge core_clk);
+      reg_read(16'h0070, latency);
+      tries++;
+    end while (!latency[31] && tries < 40);
+
+    clock_edge  = wrapped(bit_edge);
+    phase = wrapped(group_edge);
+    truth = 260 + int'(wrapped(real'($ceil(clock_edge) - 1.0) - 4.0));
+    reading = int'(latency[23:12]);
+    delay_error = reading - truth;
+    from_nominal = wrapped(phase - 4.0);
+    from_nominal = (from_nominal >= 8.0) ? from_nominal - 8.0 : from_nominal;
+    from_nominal = (from_nominal > 4.0) ? 8.0 - from_nominal : from_nominal;
+    allowed = (fresh && from_nominal > 2.0) ? 2 : 1;
+    margin_allowed = fresh ? 3.0 : 4.0;
+    setup = wrapped(real'(TAP_INSTANT[dut.tap_select]) - clock_edge);
+    margin = (setup < 8.0) ? setup : 16.0 - setup;
+
+    $display("%s n %0d: phase %0.2f m %0d, clock_edge %0.2f, delay %0d read %0d, tap %0d margin %0.2f, latency %0d pad %0d",
+             what, n, phase, latency[27:24], clock_edge, truth, reading, TAP_INSTANT[dut.tap_select], margin,
+             latency[7:0], dut.pad);
+    sweep_points++;
+    if ((delay_error < 0 ? -delay_error : delay_error) > worst_error) worst_error = delay_error < 0 ? -delay_error : delay_error;
+    if (margin < least_margin) least_margin = margin;
+
+    if (!latency[31]) fail($sformatf("%s n %0d: no measurement", what, n));
+    if (latency[7:0] != 8'd25) fail($sformatf("%s n %0d: latency %0d, expected 25", what, n, latency[7:0]));
+    if ((delay_error < 0 ? -delay_error : delay_error) > allowed)
+      fail($sformatf("%s n %0d: delay read %0d against %0d, more than %0d codes off", what, n, reading,
+                     truth, allowed));
+    if (margin < margin_allowed)
+      fail($sformatf("%s n %0d: tap margin %0.2f/16 below %0.0f/16", what, n, margin, margin_allowed));
+
+    // samples at their stamps
+    tries = 0;
+    while (!smp_valid && tries < 200) begin
+      @(posedge core_clk);
+      tries++;
+    end
+    repeat (4) @(posedge core_clk);
+    gaps = 0;
+    beats = 0;
+    last_stamp = -1;
+    checking = 1'b1;
+    repeat (48) @(posedge core_clk);
+    checking = 1'b0;
+    if (beats == 0 || gaps != 0) fail($sformatf("%s n %0d: %0d beats, %0d gaps", what, n, beats, gaps));
+  endtask
+
+  task automatic group_sweep(input real delay, input bit keeping, input string what);
+    delay_ps = delay;
+    retrain(what);
+    for (int n = 0; n < 160; n++) group_point(n, 1'b1, {what, ", fresh"});
+    if (keeping) begin
+      group_point(0, 1'b1, {what, ", kept"});
+      for (int n = 1; n < 160; n++) group_point(n, 1'b0, {what, ", kept"});
+    end
+  endtask
+
   logic [31:0] value;
   logic        error;
   int          trainings_before, changed_before;
@@ -311,6 +431,20 @@ module tb_adc_rx;
     // default delay, no reference
     wait_lock("d = 0");
     run_beats("d = 0", 2000, 8'd25);
+
+`ifdef GROUP_SWEEP
+    // every group offset that the trim can set, at bit clock edges in both gaps between the pll a
+    // instants and between two of them
+    group_sweep(3.7 * PERIOD / 16.0, 1'b1, "edge at 7.7");
+    group_sweep(2.1 * PERIOD / 16.0, 1'b0, "edge at 6.1");
+    group_sweep(9.3 * PERIOD / 16.0, 1'b1, "edge at 13.3");
+    group_sweep(5.45 * PERIOD / 16.0, 1'b0, "edge at 9.45");
+    $display("group sweep: %0d points, worst delay error %0d codes, least tap margin %0.2f/16",
+             sweep_points, worst_error, least_margin);
+    if (errors == 0) $display("PASS tb_adc_rx group sweep");
+    else $display("FAIL tb_adc_rx group sweep, %0d errors", errors);
+    $finish;
+`endif
 
     // status and lane taps
     reg_read(16'h0071, value);
@@ -504,7 +638,7 @@ module tb_adc_rx;
   end
 
   initial begin
-    #(3.0e9);
+    #(6.0e9);
     $display("FAIL tb_adc_rx, time-out");
     $finish;
   end

@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 import numpy
 
-from model.capture import PLL_B_INSTANTS, DelayFileError
+from model.capture import PLL_B_INSTANTS, TRIM_UNITS, DelayFileError
 from model.variant import BIN_PS, CAPTURE_PERIOD_PS
 
 CODES = 16
@@ -732,3 +732,113 @@ def joins(registers, offset_ps, spread_ps=0.0, toggles=None, figure="max"):
     if structure(registers) != "tap":
         return (0,)
     return join_choices(offset_ps, spread_offsets(spread_ps), *aperture(registers), toggles, figure)[1]
+
+
+# bit clock phase of the ADC receiver
+# the edge of the bit clock toggle is bounded by the PLL A cells of two successive words, from cell 11 of the
+# word before, and across the gaps at 4/16 and 12/16 narrowed by the PLL B cells at the instants that m gives
+# them. the reading is the middle code of the bounds, or a previous reading that a coarse measurement agrees
+# with, with the PLL B bounds a sixteenth wider for that test.
+BIT_A_BOUNDS = (-5, 0, 1, 2, 3, 8, 9, 10, 11)
+BIT_B_CELLS = (4, 5, 6, 7, 12, 13, 14, 15)
+# tap instant and distance from the reading to it, as tap_for of ets_adc_rx
+BIT_TAPS = {0: (8, 8), 1: (8, 7), 2: (11, 9), 3: (11, 8), 4: (11, 7), 5: (11, 6), 6: (0, 10), 7: (0, 9),
+            8: (0, 8), 9: (0, 7), 10: (3, 9), 11: (3, 8), 12: (3, 7), 13: (3, 6), 14: (8, 10), 15: (8, 9)}
+
+
+@dataclass(frozen=True)
+class BitBounds:
+    low: int
+    high: int
+    low_from_b: bool
+    high_from_b: bool
+
+
+def circular(value):
+    return (value + CODES // 2) % CODES - CODES // 2
+
+
+def bit_start(m):
+    # a B word launched at m joins A word n for m <= 11 and n + 1 for m >= 12
+    return m if m < JOIN_BOUNDARY else m - CODES
+
+
+def bit_words(edge, phase, m):
+    """The two words (before, now) of the bit clock phase converter, as lists of 16 cell levels, for a toggle
+    that rises at edge and falls at edge + 16 sixteenths after the cap_clk[0] rising edge of the word now, with
+    cap_clk[4] rising at phase and m the group phase in force."""
+    start = bit_start(m) + circular(phase - m)
+    words = []
+    for word in (-1, 0):
+        levels = []
+        for cell in range(CODES):
+            instant = cell if cell not in BIT_B_CELLS else start + cell - 4
+            levels.append(int((instant + CODES * word - edge) % (2 * CODES) < CODES))
+        words.append(levels)
+    return words
+
+
+def bit_bounds(before, now, m):
+    """The bounds (low, high] that ets_adc_rx takes for the bit clock edge, in sixteenths after the cap_clk[0]
+    rising edge of the word now, or None for a pair of words without a PLL A step."""
+    samples = [before[11]] + [now[cell] for cell in A_INSTANTS]
+    step = next((k for k in range(1, len(samples)) if samples[k] != samples[k - 1]), None)
+    if step is None:
+        return None
+    low, high = BIT_A_BOUNDS[step - 1], BIT_A_BOUNDS[step]
+    a_low, a_high, level = low, high, samples[step - 1]
+    low_from_b = high_from_b = False
+    start = bit_start(m)
+    for word, levels in ((-1, before), (0, now)):
+        for cell in BIT_B_CELLS:
+            instant = start + cell - 4 + CODES * word
+            if a_low < instant < a_high and not high_from_b:
+                if levels[cell] == level:
+                    low, low_from_b = instant, True
+                else:
+                    high, high_from_b = instant, True
+    return BitBounds(low, high, low_from_b, high_from_b)
+
+
+def bit_reading(bounds, kept=None):
+    middle = ((bounds.low + bounds.high - 1) // 2) % CODES
+    if kept is None or bounds.high - bounds.low == 1:
+        return middle
+    low = bounds.low - bounds.low_from_b
+    span = bounds.high + bounds.high_from_b - low
+    return kept if (kept - low) % CODES < span else middle
+
+
+def bit_margin(reading, edge):
+    """Sixteenths of setup or hold, the smaller, that the tap chosen from the reading keeps against the true
+    edge, with the tap taken in the cycle that the latency arithmetic gives it."""
+    setup = circular(reading - edge) + BIT_TAPS[reading][1]
+    return min(setup, CODES - setup)
+
+
+def bit_sweep(edges, kept_from=None, residual=0.018, drift=0.0):
+    """Worst reading error in codes and least tap margin in sixteenths at each of the 160 trim offsets, the
+    cap_clk[4] edge at 4/16 plus residual at offset 0, over the given edges and every m that the group phase
+    measurement can give. With kept_from, a reading is first taken at that trim offset and kept, and the edge
+    then moves by drift."""
+    result = {}
+    for n in range(TRIM_UNITS):
+        result[n] = [0, float(CODES)]
+    for edge in edges:
+        kept_readings = [None]
+        if kept_from is not None:
+            phase = (4 + kept_from / 10 + residual) % CODES
+            kept_readings = [bit_reading(bit_bounds(*bit_words(edge, phase, m), m))
+                             for m in phase_codes(phase, [0.0] * CODES, 0.0, 0.0)]
+        moved = (edge + drift) % CODES
+        code = math.ceil(moved) - 1
+        for n in range(TRIM_UNITS):
+            phase = (4 + n / 10 + residual) % CODES
+            for m in phase_codes(phase, [0.0] * CODES, 0.0, 0.0):
+                bounds = bit_bounds(*bit_words(moved, phase, m), m)
+                for kept in kept_readings:
+                    reading = bit_reading(bounds, kept)
+                    worst = result[n]
+                    worst[0] = max(worst[0], abs(circular(reading - code)))
+                    worst[1] = min(worst[1], bit_margin(reading, moved))
+    return result

@@ -376,24 +376,64 @@ Retimer and sample latency
 
 The assembled word (48 bits, one sample of each ADC) leaves bit_clk through a
 retimer without a synchronizer. It is registered on four capture phases (0,
-3/16, 8/16 and 11/16 of a capture cycle), and the tap nearest half a cycle
-after the bit_clk edge is used, which keeps at least 5/16 of a cycle less one
-code (1.56 ns) of setup and hold. The bit_clk edge is located by a toggle
-flip-flop on bit_clk that drives an ets_tdc of 16 capture cells, the same
-converter as a trigger input.
+3/16, 8/16 and 11/16 of a capture cycle, all on PLL A clocks), and the tap
+nearest half a cycle after the measured bit_clk edge is used. With the edge
+known to one code this keeps at least 5/16 of a cycle less one code (1.56 ns)
+of setup and hold. The bit_clk edge is located by a toggle flip-flop on
+bit_clk that drives an ets_tdc of 16 capture cells, the same converter as a
+trigger input, whose joined word (cells in thermometer order, the B cells
+retimed by the group phase m) the receiver decodes itself.
 
 The receiver measures the delay from an encode edge to the bit_clk rising
-edge of its sample modulo one capture cycle, in 1/16 cycle, from 16 hits of
-that converter. It unwraps the measurement into (R - 8, R + 8], where R is
+edge of its sample modulo one capture cycle, in 1/16 cycle. Once the group
+phase is in force it waits 16 cycles, holds two successive words and bounds
+the toggle's edge by the first change among the PLL A cells, taken in time
+order from cell 11 of the word before. These bounds are 1/16 apart, or 5/16
+across the gaps at 4/16 and 12/16. Inside a gap the PLL B cells are scanned
+in time order at the instants that m gives them (m, or m - 16 for m >= 12,
+plus 0 to 3 and 8 to 11), and each cell inside the gap moves the lower bound
+up to its instant while it shows the level before the edge, until the first
+that shows the level after it, which sets the upper bound. The reading is the
+middle code of the bounds. Because m is within 1/16 of the true phase, the
+bounds can be a sixteenth off on the PLL B side.
+
+The bounds stay 5/16 apart where the trim puts the PLL B instants on the PLL
+A instants, so one code cannot be had there from a single measurement. The
+table gives the worst figures over every edge position and every m that the
+group phase measurement can give, taken from ``model.retiming.bit_sweep``
+with the B group 0.018/16 past the trim offset.
+
+============================== ======= ======== ================
+Trim offset n                  Offsets Reading  Tap margin
+============================== ======= ======== ================
+0 to 20, 60 to 100, 140 to 159 82      1 code   4/16 (1.56 ns)
+21 to 59, 101 to 139           78      2 codes  3/16 (1.17 ns)
+============================== ======= ======== ================
+
+The phase against PLL A does not depend on the trim, so a reading is kept
+through a retrim and the capture reset that comes with it as long as a coarse
+measurement (bounds more than 1/16 apart) agrees with it, the PLL B bounds
+taken a sixteenth wider for that test. A measurement with bounds 1/16 apart
+always replaces it. The kept reading and its valid bit have no reset and are
+cleared at configuration. A reading taken at the calibrated offset therefore
+holds within one code, with at least 4/16 (1.56 ns) of tap margin, at every
+offset while the delay stays within a code of it. The retimer's timing
+check must use the figure of a fresh measurement, 3/16 of a cycle (1.17 ns),
+because a bring-up or a drift of more than a code can meet the worst
+offsets.
+
+The receiver unwraps the reading into (R - 8, R + 8], where R is
 BITCLK_REFERENCE. Without a valid reference R is 267,
 which centres the window on a delay d in [0, T). The latency in capture
 cycles is computed from R alone, for the latest word that the unwrap window
 allows, and earlier words are padded up to it through a register chain of
 up to four stages. A relock
 therefore gives the same latency as long as the true delay stays within
-half a cycle of R, even when it crosses a cycle boundary. When the unwrapped
+half a cycle of R, less the reading error (two codes at the worst offsets),
+even when it crosses a cycle boundary. When the unwrapped
 delay moves by more than 4/16 cycle or the latency changes between two
-measurements, latency_changed raises HEALTH_STICKY[8].
+measurements, latency_changed raises HEALTH_STICKY[8]. The measurement also
+starts again when the group phase leaves force.
 
 The comparison with the previous measurement is made on core_clk. Each
 measurement crosses to core_clk through a small FIFO, and the baseline

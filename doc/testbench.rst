@@ -148,8 +148,9 @@ Against the model          every word except 8 to 10 and 15 equal; words 8 to 10
                            later epoch
 Registers at ``end``       every ``reg`` line of the expected file
 Trigger accounting         in a run without lock loss or reset, TRIG_EDGES equals the selected
-                           edges sent, and ACCEPTED_TOTAL + DECLINED_TOTAL + TRIG_SUPPRESSED +
-                           TRIG_DECLINED equals them too
+                           edges sent since the host last set ACQ_CONTROL[0] from 0, and
+                           ACCEPTED_TOTAL + DECLINED_TOTAL + TRIG_SUPPRESSED + TRIG_DECLINED
+                           equals them too
 Histogram                  after HIST_CONTROL enable, the 16 counts of each input sum to the
                            selected edges sent on it since the enable, corrected by the
                            ``hist_edge`` lines of the expected file
@@ -179,6 +180,30 @@ differs from the last value read.
 
 ``host_rate R`` (1 to 53) makes the host pause for ceil(512 x 60 / R) - 512
 usb_clk cycles after every 512 bytes, so that it drains at most R MB/s.
+
+The ``trig`` lines of one input may come in any order, so that several
+generators can share an input, and each pulse is queued in time order. A
+pulse that meets another, or starts before the end of one already due, fails
+the run.
+
+Clock stop in a frame packet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``usb_clock_stop BYTES LENGTH`` holds usb_clk low once byte BYTES of the next
+frame packet has crossed the bus, counted from its type byte, and runs it
+again after LENGTH ns. BYTES must lie in the payload (9 or more). The host
+model follows the packet boundaries as the bytes are taken, so the stop falls
+after exactly that byte. A stop of 30 us lasts long enough for usb_rst.
+
+From the restart every byte of the cut packet must be zero, up to the length
+that its header announced, and the next device packet must be the status
+packet with HEALTH_STICKY[6] set. The words that crossed the bus before the
+stop are compared with the expected frame, except words 8 to 10 and 15, and
+the frame counts as received. The command returns once that status packet
+has arrived. It fails when no frame packet reaches byte BYTES within 2 ms,
+or when the cut packet and its status packet are not complete 500 us after
+the restart. The expander expects HEALTH_STICKY[6] at ``end`` and refuses a
+later frame whose swap or link time meets the stop.
 
 Requests around a halt
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -789,6 +814,15 @@ reset_core_a, _b         reset of the core domain alone between frames; the sett
                          and the recovered flag
 reset_{sdram,usb}_x      reset of one domain alone between frames, in both variants
 host_stall_a, _b         the host takes no data for 60 us while a frame is sent
+usb_clock_cut_a, _b      usb_clk stopped for 30 us after byte 101 of the first frame packet
+                         (3,112 bytes in A, 1,576 in B): the rest of that packet as zero
+                         bytes, the status packet of HEALTH_STICKY[6], then the next frame on
+                         a packet boundary, compared with the model
+run_counters_a, _b       a first run that counts five edges, one suppressed by the holdoff and
+                         one declined in the core, then ACQ_CONTROL set to 0 and back to 1:
+                         TRIG_EDGES, TRIG_SUPPRESSED, TRIG_DECLINED, ACCEPTED_TOTAL and
+                         DECLINED_TOTAL read 0, and a trigger of the second run closes the
+                         buffer that the first one left into a frame that matches
 relock_a, relock_b       BITCLK_REFERENCE set for an ADC delay of 6,000 ps, the delay moved
                          to 6,400 ps across the cycle boundary and PLL A relocked; the
                          latency must not step, and HEALTH_STICKY[8], cleared once the
@@ -937,6 +971,16 @@ cal_holdoff_a               10   a holdoff of 32 cycles under 32 M/s edges: roun
 cal_swap_burst_a, _b        10   a table armed while the first buffer waits out FRAME_INTERVAL
                                  and loaded at the next swap under a 40 M/s burst: no event of
                                  the old table in the new buffer
+cal_sweep_stop_a            8    five locked phases on input 0 fill codes 0, 1, 2, 4 and 5, so the
+                                 first round opens a sweep and step 1 retrims to n = 10. Clearing
+                                 auto-retrim during the step's round ends the sweep at that round
+                                 with CAL_STATUS[3] and [4] clear, and no step follows once
+                                 auto-retrim is set again
+cal_far_trim_latency_a, _b  off  the bit clock 263.7 sixteenths after its encode edge, no valid
+                                 BITCLK_REFERENCE, a frame at trim 0, then a host CLOCK_TRIM of
+                                 n = 50 (group b 1.95 ns late): SAMPLE_LATENCY reads a delay of
+                                 263 or 264 and latency 25 at both trims, HEALTH_STICKY[8] stays
+                                 clear, and the frames after the re-arm match the replay
 retime/power_up_routed_a    8    trim 0 with the routed cell delays of run A_1 and group b at its
                                  untrimmed offset (2,260 ps), 3 ns pulses at 20 M/s on both inputs
                                  and acquisition running: the power-up sweep passes six steps with

@@ -115,7 +115,7 @@ module tb;
   logic [1:0] toggle_level = '0;
   real        pulse_time  [2][$];
   real        pulse_width [2][$];
-  real        last_pulse  [2] = '{-1.0, -1.0};
+  real        pulse_due_end [2] = '{-1.0, -1.0};
   longint     rising_edges [2] = '{0, 0};
   longint     falling_edges [2] = '{0, 0};
   event       pulse_added;
@@ -134,6 +134,7 @@ module tb;
         while (pulse_time[source].size() == 0) @(pulse_added);
         start = pulse_time[source].pop_front();
         width = pulse_width[source].pop_front();
+        pulse_due_end[source] = start + width;
         if (start < $realtime) fail($sformatf("trigger on input %0d at %0.0f ps is in the past", source, start));
         #(start - $realtime);
         pulse_level[source] = 1'b1;
@@ -202,6 +203,10 @@ module tb;
   longint found_edges [int];
   int  latency_seen = -1;
 
+  // the trigger counters clear when run rises
+  longint run_rising_base [2] = '{0, 0};
+  longint run_falling_base [2] = '{0, 0};
+
   bit trace_registers = 1'b0;
   initial trace_registers = $test$plusargs("trace_registers");
 
@@ -220,6 +225,10 @@ module tb;
       fail($sformatf("write of 0x%08h to 0x%04h answered with error code %0d", data, addr, value));
     cal_note_write(addr, data);
     recovery_note_write(addr, data);
+    if (addr == 'h0100 && data[0] && !(stored_value.exists('h0100) && stored_value['h0100][0])) begin
+      run_rising_base = rising_edges;
+      run_falling_base = falling_edges;
+    end
     if (setting_mask(addr) != 0) begin
       stored_value[addr] = data & setting_mask(addr);
       stored_mask[addr] = setting_mask(addr);
@@ -242,6 +251,12 @@ module tb;
     bit falling;
     falling = stored_value.exists('h0010) ? stored_value['h0010][1] : 1'b0;
     return falling ? falling_edges[source] : rising_edges[source];
+  endfunction
+
+  function automatic longint edges_since_run(input int source);
+    bit falling;
+    falling = stored_value.exists('h0010) ? stored_value['h0010][1] : 1'b0;
+    return selected_edges(source) - (falling ? run_falling_base[source] : run_rising_base[source]);
   endfunction
 
   // readiness and replay check
@@ -815,18 +830,43 @@ module tb;
     frames_checked++;
   endtask
 
+  // a frame packet cut by a usb_clk stop: the words that crossed the bus before it against the model, the
+  // zero fill after it already checked by the host
+  task automatic check_cut_frame(input logic [15:0] words [$], input int cut);
+    int base;
+    string name;
+    name = $sformatf("frame %0d", frames_checked);
+    if (frames_checked >= expected_lengths.size()) fail($sformatf("%s, cut by the usb_clk stop, is not expected", name));
+    base = 0;
+    for (int k = 0; k < frames_checked; k++) base += expected_lengths[k];
+    if (expected_lengths[frames_checked] != words.size())
+      fail($sformatf("%s, cut by the usb_clk stop, announced %0d words, expected frame %0d has %0d", name,
+                     words.size(), expected_labels[frames_checked], expected_lengths[frames_checked]));
+    for (int i = 0; i < cut; i++) begin
+      if (i inside {8, 9, 10, 15}) continue;
+      if (words[i] != expected_words[base+i])
+        fail($sformatf("%s word %0d is 0x%04h before the usb_clk stop, expected frame %0d has 0x%04h", name, i,
+                       words[i], expected_labels[frames_checked], expected_words[base+i]));
+    end
+    $display("[%0t] %s: cut by the usb_clk stop, %0d words before it match, %0d zero words after it", $time, name,
+             cut, words.size() - cut);
+    frames_checked++;
+  endtask
+
   initial begin
     int taken;
     taken = 0;
     forever begin
       logic [15:0] words [$];
-      int length;
+      int length, cut;
       while (host.frames_received == frames_checked) @(posedge usb_clk);
       length = host.frame_lengths.pop_front();
       void'(host.frame_slots.pop_front());
+      cut = host.frame_cuts.pop_front();
       words.delete();
       for (int i = 0; i < length; i++) words.push_back(host.frame_words.pop_front());
-      check_frame(words);
+      if (cut >= 0) check_cut_frame(words, cut);
+      else check_frame(words);
     end
   end
 
@@ -1043,7 +1083,7 @@ module tb;
     longint sent;
     control = stored_value.exists('h0010) ? stored_value['h0010] : 32'h0;
     source = int'(control[0]);
-    sent = selected_edges(source);
+    sent = edges_since_run(source);
     if (found_edges.exists(source)) begin
       $display("trigger accounting: the converter finds %0d of the %0d edges sent on input %0d", found_edges[source],
                sent, source);
@@ -1055,7 +1095,7 @@ module tb;
     read_register('h0123, accepted);
     read_register('h0124, declined);
     if (longint'(edges) != sent)
-      fail($sformatf("TRIG_EDGES %0d, %0d edges sent on input %0d", edges, sent, source));
+      fail($sformatf("TRIG_EDGES %0d, %0d edges sent on input %0d since run rose", edges, sent, source));
     if (longint'(accepted) + longint'(declined) + longint'(suppressed) + longint'(refused) != sent)
       fail($sformatf("accepted %0d + declined %0d + suppressed %0d + refused %0d != %0d edges sent",
                      accepted, declined, suppressed, refused, sent));
@@ -1459,11 +1499,19 @@ module tb;
           width = real_field(tokens, 3);
           if (source < 0 || source > 1) fail("trigger input outside 0 and 1");
           if (width <= 0.0) fail("trigger width must be positive");
-          if (start < last_pulse[source] + width)
-            fail("trigger times not increasing within the input");
-          last_pulse[source] = start;
-          pulse_time[source].push_back(start);
-          pulse_width[source].push_back(width);
+          // the lines of several generators on one input interleave, so each pulse is queued in time order
+          begin
+            int place;
+            place = pulse_time[source].size();
+            while (place > 0 && pulse_time[source][place - 1] > start) place--;
+            if (start <= pulse_due_end[source] ||
+                (place > 0 && start <= pulse_time[source][place - 1] + pulse_width[source][place - 1]) ||
+                (place < pulse_time[source].size() && start + width >= pulse_time[source][place]))
+              fail($sformatf("trigger at %0.0f ps on input %0d meets another pulse or one already due", start,
+                             source));
+            pulse_time[source].insert(place, start);
+            pulse_width[source].insert(place, width);
+          end
           ->pulse_added;
         end
         "toggle": begin
@@ -1546,6 +1594,32 @@ module tb;
           host.gap_cycles = int'($ceil(512.0 * 60.0 / rate)) - 512;
           $display("[%0t] host drains %0.1f MB/s, %0d cycles after every 512 bytes", $time, rate,
                    host.gap_cycles);
+        end
+        "usb_clock_stop": begin
+          longint bytes;
+          real length, deadline;
+          int cuts, stops;
+          expect_fields(tokens, 2);
+          bytes = integer_field(tokens, 1);
+          length = 1000.0 * real_field(tokens, 2);
+          if (bytes <= 8) fail("usb_clock_stop takes a payload byte of the frame packet, after byte 8");
+          cuts = host.cut_packets;
+          stops = host.clock_stops;
+          host.stop_length = length;
+          host.stop_bytes = int'(bytes);
+          deadline = $realtime + 2.0e9;
+          while (host.clock_stops == stops) begin
+            if ($realtime > deadline) fail($sformatf("no frame packet reached byte %0d within 2 ms", bytes));
+            #(1.0e6);
+          end
+          deadline = $realtime + 500.0e6;
+          while (host.cut_packets == cuts || host.status_wanted) begin
+            if ($realtime > deadline)
+              fail($sformatf("%s 500 us after usb_clk ran again",
+                             host.cut_packets == cuts ? "the cut frame packet is not finished"
+                                                      : "no status packet after the cut frame packet"));
+            #(1.0e6);
+          end
         end
         "usb_drift": begin
           expect_fields(tokens, 1);

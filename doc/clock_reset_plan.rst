@@ -164,7 +164,7 @@ pll_b_word         cap_clk[3]     11/16 cycle, tap chosen from                se
 cap_clk[4:7]       cap_clk[0:3]   group phase samples at the     C    none, the
 pll_b_toggle       rise and fall  eight PLL A instants                        arrival is
                                                                               measured
-bit_clk bit_word   cap_clk[0],    retimer taps at 0, 3/16, 8/16  C    1.41 ns, see
+bit_clk bit_word   cap_clk[0],    retimer taps at 0, 3/16, 8/16  C    1.02 ns, see
                    cap_clk[3]     and 11/16 cycle, tap chosen                 below
                                   from the measured phase
 bit_clk toggle     cap_clk[0:7]   ets_tdc of the toggle          C    none, the
@@ -213,13 +213,14 @@ max   14,261     0.283 ns     44       0.576 ns    76
 The worst setup is a path of trigger input 0 into tap_3 with m = 13, and the
 worst hold a path of the bit clock phase converter into tap_0 with m = 6.
 
-The retimer keeps at least 5/16 of a capture cycle less one code (1.56 ns)
-of setup and of hold from the bit_clk edge as seen through the bit clock
-toggle that the phase measurement uses. The bit clock may drift by 0.15 ns
-(assumed) between two measurements, which leaves 1.41 ns. The latest word
+The retimer keeps at least 5/16 of a capture cycle less the reading error of
+the phase measurement, two codes at the worst trim offsets (1.17 ns), of
+setup and of hold from the bit_clk edge as seen through the bit clock toggle
+that the phase measurement uses. The bit clock may drift by 0.15 ns
+(assumed) between two measurements, which leaves 1.02 ns. The latest word
 path less the earliest toggle path, plus the setup time of the tap register,
 and the latest toggle path less the earliest word path, plus its hold time,
-must each stay below 1.41 ns. This is the bound in the table above, and
+must each stay below 1.02 ns. This is the bound in the table above, and
 ``flow/check_hold.py`` takes it from there. The phase is measured only when
 frame lock is gained, so the design does not hold the drift between two
 measurements to 0.15 ns. These paths have no synchronizer, so the

@@ -86,7 +86,7 @@ because it exchanges single-cycle paths at 160 MHz with the trigger
 converters on the far side of the die. Its bit clock toggle, bit_word, the bit clock phase converter, the
 retimer taps and the registers up to the padding chain are the exception:
 they sit in the retimer area, 33 rows of the right band, because the retimer's routed delays must
-match the delay of the toggle that the converter measures within 1.41 ns,
+match the delay of the toggle that the converter measures within 1.02 ns,
 and the converter's cells must reach their retiming register within half a
 capture period. With them in the top band, the first release attempt missed
 both checks (``runs/flow/release_1_0.rst``), and spread over the whole right
@@ -313,7 +313,7 @@ half a period either way, because their edges repeat every period. The
 retimer paths from bit_word are compared with the toggle paths into the phase
 cells. The latest word less the earliest toggle, plus setup, and the latest
 toggle less the earliest word, plus hold, must each stay below the bound of
-the retimer row of the clock and reset plan (1.41 ns). The toggle paths have
+the retimer row of the clock and reset plan (1.02 ns). The toggle paths have
 no bound of their own, because their arrival is measured.
 A block RAM with its ports on two clocks is listed as a crossing inside the
 RAM, which has no routed delay, and its pair must be listed under rule F.

@@ -51,14 +51,16 @@ Retimer into the capture clock
 
 The assembled word crosses from bit_clk to cap_clk[0] without a synchronizer.
 The tap chosen from the measured bit clock phase keeps at least 5/16 of a
-capture cycle less one code of the phase measurement on each side.
+capture cycle less the reading error of the phase measurement on each side.
+A fresh measurement reads within two codes at the worst trim offsets
+(``doc/specification.rst``, Retimer and sample latency), which leaves 3/16.
 
 ================================================= ==========
 Term                                              Time
 ================================================= ==========
-5/16 of 6.25 ns less one code of 390.6 ps         1.56 ns
+5/16 of 6.25 ns less two codes of 390.6 ps        1.17 ns
 bit clock drift between two measurements          0.15 ns (a)
-bound of the routed difference, with the setup    1.41 ns
+bound of the routed difference, with the setup    1.02 ns
 or hold of the tap register
 ================================================= ==========
 
@@ -66,9 +68,7 @@ or hold of the tap register
 path plus the setup time of the tap register, and the latest toggle path less
 the earliest word path plus its hold time, both from the SDF, and fails if
 either exceeds the bound of the retimer row in ``doc/clock_reset_plan.rst``.
-That row holds the only copy of the figure that the check reads. A larger
-error of the phase measurement than one code lowers the 1.56 ns and the bound
-with it.
+That row holds the only copy of the figure that the check reads.
 
 The phase is measured only when frame lock is gained. Nothing in the design
 keeps the drift of the bit clock between two measurements within 0.15 ns,

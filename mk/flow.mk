@@ -43,13 +43,17 @@ pack: synth pins
 	ETS_PACK_ONLY=1 flow/pnr.sh A pack $(FLOW)/A/pack $(FLOW)/A/ets_top.json $(FLOW)/shell/ets_shell.json
 	ETS_PACK_ONLY=1 flow/pnr.sh B pack $(FLOW)/B/pack $(FLOW)/B/ets_top.json $(FLOW)/shell/ets_shell.json
 
-# the designated run must meet hold and every crossing too, since the locks keep its shell placement
+# the designated run must meet hold and every crossing too, since the locks keep its shell placement.
+# the locks are still written when the hold check fails, so that a listed miss of one bound does not
+# stop the layout, and the target then fails after them
 locks: synth pins
 	flow/pnr.sh A $(FLOW_SEED) $(FLOW)/designated $(FLOW)/A/ets_top.json $(FLOW)/shell/ets_shell.json
+	status=0; \
 	$(PYTHON) flow/check_hold.py --sdf $(FLOW)/designated/ets.sdf --report $(FLOW)/designated/report.json \
-	  --out $(FLOW)/designated/hold.json
-	$(PYTHON) flow/make_locks.py $(FLOW)/designated $(FLOW)/shell/ets_shell.json $(FLOW_LOCKS)
-	$(PYTHON) flow/group_offset.py $(FLOW)/designated --trim-out $(FLOW_LOCKS)/trim.json
+	  --out $(FLOW)/designated/hold.json || status=1; \
+	$(PYTHON) flow/make_locks.py $(FLOW)/designated $(FLOW)/shell/ets_shell.json $(FLOW_LOCKS) || exit 1; \
+	$(PYTHON) flow/group_offset.py $(FLOW)/designated --trim-out $(FLOW_LOCKS)/trim.json || exit 1; \
+	exit $$status
 
 full: synth pins
 	printf '%s\n' $(foreach image,A B,$(foreach seed,$(FLOW_SEEDS),"$(image) $(seed)")) | \

@@ -200,11 +200,11 @@ def test_retimer_bound_is_the_budget_figure():
     assert len(rows) == 1
     with open(os.path.join(ROOT, "doc", "timing_budgets.rst")) as handle:
         budget = handle.read()
-    tap = re.search(r"5/16 of 6\.25 ns less one code of 390\.6 ps +(\d\.\d+) ns", budget)
+    tap = re.search(r"5/16 of 6\.25 ns less two codes of 390\.6 ps +(\d\.\d+) ns", budget)
     drift = re.search(r"bit clock drift between two measurements +(\d\.\d+) ns \(a\)", budget)
     bound = re.search(r"bound of the routed difference, with the setup +(\d\.\d+) ns", budget)
     assert tap and drift and bound
-    assert round(6.25 * 5 / 16 - 6.25 / 16, 2) == float(tap[1])
+    assert round(6.25 * 5 / 16 - 2 * 6.25 / 16, 2) == float(tap[1])
     assert round(float(tap[1]) - float(drift[1]), 2) == float(bound[1]) == check_hold.bound_ns(rows[0]["bound"])
 
 

@@ -1084,8 +1084,18 @@ module ets_adc_rx
     word_before <= {word_now[15:11], word_now[7:4]};
   end
 
+  // the group phase unit sits across the die, so its outputs are copied beside the receiver a cycle
+  // late, both together, before they reach the measurement's logic
+  logic [3:0] group_phase_near;
+  logic       group_phase_valid_near;
+
+  always_ff @(posedge clk) begin
+    group_phase_near       <= group_phase;
+    group_phase_valid_near <= group_phase_valid;
+  end
+
   assign a_samples = {held_now[11:8], held_now[3:0], held_last};
-  assign b_start   = {{2{group_phase[3] & group_phase[2]}}, group_phase} - 6'sd16;
+  assign b_start   = {{2{group_phase_near[3] & group_phase_near[2]}}, group_phase_near} - 6'sd16;
 
   always_comb begin
     a_steps = a_samples[8:1] ^ a_samples[7:0];
@@ -1185,7 +1195,7 @@ module ets_adc_rx
       case (measure_state)
         M_IDLE: begin
           scan <= '0;
-          if (cap_lock && group_phase_valid) measure_state <= M_MEASURE;
+          if (cap_lock && group_phase_valid_near) measure_state <= M_MEASURE;
         end
 
         // 16 cycles for the words of the present tap, a pair of words held, the pll a step found,
@@ -1234,7 +1244,7 @@ module ets_adc_rx
         default: ;
       endcase
 
-      if (!cap_lock || !group_phase_valid || reference_changed) measure_state <= M_IDLE;
+      if (!cap_lock || !group_phase_valid_near || reference_changed) measure_state <= M_IDLE;
     end
   end
 
@@ -1740,7 +1750,7 @@ module ets_adc_rx
           end
         end else begin
           cap_response_in <= {measure_state == M_STREAM, 1'b0, histogram_rule,
-                              group_phase_valid, group_phase, unwrapped, measured, latency};
+                              group_phase_valid_near, group_phase_near, unwrapped, measured, latency};
         end
       end
     end

@@ -1142,11 +1142,17 @@ module ets_adc_rx
     end
   end
 
+  // the reading is registered beside the decode before it is taken, because the registers that it
+  // loads sit with the retimer taps, two clock regions away
+  logic [3:0] reading;
+
+  always_ff @(posedge clk) reading <= phase_choice;
+
   // latency measurement
   // the delay is measured modulo a cycle and unwrapped into (R - 8, R + 8] in 1/16 cycle, R being
   // BITCLK_REFERENCE or its default. the latency is fixed from R alone, for the latest word that
   // the window allows, and earlier words are padded up to it, so every relock gives the same value.
-  typedef enum logic [1:0] {M_IDLE, M_MEASURE, M_COMPUTE, M_STREAM} measure_state_t;
+  typedef enum logic [2:0] {M_IDLE, M_MEASURE, M_READ, M_COMPUTE, M_STREAM} measure_state_t;
 
   measure_state_t measure_state;
   logic [5:0]  scan;
@@ -1204,11 +1210,13 @@ module ets_adc_rx
         M_MEASURE: begin
           scan <= scan + 1'b1;
           if (scan == 6'd17 && a_steps == '0) scan <= 6'd16;
-          if (take_phase) begin
-            measured      <= phase_choice;
-            compute_step  <= '0;
-            measure_state <= M_COMPUTE;
-          end
+          if (take_phase) measure_state <= M_READ;
+        end
+
+        M_READ: begin
+          measured      <= reading;
+          compute_step  <= '0;
+          measure_state <= M_COMPUTE;
         end
 
         M_COMPUTE: begin

@@ -1256,10 +1256,36 @@ module ets_adc_rx
     end
   end
 
-  assign take_phase = measure_state == M_MEASURE && scan == 6'd35;
+  assign take_phase = measure_state == M_MEASURE && scan == 6'd36;
   assign edge_sum   = 7'(edge_low) + 7'(edge_high);
 
+  // the scan runs a cycle behind its tests: whether a cell's instant lies between the pll a bounds,
+  // and whether the scan is in its 16 steps, are registered the cycle before they are used, from an
+  // instant kept one cell ahead, so each step is one register deep
+  logic signed [5:0] b_ahead;
+  logic              b_inside, stepping;
+
   always_ff @(posedge clk) begin
+    stepping <= scan >= 6'd18 && scan <= 6'd33;
+    b_inside <= b_ahead > a_low && b_ahead < a_high;
+
+    if (stepping) begin
+      if (!b_done && b_inside) begin
+        if (b_samples[0] == edge_level) begin
+          edge_low   <= b_instant;
+          low_from_b <= 1'b1;
+        end else begin
+          edge_high   <= b_instant;
+          high_from_b <= 1'b1;
+          b_done      <= 1'b1;
+        end
+      end
+      b_samples <= b_samples >> 1;
+      b_instant <= b_instant + ((b_index[1:0] == 2'd3) ? 6'sd5 : 6'sd1);
+      b_ahead   <= b_ahead + ((b_index[1:0] == 2'd2) ? 6'sd5 : 6'sd1);
+      b_index   <= b_index + 1'b1;
+    end
+
     if (scan == 6'd16) begin
       held_now    <= word_now;
       held_before <= {word_before[8:5], word_before[3:0]};
@@ -1272,29 +1298,17 @@ module ets_adc_rx
       edge_level            <= held_last;
       b_samples             <= {held_now[15:12], held_now[7:4], held_before};
       b_instant             <= b_start;
+      b_ahead               <= b_start;
       b_index               <= '0;
       b_done                <= 1'b0;
       low_from_b            <= 1'b0;
       high_from_b           <= 1'b0;
     end
 
-    if (scan >= 6'd18 && scan <= 6'd33) begin
-      if (!b_done && b_instant > a_low && b_instant < a_high) begin
-        if (b_samples[0] == edge_level) begin
-          edge_low   <= b_instant;
-          low_from_b <= 1'b1;
-        end else begin
-          edge_high   <= b_instant;
-          high_from_b <= 1'b1;
-          b_done      <= 1'b1;
-        end
-      end
-      b_samples <= b_samples >> 1;
-      b_instant <= b_instant + ((b_index[1:0] == 2'd3) ? 6'sd5 : 6'sd1);
-      b_index   <= b_index + 1'b1;
-    end
+    // the first cell's test, and the instant of the second
+    if (scan == 6'd18) b_ahead <= b_instant + 6'sd1;
 
-    if (scan == 6'd34) begin
+    if (scan == 6'd35) begin
       middle    <= 4'((edge_sum - 7'sd1) >>> 1);
       keep_low  <= 4'(edge_low - 6'(low_from_b));
       keep_span <= 4'(edge_high - edge_low) + 4'(low_from_b) + 4'(high_from_b);

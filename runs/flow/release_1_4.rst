@@ -1,0 +1,61 @@
+Release 1.4 runs
+================
+
+Release 1.4 mends four faults of release 1.3 in the RTL and packs the data
+bus tristate registers of the SDRAM and USB buses into the I/O cells. Its
+layout is not closed. Every run below is a designated run, ``make locks``
+alone on image A with seed 1 in a worktree of its own, beside the
+simulation runs of ``runs/sim/release_1_4_cases.rst``. The frequencies are
+nextpnr's routed figures in MHz.
+
+======== ========================================= ========== ======== ========
+RTL      Change against the run before             cap_clk[0] bit_clk  core_clk
+======== ========================================= ========== ======== ========
+fd08792  none (RTL of 38af29e)                     175.75     190.11   91.97
+d2704b5  the four mends, tristate registers in     137.57     192.38   100.10
+         the I/O cells, bit clock phase decode
+5f1f081  group phase copied beside the receiver    139.10     178.13   102.38
+c2cfe92  reading registered before it is taken     136.07     183.42   85.88
+======== ========================================= ========== ======== ========
+
+fd08792 was run twice, in two worktrees. Both runs wrote the locks of
+2867457 again, with the same trim (TRIM_C 24, TRIM_D 1, +11.3 ps) and a
+retimer differential of 1.493 ns, and the routed figures in the table are
+those of the second. On it the new routed pad check gave these margins:
+
+==================================== ===== =========== ==========
+Paths                                Count Worst setup Worst hold
+==================================== ===== =========== ==========
+SDRAM commands and addresses         18    1.497 ns    2.751 ns
+SDRAM write data                     16    1.497 ns    2.751 ns
+SDRAM data bus enables               16    -2.064 ns   4.802 ns
+SDRAM read data into dq_capture      16    0.051 ns    2.059 ns
+USB inputs                           84    1.893 ns    0.640 ns
+USB outputs and usb_data enables     19    -1.107 ns   4.539 ns
+==================================== ===== =========== ==========
+
+Both enable misses came from one enable register per bus that reached its
+pads through inverters in the fabric: synthesis merges the per-pad copies,
+and nextpnr packs a register into the I/O cell as its tristate register only
+when it drives the T pin of one buffer alone. Each pad now has its own
+TRELLIS_FF holding the inverted enable, instantiated with its BB buffer; a
+test design of two pads showed both registers packed as TSREG.
+
+The three runs of the present RTL missed cap_clk[0] on the bit clock phase
+measurement that replaced the raw converter code:
+
+* d2704b5: ``group_phase_valid`` from the group phase unit at (18,53) to
+  the measurement's start at (104,13), a route of 5.38 ns. The group phase
+  and its valid bit are now copied beside the receiver a cycle late.
+* 5f1f081: the decode of the kept reading (five LUT levels, 4.67 ns) and a
+  2.52 ns route into the measured phase register, which the placer put
+  with the retimer taps 40 rows below. The reading is now registered beside
+  its decode and taken a cycle later.
+* c2cfe92: one step of the PLL B scan, with the scan range compare, two
+  signed instant compares and the bound update in one cycle (7.35 ns). The
+  tests are now registered a cycle ahead from an instant kept one cell
+  ahead.
+
+Each fix was checked by ``make unit-capture`` (the group offset sweep of
+``tb_adc_rx`` among it) before the next run. No release run was made, and
+the committed locks are still those of 2867457.

@@ -1,0 +1,51 @@
+Release 1.4 simulation runs
+===========================
+
+Release 1.4 mends four faults of release 1.3 (RTL 38af29e) that a simulation
+from the ports showed, and adds the routed pad checks of the SDRAM and USB
+buses. Each fault has a top-level case in both images where the fault
+reaches both. Every case below failed on the RTL of fd08792 (the RTL of
+38af29e) at the line given, and passed after the mend.
+
+Cases of the four faults
+------------------------
+
+===================== ==================================================== ==============================
+Case                  Checks                                               Failure on fd08792
+===================== ==================================================== ==============================
+run_counters_a, _b    TRIG_EDGES, TRIG_SUPPRESSED, TRIG_DECLINED and both  ``register 0x0040 reads
+                      totals read 0 after ACQ_CONTROL[0] goes 0 to 1,      0x00000005, expected
+                      after a run that counted 5 edges, 1 suppressed       0x00000000`` (line 34, B 35)
+cal_sweep_stop_a      clearing auto-retrim while the round of a sweep      ``register 0x0006 [0 +: 3] is
+                      step is held ends the sweep; no further step after   5, the case allows 1 to 2``
+                      auto-retrim is set again
+usb_clock_cut_a, _b   usb_clk stopped 30 us after byte 101 of a frame      ``byte 102 of the cut frame
+                      packet: zero bytes to its length, the status packet  packet is 0xa0, zero bytes
+                      of HEALTH_STICKY[6], the next frame compared         expected``
+cal_far_trim_latency  bit clock 263.7 sixteenths after its encode edge,    ``register 0x0070 [12 +: 12]
+_a, _b                host retrim to n = 50: delay read 263 to 264,        is 275, the case allows 263
+                      latency 25, frames compared after the retrim         to 264`` (line 146, B 147)
+===================== ==================================================== ==============================
+
+A copy of ``cal_far_trim_latency`` without the latency reads also failed on
+fd08792 on its frames: the first frame after the retrim differed at word 17
+(A) and word 16 (B), every sample one encode edge late.
+
+Unit benches
+------------
+
+* ``tb_adc_rx`` sweeps the PLL B phase over all 160 trim offsets at bit
+  clock edges of 7.7, 6.1, 13.3 and 9.45 sixteenths, fresh and with a kept
+  reading, and checks the unwrapped delay, the latency, the tap margin and
+  every sample against its stamp: 960 points without error, worst reading 2
+  codes and least margin 3.30/16; the RTL of fd08792 gives 492 errors
+  (worst reading 13 codes, least margin 1.55/16).
+* ``tb_cal_engine`` against the model's reference sequence with three sweeps
+  ended by clearing auto-retrim: the cal_engine.sv of fd08792 fails at
+  sequence line 37 (state 5, no sweep expected).
+* ``tb_trigger``: a read in the core cycle of the rise of run, a fall that
+  keeps the counts, a rise during a 100 MHz train and the counters after a
+  capture reset; the trigger.sv of fd08792 fails 4 checks.
+* ``tb_host``: a reset inside a frame header's byte count and usb_clk
+  stopped for 30 us after 101 bytes of a 3,000-byte packet; the usb.sv of
+  fd08792 fails 8 checks (109 bytes held, no status packet at the boundary).

@@ -75,36 +75,43 @@ its inputs changes.
 
 ## Status
 
-This README describes release 1.3. Its RTL is that of commit 38af29e and its
-locks those of 2867457, made from the designated run of 38af29e; each figure
-names the run that made it. Release 1.3 counts every rise of the smoothed
-word in the histograms while the group phase equals a reference code
-(CAL_REFERENCE), spoils a calibration round whose words hold two rises, and
-counts a training without frame as a failed training with its result kept
-in TRAIN_RESULT. It is not closed on the device: the release run of 2867457
-met every clock, hold and crossing bound in all eight runs with the shell
-identical in both images, and `model.selfcal` passed 64 of 64 cases, but
-the trim map failed 11 of 2,560 starts at 1.7 ns at nextpnr's minimum
-figures (`runs/flow/release_1_3.rst`, known issue 1). Release 1.2 (commit
-ebaf912) is the last release that closed (`runs/flow/release_1_2.rst`).
+This README describes the work towards release 1.4 at the commit that
+carries it. Release 1.4 mends four faults of release 1.3 that a simulation
+from the ports showed (the trigger counters were not cleared by a rise of
+run, clearing auto-retrim left a held sweep step running, a device packet
+cut by usb_rst was not finished, and the bit clock phase was read several
+codes off far from the calibrated group offset), packs the SDRAM and USB
+data bus tristate registers into the I/O cells, and adds routed checks of
+the SDRAM and USB pad paths to `make full`. Its RTL has passed the
+top-level testbench but has not been laid out: three designated runs of it
+missed cap_clk[0] (136.07 to 139.10 MHz) on the new bit clock phase
+measurement, each fixed in the RTL for the next (`runs/flow/release_1_4.rst`,
+known issue 1). The committed locks are still those of 2867457, made from
+the RTL of 38af29e, and do not match the present shell netlist, so `make
+full` on this commit is not expected to pass. Release 1.3 (RTL 38af29e,
+locks 2867457) is the last layout (`runs/flow/release_1_3.rst`), and release
+1.2 (ebaf912) the last that closed. Each figure below names the run that
+made it.
 
 | Target | State | Figure and run |
 |---|---|---|
 | Both images at full size | met | A: 46,126 TRELLIS_COMB, 43,592 FF, 144 block RAMs, 8 multipliers; B: 44,658, 32,664, 139, 8 (release run of 2867457). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
-| Every clock met on the committed seed and one of three others, hold too, both images | met | Release run of 2867457: every clock and hold met in all eight runs (worst cap_clk[0] 171.17, bit_clk 181.72, core_clk 92.23, sdram_clk 164.53 MHz; hold slack 0.359 ns) (`runs/flow/release_1_3.rst`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | Release run of 2867457: every crossing within its bound in all eight runs, the closest the bit clock retimer's differential, 1.516 ns against 1.560 ns (B 1) |
-| Shell placed once and locked, identical in both images | met | Release run of 2867457 with its locks: shell placement identical in both images (`flow/check_runs.py`) |
+| Every clock met on the committed seed and one of three others, hold too, both images | open | The present RTL has not closed: its designated runs (image A, seed 1) missed cap_clk[0] at 137.57 MHz (d2704b5), 139.10 MHz (5f1f081) and 136.07 MHz (c2cfe92), each on the new bit clock phase measurement and each fixed for the next (`runs/flow/release_1_4.rst`, known issue 1). Release 1.3 (RTL 38af29e): every clock and hold met in all eight runs of the release run of 2867457 (worst cap_clk[0] 171.17, bit_clk 181.72, core_clk 92.23, sdram_clk 164.53 MHz; hold slack 0.359 ns, `runs/flow/release_1_3.rst`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | open | The bit clock retimer's bound is now 1.02 ns (the tap margin of a fresh phase reading, 1.17 ns, less 0.15 ns of assumed drift); the designated run of fd08792 (RTL 38af29e) gave 1.493 ns, and the present RTL has no routed run that met its clocks (known issue 2). Every other crossing was within its bound in the release run of 2867457; the new run crossing of the trigger counters (core_clk to cap_clk[0], rule S) is listed but not yet routed |
+| Shell placed once and locked, identical in both images | open | The committed locks are those of 2867457 (RTL 38af29e), whose shell placement was identical in both images; the shell netlist has changed since, and new locks wait for a designated run that meets every clock |
+| Timing budget of each external interface, checked on the routed image | open | `flow/check_io.py` in `make full` judges the SDRAM and USB pad paths from the SDF. On the designated run of fd08792 (RTL 38af29e): SDRAM commands and write data 1.497 ns setup and 2.751 ns hold, read capture 0.051 ns setup and 2.059 ns hold, USB inputs 1.893 and 0.640 ns; the SDRAM data enables missed setup by 2.064 ns and the usb_data enables by 1.107 ns. Both enables now leave from tristate registers in the I/O cells (d33982d, 5f760bb), not yet routed (known issue 3) |
 | Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread, 0 ps between images (release run of 2867457, `model.capture`) |
-| Group residual within the 40 ps budget, calibration from every start on the routed delays | open | Designated trim of 38af29e TRIM_C 24, TRIM_D 1: +11.3 ps at nextpnr's maximum figures; `model.selfcal` 64 of 64 cases (residual -27.8 to +11.3 ps) and a group phase code at every trim index on the routes of 2867457. The trim map failed 11 of 2,560 starts at 1.7 ns, inside the range of reference code 6 at the minimum figures; every 3 and 8 ns start converged, every fast-trigger round was spoiled (known issue 1) |
+| Group residual within the 40 ps budget, calibration from every start on the routed delays | open | Designated trim of 38af29e TRIM_C 24, TRIM_D 1: +11.3 ps at nextpnr's maximum figures; `model.selfcal` 64 of 64 cases (residual -27.8 to +11.3 ps) and a group phase code at every trim index on the routes of 2867457. The trim map failed 11 of 2,560 starts at 1.7 ns, inside the range of reference code 6 at the minimum figures; every 3 and 8 ns start converged, every fast-trigger round was spoiled (known issue 5) |
 | DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.083 bin with the assumed 20 ps clock spread, INL with the other image's table 0.020 bin (release run of 2867457, `model.capture`) |
-| Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model, except for the trim map starts of known issue 1 | 97 of 97 top-level cases pass on the RTL of 38af29e, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed; `make sim-full` on 38af29e: `cal_power_up_sweep_a` (k 16) table at 50.46 ms after 15 retrims, group 19.4 ps off (4,723.7 s), and the routed-cell case `power_up_in_window_k16_a` table at 54.7 ms after 17 retrims, group -5.6 ps off, 840 frames (7,000.1 s) (`runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` runs in CI; statistics in `doc/calibration.rst` |
+| Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model, except for the trim map starts of known issue 5 | 97 of 97 top-level cases pass on the RTL of 38af29e, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed; `make sim-full` on 38af29e: `cal_power_up_sweep_a` (k 16) table at 50.46 ms after 15 retrims, group 19.4 ps off (4,723.7 s), and the routed-cell case `power_up_in_window_k16_a` table at 54.7 ms after 17 retrims, group -5.6 ps off, 840 frames (7,000.1 s) (`runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` runs in CI; statistics in `doc/calibration.rst` |
 | Per-lane ADC training on the test pattern, training faults visible to the host | met in simulation | `train_frame_lane_a` and `_b`, `train_result_reads_a`, and `train_core_sweep_a`, `_check_a` and `_wait_a`, with the earlier training cases among the 97 of 97 cases of 38af29e; `make unit-capture` (`runs/sim/release_1_3_cases.rst`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
-| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on 38af29e: re-arm 186.8 to 528.5 us after the lock returns, each PLL and frame lock, both variants, with pattern training and the engine enabled in `rearm_train_a` and `_b`; 638.8 and 860.1 us with one and three failed trainings; 748.6 us after a frame lane that returns after two failed trainings; 1,858.9 us through the training fault, a listed miss (known issue 6, `runs/sim/release_1_3_cases.rst`) |
+| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on 38af29e: re-arm 186.8 to 528.5 us after the lock returns, each PLL and frame lock, both variants, with pattern training and the engine enabled in `rearm_train_a` and `_b`; 638.8 and 860.1 us with one and three failed trainings; 748.6 us after a frame lane that returns after two failed trainings; 1,858.9 us through the training fault, a listed miss (known issue 10, `runs/sim/release_1_3_cases.rst`) |
 | 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on 38af29e: rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.38 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_3_cases.rst`) |
 | Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (664 passed, CI runs of 1856c34 and 0f23103); the engine RTL matches the model's round vectors and reference sequence in `make unit-cal` |
 | Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist` in the CI run of 0f23103 (RTL of 38af29e): `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught |
-| Top-level testbench | met | 97 of 97 cases, the two routed-cell cases and the must-fail case on the RTL of 38af29e with eight jobs beside the designated and release runs (39 min 54 s, `runs/sim/release_1_3_cases.rst`) |
+| Four faults of release 1.3 mended, each with a case that fails on 38af29e | met in simulation | `run_counters_a` and `_b`, `cal_sweep_stop_a`, `usb_clock_cut_a` and `_b` and `cal_far_trim_latency_a` and `_b` fail on fd08792 and pass on d2704b5; `tb_adc_rx` sweeps all 160 trim offsets without error on c2cfe92 and 4e491ca (`runs/sim/release_1_4_cases.rst`) |
+| Top-level testbench | met | 104 of 104 cases, the two routed-cell cases and the must-fail case on the RTL of d2704b5 with six jobs beside the designated runs (92 min, `runs/sim/release_1_4_cases.rst`); the two receiver commits after it (5f1f081, c2cfe92, 4e491ca) were checked by `make unit-capture` |
 | Line coverage of the RTL at 90% | met | 95.1%, 4,017 of 4,225 lines over the 97 cases, RTL 38af29e (`runs/sim/release_1_3_cases.rst`) |
 | Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of 38af29e (`make sim-netlist`, 51 min 13 s with synthesis, `runs/sim/release_1_3_cases.rst`) |
 | Four-state run shows no unknown control output after reset | met | `make sim-4state` on 38af29e: 500 samples of 21 control outputs after reset, none unknown (`runs/sim/release_1_3_cases.rst`) |
@@ -113,7 +120,7 @@ ebaf912) is the last release that closed (`runs/flow/release_1_2.rst`).
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
 | Planted faults caught by CI | met | 6 of 6 rows caught in the clean-checkout CI runs of 1856c34 and 0f23103 (`runs/faults/planted.rst`) |
 | Bitstream packs | met | ecppack wrote the bitstreams of all eight runs of the release run of 2867457; `make pack` packs both images in CI |
-| CI within twenty minutes | open | 21 min 45 s (exit 0) for a clean checkout of 1856c34 with one simulation beside it, 22 min 22 s for 0f23103 on an idle machine (`runs/ci/clean_checkout.rst`, known issue 14) |
+| CI within twenty minutes | open | 21 min 45 s (exit 0) for a clean checkout of 1856c34 with one simulation beside it, 22 min 22 s for 0f23103 on an idle machine (`runs/ci/clean_checkout.rst`, known issue 18) |
 
 ## Known issues
 
@@ -121,7 +128,56 @@ Each item is open and gives its reason. Closed items are in the run records
 of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
 `runs/faults/planted.rst`).
 
-1. **Release 1.3 is not closed: the trim map holds 1.7 ns starts inside
+1. **The RTL of release 1.4 is not laid out.** Three designated runs of
+   it (image A, seed 1) missed cap_clk[0] on the new bit clock phase
+   measurement of the receiver: at 137.57 MHz on a 5.38 ns route of the
+   group phase valid bit across the die (d2704b5), at 139.10 MHz on the
+   decode of the kept reading followed by a 2.52 ns route into the measured
+   phase (5f1f081), and at 136.07 MHz on one scan step that held the range
+   test, two instant compares and the bound update (c2cfe92). Each was fixed
+   by a register stage in the RTL for the next run; bit_clk (178.13 to
+   192.38 MHz) and core_clk (85.88 to 102.38 MHz) met in all three
+   (`runs/flow/release_1_4.rst`). The committed locks are still those of
+   2867457 and no longer match the shell netlist, so the release run, the
+   shell identity of both images, the trim map and the pad checks on the
+   present RTL are not done.
+2. **The bit clock retimer misses its routed bound.** A fresh bit clock
+   phase reading is within two codes at 78 of the 160 trim offsets, where
+   the PLL B instants lie on the PLL A instants, so the retimer keeps 3/16
+   of a cycle (1.17 ns) of tap margin, and the bound of the routed
+   difference is 1.02 ns after 0.15 ns of assumed drift. The designated
+   run of fd08792 (RTL 38af29e) gave 1.493 ns, the word paths from bit_word
+   at the bottom of the retimer area to the taps 20 rows above being up to
+   2.13 ns against 0.63 ns for the nearest toggle path; release 1.3's
+   eight runs gave 1.458 to 1.516 ns. The phase is measured only when frame
+   lock is gained, so nothing in the design keeps the drift between two
+   measurements within 0.15 ns. Meeting the bound needs the word and toggle
+   routes matched in the floorplan, and the drift term needs a measurement
+   while running; neither is built.
+3. **Pad timing of the SDRAM and USB buses.** The data bus enables of both
+   buses now leave from tristate registers in the I/O cells, which no
+   routed run of the present RTL has measured; on the designated run of
+   fd08792 their fabric paths missed setup by 2.064 ns (SDRAM) and 1.107 ns
+   (USB). The SDRAM read data is captured by fabric registers on
+   sdram_read_clk, because an I/O cell has one clock for its input and
+   output registers, and the read setup margin was 0.051 ns on that run;
+   centring the read clock (about 18 steps instead of 12) would leave about
+   1 ns each side but moves the window that the simulation's board delays
+   assume, and was not done. nextpnr gives the global clock networks no
+   delay, so the USB input hold is judged against the budget's assumed 2.5
+   ns insertion of usb_clk, and the SDRAM checks take 0.3 ns of assumed skew
+   between the two SDRAM clock networks.
+4. **Converter readings far from the calibrated offset.** Besides the
+   two-code bit clock reading of item 2, the padding is right only for true
+   delays at least two codes inside the unwrap window where the reading can
+   be two codes off. A transcription of the trigger converter's decode
+   shows that at m = 7 to 11 (trim offsets of about 25 to 65) some late
+   PLL B cells sample in the next capture period, so an edge in the first
+   1/16 to 5/16 of a period can be reported with the coarse time of the
+   period before and a code of 12 to 14. The engine retrims away from such
+   offsets, but a table cannot represent these edges. This was found in the
+   model only, not run in the RTL, and is not mended.
+5. **Release 1.3 is not closed: the trim map holds 1.7 ns starts inside
    the range of a reference code read at a code boundary.** In the release
    run of 2867457 every clock, hold and crossing bound is met, the group
    phase measurement gives a code at every trim index and `model.selfcal`
@@ -139,7 +195,7 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
    measurement on the routes of cceb794 (fixed by widening the toggles'
    arcs, review row BB, after two boxes for the toggles and samplers failed),
    and the designated-run misses of review rows AW to BA and BC to BD.
-2. **Tap retimer margins and the group phase.** The tap hop passes rule C
+6. **Tap retimer margins and the group phase.** The tap hop passes rule C
    at all 160 trim offsets in the routed runs, but its margins are well
    below the design's quarter period, and m is read through the routed
    toggle paths, so the bound of m against the clock edges holds only in
@@ -148,18 +204,18 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
    proven. Metastable samples are not simulated. For about three cycles
    after a PLL B lock loss a converter can still report a hit; the health
    unit halts acquisition on that loss.
-3. **Clock arrival at the capture cells is assumed.** nextpnr gives the
+7. **Clock arrival at the capture cells is assumed.** nextpnr gives the
    global clock network no delay, so the in-group spread (20 ps budget),
    the two groups' routes to the top DCC row and the spines are assumed in
    `model.capture`, `model.selfcal` and the trim map. The engine removes the
    group offset whatever its cause, but not an in-group spread.
-4. **Self-calibration needs uncorrelated triggers.** Triggers locked to the
+8. **Self-calibration needs uncorrelated triggers.** Triggers locked to the
    sample clock hold every round, so the board keeps its last trim and table
    and does not follow drift. A locked trigger with about 115 to 800 ps rms
    of jitter can spend a grant on a sweep that returns to its start. k 16
    (the default) or more is needed for continuous operation
    (`doc/calibration.rst`).
-5. **Short and fast trigger pulses.** The full hit rule needs a valid
+9. **Short and fast trigger pulses.** The full hit rule needs a valid
    reference code, which the engine takes at a table load or after a formula
    retrim, or the host writes. From power-up without one the PLL A rule is
    in force, and pulses shorter than 3 ns can hold every round, so a board
@@ -175,7 +231,7 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
    each sample as a point and draws no random resolution inside the hold
    window. While a shadow table waits for a buffer swap, further rounds are
    not judged, and a new k takes effect at the next round.
-6. **Training.** A re-arm through the training fault is outside the 1 ms
+10. **Training.** A re-arm through the training fault is outside the 1 ms
    target (1,858.9 us after the lock returned in `rearm/rearm_frame_lane_a`), and `make sim-rearm` lists it as a miss. A frame
    that returns more than about 428 us after the bit clock ends in the
    fault. The fault interval is counted in bit clock cycles and is 1 ms only
@@ -183,36 +239,44 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
    past an end of the DELAYF line is clamped and reported; the pin plan
    keeps every data lane within 0.4 bit of its frame lane. The ADC is
    assumed to ignore an SPI transfer cut by a core reset.
-7. **Device behaviour assumed for the trim and the locks.** The dynamic
+11. **Device behaviour assumed for the trim and the locks.** The dynamic
    phase port timing, the static phases after a PLL reset, the PLL lock
    times (100 us each in the re-arm runs) and the PLL alignment are taken
    from public example designs or assumed, not measured.
-8. **Hold and crossings are judged by the project's own tool.** nextpnr
+12. **Hold and crossings are judged by the project's own tool.** nextpnr
    0.11 reports no hold and times no path between clock nets;
    `flow/check_hold.py` does both from the SDF, with the flip-flop hold time
    and the RAM clock-to-output arc taken from the Trellis database as
    assumed figures.
-9. **Fabric references.** ref_160 and ref_90 drive only PLL pins and stay on
+13. **Fabric references.** ref_160 and ref_90 drive only PLL pins and stay on
    the fabric, with PLL A's CLKOP to PLL C; the design uses 14 of the 16
    globals. The three routes are locked and compared between the images.
-10. **Answer code 6 is also given to a write refused by a shell unit during
+14. **Answer code 6 is also given to a write refused by a shell unit during
     its reset grace period,** because the bus cannot tell the two apart.
-11. **Netlist runs.** The board wrapper of `make sim-netlist` repeats the
+15. **Netlist runs.** The board wrapper of `make sim-netlist` repeats the
     SDRAM delay figures of ets_sdram. The DP16KD model's row layout and
     initial content order are assumed; every RAM of the design starts at
     zero.
-12. **Assumed figures.** ADC pipeline latency of 16 cycles, DELAYF step of
+16. **Assumed figures.** ADC pipeline latency of 16 cycles, DELAYF step of
     25 ps, SDRAM part timings, USB and SPI pad timing and the PLL figures of
     item 7 are assumed and marked so in the documents.
-13. **Test limits.** The top-level calibration cases check registers, tables
+17. **Test limits.** The top-level calibration cases check registers, tables
     within 8/256 of their code centres and every frame against the table of
     its generation, not each round's histogram. The routed-cell cases
     compare the frames after the first table only and run at k 8 in CI. The
     calibration check allows one spoiled round per change of m or of the
     rule after the epoch, not only the rounds in progress at each. The
     expander takes the last CAL_REFERENCE that a case writes for the host
-    histogram lines.
-14. **CI takes longer than twenty minutes.** The clean-checkout run of
+    histogram lines. `make sim-4state` holds usb_txe_n high, so the link
+    framing registers without reset are shown defined only by
+    `tests/unit/host`. TRIG_DECLINED cannot be made non-zero from the ports,
+    so `run_counters_a` and `_b` check only that it reads 0. On a forced usb
+    reset the host model drops the packet in progress, and the reset cases
+    place the reset between packets; only `usb_clock_cut_a` and `_b` cut a
+    packet. `cal_sweep_stop_a` runs in image A only, and
+    `cal_far_trim_latency_a` and `_b` retrim to n = 50 only, accepting a
+    delay of 263 or 264.
+18. **CI takes longer than twenty minutes.** The clean-checkout run of
     1856c34 took 21 min 45 s with one simulation beside it, and that of
     0f23103 22 min 22 s on an idle machine. The planted faults now start
     with the cases and build their testbench at -O1, so they no longer end
@@ -221,3 +285,13 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     time over twelve jobs) share fifteen cores with the unit suites (1,743
     CPU seconds), the three testbench builds (1,236) and the fault builds,
     synthesis and pytest, which were not measured (`runs/ci/clean_checkout.rst`).
+19. **Link and counter weaknesses of the mends.** A frame whose descriptor
+    sat in the ring's output FIFO when usb_rst came is not sent; it stays in
+    the ring, readable with RING_READ, and is not counted in
+    RING_STATUS[31:16]. A rise of run within about three core cycles after a
+    capture reset ends is lost by the trigger counters' clear, because the
+    source side of its synchronizer leaves reset later; that window lies
+    inside a recovery, where host writes are refused, and is not tested. The
+    200 ns between the last edge and the write of run, which the
+    specification gives for the count identity, was chosen and not derived
+    from a run.

@@ -1132,7 +1132,15 @@ module ets_adc_rx
   logic       take_phase, keep_phase;
   logic [3:0] phase_choice;
 
-  assign keep_phase   = kept_valid && !edge_fine && 4'(kept_phase - keep_low) < keep_span;
+  // the test is taken in two registered steps after the bounds are formed, because the kept reading
+  // and the bounds meet in five lut levels otherwise
+  logic [3:0] keep_offset;
+
+  always_ff @(posedge clk) begin
+    keep_offset <= 4'(kept_phase - keep_low);
+    keep_phase  <= kept_valid && !edge_fine && keep_offset < keep_span;
+  end
+
   assign phase_choice = keep_phase ? kept_phase : middle;
 
   always_ff @(posedge clk) begin
@@ -1256,7 +1264,7 @@ module ets_adc_rx
     end
   end
 
-  assign take_phase = measure_state == M_MEASURE && scan == 6'd36;
+  assign take_phase = measure_state == M_MEASURE && scan == 6'd38;
   assign edge_sum   = 7'(edge_low) + 7'(edge_high);
 
   // the scan runs a cycle behind its tests: whether a cell's instant lies between the pll a bounds,

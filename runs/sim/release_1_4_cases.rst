@@ -49,3 +49,17 @@ Unit benches
 * ``tb_host``: a reset inside a frame header's byte count and usb_clk
   stopped for 30 us after 101 bytes of a 3,000-byte packet; the usb.sv of
   fd08792 fails 8 checks (109 bytes held, no status packet at the boundary).
+
+Runs of the present RTL
+-----------------------
+
+Each run was made in a clone of its own with an empty build folder, beside
+the designated runs and the other simulations.
+
+* ``make sim TB_JOBS=6`` on d2704b5: 104 of 104 top-level cases, the must-fail
+  case (failed as it must, ``frame 1 word``) and both routed-cell cases
+  (``power_up_in_window_a`` 566.1 s, ``power_up_routed_a`` 554.5 s), 92 min.
+* ``make unit-capture`` on c2cfe92 and on 4e491ca: ``tb_adc_rx`` A, B and the
+  group offset sweep pass.
+* ``make sim-4state`` on c2cfe92: passes.
+* ``make pytest`` on the commit of this record's first form: 683 passed.

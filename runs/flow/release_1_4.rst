@@ -16,6 +16,7 @@ d2704b5  the four mends, tristate registers in     137.57     192.38   100.10
          the I/O cells, bit clock phase decode
 5f1f081  group phase copied beside the receiver    139.10     178.13   102.38
 c2cfe92  reading registered before it is taken     136.07     183.42   85.88
+4e491ca  scan tests registered a cycle ahead       151.65     196.50   91.41
 ======== ========================================= ========== ======== ========
 
 fd08792 was run twice, in two worktrees. Both runs wrote the locks of
@@ -41,7 +42,7 @@ when it drives the T pin of one buffer alone. Each pad now has its own
 TRELLIS_FF holding the inverted enable, instantiated with its BB buffer; a
 test design of two pads showed both registers packed as TSREG.
 
-The three runs of the present RTL missed cap_clk[0] on the bit clock phase
+The four runs of the mended RTL missed cap_clk[0] on the bit clock phase
 measurement that replaced the raw converter code:
 
 * d2704b5: ``group_phase_valid`` from the group phase unit at (18,53) to
@@ -55,6 +56,10 @@ measurement that replaced the raw converter code:
   signed instant compares and the bound update in one cycle (7.35 ns). The
   tests are now registered a cycle ahead from an instant kept one cell
   ahead.
+* 4e491ca: the test that keeps an earlier reading, from the kept reading
+  against the new bounds to the choice of the reading, six LUT levels
+  (6.59 ns). It is now registered in two steps after the bounds are formed,
+  and the reading is taken at scan 38 (4179fa0).
 
 Each fix was checked by ``make unit-capture`` (the group offset sweep of
 ``tb_adc_rx`` among it) before the next run. No release run was made, and

@@ -59,7 +59,23 @@ the designated runs and the other simulations.
 * ``make sim TB_JOBS=6`` on d2704b5: 104 of 104 top-level cases, the must-fail
   case (failed as it must, ``frame 1 word``) and both routed-cell cases
   (``power_up_in_window_a`` 566.1 s, ``power_up_routed_a`` 554.5 s), 92 min.
-* ``make unit-capture`` on c2cfe92 and on 4e491ca: ``tb_adc_rx`` A, B and the
-  group offset sweep pass.
+* ``make unit-capture`` on c2cfe92 and on 4e491ca: every bench passes, the
+  group offset sweep of ``tb_adc_rx`` among them.
+* ``make sim-rearm`` on d2704b5 (six jobs): 4 of 6 passed and one was still
+  running when it was stopped for the later runs. Re-arm 313.2 to 622.7 us
+  after the lock returned in ``rearm_a`` and ``_b``, 330.2 to 628.6 us with
+  training and the engine in ``rearm_train_a`` and ``_b`` (``_b`` not
+  ended), 738.8 to 960.2 us with failed trainings in ``rearm_retry_a``,
+  848.7 us and then 1,958.9 us after the relock (1,858.9 us after the lock
+  returned) through the training fault in
+  ``rearm_frame_lane_a``, the listed miss (``1 re-arm outside the target
+  ... 1858.9 us ... cause: the training fault``). The re-arm after a PLL A
+  loss is about 100 us later than on 38af29e (522.7 us); the cause was not
+  traced.
+* ``make -j2 sim-full TB_JOBS=5`` on d2704b5: rate_a (1,595.2 s), rate_b
+  (1,278.8 s) and cal_power_up_formula_a (1,214.2 s) pass;
+  ``cal_power_up_sweep_a`` and ``power_up_in_window_k16_a`` (k 16) had not
+  ended when the run was stopped after two hours to free the cores for the
+  runs of the last RTL.
 * ``make sim-4state`` on c2cfe92: passes.
 * ``make pytest`` on the commit of this record's first form: 683 passed.

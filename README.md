@@ -106,8 +106,8 @@ made it.
 | Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model, except for the trim map starts of known issue 5 | 97 of 97 top-level cases pass on the RTL of 38af29e, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed; `make sim-full` on 38af29e: `cal_power_up_sweep_a` (k 16) table at 50.46 ms after 15 retrims, group 19.4 ps off (4,723.7 s), and the routed-cell case `power_up_in_window_k16_a` table at 54.7 ms after 17 retrims, group -5.6 ps off, 840 frames (7,000.1 s) (`runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` runs in CI; statistics in `doc/calibration.rst` |
 | Per-lane ADC training on the test pattern, training faults visible to the host | met in simulation | `train_frame_lane_a` and `_b`, `train_result_reads_a`, and `train_core_sweep_a`, `_check_a` and `_wait_a`, with the earlier training cases among the 97 of 97 cases of 38af29e; `make unit-capture` (`runs/sim/release_1_3_cases.rst`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
-| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on 38af29e: re-arm 186.8 to 528.5 us after the lock returns, each PLL and frame lock, both variants, with pattern training and the engine enabled in `rearm_train_a` and `_b`; 638.8 and 860.1 us with one and three failed trainings; 748.6 us after a frame lane that returns after two failed trainings; 1,858.9 us through the training fault, a listed miss (known issue 10, `runs/sim/release_1_3_cases.rst`) |
-| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on 38af29e: rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.38 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_3_cases.rst`) |
+| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on d2704b5: re-arm 313.2 to 622.7 us after the lock returns, each PLL and frame lock, both variants, 330.2 to 628.6 us with pattern training and the engine enabled in `rearm_train_a`; 738.8 to 960.2 us with failed trainings; 1,858.9 us after the lock returned through the training fault, a listed miss (known issue 10); `rearm_train_b` not ended. The re-arm after a PLL A loss is about 100 us later than on 38af29e (`runs/sim/release_1_4_cases.rst`) |
+| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on d2704b5: rate_a and rate_b pass; on 38af29e rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.38 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_3_cases.rst`, `runs/sim/release_1_4_cases.rst`) |
 | Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (664 passed, CI runs of 1856c34 and 0f23103); the engine RTL matches the model's round vectors and reference sequence in `make unit-cal` |
 | Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist` in the CI run of 0f23103 (RTL of 38af29e): `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught |
 | Four faults of release 1.3 mended, each with a case that fails on 38af29e | met in simulation | `run_counters_a` and `_b`, `cal_sweep_stop_a`, `usb_clock_cut_a` and `_b` and `cal_far_trim_latency_a` and `_b` fail on fd08792 and pass on d2704b5; `tb_adc_rx` sweeps all 160 trim offsets without error on c2cfe92 and 4e491ca (`runs/sim/release_1_4_cases.rst`) |
@@ -232,7 +232,7 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
    window. While a shadow table waits for a buffer swap, further rounds are
    not judged, and a new k takes effect at the next round.
 10. **Training.** A re-arm through the training fault is outside the 1 ms
-   target (1,858.9 us after the lock returned in `rearm/rearm_frame_lane_a`), and `make sim-rearm` lists it as a miss. A frame
+   target (1,858.9 us after the lock returned in `rearm/rearm_frame_lane_a` on 38af29e and on d2704b5), and `make sim-rearm` lists it as a miss. A frame
    that returns more than about 428 us after the bit clock ends in the
    fault. The fault interval is counted in bit clock cycles and is 1 ms only
    at 160 MHz. A data lane whose offset from its frame lane would take it

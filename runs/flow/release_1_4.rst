@@ -3,7 +3,9 @@ Release 1.4 runs
 
 Release 1.4 mends four faults of release 1.3 in the RTL and packs the data
 bus tristate registers of the SDRAM and USB buses into the I/O cells. Its
-layout is not closed. Every run below is a designated run, ``make locks``
+layout is not closed: the designated run of 4179fa0 met every clock and
+hold and gave the committed locks, but missed the retimer's bound and the
+SDRAM read capture setup, and no release run was made. Every run below is a designated run, ``make locks``
 alone on image A with seed 1 in a worktree of its own, beside the
 simulation runs of ``runs/sim/release_1_4_cases.rst``. The frequencies are
 nextpnr's routed figures in MHz.
@@ -17,6 +19,7 @@ d2704b5  the four mends, tristate registers in     137.57     192.38   100.10
 5f1f081  group phase copied beside the receiver    139.10     178.13   102.38
 c2cfe92  reading registered before it is taken     136.07     183.42   85.88
 4e491ca  scan tests registered a cycle ahead       151.65     196.50   91.41
+4179fa0  keep test registered in two steps         171.44     190.04   92.24
 ======== ========================================= ========== ======== ========
 
 fd08792 was run twice, in two worktrees. Both runs wrote the locks of
@@ -62,5 +65,31 @@ measurement that replaced the raw converter code:
   and the reading is taken at scan 38 (4179fa0).
 
 Each fix was checked by ``make unit-capture`` (the group offset sweep of
-``tb_adc_rx`` among it) before the next run. No release run was made, and
-the committed locks are still those of 2867457.
+``tb_adc_rx`` among it) before or beside the next run.
+
+The run of 4179fa0 met hold in every clock (0.359 ns) and every crossing
+bound but one, and wrote the committed locks (TRIM_C 25, TRIM_D 0, +11.2
+ps at nextpnr's maximum figures); ``make locks`` then failed as it must on
+the hold check::
+
+  bit_clk          cap_clk[0]       C differential     96   1.489 ns   1.020 ns
+  FAIL bit_clk bit_word: routed delays differ from the measured reference by 1.489 ns, bound 1.020 ns
+
+``flow/check_io.py`` on the same run, by hand:
+
+==================================== ===== =========== ==========
+Paths                                Count Worst setup Worst hold
+==================================== ===== =========== ==========
+SDRAM commands and addresses         18    1.497 ns    2.751 ns
+SDRAM write data                     16    1.497 ns    2.751 ns
+SDRAM data bus enables               16    1.453 ns    2.740 ns
+SDRAM read data into dq_capture      16    -0.134 ns   2.162 ns
+USB inputs                           153   0.450 ns    0.411 ns
+USB outputs and usb_data enables     19    1.920 ns    4.097 ns
+==================================== ===== =========== ==========
+
+The tristate registers in the I/O cells mended both enable misses. The
+read capture routes took 1.139 to 2.453 ns, and the phases of
+sdram_read_clk that meet both setup and hold lie from 2.009 to 4.037 ns
+after sdram_clk, against 1.875 ns set. ``placement_1_4_designated_a.png``
+is the placement of this run. No release run was made.

@@ -75,31 +75,29 @@ its inputs changes.
 
 ## Status
 
-This README describes the work towards release 1.4 at the commit that
-carries it. Release 1.4 mends four faults of release 1.3 that a simulation
-from the ports showed (the trigger counters were not cleared by a rise of
-run, clearing auto-retrim left a held sweep step running, a device packet
-cut by usb_rst was not finished, and the bit clock phase was read several
-codes off far from the calibrated group offset), packs the SDRAM and USB
-data bus tristate registers into the I/O cells, and adds routed checks of
-the SDRAM and USB pad paths to `make full`. Its RTL has passed the
-top-level testbench but has not been laid out: three designated runs of it
-missed cap_clk[0] (136.07 to 139.10 MHz) on the new bit clock phase
-measurement, each fixed in the RTL for the next (`runs/flow/release_1_4.rst`,
-known issue 1). The committed locks are still those of 2867457, made from
-the RTL of 38af29e, and do not match the present shell netlist, so `make
-full` on this commit is not expected to pass. Release 1.3 (RTL 38af29e,
-locks 2867457) is the last layout (`runs/flow/release_1_3.rst`), and release
-1.2 (ebaf912) the last that closed. Each figure below names the run that
-made it.
+This README describes the work towards release 1.4 at commit 9255f55 and
+later commits that change only documents. Release 1.4 mends four faults of
+release 1.3 that a simulation from the ports showed (the trigger counters
+were not cleared by a rise of run, clearing auto-retrim left a held sweep
+step running, a device packet cut by usb_rst was not finished, and the bit
+clock phase was read several codes off far from the calibrated group
+offset), packs the SDRAM and USB data bus tristate registers into the I/O
+cells, and adds routed checks of the SDRAM and USB pad paths to `make full`.
+Its RTL is that of 4179fa0 and its locks come from the designated run of
+that RTL, which met every clock and hold but missed the bit clock retimer's
+routed bound and the SDRAM read capture setup (known issues 1 to 3). The
+release run (`make full` from a clean checkout) has not been made on it.
+Release 1.3 (RTL 38af29e, locks 2867457) is the last release run
+(`runs/flow/release_1_3.rst`), and release 1.2 (ebaf912) the last that
+closed. Each figure below names the run that made it.
 
 | Target | State | Figure and run |
 |---|---|---|
 | Both images at full size | met | A: 46,126 TRELLIS_COMB, 43,592 FF, 144 block RAMs, 8 multipliers; B: 44,658, 32,664, 139, 8 (release run of 2867457). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
-| Every clock met on the committed seed and one of three others, hold too, both images | open | The present RTL has not closed: its designated runs (image A, seed 1) missed cap_clk[0] at 137.57 MHz (d2704b5), 139.10 MHz (5f1f081) and 136.07 MHz (c2cfe92), each on the new bit clock phase measurement and each fixed for the next (`runs/flow/release_1_4.rst`, known issue 1). Release 1.3 (RTL 38af29e): every clock and hold met in all eight runs of the release run of 2867457 (worst cap_clk[0] 171.17, bit_clk 181.72, core_clk 92.23, sdram_clk 164.53 MHz; hold slack 0.359 ns, `runs/flow/release_1_3.rst`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | open | The bit clock retimer's bound is now 1.02 ns (the tap margin of a fresh phase reading, 1.17 ns, less 0.15 ns of assumed drift); the designated run of fd08792 (RTL 38af29e) gave 1.493 ns, and the present RTL has no routed run that met its clocks (known issue 2). Every other crossing was within its bound in the release run of 2867457; the new run crossing of the trigger counters (core_clk to cap_clk[0], rule S) is listed but not yet routed |
-| Shell placed once and locked, identical in both images | open | The committed locks are those of 2867457 (RTL 38af29e), whose shell placement was identical in both images; the shell netlist has changed since, and new locks wait for a designated run that meets every clock |
-| Timing budget of each external interface, checked on the routed image | open | `flow/check_io.py` in `make full` judges the SDRAM and USB pad paths from the SDF. On the designated run of fd08792 (RTL 38af29e): SDRAM commands and write data 1.497 ns setup and 2.751 ns hold, read capture 0.051 ns setup and 2.059 ns hold, USB inputs 1.893 and 0.640 ns; the SDRAM data enables missed setup by 2.064 ns and the usb_data enables by 1.107 ns. Both enables now leave from tristate registers in the I/O cells (d33982d, 5f760bb), not yet routed (known issue 3) |
+| Every clock met on the committed seed and one of three others, hold too, both images | open | Designated run of 4179fa0 (image A, seed 1): cap_clk[0] 171.44, bit_clk 190.04, core_clk 92.24 MHz, hold slack 0.359 ns in every clock; image B and the other seeds not run on this RTL (known issue 1). Four designated runs before it missed cap_clk[0] on the new bit clock phase measurement (`runs/flow/release_1_4.rst`). Release 1.3: every clock and hold met in all eight runs of 2867457 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | open | Designated run of 4179fa0: every crossing within its bound, the new run crossing of the trigger counters (core_clk to cap_clk[0], rule S) among them, except the bit clock retimer's differential, 1.489 ns against its bound of 1.02 ns (known issue 2) |
+| Shell placed once and locked, identical in both images | open | The committed locks come from the designated run of 4179fa0 and match its shell netlist; the identity of the shell in both images is checked by `make full`, which has not been run on them |
+| Timing budget of each external interface, checked on the routed image | open | `flow/check_io.py` on the designated run of 4179fa0: SDRAM commands and write data 1.497 ns setup and 2.751 ns hold, data enables (now tristate registers in the I/O cells) 1.453 and 2.740 ns, USB inputs 0.450 and 0.411 ns, USB outputs and enables 1.920 and 4.097 ns; the SDRAM read capture misses setup by 0.134 ns (known issue 3). On the designated run of fd08792 the enables had missed by 2.064 and 1.107 ns |
 | Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread, 0 ps between images (release run of 2867457, `model.capture`) |
 | Group residual within the 40 ps budget, calibration from every start on the routed delays | open | Designated trim of 38af29e TRIM_C 24, TRIM_D 1: +11.3 ps at nextpnr's maximum figures; `model.selfcal` 64 of 64 cases (residual -27.8 to +11.3 ps) and a group phase code at every trim index on the routes of 2867457. The trim map failed 11 of 2,560 starts at 1.7 ns, inside the range of reference code 6 at the minimum figures; every 3 and 8 ns start converged, every fast-trigger round was spoiled (known issue 5) |
 | DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.083 bin with the assumed 20 ps clock spread, INL with the other image's table 0.020 bin (release run of 2867457, `model.capture`) |
@@ -128,45 +126,45 @@ Each item is open and gives its reason. Closed items are in the run records
 of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
 `runs/faults/planted.rst`).
 
-1. **The RTL of release 1.4 is not laid out.** Three designated runs of
-   it (image A, seed 1) missed cap_clk[0] on the new bit clock phase
-   measurement of the receiver: at 137.57 MHz on a 5.38 ns route of the
-   group phase valid bit across the die (d2704b5), at 139.10 MHz on the
-   decode of the kept reading followed by a 2.52 ns route into the measured
-   phase (5f1f081), and at 136.07 MHz on one scan step that held the range
-   test, two instant compares and the bound update (c2cfe92). Each was fixed
-   by a register stage in the RTL for the next run; bit_clk (178.13 to
-   192.38 MHz) and core_clk (85.88 to 102.38 MHz) met in all three
-   (`runs/flow/release_1_4.rst`). The committed locks are still those of
-   2867457 and no longer match the shell netlist, so the release run, the
-   shell identity of both images, the trim map and the pad checks on the
-   present RTL are not done.
+1. **Release 1.4 has no release run.** Four designated runs of its RTL
+   (image A, seed 1) missed cap_clk[0] on the new bit clock phase
+   measurement of the receiver (137.57, 139.10, 136.07 and 151.65 MHz), each
+   fixed by a register stage for the next, and the fifth, of 4179fa0, met
+   every clock and hold; its locks are committed
+   (`runs/flow/release_1_4.rst`). `make full` from a clean checkout, which
+   routes both images on four seeds and runs the shell identity, the pad
+   checks, the capture model, `model.selfcal`, the trim map and ecppack on
+   them, has not been run on this RTL, and will fail on the misses of items
+   2 and 3.
 2. **The bit clock retimer misses its routed bound.** A fresh bit clock
    phase reading is within two codes at 78 of the 160 trim offsets, where
    the PLL B instants lie on the PLL A instants, so the retimer keeps 3/16
    of a cycle (1.17 ns) of tap margin, and the bound of the routed
    difference is 1.02 ns after 0.15 ns of assumed drift. The designated
-   run of fd08792 (RTL 38af29e) gave 1.493 ns, the word paths from bit_word
-   at the bottom of the retimer area to the taps 20 rows above being up to
-   2.13 ns against 0.63 ns for the nearest toggle path; release 1.3's
-   eight runs gave 1.458 to 1.516 ns. The phase is measured only when frame
+   run of 4179fa0 gave 1.489 ns and that of fd08792 (RTL 38af29e) 1.493
+   ns. On fd08792 the word paths from bit_word, at the bottom of the
+   retimer area, to the taps 20 rows above took up to 2.13 ns against 0.63
+   ns for the nearest toggle path. Release 1.3's eight runs gave 1.458 to
+   1.516 ns. The phase is measured only when frame
    lock is gained, so nothing in the design keeps the drift between two
    measurements within 0.15 ns. Meeting the bound needs the word and toggle
    routes matched in the floorplan, and the drift term needs a measurement
    while running; neither is built.
-3. **Pad timing of the SDRAM and USB buses.** The data bus enables of both
-   buses now leave from tristate registers in the I/O cells, which no
-   routed run of the present RTL has measured; on the designated run of
-   fd08792 their fabric paths missed setup by 2.064 ns (SDRAM) and 1.107 ns
-   (USB). The SDRAM read data is captured by fabric registers on
+3. **SDRAM read capture misses setup, and pad figures are partly
+   assumed.** The read data is captured by fabric registers on
    sdram_read_clk, because an I/O cell has one clock for its input and
-   output registers, and the read setup margin was 0.051 ns on that run;
-   centring the read clock (about 18 steps instead of 12) would leave about
-   1 ns each side but moves the window that the simulation's board delays
-   assume, and was not done. nextpnr gives the global clock networks no
-   delay, so the USB input hold is judged against the budget's assumed 2.5
-   ns insertion of usb_clk, and the SDRAM checks take 0.3 ns of assumed skew
-   between the two SDRAM clock networks.
+   output registers, and its routes from the 16 sdram_dq pads take 1.139 to
+   2.453 ns in the designated run of 4179fa0, so the read clock at 1.875 ns
+   (12 steps) misses setup by 0.134 ns (0.051 ns of margin on fd08792). The
+   phases that meet both setup and hold there run from 2.009 to 4.037 ns;
+   moving the read clock to about 19 steps also moves the window that the
+   simulation's board delays assume, which has no route delay, so both must
+   change together, and neither was done. The data bus enables of both
+   buses now leave from tristate registers in the I/O cells and meet their
+   budgets. nextpnr gives the global clock networks no delay, so the USB
+   input hold is judged against the budget's assumed 2.5 ns insertion of
+   usb_clk, and the SDRAM checks take 0.3 ns of assumed skew between the two
+   SDRAM clock networks.
 4. **Converter readings far from the calibrated offset.** Besides the
    two-code bit clock reading of item 2, the padding is right only for true
    delays at least two codes inside the unwrap window where the reading can

@@ -78,4 +78,9 @@ the designated runs and the other simulations.
   ended when the run was stopped after two hours to free the cores for the
   runs of the last RTL.
 * ``make sim-4state`` on c2cfe92: passes.
+* ``make coverage TB_JOBS=4`` on c2cfe92: 95.0 %, 4,097 of 4,311 lines over
+  the 104 cases (target 90 %), no case failed.
+* Not run on the RTL of release 1.4: ``make sim-netlist``, and a full
+  ``make sim`` of 4179fa0, which was started but had not ended when this
+  record was written.
 * ``make pytest`` on the commit of this record's first form: 683 passed.

@@ -109,10 +109,10 @@ closed. Each figure below names the run that made it.
 | Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (664 passed, CI runs of 1856c34 and 0f23103); the engine RTL matches the model's round vectors and reference sequence in `make unit-cal` |
 | Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist` in the CI run of 0f23103 (RTL of 38af29e): `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught |
 | Four faults of release 1.3 mended, each with a case that fails on 38af29e | met in simulation | `run_counters_a` and `_b`, `cal_sweep_stop_a`, `usb_clock_cut_a` and `_b` and `cal_far_trim_latency_a` and `_b` fail on fd08792 and pass on d2704b5; `tb_adc_rx` sweeps all 160 trim offsets without error on c2cfe92 and 4e491ca (`runs/sim/release_1_4_cases.rst`) |
-| Top-level testbench | met | 104 of 104 cases, the two routed-cell cases and the must-fail case on the RTL of d2704b5 with six jobs beside the designated runs (92 min, `runs/sim/release_1_4_cases.rst`); the two receiver commits after it (5f1f081, c2cfe92, 4e491ca) were checked by `make unit-capture` |
-| Line coverage of the RTL at 90% | met | 95.1%, 4,017 of 4,225 lines over the 97 cases, RTL 38af29e (`runs/sim/release_1_3_cases.rst`) |
-| Smoke test on the synthesized netlist | met | smoke_a and smoke_b pass on the netlists of 38af29e (`make sim-netlist`, 51 min 13 s with synthesis, `runs/sim/release_1_3_cases.rst`) |
-| Four-state run shows no unknown control output after reset | met | `make sim-4state` on 38af29e: 500 samples of 21 control outputs after reset, none unknown (`runs/sim/release_1_3_cases.rst`) |
+| Top-level testbench | met | 104 of 104 cases, the two routed-cell cases and the must-fail case on the RTL of d2704b5 with six jobs beside the designated runs (92 min); the 104 cases also pass in the coverage run of c2cfe92; the receiver commits after it (4e491ca, 4179fa0) were checked by `make unit-capture`, and a full `make sim` of 4179fa0 had not ended at this writing (`runs/sim/release_1_4_cases.rst`) |
+| Line coverage of the RTL at 90% | met | 95.0%, 4,097 of 4,311 lines over the 104 cases, RTL c2cfe92 (`make coverage TB_JOBS=4`, `runs/sim/release_1_4_cases.rst`) |
+| Smoke test on the synthesized netlist | open for this RTL | smoke_a and smoke_b passed on the netlists of 38af29e (`runs/sim/release_1_3_cases.rst`); `make sim-netlist` was not run on the RTL of release 1.4, whose netlist now holds TRELLIS_IO and TRELLIS_FF cells for the data bus pads |
+| Four-state run shows no unknown control output after reset | met | `make sim-4state` on c2cfe92 passes (`runs/sim/release_1_4_cases.rst`) |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |

@@ -935,7 +935,7 @@ module ets_adc_rx
   // the route from the IOL takes most of a cycle, so the newest rise sample passes a single LUT
   // and every other choice is made beforehand in held_word
   (* keep *) logic [WORD_BITS-1:SAMPLE_BITS] held_word;
-  logic [WORD_BITS-1:0] bit_word;
+  logic [WORD_BITS-1:0] word_next;
 
   always_comb begin
     for (int a = 1; a < ADCS; a++) begin
@@ -954,25 +954,49 @@ module ets_adc_rx
     end
   end
 
-  always_ff @(posedge bit_clk) begin
-    bit_word[SAMPLE_BITS-1:0] <= assembled[SAMPLE_BITS-1:0];
+  always_comb begin
+    word_next[SAMPLE_BITS-1:0] = assembled[SAMPLE_BITS-1:0];
     for (int a = 1; a < ADCS; a++) begin
       for (int n = 0; n < 6; n++) begin
-        bit_word[SAMPLE_BITS*a + 2*n + 1] <= held_word[SAMPLE_BITS*a + 2*n + 1];
-        bit_word[SAMPLE_BITS*a + 2*n]     <= take_rise[a] ? rise[6*a + n]
-                                                            : held_word[SAMPLE_BITS*a + 2*n];
+        word_next[SAMPLE_BITS*a + 2*n + 1] = held_word[SAMPLE_BITS*a + 2*n + 1];
+        word_next[SAMPLE_BITS*a + 2*n]     = take_rise[a] ? rise[6*a + n]
+                                                          : held_word[SAMPLE_BITS*a + 2*n];
       end
     end
   end
 
-  // bit clock phase against the capture phases
-  logic bit_toggle;
+  // the word and the bit clock toggle are held in one register per load: bit_word[t] for the retimer
+  // tap t and bit_toggle[j] for cell j of the phase converter. each copy then drives a single route,
+  // which the placer keeps short, so the routes of the word into the taps and of the toggle into the
+  // cells that measure it stay within the retimer bound of each other. synthesis merges inferred
+  // copies of one register, so they are cell instances there.
+  logic [3:0][WORD_BITS-1:0] bit_word;
+  logic [15:0]               bit_toggle;
 
-  always_ff @(posedge bit_clk or posedge bit_rst) begin
-    if (bit_rst) bit_toggle <= 1'b0;
-    else         bit_toggle <= !bit_toggle;
+`ifdef SYNTHESIS
+  for (genvar t = 0; t < 4; t++) begin : bit_word_copy
+    for (genvar b = 0; b < WORD_BITS; b++) begin : bits
+      TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"),
+                   .SRMODE("LSR_OVER_CE"))
+        copy (.CLK(bit_clk), .LSR(1'b0), .DI(word_next[b]), .Q(bit_word[t][b]));
+    end
   end
 
+  for (genvar j = 0; j < 16; j++) begin : bit_toggle_copy
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"),
+                 .SRMODE("ASYNC"))
+      copy (.CLK(bit_clk), .LSR(bit_rst), .DI(!bit_toggle[j]), .Q(bit_toggle[j]));
+  end
+`else
+  always_ff @(posedge bit_clk) bit_word <= {4{word_next}};
+
+  always_ff @(posedge bit_clk or posedge bit_rst) begin
+    if (bit_rst) bit_toggle <= '0;
+    else         bit_toggle <= ~bit_toggle;
+  end
+`endif
+
+  // bit clock phase against the capture phases
   logic [15:0] phase_word;
 
   // verilator lint_off PINCONNECTEMPTY
@@ -1026,10 +1050,10 @@ module ets_adc_rx
 
   always_ff @(negedge cap_clk[0]) idle_late <= idle_tap[3:2];
 
-  always_ff @(posedge cap_clk[0]) tap_0  <= idle_tap[0] ? '0 : bit_word;
-  always_ff @(posedge cap_clk[3]) tap_3  <= bit_word;
-  always_ff @(negedge cap_clk[0]) tap_8  <= idle_late[2] ? '0 : bit_word;
-  always_ff @(negedge cap_clk[3]) tap_11 <= bit_word;
+  always_ff @(posedge cap_clk[0]) tap_0  <= idle_tap[0] ? '0 : bit_word[0];
+  always_ff @(posedge cap_clk[3]) tap_3  <= bit_word[1];
+  always_ff @(negedge cap_clk[0]) tap_8  <= idle_late[2] ? '0 : bit_word[2];
+  always_ff @(negedge cap_clk[3]) tap_11 <= bit_word[3];
   always_ff @(negedge cap_clk[0]) tap_11_late <= idle_late[3] ? '0 : tap_11;
 
   assign early_word = tap_0 | (idle_tap[1] ? '0 : tap_3);

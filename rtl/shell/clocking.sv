@@ -1,5 +1,5 @@
 module ets_clocking #(
-  parameter int SDRAM_READ_PHASE_STEPS = 12
+  parameter int SDRAM_READ_PHASE_STEPS = 19
 ) (
   input  logic       ref_clk,
   input  logic [3:0] pll_rst,

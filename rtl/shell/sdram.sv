@@ -340,7 +340,9 @@ module ets_sdram #(
 `endif
 `else
   // simulation applies the i/o cell and board delays of the timing budget, so that a part
-  // model on the board ports sees the read window that the capture edge is placed for
+  // model on the board ports sees the read window that the capture edge is placed for. read data
+  // takes 1.5 ns of trace and input buffer and 1.8 ns of fabric route to dq_capture, the middle of
+  // the routed delays from the pads to the capture registers
   logic [2:0]  command_late;
   logic [1:0]  bank_late;
   logic [12:0] address_late;
@@ -369,7 +371,7 @@ module ets_sdram #(
   for (genvar i = 0; i < 16; i++) begin : dq_pad
     assign sdram_dq[i] = dq_enable_late[i] ? dq_out_late[i] : 1'bz;
   end
-  always @(sdram_dq) dq_in <= #1.5ns sdram_dq;
+  always @(sdram_dq) dq_in <= #3.3ns sdram_dq;
   assign sdram_clk_out = clock_late;
 `endif
 
@@ -382,8 +384,9 @@ module ets_sdram #(
   end
 
   // read capture on sdram_read_clk
-  // the tag is taken on the falling edge of read_clk, so the hop from clk has half a period
-  // of margin for any read_clk phase within a quarter period of clk
+  // the tag is taken on the falling edge of read_clk, half a period plus the read phase after its
+  // launch and half a period less the read phase after the falling edge before it, so any read
+  // phase below half a period keeps the hop from clk within one cycle
   logic read_rst;
   logic tag_fall, tag_rise;
   logic [15:0] dq_capture;

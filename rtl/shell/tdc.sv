@@ -8,7 +8,7 @@ module ets_tdc
 ) (
   input  logic [7:0]             cap_clk,
   input  logic                   cap_rst,
-  input  logic                   trig_pad,
+  input  logic [15:0]            trig_pad,
   input  logic                   falling,
   input  logic [STAMP_BITS-1:0]  cap_time,
   input  logic [3:0]             group_phase,
@@ -26,8 +26,9 @@ module ets_tdc
 );
 
   // capture cells
-  // each flip-flop is clocked by its own phase and edge, and the pad drives every D pin with no
-  // logic in between. every cell is a variable of its own, because a vector written from several
+  // each flip-flop is clocked by its own phase and edge, and trig_pad[j] drives the D pin of cell j
+  // with no logic in between. a trigger converter gives every cell its pad, and the bit clock phase
+  // converter gives each cell a toggle register of its own. every cell is a variable of its own, because a vector written from several
   // clocks is scheduled wrongly by Verilator. the keep attribute holds the 16 flip-flops and the
   // net names cell[j] (escaped, cell being a reserved word) for the placement lock.
   (* keep *) logic [15:0] \cell ;
@@ -35,8 +36,8 @@ module ets_tdc
   for (genvar j = 0; j < 8; j++) begin : phase
     (* keep *) logic rise_sample, fall_sample;
 
-    always_ff @(posedge cap_clk[j]) rise_sample <= trig_pad;
-    always_ff @(negedge cap_clk[j]) fall_sample <= trig_pad;
+    always_ff @(posedge cap_clk[j]) rise_sample <= trig_pad[j];
+    always_ff @(negedge cap_clk[j]) fall_sample <= trig_pad[j + 8];
 
     assign \cell [j]     = rise_sample;
     assign \cell [j + 8] = fall_sample;

@@ -125,7 +125,7 @@ module ets_trigger
     ets_tdc #(.INDEX(i)) unit (
       .cap_clk           (cap_clk),
       .cap_rst           (local_rst),
-      .trig_pad          (trig_in[i]),
+      .trig_pad          ({16{trig_in[i]}}),
       .falling           (falling),
       .cap_time          (cap_time),
       .group_phase       (group_phase),

@@ -85,8 +85,8 @@ module ets_top (
     assign sdram_dq[i] = dq_enable_late[i] ? dq_out_late[i] : 1'bz;
   end
 
-  // part to input registers
-  always @(sdram_dq) dq_in_late <= #1.5ns sdram_dq;
+  // part to the capture registers, through the trace, the input buffer and the fabric route
+  always @(sdram_dq) dq_in_late <= #3.3ns sdram_dq;
 
   for (genvar i = 0; i < 16; i++) begin : dq_input
     assign dq_pad[i] = dq_enable[i] ? 1'bz : dq_in_late[i];

@@ -491,7 +491,7 @@ module tb_clocking;
 
   always @(posedge sdram_read_clk) begin
     if (measuring && sdram_rise >= 0.0)
-      check(CORE_CLOCKS, magnitude(centred($realtime - sdram_rise - 1875.0, 7500.0)) <= TOLERANCE,
+      check(CORE_CLOCKS, magnitude(centred($realtime - sdram_rise - 2968.75, 7500.0)) <= TOLERANCE,
             $sformatf("sdram_read_clk %0.3f ps after sdram_clk", wrap($realtime - sdram_rise, 7500.0)));
   end
 

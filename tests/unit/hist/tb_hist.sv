@@ -74,11 +74,11 @@ module tb;
 
   for (genvar i = 0; i < 4; i++) begin : converter
     ets_tdc #(.INDEX(i)) unit (
-      .cap_clk(cap_clk), .cap_rst(cap_rst), .trig_pad(pad[i % 2]), .falling(1'(i == 1 || i == 2)),
+      .cap_clk(cap_clk), .cap_rst(cap_rst), .trig_pad({16{pad[i % 2]}}), .falling(1'(i == 1 || i == 2)),
       .cap_time(cap_time), .group_phase(converter_phase), .group_phase_valid(group_phase_valid),
       .reference_code(reference), .reference_valid(reference_valid),
       .hit(hit[i]), .counted(counted[i]), .spoiled(spoiled[i]), .rule(rule[i]), .coarse(coarse[i]),
-      .code(code[i])
+      .code(code[i]), .word()
     );
   end
 

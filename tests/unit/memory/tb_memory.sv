@@ -10,7 +10,7 @@ module tb_memory;
 
   always #6250 core_clk = ~core_clk;
   always #3750 sdram_clk = ~sdram_clk;
-  always @(sdram_clk) sdram_read_clk <= #1875 sdram_clk;
+  always @(sdram_clk) sdram_read_clk <= #2969 sdram_clk;  // 19 steps of 156.25 ps, to 1 ps
   always #8333 usb_clk = ~usb_clk;
 
   // frame source

@@ -7,7 +7,7 @@ module tb_sdram_rate;
   logic sdram_clk = 0, sdram_read_clk = 0, sdram_rst = 1;
 
   always #3750 sdram_clk = ~sdram_clk;
-  always @(sdram_clk) sdram_read_clk <= #1875 sdram_clk;
+  always @(sdram_clk) sdram_read_clk <= #2969 sdram_clk;  // 19 steps of 156.25 ps, to 1 ps
 
   logic        ready;
   logic        req_valid = 0, req_write = 0;

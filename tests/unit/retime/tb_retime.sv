@@ -58,7 +58,7 @@ module tb;
   // converter 0 times rising edges and converter 1 falling edges of the same pad
   for (genvar i = 0; i < 2; i++) begin : converter
     ets_tdc #(.INDEX(i)) unit (
-      .cap_clk(cap_clk), .cap_rst(cap_rst), .trig_pad(trig), .falling(1'(i)), .cap_time(cap_time),
+      .cap_clk(cap_clk), .cap_rst(cap_rst), .trig_pad({16{trig}}), .falling(1'(i)), .cap_time(cap_time),
       .group_phase(group_phase), .group_phase_valid(group_phase_valid),
       .reference_code(4'd4), .reference_valid(1'b1),
       .hit(hit[i]), .counted(), .coarse(coarse[i]), .code(code[i])

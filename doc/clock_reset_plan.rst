@@ -45,8 +45,8 @@ core_clk         PLL C CLKOP, cap_clk[0] / 2, 80 MHz     0 deg        yes    cor
                  VCO 800 MHz, DIV 10, closes                                 bus, SPI master
                  the loop
 sdram_clk        PLL C CLKOS, DIV 6           133.33 MHz 0 deg        yes    SDRAM controller, ring
-sdram_read_clk   PLL C CLKOS2, CPHASE 6,      133.33 MHz 90 deg       yes    SDRAM read capture
-                 FPHASE 4                                (1.875 ns)
+sdram_read_clk   PLL C CLKOS2, CPHASE 7,      133.33 MHz 142.5 deg    yes    SDRAM read capture
+                 FPHASE 3                                (2.969 ns)
 usb_clk          pad, PCLK pin of bank 0      60 MHz     none         yes    USB bridge, health registers
 ================ ============================ ========== ============ ====== ==============================
 
@@ -384,7 +384,7 @@ sdram_read_clk      sdram_clk      read data, 16 bits by 16                F    
 The read tag is taken on the falling edge of sdram_read_clk. Both clocks
 come from PLL C with a fixed phase, so this hop is a single timed path, and
 ``runs/memory/sdram_budget.rst`` derives its bound from the default read
-clock phase (5.63 ns of setup, 1.88 ns of hold). nextpnr does not time it,
+clock phase (6.72 ns of setup, 0.78 ns of hold). nextpnr does not time it,
 so the routed delay is read from the post-route report.
 
 spi_miso is sampled by one register on core_clk. It is not a clock crossing,

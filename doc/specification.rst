@@ -67,7 +67,7 @@ PLL  Site Reference   CLKI_DIV VCO MHz Stepped output   Outputs
 A    UL   oscillator  5        640     none             cap_clk[0:3], DIV 4, 0 to 67.5 deg, CLKFB_DIV 32
 C    LL   PLL A CLKOP 2        800     CLKOS3, 156.25   core_clk (CLKOP, DIV 10, fed back), sdram_clk
                                        ps               (CLKOS, DIV 6), sdram_read_clk (CLKOS2, DIV 6,
-                                                        12 steps later), ref_160 (CLKOS3, DIV 5, 0 deg)
+                                                        19 steps later), ref_160 (CLKOS3, DIV 5, 0 deg)
 D    LR   ref_160     1        640     CLKOS, 195.3125  CLKOP (DIV 4, fed back), ref_90 (CLKOS, DIV 4,
                                        ps               8 steps later)
 B    UR   ref_90      1        640     none             cap_clk[4:7], DIV 4, 90 to 157.5 deg

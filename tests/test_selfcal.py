@@ -166,9 +166,11 @@ IN_WINDOW = ROOT / "tests" / "cases" / "retime" / "power_up_in_window_a.case"
 LATE_CELLS = "tests/cases/cal/seed_check/routed_cells_late.txt"
 
 
+# the run took 236 s beside three place-and-route runs and a CI run, and went past 300 s in a
+# clean-checkout CI run beside the simulations, so it has 900 s; running out of time still fails
 def case_tool(path, seeds):
     return subprocess.run([sys.executable, "-m", "model.selfcal", "--case", str(path), "--seeds", str(seeds),
-                           "--workers", "3"], cwd=ROOT, capture_output=True, text=True, timeout=300)
+                           "--workers", "3"], cwd=ROOT, capture_output=True, text=True, timeout=900)
 
 
 def seed_rows(output):

@@ -95,11 +95,14 @@ at dq_capture must come after the edge plus the skew and the hold time. The
 route from each pad to dq_capture is known only on the routed image, so the
 margins and the read phases that meet both are given there. PLL C steps its
 outputs by 156.25 ps (an eighth of its 1.25 ns VCO period), and the default
-of SDRAM_READ_PHASE_STEPS is 12 steps (1.875 ns).
+of SDRAM_READ_PHASE_STEPS is 19 steps (2.969 ns), the middle of the read
+phases that met both checks in the designated run of 4179fa0 (2.009 ns to
+4.037 ns, ``runs/flow/release_1_4.rst``).
 
 Simulation applies the same delays in the pad branch of ets_sdram (3.7 ns to
-the pads, 3.4 ns on the forwarded clock, 1.5 ns back to the input register),
-so a part model that drives read data from tAC after its edge to tOH after the
+the pads, 3.4 ns on the forwarded clock, and 3.3 ns back to dq_capture: 1.5 ns
+of trace and input buffer and 1.8 ns of fabric route, the middle of the
+routed 1.14 ns to 2.45 ns of that run), so a part model that drives read data from tAC after its edge to tOH after the
 next edge is captured correctly.
 
 Read tag
@@ -107,8 +110,8 @@ Read tag
 
 The tag that marks a captured word is taken from sdram_clk into
 sdram_read_clk. It is launched at edge n + 3 and sampled on the falling edge
-of sdram_read_clk at n + 3 + phi + T/2, so it has 5.63 ns of setup at the
-default phase and T/2 - phi = 1.88 ns of hold. The two clocks come from PLL C
+of sdram_read_clk at n + 3 + phi + T/2, so it has 6.72 ns of setup at the
+default phase and T/2 - phi = 0.78 ns of hold. The two clocks come from PLL C
 with a fixed phase, so this is a single timed path, not an asynchronous
 crossing. nextpnr does not check a path between two clocks, so its routed
 delay must be read from the post-route report and must stay below 5.2 ns. In

@@ -106,6 +106,34 @@ CAPTURE_CLUSTERS = {
 CAPTURE_BELS = {(n, j): bel for n, bels in CAPTURE_CLUSTERS.items() for j, bel in enumerate(bels)}
 
 
+# retimer pairs
+# each copy of the assembled word (bit_word_copy[t], one per retimer tap t) and of the bit clock toggle
+# (bit_toggle_copy[j], one per cell j of the phase converter) is placed in the tile beside its only load,
+# so that every word route into a tap and every toggle route into a cell crosses one tile edge and the
+# two kinds differ little, as the retimer bound needs. in the designated run of 8da9dc1 the placer left
+# the copies beside the word logic and the taps beside the logic after them, and the routes of one hop
+# took up to 2.09 ns (word) and 2.17 ns (toggle). a logic tile takes one clock net and edge, so a copy on
+# bit_clk and its load on a capture phase need two tiles. the eight bits of one group of a tap share a
+# copy tile and a load tile, bit k of the group in slice k // 2 and flip-flop k % 2 of both; tap t takes
+# row RETIMER_WORD_ROWS[t]. the toggle copy takes slice A of its tile with its inverter lut.
+RETIMER_COLUMNS = (113, 115, 117, 119, 121, 123)
+RETIMER_WORD_ROWS = (60, 61, 62, 63)
+RETIMER_TOGGLE_ROWS = (64, 65, 66)
+RETIMER_GROUP_BITS = 8
+
+
+def retimer_word_bels(tap, bit):
+    group, k = divmod(bit, RETIMER_GROUP_BITS)
+    x, y = RETIMER_COLUMNS[group], RETIMER_WORD_ROWS[tap]
+    slot = f"SLICE{'ABCD'[k // 2]}.FF{k % 2}"
+    return f"X{x}/Y{y}/{slot}", f"X{x + 1}/Y{y}/{slot}"
+
+
+def retimer_toggle_bels(cell):
+    x, y = RETIMER_COLUMNS[cell % len(RETIMER_COLUMNS)], RETIMER_TOGGLE_ROWS[cell // len(RETIMER_COLUMNS)]
+    return f"X{x}/Y{y}/SLICEA.FF0", f"X{x}/Y{y}/SLICEA.K0", f"X{x + 1}/Y{y}/SLICEA.FF0"
+
+
 def shell_area(name, cell_type, clock=""):
     parts = name.split(".")
     unit = parts[1] if name.startswith("shell.") and len(parts) > 2 else ""

@@ -14,6 +14,8 @@ sys.path.insert(0, os.path.join(ROOT, "flow", "hooks"))
 import capture_route  # noqa: E402
 
 CAPTURE_NET = re.compile(r"^shell\.trigger\.tdc\[(\d)\]\.(?:.*\.)?cell\[(\d+)\]$")
+WORD_COPY = re.compile(r"^shell\.adc_rx\.bit_word_copy\[(\d)\]\.bits\[(\d+)\]\.copy$")
+TOGGLE_COPY = re.compile(r"^shell\.adc_rx\.bit_toggle_copy\[(\d+)\]\.copy$")
 CAPTURE_BUFFER = re.compile(r"^shell\.clocking\.capture_buffer\[(\d)\]\.(group_[ab])$")
 ACCUMULATOR_RAM = re.compile(r"^core\.acquire\.accumulator\.channel\[(\d+)\]\.")
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
@@ -146,6 +148,47 @@ def capture_cells(ctx):
     return cells
 
 
+# the retimer pairs of the floorplan: each word and toggle copy with its one flip-flop load, and a lut that
+# feeds a copy's DI pin with it, since such a lut and flip-flop share a slice
+def retimer_bels(ctx):
+    bels = {}
+    words = toggles = 0
+    for name, cell in items(ctx.cells):
+        word, toggle = WORD_COPY.match(name), TOGGLE_COPY.match(name)
+        if not word and not toggle:
+            continue
+        if cell.type != "TRELLIS_FF":
+            fail(f"retimer copy {name} is a {cell.type}, not a flip-flop")
+        net = port_net(cell, "Q")
+        loads = [user.cell for user in list(net.users) if user.cell.type == "TRELLIS_FF"] if net else []
+        if len(loads) != 1:
+            fail(f"retimer copy {name} drives {len(loads)} flip-flops, not one")
+        if word:
+            copy_bel, load_bel = floorplan.retimer_word_bels(int(word[1]), int(word[2]))
+            lut_bel = copy_bel.replace(".FF", ".K")
+            words += 1
+        else:
+            copy_bel, lut_bel, load_bel = floorplan.retimer_toggle_bels(int(toggle[1]))
+            toggles += 1
+        wanted = [(cell, copy_bel), (loads[0], load_bel)]
+        data = port_net(cell, "DI")
+        if data is not None and data.driver.cell is not None and data.driver.cell.type == "TRELLIS_COMB" \
+                and data.driver.port == "F":
+            wanted.append((data.driver.cell, lut_bel))
+        for target, bel in wanted:
+            if bels.get(target.name, bel) != bel:
+                fail(f"{target.name} is wanted at {bels[target.name]} and {bel}")
+            bels[target.name] = bel
+    if words != 4 * 48 or toggles != 16:
+        fail(f"retimer copies found: {words} of the word, {toggles} of the toggle, expected 192 and 16")
+    owners = {}
+    for name, bel in bels.items():
+        if bel in owners:
+            fail(f"{bel} is wanted by {owners[bel]} and {name}")
+        owners[bel] = name
+    return bels
+
+
 def channel_count(ctx):
     channels = set()
     for name, cell in items(ctx.cells):
@@ -222,6 +265,10 @@ def pre_place(ctx):
         cells = capture_cells(ctx)
         for key, bel in floorplan.CAPTURE_BELS.items():
             ctx.bindBel(bel, cells[key], LOCKED)
+        pairs = retimer_bels(ctx)
+        for name, bel in sorted(pairs.items()):
+            ctx.bindBel(bel, ctx.cells[name], LOCKED)
+        print(f"retimer pair cells bound: {len(pairs)}")
 
     # a cluster of the packer moves as a whole, so it takes the area of the shell cells in it and its core
     # cells (carry feed cells, paired luts) get no region of their own

@@ -378,11 +378,12 @@ Retimer and sample latency
 The assembled word (48 bits, one sample of each ADC) leaves bit_clk through a
 retimer without a synchronizer. It is registered on four capture phases (0,
 3/16, 8/16 and 11/16 of a capture cycle, all on PLL A clocks), and the tap
-nearest half a cycle after the measured bit_clk edge is used. With the edge
+nearest half a cycle after the measured bit_clk edge is used. Each tap takes
+the word from a bit_clk register of its own, placed in the tile beside it. With the edge
 known to one code this keeps at least 5/16 of a cycle less one code (1.56 ns)
-of setup and hold. The bit_clk edge is located by a toggle flip-flop on
-bit_clk that drives an ets_tdc of 16 capture cells, the same converter as a
-trigger input, whose joined word (cells in thermometer order, the B cells
+of setup and hold. The bit_clk edge is located by a toggle on bit_clk, held
+in 16 flip-flops that each drive one cell of an ets_tdc of 16 capture cells
+from the tile beside it, the same converter as a trigger input, whose joined word (cells in thermometer order, the B cells
 retimed by the group phase m) the receiver decodes itself.
 
 The receiver measures the delay from an encode edge to the bit_clk rising

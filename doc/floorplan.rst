@@ -97,7 +97,25 @@ every crossing passed. Retimer areas of rows 24 to 40, 16 to 48, 8 to 56
 and 60 to 78 left nextpnr's strict legaliser running for ten or more
 minutes without an end, and so did an area of rows 26 to 38 that held only
 the toggle and the phase cells. The cause was not found. In every run the
-placer put the phase cells of cap_clk[4] to cap_clk[7] at rows 66 to 75. A reset flip-flop that carries
+placer put the phase cells of cap_clk[4] to cap_clk[7] at rows 66 to 75.
+
+Within the retimer area the retimer pairs are bound to fixed sites before
+placement (``RETIMER_COLUMNS``, ``RETIMER_WORD_ROWS`` and
+``RETIMER_TOGGLE_ROWS`` in ``constraints/floorplan.py``, bound by
+``flow/pnr_hooks.py`` in the designated run and kept by the lock). The
+receiver holds the word in one bit_clk register per tap and the toggle in one
+per phase converter cell, and each copy sits in the tile beside its only
+load: copy tile at an odd column from 113 to 123, load at the column to its
+right, tap t in row 60 + t with eight bits per tile pair, toggle copies with
+their inverter LUT in rows 64 to 66. A logic tile takes one clock net and
+edge, so a copy and its load need two tiles. Placed freely, the copies stayed
+beside the word logic and the taps beside the logic after them, one hop took
+up to 2.17 ns, and the differential was 1.767 ns in the designated run of
+8da9dc1 and 1.990 and 1.567 ns in unlocked runs of seeds 2 and 3. With the
+pairs bound, the designated run of 26cb4dd gave 0.823 ns (word routes 0.640
+to 1.510 ns, toggle routes 0.687 to 0.853 ns), and unlocked runs of seeds 2
+and 3 of the same netlist 0.902 and 0.738 ns
+(``runs/flow/release_1_4.rst``). A reset flip-flop that carries
 one of these names stays in the top band, because it drives the whole
 capture domain. The four slices of the sample FIFO share one write enable
 at 160 MHz and sit in the receiver area, the half of the top band beside the

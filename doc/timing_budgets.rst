@@ -68,7 +68,9 @@ or hold of the tap register
 path plus the setup time of the tap register, and the latest toggle path less
 the earliest word path plus its hold time, both from the SDF, and fails if
 either exceeds the bound of the retimer row in ``doc/clock_reset_plan.rst``.
-That row holds the only copy of the figure that the check reads.
+That row holds the only copy of the figure that the check reads. The word
+and the toggle are held in one register per load, each bound beside its load
+(``doc/floorplan.rst``), and the designated run of 26cb4dd gives 0.823 ns.
 
 The phase is measured only when frame lock is gained. Nothing in the design
 keeps the drift of the bit clock between two measurements within 0.15 ns,
@@ -134,12 +136,11 @@ SDRAM
 
 Commands, addresses and write data leave from output registers in the I/O
 cells on sdram_clk, and the clock leaves inverted through an ODDRX1F, so the
-part samples half a period after launch. The output enables and the read
-capture registers are fabric flip-flops. An ECP5 I/O cell has one clock for
+part samples half a period after launch. Each sdram_dq pad has a tristate
+register of its own in its I/O cell, holding the inverted enable. The read
+capture registers are fabric flip-flops: an ECP5 I/O cell has one clock for
 its input, output and tristate registers, so dq_capture on sdram_read_clk
-cannot share the cell with dq_out_q on sdram_clk. Synthesis merges the 16
-copies of dq_enable_q into one flip-flop, and nextpnr places an inverter LUT
-in front of the tristate pin of each pad. Read data is captured on
+cannot share the cell with dq_out_q on sdram_clk. Read data is captured on
 sdram_read_clk at the fourth edge after the command (READ_CAPTURE_CYCLES = 4)
 and crosses back to sdram_clk through an asynchronous FIFO. The part timing,
 the refresh and the bandwidth are in ``runs/memory/sdram_budget.rst``.
@@ -172,27 +173,22 @@ read hold at dq_capture                           E + 3T + tOH through the same
 ================================================= ===============================
 
 E is the edge of the part's clock after the READ. The designated run of
-image A seed 1 at fd08792 gives these margins.
+image A seed 1 at 26cb4dd gives these margins.
 
 ================================ ========== ==========
 Paths                            Setup      Hold
 ================================ ========== ==========
 commands and addresses (18)      1.497 ns   2.751 ns
 write data (16)                  1.497 ns   2.751 ns
-output enables (16)              -2.064 ns  4.802 ns
-read data into dq_capture (16)   0.051 ns   2.059 ns
+output enables (16)              1.453 ns   2.740 ns
+read data into dq_capture (16)   1.384 ns   1.104 ns
 ================================ ========== ==========
 
-The routes from the sdram_dq pads to dq_capture take 1.036 ns to 2.268 ns,
-and read phases from 1.824 ns to 3.934 ns meet both read checks. The default
-of SDRAM_READ_PHASE_STEPS, 12 steps of 156.25 ps (1.875 ns), lies 51 ps
-inside the setup end of that range. The enable of the first word of a write
-reaches the pads 2.064 ns too late for tIS, because its path runs from one
-fabric flip-flop through the inverter LUT to each pad (6.0 ns to 6.9 ns after
-the clock edge, against 3.4 ns from a tristate register in the I/O cell).
-This is a miss. Taking the enables into the I/O cells needs one tristate
-register per pad that drives the tristate pin without the inverter, which
-the RTL does not have.
+The routes from the sdram_dq pads to dq_capture take 1.175 ns to 2.029 ns,
+and read phases from 1.585 ns to 4.073 ns meet both read checks. The default
+of SDRAM_READ_PHASE_STEPS, 19 steps of 156.25 ps (2.969 ns), was set to the
+middle of that range in the designated run of 4179fa0 (2.009 ns to 4.037
+ns), where 12 steps missed setup by 0.134 ns.
 
 The part figures (tAC 5.4 ns, tOH 2.7 ns, tIS 1.5 ns, tIH 0.8 ns), the board
 traces of 0.5 ns with 0.1 ns of mismatch, and the skew of 0.3 ns between the
@@ -214,8 +210,9 @@ The bridge drives usb_clk at 60 MHz (16.67 ns) into a PCLK pin of bank 0,
 and both sides change their outputs on its rising edge. usb_rxf_n and
 usb_txe_n feed the bus state logic without an input register, and usb_data
 is taken into rx_byte, so the input paths run through the fabric. The
-outputs leave from fabric registers, and the drive enable of usb_data passes
-the inverter LUT that nextpnr places in front of each tristate pin.
+strobes and the output data leave from fabric registers, and each usb_data
+pad has a tristate register of its own in its I/O cell, holding the inverted
+drive.
 
 =================================== ==========
 Figure                              Value
@@ -248,20 +245,16 @@ the same outputs, hold at the bridge              routed insertion + register to
                                                   pad - 0
 ================================================= ==============================
 
-The designated run of image A seed 1 at fd08792 gives these margins. The
+The designated run of image A seed 1 at 26cb4dd gives these margins. The
 routed insertion of usb_clk is 1.171 ns to 1.220 ns, so hold is taken at
 2.5 ns.
 
 ===================================== ========== ==========
 Paths                                 Setup      Hold
 ===================================== ========== ==========
-inputs into registers (84)            1.893 ns   0.640 ns
-outputs and usb_data enables (19)     -1.107 ns  4.539 ns
+inputs into registers (153)           0.974 ns   0.609 ns
+outputs and usb_data enables (19)     1.577 ns   4.097 ns
 ===================================== ========== ==========
-
-The usb_data enables miss the bridge setup by up to 1.107 ns (usb_data[6]),
-because the drive flip-flop reaches the eight pads through the inverter
-LUTs. The strobes and the output data meet it. This is a miss.
 
 SPI
 ---

@@ -20,6 +20,9 @@ d2704b5  the four mends, tristate registers in     137.57     192.38   100.10
 c2cfe92  reading registered before it is taken     136.07     183.42   85.88
 4e491ca  scan tests registered a cycle ahead       151.65     196.50   91.41
 4179fa0  keep test registered in two steps         171.44     190.04   92.24
+8da9dc1  a word copy per tap, a toggle copy per    168.24     175.59   97.15
+         converter cell, read phase 19 steps
+26cb4dd  retimer pairs bound beside their loads    167.11     194.40   102.28
 ======== ========================================= ========== ======== ========
 
 fd08792 was run twice, in two worktrees. Both runs wrote the locks of
@@ -91,5 +94,50 @@ USB outputs and usb_data enables     19    1.920 ns    4.097 ns
 The tristate registers in the I/O cells mended both enable misses. The
 read capture routes took 1.139 to 2.453 ns, and the phases of
 sdram_read_clk that meet both setup and hold lie from 2.009 to 4.037 ns
-after sdram_clk, against 1.875 ns set. ``placement_1_4_designated_a.png``
-is the placement of this run. No release run was made.
+after sdram_clk, against 1.875 ns set. No release run was made of it.
+
+Retimer and read phase
+----------------------
+
+On the run of 4179fa0 the word paths from the 48 bit_word registers to
+their four taps took 0.643 to 2.323 ns and the toggle paths into the 16
+phase converter cells 0.880 to 1.901 ns. 8da9dc1 gives each tap its own
+copy of the word and each converter cell its own copy of the toggle, as
+cell instances that synthesis does not merge, and sets the read clock to
+19 steps (2.969 ns), the middle of the phases that met both read checks on
+4179fa0. Its designated run met every clock and hold but gave a retimer
+differential of 1.767 ns (word 0.633 to 2.089 ns, toggle 0.945 to 2.169
+ns): the placer put the copies beside the word logic (rows 54 to 65) and
+the taps and phase cells beside the logic after them (rows 66 to 84).
+Unlocked runs of seeds 2 and 3 of the same netlist gave 1.990 and 1.567 ns.
+On the same run ``flow/check_io.py`` gave the read capture 1.242 ns of
+setup and 1.011 ns of hold.
+
+26cb4dd binds every copy and its load to fixed sites in neighbouring tiles
+of the retimer area (``doc/floorplan.rst``). Its designated run met every
+clock, hold (0.359 ns in every clock) and every crossing bound, and wrote
+the committed locks (TRIM_C 25, TRIM_D 1, +17.6 ps)::
+
+  bit_clk          cap_clk[0]       C differential     96   0.823 ns   1.020 ns
+  bit_clk          cap_clk[3]       C differential     96   0.823 ns   1.020 ns
+
+The word routes took 0.640 to 1.510 ns and the toggle routes 0.687 to 0.853
+ns. Unlocked runs of seeds 2 and 3 of the same netlist gave 0.902 and 0.738
+ns; seed 2 missed cap_clk[0] (158.55 MHz) on the route of group_phase[3]
+from the left band to the bit clock phase converter (4.77 ns), which the
+lock of seed 1 does not repeat. ``flow/check_io.py`` on the designated run:
+
+==================================== ===== =========== ==========
+Paths                                Count Worst setup Worst hold
+==================================== ===== =========== ==========
+SDRAM commands and addresses         18    1.497 ns    2.751 ns
+SDRAM write data                     16    1.497 ns    2.751 ns
+SDRAM data bus enables               16    1.453 ns    2.740 ns
+SDRAM read data into dq_capture      16    1.384 ns    1.104 ns
+USB inputs                           153   0.974 ns    0.609 ns
+USB outputs and usb_data enables     19    1.577 ns    4.097 ns
+==================================== ===== =========== ==========
+
+The read capture routes took 1.175 to 2.029 ns, and phases from 1.585 to
+4.073 ns meet both read checks. ``placement_1_4_designated_a.png`` is the
+placement of this run.

@@ -1039,3 +1039,32 @@ or a check in ``flow/``.
      - A LUT with no flip-flop within three levels takes the clock of the
        nearest flip-flop that it drives within eight (``flow/pnr_hooks.py``).
      - The designated run of 38af29e (bit_clk 190.11 MHz).
+   * - BE
+     - The retimer's routed differential was 1.489 ns against its bound of
+       1.02 ns in the designated run of 4179fa0: one bit_word register drove
+       four taps and one toggle drove 16 converter cells, and the placer
+       spread the loads over 20 rows. With one copy per load (8da9dc1) the
+       placer left the copies beside the logic before them and the loads
+       beside the logic after them (1.767 ns).
+     - serious
+     - Each tap takes the word from a bit_clk register of its own and each
+       converter cell the toggle from a register of its own, instantiated
+       so that synthesis keeps them, and the floorplan binds every copy and
+       its load to sites in neighbouring tiles (26cb4dd). The drift of the
+       bit clock between two measurements is still not kept within 0.15 ns.
+     - The designated run of 26cb4dd (0.823 ns) and unlocked runs of seeds
+       2 and 3 (0.902 and 0.738 ns); ``runs/flow/release_1_4.rst``.
+   * - BF
+     - The SDRAM read capture missed setup by 0.134 ns in the designated run
+       of 4179fa0: the capture registers are fabric flip-flops, their routes
+       from the pads took 1.139 to 2.453 ns, and the read clock at 12 steps
+       (1.875 ns) lay before the range of phases that met both checks (2.009
+       to 4.037 ns). The simulation's board delays had no route delay.
+     - serious
+     - SDRAM_READ_PHASE_STEPS is 19 (2.969 ns), the middle of that range,
+       and the simulation delays read data by 3.3 ns (1.5 ns of trace and
+       buffer and 1.8 ns of route) in the RTL and in the netlist board.
+     - ``flow/check_io.py`` on the designated run of 26cb4dd (1.384 ns
+       setup, 1.104 ns hold); ``make unit-memory`` and ``make
+       unit-clocking``; the top-level cases on 26cb4dd
+       (``runs/sim/release_1_4_cases.rst``).

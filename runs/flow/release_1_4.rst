@@ -141,3 +141,41 @@ USB outputs and usb_data enables     19    1.577 ns    4.097 ns
 The read capture routes took 1.175 to 2.029 ns, and phases from 1.585 to
 4.073 ns meet both read checks. ``placement_1_4_designated_a.png`` is the
 placement of this run.
+
+Release run of a8ebcd3
+----------------------
+
+``make full FLOW_JOBS=8`` in a clean clone of a8ebcd3 with build/ empty
+(the locks of the designated run of 26cb4dd), beside the simulation runs of
+``runs/sim/release_1_4_cases.rst``: 55 min 49 s, exit 2. The figures of each
+run are nextpnr's routed frequencies in MHz and the project's checks, which
+``flow/check_runs.py`` ran on every run (hold, crossings, pad paths):
+
+===== ========== ======== ======== ========== ============ ======== ========
+Run   cap_clk[0] bit_clk  core_clk sdram_clk  retimer diff read     read
+                                              (bound 1.02) setup    hold
+===== ========== ======== ======== ========== ============ ======== ========
+A 1   166.94     195.50   97.71    154.89     0.721 ns     1.218 ns 1.049 ns
+A 2   168.86     193.35   98.99    158.23     0.840 ns     1.393 ns 1.280 ns
+A 3   166.28     190.62   98.37    158.40     0.722 ns     1.241 ns 1.114 ns
+A 4   160.00     191.13   99.72    170.42     0.730 ns     1.420 ns 1.052 ns
+B 1   166.06     188.11   98.49    154.89     0.747 ns     1.257 ns 1.049 ns
+B 2   166.83     195.27   96.87    165.78     0.900 ns     1.384 ns 1.104 ns
+B 3   168.89     194.02   100.95   158.45     0.748 ns     1.384 ns 1.049 ns
+B 4   166.94     190.26   100.53   158.45     0.777 ns     1.384 ns 1.049 ns
+===== ========== ======== ======== ========== ============ ======== ========
+
+Hold slack was 0.359 ns in every run, every crossing was within its bound
+and every pad path within its budget. The shell was identical in both
+images, ``model.capture`` passed 23 of 23 checks, ``model.selfcal`` 64 of 64
+input cases, and the trim map passed (1,181 starts hold without a table as
+it allows, no table from a misretimed or trailing-edge round, fewest codes
+of a sweep round 6 against SWEEP_CODES 5). Image A seed 4 missed cap_clk[0]:
+nextpnr reported 160.00 MHz as a failure at 160 MHz and wrote no bitstream,
+so the run failed. Its critical path ran from padding[99] at (114,73) to the
+multiplexer in front of word at (114,17), 4.50 ns of route and two LUTs
+(6.25 ns). In the other runs the worst cap_clk[0] paths were that one and
+the hop of group_phase from the left band to its copy beside the receiver
+(5.59 ns of route, no logic). 5bb4820 renames word to padding_word, so that
+the floorplan keeps the register and its multiplexer beside the padding
+chain and the long route runs from a register to the sample pair registers.

@@ -1,6 +1,34 @@
 CI in a clean checkout
 ======================
 
+Release 1.4
+-----------
+
+The CI run of 125eb71 exited 2 after 2,032 s. Its printed part shows 104 of
+104 cases, the must-fail case and the receiver's unit suites passing; the
+part that failed was not in it. ``make unit-hist`` could not build
+``tb_hist`` on that commit, because the testbench did not connect the
+converter's word port that 623e2f1 had added (Verilator PINMISSING), and
+``tb_hist`` connects it from 8da9dc1 on.
+
+``env -u HOME bash .ci/run`` in a fresh clone of 125eb71, beside two
+unlocked place-and-route runs, a designated run and a model run (load
+about 30 on 15 cores), exited 2 after 41 min 40 s: the same ``tb_hist``
+build error, the many-seed self-calibration test stopped by its 300 s
+time-out, and nine top-level cases stopped by the 900 s wall-clock limit
+(95 of 104 passed). The self-calibration test took 236 s beside the same
+runs and has 900 s from 0661ecd on.
+
+The same command in a fresh clone of bdef49b, beside the release run of
+a8ebcd3, ``make coverage``, ``make sim-full`` and ``make sim-rearm`` (load
+about 25), exited 2 after 55 min 30 s: pytest 683 passed, the unit suites,
+synthesis and the planted faults (6 of 6) passed, the packing step did not
+run after make stopped, and 101 of 104 cases passed, the
+other three (``train_stuck_a``, ``cal_sweep_a``, ``cal_drift_500_b``, 200
+to 270 s each in ``tests/tb/case_times.txt``) stopped by the 900 s
+wall-clock limit. No clean-checkout run was made on an idle machine in this
+release.
+
 Release 1.3
 -----------
 

@@ -59,8 +59,24 @@ module ets_top (
   // a two-state simulation cannot tell on the bus which side drives it
   logic [15:0] dq_out, dq_enable;
 
-  assign dq_out    = netlist.\shell.sdram.dq_out_q ;
-  assign dq_enable = netlist.\shell.sdram.dq_enable_q ;
+  assign dq_out = netlist.\shell.sdram.dq_out_q ;
+  // each pad's tristate register in its i/o cell holds the inverted enable
+  assign dq_enable[0] = !netlist.\shell.sdram.dq_pad[0].tristate ;
+  assign dq_enable[1] = !netlist.\shell.sdram.dq_pad[1].tristate ;
+  assign dq_enable[2] = !netlist.\shell.sdram.dq_pad[2].tristate ;
+  assign dq_enable[3] = !netlist.\shell.sdram.dq_pad[3].tristate ;
+  assign dq_enable[4] = !netlist.\shell.sdram.dq_pad[4].tristate ;
+  assign dq_enable[5] = !netlist.\shell.sdram.dq_pad[5].tristate ;
+  assign dq_enable[6] = !netlist.\shell.sdram.dq_pad[6].tristate ;
+  assign dq_enable[7] = !netlist.\shell.sdram.dq_pad[7].tristate ;
+  assign dq_enable[8] = !netlist.\shell.sdram.dq_pad[8].tristate ;
+  assign dq_enable[9] = !netlist.\shell.sdram.dq_pad[9].tristate ;
+  assign dq_enable[10] = !netlist.\shell.sdram.dq_pad[10].tristate ;
+  assign dq_enable[11] = !netlist.\shell.sdram.dq_pad[11].tristate ;
+  assign dq_enable[12] = !netlist.\shell.sdram.dq_pad[12].tristate ;
+  assign dq_enable[13] = !netlist.\shell.sdram.dq_pad[13].tristate ;
+  assign dq_enable[14] = !netlist.\shell.sdram.dq_pad[14].tristate ;
+  assign dq_enable[15] = !netlist.\shell.sdram.dq_pad[15].tristate ;
 
   logic [15:0] dq_out_late, dq_enable_late, dq_in_late;
 

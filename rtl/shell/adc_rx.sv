@@ -1037,11 +1037,9 @@ module ets_adc_rx
   // synchronizer and are bounded by the routed-delay check, not by the timer.
   logic [WORD_BITS-1:0] tap_0, tap_3, tap_8, tap_11, tap_11_late, arrived;
   logic [3:0][WORD_BITS-1:0] padding;
-  // the padded word and the first level of its multiplexer are named after the padding chain, so that
-  // the floorplan keeps them beside the chain in the retimer area, and the long route to the sample pair
-  // has no logic. the kept nets give the first-level luts their names
+  // the padded word is named after the padding chain, so that the floorplan keeps it and its multiplexer
+  // beside the chain in the retimer area, and the long route to the sample pair has no logic
   logic [WORD_BITS-1:0] padding_word;
-  (* keep *) logic [WORD_BITS-1:0] padding_low, padding_high;
   logic [1:0]           tap_select, pad;
   logic [3:0]           idle_tap;
   logic [3:2]           idle_late;
@@ -1061,13 +1059,11 @@ module ets_adc_rx
   always_ff @(negedge cap_clk[0]) tap_11_late <= idle_late[3] ? '0 : tap_11;
 
   assign early_word = tap_0 | (idle_tap[1] ? '0 : tap_3);
-  assign padding_low  = pad[0] ? padding[1] : padding[0];
-  assign padding_high = pad[0] ? padding[3] : padding[2];
 
   always_ff @(posedge clk) begin
     arrived <= early_word | tap_8 | tap_11_late;
     padding <= {padding[2:0], arrived};
-    padding_word <= pad[1] ? padding_high : padding_low;
+    padding_word <= padding[pad];
   end
 
   // tap for each measured phase, and the distance in 1/16 cycle from the bit_clk edge to it

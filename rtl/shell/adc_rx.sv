@@ -1037,9 +1037,7 @@ module ets_adc_rx
   // synchronizer and are bounded by the routed-delay check, not by the timer.
   logic [WORD_BITS-1:0] tap_0, tap_3, tap_8, tap_11, tap_11_late, arrived;
   logic [3:0][WORD_BITS-1:0] padding;
-  // the padded word is named after the padding chain, so that the floorplan keeps it and its multiplexer
-  // beside the chain in the retimer area, and the long route to the sample pair has no logic
-  logic [WORD_BITS-1:0] padding_word;
+  logic [WORD_BITS-1:0] word;
   logic [1:0]           tap_select, pad;
   logic [3:0]           idle_tap;
   logic [3:2]           idle_late;
@@ -1063,7 +1061,7 @@ module ets_adc_rx
   always_ff @(posedge clk) begin
     arrived <= early_word | tap_8 | tap_11_late;
     padding <= {padding[2:0], arrived};
-    padding_word <= padding[pad];
+    word    <= padding[pad];
   end
 
   // tap for each measured phase, and the distance in 1/16 cycle from the bit_clk edge to it
@@ -1429,11 +1427,11 @@ module ets_adc_rx
   end
 
   always_ff @(posedge clk) begin
-    if (!stamp[0]) even_word <= padding_word;
+    if (!stamp[0]) even_word <= word;
     pair_stamp <= {stamp[STAMP_BITS-1:1], 1'b0};
     for (int a = 0; a < ADCS; a++) begin
       pair_data[SAMPLE_BITS*(2*a)     +: SAMPLE_BITS] <= even_word[SAMPLE_BITS*a +: SAMPLE_BITS];
-      pair_data[SAMPLE_BITS*(2*a + 1) +: SAMPLE_BITS] <= padding_word[SAMPLE_BITS*a +: SAMPLE_BITS];
+      pair_data[SAMPLE_BITS*(2*a + 1) +: SAMPLE_BITS] <= word[SAMPLE_BITS*a +: SAMPLE_BITS];
     end
   end
 

@@ -103,7 +103,7 @@ TB_NETLIST_CASES = tests/cases/smoke_a.case tests/cases/smoke_b.case
 TB_CELL_DIR = $(shell yosys-config --datdir)
 TB_NETLIST_CELLS = $(TB_CELL_DIR)/simcells.v $(TB_CELL_DIR)/ecp5/common_sim.vh $(TB_CELL_DIR)/ecp5/ccu2c_sim.vh
 TB_NETLIST_PRIMITIVES = $(addprefix sim/primitives/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYF.sv DELAYG.sv DCCA.sv \
-  MULT18X18D.sv DP16KD.sv)
+  MULT18X18D.sv DP16KD.sv ETS_NETLIST_IO.sv)
 TB_NETLIST_BOARD = tests/tb/netlist_board.sv
 
 # the synth stages of this checkout write the netlists, and redo only a stage whose inputs changed, so
@@ -123,7 +123,7 @@ $(TB_BUILD)/netlist/dp16kd.log: sim/primitives/test/dp16kd_tb.sv sim/primitives/
 define netlist_sim
 $(TB_BUILD)/netlist/$(1)/ets_top.v: $(TB_NETLIST_FLOW)/$(2)/ets_top.json
 	@mkdir -p $$(@D)
-	TMPDIR=/tmp yosys -q -p "read_json $$<; rename ets_top ets_top_netlist; write_verilog -noattr $$@"
+	TMPDIR=/tmp yosys -q -p "read_json $$<; rename ets_top ets_top_netlist; chtype -map TRELLIS_IO ETS_NETLIST_IO; write_verilog -noattr $$@"
 
 $(TB_BUILD)/netlist/$(1)/sim: $(TB_BUILD)/netlist/$(1)/ets_top.v rtl/variant/variant_$(1).sv $(TB_NETLIST_CELLS) \
   $(TB_NETLIST_PRIMITIVES) $(TB_NETLIST_BOARD) $(TB_MODELS) $(TB_INCLUDES) $(TB_BUILD)/netlist/dp16kd.log

@@ -3,11 +3,11 @@ Release 1.4 runs
 
 Release 1.4 mends four faults of release 1.3 in the RTL and packs the data
 bus tristate registers of the SDRAM and USB buses into the I/O cells. Its
-layout is not closed: the designated run of 4179fa0 met every clock and
-hold and gave the committed locks, but missed the retimer's bound and the
-SDRAM read capture setup, and no release run was made. Every run below is a designated run, ``make locks``
-alone on image A with seed 1 in a worktree of its own, beside the
-simulation runs of ``runs/sim/release_1_4_cases.rst``. The frequencies are
+release run is that of a8ebcd3 (RTL 26cb4dd, locks from the designated run
+of 26cb4dd) below: seven of eight runs met every clock, and image A seed 4
+missed cap_clk[0] at 160.00 MHz. Every run in the first table is a
+designated run, ``make locks`` alone on image A with seed 1 in a worktree of
+its own, beside the simulation runs of ``runs/sim/release_1_4_cases.rst``. The frequencies are
 nextpnr's routed figures in MHz.
 
 ======== ========================================= ========== ======== ========
@@ -23,6 +23,8 @@ c2cfe92  reading registered before it is taken     136.07     183.42   85.88
 8da9dc1  a word copy per tap, a toggle copy per    168.24     175.59   97.15
          converter cell, read phase 19 steps
 26cb4dd  retimer pairs bound beside their loads    167.11     194.40   102.28
+e55eb66  padding multiplexer named for the retimer 161.58     164.31   101.17
+         area (reverted)
 ======== ========================================= ========== ======== ========
 
 fd08792 was run twice, in two worktrees. Both runs wrote the locks of
@@ -179,3 +181,47 @@ the hop of group_phase from the left band to its copy beside the receiver
 (5.59 ns of route, no logic). 5bb4820 renames word to padding_word, so that
 the floorplan keeps the register and its multiplexer beside the padding
 chain and the long route runs from a register to the sample pair registers.
+
+Designated and release run of e55eb66
+-------------------------------------
+
+5bb4820 renamed word to padding_word; its synthesis named the first-level
+LUTs of the multiplexer after the measurement state, which the floorplan
+puts in the top band, so its designated run was stopped before placement.
+e55eb66 forms that level in the kept nets padding_low and padding_high. Its
+designated run met every clock (cap_clk[0] 161.58, bit_clk 164.31, core_clk
+101.17 MHz), hold (0.359 ns) and every crossing (retimer differential 0.712
+ns, word routes 0.640 to 1.399 ns, toggle routes 0.687 to 0.922 ns), with
+TRIM_C 25, TRIM_D 2 and a residual of -9.1 ps. Its worst cap_clk[0] path
+was now the hop of group_phase[1] from (20,56) to its copy beside the
+receiver at (112,15), 5.79 ns of route, and its worst bit_clk path ran
+through the eye offset carry chain of the training logic.
+
+``make full FLOW_JOBS=8`` in a clean clone of those locks (5ea6bd6, never
+on main), build/ empty, exited 2 after 60 min 10 s:
+
+===== ========== ======== ======== ========== ============ ======== ========
+Run   cap_clk[0] bit_clk  core_clk sdram_clk  retimer diff read     read
+                                              (bound 1.02) setup    hold
+===== ========== ======== ======== ========== ============ ======== ========
+A 1   162.50     166.25   105.23   162.87     0.721 ns     1.405 ns 0.849 ns
+A 2   161.68     169.69   104.35   162.87     0.702 ns     1.235 ns 0.915 ns
+A 3   162.50     163.19   105.65   164.53     1.032 ns     1.183 ns 1.104 ns
+A 4   166.28     162.47   100.53   165.98     0.894 ns     1.183 ns 0.977 ns
+B 1   165.43     166.56   105.65   165.98     0.748 ns     1.173 ns 0.915 ns
+B 2   165.43     162.73   104.11   162.34     0.748 ns     1.239 ns 0.915 ns
+B 3   162.50     167.62   104.79   162.87     0.863 ns     1.326 ns 0.915 ns
+B 4   165.43     170.82   104.26   165.07     0.748 ns     1.199 ns 0.915 ns
+===== ========== ======== ======== ========== ============ ======== ========
+
+Every run met every clock and hold (0.359 ns), but image A seed 3 exceeded
+the retimer bound by 12 ps (1.032 ns; the pairs' sites are locked, their
+routes are not), and the trim map failed three starts of 1.7 ns pulses in
+image A seed 4 at nextpnr's minimum figures (trim indices 0, 157 and 158,
+inside the range of reference code 8, held without a table after 400
+rounds), the failure of release 1.3's known issue. The shell identity, the
+pad checks, ``model.capture`` (23 of 23) and ``model.selfcal`` (64 of 64)
+passed. The release run of a8ebcd3 has one miss (160.00 MHz) where this
+one has two, and its RTL has the longer sign-off simulations, so 5bb4820,
+e55eb66 and their locks were reverted on main (a87dcd5), and the release
+is that of a8ebcd3 (RTL 26cb4dd).

@@ -84,3 +84,43 @@ the designated runs and the other simulations.
   ``make sim`` of 4179fa0, which was started but had not ended when this
   record was written.
 * ``make pytest`` on the commit of this record's first form: 683 passed.
+
+Runs of 26cb4dd and e55eb66
+---------------------------
+
+26cb4dd holds the word and the bit clock toggle in one register per load,
+sets the SDRAM read clock to 19 steps and delays read data by 3.3 ns in
+simulation. e55eb66 differs from it only in the names of the padding
+multiplexer (padding_word, and the kept nets padding_low and padding_high
+of its first level). Each run was made in a clone of its own with an empty
+build folder, beside the designated and release runs.
+
+* ``make sim TB_JOBS=6`` on 26cb4dd: 104 of 104 cases, the must-fail case
+  (failed as it must, ``frame 1 word``) and both routed-cell cases, 53 min.
+* ``make sim TB_JOBS=5`` on e55eb66: 104 of 104 cases and the must-fail case
+  (failed as it must), and both routed-cell cases
+  (``power_up_in_window_a`` 557.7 s, ``power_up_routed_a`` 525.3 s), 68 min.
+* ``make unit-capture`` on e55eb66: every bench passes, the group offset
+  sweep of ``tb_adc_rx`` among them. ``make unit-hist``, ``unit-memory``,
+  ``unit-clocking``, ``unit-retime`` and ``unit-cdc`` pass on the RTL of
+  8da9dc1 (the same as 26cb4dd).
+* ``make sim-rearm TB_JOBS=3`` on 26cb4dd: 5 of 6 pass. Re-arm 313.2 to
+  622.7 us after the lock returned in ``rearm_a`` and ``_b``, 330.2 to
+  628.6 us with training and the engine in ``rearm_train_a`` and ``_b``
+  (``_b`` now ended, 3,114.9 s), 738.8 to 960.2 us with failed trainings in
+  ``rearm_retry_a``, and 1,858.9 us after the lock returned through the
+  training fault in ``rearm_frame_lane_a``, the listed miss.
+* ``make -j2 sim-full TB_JOBS=3`` on 26cb4dd: rate_a (1,150.5 s), rate_b
+  (1,036.8 s) and cal_power_up_formula_a (912.3 s) pass;
+  SIMFULL_K16.
+* ``make sim-4state`` on 26cb4dd: passes.
+* ``make sim-netlist`` did not build on 26cb4dd: the board wrapper read
+  dq_enable_q, which the netlist no longer has since the enables moved into
+  the I/O cells (32636c7 reads the per-pad tristate registers), and then
+  Verilator rejected the TRELLIS_IO model of yosys, which tests its T input
+  against z, on the bidirectional pads (``Unsupported: tristate in
+  top-level IO``). The netlist is now written with its pad cells renamed to
+  a model of the testbench's own (``sim/primitives/ETS_NETLIST_IO.sv``).
+  NETLIST_RESULT.
+* ``make coverage`` was started on 26cb4dd and stopped to free the cores;
+  the last coverage figure is that of c2cfe92 above.

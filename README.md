@@ -75,50 +75,53 @@ its inputs changes.
 
 ## Status
 
-This README describes the work towards release 1.4 at commit 9255f55 and
-later commits that change only documents. Release 1.4 mends four faults of
-release 1.3 that a simulation from the ports showed (the trigger counters
-were not cleared by a rise of run, clearing auto-retrim left a held sweep
-step running, a device packet cut by usb_rst was not finished, and the bit
-clock phase was read several codes off far from the calibrated group
-offset), packs the SDRAM and USB data bus tristate registers into the I/O
-cells, and adds routed checks of the SDRAM and USB pad paths to `make full`.
-Its RTL is that of 4179fa0 and its locks come from the designated run of
-that RTL, which met every clock and hold but missed the bit clock retimer's
-routed bound and the SDRAM read capture setup (known issues 1 to 3). The
-release run (`make full` from a clean checkout) has not been made on it.
-Release 1.3 (RTL 38af29e, locks 2867457) is the last release run
-(`runs/flow/release_1_3.rst`), and release 1.2 (ebaf912) the last that
-closed. Each figure below names the run that made it.
+This README describes release 1.4 at commit a8ebcd3 and the commits after
+it, which leave its RTL (that of 26cb4dd), constraints and flow as they
+are and change documents, records and test files. Release 1.4 mends four faults of release 1.3 that a simulation
+from the ports showed (the trigger counters were not cleared by a rise of
+run, clearing auto-retrim left a held sweep step running, a device packet
+cut by usb_rst was not finished, and the bit clock phase was read several
+codes off far from the calibrated group offset), packs the SDRAM and USB
+data bus tristate registers into the I/O cells, adds routed checks of the
+SDRAM and USB pad paths to `make full`, gives every retimer tap and every
+cell of the bit clock phase converter a copy of the word or toggle placed
+beside it, and moves the SDRAM read clock to the middle of its window. Its
+release run (`make full` from a clean clone of a8ebcd3 with build/ empty,
+`runs/flow/release_1_4.rst`) met every clock, hold, crossing bound and pad
+budget in seven of eight runs; image A seed 4 missed cap_clk[0] at 160.00
+MHz (known issue 1). A second layout with the padding multiplexer moved
+beside the padding chain (e55eb66) met every clock in all eight runs but
+exceeded the retimer bound in one run and failed three trim map starts, and
+was reverted. Each figure below names the run that made it.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Both images at full size | met | A: 46,126 TRELLIS_COMB, 43,592 FF, 144 block RAMs, 8 multipliers; B: 44,658, 32,664, 139, 8 (release run of 2867457). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
-| Every clock met on the committed seed and one of three others, hold too, both images | open | Designated run of 4179fa0 (image A, seed 1): cap_clk[0] 171.44, bit_clk 190.04, core_clk 92.24 MHz, hold slack 0.359 ns in every clock; image B and the other seeds not run on this RTL (known issue 1). Four designated runs before it missed cap_clk[0] on the new bit clock phase measurement (`runs/flow/release_1_4.rst`). Release 1.3: every clock and hold met in all eight runs of 2867457 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | open | Designated run of 4179fa0: every crossing within its bound, the new run crossing of the trigger counters (core_clk to cap_clk[0], rule S) among them, except the bit clock retimer's differential, 1.489 ns against its bound of 1.02 ns (known issue 2) |
-| Shell placed once and locked, identical in both images | open | The committed locks come from the designated run of 4179fa0 and match its shell netlist; the identity of the shell in both images is checked by `make full`, which has not been run on them |
-| Timing budget of each external interface, checked on the routed image | open | `flow/check_io.py` on the designated run of 4179fa0: SDRAM commands and write data 1.497 ns setup and 2.751 ns hold, data enables (now tristate registers in the I/O cells) 1.453 and 2.740 ns, USB inputs 0.450 and 0.411 ns, USB outputs and enables 1.920 and 4.097 ns; the SDRAM read capture misses setup by 0.134 ns (known issue 3). On the designated run of fd08792 the enables had missed by 2.064 and 1.107 ns |
-| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread, 0 ps between images (release run of 2867457, `model.capture`) |
-| Group residual within the 40 ps budget, calibration from every start on the routed delays | open | Designated trim of 38af29e TRIM_C 24, TRIM_D 1: +11.3 ps at nextpnr's maximum figures; `model.selfcal` 64 of 64 cases (residual -27.8 to +11.3 ps) and a group phase code at every trim index on the routes of 2867457. The trim map failed 11 of 2,560 starts at 1.7 ns, inside the range of reference code 6 at the minimum figures; every 3 and 8 ns start converged, every fast-trigger round was spoiled (known issue 5) |
-| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.083 bin with the assumed 20 ps clock spread, INL with the other image's table 0.020 bin (release run of 2867457, `model.capture`) |
-| Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model, except for the trim map starts of known issue 5 | 97 of 97 top-level cases pass on the RTL of 38af29e, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed; `make sim-full` on 38af29e: `cal_power_up_sweep_a` (k 16) table at 50.46 ms after 15 retrims, group 19.4 ps off (4,723.7 s), and the routed-cell case `power_up_in_window_k16_a` table at 54.7 ms after 17 retrims, group -5.6 ps off, 840 frames (7,000.1 s) (`runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` runs in CI; statistics in `doc/calibration.rst` |
+| Both images at full size | met | A: 46,367 TRELLIS_COMB, 43,893 FF, 144 block RAMs, 8 multipliers; B: 44,908, 32,965, 139, 8 (release run of a8ebcd3, seed 1). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
+| Every clock met on the committed seed and one of three others, hold too, both images | met, with image A seed 4 missed | release run of a8ebcd3: cap_clk[0] 166.06 to 168.89 MHz, bit_clk 188.11 to 195.50, core_clk 96.87 to 100.95 in A 1 to A 3 and B 1 to B 4; image A seed 4 reached 160.00 MHz on cap_clk[0], which nextpnr reports as a failure at 160 MHz, and wrote no bitstream (known issue 1); hold slack 0.359 ns in every run (`runs/flow/release_1_4.rst`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met in the routed delays, with the retimer's drift term assumed | release run of a8ebcd3: every crossing within its bound in all eight runs, the bit clock retimer's differential 0.721 to 0.900 ns against 1.02 ns; the 0.15 ns of bit clock drift that the bound assumes is not kept by the design (known issue 2) |
+| Shell placed once and locked, identical in both images | met | The committed locks come from the designated run of 26cb4dd (TRIM_C 25, TRIM_D 1, +17.6 ps); the release run of a8ebcd3 found the shell placement, the locked nets and the clock networks identical in both images |
+| Timing budget of each external interface, checked on the routed image | met, with assumed figures | `flow/check_io.py` in every run of the release run of a8ebcd3: SDRAM read capture at 19 steps 1.218 to 1.420 ns setup and 1.049 to 1.280 ns hold; on the designated run of 26cb4dd commands and write data 1.497 and 2.751 ns, data enables (tristate registers in the I/O cells) 1.453 and 2.740 ns, USB inputs 0.974 and 0.609 ns, USB outputs and enables 1.577 and 4.097 ns (`doc/timing_budgets.rst`; assumed figures in known issue 3) |
+| Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread, 0 ps between images (release run of a8ebcd3, `model.capture` 23 of 23) |
+| Group residual within the 40 ps budget, calibration from every start on the routed delays | met in the release run of a8ebcd3 | Designated trim of 26cb4dd TRIM_C 25, TRIM_D 1: +17.6 ps at nextpnr's maximum figures; `model.selfcal` 64 of 64 cases (residual -0.1 to +17.6 ps) and the trim map passed on the eight runs (1,181 starts of 1.7 ns pulses held without a table where the map allows it). On the reverted layout of e55eb66 the trim map failed three 1.7 ns starts (known issue 5) |
+| DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.099 bin with the assumed 20 ps clock spread, INL with the other image's table 0.031 bin (release run of a8ebcd3, `model.capture`) |
+| Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model, except for the trim map starts of known issue 5 | 104 of 104 top-level cases pass on 26cb4dd, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed; `make sim-full` on 38af29e: `cal_power_up_sweep_a` (k 16) table at 50.46 ms after 15 retrims, group 19.4 ps off (4,723.7 s), and the routed-cell case `power_up_in_window_k16_a` table at 54.7 ms after 17 retrims, group -5.6 ps off, 840 frames (7,000.1 s) (`runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` runs in CI; statistics in `doc/calibration.rst` |
 | Per-lane ADC training on the test pattern, training faults visible to the host | met in simulation | `train_frame_lane_a` and `_b`, `train_result_reads_a`, and `train_core_sweep_a`, `_check_a` and `_wait_a`, with the earlier training cases among the 97 of 97 cases of 38af29e; `make unit-capture` (`runs/sim/release_1_3_cases.rst`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
-| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on d2704b5: re-arm 313.2 to 622.7 us after the lock returns, each PLL and frame lock, both variants, 330.2 to 628.6 us with pattern training and the engine enabled in `rearm_train_a`; 738.8 to 960.2 us with failed trainings; 1,858.9 us after the lock returned through the training fault, a listed miss (known issue 10); `rearm_train_b` not ended. The re-arm after a PLL A loss is about 100 us later than on 38af29e (`runs/sim/release_1_4_cases.rst`) |
-| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on d2704b5: rate_a and rate_b pass; on 38af29e rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.38 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_3_cases.rst`, `runs/sim/release_1_4_cases.rst`) |
-| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (664 passed, CI runs of 1856c34 and 0f23103); the engine RTL matches the model's round vectors and reference sequence in `make unit-cal` |
-| Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist` in the CI run of 0f23103 (RTL of 38af29e): `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught |
-| Four faults of release 1.3 mended, each with a case that fails on 38af29e | met in simulation | `run_counters_a` and `_b`, `cal_sweep_stop_a`, `usb_clock_cut_a` and `_b` and `cal_far_trim_latency_a` and `_b` fail on fd08792 and pass on d2704b5; `tb_adc_rx` sweeps all 160 trim offsets without error on c2cfe92 and 4e491ca (`runs/sim/release_1_4_cases.rst`) |
-| Top-level testbench | met | 104 of 104 cases, the two routed-cell cases and the must-fail case on the RTL of d2704b5 with six jobs beside the designated runs (92 min); the 104 cases also pass in the coverage run of c2cfe92; the receiver commits after it (4e491ca, 4179fa0) were checked by `make unit-capture`, and a full `make sim` of 4179fa0 had not ended at this writing (`runs/sim/release_1_4_cases.rst`) |
-| Line coverage of the RTL at 90% | met | 95.0%, 4,097 of 4,311 lines over the 104 cases, RTL c2cfe92 (`make coverage TB_JOBS=4`, `runs/sim/release_1_4_cases.rst`) |
+| Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on 26cb4dd: re-arm 313.2 to 622.7 us after the lock returns, each PLL and frame lock, both variants, 330.2 to 628.6 us with pattern training and the engine enabled in `rearm_train_a` and `_b`; 738.8 to 960.2 us with failed trainings; 1,858.9 us after the lock returned through the training fault, a listed miss (known issue 10). The re-arm after a PLL A loss is about 100 us later than on 38af29e (`runs/sim/release_1_4_cases.rst`) |
+| 640 MS/s sustained, 1 M triggers/s (A), 0.5 M/s (B), declined triggers counted | met in simulation | `make sim-full` on 26cb4dd: rate_a and rate_b pass; on 38af29e rate_a 12 frames and 7,500 triggers, rate_b 20 frames and 3,140 triggers, every frame compared, 39.38 and 39.26 MB/s, no sample beat missing (`runs/sim/release_1_3_cases.rst`, `runs/sim/release_1_4_cases.rst`) |
+| Bit-exact Python model of binning, merging and the calibration arithmetic | met | `make pytest` (683 passed in the clean-checkout run of bdef49b); the engine RTL matches the model's round vectors and reference sequence in `make unit-cal` |
+| Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist` on 8da9dc1 and in the clean-checkout run of bdef49b: `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught. `tb_hist` did not build from 623e2f1 to 125eb71, which made the CI run of 125eb71 fail |
+| Four faults of release 1.3 mended, each with a case that fails on 38af29e | met in simulation | `run_counters_a` and `_b`, `cal_sweep_stop_a`, `usb_clock_cut_a` and `_b` and `cal_far_trim_latency_a` and `_b` fail on fd08792 and pass on d2704b5 and 26cb4dd; `tb_adc_rx` sweeps all 160 trim offsets without error on c2cfe92 and 4e491ca (`runs/sim/release_1_4_cases.rst`) |
+| Top-level testbench | met | 104 of 104 cases, the two routed-cell cases and the must-fail case on 26cb4dd (`make sim TB_JOBS=6`, 53 min) and on e55eb66, beside the layout runs (`runs/sim/release_1_4_cases.rst`) |
+| Line coverage of the RTL at 90% | met on c2cfe92 | 95.0%, 4,097 of 4,311 lines over the 104 cases, RTL c2cfe92 (`make coverage TB_JOBS=4`, `runs/sim/release_1_4_cases.rst`); a run on 26cb4dd was stopped to free the cores and not repeated |
 | Smoke test on the synthesized netlist | open for this RTL | smoke_a and smoke_b passed on the netlists of 38af29e (`runs/sim/release_1_3_cases.rst`); `make sim-netlist` was not run on the RTL of release 1.4, whose netlist now holds TRELLIS_IO and TRELLIS_FF cells for the data bus pads |
-| Four-state run shows no unknown control output after reset | met | `make sim-4state` on c2cfe92 passes (`runs/sim/release_1_4_cases.rst`) |
+| Four-state run shows no unknown control output after reset | met | `make sim-4state` on 26cb4dd passes (`runs/sim/release_1_4_cases.rst`) |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
-| Planted faults caught by CI | met | 6 of 6 rows caught in the clean-checkout CI runs of 1856c34 and 0f23103 (`runs/faults/planted.rst`) |
-| Bitstream packs | met | ecppack wrote the bitstreams of all eight runs of the release run of 2867457; `make pack` packs both images in CI |
-| CI within twenty minutes | open | 21 min 45 s (exit 0) for a clean checkout of 1856c34 with one simulation beside it, 22 min 22 s for 0f23103 on an idle machine (`runs/ci/clean_checkout.rst`, known issue 18) |
+| Planted faults caught by CI | met | 6 of 6 rows caught in the clean-checkout runs of 125eb71 and bdef49b (`runs/faults/planted.rst`, `runs/ci/clean_checkout.rst`) |
+| Bitstream packs | met | ecppack wrote the bitstreams of the seven runs of the release run of a8ebcd3 that met timing; `make pack` packs both images in CI |
+| CI within twenty minutes | open | The CI run of 125eb71 failed after 2,032 s (`tb_hist` did not build); clean-checkout runs of 125eb71 and bdef49b on a loaded machine took 41 min 40 s and 55 min 30 s and failed on wall-clock time-outs of long cases; the last pass, 22 min 22 s, was 0f23103 on an idle machine (`runs/ci/clean_checkout.rst`, known issue 18) |
 
 ## Known issues
 
@@ -126,45 +129,45 @@ Each item is open and gives its reason. Closed items are in the run records
 of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
 `runs/faults/planted.rst`).
 
-1. **Release 1.4 has no release run.** Four designated runs of its RTL
-   (image A, seed 1) missed cap_clk[0] on the new bit clock phase
-   measurement of the receiver (137.57, 139.10, 136.07 and 151.65 MHz), each
-   fixed by a register stage for the next, and the fifth, of 4179fa0, met
-   every clock and hold; its locks are committed
-   (`runs/flow/release_1_4.rst`). `make full` from a clean checkout, which
-   routes both images on four seeds and runs the shell identity, the pad
-   checks, the capture model, `model.selfcal`, the trim map and ecppack on
-   them, has not been run on this RTL, and will fail on the misses of items
-   2 and 3.
-2. **The bit clock retimer misses its routed bound.** A fresh bit clock
-   phase reading is within two codes at 78 of the 160 trim offsets, where
-   the PLL B instants lie on the PLL A instants, so the retimer keeps 3/16
-   of a cycle (1.17 ns) of tap margin, and the bound of the routed
-   difference is 1.02 ns after 0.15 ns of assumed drift. The designated
-   run of 4179fa0 gave 1.489 ns and that of fd08792 (RTL 38af29e) 1.493
-   ns. On fd08792 the word paths from bit_word, at the bottom of the
-   retimer area, to the taps 20 rows above took up to 2.13 ns against 0.63
-   ns for the nearest toggle path. Release 1.3's eight runs gave 1.458 to
-   1.516 ns. The phase is measured only when frame
-   lock is gained, so nothing in the design keeps the drift between two
-   measurements within 0.15 ns. Meeting the bound needs the word and toggle
-   routes matched in the floorplan, and the drift term needs a measurement
-   while running; neither is built.
-3. **SDRAM read capture misses setup, and pad figures are partly
-   assumed.** The read data is captured by fabric registers on
-   sdram_read_clk, because an I/O cell has one clock for its input and
-   output registers, and its routes from the 16 sdram_dq pads take 1.139 to
-   2.453 ns in the designated run of 4179fa0, so the read clock at 1.875 ns
-   (12 steps) misses setup by 0.134 ns (0.051 ns of margin on fd08792). The
-   phases that meet both setup and hold there run from 2.009 to 4.037 ns;
-   moving the read clock to about 19 steps also moves the window that the
-   simulation's board delays assume, which has no route delay, so both must
-   change together, and neither was done. The data bus enables of both
-   buses now leave from tristate registers in the I/O cells and meet their
-   budgets. nextpnr gives the global clock networks no delay, so the USB
+1. **Image A seed 4 misses cap_clk[0] in the release run.** In the release
+   run of a8ebcd3 it reached 160.00 MHz, which nextpnr reports as a
+   failure at 160 MHz, and wrote no bitstream; the committed seed and two
+   other seeds of image A and all four of image B met every clock. The
+   path ran from padding[99] at row 73 of the retimer area through the
+   padding multiplexer to word at row 17 (4.50 ns of route and two LUTs);
+   the shell's placement is locked, its routes are not. The other runs'
+   worst cap_clk[0] paths were that one and the hop of group_phase from the
+   left band to its copy beside the receiver (5.59 ns of route, no logic).
+   One fix was laid out: e55eb66 named the multiplexer so that the
+   floorplan kept it beside the padding chain. Its release run met every
+   clock in all eight runs, with less margin (cap_clk[0] 161.68 to 166.28
+   MHz, bit_clk 162.47 to 170.82 MHz), but exceeded the retimer bound by
+   12 ps in image A seed 3 and failed three trim map starts in image A seed
+   4, so it was reverted (`runs/flow/release_1_4.rst`). A register stage on
+   the group_phase hop and on the padding output was not tried.
+2. **The retimer's drift term is assumed.** A fresh bit clock phase
+   reading is within two codes at the worst trim offsets, so the retimer
+   keeps 3/16 of a cycle (1.17 ns) of tap margin, and the bound of the
+   routed difference is 1.02 ns after 0.15 ns of assumed drift. The routed
+   difference now meets it: each tap and each phase converter cell takes a
+   copy of the word or toggle from the tile beside it, and the release run
+   of a8ebcd3 gave 0.721 to 0.900 ns (1.489 ns on 4179fa0). The phase is
+   measured only when frame lock is gained, so nothing in the design keeps
+   the drift between two measurements within 0.15 ns, while the budget
+   assumes 1 ns of ADC delay drift over temperature. A measurement while
+   running is not built.
+3. **Pad figures are partly assumed.** Every SDRAM and USB pad path meets
+   its budget in every run of the release run of a8ebcd3. The read data is
+   captured by fabric registers on sdram_read_clk, because an I/O cell has
+   one clock for its input and output registers; their routes took 1.175
+   to 2.029 ns in the designated run of 26cb4dd, and the read clock is set
+   at 19 steps (2.969 ns), the middle of the phases that met both checks on
+   4179fa0, with the simulation's read delay (3.3 ns) taking the middle of
+   those routes. The part timings, the traces and their mismatch are
+   assumed. nextpnr gives the global clock networks no delay, so the USB
    input hold is judged against the budget's assumed 2.5 ns insertion of
-   usb_clk, and the SDRAM checks take 0.3 ns of assumed skew between the two
-   SDRAM clock networks.
+   usb_clk, and the SDRAM checks take 0.3 ns of assumed skew between the
+   two SDRAM clock networks.
 4. **Converter readings far from the calibrated offset.** Besides the
    two-code bit clock reading of item 2, the padding is right only for true
    delays at least two codes inside the unwrap window where the reading can
@@ -175,9 +178,13 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
    period before and a code of 12 to 14. The engine retrims away from such
    offsets, but a table cannot represent these edges. This was found in the
    model only, not run in the RTL, and is not mended.
-5. **Release 1.3 is not closed: the trim map holds 1.7 ns starts inside
-   the range of a reference code read at a code boundary.** In the release
-   run of 2867457 every clock, hold and crossing bound is met, the group
+5. **The trim map can hold 1.7 ns starts inside the range of a reference
+   code read at a code boundary.** The release run of a8ebcd3 passed the
+   trim map on all eight runs, but the reverted layout of e55eb66 failed
+   three 1.7 ns starts of image A seed 4 at nextpnr's minimum figures
+   (trim indices 0, 157 and 158, inside the range of reference code 8,
+   held without a table after 400 rounds). The mechanism is that of
+   release 1.3. In the release run of 2867457 every clock, hold and crossing bound is met, the group
    phase measurement gives a code at every trim index and `model.selfcal`
    passes 64 of 64, but the trim map fails 11 of 2,560 starts at 1.7 ns,
    all at nextpnr's minimum figures (`runs/flow/release_1_3.rst`). There
@@ -252,7 +259,11 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
 14. **Answer code 6 is also given to a write refused by a shell unit during
     its reset grace period,** because the bus cannot tell the two apart.
 15. **Netlist runs.** The board wrapper of `make sim-netlist` repeats the
-    SDRAM delay figures of ets_sdram. The DP16KD model's row layout and
+    SDRAM delay figures of ets_sdram and reads the SDRAM data enables from
+    the tristate registers inside the netlist, and the netlist's pad cells
+    are simulated by a model of the testbench (`ETS_NETLIST_IO`), not by
+    yosys's TRELLIS_IO model, which Verilator rejects on bidirectional
+    pads. The DP16KD model's row layout and
     initial content order are assumed; every RAM of the design starts at
     zero.
 16. **Assumed figures.** ADC pipeline latency of 16 cycles, DELAYF step of
@@ -274,7 +285,13 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     packet. `cal_sweep_stop_a` runs in image A only, and
     `cal_far_trim_latency_a` and `_b` retrim to n = 50 only, accepting a
     delay of 263 or 264.
-18. **CI takes longer than twenty minutes.** The clean-checkout run of
+18. **CI takes longer than twenty minutes, and its last run failed.** The
+    CI run of 125eb71 exited 2 after 2,032 s because `tb_hist` did not
+    build (mended in 8da9dc1). Clean-checkout runs of 125eb71 and bdef49b
+    on this machine, loaded by layout and simulation runs, took 41 min 40 s
+    and 55 min 30 s and stopped three to nine long cases at the 900 s
+    wall-clock limit; no run on an idle machine was made in this release.
+    The clean-checkout run of
     1856c34 took 21 min 45 s with one simulation beside it, and that of
     0f23103 22 min 22 s on an idle machine. The planted faults now start
     with the cases and build their testbench at -O1, so they no longer end

@@ -76,17 +76,18 @@ its inputs changes.
 ## Status
 
 This README describes release 1.4 at commit a8ebcd3 and the commits after
-it, which leave its RTL (that of 26cb4dd), constraints and flow as they
-are and change documents, records and test files. Release 1.4 mends four faults of release 1.3 that a simulation
-from the ports showed (the trigger counters were not cleared by a rise of
-run, clearing auto-retrim left a held sweep step running, a device packet
-cut by usb_rst was not finished, and the bit clock phase was read several
-codes off far from the calibrated group offset), packs the SDRAM and USB
-data bus tristate registers into the I/O cells, adds routed checks of the
-SDRAM and USB pad paths to `make full`, gives every retimer tap and every
-cell of the bit clock phase converter a copy of the word or toggle placed
-beside it, and moves the SDRAM read clock to the middle of its window. Its
-release run (`make full` from a clean clone of a8ebcd3 with build/ empty,
+it, which leave its RTL (that of 26cb4dd), constraints and flow as they are
+and change documents, records and test files. Release 1.4 mends four faults
+of release 1.3 that a simulation from the ports showed (the trigger
+counters were not cleared by a rise of run, clearing auto-retrim left a
+held sweep step running, a device packet cut by usb_rst was not finished,
+and the bit clock phase was read several codes off far from the calibrated
+group offset), packs the SDRAM and USB data bus tristate registers into the
+I/O cells, adds routed checks of the SDRAM and USB pad paths to `make
+full`, gives every retimer tap and every cell of the bit clock phase
+converter a copy of the word or toggle placed beside it, and moves the
+SDRAM read clock to the middle of its window. Its release run (`make full`
+from a clean clone of a8ebcd3 with build/ empty,
 `runs/flow/release_1_4.rst`) met every clock, hold, crossing bound and pad
 budget in seven of eight runs; image A seed 4 missed cap_clk[0] at 160.00
 MHz (known issue 1). A second layout with the padding multiplexer moved

@@ -112,7 +112,10 @@ build folder, beside the designated and release runs.
   training fault in ``rearm_frame_lane_a``, the listed miss.
 * ``make -j2 sim-full TB_JOBS=3`` on 26cb4dd: rate_a (1,150.5 s), rate_b
   (1,036.8 s) and cal_power_up_formula_a (912.3 s) pass;
-  SIMFULL_K16.
+  ``cal_power_up_sweep_a`` (k 16) passes: table at 50.46 ms after 15
+  retrims, group 19.4 ps off its nominal phase, 9,843.2 s.
+  ``power_up_in_window_k16_a`` had checked 810 frames at 53.25 ms of
+  simulated time when this record was written, with no failure.
 * ``make sim-4state`` on 26cb4dd: passes.
 * ``make sim-netlist`` did not build on 26cb4dd: the board wrapper read
   dq_enable_q, which the netlist no longer has since the enables moved into
@@ -121,6 +124,9 @@ build folder, beside the designated and release runs.
   against z, on the bidirectional pads (``Unsupported: tristate in
   top-level IO``). The netlist is now written with its pad cells renamed to
   a model of the testbench's own (``sim/primitives/ETS_NETLIST_IO.sv``).
-  NETLIST_RESULT.
+  With both changes, in the clone of 26cb4dd whose synthesis had run,
+  ``smoke_a`` passed on the netlist of image A (1 frame, 512 columns, 120.6
+  s, run by ``tests/tb/run_cases.py`` as soon as its build ended); the
+  netlist of image B was still building when this record was written.
 * ``make coverage`` was started on 26cb4dd and stopped to free the cores;
   the last coverage figure is that of c2cfe92 above.

@@ -114,8 +114,9 @@ build folder, beside the designated and release runs.
   (1,036.8 s) and cal_power_up_formula_a (912.3 s) pass;
   ``cal_power_up_sweep_a`` (k 16) passes: table at 50.46 ms after 15
   retrims, group 19.4 ps off its nominal phase, 9,843.2 s.
-  ``power_up_in_window_k16_a`` had checked 810 frames at 53.25 ms of
-  simulated time when this record was written, with no failure.
+  ``power_up_in_window_k16_a`` (routed cells, k 16) passes: first table
+  54.67 ms after the epoch after 17 retrims, group -5.6 ps off its nominal phase, 840
+  frames compared, 11,621.5 s.
 * ``make sim-4state`` on 26cb4dd: passes.
 * ``make sim-netlist`` did not build on 26cb4dd: the board wrapper read
   dq_enable_q, which the netlist no longer has since the enables moved into

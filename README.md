@@ -105,7 +105,7 @@ was reverted. Each figure below names the run that made it.
 | Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread, 0 ps between images (release run of a8ebcd3, `model.capture` 23 of 23) |
 | Group residual within the 40 ps budget, calibration from every start on the routed delays | met in the release run of a8ebcd3 | Designated trim of 26cb4dd TRIM_C 25, TRIM_D 1: +17.6 ps at nextpnr's maximum figures; `model.selfcal` 64 of 64 cases (residual -0.1 to +17.6 ps) and the trim map passed on the eight runs (1,181 starts of 1.7 ns pulses held without a table where the map allows it). On the reverted layout of e55eb66 the trim map failed three 1.7 ns starts (known issue 5) |
 | DNL within 0.25 bin before calibration, INL within 0.5 bin with the other image's table | met | DNL 0.099 bin with the assumed 20 ps clock spread, INL with the other image's table 0.031 bin (release run of a8ebcd3, `model.capture`) |
-| Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model, except for the trim map starts of known issue 5 | 104 of 104 top-level cases pass on 26cb4dd, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed; `make sim-full` on 26cb4dd: `cal_power_up_sweep_a` (k 16) table at 50.46 ms after 15 retrims, group 19.4 ps off (9,843.2 s beside the layout runs); on 38af29e the same in 4,723.7 s, and the routed-cell case `power_up_in_window_k16_a` table at 54.7 ms after 17 retrims, group -5.6 ps off, 840 frames (7,000.1 s) (`runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` runs in CI; statistics in `doc/calibration.rst` |
+| Self-calibration on live triggers, short pulses and fast triggers | met in simulation and in the model, except for the trim map starts of known issue 5 | 104 of 104 top-level cases pass on 26cb4dd, among them `cal_drift_short_a` and `_b` (drift followed within 40 ps on 1.7 ns pulses), `cal_fast_170_a` (every round spoiled, no retrim or table) and `cal_sweep_a` with an acquisition armed; `make sim-full` on 26cb4dd: `cal_power_up_sweep_a` (k 16) table at 50.46 ms after 15 retrims, group 19.4 ps off (9,843.2 s beside the layout runs); on 38af29e the same in 4,723.7 s; the routed-cell case `power_up_in_window_k16_a` on 26cb4dd: first table at 54.67 ms after 17 retrims, group -5.6 ps off, 840 frames (11,621.5 s; 7,000.1 s on 38af29e, `runs/sim/release_1_3_cases.rst`); the many-seed check of `power_up_in_window_a` in `model.selfcal` runs in CI; statistics in `doc/calibration.rst` |
 | Per-lane ADC training on the test pattern, training faults visible to the host | met in simulation | `train_frame_lane_a` and `_b`, `train_result_reads_a`, and `train_core_sweep_a`, `_check_a` and `_wait_a`, with the earlier training cases among the 97 of 97 cases of 38af29e; `make unit-capture` (`runs/sim/release_1_3_cases.rst`) |
 | PLL lock time-out with doubling retries and fault flags | met in simulation | `lock_timeout_*` and `lock_second_*` cases and `tests/unit/health` |
 | Lock loss halts, flags, writes no partial frame, re-arms unaided within 1 ms | met in simulation, with assumed PLL lock times, except through the training fault | `make sim-rearm` on 26cb4dd: re-arm 313.2 to 622.7 us after the lock returns, each PLL and frame lock, both variants, 330.2 to 628.6 us with pattern training and the engine enabled in `rearm_train_a` and `_b`; 738.8 to 960.2 us with failed trainings; 1,858.9 us after the lock returned through the training fault, a listed miss (known issue 10). The re-arm after a PLL A loss is about 100 us later than on 38af29e (`runs/sim/release_1_4_cases.rst`) |
@@ -311,9 +311,8 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     200 ns between the last edge and the write of run, which the
     specification gives for the count identity, was chosen and not derived
     from a run.
-20. **Sign-off runs not ended on the release RTL.** On 26cb4dd,
-    `power_up_in_window_k16_a` of `make sim-full` (810 frames checked at
-    53.25 ms, no failure) and the netlist smoke of image B had not ended
-    at this writing, and `make coverage` was stopped to free the cores and
-    not repeated; the coverage figure is that of c2cfe92
+20. **Sign-off runs not ended on the release RTL.** On 26cb4dd, the
+    netlist smoke of image B had not ended at this writing (its netlist
+    model was being compiled), and `make coverage` was stopped to free the
+    cores and not repeated; the coverage figure is that of c2cfe92
     (`runs/sim/release_1_4_cases.rst`).

@@ -370,7 +370,26 @@ the routed wires and pips of these nets:
   capture clocks, through the global buffer, to the shell cells they clock),
 * the PLL output ahead of each capture clock buffer,
 * every net from a PLL output to the CLKI or CLKFB pin of a PLL (the three
-  reference nets of the chain, PLL A to C, C to D and D to B).
+  reference nets of the chain, PLL A to C, C to D and D to B),
+* among the nets whose driver and users are all shell cells (driven by a
+  flip-flop or a LUT), every net with a cell in the capture area or the
+  retimer area, and every other net with a routed delay above 1 ns to one of
+  its users (``LONG_ROUTE_PS`` in ``flow/pnr_hooks.py``).
+
+The last group is the timing lock. The shell's placement alone left its
+routes to the router, which shares the channels with the core, and the core
+differs between the images and seeds. In the release run of a8ebcd3 the
+route from padding[99] at (114,73) to the padding multiplexer at (114,17)
+took 4.50 ns in image A seed 4, which missed cap_clk[0] at 160.00 MHz, and in
+the release run of e55eb66 the one-tile hops of the retimer pairs took up to
+1.5 ns in image A seed 3, which missed the retimer bound by 12 ps. The
+capture and retimer areas hold the paths that the group phase measurement,
+the tap window, the retimer differential and the trim map measure, so every
+route there is locked. Outside them, a route of more than 1 ns crosses
+several tiles of a band or of the core area, and its delay moves with the
+congestion there; the release run of a8ebcd3 (image A seed 4) had 6,569
+such shell nets. A locked run then repeats the designated run's delay on
+every locked net.
 
 The nets are found by these pins, never by their names, and the lock records
 each net with its driver pin (cell and port). A locked run looks the net up by
@@ -480,6 +499,8 @@ seeds                                committed seed and one other seed close
 shell placement, A against B         identical bel for every shell cell
 carry feed cells, A against B        identical bel for every feed cell
 locked nets, A against B             identical wires and pips
+locked nets, every run               the wires and pips of the lock, matched by driver
+                                     pin (``check_locked_routes``)
 shell placement, image A             no shell cell inside the core area
 capture path, A against B            data and clock arrival within 20 ps
 data arrival spread of one input     at most 97.7 ps over the 16 cells

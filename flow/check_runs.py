@@ -78,6 +78,28 @@ def check_timing(run, report, netlist, failures):
     check_io(run, netlist, failures)
 
 
+# every locked run must keep the routes of its lock: the designated run's routes of the locked shell nets,
+# which nextpnr binds before routing and may not rip up. nets are matched by their driver pins, as the lock
+# finds them
+def by_driver(dump):
+    drivers = dump.get("drivers", {})
+    return {drivers.get(name) or name: sorted(map(tuple, route)) for name, route in dump["nets"].items()}
+
+
+def check_locked_routes(run, lock, routing, failures):
+    locked, routed = by_driver(lock), by_driver(routing)
+    missing = sorted(set(locked) - set(routed))
+    if missing:
+        failures.append(f"{run}: {len(missing)} locked nets are not in its routing dump, first {missing[:3]}")
+    moved = sorted(key for key in set(locked) & set(routed) if locked[key] != routed[key])
+    if moved:
+        key = moved[0]
+        pips = {pip for _, pip in locked[key] if pip} ^ {pip for _, pip in routed[key] if pip}
+        failures.append(f"{run}: {len(moved)} locked nets are routed off their lock, first the net of {key} "
+                        f"({len(pips)} pips differ)")
+    return not missing and not moved
+
+
 def check_capture(image, delays, failures):
     for clock, entry in sorted(delays["clocks"].items()):
         if not entry.get("global"):
@@ -100,11 +122,13 @@ def main():
     parser.add_argument("--committed", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", required=True, help="shell netlist, for the PLL phases of the SDRAM clocks")
+    parser.add_argument("--locks", required=True, help="folder of the shell locks")
     args = parser.parse_args()
 
     failures = []
     met = {}
     table = []
+    lock = load(os.path.join(args.locks, "shell_routing.json"), failures)
     for image in ("A", "B"):
         for seed in args.seeds:
             run = os.path.join(args.runs, f"{image}_{seed}")
@@ -112,6 +136,9 @@ def main():
             report = load(os.path.join(run, "report.json"), failures)
             if report is not None:
                 check_timing(run, report, args.netlist, failures)
+            routing = load(os.path.join(run, "routing.json"), failures)
+            if lock is not None and routing is not None:
+                check_locked_routes(run, lock, routing, failures)
             if not os.path.exists(os.path.join(run, "ets.bit")):
                 failures.append(f"{run}: no bitstream")
             met[(image, seed)] = len(failures) == before

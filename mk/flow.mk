@@ -65,7 +65,7 @@ full: synth pins
 	  $(PYTHON) flow/group_offset.py $(FLOW)/runs/$${image}_$${seed} --trim $(FLOW_LOCKS)/trim.json || status=1; \
 	done; done; \
 	$(PYTHON) flow/check_runs.py --runs $(FLOW)/runs --seeds $(FLOW_SEEDS) --committed $(FLOW_SEED) --out $(FLOW) \
-	  --netlist $(FLOW)/shell/ets_shell.json || status=1; \
+	  --netlist $(FLOW)/shell/ets_shell.json --locks $(FLOW_LOCKS) || status=1; \
 	$(PYTHON) flow/check_bad_cases.py flow/check_io.py tests/cases/io/io_*.json || status=1; \
 	$(PYTHON) -m model.capture $(FLOW)/A/capture_delays.json $(FLOW)/B/capture_delays.json \
 	  --trim $(FLOW_LOCKS)/trim.json || status=1; \

@@ -458,8 +458,9 @@ def locked_nets(ctx):
     if config["locks"]:
         lock = shell_lock.load(os.path.join(config["locks"], "shell_routing.json"), config["shell_json"])
         drivers = lock.get("drivers", {})
+        names = shell_lock.design_names(ctx)
         for name in lock["nets"]:
-            nets.add(shell_lock.locked_net(ctx, name, drivers.get(name, "")).name)
+            nets.add(shell_lock.locked_net(ctx, name, drivers.get(name, ""), names).name)
     else:
         nets |= timing_locked_nets(ctx)
     return sorted(nets)

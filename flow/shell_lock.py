@@ -279,24 +279,31 @@ def shell_route(ctx, net):
     return sorted(([wire, pip] for wire, pip in route.items()), key=lambda entry: (entry[1] != "", entry[0]))
 
 
-# a locked net is found by its driver pin, so that a renamed net keeps its route
-def locked_net(ctx, name, driver):
+# a locked net is found by its driver pin, so that a renamed net keeps its route. the names of the design are
+# read once per lock, because the routing lock holds thousands of nets
+def design_names(ctx):
+    return {item.first for item in list(ctx.cells)}, {item.first for item in list(ctx.nets)}
+
+
+def locked_net(ctx, name, driver, names=None):
+    cells, nets = names if names is not None else design_names(ctx)
     if driver:
         cell_name, port = driver.rsplit(".", 1)
-        cell = ctx.cells[cell_name] if cell_name in {item.first for item in list(ctx.cells)} else None
+        cell = ctx.cells[cell_name] if cell_name in cells else None
         net = port_net(cell, port) if cell is not None else None
         if net is None:
             fail(f"locked net {name}: its driver {driver} is not in the design")
         return net
-    if name not in {item.first for item in list(ctx.nets)}:
+    if name not in nets:
         fail(f"locked net {name} is not in the design")
     return ctx.nets[name]
 
 
 def bind_routes(ctx, lock):
     drivers = lock.get("drivers", {})
+    names = design_names(ctx)
     for name, route in sorted(lock["nets"].items()):
-        net = locked_net(ctx, name, drivers.get(name, ""))
+        net = locked_net(ctx, name, drivers.get(name, ""), names)
         for wire, pip in route:
             if pip:
                 ctx.bindPip(pip, net, LOCKED)

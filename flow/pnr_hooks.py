@@ -418,8 +418,9 @@ def base_locked_nets(ctx):
 # the release run of e55eb66 the one-tile hops of the retimer pairs took up to 1.5 ns and missed the retimer
 # bound. so the designated run also locks, among the nets whose driver and users are all shell cells, every
 # net with a cell in the capture or retimer area (the paths that the group phase, the tap window, the retimer
-# differential and the trim map measure) and every other net with a route longer than LONG_ROUTE_PS. the
-# locked runs then repeat the designated run's delays on them.
+# differential and the trim map measure) and every other net with a route longer than LONG_ROUTE_PS.
+# flow/make_locks.py leaves out those with a wire in a tile of the core area. the locked runs then repeat the
+# designated run's delays on the others.
 LONG_ROUTE_PS = 1000.0
 MEASURED_AREAS = ("capture", "retimer")
 BEL_TILE = re.compile(r"^X(\d+)/Y(\d+)/")

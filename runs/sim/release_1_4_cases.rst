@@ -130,4 +130,17 @@ build folder, beside the designated and release runs.
   s, run by ``tests/tb/run_cases.py`` as soon as its build ended); the
   netlist of image B was still building when this record was written.
 * ``make coverage`` was started on 26cb4dd and stopped to free the cores;
-  the last coverage figure is that of c2cfe92 above.
+  the last coverage figure was then that of c2cfe92 above.
+
+Sign-off runs ended later on the same RTL, in ``/work/main`` at 5da6aa3
+(RTL 26cb4dd; the commits after it change the flow's locks only), with the
+synthesis of the release run of a8ebcd3, beside the designated and release
+runs of the routing lock (``runs/flow/release_1_4.rst``):
+
+* ``make sim-netlist``: ``smoke_a`` (151.6 s, 1 frame, 512 columns, 4
+  triggers) and ``smoke_b`` (140.7 s, 1 frame, 256 columns, 4 triggers)
+  pass on the netlists of both images, 77 min with both builds.
+* ``make coverage TB_JOBS=5``: 104 of 104 cases pass, 95.0 % line coverage
+  of ``rtl/`` (4,106 of 4,320 lines), 68 min. The lowest files are
+  ``rtl/shell/regbus.sv`` (75.5 %) and ``rtl/shell/cal_engine.sv``
+  (91.8 %).

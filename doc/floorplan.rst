@@ -388,8 +388,25 @@ the tap window, the retimer differential and the trim map measure, so every
 route there is locked. Outside them, a route of more than 1 ns crosses
 several tiles of a band or of the core area, and its delay moves with the
 congestion there; the release run of a8ebcd3 (image A seed 4) had 6,569
-such shell nets. A locked run then repeats the designated run's delay on
-every locked net.
+such shell nets. ``flow/make_locks.py`` then leaves out every such net with
+a wire in a tile of the core area. A core cell's input pin is reached only
+from a few wires of its own tile, and the core is placed anew in every run,
+so a locked wire there can leave a core arc without a route: with those 810
+nets in the lock, five of the eight runs of the release run of 624482e
+(locks of 1c3d966) made no progress in the router for 22 to 30 minutes and
+were stopped. The group phase hop from the left band to the receiver, the
+tap select register that synthesis shares between the three phase
+converters, and the stamp are among the nets left out. A locked run repeats
+the designated run's delay on the 10,482 nets of the lock.
+
+A locked run routes with router2 of nextpnr, which takes a wire bound at
+STRENGTH_LOCKED as unavailable and an arc whose sink wire is so bound as
+routed. Router1, nextpnr's default for the ECP5, rips up a conflicting net
+whatever the strength of its binding; with the lock of 10,482 nets it made
+no progress for over 20 minutes in image A seed 1 and image B seed 1 of the
+release run of 8356212, while the three image B runs that ended had kept
+every locked route. The designated run keeps router1, so that ``make
+locks`` writes the committed locks again.
 
 The nets are found by these pins, never by their names, and the lock records
 each net with its driver pin (cell and port). A locked run looks the net up by

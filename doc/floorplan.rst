@@ -370,43 +370,7 @@ the routed wires and pips of these nets:
   capture clocks, through the global buffer, to the shell cells they clock),
 * the PLL output ahead of each capture clock buffer,
 * every net from a PLL output to the CLKI or CLKFB pin of a PLL (the three
-  reference nets of the chain, PLL A to C, C to D and D to B),
-* among the nets whose driver and users are all shell cells (driven by a
-  flip-flop or a LUT), every net with a cell in the capture area or the
-  retimer area, and every other net with a routed delay above 1 ns to one of
-  its users (``LONG_ROUTE_PS`` in ``flow/pnr_hooks.py``).
-
-The last group is the timing lock. The shell's placement alone left its
-routes to the router, which shares the channels with the core, and the core
-differs between the images and seeds. In the release run of a8ebcd3 the
-route from padding[99] at (114,73) to the padding multiplexer at (114,17)
-took 4.50 ns in image A seed 4, which missed cap_clk[0] at 160.00 MHz, and in
-the release run of e55eb66 the one-tile hops of the retimer pairs took up to
-1.5 ns in image A seed 3, which missed the retimer bound by 12 ps. The
-capture and retimer areas hold the paths that the group phase measurement,
-the tap window, the retimer differential and the trim map measure, so every
-route there is locked. Outside them, a route of more than 1 ns crosses
-several tiles of a band or of the core area, and its delay moves with the
-congestion there; the release run of a8ebcd3 (image A seed 4) had 6,569
-such shell nets. ``flow/make_locks.py`` then leaves out every such net with
-a wire in a tile of the core area. A core cell's input pin is reached only
-from a few wires of its own tile, and the core is placed anew in every run,
-so a locked wire there can leave a core arc without a route: with those 810
-nets in the lock, five of the eight runs of the release run of 624482e
-(locks of 1c3d966) made no progress in the router for 22 to 30 minutes and
-were stopped. The group phase hop from the left band to the receiver, the
-tap select register that synthesis shares between the three phase
-converters, and the stamp are among the nets left out. A locked run repeats
-the designated run's delay on the 10,482 nets of the lock.
-
-A locked run routes with router2 of nextpnr, which takes a wire bound at
-STRENGTH_LOCKED as unavailable and an arc whose sink wire is so bound as
-routed. Router1, nextpnr's default for the ECP5, rips up a conflicting net
-whatever the strength of its binding; with the lock of 10,482 nets it made
-no progress for over 20 minutes in image A seed 1 and image B seed 1 of the
-release run of 8356212, while the three image B runs that ended had kept
-every locked route. The designated run keeps router1, so that ``make
-locks`` writes the committed locks again.
+  reference nets of the chain, PLL A to C, C to D and D to B).
 
 The nets are found by these pins, never by their names, and the lock records
 each net with its driver pin (cell and port). A locked run looks the net up by

@@ -24,19 +24,12 @@ if [ -n "${ETS_PACK_ONLY:-}" ]; then
   exit 0
 fi
 
-# a locked run routes with router2, which takes a wire bound at STRENGTH_LOCKED as unavailable. router1 of
-# nextpnr 0.11 rips up any conflicting net whatever the strength of its binding, and with the 10,482 nets of
-# the routing lock it made no progress for over 20 minutes in two of eight runs of the release run of 8356212.
-# the designated run keeps router1, so that make locks writes the committed locks again
-router=router1
-[ -n "$locks" ] && router=router2
-
 # a run that misses a clock still gets its retiming entries, so the trim map covers every run
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --lpf "$ETS_ROOT/constraints/ets.lpf" \
   --json "$netlist" \
-  --placer static --seed "$seed" --router "$router" \
+  --placer static --seed "$seed" \
   --pre-pack "$hooks/pre_pack.py" \
   --pre-place "$hooks/pre_place.py" \
   --pre-route "$hooks/pre_route.py" \

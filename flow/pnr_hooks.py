@@ -387,7 +387,7 @@ def clusters(ctx):
 # locked nets are found by their pins, never by name: the capture cells' data and clock nets, every net from a
 # pll clock output to a pll input (reference chain and any fabric feedback), and the pll output ahead of each
 # capture clock buffer. internal feedback from clkintfb is left out.
-def base_locked_nets(ctx):
+def locked_nets(ctx):
     cells = capture_cells(ctx)
     nets = set()
     for cell in cells.values():
@@ -408,62 +408,6 @@ def base_locked_nets(ctx):
         driver = ctx.nets[name].driver.cell
         if driver is not None and driver.type == "DCCA":
             nets.add(driver.ports["CLKI"].net.name)
-    return nets
-
-
-# timing lock of the shell's own routes
-# the shell's placement is locked, but a route depends on what else is routed in its channels, and that is the
-# core's, which differs between the images and seeds. in the release run of a8ebcd3 the route from padding at
-# (114,73) to the padding multiplexer at (114,17) took 4.50 ns in image A seed 4 and missed cap_clk[0], and in
-# the release run of e55eb66 the one-tile hops of the retimer pairs took up to 1.5 ns and missed the retimer
-# bound. so the designated run also locks, among the nets whose driver and users are all shell cells, every
-# net with a cell in the capture or retimer area (the paths that the group phase, the tap window, the retimer
-# differential and the trim map measure) and every other net with a route longer than LONG_ROUTE_PS.
-# flow/make_locks.py leaves out those with a wire in a tile of the core area. the locked runs then repeat the
-# designated run's delays on the others.
-LONG_ROUTE_PS = 1000.0
-MEASURED_AREAS = ("capture", "retimer")
-BEL_TILE = re.compile(r"^X(\d+)/Y(\d+)/")
-
-
-def in_measured_area(cell):
-    match = BEL_TILE.match(str(cell.bel)) if cell.bel is not None else None
-    if not match:
-        return False
-    x, y = int(match[1]), int(match[2])
-    return any(x0 <= x <= x1 and y0 <= y <= y1
-               for x0, y0, x1, y1 in (floorplan.SHELL_AREAS[area] for area in MEASURED_AREAS))
-
-
-def timing_locked_nets(ctx):
-    nets = set()
-    for name, net in items(ctx.nets):
-        driver = net.driver.cell
-        if driver is None or driver.type not in ("TRELLIS_FF", "TRELLIS_COMB") or not is_shell(driver.name):
-            continue
-        users = list(net.users)
-        if not users or not all(is_shell(user.cell.name) for user in users):
-            continue
-        if not any(info.pip for _, info in items(net.wires)):
-            continue
-        if in_measured_area(driver) or any(in_measured_area(user.cell) for user in users) or \
-                max(delay_ps(ctx, net, user) for user in users) > LONG_ROUTE_PS:
-            nets.add(name)
-    return nets
-
-
-# a locked run reports the nets of its lock, found by their driver pins, so that both images list the same nets
-def locked_nets(ctx):
-    config = settings()
-    nets = base_locked_nets(ctx)
-    if config["locks"]:
-        lock = shell_lock.load(os.path.join(config["locks"], "shell_routing.json"), config["shell_json"])
-        drivers = lock.get("drivers", {})
-        names = shell_lock.design_names(ctx)
-        for name in lock["nets"]:
-            nets.add(shell_lock.locked_net(ctx, name, drivers.get(name, ""), names).name)
-    else:
-        nets |= timing_locked_nets(ctx)
     return sorted(nets)
 
 

@@ -225,3 +225,61 @@ passed. The release run of a8ebcd3 has one miss (160.00 MHz) where this
 one has two, and its RTL has the longer sign-off simulations, so 5bb4820,
 e55eb66 and their locks were reverted on main (a87dcd5), and the release
 is that of a8ebcd3 (RTL 26cb4dd).
+
+Timing lock of the shell's routes (reverted)
+--------------------------------------------
+
+The shell's placement is locked, its routes were not: the miss of image A
+seed 4 lay on a route between two locked cells, and the retimer miss of
+e55eb66 on one-tile hops between locked cells. 5da6aa3 made the designated
+run also lock, among the nets whose driver and users are all shell cells,
+every net with a cell in the capture or retimer area and every other net
+routed longer than 1 ns, so that the locked runs would repeat the
+designated run's delays on them. The RTL stayed that of 26cb4dd.
+
+``make locks`` in a worktree of 5da6aa3 (30 min 21 s, with the synthesis of
+the release run of a8ebcd3, whose inputs had not changed) gave the same
+placement, figures and trim as the designated run of 26cb4dd (cap_clk[0]
+167.11, bit_clk 194.40, core_clk 102.28 MHz, hold 0.359 ns, retimer
+differential 0.823 ns, TRIM_C 25, TRIM_D 1, +17.6 ps), and a routing lock
+of 11,292 nets (13.4 MB) in 1c3d966. Its worst cap_clk[0] path was the hop
+of group_phase[1] from (21,57) to (103,14), 5.589 ns of route; the route
+from padding[99] into the padding multiplexer took 3.604 ns there.
+
+Three release runs were started, each with ``make full FLOW_JOBS=8`` in a
+clean clone with build/ empty, and each was stopped:
+
+* 1c3d966: the pre-route script of every run built the set of cell names
+  again for each of the 11,292 nets and had not ended after 22 minutes.
+  624482e reads the names once per lock.
+* 624482e (the same locks): the image B runs of seeds 2 and 3 ended at
+  167.11 MHz on cap_clk[0]. The four image A runs and image B seed 1 made
+  no progress in router1 for 22 to 30 minutes (image A seed 1 had taken
+  1,259 s for one step of 1,000 arcs, with 81,277 arcs left).
+* 8356212: the lock leaves out the 810 nets with a wire in a tile of the
+  core area (10,482 nets), because a core cell's input pin is reached only
+  from a few wires of its own tile. Image B seeds 2 to 4 ended, kept every
+  locked route (``check_locked_routes``, by hand) and met cap_clk[0] at
+  164.47, 167.11 and 164.47 MHz, bit_clk at 194.40, 194.17 and 194.40 MHz
+  and core_clk at 101.10, 99.70 and 99.14 MHz. Image B seed 1 again made no
+  progress in router1, for over 5 minutes at 50,090 arcs left. The router1
+  source rips up a conflicting net without regard to the strength of its
+  binding.
+* e6dda81: locked runs route with router2, which takes locked wires as
+  unavailable. All four image B runs and image A seed 1 stopped at once
+  with ``Failed to route arc 28.0 of net 'shell.trig_rb_addr[2]', from
+  X61/Y15/Q7_SLICE to X15/Y42/B5_SLICE``. That net crosses the core area and
+  was not locked. In the designated run it entered logical input B of the
+  LUT through the permutation pip ``0_0_D5->0_0_B5_SLICE``, and physical
+  input B5 was held by a locked net that entered logical input C through a
+  permutation in turn. Router1 used permutation pips on 5,511 of the 10,482
+  locked nets; router2 did not take the pip that the arc needed. A lock that
+  leaves out every net with a permutation pip, or every net into a LUT with
+  an input that is not locked, keeps 5,125 nets and not padding[99].
+
+The timing lock was taken out in 38c0a90: the flow, the locks and the
+router are those of e6f5af1 again. The check that every locked run keeps
+the routes of its lock (``check_locked_routes`` in ``flow/check_runs.py``)
+and the faster lookup of locked nets stay. The timing lock is at 5da6aa3
+to e6dda81 (``make locks`` and ``make full`` there); none of it is used by
+the build or CI now.

@@ -252,7 +252,7 @@ clean clone with build/ empty, and each was stopped:
 * 1c3d966: the pre-route script of every run built the set of cell names
   again for each of the 11,292 nets and had not ended after 22 minutes.
   624482e reads the names once per lock.
-* 624482e (the same locks): the image B runs of seeds 2 and 3 ended at
+* 624482e (the same locks): the image B runs of seeds 2 to 4 ended at
   167.11 MHz on cap_clk[0]. The four image A runs and image B seed 1 made
   no progress in router1 for 22 to 30 minutes (image A seed 1 had taken
   1,259 s for one step of 1,000 arcs, with 81,277 arcs left).

@@ -4,6 +4,9 @@ CI in a clean checkout
 Release 1.4
 -----------
 
+The CI run of e6f5af1 passed in 2,188 s (36 min 28 s), as the CI service
+reports it; its output is not kept for a run that passes.
+
 The CI run of 125eb71 exited 2 after 2,032 s. Its printed part shows 104 of
 104 cases, the must-fail case and the receiver's unit suites passing; the
 part that failed was not in it. ``make unit-hist`` could not build

@@ -114,15 +114,15 @@ was reverted. Each figure below names the run that made it.
 | Histogram hit rule of the RTL against the model at every group offset | met in simulation | `make unit-hist` on 8da9dc1 and in the clean-checkout run of bdef49b: `tb_hist` against `model.retiming.convert_words` at all 160 trim offsets with 1.7 to 8 ns pulses and 161 to 200 MHz trains, 0 differences; both planted faults of the hit rule caught. `tb_hist` did not build from 623e2f1 to 125eb71, which made the CI run of 125eb71 fail |
 | Four faults of release 1.3 mended, each with a case that fails on 38af29e | met in simulation | `run_counters_a` and `_b`, `cal_sweep_stop_a`, `usb_clock_cut_a` and `_b` and `cal_far_trim_latency_a` and `_b` fail on fd08792 and pass on d2704b5 and 26cb4dd; `tb_adc_rx` sweeps all 160 trim offsets without error on c2cfe92 and 4e491ca (`runs/sim/release_1_4_cases.rst`) |
 | Top-level testbench | met | 104 of 104 cases, the two routed-cell cases and the must-fail case on 26cb4dd (`make sim TB_JOBS=6`, 53 min) and on e55eb66, beside the layout runs (`runs/sim/release_1_4_cases.rst`) |
-| Line coverage of the RTL at 90% | met on c2cfe92 | 95.0%, 4,097 of 4,311 lines over the 104 cases, RTL c2cfe92 (`make coverage TB_JOBS=4`, `runs/sim/release_1_4_cases.rst`); a run on 26cb4dd was stopped to free the cores and not repeated |
-| Smoke test on the synthesized netlist | met for image A, open for image B | `smoke_a` passed on the netlist of image A of 26cb4dd (120.6 s) after the board wrapper and the pad model were mended; the netlist of image B had not finished building at this writing; smoke_a and smoke_b passed on the netlists of 38af29e (`runs/sim/release_1_4_cases.rst`) |
+| Line coverage of the RTL at 90% | met | 95.0%, 4,106 of 4,320 lines over 104 of 104 passing cases on 26cb4dd (`make coverage TB_JOBS=5`, 68 min, `runs/sim/release_1_4_cases.rst`) |
+| Smoke test on the synthesized netlist | met | `make sim-netlist` on 26cb4dd: `smoke_a` (151.6 s) and `smoke_b` (140.7 s) pass on the netlists of both images, with the board wrapper and the pad model mended (`runs/sim/release_1_4_cases.rst`) |
 | Four-state run shows no unknown control output after reset | met | `make sim-4state` on 26cb4dd passes (`runs/sim/release_1_4_cases.rst`) |
 | Murphi models of the accumulator pipeline and frame ring | met (release 1.0) | `runs/murphi`; the core's generation and hold logic is not in them |
 | Every port pinned with a legal I/O standard | met | `make pins`: 99 port bits pinned and legal, seven bad plans rejected |
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
 | Planted faults caught by CI | met | 6 of 6 rows caught in the clean-checkout runs of 125eb71 and bdef49b (`runs/faults/planted.rst`, `runs/ci/clean_checkout.rst`) |
 | Bitstream packs | met | ecppack wrote the bitstreams of the seven runs of the release run of a8ebcd3 that met timing; `make pack` packs both images in CI |
-| CI within twenty minutes | open | The CI run of 125eb71 failed after 2,032 s (`tb_hist` did not build); clean-checkout runs of 125eb71 and bdef49b on a loaded machine took 41 min 40 s and 55 min 30 s and failed on wall-clock time-outs of long cases; the last pass, 22 min 22 s, was 0f23103 on an idle machine (`runs/ci/clean_checkout.rst`, known issue 18) |
+| CI within twenty minutes | open | The CI run of e6f5af1 passed in 2,188 s; clean-checkout runs of 125eb71 and bdef49b on a loaded machine took 41 min 40 s and 55 min 30 s and failed on wall-clock time-outs of long cases; the shortest pass on record, 22 min 22 s, was 0f23103 on an idle machine (`runs/ci/clean_checkout.rst`, known issue 18) |
 
 ## Known issues
 
@@ -144,8 +144,18 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
    clock in all eight runs, with less margin (cap_clk[0] 161.68 to 166.28
    MHz, bit_clk 162.47 to 170.82 MHz), but exceeded the retimer bound by
    12 ps in image A seed 3 and failed three trim map starts in image A seed
-   4, so it was reverted (`runs/flow/release_1_4.rst`). A register stage on
-   the group_phase hop and on the padding output was not tried.
+   4, so it was reverted (`runs/flow/release_1_4.rst`). A second fix locked
+   the routes of the shell's own nets too (5da6aa3 to e6dda81): every net
+   of the capture and retimer areas and every shell net routed longer than
+   1 ns, from the designated run, whose figures it repeated. Its release
+   runs were stopped: with router1, nextpnr's default, some runs made no
+   progress for 22 to 30 minutes (the router1 source rips up a conflicting
+   net whatever its binding strength), while the image B runs that ended
+   kept every locked route and met cap_clk[0] at 164.47 to 167.11 MHz;
+   with router2, every run failed on a shell arc whose LUT input the lock's
+   permuted inputs had taken. It was taken out in 38c0a90. A register stage
+   on the group_phase hop and after the padding multiplexer, which is an
+   RTL change and a new layout, was not tried.
 2. **The retimer's drift term is assumed.** A fresh bit clock phase
    reading is within two codes at the worst trim offsets, so the retimer
    keeps 3/16 of a cycle (1.17 ns) of tap margin, and the bound of the
@@ -286,13 +296,13 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     packet. `cal_sweep_stop_a` runs in image A only, and
     `cal_far_trim_latency_a` and `_b` retrim to n = 50 only, accepting a
     delay of 263 or 264.
-18. **CI takes longer than twenty minutes, and its last run failed.** The
-    CI run of 125eb71 exited 2 after 2,032 s because `tb_hist` did not
-    build (mended in 8da9dc1). Clean-checkout runs of 125eb71 and bdef49b
-    on this machine, loaded by layout and simulation runs, took 41 min 40 s
-    and 55 min 30 s and stopped three to nine long cases at the 900 s
-    wall-clock limit; no run on an idle machine was made in this release.
-    The clean-checkout run of
+18. **CI takes longer than twenty minutes.** The CI run of e6f5af1 passed
+    in 2,188 s (36 min 28 s); that of 125eb71 had exited 2 after 2,032 s
+    because `tb_hist` did not build (mended in 8da9dc1). Clean-checkout runs
+    of 125eb71 and bdef49b on this machine, loaded by layout and simulation
+    runs, took 41 min 40 s and 55 min 30 s and stopped three to nine long
+    cases at the 900 s wall-clock limit; no run on an idle machine was made
+    in this release. The clean-checkout run of
     1856c34 took 21 min 45 s with one simulation beside it, and that of
     0f23103 22 min 22 s on an idle machine. The planted faults now start
     with the cases and build their testbench at -O1, so they no longer end
@@ -311,8 +321,17 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     200 ns between the last edge and the write of run, which the
     specification gives for the count identity, was chosen and not derived
     from a run.
-20. **Sign-off runs not ended on the release RTL.** On 26cb4dd, the
-    netlist smoke of image B had not ended at this writing (its netlist
-    model was being compiled), and `make coverage` was stopped to free the
-    cores and not repeated; the coverage figure is that of c2cfe92
-    (`runs/sim/release_1_4_cases.rst`).
+20. **Synthesis shares the tap select registers of the three phase
+    converters.** The registers that `tap_for(group_phase)` sets in each
+    converter (`rtl/shell/tdc.sv`) are alike in the two trigger converters
+    and the bit clock phase converter, and their resets are one net, so
+    yosys keeps one copy, which carries the bit clock converter's name. The
+    floorplan puts that name in the retimer area, so the copies that drive
+    the padding multiplexers and tap clears of both trigger converters sit
+    at (118,57) and (118,59), and their routes to them took up to 5.22 ns in image A seed
+    4 of the release run of a8ebcd3 (netlist of 26cb4dd, read by hand).
+    These paths met cap_clk[0] in every run, but they are among the long
+    routes that the seeds' margins depend on, and the comment in `tdc.sv`
+    that the converter's own reset keeps them apart is not borne out by the
+    netlist. Not mended, because it changes the shell netlist and needs a
+    new layout.

@@ -283,3 +283,21 @@ the routes of its lock (``check_locked_routes`` in ``flow/check_runs.py``)
 and the faster lookup of locked nets stay. The timing lock is at 5da6aa3
 to e6dda81 (``make locks`` and ``make full`` there); none of it is used by
 the build or CI now.
+
+Release run of 38c0a90
+----------------------
+
+``make full FLOW_JOBS=8`` in a clean clone of 38c0a90 (RTL 26cb4dd, locks
+of the designated run of 26cb4dd, the flow of e6f5af1 with the check of the
+locked routes), build/ empty, on an otherwise idle machine: 50 min 38 s,
+exit 2. Every figure of the table of the release run of a8ebcd3 came out the
+same, run for run: cap_clk[0] 166.94, 168.86, 166.28, 160.00, 166.06,
+166.83, 168.89 and 166.94 MHz (A 1 to B 4), bit_clk 188.11 to 195.50 MHz,
+core_clk 96.87 to 100.95 MHz, retimer differential 0.721 to 0.900 ns, and
+image A seed 1 again took 365,976 router steps. Image A seed 4 again reached
+160.00 MHz on cap_clk[0] and wrote no bitstream; ``flow/check_runs.py``
+reported that alone (``FAIL build/flow/runs/A_4: no bitstream``). Every
+locked run kept the routes of its lock, and the pad checks, the bad I/O
+cases, ``model.capture``, ``model.selfcal`` and the trim map passed.
+``placement_1_4_a.png`` and ``placement_1_4_b.png`` are the placements of
+seed 1 of this run.

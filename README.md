@@ -76,8 +76,12 @@ its inputs changes.
 ## Status
 
 This README describes release 1.4 at commit a8ebcd3 and the commits after
-it, which leave its RTL (that of 26cb4dd), constraints and flow as they are
-and change documents, records and test files. Release 1.4 mends four faults
+it, which leave its RTL (that of 26cb4dd) and constraints as they are, add
+to `make full` a check that every locked run keeps the routes of its lock
+(38ceab9), and change documents, records and test files. A lock of the
+shell's own routes was tried and taken out again (5da6aa3 to 38c0a90,
+known issue 1), and the release run of 38c0a90 from a clean clone repeated
+every figure of that of a8ebcd3. Release 1.4 mends four faults
 of release 1.3 that a simulation from the ports showed (the trigger
 counters were not cleared by a rise of run, clearing auto-retrim left a
 held sweep step running, a device packet cut by usb_rst was not finished,
@@ -93,14 +97,15 @@ budget in seven of eight runs; image A seed 4 missed cap_clk[0] at 160.00
 MHz (known issue 1). A second layout with the padding multiplexer moved
 beside the padding chain (e55eb66) met every clock in all eight runs but
 exceeded the retimer bound in one run and failed three trim map starts, and
-was reverted. Each figure below names the run that made it.
+was reverted. The sign-off simulations of 26cb4dd have all ended, with
+coverage at 95.0 % and the netlist smoke passing in both images. Each figure below names the run that made it.
 
 | Target | State | Figure and run |
 |---|---|---|
 | Both images at full size | met | A: 46,367 TRELLIS_COMB, 43,893 FF, 144 block RAMs, 8 multipliers; B: 44,908, 32,965, 139, 8 (release run of a8ebcd3, seed 1). The requirements' 44,000/43,000 LUTs and 146/144 RAMs are estimates |
 | Every clock met on the committed seed and one of three others, hold too, both images | met, with image A seed 4 missed | release run of a8ebcd3: cap_clk[0] 166.06 to 168.89 MHz, bit_clk 188.11 to 195.50, core_clk 96.87 to 100.95 in A 1 to A 3 and B 1 to B 4; image A seed 4 reached 160.00 MHz on cap_clk[0], which nextpnr reports as a failure at 160 MHz, and wrote no bitstream (known issue 1); hold slack 0.359 ns in every run (`runs/flow/release_1_4.rst`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met in the routed delays, with the retimer's drift term assumed | release run of a8ebcd3: every crossing within its bound in all eight runs, the bit clock retimer's differential 0.721 to 0.900 ns against 1.02 ns; the 0.15 ns of bit clock drift that the bound assumes is not kept by the design (known issue 2) |
-| Shell placed once and locked, identical in both images | met | The committed locks come from the designated run of 26cb4dd (TRIM_C 25, TRIM_D 1, +17.6 ps); the release run of a8ebcd3 found the shell placement, the locked nets and the clock networks identical in both images |
+| Shell placed once and locked, identical in both images | met | The committed locks come from the designated run of 26cb4dd (TRIM_C 25, TRIM_D 1, +17.6 ps); the release run of a8ebcd3 found the shell placement, the locked nets and the clock networks identical in both images, and that of 38c0a90 the same, with every locked run keeping its locked routes |
 | Timing budget of each external interface, checked on the routed image | met, with assumed figures | `flow/check_io.py` in every run of the release run of a8ebcd3: SDRAM read capture at 19 steps 1.218 to 1.420 ns setup and 1.049 to 1.280 ns hold; on the designated run of 26cb4dd commands and write data 1.497 and 2.751 ns, data enables (tristate registers in the I/O cells) 1.453 and 2.740 ns, USB inputs 0.974 and 0.609 ns, USB outputs and enables 1.577 and 4.097 ns (`doc/timing_budgets.rst`; assumed figures in known issue 3) |
 | Capture cells of one input within a quarter bin (97.7 ps); paths matched across images within 20 ps | met | 10.0 and 5.0 ps of data spread, 0 ps between images (release run of a8ebcd3, `model.capture` 23 of 23) |
 | Group residual within the 40 ps budget, calibration from every start on the routed delays | met in the release run of a8ebcd3 | Designated trim of 26cb4dd TRIM_C 25, TRIM_D 1: +17.6 ps at nextpnr's maximum figures; `model.selfcal` 64 of 64 cases (residual -0.1 to +17.6 ps) and the trim map passed on the eight runs (1,181 starts of 1.7 ns pulses held without a table where the map allows it). On the reverted layout of e55eb66 the trim map failed three 1.7 ns starts (known issue 5) |

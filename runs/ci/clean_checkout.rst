@@ -7,6 +7,19 @@ Release 1.4
 The CI run of e6f5af1 passed in 2,188 s (36 min 28 s), as the CI service
 reports it; its output is not kept for a run that passes.
 
+``env -u HOME bash .ci/run`` in a fresh clone of 52da6b4 (RTL 26cb4dd) on
+this machine with nothing else running exited 0 after 39 min 58 s: 104 of
+104 cases and both routed-cell cases pass, the must-fail case fails as it
+must, pytest 687 passed (8 min 32 s), the planted faults 6 of 6 caught, and
+the unit suites, lint, synthesis and packing pass. The case times sum to
+20,922 s over twelve jobs, against 7,518 s in ``tests/tb/case_times.txt``
+(ten jobs beside one place-and-route run): ``train_stuck_a`` took 778.3 s
+against 270 s there. The whole run used 440 min of user time on fifteen
+cores, so the cases ran about 2.8 times slower per case than in the
+recorded run while every stage of ``make test`` shared the cores. The
+longest cases were ``power_up_in_window_a`` (842.5 s) and
+``power_up_routed_a`` (798.0 s).
+
 The CI run of 125eb71 exited 2 after 2,032 s. Its printed part shows 104 of
 104 cases, the must-fail case and the receiver's unit suites passing; the
 part that failed was not in it. ``make unit-hist`` could not build

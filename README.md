@@ -127,7 +127,7 @@ coverage at 95.0 % and the netlist smoke passing in both images. Each figure bel
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
 | Planted faults caught by CI | met | 6 of 6 rows caught in the clean-checkout runs of 125eb71 and bdef49b (`runs/faults/planted.rst`, `runs/ci/clean_checkout.rst`) |
 | Bitstream packs | met | ecppack wrote the bitstreams of the seven runs of the release run of a8ebcd3 that met timing; `make pack` packs both images in CI |
-| CI within twenty minutes | open | The CI run of e6f5af1 passed in 2,188 s; clean-checkout runs of 125eb71 and bdef49b on a loaded machine took 41 min 40 s and 55 min 30 s and failed on wall-clock time-outs of long cases; the shortest pass on record, 22 min 22 s, was 0f23103 on an idle machine (`runs/ci/clean_checkout.rst`, known issue 18) |
+| CI within twenty minutes | open | The CI run of e6f5af1 passed in 2,188 s; a clean-checkout run of 52da6b4 with nothing beside it passed in 39 min 58 s; the shortest pass on record, 22 min 22 s, was 0f23103 on release 1.3 (`runs/ci/clean_checkout.rst`, known issue 18) |
 
 ## Known issues
 
@@ -303,11 +303,13 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     delay of 263 or 264.
 18. **CI takes longer than twenty minutes.** The CI run of e6f5af1 passed
     in 2,188 s (36 min 28 s); that of 125eb71 had exited 2 after 2,032 s
-    because `tb_hist` did not build (mended in 8da9dc1). Clean-checkout runs
-    of 125eb71 and bdef49b on this machine, loaded by layout and simulation
-    runs, took 41 min 40 s and 55 min 30 s and stopped three to nine long
-    cases at the 900 s wall-clock limit; no run on an idle machine was made
-    in this release. The clean-checkout run of
+    because `tb_hist` did not build (mended in 8da9dc1). A clean-checkout
+    run of 52da6b4 on this machine with nothing beside it passed in 39 min
+    58 s: its cases summed 20,922 s over twelve jobs, about 2.8 times their
+    recorded times, with every stage of `make test` on the same fifteen
+    cores. Clean-checkout runs of 125eb71 and bdef49b, loaded by layout and
+    simulation runs, took 41 min 40 s and 55 min 30 s and stopped three to
+    nine long cases at the 900 s wall-clock limit. The clean-checkout run of
     1856c34 took 21 min 45 s with one simulation beside it, and that of
     0f23103 22 min 22 s on an idle machine. The planted faults now start
     with the cases and build their testbench at -O1, so they no longer end

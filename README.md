@@ -127,7 +127,7 @@ coverage at 95.0 % and the netlist smoke passing in both images. Each figure bel
 | Per-column mask-test counters within a tenth more logic | met (release 1.0) | 533/469 LUTs, `doc/mask_test.rst` |
 | Planted faults caught by CI | met | 6 of 6 rows caught in the clean-checkout runs of 125eb71 and bdef49b (`runs/faults/planted.rst`, `runs/ci/clean_checkout.rst`) |
 | Bitstream packs | met | ecppack wrote the bitstreams of the seven runs of the release run of a8ebcd3 that met timing; `make pack` packs both images in CI |
-| CI within twenty minutes | open | The CI run of e6f5af1 passed in 2,188 s; a clean-checkout run of 52da6b4 with nothing beside it passed in 39 min 58 s; the shortest pass on record, 22 min 22 s, was 0f23103 on release 1.3 (`runs/ci/clean_checkout.rst`, known issue 18) |
+| CI within twenty minutes | open | The CI run of e6f5af1 passed in 2,188 s; a clean-checkout run of 52da6b4 with nothing beside it passed in 39 min 58 s; on release 1.3 the clean-checkout run of 0f23103 passed in 22 min 22 s (`runs/ci/clean_checkout.rst`, known issue 18) |
 
 ## Known issues
 

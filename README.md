@@ -340,5 +340,8 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     These paths met cap_clk[0] in every run, but they are among the long
     routes that the seeds' margins depend on, and the comment in `tdc.sv`
     that the converter's own reset keeps them apart is not borne out by the
-    netlist. Not mended, because it changes the shell netlist and needs a
-    new layout.
+    netlist. A synthesis of the shell with the keep attribute on
+    `tap_select`, `pad` and `idle_tap` of `tdc.sv` (run by hand, not
+    committed) kept one copy per converter: no flip-flop of one converter
+    drives another, and the shell has 28,588 cells against 28,551. Not
+    mended, because it changes the shell netlist and needs a new layout.

@@ -342,6 +342,7 @@ of their release (`runs/flow/`, `runs/sim/`, `runs/ci/clean_checkout.rst`,
     that the converter's own reset keeps them apart is not borne out by the
     netlist. A synthesis of the shell with the keep attribute on
     `tap_select`, `pad` and `idle_tap` of `tdc.sv` (run by hand, not
-    committed) kept one copy per converter: no flip-flop of one converter
-    drives another, and the shell has 28,588 cells against 28,551. Not
+    committed) kept the bit clock converter's copies apart: no flip-flop
+    is shared between it and the trigger converters, and the shell has
+    28,588 cells against 28,551. Not
     mended, because it changes the shell netlist and needs a new layout.
